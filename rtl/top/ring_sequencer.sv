@@ -1,0 +1,509 @@
+// ============================================================================
+// ring_sequencer.sv : ring schedule, window reads and header queue
+// ============================================================================
+module ring_sequencer (
+    input  logic        cclk,
+    input  logic        rst_n,               // cclk core tree
+    input  logic [8:0]  latency,             // L0 latency in crossings, 8..480
+    input  logic [8:0]  bclk_crossing,       // bclk, sampled every cclk cycle
+    input  logic        accept,              // bclk, sampled every cclk cycle
+    input  logic [8:0]  accept_crossing,     // bclk
+    input  logic [11:0] accept_l0id,         // bclk
+    input  logic [11:0] accept_bcid,         // bclk
+    output logic        ring_sample,         // slot 0 of every crossing
+    output logic        ring_write,          // slot 0, row of crossing t-2
+    output logic        ring_read,           // slots 1 and 2 during a window
+    output logic [8:0]  ring_row,
+    output logic [1:0]  ring_window_row,
+    output logic        ring_window_select,
+    input  logic [3:0]  win_free,            // one per slice
+    output logic        hdr_valid,
+    input  logic        hdr_ready,
+    output logic [30:0] hdr_data,            // {windowed, flags[2:0], lost[2:0], l0id[11:0], bcid[11:0]}
+    output logic [4:0]  queue_level,         // header queue entries, 0..16
+    output logic [2:0]  lost_count           // accepts lost since the last header left
+);
+
+    localparam int         HEADER_DEPTH  = 16;
+    localparam int         WINDOW_DEPTH  = 8;
+    localparam logic [3:0] WINDOW_GAP    = 4'd12;
+    localparam logic [9:0] WRITTEN_LIMIT = 10'd512;
+    localparam logic [8:0] ZONE_RETIRE   = 9'd500;
+
+    // ========================================================================
+    // Crossing phase
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // bclk sampling
+    // ------------------------------------------------------------------------
+    // No synchronizers here. bclk runs at a third of cclk with aligned edges,
+    // so these paths are timed as synchronous. A bclk register changes only at
+    // the cclk edge that starts slot 0 and is first seen here in slot 1.
+    logic [8:0]  sampled_crossing;
+    logic        sampled_accept;
+    logic [8:0]  sampled_accept_crossing;
+    logic [11:0] sampled_l0id;
+    logic [11:0] sampled_bcid;
+    logic        previous_toggle;
+    logic [1:0]  sampling_primed;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            sampled_crossing        <= 9'd0;
+            sampled_accept          <= 1'b0;
+            sampled_accept_crossing <= 9'd0;
+            sampled_l0id            <= 12'd0;
+            sampled_bcid            <= 12'd0;
+            previous_toggle         <= 1'b0;
+            sampling_primed         <= 2'b00;
+        end else begin
+            sampled_crossing        <= bclk_crossing;
+            sampled_accept          <= accept;
+            sampled_accept_crossing <= accept_crossing;
+            sampled_l0id            <= accept_l0id;
+            sampled_bcid            <= accept_bcid;
+            previous_toggle         <= sampled_crossing[0];
+            sampling_primed         <= {sampling_primed[0], 1'b1};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Slot and crossing
+    // ------------------------------------------------------------------------
+    // Each bclk edge flips the toggle once and shows up as exactly one change,
+    // also across a clock stop, because the cclk edge that coincides with a
+    // bclk edge still samples the old value. A change marks slot 1, and slot
+    // and crossing are reloaded from it. A change that disagrees with the
+    // prediction means that the clocks restarted in another slot.
+    logic       crossing_change;
+    logic       phase_match;
+    logic       phase_error;
+    logic [1:0] slot;
+    logic [8:0] crossing;
+    logic [1:0] slot_next;
+    logic [8:0] crossing_next;
+    logic       phase_known;
+
+    assign crossing_change = sampling_primed[1] && (sampled_crossing[0] != previous_toggle);
+    assign phase_match     = (slot == 2'd1) && (crossing == sampled_crossing);
+    assign phase_error     = crossing_change && phase_known && !phase_match;
+
+    always_comb begin
+        if (crossing_change) begin
+            slot_next     = 2'd2;
+            crossing_next = sampled_crossing;
+        end else if (slot == 2'd2) begin
+            slot_next     = 2'd0;
+            crossing_next = crossing + 9'd1;
+        end else begin
+            slot_next     = slot + 2'd1;
+            crossing_next = crossing;
+        end
+    end
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot        <= 2'd0;
+            crossing    <= 9'd0;
+            phase_known <= 1'b0;
+        end else begin
+            slot        <= slot_next;
+            crossing    <= crossing_next;
+            phase_known <= phase_known | crossing_change;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Latency terms
+    // ------------------------------------------------------------------------
+    // A window that starts more than 511 - L - 2 crossings after its accept
+    // could read its oldest row after the write of the crossing 512 later.
+    logic [8:0] latency_plus_one;
+    logic [8:0] latency_minus_two;
+    logic [8:0] latency_plus_three;
+    logic [8:0] expiry_limit;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            latency_plus_one   <= 9'd0;
+            latency_minus_two  <= 9'd0;
+            latency_plus_three <= 9'd0;
+            expiry_limit       <= 9'd0;
+        end else begin
+            latency_plus_one   <= latency + 9'd1;
+            latency_minus_two  <= latency - 9'd2;
+            latency_plus_three <= latency + 9'd3;
+            expiry_limit       <= 9'd509 - latency;
+        end
+    end
+
+    // ========================================================================
+    // Written rows
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Written count
+    // ------------------------------------------------------------------------
+    // Counts the edge rows written since the core reset whose whole pipeline
+    // ran with a known phase. The edge row of crossing t is written with the
+    // sample of t+4, so four sample flags are in flight. edge_reference is the
+    // last edge row written plus L + 1, so that an accept's age of its oldest
+    // row a - L - 1 takes one subtraction.
+    logic       sample_next;
+    logic [3:0] clean_history;
+    logic [9:0] written_count;
+    logic [8:0] edge_reference;
+    logic       second_error;
+
+    assign sample_next = (slot_next == 2'd0);
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            clean_history  <= 4'd0;
+            written_count  <= 10'd0;
+            edge_reference <= 9'd0;
+        end else if (second_error) begin
+            written_count  <= 10'd0;
+        end else if (sample_next) begin
+            clean_history  <= {clean_history[2:0], phase_known};
+            edge_reference <= crossing + latency_minus_two;
+            if (!clean_history[3]) begin
+                written_count <= 10'd0;
+            end else if (written_count != WRITTEN_LIMIT) begin
+                written_count <= written_count + 10'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Restart zone
+    // ------------------------------------------------------------------------
+    // After a restart in another slot the rows t-5 to t around the restart
+    // crossing t may hold hits latched in the wrong slot. Every row up to t-6
+    // was complete before the stop, and the schedule is right again from
+    // slot 2 of t. The zone is kept until no window can reach it. A second
+    // restart within that time drops every older row instead. zone_reference
+    // is t + 2 + L + 1, for the same single subtraction as edge_reference.
+    logic [8:0] zone_reference;
+    logic [8:0] zone_age;
+    logic       zone_active;
+
+    assign zone_active  = (zone_age != ZONE_RETIRE);
+    assign second_error = phase_error && zone_active;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            zone_reference <= 9'd0;
+            zone_age       <= ZONE_RETIRE;
+        end else if (phase_error) begin
+            zone_reference <= sampled_crossing + latency_plus_three;
+            zone_age       <= 9'd0;
+        end else if (sample_next && zone_active) begin
+            zone_age       <= zone_age + 9'd1;
+        end
+    end
+
+    // ========================================================================
+    // Header queue
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Accept capture
+    // ------------------------------------------------------------------------
+    // Both ages count from the oldest window row a - L - 1, one to the last
+    // edge row written and one to the end of the restart zone.
+    logic [8:0]  oldest_age;
+    logic [8:0]  zone_distance;
+    logic        rows_unwritten;
+    logic        incoming_valid;
+    logic        incoming_stale;
+    logic [8:0]  incoming_crossing;
+    logic [11:0] incoming_l0id;
+    logic [11:0] incoming_bcid;
+
+    assign oldest_age     = edge_reference - sampled_accept_crossing;
+    assign zone_distance  = zone_reference - sampled_accept_crossing;
+    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd7));
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            incoming_valid    <= 1'b0;
+            incoming_stale    <= 1'b0;
+            incoming_crossing <= 9'd0;
+            incoming_l0id     <= 12'd0;
+            incoming_bcid     <= 12'd0;
+        end else begin
+            incoming_valid <= crossing_change && sampled_accept;
+            if (crossing_change) begin
+                incoming_stale    <= rows_unwritten;
+                incoming_crossing <= sampled_accept_crossing;
+                incoming_l0id     <= sampled_l0id;
+                incoming_bcid     <= sampled_bcid;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry flags
+    // ------------------------------------------------------------------------
+    logic       flag_window_full;
+    logic       header_full;
+    logic       push;
+    logic       push_window;
+    logic       lose;
+
+    logic [4:0] window_count;
+    logic [4:0] header_total;
+
+    assign flag_window_full = (window_count == 5'(WINDOW_DEPTH));
+    assign header_full      = (header_total == 5'(HEADER_DEPTH));
+    assign push             = incoming_valid && !header_full;
+    assign push_window      = push && !incoming_stale && !flag_window_full;
+    assign lose             = incoming_valid && header_full;
+
+    // ------------------------------------------------------------------------
+    // Header entries
+    // ------------------------------------------------------------------------
+    logic [11:0] entry_l0id     [HEADER_DEPTH];
+    logic [11:0] entry_bcid     [HEADER_DEPTH];
+    logic [2:0]  entry_lost     [HEADER_DEPTH];
+    logic [2:0]  entry_flags    [HEADER_DEPTH];
+    logic        entry_windowed [HEADER_DEPTH];
+    logic        entry_ready    [HEADER_DEPTH];
+
+    logic [3:0]  header_head;
+    logic [3:0]  header_tail;
+    logic [4:0]  header_stored;
+    logic        pop_header;
+    logic        handover;
+
+    logic        window_start;
+    logic        window_retire;
+    logic [3:0]  head_index;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+                entry_l0id[entry]     <= 12'd0;
+                entry_bcid[entry]     <= 12'd0;
+                entry_lost[entry]     <= 3'd0;
+                entry_flags[entry]    <= 3'd0;
+                entry_windowed[entry] <= 1'b0;
+                entry_ready[entry]    <= 1'b0;
+            end
+        end else begin
+            for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
+                if (push && (header_tail == 4'(entry))) begin
+                    entry_l0id[entry]     <= incoming_l0id;
+                    entry_bcid[entry]     <= incoming_bcid;
+                    entry_lost[entry]     <= lost_count;
+                    entry_flags[entry]    <= {1'b0, flag_window_full, incoming_stale};
+                    entry_windowed[entry] <= push_window;
+                    entry_ready[entry]    <= !push_window;
+                end
+                if (window_start && (head_index == 4'(entry))) begin
+                    entry_ready[entry] <= 1'b1;
+                end
+                if (window_retire && (head_index == 4'(entry))) begin
+                    entry_flags[entry][2] <= 1'b1;
+                    entry_windowed[entry] <= 1'b0;
+                    entry_ready[entry]    <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Queue pointers and lost count
+    // ------------------------------------------------------------------------
+    assign pop_header = (header_stored != 5'd0) && entry_ready[header_head] && (!hdr_valid || hdr_ready);
+    assign handover   = hdr_valid && hdr_ready;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            header_head   <= 4'd0;
+            header_tail   <= 4'd0;
+            header_stored <= 5'd0;
+            header_total  <= 5'd0;
+            lost_count    <= 3'd0;
+        end else begin
+            if (push) begin
+                header_tail <= header_tail + 4'd1;
+            end
+            if (pop_header) begin
+                header_head <= header_head + 4'd1;
+            end
+            header_stored <= header_stored + 5'(push) - 5'(pop_header);
+            header_total  <= header_total + 5'(push) - 5'(handover);
+            if (push) begin
+                lost_count <= 3'd0;
+            end else if (lose && (lost_count != 3'd7)) begin
+                lost_count <= lost_count + 3'd1;
+            end
+        end
+    end
+
+    assign queue_level = header_total;
+
+    // ------------------------------------------------------------------------
+    // Handover register
+    // ------------------------------------------------------------------------
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            hdr_valid <= 1'b0;
+            hdr_data  <= 31'd0;
+        end else if (pop_header) begin
+            hdr_valid <= 1'b1;
+            hdr_data  <= {entry_windowed[header_head], entry_flags[header_head], entry_lost[header_head],
+                          entry_l0id[header_head], entry_bcid[header_head]};
+        end else if (handover) begin
+            hdr_valid <= 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Window queue
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Window entries
+    // ------------------------------------------------------------------------
+    logic [8:0] window_crossing [WINDOW_DEPTH];
+    logic [3:0] window_index    [WINDOW_DEPTH];
+    logic [2:0] window_head;
+    logic [2:0] window_tail;
+    logic       window_pop;
+
+    assign window_pop = window_start || window_retire;
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+                window_crossing[entry] <= 9'd0;
+                window_index[entry]    <= 4'd0;
+            end
+            window_head  <= 3'd0;
+            window_tail  <= 3'd0;
+            window_count <= 5'd0;
+        end else begin
+            if (push_window) begin
+                window_crossing[window_tail] <= incoming_crossing;
+                window_index[window_tail]    <= header_tail;
+                window_tail                  <= window_tail + 3'd1;
+            end
+            if (window_pop) begin
+                window_head <= window_head + 3'd1;
+            end
+            window_count <= window_count + 5'(push_window) - 5'(window_pop);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Head terms
+    // ------------------------------------------------------------------------
+    // Registered one cycle ahead of their use, so the head is not valid in the
+    // cycle after a pop or a push into an empty queue.
+    logic       head_valid;
+    logic       head_expired;
+    logic [8:0] head_base;
+    logic [8:0] head_age;
+
+    assign head_age = crossing - window_crossing[window_head];
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid   <= 1'b0;
+            head_expired <= 1'b0;
+            head_base    <= 9'd0;
+            head_index   <= 4'd0;
+        end else begin
+            head_valid   <= (window_count != 5'd0) && !window_pop;
+            head_expired <= head_age > expiry_limit;
+            head_base    <= window_crossing[window_head] - latency_plus_one;
+            head_index   <= window_index[window_head];
+        end
+    end
+
+    // ========================================================================
+    // Ring commands
+    // ========================================================================
+
+    // ------------------------------------------------------------------------
+    // Window start
+    // ------------------------------------------------------------------------
+    // win_free is registered here, so the gap counts from its sample and the
+    // first read comes 13 cycles after the last read of the previous window.
+    logic       all_free;
+    logic       reading;
+    logic [1:0] read_index;
+    logic [8:0] read_row;
+    logic [3:0] gap_count;
+    logic       window_select;
+    logic       read_next;
+    logic       last_read;
+
+    assign window_start  = head_valid && !head_expired && !reading && (gap_count == 4'd0) && all_free && !sample_next;
+    assign window_retire = head_valid && head_expired;
+    assign read_next     = window_start || (reading && !sample_next);
+    assign last_read     = reading && !sample_next && (read_index == 2'd2);
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            all_free      <= 1'b0;
+            reading       <= 1'b0;
+            read_index    <= 2'd0;
+            read_row      <= 9'd0;
+            gap_count     <= 4'd0;
+            window_select <= 1'b0;
+        end else begin
+            all_free <= &win_free;
+            if (window_start) begin
+                reading    <= 1'b1;
+                read_index <= 2'd1;
+                read_row   <= head_base + 9'd1;
+            end else if (last_read) begin
+                reading       <= 1'b0;
+                window_select <= ~window_select;
+            end else if (read_next) begin
+                read_index <= read_index + 2'd1;
+                read_row   <= read_row + 9'd1;
+            end
+            if (last_read) begin
+                gap_count <= WINDOW_GAP;
+            end else if (gap_count != 4'd0) begin
+                gap_count <= gap_count - 4'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Command outputs
+    // ------------------------------------------------------------------------
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_sample        <= 1'b0;
+            ring_write         <= 1'b0;
+            ring_read          <= 1'b0;
+            ring_row           <= 9'd0;
+            ring_window_row    <= 2'd0;
+            ring_window_select <= 1'b0;
+        end else begin
+            ring_sample        <= sample_next;
+            ring_write         <= sample_next;
+            ring_read          <= read_next;
+            ring_window_select <= window_select;
+            if (sample_next) begin
+                ring_row        <= crossing - 9'd1;
+                ring_window_row <= 2'd0;
+            end else if (window_start) begin
+                ring_row        <= head_base;
+                ring_window_row <= 2'd0;
+            end else if (read_next) begin
+                ring_row        <= read_row;
+                ring_window_row <= read_index;
+            end
+        end
+    end
+
+endmodule
