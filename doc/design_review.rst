@@ -1,0 +1,200 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their fixes
+.. ============================================================================
+
+############################
+Nagara-SRC Design Review
+############################
+
+The plan was reviewed before design work began, by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and reset plans, and the design's own
+hazards. Only faults shown by a failing case are listed. Findings D1 to D13
+came from the first review of the plan, and R1 to R6 from a second reading of
+the fixed plan against the same cases.
+
+Each finding is listed in the following table with its failing case, its
+severity, the fix now in the design and the test or run that covers it. Bench
+runs are named as they are selected on the testbench command line. Checks
+marked planned are scripts of the flow that do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Low hits on strips 60 to 70 with the only high hit on 68 (or on 61).
+       With two strips of view past a slice edge, slice 0 sees no seed and
+       drops 60 to 65, or slice 1 drops 66 to 70. The same happens at a chip
+       edge (254 to 258).
+     - high
+     - Each slice reports its own part of a run, a seed carry rippled across
+       the four slices decides the seed for the whole run, and the event
+       builder joins parts at slice edges. At a chip edge the owner reports
+       through the two visible strips, and a part whose seed may lie beyond
+       the view is sent without the seed test.
+     - ``edges``, checked against the reference model
+   * - D2
+     - One accept per 40 crossings with 16 clusters: 9 words and an idle word
+       take 80 nibbles, 998.0 ns, exactly 40 crossings. With RCLK a few ppm
+       slow the backlog never drains and the buffer overflows.
+     - high
+     - Idle words are sent only when no complete event waits, which puts the
+       link at 90% load.
+     - ``workload`` with RCLK 100 ppm slow, no event lost over at least 200
+       events
+   * - D3
+     - Accepts at a, a+2 and a+4. The third window is written into the buffer
+       that the finder is still reading for the first, since the slices
+       cannot hold the sequencer.
+     - high
+     - Each slice returns a registered ``win_free``, and a window read starts
+       only when all four are high.
+     - ``bursts``
+   * - D4
+     - L = 480 and ten accepts back to back. The ninth and tenth windows are
+       read after their rows were overwritten and report another crossing's
+       hits under their own L0ID.
+     - high
+     - An entry older than 511 - L - 2 crossings at its window start becomes
+       a header-only event with the expired flag.
+     - ``bursts`` at L = 480 and L = 8, checked against the reference model
+   * - D5
+     - With the window queue full, header-only events have no storage behind
+       the queued ones, so they are dropped or sent out of order and the L0ID
+       sequence breaks.
+     - high
+     - A 16-entry header queue, of which the oldest 8 may wait for windows,
+       and a saturating lost-accept count in the next header.
+     - ``queue_full`` (RCLK stopped long), checking the L0ID sequence and the
+       lost counts
+   * - D6
+     - A reset of RCLK alone makes the Gray read pointer jump from 650 to 0.
+       The writer may sample a mixed code, and 650 words are sent again. A
+       reset of CCLK alone gives the mirror case.
+     - high
+     - Published pointers on the pad reset trees, moved only at event
+       boundaries. A one-domain reset drops the event being written or sends
+       the event being read again from its header.
+     - ``resets``, each domain alone in mid-traffic with accepts in every
+       crossing after the reset ends, and ``reset_sweep``
+   * - D7
+     - After the pad reset the SCK synchronizer needs two SCK edges with
+       ``spi_csn`` high, but SCK toggles only within frames. The first frame
+       loses two bits or decodes at a wrong address.
+     - high
+     - Frame logic held in reset while ``spi_csn`` is high and released by its
+       falling edge, and a flag from the pad reset that blocks a frame in
+       progress.
+     - ``spi``, a write in the first frame after reset and a reset in
+       mid-frame
+   * - D8
+     - Exchange output at 3.5 ns insertion: 3.5 x 1.05 + 0.58 + 4.34 (30 mA pad
+       at 10 pF) = 8.59 ns against 7.98 ns.
+     - high
+     - BCLK insertion of at most 2.75 ns to the exchange output registers, and
+       30 mA output pads.
+     - slow-corner timing of ``west_out`` and ``east_out`` in the top sign-off,
+       insertion and skew script (planned)
+   * - D9
+     - The CCLK reset bit clears the CCLK half of the SPI handshake, which then
+       sees the pending request again and resets the domain again. Slice masks
+       and AFE thresholds clear while the top still reads back the old values.
+     - medium
+     - Two CCLK trees from one synchronizer, the configuration tree (pad only,
+       with ``cfg_rst_n`` to the slices) and the core tree (pad or reset bit).
+     - ``spi``, the CCLK reset bit written over SPI followed by read-backs of
+       the slice and chip registers
+   * - D10
+     - The 13 outputs drive 10 pF, but the PDK's output pads allow 0.66 to
+       2.63 pF on the pad pin at the slow corner, so the capacitance check
+       fails on all of them.
+     - medium
+     - ``sg13g2_IOPadOut30mA`` for the 13 outputs, with their pad pins checked
+       against the range of the pad's delay tables.
+     - electrical check of the top sign-off
+   * - D11
+     - A flat CCLK skew of 0.6 ns with top flops at up to 3.5 ns means that no
+       slice flop may arrive after 4.1 ns, so a slice tree of 3 ns fails once
+       the top adds 1.5 ns.
+     - medium
+     - Slice flops at most 4.1 ns from the pad, about 2.4 ns of it inside the
+       slice, and top CCLK flops balanced to them.
+     - insertion and skew script on the flat timing (planned), flat timing
+       script (planned)
+   * - D12
+     - Trigger hold: 2.0 ns minimum input delay and 0.12 ns of pad against 2.5
+       to 3.5 ns of BCLK insertion misses by up to 1.6 ns.
+     - medium
+     - About 1.7 ns of hold delay on ``trig_*``, which setup can spare.
+     - fast- and slow-corner hold of ``trig_*`` in the top sign-off
+   * - D13
+     - SPI writes to X and then Y while CCLK is stopped. Y overwrites X's held
+       word, or CCLK restarts while Y shifts in and a mixed address is
+       written, and a read returns stale data. In scan shift a 1 passing
+       through a reset bit clears another chain's synchronizer.
+     - medium
+     - The held word is frozen while a request waits, a new frame is refused
+       with the busy bit, and MISO carries a read-valid bit. The reset bits are
+       gated off by ``test_mode``.
+     - ``clock_stop`` with SPI traffic during each 2,000-crossing stop,
+       ``spi`` with frames refused during a stop, scan shift simulation
+       (planned)
+   * - R1
+     - Gray code does not protect event buffer pointers that jump by a whole
+       event. A jump from 0 to 9 changes three Gray bits, and a sample taken
+       while they change can admit an event over words not yet read.
+     - high
+     - Each pointer is passed as a held binary word with a synchronized
+       request and acknowledge, copied only after the request arrives, with
+       the handshake state on the pad reset trees.
+     - ``rclk_stop``, ``reset_sweep``, clock-domain crossing check of the top
+       sign-off
+   * - R2
+     - A reset of RCLK alone with the buffer empty made the link send stale
+       events. The received copy of the write pointer was cleared to 0 while
+       the published read pointer stayed at 300.
+     - high
+     - The received copy of the other domain's pointer, synchronizer
+       included, is cleared only by the pad reset tree, in RCLK and in CCLK.
+     - ``resets``, RCLK reset alone with the buffer empty
+   * - R3
+     - A reset of RCLK alone, asserted asynchronously, can catch the published
+       read pointer in the middle of an update although the pointer must
+       survive it.
+     - high
+     - The reset request is synchronized into RCLK, the published pointer
+       freezes for one cycle, and the core tree asserts on the next cycle
+       from a register. The CCLK side stops writes and pointer updates in the
+       same way before a CCLK core reset.
+     - ``reset_sweep``, the CCLK and RCLK resets stepped cycle by cycle across
+       an event write, an event read and their pointer transfers
+   * - R4
+     - A long run over the east chip edge gave a word whose first strip
+       wrapped to 0, because the 16-strip split started a word at 256.
+     - high
+     - A split never starts a word at 256 or 257. The word before ends at 254
+       and the last word starts at 255.
+     - ``edges``, runs from 240 and from 241 to 257
+   * - R5
+     - The first SPI frame after a normal power-up reset was ignored, because
+       the blocking flag waited for a rising edge of ``spi_csn``.
+     - medium
+     - The flag is set by the pad reset only while ``spi_csn`` is low and
+       cleared by ``spi_csn`` high.
+     - ``spi``, a frame right after the pad reset and after a pad reset in
+       each cycle following a frame
+   * - R6
+     - Accepts soon after a reset read ring rows that had not been written
+       since that reset and reported their old hits.
+     - high
+     - A count of crossings written since the core reset, saturating at 512.
+       A window that reaches further back gives a header-only event with the
+       not-written flag.
+     - ``resets``, accepts in every crossing after a CCLK core reset and after
+       a pad reset

@@ -1,0 +1,23 @@
+.. ============================================================================
+.. index.rst : Nagara-SRC documentation contents
+.. ============================================================================
+
+########################
+Nagara-SRC Documentation
+########################
+
+Nagara-SRC is a 256-strip dual-threshold strip readout chip in IHP SG13G2. Its
+documents are listed in the following table.
+
+================================  ============================================
+Document                          Content
+================================  ============================================
+Nagara-SRC Specification          function, floorplan, clocking, resets,
+                                  timing budgets and sizes
+Nagara-SRC Interface              ports, registers, word formats, port timing
+                                  and the outcome of concurrent requests
+Nagara-SRC Integration Notes      pads, supplies, AFE views, clocks, start-up,
+                                  hybrid wiring and hand-off views
+Nagara-SRC Design Review          faults found in the plan, their fixes and
+                                  the runs that cover them
+================================  ============================================

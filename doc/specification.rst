@@ -1,0 +1,806 @@
+.. ============================================================================
+.. specification.rst : Nagara-SRC design specification
+.. ============================================================================
+
+########################
+Nagara-SRC Specification
+########################
+
+Nagara-SRC is a 256-strip binary readout chip for silicon strip sensors, built
+in IHP SG13G2. Each strip has a high-threshold and a low-threshold comparator in
+the analog front end (AFE). Every bunch crossing (40.08 MHz) the chip stores
+both hit maps in latency rings. On a level-0 accept it reads a window of three
+crossings, finds the clusters of adjacent low-threshold hits that hold a
+high-threshold seed, and sends them in an event record over a four-bit link.
+
+Ten chips sit edge to edge on a tracker hybrid. Each chip trades the hits of its
+two outermost strips with both neighbor chips every crossing, so that a cluster
+that crosses a chip edge is reported by one chip only.
+
+The ports, registers, word formats and the outcome of every collision of
+requests are given in Nagara-SRC Interface. Pads, supplies and the hand-off
+views are described in Nagara-SRC Integration Notes.
+
+
+1  Organization
+===============
+
+1.1  Levels
+-----------
+
+The chip is built in two levels. The slice is hardened once and placed four
+times. The top holds the slices, the four AFE black boxes, the pad ring and the
+units shared by the whole chip. The levels are listed in the following table.
+
+=============  ================  ================================  ===============
+Level          Module            Instances                         Cell estimate
+=============  ================  ================================  ===============
+slice          ``nagara_slice``  ``u_slice_0`` to ``u_slice_3``    16,000
+top            ``nagara_top``    1                                 10,000
+black box      ``nagara_afe``    ``u_afe_0`` to ``u_afe_3``        none
+=============  ================  ================================  ===============
+
+Slice ``k`` holds chip strips ``64k`` to ``64k+63``, and its local strip ``j``
+is chip strip ``64k + j``. AFE ``k`` lies directly north of slice ``k``.
+
+1.2  Slice units
+----------------
+
+The slice units are listed below in the order in which data flows through them.
+All run on CCLK.
+
+====================  ==========================================================
+Unit                  Function
+====================  ==========================================================
+``hit_capture``       registers the 128 AFE hit bits once per crossing and
+                      applies the high and low masks
+``latency_ring``      two 512 x 64 single-port SRAMs, one write slot and two
+                      read slots per crossing
+``window_buffer``     two three-row windows used in turn, each with two
+                      neighbor strips on either side, and the free flag
+``seed_carry``        decides the seed of runs that cross a slice edge, with
+                      its neighbors
+``cluster_finder``    finds ``CLUSTERS_PER_CYCLE`` clusters per cycle (2, range
+                      1 to 4)
+``cluster_fifo``      32 entries of cluster words and end-of-event markers
+``slice_registers``   masks, AFE threshold codes and slice status
+====================  ==========================================================
+
+1.3  Top units
+--------------
+
+The top units are listed below.
+
+====================  ===========  ===========================================
+Unit                  Clock        Function
+====================  ===========  ===========================================
+``clock_reset``       all          reset synchronizers, reset trees and the
+                                   one-domain reset sequence
+``trigger_decoder``   BCLK         accept and command decoding, crossing
+                                   count, BCID and L0ID
+``ring_sequencer``    CCLK         slot schedule, ring row count, header
+                                   queue and window schedule
+``edge_exchange``     BCLK, CCLK   exchange pad registers, 512 x 16 edge
+                                   ring, neighbor window bits of slices 0
+                                   and 3
+``event_builder``     CCLK         reads the slice FIFOs in order, joins
+                                   parts of runs at slice edges, packs words
+``event_buffer``      CCLK, RCLK   1,024-word event FIFO in two 512 x 32
+                                   two-port SRAMs, pointer handshakes
+``readout_link``      RCLK         nibble serializer, idle words, forwarded
+                                   clock
+``spi_port``          SCK          SPI mode 0 slave and its handshake into
+                                   CCLK
+``config_registers``  CCLK         chip registers, reset bits and the
+                                   configuration bus to the slices
+====================  ===========  ===========================================
+
+1.4  Memories
+-------------
+
+All eleven memories are SRAM macros of the PDK, each behind a wrapper that ties
+the delay inputs high and the BIST inputs inactive. Read data is captured by a
+register placed at the macro's output pins with no logic in between, and the
+macro's clock pin is not later than that register's (section 11.2).
+
+===============  ======================================  =====  ================  =====================
+Memory           Macro                                   Count  Size (µm)         Clock
+===============  ======================================  =====  ================  =====================
+latency ring     ``RM_IHPSG13_1P_512x64_c2_bm_bist``     8      784.48 x 191.34   CCLK
+edge ring        ``RM_IHPSG13_1P_512x16_c2_bm_bist``     1      236.8 x 191.34    CCLK
+event buffer     ``RM_IHPSG13_2P_512x32_c2_bm_bist``     2      685.49 x 219.77   CCLK write, RCLK read
+===============  ======================================  =====  ================  =====================
+
+The two latency rings of a slice are split by strip half. The west ring holds
+strips 0 to 31 and the east ring strips 32 to 63, each strip's high and low bits
+side by side, so that every strip's two bits run straight south from the AFE pin
+to the SRAM pin. Thirty-two strips span 800 µm and one ring is 784.48 µm wide.
+
+
+2  Clocks and Crossing Phase
+============================
+
+2.1  Clocks
+-----------
+
+Every clock enters through a pad. The constraint files name each clock after its
+port. The clocks are listed in the following table.
+
+=========  ===========  ===========  ==========================================
+Clock      Port         Period       Relation
+=========  ===========  ===========  ==========================================
+CCLK       ``cclk``     8.316 ns     core clock, three cycles per crossing
+BCLK       ``bclk``     24.948 ns    synchronous to CCLK at 3:1, rising edges
+                                     within 0.5 ns of a CCLK rising edge
+RCLK       ``rclk``     12.475 ns    asynchronous
+SCK        ``spi_sck``  50 ns min.   asynchronous, toggles only within frames
+forwarded  ``ro_clk``   RCLK         inverted RCLK, sent with ``ro_data``
+=========  ===========  ===========  ==========================================
+
+Paths between BCLK and CCLK are timed as synchronous, with the 0.5 ns alignment
+added to the uncertainty in both directions. RCLK and SCK cross only through
+synchronizers and held words, bounded by a maximum delay.
+
+2.2  Slots
+----------
+
+Each crossing is three CCLK cycles, called slots 0, 1 and 2. Slot 0 is the CCLK
+cycle that begins at a BCLK rising edge. Slot 0 carries the ring write and the
+sampling strobe of every crossing, and slots 1 and 2 carry window reads.
+
+BCLK keeps a free-running 9-bit crossing count on its pad reset tree. The ring
+sequencer samples that count in CCLK every cycle. It sees the count change in
+slot 1 and takes slot and crossing from that cycle, so both are derived again
+in every crossing. The ring row of crossing ``t`` is ``t mod 512``, taken from
+the same count.
+
+2.3  Clock stop
+---------------
+
+The hybrid controller may stop CCLK and BCLK and restart them later, and may
+stop RCLK and SCK on their own. CCLK and BCLK stop and restart together, and
+every BCLK rising edge falls on a CCLK rising edge before and after the stop.
+The stop may fall in any of the three slots. Crossings are counted in BCLK
+cycles, so a stopped interval contains no crossing, and BCID, the ring rows and
+the latency ``L`` count only crossings that were clocked.
+
+When the restart continues the slot count, so that the first CCLK edges after
+it begin the slots that would have followed, nothing is lost. The restart may
+instead begin a crossing in another slot, which leaves one crossing around the
+stop with fewer or more than three CCLK cycles. The ring sequencer then finds
+the BCLK count changing in a cycle other than the one it predicted, and takes
+slot and crossing from BCLK again within one cycle. The rows of the crossings
+around such a restart may have been sampled or written in the wrong slot. Let
+``s`` be the first crossing begun after the restart. Windows whose oldest row
+lies in crossings ``s-5`` to ``s+2`` are sent header-only with flag bit 0
+(section 4.5). A second restart in another slot within 500 crossings of the
+first marks every row written before it as not written.
+
+While CCLK is stopped, RCLK goes on sending the complete events already in the
+event buffer, and the pointer handshakes wait in their held state (section 6.3).
+An SPI request made during the stop waits for CCLK, and later frames are
+refused with the busy bit (section 7).
+
+2.4  Modes
+----------
+
+The chip has two modes. In ``func`` the clocks run at the periods above with
+``test_mode`` low. In ``shift`` every clock pad runs at 50 ns, ``test_mode``
+and ``scan_en`` are high, and the scan chains shift (section 13). There is no
+capture mode in the sign-off set.
+
+
+3  Hit Path and Latency Rings
+=============================
+
+3.1  Sampling
+-------------
+
+The ring sequencer raises its sample strobe in slot 0 of every crossing. Each
+slice registers it and uses it as the enable of its AFE clock gate, so
+``afe_clk`` pulses once per crossing, rising at the CCLK edge that begins
+slot 2. The AFE latches its comparators on that edge and holds the hit bits
+until its next pulse. The slice captures them at the end of slot 2, and the
+masked row is loaded in slot 1 of the next crossing.
+
+3.2  Ring write
+---------------
+
+The write command for the masked row of crossing ``t`` goes out in slot 0 of
+crossing ``t+2``, to row ``t mod 512`` of both latency rings. Row ``r``
+therefore always holds crossing ``r`` (mod 512), and a ring of 512 rows spans
+512 x 24.948 ns = 12.77 µs.
+
+3.3  Edge exchange
+------------------
+
+Slice 0 and slice 3 publish the masked hits of their two outermost strips once
+per crossing, as a nibble. The top registers the nibbles in BCLK and drives them
+to the neighbor chips on ``west_out`` and ``east_out`` with no logic between
+register and pad. The nibbles that the neighbors send arrive on ``west_in`` and
+``east_in`` and are registered at the pad in BCLK.
+
+The edge ring row of crossing ``t`` holds ``{east_out, east_in, west_out,
+west_in}`` of that crossing and is written in slot 0 of crossing ``t+4``, at row
+``t mod 512``. Both chips of a pair follow the same schedule, so a neighbor's
+nibble of crossing ``t`` lands at row ``t`` and a strip's own hit and both
+neighbors' edge hits are in the rings within 4 crossings, one less than the
+specification's limit of 5.
+
+3.4  Latency
+------------
+
+The level-0 latency ``L`` is programmable from 8 to 480 crossings. An accept
+in crossing ``a`` selects rows ``a-L-1``, ``a-L`` and ``a-L+1``. At ``L = 8``
+the newest of them, ``a-7``, is in the edge ring from crossing ``a-3``, so no
+window row is read before it is written.
+
+
+4  Trigger and Window Scheduling
+================================
+
+4.1  Accepts and commands
+-------------------------
+
+The trigger decoder registers ``trig_l0a`` and ``trig_cmd`` at the pad in BCLK.
+An accept in crossing ``a`` takes the crossing number ``a``, the L0ID and the
+BCID and passes them to the ring sequencer. L0ID counts every accept that
+reaches the decoder, including those that are later lost, so a gap in the L0ID
+sequence of the records shows lost accepts. The command formats are given in Nagara-SRC
+Interface, section 4.
+
+4.2  Header queue
+-----------------
+
+Every accept gets an entry in a 16-entry header queue in the ring sequencer,
+holding its L0ID, BCID, crossing and flags. The oldest 8 entries may also wait
+for a window read. An entry leaves the queue when the event builder takes it,
+which for an entry with a window happens once its window read has started.
+
+The three flags mark an event that is sent as a header only, with no window
+read and no clusters. Any flag set makes the event header-only. The flags are
+listed in the following table.
+
+====  ==================  ==================================================
+Bit   Name                Set when
+====  ==================  ==================================================
+2     expired             the oldest window row would be overwritten before
+                          the window read could end (section 4.4)
+1     window queue full   the accept arrived while 8 entries waited for a
+                          window
+0     not written         the oldest window row has not been written since
+                          the CCLK core reset (section 4.5)
+====  ==================  ==================================================
+
+An accept that finds all 16 entries occupied is lost. A 3-bit count of lost
+accepts, saturating at 7, is placed in the header of the next accept that gets
+an entry, and then cleared. Every accept therefore appears either in the L0ID
+sequence of the records or in a lost count.
+
+4.3  Window start
+-----------------
+
+A window is read in three consecutive read slots, rows ``a-L-1``, ``a-L`` and
+``a-L+1`` in that order, into one of the two window buffers of each slice. The
+buffers are used in turn, starting with buffer 0 after the core reset. Each
+slice raises ``win_free`` when the buffer that the next window will use is free
+again.
+
+The sequencer starts a window only when all four ``win_free`` flags are high,
+and its first read comes at least 13 CCLK cycles after the last read of the
+previous window. The gap lets ``win_free`` settle after the last read, and it
+keeps the neighbor window bits stable while the slices sample them and ripple
+the seed carry (section 5.3).
+
+4.4  Expiry
+-----------
+
+Row ``a-L-1`` is overwritten in the crossing in which row ``a-L+511`` is
+written, which is crossing ``a-L+513``. A window whose read starts in crossing
+``c`` ends in crossing ``c+1`` at the latest, so the exact bound is
+``c - a <= 511 - L``. An entry at the head of the window queue is marked
+expired as soon as more than ``511 - L - 2`` crossings have passed since its
+accept (``c - a > 509 - L``), and is sent header-only. The two crossings of
+margin cover the registered compare and the read pipeline. At ``L = 480`` an
+entry may wait 29 crossings for its window.
+
+4.5  Rows not written since reset
+---------------------------------
+
+The ring sequencer counts the crossings whose edge ring row has been written
+since the CCLK core reset with the slot known all the way through the
+pipeline, saturating at 512. Counting starts about five crossings after the
+reset. Each accept is checked when it enters the queue. If its oldest window
+row lies further back than the count, the window would read rows from before
+the reset, and the event is sent header-only with flag bit 0. The same flag
+marks windows near a restart in another slot (section 2.3).
+
+
+5  Clusters
+===========
+
+5.1  Runs and seeds
+-------------------
+
+For each strip, after masking, ``L`` is the OR of its low-threshold bits over
+the three window rows and ``H`` the OR of its high-threshold bits. A run is a
+maximal set of adjacent strips with ``L = 1``. A strip with ``H = 1`` inside the
+run is a seed. A run is reported when it holds a seed or when it is open-ended
+at a chip edge (section 5.2).
+
+5.2  Chip edges
+---------------
+
+Strips are numbered chip-wide from 0 to 255. The west neighbor's two visible
+strips are numbered -1 (adjacent) and -2, and the east neighbor's 256
+(adjacent) and 257. A run belongs to the chip that holds its first strip, and
+the rules at the two edges follow from that.
+
+A run whose first strip lies in 0 to 255 belongs to this chip. Its visible part
+may reach strips 256 and 257. It is reported when a seed is seen in its visible
+strips, or when it covers strip 257, because its seed may then lie beyond the
+view.
+
+A run that starts at -1 or -2 belongs to the west neighbor, which reports it in
+its strips up to its 257 (this chip's strip 1). This chip sends nothing of it
+in strips 0 and 1. If the run also covers strip 2, this chip reports the part
+from strip 2 on. That part is reported when a seed is seen anywhere in the
+visible run, strips -2 and -1 included, or when the run covers strip -2, since
+the seed may then lie beyond the view. A run that starts at 256 or 257 belongs
+to the east neighbor and is not reported.
+
+A word whose part may lack a seed is sent without the seed test, with bits 3:1
+showing the seeds that it does hold. The receiver of the hybrid's data joins the
+words of a run across chips by their continuation bits and drops a joined run
+that holds no seed.
+
+5.3  Slice parts and seed carry
+-------------------------------
+
+Each slice reports the part of every reported run that lies in its own 64
+strips. Slice 3 also covers strips 256 and 257, and slice 0 applies the
+west-edge rule of section 5.2. Whether a run that crosses a slice edge holds a
+seed is decided over the whole run. Each slice passes a seed-carry bit to both
+neighbors with its window edge bits, and the carry ripples across all four
+slices in a fixed number of cycles before the finders start, the same in every
+slice. At the chip edges the top drives the carry inputs of slices 0 and 3 low
+and their window edge bits from the edge ring.
+
+5.4  Cluster words
+------------------
+
+A slice splits each part into words of at most 16 strips, counted from the
+part's first strip. The word format is given in Nagara-SRC Interface,
+section 6.2. Every word but the last of a part has its continuation bit set.
+The last word of a part has it set only when the run goes on past the slice's
+last strip (strip 257 for slice 3).
+
+Near the east chip edge a split never starts a word at strip 256 or 257,
+because the 8-bit first-strip field cannot hold them. Where the 16-strip
+count would start a word there, the word before ends at strip 254 and the last
+word starts at strip 255. For example a run over strips 240 to 257 is sent as
+240 to 254 and 255 to 257.
+
+A word that ends at strip 257 always has its continuation bit set, since the
+run may go on beyond the view. The east neighbor sends any such rest from its
+strip 2 on. Words leave a slice
+in ascending strip order, and a marker entry ends the slice's part of the event.
+
+5.5  Joins at slice edges
+-------------------------
+
+The event builder reads one event from each slice FIFO, slice 0 first. Where
+slice ``k``'s last word has its continuation bit set and ends at strip
+``64k+63``, slice ``k+1``'s first word starts at ``64(k+1)``, and their widths
+add up to 16 or less, the two become one word. It takes the first strip of the
+first word, the sum of the widths, the OR of bits 3:1 and the continuation bit
+of the second. In every other case both words are sent as they are. A run
+inside the chip is thus reported once, and as one word where it fits in 16
+strips.
+
+
+6  Events
+=========
+
+6.1  Event record
+-----------------
+
+An event record is one header word followed by the cluster words, two to a
+32-bit word, the first in the upper half. An odd count is padded with a zero
+half word. The cluster count in the header counts cluster words after joins, so
+the record of ``n`` clusters is ``1 + ceil(n/2)`` words long. The header format
+is given in Nagara-SRC Interface, section 6.1.
+
+6.2  Event buffer
+-----------------
+
+Records are written in CCLK into a 1,024-word FIFO made of two 512 x 32
+two-port SRAMs, even addresses in one and odd addresses in the other, and read
+in RCLK. The header slot is reserved when an event starts and written when the
+event ends and its count is known. The writer stops taking words while fewer
+than four words are free, so that the commands already on their way can still
+land. Back-pressure then stops the event builder, the slice FIFOs fill, the
+finders stall, ``win_free`` stays low and windows wait in the header queue,
+where they may expire (section 4.4) or fill the queue (section 4.2).
+
+6.3  Pointer handshakes
+-----------------------
+
+The writer publishes its pointer to RCLK only when an event is complete, and
+the reader publishes its pointer to CCLK only when the last nibble of an event
+has left the link. A published pointer therefore always lies on an event
+boundary. Each is passed as a held binary word with a request toggle and an
+acknowledge toggle, each through a two-flop synchronizer. The receiving side
+copies the held word only after the request has arrived, and the held word does
+not change until the acknowledge has returned. Gray code is not used, because
+a pointer jumps by a whole event at a time.
+
+The published pointers, the held words, the request and acknowledge registers,
+their synchronizers and the received copies sit on the pad reset trees of their
+domains. A reset of one domain alone therefore never clears a pointer that the
+other domain still holds (section 8.2).
+
+6.4  Link framing
+-----------------
+
+The link sends one 32-bit word per 8 RCLK cycles as nibbles, most significant
+first. When the buffer holds no complete event it sends the idle word
+``32'h5555_5555``, and at all other times it sends records back to back. A
+record starts with the sync nibble ``4'hA``, which no idle word contains, and
+its length follows from its cluster count, so a receiver frames events from the
+header alone. Idle words fill only the gaps, so the link runs at 90% load at the
+specified rate (section 12.1).
+
+
+7  Configuration
+================
+
+The SPI port is a mode 0 slave with 24-bit frames. Its frame logic runs on SCK
+and is held in reset while ``spi_csn`` is high, so it needs no SCK edges outside
+frames. A complete frame becomes a request, which is passed into CCLK as a held
+word with a request and acknowledge handshake and carried out by the
+configuration registers. Slice registers are reached over the configuration bus
+and answer in a fixed number of cycles.
+
+A request that has not yet been carried out keeps its held word frozen. A frame
+that arrives while the previous request still waits for CCLK (for example while
+CCLK is stopped) is refused. Its first MISO bits carry the busy bit, and the
+frame has no effect. Each frame also returns a read-valid bit and the data of
+the last read request that completed, so a read takes two frames, one to
+request it and one to collect it. The frame layout is given in Nagara-SRC
+Interface, section 7.
+
+A flag set by the pad reset while ``spi_csn`` is low, and cleared when
+``spi_csn`` goes high, blocks the frame that was in progress when the pad reset
+ended. A frame that starts after the reset is taken whole, the first one
+included.
+
+
+8  Resets
+=========
+
+8.1  Reset trees
+----------------
+
+The pad ``rst_n`` asserts reset asynchronously in every domain. Each of CCLK,
+BCLK and RCLK releases it through its own two-flop synchronizer, which
+``test_mode`` bypasses. Every domain has a pad tree, driven by the pad alone,
+and a core tree, which also follows that domain's reset bit. The trees and
+what they clear are listed in the following table.
+
+=====  ===============  ======================================================
+Clock  Tree             Contents
+=====  ===============  ======================================================
+CCLK   configuration    chip and slice configuration registers, the CCLK half
+                        of the SPI handshake, the event buffer's committed
+                        write pointer, its handshake, the received read
+                        pointer and the SRAM write port registers
+CCLK   core             slices except their registers, ring sequencer, edge
+                        exchange CCLK side, event builder, event buffer write
+                        address
+BCLK   pad              crossing count, exchange pad registers
+BCLK   core             trigger decoder pad registers, command decoder,
+                        BCID, L0ID and accept output
+RCLK   pad              published read pointer, its handshake, the received
+                        write pointer
+RCLK   core             readout link, event buffer read side
+=====  ===============  ======================================================
+
+Both CCLK trees reach every CCLK flop of the top and of the four slices within
+one cycle, which is checked as recovery in the flat timing. The slices hold no
+reset synchronizer of their own.
+
+8.2  One-domain resets
+----------------------
+
+Each domain can be reset alone through the ``reset_control`` register (bit 0
+CCLK core, bit 1 BCLK, bit 2 RCLK). A bit stays set for 16 CCLK cycles and then
+clears itself. Every bit is gated off by ``test_mode``, so that a scan shift
+through the register resets nothing.
+
+The bit is first registered in CCLK, and for BCLK and RCLK synchronized into
+the domain. It then raises that domain's freeze for one cycle, in which the
+published pointers, held words and handshakes stop moving, and the core tree
+asserts on the next cycle from a register. Assertion is therefore synchronous,
+and nothing that must survive the reset is caught by an asynchronous edge.
+Release follows the same path when the bit clears.
+
+A one-domain reset does the following:
+
+* CCLK core. The header queue, the windows, the slice FIFOs and the event being
+  built are dropped, and the lost count and written-crossing count restart at
+  0. The event being written into the buffer is dropped and its words are
+  overwritten later, since the write address reloads from the committed
+  pointer. Complete events stay in the buffer and are sent. Accepts that were
+  queued or that arrive during the reset produce no record and show only as a
+  gap in L0ID. Configuration registers, masks and thresholds keep their
+  values, and the SPI handshake is not disturbed. The exchange pads keep
+  running and send no hits while the slices are in reset.
+
+* BCLK. The trigger decoder clears its pad registers, its command decoder and
+  BCID and L0ID, which restart at 0. An accept in the cycle before the reset or
+  during it is not passed on. The crossing count and the exchange pad registers
+  run on, so ring rows, slots and the neighbors' streams are not disturbed.
+
+* RCLK. The link restarts with idle words, and the record that was being sent
+  is sent again from its header, because the read address reloads from the
+  published read pointer. A receiver therefore sees the cut record followed by
+  the same record whole. The published read pointer and both handshakes are
+  untouched.
+
+8.3  Minimum lengths
+--------------------
+
+The pad ``rst_n`` must stay low for at least 100 ns with CCLK, BCLK and RCLK
+running. Where a clock starts later, ``rst_n`` is held low until it runs.
+Assertion needs no clock edge, and 100 ns is far longer than the reset trees'
+insertion and the flops' minimum reset pulse. The clocks must run because the
+latch in each ``afe_clk`` gate has no reset and loads its cleared enable only
+through CCLK. The pad tree of each domain leaves reset on the second rising
+edge of the domain's own clock after ``rst_n`` rises, and the core tree one
+edge later.
+
+A reset bit acts for 16 CCLK cycles (133 ns). The CCLK core reset then lasts
+16 CCLK cycles, and the BCLK and RCLK core resets last 5 or 6 BCLK cycles and
+10 or 11 RCLK cycles. Every flop clears directly, so one cycle of each clock
+would do, and the 16 cycles leave several cycles of margin in the slowest
+domain. The domain's clock must run while the bit is set, because a bit that
+its synchronizer never samples has no effect.
+
+
+9  Floorplan
+============
+
+9.1  Die
+--------
+
+The die is about 6.9 x 1.6 mm. The four AFEs, 1,600 x 400 µm each with their own
+analog supply, are placed flush with the north (sensor) edge at a pitch of
+1,630 µm, so the channels between them, and between the slices below them, are
+30 µm wide, within the specification's 40 µm. Each slice is 1,600 µm wide and
+lies directly south of its AFE. The top region runs the full width between the
+slices and the south pad row.
+
+The main dimensions are derived in the following table.
+
+==========================  =================================  ==========
+Dimension                   Derivation                         Value
+==========================  =================================  ==========
+slice row width             3 x 1,630 + 1,600                  6,490 µm
+die width                   6,490 + 2 x 180 (side pads)        about 6.9 mm
+slice height                (300,200 + 16,000 x 14.5) /        640 µm
+                            (0.52 x 1,600)
+die height                  400 + 640 + 380 (top) + 180        about 1.6 mm
+pad sites per side          (1,600 - 180) / 80                 17
+pad sites on the south      (6,900 - 2 x 180) / 80             81
+==========================  =================================  ==========
+
+The slice height follows from the 52% utilization target, counting standard
+cells and SRAMs over the slice area. The two latency rings take 300,200 µm².
+The 640 µm figure assumes the estimate of 16,000 cells at an average of
+14.5 µm² and is set again from the synthesized area at the first floorplan.
+
+9.2  Slice
+----------
+
+The two latency rings sit flush with the slice's south edge, mirrored about the
+x axis so that their pins face north into the logic. The west ring lies at
+x = 0 and the east ring at x = 815.52 µm, which leaves a 31.04 µm gap at the
+centre for the south ports and the CCLK entry. Hit capture lies along the north
+edge under the AFE pins, where strip ``k``'s pins sit at x = 12.5 + 25k µm. The
+window buffer, cluster finder and FIFO fill the band between capture and the
+rings. Neighbor ports sit on the west and east edges and cross the 30 µm
+channels on horizontal layers.
+
+9.3  Pads
+---------
+
+Pads (80 x 180 µm) stand on the west, south and east sides only, with corner
+cells at the south-west and south-east. The exchange pads and their registers
+are on the west and east sides, and the AFE analog supply pads at the north
+ends of those sides. The event buffer pair and the readout pads lie south of
+the centre, the edge ring at the centre of the top region, and the trigger,
+SPI, clock and test pads on the south side near the units that they feed.
+
+9.4  Routing layers and supply
+------------------------------
+
+Slices route signals on Metal1 to Metal5, with their supply grid on Metal5 and
+TopMetal1 and their supply pins on TopMetal1. The top routes signals up to
+TopMetal1 and uses TopMetal2 for supply only. Metal5 stripes cross the SRAMs'
+Metal4 supply pins. TopMetal2 lines wider than 5 µm keep 5 µm apart where they
+run side by side for more than 50 µm, straps and rings included.
+
+The specification's static IR-drop limit of 3% is shared between the levels,
+since their drops add. The top grid may drop 2% to the slice supply pins and a
+slice 1% inside.
+
+
+10  Clock Tree
+==============
+
+CCLK enters at the south centre and reaches the four slice ``cclk`` pins through
+a balanced top tree. Top CCLK flops are balanced to the slice flops, arriving
+no earlier than the latest slice flop less 0.6 ns and no later than 3.5 ns.
+BCLK fans out from the south centre to the trigger decoder and along a trunk to
+the exchange registers at both side edges. RCLK and SCK have small trees near
+their pads. ``ro_clk`` is RCLK inverted once and driven to its pad with nothing
+else on the path.
+
+The AFE clock is a clock gate inside each slice, the PDK's gate with a test
+enable, opened by ``test_mode`` for scan. Insertion, skew and utilization across
+both levels are measured by the project's own scripts, because the sign-off
+figures cover the registers of one level only.
+
+
+11  Timing Budgets
+==================
+
+Timing is closed at the slow corner (1.08 V, 125 °C) with 5% on-chip variation,
+and hold also at the fast corner. Setup uncertainty is 3% of each period and
+hold uncertainty 50 ps.
+
+11.1  Cycle
+-----------
+
+The CCLK period of 8.316 ns less 3% (0.25 ns) leaves 8.066 ns per cycle. BCLK
+leaves 24.948 - 0.75 = 24.20 ns and RCLK 12.475 - 0.375 = 12.10 ns.
+
+11.2  SRAM read
+---------------
+
+The slowest of the three macros is the two-port 512 x 32, whose slow-corner
+clock-to-output is 6.56 ns with a sharp clock and a register at its pin.
+Derated by 5% this is 6.89 ns, which leaves 8.066 - 6.89 = 1.18 ns for the wire,
+the capture register's setup and any clock skew between macro and register.
+For this reason the capture register sits at the macro's pins with no logic in
+front of it, and the macro's clock pin must not arrive later than the
+register's.
+
+11.3  Edge exchange
+-------------------
+
+The exchange ports have 65% of the BCLK period as input and output delay, to
+absorb the clock skew across the hybrid. The output path is derived below.
+
+=========================================  ==============
+Item                                       Time
+=========================================  ==============
+BCLK period                                24.948 ns
+output delay, 65%                          16.216 ns
+left for the chip                          8.732 ns
+less setup uncertainty                     7.98 ns
+30 mA output pad at 10 pF, 5% derated      4.34 ns
+register clock-to-output, 5% derated       0.58 ns
+left for BCLK insertion, derated           3.07 ns
+insertion allowed (3.07 / 1.05)            2.92 ns
+insertion target                           2.75 ns
+=========================================  ==============
+
+The pad figure is the slow-corner delay of ``sg13g2_IOPadOut30mA`` at 10 pF
+with a 0.17 ns input slew (4.13 ns). The 2.75 ns target keeps about 0.18 ns for
+the wire from register to pad. The top's general limit of 3.5 ns would miss by
+0.6 ns, so the exchange output registers get the tighter target. The input side
+has the same 16.216 ns delay and leaves 7.98 ns for the input pad, wire and
+setup.
+
+All 13 outputs that drive 10 pF (``west_out``, ``east_out``, ``ro_data`` and
+``ro_clk``) use the 30 mA pad. Its Liberty limits the pad pin to 2.6 pF at the
+slow corner although its delay tables reach 30 pF, so those pins are checked
+against the tables' range instead of the pin limit.
+
+11.4  Insertion and skew
+------------------------
+
+The specification allows 3.5 ns of insertion to top flops, pad included, 5.9 ns
+to slice flops and 0.6 ns of skew per domain. Skew is taken flat across the top
+and all four slices, so a slice flop may be no later than 3.5 + 0.6 = 4.1 ns
+when a top CCLK flop is at 3.5 ns. The split is shown in the following table.
+
+===============================================  ==========
+Segment                                          Budget
+===============================================  ==========
+CCLK pad to the four slice ``cclk`` pins         1.7 ns
+slice pin to slice flops                         2.4 ns
+slice flops from the pad, at most                4.1 ns
+top CCLK flops                                   latest slice flop - 0.6 ns to 3.5 ns
+BCLK to the exchange output registers            2.75 ns
+BCLK, RCLK and SCK to other top flops            3.5 ns
+skew, every domain, flat                         0.6 ns
+===============================================  ==========
+
+The slice figure of 4.1 ns stays 1.8 ns inside the specification's 5.9 ns.
+
+11.5  Trigger hold
+------------------
+
+The trigger inputs have a 2.0 ns minimum input delay and about 0.12 ns of pad
+delay at the fast corner. Against BCLK insertion of up to 3.5 ns at the decoder
+registers, plus 50 ps of hold uncertainty and the register's hold time, hold
+misses by up to about 1.6 ns. About 1.7 ns of delay is therefore added on the
+``trig_*`` inputs, measured at the fast corner. Setup has the 11 ns maximum
+input delay against a 24.20 ns cycle and keeps more than 10 ns of slack even if
+the added delay doubles at the slow corner.
+
+11.6  Ports
+-----------
+
+The port budgets in ``func`` are given in Nagara-SRC Interface, section 3. In
+``shift`` every clock runs at 50 ns and each scan chain stays within one clock
+domain.
+
+
+12  Throughput and Sizes
+========================
+
+12.1  Link load
+---------------
+
+At the specified rate of one accept per 40 crossings (40 x 24.948 = 997.9 ns)
+with 16 clusters per event, a record is one header and 8 cluster words, 9 words
+or 72 nibbles. At 80.16 MHz that takes 72 x 12.475 = 898.2 ns, 90.0% of the
+accept interval. An idle word after every record would add 8 cycles and make
+it 998.0 ns, exactly 100%, which an RCLK a few ppm slow could never drain.
+Idle words are therefore sent only when no complete event waits. The workload
+run uses an RCLK 100 ppm below nominal, where a record takes 898.3 ns.
+
+12.2  Event buffer depth
+------------------------
+
+The buffer holds 1,024 words, that is 113 records of 9 words. At the specified
+rate it fills in 113 x 997.9 ns, about 113 µs, while RCLK is stopped, after which
+back-pressure reaches the header queue (section 6.2).
+
+12.3  Finder cycles
+-------------------
+
+The most words a slice can emit for one window come from alternating hit and
+empty strips. Slice 3 sees 66 strips of its own part (its 64 and strips 256
+and 257), which give 33 single-strip runs. At 2 clusters per cycle the finder
+needs ``ceil(33 / 2) = 17`` cycles, against 120 CCLK cycles between accepts at
+the specified rate. The 32-entry FIFO is two entries short of that case (33
+words and the marker), and the finder stalls while it is full.
+
+12.4  Window queue
+------------------
+
+A window takes three read slots, 1.5 crossings, and the first read of the next
+may come 13 CCLK cycles after its last read once every slice is free again. Eight windows can
+wait, which covers a burst of accepts while the slices drain. Entries beyond
+the eighth are sent header-only (section 4.2).
+
+
+13  Scan and Test
+=================
+
+Scan flops and their stitching are added to the placed database after the
+floorplan and the first global placement. Each slice has one chain. The chip
+has eight chains. Chains 0 to 3 are the slices' chains, and chains 4 to 7 hold
+the top's CCLK, BCLK, RCLK and SCK flops, so that every chain stays within one
+clock domain and needs no lockup latch. No chain ends on a synchronizer's
+first stage. The clock gates are opened by ``test_mode``, which also bypasses
+the reset synchronizers and gates the reset bits off. Until the chains are
+stitched, ``scan_out`` is driven low.
+
+A scan shift simulation flushes every chain, and a short four-state simulation
+shows that no control output is unknown after reset.
