@@ -22,6 +22,11 @@ module reset_sync (
     end
 
     // Scan shift and test: the pad reset reaches the flops directly
-    assign rst_sync_n = test_mode ? rst_n : stage2;
+    test_mux u_bypass (
+        .test_mode  (test_mode),
+        .functional (stage2),
+        .test       (rst_n),
+        .out        (rst_sync_n)
+    );
 
 endmodule

@@ -74,7 +74,12 @@ module clock_reset (
         end
     end
 
-    assign cclk_core_rst_n = test_mode ? rst_n : cclk_core_q;
+    test_mux u_cclk_core_bypass (
+        .test_mode  (test_mode),
+        .functional (cclk_core_q),
+        .test       (rst_n),
+        .out        (cclk_core_rst_n)
+    );
 
     // ------------------------------------------------------------------------
     // bclk core tree
@@ -102,7 +107,12 @@ module clock_reset (
         end
     end
 
-    assign bclk_core_rst_n = test_mode ? rst_n : bclk_core_q;
+    test_mux u_bclk_core_bypass (
+        .test_mode  (test_mode),
+        .functional (bclk_core_q),
+        .test       (rst_n),
+        .out        (bclk_core_rst_n)
+    );
 
     // ------------------------------------------------------------------------
     // rclk core tree
@@ -130,6 +140,11 @@ module clock_reset (
         end
     end
 
-    assign rclk_core_rst_n = test_mode ? rst_n : rclk_core_q;
+    test_mux u_rclk_core_bypass (
+        .test_mode  (test_mode),
+        .functional (rclk_core_q),
+        .test       (rst_n),
+        .out        (rclk_core_rst_n)
+    );
 
 endmodule
