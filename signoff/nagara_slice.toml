@@ -1,0 +1,121 @@
+# ==============================================================================
+# nagara_slice.toml : sign-off of the slice
+# ==============================================================================
+include = "signoff/nagara_slice.limits.toml"
+design  = "designs/nagara_slice.json"
+
+[files]
+synth = "build/nagara_slice/1_synth.v"
+def   = "build/nagara_slice/final.def"
+gds   = "build/nagara_slice/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/nagara_slice_func.sdc", "constraints/nagara_slice_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nagara_slice_shift.sdc", "constraints/nagara_slice_drivers.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's memories and front end, for the top's testbench that tests the slice
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name  = "nagara_afe"
+model = ["views/afe/nagara_afe_model.sv"]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = ["afe_clk"]
+modes          = ["func"]
+period_ns      = 8.316
+uncertainty_ns = [0.05, 0.25]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the top
+# ------------------------------------------------------------------------------
+# Registered at both ends. The top keeps 60% of the cycle for its long wires
+# and the flat skew.
+[[timing.port]]
+name      = ["ring_*", "cfg_address*", "cfg_write_data*", "cfg_write", "cfg_read", "clu_ready", "scan_in"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["win_free", "cfg_read_data*", "cfg_ack", "clu_data*", "clu_valid", "clu_last",
+              "edge_west_out*", "edge_east_out*", "scan_out"]
+output_pct = [0.0, 60.0]
+
+# Both reset trees start at a register of the top and reach every slice flop
+# within the cycle.
+[[timing.port]]
+name      = ["rst_n", "cfg_rst_n"]
+input_pct = [0.0, 50.0]
+
+# Tied at the top.
+[[timing.port]]
+name      = ["slice_id*"]
+input_pct = [0.0, 10.0]
+
+# Half the cycle on each side of the channel between slices.
+[[timing.port]]
+name      = ["nbr_west_in*", "nbr_east_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["nbr_west_out*", "nbr_east_out*"]
+output_pct = [0.0, 50.0]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the front end (afe_clk)
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["hit_high*", "hit_low*"]
+input_ns = [0.7, 3.0]
+
+[[timing.port]]
+name      = ["afe_threshold_high*", "afe_threshold_low*"]
+output_ns = [-0.3, 1.0]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name   = ["cclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 30.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["nbr_west_in[3]", "nbr_west_in[7]", "nbr_west_in[11]"]
+reason = "the high bit of the second strip west of the slice never decides a report, because a run that reaches that strip is reported for reaching it or by the seed carry"
