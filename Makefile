@@ -1,0 +1,305 @@
+# ==============================================================================
+# Makefile : Nagara-SRC synthesis, layout and checks
+# ==============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS       ?= 4
+PYTHON        ?= python3
+BUILD         := build
+PDK_ROOT      ?= /opt/pdk
+FLOW_HOME     ?= /opt/orfs/flow
+SIGNOFF       ?= signoff
+SIGNOFF_DIR   ?= /opt/signoff
+
+export THREADS PDK_ROOT
+export TMPDIR := /tmp
+
+include tools/tools.mk
+include tools/checks.mk
+
+# ------------------------------------------------------------------------------
+# Kit views
+# ------------------------------------------------------------------------------
+# Sign-off reads the kit through the IHP platform of the open flow, so the
+# layout takes its LEF and cell Liberty from there, and from the kit where the
+# platform has none (the top's SRAMs). SRAM Liberty always comes from the kit,
+# because the platform's copies give the read data pins a capacitance limit
+# of 6.4e-14 pF.
+KIT           := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM      := $(FLOW_HOME)/platforms/ihp-sg13g2
+view           = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/$(3)/$(1)/$(2))
+
+TECH_LEF      := $(call view,lef,sg13g2_tech.lef,sg13g2_stdcell)
+CELL_LEF      := $(call view,lef,sg13g2_stdcell.lef,sg13g2_stdcell)
+CELL_LIB_SLOW := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdcell)
+CELL_LIB_FAST := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
+CELL_LIB_TYP  := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
+RC_FILE       := $(PLATFORM)/setRC.tcl
+RCX_RULES     := $(PLATFORM)/rcx_patterns.rules
+LAYER_MAP     := $(PLATFORM)/sg13g2.map
+CELL_GDS      := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
+sram_gds       = $(call view,gds,$(1).gds,sg13g2_sram)
+sram_lef       = $(call view,lef,$(1).lef,sg13g2_sram)
+sram_lib_slow  = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+sram_lib_fast  = $(KIT)/sg13g2_sram/lib/$(1)_fast_1p32V_m55C.lib
+sram_lib_typ   = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
+
+# The plain clock gate and the bus holder have no use here, and the
+# double-drive reset flop is left out. The top also bars the pads, which the
+# mapper would otherwise take for buffers once their Liberty is read.
+DONT_USE      := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+LEVELS := nagara_slice nagara_top
+STAGES := floorplan place cts route finish
+
+nagara_slice_DESIGN     := designs/nagara_slice.json
+nagara_slice_MACROS     := RM_IHPSG13_1P_512x64_c2_bm_bist
+nagara_slice_BLACKBOXES :=
+nagara_slice_LIBS_SLOW  :=
+nagara_slice_LIBS_FAST  :=
+nagara_slice_LEFS       :=
+nagara_slice_GDS        :=
+nagara_slice_LIBRARY_FILES :=
+nagara_slice_DONT_USE   := $(DONT_USE)
+
+nagara_top_DESIGN       := design.json
+nagara_top_MACROS       := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+nagara_top_PADS         := sg13g2_IOPadIn sg13g2_IOPadOut16mA sg13g2_IOPadOut30mA sg13g2_IOPadAnalog \
+                           sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
+nagara_top_BLACKBOXES   := nagara_slice nagara_afe $(nagara_top_PADS)
+# The slice is a black box at the top, timed and placed from the views of its
+# routed layout, so the top's stages wait for those views.
+nagara_top_LIBS_SLOW    := views/afe/nagara_afe_slow.lib $(BUILD)/nagara_slice/views/nagara_slice_slow.lib
+nagara_top_LIBS_FAST    := views/afe/nagara_afe_fast.lib $(BUILD)/nagara_slice/views/nagara_slice_fast.lib
+nagara_top_LEFS         := views/afe/nagara_afe.lef $(BUILD)/nagara_slice/views/nagara_slice.lef
+nagara_top_GDS          := $(BUILD)/nagara_slice/final.gds
+nagara_top_LIBRARY_FILES := $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
+
+# Views of each level for the layout
+level_lefs      = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(call sram_lef,$(macro))) $($(1)_LEFS)
+level_libs_slow = $(CELL_LIB_SLOW) $($(1)_LIBS_SLOW) $(foreach macro,$($(1)_MACROS),$(call sram_lib_slow,$(macro)))
+level_libs_fast = $(CELL_LIB_FAST) $($(1)_LIBS_FAST) $(foreach macro,$($(1)_MACROS),$(call sram_lib_fast,$(macro)))
+level_libs_typ  = $(CELL_LIB_TYP) $(foreach macro,$($(1)_MACROS),$(call sram_lib_typ,$(macro)))
+
+design_field = $(if $(wildcard $($(1)_DESIGN)),$(shell $(PYTHON) scripts/design_info.py $($(1)_DESIGN) $(2)))
+
+# Stage sources besides the shared library and the level's setup.tcl
+floorplan_SOURCES := floorplan.tcl pdn.tcl scan.tcl
+place_SOURCES     := place.tcl scan.tcl
+cts_SOURCES       := clock.tcl
+route_SOURCES     := route.tcl
+finish_SOURCES    := finish.tcl
+
+floorplan_OUT := 2_floorplan
+place_OUT     := 3_place
+cts_OUT       := 4_cts
+route_OUT     := 5_route
+finish_OUT    := 6_final
+place_PREVIOUS     := floorplan
+cts_PREVIOUS       := place
+route_PREVIOUS     := cts
+finish_PREVIOUS    := route
+
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/run_stage.tcl
+
+.PHONY: FORCE help
+FORCE:
+
+help:
+	@echo "make LEVEL-STAGE            LEVEL: $(LEVELS); STAGE: synth $(STAGES)"
+	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
+	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
+	@echo "make early-LEVEL            sign-off constraint checks before routing"
+	@echo "make ci                     the checks of every landing (.ci/run)"
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+define synth_rules
+$(1)_FILES   = $$(call design_field,$(1),files)
+$(1)_SDC     = $$(call design_field,$(1),sdc)
+$(1)_SYNTH_LIBS = $$(call level_libs_slow,$(1))
+
+$(BUILD)/$(1)/stamps/synth.sha: FORCE $$($(1)_LIBS_SLOW)
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DESIGN) $$($(1)_FILES) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_LIBS_SLOW) \
+	    --setting "libs=$$($(1)_SYNTH_LIBS)" --setting "dont_use=$$($(1)_DONT_USE)" \
+	    --setting "blackboxes=$$($(1)_BLACKBOXES)" --setting "library=$$($(1)_LIBRARY_FILES)"
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/stamps/synth.sha
+	$$(call synthesize,$(1))
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+
+$(BUILD)/$(1)/1_synth.v: export SYNTH_TOP        = $$(call design_field,$(1),top)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_FILES      = $$($(1)_FILES)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_INCLUDES   = $$(call design_field,$(1),inc)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_DEFINES    = $$(call design_field,$(1),defines)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_SDC        = $$($(1)_SDC)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_SDC_DIRS   = $(SIGNOFF_DIR)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_LIBS       = $$($(1)_SYNTH_LIBS)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_TECH_LEF   = $(TECH_LEF)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_DONT_USE   = $$($(1)_DONT_USE)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_BLACKBOXES = $$($(1)_BLACKBOXES)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_LIBRARY_FILES = $$($(1)_LIBRARY_FILES)
+$(BUILD)/$(1)/1_synth.v: export SYNTH_NETLIST    = $(BUILD)/$(1)/1_synth.v
+$(BUILD)/$(1)/1_synth.v: export SYNTH_STAGES     = $(BUILD)/$(1)/synth_stages
+$(BUILD)/$(1)/1_synth.v: export SYNTH_REPORTS    = $(BUILD)/$(1)/reports/synth
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# $(1) level, $(2) stage, $(3) input file of the stage
+define stage_rules
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
+	@$(PYTHON) scripts/stamp.py $$@ $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	    $$(wildcard $$(addprefix flow/$(1)/,$$($(2)_SOURCES))) $$($(1)_SDC) \
+	    $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
+	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
+	    --setting "router=$(ROUTER_RUN)"
+
+$(BUILD)/$(1)/$$($(2)_OUT).odb: $(3) $(BUILD)/$(1)/stamps/$(2).sha
+	mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) TOP="$$(call design_field,$(1),top)" \
+	NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILES="$$($(1)_SDC)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+	LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
+	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/lib/run_stage.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$($(2)_OUT).log
+
+$(1)-$(2): $(BUILD)/$(1)/$$($(2)_OUT).odb
+endef
+
+$(foreach level,$(LEVELS),\
+  $(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/1_synth.v))\
+  $(foreach stage,place cts route finish,\
+    $(eval $(call stage_rules,$(level),$(stage),$(BUILD)/$(level)/$($($(stage)_PREVIOUS)_OUT).odb))))
+
+.PHONY: $(foreach level,$(LEVELS),$(level)-synth $(addprefix $(level)-,$(STAGES)))
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed netlist
+# ------------------------------------------------------------------------------
+nagara_slice_CLOCKS := cclk
+
+equiv-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
+	$(call equivalence,nagara_slice,$(BUILD)/nagara_slice/3_place.v,$(nagara_slice_CLOCKS),\
+	    $(nagara_slice_SYNTH_LIBS),$(nagara_slice_FILES),nagara_slice)
+
+.PHONY: equiv-nagara_slice
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+# The router draws no pictures, so OpenROAD renders the stage's DEF offscreen.
+$(BUILD)/%.png: $(BUILD)/%.odb flow/lib/image.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp DEF=$(BUILD)/$*.def IMAGE=$@ \
+	LEF_FILES="$(call level_lefs,$(firstword $(subst /, ,$*)))" \
+	openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/$*.png.log 2>&1
+
+nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
+nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# KLayout merges the routed DEF with the cells' own layouts. The sign-off
+# configuration reads the final views under the names final.def and final.gds.
+level_gds = $(CELL_GDS) $(foreach macro,$($(1)_MACROS),$(call sram_gds,$(macro))) $($(1)_GDS)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/lib/stream.py
+	DEF=$(BUILD)/$*/6_final.def GDS=$@ LAYER_MAP=$(LAYER_MAP) LEF_FILES="$(call level_lefs,$*)" \
+	CELL_GDS="$(call level_gds,$*)" klayout -zz -r flow/lib/stream.py
+
+$(BUILD)/%/final.def: $(BUILD)/%/6_final.odb
+	cp $(BUILD)/$*/6_final.def $@
+
+$(BUILD)/%/final.gds: $(BUILD)/%/6_final.gds
+	cp $< $@
+
+$(foreach level,$(LEVELS),$(eval $(level)-finish: $(BUILD)/$(level)/final.def $(BUILD)/$(level)/final.gds))
+
+# ------------------------------------------------------------------------------
+# Slice views for the top
+# ------------------------------------------------------------------------------
+# Abstract and timing views of the routed slice, one corner a session, timed
+# from the functional SDC without its driving cells.
+nagara_slice_VIEW_SDC := constraints/nagara_slice_func.sdc
+
+$(BUILD)/nagara_slice/views/nagara_slice_%.lib: $(BUILD)/nagara_slice/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC)
+	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice/views DATABASE=$< \
+	SPEF=$(BUILD)/nagara_slice/6_final.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice/logs/views_$*.log 2>&1
+
+$(BUILD)/nagara_slice/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_slice_slow.lib
+
+nagara_slice-views: $(addprefix $(BUILD)/nagara_slice/views/nagara_slice,_slow.lib _typ.lib _fast.lib .lef)
+
+.PHONY: nagara_slice-views
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+check_floorplan = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(call level_lefs,nagara_slice))
+
+check-floorplan: $(BUILD)/nagara_slice/3_place.odb
+	$(check_floorplan) --def $(BUILD)/nagara_slice/3_place.def --settings flow/nagara_slice/setup.tcl
+
+# The check must fail on a placed slice with a known set of faults, and name each.
+check-floorplan-selftest:
+	mkdir -p $(BUILD)/flow
+	! $(check_floorplan) --def tests/cases/floorplan_bad/slice_bad.def \
+	    --settings tests/cases/floorplan_bad/setup_bad.tcl > $(BUILD)/flow/floorplan_selftest.log
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(BUILD)/flow/floorplan_selftest.log || { echo "not detected: $$fault"; exit 1; }; \
+	done < tests/cases/floorplan_bad/expected.txt
+	@echo "floorplan check selftest: every planted fault detected"
+
+.PHONY: check-floorplan check-floorplan-selftest
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+signoff-quick-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+
+early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
+	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
+
+early-nagara_top: $(BUILD)/nagara_top/1_synth.v
+	$(SIGNOFF) run signoff/nagara_top.toml --early $(BUILD)/nagara_top/1_synth.v
+
+.PHONY: early-nagara_slice early-nagara_top
+
+# ------------------------------------------------------------------------------
+# Project checks after sign-off
+# ------------------------------------------------------------------------------
+include flow/checks.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+# Every step runs, so that one failure hides no other, and the run fails at the
+# end if any step failed.
+CI_STEPS := signoff-quick-nagara_slice signoff-quick-nagara_top nagara_slice-place equiv-nagara_slice \
+            early-nagara_slice early-nagara_top check-floorplan check-floorplan-selftest checks-selftest
+
+ci:
+	failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI FAILED:$$failed"; exit 1; fi; \
+	echo "CI PASSED"
+
+.PHONY: ci

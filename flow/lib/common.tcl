@@ -1,0 +1,328 @@
+# ==============================================================================
+# common.tcl : shared procedures of the layout flow
+# ==============================================================================
+
+set flow_stages   {floorplan 2 place 3 cts 4 route 5 finish 6}
+set stage_scripts {floorplan floorplan.tcl place place.tcl cts clock.tcl route route.tcl finish finish.tcl}
+
+proc env_or {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+proc stage_file {stage suffix} {
+    set index [dict get $::flow_stages $stage]
+    set name [expr {$stage eq "finish" ? "final" : $stage}]
+    return "$::build_dir/${index}_${name}.$suffix"
+}
+
+proc previous_stage {stage} {
+    set names [dict keys $::flow_stages]
+    return [lindex $names [expr {[lsearch -exact $names $stage] - 1}]]
+}
+
+proc flow_error {message} {
+    puts "FLOW ERROR: $message"
+    error $message
+}
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# Make passes the level's LEF and Liberty files, technology LEF first.
+proc read_views {with_lef} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach lib $::env(LIB_FILES_[string toupper $corner]) {
+            read_liberty -corner $corner $lib
+        }
+    }
+    if {$with_lef} {
+        foreach lef $::env(LEF_FILES) { read_lef $lef }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Constraints
+# ------------------------------------------------------------------------------
+# Object queries are wrapped while the SDC is read, so that a name that matches
+# nothing stops the stage instead of leaving a constraint silently unapplied.
+set checked_queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+
+proc read_constraints {} {
+    foreach query $::checked_queries {
+        rename ::$query ::unchecked_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set result [::unchecked_QUERY {*}$args]
+            if {[llength $result] == 0 && [lsearch -exact $args -quiet] < 0} {
+                error "QUERY $args matches nothing"
+            }
+            return $result
+        }]
+    }
+    set status 0
+    foreach sdc [env_or SDC_FILES {}] {
+        set status [catch {read_sdc $sdc} message]
+        if {$status} { break }
+    }
+    foreach query $::checked_queries {
+        rename ::$query {}
+        rename ::unchecked_$query ::$query
+    }
+    if {$status} { flow_error "constraints: $message" }
+    source $::env(RC_FILE)
+}
+
+# An output port that is the source of a generated clock (a forwarded clock)
+# is no data endpoint, so it is taken off the list of unconstrained endpoints.
+proc check_constraints {} {
+    set report $::report_dir/$::stage.check_setup.rpt
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+    set clock_sources {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_sources [get_full_name $source] }
+    }
+    set handle [open $report]
+    set gaps {}
+    set group ""
+    set items {}
+    foreach line [split [read $handle] "\n"] {
+        if {[string trim $line] eq ""} { continue }
+        if {![string match " *" $line]} {
+            if {$group ne "" && ([llength $items] > 0 || ![string match "*unconstrained*" $group])} {
+                lappend gaps "$group [join $items { }]"
+            }
+            set group [string trim $line]
+            set items {}
+        } elseif {[string trim $line] ni $clock_sources} {
+            lappend items [string trim $line]
+        }
+    }
+    if {$group ne "" && ([llength $items] > 0 || ![string match "*unconstrained*" $group])} {
+        lappend gaps "$group [join $items { }]"
+    }
+    close $handle
+    if {[llength $gaps] > 0} {
+        puts [join $gaps "\n"]
+        flow_error "constraints leave gaps, see $report"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Database
+# ------------------------------------------------------------------------------
+proc load_design {} {
+    set_thread_count $::env(THREADS)
+    if {$::stage eq "floorplan"} {
+        read_views 1
+        read_verilog $::env(NETLIST)
+        link_design $::env(TOP)
+    } else {
+        read_views 0
+        read_db [stage_file [previous_stage $::stage] odb]
+    }
+    if {$::stage in {route finish}} { set ::clock_tree_built 1 }
+    read_constraints
+    if {$::stage in {route finish}} { set_propagated_clock [all_clocks] }
+    if {[info exists ::dont_use_cells]} { set_dont_use $::dont_use_cells }
+}
+
+# Extraction drops the router's patches, so a stage that extracts saves first.
+set stage_saved 0
+
+proc save_stage {} {
+    set ::stage_saved 1
+    write_db  [stage_file $::stage odb]
+    write_def [stage_file $::stage def]
+    write_verilog [stage_file $::stage v]
+}
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+proc block_instances {} {
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend blocks $inst }
+    }
+    return $blocks
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [block_instances] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            flow_error "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+            flow_error "macro $name lies outside the die"
+        }
+        lassign [$inst getOrigin] ox oy
+        if {$ox % $grid || $oy % $grid} {
+            flow_error "macro $name is off the manufacturing grid"
+        }
+        foreach {other ox0 oy0 ox1 oy1} $boxes {
+            if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                flow_error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name $x0 $y0 $x1 $y1
+    }
+}
+
+proc check_supplies {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} { continue }
+            if {[$iterm getNet] eq "NULL"} {
+                flow_error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            }
+        }
+    }
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            flow_error "supply net $net: $message"
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Figures
+# ------------------------------------------------------------------------------
+# Each stage appends NAME VALUE lines to reports/STAGE.figures, from which the
+# run records take their figures.
+proc record_figure {name value} {
+    set handle [open $::report_dir/$::stage.figures a]
+    puts $handle [format "%-24s %s" $name $value]
+    close $handle
+    puts [format "FIGURE %-24s %s" $name $value]
+}
+
+proc design_figures {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![$master isFiller]} {
+            incr cells
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+    record_figure cells $cells
+    record_figure cell_area_um2 [format %.0f $cell_area]
+    record_figure macro_area_um2 [format %.0f $macro_area]
+    record_figure core_area_um2 [format %.0f $core_area]
+    record_figure utilization_pct [format %.2f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+}
+
+proc timing_figures {} {
+    set wns [worst_slack -max -corner slow]
+    record_figure wns_slow_ns [format %.3f [expr {min(0.0, $wns)}]]
+    record_figure tns_slow_ns [format %.3f [total_negative_slack -max -corner slow]]
+    record_figure setup_slack_slow_ns [format %.3f $wns]
+    record_figure hold_slack_fast_ns [format %.3f [worst_slack -min -corner fast]]
+}
+
+proc stage_report {} {
+    report_checks -path_delay max -corner slow -group_path_count 10 \
+        -fields {slew cap fanout} -digits 3 > $::report_dir/$::stage.setup_slow.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 \
+        -digits 3 > $::report_dir/$::stage.hold_fast.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators \
+        > $::report_dir/$::stage.limits.rpt
+    report_wns -digits 3
+    report_tns -digits 3
+}
+
+# Density overflow as the placer defines it: the cell area above the target
+# density in each bin, summed and divided by all movable cell area. Blocks
+# take their own area out of a bin.
+proc density_overflow {target bin_size} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set bin [expr {round($bin_size * $units)}]
+    array set blocked {}
+    array set demand {}
+    set movable 0.0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set fixed [[$inst getMaster] isBlock]
+        if {!$fixed} { set movable [expr {$movable + double([$box dx]) * [$box dy]}] }
+        set first_column [expr {([$box xMin] - [$core xMin]) / $bin}]
+        set last_column  [expr {([$box xMax] - 1 - [$core xMin]) / $bin}]
+        set first_row    [expr {([$box yMin] - [$core yMin]) / $bin}]
+        set last_row     [expr {([$box yMax] - 1 - [$core yMin]) / $bin}]
+        for {set column $first_column} {$column <= $last_column} {incr column} {
+            for {set row $first_row} {$row <= $last_row} {incr row} {
+                set x0 [expr {max([$box xMin], [$core xMin] + $column * $bin)}]
+                set x1 [expr {min([$box xMax], [$core xMin] + ($column + 1) * $bin)}]
+                set y0 [expr {max([$box yMin], [$core yMin] + $row * $bin)}]
+                set y1 [expr {min([$box yMax], [$core yMin] + ($row + 1) * $bin)}]
+                set area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+                if {$area <= 0} { continue }
+                if {$fixed} {
+                    set blocked($column,$row) [expr {[info exists blocked($column,$row)] ? $blocked($column,$row) + $area : $area}]
+                } else {
+                    set demand($column,$row) [expr {[info exists demand($column,$row)] ? $demand($column,$row) + $area : $area}]
+                }
+            }
+        }
+    }
+    set excess 0.0
+    foreach key [array names demand] {
+        set taken [expr {[info exists blocked($key)] ? $blocked($key) : 0.0}]
+        set free [expr {max(0.0, double($bin) * $bin - $taken)}]
+        set excess [expr {$excess + max(0.0, $demand($key) - $target * $free)}]
+    }
+    return [expr {$movable > 0 ? $excess / $movable : 0.0}]
+}
+
+# ------------------------------------------------------------------------------
+# Clock figures
+# ------------------------------------------------------------------------------
+proc clock_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc clock_figures {} {
+    set blocks [lmap inst [block_instances] {$inst getName}]
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {[get_full_name [get_cells -of_objects $pin]] in $blocks} { continue }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} { flow_error "no register clock pins found" }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    record_figure clock_latency_max_ns [format %.3f $latest]
+    record_figure clock_latency_min_ns [format %.3f $earliest]
+    record_figure clock_spread_ns [format %.3f [expr {$latest - $earliest}]]
+}
+
+# Overflow of the global route: the sum over the congested gcell edges of the
+# tracks used beyond the adjusted capacity, from the congestion report.
+proc congestion_overflow {report} {
+    set handle [open $report]
+    set overflow 0
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {congestion:(\d+)} $line -> amount]} { incr overflow $amount }
+    }
+    close $handle
+    return $overflow
+}

@@ -1,0 +1,89 @@
+# ==============================================================================
+# setup.tcl : layout settings of the slice
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+set core_width             1600.0
+set target_utilization     0.52
+set ring_master            RM_IHPSG13_1P_512x64*
+set west_ring_x            0.0
+set east_ring_x            815.52
+set ring_orientation       MX
+set ring_halo_x            2.0
+set ring_halo_y            6.0
+set strip_first_x          12.5
+set strip_pitch            25.0
+set strip_count            64
+
+# Growth of the logic over its synthesized area: each flop becomes a scan flop,
+# and the clock tree, port buffers and timing repair added 12% in the routed
+# slice, for which 14% is kept.
+set scan_flop_growth       14.5
+set tree_repair_margin     0.14
+
+# ------------------------------------------------------------------------------
+# Pins and tracks
+# ------------------------------------------------------------------------------
+set track_layers           {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x          0.48
+set track_pitch_y          0.42
+set north_pin_layer        Metal2
+set side_pin_layer         Metal3
+set side_pin_pitch         0.84
+set south_pin_layers       {Metal2 Metal4}
+set south_pin_pitch        0.48
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+set grid_pin_layer         TopMetal1
+set rail_width             0.44
+set core_stripe_width      2.2
+set core_stripe_spacing    8.0
+set core_stripe_pitch      75.6
+set core_stripe_offset     37.0
+set ram_stripe_width       2.0
+set ram_stripe_pitch       10.0
+set ram_stripe_offset      3.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_swap              {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                            sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_band_height       40.0
+set scan_enable_buffer     sg13g2_buf_4
+set scan_enable_fanout     8
+set scan_never_last        {*sync*stage1*}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+set place_density          0.60
+set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size       8
+set cts_cluster_diameter   60
+set cts_buffer_distance    100
+set cts_max_skew           0.15
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+set min_routing_layer      Metal1
+set max_routing_layer      Metal5
+# Metal1 carries the rails and the cell pins, so the global router gets only a
+# fifth of it.
+set layer_adjustments      {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Hold is repaired on estimated wires, which read about 0.03 ns better than
+# the extracted ones here. The margin also covers the SRAM inputs, whose hold
+# times of about 0.3 ns move most with slew.
+set hold_margin            0.1
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
