@@ -10,8 +10,10 @@ The plan was reviewed before design work began, by working concrete cases
 through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and reset plans, and the design's own
 hazards. Only faults shown by a failing case are listed. Findings D1 to D13
-came from the first review of the plan, and R1 to R6 from a second reading of
-the fixed plan against the same cases.
+came from the first review of the plan, R1 to R6 from a second reading of
+the fixed plan against the same cases, and R7 from the review of the design
+as built, after the pointer handshake, the SPI frame guard and the two-chain
+seed carry had changed the plan.
 
 Each finding is listed in the following table with its failing case, its
 severity, the fix now in the design and the test or run that covers it. Bench
@@ -185,8 +187,9 @@ marked planned are scripts of the flow that do not exist yet.
      - The first SPI frame after a normal power-up reset was ignored, because
        the blocking flag waited for a rising edge of ``spi_csn``.
      - medium
-     - The flag is set by the pad reset only while ``spi_csn`` is low and
-       cleared by ``spi_csn`` high.
+     - A frame guard flop is cleared by the pad reset and set by the falling
+       edge of ``spi_csn``. A frame cut by the pad reset stays blocked to its
+       end, and every frame that begins after the reset is taken whole.
      - ``spi``, a frame right after the pad reset and after a pad reset in
        each cycle following a frame
    * - R6
@@ -198,3 +201,15 @@ marked planned are scripts of the flow that do not exist yet.
        not-written flag.
      - ``resets``, accepts in every crossing after a CCLK core reset and after
        a pad reset
+   * - R7
+     - Clocks restarted so that a crossing has one or two CCLK edges: edge
+       ring row ``s-4`` is skipped or filled with the nibble of ``s-3``, and
+       an accept whose window starts at ``s-6`` was sent with no flag,
+       reporting wrong strips at the chip edges. Shown by a directed
+       simulation of the trigger decoder, ring sequencer and edge exchange.
+     - high
+     - The restart zone now flags windows whose oldest row lies in ``s-6``
+       to ``s+2``.
+     - open: ``clock_stop`` restarts with the 3:1 alignment kept, which never
+       enters the zone, and no bench run yet restarts in another slot
+

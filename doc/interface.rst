@@ -464,7 +464,7 @@ is taken normally.
 10.1  Port list
 ---------------
 
-``nagara_slice`` has one parameter, ``CLUSTERS_PER_CYCLE`` (default 2, range 1
+``nagara_slice`` has one parameter, ``CLUSTERS_PER_CYCLE`` (default 4, range 1
 to 4), which is not overridden at the top. Its ports are listed in the
 following table. Every input except ``cclk``, ``rst_n``, ``cfg_rst_n``,
 ``slice_id``, ``test_mode``, ``scan_en`` and ``scan_in`` is registered on

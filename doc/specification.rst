@@ -60,8 +60,8 @@ Unit                  Function
                       neighbor strips on either side, and the free flag
 ``seed_carry``        decides the seed of runs that cross a slice edge, with
                       its neighbors
-``cluster_finder``    finds ``CLUSTERS_PER_CYCLE`` clusters per cycle (2, range
-                      1 to 4)
+``cluster_finder``    finds ``CLUSTERS_PER_CYCLE`` clusters per cycle (4, range
+                      1 to 4, section 12.5)
 ``cluster_fifo``      32 entries of cluster words and end-of-event markers
 ``slice_registers``   masks, AFE threshold codes and slice status
 ====================  ==========================================================
@@ -172,7 +172,7 @@ the BCLK count changing in a cycle other than the one it predicted, and takes
 slot and crossing from BCLK again within one cycle. The rows of the crossings
 around such a restart may have been sampled or written in the wrong slot. Let
 ``s`` be the first crossing begun after the restart. Windows whose oldest row
-lies in crossings ``s-5`` to ``s+2`` are sent header-only with flag bit 0
+lies in crossings ``s-6`` to ``s+2`` are sent header-only with flag bit 0
 (section 4.5). A second restart in another slot within 500 crossings of the
 first marks every row written before it as not written.
 
@@ -776,10 +776,12 @@ back-pressure reaches the header queue (section 6.2).
 
 The most words a slice can emit for one window come from alternating hit and
 empty strips. Slice 3 sees 66 strips of its own part (its 64 and strips 256
-and 257), which give 33 single-strip runs. At 2 clusters per cycle the finder
-needs ``ceil(33 / 2) = 17`` cycles, against 120 CCLK cycles between accepts at
-the specified rate. The 32-entry FIFO is two entries short of that case (33
-words and the marker), and the finder stalls while it is full.
+and 257), which give 33 single-strip runs. At the built setting of 4 clusters
+per cycle the finder needs ``ceil(33 / 4) = 9`` cycles (17 at the planned 2),
+against 120 CCLK cycles between accepts at the specified rate. The 32-entry
+FIFO is two entries short of that case (33 words and the marker). The finder
+holds while fewer than ``2 x CLUSTERS_PER_CYCLE`` entries are free, so it waits
+at a level of 24 entries at the built setting.
 
 12.4  Window queue
 ------------------
@@ -788,6 +790,28 @@ A window takes three read slots, 1.5 crossings, and the first read of the next
 may come 13 CCLK cycles after its last read once every slice is free again. Eight windows can
 wait, which covers a burst of accepts while the slices drain. Entries beyond
 the eighth are sent header-only (section 4.2).
+
+12.5  Slice size
+----------------
+
+The number of clusters the finder extracts per cycle sets the slice's size.
+The four settings were synthesized at the slow corner with the SRAM views and
+the kit's technology LEF, against the estimate of 16,000 cells a slice. The
+counts below leave out buffers, which repair adds and removes later, as the
+sign-off count of logic cells does.
+
+=========  ===========  ==========  ===================
+Setting    All cells    Buffers     Cells less buffers
+=========  ===========  ==========  ===================
+1          14,472       875         13,597
+2          15,071       827         14,244
+3          15,959       836         15,123
+4          16,226       876         15,350
+=========  ===========  ==========  ===================
+
+Setting 4 comes nearest the estimate and is built. Every setting met 8.316 ns
+in the synthesis estimate, where the SRAM read path, not the finder, sets the
+shortest period (6.89 ns).
 
 
 13  Scan and Test

@@ -35,6 +35,8 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name  = "nagara_afe"
+lef   = "views/afe/nagara_afe.lef"
+lib   = { slow = "views/afe/nagara_afe_slow.lib", typical = "views/afe/nagara_afe_typ.lib", fast = "views/afe/nagara_afe_fast.lib" }
 model = ["views/afe/nagara_afe_model.sv"]
 
 # ------------------------------------------------------------------------------

@@ -179,9 +179,10 @@ module ring_sequencer (
     // ------------------------------------------------------------------------
     // Restart zone
     // ------------------------------------------------------------------------
-    // After a restart in another slot the rows t-5 to t around the restart
-    // crossing t may hold hits latched in the wrong slot. Every row up to t-6
-    // was complete before the stop, and the schedule is right again from
+    // After a restart in another slot the rows t-6 to t around the restart
+    // crossing t may hold hits latched in the wrong slot, or an edge row that
+    // was skipped or filled from the next crossing. Every row up to t-7 was
+    // complete before the stop, and the schedule is right again from
     // slot 2 of t. The zone is kept until no window can reach it. A second
     // restart within that time drops every older row instead. zone_reference
     // is t + 2 + L + 1, for the same single subtraction as edge_reference.
@@ -224,7 +225,7 @@ module ring_sequencer (
 
     assign oldest_age     = edge_reference - sampled_accept_crossing;
     assign zone_distance  = zone_reference - sampled_accept_crossing;
-    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd7));
+    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd8));
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
