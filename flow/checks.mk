@@ -1,0 +1,261 @@
+# ==============================================================================
+# checks.mk : the project's own sign-off checks
+# ==============================================================================
+
+CHECKS_DIR     = $(BUILD)/checks
+CHECKS_MAKE    = $(MAKE) --no-print-directory
+CHECK_CASES   := tests/cases/checks
+CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exchange-latency \
+                 check-tm2-spacing check-clock-slew check-scan-shift check-four-state check-ir-split
+
+# ------------------------------------------------------------------------------
+# Final views
+# ------------------------------------------------------------------------------
+# Netlists and DEFs come from each level's build folder, parasitics and IR
+# figures from its last sign-off run.
+CHECK_SLICE_NETLIST = $(BUILD)/nagara_slice/6_final.v
+CHECK_TOP_NETLIST   = $(BUILD)/nagara_top/6_final.v
+CHECK_SLICE_DEF     = $(BUILD)/nagara_slice/final.def
+CHECK_TOP_DEF       = $(BUILD)/nagara_top/final.def
+CHECK_TOP_GDS       = $(BUILD)/nagara_top/final.gds
+CHECK_SLICE_REPORT  = $(BUILD)/signoff/nagara_slice/report.json
+CHECK_TOP_REPORT    = $(BUILD)/signoff/nagara_top/report.json
+
+CHECK_CORNER_slow := slow_1p08V_125C
+CHECK_CORNER_typ  := typ_1p20V_25C
+CHECK_CORNER_fast := fast_1p32V_m40C
+
+check_spef            = $(BUILD)/signoff/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+CHECK_TOP_SPEF_slow   = $(call check_spef,nagara_top,slow)
+CHECK_TOP_SPEF_typ    = $(call check_spef,nagara_top,typ)
+CHECK_TOP_SPEF_fast   = $(call check_spef,nagara_top,fast)
+CHECK_SLICE_SPEF_slow = $(call check_spef,nagara_slice,slow)
+CHECK_SLICE_SPEF_typ  = $(call check_spef,nagara_slice,typ)
+CHECK_SLICE_SPEF_fast = $(call check_spef,nagara_slice,fast)
+
+CHECK_SDC_FILES = $(wildcard constraints/*.sdc)
+CHECK_SDC_func  = constraints/nagara_top_func.sdc
+CHECK_SDC_shift = constraints/nagara_top_shift.sdc
+
+# ------------------------------------------------------------------------------
+# Liberty of the flat chip
+# ------------------------------------------------------------------------------
+# Every cell, pad, SRAM and front end at one corner. The slice has no Liberty
+# here, because its netlist is linked in.
+CHECK_MACROS = $(sort $(nagara_slice_MACROS) $(nagara_top_MACROS))
+IO_LIB_DIR   = $(KIT)/sg13g2_io/lib
+
+CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                  $(foreach macro,$(CHECK_MACROS),$(call sram_lib_slow,$(macro))) views/afe/nagara_afe_slow.lib
+CHECK_LIBS_typ  = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(IO_LIB_DIR)/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                  $(foreach macro,$(CHECK_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib) \
+                  views/afe/nagara_afe_typ.lib
+CHECK_LIBS_fast = $(CELL_LIB_FAST) $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+                  $(foreach macro,$(CHECK_MACROS),$(call sram_lib_fast,$(macro))) views/afe/nagara_afe_fast.lib
+
+# ------------------------------------------------------------------------------
+# Flat sessions
+# ------------------------------------------------------------------------------
+CHECK_FLAT_TOP    = nagara_top
+CHECK_FLAT_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
+
+# $(call flat_session,SCRIPT,CORNER,MODE,CHECK) times the linked chip at one
+# corner in one mode, in a session of its own.
+define flat_session
+	mkdir -p $(CHECKS_DIR)/$(1) && \
+	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECK=$(4) FLAT_TOP="$(CHECK_FLAT_TOP)" \
+	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" \
+	FLAT_SDC="$(CHECK_SDC_$(3))" FLAT_TOP_SPEF="$(CHECK_TOP_SPEF_$(2))" \
+	FLAT_BLOCKS="$(CHECK_FLAT_BLOCKS)" FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF_$(2))" \
+	FLAT_REPORTS=$(CHECKS_DIR)/$(1)/$(3)_$(2) $(CHECK_FLAT_LIMITS) \
+	$(CHECK_TIMER) scripts/checks/$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(1)/$(3)_$(2).log
+endef
+
+# Setup and recovery at the slow corner, hold and removal at the fast one
+check-flat-timing:
+	status=0; \
+	{ $(call flat_session,flat_timing,slow,func,setup); } || status=1; \
+	{ $(call flat_session,flat_timing,fast,func,hold); } || status=1; \
+	exit $$status
+
+# Insertion and skew per domain, from the clock ports, against the
+# specification's limits
+CHECK_SKEW_LIMIT_NS         = 0.6
+CHECK_TOP_INSERTION_NS      = 3.5
+CHECK_BLOCK_INSERTION_NS    = 5.9
+CHECK_EXCHANGE_INSERTION_NS = 2.75
+CHECK_EXCHANGE_PORTS        = west_out[*] east_out[*]
+
+check-clock-tree: CHECK_FLAT_LIMITS = CLOCK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT_NS) \
+    CLOCK_TOP_LIMIT=$(CHECK_TOP_INSERTION_NS) CLOCK_BLOCK_LIMIT=$(CHECK_BLOCK_INSERTION_NS) \
+    CLOCK_EXCHANGE_LIMIT=$(CHECK_EXCHANGE_INSERTION_NS) CLOCK_EXCHANGE_PORTS="$(CHECK_EXCHANGE_PORTS)"
+check-clock-tree:
+	$(call flat_session,clock_tree,slow,func,insertion)
+
+# Clock tree slew in every mode at every corner, where an SDC limits it.
+# Continuation lines are joined before the search.
+CHECK_SLEW_MODES   = func shift
+CHECK_SLEW_CORNERS = slow typ fast
+
+check-clock-slew:
+	@if ! cat $(CHECK_SDC_FILES) /dev/null | sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' \
+	        | grep -E '^\s*set_max_transition\b.*-clock_path' > /dev/null; then \
+	    echo "NOTE: no constraint file sets set_max_transition -clock_path, so clock tree slew has no limit"; \
+	    exit 0; \
+	fi; \
+	status=0; \
+	$(foreach mode,$(CHECK_SLEW_MODES),$(foreach corner,$(CHECK_SLEW_CORNERS),\
+	    { $(call flat_session,clock_slew,$(corner),$(mode),slew); } || status=1;)) \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Layout checks
+# ------------------------------------------------------------------------------
+# Slice utilization and the channels between the slices
+CHECK_UTILIZATION_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(nagara_slice_MACROS),$(call sram_lef,$(macro)))
+
+check-utilization:
+	$(PYTHON) scripts/checks/slice_utilization.py --slice-def $(CHECK_SLICE_DEF) --chip-def $(CHECK_TOP_DEF) \
+	    $(addprefix --lef ,$(CHECK_UTILIZATION_LEFS))
+
+# Wide TopMetal2 lines, pads and grid included
+CHECK_TM2_SOURCE = --gds $(CHECK_TOP_GDS) --top nagara_top
+
+check-tm2-spacing:
+	$(PYTHON) scripts/checks/tm2_spacing.py $(CHECK_TM2_SOURCE)
+
+# Static drop of the top and the slice against their shares
+check-ir-split:
+	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT)
+
+# ------------------------------------------------------------------------------
+# Simulations
+# ------------------------------------------------------------------------------
+# A crossing's hits and neighbor nibbles into the rings, in the RTL
+CHECK_LATENCY_REPLACE =
+
+check-exchange-latency:
+	$(PYTHON) scripts/checks/exchange_latency.py --design design.json --build $(CHECKS_DIR)/exchange_latency \
+	    --liberty $(CELL_LIB_SLOW) --threads $(THREADS) $(addprefix --replace ,$(CHECK_LATENCY_REPLACE))
+
+# Scan shift through every chain of both final netlists
+CHECK_SCAN_HOLDS = test_mode=1 scan_en=1 rst_n=1
+CHECK_TOP_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)]:scan_out[$(chain)])
+scan_shift       = $(PYTHON) scripts/checks/scan_shift.py --liberty $(CELL_LIB_SLOW) --threads $(THREADS) \
+                   $(addprefix --hold ,$(CHECK_SCAN_HOLDS))
+
+check-scan-shift:
+	status=0; \
+	$(scan_shift) --top nagara_slice --netlist $(CHECK_SLICE_NETLIST) --chain scan_in:scan_out \
+	    --clock cclk --hold cfg_rst_n=1 --build $(CHECKS_DIR)/scan_shift/nagara_slice || status=1; \
+	$(scan_shift) --top nagara_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
+	    --model rtl/top/nagara_afe.sv $(addprefix --chain ,$(CHECK_TOP_CHAINS)) \
+	    --clock cclk --clock bclk --clock rclk --clock spi_sck --hold spi_csn=0 \
+	    --build $(CHECKS_DIR)/scan_shift/nagara_top || status=1; \
+	exit $$status
+
+# Four-state run of the final chip netlist from unknown, in both modes
+SRAM_MODEL_DIR            = $(KIT)/sg13g2_sram/verilog
+CHECK_FOUR_STATE_NETLISTS = $(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)
+CHECK_FOUR_STATE_DEFINES  = -DFUNCTIONAL
+CHECK_FOUR_STATE_FILES    = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                            $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                            $(foreach macro,$(CHECK_MACROS),$(SRAM_MODEL_DIR)/$(macro).v) \
+                            $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                            $(KIT)/sg13g2_io/verilog/sg13g2_io.v scripts/checks/four_state_afe.sv \
+                            $(CHECK_FOUR_STATE_NETLISTS) scripts/checks/four_state_tb.sv
+
+check-four-state:
+	@mkdir -p $(CHECKS_DIR)/four_state
+	@for file in $(CHECK_FOUR_STATE_FILES); do \
+	    [ -f $$file ] || { echo "FAIL: missing input $$file"; exit 1; }; \
+	done
+	status=0; \
+	for mode in func shift; do \
+	    log=$(CHECKS_DIR)/four_state/$$mode.log; \
+	    { $(call four_state_run,$(CHECK_FOUR_STATE_FILES),$(CHECK_FOUR_STATE_DEFINES) +$$mode,$$log); } || status=1; \
+	    grep -E "^(MODE|UNKNOWN)|FOUR STATE" $$log || true; \
+	    grep -q "FOUR STATE PASS" $$log || { echo "FAIL: $$mode run, see $$log"; status=1; }; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+# Every check runs, so that one failure hides no other.
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	    echo "=== $$check"; \
+	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CHECKS FAILED:$$failed"; exit 1; fi; \
+	echo "CHECKS PASSED"
+
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+# Each check runs on its bad input and must fail with every line of the case's
+# expected.txt in its output.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+FLAT_CASE    = $(SELFTEST_DIR)/flat_case
+
+# $(call expect_failure,NAME,EXPECTED,MAKE ARGUMENTS)
+define expect_failure
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(CHECKS_MAKE) $(3) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	    echo "selftest $(1): the check passed its bad input"; exit 1; \
+	fi
+	@while read -r line; do \
+	    grep -qF -- "$$line" $(SELFTEST_DIR)/$(1).log || { echo "selftest $(1): not reported: $$line"; exit 1; }; \
+	done < $(2)
+	@echo "selftest $(1): failed as expected"
+endef
+
+FOUR_STATE_CASE_FILES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                        $(CHECK_CASES)/four_state/nagara_top.v scripts/checks/four_state_tb.sv
+
+flat_case_arguments = CHECK_FLAT_TOP=probe_top CHECK_FLAT_BLOCKS="u_block_0 u_block_1" \
+    CHECK_SLICE_NETLIST=$(FLAT_CASE)/probe_block.v CHECK_TOP_NETLIST=$(FLAT_CASE)/probe_top.v \
+    $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(FLAT_CASE)/probe_top.spef \
+                                   CHECK_SLICE_SPEF_$(corner)=$(FLAT_CASE)/probe_block.spef) \
+    CHECK_EXCHANGE_PORTS=data_out CHECKS_DIR=$(SELFTEST_DIR)/run
+
+checks-selftest:
+	$(PYTHON) $(CHECK_CASES)/flat_timing/make_cases.py $(FLAT_CASE)
+	$(PYTHON) $(CHECK_CASES)/tm2_spacing/make_cases.py $(SELFTEST_DIR)/tm2_case
+	$(call expect_failure,flat_timing,$(CHECK_CASES)/flat_timing/expected_timing.txt,\
+	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc)
+	$(call expect_failure,clock_tree,$(CHECK_CASES)/flat_timing/expected_clock.txt,\
+	    check-clock-tree $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc)
+	$(call expect_failure,clock_slew,$(CHECK_CASES)/flat_timing/expected_slew.txt,\
+	    check-clock-slew $(flat_case_arguments) CHECK_SDC_FILES=$(FLAT_CASE)/probe_top_slew.sdc \
+	    CHECK_SDC_func=$(FLAT_CASE)/probe_top_slew.sdc CHECK_SLEW_MODES=func)
+	$(call expect_failure,utilization,$(CHECK_CASES)/slice_utilization/expected.txt,\
+	    check-utilization CHECK_SLICE_DEF=$(CHECK_CASES)/slice_utilization/slice_bad.def \
+	    CHECK_TOP_DEF=$(CHECK_CASES)/slice_utilization/chip_bad.def \
+	    CHECK_UTILIZATION_LEFS=$(CHECK_CASES)/slice_utilization/cells.lef)
+	$(call expect_failure,exchange_latency,$(CHECK_CASES)/exchange_latency/expected.txt,\
+	    check-exchange-latency CHECK_LATENCY_REPLACE=$(CHECK_CASES)/exchange_latency/edge_ram.sv \
+	    CHECKS_DIR=$(SELFTEST_DIR)/run)
+	$(call expect_failure,tm2_spacing_gds,$(CHECK_CASES)/tm2_spacing/expected.txt,\
+	    check-tm2-spacing CHECK_TM2_SOURCE="--gds $(SELFTEST_DIR)/tm2_case/tm2_bad.gds")
+	$(call expect_failure,tm2_spacing_def,$(CHECK_CASES)/tm2_spacing/expected.txt,\
+	    check-tm2-spacing CHECK_TM2_SOURCE="--def $(SELFTEST_DIR)/tm2_case/tm2_bad.def")
+	$(call expect_failure,scan_shift,$(CHECK_CASES)/scan_shift/expected.txt,\
+	    check-scan-shift-case)
+	$(call expect_failure,four_state,$(CHECK_CASES)/four_state/expected.txt,\
+	    check-four-state CHECK_FOUR_STATE_FILES="$(FOUR_STATE_CASE_FILES)" \
+	    CHECK_FOUR_STATE_DEFINES=-DCHECK_PORTS_ONLY CHECKS_DIR=$(SELFTEST_DIR)/run)
+	$(call expect_failure,ir_split,$(CHECK_CASES)/ir_split/expected.txt,\
+	    check-ir-split CHECK_TOP_REPORT=$(CHECK_CASES)/ir_split/top_report.json \
+	    CHECK_SLICE_REPORT=$(CHECK_CASES)/ir_split/slice_report.json)
+	@echo "checks selftest: every check failed its bad input"
+
+# The scan case has two chains, one through a block, on a netlist of its own.
+check-scan-shift-case:
+	$(scan_shift) --top probe_chip --netlist $(CHECK_CASES)/scan_shift/probe_chip.v \
+	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk \
+	    --build $(SELFTEST_DIR)/run/scan_shift
+
+.PHONY: checks checks-selftest check-scan-shift-case $(CHECK_TARGETS)

@@ -1,0 +1,76 @@
+# ==============================================================================
+# clock_slew.tcl : slew at every clock tree pin against the SDC limit
+# ==============================================================================
+# The limits are the SDC's own set_max_transition -clock_path values, taken
+# as the SDC is read. A mode whose SDC sets none has no limit to meet.
+
+set clock_slew_limits [dict create]
+
+rename set_max_transition sdc_set_max_transition
+proc set_max_transition {args} {
+    if {"-clock_path" in $args} {
+        set words [lsearch -all -inline -not -glob $args -*]
+        lassign $words value objects
+        foreach clock $objects {
+            dict set ::clock_slew_limits [get_property $clock name] $value
+        }
+    }
+    sdc_set_max_transition {*}$args
+}
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+if {[dict size $clock_slew_limits] == 0} {
+    puts "NOTE: no set_max_transition -clock_path in the $flat_mode constraints, so no clock slew limit applies"
+    exit 0
+}
+
+set faults {}
+if {$unannotated > 0} {
+    lappend faults "$unannotated nets without parasitics, see $flat_reports/annotation.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree pins
+# ------------------------------------------------------------------------------
+# Every pin in the fanout of a clock source that the clock reaches: buffers,
+# gates, muxes and the register and macro clock pins at the ends. Pins on a
+# port's net are left out, because the board drives or loads them.
+proc on_port_net {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    return [expr {$net ne "" && [llength [get_ports -quiet -of_objects $net]] > 0}]
+}
+
+set report [open $flat_reports/clock_slew_${flat_mode}_$flat_corner.rpt w]
+puts [format "%-10s %8s %8s %10s  %s" Clock Pins "Limit" "Worst" "Pin"]
+dict for {name limit} $clock_slew_limits {
+    set clock [get_clocks $name]
+    set pins {}
+    foreach source [get_property $clock sources] {
+        foreach pin [get_fanout -from $source -flat] {
+            if {[get_property $pin clocks] ne "" && ![on_port_net $pin]} { lappend pins $pin }
+        }
+    }
+    if {[llength $pins] == 0} {
+        lappend faults "$name: no clock tree pins found"
+        continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+        set slew [get_property $pin slew_max]
+        puts $report [format "%-10s %8.3f %s" $name $slew [get_full_name $pin]]
+        if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+        if {$slew > $limit} { incr over }
+    }
+    puts [format "%-10s %8d %8.3f %10.3f  %s" $name [llength $pins] $limit $worst $worst_pin]
+    if {$over > 0} {
+        lappend faults [format "%s: %d clock tree pins over %.3f ns, worst %.3f ns at %s" $name $over $limit $worst $worst_pin]
+    }
+}
+close $report
+
+foreach fault $faults { puts "FAIL: $fault" }
+if {[llength $faults] > 0} { exit 1 }
+puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"

@@ -1,0 +1,138 @@
+# ==============================================================================
+# clock_tree.tcl : flat clock insertion and skew per domain
+# ==============================================================================
+# Slow corner, propagated clocks, over every register of the top and of the
+# blocks. Derates are set to 1 first: the limits bound the tree's own delay,
+# and the path budgets add the 5% on top.
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set skew_limit     [env_value CLOCK_SKEW_LIMIT]
+set top_limit      [env_value CLOCK_TOP_LIMIT]
+set block_limit    [env_value CLOCK_BLOCK_LIMIT]
+set exchange_limit [env_value CLOCK_EXCHANGE_LIMIT]
+set exchange_ports [env_value CLOCK_EXCHANGE_PORTS]
+
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+
+# A clock port that also carries an input delay (spi_csn) would add that
+# delay to the arrivals at its registers, so such delays are removed first.
+if {[info commands suppress_msg] ne ""} { suppress_msg 3442 }
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        foreach reference [all_clocks] {
+            catch {unset_input_delay -clock $reference $source}
+            catch {unset_input_delay -clock $reference -clock_fall $source}
+        }
+    }
+}
+
+# Every kit flop triggers on the rising edge of its clock pin. Behind an
+# inverting tree that edge leaves the source half a period late, which shows
+# as a rise arrival later than the fall arrival. Every clock has a 50% duty
+# cycle.
+proc insertion {pin clock} {
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$rise > $fall} {
+        return [expr {$rise - 0.5 * [get_property $clock period]}]
+    }
+    return $rise
+}
+
+# Front ends and SRAMs are macros, outside the limits.
+proc is_flop {pin} {
+    return [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]
+}
+
+proc in_block {pin} {
+    return [expr {[lindex [split [get_full_name $pin] /] 0] in $::flat_blocks}]
+}
+
+set faults {}
+if {$unannotated > 0} {
+    lappend faults "$unannotated nets without parasitics, see $flat_reports/annotation.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Domains
+# ------------------------------------------------------------------------------
+puts [format "%-10s %6s %6s %9s %9s %9s %9s %8s" Clock Top Block "Top min" "Top max" "Blk min" "Blk max" Skew]
+set domains 0
+set insertions [dict create]
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set top {}
+    set block {}
+    foreach pin [all_registers -edge_triggered -clock $name -clock_pins] {
+        if {![is_flop $pin]} { continue }
+        set value [insertion $pin $clock]
+        dict set insertions [get_full_name $pin] $value
+        if {[in_block $pin]} { lappend block $value } else { lappend top $value }
+    }
+    set all [concat $top $block]
+    if {[llength $all] == 0} { continue }
+    incr domains
+
+    set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    set row [list $name [llength $top] [llength $block]]
+    foreach group [list $top $block] {
+        if {[llength $group]} {
+            lappend row [format %.3f [tcl::mathfunc::min {*}$group]] [format %.3f [tcl::mathfunc::max {*}$group]]
+        } else {
+            lappend row - -
+        }
+    }
+    puts [format "%-10s %6d %6d %9s %9s %9s %9s %8.3f" {*}$row $skew]
+
+    if {$skew > $skew_limit} {
+        lappend faults [format "%s: skew %.3f ns over %.3f ns" $name $skew $skew_limit]
+    }
+    if {[llength $top] && [tcl::mathfunc::max {*}$top] > $top_limit} {
+        lappend faults [format "%s: top insertion %.3f ns over %.3f ns" $name [tcl::mathfunc::max {*}$top] $top_limit]
+    }
+    if {[llength $block] && [tcl::mathfunc::max {*}$block] > $block_limit} {
+        lappend faults [format "%s: block insertion %.3f ns over %.3f ns" $name [tcl::mathfunc::max {*}$block] $block_limit]
+    }
+}
+if {$domains == 0} { lappend faults "no clock reaches a register" }
+
+# ------------------------------------------------------------------------------
+# Exchange output registers
+# ------------------------------------------------------------------------------
+set ports [get_ports -quiet $exchange_ports]
+if {[llength $ports] == 0} {
+    lappend faults "no exchange ports match $exchange_ports"
+} else {
+    set latest ""
+    set count 0
+    foreach cell [get_fanin -to $ports -flat -startpoints_only -only_cells] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+            set name [get_full_name $pin]
+            if {![dict exists $insertions $name]} {
+                lappend faults "exchange register clock pin $name is reached by no clock"
+                continue
+            }
+            incr count
+            set value [dict get $insertions $name]
+            if {$latest eq "" || $value > [lindex $latest 0]} { set latest [list $value $name] }
+        }
+    }
+    if {$count == 0} {
+        lappend faults "no register drives $exchange_ports"
+    } else {
+        lassign $latest value pin
+        puts [format "exchange output registers %d, latest %.3f ns at %s" $count $value $pin]
+        if {$value > $exchange_limit} {
+            lappend faults [format "exchange output insertion %.3f ns over %.3f ns at %s" $value $exchange_limit $pin]
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+foreach fault $faults { puts "FAIL: $fault" }
+if {[llength $faults] > 0} { exit 1 }
+puts "PASS: clock insertion and skew within their limits at the $flat_corner corner"
