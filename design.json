@@ -56,7 +56,30 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "nagara_tb",
+    "files": [
+      "tb/nagara_tb_pkg.sv",
+      "tb/nagara_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=clock_stop",
+      "+test=rclk_stop",
+      "+test=edges",
+      "+test=bursts",
+      "+test=queue_full",
+      "+test=spi",
+      "+test=resets",
+      "+test=reset_sweep"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/nagara_model.py",
   "macros": [

@@ -1,0 +1,444 @@
+# =============================================================================
+# nagara_model.py : chip reference model at crossing and event level
+# =============================================================================
+"""Clusters depend only on the hits of the three window crossings, the masks
+in force when they were captured and the latency, so they are computed per
+accept. What depends on timing inside the chip (header flags under
+back-pressure, events dropped or resent around a domain reset) is given as a
+set of allowed outcomes.
+"""
+
+from dataclasses import dataclass, field
+
+# -----------------------------------------------------------------------------
+# Chip constants
+# -----------------------------------------------------------------------------
+STRIPS = 256
+SLICES = 4
+SLICE_STRIPS = 64
+WORD_STRIPS = 16
+RING_ROWS = 512
+WINDOW_ENTRIES = 8
+
+LATENCY_RESET = 100
+LATENCY_MIN = 8
+LATENCY_MAX = 480
+THRESHOLD_RESET = 0x8080
+CHIP_ID = 0x4E53
+IDLE_WORD = 0x5555_5555
+SYNC = 0xA
+
+FLAG_EXPIRED = 4
+FLAG_QUEUE_FULL = 2
+FLAG_NOT_WRITTEN = 1
+
+# Clock periods in ps
+CCLK_PS = 8316
+BCLK_PS = 3 * CCLK_PS
+RCLK_PS = 12475
+SCK_PS = 50000
+
+# Register map
+REG_CHIP_ID = 0x00
+REG_RESET_CONTROL = 0x01
+REG_LATENCY = 0x02
+REG_STATUS = 0x03
+REG_EVENTS_LOW = 0x04
+RESET_CORE = 1
+RESET_BCLK = 2
+RESET_RCLK = 4
+
+
+def slice_register(slice_index, number):
+    return 0x40 + 16 * slice_index + number
+
+
+def clamp_latency(value):
+    value &= 0x1FF
+    return min(max(value, LATENCY_MIN), LATENCY_MAX)
+
+
+# -----------------------------------------------------------------------------
+# Hit rows
+# -----------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Row:
+    """Hits presented in one crossing: own strips and the neighbors' edge nibbles.
+
+    Nibbles use the exchange format {high[s1], low[s1], high[s0], low[s0]},
+    with s0 = strip -1 (west) or 256 (east).
+    """
+    high: int = 0
+    low: int = 0
+    west: int = 0
+    east: int = 0
+
+    def masked(self, mask_high, mask_low):
+        full = (1 << STRIPS) - 1
+        return Row(self.high & ~mask_high & full, self.low & ~mask_low & full, self.west, self.east)
+
+    def packed(self):
+        """520-bit row as the testbench reads it: {east, west, high, low}."""
+        return (self.east << 516) | (self.west << 512) | (self.high << 256) | self.low
+
+
+def edge_nibble(high, low, strip0, strip1):
+    return (((high >> strip1) & 1) << 3) | (((low >> strip1) & 1) << 2) \
+        | (((high >> strip0) & 1) << 1) | ((low >> strip0) & 1)
+
+
+def strip_bits(rows):
+    """Per strip -2..257: low OR over the rows and the rows holding a high hit.
+
+    Returns two dicts keyed by chip-wide strip number.
+    """
+    low = {}
+    high_rows = {}
+    for strip in range(-2, STRIPS + 2):
+        low[strip] = 0
+        high_rows[strip] = 0
+    for index, row in enumerate(rows):
+        for strip in range(STRIPS):
+            if (row.low >> strip) & 1:
+                low[strip] = 1
+            if (row.high >> strip) & 1:
+                high_rows[strip] |= 1 << index
+        edges = ((-1, row.west, 0), (-2, row.west, 2), (256, row.east, 0), (257, row.east, 2))
+        for strip, nibble, shift in edges:
+            if (nibble >> shift) & 1:
+                low[strip] = 1
+            if (nibble >> (shift + 1)) & 1:
+                high_rows[strip] |= 1 << index
+    return low, high_rows
+
+
+# -----------------------------------------------------------------------------
+# Cluster rules
+# -----------------------------------------------------------------------------
+@dataclass
+class Word:
+    first: int
+    last: int
+    rows: int
+    continuation: int
+
+    @property
+    def width(self):
+        return self.last - self.first + 1
+
+    def value(self):
+        assert 0 <= self.first <= 255 and 1 <= self.width <= WORD_STRIPS
+        return (self.first << 8) | ((self.width - 1) << 4) | (self.rows << 1) | self.continuation
+
+
+def find_runs(low):
+    runs = []
+    start = None
+    for strip in range(-2, STRIPS + 2):
+        if low[strip] and start is None:
+            start = strip
+        if not low[strip] and start is not None:
+            runs.append((start, strip - 1))
+            start = None
+    if start is not None:
+        runs.append((start, STRIPS + 1))
+    return runs
+
+
+def reported_parts(low, high_rows):
+    """Parts of runs that this chip reports, as (first, last) strip pairs."""
+    parts = []
+    for first, last in find_runs(low):
+        seed = any(high_rows[strip] for strip in range(first, last + 1))
+        if first < 0:
+            if last >= 2 and (seed or first == -2):
+                parts.append((2, last))
+        elif first < STRIPS:
+            if seed or last == STRIPS + 1:
+                parts.append((first, last))
+    return parts
+
+
+def split_slice_part(first, last, slice_index):
+    """Word boundaries of one slice's part, including the east split rule."""
+    spans = []
+    start = first
+    while start <= last:
+        end = min(start + WORD_STRIPS - 1, last)
+        spans.append([start, end])
+        start = end + 1
+    if slice_index == SLICES - 1 and len(spans) > 1 and spans[-1][0] >= STRIPS:
+        spans[-2][1] = STRIPS - 2
+        spans[-1][0] = STRIPS - 1
+    return spans
+
+
+def slice_words(low, high_rows):
+    """Words each slice puts into its FIFO, before the event builder joins."""
+    words = [[] for _ in range(SLICES)]
+    for part_first, part_last in reported_parts(low, high_rows):
+        for index in range(SLICES):
+            low_edge = SLICE_STRIPS * index
+            high_edge = low_edge + SLICE_STRIPS - 1
+            if index == SLICES - 1:
+                high_edge = STRIPS + 1
+            first = max(part_first, low_edge)
+            last = min(part_last, high_edge)
+            if first > last:
+                continue
+            spans = split_slice_part(first, last, index)
+            for number, (start, end) in enumerate(spans):
+                rows = 0
+                for strip in range(start, end + 1):
+                    rows |= high_rows[strip]
+                if number < len(spans) - 1:
+                    continuation = 1
+                elif index == SLICES - 1:
+                    continuation = int(end == STRIPS + 1)
+                else:
+                    continuation = int(part_last > high_edge)
+                words[index].append(Word(start, end, rows, continuation))
+    for index in range(SLICES):
+        words[index].sort(key=lambda word: word.first)
+    return words
+
+
+def join_slices(words):
+    """Event builder: join a slice's last word with the next slice's first."""
+    words = [list(slice_list) for slice_list in words]
+    for index in range(SLICES - 1):
+        if not words[index] or not words[index + 1]:
+            continue
+        west = words[index][-1]
+        east = words[index + 1][0]
+        edge = SLICE_STRIPS * index + SLICE_STRIPS - 1
+        if west.continuation and west.last == edge and east.first == edge + 1 \
+                and west.width + east.width <= WORD_STRIPS:
+            words[index][-1] = Word(west.first, east.last, west.rows | east.rows, east.continuation)
+            words[index + 1].pop(0)
+    return [word for slice_list in words for word in slice_list]
+
+
+def event_clusters(rows):
+    """Cluster words of one event from its three masked window rows."""
+    low, high_rows = strip_bits(rows)
+    return [word.value() for word in join_slices(slice_words(low, high_rows))]
+
+
+# -----------------------------------------------------------------------------
+# Event records and link words
+# -----------------------------------------------------------------------------
+def header_word(l0id, bcid, count, flags, lost):
+    return (SYNC << 28) | ((l0id & 0x3F) << 22) | ((bcid & 0xFF) << 14) \
+        | ((count & 0xFF) << 6) | ((flags & 7) << 3) | (lost & 7)
+
+
+def event_words(l0id, bcid, clusters, flags=0, lost=0):
+    words = [header_word(l0id, bcid, len(clusters), flags, lost)]
+    for index in range(0, len(clusters), 2):
+        second = clusters[index + 1] if index + 1 < len(clusters) else 0
+        words.append((clusters[index] << 16) | second)
+    return words
+
+
+def link_nibbles(words):
+    nibbles = []
+    for word in words:
+        for shift in range(28, -4, -4):
+            nibbles.append((word >> shift) & 0xF)
+    return nibbles
+
+
+def decode_link(nibbles):
+    """Events from a framed nibble stream; idle words are skipped."""
+    events = []
+    position = 0
+    while position + 8 <= len(nibbles):
+        word = 0
+        for nibble in nibbles[position:position + 8]:
+            word = (word << 4) | nibble
+        position += 8
+        if word == IDLE_WORD:
+            continue
+        if word >> 28 != SYNC:
+            raise ValueError(f"word {word:08x} is neither idle nor a header")
+        count = (word >> 6) & 0xFF
+        clusters = []
+        for _ in range((count + 1) // 2):
+            data = 0
+            for nibble in nibbles[position:position + 8]:
+                data = (data << 4) | nibble
+            position += 8
+            clusters.extend([data >> 16, data & 0xFFFF])
+        events.append((word, clusters[:count]))
+    return events
+
+
+# -----------------------------------------------------------------------------
+# Header queue
+# -----------------------------------------------------------------------------
+def expired(window_start, accept, latency):
+    return window_start - accept > RING_ROWS - 1 - latency - 2
+
+
+def rows_written(accept, latency, first_written):
+    return first_written is not None and accept - latency - 1 >= first_written
+
+
+@dataclass
+class QueueBounds:
+    """Limits on the sequencer's timing, in crossings, for the queue model."""
+    start_delay: int
+    spacing: int
+
+
+# A window starts 1 to 4 crossings after its accept at the earliest, and
+# windows follow each other every 5 (reads plus the 12-cycle gap) to 10 crossings.
+QUEUE_BOUNDS = [QueueBounds(delay, spacing) for delay in range(1, 5) for spacing in range(5, 11)]
+
+
+def queue_outcomes(accepts, latency_of):
+    """Flags that some bound gives each accept, and whether every bound sets one."""
+    allowed = [0] * len(accepts)
+    always = [True] * len(accepts)
+    for bounds in QUEUE_BOUNDS:
+        for index, flag in enumerate(queue_flags(accepts, latency_of, bounds)):
+            allowed[index] |= flag
+            always[index] = always[index] and flag != 0
+    return allowed, always
+
+
+def queue_flags(accepts, latency_of, bounds):
+    """Flags of a burst of accepts for one bound on the window schedule.
+
+    An entry waits for its window until its turn comes, and only then is it
+    found expired, so entries that will expire still fill the window queue.
+    The builder and the buffer are taken as never full, so no accept is lost.
+    """
+    flags = []
+    turns = []
+    next_free = None
+    for accept in accepts:
+        waiting = sum(1 for turn in turns if turn > accept)
+        if waiting >= WINDOW_ENTRIES:
+            flags.append(FLAG_QUEUE_FULL)
+            continue
+        turn = accept + bounds.start_delay
+        if next_free is not None:
+            turn = max(turn, next_free)
+        turns.append(turn)
+        if expired(turn, accept, latency_of(accept)):
+            flags.append(FLAG_EXPIRED)
+            next_free = turn
+            continue
+        flags.append(0)
+        next_free = turn + bounds.spacing
+    return flags
+
+
+# -----------------------------------------------------------------------------
+# Accept outcomes
+# -----------------------------------------------------------------------------
+CLASS_DROP = 1 << 0          # may be missing without a lost count (reset)
+CLASS_LOST = 1 << 1          # may be missing with a lost count (queue full)
+CLASS_L0ID_FREE = 1 << 2     # L0ID continues the old count or restarts at 0
+CLASS_BCID_FREE = 1 << 3     # BCID unknown, only its step is checked
+CLASS_DUPLICATE = 1 << 4     # may be sent twice (read-side reset)
+CLASS_WINDOW_OK = 1 << 5     # a windowed event with the expected clusters is allowed
+CLASS_FLAGS_SHIFT = 8        # [10:8] flags that may be set
+CLASS_NEEDS_SHIFT = 12       # [14:12] one of these flags must be set
+
+
+@dataclass
+class Expected:
+    index: int
+    crossing: int
+    latency: int
+    l0id: int
+    bcid: int
+    clusters: list = field(default_factory=list)
+    drop: bool = False
+    lost_ok: bool = False
+    l0id_free: bool = False
+    bcid_free: bool = False
+    duplicate: bool = False
+    window_ok: bool = True
+    flags_allowed: int = 0
+    flags_needed: int = 0
+
+    def class_bits(self):
+        bits = (CLASS_DROP if self.drop else 0) | (CLASS_LOST if self.lost_ok else 0)
+        bits |= (CLASS_L0ID_FREE if self.l0id_free else 0) | (CLASS_BCID_FREE if self.bcid_free else 0)
+        bits |= (CLASS_DUPLICATE if self.duplicate else 0) | (CLASS_WINDOW_OK if self.window_ok else 0)
+        bits |= (self.flags_allowed & 7) << CLASS_FLAGS_SHIFT
+        bits |= (self.flags_needed & 7) << CLASS_NEEDS_SHIFT
+        return bits
+
+    def allows(self, flags, clusters):
+        """Whether a delivered event with these flags and clusters fits."""
+        if flags == 0:
+            return self.window_ok and clusters == self.clusters
+        if flags & ~self.flags_allowed:
+            return False
+        if self.flags_needed and not flags & self.flags_needed:
+            return False
+        return not clusters
+
+
+# -----------------------------------------------------------------------------
+# Chip at crossing level
+# -----------------------------------------------------------------------------
+class Chip:
+    """Crossing-indexed state of the chip as the bench drives it.
+
+    Crossing numbers are the bench's (bclk rising edges since the start).
+    Settings changes are entered with the crossing from which they hold; the
+    case generator keeps windows and accepts clear of the crossings where a
+    change can land either way.
+    """
+
+    def __init__(self):
+        self.rows = {}
+        self.background = []
+        self.mask_changes = [(0, 0, 0)]
+        self.latency_changes = [(0, LATENCY_RESET)]
+
+    def row(self, crossing):
+        if crossing in self.rows:
+            return self.rows[crossing]
+        if self.background:
+            return self.background[crossing % len(self.background)]
+        return Row()
+
+    def set_masks(self, crossing, mask_high, mask_low):
+        self.mask_changes.append((crossing, mask_high, mask_low))
+        self.mask_changes.sort(key=lambda change: change[0])
+
+    def set_latency(self, crossing, value):
+        self.latency_changes.append((crossing, clamp_latency(value)))
+        self.latency_changes.sort(key=lambda change: change[0])
+
+    def masks(self, crossing):
+        current = (0, 0)
+        for start, mask_high, mask_low in self.mask_changes:
+            if start <= crossing:
+                current = (mask_high, mask_low)
+        return current
+
+    def latency(self, crossing):
+        current = LATENCY_RESET
+        for start, value in self.latency_changes:
+            if start <= crossing:
+                current = value
+        return current
+
+    def captured(self, crossing):
+        return self.row(crossing).masked(*self.masks(crossing))
+
+    def window(self, accept, latency=None):
+        if latency is None:
+            latency = self.latency(accept)
+        return [self.captured(accept - latency - 1 + index) for index in range(3)]
+
+    def clusters(self, accept, latency=None):
+        return event_clusters(self.window(accept, latency))

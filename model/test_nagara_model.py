@@ -1,0 +1,194 @@
+# =============================================================================
+# test_nagara_model.py : self-tests of the reference model
+# =============================================================================
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import nagara_model as model  # noqa: E402
+
+
+def bits(*strips):
+    value = 0
+    for strip in strips:
+        value |= 1 << strip
+    return value
+
+
+def strip_range(first, last):
+    return bits(*range(first, last + 1))
+
+
+def word(first, last, rows, continuation):
+    return model.Word(first, last, rows, continuation).value()
+
+
+def nibble(low0=0, high0=0, low1=0, high1=0):
+    return (high1 << 3) | (low1 << 2) | (high0 << 1) | low0
+
+
+def one_row(low=0, high=0, west=0, east=0, row=1):
+    """Window with hits in a single row (0, 1 or 2)."""
+    rows = [model.Row(), model.Row(), model.Row()]
+    rows[row] = model.Row(high=high, low=low, west=west, east=east)
+    return rows
+
+
+class ClusterRules(unittest.TestCase):
+
+    def test_single_run_with_seed(self):
+        rows = one_row(low=strip_range(70, 72), high=bits(71))
+        self.assertEqual(model.event_clusters(rows), [word(70, 72, 0b010, 0)])
+
+    def test_run_without_seed_is_dropped(self):
+        self.assertEqual(model.event_clusters(one_row(low=strip_range(70, 72))), [])
+
+    def test_rows_of_the_seeds(self):
+        rows = [model.Row(low=bits(10), high=bits(10)), model.Row(low=bits(11)),
+                model.Row(low=bits(12), high=bits(12))]
+        self.assertEqual(model.event_clusters(rows), [word(10, 12, 0b101, 0)])
+
+    def test_slice_edge_seed_east_end(self):
+        rows = one_row(low=strip_range(60, 70), high=bits(68))
+        self.assertEqual(model.event_clusters(rows), [word(60, 70, 0b010, 0)])
+
+    def test_slice_edge_seed_west_end(self):
+        rows = one_row(low=strip_range(60, 70), high=bits(61))
+        self.assertEqual(model.event_clusters(rows), [word(60, 70, 0b010, 0)])
+
+    def test_slice_edge_too_wide_to_join(self):
+        rows = one_row(low=strip_range(60, 80), high=bits(61))
+        expected = [word(60, 63, 0b010, 1), word(64, 79, 0, 1), word(80, 80, 0, 0)]
+        self.assertEqual(model.event_clusters(rows), expected)
+
+    def test_join_to_exactly_sixteen(self):
+        rows = one_row(low=strip_range(120, 135), high=bits(135))
+        self.assertEqual(model.event_clusters(rows), [word(120, 135, 0b010, 0)])
+
+    def test_whole_slice(self):
+        rows = one_row(low=strip_range(64, 127), high=bits(100))
+        expected = [word(64, 79, 0, 1), word(80, 95, 0, 1), word(96, 111, 0b010, 1), word(112, 127, 0, 0)]
+        self.assertEqual(model.event_clusters(rows), expected)
+
+    def test_west_edge_open_ended(self):
+        west = nibble(low0=1, low1=1)
+        rows = one_row(low=strip_range(0, 5), west=west)
+        self.assertEqual(model.event_clusters(rows), [word(2, 5, 0, 0)])
+
+    def test_west_edge_closed_without_seed(self):
+        rows = one_row(low=strip_range(0, 5), west=nibble(low0=1))
+        self.assertEqual(model.event_clusters(rows), [])
+
+    def test_west_edge_seed_in_neighbor(self):
+        rows = one_row(low=strip_range(0, 5), west=nibble(low0=1, high0=1))
+        self.assertEqual(model.event_clusters(rows), [word(2, 5, 0, 0)])
+
+    def test_west_edge_short_run_is_neighbors(self):
+        rows = one_row(low=strip_range(0, 1), high=bits(0), west=nibble(low0=1))
+        self.assertEqual(model.event_clusters(rows), [])
+
+    def test_east_edge_open_ended(self):
+        rows = one_row(low=strip_range(250, 255), east=nibble(low0=1, low1=1))
+        self.assertEqual(model.event_clusters(rows), [word(250, 257, 0, 1)])
+
+    def test_east_edge_seed_in_view(self):
+        rows = one_row(low=strip_range(250, 255), east=nibble(low0=1, high0=1))
+        self.assertEqual(model.event_clusters(rows), [word(250, 256, 0b010, 0)])
+
+    def test_east_edge_closed_without_seed(self):
+        rows = one_row(low=strip_range(250, 255), east=nibble(low0=1))
+        self.assertEqual(model.event_clusters(rows), [])
+
+    def test_run_starting_at_256_is_neighbors(self):
+        rows = one_row(east=nibble(low0=1, high0=1, low1=1))
+        self.assertEqual(model.event_clusters(rows), [])
+
+    def test_east_split_rule(self):
+        rows = one_row(low=strip_range(240, 255), high=bits(240), east=nibble(low0=1, low1=1))
+        expected = [word(240, 254, 0b010, 1), word(255, 257, 0, 1)]
+        self.assertEqual(model.event_clusters(rows), expected)
+
+    def test_east_split_rule_one_strip_over(self):
+        rows = one_row(low=strip_range(241, 255), high=bits(241), east=nibble(low0=1, low1=1))
+        expected = [word(241, 254, 0b010, 1), word(255, 257, 0, 1)]
+        self.assertEqual(model.event_clusters(rows), expected)
+
+    def test_masks_remove_seed_and_split_run(self):
+        row = model.Row(high=bits(31), low=strip_range(28, 34))
+        masked = row.masked(bits(31), bits(30))
+        rows = [model.Row(), masked, model.Row()]
+        self.assertEqual(model.event_clusters(rows), [])
+        masked = row.masked(0, bits(30))
+        rows = [model.Row(), masked, model.Row()]
+        self.assertEqual(model.event_clusters(rows), [word(31, 34, 0b010, 0)])
+
+
+class Records(unittest.TestCase):
+
+    def test_header_fields(self):
+        header = model.header_word(0x7FF, 0xABC, 3, 4, 7)
+        self.assertEqual(header >> 28, 0xA)
+        self.assertEqual((header >> 22) & 0x3F, 0x3F)
+        self.assertEqual((header >> 14) & 0xFF, 0xBC)
+        self.assertEqual((header >> 6) & 0xFF, 3)
+        self.assertEqual(header & 0x3F, (4 << 3) | 7)
+
+    def test_link_round_trip(self):
+        clusters = [0x1234, 0x5678, 0x9ABC]
+        words = [model.IDLE_WORD] + model.event_words(5, 9, clusters) + [model.IDLE_WORD]
+        events = model.decode_link(model.link_nibbles(words))
+        self.assertEqual(len(events), 1)
+        self.assertEqual(events[0][1], clusters)
+        self.assertEqual(model.event_words(5, 9, clusters)[-1] & 0xFFFF, 0)
+
+    def test_decoder_rejects_garbage(self):
+        with self.assertRaises(ValueError):
+            model.decode_link(model.link_nibbles([0x1234_5678]))
+
+    def test_mismatch_is_caught(self):
+        rows = one_row(low=strip_range(70, 72), high=bits(71))
+        expected = model.Expected(0, 0, 100, 0, 0, clusters=model.event_clusters(rows))
+        self.assertTrue(expected.allows(0, list(expected.clusters)))
+        wrong = list(expected.clusters)
+        wrong[0] ^= 1 << 8
+        self.assertFalse(expected.allows(0, wrong))
+        self.assertFalse(expected.allows(model.FLAG_EXPIRED, []))
+
+
+class HeaderQueue(unittest.TestCase):
+
+    def test_latency_480_burst_expires(self):
+        accepts = list(range(1000, 1010))
+        flags = model.queue_flags(accepts, lambda accept: 480, model.QUEUE_BOUNDS[0])
+        self.assertEqual(flags, [0] * 8 + [model.FLAG_EXPIRED] * 2)
+        flags = model.queue_flags(accepts, lambda accept: 480, model.QUEUE_BOUNDS[-1])
+        self.assertEqual(flags[:3], [0, 0, 0])
+        self.assertEqual(flags[3], model.FLAG_EXPIRED)
+
+    def test_latency_8_burst_fills_window_queue(self):
+        accepts = list(range(1000, 1014))
+        flags = model.queue_flags(accepts, lambda accept: 8, model.QUEUE_BOUNDS[0])
+        self.assertEqual(flags[:9], [0] * 9)
+        self.assertIn(model.FLAG_QUEUE_FULL, flags)
+        self.assertNotIn(model.FLAG_EXPIRED, flags)
+
+    def test_rows_written(self):
+        self.assertFalse(model.rows_written(200, 100, 100))
+        self.assertTrue(model.rows_written(201, 100, 100))
+        self.assertFalse(model.rows_written(500, 100, None))
+
+    def test_edge_nibble(self):
+        row = model.Row(high=bits(1, 254), low=bits(0, 1, 255))
+        self.assertEqual(model.edge_nibble(row.high, row.low, 0, 1), 0b1101)
+        self.assertEqual(model.edge_nibble(row.high, row.low, 255, 254), 0b1001)
+
+    def test_latency_clamp(self):
+        self.assertEqual(model.clamp_latency(3), 8)
+        self.assertEqual(model.clamp_latency(500), 480)
+        self.assertEqual(model.clamp_latency(200), 200)
+
+
+if __name__ == "__main__":
+    unittest.main()

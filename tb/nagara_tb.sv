@@ -1,0 +1,1053 @@
+// ============================================================================
+// nagara_tb.sv : self-checking top-level testbench of Nagara-SRC
+// ============================================================================
+module nagara_tb;
+
+    import nagara_tb_pkg::*;
+
+    // ========================================================================
+    // Pads and design
+    // ========================================================================
+    logic       cclk;
+    logic       bclk;
+    logic       rclk;
+    logic       rst_n;
+    logic       trig_l0a;
+    logic       trig_cmd;
+    logic [3:0] west_in;
+    logic [3:0] west_out;
+    logic [3:0] east_in;
+    logic [3:0] east_out;
+    logic [3:0] ro_data;
+    logic       ro_clk;
+    logic       spi_sck;
+    logic       spi_csn;
+    logic       spi_mosi;
+    logic       spi_miso;
+    logic       test_mode;
+    logic       scan_en;
+    logic [7:0] scan_in;
+    logic [7:0] scan_out;
+
+    nagara_top dut (
+        .cclk      (cclk),
+        .bclk      (bclk),
+        .rclk      (rclk),
+        .rst_n     (rst_n),
+        .trig_l0a  (trig_l0a),
+        .trig_cmd  (trig_cmd),
+        .west_in   (west_in),
+        .west_out  (west_out),
+        .east_in   (east_in),
+        .east_out  (east_out),
+        .ro_data   (ro_data),
+        .ro_clk    (ro_clk),
+        .spi_sck   (spi_sck),
+        .spi_csn   (spi_csn),
+        .spi_mosi  (spi_mosi),
+        .spi_miso  (spi_miso),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .scan_in   (scan_in),
+        .scan_out  (scan_out)
+    );
+
+    // ========================================================================
+    // Case data
+    // ========================================================================
+    string        test_name;
+    logic [31:0]  params   [8];
+    logic [519:0] patterns [MAX_PATTERNS];
+    logic [63:0]  stimulus [MAX_STIMULI];
+    logic [159:0] actions  [MAX_ACTIONS];
+    logic [127:0] accepts  [MAX_ACCEPTS];
+    logic [15:0]  clusters [MAX_CLUSTERS];
+    int           accept_total;
+    int           stimulus_total;
+    int           action_total;
+    bit           loaded;
+
+    function automatic int accept_crossing(int i);
+        return int'(accepts[i][127:96]);
+    endfunction
+
+    function automatic bit accept_has(int i, int bit_index);
+        return accepts[i][80 + bit_index];
+    endfunction
+
+    function automatic logic [2:0] flags_allowed(int i);
+        return accepts[i][90:88];
+    endfunction
+
+    function automatic logic [2:0] flags_needed(int i);
+        return accepts[i][94:92];
+    endfunction
+
+    function automatic int cluster_offset(int i);
+        return int'(accepts[i][79:64]);
+    endfunction
+
+    function automatic int cluster_count(int i);
+        return int'(accepts[i][63:56]);
+    endfunction
+
+    function automatic logic [11:0] expected_l0id(int i);
+        return accepts[i][55:44];
+    endfunction
+
+    function automatic logic [11:0] expected_bcid(int i);
+        return accepts[i][43:32];
+    endfunction
+
+    function automatic int accept_latency(int i);
+        return int'(accepts[i][31:16]);
+    endfunction
+
+    // ========================================================================
+    // Run state
+    // ========================================================================
+    int          crossing;
+    longint      cclk_cycles;
+    int          errors;
+    string       first_error;
+    bit          finished;
+    int          verbose;
+
+    bit          may_drop   [MAX_ACCEPTS];
+    bit          may_repeat [MAX_ACCEPTS];
+    int          backlog    [MAX_ACCEPTS];
+    int          issued_count;
+    int          next_accept;
+    int          last_match;
+    logic [31:0] last_header;
+    bit          repeat_used;
+    realtime     drop_until;
+
+    int          delivered;
+    int          windowed;
+    int          header_only;
+    int          repeats;
+    int          cut;
+    int          dropped;
+    int          lost_skipped;
+    int          lost_reported;
+    int          flag_seen  [3];
+
+    // After a trigger-side reset the IDs restart once it ends
+    int          l0id_restart;
+    int          restart_crossing;
+    bit          bcid_offset_valid;
+    logic [7:0]  bcid_offset;
+
+    initial begin
+        crossing = -1;
+        cclk_cycles = 0;
+        errors = 0;
+        first_error = "";
+        finished = 0;
+        if (!$value$plusargs("verbose=%d", verbose)) verbose = 0;
+        issued_count = 0;
+        next_accept = 0;
+        last_match = -1;
+        repeat_used = 0;
+        drop_until = 0;
+        delivered = 0;
+        windowed = 0;
+        header_only = 0;
+        repeats = 0;
+        cut = 0;
+        dropped = 0;
+        lost_skipped = 0;
+        lost_reported = 0;
+        flag_seen = '{0, 0, 0};
+        l0id_restart = 0;
+        restart_crossing = 0;
+        bcid_offset_valid = 0;
+        bcid_offset = '0;
+        for (int i = 0; i < MAX_ACCEPTS; i++) begin
+            may_drop[i] = 0;
+            may_repeat[i] = 0;
+            backlog[i] = 0;
+        end
+    end
+
+    // ========================================================================
+    // Errors and the end of a run
+    // ========================================================================
+    task automatic report_error(input string reason);
+        if (finished) return;
+        errors++;
+        if (first_error == "") begin
+            first_error = reason;
+        end
+        $display("[%0t] crossing %0d ERROR %s", $realtime, crossing, reason);
+        if (errors >= 10) begin
+            finish_run();
+        end
+    endtask
+
+    task automatic finish_run();
+        if (finished) return;
+        finished = 1;
+        $display("summary: accepts %0d delivered %0d windowed %0d header-only %0d cut %0d repeated %0d dropped %0d lost %0d",
+                 issued_count, delivered, windowed, header_only, cut, repeats, dropped, lost_skipped);
+        $display("FIGURE cycles %0d", cclk_cycles);
+        if (params[4][NEED_FIGURES]) begin
+            $display("FIGURE events_lost %0d", issued_count - windowed);
+            $display("FIGURE events_delivered %0d", delivered);
+        end
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL: %0d errors, first: %s", errors, first_error);
+        end
+        $finish;
+    endtask
+
+    // ========================================================================
+    // Case loading
+    // ========================================================================
+    initial begin
+        string folder;
+        loaded = 0;
+        for (int i = 0; i < 8; i++) params[i] = '0;
+        for (int i = 0; i < MAX_PATTERNS; i++) patterns[i] = '0;
+        for (int i = 0; i < MAX_STIMULI; i++) stimulus[i] = '1;
+        for (int i = 0; i < MAX_ACTIONS; i++) actions[i] = '0;
+        for (int i = 0; i < MAX_ACCEPTS; i++) accepts[i] = '0;
+        for (int i = 0; i < MAX_CLUSTERS; i++) clusters[i] = '0;
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL: no +test=NAME given");
+            $finish;
+        end
+        if (!$value$plusargs("cases=%s", folder)) begin
+            folder = "tests/cases";
+        end
+        folder = {folder, "/", test_name, "/"};
+        $readmemh({folder, "params.hex"}, params);
+        $readmemh({folder, "patterns.hex"}, patterns);
+        $readmemh({folder, "stimulus.hex"}, stimulus);
+        $readmemh({folder, "actions.hex"}, actions);
+        $readmemh({folder, "accepts.hex"}, accepts);
+        $readmemh({folder, "clusters.hex"}, clusters);
+        accept_total = int'(params[0]);
+        stimulus_total = int'(params[1]);
+        action_total = int'(params[2]);
+        if (action_total == 0 || stimulus_total == 0) begin
+            $display("BENCH FAIL: case %s is missing or empty", test_name);
+            $finish;
+        end else begin
+            $display("run %s: %0d accepts, %0d actions", test_name, accept_total, action_total);
+            loaded = 1;
+        end
+    end
+
+    // Watchdog
+    initial begin
+        wait (loaded);
+        #(real'(params[3]));
+        report_error($sformatf("watchdog: run not finished after %0d us (next accept %0d of %0d)",
+                               params[3] / 1000, next_accept, accept_total));
+        finish_run();
+    end
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+    // cclk and bclk run together with aligned rising edges. A stop holds both
+    // after the falling cclk edge of the chosen slot, so bclk stays high when
+    // the stop falls in slot 0.
+    int          stop_crossing;
+    int          stop_slot;
+    longint      stop_ps;
+    bit          stop_armed;
+    bit          clocks_stopped;
+
+    initial begin
+        int clock_crossing;
+        cclk = 0;
+        bclk = 0;
+        stop_armed = 0;
+        clocks_stopped = 0;
+        clock_crossing = 0;
+        forever begin
+            for (int slot = 0; slot < 3; slot++) begin
+                #(CCLK_PS / 2000.0);
+                if (slot == 0) begin
+                    crossing = clock_crossing;
+                    bclk = 1;
+                end
+                cclk = 1;
+                cclk_cycles++;
+                #(CCLK_PS / 2000.0);
+                cclk = 0;
+                if (slot == 1) begin
+                    bclk = 0;
+                end
+                if (stop_armed && stop_crossing == clock_crossing && stop_slot == slot) begin
+                    stop_armed = 0;
+                    clocks_stopped = 1;
+                    #(stop_ps / 1000.0);
+                    clocks_stopped = 0;
+                end
+            end
+            clock_crossing++;
+        end
+    end
+
+    // rclk keeps its own phase. Edges are placed on a running sum so that a
+    // period off the ps grid (100 ppm slow) is right on average.
+    longint      rclk_period_fs;
+    bit          rclk_stop_armed;
+    bit          rclk_stop_level;
+    longint      rclk_stop_ps;
+    bit          rclk_stopped;
+
+    initial begin
+        real next_edge;
+        rclk = 0;
+        rclk_period_fs = RCLK_FS;
+        rclk_stop_armed = 0;
+        rclk_stop_level = 0;
+        rclk_stopped = 0;
+        next_edge = 3.1;
+        forever begin
+            #(next_edge - $realtime);
+            rclk = !rclk;
+            next_edge = next_edge + rclk_period_fs / 2.0e6;
+            if (rclk_stop_armed && rclk == rclk_stop_level) begin
+                rclk_stop_armed = 0;
+                rclk_stopped = 1;
+                #(rclk_stop_ps / 1000.0);
+                rclk_stopped = 0;
+                next_edge = $realtime + rclk_period_fs / 2.0e6;
+            end
+        end
+    end
+
+    // ========================================================================
+    // Stimulus per crossing
+    // ========================================================================
+    int          stimulus_next;
+    int          background_base;
+    int          background_count;
+    int          pattern_history [4];
+    logic [11:0] edge_history    [4];
+    logic [11:0] edge_state;
+    logic [3:0]  command_bits;
+    int          command_left;
+
+    initial begin
+        stimulus_next = 0;
+        background_base = 0;
+        background_count = 0;
+        edge_state = '0;
+        command_bits = '0;
+        command_left = 0;
+        for (int i = 0; i < 4; i++) begin
+            pattern_history[i] = 0;
+            edge_history[i] = '0;
+        end
+        afe_high = '0;
+        afe_low = '0;
+        for (int i = 0; i < 4; i++) afe_threshold[i] = '0;
+        trig_l0a = 0;
+        trig_cmd = 0;
+        west_in = '0;
+        east_in = '0;
+    end
+
+    always @(posedge bclk) begin
+        int pattern;
+        int older;
+        bit accept_now;
+        pattern = -1;
+        accept_now = 0;
+
+        // Items of this crossing
+        while (loaded && stimulus_next < stimulus_total && int'(stimulus[stimulus_next][63:40]) <= crossing) begin
+            logic [7:0]  kind;
+            logic [31:0] value;
+            kind = stimulus[stimulus_next][39:32];
+            value = stimulus[stimulus_next][31:0];
+            if (int'(stimulus[stimulus_next][63:40]) < crossing) begin
+                report_error($sformatf("stimulus item %0d for crossing %0d came late",
+                                       stimulus_next, stimulus[stimulus_next][63:40]));
+            end
+            case (kind)
+                STIM_PATTERN: pattern = int'(value);
+                STIM_ACCEPT: begin
+                    accept_now = 1;
+                    if (int'(value) != issued_count) begin
+                        report_error($sformatf("accept %0d out of order", value));
+                    end
+                end
+                STIM_COMMAND: begin
+                    command_bits = {1'b1, value[2:0]};
+                    command_left = 4;
+                end
+                STIM_EDGE: edge_state = value[11:0];
+                STIM_BACKGROUND: begin
+                    background_base = int'(value[15:0]);
+                    background_count = int'(value[31:16]);
+                end
+                default: report_error($sformatf("stimulus item %0d has kind %0d", stimulus_next, kind));
+            endcase
+            stimulus_next++;
+        end
+        if (pattern < 0) begin
+            pattern = background_count > 0 ? background_base + crossing % background_count : 0;
+        end
+        pattern_history[crossing % 4] = pattern;
+        edge_history[crossing % 4] = edge_state;
+
+        if (accept_now) begin
+            backlog[issued_count] = issued_count - next_accept;
+            if ($realtime < drop_until || !rst_n) begin
+                may_drop[issued_count] = 1;
+            end
+            issued_count++;
+        end
+
+        // Drive after the edge, inside the trigger input window
+        #2;
+        afe_high = patterns[pattern][511:256];
+        afe_low = patterns[pattern][255:0];
+        trig_l0a = accept_now;
+        trig_cmd = command_left > 0 ? command_bits[3] : 1'b0;
+        if (command_left > 0) begin
+            command_bits = {command_bits[2:0], 1'b0};
+            command_left--;
+        end
+        older = crossing >= 2 ? pattern_history[(crossing - 2) % 4] : 0;
+        west_in = patterns[older][515:512];
+        east_in = patterns[older][519:516];
+    end
+
+    // One afe_clk pulse per crossing, rising with the cclk edge that starts
+    // slot 2, while the captures run
+    realtime crossing_start;
+    int      rises_before [4];
+
+    initial begin
+        crossing_start = 0;
+        for (int i = 0; i < 4; i++) begin
+            rises_before[i] = 0;
+            afe_rises[i] = 0;
+            afe_last_rise[i] = 0;
+        end
+    end
+
+    always @(posedge bclk) begin
+        if (crossing >= 1 && edge_history[(crossing - 1) % 4][0] && edge_history[crossing % 4][0]) begin
+            for (int i = 0; i < 4; i++) begin
+                realtime offset;
+                offset = afe_last_rise[i] - crossing_start;
+                if (afe_rises[i] - rises_before[i] != 1 || offset < 2 * CCLK_PS / 1000.0 - 0.5
+                    || offset > 2 * CCLK_PS / 1000.0 + 0.5) begin
+                    report_error($sformatf("AFE %0d clock in crossing %0d: %0d rising edges, last %.3f ns in", i,
+                                           crossing - 1, afe_rises[i] - rises_before[i], offset));
+                end
+            end
+        end
+        for (int i = 0; i < 4; i++) rises_before[i] = afe_rises[i];
+        crossing_start = $realtime;
+    end
+
+    // Edge exchange outputs carry crossing t during bclk cycle t+2
+    always @(negedge bclk) begin
+        if (crossing >= 2 && edge_history[(crossing - 2) % 4][0]) begin
+            logic [519:0] row;
+            logic [3:0]   west_expected;
+            logic [3:0]   east_expected;
+            logic [11:0]  state;
+            state = edge_history[(crossing - 2) % 4];
+            row = patterns[pattern_history[(crossing - 2) % 4]];
+            west_expected = {row[256 + 1], row[1], row[256 + 0], row[0]} & ~state[7:4];
+            east_expected = {row[256 + 254], row[254], row[256 + 255], row[255]} & ~state[11:8];
+            if (west_out !== west_expected || east_out !== east_expected) begin
+                report_error($sformatf("edge outputs of crossing %0d: west %h east %h, expected %h %h",
+                                       crossing - 2, west_out, east_out, west_expected, east_expected));
+            end
+        end
+    end
+
+    // ========================================================================
+    // Event checking
+    // ========================================================================
+    // Every delivered event is matched to its accept and must carry the
+    // model's header fields and clusters. Where a reset makes the outcome
+    // depend on timing, the rule of the specification is checked instead:
+    // an accept not yet delivered when a write-side or pad reset starts may
+    // be missing (no lost count), the event being read at a read-side reset
+    // may come once more, and after a trigger-side reset L0ID and BCID may
+    // restart from 0 at one fixed offset. Header flags caused by back-pressure
+    // are checked against what the queue could hold at the accept.
+    function automatic bit skippable(int i);
+        return accept_has(i, CLASS_DROP) || may_drop[i] || accept_has(i, CLASS_LOST);
+    endfunction
+
+    // IDs either continue the old count or, after a trigger-side reset, restart
+    // at L0ID 0 with a new BCID offset.
+    function automatic bit ids_match(int i, logic [31:0] header);
+        logic [5:0] l0id;
+        logic [7:0] bcid;
+        bit l0id_old;
+        bit bcid_old;
+        bit l0id_new;
+        bit bcid_new;
+        l0id = header[27:22];
+        bcid = header[21:14];
+        l0id_old = l0id == expected_l0id(i)[5:0];
+        bcid_old = bcid == expected_bcid(i)[7:0];
+        l0id_new = accept_has(i, CLASS_L0ID_FREE) && l0id == l0id_restart[5:0];
+        bcid_new = accept_has(i, CLASS_BCID_FREE)
+                   && (bcid_offset_valid ? bcid == 8'(accept_crossing(i)) + bcid_offset
+                                         : 8'(8'(accept_crossing(i)) - bcid - 8'(restart_crossing)) <= 8'd24);
+        return (l0id_old || l0id_new) && (bcid_old || bcid_new);
+    endfunction
+
+    // Header fields and, when given, the cluster words fit accept i
+    function automatic bit fits(int i, logic [31:0] header, int count, logic [15:0] words [256], bit with_words);
+        logic [2:0] flags;
+        flags = header[5:3];
+        if (!ids_match(i, header)) return 0;
+        if (flags == 0) begin
+            if (!accept_has(i, CLASS_WINDOW_OK) || int'(header[13:6]) != cluster_count(i)) return 0;
+            if (with_words) begin
+                for (int k = 0; k < count; k++) begin
+                    if (words[k] != clusters[cluster_offset(i) + k]) return 0;
+                end
+                if (count % 2 == 1 && words[count] != 0) return 0;
+            end
+            return 1;
+        end
+        return (flags & ~flags_allowed(i)) == 0 && header[13:6] == 0;
+    endfunction
+
+    function automatic bit weak_ids(int i);
+        return accept_has(i, CLASS_L0ID_FREE) && accept_has(i, CLASS_BCID_FREE);
+    endfunction
+
+    // Accept that a header (and its words) belongs to: -2 for a repeat of
+    // the last event, -1 for none. Weak IDs need the words to agree too. A
+    // header alone (while the stream is realigned) must also carry a lost
+    // count that the skipped accepts allow.
+    function automatic int find_accept(logic [31:0] header, int count, logic [15:0] words [256], bit with_words);
+        int lost_allowed;
+        if (last_match >= 0 && !repeat_used && (accept_has(last_match, CLASS_DUPLICATE) || may_repeat[last_match])
+            && header[27:22] == last_header[27:22] && header[21:14] == last_header[21:14]
+            && fits(last_match, header, count, words, with_words) && header[2:0] == last_header[2:0]) begin
+            return -2;
+        end
+        lost_allowed = 0;
+        for (int j = next_accept; j < issued_count && j < next_accept + 300; j++) begin
+            if (weak_ids(j) || !with_words) begin
+                if (fits(j, header, count, words, with_words) && (with_words || int'(header[2:0]) <= lost_allowed)) begin
+                    return j;
+                end
+            end else if (ids_match(j, header)) begin
+                return j;
+            end
+            if (!skippable(j)) begin
+                return -1;
+            end
+            if (accept_has(j, CLASS_LOST) && lost_allowed < 7) begin
+                lost_allowed++;
+            end
+        end
+        return -1;
+    endfunction
+
+    task automatic check_event(input logic [31:0] header, input int count, input logic [15:0] words [256]);
+        int         j;
+        logic [2:0] flags;
+        logic [2:0] lost;
+        int         lost_here;
+        bit         drop_here;
+        string      text;
+
+        flags = header[5:3];
+        lost = header[2:0];
+        j = find_accept(header, count, words, 1);
+
+        // An event cut by a read-side reset is sent again from its header
+        if (j >= 0 && $realtime < resync_until && !fits(j, header, count, words, 1)) begin
+            if (verbose > 0) begin
+                $display("[%0t] crossing %0d: event %h cut by the reset", $realtime, crossing, header);
+            end
+            cut++;
+            return;
+        end
+        if (count % 2 == 1 && words[count] != 0) begin
+            report_error($sformatf("event %h: padding %h is not zero", header, words[count]));
+        end
+        if (idle_watch) begin
+            report_error($sformatf("event %h sent after a read-side reset with the buffer empty", header));
+        end
+        if (j == -2) begin
+            if (verbose > 0) begin
+                $display("[%0t] crossing %0d: event %h repeated", $realtime, crossing, header);
+            end
+            repeats++;
+            repeat_used = 1;
+            return;
+        end
+        if (j < 0) begin
+            text = $sformatf("event %h with %0d clusters matches no accept", header, count);
+            if (next_accept < issued_count) begin
+                text = {text, $sformatf("; next accept %0d (crossing %0d) expects l0id %0d bcid %0d, %0d clusters",
+                                        next_accept, accept_crossing(next_accept), expected_l0id(next_accept) % 64,
+                                        expected_bcid(next_accept) % 256, cluster_count(next_accept))};
+            end
+            for (int k = 0; k < issued_count; k++) begin
+                bit same;
+                same = cluster_count(k) == count && count > 0;
+                for (int c = 0; c < count && same; c++) begin
+                    same = words[c] == clusters[cluster_offset(k) + c];
+                end
+                if (same) begin
+                    text = {text, $sformatf("; its clusters are those of accept %0d (crossing %0d)", k,
+                                            accept_crossing(k))};
+                end
+            end
+            report_error(text);
+            return;
+        end
+        if (verbose > 0) begin
+            $display("[%0t] crossing %0d: event %h for accept %0d (crossing %0d), %0d clusters",
+                     $realtime, crossing, header, j, accept_crossing(j), count);
+        end
+
+        // Accepts skipped before this one
+        lost_here = 0;
+        drop_here = 0;
+        for (int k = next_accept; k < j; k++) begin
+            if (accept_has(k, CLASS_DROP) || may_drop[k]) begin
+                dropped++;
+                drop_here = 1;
+            end else begin
+                lost_skipped++;
+                lost_here++;
+                if (backlog[k] < 16) begin
+                    report_error($sformatf("accept %0d lost with only %0d accepts waiting", k, backlog[k]));
+                end
+            end
+        end
+        if (lost_here > 7) lost_here = 7;
+        if (drop_here ? lost > lost_here : lost != lost_here) begin
+            report_error($sformatf("accept %0d: lost count %0d, expected %0d", j, lost, lost_here));
+        end
+        lost_reported += lost;
+
+        // Header fields and clusters
+        if (accept_has(j, CLASS_L0ID_FREE) && header[27:22] == l0id_restart[5:0]) begin
+            l0id_restart = int'(header[27:22]) + 1;
+        end
+        if (accept_has(j, CLASS_BCID_FREE) && header[21:14] != expected_bcid(j)[7:0] && !bcid_offset_valid) begin
+            bcid_offset = header[21:14] - 8'(accept_crossing(j));
+            bcid_offset_valid = 1;
+        end
+        if (flags & ~flags_allowed(j)) begin
+            report_error($sformatf("accept %0d (crossing %0d): flags %b, allowed %b", j, accept_crossing(j),
+                                   flags, flags_allowed(j)));
+        end
+        if (flags_needed(j) != 0 && (flags & flags_needed(j)) == 0) begin
+            report_error($sformatf("accept %0d (crossing %0d): flags %b, one of %b expected", j, accept_crossing(j),
+                                   flags, flags_needed(j)));
+        end
+        if (flags[1] && backlog[j] < 8) begin
+            report_error($sformatf("accept %0d: window queue full with %0d accepts waiting", j, backlog[j]));
+        end
+        if (flags[2] && crossing - accept_crossing(j) <= RING_ROWS - 1 - accept_latency(j) - 2) begin
+            report_error($sformatf("accept %0d: expired after %0d crossings", j, crossing - accept_crossing(j)));
+        end
+        if (flags != 0 && count != 0) begin
+            report_error($sformatf("accept %0d: header-only event (flags %b) with %0d clusters", j, flags, count));
+        end
+        if (flags == 0) begin
+            if (count != cluster_count(j)) begin
+                report_error($sformatf("accept %0d (crossing %0d): %0d clusters, expected %0d", j, accept_crossing(j),
+                                       count, cluster_count(j)));
+            end
+            for (int k = 0; k < count && k < cluster_count(j); k++) begin
+                if (words[k] != clusters[cluster_offset(j) + k]) begin
+                    report_error($sformatf("accept %0d (crossing %0d) cluster %0d: %h, expected %h", j,
+                                           accept_crossing(j), k, words[k], clusters[cluster_offset(j) + k]));
+                end
+            end
+            windowed++;
+        end else begin
+            header_only++;
+        end
+        for (int f = 0; f < 3; f++) begin
+            if (flags[f]) flag_seen[f]++;
+        end
+        delivered++;
+        next_accept = j + 1;
+        last_match = j;
+        last_header = header;
+        repeat_used = 0;
+    endtask
+
+    // ========================================================================
+    // Link decoder
+    // ========================================================================
+    // Words are framed from the first header after reset. Around a read-side
+    // reset the stream may be cut at any nibble, so a plausible header at any
+    // position then starts a new event.
+    localparam int LINK_HUNT = 0;
+    localparam int LINK_IDLE = 1;
+    localparam int LINK_BODY = 2;
+
+    int          link_state;
+    logic [31:0] link_window;
+    int          link_fill;
+    logic [31:0] link_word;
+    int          link_nibbles;
+    int          link_garbage;
+    logic [31:0] event_header;
+    int          event_count;
+    int          event_words_left;
+    int          event_cluster;
+    logic [15:0] event_clusters [256];
+    realtime     resync_until;
+    bit          idle_watch;
+    int          idle_run;
+
+    initial begin
+        link_state = LINK_HUNT;
+        link_window = '0;
+        link_fill = 0;
+        link_word = '0;
+        link_nibbles = 0;
+        link_garbage = 0;
+        event_header = '0;
+        event_count = 0;
+        event_words_left = 0;
+        event_cluster = 0;
+        resync_until = 1.0e9;
+        idle_watch = 0;
+        idle_run = 0;
+        last_header = '0;
+        for (int i = 0; i < 256; i++) event_clusters[i] = '0;
+    end
+
+    function automatic bit plausible_header(logic [31:0] word);
+        logic [15:0] none [256];
+        if (word[31:28] != SYNC) return 0;
+        return find_accept(word, int'(word[13:6]), none, 0) != -1;
+    endfunction
+
+    task automatic start_event(input logic [31:0] header);
+        event_header = header;
+        event_count = int'(header[13:6]);
+        event_words_left = (event_count + 1) / 2;
+        event_cluster = 0;
+        link_nibbles = 0;
+        link_garbage = 0;
+        if (event_words_left == 0) begin
+            check_event(event_header, 0, event_clusters);
+            link_state = LINK_IDLE;
+        end else begin
+            link_state = LINK_BODY;
+        end
+    endtask
+
+    task automatic link_nibble(input logic [3:0] nibble);
+        bit resyncing;
+        if (verbose > 2) begin
+            $display("[%0t] link nibble %h state %0d", $realtime, nibble, link_state);
+        end
+        link_window = {link_window[27:0], nibble};
+        if (link_fill < 8) link_fill++;
+        resyncing = $realtime < resync_until;
+        idle_run = nibble == 4'h5 ? idle_run + 1 : 0;
+
+        if (link_state == LINK_HUNT) begin
+            if (link_fill == 8 && link_window[31:28] == SYNC && plausible_header(link_window)) begin
+                start_event(link_window);
+            end else if (nibble != 4'h5) begin
+                link_garbage++;
+                if (link_garbage > 8 && !resyncing) begin
+                    report_error($sformatf("link sends neither idle words nor a header (%h)", link_window));
+                    link_garbage = -1000;
+                end
+            end else begin
+                link_garbage = 0;
+            end
+            return;
+        end
+
+        link_word = {link_word[27:0], nibble};
+        link_nibbles++;
+        if (resyncing && link_fill == 8 && link_window[31:28] == SYNC
+            && !(link_nibbles == 8 && link_state == LINK_IDLE) && plausible_header(link_window)) begin
+            start_event(link_window);
+            return;
+        end
+        if (link_nibbles < 8) begin
+            return;
+        end
+        link_nibbles = 0;
+        if (verbose > 1 && link_word != IDLE_WORD) begin
+            $display("[%0t] link word %h", $realtime, link_word);
+        end
+        if (link_state == LINK_IDLE) begin
+            if (link_word == IDLE_WORD) begin
+                return;
+            end
+            if (link_word[31:28] == SYNC && (!resyncing || plausible_header(link_word))) begin
+                start_event(link_word);
+            end else if (resyncing) begin
+                link_state = LINK_HUNT;
+            end else begin
+                report_error($sformatf("link word %h is neither idle nor a header", link_word));
+                link_state = LINK_HUNT;
+            end
+            return;
+        end
+        event_clusters[event_cluster] = link_word[31:16];
+        event_clusters[event_cluster + 1] = link_word[15:0];
+        event_cluster += 2;
+        event_words_left--;
+        if (event_words_left == 0) begin
+            check_event(event_header, event_count, event_clusters);
+            link_state = LINK_IDLE;
+        end
+    endtask
+
+    always @(posedge ro_clk) begin
+        if (loaded) begin
+            link_nibble(ro_data);
+        end
+    end
+
+    // Stream alignment may move during a read-side reset while the link idles
+    always @(posedge rclk) begin
+        if (link_state == LINK_IDLE && resync_until > 0 && $realtime >= resync_until) begin
+            link_state = LINK_HUNT;
+            link_garbage = 0;
+            resync_until = 0;
+        end
+    end
+
+    // ========================================================================
+    // Resets seen by the checker
+    // ========================================================================
+    task automatic mark_pending_drop();
+        for (int i = next_accept; i < issued_count; i++) begin
+            may_drop[i] = 1;
+        end
+    endtask
+
+    task automatic restart_ids();
+        l0id_restart = 0;
+        restart_crossing = crossing;
+        bcid_offset_valid = 0;
+    endtask
+
+    task automatic pad_reset_assert();
+        rst_n = 0;
+        mark_pending_drop();
+        restart_ids();
+        drop_until = 1.0e12;
+        link_state = LINK_HUNT;
+        link_garbage = 0;
+        resync_until = 1.0e12;
+    endtask
+
+    task automatic pad_reset_release();
+        rst_n = 1;
+        restart_crossing = crossing;
+        drop_until = $realtime + 3 * BCLK_PS / 1000.0;
+        resync_until = $realtime + 600.0;
+    endtask
+
+    task automatic reset_bits(input logic [2:0] bits);
+        if (bits[0]) begin
+            mark_pending_drop();
+            drop_until = $realtime + 30 * CCLK_PS / 1000.0;
+        end
+        if (bits[1]) begin
+            restart_ids();
+        end
+        if (bits[2]) begin
+            if (last_match >= 0) may_repeat[last_match] = 1;
+            resync_until = $realtime + 600.0;
+        end
+    endtask
+
+    // ========================================================================
+    // SPI master, mode 0
+    // ========================================================================
+    task automatic spi_frame(input int bits, input logic [23:0] frame, input logic [23:0] mask,
+                             input logic [23:0] expected, input int reset_at, input int release_at);
+        logic [23:0] miso;
+        miso = '0;
+        spi_csn = 0;
+        spi_mosi = frame[23];
+        for (int i = 0; i < bits; i++) begin
+            if (i == reset_at) pad_reset_assert();
+            if (i == release_at) pad_reset_release();
+            #(SCK_HALF_PS / 1000.0);
+            spi_sck = 1;
+            if (i < 24) miso[23 - i] = spi_miso;
+            #(SCK_HALF_PS / 1000.0);
+            spi_sck = 0;
+            spi_mosi = i + 1 < 24 ? frame[22 - i] : 1'b0;
+        end
+        #(SCK_HALF_PS / 1000.0);
+        spi_csn = 1;
+        spi_mosi = 0;
+        if (verbose > 0) begin
+            $display("[%0t] crossing %0d: SPI frame %h (%0d bits), MISO %h", $realtime, crossing, frame, bits, miso);
+        end
+        if ((miso & mask) !== (expected & mask)) begin
+            report_error($sformatf("SPI frame %h: MISO %h, expected %h under mask %h", frame, miso, expected, mask));
+        end
+        if (bits == 24 && reset_at < 0 && frame[23] && frame[22:16] == REG_RESET_CONTROL && !miso[21]) begin
+            reset_bits(frame[2:0]);
+        end
+    endtask
+
+    initial begin
+        spi_sck = 0;
+        spi_mosi = 0;
+    end
+
+    // ========================================================================
+    // Actions
+    // ========================================================================
+    // The pad reset starts with a falling edge, and spi_csn rises with it, so
+    // that asynchronous resets act from a random start state also in flops
+    // whose clock is idle (sck) or whose reset includes spi_csn.
+    initial begin
+        rst_n = 1;
+        spi_csn = 0;
+        test_mode = 0;
+        scan_en = 0;
+        scan_in = '0;
+        wait (loaded);
+        #1.0;
+        spi_csn = 1;
+        for (int a = 0; a < action_total && !finished; a++) begin
+            logic [31:0] at;
+            logic [31:0] opcode;
+            logic [31:0] arg0;
+            logic [31:0] arg1;
+            logic [31:0] arg2;
+            {at, opcode, arg0, arg1, arg2} = actions[a];
+            if (at != NO_CROSSING) begin
+                if (crossing > int'(at)) begin
+                    report_error($sformatf("action %0d meant for crossing %0d starts late", a, at));
+                end
+                wait (crossing >= int'(at));
+            end
+            case (opcode)
+                ACT_SPI: spi_frame(int'(arg0[31:24]), arg0[23:0], arg1[23:0], arg2[23:0], -1, -1);
+                ACT_SPI_PAD_RESET: spi_frame(int'(arg0[31:24]), arg0[23:0], '0, '0, int'(arg1[7:0]), int'(arg1[15:8]));
+                ACT_PAD_RESET: begin
+                    pad_reset_assert();
+                    #(arg0 / 1000.0);
+                    pad_reset_release();
+                end
+                ACT_CLOCK_STOP: begin
+                    if (crossing > int'(arg0)) begin
+                        report_error($sformatf("clock stop at crossing %0d comes late", arg0));
+                    end
+                    stop_crossing = int'(arg0);
+                    stop_slot = int'(arg1);
+                    stop_ps = arg2;
+                    stop_armed = 1;
+                    wait (clocks_stopped);
+                end
+                ACT_WAIT_CLOCKS: wait (!clocks_stopped);
+                ACT_RCLK_STOP: begin
+                    if (arg0[0]) begin
+                        int limit;
+                        limit = crossing + 200;
+                        wait ((link_state == LINK_BODY && event_cluster > 0) || crossing > limit);
+                        if (crossing > limit) begin
+                            report_error("rclk stop: no event on the link");
+                        end
+                    end
+                    rclk_stop_ps = arg1;
+                    rclk_stop_level = arg2[0];
+                    rclk_stop_armed = 1;
+                    wait (rclk_stopped);
+                end
+                ACT_WAIT_RCLK: wait (!rclk_stopped);
+                ACT_DELAY: #(arg0 / 1000.0);
+                ACT_RCLK_PERIOD: rclk_period_fs = arg0;
+                ACT_EXPECT_IDLE: begin
+                    // Fixed length, so that later actions keep the case's timing
+                    bit seen;
+                    idle_watch = 1;
+                    #500.0;
+                    idle_run = 0;
+                    seen = 0;
+                    fork
+                        begin
+                            wait (idle_run >= 16);
+                            seen = 1;
+                        end
+                    join_none
+                    #(real'(arg0));
+                    disable fork;
+                    if (!seen) begin
+                        report_error("link shows no idle words after a read-side reset");
+                    end
+                    idle_watch = 0;
+                end
+                ACT_DRAIN: wait (next_accept >= int'(arg0));
+                ACT_AFE_CHECK: begin
+                    if (afe_threshold[arg0[17:16]] !== arg0[15:0]) begin
+                        report_error($sformatf("AFE %0d thresholds %h, expected %h", arg0[17:16],
+                                               afe_threshold[arg0[17:16]], arg0[15:0]));
+                    end
+                end
+                ACT_MARK: $display("[%0t] crossing %0d: phase %0d", $realtime, crossing, arg0);
+                ACT_END: begin
+                    // Polled: a function call inside wait() breaks some simulator builds
+                    while (next_accept < issued_count && !all_skippable()) begin
+                        #100.0;
+                    end
+                    #2000.0;
+                    for (int k = next_accept; k < issued_count; k++) begin
+                        if (!skippable(k)) report_error($sformatf("accept %0d never delivered", k));
+                        else if (accept_has(k, CLASS_DROP) || may_drop[k]) dropped++;
+                        else lost_skipped++;
+                    end
+                    final_checks();
+                    finish_run();
+                end
+                default: report_error($sformatf("action %0d has opcode %0d", a, opcode));
+            endcase
+        end
+        if (!finished) begin
+            report_error("case has no end action");
+            finish_run();
+        end
+    end
+
+    function automatic bit all_skippable();
+        for (int k = next_accept; k < issued_count; k++) begin
+            if (!skippable(k)) return 0;
+        end
+        return 1;
+    endfunction
+
+    task automatic final_checks();
+        if (issued_count != accept_total) begin
+            report_error($sformatf("%0d accepts given, %0d in the case", issued_count, accept_total));
+        end
+        if (params[4][NEED_LOST] && lost_reported == 0) report_error("no lost accept was reported");
+        if (params[4][NEED_QUEUE_FULL] && flag_seen[1] == 0) report_error("no event had the window queue full");
+        if (params[4][NEED_EXPIRED] && flag_seen[2] == 0) report_error("no event had an expired window");
+        if (params[4][NEED_NOT_WRITTEN] && flag_seen[0] == 0) report_error("no event had rows not written");
+        if (params[4][NEED_DROP] && dropped == 0) report_error("no event was dropped by a reset");
+        if (params[4][NEED_RESEND] && cut + repeats == 0) report_error("no read-side reset cut or repeated an event");
+    endtask
+
+endmodule
