@@ -38,6 +38,7 @@
   "bench": {
     "top": "nagara_tb",
     "files": [
+      "tb/nagara_tb_pkg.sv",
       "rtl/top/clock_reset.sv",
       "rtl/top/config_registers.sv",
       "rtl/top/edge_exchange.sv",
@@ -51,7 +52,6 @@
       "rtl/top/trigger_decoder.sv",
       "rtl/top/nagara_afe.sv",
       "rtl/top/nagara_top.sv",
-      "tb/nagara_tb_pkg.sv",
       "tb/nagara_tb.sv"
     ],
     "inc": [],

@@ -340,11 +340,15 @@ Bit    Reset
 2      RCLK
 =====  ==============================================
 
-A write to ``latency`` below 8 stores 8, and a write above 480 stores 480. The
-new value applies from the next window that starts, also to accepts already
-waiting. The status fields read 0 while the CCLK core is in reset.
-``events_low`` counts every record written, header-only ones included, and
-wraps at 65,536. Only the pad reset clears it.
+A write to ``latency`` below 8 stores 8, and a write above 480 stores 480. A
+window takes ``L`` when it starts, not when its accept arrives: its rows and
+its expiry test (flag bit 2) use the value in force at its first read. A new
+value therefore applies to every window that starts after the write, also to
+accepts that were already waiting, while a window already started keeps the
+old value. The rows-not-written test (flag bit 0) is made when the accept
+arrives, with the value in force then. The status fields read 0 while the
+CCLK core is in reset. ``events_low`` counts every record written,
+header-only ones included, and wraps at 65,536. Only the pad reset clears it.
 
 8.2  Slice registers
 --------------------

@@ -19,6 +19,8 @@ SLICE_STRIPS = 64
 WORD_STRIPS = 16
 RING_ROWS = 512
 WINDOW_ENTRIES = 8
+BUFFER_WORDS = 1024
+BUFFER_RESERVE = 4           # the writer stops while fewer words than this are free
 
 LATENCY_RESET = 100
 LATENCY_MIN = 8
@@ -298,42 +300,87 @@ QUEUE_BOUNDS = [QueueBounds(delay, spacing) for delay in range(1, 5) for spacing
 
 
 def queue_outcomes(accepts, latency_of):
-    """Flags that some bound gives each accept, and whether every bound sets one."""
+    """Flags that some bound gives each accept, whether every bound sets one,
+    and the crossings in which its window may start (when it is read)."""
     allowed = [0] * len(accepts)
     always = [True] * len(accepts)
+    starts = [set() for _ in accepts]
     for bounds in QUEUE_BOUNDS:
-        for index, flag in enumerate(queue_flags(accepts, latency_of, bounds)):
+        flags, turns = queue_schedule(accepts, latency_of, bounds)
+        for index, flag in enumerate(flags):
             allowed[index] |= flag
             always[index] = always[index] and flag != 0
-    return allowed, always
+            if flag == 0:
+                starts[index].add(turns[index])
+    return allowed, always, starts
 
 
 def queue_flags(accepts, latency_of, bounds):
-    """Flags of a burst of accepts for one bound on the window schedule.
+    return queue_schedule(accepts, latency_of, bounds)[0]
+
+
+def queue_schedule(accepts, latency_of, bounds):
+    """Flags and window start crossings of a burst of accepts for one bound.
 
     An entry waits for its window until its turn comes, and only then is it
     found expired, so entries that will expire still fill the window queue.
-    The builder and the buffer are taken as never full, so no accept is lost.
+    The latency is the one in force at the turn (latency_of takes a
+    crossing). The builder and the buffer are taken as never full, so no
+    accept is lost.
     """
     flags = []
     turns = []
     next_free = None
     for accept in accepts:
-        waiting = sum(1 for turn in turns if turn > accept)
+        waiting = sum(1 for turn in turns if turn is not None and turn > accept)
         if waiting >= WINDOW_ENTRIES:
             flags.append(FLAG_QUEUE_FULL)
+            turns.append(None)
             continue
         turn = accept + bounds.start_delay
         if next_free is not None:
             turn = max(turn, next_free)
         turns.append(turn)
-        if expired(turn, accept, latency_of(accept)):
+        if expired(turn, accept, latency_of(turn)):
             flags.append(FLAG_EXPIRED)
             next_free = turn
             continue
         flags.append(0)
         next_free = turn + bounds.spacing
-    return flags
+    return flags, turns
+
+
+# -----------------------------------------------------------------------------
+# Restarts in another slot
+# -----------------------------------------------------------------------------
+RESTART_ZONE_BEFORE = 6      # oldest rows s-6 ...
+RESTART_ZONE_AFTER = 2       # ... to s+2 around the first crossing s after a restart
+RESTART_MEMORY = 500         # a restart within this many crossings of the last is a second one
+
+
+def restart_flagged(accept, latency, restarts):
+    """Whether restarts in another slot before the accept flag its window.
+
+    restarts holds (crossing, forget) pairs in order: the first crossing
+    begun after each such restart, or with forget set, the crossing of a
+    core reset, which clears the memory of earlier restarts. A second restart
+    within RESTART_MEMORY crossings of the previous one marks every older row
+    as not written.
+    """
+    oldest = accept - latency - 1
+    previous = None
+    for start, forget in restarts:
+        if start >= accept:
+            break
+        if forget:
+            previous = None
+            continue
+        if start - RESTART_ZONE_BEFORE <= oldest <= start + RESTART_ZONE_AFTER:
+            return True
+        if previous is not None and start - previous <= RESTART_MEMORY and oldest <= start + RESTART_ZONE_AFTER:
+            return True
+        previous = start
+    return False
 
 
 # -----------------------------------------------------------------------------
@@ -394,7 +441,8 @@ class Chip:
     Crossing numbers are the bench's (bclk rising edges since the start).
     Settings changes are entered with the crossing from which they hold; the
     case generator keeps windows and accepts clear of the crossings where a
-    change can land either way.
+    change can land either way. A window reads its rows, and is tested for
+    expiry, with the latency in force when it starts.
     """
 
     def __init__(self):
@@ -402,6 +450,7 @@ class Chip:
         self.background = []
         self.mask_changes = [(0, 0, 0)]
         self.latency_changes = [(0, LATENCY_RESET)]
+        self.restarts = []
 
     def row(self, crossing):
         if crossing in self.rows:
@@ -434,6 +483,19 @@ class Chip:
 
     def captured(self, crossing):
         return self.row(crossing).masked(*self.masks(crossing))
+
+    def add_restart(self, crossing):
+        """First crossing begun after a restart in another slot."""
+        self.restarts.append((crossing, False))
+
+    def forget_restarts(self, crossing):
+        """Core reset: later restarts count as first ones again."""
+        self.restarts.append((crossing, True))
+
+    def restart_flagged(self, accept, latency=None):
+        if latency is None:
+            latency = self.latency(accept)
+        return restart_flagged(accept, latency, self.restarts)
 
     def window(self, accept, latency=None):
         if latency is None:

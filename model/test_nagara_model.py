@@ -174,6 +174,38 @@ class HeaderQueue(unittest.TestCase):
         self.assertIn(model.FLAG_QUEUE_FULL, flags)
         self.assertNotIn(model.FLAG_EXPIRED, flags)
 
+    def test_latency_at_window_start(self):
+        accepts = list(range(1000, 1010))
+
+        def latency_of(crossing):
+            return 30 if crossing < 1020 else 480
+
+        flags, turns = model.queue_schedule(accepts, latency_of, model.QUEUE_BOUNDS[0])
+        self.assertEqual(flags[:4], [0, 0, 0, 0])
+        self.assertEqual(turns[:4], [1001, 1006, 1011, 1016])
+        self.assertIn(model.FLAG_EXPIRED, flags[4:])
+        self.assertNotIn(model.FLAG_EXPIRED, model.queue_flags(accepts, lambda crossing: 30, model.QUEUE_BOUNDS[0]))
+
+    def test_restart_zone(self):
+        restarts = [(1000, False)]
+        flagged = [oldest for oldest in range(985, 1010)
+                   if model.restart_flagged(oldest + 25, 24, restarts)]
+        self.assertEqual(flagged, list(range(994, 1003)))
+
+    def test_second_restart(self):
+        restarts = [(1000, False), (1300, False)]
+        self.assertTrue(model.restart_flagged(1305, 24, restarts))
+        self.assertTrue(model.restart_flagged(1327, 24, restarts))
+        self.assertFalse(model.restart_flagged(1328, 24, restarts))
+        far = [(1000, False), (1600, False)]
+        self.assertFalse(model.restart_flagged(1605, 24, far))
+        self.assertTrue(model.restart_flagged(1619, 24, far))
+
+    def test_reset_forgets_restarts(self):
+        restarts = [(1000, False), (1100, True), (1300, False)]
+        self.assertFalse(model.restart_flagged(1305, 24, restarts))
+        self.assertTrue(model.restart_flagged(1320, 24, restarts))
+
     def test_rows_written(self):
         self.assertFalse(model.rows_written(200, 100, 100))
         self.assertTrue(model.rows_written(201, 100, 100))

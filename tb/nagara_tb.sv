@@ -256,9 +256,12 @@ module nagara_tb;
     // ========================================================================
     // cclk and bclk run together with aligned rising edges. A stop holds both
     // after the falling cclk edge of the chosen slot, so bclk stays high when
-    // the stop falls in slot 0.
+    // the stop falls in slot 0. A short stop restarts in another slot: the
+    // first edge after it begins a new crossing, so the stopped crossing
+    // keeps only one or two cclk edges.
     int          stop_crossing;
     int          stop_slot;
+    bit          stop_short;
     longint      stop_ps;
     bit          stop_armed;
     bit          clocks_stopped;
@@ -268,6 +271,7 @@ module nagara_tb;
         cclk = 0;
         bclk = 0;
         stop_armed = 0;
+        stop_short = 0;
         clocks_stopped = 0;
         clock_crossing = 0;
         forever begin
@@ -287,8 +291,15 @@ module nagara_tb;
                 if (stop_armed && stop_crossing == clock_crossing && stop_slot == slot) begin
                     stop_armed = 0;
                     clocks_stopped = 1;
-                    #(stop_ps / 1000.0);
+                    #(stop_ps / 2000.0);
+                    if (stop_short) begin
+                        bclk = 0;
+                    end
+                    #(stop_ps / 2000.0);
                     clocks_stopped = 0;
+                    if (stop_short) begin
+                        break;
+                    end
                 end
             end
             clock_crossing++;
@@ -300,6 +311,7 @@ module nagara_tb;
     longint      rclk_period_fs;
     bit          rclk_stop_armed;
     bit          rclk_stop_level;
+    int          rclk_stop_edges;
     longint      rclk_stop_ps;
     bit          rclk_stopped;
 
@@ -309,13 +321,17 @@ module nagara_tb;
         rclk_period_fs = RCLK_FS;
         rclk_stop_armed = 0;
         rclk_stop_level = 0;
+        rclk_stop_edges = 0;
         rclk_stopped = 0;
         next_edge = 3.1;
         forever begin
             #(next_edge - $realtime);
             rclk = !rclk;
+            if (rclk && rclk_stop_edges > 0) begin
+                rclk_stop_edges--;
+            end
             next_edge = next_edge + rclk_period_fs / 2.0e6;
-            if (rclk_stop_armed && rclk == rclk_stop_level) begin
+            if (rclk_stop_armed && rclk == rclk_stop_level && rclk_stop_edges == 0) begin
                 rclk_stop_armed = 0;
                 rclk_stopped = 1;
                 #(rclk_stop_ps / 1000.0);
@@ -714,8 +730,10 @@ module nagara_tb;
     realtime     resync_until;
     bit          idle_watch;
     int          idle_run;
+    int          records_ended;
 
     initial begin
+        records_ended = 0;
         link_state = LINK_HUNT;
         link_window = '0;
         link_fill = 0;
@@ -748,6 +766,7 @@ module nagara_tb;
         link_garbage = 0;
         if (event_words_left == 0) begin
             check_event(event_header, 0, event_clusters);
+            records_ended++;
             link_state = LINK_IDLE;
         end else begin
             link_state = LINK_BODY;
@@ -813,6 +832,7 @@ module nagara_tb;
         event_words_left--;
         if (event_words_left == 0) begin
             check_event(event_header, event_count, event_clusters);
+            records_ended++;
             link_state = LINK_IDLE;
         end
     endtask
@@ -957,7 +977,8 @@ module nagara_tb;
                         report_error($sformatf("clock stop at crossing %0d comes late", arg0));
                     end
                     stop_crossing = int'(arg0);
-                    stop_slot = int'(arg1);
+                    stop_slot = int'(arg1[1:0]);
+                    stop_short = arg1[8];
                     stop_ps = arg2;
                     stop_armed = 1;
                     wait (clocks_stopped);
@@ -971,6 +992,19 @@ module nagara_tb;
                         if (crossing > limit) begin
                             report_error("rclk stop: no event on the link");
                         end
+                    end
+                    // Stop a given number of rising edges after the last
+                    // nibble of the next record
+                    if (arg0[1]) begin
+                        int limit;
+                        int ended;
+                        limit = crossing + 400;
+                        ended = records_ended;
+                        wait (records_ended > ended || crossing > limit);
+                        if (crossing > limit) begin
+                            report_error("rclk stop: no record ends on the link");
+                        end
+                        rclk_stop_edges = int'(arg0[15:8]);
                     end
                     rclk_stop_ps = arg1;
                     rclk_stop_level = arg2[0];

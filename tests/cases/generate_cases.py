@@ -70,21 +70,27 @@ MISO_ZEROS = 0xEF_0000                              # [23:22], [21] busy, [19:16
 
 
 class Timeline:
-    """Bench crossing edges in ps, with the cclk and bclk stops."""
+    """Bench crossing edges in ps, with the cclk and bclk stops.
+
+    A stop is (crossing, slot, duration, short). A short stop ends its
+    crossing after that slot, so the restart begins the next crossing.
+    """
 
     def __init__(self):
         self.stops = []
 
     def edge(self, crossing):
         time = FIRST_EDGE_PS + crossing * BCLK_PS
-        for stop_crossing, _, duration in self.stops:
+        for stop_crossing, slot, duration, short in self.stops:
             if stop_crossing < crossing:
                 time += duration
+                if short:
+                    time -= (2 - slot) * CCLK_PS
         return time
 
     def slot_fall(self, crossing, slot):
         time = self.edge(crossing) + slot * CCLK_PS + CCLK_PS // 2
-        for stop_crossing, stop_slot, duration in self.stops:
+        for stop_crossing, stop_slot, duration, _ in self.stops:
             if stop_crossing == crossing and stop_slot < slot:
                 time += duration
         return time
@@ -99,7 +105,7 @@ class Timeline:
 
     def stopped_until(self, time):
         """End of the stop that holds time, or None while the clocks run."""
-        for crossing, slot, duration in self.stops:
+        for crossing, slot, duration, _ in self.stops:
             start = self.slot_fall(crossing, slot)
             if start <= time < start + duration:
                 return start + duration
@@ -138,6 +144,7 @@ class Case:
         self.duplicates = []         # (first, last) accept crossings that a read reset may resend
         self.l0id_reset_at = []      # crossings after which the L0ID counter restarts
         self.bcid_unknown_from = []  # crossings after which the BCID is unknown until a BCR
+        self.restart_zones = []      # (first, last) crossings around a restart in another slot, free of accepts
 
     # ---- stimulus ---------------------------------------------------------
     def set_row(self, crossing, row):
@@ -184,6 +191,10 @@ class Case:
         base = end_time if restart is None else restart
         crossing = self.timeline.crossing_at(base + WRITE_LANDS_PS)
         return crossing - 2, crossing + 2
+
+    def lands(self, crossing):
+        """Crossing range where a frame that starts in this crossing lands."""
+        return self._lands(self.timeline.edge(crossing) + 25_000 + 24 * SCK_PS)
 
     def spi(self, write, address, data=0, bits=24, crossing=None, expect=None, gap=SPI_GAP_PS):
         """One frame. Returns the crossing range where the request lands."""
@@ -271,6 +282,7 @@ class Case:
             self.drop_windows.append((first - 1, last + 1))
             self.write_starts.append((first - 1, last + 1, first + 1, last + 4))
             self.edge_off.append((first - 2, last + 4))
+            self.chip.forget_restarts(first)
         if bits & model.RESET_BCLK:
             last = self.timeline.crossing_at(end + WRITE_LANDS_PS + RESET_BIT_PS + 5 * BCLK_PS)
             self.drop_windows.append((first - 1, last + 1))
@@ -293,6 +305,7 @@ class Case:
         self.id_windows.append((first - 1, last + 3))
         self.l0id_reset_at.append(first - 1)
         self.bcid_unknown_from.append(first - 1)
+        self.chip.forget_restarts(first)
         self.write_starts.append((first - 1, last + 3, last, last + 4))
         self.edge_off.append((first - 2, last + 5))
         self.registers[model.REG_LATENCY] = model.LATENCY_RESET
@@ -316,11 +329,19 @@ class Case:
         self.time += 25_000 + 24 * SCK_PS
         self.delay(SPI_GAP_PS)
 
-    def clock_stop(self, crossing, slot, duration_ps):
+    def clock_stop(self, crossing, slot, duration_ps, short=False):
+        """Stop cclk and bclk after the given slot. A short stop restarts in
+        another slot: the next crossing begins with the restart."""
         assert self.time is not None and self.timeline.slot_fall(crossing, slot) > self.time
-        self._action(None, ACT_CLOCK_STOP, crossing, slot, duration_ps)
-        self.timeline.stops.append((crossing, slot, duration_ps))
+        assert not short or slot < 2
+        self._action(None, ACT_CLOCK_STOP, crossing, (int(short) << 8) | slot, duration_ps)
+        self.timeline.stops.append((crossing, slot, duration_ps, short))
         self.time = self.timeline.slot_fall(crossing, slot)
+        if short:
+            restart = crossing + 1
+            self.chip.add_restart(restart)
+            self.restart_zones.append((restart - 3, restart + 2))
+            self.edge_off.append((restart - model.RESTART_ZONE_BEFORE, restart + model.RESTART_ZONE_AFTER))
 
     def wait_clocks(self):
         self._action(None, ACT_WAIT_CLOCKS)
@@ -333,6 +354,24 @@ class Case:
         self.rclk_restart = None if mid_event else self.time + duration_ps
         if mid_event:
             self.time = None
+
+    def rclk_stop_after_record(self, duration_ps, edges=2):
+        """Stop rclk once the given rising edges have passed the last nibble
+        of the next record. The bench time is open afterwards."""
+        self.actions.append((NO_CROSSING, ACT_RCLK_STOP, 2 | (edges << 8), duration_ps, 0))
+        self.rclk_restart = None
+        self.time = None
+
+    def spi_read_open(self, address):
+        """Read frame at an open time, in a run without cclk stops."""
+        assert self.time is None and not self.timeline.stops
+        mask, value = MISO_ZEROS, 0
+        if self.read_pending is not None:
+            mask |= 0x10_FFFF
+            value |= (1 << 20) | (self.read_pending & 0xFFFF)
+        self.actions.append((NO_CROSSING, ACT_SPI, (24 << 24) | ((address & 0x7F) << 16), mask, value))
+        self.actions.append((NO_CROSSING, ACT_DELAY, SPI_GAP_PS, 0, 0))
+        self.read_pending = self._read_register(address)
 
     def wait_rclk(self):
         self.actions.append((NO_CROSSING, ACT_WAIT_RCLK, 0, 0, 0))
@@ -361,7 +400,10 @@ class Case:
         self._action(crossing, ACT_AFE_CHECK, (slice_index << 16) | value)
 
     def end(self, crossing=None):
-        self._action(crossing, ACT_END)
+        if crossing is None and self.time is None:
+            self.actions.append((NO_CROSSING, ACT_END, 0, 0, 0))
+        else:
+            self._action(crossing, ACT_END)
         self.time = None
 
     # ---- expected results -------------------------------------------------
@@ -372,43 +414,85 @@ class Case:
         resets = [start for start in self.write_starts if start[0] <= crossing]
         return max(resets) if resets else None
 
-    def _window_clear(self, accept):
-        latency = self.chip.latency(accept)
-        if self._in(self.latency_unsettled, accept):
-            return False
+    def _rows_stale(self, accept, latency=None):
+        """Oldest row surely not written since the last reset."""
+        if latency is None:
+            latency = self.chip.latency(accept)
+        reset = self._last_reset(accept)
+        return reset is not None and accept > reset[1] and not model.rows_written(accept, latency, reset[2])
+
+    def _window_clear(self, accept, latency=None):
+        """No mask change can land either way in the window's rows."""
+        if latency is None:
+            latency = self.chip.latency(accept)
         rows = range(accept - latency - 1, accept - latency + 2)
         return not any(self._in(self.unsettled, row) for row in rows)
+
+    def _latencies(self, crossing):
+        """Latency values that may be in force in a crossing."""
+        values = {self.chip.latency(crossing)}
+        for first, last in self.latency_unsettled:
+            if first <= crossing <= last:
+                values |= {self.chip.latency(first - 1), self.chip.latency(last + 1)}
+        return values
+
+    def queue(self):
+        """Header-only accepts, queue flags and the latencies each window may read with."""
+        accepts = sorted(set(self.accept_crossings))
+        header_only = set()
+        for crossing in accepts:
+            if self._rows_stale(crossing) or self._in(self.drop_windows, crossing) \
+                    or self.chip.restart_flagged(crossing):
+                header_only.add(crossing)
+
+        # A latency write that may land either way is taken both ways
+        def lowest(crossing):
+            return min(self._latencies(crossing))
+
+        def highest(crossing):
+            return max(self._latencies(crossing))
+
+        allowed, always, starts = {}, {}, {}
+        boundaries = sorted(start[0] for start in self.write_starts) + [1 << 30]
+        for low, high in zip([-1 << 30] + boundaries, boundaries):
+            segment = [crossing for crossing in accepts if low <= crossing < high and crossing not in header_only]
+            for latency_of in (lowest, highest):
+                outcome = model.queue_outcomes(segment, latency_of)
+                for crossing, flags, every, turns in zip(segment, *outcome):
+                    allowed[crossing] = allowed.get(crossing, 0) | flags
+                    always[crossing] = always.get(crossing, True) and every
+                    # A window that starts this close to a reset is dropped with its event
+                    starts.setdefault(crossing, set()).update(turn for turn in turns if turn < high - 2)
+
+        # A window reads with the latency in force when it starts
+        latencies = {}
+        for crossing in accepts:
+            values = set()
+            for turn in starts.get(crossing) or [crossing]:
+                values |= self._latencies(turn)
+            latencies[crossing] = values
+        return header_only, allowed, always, latencies
 
     def build(self):
         """Expected outcome of every accept."""
         accepts = sorted(set(self.accept_crossings))
         for crossing in accepts:
-            assert self._window_clear(crossing), f"{self.name}: accept {crossing} meets a settings change"
+            # The rows-not-written tests take the latency in force at the accept
+            entry = {(self._rows_stale(crossing, value), self.chip.restart_flagged(crossing, value))
+                     for value in self._latencies(crossing)}
+            assert len(entry) == 1, f"{self.name}: accept {crossing} meets a latency change"
+            assert not self._in(self.restart_zones, crossing), f"{self.name}: accept {crossing} at a restart"
             for command, _ in self.commands:
                 assert not command <= crossing <= command + 4, f"{self.name}: accept {crossing} inside a command"
-        header_only = set()
-        for crossing in accepts:
-            reset = self._last_reset(crossing)
-            if reset is not None and crossing > reset[1] and not model.rows_written(
-                    crossing, self.chip.latency(crossing), reset[2]):
-                header_only.add(crossing)
-            if self._in(self.drop_windows, crossing):
-                header_only.add(crossing)
-        queue_allowed, queue_always = {}, {}
-        boundaries = sorted(start[0] for start in self.write_starts) + [1 << 30]
-        for low, high in zip([-1 << 30] + boundaries, boundaries):
-            segment = [crossing for crossing in accepts if low <= crossing < high and crossing not in header_only]
-            allowed, always = model.queue_outcomes(segment, self.chip.latency)
-            queue_allowed.update(zip(segment, allowed))
-            queue_always.update(zip(segment, always))
+        _, queue_allowed, queue_always, window_latencies = self.queue()
         commands = sorted(self.commands)
         expected = []
         l0id = 0
         last_ecr = None
         for index, crossing in enumerate(accepts):
             latency = self.chip.latency(crossing)
-            item = model.Expected(index, crossing, latency, 0, 0)
-            item.clusters = self.chip.clusters(crossing, latency)
+            item = model.Expected(index, crossing, max(window_latencies[crossing]), 0, 0)
+            item.clusters = self.chip.clusters(crossing, item.latency)
 
             # L0ID and BCID
             for command, code in commands:
@@ -443,6 +527,9 @@ class Case:
                         needed |= model.FLAG_NOT_WRITTEN
                 elif crossing <= last or not model.rows_written(crossing, latency, latest + 1):
                     allowed |= model.FLAG_NOT_WRITTEN
+            if self.chip.restart_flagged(crossing, latency):
+                allowed |= model.FLAG_NOT_WRITTEN
+                needed |= model.FLAG_NOT_WRITTEN
             for first, last, flags, lost in self.flexible:
                 if first <= crossing <= last:
                     allowed |= flags
@@ -450,6 +537,12 @@ class Case:
             item.flags_allowed = allowed
             item.flags_needed = needed
             item.window_ok = needed == 0
+            if item.window_ok:
+                latencies = window_latencies[crossing]
+                clusters = {tuple(self.chip.clusters(crossing, value)) for value in latencies}
+                assert len(clusters) == 1, f"{self.name}: window of accept {crossing} meets a latency change"
+                for value in latencies:
+                    assert self._window_clear(crossing, value), f"{self.name}: accept {crossing} meets a mask change"
             expected.append(item)
         self._check_identifiable(expected)
         return expected
@@ -665,6 +758,17 @@ def small_event(generator, runs=3):
             return rows
 
 
+def even_event(generator, per_slice=4):
+    """Rows with the same number of seeded runs inside every slice."""
+    event = EventBuilder(generator)
+    for slice_index in range(model.SLICES):
+        for _ in range(per_slice):
+            event.random_run(64 * slice_index + 3, 64 * slice_index + 60, generator.randint(1, 4))
+    rows = event.rows()
+    assert len(model.event_clusters(rows)) == model.SLICES * per_slice
+    return rows
+
+
 def single_row(generator, runs=2):
     """One crossing's hits: a few seeded runs, and runs at the chip edges."""
     event = EventBuilder(generator)
@@ -702,7 +806,7 @@ def place_counted(case, accept, count):
 def traffic(case, first, last, step, runs=3):
     """Accepts every step crossings, skipping those that meet a settings change."""
     for accept in range(first, last, step):
-        if case._window_clear(accept) and not any(
+        if case._window_clear(accept) and not case._in(case.latency_unsettled, accept) and not any(
                 command <= accept <= command + 4 for command, _ in case.commands):
             place_event(case, accept, small_event(case.random, runs))
             case.accept(accept)
@@ -773,12 +877,32 @@ def case_clock_stop():
             case.accept(accept)
         first = case.now_crossing() + 5
         traffic(case, stop_crossing + 1, first, 11, runs=5)
-    case.end(first + 20)
+
+    # Restarts in another slot, after one and after two cclk edges of the
+    # stopped crossing. Windows whose oldest row lies in s-6 to s+2 are sent
+    # header-only, where s is the first crossing after the restart. The
+    # third restart comes within 500 crossings of the second, so every row
+    # before it counts as not written.
+    latency = 24
+    landing = case.spi_write(model.REG_LATENCY, latency, crossing=first)
+    restart = landing[1] + 40
+    for number, (edges, oldest_rows, gap) in enumerate(((1, (-7, -6, -5, 2, 3), 600),
+                                                        (2, (-7, -6, -5, 2, 3), 150),
+                                                        (1, (-20, -7, 2, 3), 0))):
+        case.mark(4 + number, restart - 20)
+        for crossing in range(restart + min(oldest_rows) - 2, restart + max(oldest_rows) + 3):
+            case.set_row(crossing, single_row(case.random))
+        case.clock_stop(restart - 1, edges - 1, 2_000_000, short=True)
+        case.wait_clocks()
+        for oldest in oldest_rows:
+            case.accept(restart + oldest + latency + 1)
+        restart += gap
+    case.end(case.now_crossing() + 60)
     return case
 
 
 def case_rclk_stop():
-    case = Case("rclk_stop", 3, 300)
+    case = Case("rclk_stop", 3, 500)
     start(case)
     for accept in range(150, 2150, 40):
         place_event(case, accept, small_event(case.random, 4))
@@ -787,7 +911,32 @@ def case_rclk_stop():
     case.wait_rclk()
     case.rclk_stop(15_000_000, level=1, crossing=1300)
     case.wait_rclk()
-    case.end(2200)
+
+    # Full buffer. The space of a record is handed to the writer within two
+    # rclk edges of its last nibble, so when rclk stops right after a record
+    # the writer completes exactly one more. Records of 16 clusters, four in
+    # each slice, leave every window read while the writer waits. The
+    # builder takes about 20 crossings for such an event.
+    record_words = 1 + 16 // 2
+    fits = (model.BUFFER_WORDS - model.BUFFER_RESERVE) // record_words
+    assert (fits + 1) * record_words > model.BUFFER_WORDS
+    stops = 5
+    fill = max(2400, case.drain(2200))
+    accepts = [fill + 10 + 24 * number for number in range(fits + stops)]
+    stop_ps = (accepts[-1] + 40 - fill) * BCLK_PS
+    case.rclk_stop(stop_ps, level=0, mid_event=False, crossing=fill)
+    for accept in accepts:
+        place_event(case, accept, even_event(case.random))
+        case.accept(accept)
+    case.wait_rclk()
+    written = len(case.accept_crossings) - stops
+    for number in range(stops):
+        case.rclk_stop_after_record(3_000_000)
+        case.spi_read_open(model.REG_EVENTS_LOW)
+        case.read_pending = written + number + 1
+        case.spi_read_open(model.REG_CHIP_ID)
+        case.wait_rclk()
+    case.end()
     return case
 
 
@@ -885,6 +1034,39 @@ def case_bursts():
     landing = case.spi_write(model.REG_LATENCY, 8, crossing=drained)
     accept = landing[1] + 30
     burst(case, accept, 14)
+
+    # Latency written while windows wait. A window reads its rows, and is
+    # tested for expiry, with the latency in force when it starts, so
+    # accepts that came before the write read with the new value once their
+    # windows start after it. Windows that may start on either side of the
+    # write find the same rows at both latencies. At 480 the windows that
+    # wait longest may expire.
+    for old, new, spacing, count in ((30, 90, 2, 8), (30, 480, 1, 10)):
+        drained = case.drain(accept + 40)
+        landing = case.spi_write(model.REG_LATENCY, old, crossing=drained)
+        first = landing[1] + 60
+        used = set(case.chip.rows)
+        while any(row in used for start in (first - new - 2, first - old - 2) for row in range(start, start + 20)):
+            first += 10
+        write_at = first - 60
+        while case.lands(write_at)[0] < first + 8:
+            write_at += 1
+        accepts = [first + spacing * number for number in range(count)]
+        for accept in accepts:
+            case.accept(accept)
+        landing = case.spi_write(model.REG_LATENCY, new, crossing=write_at)
+        for latency in (old, new):
+            for row in range(accepts[0] - latency - 1, accepts[-1] - latency + 2):
+                case.set_row(row, single_row(case.random))
+        latencies = case.queue()[3]
+        for accept in accepts:
+            if latencies[accept] == {old, new}:
+                for row in range(accept - old - 1, accept - old + 2):
+                    case.set_row(row - (new - old), case.chip.rows[row])
+        moved = [accept for accept in accepts if accept < landing[0] and latencies[accept] == {new}
+                 and case.chip.clusters(accept, old) != case.chip.clusters(accept, new)]
+        assert moved, "no queued window reads with the new latency"
+        accept = accepts[-1]
     case.end(accept + 100)
     return case
 
