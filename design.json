@@ -73,6 +73,7 @@
       "+test=clock_stop",
       "+test=rclk_stop",
       "+test=edges",
+      "+test=finder",
       "+test=bursts",
       "+test=queue_full",
       "+test=spi",

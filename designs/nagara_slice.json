@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=bursts",
       "+test=edges",
+      "+test=finder",
       "+test=queue_full",
       "+test=spi",
       "+test=resets",

@@ -1006,6 +1006,53 @@ def case_edges():
     return case
 
 
+def case_finder():
+    case = Case("finder", 10, 250)
+    start(case, background=False)
+
+    # A word at local strip 7 of every slice, three or four strips wide,
+    # behind zero to three single-strip words, so that it leaves the finder
+    # on each of its lanes
+    before = ([], [3], [1, 4], [0, 2, 4])
+    accept = 150
+    for turn in range(4):
+        event = EventBuilder(case.random)
+        for slice_index in range(model.SLICES):
+            base = 64 * slice_index
+            for strip in before[(turn + slice_index) % 4]:
+                event.run(base + strip, base + strip, [base + strip])
+            last = base + 9 + (turn + slice_index) % 2
+            event.run(base + 7, last, [base + 8])
+        place_event(case, accept, event.rows())
+        case.accept(accept)
+        accept += 20
+
+    # A run from strip 60 to past strip 257 without a seed is reported only
+    # because it is open-ended at the east chip edge. That decision reaches
+    # slice 0 on the even carry chain, whose registers still hold odd terms
+    # for a few cycles after the window is ready. Two events of single-strip
+    # words ahead of it fill the cluster FIFO of slice 0, so that its finder
+    # takes the window up to a dozen cycles late.
+    accept += 40
+    for leading in (15, 16, 17):
+        for second in range(10, 21):
+            first = accept
+            for number, count in enumerate((leading, second, 12)):
+                event = EventBuilder(case.random)
+                for strip in range(2, 2 + 2 * count, 2):
+                    event.run(strip, strip, [strip])
+                rows = event.rows()
+                if number == 2:
+                    row = case.random.randrange(3)
+                    rows[row] = Row(rows[row].high, rows[row].low | span(60, 255), 0, nibble(1, 0, 1, 0))
+                place_event(case, accept, rows)
+                case.accept(accept)
+                accept += 4
+            accept = first + 200
+    case.end(accept + 60)
+    return case
+
+
 def case_bursts():
     case = Case("bursts", 5, 300, NEED_EXPIRED | NEED_QUEUE_FULL)
     start(case)
@@ -1298,7 +1345,7 @@ def case_reset_sweep():
     return case
 
 
-CASES = [case_workload, case_clock_stop, case_rclk_stop, case_edges, case_bursts,
+CASES = [case_workload, case_clock_stop, case_rclk_stop, case_edges, case_finder, case_bursts,
          case_queue_full, case_spi, case_resets, case_reset_sweep]
 
 
