@@ -210,6 +210,7 @@ marked planned are scripts of the flow that do not exist yet.
      - high
      - The restart zone now flags windows whose oldest row lies in ``s-6``
        to ``s+2``.
-     - open: ``clock_stop`` restarts with the 3:1 alignment kept, which never
-       enters the zone, and no bench run yet restarts in another slot
+     - ``clock_stop``, restarts after one and after two CCLK edges of the
+       stopped crossing, with windows starting at ``s-7``, ``s-6`` and ``s-5``
+       and hits on the edge strips, and a second restart 150 crossings later
 
