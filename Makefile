@@ -76,12 +76,23 @@ nagara_top_PADS         := sg13g2_IOPadIn sg13g2_IOPadOut16mA sg13g2_IOPadOut30m
                            sg13g2_IOPadVdd sg13g2_IOPadVss sg13g2_IOPadIOVdd sg13g2_IOPadIOVss
 nagara_top_BLACKBOXES   := nagara_slice nagara_afe $(nagara_top_PADS)
 # The slice is a black box at the top, timed and placed from the views of its
-# routed layout, so the top's stages wait for those views.
-nagara_top_LIBS_SLOW    := views/afe/nagara_afe_slow.lib $(BUILD)/nagara_slice/views/nagara_slice_slow.lib
-nagara_top_LIBS_FAST    := views/afe/nagara_afe_fast.lib $(BUILD)/nagara_slice/views/nagara_slice_fast.lib
-nagara_top_LEFS         := views/afe/nagara_afe.lef $(BUILD)/nagara_slice/views/nagara_slice.lef
-nagara_top_GDS          := $(BUILD)/nagara_slice/final.gds
-nagara_top_LIBRARY_FILES := $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+# routed layout, so the top's stages wait for those views. The pads take
+# their Liberty from the kit, whose files alone hold the analog pad, and
+# their LEF and GDS from the platform, as sign-off reads them.
+IO_LIB                  := $(KIT)/sg13g2_io/lib/sg13g2_io
+nagara_top_LIBS_SLOW    := views/afe/nagara_afe_slow.lib $(BUILD)/nagara_slice/views/nagara_slice_slow.lib \
+                           $(IO_LIB)_slow_1p08V_3p0V_125C.lib
+nagara_top_LIBS_FAST    := views/afe/nagara_afe_fast.lib $(BUILD)/nagara_slice/views/nagara_slice_fast.lib \
+                           $(IO_LIB)_fast_1p32V_3p6V_m40C.lib
+nagara_top_LEFS         := $(call view,lef,sg13g2_io.lef,sg13g2_io) views/afe/nagara_afe.lef \
+                           $(BUILD)/nagara_top/views/nagara_slice.lef
+nagara_top_GDS          := $(call view,gds,sg13g2_io.gds,sg13g2_io) $(BUILD)/nagara_slice/final.gds
+# Synthesis maps no analog pad, whose timing tables it rejects. It reads the
+# platform's pad Liberty, which lacks that cell, and takes the analog pad as a
+# black box from its module in the kit's Verilog.
+nagara_top_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib,\
+                           $(call level_libs_slow,nagara_top))
+nagara_top_LIBRARY_FILES := $(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v
 nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
 
 # Views of each level for the layout
@@ -127,10 +138,14 @@ help:
 define synth_rules
 $(1)_FILES   = $$(call design_field,$(1),files)
 $(1)_SDC     = $$(call design_field,$(1),sdc)
-$(1)_SYNTH_LIBS = $$(call level_libs_slow,$(1))
+$(1)_SYNTH_LIBS ?= $$(call level_libs_slow,$(1))
 
+# The design file also holds the testbench, which leaves the netlist alone, so
+# the stamp takes only the fields that synthesis reads.
 $(BUILD)/$(1)/stamps/synth.sha: FORCE $$($(1)_LIBS_SLOW)
-	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_DESIGN) $$($(1)_FILES) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_LIBS_SLOW) \
+	@$(PYTHON) scripts/stamp.py $$@ $$($(1)_FILES) $$($(1)_SDC) $(SYNTH_TOOL_FILES) $$($(1)_LIBS_SLOW) \
+	    --setting "top=$$(call design_field,$(1),top)" --setting "inc=$$(call design_field,$(1),inc)" \
+	    --setting "defines=$$(call design_field,$(1),defines)" \
 	    --setting "libs=$$($(1)_SYNTH_LIBS)" --setting "dont_use=$$($(1)_DONT_USE)" \
 	    --setting "blackboxes=$$($(1)_BLACKBOXES)" --setting "library=$$($(1)_LIBRARY_FILES)"
 
@@ -156,6 +171,21 @@ $(BUILD)/$(1)/1_synth.v: export SYNTH_REPORTS    = $(BUILD)/$(1)/reports/synth
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# The slice's abstract closes every layer over the whole block and a little
+# beyond, its own pins included, so that no wire of the top could reach a pin
+# without a short. The top reads a copy whose obstructions end at the outline
+# and leave each pin open.
+$(BUILD)/nagara_top/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_slice.lef flow/nagara_top/slice_abstract.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/nagara_top/slice_abstract.py $< $@
+
+$(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+	mkdir -p $(@D)
+	sed -n '/^module sg13g2_IOPadAnalog /,/^endmodule/p' $< > $@
+	grep -q '^endmodule' $@
+
+$(BUILD)/nagara_top/stamps/synth.sha: $(nagara_top_LIBRARY_FILES)
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -208,6 +238,7 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/lib/image.tcl
 
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
+nagara_top-finish: $(BUILD)/nagara_top/6_final.png
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -219,6 +250,9 @@ level_gds = $(CELL_GDS) $(foreach macro,$($(1)_MACROS),$(call sram_gds,$(macro))
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/lib/stream.py
 	DEF=$(BUILD)/$*/6_final.def GDS=$@ LAYER_MAP=$(LAYER_MAP) LEF_FILES="$(call level_lefs,$*)" \
 	CELL_GDS="$(call level_gds,$*)" klayout -zz -r flow/lib/stream.py
+
+# The front ends are black boxes with no layout of their own.
+$(BUILD)/nagara_top/6_final.gds: export EMPTY_CELLS = nagara_afe
 
 $(BUILD)/%/final.def: $(BUILD)/%/6_final.odb
 	cp $(BUILD)/$*/6_final.def $@
@@ -269,8 +303,37 @@ check-floorplan-selftest:
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
-signoff-quick-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+# CI's part of sign-off. Each writes to its own folder, since a run empties
+# the folder it writes to and a whole run keeps its own.
+signoff-quick-nagara_slice:
+	$(SIGNOFF) run signoff/nagara_slice.toml --only lock,design,bench --out $(BUILD)/signoff-ci/nagara_slice
+
+signoff-quick-nagara_top:
+	$(SIGNOFF) run signoff/nagara_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/nagara_top
+
+.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
+
+# The whole sign-off: both levels rebuilt to GDS, each judged by a whole run,
+# then the project's own checks. Every part runs, and the target fails at the
+# end if any failed.
+SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top checks
+
+signoff-nagara_slice: nagara_slice-finish nagara_slice-views
+	$(SIGNOFF) run signoff/nagara_slice.toml
+
+signoff-nagara_top: nagara_top-finish
+	$(SIGNOFF) run signoff/nagara_top.toml
+
+signoff:
+	failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF PASSED"
+
+.PHONY: signoff signoff-nagara_slice signoff-nagara_top
 
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
@@ -290,8 +353,17 @@ include flow/checks.mk
 # ------------------------------------------------------------------------------
 # Every step runs, so that one failure hides no other, and the run fails at the
 # end if any step failed.
-CI_STEPS := signoff-quick-nagara_slice signoff-quick-nagara_top nagara_slice-place equiv-nagara_slice \
-            early-nagara_slice early-nagara_top check-floorplan check-floorplan-selftest checks-selftest
+CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
+            nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
+            check-floorplan check-floorplan-selftest checks-selftest
+
+model-selftest:
+	$(PYTHON) model/test_nagara_model.py
+
+cases-check:
+	$(PYTHON) tests/cases/generate_cases.py --check
+
+.PHONY: model-selftest cases-check
 
 ci:
 	failed=""; \
