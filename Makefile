@@ -338,7 +338,8 @@ signoff:
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
 
-early-nagara_top: $(BUILD)/nagara_top/1_synth.v
+# The top's configuration names all three of the slice's timing views.
+early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views
 	$(SIGNOFF) run signoff/nagara_top.toml --early $(BUILD)/nagara_top/1_synth.v
 
 .PHONY: early-nagara_slice early-nagara_top
