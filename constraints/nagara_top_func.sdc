@@ -164,6 +164,12 @@ set_max_delay -ignore_clock_latency $cclk_period -from [get_clocks cclk]        
 set_max_delay -ignore_clock_latency $cclk_period -from [get_clocks rclk]              -to [get_clocks cclk]
 set_max_delay -ignore_clock_latency $cclk_period -from [get_clocks cclk]              -to [get_clocks spi_sck]
 set_max_delay -ignore_clock_latency $cclk_period -from [get_clocks {spi_sck spi_csn}] -to [get_clocks cclk]
+# spi_csn also enters a cclk synchronizer straight from its pad. Its arrival
+# counts from its own input delay of 10 ns after the falling spi_sck edge, so
+# the bound on the pad to the first synchronizer flop is that delay plus one
+# cclk cycle.
+set_max_delay -ignore_clock_latency [expr {10.0 + $cclk_period}] -from [get_ports spi_csn] -to [get_clocks cclk]
+
 set_false_path -hold -from [get_clocks cclk]              -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk]              -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks cclk]              -to [get_clocks spi_sck]
