@@ -70,7 +70,36 @@ proc read_constraints {} {
         rename ::unchecked_$query ::$query
     }
     if {$status} { flow_error "constraints: $message" }
-    source $::env(RC_FILE)
+    source_rc_file
+}
+
+# A level whose wires extract at more than the platform's estimate sets
+# wire_capacitance_scale, and the slow corner's estimates then take every
+# capacitance of the RC file times that factor. The fast corner keeps the
+# file's values, so hold repair does not count on slower wires.
+proc source_rc_file {} {
+    if {![info exists ::wire_capacitance_scale]} {
+        source $::env(RC_FILE)
+        return
+    }
+    foreach command {set_layer_rc set_wire_rc} {
+        rename ::$command ::unscaled_$command
+        proc ::$command {args} [string map [list COMMAND $command SCALE $::wire_capacitance_scale] {
+            ::unscaled_COMMAND {*}$args -corner fast
+            set index [lsearch -exact $args -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset args $index [expr {[lindex $args $index] * SCALE}]
+            }
+            ::unscaled_COMMAND {*}$args -corner slow
+        }]
+    }
+    set status [catch {source $::env(RC_FILE)} message]
+    foreach command {set_layer_rc set_wire_rc} {
+        rename ::$command {}
+        rename ::unscaled_$command ::$command
+    }
+    if {$status} { flow_error "RC file: $message" }
 }
 
 # An output port that is the source of a generated clock (a forwarded clock)
@@ -88,6 +117,8 @@ proc check_constraints {} {
     set items {}
     foreach line [split [read $handle] "\n"] {
         if {[string trim $line] eq ""} { continue }
+        # Messages of the timer's first update can land in the report too.
+        if {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} { continue }
         if {![string match " *" $line]} {
             if {$group ne "" && ([llength $items] > 0 || ![string match "*unconstrained*" $group])} {
                 lappend gaps "$group [join $items { }]"
@@ -135,6 +166,45 @@ proc save_stage {} {
     write_db  [stage_file $::stage odb]
     write_def [stage_file $::stage def]
     write_verilog [stage_file $::stage v]
+}
+
+# ------------------------------------------------------------------------------
+# Extraction with a pad ring
+# ------------------------------------------------------------------------------
+# The extraction takes two joins of a pad ring for faults: a port's terminal
+# lying on its pad's bond pin with no wire between them, and a pad's signal
+# pin on a supply net. Neither has resistance worth the name, so both leave
+# their nets for the extraction and come back before the timer reads the
+# parasitics.
+proc extract_to_spef {spef} {
+    set block [ord::get_db_block]
+    set terminals {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isPad]} {
+                lappend terminals $bterm $net
+                $bterm disconnect
+                break
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isPad]} { continue }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {POWER GROUND}
+                    && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+                lappend terminals $iterm $net
+                $iterm disconnect
+            }
+        }
+    }
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach {terminal net} $terminals { $terminal connect $net }
+    read_spef $spef
 }
 
 # ------------------------------------------------------------------------------
@@ -205,23 +275,30 @@ proc record_figure {name value} {
     puts [format "FIGURE %-24s %s" $name $value]
 }
 
+# Pads, and the part of a block that lies outside the core (the front ends
+# above the chip's core), take no core area, so they are left out.
 proc design_figures {} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
     set cells 0
     set cell_area 0.0
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+        if {[$master isPad] || [$master isFiller]} { continue }
         if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } elseif {![$master isFiller]} {
+            set box [$inst getBBox]
+            set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]
+            set dy [expr {min([$box yMax], [$core yMax]) - max([$box yMin], [$core yMin])}]
+            if {$dx > 0 && $dy > 0} {
+                set macro_area [expr {$macro_area + double($dx) * $dy / $units / $units}]
+            }
+        } else {
             incr cells
-            set cell_area [expr {$cell_area + $area}]
+            set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
         }
     }
-    set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
     record_figure cells $cells
     record_figure cell_area_um2 [format %.0f $cell_area]
@@ -251,7 +328,8 @@ proc stage_report {} {
 
 # Density overflow as the placer defines it: the cell area above the target
 # density in each bin, summed and divided by all movable cell area. Blocks
-# take their own area out of a bin.
+# take their own area out of a bin. Pads and whatever lies wholly outside the
+# core are no part of any bin.
 proc density_overflow {target bin_size} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
@@ -262,6 +340,9 @@ proc density_overflow {target bin_size} {
     set movable 0.0
     foreach inst [$block getInsts] {
         set box [$inst getBBox]
+        if {[[$inst getMaster] isPad]} { continue }
+        if {[$box xMax] <= [$core xMin] || [$box xMin] >= [$core xMax]
+                || [$box yMax] <= [$core yMin] || [$box yMin] >= [$core yMax]} { continue }
         set fixed [[$inst getMaster] isBlock]
         if {!$fixed} { set movable [expr {$movable + double([$box dx]) * [$box dy]}] }
         set first_column [expr {([$box xMin] - [$core xMin]) / $bin}]
@@ -313,6 +394,28 @@ proc clock_figures {} {
     record_figure clock_latency_max_ns [format %.3f $latest]
     record_figure clock_latency_min_ns [format %.3f $earliest]
     record_figure clock_spread_ns [format %.3f [expr {$latest - $earliest}]]
+}
+
+# Per clock: the earliest and latest arrival at the registers outside the
+# blocks, and the arrival at each block's own pin of that clock.
+proc clock_domain_figures {clocks} {
+    set block [ord::get_db_block]
+    foreach clock $clocks {
+        set arrivals {}
+        foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            set arrival [get_property $pin arrival_max_rise]
+            if {![[$inst getMaster] isBlock]} {
+                lappend arrivals $arrival
+            } elseif {$clock in [lmap item [get_property $pin clocks] {get_full_name $item}]} {
+                set name [string map {. _} [$inst getName]]
+                record_figure ${clock}_${name}_[get_property $pin lib_pin_name]_ns [format %.3f $arrival]
+            }
+        }
+        if {[llength $arrivals] == 0} { flow_error "no register of clock $clock found" }
+        record_figure ${clock}_latency_min_ns [format %.3f [tcl::mathfunc::min {*}$arrivals]]
+        record_figure ${clock}_latency_max_ns [format %.3f [tcl::mathfunc::max {*}$arrivals]]
+    }
 }
 
 # Overflow of the global route: the sum over the congested gcell edges of the

@@ -1,7 +1,10 @@
 # ==============================================================================
 # stream.py : GDS of a routed level from its DEF and the cell layouts
 # ==============================================================================
-"""Run as: klayout -zz -r flow/lib/stream.py, with DEF, GDS, LEF_FILES, CELL_GDS and LAYER_MAP set."""
+"""Run as: klayout -zz -r flow/lib/stream.py, with DEF, GDS, LEF_FILES, CELL_GDS and LAYER_MAP set.
+
+EMPTY_CELLS names black boxes that may stay without layout.
+"""
 
 import os
 import sys
@@ -47,8 +50,9 @@ layout.read(os.environ["DEF"], options)
 top = layout.top_cells()
 if len(top) != 1:
     stop(f"expected one top cell, found {len(top)}")
+black_boxes = set(os.environ.get("EMPTY_CELLS", "").split())
 empty = sorted({layout.cell(index).name for index in top[0].each_child_cell()
-                if layout.cell(index).bbox().empty()})
+                if layout.cell(index).bbox().empty()} - black_boxes)
 if empty:
     stop(f"cells without layout: {' '.join(empty[:10])}")
 

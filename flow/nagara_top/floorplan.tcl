@@ -181,6 +181,31 @@ foreach inst $buffer_rams {
 cut_rows -halo_width_x $block_halo -halo_width_y $block_halo -row_min_width $row_min_width
 
 # ------------------------------------------------------------------------------
+# Dropped input pads and scan flops
+# ------------------------------------------------------------------------------
+# Synthesis removes an input pad whose output nothing reads, as the pads of
+# the top's own scan inputs are until the chains are stitched. Each such port
+# gets its pad back under the name that the RTL gives it.
+set input_pad [$db findMaster sg13g2_IOPadIn]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} { continue }
+    set net [$bterm getNet]
+    set has_pad 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isPad]} { set has_pad 1 }
+    }
+    if {$has_pad} { continue }
+    set name u_pad_[string map {[ _ ] {}} [$bterm getName]]
+    set pad [odb::dbInst_create $block $input_pad $name]
+    [$pad findITerm pad] connect $net
+    [$pad findITerm p2c] connect [odb::dbNet_create $block ${name}_p2c]
+    puts "Pads: $name restored for [$bterm getName]"
+}
+
+source flow/$level/scan.tcl
+swap_scan_flops
+
+# ------------------------------------------------------------------------------
 # Pad ring
 # ------------------------------------------------------------------------------
 # Pads stand on the west, south and east sides. Each side is a row of groups,

@@ -180,10 +180,21 @@ foreach net_name {AVDD AVSS} {
         if {$y1 - $y0 < $min_overlap} {
             flow_error "analog pad [$inst getName] misses the $net_name port of [$afe getName]"
         }
+        # The port is 1 um wide with the front end's obstruction 0.5 um
+        # beside it, which only a narrow wire may keep. The wide strap stops
+        # short of the block, and a neck under 10 um tall, the wide-metal
+        # width, runs on half way into the port.
+        set middle_x [expr {([lindex $port 0] + [lindex $port 2]) / 2}]
+        set middle_y [expr {($y0 + $y1) / 2}]
+        set neck [dbu [expr {$analog_neck_width / 2}]]
         if {$side eq "west"} {
-            supply_box $net Metal3 [list [lindex $pad_pin 0] $y0 [lindex $port 2] $y1]
+            set neck_start [expr {[lindex $port 0] - [dbu $analog_neck_length]}]
+            supply_box $net Metal3 [list [lindex $pad_pin 0] $y0 $neck_start $y1]
+            supply_box $net Metal3 [list $neck_start [expr {$middle_y - $neck}] $middle_x [expr {$middle_y + $neck}]]
         } else {
-            supply_box $net Metal3 [list [lindex $port 0] $y0 [lindex $pad_pin 2] $y1]
+            set neck_start [expr {[lindex $port 2] + [dbu $analog_neck_length]}]
+            supply_box $net Metal3 [list $neck_start $y0 [lindex $pad_pin 2] $y1]
+            supply_box $net Metal3 [list $middle_x [expr {$middle_y - $neck}] $neck_start [expr {$middle_y + $neck}]]
         }
     }
 }

@@ -9,7 +9,7 @@ set afe_master          nagara_afe
 set slice_master        nagara_slice
 set block_pitch         1630.08
 set side_channel        30.24
-set ram_logic_band      40.0
+set ram_logic_band      80.0
 set afe_gap_rows        1
 set io_offset           0.0
 set ring_clearance      31.2
@@ -40,7 +40,10 @@ set track_pitch_x       0.48
 set track_pitch_y       0.42
 set min_routing_layer   Metal1
 set max_routing_layer   TopMetal1
-set layer_adjustments   {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The top's rows are about a tenth full and its detailed route takes
+# seconds, so the global router gets every track that the rails and blocks
+# leave, with no share held back.
+set layer_adjustments   {Metal1 0.0 Metal2 0.0 Metal3 0.0 Metal4 0.0 Metal5 0.0 TopMetal1 0.0}
 
 # ------------------------------------------------------------------------------
 # Power grid
@@ -59,13 +62,74 @@ set tm2_offset          8.0
 set ram_stripe_width    2.0
 set ram_stripe_pitch    10.0
 set ram_stripe_offset   3.0
+set analog_neck_width   8.0
+set analog_neck_length  2.0
 set wide_width          5.0
 set wide_run            50.0
 set wide_spacing        5.0
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+set scan_swap           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+                         sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set scan_chains         {4 cclk 5 bclk 6 rclk 7 spi_sck}
+set scan_column_width   40.0
+set scan_port_buffer    sg13g2_buf_2
+set scan_enable_buffer  sg13g2_buf_4
+set scan_enable_fanout  8
+set scan_never_last     {*sync*stage1*}
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density       0.50
+set place_density       0.40
+set port_buffer         sg13g2_buf_4
+set port_buffer_clearance 2.0
+set unbuffered_slice_pins {cclk scan_en}
+# The slice's abstract gives ring_write a cumulative antenna ratio of 193 on
+# Metal2 against the limit of 200, which leaves the top about 0.7 um2.
+set antenna_tight_slice_pins {ring_write}
 set antenna_cell        sg13g2_antennanp
 set dont_use_cells      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+set tree_clocks         {cclk bclk rclk spi_sck}
+set cts_buffers         {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer     sg13g2_buf_16
+set cts_cluster_size    8
+set cts_cluster_diameter 60
+set cts_buffer_distance 1000
+set cts_max_skew        0.3
+set trunk_buffer        sg13g2_buf_16
+set trunk_clearance     12.0
+
+# The slice's own tree reaches its flops 2.01 to 2.11 ns after its clock pin,
+# by its routed layout. The top's CCLK flops are placed a little ahead of the
+# slice flops, inside the flat skew limit.
+set slice_clock_insertion 2.06
+set cclk_top_lead       0.25
+set clock_delay_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+set delay_tolerance     0.05
+set ram_clock_lead      0.1
+# The exchange output flops allow 2.75 ns of BCLK insertion.
+set bclk_latency_target 2.45
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# The top's wires run in narrow bands beside the SRAMs' straps and extracted
+# at a median of 1.3 to 1.4 times the platform's estimate, so the slow
+# corner's estimates that repair works from are scaled to match.
+set wire_capacitance_scale 1.35
+# Hold is repaired on estimated wires with a margin, and once more on the
+# extracted wires after the detailed route with a smaller one.
+set hold_margin         0.15
+set extracted_hold_margin 0.05
+set cap_margin          20
+set slew_margin         20
+set antenna_margin      15
+set antenna_rounds      3
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
