@@ -67,7 +67,7 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "nagara_slice"
-lef  = "build/nagara_slice/views/nagara_slice.lef"
+lef  = "build/nagara_top/views/nagara_slice.lef"
 gds  = "build/nagara_slice/final.gds"
 lib  = { slow = "build/nagara_slice/views/nagara_slice_slow.lib", typical = "build/nagara_slice/views/nagara_slice_typ.lib", fast = "build/nagara_slice/views/nagara_slice_fast.lib" }
 

@@ -20,7 +20,10 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 
-repair_antennas
+# The top adds its own wire to every port net, and its view of the slice has
+# no antenna figures, so the slice keeps a fifth of the ratio free. Without
+# it, ring_write reached 193 of the 200 allowed on Metal2 inside the slice.
+repair_antennas -ratio_margin 20
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
