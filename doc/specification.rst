@@ -600,6 +600,13 @@ cells and SRAMs over the slice area. The two latency rings take 300,200 µm².
 The 640 µm figure assumes the estimate of 16,000 cells at an average of
 14.5 µm² and is set again from the synthesized area at the first floorplan.
 
+At the first floorplan the synthesized slice held 264,498 µm² of logic. With
+room for scan flops, taps and the clock tree, 52% gives 206 rows, a slice of
+1,600 x 778.68 µm, which placed and routed at 50.7% (runs 003 and 004 of the
+run records). The die is therefore 6,974 x 1,715.44 µm: the slices are
+138.7 µm taller than estimated, and the logic band of the top region under
+them was cut to the SRAM row with 80 µm of logic rows.
+
 9.2  Slice
 ----------
 

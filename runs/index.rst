@@ -1,0 +1,28 @@
+.. ============================================================================
+.. index.rst : table of layout and sign-off runs
+.. ============================================================================
+
+#####################
+Nagara-SRC Runs
+#####################
+
+Each run that decided something has a record in this folder. The table
+gives the furthest stage that each reached, slow-corner setup WNS and TNS,
+fast-corner hold slack, global-route overflow, DRC count and cell area.
+A dot marks a figure that the run did not produce. ``runs/signoff.csv``
+holds the figures of the last recorded sign-off run of each level, which
+sign-off's ``record`` check compares.
+
+=====  ===========  ============  ==========  =========  =========  ========  =====  ============
+Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DRC    Area (um2)
+=====  ===========  ============  ==========  =========  =========  ========  =====  ============
+001    slice        synthesis     +0.06       0          .          .         .      .
+002    top          synthesis     .           .          .          .         .      .
+003    slice        sign-off      0           0          +0.070     0         0      331,556
+004    top          final         0           0          +0.146     0         0      180,074
+=====  ===========  ============  ==========  =========  =========  ========  =====  ============
+
+Run 001 is the synthesis estimate of the finder setting that was built (4).
+Run 002 is the crossing search that found the reset bypass fault. Runs 003
+and 004 are the first full passes of the slice and the chip; the chip's area
+is its own standard cells, without the slices and SRAMs.
