@@ -2,15 +2,15 @@ name,figure,value
 nagara_slice,bench_cycles,26311
 nagara_slice,bench_events_delivered,210
 nagara_slice,bench_events_lost,0
-nagara_slice,cell_area_um2,331556
+nagara_slice,cell_area_um2,331589
 nagara_slice,core_area_um2,1.24576e+06
 nagara_slice,die_area_um2,1.24589e+06
 nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
-nagara_slice,hold_slack_ns,0.069847
+nagara_slice,hold_slack_ns,0.069836
 nagara_slice,period_ns,8.316
-nagara_slice,power_mw,21.7746
-nagara_slice,setup_slack_ns,0.888087
+nagara_slice,power_mw,21.7744
+nagara_slice,setup_slack_ns,0.888051
 nagara_slice,synth_cells,17484
 nagara_slice,timed_endpoints,16686
-nagara_slice,wire_length_um,1.34575e+06
+nagara_slice,wire_length_um,1.34581e+06
