@@ -251,8 +251,10 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/lib/stream.py
 	DEF=$(BUILD)/$*/6_final.def GDS=$@ LAYER_MAP=$(LAYER_MAP) LEF_FILES="$(call level_lefs,$*)" \
 	CELL_GDS="$(call level_gds,$*)" klayout -zz -r flow/lib/stream.py
 
-# The front ends are black boxes with no layout of their own.
+# The front ends are black boxes with no layout of their own. The slices'
+# layout comes from the slice's own final GDS.
 $(BUILD)/nagara_top/6_final.gds: export EMPTY_CELLS = nagara_afe
+$(BUILD)/nagara_top/6_final.gds: $(BUILD)/nagara_slice/final.gds
 
 $(BUILD)/%/final.def: $(BUILD)/%/6_final.odb
 	cp $(BUILD)/$*/6_final.def $@

@@ -170,6 +170,8 @@ set_max_delay -ignore_clock_latency $cclk_period -from [get_clocks {spi_sck spi_
 # cclk cycle.
 set_max_delay -ignore_clock_latency [expr {10.0 + $cclk_period}] -from [get_ports spi_csn] -to [get_clocks cclk]
 
+# Hold is not timed across these crossings: the receiving flop is the first
+# synchronizer stage or holds a word that the handshake keeps still.
 set_false_path -hold -from [get_clocks cclk]              -to [get_clocks rclk]
 set_false_path -hold -from [get_clocks rclk]              -to [get_clocks cclk]
 set_false_path -hold -from [get_clocks cclk]              -to [get_clocks spi_sck]

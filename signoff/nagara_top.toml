@@ -213,3 +213,12 @@ reason = "spi_sck runs only in frames, so the pad reset releases the SPI flops d
 scheme = "reset"
 from   = ["rst_n"]
 reason = "the pad reset releases each of cclk, bclk and rclk through its own synchronizer"
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+# The analog supply pads carry no logic. Their kit model's two assignments
+# between pad and padres become a net assigned to itself in the flattened
+# layout netlist, which the simulator refuses.
+[sim]
+models = ["tb/models/sg13g2_IOPadAnalog.sv"]

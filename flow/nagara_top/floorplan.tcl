@@ -471,6 +471,24 @@ foreach bterm [$block getBTerms] {
 }
 place_io_terminals $pad_pins
 
+# The pad pins reach every metal, and the terminals land on the highest.
+# Signals stop at TopMetal1, which carries the same pin shape, so each
+# signal terminal is moved down to it and TopMetal2 keeps to the supplies.
+set signal_top_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+        set shapes {}
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            odb::dbBox_destroy $box
+        }
+        foreach shape $shapes {
+            odb::dbBox_create $bpin $signal_top_layer {*}$shape
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Power grid and checks
 # ------------------------------------------------------------------------------
