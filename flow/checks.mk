@@ -33,7 +33,6 @@ CHECK_SLICE_SPEF_slow = $(call check_spef,nagara_slice,slow)
 CHECK_SLICE_SPEF_typ  = $(call check_spef,nagara_slice,typ)
 CHECK_SLICE_SPEF_fast = $(call check_spef,nagara_slice,fast)
 
-CHECK_SDC_FILES = $(wildcard constraints/*.sdc)
 CHECK_SDC_func  = constraints/nagara_top_func.sdc
 CHECK_SDC_shift = constraints/nagara_top_shift.sdc
 
@@ -59,23 +58,35 @@ CHECK_LIBS_fast = $(CELL_LIB_FAST) $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.
 CHECK_FLAT_TOP    = nagara_top
 CHECK_FLAT_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 
+# The top DEF tells which port nets sit on their pad pin without wire, and
+# which nets are supplies. The session exempts those from parasitics.
+IO_LEF         = $(call view,lef,sg13g2_io.lef,sg13g2_io)
+CHECK_TOP_LEFS = $(call level_lefs,nagara_top)
+
 # $(call flat_session,SCRIPT,CORNER,MODE,CHECK) times the linked chip at one
 # corner in one mode, in a session of its own.
 define flat_session
-	mkdir -p $(CHECKS_DIR)/$(1) && \
+	mkdir -p $(CHECKS_DIR)/$(1)/$(3)_$(2) && { \
+	$(PYTHON) scripts/checks/unwired_nets.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
+	    --output $(CHECKS_DIR)/$(1)/$(3)_$(2)/unwired_nets.txt && \
 	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECK=$(4) FLAT_TOP="$(CHECK_FLAT_TOP)" \
 	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" \
 	FLAT_SDC="$(CHECK_SDC_$(3))" FLAT_TOP_SPEF="$(CHECK_TOP_SPEF_$(2))" \
 	FLAT_BLOCKS="$(CHECK_FLAT_BLOCKS)" FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF_$(2))" \
+	FLAT_UNWIRED=$(CHECKS_DIR)/$(1)/$(3)_$(2)/unwired_nets.txt \
 	FLAT_REPORTS=$(CHECKS_DIR)/$(1)/$(3)_$(2) $(CHECK_FLAT_LIMITS) \
-	$(CHECK_TIMER) scripts/checks/$(1).tcl 2>&1 | tee $(CHECKS_DIR)/$(1)/$(3)_$(2).log
+	$(CHECK_TIMER) scripts/checks/$(1).tcl; } 2>&1 | tee $(CHECKS_DIR)/$(1)/$(3)_$(2).log
 endef
 
-# Setup and recovery at the slow corner, hold and removal at the fast one
+# Setup and recovery at the slow corner, hold and removal at the fast one,
+# in each mode
+CHECK_FLAT_MODES = func shift
+
 check-flat-timing:
 	status=0; \
-	{ $(call flat_session,flat_timing,slow,func,setup); } || status=1; \
-	{ $(call flat_session,flat_timing,fast,func,hold); } || status=1; \
+	$(foreach mode,$(CHECK_FLAT_MODES),\
+	    { $(call flat_session,flat_timing,slow,$(mode),setup); } || status=1; \
+	    { $(call flat_session,flat_timing,fast,$(mode),hold); } || status=1;) \
 	exit $$status
 
 # Insertion and skew per domain, from the clock ports, against the
@@ -92,17 +103,12 @@ check-clock-tree: CHECK_FLAT_LIMITS = CLOCK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT_NS) \
 check-clock-tree:
 	$(call flat_session,clock_tree,slow,func,insertion)
 
-# Clock tree slew in every mode at every corner, where an SDC limits it.
-# Continuation lines are joined before the search.
+# Clock tree slew in every mode at every corner, against the limit where
+# an SDC sets one
 CHECK_SLEW_MODES   = func shift
 CHECK_SLEW_CORNERS = slow typ fast
 
 check-clock-slew:
-	@if ! cat $(CHECK_SDC_FILES) /dev/null | sed -e ':a' -e '/\\$$/N; s/\\\n//; ta' \
-	        | grep -E '^\s*set_max_transition\b.*-clock_path' > /dev/null; then \
-	    echo "NOTE: no constraint file sets set_max_transition -clock_path, so clock tree slew has no limit"; \
-	    exit 0; \
-	fi; \
 	status=0; \
 	$(foreach mode,$(CHECK_SLEW_MODES),$(foreach corner,$(CHECK_SLEW_CORNERS),\
 	    { $(call flat_session,clock_slew,$(corner),$(mode),slew); } || status=1;)) \
@@ -219,18 +225,19 @@ flat_case_arguments = CHECK_FLAT_TOP=probe_top CHECK_FLAT_BLOCKS="u_block_0 u_bl
     CHECK_SLICE_NETLIST=$(FLAT_CASE)/probe_block.v CHECK_TOP_NETLIST=$(FLAT_CASE)/probe_top.v \
     $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(FLAT_CASE)/probe_top.spef \
                                    CHECK_SLICE_SPEF_$(corner)=$(FLAT_CASE)/probe_block.spef) \
+    CHECK_TOP_DEF=$(FLAT_CASE)/probe_top.def CHECK_TOP_LEFS="$(CELL_LEF) $(IO_LEF)" \
     CHECK_EXCHANGE_PORTS=data_out CHECKS_DIR=$(SELFTEST_DIR)/run
 
 checks-selftest:
 	$(PYTHON) $(CHECK_CASES)/flat_timing/make_cases.py $(FLAT_CASE)
 	$(PYTHON) $(CHECK_CASES)/tm2_spacing/make_cases.py $(SELFTEST_DIR)/tm2_case
 	$(call expect_failure,flat_timing,$(CHECK_CASES)/flat_timing/expected_timing.txt,\
-	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc)
+	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc CHECK_FLAT_MODES=func)
 	$(call expect_failure,clock_tree,$(CHECK_CASES)/flat_timing/expected_clock.txt,\
 	    check-clock-tree $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc)
 	$(call expect_failure,clock_slew,$(CHECK_CASES)/flat_timing/expected_slew.txt,\
-	    check-clock-slew $(flat_case_arguments) CHECK_SDC_FILES=$(FLAT_CASE)/probe_top_slew.sdc \
-	    CHECK_SDC_func=$(FLAT_CASE)/probe_top_slew.sdc CHECK_SLEW_MODES=func)
+	    check-clock-slew $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top_slew.sdc \
+	    CHECK_SLEW_MODES=func)
 	$(call expect_failure,utilization,$(CHECK_CASES)/slice_utilization/expected.txt,\
 	    check-utilization CHECK_SLICE_DEF=$(CHECK_CASES)/slice_utilization/slice_bad.def \
 	    CHECK_TOP_DEF=$(CHECK_CASES)/slice_utilization/chip_bad.def \

@@ -2,7 +2,8 @@
 # clock_slew.tcl : slew at every clock tree pin against the SDC limit
 # ==============================================================================
 # The limits are the SDC's own set_max_transition -clock_path values, taken
-# as the SDC is read. A mode whose SDC sets none has no limit to meet.
+# as the SDC is read. A clock without such a limit is measured all the same,
+# and has no limit to meet.
 
 set clock_slew_limits [dict create]
 
@@ -20,15 +21,7 @@ proc set_max_transition {args} {
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
-if {[dict size $clock_slew_limits] == 0} {
-    puts "NOTE: no set_max_transition -clock_path in the $flat_mode constraints, so no clock slew limit applies"
-    exit 0
-}
-
-set faults {}
-if {$unannotated > 0} {
-    lappend faults "$unannotated nets without parasitics, see $flat_reports/annotation.rpt"
-}
+set faults $parasitic_faults
 
 # ------------------------------------------------------------------------------
 # Clock tree pins
@@ -43,8 +36,9 @@ proc on_port_net {pin} {
 
 set report [open $flat_reports/clock_slew_${flat_mode}_$flat_corner.rpt w]
 puts [format "%-10s %8s %8s %10s  %s" Clock Pins "Limit" "Worst" "Pin"]
-dict for {name limit} $clock_slew_limits {
-    set clock [get_clocks $name]
+foreach clock [all_clocks] {
+    set name [get_property $clock name]
+    set limit [expr {[dict exists $clock_slew_limits $name] ? [dict get $clock_slew_limits $name] : ""}]
     set pins {}
     foreach source [get_property $clock sources] {
         foreach pin [get_fanout -from $source -flat] {
@@ -52,7 +46,8 @@ dict for {name limit} $clock_slew_limits {
         }
     }
     if {[llength $pins] == 0} {
-        lappend faults "$name: no clock tree pins found"
+        puts [format "%-10s %8d %8s %10s" $name 0 [expr {$limit eq "" ? "-" : $limit}] -]
+        if {$limit ne ""} { lappend faults "$name: no clock tree pins found" }
         continue
     }
     set worst 0.0
@@ -62,9 +57,10 @@ dict for {name limit} $clock_slew_limits {
         set slew [get_property $pin slew_max]
         puts $report [format "%-10s %8.3f %s" $name $slew [get_full_name $pin]]
         if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
-        if {$slew > $limit} { incr over }
+        if {$limit ne "" && $slew > $limit} { incr over }
     }
-    puts [format "%-10s %8d %8.3f %10.3f  %s" $name [llength $pins] $limit $worst $worst_pin]
+    set shown_limit [expr {$limit eq "" ? "-" : [format %.3f $limit]}]
+    puts [format "%-10s %8d %8s %10.3f  %s" $name [llength $pins] $shown_limit $worst $worst_pin]
     if {$over > 0} {
         lappend faults [format "%s: %d clock tree pins over %.3f ns, worst %.3f ns at %s" $name $over $limit $worst $worst_pin]
     }
@@ -73,4 +69,9 @@ close $report
 
 foreach fault $faults { puts "FAIL: $fault" }
 if {[llength $faults] > 0} { exit 1 }
-puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"
+if {[dict size $clock_slew_limits] == 0} {
+    puts "NOTE: no set_max_transition -clock_path in the $flat_mode constraints, so no clock slew limit applies"
+    puts "PASS: clock tree slew measured without limit, $flat_mode mode, $flat_corner corner"
+} else {
+    puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"
+}

@@ -50,10 +50,7 @@ proc in_block {pin} {
     return [expr {[lindex [split [get_full_name $pin] /] 0] in $::flat_blocks}]
 }
 
-set faults {}
-if {$unannotated > 0} {
-    lappend faults "$unannotated nets without parasitics, see $flat_reports/annotation.rpt"
-}
+set faults $parasitic_faults
 
 # ------------------------------------------------------------------------------
 # Domains

@@ -63,15 +63,99 @@ foreach block $flat_blocks {
     read_spef -path $block $flat_block_spef
 }
 
-# Every net that carries a load must have parasitics, or the corner is not
-# what it claims to be.
+# ------------------------------------------------------------------------------
+# Nets without parasitics
+# ------------------------------------------------------------------------------
+# Every driven net must have parasitics, or the corner is not what it claims
+# to be. Three kinds are exempt, each named in parasitics.rpt. A port net that
+# the DEF shows without wire, its port lying on the pad's bond pin, has no
+# wire to extract. A driver without load (unused SRAM read ports, an open pad
+# pin) times nothing. A supply net of the DEF (the front-end supply pads) is
+# not a signal net and is never extracted.
+set unwired_file [env_value FLAT_UNWIRED]
+require_files $unwired_file
+set on_pad_nets [dict create]
+set supply_nets [dict create]
+set unwired_handle [open $unwired_file]
+foreach line [split [read $unwired_handle] "\n"] {
+    if {[string trim $line] eq ""} { continue }
+    switch -- [lindex $line 0] {
+        on_pad  { dict set on_pad_nets [lindex $line 1] [lsort [lrange $line 2 3]] }
+        supply  { dict set supply_nets [lindex $line 1] 1 }
+        default { check_fail "unparsed line in $unwired_file: $line" }
+    }
+}
+close $unwired_handle
+
 report_parasitic_annotation -report_unannotated > $flat_reports/annotation.rpt
 set annotation_handle [open $flat_reports/annotation.rpt]
-set unannotated ""
+set drivers {}
+set listed 0
+set section ""
 foreach line [split [read $annotation_handle] "\n"] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-        set unannotated [expr {($unannotated eq "" ? 0 : $unannotated) + $count}]
+    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count partial]} {
+        set section [expr {$partial eq "" ? "none" : "partial"}]
+        incr listed $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+        lappend drivers [list $name $section]
+    } elseif {[string trim $line] ne ""} {
+        check_fail "unparsed line in $flat_reports/annotation.rpt: $line"
     }
 }
 close $annotation_handle
-if {$unannotated eq ""} { check_fail "no annotation count in $flat_reports/annotation.rpt" }
+if {$section eq ""} { check_fail "no annotation count in $flat_reports/annotation.rpt" }
+if {$listed != [llength $drivers]} {
+    check_fail "$flat_reports/annotation.rpt counts $listed drivers but lists [llength $drivers]"
+}
+
+proc terminal_names {net} {
+    set names {}
+    foreach pin [get_pins -quiet -of_objects $net] { lappend names [get_full_name $pin] }
+    foreach port [get_ports -quiet -of_objects $net] { lappend names [get_full_name $port] }
+    return [lsort $names]
+}
+
+set exempt [dict create]
+set unannotated_nets {}
+set parasitics_report [open $flat_reports/parasitics.rpt w]
+puts $parasitics_report [format "%-16s %-48s %s" Kind Driver Net]
+foreach entry $drivers {
+    lassign $entry name section
+    set driver [expr {[string first / $name] < 0 ? [get_ports -quiet $name] : [get_pins -quiet $name]}]
+    if {$driver eq ""} { check_fail "unannotated driver $name is not in the design" }
+    set net [get_nets -quiet -of_objects $driver]
+    set net_name [expr {$net eq "" ? "-" : [get_full_name $net]}]
+    set kind missing
+    if {$section eq "none"} {
+        if {$net eq "" || [llength [terminal_names $net]] == 1} {
+            set kind "no load"
+        } elseif {[dict exists $supply_nets $net_name]} {
+            set kind "supply net"
+        } elseif {[dict exists $on_pad_nets $net_name]
+                  && [dict get $on_pad_nets $net_name] eq [terminal_names $net]} {
+            set kind "port on pad pin"
+        }
+    }
+    puts $parasitics_report [format "%-16s %-48s %s" $kind $name $net_name]
+    if {$kind eq "missing"} {
+        lappend unannotated_nets $net_name
+    } else {
+        dict lappend exempt $kind $name
+    }
+}
+close $parasitics_report
+
+puts [format "%-28s %10d" "drivers without parasitics" [llength $drivers]]
+foreach kind {"port on pad pin" "no load" "supply net"} {
+    set count [expr {[dict exists $exempt $kind] ? [llength [dict get $exempt $kind]] : 0}]
+    puts [format "%-28s %10d" "  exempt, $kind" $count]
+}
+puts [format "%-28s %10d" "  missing" [llength $unannotated_nets]]
+
+set parasitic_faults {}
+if {[llength $unannotated_nets] > 0} {
+    set unannotated_nets [lsort -unique $unannotated_nets]
+    set shown [join [lrange $unannotated_nets 0 9] ", "]
+    if {[llength $unannotated_nets] > 10} { append shown ", ..." }
+    lappend parasitic_faults "[llength $unannotated_nets] nets without parasitics ($shown), see $flat_reports/parasitics.rpt"
+}

@@ -20,7 +20,7 @@ import klayout.db as db
 TOPMETAL2 = (134, 0)
 TOPMETAL2_DEF = "TopMetal2"
 DEF_ORIENTATIONS = {"N": db.Trans.R0, "W": db.Trans.R90, "S": db.Trans.R180, "E": db.Trans.R270,
-                    "FN": db.Trans.M90, "FW": db.Trans.M135, "FS": db.Trans.M0, "FE": db.Trans.M45}
+                    "FN": db.Trans.M90, "FW": db.Trans.M45, "FS": db.Trans.M0, "FE": db.Trans.M135}
 
 
 # ------------------------------------------------------------------------------

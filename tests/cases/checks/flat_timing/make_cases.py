@@ -2,16 +2,22 @@
 # ==============================================================================
 # make_cases.py : small two-level design with a late block clock
 # ==============================================================================
-"""Write a top netlist, a block netlist, their SPEF files and SDCs.
+"""Write a top netlist, a block netlist, their SPEF files, SDCs and a top DEF.
 
 The top holds two copies of the block, u_block_0 and u_block_1. The clock of
 u_block_1 passes a chain of delay cells, and so does the clock of the top's
 capture flop, which drives the output port. Setup fails into the capture flop,
 hold and removal fail into u_block_1, and insertion and skew exceed every
 limit.
+
+Two input pads have no parasitics on their nets. The port of pad_in lies on
+its pad pin and is exempt, while loose_in is placed away from its pad pin and
+needs a wire. The routed net pad_core is left out of the SPEF, while the
+unloaded open_out and the supply net of two analog pads must be exempt.
 """
 
 import pathlib
+import re
 import sys
 
 DELAY_CELLS = 14
@@ -47,9 +53,11 @@ BLOCK_NETS = {
 
 
 def top_netlist():
-    lines = ["module probe_top (clk, rst_n, data_in, data_out);",
-             " input clk;", " input rst_n;", " input data_in;", " output data_out;"]
-    wires = ["tie", "reset_q", "launch_q", "link_0", "link_1"] + [f"late_{index}" for index in range(DELAY_CELLS + 1)]
+    lines = ["module probe_top (clk, rst_n, data_in, data_out, pad_in, loose_in);",
+             " input clk;", " input rst_n;", " input data_in;", " output data_out;",
+             " input pad_in;", " input loose_in;"]
+    wires = ["tie", "reset_q", "launch_q", "link_0", "link_1", "pad_core", "open_out", "SUPPLY"]
+    wires += [f"late_{index}" for index in range(DELAY_CELLS + 1)]
     wires += [f"capture_clock_{index}" for index in range(CAPTURE_DELAY_CELLS + 1)]
     lines += [f" wire {name};" for name in wires]
     lines += [
@@ -69,6 +77,11 @@ def top_netlist():
         lines.append(f" sg13g2_dlygate4sd3_1 capture_delay_{index} (.A(capture_clock_{index}), .X(capture_clock_{index + 1}));")
     lines += [
         f" sg13g2_dfrbpq_1 capture (.CLK(capture_clock_{CAPTURE_DELAY_CELLS}), .D(link_1), .RESET_B(reset_q), .Q(data_out));",
+        " sg13g2_IOPadIn u_pad_in (.pad(pad_in), .p2c(pad_core));",
+        " sg13g2_IOPadIn u_pad_loose (.pad(loose_in), .p2c());",
+        " sg13g2_inv_1 spare_invert (.A(pad_core), .Y(open_out));",
+        " sg13g2_IOPadAnalog u_pad_supply_0 (.pad(SUPPLY));",
+        " sg13g2_IOPadAnalog u_pad_supply_1 (.pad(SUPPLY));",
         "endmodule", ""]
     return "\n".join(lines)
 
@@ -118,6 +131,52 @@ def spef(design, nets, capacitance_pf):
     return "\n".join(lines)
 
 
+# Nets of the DEF only, not of the SPEF
+UNEXTRACTED_NETS = {
+    "pad_in": [("PIN", "pad_in"), ("u_pad_in", "pad")],
+    "loose_in": [("PIN", "loose_in"), ("u_pad_loose", "pad")],
+    "pad_core": [("u_pad_in", "p2c"), ("spare_invert", "A")],
+    "open_out": [("spare_invert", "Y")],
+}
+
+# Ports in DEF units: pad_in on the bond pin of u_pad_in (x 105 to 175 um,
+# y 0 to 3 um), loose_in 100 um east of the bond pin of u_pad_loose
+PORTS = {"clk": (10000, 1500), "rst_n": (20000, 1500), "data_in": (30000, 1500),
+         "data_out": (40000, 1500), "pad_in": (140000, 1500), "loose_in": (340000, 1500)}
+PADS = {"u_pad_in": 100000, "u_pad_loose": 200000, "u_pad_supply_0": 0, "u_pad_supply_1": 300000}
+
+
+def top_def(netlist, nets):
+    instances = re.findall(r"^ (\w+) (\w+) \(", netlist, re.M)
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN probe_top ;",
+             "UNITS DISTANCE MICRONS 1000 ;", "DIEAREA ( 0 0 ) ( 400000 400000 ) ;", "",
+             f"COMPONENTS {len(instances)} ;"]
+    for index, (master, name) in enumerate(instances):
+        if name in PADS:
+            lines.append(f"    - {name} {master} + FIXED ( {PADS[name]} 0 ) N ;")
+        else:
+            lines.append(f"    - {name} {master} + PLACED ( {10000 + 10000 * index} 200000 ) N ;")
+    lines += ["END COMPONENTS", "", f"PINS {len(PORTS)} ;"]
+    for name, (x, y) in PORTS.items():
+        direction = "OUTPUT" if name == "data_out" else "INPUT"
+        lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + PORT"
+                     f" + LAYER TopMetal2 ( -35000 -1500 ) ( 35000 1500 ) + FIXED ( {x} {y} ) N ;")
+    lines += ["END PINS", "", "SPECIALNETS 1 ;",
+              "    - SUPPLY ( u_pad_supply_0 pad ) ( u_pad_supply_1 pad ) + USE POWER",
+              "      + ROUTED TopMetal2 10000 ( 40000 90000 ) ( 340000 90000 ) ;",
+              "END SPECIALNETS", "", f"NETS {len(nets) + len(UNEXTRACTED_NETS)} ;"]
+    for name, pins in nets.items():
+        connections = " ".join(f"( PIN {pin} )" if kind == "P" else "( {} {} )".format(*pin.split(":"))
+                               for kind, pin, _ in pins)
+        lines.append(f"    - {name} {connections} + USE SIGNAL ;")
+    for name, pins in UNEXTRACTED_NETS.items():
+        connections = " ".join(f"( {owner} {pin} )" for owner, pin in pins)
+        route = " + ROUTED Metal2 ( 105000 180000 ) ( 105000 200000 )" if name == "pad_core" else ""
+        lines.append(f"    - {name} {connections} + USE SIGNAL{route} ;")
+    lines += ["END NETS", "", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
 SDC = """create_clock -name clk -period {period} [get_ports clk]
 set_clock_uncertainty -setup 0.1 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
@@ -137,6 +196,7 @@ def main():
     (folder / "probe_top.v").write_text(top_netlist())
     (folder / "probe_block.spef").write_text(spef("probe_block", BLOCK_NETS, 0.005))
     (folder / "probe_top.spef").write_text(spef("probe_top", top_nets(), 0.010))
+    (folder / "probe_top.def").write_text(top_def(top_netlist(), top_nets()))
     (folder / "probe_top.sdc").write_text(SDC.format(period=4.0, extra=""))
     (folder / "probe_top_slew.sdc").write_text(
         SDC.format(period=4.0, extra="set_max_transition 0.05 -clock_path [get_clocks clk]\n"))
