@@ -6,10 +6,11 @@
 
 The abstract closes each layer over the whole block and 0.63 um beyond its
 outline, its own pins included, so every wire of the top that lands on a pin
-shorts to the obstruction. On each layer that holds signal pins, the copy
-ends the obstruction at the outline, and on every layer it opens each pin,
-grown by a margin. The other layers keep their margin beyond the outline,
-where the block's own straps reach out.
+shorts to the obstruction. The copy opens each pin, grown by a margin, and
+carries the opening out past the obstruction on the side where the pin meets
+the outline, so a wire can come in from outside. The rest of the obstruction
+keeps its reach beyond the outline, where the block's own rails and their via
+stacks stand out by up to 0.35 um.
 """
 
 import argparse
@@ -50,6 +51,8 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--margin", type=float, default=0.3, help="opening around each pin, um")
+    parser.add_argument("--reach", type=float, default=1.0,
+                        help="how far an opening runs out past the outline, um")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -71,14 +74,24 @@ def main():
     if not signal_layers:
         sys.exit(f"slice_abstract.py: {args.source} has no signal pin")
 
+    width = outline.bbox().right
+    height = outline.bbox().top
+    margin = int(round(args.margin * UNITS))
+    reach = int(round(args.reach * UNITS))
+
     lines = ["  OBS"]
     opened = 0
     for layer, region in rectangles(obstruction.group(1)).items():
         region = region.merged()
-        if layer in signal_layers:
-            region = region & outline
         if layer in pins:
-            openings = pins[layer].sized(int(round(args.margin * UNITS)))
+            openings = kdb.Region()
+            for pin in pins[layer].each():
+                shape = pin.bbox()
+                left = -reach if shape.left <= 0 else shape.left - margin
+                bottom = -reach if shape.bottom <= 0 else shape.bottom - margin
+                right = width + reach if shape.right >= width else shape.right + margin
+                top = height + reach if shape.top >= height else shape.top + margin
+                openings.insert(kdb.Box(left, bottom, right, top))
             opened += pins[layer].count()
             region = region - openings
         lines.append(f"    LAYER {layer} ;")
