@@ -20,9 +20,13 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 002    top          synthesis     .           .          .          .         .      .
 003    slice        sign-off      0           0          +0.070     0         0      331,556
 004    top          final         0           0          +0.146     0         0      180,074
+005    top          sign-off      0           0          +0.104     0         0      188,144
+006    both         testbench     .           .          .          .         .      .
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4).
 Run 002 is the crossing search that found the reset bypass fault. Runs 003
-and 004 are the first full passes of the slice and the chip; the chip's area
-is its own standard cells, without the slices and SRAMs.
+and 004 are the first full passes of the slice and the chip, and run 005 the
+chip's whole sign-off runs, of which the third passed. Run 006 is the record
+of the mutant survivors and the tests that answered them; the chip's area is its
+own standard cells, without the slices and SRAMs.
