@@ -21,7 +21,9 @@ on layouts built from commit 5073daf, gave SIGNOFF PASS for `nagara_slice`
 (28 checks) and for `nagara_top` (30 checks, the slice's run included through
 its `levels` check), and `make checks`, the project's own checks of what
 sign-off does not measure, passed on the same layouts. `signoff/pending`
-holds no open item. The runs are recorded in [runs/](runs/index.rst), and
+holds one row, which applies only to CI's early check of the synthesized top:
+there the scan outputs are tied low, so the false path to them matches
+nothing until the chains are stitched. The runs are recorded in [runs/](runs/index.rst), and
 `runs/signoff.csv` holds their figures.
 
 The RTL is frozen at commit eed8b47, the last change under `rtl/`. At the
