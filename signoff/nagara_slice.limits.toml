@@ -21,3 +21,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 1.5]
+
+# Outline at the 52% utilization of the frozen RTL (1,600 um wide)
+[[goal]]
+figure = "die_area_um2"
+max = 1216000

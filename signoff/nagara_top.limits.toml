@@ -86,3 +86,8 @@ max = 0
 [[goal]]
 figure = "bench_events_delivered"
 min = 200
+
+# Outline that follows from the slice at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11832000
