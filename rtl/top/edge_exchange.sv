@@ -77,37 +77,28 @@ module edge_exchange (
     // Edge row assembly
     // ------------------------------------------------------------------------
     // sample_late marks slot 2 of crossing t. At its end the input pads still
-    // hold crossing t-3, and the slice edge registers crossing t-1, which two
-    // hold stages delay to t-3. The row then waits for its write in slot 1 of
-    // t+1. The outgoing nibbles are taken from the slices rather than from the
-    // pad registers to keep the pad nets short.
-    logic [3:0]  west_out_early;
-    logic [3:0]  east_out_early;
-    logic [3:0]  west_out_late;
-    logic [3:0]  east_out_late;
+    // hold crossing t-3, and the row waits for its write in slot 1 of t+1.
+    // The chip's own outgoing nibbles are already in the slice rings, and no
+    // window reads them here, so their bits of the row are written as zero.
+    logic [3:0]  west_in_row;
+    logic [3:0]  east_in_row;
     logic [15:0] edge_row;
 
     always_ff @(posedge cclk or negedge cclk_rst_n) begin
         if (!cclk_rst_n) begin
-            west_out_early <= 4'd0;
-            east_out_early <= 4'd0;
-            west_out_late  <= 4'd0;
-            east_out_late  <= 4'd0;
-            edge_row       <= 16'd0;
+            west_in_row <= 4'd0;
+            east_in_row <= 4'd0;
         end else if (sample_late) begin
-            west_out_early <= slice_west_out;
-            east_out_early <= slice_east_out;
-            west_out_late  <= west_out_early;
-            east_out_late  <= east_out_early;
-            edge_row       <= {east_out_late, east_in_pad, west_out_late, west_in_pad};
+            west_in_row <= west_in_pad;
+            east_in_row <= east_in_pad;
         end
     end
+
+    assign edge_row = {4'd0, east_in_row, 4'd0, west_in_row};
 
     // ------------------------------------------------------------------------
     // Edge ring
     // ------------------------------------------------------------------------
-    // The output nibbles are stored to keep the row complete, but only the
-    // input nibbles are read back.
     /* verilator lint_off UNUSEDSIGNAL */
     logic [15:0] read_data;
     /* verilator lint_on UNUSEDSIGNAL */

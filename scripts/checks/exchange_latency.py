@@ -111,7 +111,7 @@ def analyse(text, limit):
     high, low = expect["hits_high"], expect["hits_low"]
     west_out = nibble(high, low, 0, 1)
     east_out = nibble(high, low, 255, 254)
-    edge_row = (east_out << 12) | (expect["east_in"] << 8) | (west_out << 4) | expect["west_in"]
+    edge_row = (expect["east_in"] << 8) | expect["west_in"]
 
     def crossings(time_ns):
         return (time_ns - start_ns) / period_ns
