@@ -1172,9 +1172,12 @@ def case_spi():
     case.spi_write(model.slice_register(2, 1), 0x0003)
     case.spi_write(model.slice_register(2, 5), 0x0018)
     case.spi_write(model.slice_register(1, 8), 0x9A3C)
+    case.spi_write(model.slice_register(0, 0), 0x0001)
+    case.spi_write(model.slice_register(0, 8), 0x5A69)
+    case.spi_write(model.slice_register(3, 6), 0x4000)
     case.spi_read(model.slice_register(2, 1))
-    case.afe_check(1)
-    case.afe_check(2)
+    for slice_index in range(4):
+        case.afe_check(slice_index)
     accept = case.now_crossing() + 70
     for _ in range(4):
         place_event(case, accept, [Row(low=span(140, 149), high=bits([145, 148])),
