@@ -146,6 +146,9 @@ check-exchange-latency:
 
 # Scan shift through every chain of both final netlists
 CHECK_SCAN_HOLDS = test_mode=1 scan_en=1 rst_n=1
+# The SPI frame guard, clocked by spi_csn, is the one flop that the
+# specification leaves off the chains (Nagara-SRC Specification, section 13).
+CHECK_UNSCANNED  = u_spi_port.frame_clean*
 CHECK_TOP_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)]:scan_out[$(chain)])
 scan_shift       = $(PYTHON) scripts/checks/scan_shift.py --liberty $(CELL_LIB_SLOW) --threads $(THREADS) \
                    $(addprefix --hold ,$(CHECK_SCAN_HOLDS))
@@ -157,6 +160,7 @@ check-scan-shift:
 	$(scan_shift) --top nagara_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
 	    --model rtl/top/nagara_afe.sv $(addprefix --chain ,$(CHECK_TOP_CHAINS)) \
 	    --clock cclk --clock bclk --clock rclk --clock spi_sck --hold spi_csn=0 \
+	    $(addprefix --unscanned ,$(CHECK_UNSCANNED)) \
 	    --build $(CHECKS_DIR)/scan_shift/nagara_top || status=1; \
 	exit $$status
 
@@ -242,6 +246,10 @@ checks-selftest:
 	    check-utilization CHECK_SLICE_DEF=$(CHECK_CASES)/slice_utilization/slice_bad.def \
 	    CHECK_TOP_DEF=$(CHECK_CASES)/slice_utilization/chip_bad.def \
 	    CHECK_UTILIZATION_LEFS=$(CHECK_CASES)/slice_utilization/cells.lef)
+	$(call expect_failure,utilization_low,$(CHECK_CASES)/slice_utilization/expected_low.txt,\
+	    check-utilization CHECK_SLICE_DEF=$(CHECK_CASES)/slice_utilization/slice_low.def \
+	    CHECK_TOP_DEF=$(CHECK_CASES)/slice_utilization/chip_bad.def \
+	    CHECK_UTILIZATION_LEFS=$(CHECK_CASES)/slice_utilization/cells.lef)
 	$(call expect_failure,exchange_latency,$(CHECK_CASES)/exchange_latency/expected.txt,\
 	    check-exchange-latency CHECK_LATENCY_REPLACE=$(CHECK_CASES)/exchange_latency/edge_ram.sv \
 	    CHECKS_DIR=$(SELFTEST_DIR)/run)
@@ -262,7 +270,7 @@ checks-selftest:
 # The scan case has two chains, one through a block, on a netlist of its own.
 check-scan-shift-case:
 	$(scan_shift) --top probe_chip --netlist $(CHECK_CASES)/scan_shift/probe_chip.v \
-	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk \
+	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
 .PHONY: checks checks-selftest check-scan-shift-case $(CHECK_TARGETS)

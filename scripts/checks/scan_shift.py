@@ -12,6 +12,7 @@ Cells are simulated from their Liberty functions.
 """
 
 import argparse
+import fnmatch
 import os
 import pathlib
 import re
@@ -180,7 +181,7 @@ def trace_chain(module, start, target, modules, block_ports, block_lengths):
             inverted ^= block_inverted
 
 
-def trace_level(modules, top, chains, block_ports):
+def trace_level(modules, top, chains, block_ports, exceptions):
     """Chains of the top module, with blocks traced first on their own chain."""
     faults = []
     block_lengths = {}
@@ -194,7 +195,7 @@ def trace_level(modules, top, chains, block_ports):
             faults.append(str(fault))
             length, inverted, flops = 0, False, []
         block_lengths[name] = (length, inverted)
-        faults += coverage(block, flops)
+        faults += coverage(block, flops, exceptions, False)
         print(f"block {name}: chain of {length} flops{' inverting' if inverted else ''}")
 
     results = []
@@ -208,19 +209,28 @@ def trace_level(modules, top, chains, block_ports):
         except ChainFault as fault:
             faults.append(str(fault))
             results.append((start, target, None, False))
-    faults += coverage(module, on_chains)
+    faults += coverage(module, on_chains, exceptions, True)
     return results, faults
 
 
-def coverage(module, on_chain):
+def coverage(module, on_chain, exceptions, top_level):
     faults = []
     scan = [name for name, (cell, _) in module.instances.items() if SCAN_FLOP.fullmatch(cell)]
     plain = [name for name, (cell, _) in module.instances.items() if PLAIN_FLOP.fullmatch(cell)]
     missing = sorted(set(scan) - set(on_chain))
     if missing:
         faults.append(f"{module.name}: {len(missing)} scan flops on no chain, first {missing[0]}")
-    if plain:
-        print(f"note: {module.name} holds {len(plain)} flops or latches without scan, first {sorted(plain)[0]}")
+    listed = sorted(name for name in plain if any(fnmatch.fnmatchcase(name, pattern) for pattern in exceptions))
+    unlisted = sorted(set(plain) - set(listed))
+    for name in listed:
+        print(f"note: {module.name}: {name} is a listed exception without scan")
+    unused = [pattern for pattern in exceptions
+              if top_level and not any(fnmatch.fnmatchcase(name, pattern) for name in plain)]
+    for pattern in unused:
+        faults.append(f"{module.name}: the listed exception {pattern} matches no flop without scan")
+    if unlisted:
+        faults.append(f"{module.name}: {len(unlisted)} flops or latches without scan and not listed as exceptions, "
+                      f"first {unlisted[0]}")
     return faults
 
 
@@ -358,6 +368,8 @@ def main():
     parser.add_argument("--block-ports", default="scan_in:scan_out")
     parser.add_argument("--clock", action="append", required=True, help="clock port, shifted together")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE during the shift")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="instance pattern of a flop that the specification leaves off the chains")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -371,7 +383,7 @@ def main():
     chains = [tuple(chain.split(":")) for chain in args.chain]
     block_ports = tuple(args.block_ports.split(":"))
 
-    results, faults = trace_level(modules, args.top, chains, block_ports)
+    results, faults = trace_level(modules, args.top, chains, block_ports, args.unscanned)
     traced = [result for result in results if result[2] is not None]
     for start, target, length, inverted in traced:
         print(f"chain {start} to {target}: {length} flops{' inverting' if inverted else ''}")

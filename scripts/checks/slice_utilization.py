@@ -5,7 +5,8 @@
 """Hold the final slice and chip DEFs to the slice size targets.
 
 Utilization is the area of the standard cells and SRAMs over the slice's own
-area (its die), fill and decap cells left out. The channels are the gaps
+area (its die), fill and decap cells left out. The floorplan targets 52%, and
+the routed slice must land within half a point of it either way. The channels are the gaps
 between the four slice instances of the chip, side by side in x.
 """
 
@@ -59,7 +60,7 @@ class Def:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def utilization(design, macros, limit):
+def utilization(design, macros, target, tolerance):
     missing = sorted({master for _, master, _ in design.components if master not in macros})
     if missing:
         raise ValueError(f"{design.path}: no LEF for {', '.join(missing[:5])}")
@@ -80,12 +81,15 @@ def utilization(design, macros, limit):
     print(f"slice area            {area:12.0f} um2 ({x1 - x0:.2f} x {y1 - y0:.2f} um)")
     print(f"standard cell area    {cell_area:12.0f} um2")
     print(f"SRAM area             {macro_area:12.0f} um2")
-    print(f"utilization           {percent:12.2f} %   limit {limit:.2f} %")
+    low, high = target - tolerance, target + tolerance
+    print(f"utilization           {percent:12.2f} %   target {low:.2f} to {high:.2f} %")
     faults = []
     if unplaced:
         faults.append(f"{unplaced} slice cells are not placed")
-    if percent > limit:
-        faults.append(f"slice utilization {percent:.2f}% is over {limit:.2f}%")
+    if round(percent, 2) > high:
+        faults.append(f"slice utilization {percent:.2f}% is over {high:.2f}%")
+    if round(percent, 2) < low:
+        faults.append(f"slice utilization {percent:.2f}% is under {low:.2f}%")
     return faults
 
 
@@ -122,7 +126,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--slice-master", default="nagara_slice")
     parser.add_argument("--slices", type=int, default=4)
-    parser.add_argument("--utilization-limit", type=float, default=52.0, help="percent")
+    parser.add_argument("--utilization-target", type=float, default=52.0, help="percent")
+    parser.add_argument("--utilization-tolerance", type=float, default=0.5, help="percent either side")
     parser.add_argument("--channel-limit", type=float, default=40.0, help="um")
     args = parser.parse_args()
 
@@ -133,7 +138,7 @@ def main():
         macros = read_lef_macros(args.lef)
         slice_design = Def(args.slice_def)
         chip = Def(args.chip_def)
-        faults = utilization(slice_design, macros, args.utilization_limit)
+        faults = utilization(slice_design, macros, args.utilization_target, args.utilization_tolerance)
         faults += channels(chip, slice_design, args.slice_master, args.slices, args.channel_limit)
     except ValueError as error:
         sys.exit(f"FAIL: {error}")

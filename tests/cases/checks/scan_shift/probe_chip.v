@@ -36,6 +36,8 @@ module probe_chip (clk, rst_n, test_mode, scan_en, data, scan_in, scan_out);
  wire f2_q;
  wire f2_n;
  wire f4_q;
+ wire loose_q;
+ wire guard_q;
  sg13g2_IOPadIn u_pad_scan_in_0 (.pad(scan_in[0]), .p2c(scan_in_0_core));
  probe_slice u_block (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .scan_in(scan_in_0_core), .scan_out(block_out), .data(data));
  sg13g2_sdfrbpq_1 top_flop (.CLK(clk), .D(data), .RESET_B(rst_n), .SCD(block_out), .SCE(scan_en), .Q(top_q));
@@ -48,4 +50,6 @@ module probe_chip (clk, rst_n, test_mode, scan_en, data, scan_in, scan_out);
  sg13g2_inv_1 invert_2 (.A(f2_q), .Y(f2_n));
  sg13g2_sdfrbpq_1 f3 (.CLK(clk), .D(data), .RESET_B(rst_n), .SCD(f2_n), .SCE(scan_en), .Q(scan_out[1]));
  sg13g2_sdfrbpq_1 f4 (.CLK(clk), .D(data), .RESET_B(rst_n), .SCD(tie_low), .SCE(scan_en), .Q(f4_q));
+ sg13g2_dfrbpq_1 loose_flop (.CLK(clk), .D(data), .RESET_B(rst_n), .Q(loose_q));
+ sg13g2_dfrbpq_1 guard_flop (.CLK(clk), .D(data), .RESET_B(rst_n), .Q(guard_q));
 endmodule
