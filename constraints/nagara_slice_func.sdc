@@ -13,12 +13,17 @@ create_clock -name cclk -period $cclk_period [get_ports cclk]
 
 # The capture clock gate passes one cclk pulse per crossing to the front end,
 # which latches its hits on it. hit_capture takes them one cclk cycle later.
-# The slice's timing views are written with this clock deleted, so that the
-# afe_clk pin keeps its arc from cclk and the top can derive its own clock.
+# The slice's timing views keep a combinational arc from cclk to afe_clk, and
+# the top creates its own clock on each slice's afe_clk pin.
 create_generated_clock -name afe_clk -source [get_ports cclk] -divide_by 1 [get_ports afe_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks {cclk afe_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {cclk afe_clk}]
+
+# Every clock-tree pin, the front end's clock pins included, keeps its
+# transition within 0.5 ns, from the flops' characterized clock slews and the
+# skew budget (Nagara-SRC Specification, section 11.7).
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # ------------------------------------------------------------------------------
 # Derates

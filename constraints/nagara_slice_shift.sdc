@@ -18,6 +18,11 @@ create_generated_clock -name afe_clk -source [get_ports cclk] -divide_by 1 [get_
 set_clock_uncertainty -setup 1.5  [get_clocks {cclk afe_clk}]
 set_clock_uncertainty -hold  0.05 [get_clocks {cclk afe_clk}]
 
+# Every clock-tree pin, the front end's clock pins included, keeps its
+# transition within 0.5 ns, from the flops' characterized clock slews and the
+# skew budget (Nagara-SRC Specification, section 11.7).
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

@@ -44,6 +44,11 @@ set_clock_uncertainty -from [get_clocks bclk] -to [get_clocks cclk] -hold  0.55
 set_clock_uncertainty -from [get_clocks cclk] -to [get_clocks bclk] -setup 2.0
 set_clock_uncertainty -from [get_clocks cclk] -to [get_clocks bclk] -hold  0.55
 
+# Every clock-tree pin, the front end's clock pins included, keeps its
+# transition within 0.5 ns, from the flops' characterized clock slews and the
+# skew budget (Nagara-SRC Specification, section 11.7).
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Derates
 # ------------------------------------------------------------------------------

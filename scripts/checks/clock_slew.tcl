@@ -2,8 +2,7 @@
 # clock_slew.tcl : slew at every clock tree pin against the SDC limit
 # ==============================================================================
 # The limits are the SDC's own set_max_transition -clock_path values, taken
-# as the SDC is read. A clock without such a limit is measured all the same,
-# and has no limit to meet.
+# as the SDC is read. A clock without such a limit fails.
 
 set clock_slew_limits [dict create]
 
@@ -45,9 +44,18 @@ foreach clock [all_clocks] {
             if {[get_property $pin clocks] ne "" && ![on_port_net $pin]} { lappend pins $pin }
         }
     }
+    if {$limit eq ""} {
+        lappend faults "$name: the constraints set no clock-path transition limit"
+    }
     if {[llength $pins] == 0} {
         puts [format "%-10s %8d %8s %10s" $name 0 [expr {$limit eq "" ? "-" : $limit}] -]
-        if {$limit ne ""} { lappend faults "$name: no clock tree pins found" }
+        # A clock generated on an output port has its tree in the clock that
+        # it is generated from, and only the board's line behind the port.
+        set on_ports 1
+        foreach source [get_property $clock sources] {
+            if {[get_ports -quiet [get_full_name $source]] eq ""} { set on_ports 0 }
+        }
+        if {!$on_ports} { lappend faults "$name: no clock tree pins found" }
         continue
     }
     set worst 0.0
@@ -69,9 +77,4 @@ close $report
 
 foreach fault $faults { puts "FAIL: $fault" }
 if {[llength $faults] > 0} { exit 1 }
-if {[dict size $clock_slew_limits] == 0} {
-    puts "NOTE: no set_max_transition -clock_path in the $flat_mode constraints, so no clock slew limit applies"
-    puts "PASS: clock tree slew measured without limit, $flat_mode mode, $flat_corner corner"
-} else {
-    puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"
-}
+puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"
