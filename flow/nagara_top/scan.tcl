@@ -45,10 +45,11 @@ proc pad_centre_x {port} {
 # Clock domains
 # ------------------------------------------------------------------------------
 # A flop belongs to the chain of the clock pad that its clock pin reaches
-# through buffers and an even number of inverters. Flops on a falling edge or
-# on spi_csn are left out of the chains, because a falling-edge flop inside a
-# rising-edge chain would pass its bit on within the same cycle.
-proc clock_port_of {inst} {
+# through buffers and inverters. Flops on the falling edge of a chain's clock
+# go at the head of that chain: each takes its bit on the falling edge and
+# hands it to the rising-edge flops half a cycle later, so the chain needs no
+# lock-up latch. spi_csn clocks no chain, so the SPI frame guard stays off.
+proc clock_source_of {inst} {
     set net [[iterm_of $inst CLK] getNet]
     set inversions 0
     while {$net ne "NULL"} {
@@ -60,8 +61,9 @@ proc clock_port_of {inst} {
         set cell [$driver getInst]
         set master [[$cell getMaster] getName]
         if {[[$cell getMaster] isPad]} {
-            if {$inversions % 2} { return "" }
-            foreach iterm [[[iterm_of $cell pad] getNet] getBTerms] { return [$iterm getName] }
+            foreach iterm [[[iterm_of $cell pad] getNet] getBTerms] {
+                return [list [$iterm getName] [expr {$inversions % 2 ? "fall" : "rise"}]]
+            }
             return ""
         }
         if {[string match sg13g2_inv_* $master]} {
@@ -75,11 +77,15 @@ proc clock_port_of {inst} {
 }
 
 proc chain_of_flop {inst} {
-    set port [clock_port_of $inst]
+    lassign [clock_source_of $inst] port edge
     foreach {chain clock} $::scan_chains {
-        if {$port eq $clock} { return $chain }
+        if {$port eq $clock && ($edge eq "rise" || $clock in $::scan_falling_clocks)} { return $chain }
     }
     return ""
+}
+
+proc flop_edge {inst} {
+    return [lindex [clock_source_of $inst] 1]
 }
 
 # ------------------------------------------------------------------------------
@@ -214,8 +220,18 @@ proc stitch_scan_chains {} {
     # Chains of the top's own flops
     foreach {chain clock} $::scan_chains {
         if {![dict exists $domains $chain]} { flow_error "scan: no flop is clocked by $clock" }
-        set order [chain_order [dict get $domains $chain] [pad_centre_x scan_in\[$chain\]]]
+        set rising {}
+        set falling {}
+        foreach inst [dict get $domains $chain] {
+            if {[flop_edge $inst] eq "fall"} { lappend falling $inst } else { lappend rising $inst }
+        }
+        set order [chain_order $rising [pad_centre_x scan_in\[$chain\]]]
         set order [move_allowed_last $order]
+        if {[llength $falling] > 0} {
+            set order [concat [chain_order $falling [pad_centre_x scan_in\[$chain\]]] $order]
+            puts "Scan: chain $chain starts with [llength $falling] falling-edge flops"
+            record_figure scan_chain_${chain}_falling [llength $falling]
+        }
 
         set previous [core_net scan_in\[$chain\]]
         foreach inst $order {

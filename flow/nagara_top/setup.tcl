@@ -74,6 +74,7 @@ set wide_spacing        5.0
 set scan_swap           {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
                          sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set scan_chains         {4 cclk 5 bclk 6 rclk 7 spi_sck}
+set scan_falling_clocks {spi_sck}
 set scan_column_width   40.0
 set scan_port_buffer    sg13g2_buf_2
 set scan_enable_buffer  sg13g2_buf_4
