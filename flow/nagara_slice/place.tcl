@@ -10,6 +10,37 @@ source flow/$level/scan.tcl
 # Every switching port gets a buffer of its own, so the slice's port timing
 # does not depend on the loads inside it.
 buffer_ports -inputs -outputs
+
+# The afe_clk port buffer drives the front end's clock from the clock gate to
+# the north edge, up to 550 um away, so it gets the strongest buffer to keep
+# the pin within the clock slew limit.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set afe_clock_driver ""
+foreach iterm [[[$block findBTerm afe_clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set afe_clock_driver [$iterm getInst] }
+}
+if {$afe_clock_driver eq ""} { flow_error "afe_clk has no port buffer" }
+$afe_clock_driver swapMaster [[ord::get_db] findMaster $afe_clock_buffer]
+
+# The logic covers well under half of the rows above the rings. A target just
+# above its share spreads it over the whole slice, so that capture stays under
+# its pins and the ring registers beside the rings.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + double([$box dx]) * [$box dy] / $units / $units}]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { continue }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+}
+set place_density [expr {$cell_area / $row_area + $place_density_margin}]
+puts [format "Placement: %.0f um2 of cells on %.0f um2 of rows, target density %.3f" $cell_area $row_area $place_density]
+record_figure place_density [format %.3f $place_density]
+
 global_placement -timing_driven -density $place_density
 
 # ------------------------------------------------------------------------------

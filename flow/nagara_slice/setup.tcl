@@ -18,10 +18,10 @@ set strip_pitch            25.0
 set strip_count            64
 
 # Growth of the logic over its synthesized area: each flop becomes a scan flop,
-# and the clock tree, port buffers and timing repair added 12% in the routed
-# slice, for which 14% is kept.
+# and the clock tree, port buffers and timing repair added 9.2% in the routed
+# slice of the first full pass (331,589 um2 of cells from 303,663 um2).
 set scan_flop_growth       14.5
-set tree_repair_margin     0.14
+set tree_repair_margin     0.092
 
 # ------------------------------------------------------------------------------
 # Pins and tracks
@@ -61,8 +61,11 @@ set scan_never_last        {*sync*stage1*}
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
-set place_density          0.60
+# The target density is the logic's share of the free rows plus this margin,
+# so that the logic spreads over the whole slice.
+set place_density_margin   0.05
 set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set afe_clock_buffer       sg13g2_buf_16
 
 # ------------------------------------------------------------------------------
 # Clock tree
