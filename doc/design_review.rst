@@ -11,9 +11,10 @@ through it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and reset plans, and the design's own
 hazards. Only faults shown by a failing case are listed. Findings D1 to D13
 came from the first review of the plan, R1 to R6 from a second reading of
-the fixed plan against the same cases, and R7 from the review of the design
-as built, after the pointer handshake, the SPI frame guard and the two-chain
-seed carry had changed the plan.
+the fixed plan against the same cases, R7 from the review of the design as
+built, after the pointer handshake, the SPI frame guard and the two-chain
+seed carry had changed the plan, and R8 to R12 from the reports of the first
+full pass to sign-off.
 
 Each finding is listed in the following table with its failing case, its
 severity, the fix now in the design and the test or run that covers it. Bench
@@ -214,3 +215,52 @@ marked planned are scripts of the flow that do not exist yet.
        stopped crossing, with windows starting at ``s-7``, ``s-6`` and ``s-5``
        and hits on the edge strips, and a second restart 150 crossings later
 
+   * - R8
+     - The routed slice of the first full pass filled 50.71% of a
+       1,600 x 778.68 µm outline, and the utilization check passed it
+       against a limit of 52%. The outline margin for scan, tree and repair
+       (14%) was above the growth that the routed slice showed (9.2%), so the
+       slice was 18.9 µm taller than the 52% target gives and the die over
+       its area goal.
+     - medium
+     - The outline margin is the measured 9.2%, which gives 201 rows
+       (759.78 µm). The check now holds the routed slice within half a point
+       of 52% either way.
+     - ``make checks`` (utilization, with an over-full and an under-full bad
+       case in its self-test) and the die area goals of sign-off
+   * - R9
+     - A density map of the placed slice showed the logic packed into the
+       middle at the 0.60 target density, with 37.7% of the free bins under
+       5% density and the corners under the north AFE pins empty, so capture
+       registers sat far from their pins.
+     - low
+     - The target density is the logic's share of the free rows plus 0.05
+       (0.39), which spreads the logic over the slice.
+     - the density map of each placed slice (run records)
+   * - R10
+     - The SDC set no clock-path transition limit, and the AFE clock pins saw
+       0.654 ns at the slow corner: the slice's ``afe_clk`` port buffer, a
+       ``sg13g2_buf_1``, drove about 550 µm of wire to the north edge.
+     - medium
+     - A limit of 0.5 ns is derived in Nagara-SRC Specification, section
+       11.7, and set with ``set_max_transition -clock_path`` in every mode of
+       both levels. The port buffer is the kit's ``sg13g2_buf_16``.
+     - ``make checks`` (clock slew at every clock-tree pin, three corners,
+       both modes; fails on a pin over the limit or a clock without one)
+   * - R11
+     - Seven top flops were off the scan chains: six on the falling SCK edge
+       and the SPI frame guard clocked by ``spi_csn``.
+     - low
+     - The six falling-edge flops lead chain 7. The frame guard is listed as
+       the one exception in Nagara-SRC Specification, section 13.
+     - ``make checks`` (scan shift of all eight chains, which fails on a flop
+       without scan that is not listed)
+   * - R12
+     - Bits 15:12 and 7:4 of every edge ring row (the chip's own outgoing
+       nibbles) were written each crossing and never read, so their 16
+       registers served no function. A mutant of their sample enable
+       survived the testbench for that reason.
+     - low
+     - The registers are gone and the two nibbles are written as zero.
+     - ``make checks`` (exchange latency, which expects the zero nibbles),
+       bench runs ``edges`` and ``workload``

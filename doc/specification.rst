@@ -220,12 +220,15 @@ to the neighbor chips on ``west_out`` and ``east_out`` with no logic between
 register and pad. The nibbles that the neighbors send arrive on ``west_in`` and
 ``east_in`` and are registered at the pad in BCLK.
 
-The edge ring row of crossing ``t`` holds ``{east_out, east_in, west_out,
-west_in}`` of that crossing and is written in slot 0 of crossing ``t+4``, at row
-``t mod 512``. Both chips of a pair follow the same schedule, so a neighbor's
-nibble of crossing ``t`` lands at row ``t`` and a strip's own hit and both
-neighbors' edge hits are in the rings within 4 crossings, one less than the
-specification's limit of 5.
+The edge ring row of crossing ``t`` holds the neighbors' nibbles of that
+crossing, ``east_in`` in bits 11:8 and ``west_in`` in bits 3:0, and is written
+in slot 0 of crossing ``t+4``, at row ``t mod 512``. Bits 15:12 and 7:4 are
+written as zero. They would hold the chip's own ``east_out`` and ``west_out``,
+which are already in the slice rings and which no window reads from the edge
+ring, so no logic is spent on them. Both chips of a pair follow the same
+schedule, so a neighbor's nibble of crossing ``t`` lands at row ``t`` and a
+strip's own hit and both neighbors' edge hits are in the rings within 4
+crossings, one less than the specification's limit of 5.
 
 3.4  Latency
 ------------
@@ -600,12 +603,29 @@ cells and SRAMs over the slice area. The two latency rings take 300,200 µm².
 The 640 µm figure assumes the estimate of 16,000 cells at an average of
 14.5 µm² and is set again from the synthesized area at the first floorplan.
 
-At the first floorplan the synthesized slice held 264,498 µm² of logic. With
-room for scan flops, taps and the clock tree, 52% gives 206 rows, a slice of
-1,600 x 778.68 µm, which placed and routed at 50.7% (runs 003 and 004 of the
-run records). The die is therefore 6,974 x 1,715.44 µm: the slices are
-138.7 µm taller than estimated, and the logic band of the top region under
-them was cut to the SRAM row with 80 µm of logic rows.
+At the first floorplan the synthesized slice held 264,498 µm² of logic and
+2,701 flops. The outline counts 14.5 µm² more for each flop, which becomes a
+scan flop, and 9.2% more for the clock tree, port buffers and repair, the
+growth that the routed slice of the first full pass showed (331,589 µm² of
+cells from 303,663 µm²). With the rings this is 631,805 µm², which at 52%
+needs 200.9 rows of 3.78 µm, so the slice has 201 rows, as the following
+table shows.
+
+==========================  =================================  ==============
+Dimension                   Derivation                         Value
+==========================  =================================  ==============
+placed logic                (264,498 + 2,701 x 14.5) x 1.092   331,600 µm²
+slice area at 52%           (331,600 + 300,205) / 0.52         1,215,010 µm²
+slice height                1,215,010 / 1,600, to 201 rows     759.78 µm
+slice area                  1,600 x 759.78                     1,215,648 µm²
+die height                  slice, AFE and top region          1,696.54 µm
+die area                    6,974 x 1,696.54                   11,831,670 µm²
+==========================  =================================  ==============
+
+The routed slice must land within half a point of 52% either way. The die is
+6,974 x 1,696.54 µm: the slices are 119.78 µm taller than first estimated,
+and the logic band of the top region under them was cut to the SRAM row with
+80 µm of logic rows.
 
 9.2  Slice
 ----------
@@ -756,6 +776,30 @@ The port budgets in ``func`` are given in Nagara-SRC Interface, section 3. In
 ``shift`` every clock runs at 50 ns and each scan chain stays within one clock
 domain.
 
+11.7  Clock slew
+----------------
+
+The kit's flops are characterized for setup and hold at clock transitions of
+0.019, 0.516 and 1.263 ns. Their clock-to-output grows with the clock's
+transition, by about 0.32 ns per ns at the slow corner, as the following
+figures for ``sg13g2_sdfrbpq_1`` with a light load show.
+
+==================  ==================
+Clock transition    Clock to Q (rise)
+==================  ==================
+0.019 ns            0.272 ns
+0.330 ns            0.402 ns
+0.641 ns            0.476 ns
+==================  ==================
+
+Every clock-tree pin is therefore held to 0.5 ns of transition at every corner
+and in both modes: buffers, gates, muxes, register and SRAM clock pins, and the
+front end's ``afe_clk`` pins. This keeps every clock pin inside the first
+characterized interval of the constraint tables, and the clock-to-output spread
+between a sharp pin and one at the limit to about 0.13 ns, a fifth of the 0.6 ns
+skew budget. The limit is also 6% of the CCLK period. It is set with
+``set_max_transition -clock_path`` on every clock of both levels.
+
 
 12  Throughput and Sizes
 ========================
@@ -828,10 +872,28 @@ Scan flops and their stitching are added to the placed database after the
 floorplan and the first global placement. Each slice has one chain. The chip
 has eight chains. Chains 0 to 3 are the slices' chains, and chains 4 to 7 hold
 the top's CCLK, BCLK, RCLK and SCK flops, so that every chain stays within one
-clock domain and needs no lockup latch. No chain ends on a synchronizer's
-first stage. The clock gates are opened by ``test_mode``, which also bypasses
-the reset synchronizers and gates the reset bits off. Until the chains are
-stitched, ``scan_out`` is driven low.
+clock domain. No chain ends on a synchronizer's first stage. The clock gates
+are opened by ``test_mode``, which also bypasses the reset synchronizers and
+gates the reset bits off. Until the chains are stitched, ``scan_out`` is driven
+low.
+
+The SPI port has six flops on the falling SCK edge (the MISO register and the
+five-bit falling-edge count). They sit at the head of chain 7, ahead of its
+rising-edge flops. Each takes its bit on the falling edge and the first
+rising-edge flop takes it half a cycle later, so the chain needs no lock-up
+latch. The tester holds ``spi_csn`` low while shifting, because the frame reset
+would otherwise clear these flops.
+
+One flop stays off the chains, as the following table lists.
+
+============================  =============  ==========================================
+Flop                          Clock          Reason
+============================  =============  ==========================================
+``u_spi_port.frame_clean``    ``spi_csn``    Its clock is the frame strobe, which no
+                                             chain can share, and its only function,
+                                             refusing a frame cut by the pad reset, is
+                                             tested at the pins by the ``spi`` run.
+============================  =============  ==========================================
 
 A scan shift simulation flushes every chain, and a short four-state simulation
 shows that no control output is unknown after reset.
