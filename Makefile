@@ -130,6 +130,7 @@ help:
 	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
 	@echo "make early-LEVEL            sign-off constraint checks before routing"
+	@echo "make handoff                views of both levels for the integrator, in build/handoff"
 	@echo "make ci                     the checks of every landing (.ci/run)"
 
 # ------------------------------------------------------------------------------
@@ -283,6 +284,21 @@ nagara_slice-views: $(addprefix $(BUILD)/nagara_slice/views/nagara_slice,_slow.l
 .PHONY: nagara_slice-views
 
 # ------------------------------------------------------------------------------
+# Front-end views
+# ------------------------------------------------------------------------------
+# The committed LEF and Liberty of the front end are written again here, and
+# sign-off compares the two.
+AFE_VIEW_DIR := $(BUILD)/nagara_afe/views
+
+$(AFE_VIEW_DIR)/nagara_afe.lef: views/afe/make_afe_views.py
+	mkdir -p $(AFE_VIEW_DIR)
+	$(PYTHON) views/afe/make_afe_views.py --out $(AFE_VIEW_DIR)
+
+nagara_afe-views: $(AFE_VIEW_DIR)/nagara_afe.lef
+
+.PHONY: nagara_afe-views
+
+# ------------------------------------------------------------------------------
 # Floorplan and scan check
 # ------------------------------------------------------------------------------
 check_floorplan = $(PYTHON) scripts/check_floorplan.py $(addprefix --lef ,$(call level_lefs,nagara_slice))
@@ -323,7 +339,7 @@ SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top checks
 signoff-nagara_slice: nagara_slice-finish nagara_slice-views
 	$(SIGNOFF) run signoff/nagara_slice.toml
 
-signoff-nagara_top: nagara_top-finish
+signoff-nagara_top: nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run signoff/nagara_top.toml
 
 signoff:
@@ -350,6 +366,7 @@ early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views
 # Project checks after sign-off
 # ------------------------------------------------------------------------------
 include flow/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -358,7 +375,7 @@ include flow/checks.mk
 # end if any step failed.
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
-            check-floorplan check-floorplan-selftest checks-selftest
+            check-floorplan check-floorplan-selftest checks-selftest handoff-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

@@ -1,0 +1,160 @@
+# ==============================================================================
+# handoff.mk : views of both levels for the integrator
+# ==============================================================================
+
+HANDOFF_DIR      = $(BUILD)/handoff
+HANDOFF_WORK     = $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES   := func shift
+HANDOFF_CASE    := tests/cases/handoff_bad
+
+handoff_check = $(PYTHON) scripts/handoff_check.py
+
+# The Makefile reads this file with the flow, and the views are then made by
+# a make of their own that reads this file alone. The final files' rules in
+# the Makefile hang on stamps that run on every call, so a make that saw them
+# could rebuild a layout on its way to the views.
+ifneq ($(firstword $(MAKEFILE_LIST)),flow/handoff.mk)
+
+# ------------------------------------------------------------------------------
+# Targets of the flow
+# ------------------------------------------------------------------------------
+# The Makefile's typical list holds the cells and SRAMs alone, which is all
+# that the slice needs. The top adds its black boxes.
+nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/nagara_slice_typ.lib \
+                       $(IO_LIB)_typ_1p2V_3p3V_25C.lib
+
+handoff_libs = $(strip $(call level_libs_$(2),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
+
+HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(LEVELS)" \
+    $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+        HANDOFF_LIBS_$(level)_$(corner)="$(call handoff_libs,$(level),$(corner))"))
+
+# Sign-off has no rule here: a missing report stops the hand-off, and one that
+# judged another layout is refused when the manifest is written.
+handoff: $(addsuffix -finish,$(LEVELS)) nagara_slice-views $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	$(MAKE) --no-print-directory -f flow/handoff.mk $(HANDOFF_SETTINGS) handoff-files
+
+# The checker must fail on a hand-off with a missing, an empty and an unlisted
+# file and a stale manifest, and name each.
+handoff-selftest:
+	mkdir -p $(HANDOFF_WORK)
+	! $(handoff_check) --dir $(HANDOFF_CASE)/handoff --expected $(HANDOFF_CASE)/files.txt \
+	    > $(HANDOFF_WORK)/selftest.log 2>&1
+	while read -r fault; do \
+	    grep -qF -- "$$fault" $(HANDOFF_WORK)/selftest.log || { echo "not detected: $$fault"; exit 1; }; \
+	done < $(HANDOFF_CASE)/expected.txt
+	@echo "hand-off check selftest: every planted fault detected"
+
+.PHONY: handoff handoff-views handoff-selftest
+
+else
+
+# ------------------------------------------------------------------------------
+# Views, in a make of their own
+# ------------------------------------------------------------------------------
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+EXTRACTION_slow := slow_1p08V_125C
+EXTRACTION_typ  := typ_1p20V_25C
+EXTRACTION_fast := fast_1p32V_m40C
+
+handoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(EXTRACTION_$(2)).spef
+
+# Hand-off files, relative to the hand-off folder
+HANDOFF_FILES := $(foreach level,$(LEVELS),\
+    gds/$(level).gds lef/$(level).lef verilog/$(level).v verilog/$(level)_pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(EXTRACTION_$(corner)).spef) \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc))) \
+    clock_latency.rst
+
+HANDOFF_LATENCIES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency/$(level)_$(mode)_$(corner).tsv)))
+
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json)
+HANDOFF_JUDGED  := $(foreach level,$(LEVELS),--judged gds/$(level).gds=$(level)/final.gds)
+HANDOFF_REMARKS := --remark "gds/nagara_top.gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
+
+handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	printf '%s\n' $(HANDOFF_FILES) > $(HANDOFF_WORK)/files.txt
+	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --files $(HANDOFF_WORK)/files.txt \
+	    --build $(BUILD) $(HANDOFF_REPORTS) $(HANDOFF_JUDGED) $(HANDOFF_REMARKS) --output $(HANDOFF_DIR)/MANIFEST.rst
+	$(handoff_check) --dir $(HANDOFF_DIR) --expected $(HANDOFF_WORK)/files.txt
+
+.PHONY: handoff-files
+
+# ------------------------------------------------------------------------------
+# Copies
+# ------------------------------------------------------------------------------
+# The top's GDS already holds the slices, pads and SRAMs, with empty front ends.
+$(HANDOFF_DIR)/gds/%.gds: $(BUILD)/%/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+define handoff_spef_rule
+$(HANDOFF_DIR)/spef/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_spef_rule,$(level))))
+
+# ------------------------------------------------------------------------------
+# Abstract and netlists
+# ------------------------------------------------------------------------------
+define handoff_abstract_rules
+$(HANDOFF_DIR)/lef/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/lib/handoff_abstract.tcl
+	mkdir -p $$(@D) $(HANDOFF_DIR)/verilog $(HANDOFF_WORK)/logs
+	DATABASE=$$< LEF_OUT=$$@ NETLIST_OUT=$(HANDOFF_DIR)/verilog/$(1).v PG_NETLIST_OUT=$(HANDOFF_DIR)/verilog/$(1)_pg.v \
+	$(ROUTER_RUN) flow/lib/handoff_abstract.tcl > $(HANDOFF_WORK)/logs/$(1)_abstract.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/logs/$(1)_abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/verilog/$(1).v $(HANDOFF_DIR)/verilog/$(1)_pg.v: $(HANDOFF_DIR)/lef/$(1).lef
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_abstract_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Timing views
+# ------------------------------------------------------------------------------
+# The views are timed without driving cells, since a driver at a clock port
+# would go into every arc of the model. The top sets its board drivers in each
+# mode's file, so those lines are filtered out. The slice keeps its drivers in
+# a file of their own, and its mode files pass through unchanged.
+$(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -n '^[^#]*set_driving_cell' $@
+
+# $(1) level, $(2) corner, $(3) mode. Liberty comes from the functional mode
+# alone. Every session writes the SDC as it timed it, because the port delays
+# follow a register clock pin that the clock arrival picks at each corner.
+define handoff_timing_rules
+$(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv: $(BUILD)/$(1)/6_final.odb $(call handoff_spef,$(1),$(2)) \
+        $(HANDOFF_WORK)/sdc/$(1)_$(3).sdc $(HANDOFF_LIBS_$(1)_$(2)) flow/lib/handoff_timing.tcl
+	mkdir -p $$(@D) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)/logs
+	LEVEL=$(1) CORNER=$(2) MODE=$(3) DATABASE=$$< SPEF=$(call handoff_spef,$(1),$(2)) \
+	LIB_FILES="$(HANDOFF_LIBS_$(1)_$(2))" SDC_FILES=$(HANDOFF_WORK)/sdc/$(1)_$(3).sdc \
+	MODEL=$(if $(filter func,$(3)),$(HANDOFF_DIR)/lib/$(1)_$(2).lib) SDC_OUT=$(HANDOFF_DIR)/sdc/$(1)_$(3)_$(2).sdc \
+	LATENCY=$$@ $(ROUTER_RUN) flow/lib/handoff_timing.tcl > $(HANDOFF_WORK)/logs/$(1)_$(3)_$(2).log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/logs/$(1)_$(3)_$(2).log; exit 1; }
+
+$(HANDOFF_DIR)/sdc/$(1)_$(3)_$(2).sdc: $(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv
+endef
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call handoff_timing_rules,$(level),$(corner),$(mode))))))
+
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(HANDOFF_DIR)/lib/$(level)_$(corner).lib: $(HANDOFF_WORK)/latency/$(level)_func_$(corner).tsv)))
+
+$(HANDOFF_DIR)/clock_latency.rst: $(HANDOFF_LATENCIES) scripts/handoff_latency.py
+	$(PYTHON) scripts/handoff_latency.py --output $@ $(HANDOFF_LATENCIES)
+
+endif

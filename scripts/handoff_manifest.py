@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# handoff_manifest.py : manifest of the hand-off folder
+# ==============================================================================
+"""List each hand-off file with its contents and size, the commit and the sign-off runs.
+
+Every build file that a sign-off report names is compared with the one in the
+build folder, so that a layout rebuilt after its sign-off is never handed off.
+Source files that differ from the ones judged are listed in the manifest and
+do not stop it, because the working tree may carry changes that are not yet
+signed off. The commit is then marked dirty.
+"""
+
+import argparse
+import datetime
+import hashlib
+import json
+import pathlib
+import re
+import subprocess
+import sys
+
+CONTENTS = [
+    (r"gds/(?P<name>\w+)\.gds", "Layout of {level}, merged with its cells and macros"),
+    (r"lef/(?P<name>\w+)\.lef", "Abstract of {level} with pins, obstructions and supply pins"),
+    (r"verilog/(?P<name>\w+)_pg\.v", "Routed netlist of {level} with supply connections"),
+    (r"verilog/(?P<name>\w+)\.v", "Routed netlist of {level}"),
+    (r"lib/(?P<name>\w+)\.lib", "Liberty of {level}, {rest} corner, functional mode"),
+    (r"spef/(?P<name>\w+)\.spef", "Sign-off parasitics of {level} at {rest}"),
+    (r"sdc/(?P<name>\w+)\.sdc", "Constraints of {level} as timed, without driving cells, {rest}"),
+    (r"clock_latency\.rst", "Clock latencies for the integrator"),
+]
+MODE_NAMES = {"func": "functional mode", "shift": "scan shift mode"}
+
+
+def fail(message):
+    sys.exit(f"handoff_manifest.py: {message}")
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with path.open("rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def git(*arguments):
+    result = subprocess.run(["git", *arguments], capture_output=True, text=True)
+    if result.returncode != 0:
+        fail(f"git {' '.join(arguments)}: {result.stderr.strip()}")
+    return result.stdout
+
+
+def commit():
+    head = git("rev-parse", "HEAD").strip()
+    return head + ("-dirty" if git("status", "--porcelain").strip() else "")
+
+
+def signoff_run(level, report, build, accepted, judged, changed):
+    """Verdict line and date of a level's sign-off, after its inputs are matched."""
+    if not report.is_file():
+        fail(f"{level}: no sign-off report {report}")
+    data = json.loads(report.read_text())
+    verdict = data.get("verdict")
+    if verdict not in accepted:
+        fail(f"{level}: sign-off verdict is {verdict}, not {' or '.join(accepted)}")
+    inputs = {}
+    for name, sha in data.get("inputs", {}).items():
+        if name.startswith("build/"):
+            inputs[name.removeprefix("build/")] = sha
+        elif not pathlib.Path(name).is_file() or digest(pathlib.Path(name)) != sha:
+            changed.add(name)
+    if f"{level}/final.gds" not in inputs:
+        fail(f"{level}: the sign-off report names no final GDS of the level")
+    for name, sha in sorted(inputs.items()):
+        path = build / name
+        if not path.is_file():
+            fail(f"{level}: {path}, which sign-off judged, is missing")
+        if digest(path) != sha:
+            fail(f"{level}: {path} is not the file that sign-off judged")
+        judged[name] = sha
+    written = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
+    return f"SIGNOFF {verdict}", written.strftime("%Y-%m-%d %H:%M UTC")
+
+
+def contents(name, levels, remarks):
+    if name in remarks:
+        return remarks[name]
+    for pattern, text in CONTENTS:
+        match = re.fullmatch(pattern, name)
+        if not match:
+            continue
+        stem = match.groupdict().get("name")
+        if stem is None:
+            return text
+        level = next((level for level in sorted(levels, key=len, reverse=True)
+                      if stem == level or stem.startswith(level + "_")), None)
+        if level is None:
+            fail(f"{name}: names no level")
+        rest = stem[len(level) + 1:].split("_")
+        if pattern.startswith("sdc/"):
+            if len(rest) != 2 or rest[0] not in MODE_NAMES:
+                fail(f"{name}: expected LEVEL_MODE_CORNER")
+            rest = f"{MODE_NAMES[rest[0]]} at the {rest[1]} corner"
+        else:
+            rest = "_".join(rest)
+        return text.format(level=level, rest=rest)
+    fail(f"{name}: unknown kind of hand-off file")
+
+
+def table(header, body):
+    widths = [max(len(cell) for cell in column) for column in zip(header, *body)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in body]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--dir", required=True, type=pathlib.Path, help="hand-off folder")
+    parser.add_argument("--files", required=True, type=pathlib.Path, help="hand-off files, one a line")
+    parser.add_argument("--build", required=True, type=pathlib.Path, help="build folder of the sign-off inputs")
+    parser.add_argument("--report", action="append", default=[], metavar="LEVEL=REPORT", required=True)
+    parser.add_argument("--remark", action="append", default=[], metavar="FILE=TEXT",
+                        help="contents of one file in place of the usual text")
+    parser.add_argument("--judged", action="append", default=[], metavar="FILE=BUILD_FILE",
+                        help="hand-off file that must be the build file as sign-off judged it")
+    parser.add_argument("--accept", action="append", default=[], metavar="VERDICT")
+    parser.add_argument("--output", required=True, type=pathlib.Path)
+    args = parser.parse_args()
+
+    accepted = args.accept or ["PASS"]
+    reports = dict(item.split("=", 1) for item in args.report)
+    remarks = dict(item.split("=", 1) for item in args.remark)
+
+    runs = []
+    judged = {}
+    changed = set()
+    for level, report in reports.items():
+        verdict, written = signoff_run(level, pathlib.Path(report), args.build, accepted, judged, changed)
+        runs.append([level, verdict, written, report])
+
+    # A copy is checked on its own, since make keeps a copy that is newer than
+    # a source put back from elsewhere.
+    for item in args.judged:
+        name, source = item.split("=", 1)
+        if source not in judged:
+            fail(f"{name}: no sign-off report names {source}")
+        if not (args.dir / name).is_file() or digest(args.dir / name) != judged[source]:
+            fail(f"{name} is not the {source} that sign-off judged")
+
+    files = []
+    for name in args.files.read_text().split():
+        path = args.dir / name
+        if not path.is_file():
+            fail(f"missing: {name}")
+        files.append([name, contents(name, reports, remarks), str(path.stat().st_size)])
+
+    text = [
+        "Hand-off manifest",
+        "=================",
+        "",
+        f"Commit: {commit()}",
+        "",
+        "Each level was judged by the sign-off run below, and every build file that",
+        "its report names is unchanged since that run. The date is that of the",
+        "report file.",
+        "",
+        table(["Level", "Verdict", "Report written", "Report"], runs),
+        "",
+    ]
+    if changed:
+        text += ["The following source files differ from the ones that sign-off judged.", ""]
+        text += [f"- {name}" for name in sorted(changed)]
+        for name in sorted(changed):
+            print(f"handoff_manifest.py: note: {name} differs from the file that sign-off judged")
+    else:
+        text.append("Every source file that sign-off judged is unchanged in the working tree.")
+    text += [
+        "",
+        "Files",
+        "-----",
+        "",
+        "The folder holds the following files. Sizes are in bytes.",
+        "",
+        table(["File", "Contents", "Bytes"], files),
+        "",
+    ]
+    args.output.write_text("\n".join(text))
+
+
+if __name__ == "__main__":
+    main()

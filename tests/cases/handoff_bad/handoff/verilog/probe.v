@@ -1,0 +1,3 @@
+module probe (input a, output y);
+  assign y = a;
+endmodule
