@@ -222,3 +222,74 @@ reason = "the pad reset releases each of cclk, bclk and rclk through its own syn
 # layout netlist, which the simulator refuses.
 [sim]
 models = ["tb/models/sg13g2_IOPadAnalog.sv"]
+
+# ------------------------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------------------------
+# Each fault undoes in the RTL one fix of the Nagara-SRC Design Review, named
+# by its finding, and must fail the testbench run that the review gives for it.
+# perl stops the build when the text to change is missing, so that a later edit
+# of the RTL cannot leave a fault unplanted.
+
+# R7: a restart zone that begins at s-5 again sends a window whose oldest row
+# lies in s-6 without the restart flag.
+[[fault]]
+name  = "restart_zone_narrowed"
+build = '''perl -0pi -e 's/\(zone_distance <= 9\x27d8\)/(zone_distance <= 9\x27d7)/ or die "restart zone term not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=clock_stop"
+
+# R4: without the rule at strip 255, a run over the east chip edge gets no
+# word start at 256 or 257 and is split into the wrong words.
+[[fault]]
+name  = "split_at_255_removed"
+build = '''perl -0pi -e 's/\n *word_start\[63\] = split_start\[63\] \| split_start\[64\] \| split_start\[65\];// or die "split rule not found\n"' rtl/slice/cluster_finder.sv'''
+fails = "bench:run/test=edges"
+
+# R6: without the written count, accepts soon after a core reset read ring
+# rows from before it and report their old hits.
+[[fault]]
+name  = "unwritten_rows_read"
+build = '''perl -0pi -e 's/\(written_count <= \{1\x27b0, oldest_age\}\) \|\| // or die "written count term not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=resets"
+
+# R2: with the received copy of the write pointer on the rclk core tree, an
+# rclk reset alone clears it while the published read pointer keeps its place.
+[[fault]]
+name  = "write_pointer_copy_on_core_reset"
+build = '''perl -0pi -e 's/negedge rclk_pad_rst_n\) begin\n( *)if \(!rclk_pad_rst_n\) begin\n( *)write_pointer_rclk/negedge rclk_core_rst_n) begin\n$1if (!rclk_core_rst_n) begin\n$2write_pointer_rclk/ or die "received write pointer not found\n"' rtl/top/event_buffer.sv'''
+fails = "bench:run/test=resets"
+
+# D6: a published read pointer on the rclk core tree jumps to 0 on an rclk
+# reset alone, and the writer takes the unread words as free.
+[[fault]]
+name  = "read_pointer_on_core_reset"
+build = '''perl -0pi -e 's/negedge rclk_pad_rst_n\) begin\n( *)if \(!rclk_pad_rst_n\) begin\n( *)read_pointer <=/negedge rclk_core_rst_n) begin\n$1if (!rclk_core_rst_n) begin\n$2read_pointer <=/ or die "read pointer not found\n"' rtl/top/event_buffer.sv'''
+fails = "bench:run/test=reset_sweep"
+
+# D4: with no expiry, a window that starts too late reads rows that the next
+# pass of the ring has already overwritten.
+[[fault]]
+name  = "window_expiry_removed"
+build = '''perl -0pi -e 's/head_expired <= head_age > expiry_limit;/head_expired <= 1\x27b0;/ or die "expiry test not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=bursts"
+
+# ------------------------------------------------------------------------------
+# Rebuilt views
+# ------------------------------------------------------------------------------
+# The front end's views are committed. They are compared with the copies that
+# views/afe/make_afe_views.py --out build/nagara_afe/views writes.
+[[rebuilt]]
+committed = "views/afe/nagara_afe.lef"
+built     = "build/nagara_afe/views/nagara_afe.lef"
+
+[[rebuilt]]
+committed = "views/afe/nagara_afe_slow.lib"
+built     = "build/nagara_afe/views/nagara_afe_slow.lib"
+
+[[rebuilt]]
+committed = "views/afe/nagara_afe_typ.lib"
+built     = "build/nagara_afe/views/nagara_afe_typ.lib"
+
+[[rebuilt]]
+committed = "views/afe/nagara_afe_fast.lib"
+built     = "build/nagara_afe/views/nagara_afe_fast.lib"
