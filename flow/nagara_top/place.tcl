@@ -148,8 +148,13 @@ foreach inst $port_buffers {
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
+# The functional constraints hold test_mode at 0, and repair leaves a
+# constant net alone, so the case analysis is lifted while repairing. The net
+# crosses the whole top to the four slices and the reset bypass muxes.
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 
