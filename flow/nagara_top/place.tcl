@@ -148,11 +148,12 @@ foreach inst $port_buffers {
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
-# The functional constraints hold test_mode at 0, and repair leaves a
-# constant net alone, so the case analysis is lifted while repairing. The net
-# crosses the whole top to the four slices and the reset bypass muxes.
-estimate_parasitics -placement
+# The functional constraints hold test_mode at 0, and neither the wire
+# estimate nor repair sees a constant net, so the case analysis is lifted
+# while repairing. The net crosses the whole top to the four slices and the
+# reset bypass muxes.
 unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
