@@ -336,11 +336,14 @@ signoff-quick-nagara_top:
 # end if any failed.
 SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top checks
 
+# SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
+SIGNOFF_FLAGS ?=
+
 signoff-nagara_slice: nagara_slice-finish nagara_slice-views
-	$(SIGNOFF) run signoff/nagara_slice.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice.toml
 
 signoff-nagara_top: nagara_top-finish nagara_afe-views
-	$(SIGNOFF) run signoff/nagara_top.toml
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top.toml
 
 signoff:
 	failed=""; \
