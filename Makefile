@@ -369,6 +369,7 @@ early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views
 # Project checks after sign-off
 # ------------------------------------------------------------------------------
 include flow/checks.mk
+include flow/power.mk
 include flow/handoff.mk
 
 # ------------------------------------------------------------------------------

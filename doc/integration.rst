@@ -11,7 +11,9 @@ boxes and four hardened slices. The integrator supplies the AFE layout and
 connects the die on a tracker hybrid, ten chips edge to edge, with shared
 clocks, trigger and configuration lines and one readout link per chip. The
 chip's function and budgets are given in Nagara-SRC Specification, and its
-ports, registers and port timing in Nagara-SRC Interface.
+ports, registers and port timing in Nagara-SRC Interface. The pad order, the
+pad positions and the supply currents are read from the final layout and the
+power run by a script, and are listed in Nagara-SRC Pad Tables.
 
 
 1  Pads
@@ -40,7 +42,14 @@ Ports                                        Cell                        Count
 The 13 outputs that drive the hybrid's 10 pF use the 30 mA pad. The exchange
 pads sit on the west and east sides, next to their registers, and all other
 signal pads on the south side. No pad stands on the north side, which faces
-the sensor.
+the sensor. The order of the pads on each side and the position of each bond
+pin are given in Nagara-SRC Pad Tables, sections 1 to 4.
+
+The layout holds no bond pad cells and no passivation openings. Each pad
+cell ends in its bond pin, a metal strip along its outer edge on the die
+boundary, and the pad tables give the centre of that strip. Bond pads must be
+added before the die can be bonded, and the bonding positions then follow
+from them.
 
 1.2  Supplies
 -------------
@@ -70,8 +79,36 @@ is timed with its I/O supply at 3.0 V at the slow corner. The static IR drop
 of the core supply is held to 3% of its voltage, 2% in the top grid and 1%
 inside each slice.
 
-With these pads the west and east sides each hold 14 of their 17 pad sites,
-and the south side 41 of its 81.
+1.3  Supply currents
+--------------------
+
+The current of each supply is the mean over the ``workload`` run of the chip
+testbench, which sends one accept per 40 crossings with 16 clusters per event
+and runs RCLK 100 ppm slow (Nagara-SRC Specification, section 12.1). It is
+listed per supply net and per pad, at the typical, slow and fast corners, in
+Nagara-SRC Pad Tables, section 5. ``make power`` computes it and writes the
+power of each supply, clock domain and kind of cell to ``build/power``.
+
+The power is computed on the routed netlists of the top and the four slices,
+linked flat, with the extracted parasitics of each corner and the switching
+activity that the last sign-off run recorded while it simulated the workload
+on the final netlists. A pad's current is split between the core supply and
+the pad ring by the supply pin of each power table of its Liberty view. Every
+other cell draws from ``VDD``. ``IOVDD`` is mostly the charge of the 10 pF
+board loads of the 30 mA outputs. The figure leaves out the following:
+
+* the AFEs' own current on ``AVDD`` and ``VDD``, since their views give
+  leakage only,
+* the analog supply pads, whose Liberty view gives their supply pin a switching
+  power that no current corresponds to,
+* glitches, since the activity comes from a simulation without cell delays,
+* each slice's own hits, because the activity was recorded in slice 0 and is
+  applied to all four. The other slices receive fewer hits in the workload,
+  so their data-dependent share is slightly overstated.
+
+The power check of sign-off gives each flop about twice the clock-pin power
+that the kit's Liberty tables give at the clock rate, so its total is higher
+than this figure.
 
 
 2  Analog Front End
@@ -110,15 +147,60 @@ give this as a clock-to-output arc from ``afe_clk``. The threshold codes
 change only on a register write, and the Liberty views time them against
 ``afe_clk`` as well.
 
+The chip's timing was closed against the figures of the stand-in views, which
+the real AFE must meet. They are listed in the following table for the slow
+corner, with a 0.1 ns clock transition and a 10 fF load on each hit output.
+
+=====================================  ====================================
+Item                                   Stand-in view, slow corner
+=====================================  ====================================
+``afe_clk`` to ``hit_*`` output        2.0 ns
+threshold setup and hold to            0.40 ns and 0.20 ns
+``afe_clk``
+``afe_clk`` minimum pulse              1.0 ns
+input capacitance                      12 fF ``afe_clk``, 4 fF per
+                                       threshold bit
+hit output load and transition         at most 0.1 pF and 1.0 ns
+power                                  leakage only
+=====================================  ====================================
+
+2.3  Supplies
+-------------
+
 The AFE takes ``VDD`` and ``VSS`` for its latches and ``AVDD`` and ``AVSS`` for
-its comparators.
+its comparators. The LEF gives ``VDD`` and ``VSS`` as TopMetal1 stripes, on
+which the top's grid lands, and ``AVDD`` and ``AVSS`` as TopMetal2 rails across
+the block with Metal3 ports at both side edges. The top joins the rails of
+adjacent AFEs across the channels and the outer Metal3 ports of AFE 0 and
+AFE 3 to the analog supply pads.
+
+2.4  Layout merge and checks
+----------------------------
+
+The chip's GDS holds a cell named ``nagara_afe`` with no content, placed four
+times. The integrator merges the AFE layout into that cell, with its origin at
+the lower left corner of the LEF outline, its pins where the LEF draws them and
+nothing of its own in the layers and areas that the LEF leaves open to the
+top's wiring. The following must then be repeated on the merged die, because
+sign-off saw the AFE only as its views:
+
+1. DRC with the kit's deck on the whole die, since sign-off left the empty
+   AFE cells unchecked.
+2. LVS with the AFE's netlist in place of the black box, since sign-off
+   compared only the AFE's pins.
+3. Timing with the AFE's characterized Liberty views, at the three corners and
+   in both modes.
+4. Power and static drop with the AFE's current on ``VDD`` and ``AVDD``.
 
 
 3  Clocks
 =========
 
-The chip needs four clocks from the hybrid. Their relation is listed in the
-following table.
+3.1  Rates and alignment
+------------------------
+
+The chip needs four clocks from the hybrid. Their rates and relations are
+listed in the following table.
 
 =========  ===========  ==================================================
 Clock      Frequency    Requirement
@@ -126,31 +208,55 @@ Clock      Frequency    Requirement
 CCLK       120.24 MHz   three times the crossing rate
 BCLK       40.08 MHz    from the same source as CCLK, each rising edge
                         within 0.5 ns of a CCLK rising edge
-RCLK       80.16 MHz    any phase, may drift from CCLK
-SCK        20 MHz max.  toggles only while ``spi_csn`` is low
+RCLK       80.16 MHz    any phase, may drift from CCLK, never faster
+SCK        20 MHz max.  idles low and toggles only while ``spi_csn`` is low
 =========  ===========  ==================================================
 
-CCLK and BCLK may be stopped and restarted together at any phase, provided
-that they keep their 3:1 alignment. RCLK and SCK may stop and start on their
-own at any time. The rules for a stop are given in Nagara-SRC Specification,
-section 2.3.
+Paths between BCLK and CCLK are timed as synchronous, with the 0.5 ns added to
+their uncertainty, so a larger misalignment at the pads reduces the setup
+and hold margins of those paths. BCLK reaches all ten chips of a hybrid, and
+the exchange budget assumes that the BCLK edges of two adjacent chips differ
+by no more than the 65% input and output delays allow (Nagara-SRC Interface,
+section 3).
 
-BCLK reaches all ten chips of a hybrid. The exchange budget assumes that the
-BCLK edges of two adjacent chips differ by no more than the 65% input and
-output delays allow (Nagara-SRC Interface, section 3).
+RCLK was timed at 80.16 MHz and must not run faster. It may run slower, at the
+cost of link headroom. A record of 16 clusters takes 72 nibbles, so at one
+accept per 40 crossings (997.9 ns) RCLK must stay above 72 / 997.9 ns =
+72.2 MHz, or the event buffer fills and accepts are lost (Nagara-SRC
+Specification, sections 12.1 and 12.2).
 
-In scan shift every clock pad is driven at 20 MHz with ``test_mode`` and
-``scan_en`` high. In normal operation ``test_mode`` must be tied low, because
-it bypasses the reset synchronizers and disables the reset bits.
+A frame holds exactly 24 rising SCK edges. A frame whose first rising edge
+comes at least 100 ns after the previous frame's ``spi_csn`` rise is never
+refused as busy while CCLK runs (Nagara-SRC Interface, section 7.2).
+
+3.2  Stop and restart
+---------------------
+
+CCLK and BCLK may be stopped and restarted together, in any of the three
+slots, provided that every BCLK rising edge falls on a CCLK rising edge before
+and after the stop. A restart that continues the slot count loses nothing. A
+restart in another slot makes the windows whose oldest row lies in crossings
+``s-6`` to ``s+2`` header-only, where ``s`` is the first crossing after the
+restart, and a second such restart within 500 crossings marks every earlier
+row as not written (Nagara-SRC Specification, section 2.3).
+
+RCLK and SCK may stop and start on their own at any time. While RCLK is
+stopped the event buffer fills, in about 113 µs at the specified accept rate,
+after which accepts wait in the header queue and are then lost with a lost
+count. While CCLK is stopped, one SPI request waits and every later frame is
+refused as busy.
 
 
 4  Reset and Start-Up
 =====================
 
-The chip is started as follows:
+4.1  Sequence
+-------------
+
+The chip is started as follows, with ``test_mode`` and ``scan_en`` tied low:
 
 1. Hold ``rst_n`` low for its minimum length with CCLK, BCLK and RCLK
-   running (Nagara-SRC Specification, section 8.3).
+   running.
 2. Release ``rst_n``. Each domain leaves reset within three edges of its own
    clock. An SPI frame in progress at that moment is ignored, and the next
    frame is taken.
@@ -163,9 +269,32 @@ The chip is started as follows:
    ``L + 6`` crossings after the release.
 
 A domain can later be reset alone through the ``reset_control`` register.
-What each such reset clears and its length are given in Nagara-SRC
-Specification, section 8. A BCLK reset clears BCID and L0ID, so BCR and ECR
-must be sent again to that chip, or to all chips together.
+What each such reset clears is given in Nagara-SRC Specification, section 8.2.
+A BCLK reset clears BCID and L0ID, so BCR and ECR must be sent again to that
+chip, or to all chips together.
+
+4.2  Minimum lengths
+--------------------
+
+The reset lengths and the release timing are listed in the following table
+(Nagara-SRC Specification, section 8.3).
+
+==============================  ==============================================
+Reset                           Length or timing
+==============================  ==============================================
+``rst_n`` low                   at least 100 ns with CCLK, BCLK and RCLK
+                                running, and until a late clock runs
+release of ``rst_n``            pad tree on the second rising edge of the
+                                domain's own clock, core tree one edge later
+``reset_control`` bit           16 CCLK cycles (133 ns) from the write
+CCLK core reset                 16 CCLK cycles
+BCLK core reset                 5 or 6 BCLK cycles
+RCLK core reset                 10 or 11 RCLK cycles
+==============================  ==============================================
+
+The clocks must run during ``rst_n`` because the latch in each ``afe_clk``
+gate has no reset. The domain's clock must run while its reset bit is set, and
+SCK need not run during any reset.
 
 
 5  Hybrid Wiring
@@ -192,6 +321,10 @@ the two ends of the hybrid the unused ``west_in`` and ``east_in`` are tied low,
 so that the end chips see no hits beyond their edge. Each trace is loaded with
 10 pF or less.
 
+The edge ring stores only the nibbles received from the neighbors. Its bits
+15:12 and 7:4, which would hold the chip's own outgoing nibbles, are written as
+zero (Nagara-SRC Specification, section 3.3).
+
 5.2  Shared lines
 -----------------
 
@@ -210,24 +343,163 @@ the receiver joins the words of adjacent chips by their continuation bits and
 drops a joined run that holds no seed (Nagara-SRC Specification, section 5.2).
 
 
-6  Hand-Off Views
+6  Test
+=======
+
+6.1  Scan chains
+----------------
+
+The chip has eight scan chains, each within one clock domain, with its own
+``scan_in`` and ``scan_out`` pad. They are listed in the following table.
+
+======  =======  ============================================================
+Chain   Clock    Flops
+======  =======  ============================================================
+0 to 3  CCLK     slice 0 to slice 3, one chain through each slice
+4       CCLK     the top's CCLK flops
+5       BCLK     the top's BCLK flops
+6       RCLK     the top's RCLK flops
+7       SCK      the six falling-edge SCK flops of the SPI port at the
+                 head, then the rising-edge SCK flops
+======  =======  ============================================================
+
+The falling-edge flops of chain 7 (the MISO register and the five-bit
+falling-edge count) take their bit on the falling SCK edge and hand it to the
+first rising-edge flop half a cycle later, so the chain needs no lock-up
+latch. The SPI frame guard, clocked by ``spi_csn``, is the one flop off the
+chains, as listed in Nagara-SRC Specification, section 13. Its function is
+tested at the pins by the ``spi`` run of the testbench.
+
+The chain lengths follow the final netlists. ``make check-scan-shift`` traces
+every chain of the final netlists, prints its length in flops and shifts a
+pseudo-random stream through all eight chains at once, which must come back
+delayed by exactly that length.
+
+6.2  Shift
+----------
+
+The chains shift with every clock pad at 20 MHz, the ``shift`` mode of the
+constraints. The four clocks run together from one source with aligned rising
+edges, as the shift constraints and the scan shift check assume. The tester
+holds the inputs in the following table for the whole shift.
+
+===============  =======  ===================================================
+Input            Level    Reason
+===============  =======  ===================================================
+``test_mode``    1        opens the clock gates, takes ``rst_n`` past the
+                          reset synchronizers and gates the reset bits off
+``scan_en``      1        selects the scan input of every scan flop
+``rst_n``        1        reaches every flop directly in ``test_mode``
+``spi_csn``      0        the SPI frame reset clears the SCK flops while
+                          ``spi_csn`` is high
+===============  =======  ===================================================
+
+The other inputs do not affect the chains and are best held low. The AFE
+clocks follow CCLK while ``test_mode`` is high, so the front ends see every
+shift edge. The tester changes ``scan_in`` within the first 40% of the cycle
+after the rising edge of the chain's clock and reads ``scan_out`` in the last
+40% of the cycle, before the next rising edge, as the port budgets of
+Nagara-SRC Interface, section 3 give. Chain 7 takes ``scan_in[7]`` on the
+falling SCK edge, so its input must settle before the middle of the cycle.
+
+The chains are shifted only. The constraints time no capture cycle with
+``scan_en`` low, and the project holds no test patterns, so the chains serve
+as a flush test of the flops and their wiring.
+
+6.3  SRAM test pins
+-------------------
+
+The eleven SRAM macros carry the kit's BIST and timing pins, which no pad
+reaches. Each wrapper ties them as the following table lists.
+
+================================  =========  ====================================
+Pins                              Tie        Effect
+================================  =========  ====================================
+``*_DLY``                         1          the delay setting of Nagara-SRC
+                                             Specification, section 1.4
+``*_BM``                          all ones   every bit of a word is written
+``*_BIST_EN``, ``*_BIST_CLK``,    0          the BIST port is unused
+``*_BIST_MEN``, ``*_BIST_WEN``,
+``*_BIST_REN``
+``*_BIST_ADDR``, ``*_BIST_DIN``,  all zeros  the BIST port is unused
+``*_BIST_BM``
+``A_REN`` of the event buffer     0          port A only writes, and its
+SRAMs                                        output is left open
+``B_WEN`` and ``B_DIN`` of the    0          port B only reads
+event buffer SRAMs
+================================  =========  ====================================
+
+The memory arrays are therefore tested only through the chip's own data path.
+Their read capture registers are on the scan chains.
+
+
+7  Hand-Off Views
 =================
 
-The hand-off views of the chip are listed in the following table. The Makefile
-builds them from a clean checkout.
+``make handoff`` writes the hand-off views of both levels from their
+signed-off layouts into ``build/handoff``, with a manifest that names the
+commit and the sign-off verdict of each level. The views are listed in the
+following table.
 
 ==================  ======================================================
 View                Content
 ==================  ======================================================
-GDS                 merged layout of the top, the slices and the pad ring,
-                    with empty AFE cells
-LEF                 abstract of ``nagara_top`` and of ``nagara_slice``
-Liberty             timing models of ``nagara_slice`` at the slow and fast
-                    corners
-netlist             routed Verilog netlists of the top and the slice
-SPEF                extracted parasitics of the top and the slice, per corner
-SDC                 constraints of the ``func`` and ``shift`` modes
+GDS                 merged layout of the top, the slices, the SRAMs and the
+                    pad ring, with empty AFE cells, and the slice alone
+LEF                 abstracts of ``nagara_top`` and ``nagara_slice``
+netlist             routed Verilog netlists of both levels, with and
+                    without supply connections
+Liberty             timing models of both levels at the slow, typical and
+                    fast corners
+SPEF                extracted parasitics of both levels, per corner
+SDC                 constraints of the ``func`` and ``shift`` modes, per
+                    corner, as each view was timed
+clock latency       earliest and latest clock arrival at the register
+                    clock pins of each level, per mode and corner
+pad tables          Nagara-SRC Pad Tables, committed with the documents
 ==================  ======================================================
 
-The integrator merges the AFE layout into the four empty AFE cells and repeats
-DRC and LVS on the merged die.
+
+8  What Was Not Checked
+=======================
+
+The points in the following table were not checked by sign-off or by the
+project's own checks, and are left to the integrator or to a later run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Point
+     - Reason
+   * - AFE current in power and static drop
+     - The AFE is a black box whose views give leakage only. The supply
+       currents and the drop on ``VDD`` and ``AVDD`` hold no AFE current
+       beyond that leakage.
+   * - Paths through the analog supply pads
+     - The kit gives ``sg13g2_IOPadAnalog`` one timing view for every corner,
+       so those paths are timed with typical views, derated by 10% each way.
+       The pads carry only the AFE supply, and their power is left out.
+   * - AFE layout in DRC and LVS
+     - The AFE cells are empty in the chip's GDS, so sign-off checked neither
+       their content nor its joins to the top (section 2.4).
+   * - Bond pads
+     - The layout holds none (section 1.1), so the bonding positions and the
+       passivation openings are not checked.
+   * - Drop on ``IOVDD`` and ``IOVSS``
+     - No logic cell or macro draws from them, so sign-off does not analyse
+       them, and the pads' own current is left out of every drop figure.
+   * - Mutant survivors
+     - The survivors of run 006 of the run records change no value at a pad,
+       by reasoning from the RTL that no tool proved: the window timer of
+       slice 0, the reset of a read strobe that is held low during reset and
+       two on the high bits of slice 0's west neighbor window. The survivor
+       in the edge ring's outgoing nibbles went with those bits, which are
+       now written as zero.
+   * - SRAM arrays
+     - Their BIST pins are tied off (section 6.3), and no test writes and
+       reads every word.
+   * - Scan capture
+     - No capture cycle is timed and no test pattern exists (section 6.2).
+   * - Metal density
+     - Sign-off's DRC does not run the kit's density rules.
