@@ -379,7 +379,7 @@ include flow/handoff.mk
 # end if any step failed.
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
-            check-floorplan check-floorplan-selftest checks-selftest handoff-selftest
+            check-floorplan check-floorplan-selftest checks-selftest handoff-selftest pad-table-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py
