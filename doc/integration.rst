@@ -86,7 +86,7 @@ The current of each supply is the mean over the ``workload`` run of the chip
 testbench, which sends one accept per 40 crossings with 16 clusters per event
 and runs RCLK 100 ppm slow (Nagara-SRC Specification, section 12.1). It is
 listed per supply net and per pad, at the typical, slow and fast corners, in
-Nagara-SRC Pad Tables, section 5. ``make power`` computes it and writes the
+Nagara-SRC Pad Tables, section 5, and split by clock domain in section 6. ``make power`` computes it and writes the
 power of each supply, clock domain and kind of cell to ``build/power``.
 
 The power is computed on the routed netlists of the top and the four slices,
@@ -106,9 +106,9 @@ board loads of the 30 mA outputs. The figure leaves out the following:
   applied to all four. The other slices receive fewer hits in the workload,
   so their data-dependent share is slightly overstated.
 
-The power check of sign-off gives each flop about twice the clock-pin power
-that the kit's Liberty tables give at the clock rate, so its total is higher
-than this figure.
+Sign-off's own power check reports a higher total for the same run, since it
+counts the analog supply pads and computes clock-pin power its own way. That
+figure feeds its drop analysis and is not used for the currents here.
 
 
 2  Analog Front End

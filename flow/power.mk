@@ -71,15 +71,19 @@ power:
 # from the power run, into a document that is committed.
 PAD_TABLE = $(PYTHON) scripts/pad_table.py --lef $(IO_LEF)
 
+# The tables name the commit of the layout that they were read from.
+PAD_TABLE_SOURCE ?= the layout built from commit $(shell git rev-parse --short HEAD)
+
 pad-table:
-	$(PAD_TABLE) --def $(CHECK_TOP_DEF) --power $(POWER_DIR)/power.json --output doc/pads.rst
+	$(PAD_TABLE) --def $(CHECK_TOP_DEF) --power $(POWER_DIR)/power.json --source "$(PAD_TABLE_SOURCE)" \
+	    --output doc/pads.rst
 
 # The script must refuse a DEF that it cannot read whole, and name the fault.
 PAD_TABLE_CASE = tests/cases/pad_table_bad
 
 pad-table-selftest:
 	mkdir -p $(POWER_DIR)/selftest
-	! $(PAD_TABLE) --def $(PAD_TABLE_CASE)/chip_bad.def --power $(PAD_TABLE_CASE)/power.json \
+	! $(PAD_TABLE) --def $(PAD_TABLE_CASE)/chip_bad.def --power $(PAD_TABLE_CASE)/power.json --source "a bad case" \
 	    --output $(POWER_DIR)/selftest/pads.rst > $(POWER_DIR)/selftest/pad_table.log 2>&1
 	while read -r fault; do \
 	    grep -qF -- "$$fault" $(POWER_DIR)/selftest/pad_table.log || { echo "not reported: $$fault"; exit 1; }; \

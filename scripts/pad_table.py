@@ -260,7 +260,19 @@ def paragraph(text):
     return textwrap.wrap(text, width=79) + [""]
 
 
-def write_document(path, chip, run, corners):
+DOMAIN_TEXT = {
+    "cclk": "CCLK (slices and top)",
+    "afe_clk": "AFE clock gates",
+    "bclk": "BCLK",
+    "rclk": "RCLK and ``ro_clk``",
+    "spi_sck": "SCK",
+    "spi_csn": "``spi_csn`` (frame guard)",
+    "several": "logic between domains",
+    "none": "logic of no register",
+}
+
+
+def write_document(path, chip, run, corners, source):
     die = chip["die"]
     pads = chip["pads"]
     names = list(corners)
@@ -277,7 +289,7 @@ def write_document(path, chip, run, corners):
     lines += paragraph(
         f"The pad order and positions are read from the final layout of ``{chip['design']}``, and "
         f"the supply currents from the power run on its routed netlist with the activity of the "
-        f"bench run ``{run}``. The die is {die[2] - die[0]:,.2f} x {die[3] - die[1]:,.2f} µm. "
+        f"bench run ``{run}``, both of {source}. The die is {die[2] - die[0]:,.2f} x {die[3] - die[1]:,.2f} µm. "
         f"Positions are in µm from the die's south-west corner and give the centre of each pad's "
         f"bond pin, which lies on the die edge.")
 
@@ -339,6 +351,30 @@ def write_document(path, chip, run, corners):
         header += [f"{name} (mA)", f"{name}, per pad (mA)"]
     lines += table(header, rows)
     lines.append("")
+
+    number += 1
+    lines += heading(number, "Power per Clock Domain", "=")
+    lines += paragraph(
+        "The mean power of the same run is split by clock domain in the following table, on the core "
+        "supply and on the pad ring. A cell belongs to the domain of the registers that it feeds, or "
+        "else of those that feed it. The pads of a domain's outputs count in that domain.")
+    domains = [name for name in DOMAIN_TEXT if any(name in corners[corner]["domains"] for corner in names)]
+    rows = []
+    for domain in domains:
+        row = [DOMAIN_TEXT[domain]]
+        for name in names:
+            figures = corners[name]["domains"].get(domain, {"core_mw": 0.0, "io_mw": 0.0})
+            row += [f"{figures['core_mw']:.3f}", f"{figures['io_mw']:.3f}"]
+        rows.append(row)
+    total = ["total"]
+    for name in names:
+        total += [f"{corners[name]['supplies']['core']['mw']:.3f}", f"{corners[name]['supplies']['io']['mw']:.3f}"]
+    rows.append(total)
+    header = ["Domain"]
+    for name in names:
+        header += [f"{name} core (mW)", f"{name} pads (mW)"]
+    lines += table(header, rows)
+    lines.append("")
     pathlib.Path(path).write_text("\n".join(lines))
 
 
@@ -347,6 +383,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the chip")
     parser.add_argument("--lef", action="append", required=True, help="LEF of the pad cells")
     parser.add_argument("--power", required=True, help="JSON file of the power run")
+    parser.add_argument("--source", required=True, help="the layout and run that the figures come from")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -357,7 +394,7 @@ def main():
         for line in str(fault).splitlines():
             print(f"FAIL: {line}")
         sys.exit(1)
-    write_document(args.output, chip, run, corners)
+    write_document(args.output, chip, run, corners, args.source)
     sides = ", ".join(f"{side} {sum(1 for pad in chip['pads'] if pad['side'] == side)}" for side in SIDE_ORDER)
     print(f"PASS: {len(chip['pads'])} pads ({sides}) written to {args.output}")
 
