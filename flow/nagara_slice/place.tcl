@@ -12,7 +12,7 @@ source flow/$level/scan.tcl
 buffer_ports -inputs -outputs
 
 # The afe_clk port buffer drives the front end's clock from the clock gate to
-# the north edge, up to 550 um away, so it gets the strongest buffer to keep
+# the north edge, up to 630 um away, so it gets the strongest buffer to keep
 # the pin within the clock slew limit.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -42,6 +42,17 @@ puts [format "Placement: %.0f um2 of cells on %.0f um2 of rows, target density %
 record_figure place_density [format %.3f $place_density]
 
 global_placement -timing_driven -density $place_density
+
+# The afe_clk port buffer goes beside its clock gate, so that the weak gate
+# drives only the buffer's input and the buffer drives the wire to the pin.
+set afe_clock_gate ""
+foreach iterm [[[$afe_clock_driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set afe_clock_gate [$iterm getInst] }
+}
+if {$afe_clock_gate eq ""} { flow_error "the afe_clk port buffer has no driver" }
+lassign [$afe_clock_gate getLocation] gate_x gate_y
+$afe_clock_driver setLocation [expr {$gate_x + [[$afe_clock_gate getMaster] getWidth]}] $gate_y
+puts "Placement: [$afe_clock_driver getName] moved beside [$afe_clock_gate getName]"
 
 # ------------------------------------------------------------------------------
 # Scan chain
