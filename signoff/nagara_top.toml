@@ -273,6 +273,38 @@ name  = "window_expiry_removed"
 build = '''perl -0pi -e 's/head_expired <= head_age > expiry_limit;/head_expired <= 1\x27b0;/ or die "expiry test not found\n"' rtl/top/ring_sequencer.sv'''
 fails = "bench:run/test=bursts"
 
+# D5: a lost count that wraps at 8 instead of holding at 7 reports the eleven
+# accepts lost behind a long record as three.
+[[fault]]
+name  = "lost_count_wraps"
+build = '''perl -0pi -e 's/else if \(lose && \(lost_count != 3\x27d7\)\) begin/else if (lose) begin/ or die "lost count saturation not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=queue_full"
+
+# R1: with the received write pointer loaded on the raw request toggle, rclk can
+# copy the held word while it changes. No zero-delay run shows that, so the
+# build synthesizes the top again and writes the linked netlist, unplaced, as
+# the DEF that the crossing check reads. make must not remake the slice's
+# timing view, whose rule would rebuild the slice layout that the copy lacks.
+[[fault]]
+name  = "write_pointer_before_synchronizer"
+build = '''
+perl -0pi -e 's/\(!rclk_freeze && \(write_request_rclk != write_acknowledge\)\)/(!rclk_freeze && (write_request != write_acknowledge))/ or die "received write pointer enable not found\n"' rtl/top/event_buffer.sv
+make -o build/nagara_slice/views/nagara_slice_slow.lib build/nagara_top/1_synth.v
+openroad -no_splash -exit /dev/stdin <<'LINK'
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+foreach lef [list $platform/sg13g2_tech.lef $platform/sg13g2_stdcell.lef $platform/sg13g2_io.lef \
+                 $sram/RM_IHPSG13_1P_512x16_c2_bm_bist.lef $sram/RM_IHPSG13_2P_512x32_c2_bm_bist.lef \
+                 views/afe/nagara_afe.lef build/nagara_top/views/nagara_slice.lef] {
+    read_lef $lef
+}
+read_verilog build/nagara_top/1_synth.v
+link_design nagara_top
+write_def build/nagara_top/final.def
+LINK
+'''
+fails = "crossings:synchroniser/u_spi_port.request"
+
 # ------------------------------------------------------------------------------
 # Rebuilt views
 # ------------------------------------------------------------------------------

@@ -1136,7 +1136,22 @@ def case_queue_full():
     for accept in range(tail, tail + 200, 40):
         place_event(case, accept, small_event(case.random, 3))
         case.accept(accept)
-    case.end(tail + 240)
+
+    # Lost count beyond saturation. The builder spends a crossing on each
+    # cluster, so while it writes a record of 128 clusters the header queue
+    # fills and eleven accepts are lost, four more than the count can hold.
+    record = tail + 240
+    place_event(case, record, [Row(high=bits(range(0, 256, 2)), low=bits(range(0, 256, 2))), Row(), Row()])
+    case.accept(record)
+    header_entries = 16
+    lost = 11
+    burst(case, record + 4, header_entries + lost)
+    case.flexible.append((record + 4, record + 3 + header_entries + lost, model.FLAG_QUEUE_FULL, True))
+    carriers = [record + 300 + 40 * number for number in range(3)]
+    for accept in carriers:
+        place_event(case, accept, small_event(case.random, 3))
+        case.accept(accept)
+    case.end(carriers[-1] + 60)
     return case
 
 
