@@ -244,7 +244,8 @@ marked planned are scripts of the flow that do not exist yet.
      - medium
      - A limit of 0.5 ns is derived in Nagara-SRC Specification, section
        11.7, and set with ``set_max_transition -clock_path`` in every mode of
-       both levels. The port buffer is the kit's ``sg13g2_buf_16``.
+       both levels. The port buffer is the kit's ``sg13g2_buf_16``, placed
+       beside the clock gate so that the gate drives only its input.
      - ``make checks`` (clock slew at every clock-tree pin, three corners,
        both modes; fails on a pin over the limit or a clock without one)
    * - R11

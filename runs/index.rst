@@ -22,6 +22,8 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 004    top          final         0           0          +0.146     0         0      180,074
 005    top          sign-off      0           0          +0.104     0         0      188,144
 006    both         testbench     .           .          .          .         .      .
+007    slice        sign-off      0           0          +0.059     826       0      337,315
+007    top          sign-off      0           0          +0.102     0         0      183,536
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4).
@@ -29,4 +31,8 @@ Run 002 is the crossing search that found the reset bypass fault. Runs 003
 and 004 are the first full passes of the slice and the chip, and run 005 the
 chip's whole sign-off runs, of which the third passed. Run 006 is the record
 of the mutant survivors and the tests that answered them; the chip's area is its
-own standard cells, without the slices and SRAMs.
+own standard cells, without the slices and SRAMs. Run 007 is the closure at
+the 201-row outline, both levels rebuilt and signed off by one ``make
+signoff``. Its slice overflow is the global router's count against the
+capacity that the layer adjustments leave; every edge over it still had free
+tracks, and detailed routing ended with no violation.

@@ -2,31 +2,31 @@ name,figure,value
 nagara_slice,bench_cycles,26311
 nagara_slice,bench_events_delivered,210
 nagara_slice,bench_events_lost,0
-nagara_slice,cell_area_um2,331589
-nagara_slice,core_area_um2,1.24576e+06
-nagara_slice,die_area_um2,1.24589e+06
+nagara_slice,cell_area_um2,337315
+nagara_slice,core_area_um2,1.21553e+06
+nagara_slice,die_area_um2,1.21565e+06
 nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
-nagara_slice,hold_slack_ns,0.069836
+nagara_slice,hold_slack_ns,0.058964
 nagara_slice,period_ns,8.316
-nagara_slice,power_mw,21.7744
-nagara_slice,setup_slack_ns,0.888051
+nagara_slice,power_mw,22.7019
+nagara_slice,setup_slack_ns,0.875191
 nagara_slice,synth_cells,17484
 nagara_slice,timed_endpoints,16686
-nagara_slice,wire_length_um,1.34581e+06
+nagara_slice,wire_length_um,1.63049e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
-nagara_top,cell_area_um2,188144
-nagara_top,core_area_um2,7.23131e+06
-nagara_top,die_area_um2,1.19635e+07
-nagara_top,excepted_endpoints,3665
+nagara_top,cell_area_um2,183536
+nagara_top,core_area_um2,7.10748e+06
+nagara_top,die_area_um2,1.18317e+07
+nagara_top,excepted_endpoints,3617
 nagara_top,exceptions,26
-nagara_top,hold_slack_ns,0.103833
+nagara_top,hold_slack_ns,0.102233
 nagara_top,max_delays_ns,101.632
 nagara_top,period_ns,8.316
-nagara_top,power_mw,162.058
-nagara_top,setup_slack_ns,0.517039
-nagara_top,synth_cells,6283
-nagara_top,timed_endpoints,11693
-nagara_top,wire_length_um,1.25546e+06
+nagara_top,power_mw,165.481
+nagara_top,setup_slack_ns,0.501298
+nagara_top,synth_cells,6208
+nagara_top,timed_endpoints,11545
+nagara_top,wire_length_um,1.21973e+06
