@@ -18,6 +18,9 @@ Nagara-SRC Interface              ports, registers, word formats, port timing
                                   and the outcome of concurrent requests
 Nagara-SRC Integration Notes      pads, supplies, AFE views, clocks, start-up,
                                   hybrid wiring and hand-off views
+Nagara-SRC Pad Tables             pad order and positions, supply currents and
+                                  power per clock domain, generated from the
+                                  final layout
 Nagara-SRC Design Review          faults found in the plan, their fixes and
                                   the runs that cover them
 ================================  ============================================
