@@ -140,8 +140,10 @@ check-ir-split:
 # A crossing's hits and neighbor nibbles into the rings, in the RTL
 CHECK_LATENCY_REPLACE =
 
+CHECK_DESIGN = design.json
+
 check-exchange-latency:
-	$(PYTHON) scripts/checks/exchange_latency.py --design design.json --build $(CHECKS_DIR)/exchange_latency \
+	$(PYTHON) scripts/checks/exchange_latency.py --design $(CHECK_DESIGN) --build $(CHECKS_DIR)/exchange_latency \
 	    --liberty $(CELL_LIB_SLOW) --threads $(THREADS) $(addprefix --replace ,$(CHECK_LATENCY_REPLACE))
 
 # Scan shift through every chain of both final netlists
@@ -201,6 +203,20 @@ checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "CHECKS FAILED:$$failed"; exit 1; fi; \
 	echo "CHECKS PASSED"
+
+# ------------------------------------------------------------------------------
+# Checks of the ECO'd top
+# ------------------------------------------------------------------------------
+# The same checks on the top of release 1.1, with its own netlist, DEF, GDS,
+# sign-off run and patched RTL. Every flop of that top is on a chain, so the
+# scan shift lists no exception.
+CHECK_ECO_SETTINGS = CHECKS_DIR=$(BUILD)/checks_eco CHECK_DESIGN=$(ECO_DIR)/design.json \
+    CHECK_TOP_NETLIST=$(ECO_DIR)/6_final.v CHECK_TOP_DEF=$(ECO_DIR)/final.def CHECK_TOP_GDS=$(ECO_DIR)/final.gds \
+    CHECK_TOP_REPORT=$(BUILD)/signoff/$(ECO)/report.json CHECK_UNSCANNED= \
+    $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(call check_spef,$(ECO),$(corner)))
+
+checks-eco:
+	$(CHECKS_MAKE) checks $(CHECK_ECO_SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Self-test
@@ -273,4 +289,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-selftest check-scan-shift-case $(CHECK_TARGETS)
+.PHONY: checks checks-eco checks-selftest check-scan-shift-case $(CHECK_TARGETS)

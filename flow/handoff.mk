@@ -24,15 +24,21 @@ ifneq ($(firstword $(MAKEFILE_LIST)),flow/handoff.mk)
 nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/nagara_slice_typ.lib \
                        $(IO_LIB)_typ_1p2V_3p3V_25C.lib
 
+# The chip's views come from the top of release 1.1, after its ECO.
+HANDOFF_SOURCE_nagara_slice := nagara_slice
+HANDOFF_SOURCE_nagara_top   := $(ECO)
+
 handoff_libs = $(strip $(call level_libs_$(2),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
 
 HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(LEVELS)" \
+    $(foreach level,$(LEVELS),HANDOFF_SOURCE_$(level)=$(HANDOFF_SOURCE_$(level))) \
     $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
         HANDOFF_LIBS_$(level)_$(corner)="$(call handoff_libs,$(level),$(corner))"))
 
 # Sign-off has no rule here: a missing report stops the hand-off, and one that
 # judged another layout is refused when the manifest is written.
-handoff: $(addsuffix -finish,$(LEVELS)) nagara_slice-views $(foreach level,$(LEVELS),$(BUILD)/signoff/$(level)/report.json)
+handoff: $(foreach level,$(LEVELS),$(HANDOFF_SOURCE_$(level))-finish) nagara_slice-views \
+         $(foreach level,$(LEVELS),$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json)
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -65,7 +71,7 @@ EXTRACTION_slow := slow_1p08V_125C
 EXTRACTION_typ  := typ_1p20V_25C
 EXTRACTION_fast := fast_1p32V_m40C
 
-handoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(EXTRACTION_$(2)).spef
+handoff_spef = $(BUILD)/signoff/$(HANDOFF_SOURCE_$(1))/parasitics/$(EXTRACTION_$(2)).spef
 
 # Hand-off files, relative to the hand-off folder
 HANDOFF_FILES := $(foreach level,$(LEVELS),\
@@ -77,8 +83,9 @@ HANDOFF_FILES := $(foreach level,$(LEVELS),\
 HANDOFF_LATENCIES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency/$(level)_$(mode)_$(corner).tsv)))
 
-HANDOFF_REPORTS := $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(level)/report.json)
-HANDOFF_JUDGED  := $(foreach level,$(LEVELS),--judged gds/$(level).gds=$(level)/final.gds)
+HANDOFF_REPORTS := $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json \
+                                              --source $(level)=$(HANDOFF_SOURCE_$(level)))
+HANDOFF_JUDGED  := $(foreach level,$(LEVELS),--judged gds/$(level).gds=$(HANDOFF_SOURCE_$(level))/final.gds)
 HANDOFF_REMARKS := --remark "gds/nagara_top.gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
@@ -93,23 +100,23 @@ handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 # Copies
 # ------------------------------------------------------------------------------
 # The top's GDS already holds the slices, pads and SRAMs, with empty front ends.
-$(HANDOFF_DIR)/gds/%.gds: $(BUILD)/%/final.gds
-	mkdir -p $(@D)
-	cp $< $@
+define handoff_copy_rules
+$(HANDOFF_DIR)/gds/$(1).gds: $(BUILD)/$(HANDOFF_SOURCE_$(1))/final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
 
-define handoff_spef_rule
-$(HANDOFF_DIR)/spef/$(1)_%.spef: $(BUILD)/signoff/$(1)/parasitics/%.spef
+$(HANDOFF_DIR)/spef/$(1)_%.spef: $(BUILD)/signoff/$(HANDOFF_SOURCE_$(1))/parasitics/%.spef
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_spef_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
 
 # ------------------------------------------------------------------------------
 # Abstract and netlists
 # ------------------------------------------------------------------------------
 define handoff_abstract_rules
-$(HANDOFF_DIR)/lef/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/lib/handoff_abstract.tcl
+$(HANDOFF_DIR)/lef/$(1).lef: $(BUILD)/$(HANDOFF_SOURCE_$(1))/6_final.odb flow/lib/handoff_abstract.tcl
 	mkdir -p $$(@D) $(HANDOFF_DIR)/verilog $(HANDOFF_WORK)/logs
 	DATABASE=$$< LEF_OUT=$$@ NETLIST_OUT=$(HANDOFF_DIR)/verilog/$(1).v PG_NETLIST_OUT=$(HANDOFF_DIR)/verilog/$(1)_pg.v \
 	$(ROUTER_RUN) flow/lib/handoff_abstract.tcl > $(HANDOFF_WORK)/logs/$(1)_abstract.log 2>&1 \
@@ -136,7 +143,7 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 # alone. Every session writes the SDC as it timed it, because the port delays
 # follow a register clock pin that the clock arrival picks at each corner.
 define handoff_timing_rules
-$(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv: $(BUILD)/$(1)/6_final.odb $(call handoff_spef,$(1),$(2)) \
+$(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv: $(BUILD)/$(HANDOFF_SOURCE_$(1))/6_final.odb $(call handoff_spef,$(1),$(2)) \
         $(HANDOFF_WORK)/sdc/$(1)_$(3).sdc $(HANDOFF_LIBS_$(1)_$(2)) flow/lib/handoff_timing.tcl
 	mkdir -p $$(@D) $(HANDOFF_DIR)/lib $(HANDOFF_DIR)/sdc $(HANDOFF_WORK)/logs
 	LEVEL=$(1) CORNER=$(2) MODE=$(3) DATABASE=$$< SPEF=$(call handoff_spef,$(1),$(2)) \

@@ -57,7 +57,7 @@ def commit():
     return head + ("-dirty" if git("status", "--porcelain").strip() else "")
 
 
-def signoff_run(level, report, build, accepted, judged, changed):
+def signoff_run(level, source, report, build, accepted, judged, changed):
     """Verdict line and date of a level's sign-off, after its inputs are matched."""
     if not report.is_file():
         fail(f"{level}: no sign-off report {report}")
@@ -71,8 +71,8 @@ def signoff_run(level, report, build, accepted, judged, changed):
             inputs[name.removeprefix("build/")] = sha
         elif not pathlib.Path(name).is_file() or digest(pathlib.Path(name)) != sha:
             changed.add(name)
-    if f"{level}/final.gds" not in inputs:
-        fail(f"{level}: the sign-off report names no final GDS of the level")
+    if f"{source}/final.gds" not in inputs:
+        fail(f"{level}: the sign-off report names no final GDS of {source}")
     for name, sha in sorted(inputs.items()):
         path = build / name
         if not path.is_file():
@@ -124,6 +124,8 @@ def main():
     parser.add_argument("--files", required=True, type=pathlib.Path, help="hand-off files, one a line")
     parser.add_argument("--build", required=True, type=pathlib.Path, help="build folder of the sign-off inputs")
     parser.add_argument("--report", action="append", default=[], metavar="LEVEL=REPORT", required=True)
+    parser.add_argument("--source", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="build folder of a level's layout, where it is not the level's name")
     parser.add_argument("--remark", action="append", default=[], metavar="FILE=TEXT",
                         help="contents of one file in place of the usual text")
     parser.add_argument("--judged", action="append", default=[], metavar="FILE=BUILD_FILE",
@@ -135,12 +137,14 @@ def main():
     accepted = args.accept or ["PASS"]
     reports = dict(item.split("=", 1) for item in args.report)
     remarks = dict(item.split("=", 1) for item in args.remark)
+    sources = dict(item.split("=", 1) for item in args.source)
 
     runs = []
     judged = {}
     changed = set()
     for level, report in reports.items():
-        verdict, written = signoff_run(level, pathlib.Path(report), args.build, accepted, judged, changed)
+        verdict, written = signoff_run(level, sources.get(level, level), pathlib.Path(report), args.build,
+                                       accepted, judged, changed)
         runs.append([level, verdict, written, report])
 
     # A copy is checked on its own, since make keeps a copy that is newer than
