@@ -78,7 +78,8 @@
       "+test=queue_full",
       "+test=spi",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=expiry"
     ]
   },
   "spec": "doc/specification.rst",

@@ -298,14 +298,36 @@ the seed carry (section 5.3).
 4.4  Expiry
 -----------
 
-Row ``a-L-1`` is overwritten in the crossing in which row ``a-L+511`` is
-written, which is crossing ``a-L+513``. A window whose read starts in crossing
-``c`` ends in crossing ``c+1`` at the latest, so the exact bound is
-``c - a <= 511 - L``. An entry at the head of the window queue is marked
-expired as soon as more than ``511 - L - 2`` crossings have passed since its
-accept (``c - a > 509 - L``), and is sent header-only. The two crossings of
-margin cover the registered compare and the read pipeline. At ``L = 480`` an
-entry may wait 29 crossings for its window.
+A window reads its oldest row ``a-L-1`` first, in the crossing ``c`` in which
+it starts, and its other two rows by crossing ``c+1``. The write of crossing
+``a-L+511`` overwrites row ``a-L-1`` from slot 0 of crossing ``a-L+513``
+(section 3.2), and each newer row of the window is overwritten one crossing
+after the row before it. The edge ring writes each row two crossings after the
+slice rings. A window therefore reads only its own rows if
+``c - a <= 512 - L``.
+
+The sequencer keeps two crossings of margin on that bound. The age of the
+entry at the head of the window queue is compared in a register, so an entry
+expires at the start of slot 1 of crossing ``a+510-L``. A window starts only
+in slot 0 or slot 1, because slot 2 carries the ring write, and a head that is
+freed in slot 2 starts in slot 0 of the next crossing. A head is freed in the
+cycle in which the queue and the slices would let its window start (section
+4.3). With the head freed in crossing ``f``, the window is read as given in
+the following table.
+
+============  ==============  ======================
+Head freed    Window starts   Window read if
+============  ==============  ======================
+slot 0 of f   slot 0 of f     ``f - a <= 510 - L``
+slot 1 of f   slot 1 of f     ``f - a <= 509 - L``
+slot 2 of f   slot 0 of f+1   ``f - a <= 509 - L``
+============  ==============  ======================
+
+An entry that expires is retired whether or not the slices are free, and its
+event is sent header-only with flag bit 2. An entry at the head of the window
+queue is retired in slot 1 of crossing ``a+510-L``. One that reaches the head
+later is retired as soon as it does. At ``L = 480`` an entry may wait 29
+crossings for its window, or 30 when its head is freed in slot 0.
 
 4.5  Rows not written since reset
 ---------------------------------

@@ -279,8 +279,38 @@ def decode_link(nibbles):
 # -----------------------------------------------------------------------------
 # Header queue
 # -----------------------------------------------------------------------------
-def expired(window_start, accept, latency):
-    return window_start - accept > RING_ROWS - 1 - latency - 2
+# The oldest window row a-L-1 is read in the crossing in which the window
+# starts, and the write of crossing a-L+511 overwrites it from slot 0 of
+# a-L+513. The sequencer keeps two crossings of that bound: an entry expires at
+# the start of slot 1 of a+510-L, so a window may still start in slot 0 of that
+# crossing but not in its slot 1.
+EXPIRY_SLOT = 1
+
+
+def expiry_crossing(accept, latency):
+    """Crossing in whose slot 1 a waiting entry expires."""
+    return accept + RING_ROWS - 2 - latency
+
+
+def window_start(free_crossing, free_slot):
+    """Crossing and slot in which a window starts once nothing else holds it.
+
+    Slot 2 carries the ring write, so a head freed there starts in slot 0.
+    """
+    if free_slot == 2:
+        return free_crossing + 1, 0
+    return free_crossing, free_slot
+
+
+def expired(start, accept, latency, slot=1):
+    """Whether a window due to start in this crossing and slot expires instead."""
+    return (start, slot) >= (expiry_crossing(accept, latency), EXPIRY_SLOT)
+
+
+def freed_expired(free_crossing, free_slot, accept, latency):
+    """Whether an entry whose head is freed in this crossing and slot expires."""
+    start, slot = window_start(free_crossing, free_slot)
+    return expired(start, accept, latency, slot)
 
 
 def rows_written(accept, latency, first_written):
@@ -298,6 +328,9 @@ class QueueBounds:
 # windows follow each other every 5 (reads plus the 12-cycle gap) to 10 crossings.
 QUEUE_BOUNDS = [QueueBounds(delay, spacing) for delay in range(1, 5) for spacing in range(5, 11)]
 
+# Windows start in slot 0 or slot 1
+START_SLOTS = (1, 0)
+
 
 def queue_outcomes(accepts, latency_of):
     """Flags that some bound gives each accept, whether every bound sets one,
@@ -306,21 +339,23 @@ def queue_outcomes(accepts, latency_of):
     always = [True] * len(accepts)
     starts = [set() for _ in accepts]
     for bounds in QUEUE_BOUNDS:
-        flags, turns = queue_schedule(accepts, latency_of, bounds)
-        for index, flag in enumerate(flags):
-            allowed[index] |= flag
-            always[index] = always[index] and flag != 0
-            if flag == 0:
-                starts[index].add(turns[index])
+        for slot in START_SLOTS:
+            flags, turns = queue_schedule(accepts, latency_of, bounds, slot)
+            for index, flag in enumerate(flags):
+                allowed[index] |= flag
+                always[index] = always[index] and flag != 0
+                if flag == 0:
+                    starts[index].add(turns[index])
     return allowed, always, starts
 
 
-def queue_flags(accepts, latency_of, bounds):
-    return queue_schedule(accepts, latency_of, bounds)[0]
+def queue_flags(accepts, latency_of, bounds, slot=1):
+    return queue_schedule(accepts, latency_of, bounds, slot)[0]
 
 
-def queue_schedule(accepts, latency_of, bounds):
-    """Flags and window start crossings of a burst of accepts for one bound.
+def queue_schedule(accepts, latency_of, bounds, slot=1):
+    """Flags and window start crossings of a burst of accepts for one bound,
+    with every window due to start in the given slot.
 
     An entry waits for its window until its turn comes, and only then is it
     found expired, so entries that will expire still fill the window queue.
@@ -341,7 +376,7 @@ def queue_schedule(accepts, latency_of, bounds):
         if next_free is not None:
             turn = max(turn, next_free)
         turns.append(turn)
-        if expired(turn, accept, latency_of(turn)):
+        if expired(turn, accept, latency_of(turn), slot):
             flags.append(FLAG_EXPIRED)
             next_free = turn
             continue

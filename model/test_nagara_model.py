@@ -186,6 +186,38 @@ class HeaderQueue(unittest.TestCase):
         self.assertIn(model.FLAG_EXPIRED, flags[4:])
         self.assertNotIn(model.FLAG_EXPIRED, model.queue_flags(accepts, lambda crossing: 30, model.QUEUE_BOUNDS[0]))
 
+    def test_expiry_in_each_slot(self):
+        accept = 1000
+        for latency in (8, 200, 480):
+            last_age = {0: 510 - latency, 1: 509 - latency, 2: 509 - latency}
+            for slot, age in last_age.items():
+                self.assertFalse(model.freed_expired(accept + age, slot, accept, latency), (latency, slot))
+                self.assertTrue(model.freed_expired(accept + age + 1, slot, accept, latency), (latency, slot))
+        self.assertEqual(model.expiry_crossing(accept, 480), 1030)
+        self.assertEqual(model.window_start(1029, 2), (1030, 0))
+        self.assertFalse(model.expired(1030, accept, 480, 0))
+        self.assertTrue(model.expired(1030, accept, 480, 1))
+
+    def test_expiry_margin(self):
+        # Row a-L-1 is overwritten from slot 0 of a-L+513, so a window may start
+        # up to a-L+512 and still read it
+        accept = 1000
+        for latency in (8, 200, 480):
+            overwrite = accept - latency - 1 + model.RING_ROWS + 2
+            last_start = model.expiry_crossing(accept, latency)
+            self.assertFalse(model.expired(last_start, accept, latency, 0))
+            self.assertTrue(model.expired(last_start + 1, accept, latency, 0))
+            self.assertEqual(overwrite - 1 - last_start, 2)
+
+    def test_start_slot_at_the_limit(self):
+        accepts = list(range(1000, 1008))
+        bounds = model.QueueBounds(2, 5)
+        late, turns = model.queue_schedule(accepts, lambda crossing: 480, bounds, slot=1)
+        early = model.queue_flags(accepts, lambda crossing: 480, bounds, slot=0)
+        self.assertEqual(turns[7] - accepts[7], 30)
+        self.assertEqual(late[7], model.FLAG_EXPIRED)
+        self.assertEqual(early[7], 0)
+
     def test_restart_zone(self):
         restarts = [(1000, False)]
         flagged = [oldest for oldest in range(985, 1010)

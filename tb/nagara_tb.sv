@@ -112,6 +112,7 @@ module nagara_tb;
     string       first_error;
     bit          finished;
     int          verbose;
+    bit          expiry_run;
 
     bit          may_drop   [MAX_ACCEPTS];
     bit          may_repeat [MAX_ACCEPTS];
@@ -223,16 +224,22 @@ module nagara_tb;
         if (!$value$plusargs("cases=%s", folder)) begin
             folder = "tests/cases";
         end
-        folder = {folder, "/", test_name, "/"};
-        $readmemh({folder, "params.hex"}, params);
-        $readmemh({folder, "patterns.hex"}, patterns);
-        $readmemh({folder, "stimulus.hex"}, stimulus);
-        $readmemh({folder, "actions.hex"}, actions);
-        $readmemh({folder, "accepts.hex"}, accepts);
-        $readmemh({folder, "clusters.hex"}, clusters);
+        expiry_run = test_name == "expiry";
+        if (expiry_run) begin
+            build_expiry_case();
+        end else begin
+            folder = {folder, "/", test_name, "/"};
+            $readmemh({folder, "params.hex"}, params);
+            $readmemh({folder, "patterns.hex"}, patterns);
+            $readmemh({folder, "stimulus.hex"}, stimulus);
+            $readmemh({folder, "actions.hex"}, actions);
+            $readmemh({folder, "accepts.hex"}, accepts);
+            $readmemh({folder, "clusters.hex"}, clusters);
+        end
         accept_total = int'(params[0]);
         stimulus_total = int'(params[1]);
         action_total = int'(params[2]);
+        find_backgrounds();
         if (action_total == 0 || stimulus_total == 0) begin
             $display("BENCH FAIL: case %s is missing or empty", test_name);
             $finish;
@@ -250,6 +257,284 @@ module nagara_tb;
                                params[3] / 1000, next_accept, accept_total));
         finish_run();
     end
+
+    // ========================================================================
+    // Expiry run
+    // ========================================================================
+    // This run is built here rather than read from a case folder, because
+    // each accept is placed against the cycle in which the window queue frees
+    // its head. The slices are kept free, so the queue alone sets that cycle:
+    // an entry is valid one cycle after its push in slot 2 of a+2 and two
+    // cycles after the pop ahead of it, and a window may start 16 cycles
+    // after the one before. The expiry rule (Nagara-SRC Specification,
+    // section 4.4) then gives each accept either a window or a header-only
+    // record with flag bit 2.
+    //
+    // The event builder spends about as long on an empty event as the queue
+    // spends on a window, so only the last accept of each batch reads hits.
+    // Its three rows and the three crossings 512 later hold one seeded hit
+    // each, on a strip that differs between a crossing and the one 512 later.
+    localparam int EXPIRY_FIRST    = 600;
+    localparam int EXPIRY_PATTERNS = 83;
+    localparam int EXPIRY_ECR      = 8;
+    localparam int EXPIRY_BCR      = 14;
+    localparam int EXPIRY_SPAN     = 4096;
+
+    int     expiry_clusters;
+    bit     expiry_hit   [EXPIRY_SPAN];
+    longint head_free    [MAX_ACCEPTS];
+    longint head_pop     [MAX_ACCEPTS];
+    bit     head_expires [MAX_ACCEPTS];
+
+    function automatic longint cycle_of(int crossing_number, int slot);
+        return 3 * longint'(crossing_number) + longint'(slot);
+    endfunction
+
+    function automatic longint latest(longint first, longint second);
+        return first > second ? first : second;
+    endfunction
+
+    function automatic int expiry_strip(int crossing_number);
+        return 4 + 3 * (crossing_number % EXPIRY_PATTERNS);
+    endfunction
+
+    // Free crossing of position k of a chain of windows that starts from an
+    // idle queue, in slot 1 for even k and slot 2 for odd k
+    function automatic int chain_free(int first, int position);
+        return first + 3 + 5 * position + position / 2;
+    endfunction
+
+    task automatic add_stimulus(input int crossing_number, input logic [7:0] kind, input int value);
+        stimulus[stimulus_total] = {24'(crossing_number), kind, 32'(value)};
+        stimulus_total++;
+    endtask
+
+    task automatic add_action(input logic [31:0] at, input logic [31:0] opcode, input logic [31:0] arg0,
+                              input logic [31:0] arg1, input logic [31:0] arg2);
+        actions[action_total] = {at, opcode, arg0, arg1, arg2};
+        action_total++;
+    endtask
+
+    task automatic add_latency_write(input int at, input int latency);
+        add_action(at, ACT_SPI, {8'd24, 1'b1, REG_LATENCY, 16'(latency)}, {8'd0, MISO_IDLE_ZEROS}, 0);
+        add_action(NO_CROSSING, ACT_DELAY, 100000, 0, 0);
+    endtask
+
+    task automatic add_expiry_accept(input int crossing_number, input int latency);
+        accepts[accept_total] = '0;
+        accepts[accept_total][127:96] = crossing_number;
+        accepts[accept_total][55:44] = 12'(accept_total);
+        accepts[accept_total][43:32] = 12'(crossing_number - EXPIRY_BCR - 4);
+        accepts[accept_total][31:16] = 16'(latency);
+        accept_total++;
+    endtask
+
+    // One batch from an idle queue, whose last accept has its head freed at
+    // the given age and slot. Slots 1 and 2 follow a window start. Slot 0
+    // follows an entry that expires in the cycle in which the gap ends.
+    // Earlier accepts keep their windows.
+    task automatic add_expiry_batch(input int first, input int latency, input int age, input int slot,
+                                    output int idle);
+        int limit;
+        int placed [16];
+        limit = expiry_age(latency) - 1;
+        idle = first;
+        for (int position = slot == 2 ? 1 : 2; position < 14; position += 2) begin
+            int free;
+            int held;
+            int last;
+            placed[0] = first;
+            for (int k = 1; k < position; k++) begin
+                placed[k] = int'(latest(placed[k - 1] + 1, chain_free(first, k) - limit));
+            end
+            free = chain_free(first, position);
+            held = free - limit - 1;
+            last = slot == 0 ? free + 1 - age : free - age;
+            if (last > placed[position - 1] && (slot != 0 || (held > placed[position - 1] && last > held))) begin
+                for (int k = 0; k < position; k++) begin
+                    add_expiry_accept(placed[k], latency);
+                end
+                if (slot == 0) begin
+                    add_expiry_accept(held, latency);
+                end
+                add_expiry_accept(last, latency);
+                for (int row = 0; row < 3; row++) begin
+                    expiry_hit[last - latency - 1 + row] = 1'b1;
+                    expiry_hit[last - latency - 1 + row + RING_ROWS] = 1'b1;
+                end
+                idle = free + 13;
+                return;
+            end
+        end
+        report_error($sformatf("expiry run: no batch frees a head %0d crossings after its accept in slot %0d", age,
+                               slot));
+    endtask
+
+    // Heads of one latency's accepts
+    task automatic plan_heads(input int first, input int last, input int latency);
+        longint previous_pop;
+        longint next_window;
+        previous_pop = -1000;
+        next_window = -1000;
+        for (int i = first; i < last; i++) begin
+            int          accept;
+            int          waiting;
+            int          count;
+            longint      push;
+            longint      valid;
+            longint      start;
+            longint      expiry;
+            logic [15:0] words [3];
+            accept = accept_crossing(i);
+            push = cycle_of(accept + 2, 2);
+            waiting = 0;
+            for (int k = first; k < i; k++) begin
+                if (head_pop[k] >= push) waiting++;
+            end
+            if (waiting >= WINDOW_ENTRIES) begin
+                report_error($sformatf("expiry run: accept %0d finds the window queue full", i));
+            end
+            valid = latest(push, previous_pop) + 2;
+            head_free[i] = latest(valid, next_window);
+            start = head_free[i] % 3 == 2 ? head_free[i] + 1 : head_free[i];
+            expiry = cycle_of(accept + expiry_age(latency), EXPIRY_SLOT);
+            head_expires[i] = start >= expiry;
+            if (head_expires[i]) begin
+                head_pop[i] = latest(valid, expiry);
+                accepts[i][94:92] = 3'b100;
+                accepts[i][90:88] = 3'b100;
+            end else begin
+                head_pop[i] = start;
+                next_window = start + WINDOW_CYCLES;
+                accepts[i][80 + CLASS_WINDOW_OK] = 1'b1;
+            end
+            previous_pop = head_pop[i];
+
+            // One word per row with a hit, in strip order
+            count = 0;
+            for (int row = 0; row < 3; row++) begin
+                int crossing_number;
+                crossing_number = accept - latency - 1 + row;
+                if (expiry_hit[crossing_number]) begin
+                    words[count] = {8'(expiry_strip(crossing_number)), 4'd0, 3'(1 << row), 1'b0};
+                    count++;
+                end
+            end
+            for (int pass = 0; pass + 1 < count; pass++) begin
+                for (int k = 0; k + 1 < count - pass; k++) begin
+                    if (words[k] > words[k + 1]) begin
+                        {words[k], words[k + 1]} = {words[k + 1], words[k]};
+                    end
+                end
+            end
+            accepts[i][79:64] = 16'(expiry_clusters);
+            accepts[i][63:56] = 8'(count);
+            for (int k = 0; k < count; k++) begin
+                clusters[expiry_clusters] = words[k];
+                expiry_clusters++;
+            end
+            if (verbose > 0) begin
+                $display("expiry: accept %0d crossing %0d L %0d head freed %0d crossings later in slot %0d, %0s",
+                         i, accept, latency, head_free[i] / 3 - accept, head_free[i] % 3,
+                         head_expires[i] ? "expires" : "window");
+            end
+        end
+    endtask
+
+    // Ages from three crossings before the last start up to 513 - L, in every
+    // slot the queue frees a head in. A head freed in slot 0 follows an
+    // expiry, so it is never past the last start.
+    task automatic build_expiry_case();
+        int first;
+        int idle;
+        int write_at;
+        int heads;
+        int late;
+        int next;
+        int slots [3];
+        slots = '{1, 2, 0};
+        expiry_clusters = 0;
+        stimulus_total = 0;
+        action_total = 0;
+        accept_total = 0;
+        heads = 0;
+        late = 0;
+        for (int t = 0; t < EXPIRY_SPAN; t++) expiry_hit[t] = 1'b0;
+        for (int k = 0; k < EXPIRY_PATTERNS; k++) begin
+            patterns[k + 1][256 + 4 + 3 * k] = 1'b1;
+            patterns[k + 1][4 + 3 * k] = 1'b1;
+        end
+        add_action(NO_CROSSING, ACT_PAD_RESET, 100000, 0, 0);
+
+        // One segment per latency
+        first = EXPIRY_FIRST;
+        write_at = 20;
+        for (int segment = 0; segment < 2; segment++) begin
+            int latency;
+            int segment_first;
+            latency = segment == 0 ? 480 : 470;
+            segment_first = accept_total;
+            add_latency_write(write_at, latency);
+            foreach (slots[pass]) begin
+                int slot;
+                int oldest;
+                int newest;
+                slot = slots[pass];
+                oldest = slot == 0 ? expiry_age(latency) - 3 : expiry_age(latency) - 4;
+                newest = slot == 0 ? expiry_age(latency) : RING_ROWS + 1 - latency;
+                for (int age = newest; age >= oldest; age--) begin
+                    add_expiry_batch(first, latency, age, slot, idle);
+                    first = idle;
+                end
+            end
+            plan_heads(segment_first, accept_total, latency);
+
+            // Every age and slot asked for is met
+            for (int slot = 0; slot < 3; slot++) begin
+                for (int age = expiry_age(latency) - 4; age <= RING_ROWS + 1 - latency; age++) begin
+                    bit met;
+                    met = slot == 0 && (age < expiry_age(latency) - 3 || age > expiry_age(latency));
+                    for (int i = segment_first; i < accept_total && !met; i++) begin
+                        met = head_free[i] == cycle_of(accept_crossing(i) + age, slot);
+                    end
+                    if (!met) begin
+                        report_error($sformatf("expiry run: no head freed %0d crossings after its accept in slot %0d at L %0d",
+                                               age, slot, latency));
+                    end
+                end
+            end
+            for (int i = segment_first; i < accept_total; i++) begin
+                heads++;
+                if (head_expires[i]) late++;
+            end
+            write_at = first + 10;
+            first = write_at + 90;
+        end
+        add_action(write_at, ACT_END, 0, 0, 0);
+
+        // Stimulus in crossing order
+        add_stimulus(0, STIM_EDGE, 0);
+        add_stimulus(EXPIRY_ECR, STIM_COMMAND, 3'b010);
+        add_stimulus(9, STIM_EDGE, 1);
+        add_stimulus(EXPIRY_BCR, STIM_COMMAND, 3'b001);
+        next = 0;
+        for (int t = EXPIRY_BCR + 1; t < EXPIRY_SPAN; t++) begin
+            if (expiry_hit[t]) add_stimulus(t, STIM_PATTERN, 1 + t % EXPIRY_PATTERNS);
+            while (next < accept_total && accept_crossing(next) == t) begin
+                add_stimulus(t, STIM_ACCEPT, next);
+                next++;
+            end
+        end
+
+        params[0] = accept_total;
+        params[1] = stimulus_total;
+        params[2] = action_total;
+        params[3] = 400000;
+        params[4] = 1 << NEED_EXPIRED;
+        params[5] = EXPIRY_PATTERNS + 1;
+        params[6] = expiry_clusters;
+        $display("expiry: %0d accepts at L 480 and 470, %0d of them expire", heads, late);
+    endtask
 
     // ========================================================================
     // Clocks
@@ -541,6 +826,78 @@ module nagara_tb;
         return (flags & ~flags_allowed(i)) == 0 && header[13:6] == 0;
     endfunction
 
+    // ------------------------------------------------------------------------
+    // Window rows read after their next write
+    // ------------------------------------------------------------------------
+    // A seed in window row r of accept a lies in the pattern of crossing
+    // a-L-1+r, since masks only remove hits. A seed found only in the
+    // pattern of the crossing 512 later shows a row that was read after the
+    // next pass of the ring had written it. Words that reach past strip 255
+    // may hold a neighbor's seed and are left out.
+    int background_at    [16];
+    int background_value [16];
+    int background_total;
+
+    function automatic void find_backgrounds();
+        background_total = 0;
+        for (int i = 0; i < stimulus_total && background_total < 16; i++) begin
+            if (stimulus[i][39:32] == STIM_BACKGROUND) begin
+                background_at[background_total] = int'(stimulus[i][63:40]);
+                background_value[background_total] = int'(stimulus[i][31:0]);
+                background_total++;
+            end
+        end
+    endfunction
+
+    function automatic int pattern_of(int crossing_number);
+        int low;
+        int high;
+        int pattern;
+        low = 0;
+        high = stimulus_total;
+        while (low < high) begin
+            int middle;
+            middle = (low + high) / 2;
+            if (int'(stimulus[middle][63:40]) < crossing_number) low = middle + 1;
+            else high = middle;
+        end
+        for (int i = low; i < stimulus_total && int'(stimulus[i][63:40]) == crossing_number; i++) begin
+            if (stimulus[i][39:32] == STIM_PATTERN) return int'(stimulus[i][31:0]);
+        end
+        pattern = 0;
+        for (int k = 0; k < background_total && background_at[k] <= crossing_number; k++) begin
+            int count;
+            count = background_value[k] >> 16;
+            pattern = count > 0 ? (background_value[k] & 16'hFFFF) + crossing_number % count : 0;
+        end
+        return pattern;
+    endfunction
+
+    // Window row whose seeds come only from the crossing 512 later, or -1
+    function automatic int overwritten_row(int i, int count, logic [15:0] words [256]);
+        int oldest;
+        oldest = accept_crossing(i) - accept_latency(i) - 1;
+        if (oldest < 0) return -1;
+        for (int k = 0; k < count; k++) begin
+            int first;
+            int last;
+            first = int'(words[k][15:8]);
+            last = first + int'(words[k][7:4]);
+            if (last > 255) continue;
+            for (int row = 0; row < 3; row++) begin
+                logic [255:0] span;
+                logic [255:0] own;
+                logic [255:0] next;
+                if (!words[k][1 + row]) continue;
+                span = ((256'd1 << (last - first + 1)) - 256'd1) << first;
+                own = patterns[pattern_of(oldest + row)][511:256] & span;
+                next = patterns[pattern_of(oldest + row + RING_ROWS)][511:256] & span;
+                if (own == '0 && next != '0) return row;
+            end
+        end
+        return -1;
+    endfunction
+
     function automatic bit weak_ids(int i);
         return accept_has(i, CLASS_L0ID_FREE) && accept_has(i, CLASS_BCID_FREE);
     endfunction
@@ -664,24 +1021,40 @@ module nagara_tb;
             bcid_offset = header[21:14] - 8'(accept_crossing(j));
             bcid_offset_valid = 1;
         end
-        if (flags & ~flags_allowed(j)) begin
-            report_error($sformatf("accept %0d (crossing %0d): flags %b, allowed %b", j, accept_crossing(j),
-                                   flags, flags_allowed(j)));
-        end
-        if (flags_needed(j) != 0 && (flags & flags_needed(j)) == 0) begin
-            report_error($sformatf("accept %0d (crossing %0d): flags %b, one of %b expected", j, accept_crossing(j),
-                                   flags, flags_needed(j)));
+        if (expiry_run) begin
+            if (flags != (head_expires[j] ? 3'b100 : 3'b000)) begin
+                string expected;
+                expected = head_expires[j] ? "flag bit 2 alone" : "a window";
+                report_error($sformatf("accept %0d (crossing %0d, L %0d): head freed %0d crossings later in slot %0d, expected %s, got flags %b",
+                                       j, accept_crossing(j), accept_latency(j), head_free[j] / 3 - accept_crossing(j),
+                                       head_free[j] % 3, expected, flags));
+            end
+        end else begin
+            if (flags & ~flags_allowed(j)) begin
+                report_error($sformatf("accept %0d (crossing %0d): flags %b, allowed %b", j, accept_crossing(j),
+                                       flags, flags_allowed(j)));
+            end
+            if (flags_needed(j) != 0 && (flags & flags_needed(j)) == 0) begin
+                report_error($sformatf("accept %0d (crossing %0d): flags %b, one of %b expected", j,
+                                       accept_crossing(j), flags, flags_needed(j)));
+            end
         end
         if (flags[1] && backlog[j] < 8) begin
             report_error($sformatf("accept %0d: window queue full with %0d accepts waiting", j, backlog[j]));
         end
-        if (flags[2] && crossing - accept_crossing(j) <= RING_ROWS - 1 - accept_latency(j) - 2) begin
+        if (flags[2] && crossing - accept_crossing(j) < expiry_age(accept_latency(j))) begin
             report_error($sformatf("accept %0d: expired after %0d crossings", j, crossing - accept_crossing(j)));
         end
         if (flags != 0 && count != 0) begin
             report_error($sformatf("accept %0d: header-only event (flags %b) with %0d clusters", j, flags, count));
         end
         if (flags == 0) begin
+            int row;
+            row = overwritten_row(j, count, words);
+            assert (row < 0)
+            else report_error($sformatf("accept %0d (crossing %0d): window row of crossing %0d read after crossing %0d overwrote it",
+                                        j, accept_crossing(j), accept_crossing(j) - accept_latency(j) - 1 + row,
+                                        accept_crossing(j) - accept_latency(j) - 1 + row + RING_ROWS));
             if (count != cluster_count(j)) begin
                 report_error($sformatf("accept %0d (crossing %0d): %0d clusters, expected %0d", j, accept_crossing(j),
                                        count, cluster_count(j)));

@@ -28,6 +28,18 @@ package nagara_tb_pkg;
     localparam int RING_ROWS = 512;
 
     // ------------------------------------------------------------------------
+    // Window queue
+    // ------------------------------------------------------------------------
+    localparam int WINDOW_ENTRIES = 8;
+    localparam int WINDOW_CYCLES  = 16;    // start to start: reads over 4 cycles, then the 13-cycle gap
+    localparam int EXPIRY_SLOT    = 1;
+
+    // An entry accepted in crossing a expires in slot 1 of a + 510 - L
+    function automatic int expiry_age(int latency);
+        return RING_ROWS - 2 - latency;
+    endfunction
+
+    // ------------------------------------------------------------------------
     // Case files
     // ------------------------------------------------------------------------
     localparam int MAX_PATTERNS = 4096;
@@ -76,6 +88,8 @@ package nagara_tb_pkg;
     localparam int NEED_RESEND      = 6;
 
     // Register map
-    localparam logic [6:0] REG_RESET_CONTROL = 7'h01;
+    localparam logic [6:0]  REG_RESET_CONTROL = 7'h01;
+    localparam logic [6:0]  REG_LATENCY       = 7'h02;
+    localparam logic [23:0] MISO_IDLE_ZEROS   = 24'hEF_0000;   // MISO bits that are 0 with no read waiting
 
 endpackage
