@@ -13,8 +13,9 @@ hazards. Only faults shown by a failing case are listed. Findings D1 to D13
 came from the first review of the plan, R1 to R6 from a second reading of
 the fixed plan against the same cases, R7 from the review of the design as
 built, after the pointer handshake, the SPI frame guard and the two-chain
-seed carry had changed the plan, and R8 to R12 from the reports of the first
-full pass to sign-off.
+seed carry had changed the plan, R8 to R12 from the reports of the first
+full pass to sign-off, and E1 to E5 from the review of the ECO of release 1.1
+(the SPI frame guard on scan chain 7) and of the exact expiry run.
 
 Each finding is listed in the following table with its failing case, its
 severity, the fix now in the design and the test or run that covers it. Bench
@@ -64,8 +65,8 @@ marked planned are scripts of the flow that do not exist yet.
        read after their rows were overwritten and report another crossing's
        hits under their own L0ID.
      - high
-     - An entry older than 511 - L - 2 crossings at its window start becomes
-       a header-only event with the expired flag.
+     - An entry that would start its window too late becomes a header-only
+       event with the expired flag (the slot-exact limit of E1).
      - ``bursts`` at L = 480 and L = 8, checked against the reference model
    * - D5
      - With the window queue full, header-only events have no storage behind
@@ -265,3 +266,59 @@ marked planned are scripts of the flow that do not exist yet.
      - The registers are gone and the two nibbles are written as zero.
      - ``make checks`` (exchange latency, which expects the zero nibbles),
        bench runs ``edges`` and ``workload``
+   * - E1
+     - At L = 480 with an accept in crossing a and the slices free in slot 2
+       of a+29, the registered expiry term is still low in slot 0 of a+30,
+       so the window starts at c - a = 30, which the specification's rule
+       (511 - L) called expired.
+     - high
+     - The oldest row is read first, in the start crossing, and overwritten
+       in slot 0 of a-L+513, so the exact bound is c - a <= 512 - L. The
+       RTL starts a window up to 510 - L in slot 0 and 509 - L otherwise,
+       two crossings inside it. Nagara-SRC Specification, section 4.4, and
+       the model now state that slot-exact rule. No run read an overwritten
+       row, so the RTL is unchanged.
+     - bench run ``expiry`` (L = 480 and 470), model self-tests
+   * - E2
+     - An entry held past the limit is retired in slot 1 of a+510-L whatever
+       the slices do, so a check keyed on the start crossing has nothing to
+       judge, and an overwrite check round the limit cannot fire, so a limit
+       loosened by two crossings passed every run.
+     - medium
+     - The run keys its check on the crossing and slot at which the head is
+       freed and expects a window or a header-only record with flag bit 2,
+       from three crossings before the limit to 513 - L. An assertion
+       reports any window row delivered from a crossing after its own. Two
+       planted faults: the limit loosened by two crossings (record check)
+       and by four (the assertion).
+     - bench run ``expiry`` and sign-off faults ``expiry_loosened_two`` and
+       ``expiry_loosened_four``
+   * - E3
+     - Every project check read the released top's netlist, DEF, GDS and
+       sign-off folder, so the checks passed without reading the ECO'd top
+       that the hand-off uses, and the scan check's listed exception would
+       match no flop there.
+     - medium
+     - A second set of the checks (``make checks-eco``) reads the ECO'd top's
+       own netlist, DEF, GDS, sign-off folder and patched RTL, and lists no
+       scan exception. The released set stays for release 1.0.
+     - ``make checks-eco`` in ``make signoff``
+   * - E4
+     - Sign-off's equivalence check compares the final netlist with the
+       configuration's synthesis, which clocks the guard by ``spi_csn``
+       alone, and a planted fault that edits the released RTL changes a file
+       that the ECO's bench never reads.
+     - medium
+     - make synthesizes the patched copy for the equivalence proof only. The
+       ECO's configuration names that netlist and a design file listing the
+       patched copy, and its planted faults edit the patched copy.
+     - the ECO's sign-off run (equiv, rtl, faults)
+   * - E5
+     - The plan said that the next rising edge of ``spi_csn`` clears the
+       blocking flag, while the RTL and both SDC files use the falling edge,
+       on which the guard's place in chain 7 depends. The specification's
+       section 7 described the flag in the same wrong terms.
+     - low
+     - Nagara-SRC Specification, sections 7 and 13, give the falling edge
+       and the guard's test mux.
+     - scan shift of chain 7 (65 flops) in ``make checks-eco``

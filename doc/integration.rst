@@ -359,16 +359,22 @@ Chain   Clock    Flops
 4       CCLK     the top's CCLK flops
 5       BCLK     the top's BCLK flops
 6       RCLK     the top's RCLK flops
-7       SCK      the six falling-edge SCK flops of the SPI port at the
-                 head, then the rising-edge SCK flops
+7       SCK      the seven falling-edge flops of the SPI port at the head,
+                 then the rising-edge SCK flops (65 flops in all)
 ======  =======  ============================================================
 
-The falling-edge flops of chain 7 (the MISO register and the five-bit
-falling-edge count) take their bit on the falling SCK edge and hand it to the
-first rising-edge flop half a cycle later, so the chain needs no lock-up
-latch. The SPI frame guard, clocked by ``spi_csn``, is the one flop off the
-chains, as listed in Nagara-SRC Specification, section 13. Its function is
-tested at the pins by the ``spi`` run of the testbench.
+The falling-edge flops of chain 7 (the MISO register, the five-bit
+falling-edge count and the SPI frame guard) take their bit on the falling SCK
+edge and hand it to the first rising-edge flop half a cycle later, so the
+chain needs no lock-up latch. The frame guard is clocked by ``spi_csn`` in
+normal operation and by SCK in test mode, through a test mux ahead of its
+clock inverter. Every flop of the chip is on a chain. In release 1.0 the
+guard was the one flop off the chains, and chain 7 held 64 flops.
+
+Leaving test mode switches the guard's clock from SCK to ``spi_csn``, which
+can clock the guard once, and the guard keeps whatever the shift left in it,
+like every other flop. A pad reset must follow the shift before normal
+operation, and it clears the guard.
 
 The chain lengths follow the final netlists. ``make check-scan-shift`` traces
 every chain of the final netlists, prints its length in flops and shifts a

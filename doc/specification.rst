@@ -495,10 +495,11 @@ the last read request that completed, so a read takes two frames, one to
 request it and one to collect it. The frame layout is given in Nagara-SRC
 Interface, section 7.
 
-A flag set by the pad reset while ``spi_csn`` is low, and cleared when
-``spi_csn`` goes high, blocks the frame that was in progress when the pad reset
-ended. A frame that starts after the reset is taken whole, the first one
-included.
+A frame guard blocks the frame that was in progress when the pad reset ended.
+The pad reset clears it, and the next falling edge of ``spi_csn`` sets it, so a
+frame that starts after the reset is taken whole, the first one included. The
+guard is the one flop clocked by ``spi_csn``. In test mode it is clocked by
+SCK instead (section 13).
 
 
 8  Resets
@@ -899,23 +900,22 @@ are opened by ``test_mode``, which also bypasses the reset synchronizers and
 gates the reset bits off. Until the chains are stitched, ``scan_out`` is driven
 low.
 
-The SPI port has six flops on the falling SCK edge (the MISO register and the
-five-bit falling-edge count). They sit at the head of chain 7, ahead of its
-rising-edge flops. Each takes its bit on the falling edge and the first
-rising-edge flop takes it half a cycle later, so the chain needs no lock-up
-latch. The tester holds ``spi_csn`` low while shifting, because the frame reset
-would otherwise clear these flops.
+The SPI port has seven flops on the falling SCK edge: the MISO register, the
+five-bit falling-edge count and the frame guard. They sit at the head of chain
+7, ahead of its rising-edge flops. Each takes its bit on the falling edge and
+the first rising-edge flop takes it half a cycle later, so the chain needs no
+lock-up latch. The tester holds ``spi_csn`` low while shifting, because the
+frame reset would otherwise clear these flops.
 
-One flop stays off the chains, as the following table lists.
+The frame guard is clocked by the falling edge of ``spi_csn`` in normal
+operation. A test mux ahead of its clock inverter selects SCK while
+``test_mode`` is high, so that the guard shifts on the falling SCK edge with
+the other falling-edge flops. It keeps the pad reset as its reset. Every flop
+of the chip is on a chain, and chain 7 holds 65 flops.
 
-============================  =============  ==========================================
-Flop                          Clock          Reason
-============================  =============  ==========================================
-``u_spi_port.frame_clean``    ``spi_csn``    Its clock is the frame strobe, which no
-                                             chain can share, and its only function,
-                                             refusing a frame cut by the pad reset, is
-                                             tested at the pins by the ``spi`` run.
-============================  =============  ==========================================
+Release 1.0 left the guard off the chains. The change was made in release 1.1
+as an ECO of the routed top, with the RTL change applied as a patch to a copy
+of the released RTL, so the released RTL still describes release 1.0.
 
 A scan shift simulation flushes every chain, and a short four-state simulation
 shows that no control output is unknown after reset.
