@@ -381,7 +381,11 @@ signoff-quick-nagara_slice:
 signoff-quick-nagara_top:
 	$(SIGNOFF) run signoff/nagara_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/nagara_top
 
-.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
+# The ECO's patch must apply to the RTL, and its copy pass the bench.
+signoff-quick-nagara_top_eco: $(ECO_DIR)/design.json
+	$(SIGNOFF) run signoff/nagara_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/nagara_top_eco
+
+.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_top_eco
 
 # The whole sign-off: both levels rebuilt to GDS, each judged by a whole run,
 # then the project's own checks. Every part runs, and the target fails at the
@@ -432,7 +436,7 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 # Every step runs, so that one failure hides no other, and the run fails at the
 # end if any step failed.
-CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
+CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_top_eco \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest checks-selftest handoff-selftest pad-table-selftest
 
