@@ -113,6 +113,7 @@ module nagara_tb;
     bit          finished;
     int          verbose;
     bit          expiry_run;
+    bit          sweep_run;
 
     bit          may_drop   [MAX_ACCEPTS];
     bit          may_repeat [MAX_ACCEPTS];
@@ -224,8 +225,11 @@ module nagara_tb;
         if (!$value$plusargs("cases=%s", folder)) begin
             folder = "tests/cases";
         end
-        expiry_run = test_name == "expiry";
-        if (expiry_run) begin
+        sweep_run = test_name == "expiry_sweep";
+        expiry_run = test_name == "expiry" || sweep_run;
+        if (sweep_run) begin
+            build_sweep_case();
+        end else if (expiry_run) begin
             build_expiry_case();
         end else begin
             folder = {folder, "/", test_name, "/"};
@@ -278,7 +282,7 @@ module nagara_tb;
     localparam int EXPIRY_PATTERNS = 83;
     localparam int EXPIRY_ECR      = 8;
     localparam int EXPIRY_BCR      = 14;
-    localparam int EXPIRY_SPAN     = 4096;
+    localparam int EXPIRY_SPAN     = 8192;
 
     int     expiry_clusters;
     bit     expiry_hit   [EXPIRY_SPAN];
@@ -379,12 +383,10 @@ module nagara_tb;
         for (int i = first; i < last; i++) begin
             int          accept;
             int          waiting;
-            int          count;
             longint      push;
             longint      valid;
             longint      start;
             longint      expiry;
-            logic [15:0] words [3];
             accept = accept_crossing(i);
             push = cycle_of(accept + 2, 2);
             waiting = 0;
@@ -409,35 +411,42 @@ module nagara_tb;
                 accepts[i][80 + CLASS_WINDOW_OK] = 1'b1;
             end
             previous_pop = head_pop[i];
-
-            // One word per row with a hit, in strip order
-            count = 0;
-            for (int row = 0; row < 3; row++) begin
-                int crossing_number;
-                crossing_number = accept - latency - 1 + row;
-                if (expiry_hit[crossing_number]) begin
-                    words[count] = {8'(expiry_strip(crossing_number)), 4'd0, 3'(1 << row), 1'b0};
-                    count++;
-                end
-            end
-            for (int pass = 0; pass + 1 < count; pass++) begin
-                for (int k = 0; k + 1 < count - pass; k++) begin
-                    if (words[k] > words[k + 1]) begin
-                        {words[k], words[k + 1]} = {words[k + 1], words[k]};
-                    end
-                end
-            end
-            accepts[i][79:64] = 16'(expiry_clusters);
-            accepts[i][63:56] = 8'(count);
-            for (int k = 0; k < count; k++) begin
-                clusters[expiry_clusters] = words[k];
-                expiry_clusters++;
-            end
+            add_expiry_words(i, latency);
             if (verbose > 0) begin
                 $display("expiry: accept %0d crossing %0d L %0d head freed %0d crossings later in slot %0d, %0s",
                          i, accept, latency, head_free[i] / 3 - accept, head_free[i] % 3,
                          head_expires[i] ? "expires" : "window");
             end
+        end
+    endtask
+
+    // One word per row with a hit, in strip order
+    task automatic add_expiry_words(input int i, input int latency);
+        int          accept;
+        int          count;
+        logic [15:0] words [3];
+        accept = accept_crossing(i);
+        count = 0;
+        for (int row = 0; row < 3; row++) begin
+            int crossing_number;
+            crossing_number = accept - latency - 1 + row;
+            if (expiry_hit[crossing_number]) begin
+                words[count] = {8'(expiry_strip(crossing_number)), 4'd0, 3'(1 << row), 1'b0};
+                count++;
+            end
+        end
+        for (int pass = 0; pass + 1 < count; pass++) begin
+            for (int k = 0; k + 1 < count - pass; k++) begin
+                if (words[k] > words[k + 1]) begin
+                    {words[k], words[k + 1]} = {words[k + 1], words[k]};
+                end
+            end
+        end
+        accepts[i][79:64] = 16'(expiry_clusters);
+        accepts[i][63:56] = 8'(count);
+        for (int k = 0; k < count; k++) begin
+            clusters[expiry_clusters] = words[k];
+            expiry_clusters++;
         end
     endtask
 
@@ -450,21 +459,11 @@ module nagara_tb;
         int write_at;
         int heads;
         int late;
-        int next;
         int slots [3];
         slots = '{1, 2, 0};
-        expiry_clusters = 0;
-        stimulus_total = 0;
-        action_total = 0;
-        accept_total = 0;
         heads = 0;
         late = 0;
-        for (int t = 0; t < EXPIRY_SPAN; t++) expiry_hit[t] = 1'b0;
-        for (int k = 0; k < EXPIRY_PATTERNS; k++) begin
-            patterns[k + 1][256 + 4 + 3 * k] = 1'b1;
-            patterns[k + 1][4 + 3 * k] = 1'b1;
-        end
-        add_action(NO_CROSSING, ACT_PAD_RESET, 100000, 0, 0);
+        start_expiry_case();
 
         // One segment per latency
         first = EXPIRY_FIRST;
@@ -511,8 +510,27 @@ module nagara_tb;
             first = write_at + 90;
         end
         add_action(write_at, ACT_END, 0, 0, 0);
+        finish_expiry_case(400000);
+        $display("expiry: %0d accepts at L 480 and 470, %0d of them expire", heads, late);
+    endtask
 
-        // Stimulus in crossing order
+    // Seeded patterns and the pad reset
+    task automatic start_expiry_case();
+        expiry_clusters = 0;
+        stimulus_total = 0;
+        action_total = 0;
+        accept_total = 0;
+        for (int t = 0; t < EXPIRY_SPAN; t++) expiry_hit[t] = 1'b0;
+        for (int k = 0; k < EXPIRY_PATTERNS; k++) begin
+            patterns[k + 1][256 + 4 + 3 * k] = 1'b1;
+            patterns[k + 1][4 + 3 * k] = 1'b1;
+        end
+        add_action(NO_CROSSING, ACT_PAD_RESET, 100000, 0, 0);
+    endtask
+
+    // Stimulus in crossing order, and the run parameters
+    task automatic finish_expiry_case(input int watchdog_ns);
+        int next;
         add_stimulus(0, STIM_EDGE, 0);
         add_stimulus(EXPIRY_ECR, STIM_COMMAND, 3'b010);
         add_stimulus(9, STIM_EDGE, 1);
@@ -529,11 +547,162 @@ module nagara_tb;
         params[0] = accept_total;
         params[1] = stimulus_total;
         params[2] = action_total;
-        params[3] = 400000;
+        params[3] = watchdog_ns;
         params[4] = 1 << NEED_EXPIRED;
         params[5] = EXPIRY_PATTERNS + 1;
         params[6] = expiry_clusters;
-        $display("expiry: %0d accepts at L 480 and 470, %0d of them expire", heads, late);
+    endtask
+
+    // ========================================================================
+    // Expiry sweep
+    // ========================================================================
+    // This run needs a wrapper bench that holds every window start while
+    // hold_queue is set and reports each head leaving the window queue through
+    // queue_pop. Lifting the hold in one chosen cycle frees the head there, in
+    // any slot and at any latency. Each age from four crossings before the
+    // last start up to 513 - L is swept in every slot. An accept that must
+    // expire ends a chain of windows, because lifting the hold after its
+    // expiry would free the next head instead. Every accept has seeded hits
+    // in its rows and in the rows 512 crossings later, as in the expiry run.
+    localparam int SWEEP_FIRST   = 100;
+    localparam int SWEEP_SPACING = 40;
+    localparam int SWEEP_TARGETS = 24;
+
+    logic hold_queue = 1'b0;
+    int   sweep_pops;
+
+    function automatic bit expires_at(int latency, int age, int slot);
+        longint start;
+        start = slot == 2 ? cycle_of(age + 1, 0) : cycle_of(age, slot);
+        return start >= cycle_of(expiry_age(latency), EXPIRY_SLOT);
+    endfunction
+
+    // Accept whose head is freed at the given age and slot, at least
+    // SWEEP_SPACING cycles after the head before it
+    task automatic add_sweep_accept(inout int at, inout longint previous, input int latency, input int age,
+                                    input int slot);
+        int i;
+        while (cycle_of(at + age, slot) < previous + SWEEP_SPACING) at++;
+        if (at + RING_ROWS + 2 >= EXPIRY_SPAN) begin
+            report_error($sformatf("expiry sweep: accept in crossing %0d lies past the run", at));
+            return;
+        end
+        i = accept_total;
+        add_expiry_accept(at, latency);
+        head_free[i] = cycle_of(at + age, slot);
+        head_expires[i] = expires_at(latency, age, slot);
+        if (head_expires[i]) begin
+            head_pop[i] = cycle_of(at + expiry_age(latency), EXPIRY_SLOT);
+            accepts[i][94:92] = 3'b100;
+            accepts[i][90:88] = 3'b100;
+        end else begin
+            head_pop[i] = slot == 2 ? cycle_of(at + age + 1, 0) : head_free[i];
+            accepts[i][80 + CLASS_WINDOW_OK] = 1'b1;
+        end
+        for (int row = 0; row < 3; row++) begin
+            expiry_hit[at - latency - 1 + row] = 1'b1;
+            expiry_hit[at - latency - 1 + row + RING_ROWS] = 1'b1;
+        end
+        if (verbose > 0) begin
+            $display("expiry sweep: accept %0d crossing %0d L %0d head freed %0d crossings later in slot %0d, %0s",
+                     i, at, latency, age, slot, head_expires[i] ? "expires" : "window");
+        end
+        previous = head_free[i];
+        at++;
+    endtask
+
+    task automatic build_sweep_case();
+        int     latency;
+        int     at;
+        int     windows;
+        int     lates;
+        int     window_age  [SWEEP_TARGETS];
+        int     window_slot [SWEEP_TARGETS];
+        int     late_age    [SWEEP_TARGETS];
+        int     late_slot   [SWEEP_TARGETS];
+        longint previous;
+        if (!$value$plusargs("latency=%d", latency)) latency = 0;
+        if (latency < 8 || latency > 480) begin
+            $display("BENCH FAIL: the expiry sweep needs +latency=N with N from 8 to 480");
+            $finish;
+        end
+        start_expiry_case();
+        add_latency_write(20, latency);
+
+        // Free points that start a window and free points past the expiry
+        windows = 0;
+        lates = 0;
+        for (int age = expiry_age(latency) - 4; age <= RING_ROWS + 1 - latency; age++) begin
+            for (int slot = 0; slot < 3; slot++) begin
+                if (expires_at(latency, age, slot)) begin
+                    late_age[lates] = age;
+                    late_slot[lates] = slot;
+                    lates++;
+                end else begin
+                    window_age[windows] = age;
+                    window_slot[windows] = slot;
+                    windows++;
+                end
+            end
+        end
+
+        // Chains of windows, each ended by an accept that expires
+        at = SWEEP_FIRST + latency;
+        previous = -SWEEP_SPACING;
+        for (int chain = 0; chain < lates; chain++) begin
+            for (int k = chain; k < windows; k += lates) begin
+                add_sweep_accept(at, previous, latency, window_age[k], window_slot[k]);
+            end
+            add_sweep_accept(at, previous, latency, late_age[chain], late_slot[chain]);
+            at = int'(previous / 3) + 4;
+        end
+        for (int i = 0; i < accept_total; i++) begin
+            add_expiry_words(i, latency);
+        end
+        add_action(int'(previous / 3) + 20, ACT_END, 0, 0, 0);
+        finish_expiry_case((int'(previous / 3) + 400) * BCLK_PS / 1000);
+        $display("expiry sweep: %0d accepts at L %0d, %0d of them expire", accept_total, latency, lates);
+    endtask
+
+    // The hold is lifted in the cycle before the free cycle, so that the
+    // registered all-free term rises at its start. It is set again two cycles
+    // after it, once a window started there is under way.
+    initial begin
+        sweep_pops = 0;
+        wait (loaded);
+        if (sweep_run) begin
+            hold_queue = 1'b1;
+            for (int i = 0; i < accept_total && !finished; i++) begin
+                if (cclk_cycles > head_free[i]) begin
+                    report_error($sformatf("expiry sweep: hold of accept %0d lifted late", i));
+                end
+                wait (cclk_cycles >= head_free[i]);
+                @(negedge cclk);
+                hold_queue = 1'b0;
+                wait (cclk_cycles >= head_free[i] + 3);
+                @(negedge cclk);
+                hold_queue = 1'b1;
+            end
+        end
+    end
+
+    // Each head that leaves the window queue, in the cycle it leaves
+    task automatic queue_pop(input bit started);
+        longint cycle;
+        int     i;
+        cycle = cclk_cycles - 1;
+        i = sweep_pops;
+        sweep_pops++;
+        if (!sweep_run) begin
+            return;
+        end
+        if (i >= accept_total) begin
+            report_error("expiry sweep: a head leaves the window queue with no accept waiting");
+        end else if (started == head_expires[i] || cycle != head_pop[i]) begin
+            report_error($sformatf("accept %0d (crossing %0d, L %0d): %0s in crossing %0d slot %0d, expected %0s in crossing %0d slot %0d",
+                                   i, accept_crossing(i), accept_latency(i), started ? "window" : "expiry", cycle / 3,
+                                   cycle % 3, head_expires[i] ? "expiry" : "window", head_pop[i] / 3, head_pop[i] % 3));
+        end
     endtask
 
     // ========================================================================
@@ -1455,6 +1624,10 @@ module nagara_tb;
         if (params[4][NEED_NOT_WRITTEN] && flag_seen[0] == 0) report_error("no event had rows not written");
         if (params[4][NEED_DROP] && dropped == 0) report_error("no event was dropped by a reset");
         if (params[4][NEED_RESEND] && cut + repeats == 0) report_error("no read-side reset cut or repeated an event");
+        if (sweep_run && sweep_pops != accept_total) begin
+            report_error($sformatf("expiry sweep: %0d of %0d heads seen leaving the window queue", sweep_pops,
+                                   accept_total));
+        end
     endtask
 
 endmodule
