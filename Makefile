@@ -438,7 +438,8 @@ include flow/handoff.mk
 # end if any step failed.
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_top_eco \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
-            check-floorplan check-floorplan-selftest checks-selftest handoff-selftest pad-table-selftest
+            check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
+            pad-table-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

@@ -278,7 +278,8 @@ marked planned are scripts of the flow that do not exist yet.
        two crossings inside it. Nagara-SRC Specification, section 4.4, and
        the model now state that slot-exact rule. No run read an overwritten
        row, so the RTL is unchanged.
-     - bench run ``expiry`` (L = 480 and 470), model self-tests
+     - bench run ``expiry`` (L = 480 and 470), ``make checks`` (expiry
+       sweep at L = 8 and 200), model self-tests
    * - E2
      - An entry held past the limit is retired in slot 1 of a+510-L whatever
        the slices do, so a check keyed on the start crossing has nothing to
@@ -290,9 +291,14 @@ marked planned are scripts of the flow that do not exist yet.
        from three crossings before the limit to 513 - L. An assertion
        reports any window row delivered from a crossing after its own. Two
        planted faults: the limit loosened by two crossings (record check)
-       and by four (the assertion).
+       and by four (the assertion). At L = 8 and 200 the slices must hold
+       the queue for about 500 crossings, which the pins cannot time to the
+       slot, so a wrapper of the testbench holds the sequencer's all-free
+       term from inside the chip. Sign-off's benches may not reach inside
+       the chip, so that sweep is a project check.
      - bench run ``expiry`` and sign-off faults ``expiry_loosened_two`` and
-       ``expiry_loosened_four``
+       ``expiry_loosened_four``; the expiry sweep in ``make checks`` and CI,
+       whose self-test plants the two-crossing fault
    * - E3
      - Every project check read the released top's netlist, DEF, GDS and
        sign-off folder, so the checks passed without reading the ECO'd top

@@ -6,7 +6,8 @@ CHECKS_DIR     = $(BUILD)/checks
 CHECKS_MAKE    = $(MAKE) --no-print-directory
 CHECK_CASES   := tests/cases/checks
 CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exchange-latency \
-                 check-tm2-spacing check-clock-slew check-scan-shift check-four-state check-ir-split
+                 check-tm2-spacing check-clock-slew check-scan-shift check-four-state check-ir-split \
+                 check-expiry-sweep
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -146,6 +147,16 @@ check-exchange-latency:
 	$(PYTHON) scripts/checks/exchange_latency.py --design $(CHECK_DESIGN) --build $(CHECKS_DIR)/exchange_latency \
 	    --liberty $(CELL_LIB_SLOW) --threads $(THREADS) $(addprefix --replace ,$(CHECK_LATENCY_REPLACE))
 
+# The testbench's expiry sweep at L = 8 and L = 200, in the RTL, through a
+# wrapper that holds the window queue from inside the chip
+CHECK_SWEEP_LATENCIES = 8 200
+CHECK_SWEEP_REPLACE   =
+
+check-expiry-sweep:
+	$(PYTHON) scripts/checks/expiry_sweep.py --design $(CHECK_DESIGN) --bench tb/expiry_sweep_tb.sv \
+	    --build $(CHECKS_DIR)/expiry_sweep --liberty $(CELL_LIB_SLOW) --threads $(THREADS) \
+	    $(addprefix --latency ,$(CHECK_SWEEP_LATENCIES)) $(addprefix --replace ,$(CHECK_SWEEP_REPLACE))
+
 # Scan shift through every chain of both final netlists
 CHECK_SCAN_HOLDS = test_mode=1 scan_en=1 rst_n=1
 # The SPI frame guard, clocked by spi_csn, is the one flop that the
@@ -278,6 +289,11 @@ checks-selftest:
 	$(call expect_failure,four_state,$(CHECK_CASES)/four_state/expected.txt,\
 	    check-four-state CHECK_FOUR_STATE_FILES="$(FOUR_STATE_CASE_FILES)" \
 	    CHECK_FOUR_STATE_DEFINES=-DCHECK_PORTS_ONLY CHECKS_DIR=$(SELFTEST_DIR)/run)
+	mkdir -p $(SELFTEST_DIR)/expiry_case
+	perl -0pe 's/9\x27d509 - latency;/9\x27d511 - latency;/ or die "expiry limit not found\n"' \
+	    rtl/top/ring_sequencer.sv > $(SELFTEST_DIR)/expiry_case/ring_sequencer.sv
+	$(call expect_failure,expiry_sweep,$(CHECK_CASES)/expiry_sweep/expected.txt,\
+	    check-expiry-sweep CHECK_SWEEP_REPLACE=$(SELFTEST_DIR)/expiry_case/ring_sequencer.sv CHECKS_DIR=$(SELFTEST_DIR)/run)
 	$(call expect_failure,ir_split,$(CHECK_CASES)/ir_split/expected.txt,\
 	    check-ir-split CHECK_TOP_REPORT=$(CHECK_CASES)/ir_split/top_report.json \
 	    CHECK_SLICE_REPORT=$(CHECK_CASES)/ir_split/slice_report.json)

@@ -223,15 +223,6 @@ reason = "the pad reset releases each of cclk, bclk and rclk through its own syn
 [sim]
 models = ["tb/models/sg13g2_IOPadAnalog.sv"]
 
-# At L = 8 and L = 200 an entry reaches its expiry limit only while the slices
-# are held busy, which the pins cannot time to the slot. This bench holds the
-# sequencer's all-free term from inside the chip.
-[[extra_bench]]
-top       = "expiry_sweep_tb"
-files     = ["tb/nagara_tb_pkg.sv", "tb/nagara_tb.sv", "tb/expiry_sweep_tb.sv"]
-plusargs  = ["+test=expiry_sweep +latency=8", "+test=expiry_sweep +latency=200"]
-timescale = "1ns/1ps"
-
 # ------------------------------------------------------------------------------
 # Planted faults
 # ------------------------------------------------------------------------------
