@@ -132,8 +132,11 @@ check-tm2-spacing:
 	$(PYTHON) scripts/checks/tm2_spacing.py $(CHECK_TM2_SOURCE)
 
 # Static drop of the top and the slice against their shares
+CHECK_TOP_NAME = nagara_top
+
 check-ir-split:
-	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT)
+	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT) \
+	    --top-name $(CHECK_TOP_NAME)
 
 # ------------------------------------------------------------------------------
 # Simulations
@@ -223,7 +226,7 @@ checks:
 # scan shift lists no exception.
 CHECK_ECO_SETTINGS = CHECKS_DIR=$(BUILD)/checks_eco CHECK_DESIGN=$(ECO_DIR)/design.json \
     CHECK_TOP_NETLIST=$(ECO_DIR)/6_final.v CHECK_TOP_DEF=$(ECO_DIR)/final.def CHECK_TOP_GDS=$(ECO_DIR)/final.gds \
-    CHECK_TOP_REPORT=$(BUILD)/signoff/$(ECO)/report.json CHECK_UNSCANNED= \
+    CHECK_TOP_REPORT=$(BUILD)/signoff/$(ECO)/report.json CHECK_TOP_NAME=$(ECO) CHECK_UNSCANNED= \
     $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(call check_spef,$(ECO),$(corner)))
 
 checks-eco:
