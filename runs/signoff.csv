@@ -30,3 +30,19 @@ nagara_top,setup_slack_ns,0.501298
 nagara_top,synth_cells,6208
 nagara_top,timed_endpoints,11545
 nagara_top,wire_length_um,1.21973e+06
+nagara_top_eco,bench_cycles,26311
+nagara_top_eco,bench_events_delivered,210
+nagara_top_eco,bench_events_lost,0
+nagara_top_eco,cell_area_um2,183576
+nagara_top_eco,core_area_um2,7.10748e+06
+nagara_top_eco,die_area_um2,1.18317e+07
+nagara_top_eco,excepted_endpoints,3617
+nagara_top_eco,exceptions,26
+nagara_top_eco,hold_slack_ns,0.102233
+nagara_top_eco,max_delays_ns,101.632
+nagara_top_eco,period_ns,8.316
+nagara_top_eco,power_mw,165.481
+nagara_top_eco,setup_slack_ns,0.501298
+nagara_top_eco,synth_cells,6211
+nagara_top_eco,timed_endpoints,11547
+nagara_top_eco,wire_length_um,1.22024e+06
