@@ -24,6 +24,9 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 006    both         testbench     .           .          .          .         .      .
 007    slice        sign-off      0           0          +0.059     826       0      337,315
 007    top          sign-off      0           0          +0.102     0         0      183,536
+008    slice        sign-off      0           0          +0.059     826       0      337,315
+008    top          sign-off      0           0          +0.102     0         0      183,536
+008    top, ECO     sign-off      0           0          +0.102     .         0      183,576
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4).
@@ -35,4 +38,8 @@ own standard cells, without the slices and SRAMs. Run 007 is the closure at
 the 201-row outline, both levels rebuilt and signed off by one ``make
 signoff``. Its slice overflow is the global router's count against the
 capacity that the layer adjustments leave; every edge over it still had free
-tracks, and detailed routing ended with no violation.
+tracks, and detailed routing ended with no violation. Run 008 is release
+1.1: the same two levels rebuilt by one ``make signoff``, and the ECO of the
+routed top that puts the SPI frame guard on chain 7; the ECO rerouted only
+the nets that it touched, and its incremental global route reports no
+overflow figure.
