@@ -39,7 +39,7 @@ change only documents, pictures and the run table.
 | Release | Commit | Layouts and sign-off |
 |---|---|---|
 | 1.0 | a5748a4 | built from 419da1a (run 007) |
-| 1.1 | the commit that carries this README | built from bac808e (run 008); the chip is the ECO'd top |
+| 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top |
 
 `signoff/pending` holds one row, which applies only to CI's early check of the
 synthesized top: there the scan outputs are tied low, so the false path to
