@@ -24,9 +24,9 @@ ifneq ($(firstword $(MAKEFILE_LIST)),flow/handoff.mk)
 nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/nagara_slice_typ.lib \
                        $(IO_LIB)_typ_1p2V_3p3V_25C.lib
 
-# The chip's views come from the top of release 1.1, after its ECO.
+# Each level's views come from its own signed-off layout.
 HANDOFF_SOURCE_nagara_slice := nagara_slice
-HANDOFF_SOURCE_nagara_top   := $(ECO)
+HANDOFF_SOURCE_nagara_top   := nagara_top
 
 handoff_libs = $(strip $(call level_libs_$(2),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
 

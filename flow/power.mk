@@ -64,12 +64,6 @@ power:
 	$(PYTHON) scripts/power/power_table.py $(foreach corner,$(POWER_CORNERS),--corner $(call power_corner,$(corner))) \
 	    $(addprefix --run-log ,$(POWER_RUN_LOGS)) --json $(POWER_DIR)/power.json --rst $(POWER_DIR)/power.rst
 
-# The same tables for the ECO'd top of release 1.1, from its own sign-off run
-power-eco:
-	$(MAKE) --no-print-directory power $(CHECK_ECO_SETTINGS) POWER_DIR=$(BUILD)/power_eco \
-	    POWER_TOP_ACTIVITY=$(BUILD)/signoff/$(ECO)/activity/activity.tcl \
-	    POWER_RUN_LOGS="$(BUILD)/signoff/$(ECO)/activity/run.log $(BUILD)/signoff/nagara_slice/activity/run.log"
-
 # ------------------------------------------------------------------------------
 # Pad tables
 # ------------------------------------------------------------------------------
@@ -84,13 +78,6 @@ pad-table:
 	$(PAD_TABLE) --def $(CHECK_TOP_DEF) --power $(POWER_DIR)/power.json --source "$(PAD_TABLE_SOURCE)" \
 	    --output doc/pads.rst
 
-# The chip of release 1.1 is the ECO'd top, which the hand-off gives.
-pad-table-eco:
-	$(MAKE) --no-print-directory pad-table $(CHECK_ECO_SETTINGS) POWER_DIR=$(BUILD)/power_eco \
-	    PAD_TABLE_SOURCE="the ECO'd layout of release 1.1 built from commit $(shell git rev-parse --short HEAD)"
-
-.PHONY: pad-table-eco
-
 # The script must refuse a DEF that it cannot read whole, and name the fault.
 PAD_TABLE_CASE = tests/cases/pad_table_bad
 
@@ -103,4 +90,4 @@ pad-table-selftest:
 	done < $(PAD_TABLE_CASE)/expected.txt
 	@echo "pad table selftest: the bad DEF was refused"
 
-.PHONY: power power-eco pad-table pad-table-selftest
+.PHONY: power pad-table pad-table-selftest

@@ -45,10 +45,11 @@ proc pad_centre_x {port} {
 # Clock domains
 # ------------------------------------------------------------------------------
 # A flop belongs to the chain of the clock pad that its clock pin reaches
-# through buffers and inverters. Flops on the falling edge of a chain's clock
-# go at the head of that chain: each takes its bit on the falling edge and
-# hands it to the rising-edge flops half a cycle later, so the chain needs no
-# lock-up latch. spi_csn clocks no chain, so the SPI frame guard stays off.
+# in test mode, through buffers, inverters and test muxes. A test mux passes
+# its test input, A1, since test_mode selects it while the chains shift.
+# Flops on the falling edge of a chain's clock go at the head of that chain:
+# each takes its bit on the falling edge and hands it to the rising-edge flops
+# half a cycle later, so the chain needs no lock-up latch.
 proc clock_source_of {inst} {
     set net [[iterm_of $inst CLK] getNet]
     set inversions 0
@@ -66,12 +67,15 @@ proc clock_source_of {inst} {
             }
             return ""
         }
+        set input A
         if {[string match sg13g2_inv_* $master]} {
             incr inversions
+        } elseif {[string match sg13g2_mux2_* $master]} {
+            set input A1
         } elseif {![string match sg13g2_buf_* $master]} {
             return ""
         }
-        set net [[iterm_of $cell A] getNet]
+        set net [[iterm_of $cell $input] getNet]
     }
     return ""
 }
@@ -98,15 +102,10 @@ proc swap_scan_flops {} {
     set block [ord::get_db_block]
     set scan_enable [core_net scan_en]
     set swapped 0
-    set kept 0
     foreach inst [$block getInsts] {
         set plain [[$inst getMaster] getName]
         if {![dict exists $::scan_swap $plain]} { continue }
-        if {[chain_of_flop $inst] eq ""} {
-            puts "Scan: [$inst getName] stays out of the chains"
-            incr kept
-            continue
-        }
+        if {[chain_of_flop $inst] eq ""} { flow_error "scan: [$inst getName] has no chain clock" }
         set master [$db findMaster [dict get $::scan_swap $plain]]
         set name [$inst getName]
         set connections {}
@@ -124,9 +123,8 @@ proc swap_scan_flops {} {
         [iterm_of $scan SCE] connect $scan_enable
         incr swapped
     }
-    puts "Scan: $swapped flops swapped to scan flops, $kept left plain"
+    puts "Scan: $swapped flops swapped to scan flops"
     record_figure scan_flops $swapped
-    record_figure plain_flops $kept
 }
 
 # ------------------------------------------------------------------------------

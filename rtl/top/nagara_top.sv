@@ -585,6 +585,7 @@ module nagara_top (
     // so a synchronizer there could not release.
     spi_port u_spi_port (
         .rst_n           (rst_n_p2c),
+        .test_mode       (test_mode_p2c),
         .spi_sck         (spi_sck_p2c),
         .spi_csn         (spi_csn_p2c),
         .spi_mosi        (spi_mosi_p2c),

@@ -3,6 +3,7 @@
 // ============================================================================
 module spi_port (
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        spi_sck,
     input  logic        spi_csn,
     input  logic        spi_mosi,
@@ -31,9 +32,19 @@ module spi_port (
     // Cleared by the pad reset and set by the next falling edge of spi_csn,
     // so the frame that was open when the pad reset ended is never taken and
     // the first frame after it is. This is the one flop clocked by spi_csn.
+    // In test mode it takes spi_sck instead and shifts on its falling edge,
+    // among the falling-edge flops at the head of scan chain 7.
+    logic frame_clock;
     logic frame_clean;
 
-    always_ff @(negedge spi_csn or negedge rst_n) begin
+    test_mux u_frame_clock_mux (
+        .test_mode  (test_mode),
+        .functional (spi_csn),
+        .test       (spi_sck),
+        .out        (frame_clock)
+    );
+
+    always_ff @(negedge frame_clock or negedge rst_n) begin
         if (!rst_n) begin
             frame_clean <= 1'b0;
         end else begin
