@@ -95,15 +95,6 @@ nagara_top_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLATFORM
 nagara_top_LIBRARY_FILES := $(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v
 nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
 
-# The ECO of release 1.1 is made on the top's routed database. Its patched
-# RTL copy is synthesized only for the equivalence proof, with the top's
-# views and settings.
-ECO                     := nagara_top_eco
-ECO_DIR                 := $(BUILD)/$(ECO)
-nagara_top_eco_DESIGN   := $(ECO_DIR)/design.json
-$(foreach setting,MACROS BLACKBOXES LIBS_SLOW LIBS_FAST LEFS GDS LIBRARY_FILES DONT_USE,\
-  $(eval nagara_top_eco_$(setting) = $$(nagara_top_$(setting))))
-nagara_top_eco_SYNTH_LIBS = $(nagara_top_SYNTH_LIBS)
 
 # Views of each level for the layout
 level_lefs      = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(call sram_lef,$(macro))) $($(1)_LEFS)
@@ -130,7 +121,7 @@ cts_PREVIOUS       := place
 route_PREVIOUS     := cts
 finish_PREVIOUS    := route
 
-FLOW_LIBRARY := flow/lib/common.tcl flow/lib/run_stage.tcl
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/run_stage.tcl flow/lib/spares.tcl
 
 .PHONY: FORCE help
 FORCE:
@@ -181,7 +172,7 @@ $(BUILD)/$(1)/1_synth.v: export SYNTH_STAGES     = $(BUILD)/$(1)/synth_stages
 $(BUILD)/$(1)/1_synth.v: export SYNTH_REPORTS    = $(BUILD)/$(1)/reports/synth
 endef
 
-$(foreach level,$(LEVELS) $(ECO),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # The slice's abstract closes every layer over the whole block and a little
 # beyond, its own pins included, so that no wire of the top could reach a pin
@@ -294,48 +285,6 @@ nagara_slice-views: $(addprefix $(BUILD)/nagara_slice/views/nagara_slice,_slow.l
 .PHONY: nagara_slice-views
 
 # ------------------------------------------------------------------------------
-# ECO of the top, release 1.1
-# ------------------------------------------------------------------------------
-# The released RTL and flow scripts stay as they are. The ECO's RTL change is
-# a patch that is applied to a copy, and its layout is made by a script on the
-# top's routed database.
-ECO_PATCHES   := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(sort $(shell find rtl -type f))
-ECO_SOURCES   := $(FLOW_LIBRARY) flow/nagara_top/setup.tcl flow/nagara_top/scan.tcl flow/nagara_top/eco.tcl
-
-$(ECO_DIR)/stamps/rtl.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_RTL_FILES) $(ECO_PATCHES) design.json scripts/eco_design.py
-
-$(ECO_DIR)/design.json: $(ECO_DIR)/stamps/rtl.sha
-	rm -rf $(ECO_DIR)/rtl
-	cp -r rtl $(ECO_DIR)/rtl
-	for patch in $(ECO_PATCHES); do patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < $$patch; done
-	$(PYTHON) scripts/eco_design.py design.json $(ECO_DIR) > $@
-
-$(ECO_DIR)/stamps/synth.sha: $(ECO_DIR)/design.json $(nagara_top_LIBRARY_FILES)
-
-$(ECO_DIR)/stamps/eco.sha: FORCE $(nagara_top_LIBS_SLOW) $(nagara_top_LIBS_FAST) $(nagara_top_LEFS)
-	@$(PYTHON) scripts/stamp.py $@ $(ECO_SOURCES) $(nagara_top_SDC) \
-	    $(nagara_top_LIBS_SLOW) $(nagara_top_LIBS_FAST) $(nagara_top_LEFS) \
-	    --setting "lefs=$(call level_lefs,nagara_top)" \
-	    --setting "libs=$(call level_libs_slow,nagara_top) $(call level_libs_fast,nagara_top)" \
-	    --setting "router=$(ROUTER_RUN)"
-
-$(ECO_DIR)/6_final.odb: $(BUILD)/nagara_top/6_final.odb $(ECO_DIR)/stamps/eco.sha
-	mkdir -p $(ECO_DIR)/logs
-	LEVEL=nagara_top BUILD_DIR=$(ECO_DIR) START_DB=$< TOP=nagara_top SDC_FILES="$(nagara_top_SDC)" \
-	RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) LEF_FILES="$(call level_lefs,nagara_top)" \
-	LIB_FILES_SLOW="$(call level_libs_slow,nagara_top)" LIB_FILES_FAST="$(call level_libs_fast,nagara_top)" \
-	$(ROUTER_RUN) flow/nagara_top/eco.tcl 2>&1 | tee $(ECO_DIR)/logs/eco.log
-
-$(ECO_DIR)/6_final.gds: export EMPTY_CELLS = nagara_afe
-$(ECO_DIR)/6_final.gds: $(BUILD)/nagara_slice/final.gds
-
-nagara_top_eco-finish: $(ECO_DIR)/final.def $(ECO_DIR)/final.gds $(ECO_DIR)/6_final.png $(ECO_DIR)/1_synth.v
-
-.PHONY: nagara_top_eco-finish
-
-# ------------------------------------------------------------------------------
 # Front-end views
 # ------------------------------------------------------------------------------
 # The committed LEF and Liberty of the front end are written again here, and
@@ -381,16 +330,12 @@ signoff-quick-nagara_slice:
 signoff-quick-nagara_top:
 	$(SIGNOFF) run signoff/nagara_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/nagara_top
 
-# The ECO's patch must apply to the RTL, and its copy pass the bench.
-signoff-quick-nagara_top_eco: $(ECO_DIR)/design.json
-	$(SIGNOFF) run signoff/nagara_top_eco.toml --only lock,design,bench --out $(BUILD)/signoff-ci/nagara_top_eco
-
-.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_top_eco
+.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
 
 # The whole sign-off: both levels rebuilt to GDS, each judged by a whole run,
 # then the project's own checks. Every part runs, and the target fails at the
 # end if any failed.
-SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top signoff-nagara_top_eco checks checks-eco
+SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top checks
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
 SIGNOFF_FLAGS ?=
@@ -401,9 +346,6 @@ signoff-nagara_slice: nagara_slice-finish nagara_slice-views
 signoff-nagara_top: nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top.toml
 
-signoff-nagara_top_eco: nagara_top_eco-finish nagara_afe-views
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_eco.toml
-
 signoff:
 	failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -413,7 +355,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASSED"
 
-.PHONY: signoff signoff-nagara_slice signoff-nagara_top signoff-nagara_top_eco
+.PHONY: signoff signoff-nagara_slice signoff-nagara_top
 
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
@@ -430,13 +372,14 @@ early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views
 include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 # Every step runs, so that one failure hides no other, and the run fails at the
 # end if any step failed.
-CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_top_eco \
+CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
             pad-table-selftest

@@ -7,7 +7,7 @@ CHECKS_MAKE    = $(MAKE) --no-print-directory
 CHECK_CASES   := tests/cases/checks
 CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exchange-latency \
                  check-tm2-spacing check-clock-slew check-scan-shift check-four-state check-ir-split \
-                 check-expiry-sweep
+                 check-expiry-sweep check-spares check-frozen-floorplan
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -121,9 +121,13 @@ check-clock-slew:
 # Slice utilization and the channels between the slices
 CHECK_UTILIZATION_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(nagara_slice_MACROS),$(call sram_lef,$(macro)))
 
+# The slice with its spare groups stays at or below the 52.45% of its
+# release 1.1 layout, in the same outline.
+CHECK_UTILIZATION_MAX = 52.45
+
 check-utilization:
 	$(PYTHON) scripts/checks/slice_utilization.py --slice-def $(CHECK_SLICE_DEF) --chip-def $(CHECK_TOP_DEF) \
-	    $(addprefix --lef ,$(CHECK_UTILIZATION_LEFS))
+	    $(addprefix --lef ,$(CHECK_UTILIZATION_LEFS)) --utilization-max $(CHECK_UTILIZATION_MAX)
 
 # Wide TopMetal2 lines, pads and grid included
 CHECK_TM2_SOURCE = --gds $(CHECK_TOP_GDS) --top nagara_top
@@ -137,6 +141,38 @@ CHECK_TOP_NAME = nagara_top
 check-ir-split:
 	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT) \
 	    --top-name $(CHECK_TOP_NAME)
+
+# Spare cell groups of each level: reach, ties, unloaded outputs, and each
+# flop on the chain of its own clock. Spares that an ECO has taken are listed
+# as used.
+CHECK_SPARE_REACH        = 260
+CHECK_SPARE_SLICE_LEFS   = $(call level_lefs,nagara_slice)
+CHECK_SPARE_TOP_LEFS     = $(CHECK_TOP_LEFS)
+CHECK_SPARE_SLICE_CHAINS = scan_in=cclk
+CHECK_SPARE_TOP_CHAINS   = scan_in[4]=cclk scan_in[5]=bclk scan_in[6]=rclk scan_in[7]=spi_sck
+CHECK_SPARE_TOP_FLOPS    = bclk=2 rclk=2 spi_sck=2
+CHECK_SPARE_SLICE_USED   =
+CHECK_SPARE_TOP_USED     =
+spare_cells              = $(PYTHON) scripts/checks/spare_cells.py --reach $(CHECK_SPARE_REACH)
+
+check-spares:
+	status=0; \
+	$(spare_cells) --def $(CHECK_SLICE_DEF) $(addprefix --lef ,$(CHECK_SPARE_SLICE_LEFS)) \
+	    $(foreach chain,$(CHECK_SPARE_SLICE_CHAINS),--chain "$(chain)") \
+	    $(addprefix --used ,$(CHECK_SPARE_SLICE_USED)) || status=1; \
+	$(spare_cells) --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_SPARE_TOP_LEFS)) \
+	    $(foreach chain,$(CHECK_SPARE_TOP_CHAINS),--chain "$(chain)") \
+	    $(addprefix --expect-flops ,$(CHECK_SPARE_TOP_FLOPS)) $(addprefix --used ,$(CHECK_SPARE_TOP_USED)) || status=1; \
+	exit $$status
+
+# Outlines, pads, slice pins and macro placement of release 1.1, which the
+# table holds. The LEFs give the site and pad sizes.
+CHECK_FROZEN_TABLE = scripts/checks/frozen_floorplan.json
+CHECK_FROZEN_LEFS  = $(CELL_LEF) $(IO_LEF)
+
+check-frozen-floorplan:
+	$(PYTHON) scripts/checks/frozen_floorplan.py --table $(CHECK_FROZEN_TABLE) --slice-def $(CHECK_SLICE_DEF) \
+	    --top-def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_FROZEN_LEFS))
 
 # ------------------------------------------------------------------------------
 # Simulations
@@ -162,9 +198,6 @@ check-expiry-sweep:
 
 # Scan shift through every chain of both final netlists
 CHECK_SCAN_HOLDS = test_mode=1 scan_en=1 rst_n=1
-# The SPI frame guard, clocked by spi_csn, is the one flop that the
-# specification leaves off the chains (Nagara-SRC Specification, section 13).
-CHECK_UNSCANNED  = u_spi_port.frame_clean*
 CHECK_TOP_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)]:scan_out[$(chain)])
 scan_shift       = $(PYTHON) scripts/checks/scan_shift.py --liberty $(CELL_LIB_SLOW) --threads $(THREADS) \
                    $(addprefix --hold ,$(CHECK_SCAN_HOLDS))
@@ -176,7 +209,6 @@ check-scan-shift:
 	$(scan_shift) --top nagara_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
 	    --model rtl/top/nagara_afe.sv $(addprefix --chain ,$(CHECK_TOP_CHAINS)) \
 	    --clock cclk --clock bclk --clock rclk --clock spi_sck --hold spi_csn=0 \
-	    $(addprefix --unscanned ,$(CHECK_UNSCANNED)) \
 	    --build $(CHECKS_DIR)/scan_shift/nagara_top || status=1; \
 	exit $$status
 
@@ -219,26 +251,14 @@ checks:
 	echo "CHECKS PASSED"
 
 # ------------------------------------------------------------------------------
-# Checks of the ECO'd top
-# ------------------------------------------------------------------------------
-# The same checks on the top of release 1.1, with its own netlist, DEF, GDS,
-# sign-off run and patched RTL. Every flop of that top is on a chain, so the
-# scan shift lists no exception.
-CHECK_ECO_SETTINGS = CHECKS_DIR=$(BUILD)/checks_eco CHECK_DESIGN=$(ECO_DIR)/design.json \
-    CHECK_TOP_NETLIST=$(ECO_DIR)/6_final.v CHECK_TOP_DEF=$(ECO_DIR)/final.def CHECK_TOP_GDS=$(ECO_DIR)/final.gds \
-    CHECK_TOP_REPORT=$(BUILD)/signoff/$(ECO)/report.json CHECK_TOP_NAME=$(ECO) CHECK_UNSCANNED= \
-    $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(call check_spef,$(ECO),$(corner)))
-
-checks-eco:
-	$(CHECKS_MAKE) checks $(CHECK_ECO_SETTINGS)
-
-# ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 # Each check runs on its bad input and must fail with every line of the case's
 # expected.txt in its output.
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 FLAT_CASE    = $(SELFTEST_DIR)/flat_case
+SPARE_CASE   = $(SELFTEST_DIR)/spare_case
+FROZEN_CASE  = $(SELFTEST_DIR)/frozen_case
 
 # $(call expect_failure,NAME,EXPECTED,MAKE ARGUMENTS)
 define expect_failure
@@ -300,6 +320,19 @@ checks-selftest:
 	$(call expect_failure,ir_split,$(CHECK_CASES)/ir_split/expected.txt,\
 	    check-ir-split CHECK_TOP_REPORT=$(CHECK_CASES)/ir_split/top_report.json \
 	    CHECK_SLICE_REPORT=$(CHECK_CASES)/ir_split/slice_report.json)
+	$(PYTHON) $(CHECK_CASES)/spare_cells/make_cases.py $(SPARE_CASE)
+	$(call expect_failure,spare_cells,$(CHECK_CASES)/spare_cells/expected.txt,\
+	    check-spares CHECK_SLICE_DEF=$(SPARE_CASE)/probe_slice.def CHECK_TOP_DEF=$(SPARE_CASE)/probe_top.def \
+	    CHECK_SPARE_SLICE_LEFS="$(TECH_LEF) $(CELL_LEF)" CHECK_SPARE_TOP_LEFS="$(TECH_LEF) $(CELL_LEF) $(IO_LEF)")
+	$(PYTHON) $(CHECK_CASES)/frozen_floorplan/make_cases.py $(FROZEN_CASE)
+	$(PYTHON) scripts/checks/frozen_floorplan.py --write $(FROZEN_CASE)/frozen.json --source "the self-test case" \
+	    --slice-def $(FROZEN_CASE)/probe_slice.def --top-def $(FROZEN_CASE)/probe_top.def \
+	    $(addprefix --lef ,$(CHECK_FROZEN_LEFS))
+	$(CHECKS_MAKE) check-frozen-floorplan CHECK_FROZEN_TABLE=$(FROZEN_CASE)/frozen.json \
+	    CHECK_SLICE_DEF=$(FROZEN_CASE)/probe_slice.def CHECK_TOP_DEF=$(FROZEN_CASE)/probe_top.def
+	$(call expect_failure,frozen_floorplan,$(CHECK_CASES)/frozen_floorplan/expected.txt,\
+	    check-frozen-floorplan CHECK_FROZEN_TABLE=$(FROZEN_CASE)/frozen.json \
+	    CHECK_SLICE_DEF=$(FROZEN_CASE)/probe_slice_bad.def CHECK_TOP_DEF=$(FROZEN_CASE)/probe_top_bad.def)
 	@echo "checks selftest: every check failed its bad input"
 
 # The scan case has two chains, one through a block, on a netlist of its own.
@@ -308,4 +341,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-eco checks-selftest check-scan-shift-case $(CHECK_TARGETS)
+.PHONY: checks checks-selftest check-scan-shift-case $(CHECK_TARGETS)

@@ -429,3 +429,43 @@ proc congestion_overflow {report} {
     close $handle
     return $overflow
 }
+
+# ------------------------------------------------------------------------------
+# Area recovery
+# ------------------------------------------------------------------------------
+# Cells on paths with setup slack above recover_setup_margin are sized down
+# and the repair buffers on them taken out, without rebuilding logic or
+# swapping pins. Drivers of SRAM inputs keep their size, because their slew
+# moves the SRAM's hold time. Callers repair hold again after it.
+proc logic_area {} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set area 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} { continue }
+        incr area [expr {[$master getWidth] * [$master getHeight]}]
+    }
+    return [expr {double($area) / $units / $units}]
+}
+
+proc recover_area {} {
+    set drivers {}
+    foreach ram [block_instances] {
+        foreach iterm [$ram getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial]} { continue }
+            foreach driver [$net getITerms] {
+                if {[$driver isOutputSignal]} { lappend drivers [[$driver getInst] getName] }
+            }
+        }
+    }
+    set drivers [get_cells [lsort -unique $drivers]]
+    set_dont_touch $drivers
+    set before [logic_area]
+    repair_timing -recover_power 100 -setup_margin $::recover_setup_margin -skip_remap -skip_pin_swap
+    set after [logic_area]
+    unset_dont_touch $drivers
+    puts [format "Area recovery: %.0f um2 to %.0f um2, %d SRAM input drivers kept" $before $after [llength $drivers]]
+    record_figure area_recovered_um2 [format %.0f [expr {$before - $after}]]
+}

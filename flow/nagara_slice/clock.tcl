@@ -63,6 +63,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+
+# ------------------------------------------------------------------------------
+# Area recovery
+# ------------------------------------------------------------------------------
+recover_area
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -55,6 +55,66 @@ $afe_clock_driver setLocation [expr {$gate_x + [[$afe_clock_gate getMaster] getW
 puts "Placement: [$afe_clock_driver getName] moved beside [$afe_clock_gate getName]"
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups stand at the centres of a grid of equal fields over the logic rows,
+# so every logic row lies within half a column and half a row of one. The
+# lowest group of the middle column goes down into the gap between the
+# rings, beside the south port buffers, and still reaches the lowest logic
+# rows around it.
+source flow/lib/spares.tcl
+
+set band_x0 ""
+set gap_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box dx] * 2 < [[$block getCoreArea] dx]} {
+        lappend gap_rows $box
+        continue
+    }
+    if {$band_x0 eq ""} {
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] band_x0 band_y0 band_x1 band_y1
+    }
+    set band_x0 [expr {min($band_x0, [$box xMin])}]
+    set band_y0 [expr {min($band_y0, [$box yMin])}]
+    set band_x1 [expr {max($band_x1, [$box xMax])}]
+    set band_y1 [expr {max($band_y1, [$box yMax])}]
+}
+if {$band_x0 eq "" || [llength $gap_rows] == 0} { flow_error "spares: no logic rows or no gap rows" }
+set gap_x0 [tcl::mathfunc::min {*}[lmap box $gap_rows {$box xMin}]]
+set gap_x1 [tcl::mathfunc::max {*}[lmap box $gap_rows {$box xMax}]]
+set gap_y0 [tcl::mathfunc::min {*}[lmap box $gap_rows {$box yMin}]]
+set gap_y1 [tcl::mathfunc::max {*}[lmap box $gap_rows {$box yMax}]]
+
+lassign $spare_grid spare_columns spare_grid_rows
+set column_width [expr {double($band_x1 - $band_x0) / $spare_columns / $units}]
+set row_height [expr {double($band_y1 - $band_y0) / $spare_grid_rows / $units}]
+set middle_column [expr {$spare_columns / 2}]
+set spare_clock [[$block findBTerm cclk] getNet]
+set spare_cells {}
+set spare_centres {}
+set group 0
+for {set grid_row 0} {$grid_row < $spare_grid_rows} {incr grid_row} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set x [expr {double($band_x0) / $units + ($column + 0.5) * $column_width}]
+        set y [expr {double($band_y0) / $units + ($grid_row + 0.5) * $row_height}]
+        if {$grid_row == 0 && $column == $middle_column} {
+            set x [expr {($gap_x0 + $gap_x1) / 2.0 / $units}]
+            set y [expr {($gap_y0 + $spare_gap_height * ($gap_y1 - $gap_y0)) / $units}]
+        }
+        set cells [insert_spare_group $group $x $y $spare_clock [port_net scan_en] 0.0]
+        lappend spare_cells {*}$cells
+        lappend spare_centres [spare_group_centre $cells]
+        puts [format "Spares: group %02d at (%.2f, %.2f)" $group {*}[lindex $spare_centres end]]
+        incr group
+    }
+}
+global_connect
+record_figure spare_groups $group
+record_figure spare_cells [llength $spare_cells]
+record_figure spare_area_um2 [format %.1f [spare_area $spare_cells]]
+
+# ------------------------------------------------------------------------------
 # Scan chain
 # ------------------------------------------------------------------------------
 stitch_scan_chain
@@ -80,3 +140,6 @@ stage_report
 design_figures
 timing_figures
 record_figure density_overflow [format %.3f [density_overflow $place_density 20.0]]
+lassign [spare_coverage $spare_centres] spare_distance spare_farthest
+puts [format "Spares: every cell within %.1f um of a group, farthest %s" $spare_distance $spare_farthest]
+record_figure spare_distance_max_um [format %.1f $spare_distance]

@@ -12,8 +12,18 @@ foreach {layer adjustment} $layer_adjustments {
 # ------------------------------------------------------------------------------
 global_route -congestion_report_file $report_dir/route.congestion.rpt
 record_figure global_route_overflow [congestion_overflow $report_dir/route.congestion.rpt]
+# Setup reads worse on global-route wires than after the tree and better
+# again once extracted, so setup is repaired here only where it fails. A
+# repair of paths that meet only adds area.
 estimate_parasitics -global_routing
-repair_timing -setup
+if {[worst_slack -max -corner slow] < 0} { repair_timing -setup }
+repair_timing -hold -hold_margin $hold_margin
+
+# ------------------------------------------------------------------------------
+# Area recovery
+# ------------------------------------------------------------------------------
+recover_area
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 
 global_route -start_incremental

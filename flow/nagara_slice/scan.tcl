@@ -194,7 +194,7 @@ proc split_wide_net {net} {
         for {set first 0} {$first < [llength $ordered]} {incr first $::scan_enable_fanout} {
             set group [lrange $ordered $first [expr {$first + $::scan_enable_fanout - 1}]]
             set name [$net getName]_split[incr ::scan_enable_splits]
-            set buffer [odb::dbInst_create $block $master $name]
+            set buffer [odb::dbInst_create $block $master ${name}_buffer]
             set branch [odb::dbNet_create $block $name]
             [iterm_of $buffer X] connect $branch
             set sum_x 0

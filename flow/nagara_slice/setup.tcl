@@ -68,6 +68,26 @@ set dont_use_cells         {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_d
 set afe_clock_buffer       sg13g2_buf_16
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Columns and rows of spare groups over the logic rows. Five by three leaves
+# every logic row within 160 + 93 um of a group centre, inside the reach of
+# 260 um with room for the group's own size.
+set spare_grid             {5 3}
+# The gap's group stands three quarters up the gap, where it also reaches
+# the lowest logic rows on either side, which the grid's lowest middle group
+# would otherwise reach.
+set spare_gap_height       0.75
+
+# ------------------------------------------------------------------------------
+# Area recovery
+# ------------------------------------------------------------------------------
+# Cells on paths with more setup slack than this are sized down, and repair
+# buffers on them taken out, to pay for the spare groups. It is done after
+# the tree and again on global-route wires.
+set recover_setup_margin   0.5
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

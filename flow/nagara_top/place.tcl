@@ -13,7 +13,6 @@ global_placement -timing_driven -routability_driven -density $place_density
 # Scan chains
 # ------------------------------------------------------------------------------
 stitch_scan_chains
-build_scan_enable_tree
 
 # ------------------------------------------------------------------------------
 # Slice port buffers
@@ -157,6 +156,225 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Groups go in once repair has added its buffers and every cell stands in
+# its row, so that they are chosen to reach the cells that the layout
+# holds. Their flops join the chains next to a flop of their own clock.
+source flow/lib/spares.tcl
+
+set slices [lmap inst [block_instances] {expr {[string match u_slice_* [$inst getName]] ? $inst : [continue]}}]
+set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $slices]
+set slice_bottom [tcl::mathfunc::min {*}[lmap inst $slices {[$inst getBBox] yMin}]]
+set spare_groups {}
+set spare_cells {}
+
+proc add_spare_group {x y} {
+    set cells [insert_spare_group [llength $::spare_groups] $x $y [core_net $::spare_clock] \
+        [core_net scan_en] $::spare_block_clearance]
+    lappend ::spare_groups [list [spare_group_centre $cells] $cells]
+    lappend ::spare_cells {*}$cells
+    puts [format "Spares: group %02d at (%.2f, %.2f)" [expr {[llength $::spare_groups] - 1}] \
+        {*}[lindex $::spare_groups end 0]]
+}
+
+# Side channels: the rows beside the outer slices, between them and the pad
+# ring, each with groups at even steps up its height. They hold the exchange
+# registers and buffers at the west pins of slice 0 and the east pins of
+# slice 3.
+foreach slice [list [lindex $slices 0] [lindex $slices end]] side {west east} {
+    set box [$slice getBBox]
+    set channel {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} { continue }
+        if {($side eq "west" && [$row_box xMax] <= [$box xMin]) || ($side eq "east" && [$row_box xMin] >= [$box xMax])} {
+            lappend channel $row_box
+        }
+    }
+    if {[llength $channel] == 0} { flow_error "spares: no $side side channel" }
+    set x0 [tcl::mathfunc::min {*}[lmap row $channel {$row xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap row $channel {$row xMax}]]
+    set y0 [tcl::mathfunc::min {*}[lmap row $channel {$row yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap row $channel {$row yMax}]]
+    for {set index 0} {$index < $spare_channel_groups} {incr index} {
+        add_spare_group [expr {($x0 + $x1) / 2.0 / $units}] \
+            [expr {($y0 + ($index + 0.5) * ($y1 - $y0) / $spare_channel_groups) / $units}]
+    }
+}
+
+# Logic band: every place in the rows below the slices is to lie within
+# reach of a group, since the tree and repair buffers may land anywhere along
+# a long net. The rows are sampled on a grid, and a sample stands for the
+# places within half the grid around it, so samples are held to the reach
+# less one grid step. Groups are added from west to east: each reaches the
+# westmost sample that no group reaches yet, and of the candidates that do,
+# the one that reaches the most such samples. Candidates lie on a grid of
+# half the candidate pitch along the band and the full pitch across it.
+set sample [expr {round($spare_sample * $units)}]
+set sample_reach [expr {round(($spare_reach - $spare_sample) * $units)}]
+set band_rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $slice_bottom} { lappend band_rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set band_x0 [tcl::mathfunc::min {*}[lmap row $band_rows {lindex $row 0}]]
+set band_y0 [tcl::mathfunc::min {*}[lmap row $band_rows {lindex $row 1}]]
+set band_x1 [tcl::mathfunc::max {*}[lmap row $band_rows {lindex $row 2}]]
+set band_y1 [tcl::mathfunc::max {*}[lmap row $band_rows {lindex $row 3}]]
+
+proc in_band_row {x y} {
+    foreach row $::band_rows {
+        lassign $row x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} { return 1 }
+    }
+    return 0
+}
+
+proc reached {x y} {
+    foreach group $::spare_groups {
+        lassign [lindex $group 0] cx cy
+        if {abs($x - round($cx * $::units)) + abs($y - round($cy * $::units)) <= $::sample_reach} { return 1 }
+    }
+    return 0
+}
+
+# Samples run from edge to edge of the band, at most one grid step apart.
+proc sample_steps {low high step} {
+    set count [expr {int(ceil(double($high - 1 - $low) / $step))}]
+    set steps {}
+    for {set index 0} {$index <= $count} {incr index} {
+        lappend steps [expr {$low + round(double($high - 1 - $low) * $index / $count)}]
+    }
+    return $steps
+}
+
+array set uncovered {}
+foreach x [sample_steps $band_x0 $band_x1 $sample] {
+    foreach y [sample_steps $band_y0 $band_y1 $sample] {
+        if {[in_band_row $x $y] && ![reached $x $y]} { set uncovered([list $x $y]) 1 }
+    }
+}
+
+set pitch [expr {round($spare_candidate_pitch * $units)}]
+set candidates {}
+for {set x [expr {$band_x0 + $pitch / 4}]} {$x < $band_x1} {incr x [expr {$pitch / 2}]} {
+    for {set y [expr {$band_y0 + $pitch / 2}]} {$y < $band_y1} {incr y $pitch} {
+        if {![in_band_row $x $y]} { continue }
+        set keys {}
+        foreach key [array names uncovered] {
+            lassign $key sx sy
+            if {abs($sx - $x) + abs($sy - $y) <= $sample_reach} { lappend keys $key }
+        }
+        lappend candidates [list [expr {double($x) / $units}] [expr {double($y) / $units}] $keys]
+    }
+}
+
+set band_groups 0
+while {[array size uncovered] > 0} {
+    if {[incr band_groups] > $spare_band_limit} { flow_error "spares: the band needs more than $spare_band_limit groups" }
+    set westmost [lindex [lsort -integer -index 0 [array names uncovered]] 0]
+    set best ""
+    set best_count 0
+    foreach candidate $candidates {
+        if {[lsearch -exact [lindex $candidate 2] $westmost] < 0} { continue }
+        set count 0
+        foreach key [lindex $candidate 2] {
+            if {[info exists uncovered($key)]} { incr count }
+        }
+        if {$count > $best_count} {
+            set best $candidate
+            set best_count $count
+        }
+    }
+    if {$best eq ""} { flow_error "spares: [array size uncovered] samples of the band lie beyond every candidate" }
+    add_spare_group [lindex $best 0] [lindex $best 1]
+    foreach key [array names uncovered] {
+        if {[reached {*}$key]} { unset uncovered($key) }
+    }
+}
+record_figure spare_band_groups $band_groups
+
+# Other clocks: the group that reaches the most registers of a clock takes
+# that clock on its flops, which then join that clock's chain.
+foreach clock $spare_other_clocks {
+    set chain [lindex $scan_chains [expr {[lsearch -exact $scan_chains $clock] - 1}]]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm CLK] eq "NULL" || [string match spare_* [$inst getName]]} { continue }
+        if {[chain_of_flop $inst] eq $chain} { lappend registers [$inst getBBox] }
+    }
+    set best ""
+    set best_count -1
+    foreach group $spare_groups {
+        lassign [lindex $group 0] cx cy
+        if {[lsearch -exact $spare_taken $group] >= 0} { continue }
+        set count 0
+        foreach box $registers {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+            if {abs($x - $cx) + abs($y - $cy) <= $spare_reach} { incr count }
+        }
+        if {$count > $best_count} {
+            set best $group
+            set best_count $count
+        }
+    }
+    lappend spare_taken $best
+    foreach inst [lindex $best 1] {
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} { continue }
+        $clock_pin disconnect
+        $clock_pin connect [core_net $clock]
+    }
+    puts [format "Spares: the group at (%.2f, %.2f) takes %s, beside %d of its registers" {*}[lindex $best 0] $clock $best_count]
+}
+
+# Each spare flop goes into its clock's chain just ahead of the nearest
+# rising-edge flop of that chain.
+proc splice_into_chain {flop} {
+    set chain [chain_of_flop $flop]
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set nearest_distance 0
+    foreach inst [$::block getInsts] {
+        if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} { continue }
+        if {[chain_of_flop $inst] ne $chain || [flop_edge $inst] ne "rise"} { continue }
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} { flow_error "spares: no chain flop for [$flop getName]" }
+    set scan_input [iterm_of $nearest SCD]
+    set previous [$scan_input getNet]
+    set output [odb::dbNet_create $::block "scan_chain_[$flop getName]"]
+    [iterm_of $flop Q] connect $output
+    [iterm_of $flop SCD] connect $previous
+    $scan_input disconnect
+    $scan_input connect $output
+    return [$nearest getName]
+}
+
+foreach inst $spare_cells {
+    if {[$inst findITerm SCD] ne "NULL"} {
+        puts "Spares: [$inst getName] goes ahead of [splice_into_chain $inst] on chain [chain_of_flop $inst]"
+    }
+}
+global_connect
+record_figure spare_groups [llength $spare_groups]
+record_figure spare_cells [llength $spare_cells]
+record_figure spare_area_um2 [format %.1f [spare_area $spare_cells]]
+
+# ------------------------------------------------------------------------------
+# Scan enable tree and legalization
+# ------------------------------------------------------------------------------
+build_scan_enable_tree
+detailed_placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------
@@ -171,6 +389,9 @@ stage_report
 design_figures
 timing_figures
 record_figure density_overflow [format %.3f [density_overflow $place_density 20.0]]
+lassign [spare_coverage [lmap group $spare_groups {lindex $group 0}]] spare_distance spare_farthest
+puts [format "Spares: every cell within %.1f um of a group, farthest %s" $spare_distance $spare_farthest]
+record_figure spare_distance_max_um [format %.1f $spare_distance]
 
 # Rows exist only in the top band and the side channels, and the blockages
 # over the slice channels and the AFE gap take some of them, so utilization

@@ -95,6 +95,22 @@ set antenna_cell        sg13g2_antennanp
 set dont_use_cells      {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# Every place in the band's rows and the side channels lies within the
+# reach of a group. The band's rows are sampled on a 20 um grid, and groups
+# are tried on a 40 um grid.
+set spare_reach         260.0
+set spare_channel_groups 2
+set spare_sample        20.0
+set spare_candidate_pitch 40.0
+set spare_band_limit    60
+set spare_block_clearance 0.0
+set spare_clock         cclk
+set spare_other_clocks  {bclk rclk spi_sck}
+set spare_taken         {}
+
+# ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
 set tree_clocks         {cclk bclk rclk spi_sck}

@@ -60,7 +60,7 @@ class Def:
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
-def utilization(design, macros, target, tolerance):
+def utilization(design, macros, target, tolerance, ceiling):
     missing = sorted({master for _, master, _ in design.components if master not in macros})
     if missing:
         raise ValueError(f"{design.path}: no LEF for {', '.join(missing[:5])}")
@@ -81,7 +81,7 @@ def utilization(design, macros, target, tolerance):
     print(f"slice area            {area:12.0f} um2 ({x1 - x0:.2f} x {y1 - y0:.2f} um)")
     print(f"standard cell area    {cell_area:12.0f} um2")
     print(f"SRAM area             {macro_area:12.0f} um2")
-    low, high = target - tolerance, target + tolerance
+    low, high = target - tolerance, min(target + tolerance, ceiling)
     print(f"utilization           {percent:12.2f} %   target {low:.2f} to {high:.2f} %")
     faults = []
     if unplaced:
@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--slices", type=int, default=4)
     parser.add_argument("--utilization-target", type=float, default=52.0, help="percent")
     parser.add_argument("--utilization-tolerance", type=float, default=0.5, help="percent either side")
+    parser.add_argument("--utilization-max", type=float, default=100.0, help="percent, a tighter ceiling")
     parser.add_argument("--channel-limit", type=float, default=40.0, help="um")
     args = parser.parse_args()
 
@@ -138,7 +139,8 @@ def main():
         macros = read_lef_macros(args.lef)
         slice_design = Def(args.slice_def)
         chip = Def(args.chip_def)
-        faults = utilization(slice_design, macros, args.utilization_target, args.utilization_tolerance)
+        faults = utilization(slice_design, macros, args.utilization_target, args.utilization_tolerance,
+                             args.utilization_max)
         faults += channels(chip, slice_design, args.slice_master, args.slices, args.channel_limit)
     except ValueError as error:
         sys.exit(f"FAIL: {error}")
