@@ -24,6 +24,9 @@ set spare_ties {
     tielo_1 {mux2/A0 mux2/A1 mux2/S delay/A flop_0/D flop_1/D}
 }
 set spare_tie_pins {tiehi L_HI tielo_0 L_LO tielo_1 L_LO}
+# Tie nets are named apart from their cells, since a net and a cell of one
+# name are taken for each other in the parasitics.
+set spare_tie_nets {tiehi high tielo_0 low_0 tielo_1 low_1}
 set spare_flops    {flop_0 flop_1}
 
 proc spare_master {name} {
@@ -182,7 +185,7 @@ proc insert_spare_group {group x y clock_net scan_enable_net clearance} {
     }
 
     foreach {tie loads} $::spare_ties {
-        set net [odb::dbNet_create $block ${prefix}_$tie]
+        set net [odb::dbNet_create $block ${prefix}_[dict get $::spare_tie_nets $tie]]
         [[dict get $cells $tie] findITerm [dict get $::spare_tie_pins $tie]] connect $net
         foreach load $loads {
             lassign [split $load /] slot pin
