@@ -14,8 +14,12 @@ came from the first review of the plan, R1 to R6 from a second reading of
 the fixed plan against the same cases, R7 from the review of the design as
 built, after the pointer handshake, the SPI frame guard and the two-chain
 seed carry had changed the plan, R8 to R12 from the reports of the first
-full pass to sign-off, and E1 to E5 from the review of the ECO of release 1.1
-(the SPI frame guard on scan chain 7) and of the exact expiry run.
+full pass to sign-off, E1 to E5 from the review of the ECO of release 1.1
+(the SPI frame guard on scan chain 7) and of the exact expiry run, and F1 to
+F5 from the review of the plan for release 1.2 (spare cells in both levels,
+the frame guard in the RTL and an ECO stage per level). Release 1.2 holds
+the frame guard in the RTL, so the second check set and the patched copy of
+E3 and E4 served release 1.1 alone and stay in its commit.
 
 Each finding is listed in the following table with its failing case, its
 severity, the fix now in the design and the test or run that covers it. Bench
@@ -328,3 +332,62 @@ marked planned are scripts of the flow that do not exist yet.
      - Nagara-SRC Specification, sections 7 and 13, give the falling edge
        and the guard's test mux.
      - scan shift of chain 7 (65 flops) in ``make checks-eco``
+   * - F1
+     - The test splices spare buffer S into net N. S is dont_touch, so the
+       database refuses the connection, and S's output drives a net with no
+       load unless N's loads move to it, which a rule of "pins of spare cells
+       only" forbids. Every functional fix meets the same step.
+     - high
+     - A change adds, removes, moves and resizes no cell, and may move any
+       pin of a working cell between nets. The ECO stage lifts dont_touch
+       from each spare that it uses. Sign-off's frozen check with base
+       layers kept enforces the rule, and a planted fault that adds a cell
+       in place of the spare must fail it.
+     - the ECO tests of both levels (``make eco-tests``: frozen, equiv,
+       timing, DRC, LVS) and the slice test's planted fault
+   * - F2
+     - A slice fix gates a port register's input with a spare NAND2 and
+       inverter, and the slice's Liberty arc grows. make redoes every stage
+       of the top whose inputs changed, so its floorplan, placement, tree,
+       repair and routing run again on the new views, and nothing holds the
+       top to its taped-out masks.
+     - high
+     - After a slice ECO, the top's ECO stage runs on the released top
+       database with the new slice views and GDS and no edits of its own,
+       under frozen with base layers, pins and outline kept.
+     - the top's run on the slice test's views (``nagara_top_slice_eco``)
+   * - F3
+     - With the guard folded into the RTL its clock passes the test mux
+       cell, and the scan insertion's clock tracing walked buffers and
+       inverters only, so the guard would stay off chain 7, and the scan
+       check would still pass on its listed exception.
+     - medium
+     - The tracing passes a test mux through its test input, a flop with no
+       chain clock stops the flow, the guard joins the falling-edge flops at
+       the head of chain 7, and the scan checks list no exception.
+     - scan shift simulation through every chain in ``make checks``, with no
+       exception
+   * - F4
+     - The ``west_in[3]`` register and the buffers at slice 0's west pins lie
+       in the side channel, 470 to 500 µm from the nearest group of the
+       logic band. An RCLK or SCK fix needing a flop finds only CCLK spare
+       flops on chain 4, and reclocking one puts an RCLK or SCK flop in a
+       CCLK chain, whose hold the shift constraints do not time against
+       those clocks.
+     - medium
+     - Two groups in each side channel, one flop pair each on BCLK, RCLK and
+       SCK beside most of that clock's registers, every spare flop in its
+       own clock's chain, and the slice's lowest middle group in the gap
+       between the rings.
+     - the spare check (``check-spares``) and the scan shift simulation
+   * - F5
+     - Area recovery by dropping repair that sign-off does not ask for
+       removes the slice's 0.1 ns hold repair margin, which covers about
+       0.03 ns of estimate-to-extraction error and the slew-dependent hold
+       of an SRAM data pin, the slice's worst hold endpoint at +0.059 ns.
+       Without it that endpoint lands near -0.04 ns.
+     - medium
+     - The 0.1 ns hold margin stays, the drivers of SRAM inputs are not
+       sized down, and cells with setup slack to spare are sized down until
+       the slice with its spares lands at or below 52.45%.
+     - the slice's sign-off hold figures and the utilization check

@@ -355,12 +355,13 @@ The chip has eight scan chains, each within one clock domain, with its own
 ======  =======  ============================================================
 Chain   Clock    Flops
 ======  =======  ============================================================
-0 to 3  CCLK     slice 0 to slice 3, one chain through each slice
-4       CCLK     the top's CCLK flops
-5       BCLK     the top's BCLK flops
-6       RCLK     the top's RCLK flops
+0 to 3  CCLK     slice 0 to slice 3, one chain of 2,731 flops through each
+                 slice, 30 of them spare flops
+4       CCLK     the top's CCLK flops, 1,251 with 82 spare flops
+5       BCLK     the top's BCLK flops, 87 with 2 spare flops
+6       RCLK     the top's RCLK flops, 280 with 2 spare flops
 7       SCK      the seven falling-edge flops of the SPI port at the head,
-                 then the rising-edge SCK flops (65 flops in all)
+                 then the rising-edge SCK flops, 67 with 2 spare flops
 ======  =======  ============================================================
 
 The falling-edge flops of chain 7 (the MISO register, the five-bit
@@ -368,8 +369,10 @@ falling-edge count and the SPI frame guard) take their bit on the falling SCK
 edge and hand it to the first rising-edge flop half a cycle later, so the
 chain needs no lock-up latch. The frame guard is clocked by ``spi_csn`` in
 normal operation and by SCK in test mode, through a test mux ahead of its
-clock inverter. Every flop of the chip is on a chain. In release 1.0 the
-guard was the one flop off the chains, and chain 7 held 64 flops.
+clock inverter. Every flop of the chip is on a chain, the spare flops
+included. In release 1.0 the guard was the one flop off the chains, and in
+release 1.1 it joined chain 7 by an ECO of the routed top. Release 1.2 holds
+it in the RTL.
 
 Leaving test mode switches the guard's clock from SCK to ``spi_csn``, which
 can clock the guard once, and the guard keeps whatever the shift left in it,
@@ -438,6 +441,29 @@ event buffer SRAMs
 The memory arrays are therefore tested only through the chip's own data path.
 Their read capture registers are on the scan chains.
 
+
+6.4  Spare cells and metal-only changes
+--------------------------------------
+
+Both levels hold spare cell groups (Nagara-SRC Specification, section 14):
+15 in each slice and 44 in the top, each with inverters, NAND2, NOR2, an
+AOI21, a mux, a buffer, a hold delay cell, tie cells and two reset scan
+flops, tied off with open outputs. Every standard cell lies within 260 µm of
+a group. The spare flops are clocked and shift in their clock's chain, so
+their scan values are part of every pattern, and a pattern set must expect
+them to capture 0 in functional capture.
+
+A fix after tape-out is made in the metal and via layers alone, by a change
+file in ``eco/`` that the level's ECO stage applies to its signed-off routed
+database. The integrator asks for such a change by naming the level, the
+nets and pins to be changed and the intended function. The change connects
+pins of spare cells and moves pins of working cells between nets; it adds,
+removes, moves or resizes no cell. A change that needs a cell that no group
+within reach holds is a base-layer change and is refused. After a slice
+change, the chip is not laid out again: the top's ECO stage runs on the
+released top with the new slice views and GDS, so the top's masks stay as
+taped out, and each result passes its own sign-off run with the frozen
+check, an equivalence proof against the intended RTL, timing, DRC and LVS.
 
 7  Hand-Off Views
 =================

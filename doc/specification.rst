@@ -662,6 +662,10 @@ window buffer, cluster finder and FIFO fill the band between capture and the
 rings. Neighbor ports sit on the west and east edges and cross the 30 µm
 channels on horizontal layers.
 
+Fifteen spare cell groups stand among the slice's logic, one of them in the
+gap between the rings beside the south port buffers (section 14). They count
+as standard cells in the slice's utilization.
+
 9.3  Pads
 ---------
 
@@ -671,6 +675,10 @@ are on the west and east sides, and the AFE analog supply pads at the north
 ends of those sides. The event buffer pair and the readout pads lie south of
 the centre, the edge ring at the centre of the top region, and the trigger,
 SPI, clock and test pads on the south side near the units that they feed.
+
+The top's spare cell groups stand along the logic band under the slices and
+two in each side channel, beside the exchange registers and the outer slices'
+west and east pins (section 14).
 
 9.4  Routing layers and supply
 ------------------------------
@@ -910,12 +918,145 @@ frame reset would otherwise clear these flops.
 The frame guard is clocked by the falling edge of ``spi_csn`` in normal
 operation. A test mux ahead of its clock inverter selects SCK while
 ``test_mode`` is high, so that the guard shifts on the falling SCK edge with
-the other falling-edge flops. It keeps the pad reset as its reset. Every flop
-of the chip is on a chain, and chain 7 holds 65 flops.
+the other falling-edge flops. It keeps the pad reset as its reset. The scan
+insertion traces a flop's clock to its pad through buffers, inverters and a
+test mux's test input, which ``test_mode`` selects while the chains shift, so
+the guard is found among the falling-edge SCK flops.
 
-Release 1.0 left the guard off the chains. The change was made in release 1.1
-as an ECO of the routed top, with the RTL change applied as a patch to a copy
-of the released RTL, so the released RTL still describes release 1.0.
+Every flop of the chip is on the chain of its own clock, the spare flops of
+section 14 included, and no flop is listed as an exception. Each slice chain
+holds 2,731 flops, 30 of them spares. The spare flops of the top join their
+clock's chain just ahead of the nearest rising-edge flop of that chain. The
+top's chains hold the numbers of flops given in the following table.
+
+=======  =======  =====  ======  =====
+Chain    Clock    Flops  Spares  Total
+=======  =======  =====  ======  =====
+4        CCLK     1,169  82      1,251
+5        BCLK     85     2       87
+6        RCLK     278    2       280
+7        SCK      65     2       67
+=======  =======  =====  ======  =====
+
+Release 1.0 left the guard off the chains, and release 1.1 put it on chain 7
+as an ECO of the routed top. Release 1.2 holds the change in the RTL.
 
 A scan shift simulation flushes every chain, and a short four-state simulation
 shows that no control output is unknown after reset.
+
+
+14  Spare Cells
+===============
+
+Both levels hold spare cell groups, so that a fault found after tape-out can
+be mended by a change of the metal and via layers alone. The slice is
+hardened once and placed four times, so a fault inside it can only be mended
+by cells inside it.
+
+14.1  Groups
+------------
+
+A group holds the cells that the usual late fixes need, at the kit's
+smallest drive, in four rows of at most 16.8 µm. Its contents are given in
+the following table.
+
+======================  =====  ==========================  ==========
+Cell                    Count  Kit cell                    Area, µm²
+======================  =====  ==========================  ==========
+inverter                2      ``sg13g2_inv_1``            10.9
+NAND2                   2      ``sg13g2_nand2_1``          14.5
+NOR2                    2      ``sg13g2_nor2_1``           14.5
+AOI21                   1      ``sg13g2_a21oi_1``          9.1
+2:1 mux                 1      ``sg13g2_mux2_1``           18.1
+buffer                  1      ``sg13g2_buf_1``            7.3
+hold delay cell         1      ``sg13g2_dlygate4sd3_1``    16.3
+tie high                1      ``sg13g2_tiehi``            7.3
+tie low                 2      ``sg13g2_tielo``            14.5
+scan flop with reset    2      ``sg13g2_sdfrbpq_1``        127.0
+group                   15                                 239.5
+======================  =====  ==========================  ==========
+
+Every gate input and each flop's data and reset pin is tied by a tie cell of
+its own group, the reset high and the data low. The kit's Liberty limits
+every output to a fanout of 8, tie cells included, and the group has 22
+such pins, so it holds three tie cells where two would serve a fix. Gate
+outputs are left open, and gates and tie nets are set dont_touch, so that
+timing repair never sizes or uses them. The flops are left free, so that the
+tree builder takes them. Each flop is clocked by the tree of the clock whose
+logic it lies beside and shifts in that clock's chain, so a flop used later
+is already clocked and tested.
+
+The groups of each level are listed in the following table.
+
+========  ======  =========  =============================================
+Level     Groups  Area, µm²  Places
+========  ======  =========  =============================================
+slice     15      3,592.5    a five by three grid over the logic rows, the
+                             lowest middle group in the gap between the
+                             rings; flops on CCLK
+top       44      10,538.0   two in each side channel and 40 along the
+                             logic band; one group each on BCLK, RCLK and
+                             SCK where most of that clock's registers lie,
+                             the others on CCLK
+========  ======  =========  =============================================
+
+14.2  Reach
+-----------
+
+Every standard cell of a level has a group within 260 µm, Manhattan distance
+from the cell's centre to the centre of the group's cells. A fix that takes a
+spare adds at most 2 x 260 = 520 µm of wire to the net that it changes,
+about 90 fF at 0.173 fF/µm, which the smallest buffer drives within its
+0.3 pF limit and which, at the kit's antenna ratio of 200, needs no more
+than a jumper on the gate that it reaches.
+
+In the slice the logic rows are 1,599.84 µm wide and 559.44 µm tall. A grid
+of five columns and three rows leaves every place in them within
+1,599.84 / 10 + 559.44 / 6 = 253.2 µm of a group centre, which leaves 6.8 µm
+for a group's own offset from the grid point. The gap group stands three
+quarters up the 200 µm gap, where it also reaches the lowest logic rows on
+either side of the gap, which the grid's lowest middle group would otherwise
+reach.
+
+In the top, repair buffers can land anywhere along the long nets of the
+logic band, so every place in the band's rows is held within reach, not only
+the cells that the layout holds at the time. The rows are sampled on a 20 µm
+grid and each sample is held within 260 - 20 = 240 µm, so every place within
+half a grid step of a sample lies within 260 µm. Groups are added from west
+to east, each reaching the westmost sample that no group reaches yet. A band
+of 310 µm of rows can be covered by one line of groups only at a pitch of
+2 x (260 - 310 / 2) = 210 µm, about 31 groups along the band's 6.55 mm, so
+the band takes more groups than the logic alone would need.
+
+14.3  Area
+----------
+
+Spare cells count as standard cells. The slice's 15 groups take 3,592.5 µm²,
+1.07% of its 337,315 µm² of cells in release 1.1, which would take it from
+52.45% to 52.75%, outside the 52% ± 0.5 band. The slice pays for them in the
+same outline. Cells on paths with more than 0.5 ns of setup slack are sized
+down, and the repair buffers on such paths taken out, after the clock tree and
+again on global-route wires, and setup is repaired on global-route wires only
+where it fails, since a repair of paths that meet only adds area there. The
+drivers of SRAM inputs keep their size, because their slew moves the SRAM's
+hold time, and the 0.1 ns hold repair margin stays. The slice lands at or
+below 52.45% with its spares.
+
+14.4  Metal-only changes
+------------------------
+
+Each level has an ECO stage that reads the level's signed-off routed database
+and a change file. A change connects pins of spare cells and moves pins of
+working cells from net to net: a spare buffer spliced into a net takes that
+net's loads on a net of its own. No cell is added, removed, moved or resized,
+and fill stays. The stage lifts dont_touch from each spare that it uses,
+reroutes only the nets whose pins changed, repairs antennas by jumpers only,
+extracts, and writes its own database, GDS and a report of every change. A
+change that needs a cell that no group within reach holds is a base-layer
+change, and the stage refuses it.
+
+After a change of the slice, the top is not built again from its floorplan.
+The top's stage runs on the released top database with the new slice views
+and GDS and no edits of its own, so that the top's masks stay as taped out.
+Each result is held to its start by sign-off's frozen check with base layers,
+outline, pins, pin order and ports kept.
