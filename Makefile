@@ -238,6 +238,18 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/lib/image.tcl
 	LEF_FILES="$(call level_lefs,$(firstword $(subst /, ,$*)))" \
 	openroad -no_splash -exit flow/lib/image.tcl > $(BUILD)/$*.png.log 2>&1
 
+# The routed levels again, from their GDS, with each spare group marked.
+SPARE_MARKER_nagara_slice := 30
+SPARE_MARKER_nagara_top   := 80
+
+$(BUILD)/%/spares.png: $(BUILD)/%/final.gds $(BUILD)/%/final.def flow/lib/spare_image.py
+	GDS=$(BUILD)/$*/final.gds DEF=$(BUILD)/$*/final.def IMAGE=$@ MARKER_SIZE=$(SPARE_MARKER_$*) \
+	klayout -zz -r flow/lib/spare_image.py
+
+spare-pictures: $(BUILD)/nagara_slice/spares.png $(BUILD)/nagara_top/spares.png
+
+.PHONY: spare-pictures
+
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
 nagara_top-finish: $(BUILD)/nagara_top/6_final.png
@@ -332,10 +344,16 @@ signoff-quick-nagara_top:
 
 .PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
 
-# The whole sign-off: both levels rebuilt to GDS, each judged by a whole run,
-# then the project's own checks. Every part runs, and the target fails at the
-# end if any failed.
-SIGNOFF_STEPS := signoff-nagara_slice signoff-nagara_top checks
+# The whole sign-off: both levels rebuilt to GDS and judged by whole runs,
+# the ECO stage of each level tested on copies of the routed databases, and
+# the project's own checks. The layouts are built first. The runs go in
+# waves, side by side where none reads another's report, each with its own
+# log, which is printed when its wave ends. Every part runs, and the target
+# fails at the end if any failed.
+SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
+SIGNOFF_WAVES   := signoff-nagara_slice "signoff-nagara_top signoff-nagara_slice_eco" \
+                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco checks"
+SIGNOFF_LOGS     = $(BUILD)/signoff-logs
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
 SIGNOFF_FLAGS ?=
@@ -347,11 +365,19 @@ signoff-nagara_top: nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top.toml
 
 signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
 	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "=== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || failed=" layouts"; \
+	for wave in $(SIGNOFF_WAVES); do \
+	    for step in $$wave; do \
+	        { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
+	          || echo $$step >> $(SIGNOFF_LOGS)/failed; } & \
+	    done; \
+	    wait; \
+	    for step in $$wave; do echo "=== $$step"; cat $(SIGNOFF_LOGS)/$$step.log; done; \
 	done; \
+	[ -f $(SIGNOFF_LOGS)/failed ] && failed="$$failed $$(tr '\n' ' ' < $(SIGNOFF_LOGS)/failed)"; \
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASSED"
 

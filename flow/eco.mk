@@ -1,0 +1,133 @@
+# ==============================================================================
+# eco.mk : spare-cell ECO stages and their tests
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Test builds
+# ------------------------------------------------------------------------------
+# Each test runs on a copy of a released routed database, in a folder of its
+# own. The slice's test splices a spare, the top's own test does the same at
+# the top, and the third runs the released top with the changed slice's views
+# and no change of its own.
+ECO_TESTS := nagara_slice_eco nagara_top_eco nagara_top_slice_eco
+
+nagara_slice_eco_LEVEL     := nagara_slice
+nagara_top_eco_LEVEL       := nagara_top
+nagara_top_slice_eco_LEVEL := nagara_top
+
+nagara_slice_eco_CHANGES     := eco/nagara_slice_spare_test.eco
+nagara_top_eco_CHANGES       := eco/nagara_top_spare_test.eco
+nagara_top_slice_eco_CHANGES := eco/nagara_top_slice_views.eco
+
+# The first two take their level's views. The third swaps the released
+# slice's abstract, timing views and GDS for those of the slice's test.
+$(foreach test,nagara_slice_eco nagara_top_eco,\
+  $(foreach setting,MACROS LIBS_SLOW LIBS_FAST LEFS GDS,\
+    $(eval $(test)_$(setting) = $$($($(test)_LEVEL)_$(setting)))))
+
+nagara_top_slice_eco_MACROS    = $(nagara_top_MACROS)
+nagara_top_slice_eco_LIBS_SLOW = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_LIBS_SLOW))
+nagara_top_slice_eco_LIBS_FAST = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_LIBS_FAST))
+nagara_top_slice_eco_LEFS      = $(subst $(BUILD)/nagara_top/,$(BUILD)/nagara_top_slice_eco/,$(nagara_top_LEFS))
+nagara_top_slice_eco_GDS       = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_GDS))
+
+ECO_LIBRARY := flow/lib/common.tcl flow/lib/eco.tcl
+
+# ------------------------------------------------------------------------------
+# ECO stage
+# ------------------------------------------------------------------------------
+# $(1) test build
+define eco_rules
+$(BUILD)/$(1)/start.odb: $(BUILD)/$($(1)_LEVEL)/6_final.odb
+	mkdir -p $(BUILD)/$(1)
+	cp $$< $$@
+
+$(BUILD)/$(1)/stamps/eco.sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
+	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl \
+	    $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
+	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
+	    --setting "router=$(ROUTER_RUN)"
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/start.odb $(BUILD)/$(1)/stamps/eco.sha
+	mkdir -p $(BUILD)/$(1)/logs
+	LEVEL=$($(1)_LEVEL) BUILD_DIR=$(BUILD)/$(1) START_DB=$$< CHANGE_FILE=$($(1)_CHANGES) \
+	TOP="$$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$$($($(1)_LEVEL)_SDC)" RC_FILE=$(RC_FILE) \
+	RCX_RULES=$(RCX_RULES) LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
+	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/$($(1)_LEVEL)/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
+
+$(1)-finish: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/6_final.png
+
+.PHONY: $(1)-finish
+endef
+
+$(foreach test,$(ECO_TESTS),$(eval $(call eco_rules,$(test))))
+
+# ------------------------------------------------------------------------------
+# GDS of the top's tests
+# ------------------------------------------------------------------------------
+$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
+$(BUILD)/nagara_top_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
+$(BUILD)/nagara_top_slice_eco/6_final.gds: $(BUILD)/nagara_slice_eco/final.gds
+
+# ------------------------------------------------------------------------------
+# Views of the changed slice
+# ------------------------------------------------------------------------------
+# As the released slice's: one corner a session, from the functional SDC
+# without its driving cells, under the slice's own names.
+$(BUILD)/nagara_slice_eco/views/nagara_slice_%.lib: $(BUILD)/nagara_slice_eco/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC)
+	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice_eco/views DATABASE=$< \
+	SPEF=$(BUILD)/nagara_slice_eco/6_final.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice_eco/logs/views_$*.log 2>&1
+
+$(BUILD)/nagara_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/views/nagara_slice_slow.lib
+
+# The top was placed and routed against the released slice's abstract and
+# is not rebuilt, so the changed slice must keep its outline, pins and
+# obstructions. The antenna figures of its pins follow its wires and may
+# change; sign-off judges them at the top.
+$(BUILD)/nagara_top_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/views/nagara_slice.lef flow/nagara_top/slice_abstract.py \
+                                                      $(BUILD)/nagara_top/views/nagara_slice.lef
+	mkdir -p $(@D)
+	$(PYTHON) flow/nagara_top/slice_abstract.py $< $@
+	diff <(grep -v ANTENNA $(BUILD)/nagara_top/views/nagara_slice.lef) <(grep -v ANTENNA $@) > /dev/null \
+	    || { echo "the changed slice's abstract differs from the released one beyond its antenna figures"; exit 1; }
+
+# Sign-off refuses a frozen start whose text equals the final DEF, and the
+# top with no change of its own writes the released DEF again.
+$(BUILD)/nagara_top_slice_eco/start.def: $(BUILD)/nagara_top/final.def
+	mkdir -p $(@D)
+	{ echo "# released top, the start of its run on the changed slice"; cat $<; } > $@
+
+nagara_top_slice_eco-finish: $(BUILD)/nagara_top_slice_eco/start.def
+
+nagara_slice_eco-views: $(addprefix $(BUILD)/nagara_slice_eco/views/nagara_slice,_slow.lib _typ.lib _fast.lib .lef)
+
+.PHONY: nagara_slice_eco-views
+
+# ------------------------------------------------------------------------------
+# Sign-off of the tests
+# ------------------------------------------------------------------------------
+# Each run reads its level's synthesis and released DEF, which it is held to.
+signoff-nagara_slice_eco: nagara_slice_eco-finish nagara_slice_eco-views nagara_slice-finish
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice_eco.toml
+
+signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_afe-views
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_eco.toml
+
+signoff-nagara_top_slice_eco: nagara_top_slice_eco-finish nagara_slice_eco-views nagara_top-finish nagara_afe-views
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_slice_eco.toml
+
+# Every test runs, and the target fails at the end if any failed. The top's
+# run with the slice's views reads the slice test's report, so it comes last.
+ECO_SIGNOFF_STEPS := signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco
+
+eco-tests:
+	failed=""; \
+	for step in $(ECO_SIGNOFF_STEPS); do \
+	    echo "=== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ECO TESTS FAILED:$$failed"; exit 1; fi; \
+	echo "ECO TESTS PASSED"
+
+.PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco eco-tests

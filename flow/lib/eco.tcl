@@ -1,0 +1,438 @@
+# ==============================================================================
+# eco.tcl : metal-only changes on spare cells of a routed level
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Spare kinds
+# ------------------------------------------------------------------------------
+# A kind that can be spliced into a net is a chain of slots of one group,
+# each given as slot, input pin and output pin.
+set eco_splice_kinds {
+    buf      {{buf A X}}
+    delay    {{delay A X}}
+    inv_pair {{inv_0 A Y} {inv_1 A Y}}
+}
+set eco_antenna_rounds 3
+
+set eco_changes      {}
+set eco_touched_nets {}
+set eco_used_spares  {}
+set eco_new_nets     {}
+set eco_routed       0
+
+proc eco_log {text} {
+    lappend ::eco_changes $text
+    puts "ECO: $text"
+}
+
+proc eco_error {line text} {
+    flow_error "[file tail $::env(CHANGE_FILE)] line $line: $text"
+}
+
+# ------------------------------------------------------------------------------
+# Names and places
+# ------------------------------------------------------------------------------
+# The change file names nets and cells as the netlist prints them. The
+# database keeps bus brackets escaped, so both forms are tried.
+proc eco_escaped {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
+proc eco_find_net {name} {
+    set block [ord::get_db_block]
+    foreach candidate [list $name [eco_escaped $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} { return $net }
+    }
+    return ""
+}
+
+proc eco_find_iterm {line path} {
+    set split [string last / $path]
+    if {$split < 0} { eco_error $line "$path is no INSTANCE/PIN" }
+    set inst_name [string range $path 0 [expr {$split - 1}]]
+    set pin [string range $path [expr {$split + 1}] end]
+    set block [ord::get_db_block]
+    foreach candidate [list $inst_name [eco_escaped $inst_name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} { break }
+    }
+    if {$inst eq "NULL"} { eco_error $line "no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { eco_error $line "[$inst getName] has no pin $pin" }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { eco_error $line "$path is a supply pin" }
+    return $iterm
+}
+
+proc eco_pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc eco_centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Places of a net's cell pins and ports, in database units
+proc eco_net_places {net} {
+    set places {}
+    foreach iterm [$net getITerms] { lappend places [eco_centre [[$iterm getInst] getBBox]] }
+    foreach bterm [$net getBTerms] { lappend places [eco_centre [$bterm getBBox]] }
+    return $places
+}
+
+proc eco_distance {from places mode} {
+    lassign $from x y
+    set distances [lmap place $places {
+        lassign $place px py
+        expr {abs($px - $x) + abs($py - $y)}
+    }]
+    if {[llength $distances] == 0} { return 0 }
+    return [tcl::mathfunc::$mode {*}$distances]
+}
+
+proc eco_microns {value} {
+    return [format %.1f [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+}
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+proc eco_is_spare {inst} {
+    return [regexp {^spare_\d+_} [$inst getName]]
+}
+
+# A group's tie net is known by its driver, a tie cell of the group.
+proc eco_is_tie_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [eco_is_spare $inst] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A spare is free while its inputs sit on ties and its outputs are open.
+proc eco_spare_free {inst} {
+    if {$inst in $::eco_used_spares} { return 0 }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL"} { return 0 }
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![eco_is_tie_net $net]} { return 0 }
+    }
+    return 1
+}
+
+# Free chains of a kind, each as {distance {inst ...}}, nearest first. The
+# distance is the farthest pin of the net from the chain's first cell.
+proc eco_free_chains {kind places} {
+    set block [ord::get_db_block]
+    set slots [dict get $::eco_splice_kinds $kind]
+    set groups {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(spare_\d+)_} [$inst getName] -> group] && $group ni $groups} { lappend groups $group }
+    }
+    set chains {}
+    foreach group $groups {
+        set cells {}
+        foreach slot $slots {
+            set inst [$block findInst ${group}_[lindex $slot 0]]
+            if {$inst eq "NULL" || ![eco_spare_free $inst]} { break }
+            lappend cells $inst
+        }
+        if {[llength $cells] < [llength $slots]} { continue }
+        lappend chains [list [eco_distance [eco_centre [[lindex $cells 0] getBBox]] $places max] $cells]
+    }
+    return [lsort -integer -index 0 $chains]
+}
+
+proc eco_use_spare {inst} {
+    if {$inst in $::eco_used_spares} { return }
+    $inst setDoNotTouch 0
+    lappend ::eco_used_spares $inst
+    eco_log "[$inst getName] ([[$inst getMaster] getName]) taken into use, dont_touch lifted"
+}
+
+# ------------------------------------------------------------------------------
+# Connections
+# ------------------------------------------------------------------------------
+proc eco_touch {net} {
+    if {$net ne "NULL" && $net ni $::eco_touched_nets} { lappend ::eco_touched_nets $net }
+}
+
+proc eco_net {line name} {
+    set net [eco_find_net $name]
+    if {$net ne ""} { return $net }
+    if {[regexp {[\s/]} $name]} { eco_error $line "$name is no net name" }
+    set net [odb::dbNet_create [ord::get_db_block] [eco_escaped $name]]
+    lappend ::eco_new_nets $net
+    eco_log "new net [$net getName]"
+    return $net
+}
+
+proc eco_new_net {base} {
+    set name $base
+    set index 0
+    while {[eco_find_net $name] ne ""} { set name ${base}_[incr index] }
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    lappend ::eco_new_nets $net
+    return $net
+}
+
+# The tie nets, some port nets and their buffers are dont_touch, which a
+# connection made here passes by, and keeps.
+proc eco_connect {iterm net} {
+    set old [$iterm getNet]
+    set kept {}
+    eco_touch $old
+    eco_touch $net
+    foreach held [list $old $net [$iterm getInst]] {
+        if {$held ne "NULL"} { dict set kept $held [$held isDoNotTouch]; $held setDoNotTouch 0 }
+    }
+    if {$old ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    dict for {held value} $kept { $held setDoNotTouch $value }
+    set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    eco_log "[eco_pin_name $iterm]: $from -> [$net getName]"
+}
+
+proc eco_driver_count {net} {
+    set count 0
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr count } }
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] in {INPUT INOUT}} { incr count } }
+    return $count
+}
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+proc eco_splice {line kind net_name {spare_name ""}} {
+    if {![dict exists $::eco_splice_kinds $kind]} {
+        eco_error $line "no spare kind $kind (kinds: [dict keys $::eco_splice_kinds])"
+    }
+    set net [eco_find_net $net_name]
+    if {$net eq ""} { eco_error $line "no net $net_name" }
+    if {[$net getSigType] in {POWER GROUND}} { eco_error $line "$net_name is a supply net" }
+    if {[eco_driver_count $net] != 1} { eco_error $line "$net_name has no single driver" }
+    set loads [lmap iterm [$net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    if {[llength $loads] == 0} { eco_error $line "$net_name has no cell loads" }
+    set places [eco_net_places $net]
+
+    set chains [eco_free_chains $kind $places]
+    if {$spare_name ne ""} {
+        set chains [lmap chain $chains {
+            if {[[lindex $chain 1 0] getName] ne $spare_name} continue
+            set chain
+        }]
+        if {[llength $chains] == 0} {
+            eco_error $line "$spare_name is not the first cell of a free $kind spare"
+        }
+    }
+    set reach [expr {round($::spare_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    if {[llength $chains] == 0 || [lindex $chains 0 0] > $reach} {
+        set nearest ""
+        if {[llength $chains] > 0} {
+            lassign [lindex $chains 0] distance cells
+            set nearest ", nearest [[lindex $cells 0] getName] at [eco_microns $distance] um"
+        }
+        eco_error $line "base-layer change: no group within $::spare_reach um of every pin of $net_name\
+            holds a free $kind spare$nearest"
+    }
+    lassign [lindex $chains 0] distance cells
+    eco_log "splice $kind into [$net getName]: [join [lmap inst $cells {$inst getName}] { and }],\
+        [eco_microns $distance] um from the farthest of its [llength $places] pins"
+
+    # Loads move to the chain's output first, then the chain goes in.
+    set slots [dict get $::eco_splice_kinds $kind]
+    set last [lindex $cells end]
+    set load_net [eco_new_net [$last getName]_[lindex $slots end 2]]
+    foreach iterm $loads { eco_connect $iterm $load_net }
+    set source $net
+    foreach inst $cells slot $slots {
+        eco_use_spare $inst
+        lassign $slot - input_pin output_pin
+        eco_connect [$inst findITerm $input_pin] $source
+        if {$inst eq $last} {
+            eco_connect [$inst findITerm $output_pin] $load_net
+        } else {
+            set source [eco_new_net [$inst getName]_$output_pin]
+            eco_connect [$inst findITerm $output_pin] $source
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            eco_log "port [$bterm getName] stays on [$net getName], ahead of the spliced spares"
+        }
+    }
+}
+
+proc eco_connect_spare {line path net_name} {
+    set iterm [eco_find_iterm $line $path]
+    set inst [$iterm getInst]
+    if {![eco_is_spare $inst]} { eco_error $line "[$inst getName] is no spare cell: use move" }
+    set old [$iterm getNet]
+    if {[$iterm isInputSignal] && $old ne "NULL" && ![eco_is_tie_net $old]} {
+        eco_error $line "$path is no spare input on its tie (it is on [$old getName])"
+    }
+    if {[$iterm isOutputSignal] && $old ne "NULL"} { eco_error $line "$path drives [$old getName] already" }
+    set net [eco_net $line $net_name]
+    if {[$iterm isOutputSignal] && [eco_driver_count $net] > 0} { eco_error $line "$net_name has a driver already" }
+
+    set places [eco_net_places $net]
+    set distance [eco_distance [eco_centre [$inst getBBox]] $places min]
+    if {$distance > round($::spare_reach * [[ord::get_db_block] getDbUnitsPerMicron])} {
+        eco_error $line "base-layer change: [$inst getName] lies [eco_microns $distance] um from $net_name,\
+            beyond the reach of $::spare_reach um"
+    }
+    eco_use_spare $inst
+    eco_connect $iterm $net
+}
+
+proc eco_move {line path net_name} {
+    set iterm [eco_find_iterm $line $path]
+    if {[eco_is_spare [$iterm getInst]]} { eco_error $line "$path is a spare's pin: use connect" }
+    set net [eco_net $line $net_name]
+    if {[$iterm getNet] eq $net} { eco_error $line "$path is on $net_name already" }
+    if {[$iterm isOutputSignal] && [eco_driver_count $net] > 0} { eco_error $line "$net_name has a driver already" }
+    eco_connect $iterm $net
+}
+
+# One change a line: the verb, then its words. '#' starts a comment.
+proc eco_read_changes {path} {
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set usage {
+        splice  {2 3 "splice KIND NET \[SPARE\]"}
+        connect {2 2 "connect SPARE/PIN NET"}
+        move    {2 2 "move INSTANCE/PIN NET"}
+    }
+    set changes {}
+    set number 0
+    foreach text $lines {
+        incr number
+        set words [regexp -all -inline {\S+} [regsub {#.*$} $text {}]]
+        if {[llength $words] == 0} { continue }
+        set verb [lindex $words 0]
+        if {![dict exists $usage $verb]} { eco_error $number "unknown change $verb" }
+        lassign [dict get $usage $verb] least most form
+        if {[llength $words] - 1 < $least || [llength $words] - 1 > $most} { eco_error $number "write $form" }
+        lappend changes [list $number {*}$words]
+    }
+    return $changes
+}
+
+proc eco_apply_changes {changes} {
+    foreach change $changes {
+        set arguments [lassign $change number verb]
+        switch -- $verb {
+            splice  { eco_splice $number {*}$arguments }
+            connect { eco_connect_spare $number {*}$arguments }
+            move    { eco_move $number {*}$arguments }
+        }
+    }
+
+    # Every touched net keeps one driver, or none and no loads.
+    foreach net $::eco_touched_nets {
+        set drivers [eco_driver_count $net]
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$drivers > 1} { flow_error "[$net getName] has $drivers drivers after the changes" }
+        if {$drivers == 0 && $pins > 0} { flow_error "[$net getName] has loads and no driver after the changes" }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Cells held
+# ------------------------------------------------------------------------------
+# Every cell, fill included, by name, master, place and orientation.
+proc eco_cell_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $cells
+}
+
+proc eco_check_cells {before} {
+    set after [eco_cell_snapshot]
+    set faults {}
+    dict for {name cell} $before {
+        if {![dict exists $after $name]} {
+            lappend faults "$name removed"
+        } elseif {[dict get $after $name] ne $cell} {
+            lappend faults "$name changed from {$cell} to {[dict get $after $name]}"
+        }
+    }
+    dict for {name cell} $after {
+        if {![dict exists $before $name]} { lappend faults "$name ([lindex $cell 0]) added" }
+    }
+    if {[llength $faults] > 0} {
+        puts [join [lrange $faults 0 19] "\n"]
+        flow_error "[llength $faults] cells added, removed, moved or resized"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+proc eco_start_route {} {
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    foreach {layer adjustment} $::layer_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+}
+
+# The detailed router cures no antenna on a dont_touch net (ANT-9406), so the
+# touched tie nets lose the mark while they are routed. Antennas are repaired
+# with jumpers alone, since a diode would be a new cell. Any cell that the
+# router itself adds stops the run at the cell check.
+proc eco_route {} {
+    foreach net $::eco_touched_nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set held {}
+    foreach net $::eco_touched_nets {
+        if {[$net isDoNotTouch]} { lappend held $net; $net setDoNotTouch 0 }
+    }
+    eco_log "[llength $::eco_touched_nets] nets rerouted: [lsort [lmap net $::eco_touched_nets {$net getName}]]"
+    global_route -end_incremental
+    detailed_route -output_drc $::report_dir/eco.drc.rpt -verbose 0
+
+    check_antennas -report_file $::report_dir/eco.antenna.rpt
+    for {set round 0} {$round < $::eco_antenna_rounds && [ant::antenna_violation_count] > 0} {incr round} {
+        repair_antennas -jumper_only -ratio_margin 0
+        detailed_route -output_drc $::report_dir/eco.drc.rpt -verbose 0
+        check_antennas -report_file $::report_dir/eco.antenna.rpt
+        eco_log "antenna round [expr {$round + 1}]: [ant::antenna_violation_count] violations left"
+    }
+    foreach net $held { $net setDoNotTouch 1 }
+    set ::eco_routed 1
+}
+
+# ------------------------------------------------------------------------------
+# Results
+# ------------------------------------------------------------------------------
+# Extraction drops the router's patches, so the database is saved first.
+proc eco_save {} {
+    write_db      $::build_dir/6_final.odb
+    write_def     $::build_dir/6_final.def
+    write_verilog $::build_dir/6_final.v
+}
+
+proc eco_write_report {} {
+    set handle [open $::report_dir/eco.changes w]
+    puts $handle [join $::eco_changes "\n"]
+    close $handle
+}
+
+proc eco_figures {} {
+    record_figure eco_spares_used [llength $::eco_used_spares]
+    record_figure eco_nets_new [llength $::eco_new_nets]
+    record_figure eco_nets_rerouted [llength $::eco_touched_nets]
+    record_figure antenna_violations [ant::antenna_violation_count]
+    if {$::eco_routed} { record_figure router_violations [detailed_route_num_drvs] }
+}

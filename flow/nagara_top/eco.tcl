@@ -1,0 +1,63 @@
+# ==============================================================================
+# eco.tcl : chip top change on spare cells, metal layers only
+# ==============================================================================
+
+set level      $::env(LEVEL)
+set stage      eco
+set build_dir  $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+file mkdir $report_dir
+file delete -force $report_dir/$stage.figures $report_dir/eco.changes
+
+source flow/lib/common.tcl
+source flow/$level/setup.tcl
+source flow/lib/eco.tcl
+
+set start_time [clock seconds]
+set_thread_count $::env(THREADS)
+read_views 0
+read_db $::env(START_DB)
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Changes
+# ------------------------------------------------------------------------------
+# The slices' timing comes from the Liberty read above, so a run with no
+# changes of its own times the top on the slice views that make passes.
+set start_cells [eco_cell_snapshot]
+set changes [eco_read_changes $::env(CHANGE_FILE)]
+if {[llength $changes] > 0} {
+    eco_start_route
+    eco_apply_changes $changes
+    eco_route
+} else {
+    eco_log "no changes in [file tail $::env(CHANGE_FILE)]"
+}
+eco_check_cells $start_cells
+
+# ------------------------------------------------------------------------------
+# Database and parasitics
+# ------------------------------------------------------------------------------
+eco_save
+extract_to_spef $build_dir/6_final.spef
+
+# ------------------------------------------------------------------------------
+# Checks and figures
+# ------------------------------------------------------------------------------
+check_placement -verbose
+check_antennas -report_file $report_dir/eco.antenna.rpt
+check_macros
+check_supplies
+check_constraints
+
+stage_report
+design_figures
+timing_figures
+clock_domain_figures $tree_clocks
+eco_figures
+eco_log [format "extracted slack: setup %.3f ns (slow), hold %.3f ns (fast)" \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+record_figure runtime_s [expr {[clock seconds] - $start_time}]
+eco_write_report

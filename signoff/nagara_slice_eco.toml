@@ -1,0 +1,217 @@
+# ==============================================================================
+# nagara_slice_eco.toml : sign-off of the slice's spare-cell test
+# ==============================================================================
+include = "signoff/nagara_slice.limits.toml"
+design  = "designs/nagara_slice.json"
+
+# The planted fault rewrites a file under the build folder in the run's copy
+# of the project. An absolute path given with -D build would have it damage
+# the real file, so only a relative one may be given.
+[vars]
+build = "build"
+
+# The change keeps the function, so the routed netlist is proved equal to the
+# slice's own synthesis of the unchanged RTL.
+[files]
+synth = "$build/nagara_slice/1_synth.v"
+def   = "$build/nagara_slice_eco/final.def"
+gds   = "$build/nagara_slice_eco/final.gds"
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+# The kit's extra rules (latch-up, density and recommended rules) run in the
+# released level's whole run, where they take most of its time. A test that
+# moves no cell and reroutes a few nets is judged by the main deck alone.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Held to the released routed slice. Base layers match cells by master and
+# place alone, so placement is kept as well, which also holds every start
+# cell to its name.
+[frozen]
+start = "$build/nagara_slice/final.def"
+keep  = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# A spliced buffer touches three nets: the net itself, the new net of its
+# loads and the tie that the spare leaves. The router may move a few
+# neighbours to make way.
+[[goal]]
+figure = "nets_rerouted"
+max    = 8
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# The kit's corners. The pad ring's Liberty is added because the slice is
+# tested where it stands, in the chip's testbench, which simulates the pads.
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/nagara_slice_func.sdc", "constraints/nagara_slice_drivers.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/nagara_slice_shift.sdc", "constraints/nagara_slice_drivers.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The top's memories and front end, for the top's testbench that tests the slice
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name  = "nagara_afe"
+lef   = "views/afe/nagara_afe.lef"
+lib   = { slow = "views/afe/nagara_afe_slow.lib", typical = "views/afe/nagara_afe_typ.lib", fast = "views/afe/nagara_afe_fast.lib" }
+model = ["views/afe/nagara_afe_model.sv"]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+[[timing.clock]]
+name           = ["afe_clk"]
+modes          = ["func"]
+period_ns      = 8.316
+uncertainty_ns = [0.05, 0.25]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the top
+# ------------------------------------------------------------------------------
+# Registered at both ends. The top keeps 60% of the cycle for its long wires
+# and the flat skew.
+[[timing.port]]
+name      = ["ring_*", "cfg_address*", "cfg_write_data*", "cfg_write", "cfg_read", "clu_ready", "scan_in"]
+input_pct = [0.0, 60.0]
+
+[[timing.port]]
+name       = ["win_free", "cfg_read_data*", "cfg_ack", "clu_data*", "clu_valid", "clu_last",
+              "edge_west_out*", "edge_east_out*", "scan_out"]
+output_pct = [0.0, 60.0]
+
+# Both reset trees start at a register of the top and reach every slice flop
+# within the cycle.
+[[timing.port]]
+name      = ["rst_n", "cfg_rst_n"]
+input_pct = [0.0, 50.0]
+
+# Tied at the top.
+[[timing.port]]
+name      = ["slice_id*"]
+input_pct = [0.0, 10.0]
+
+# Half the cycle on each side of the channel between slices.
+[[timing.port]]
+name      = ["nbr_west_in*", "nbr_east_in*"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name       = ["nbr_west_out*", "nbr_east_out*"]
+output_pct = [0.0, 50.0]
+
+# ------------------------------------------------------------------------------
+# Port budgets against the front end (afe_clk)
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name     = ["hit_high*", "hit_low*"]
+input_ns = [0.7, 3.0]
+
+[[timing.port]]
+name      = ["afe_threshold_high*", "afe_threshold_low*"]
+output_ns = [-0.3, 1.0]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+[[timing.port]]
+name   = ["cclk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 30.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in", "scan_out"]
+stage  = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["nbr_west_in[3]", "nbr_west_in[7]", "nbr_west_in[11]"]
+reason = "the high bit of the second strip west of the slice never decides a report, because a run that reaches that strip is reported for reaching it or by the seed carry"
+
+# ------------------------------------------------------------------------------
+# Planted fault
+# ------------------------------------------------------------------------------
+# The change made with a new buffer instead of the spare: the buffer takes
+# the place of a fill cell of its width near the spare, and the spare's pins
+# go over to it. perl stops the build when the spare or the fill is missing,
+# so that a later change of the test cannot leave the fault unplanted.
+[[fault]]
+name  = "new_cell_for_spare"
+build = '''
+perl -0pi -e '
+    /\( (spare_\d+_buf) X \)/ or die "no spliced spare buffer\n";
+    my $spare = $1;
+    /^\s*- \Q$spare\E sg13g2_buf_1 \+ \w+ \( (\d+) (\d+) \)/m or die "no place of $spare\n";
+    my ($x, $y) = ($1, $2);
+    my ($fill, $best);
+    while (/^\s*- (\S+) sg13g2_fill_4 .*?\+ PLACED \( (\d+) (\d+) \)/mg) {
+        my $distance = abs($2 - $x) + abs($3 - $y);
+        ($fill, $best) = ($1, $distance) if !defined $best || $distance < $best;
+    }
+    defined $fill or die "no fill cell of the width of a buffer\n";
+    s/^(\s*- )\Q$fill\E sg13g2_fill_4 (?:\+ SOURCE \w+ )?/${1}eco_new_buf sg13g2_buf_1 /m;
+    s/\( \Q$spare\E (A|X) \)/( eco_new_buf $1 )/g;
+' $build/nagara_slice_eco/final.def
+'''
+fails = "frozen"
