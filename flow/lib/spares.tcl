@@ -16,10 +16,12 @@ set spare_layout {
 }
 
 # The kit's Liberty limits every output to a fanout of 8, tie cells
-# included, and a group has 22 inputs to hold. One high and two low ties
-# keep each under the limit. Reset is held high and data low.
+# included, and a group has 20 inputs to hold. One high and two low ties
+# keep each under the limit. Flop data is held low. The flops take the reset
+# of the logic beside them, so that every chain holds known values after
+# the pad reset.
 set spare_ties {
-    tiehi   {inv_0/A inv_1/A nand2_0/A nand2_0/B nand2_1/A nand2_1/B flop_0/RESET_B flop_1/RESET_B}
+    tiehi   {inv_0/A inv_1/A nand2_0/A nand2_0/B nand2_1/A nand2_1/B}
     tielo_0 {nor2_0/A nor2_0/B nor2_1/A nor2_1/B aoi21/A1 aoi21/A2 aoi21/B1 buf/A}
     tielo_1 {mux2/A0 mux2/A1 mux2/S delay/A flop_0/D flop_1/D}
 }
@@ -162,9 +164,10 @@ proc spare_window {x y clearance} {
 # ------------------------------------------------------------------------------
 # A group is placed at the free window nearest to (x, y), in microns, and
 # fixed. Gate inputs go to the group's own ties and are kept from repair by
-# dont_touch. The flops take the given clock and scan enable nets and are
-# left free for the tree builder and the chain stitching.
-proc insert_spare_group {group x y clock_net scan_enable_net clearance} {
+# dont_touch. The flops take the given clock, reset and scan enable nets and
+# are left free for the tree builder and the chain stitching. An empty reset
+# net leaves their reset for the caller.
+proc insert_spare_group {group x y clock_net reset_net scan_enable_net clearance} {
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set window [spare_window [expr {round($x * $units)}] [expr {round($y * $units)}] $clearance]
@@ -197,6 +200,7 @@ proc insert_spare_group {group x y clock_net scan_enable_net clearance} {
         set flop [dict get $cells $slot]
         [$flop findITerm CLK] connect $clock_net
         [$flop findITerm SCE] connect $scan_enable_net
+        if {$reset_net ne ""} { [$flop findITerm RESET_B] connect $reset_net }
     }
     dict for {slot inst} $cells {
         if {$slot ni $::spare_flops} { set_dont_touch [get_cells [$inst getName]] }

@@ -91,6 +91,27 @@ set column_width [expr {double($band_x1 - $band_x0) / $spare_columns / $units}]
 set row_height [expr {double($band_y1 - $band_y0) / $spare_grid_rows / $units}]
 set middle_column [expr {$spare_columns / 2}]
 set spare_clock [[$block findBTerm cclk] getNet]
+
+# A group's flops take the reset of the nearest flop that is no reset
+# synchronizer stage.
+proc nearest_reset {x y} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set best ""
+    set best_distance 0
+    foreach inst [$block getInsts] {
+        set iterm [$inst findITerm RESET_B]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [string match *reset_sync* [$inst getName]]} { continue }
+        lassign [$inst getLocation] ix iy
+        set distance [expr {abs(double($ix) / $units - $x) + abs(double($iy) / $units - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$iterm getNet]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { flow_error "spares: no reset near ($x, $y)" }
+    return $best
+}
 set spare_cells {}
 set spare_centres {}
 set group 0
@@ -102,7 +123,7 @@ for {set grid_row 0} {$grid_row < $spare_grid_rows} {incr grid_row} {
             set x [expr {($gap_x0 + $gap_x1) / 2.0 / $units}]
             set y [expr {($gap_y0 + $spare_gap_height * ($gap_y1 - $gap_y0)) / $units}]
         }
-        set cells [insert_spare_group $group $x $y $spare_clock [port_net scan_en] 0.0]
+        set cells [insert_spare_group $group $x $y $spare_clock [nearest_reset $x $y] [port_net scan_en] 0.0]
         lappend spare_cells {*}$cells
         lappend spare_centres [spare_group_centre $cells]
         puts [format "Spares: group %02d at (%.2f, %.2f)" $group {*}[lindex $spare_centres end]]

@@ -172,7 +172,7 @@ set spare_groups {}
 set spare_cells {}
 
 proc add_spare_group {x y} {
-    set cells [insert_spare_group [llength $::spare_groups] $x $y [core_net $::spare_clock] \
+    set cells [insert_spare_group [llength $::spare_groups] $x $y [core_net $::spare_clock] "" \
         [core_net scan_en] $::spare_block_clearance]
     lappend ::spare_groups [list [spare_group_centre $cells] $cells]
     lappend ::spare_cells {*}$cells
@@ -333,7 +333,8 @@ foreach clock $spare_other_clocks {
 }
 
 # Each spare flop goes into its clock's chain just ahead of the nearest
-# rising-edge flop of that chain.
+# rising-edge flop of that chain, which is no reset synchronizer stage, and
+# takes that flop's reset.
 proc splice_into_chain {flop} {
     set chain [chain_of_flop $flop]
     lassign [$flop getLocation] x y
@@ -341,6 +342,7 @@ proc splice_into_chain {flop} {
     set nearest_distance 0
     foreach inst [$::block getInsts] {
         if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} { continue }
+        if {[string match *reset_sync* [$inst getName]]} { continue }
         if {[chain_of_flop $inst] ne $chain || [flop_edge $inst] ne "rise"} { continue }
         lassign [$inst getLocation] ix iy
         set distance [expr {abs($ix - $x) + abs($iy - $y)}]
@@ -357,6 +359,7 @@ proc splice_into_chain {flop} {
     [iterm_of $flop SCD] connect $previous
     $scan_input disconnect
     $scan_input connect $output
+    [iterm_of $flop RESET_B] connect [[iterm_of $nearest RESET_B] getNet]
     return [$nearest getName]
 }
 
@@ -371,9 +374,15 @@ record_figure spare_cells [llength $spare_cells]
 record_figure spare_area_um2 [format %.1f [spare_area $spare_cells]]
 
 # ------------------------------------------------------------------------------
-# Scan enable tree and legalization
+# Scan enable tree, repair and legalization
 # ------------------------------------------------------------------------------
+# The spare flops add loads to reset nets that repair has already split, so
+# repair runs again, with test_mode's case lifted as above.
 build_scan_enable_tree
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 check_placement -verbose
 

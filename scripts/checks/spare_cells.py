@@ -43,7 +43,7 @@ KINDS = {
     "sg13g2_sdfrbpq_1": "flop",
 }
 GATES = {"inv", "nand2", "nor2", "a21oi", "mux2", "buf", "delay"}
-FLOP_TIES = {"D": "tielo", "RESET_B": "tiehi"}
+FLOP_TIES = {"D": "tielo"}
 TIE_OUTPUTS = {"tiehi": "L_HI", "tielo": "L_LO"}
 
 SPARE_NAME = re.compile(r"spare_(\d\d)_(\w+)$")
@@ -227,6 +227,13 @@ class Spares:
             loads.append("PIN " + other if owner == "PIN" else f"{owner}/{other}")
         return loads
 
+    def tie_driven(self, net):
+        """True if a tie cell drives the net."""
+        for owner, pin in self.layout.nets.get(net, []):
+            if owner != "PIN" and self.layout.components[owner][0] in ("sg13g2_tiehi", "sg13g2_tielo"):
+                return True
+        return False
+
     def available(self, name):
         """A spare is free unless listed as used or, for a gate, loaded."""
         if name in self.used:
@@ -310,6 +317,13 @@ def check_ties(spares):
                 elif tie is None or (level and tie != level):
                     wanted = f"a {level} of group {group}" if level else f"a tie cell of group {group}"
                     faults.append(f"{name}/{pin} is on net {net}, not tied by {wanted}")
+            # A spare flop takes the reset of the logic beside it.
+            if kind == "flop":
+                net = layout.pin_net.get((name, "RESET_B"))
+                if net is None:
+                    faults.append(f"{name}/RESET_B is unconnected, not on a reset")
+                elif spares.tie_driven(net):
+                    faults.append(f"{name}/RESET_B is on tie net {net}, not on a reset")
     return faults
 
 

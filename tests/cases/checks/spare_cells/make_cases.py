@@ -70,7 +70,7 @@ class Design:
         self.pins[(f"{prefix}_tielo_1", "L_LO")] = f"{prefix}_low_1"
         for flop in ("flop_0", "flop_1"):
             self.pins[(f"{prefix}_{flop}", "D")] = f"{prefix}_low_0"
-            self.pins[(f"{prefix}_{flop}", "RESET_B")] = f"{prefix}_high"
+            self.pins[(f"{prefix}_{flop}", "RESET_B")] = "core_reset"
 
     def text(self):
         nets = {}
@@ -123,6 +123,7 @@ def probe_slice():
     design.pins[("spare_01_flop_1", "CLK")] = "afe_clk"
     design.pins[("spare_01_nand2_1", "B")] = "spare_00_high"
     design.pins[("spare_00_inv_1", "Y")] = "spare_inverter"
+    design.pins[("spare_00_flop_0", "RESET_B")] = "spare_00_high"
     return design
 
 
