@@ -305,6 +305,14 @@ foreach ram [block_instances] {
         while {[clock_arrival $ram_pin] > $capture_arrival - $ram_clock_lead} {
             set leaf [$clock_iterm getNet]
             set driver [driver_of $leaf]
+            # On the pad's own net the pin can move no earlier, and it must
+            # then at least not arrive after its capture registers.
+            if {[[$driver getInst] findITerm A] eq "NULL"} {
+                if {[clock_arrival $ram_pin] > $capture_arrival} {
+                    flow_error "$ram_pin arrives after its capture registers"
+                }
+                break
+            }
             set parent [[iterm_of [$driver getInst] A] getNet]
             if {[llength [$parent getITerms]] > $cts_cluster_size} {
                 flow_error "$ram_pin arrives after its capture registers"
