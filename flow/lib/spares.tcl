@@ -17,13 +17,15 @@ set spare_layout {
 
 # The kit's Liberty limits every output to a fanout of 8, tie cells
 # included, and a group has 20 inputs to hold. One high and two low ties
-# keep each under the limit. Flop data is held low. The flops take the reset
-# of the logic beside them, so that every chain holds known values after
-# the pad reset.
+# keep each under the limit. No cell has two pins on one tie net, since a
+# tie net that held three pins of one mux was extracted only in part. Flop
+# data is held low. The flops take the reset of the
+# logic beside them, so that every chain holds known values after the pad
+# reset.
 set spare_ties {
-    tiehi   {inv_0/A inv_1/A nand2_0/A nand2_0/B nand2_1/A nand2_1/B}
-    tielo_0 {nor2_0/A nor2_0/B nor2_1/A nor2_1/B aoi21/A1 aoi21/A2 aoi21/B1 buf/A}
-    tielo_1 {mux2/A0 mux2/A1 mux2/S delay/A flop_0/D flop_1/D}
+    tiehi   {inv_0/A nand2_0/A nand2_1/A aoi21/B1 mux2/S}
+    tielo_0 {inv_1/A nand2_0/B nor2_0/A nor2_1/A aoi21/A1 mux2/A0 delay/A flop_0/D}
+    tielo_1 {nand2_1/B nor2_0/B nor2_1/B aoi21/A2 mux2/A1 buf/A flop_1/D}
 }
 set spare_tie_pins {tiehi L_HI tielo_0 L_LO tielo_1 L_LO}
 # Tie nets are named apart from their cells, since a net and a cell of one
