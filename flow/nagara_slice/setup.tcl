@@ -84,8 +84,10 @@ set spare_gap_height       0.75
 # ------------------------------------------------------------------------------
 # Cells on paths with more setup slack than this are sized down, and repair
 # buffers on them taken out, to pay for the spare groups. It is done after
-# the tree and again on global-route wires.
-set recover_setup_margin   0.5
+# the tree and again on global-route wires. Weak drivers on long nets
+# extract slower than their estimates, so the margin is kept above the
+# half nanosecond at which sign-off's setup slack fell to 0.06 ns.
+set recover_setup_margin   0.6
 
 # ------------------------------------------------------------------------------
 # Clock tree
