@@ -449,9 +449,10 @@ Both levels hold spare cell groups (Nagara-SRC Specification, section 14):
 15 in each slice and 44 in the top, each with inverters, NAND2, NOR2, an
 AOI21, a mux, a buffer, a hold delay cell, tie cells and two reset scan
 flops, tied off with open outputs. Every standard cell lies within 260 µm of
-a group. The spare flops are clocked and shift in their clock's chain, so
-their scan values are part of every pattern, and a pattern set must expect
-them to capture 0 in functional capture.
+a group. The spare flops are clocked, reset by the pad reset through their
+domain's reset tree and shift in their clock's chain, so their scan values
+are part of every pattern, and a pattern set must expect them to capture 0
+in functional capture.
 
 A fix after tape-out is made in the metal and via layers alone, by a change
 file in ``eco/`` that the level's ECO stage applies to its signed-off routed

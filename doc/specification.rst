@@ -976,15 +976,19 @@ scan flop with reset    2      ``sg13g2_sdfrbpq_1``        127.0
 group                   15                                 239.5
 ======================  =====  ==========================  ==========
 
-Every gate input and each flop's data and reset pin is tied by a tie cell of
-its own group, the reset high and the data low. The kit's Liberty limits
-every output to a fanout of 8, tie cells included, and the group has 22
-such pins, so it holds three tie cells where two would serve a fix. Gate
-outputs are left open, and gates and tie nets are set dont_touch, so that
-timing repair never sizes or uses them. The flops are left free, so that the
-tree builder takes them. Each flop is clocked by the tree of the clock whose
-logic it lies beside and shifts in that clock's chain, so a flop used later
-is already clocked and tested.
+Every gate input and each flop's data pin is tied by a tie cell of its own
+group, the data low. The kit's Liberty limits every output to a fanout of 8,
+tie cells included, and the group has 20 such pins, so it holds three tie
+cells where two would serve a fix. No cell has two pins on one tie net,
+since a tie net that held three pins of one mux was extracted only in part.
+Gate outputs are left open, and gates and tie nets are set dont_touch, so
+that timing repair never sizes or uses them. The flops are left free, so
+that the tree builder takes them. Each flop is clocked by the tree of the
+clock whose logic it lies beside, takes the reset of the nearest flop of
+that logic that is no reset synchronizer stage, and shifts in that clock's
+chain, so a flop used later is already clocked, reset and tested. With
+their reset tied off, the spare flops would hold unknown values through the
+pad reset and shift them into the working flops of their chain.
 
 The groups of each level are listed in the following table.
 
@@ -1034,13 +1038,15 @@ the band takes more groups than the logic alone would need.
 Spare cells count as standard cells. The slice's 15 groups take 3,592.5 µm²,
 1.07% of its 337,315 µm² of cells in release 1.1, which would take it from
 52.45% to 52.75%, outside the 52% ± 0.5 band. The slice pays for them in the
-same outline. Cells on paths with more than 0.5 ns of setup slack are sized
+same outline. Cells on paths with more than 0.6 ns of setup slack are sized
 down, and the repair buffers on such paths taken out, after the clock tree and
 again on global-route wires, and setup is repaired on global-route wires only
 where it fails, since a repair of paths that meet only adds area there. The
 drivers of SRAM inputs keep their size, because their slew moves the SRAM's
 hold time, and the 0.1 ns hold repair margin stays. The slice lands at or
-below 52.45% with its spares.
+below 52.45% with its spares. Weak drivers on long nets extract slower than
+their estimates, so the recovery keeps 0.6 ns of estimated slack: with
+0.5 ns the slice met setup at sign-off by only 0.06 ns.
 
 14.4  Metal-only changes
 ------------------------
