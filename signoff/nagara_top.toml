@@ -206,8 +206,8 @@ reason = "test_mode takes the pad reset past the synchronizers to every flop, an
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_spi_port.*"]
-reason = "spi_sck runs only in frames, so the pad reset releases the SPI flops directly, while spi_csn holds the frame logic and frame_clean refuses a frame cut by the reset"
+to     = ["u_spi_port.*", "spare_*_flop_*"]
+reason = "spi_sck runs only in frames, so the pad reset releases the SPI flops directly, while spi_csn holds the frame logic and frame_clean refuses a frame cut by the reset; the spare flops on SCK take the reset of the SPI flops beside them"
 
 [[crossing]]
 scheme = "reset"
