@@ -27,6 +27,11 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 008    slice        sign-off      0           0          +0.059     826       0      337,315
 008    top          sign-off      0           0          +0.102     0         0      183,536
 008    top, ECO     sign-off      0           0          +0.102     .         0      183,576
+009    slice        sign-off      0           0          +0.057     850       0      337,132
+009    top          sign-off      0           0          +0.097     0         0      199,312
+009    slice, ECO   sign-off      0           0          +0.057     .         0      337,132
+009    top, ECO     sign-off      0           0          +0.097     .         0      199,312
+009    top, slice   sign-off      0           0          +0.097     .         0      199,312
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4).
@@ -42,4 +47,9 @@ tracks, and detailed routing ended with no violation. Run 008 is release
 1.1: the same two levels rebuilt by one ``make signoff``, and the ECO of the
 routed top that puts the SPI frame guard on chain 7; the ECO rerouted only
 the nets that it touched, and its incremental global route reports no
-overflow figure.
+overflow figure. Run 009 is release 1.2: both levels laid out again with
+spare cell groups and judged by one ``make signoff``, with the metal-only
+tests of the ECO stages (a spare buffer spliced into a net of the slice and
+of the top, and the released top on the slice test's views), each judged by
+its own sign-off run. The ECO tests reroute only the nets that they touch,
+and their areas are those of the levels that they start from.

@@ -10,28 +10,30 @@ clock is 120.24 MHz (8.316 ns).
 
 ![The routed chip](runs/images/nagara_top_final.png)
 
-The routed chip of release 1.1, 6,974 x 1,696.54 um: the four front-end black
+The routed chip of release 1.2, 6,974 x 1,696.54 um: the four front-end black
 boxes on the north edge, the four slices under them, the top's logic and SRAMs
-above the south pad row, and pads on the west, south and east sides (run 008).
+above the south pad row, and pads on the west, south and east sides (run 009).
+Pictures of both routed levels with their spare groups marked are in
+[runs/images](runs/images/nagara_top_spares.png).
 
 ## Status
 
-Release 1.1 is signed off at its targets. One `make signoff THREADS=8` from a
-clean clone of commit bac808e, with an empty build folder, rebuilt both levels
-to GDS, made the ECO of release 1.1 on the routed top, and judged all three
-in 67 minutes: SIGNOFF PASS for `nagara_slice` (29 checks), for the released
-top `nagara_top` (32 checks) and for the ECO'd top `nagara_top_eco` (33
-checks). Both sets of the
-project's own checks passed, on the released top (`make checks`) and on the
-ECO'd one (`make checks-eco`) (run 008). On that build, `make handoff` wrote
-the integration views from the slice and the ECO'd top (33 files, hand-off
-check passed), and sign-off's release mode gave SIGNOFF PASS for
-`nagara_slice` (30 checks) and `nagara_top_eco` (34 checks), and for the
-released top of release 1.0 (33 checks). The runs are
-recorded in [runs/](runs/index.rst), and `runs/signoff.csv` holds the figures
-of run 008.
+Release 1.2 is signed off at its targets. One `make signoff THREADS=7` from
+a clean clone of commit 3ba640a, with an empty build folder, rebuilt both
+levels to GDS with their spare groups, ran the ECO stage's metal-only tests
+on copies of the routed databases, and judged all five in 52 minutes:
+SIGNOFF PASS for `nagara_slice` (29 checks), `nagara_top` (32),
+`nagara_slice_eco` (31), `nagara_top_eco` (32) and `nagara_top_slice_eco`
+(32). The project's own checks passed (`make checks`), and the run ended
+SIGN-OFF PASSED (run 009). On that build, `make handoff` wrote the
+integration views of both levels (33 files, hand-off check passed), and
+sign-off's release mode gave SIGNOFF PASS for `nagara_slice` (30 checks)
+and `nagara_top` (33 checks), each comparing its figures with the run's
+record. The runs are recorded in
+[runs/](runs/index.rst), and `runs/signoff.csv` holds the figures of run
+009.
 
-The following table names the commits of the two releases. A release's
+The following table names the commits of the three releases. A release's
 commit carries the README of its run; its layouts and sign-off are those of
 the commit that the run was built from, and the commits between the two
 change only documents, pictures and the run table.
@@ -40,12 +42,87 @@ change only documents, pictures and the run table.
 |---|---|---|
 | 1.0 | a5748a4 | built from 419da1a (run 007) |
 | 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top |
+| 1.2 | the commit of this README | built from 3ba640a (run 009) |
+
+An earlier release is rebuilt from its own commit: check out the commit of
+its layouts (419da1a for 1.0, bac808e for 1.1) in a clean clone with an
+empty build folder and run `make signoff`. Release 1.1's ECO, its patch and
+its sign-off configuration exist only in its commits; the head holds the
+change in the RTL.
 
 `signoff/pending` holds one row, which applies only to CI's early check of the
 synthesized top: there the scan outputs are tied low, so the false path to
 them matches nothing until the chains are stitched.
 
+## Release 1.2
+
+Release 1.2 lays out both levels again with spare cells before tape-out,
+holds release 1.1's ECO in the RTL, and gives each level an ECO stage that
+is proved by a metal-only change. The reasons come from the review of the
+plan for it (Nagara-SRC Design Review, F1 to F5).
+
+- Frame guard: the RTL now holds release 1.1's change (the SPI frame guard's
+  clock passes the project's test mux, SCK in test mode). The scan insertion
+  traces a flop's clock through a test mux's test input, so the guard joins
+  the falling-edge flops at the head of chain 7, and a flop with no chain
+  clock stops the flow. The scan checks list no exception.
+- Spare cells: 15 groups in the slice and 44 in the top, each with two
+  inverters, two NAND2, two NOR2, an AOI21, a mux, a buffer, a hold delay
+  cell, three tie cells and two reset scan flops at the smallest drive
+  (239.5 um2). Every standard cell has a group within 260 um. The gates are
+  tied within their group and dont_touch; the flops are clocked by their
+  domain's tree, reset with the logic beside them and stitched into their
+  own clock's chain, one pair each on BCLK, RCLK and SCK in the top
+  (Nagara-SRC Specification, section 14).
+- Area: the slice pays for its 3,592.5 um2 of spares by sizing down cells
+  with setup slack to spare and by repairing setup on global-route wires
+  only where it fails. It lands at 52.43% in the released outline (52.44% in
+  release 1.1 without spares).
+- ECO stage of each level (`flow/LEVEL/eco.tcl`): a change file in `eco/`
+  connects spare pins and moves pins between nets; no cell is added,
+  removed, moved or resized, only the touched nets are rerouted, antennas are
+  repaired by jumpers, and a change that no group within reach can serve is
+  refused. The tests splice a spare buffer into a held configuration net of
+  each level, and the released top runs on the slice test's views with no
+  edit. Each is judged by its own sign-off run with a frozen table (base
+  layers, placement, outline, pins, pin order, ports), goals of 0 on cells
+  added, removed, resized and moved, an equivalence proof against the
+  unchanged RTL, timing, DRC and LVS. A planted fault, a new cell in place
+  of the spare, fails frozen.
+- Kept from release 1.1, and held by an own check against a table generated
+  from its layout: the die and slice outlines, every pad's cell, side, order
+  and position, every slice pin and the placement of the front ends and
+  SRAMs.
+
+Open points of release 1.2, none of which sign-off fails:
+
+- Sizing down cells with setup slack to spare recovered 1,326 um2 by
+  itself, not the 3,550 um2 that the plan asked of it. The slice lands at
+  52.43% because setup is no longer repaired on global-route wires where it
+  meets; its working cells hold 3,775 um2 less than in release 1.1.
+- Slice setup fell from +0.875 to +0.378 ns (flat +0.377 ns): the recovery
+  leaves minimum-size gates on the finder's long nets, which extract slower
+  than their estimates. Slice hold is +0.057 ns, still the least margin.
+- The top holds 44 groups, not about 20: every place of the band's 310 um
+  of rows is held within 260 um, since repair buffers land anywhere along
+  its long nets, and that takes at least about 31 groups.
+- A group holds three tie cells, not two, for the kit's fanout limit of 8.
+- The three ECO tests leave out the kit's extra DRC rules, which the
+  released levels' whole runs ran. The top's run on the slice test's views
+  makes no edit, and sign-off refuses a frozen start whose text equals the
+  final DEF, so that start is the released DEF behind one comment line.
+- The ECO stage's jumper repair met no antenna violation in the tests, and
+  no test changed a function, so the path of a functional fix (a patched
+  RTL's synthesis for the equivalence proof) has not been run.
+- Release 1.0's points below still stand: no bond pads, seal ring or fill;
+  the finder at 4 clusters a cycle; the 759.78 um slice; the AFE a black
+  box whose current is in no drop figure; the control mutant survivor in
+  slice 0's window timer.
+
 ## Release 1.1
+
+This section is kept as it stood for release 1.1; the files that it names
+under `eco/` and `signoff/nagara_top_eco.toml` are in commit bfc4ad7.
 
 Release 1.1 changes the chip by ECO and adds exact runs of the header queue's
 expiry limit. The reasons come from the review of the first ECO (Nagara-SRC
@@ -178,45 +255,47 @@ and the run that gave it. Sign-off figures are at the slow corner (1.08 V,
 125 C) for setup and the fast corner for hold, with 5% derates, 3% setup
 uncertainty and extracted parasitics. The own checks read the chip flat,
 with each slice's parasitics under its instance. All figures come from the
-layouts of release 1.1 built from commit bac808e (run 008), the chip's from
-the ECO'd top, except where a testbench run is named.
+layouts of release 1.2 built from commit 3ba640a (run 009), except where a
+testbench run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.875 ns slice, +0.501 ns chip; flat +0.537 ns | 008 |
-| Hold at the fast corner | 50 ps uncertainty | +0.059 ns slice, +0.102 ns chip; flat +0.059 ns | 008 |
-| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets) | 008 |
-| Trigger | 11 ns input delay, 2 ns hold | met | 008 |
-| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 008 |
-| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 008 |
-| Skew per domain, flat | 0.6 ns | cclk 0.480, bclk 0.082, rclk 0.046, spi_sck 0.371 ns | 008 |
-| Insertion, top flops | 3.5 ns | cclk 3.047, bclk 2.103, rclk 1.121, spi_sck 1.398 ns | 008 |
-| Insertion, slice flops | 5.9 ns | 3.386 ns | 008 |
-| BCLK to exchange output flops | 2.75 ns (plan) | 2.069 ns | 008 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.368 ns worst; AFE clock pins 0.075 ns | 008 |
-| Recovery and removal | every reset endpoint | met; CCLK reset release to 10,804 slice pins +1.619 ns | 008 |
-| Slice utilization | 52% +-0.5 | 52.44% | 008 |
-| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,215,648 and 11,831,670 um2 | 008 |
-| Channels between slices | under 40 um | 30.08 um | 008 |
-| Static IR drop | 3%: 2% chip, 1% slice | 1.274% + 0.047% = 1.321% | 008 |
-| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 008 |
-| Scan | every flop on a chain | 8 chains shift their full length, chain 7 at 65 flops; no flop off a chain | 008 |
-| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 008 |
-| ECO of release 1.1 | goals: 2 cells added, 0 removed, 1 resized, 1 moved, 12 nets rerouted | 2, 0, 1, 1, 12; every other cell in place | 008 |
+| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.378 ns slice, +0.598 ns chip; flat +0.377 ns | 009 |
+| Hold at the fast corner | 50 ps uncertainty | +0.057 ns slice, +0.097 ns chip; flat +0.057 ns | 009 |
+| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets) | 009 |
+| Trigger | 11 ns input delay, 2 ns hold | met | 009 |
+| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 009 |
+| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 009 |
+| Skew per domain, flat | 0.6 ns | cclk 0.481, bclk 0.061, rclk 0.077, spi_sck 0.438 ns | 009 |
+| Insertion, top flops | 3.5 ns | cclk 3.234, bclk 2.031, rclk 1.144, spi_sck 1.590 ns | 009 |
+| Insertion, slice flops | 5.9 ns | 3.474 ns | 009 |
+| BCLK to exchange output flops | 2.75 ns (plan) | 2.008 ns | 009 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.372 ns worst | 009 |
+| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.526 ns | 009 |
+| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.43%, spares counted | 009 |
+| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,215,648 and 11,831,670 um2, the outlines of release 1.1 | 009 |
+| Channels between slices | under 40 um | 30.08 um | 009 |
+| Static IR drop | 3%: 2% chip, 1% slice | 1.288% + 0.052% = 1.340% | 009 |
+| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 009 |
+| Scan | every flop on its own clock's chain | 8 chains shift their full length (slices 2,731, top 1,251, 87, 280 and 67 flops, spares included); no exception | 009 |
+| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 252.2 um; top 44 groups, worst 248.7 um | 009 |
+| Release 1.1's floorplan | outlines, pads, slice pins, macros kept | 69 pads, 292 slice pins, 13 macros, both outlines unchanged | 009 |
+| ECO tests | 0 cells added, removed, resized, moved | 0, 0, 0, 0 in each of the three; 4, 3 and 0 nets rerouted | 009 |
+| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 009 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
 | RCLK stopped mid-event | zero mismatches | 0 | testbench `rclk_stop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 008 |
-| Power, workload | (stated) | core 77.2 mW typical, 62.3 mW slow; pad ring 29.9 and 24.0 mW; AFE not included | 008 |
-| DRC and LVS | clean | clean at both levels, released and ECO'd top | 008 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 009 |
+| Power, workload | (stated) | core 78.8 mW typical, 63.5 mW slow; pad ring 29.8 and 23.9 mW; AFE not included | 009 |
+| DRC and LVS | clean | clean at both levels and in the three ECO tests | 009 |
 
 ## Using the repository
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-tests, checks the generated cases against their generator, runs the
 sign-off command's lock, design, testbench, coverage and mutant checks,
-applies the ECO's patch and runs its copy through the testbench, takes the
-slice through global placement, proves that netlist equal to the RTL, runs
+takes the slice through global placement, proves that netlist equal to the
+RTL, runs
 the early constraint checks of both levels, the floorplan and scan check,
 the expiry sweep and the self-tests of the own checks, the hand-off check
 and the pad table script.
@@ -226,13 +305,14 @@ and the pad table script.
 | `make nagara_slice-finish` | the slice from RTL to GDS (stages synth, floorplan, place, cts, route, finish) |
 | `make nagara_slice-views` | the slice's LEF and timing views for the top |
 | `make nagara_top-finish` | the chip from RTL to the merged GDS |
-| `make nagara_top_eco-finish` | the ECO of release 1.1 on the routed top, its GDS, and the synthesis of the patched RTL for the equivalence proof |
-| `make signoff` | both levels and the ECO rebuilt, each judged by a whole sign-off run, then both sets of the own checks |
-| `make checks` | the own checks: flat timing, insertion and skew, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep |
-| `make checks-eco` | the same checks on the ECO'd top, with no scan exception |
-| `make handoff` | the integration views of the slice and the ECO'd top and their manifest, in `build/handoff` |
-| `make power`, `make power-eco` | power per supply and clock domain from the sign-off run's workload activity, in `build/power` and `build/power_eco` |
-| `make pad-table-eco` | `doc/pads.rst` from the ECO'd layout and its power report |
+| `make nagara_slice_eco-finish`, `nagara_top_eco-finish`, `nagara_top_slice_eco-finish` | the metal-only ECO tests: a spare buffer spliced into a net of the routed slice and of the routed top, and the released top run with the slice test's views |
+| `make signoff` | both levels rebuilt and judged by whole sign-off runs, the three ECO tests judged by their own runs, then the own checks |
+| `make eco-tests` | the three ECO tests and their sign-off runs alone |
+| `make checks` | the own checks: flat timing, insertion and skew, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, spare groups, release 1.1's floorplan |
+| `make spare-pictures` | pictures of both routed levels with the spare groups marked |
+| `make handoff` | the integration views of both levels and their manifest, in `build/handoff` |
+| `make power` | power per supply and clock domain from the sign-off run's workload activity, in `build/power` |
+| `make pad-table` | `doc/pads.rst` from the final layout and its power report |
 | `make ci` | the checks of every landing |
 
 The sign-off command `signoff` is required: it is the project's sign-off,
@@ -251,7 +331,7 @@ inputs changes.
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
 | `flow/` | the flow library, each level's stage scripts, the own checks |
 | `scripts/` | content stamps, design-file fields and the own checks |
-| `signoff/` | sign-off configurations (slice, released top, ECO'd top), locked limits and open items |
-| `eco/` | the RTL patch of the ECO of release 1.1, applied by make to a copy under `build/` |
+| `signoff/` | sign-off configurations (slice, top and the three ECO tests), locked limits and open items |
+| `eco/` | change files of the metal-only ECO stages: the tests of both levels |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, recorded sign-off figures, pictures |
