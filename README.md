@@ -42,7 +42,7 @@ change only documents, pictures and the run table.
 |---|---|---|
 | 1.0 | a5748a4 | built from 419da1a (run 007) |
 | 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top |
-| 1.2 | the commit of this README | built from 3ba640a (run 009) |
+| 1.2 | bc48ea9 | built from 3ba640a (run 009) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1) in a clean clone with an
