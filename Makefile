@@ -131,6 +131,8 @@ help:
 	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
 	@echo "make early-LEVEL            sign-off constraint checks before routing"
+	@echo "make eco-tests              the metal-only ECO tests of both levels and their sign-off runs"
+	@echo "make spare-pictures         both routed levels with their spare groups marked"
 	@echo "make handoff                views of both levels for the integrator, in build/handoff"
 	@echo "make ci                     the checks of every landing (.ci/run)"
 
