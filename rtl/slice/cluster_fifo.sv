@@ -6,6 +6,7 @@ module cluster_fifo #(
 ) (
     input  logic                                clk,
     input  logic                                rst_n,
+    input  logic                                scan_en,
 
     // finder lanes, valid lanes always start at lane 0
     input  logic [CLUSTERS_PER_CYCLE-1:0]       lane_valid,
@@ -37,21 +38,40 @@ module cluster_fifo #(
     assign head_pointer = read_pointer + 5'(pop);
 
     // Storage
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int entry = 0; entry < 32; entry++) begin
-                entry_store[entry] <= '0;
-            end
-        end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (lane_valid[lane]) begin
-                    entry_store[write_pointer+5'(lane)] <= lane_entry[lane];
-                end
+    // Entry writes: lane k writes the entry k places past the write pointer
+    logic [31:0] entry_write;
+
+    always_comb begin
+        entry_write = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_valid[lane]) begin
+                entry_write[write_pointer+5'(lane)] = 1'b1;
             end
         end
     end
 
-    // Pointers and level
+    for (genvar entry = 0; entry < 32; entry++) begin : g_entry
+        logic       entry_clk;
+        logic [1:0] lane;
+
+        clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_write[entry]),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        assign lane = 2'(5'(entry) - write_pointer);
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_store[entry] <= '0;
+            end else begin
+                entry_store[entry] <= lane_entry[lane];
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ready_q       <= 1'b0;

@@ -6,6 +6,7 @@ module cluster_finder #(
 ) (
     input  logic                                clk,
     input  logic                                rst_n,
+    input  logic                                scan_en,
     input  logic [1:0]                          slice_id,
 
     // window buffer
@@ -226,23 +227,35 @@ module cluster_finder #(
     logic [3:0][7:0][2:0] word_rank;
     logic [3:0][3:0]      word_count;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            word_valid     <= '0;
-            word_width     <= '0;
-            word_rows      <= '0;
-            word_continues <= '0;
-            word_rank      <= '0;
-            word_count     <= '0;
-        end else if (state == PREPARE) begin
-            word_valid <= stage1_start;
-            for (int s = 0; s < 64; s++) begin
-                word_width[s]     <= scan_distance[4][s];
-                word_rows[s]      <= {scan_row2[4][s], scan_row1[4][s], scan_row0[4][s]};
-                word_continues[s] <= scan_cont[4][s];
+    // Word store, one gate per group of 16 strips
+    for (genvar group = 0; group < 4; group++) begin : g_group
+        logic word_clk;
+
+        clock_gate u_word_gate (
+            .clk         (clk),
+            .enable      (state == PREPARE),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk)
+        );
+
+        always_ff @(posedge word_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                word_valid[16*group+:16]     <= '0;
+                word_width[16*group+:16]     <= '0;
+                word_rows[16*group+:16]      <= '0;
+                word_continues[16*group+:16] <= '0;
+                word_rank[group]             <= '0;
+                word_count[group]            <= '0;
+            end else begin
+                word_valid[16*group+:16] <= stage1_start[16*group+:16];
+                for (int s = 16 * group; s < 16 * group + 16; s++) begin
+                    word_width[s]     <= scan_distance[4][s];
+                    word_rows[s]      <= {scan_row2[4][s], scan_row1[4][s], scan_row0[4][s]};
+                    word_continues[s] <= scan_cont[4][s];
+                end
+                word_rank[group]  <= pair_rank[group];
+                word_count[group] <= group_count[group];
             end
-            word_rank  <= pair_rank;
-            word_count <= group_count;
         end
     end
 

@@ -5,6 +5,7 @@ module hit_capture (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
 
     // sample strobe from the slice input register
     input  logic        sample,
@@ -50,14 +51,22 @@ module hit_capture (
     end
 
     // Raw hits at the end of the AFE clock cycle
+    logic        raw_clk;
     logic [63:0] raw_high;
     logic [63:0] raw_low;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_raw_gate (
+        .clk         (clk),
+        .enable      (capture),
+        .test_enable (scan_en),
+        .gated_clk   (raw_clk)
+    );
+
+    always_ff @(posedge raw_clk or negedge rst_n) begin
         if (!rst_n) begin
             raw_high <= '0;
             raw_low  <= '0;
-        end else if (capture) begin
+        end else begin
             raw_high <= hit_high;
             raw_low  <= hit_low;
         end
@@ -72,11 +81,20 @@ module hit_capture (
     assign masked_high = raw_high & ~mask_high;
     assign masked_low  = raw_low & ~mask_low;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic row_clk;
+
+    clock_gate u_row_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk or negedge rst_n) begin
         if (!rst_n) begin
             row_high <= '0;
             row_low  <= '0;
-        end else if (load) begin
+        end else begin
             row_high <= masked_high;
             row_low  <= masked_low;
         end

@@ -95,6 +95,7 @@ module nagara_slice #(
     slice_registers u_registers (
         .clk            (cclk),
         .cfg_rst_n      (cfg_rst_n),
+        .scan_en        (scan_en),
         .slice_id       (slice_id),
         .cfg_address    (cfg_address),
         .cfg_write_data (cfg_write_data),
@@ -121,6 +122,7 @@ module nagara_slice #(
         .clk       (cclk),
         .rst_n     (rst_n),
         .test_mode (test_mode),
+        .scan_en   (scan_en),
         .sample    (sample_q),
         .afe_clk   (afe_clk),
         .hit_high  (hit_high),
@@ -169,6 +171,7 @@ module nagara_slice #(
     window_buffer u_windows (
         .clk                    (cclk),
         .rst_n                  (rst_n),
+        .scan_en                (scan_en),
         .read                   (read_q),
         .window_row             (window_row_q),
         .window_select          (window_select_q),
@@ -228,6 +231,7 @@ module nagara_slice #(
     ) u_finder (
         .clk             (cclk),
         .rst_n           (rst_n),
+        .scan_en           (scan_en),
         .slice_id        (slice_id),
         .window_ready    (window_ready),
         .window_select   (finder_select),
@@ -247,6 +251,7 @@ module nagara_slice #(
     ) u_fifo (
         .clk        (cclk),
         .rst_n      (rst_n),
+        .scan_en      (scan_en),
         .lane_valid (lane_valid),
         .lane_entry (lane_entry),
         .clu_ready  (clu_ready),

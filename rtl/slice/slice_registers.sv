@@ -4,6 +4,7 @@
 module slice_registers (
     input  logic        clk,
     input  logic        cfg_rst_n,
+    input  logic        scan_en,
     input  logic [1:0]  slice_id,
 
     // configuration bus
@@ -58,25 +59,72 @@ module slice_registers (
     logic [3:0][15:0] mask_high_word;
     logic [3:0][15:0] mask_low_word;
 
-    always_ff @(posedge clk or negedge cfg_rst_n) begin
+    // Register write strobes
+    logic [3:0] mask_high_write;
+    logic [3:0] mask_low_write;
+    logic       threshold_write;
+
+    always_comb begin
+        for (int word = 0; word < 4; word++) begin
+            mask_high_write[word] = write_q & selected & (register_number == MASK_HIGH_0 + 4'(word));
+            mask_low_write[word]  = write_q & selected & (register_number == MASK_LOW_0 + 4'(word));
+        end
+        threshold_write = write_q & selected & (register_number == THRESHOLDS);
+    end
+
+    // Mask words
+    for (genvar word = 0; word < 4; word++) begin : g_mask
+        logic high_clk;
+        logic low_clk;
+
+        clock_gate u_mask_high_gate (
+            .clk         (clk),
+            .enable      (mask_high_write[word]),
+            .test_enable (scan_en),
+            .gated_clk   (high_clk)
+        );
+
+        clock_gate u_mask_low_gate (
+            .clk         (clk),
+            .enable      (mask_low_write[word]),
+            .test_enable (scan_en),
+            .gated_clk   (low_clk)
+        );
+
+        always_ff @(posedge high_clk or negedge cfg_rst_n) begin
+            if (!cfg_rst_n) begin
+                mask_high_word[word] <= '0;
+            end else begin
+                mask_high_word[word] <= write_data_q;
+            end
+        end
+
+        always_ff @(posedge low_clk or negedge cfg_rst_n) begin
+            if (!cfg_rst_n) begin
+                mask_low_word[word] <= '0;
+            end else begin
+                mask_low_word[word] <= write_data_q;
+            end
+        end
+    end
+
+    // Thresholds
+    logic threshold_clk;
+
+    clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (threshold_write),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+    );
+
+    always_ff @(posedge threshold_clk or negedge cfg_rst_n) begin
         if (!cfg_rst_n) begin
-            mask_high_word <= '0;
-            mask_low_word  <= '0;
             threshold_high <= 8'h80;
             threshold_low  <= 8'h80;
-        end else if (write_q && selected) begin
-            for (int word = 0; word < 4; word++) begin
-                if (register_number == MASK_HIGH_0 + 4'(word)) begin
-                    mask_high_word[word] <= write_data_q;
-                end
-                if (register_number == MASK_LOW_0 + 4'(word)) begin
-                    mask_low_word[word] <= write_data_q;
-                end
-            end
-            if (register_number == THRESHOLDS) begin
-                threshold_high <= write_data_q[15:8];
-                threshold_low  <= write_data_q[7:0];
-            end
+        end else begin
+            threshold_high <= write_data_q[15:8];
+            threshold_low  <= write_data_q[7:0];
         end
     end
 

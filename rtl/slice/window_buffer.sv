@@ -4,6 +4,7 @@
 module window_buffer (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     // read commands from the slice input registers
     input  logic             read,
@@ -125,35 +126,94 @@ module window_buffer (
     logic [1:0]            carry_west;
     logic [1:0]            carry_east;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            low_any      <= '0;
-            high_row     <= '0;
-            edge_low_row <= '0;
-        end else if (fill_d2) begin
-            if (row_d2 == 2'd0) begin
-                low_any[select_d2] <= read_low;
-            end else begin
-                low_any[select_d2] <= low_any[select_d2] | read_low;
+    // Buffer write strobes, one per window and row
+    logic [1:0]      window_fill;
+    logic [1:0][2:0] row_fill;
+
+    always_comb begin
+        for (int window = 0; window < 2; window++) begin
+            window_fill[window] = fill_d2 & (select_d2 == 1'(window));
+            for (int row = 0; row < 3; row++) begin
+                row_fill[window][row] = window_fill[window] & (row_d2 == 2'(row));
             end
-            high_row[select_d2][row_d2]     <= read_high;
-            edge_low_row[select_d2][row_d2] <= {read_low[63], read_low[62], read_low[1], read_low[0]};
+        end
+    end
+
+    for (genvar window = 0; window < 2; window++) begin : g_window
+        logic            low_clk;
+        logic [2:0]      row_clk;
+
+        // Lows of the window
+        clock_gate u_low_gate (
+            .clk         (clk),
+            .enable      (window_fill[window]),
+            .test_enable (scan_en),
+            .gated_clk   (low_clk)
+        );
+
+        always_ff @(posedge low_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                low_any[window] <= '0;
+            end else if (row_d2 == 2'd0) begin
+                low_any[window] <= read_low;
+            end else begin
+                low_any[window] <= low_any[window] | read_low;
+            end
+        end
+
+        // Highs and edge lows of each row
+        for (genvar row = 0; row < 3; row++) begin : g_row
+            clock_gate u_row_gate (
+                .clk         (clk),
+                .enable      (row_fill[window][row]),
+                .test_enable (scan_en),
+                .gated_clk   (row_clk[row])
+            );
+
+            always_ff @(posedge row_clk[row] or negedge rst_n) begin
+                if (!rst_n) begin
+                    high_row[window][row]     <= '0;
+                    edge_low_row[window][row] <= '0;
+                end else begin
+                    high_row[window][row]     <= read_high;
+                    edge_low_row[window][row] <= {read_low[63], read_low[62], read_low[1], read_low[0]};
+                end
+            end
         end
     end
 
     // Neighbor strips, sampled once per window. The west high bit of
     // strip -2 is never needed: a run that covers strip -2 is reported anyway.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            west_low_row  <= '0;
-            west_high_row <= '0;
-            east_bits     <= '0;
-        end else if (timer == NEIGHBOR_SAMPLE) begin
-            for (int row = 0; row < 3; row++) begin
-                west_low_row[newest][row]  <= {nbr_west_in[4*row+2], nbr_west_in[4*row]};
-                west_high_row[newest][row] <= nbr_west_in[4*row+1];
+    logic [1:0] neighbor_sample;
+
+    always_comb begin
+        for (int window = 0; window < 2; window++) begin
+            neighbor_sample[window] = (timer == NEIGHBOR_SAMPLE) & (newest == 1'(window));
+        end
+    end
+
+    for (genvar window = 0; window < 2; window++) begin : g_neighbor
+        logic sample_clk;
+
+        clock_gate u_sample_gate (
+            .clk         (clk),
+            .enable      (neighbor_sample[window]),
+            .test_enable (scan_en),
+            .gated_clk   (sample_clk)
+        );
+
+        always_ff @(posedge sample_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                west_low_row[window]  <= '0;
+                west_high_row[window] <= '0;
+                east_bits[window]     <= '0;
+            end else begin
+                for (int row = 0; row < 3; row++) begin
+                    west_low_row[window][row]  <= {nbr_west_in[4*row+2], nbr_west_in[4*row]};
+                    west_high_row[window][row] <= nbr_west_in[4*row+1];
+                end
+                east_bits[window] <= nbr_east_in;
             end
-            east_bits[newest] <= nbr_east_in;
         end
     end
 
@@ -201,11 +261,20 @@ module window_buffer (
     // ========================================================================
 
     // Row nibble {high s1, low s1, high s0, low s0}, s0 at the edge
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic window_out_clk;
+
+    clock_gate u_window_out_gate (
+        .clk         (clk),
+        .enable      (timer == WINDOW_OUT_LOAD),
+        .test_enable (scan_en),
+        .gated_clk   (window_out_clk)
+    );
+
+    always_ff @(posedge window_out_clk or negedge rst_n) begin
         if (!rst_n) begin
             nbr_west_window <= '0;
             nbr_east_window <= '0;
-        end else if (timer == WINDOW_OUT_LOAD) begin
+        end else begin
             for (int row = 0; row < 3; row++) begin
                 nbr_west_window[4*row+:4] <= {high_row[newest][row][1], edge_low_row[newest][row][1],
                                               high_row[newest][row][0], edge_low_row[newest][row][0]};
