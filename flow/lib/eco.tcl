@@ -14,11 +14,12 @@ set eco_splice_kinds {
 }
 set eco_antenna_rounds 3
 
-set eco_changes      {}
-set eco_touched_nets {}
-set eco_used_spares  {}
-set eco_new_nets     {}
-set eco_routed       0
+set eco_changes       {}
+set eco_touched_nets  {}
+set eco_rerouted_nets {}
+set eco_used_spares   {}
+set eco_new_nets      {}
+set eco_routed        0
 
 proc eco_log {text} {
     lappend ::eco_changes $text
@@ -377,7 +378,26 @@ proc eco_check_cells {before} {
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
+# A net's wire is kept as its opcodes and data, so that every net whose
+# wiring changed is found, those that the router moves beside the change too.
+proc eco_wire_snapshot {} {
+    set wires [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} { continue }
+        set wire [$net getWire]
+        set text ""
+        if {$wire ne "NULL"} {
+            for {set index 0} {$index < [$wire length]} {incr index} {
+                append text [$wire getOpcode $index] , [$wire getData $index] " "
+            }
+        }
+        dict set wires [$net getName] $text
+    }
+    return $wires
+}
+
 proc eco_start_route {} {
+    set ::eco_start_wires [eco_wire_snapshot]
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     foreach {layer adjustment} $::layer_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
@@ -398,7 +418,7 @@ proc eco_route {} {
     foreach net $::eco_touched_nets {
         if {[$net isDoNotTouch]} { lappend held $net; $net setDoNotTouch 0 }
     }
-    eco_log "[llength $::eco_touched_nets] nets rerouted: [lsort [lmap net $::eco_touched_nets {$net getName}]]"
+    eco_log "[llength $::eco_touched_nets] nets touched by the change: [lsort [lmap net $::eco_touched_nets {$net getName}]]"
     global_route -end_incremental
     detailed_route -output_drc $::report_dir/eco.drc.rpt -verbose 0
 
@@ -411,6 +431,16 @@ proc eco_route {} {
     }
     foreach net $held { $net setDoNotTouch 1 }
     set ::eco_routed 1
+
+    set ::eco_rerouted_nets {}
+    dict for {name text} [eco_wire_snapshot] {
+        if {![dict exists $::eco_start_wires $name] || [dict get $::eco_start_wires $name] ne $text} {
+            lappend ::eco_rerouted_nets $name
+        }
+    }
+    set touched [lmap net $::eco_touched_nets {$net getName}]
+    set moved [lmap name $::eco_rerouted_nets {expr {$name in $touched ? [continue] : $name}}]
+    eco_log "[llength $::eco_rerouted_nets] nets with new wiring, [llength $moved] of them moved by the router: [lsort $moved]"
 }
 
 # ------------------------------------------------------------------------------
@@ -432,7 +462,7 @@ proc eco_write_report {} {
 proc eco_figures {} {
     record_figure eco_spares_used [llength $::eco_used_spares]
     record_figure eco_nets_new [llength $::eco_new_nets]
-    record_figure eco_nets_rerouted [llength $::eco_touched_nets]
+    record_figure eco_nets_rerouted [llength $::eco_rerouted_nets]
     record_figure antenna_violations [ant::antenna_violation_count]
     if {$::eco_routed} { record_figure router_violations [detailed_route_num_drvs] }
 }
