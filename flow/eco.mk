@@ -92,14 +92,6 @@ $(BUILD)/nagara_top_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/
 	diff <(grep -v ANTENNA $(BUILD)/nagara_top/views/nagara_slice.lef) <(grep -v ANTENNA $@) > /dev/null \
 	    || { echo "the changed slice's abstract differs from the released one beyond its antenna figures"; exit 1; }
 
-# Sign-off refuses a frozen start whose text equals the final DEF, and the
-# top with no change of its own writes the released DEF again.
-$(BUILD)/nagara_top_slice_eco/start.def: $(BUILD)/nagara_top/final.def
-	mkdir -p $(@D)
-	{ echo "# released top, the start of its run on the changed slice"; cat $<; } > $@
-
-nagara_top_slice_eco-finish: $(BUILD)/nagara_top_slice_eco/start.def
-
 nagara_slice_eco-views: $(addprefix $(BUILD)/nagara_slice_eco/views/nagara_slice,_slow.lib _typ.lib _fast.lib .lef)
 
 .PHONY: nagara_slice_eco-views
@@ -116,6 +108,7 @@ signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_afe-views
 
 signoff-nagara_top_slice_eco: nagara_top_slice_eco-finish nagara_slice_eco-views nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_slice_eco.toml
+	$(MAKE) --no-print-directory check-top-slice-eco-unchanged
 
 # Every test runs, and the target fails at the end if any failed. The top's
 # run with the slice's views reads the slice test's report, so it comes last.
@@ -131,3 +124,35 @@ eco-tests:
 	echo "ECO TESTS PASSED"
 
 .PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco eco-tests
+
+# ------------------------------------------------------------------------------
+# Unchanged top
+# ------------------------------------------------------------------------------
+# Sign-off's frozen check stops on the top's run with the changed slice,
+# whose final DEF has the text of its start (listed in signoff/pending), so
+# the two are compared here byte for byte.
+ECO_UNCHANGED_START ?= $(BUILD)/nagara_top/final.def
+ECO_UNCHANGED_FINAL ?= $(BUILD)/nagara_top_slice_eco/final.def
+
+check-top-slice-eco-unchanged:
+	@test -s $(ECO_UNCHANGED_START) && test -s $(ECO_UNCHANGED_FINAL)
+	@cmp $(ECO_UNCHANGED_START) $(ECO_UNCHANGED_FINAL) \
+	    || { echo "FAIL: $(ECO_UNCHANGED_FINAL) differs from the released $(ECO_UNCHANGED_START)"; exit 1; }
+	@echo "PASS: the top's run on the changed slice left the released DEF unchanged"
+
+# The check must fail on a DEF with one component moved.
+ECO_SELFTEST_DIR = $(BUILD)/checks/selftest/eco_unchanged
+
+eco-unchanged-selftest:
+	mkdir -p $(ECO_SELFTEST_DIR)
+	printf 'DESIGN probe ;\nCOMPONENTS 1 ;\n- u_cell sg13g2_inv_1 + PLACED ( 100 200 ) N ;\nEND COMPONENTS\n' \
+	    > $(ECO_SELFTEST_DIR)/start.def
+	sed 's/( 100 200 )/( 100 578 )/' $(ECO_SELFTEST_DIR)/start.def > $(ECO_SELFTEST_DIR)/final.def
+	$(MAKE) --no-print-directory check-top-slice-eco-unchanged ECO_UNCHANGED_START=$(ECO_SELFTEST_DIR)/start.def \
+	    ECO_UNCHANGED_FINAL=$(ECO_SELFTEST_DIR)/start.def
+	! $(MAKE) --no-print-directory check-top-slice-eco-unchanged ECO_UNCHANGED_START=$(ECO_SELFTEST_DIR)/start.def \
+	    ECO_UNCHANGED_FINAL=$(ECO_SELFTEST_DIR)/final.def > $(ECO_SELFTEST_DIR)/bad.log 2>&1
+	grep -q "^FAIL: " $(ECO_SELFTEST_DIR)/bad.log
+	@echo "eco unchanged selftest: failed as expected on a moved cell"
+
+.PHONY: check-top-slice-eco-unchanged eco-unchanged-selftest

@@ -31,11 +31,12 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# Held to the released routed top. Sign-off refuses a start whose text equals
-# the final DEF, which the top with no change of its own writes, so the start
-# is the released final.def behind one comment line that names it.
+# Held to the released routed top that the stage reads. Sign-off stops this
+# check when the start has the text of the final DEF, which a top with no
+# change of its own writes; signoff/pending lists it, and
+# check-top-slice-eco-unchanged compares the two DEFs instead.
 [frozen]
-start = "$build/nagara_top_slice_eco/start.def"
+start = "$build/nagara_top/final.def"
 keep  = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
 
 [[goal]]
