@@ -97,9 +97,16 @@ foreach inst [concat [instances_of $edge_ram_master] [instances_of $buffer_ram_m
     set ram_height [expr {max($ram_height, [microns [[$inst getMaster] getHeight]])}]
 }
 set top_band    [expr {$ram_height + $block_halo + $ram_logic_band + $block_halo}]
-set slice_y     [expr {$core_y0 + [snap_up $top_band $row_height]}]
 set slice_rows  [expr {int(ceil($slice_height / $row_height - 1e-9))}]
-set afe_y       [expr {$slice_y + ($slice_rows + $afe_gap_rows) * $row_height}]
+if {$slice_rows > $slice_frame_rows} {
+    flow_error "the slice has $slice_rows rows, more than the $slice_frame_rows that the die is drawn for"
+}
+
+# The die and the AFEs are drawn for a slice of slice_frame_rows rows. A
+# shorter slice keeps its north edge under its AFE, and the logic band above
+# the SRAMs takes the rows that it gives up.
+set afe_y       [expr {$core_y0 + [snap_up $top_band $row_height] + ($slice_frame_rows + $afe_gap_rows) * $row_height}]
+set slice_y     [expr {$afe_y - ($slice_rows + $afe_gap_rows) * $row_height}]
 set core_y1     $afe_y
 set die_height  [expr {$afe_y + $afe_height}]
 

@@ -11,6 +11,9 @@ set block_pitch         1630.08
 set side_channel        30.24
 set ram_logic_band      80.0
 set afe_gap_rows        1
+# Rows of the slice that the die and the AFE places were drawn for (release
+# 1.1, a slice 759.78 um tall).
+set slice_frame_rows    201
 set io_offset           0.0
 set ring_clearance      31.2
 
