@@ -111,6 +111,15 @@ name      = ["afe_threshold_high*", "afe_threshold_low*"]
 output_ns = [-0.3, 1.0]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# Release 1.3 gates the register clocks: 85% of release 1.2's 22.89 mW on
+# the workload.
+[[goal]]
+figure = "power_mw"
+max    = 19.45
+
+# ------------------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------------------
 [[timing.port]]
