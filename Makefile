@@ -16,7 +16,14 @@ FLOW_HOME     ?= /opt/orfs/flow
 SIGNOFF       ?= signoff
 SIGNOFF_DIR   ?= /opt/signoff
 
-export THREADS PDK_ROOT
+# Every router run takes LAYOUT_THREADS, whatever THREADS says, so that a
+# rebuild gives the released layout on any machine. A run at another thread
+# count need not give the same layout. Four lets the two ECO layouts of a
+# sign-off wave and a sign-off run go side by side on 15 cores. THREADS is
+# left to synthesis, sign-off, the simulator and the checks.
+LAYOUT_THREADS := 4
+
+export THREADS LAYOUT_THREADS PDK_ROOT
 export TMPDIR := /tmp
 
 include tools/tools.mk
@@ -94,6 +101,12 @@ nagara_top_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLATFORM
                            $(call level_libs_slow,nagara_top))
 nagara_top_LIBRARY_FILES := $(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v
 nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
+
+# Wire estimates of each level. The slice's are fitted to sign-off's
+# extraction (Nagara-SRC Path Correlation). The top routes on TopMetal1 too,
+# which that fit does not cover, and keeps the platform's.
+nagara_slice_RC_FILE    := flow/nagara_slice/wire_rc.tcl
+nagara_top_RC_FILE      := $(RC_FILE)
 
 
 # Views of each level for the layout
@@ -197,16 +210,16 @@ $(BUILD)/nagara_top/stamps/synth.sha: $(nagara_top_LIBRARY_FILES)
 # $(1) level, $(2) stage, $(3) input file of the stage
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
-	@$(PYTHON) scripts/stamp.py $$@ $(FLOW_LIBRARY) flow/$(1)/setup.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ $(FLOW_LIBRARY) flow/$(1)/setup.tcl $$($(1)_RC_FILE) \
 	    $$(wildcard $$(addprefix flow/$(1)/,$$($(2)_SOURCES))) $$($(1)_SDC) \
 	    $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
-	    --setting "router=$(ROUTER_RUN)"
+	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/$$($(2)_OUT).odb: $(3) $(BUILD)/$(1)/stamps/$(2).sha
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) TOP="$$(call design_field,$(1),top)" \
-	NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILES="$$($(1)_SDC)" RC_FILE=$(RC_FILE) RCX_RULES=$(RCX_RULES) \
+	NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILES="$$($(1)_SDC)" RC_FILE=$$($(1)_RC_FILE) RCX_RULES=$(RCX_RULES) \
 	LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
 	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/lib/run_stage.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$($(2)_OUT).log
 
@@ -401,6 +414,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/correlation.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration

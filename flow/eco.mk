@@ -43,15 +43,15 @@ $(BUILD)/$(1)/start.odb: $(BUILD)/$($(1)_LEVEL)/6_final.odb
 	cp $$< $$@
 
 $(BUILD)/$(1)/stamps/eco.sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
-	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl \
+	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl $$($($(1)_LEVEL)_RC_FILE) \
 	    $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
-	    --setting "router=$(ROUTER_RUN)"
+	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/start.odb $(BUILD)/$(1)/stamps/eco.sha
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$($(1)_LEVEL) BUILD_DIR=$(BUILD)/$(1) START_DB=$$< CHANGE_FILE=$($(1)_CHANGES) \
-	TOP="$$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$$($($(1)_LEVEL)_SDC)" RC_FILE=$(RC_FILE) \
+	TOP="$$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$$($($(1)_LEVEL)_SDC)" RC_FILE=$$($($(1)_LEVEL)_RC_FILE) \
 	RCX_RULES=$(RCX_RULES) LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
 	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/$($(1)_LEVEL)/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
 

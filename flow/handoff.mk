@@ -67,6 +67,11 @@ SHELL         := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# Every view here is written by the router, at the layout's thread count.
+ifndef LAYOUT_THREADS
+$(error LAYOUT_THREADS is not set)
+endif
+
 EXTRACTION_slow := slow_1p08V_125C
 EXTRACTION_typ  := typ_1p20V_25C
 EXTRACTION_fast := fast_1p32V_m40C

@@ -2,7 +2,7 @@
 # handoff_abstract.tcl : abstract and netlists of a routed level
 # ==============================================================================
 
-set_thread_count $::env(THREADS)
+set_thread_count $::env(LAYOUT_THREADS)
 read_db $::env(DATABASE)
 
 # Each layer that the block uses is closed over all of it, as in the slice

@@ -6,7 +6,7 @@
 # slow corner's delays.
 set corner $::env(CORNER)
 set mode   $::env(MODE)
-set_thread_count $::env(THREADS)
+set_thread_count $::env(LAYOUT_THREADS)
 
 define_corners $corner
 foreach lib $::env(LIB_FILES) {

@@ -14,7 +14,7 @@ source flow/$level/setup.tcl
 source flow/lib/eco.tcl
 
 set start_time [clock seconds]
-set_thread_count $::env(THREADS)
+set_thread_count $::env(LAYOUT_THREADS)
 read_views 0
 read_db $::env(START_DB)
 set ::clock_tree_built 1
