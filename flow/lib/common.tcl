@@ -143,7 +143,7 @@ proc check_constraints {} {
 # Database
 # ------------------------------------------------------------------------------
 proc load_design {} {
-    set_thread_count $::env(THREADS)
+    set_thread_count $::env(LAYOUT_THREADS)
     if {$::stage eq "floorplan"} {
         read_views 1
         read_verilog $::env(NETLIST)
@@ -324,6 +324,34 @@ proc stage_report {} {
         > $::report_dir/$::stage.limits.rpt
     report_wns -digits 3
     report_tns -digits 3
+    gating_report
+}
+
+# Setup and hold of every clock gate's enables at both corners. The kit's
+# gate carries them as Liberty checks against CLK.
+proc gating_report {} {
+    set enables {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_clock_gate $inst]} {
+            foreach pin {GATE SCE} { lappend enables [get_pins [$inst getName]/$pin] }
+        }
+    }
+    if {[llength $enables] == 0} { return }
+    set report $::report_dir/$::stage.gating.rpt
+    file delete $report
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            set handle [open $report a]
+            puts $handle "\n[dict get {max Setup min Hold} $delay] at the $corner corner"
+            close $handle
+            report_checks -path_delay $delay -corner $corner -to $enables -format end \
+                -group_path_count [llength $enables] -digits 3 >> $report
+        }
+    }
+    set setup [tcl::mathfunc::min {*}[lmap pin $enables {get_property $pin slack_max}]]
+    set hold [tcl::mathfunc::min {*}[lmap pin $enables {get_property $pin slack_min}]]
+    record_figure gating_setup_slack_ns [format %.3f $setup]
+    record_figure gating_hold_slack_ns [format %.3f $hold]
 }
 
 # Density overflow as the placer defines it: the cell area above the target
@@ -396,6 +424,36 @@ proc clock_figures {} {
     record_figure clock_spread_ns [format %.3f [expr {$latest - $earliest}]]
 }
 
+# Arrivals at the registers behind clock gates and at the others, each as
+# minimum, mean and maximum.
+proc gated_clock_figures {} {
+    set arrivals [dict create gated {} ungated {}]
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {[[$inst getMaster] isBlock]} { continue }
+        set kind ungated
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        while {$net ne "NULL" && [set driver [net_driver $net]] ne ""} {
+            set cell [$driver getInst]
+            if {[is_clock_gate $cell]} {
+                set kind gated
+                break
+            }
+            set input [expr {[$cell findITerm A] ne "NULL" ? "A" : "A1"}]
+            if {[$cell findITerm $input] eq "NULL"} { break }
+            set net [[$cell findITerm $input] getNet]
+        }
+        dict lappend arrivals $kind [get_property $pin arrival_max_rise]
+    }
+    dict for {kind values} $arrivals {
+        if {[llength $values] == 0} { continue }
+        record_figure ${kind}_registers [llength $values]
+        record_figure ${kind}_latency_min_ns [format %.3f [tcl::mathfunc::min {*}$values]]
+        record_figure ${kind}_latency_mean_ns [format %.3f [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+        record_figure ${kind}_latency_max_ns [format %.3f [tcl::mathfunc::max {*}$values]]
+    }
+}
+
 # Per clock: the earliest and latest arrival at the registers outside the
 # blocks, and the arrival at each block's own pin of that clock.
 proc clock_domain_figures {clocks} {
@@ -416,6 +474,322 @@ proc clock_domain_figures {clocks} {
         record_figure ${clock}_latency_min_ns [format %.3f [tcl::mathfunc::min {*}$arrivals]]
         record_figure ${clock}_latency_max_ns [format %.3f [tcl::mathfunc::max {*}$arrivals]]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+proc is_clock_gate {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+# The net to which a clock tree cell passes the clock that enters at iterm,
+# or "" where the tree ends: a gate passes it from CLK to GCLK, a buffer or
+# delay cell from A to X. An inverter ends the tree, since the registers
+# behind it take the other edge and have a tree of their own.
+proc clock_tree_output {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set output ""
+    if {[is_clock_gate $inst]} {
+        if {$pin eq "CLK"} { set output GCLK }
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $master] && $pin eq "A"} {
+        set output X
+    }
+    if {$output eq ""} { return "" }
+    set net [[$inst findITerm $output] getNet]
+    return [expr {$net eq "NULL" ? "" : $net}]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# Every net driven by a clock gate's GCLK with a register clock pin behind
+# it, directly or through tree cells.
+proc gated_clock_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate $inst]} { continue }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL" && [clock_registers_behind $net]} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc clock_registers_behind {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set next [clock_tree_output $iterm]
+        if {$next ne ""} {
+            if {[clock_registers_behind $next]} { return 1 }
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The tree behind every clock gate: each net in it drives at most
+# max_fanout pins, and a gate that drives more than max_fanout registers
+# directly was left without a tree.
+proc check_gated_trees {max_fanout} {
+    set gates 0
+    set worst 0
+    foreach net [gated_clock_nets] {
+        incr gates
+        set pending [list $net]
+        while {[llength $pending]} {
+            set pending [lassign $pending current]
+            set loads 0
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} { continue }
+                incr loads
+                set next [clock_tree_output $iterm]
+                if {$next ne ""} { lappend pending $next }
+            }
+            set worst [expr {max($worst, $loads)}]
+            if {$loads > $max_fanout} {
+                set gate [[net_driver $net] getInst]
+                flow_error "clock net [$current getName] behind gate [$gate getName] drives $loads pins"
+            }
+        }
+    }
+    puts "Clock gates: $gates gated nets with registers, fanout at most $worst in their trees"
+    record_figure clock_gates $gates
+    record_figure gated_fanout_max $worst
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree balance
+# ------------------------------------------------------------------------------
+# Each net of a tree is given the earliest and latest arrival at the
+# registers behind it and whether a block's clock pin lies behind it.
+proc clock_subtree {net} {
+    set earliest ""
+    set latest ""
+    set block_pin 0
+    set children {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set next [clock_tree_output $iterm]
+        if {$next ne ""} {
+            lappend children $next
+            lassign [clock_subtree $next] first last behind
+            set arrivals [list $first $last]
+            if {$behind} { set block_pin 1 }
+        } elseif {[[[$iterm getInst] getMaster] isBlock]} {
+            set block_pin 1
+            continue
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            set arrival [clock_arrival "[[$iterm getInst] getName]/CLK"]
+            set arrivals [list $arrival $arrival]
+        } else {
+            continue
+        }
+        lassign $arrivals first last
+        if {$first ne "" && ($earliest eq "" || $first < $earliest)} { set earliest $first }
+        if {$last ne "" && ($latest eq "" || $last > $latest)} { set latest $last }
+    }
+    set ::clock_earliest($net) $earliest
+    set ::clock_latest($net) $latest
+    set ::clock_block_pin($net) $block_pin
+    set ::clock_children($net) $children
+    return [list $earliest $latest $block_pin]
+}
+
+# Timing is updated and the tree below root walked again. Returns the
+# earliest and latest arrival at its registers.
+proc clock_tree_arrivals {root} {
+    estimate_parasitics -placement
+    foreach name {clock_earliest clock_latest clock_block_pin clock_children} { array unset ::$name }
+    return [lrange [clock_subtree $root] 0 1]
+}
+
+# The highest branches whose registers all arrive at least margin ahead of
+# target, each as its first buffer and how early its latest register is.
+# Branches with a block's clock pin are left to the level's own placing of
+# that pin.
+proc early_branches {net target margin} {
+    set found {}
+    foreach child $::clock_children($net) {
+        set latest $::clock_latest($child)
+        set driver [net_driver $child]
+        if {$latest ne "" && !$::clock_block_pin($child) && $target - $latest >= $margin
+                && ![info exists ::clock_tried($child)]
+                && [regexp {^sg13g2_(buf|dlygate)} [[[$driver getInst] getMaster] getName]]} {
+            lappend found [list [$driver getInst] [expr {$target - $latest}]]
+        } else {
+            lappend found {*}[early_branches $child $target $margin]
+        }
+    }
+    return $found
+}
+
+proc remove_clock_stage {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# A gate hung at a leaf of its clock's tree brings its registers in after
+# the others by its own delay and its tree's. Each gate whose registers come
+# in later than the latest of the tree's other registers moves up a level of
+# the tree, as long as the net there drives fewer than max_fanout pins, and a
+# leaf buffer left without loads goes.
+proc raise_clock_gates {root max_fanout tolerance} {
+    set raised 0
+    for {set round 0} {$round < 8} {incr round} {
+        clock_tree_arrivals $root
+        set gates {}
+        set free_latest ""
+        foreach net [array names ::clock_children] {
+            set driver [net_driver $net]
+            if {$driver ne "" && [is_clock_gate [$driver getInst]]} {
+                lappend gates [$driver getInst] $::clock_latest($net)
+            }
+        }
+        foreach pin [clock_free_registers $root] {
+            set arrival [clock_arrival $pin]
+            if {$free_latest eq "" || $arrival > $free_latest} { set free_latest $arrival }
+        }
+        if {$free_latest eq ""} { break }
+        set moved 0
+        foreach {gate latest} $gates {
+            if {$latest eq "" || $latest <= $free_latest + $tolerance} { continue }
+            set clock_pin [$gate findITerm CLK]
+            set leaf [$clock_pin getNet]
+            set driver [net_driver $leaf]
+            if {$leaf eq $root || $driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} { continue }
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {[llength [$parent getITerms]] > $max_fanout} { continue }
+            $clock_pin disconnect
+            $clock_pin connect $parent
+            if {[llength [$leaf getITerms]] == 1} { remove_clock_stage [$driver getInst] }
+            incr moved
+        }
+        if {$moved == 0} { break }
+        incr raised $moved
+    }
+    puts "Clock gates: $raised moves up the tree of [$root getName]"
+    return $raised
+}
+
+# Clock pins of the registers in the tree below root with no gate on the way
+proc clock_free_registers {root} {
+    set pins {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[is_clock_gate $inst]} { continue }
+            set next [clock_tree_output $iterm]
+            if {$next ne ""} {
+                lappend pending $next
+            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[$inst getMaster] isBlock]} {
+                lappend pins "[$inst getName]/CLK"
+            }
+        }
+    }
+    return $pins
+}
+
+# The stock tree balances branches behind gates against the rest only
+# coarsely. Every branch whose registers all arrive early gets stages of
+# stage_cell in front of its first buffer, each about stage_delay, up to the
+# latest register of the tree. Where a stage makes its branch late by more
+# than the tolerance, it goes again and the branch's own branches are tried
+# instead. Leaves still early then take smaller buffers.
+proc balance_clock_tree {root stage_cell stage_delay tolerance leaf_sizes} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    array unset ::clock_tried
+    lassign [clock_tree_arrivals $root] earliest target
+    set stages 0
+    for {set round 0} {$round < 4} {incr round} {
+        set added {}
+        foreach entry [early_branches $root $target [expr {$stage_delay - $tolerance}]] {
+            lassign $entry inst early
+            lassign [$inst getLocation] x y
+            set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+            set load [$inst getName]/A
+            set chain {}
+            for {set count [expr {int(($early + $tolerance) / $stage_delay)}]} {$count > 0} {incr count -1} {
+                set name clock_stage_[incr ::clock_stages]
+                set stage [insert_buffer -buffer_cell $stage_cell -load_pins [list $load] -location $location \
+                    -buffer_name $name -net_name ${name}_net]
+                set load [get_full_name $stage]/A
+                lappend chain [$block findInst [get_full_name $stage]]
+            }
+            lappend added [list [[$inst findITerm X] getNet] $chain]
+        }
+        if {[llength $added] == 0} { break }
+        clock_tree_arrivals $root
+        foreach entry $added {
+            lassign $entry net chain
+            if {$::clock_latest($net) > $target + $tolerance} {
+                remove_clock_stage [lindex $chain end]
+                set chain [lrange $chain 0 end-1]
+                set ::clock_tried($net) 1
+            }
+            incr stages [llength $chain]
+        }
+        clock_tree_arrivals $root
+    }
+
+    set steps [resize_early_leaves $root $leaf_sizes $tolerance]
+    lassign [clock_tree_arrivals $root] first last
+    puts [format "Clock balance: %s from %.3f-%.3f ns to %.3f-%.3f ns, %d stages added, %d leaf buffers made smaller" \
+        [$root getName] $earliest $target $first $last $stages $steps]
+    return $stages
+}
+
+# Leaves still early after the stages take the next smaller buffer of
+# leaf_sizes, one size a round. A step stays only where its registers come
+# in later and no later than the tree's latest, since a smaller buffer
+# with a light load can also come in earlier.
+proc resize_early_leaves {root leaf_sizes tolerance} {
+    set kept 0
+    set done {}
+    for {set round 0} {$round < 3} {incr round} {
+        lassign [clock_tree_arrivals $root] earliest target
+        set steps {}
+        foreach net [array names ::clock_children] {
+            if {[llength $::clock_children($net)] || $::clock_block_pin($net) || $::clock_latest($net) eq ""} { continue }
+            if {$target - $::clock_latest($net) < $tolerance || $net in $done || [net_driver $net] eq ""} { continue }
+            set driver [[net_driver $net] getInst]
+            set master [[$driver getMaster] getName]
+            set index [lsearch -exact $leaf_sizes $master]
+            if {$index < 0 || $index == [llength $leaf_sizes] - 1} { continue }
+            $driver swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [incr index]]]
+            lappend steps [list $driver $master $net $::clock_latest($net)]
+        }
+        if {[llength $steps] == 0} { break }
+        clock_tree_arrivals $root
+        foreach step $steps {
+            lassign $step driver master net before
+            if {$::clock_latest($net) <= $before || $::clock_latest($net) > $target} {
+                $driver swapMaster [[ord::get_db] findMaster $master]
+                lappend done $net
+            } else {
+                incr kept
+            }
+        }
+    }
+    return $kept
 }
 
 # Overflow of the global route: the sum over the congested gcell edges of the

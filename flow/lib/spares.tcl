@@ -170,6 +170,8 @@ proc spare_window {x y clearance} {
 # are left free for the tree builder and the chain stitching. An empty reset
 # net leaves their reset for the caller.
 proc insert_spare_group {group x y clock_net reset_net scan_enable_net clearance} {
+    set gate [spare_clock_gate $clock_net]
+    if {$gate ne ""} { flow_error "spare group $group: clock net [$clock_net getName] lies behind clock gate $gate" }
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
     set window [spare_window [expr {round($x * $units)}] [expr {round($y * $units)}] $clearance]
@@ -208,6 +210,39 @@ proc insert_spare_group {group x y clock_net reset_net scan_enable_net clearance
         if {$slot ni $::spare_flops} { set_dont_touch [get_cells [$inst getName]] }
     }
     return [dict values $cells]
+}
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+# A spare flop hangs on the ungated tree of its clock, so that a change can
+# use it without an enable. Its clock is followed back through buffers,
+# inverters and delay cells, and the clock gate met on the way is returned.
+proc spare_clock_gate {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_*lgcp_* $master]} { return [$driver getName] }
+        if {![regexp {^sg13g2_(buf|inv|dlygate)} $master]} { return "" }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+proc check_spare_clocks {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {![string match spare_* [$inst getName]] || $clock eq "NULL"} { continue }
+        set gate [spare_clock_gate [$clock getNet]]
+        if {$gate ne ""} { flow_error "spare flop [$inst getName] is clocked behind clock gate $gate" }
+        incr count
+    }
+    puts "Spares: $count spare flops on ungated clock trees"
 }
 
 # Centre of a group's cells, in microns

@@ -14,6 +14,17 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers end] 
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Balance
+# ------------------------------------------------------------------------------
+# The builder hangs each clock gate in the tree in place of a buffer and
+# builds the gate's own tree below it, but leaves gated and free branches
+# up to 0.15 ns apart. Early branches are delayed up to the latest register
+# by buffer stages of about 0.1 ns, and early leaves by smaller buffers.
+set clock_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+balance_clock_tree [[[ord::get_db_block] findBTerm cclk] getNet] sg13g2_buf_2 0.1 0.03 $clock_leaf_sizes
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Ring clocks
 # ------------------------------------------------------------------------------
 # A ring's read data leaves about 1.2 ns of the cycle, so its clock pin must
@@ -79,6 +90,9 @@ check_placement -verbose
 check_macros
 check_supplies
 check_constraints
+check_gated_trees $cts_cluster_size
+source flow/lib/spares.tcl
+check_spare_clocks
 
 estimate_parasitics -placement
 stage_report
@@ -86,3 +100,4 @@ report_clock_skew -digits 3 > $report_dir/cts.skew.rpt
 design_figures
 timing_figures
 clock_figures
+gated_clock_figures

@@ -18,10 +18,12 @@ set strip_pitch            25.0
 set strip_count            64
 
 # Growth of the logic over its synthesized area: each flop becomes a scan flop,
-# and the clock tree, port buffers and timing repair added 9.2% in the routed
-# slice of the first full pass (331,589 um2 of cells from 303,663 um2).
+# and the clock tree, port buffers and timing repair add the margin. With the
+# register banks gated, the trees behind the gates and their balance took
+# the slice from 258,508 um2 (synthesis, flops as scan flops) to 306,450 um2
+# of cells after the tree, 18.6% (9.2% before gating).
 set scan_flop_growth       14.5
-set tree_repair_margin     0.092
+set tree_repair_margin     0.186
 
 # ------------------------------------------------------------------------------
 # Pins and tracks
@@ -83,11 +85,11 @@ set spare_gap_height       0.75
 # Area recovery
 # ------------------------------------------------------------------------------
 # Cells on paths with more setup slack than this are sized down, and repair
-# buffers on them taken out, to pay for the spare groups. It is done after
-# the tree and again on global-route wires. Weak drivers on long nets
-# extract slower than their estimates, so the margin is kept above the
-# half nanosecond at which sign-off's setup slack fell to 0.06 ns.
-set recover_setup_margin   0.6
+# buffers on them taken out, after the tree and again on global-route wires.
+# The wire estimates are fitted to sign-off's extraction, and the largest
+# optimistic error left on the 200 worst paths is 0.41 ns (Nagara-SRC Path
+# Correlation, section 7).
+set recover_setup_margin   0.45
 
 # ------------------------------------------------------------------------------
 # Clock tree
@@ -95,7 +97,10 @@ set recover_setup_margin   0.6
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size       8
 set cts_cluster_diameter   60
-set cts_buffer_distance    100
+# Most gated banks span 1,100 to 1,500 um of the slice. With a repeater
+# every 100 um their trees were 8 to 13 levels deep and the flops 0.76 ns
+# later than in release 1.2; at 300 um they come in 0.41 ns earlier.
+set cts_buffer_distance    300
 set cts_max_skew           0.15
 
 # ------------------------------------------------------------------------------

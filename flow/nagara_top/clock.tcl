@@ -169,11 +169,20 @@ foreach port {bclk rclk spi_sck spi_csn} {
     }
 }
 
+# The builder gives a net behind a clock gate a tree only if it is named.
+# The gates' own trees are built first, so that the trees above them allow
+# for their delay and reach each gate early enough.
+set gated_nets [gated_clock_nets]
+
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] \
-    -buf_list $cts_buffers -root_buf $cts_root_buffer \
-    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+foreach nets [list $gated_nets $tree_nets] {
+    clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
+        -buf_list $cts_buffers -root_buf $cts_root_buffer \
+        -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+        -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+    estimate_parasitics -placement
+}
+lappend tree_nets {*}$gated_nets
 set_propagated_clock [all_clocks]
 
 # The pad passes a falling edge about 0.5 ns later than a rising one, so the
@@ -213,6 +222,23 @@ foreach net $tree_nets {
     incr small_trees
 }
 puts "Clock: $small_trees small trees given a buffer"
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Gates and balance
+# ------------------------------------------------------------------------------
+# The builder balances the gated branches against the rest only coarsely. A
+# gate whose registers still come in late moves up its tree in place of a
+# buffer, and early branches are then delayed up to the latest register of
+# their tree by buffer stages of about 0.1 ns, and early leaves by smaller
+# buffers.
+set clock_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+foreach net $tree_nets {
+    if {$net in $gated_nets} { continue }
+    raise_clock_gates $net $cts_cluster_size 0.03
+    balance_clock_tree $net sg13g2_buf_2 0.1 0.03 $clock_leaf_sizes
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -344,9 +370,13 @@ check_placement -verbose
 check_macros
 check_supplies
 check_constraints
+check_gated_trees $cts_cluster_size
+source flow/lib/spares.tcl
+check_spare_clocks
 
 estimate_parasitics -placement
 stage_report
 design_figures
 timing_figures
 clock_domain_figures $tree_clocks
+gated_clock_figures

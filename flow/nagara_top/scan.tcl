@@ -45,8 +45,9 @@ proc pad_centre_x {port} {
 # Clock domains
 # ------------------------------------------------------------------------------
 # A flop belongs to the chain of the clock pad that its clock pin reaches
-# in test mode, through buffers, inverters and test muxes. A test mux passes
-# its test input, A1, since test_mode selects it while the chains shift.
+# in test mode, through buffers, inverters, clock gates and test muxes. A
+# test mux passes its test input, A1, since test_mode selects it while the
+# chains shift, and a clock gate passes CLK, since scan_en opens it.
 # Flops on the falling edge of a chain's clock go at the head of that chain:
 # each takes its bit on the falling edge and hands it to the rising-edge flops
 # half a cycle later, so the chain needs no lock-up latch.
@@ -72,10 +73,44 @@ proc clock_source_of {inst} {
             incr inversions
         } elseif {[string match sg13g2_mux2_* $master]} {
             set input A1
+        } elseif {[string match sg13g2_*lgcp_* $master] && [[$driver getMTerm] getName] eq "GCLK"} {
+            if {[test_enable_port $cell] ni {scan_en test_mode}} {
+                flow_error "scan: clock gate [$cell getName] is not held open by scan_en or test_mode"
+            }
+            set input CLK
         } elseif {![string match sg13g2_buf_* $master]} {
             return ""
         }
         set net [[iterm_of $cell $input] getNet]
+    }
+    return ""
+}
+
+# A clock gate stays open during shift only if its test enable comes from
+# the scan_en or test_mode pad, through buffers and pairs of inverters that
+# placement may have put on the way.
+proc test_enable_port {gate} {
+    set net [[iterm_of $gate SCE] getNet]
+    set inversions 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[[$cell getMaster] isPad]} {
+            if {$inversions % 2} { return "" }
+            foreach bterm [[[iterm_of $cell pad] getNet] getBTerms] { return [$bterm getName] }
+            return ""
+        }
+        if {[string match sg13g2_inv_* $master]} {
+            incr inversions
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[iterm_of $cell A] getNet]
     }
     return ""
 }

@@ -50,30 +50,73 @@ proc in_block {pin} {
     return [expr {[lindex [split [get_full_name $pin] /] 0] in $::flat_blocks}]
 }
 
+# A register behind a clock gate belongs to the gate's clock. Its clock pin
+# is gated where its clock passes a clock gate on the way back through
+# buffers and delay cells. The answer is kept for every net on the way.
+set gated_nets [dict create]
+
+proc behind_gate {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    set seen {}
+    set result 0
+    while {$net ne ""} {
+        set name [get_full_name $net]
+        if {[dict exists $::gated_nets $name]} {
+            set result [dict get $::gated_nets $name]
+            break
+        }
+        lappend seen $name
+        set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+        if {$driver eq ""} { break }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[string match sg13g2_*lgcp_* $master]} {
+            set result 1
+            break
+        }
+        if {![regexp {^sg13g2_(buf|dlygate)} $master]} { break }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == A"]]
+    }
+    foreach name $seen { dict set ::gated_nets $name $result }
+    return $result
+}
+
 set faults $parasitic_faults
 
 # ------------------------------------------------------------------------------
 # Domains
 # ------------------------------------------------------------------------------
-puts [format "%-10s %6s %6s %9s %9s %9s %9s %8s" Clock Top Block "Top min" "Top max" "Blk min" "Blk max" Skew]
+# Every register of the kit must be reached by a clock, those behind gates
+# included, or the limits below would leave it out.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[is_flop $pin] && [get_property $pin clocks] eq ""} { lappend unclocked [get_full_name $pin] }
+}
+if {[llength $unclocked]} {
+    lappend faults "[llength $unclocked] register clock pins reached by no clock, such as [lindex $unclocked 0]"
+}
+
+puts [format "%-10s %6s %6s %6s %9s %9s %9s %9s %8s" Clock Top Block Gated "Top min" "Top max" "Blk min" "Blk max" Skew]
 set domains 0
 set insertions [dict create]
 foreach clock [all_clocks] {
     set name [get_property $clock name]
     set top {}
     set block {}
+    set gated 0
     foreach pin [all_registers -edge_triggered -clock $name -clock_pins] {
         if {![is_flop $pin]} { continue }
         set value [insertion $pin $clock]
         dict set insertions [get_full_name $pin] $value
         if {[in_block $pin]} { lappend block $value } else { lappend top $value }
+        incr gated [behind_gate $pin]
     }
     set all [concat $top $block]
     if {[llength $all] == 0} { continue }
     incr domains
 
     set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
-    set row [list $name [llength $top] [llength $block]]
+    set row [list $name [llength $top] [llength $block] $gated]
     foreach group [list $top $block] {
         if {[llength $group]} {
             lappend row [format %.3f [tcl::mathfunc::min {*}$group]] [format %.3f [tcl::mathfunc::max {*}$group]]
@@ -81,7 +124,7 @@ foreach clock [all_clocks] {
             lappend row - -
         }
     }
-    puts [format "%-10s %6d %6d %9s %9s %9s %9s %8.3f" {*}$row $skew]
+    puts [format "%-10s %6d %6d %6d %9s %9s %9s %9s %8.3f" {*}$row $skew]
 
     if {$skew > $skew_limit} {
         lappend faults [format "%s: skew %.3f ns over %.3f ns" $name $skew $skew_limit]
