@@ -208,6 +208,45 @@ proc extract_to_spef {spef} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM input hold
+# ------------------------------------------------------------------------------
+# Hold at an SRAM input takes a margin of its own on top of the repair's: a
+# delay cell goes in front of each input pin short of it, a round at a time,
+# with the estimate given by mode (placement or global_routing).
+proc repair_macro_hold {margin delay_cell mode} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set added 0
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -$mode
+        set short {}
+        foreach inst [block_instances] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+                if {[string match *CLK [[$iterm getMTerm] getName]]} { continue }
+                set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+                if {$pin eq ""} { continue }
+                set slack [get_property $pin slack_min]
+                if {[string is double -strict $slack] && $slack < $margin} { lappend short $iterm }
+            }
+        }
+        if {[llength $short] == 0} { break }
+        foreach iterm $short {
+            set box [$iterm getBBox]
+            set name macro_hold_${::stage}_[incr ::macro_hold_cells]
+            insert_buffer -buffer_cell $delay_cell -load_pins [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] \
+                -location [list [expr {double([$box xCenter]) / $units}] [expr {double([$box yCenter]) / $units}]] \
+                -buffer_name $name -net_name ${name}_net
+            incr added
+        }
+        detailed_placement
+    }
+    estimate_parasitics -$mode
+    puts "Macro hold: $added delay cells in front of SRAM inputs short of $margin ns"
+    record_figure macro_hold_cells $added
+}
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 proc block_instances {} {

@@ -82,6 +82,7 @@ recover_area
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+repair_macro_hold $macro_hold_margin $macro_hold_cell placement
 check_placement -verbose
 
 # ------------------------------------------------------------------------------

@@ -116,4 +116,10 @@ set layer_adjustments      {Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5
 # the extracted ones here. The margin also covers the SRAM inputs, whose hold
 # times of about 0.3 ns move most with slew.
 set hold_margin            0.1
+# The SRAM inputs take 0.3 ns at the tree, on placement wires. On the fitted
+# wires the fast corner's estimate of an SRAM address pin's hold read up to
+# 0.18 ns better than sign-off's extraction, and with the repair margin
+# alone the ring addresses missed hold at sign-off by 0.009 ns.
+set macro_hold_margin      0.3
+set macro_hold_cell        sg13g2_dlygate4sd3_1
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
