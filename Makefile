@@ -360,6 +360,7 @@ signoff-quick-nagara_top:
 .PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
 
 # The whole sign-off: both levels rebuilt to GDS and judged by whole runs,
+# the clock trees of both checked before the top is routed,
 # the ECO stage of each level tested on copies of the routed databases, and
 # the project's own checks. The layouts are built first. The runs go in
 # waves, side by side where none reads another's report, each with its own
@@ -383,7 +384,9 @@ signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	failed=""; \
-	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || failed=" layouts"; \
+	$(MAKE) --no-print-directory nagara_top-cts || failed=" layouts"; \
+	$(MAKE) --no-print-directory check-clock-tree-cts || failed="$$failed check-clock-tree-cts"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || failed="$$failed layouts"; \
 	for wave in $(SIGNOFF_WAVES); do \
 	    for step in $$wave; do \
 	        { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \

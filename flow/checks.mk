@@ -238,6 +238,59 @@ check-four-state:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Clock trees before routing
+# ------------------------------------------------------------------------------
+# Each level's trees on its CTS database, at the slow corner with the wire
+# estimates of its own flow. The slice goes first and writes its insertion,
+# which the top adds at every slice instance. The check runs once both CTS
+# stages are done, long before sign-off, so it is not one of CHECK_TARGETS.
+CHECK_CTS_DIR    = $(CHECKS_DIR)/clock_tree_cts
+CHECK_CTS_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
+
+CHECK_CTS_DATABASE_nagara_slice = $(BUILD)/nagara_slice/4_cts.odb
+CHECK_CTS_DATABASE_nagara_top   = $(BUILD)/nagara_top/4_cts.odb
+CHECK_CTS_LIBS_nagara_slice     = $(call level_libs_slow,nagara_slice)
+CHECK_CTS_LIBS_nagara_top       = $(call level_libs_slow,nagara_top)
+CHECK_CTS_SDC_nagara_slice      = $(nagara_slice_SDC)
+CHECK_CTS_SDC_nagara_top        = $(nagara_top_SDC)
+CHECK_CTS_RC_nagara_slice       = $(nagara_slice_RC_FILE)
+CHECK_CTS_RC_nagara_top         = $(nagara_top_RC_FILE)
+CHECK_CTS_SCALE_nagara_slice    = $(call level_wire_scale,nagara_slice)
+CHECK_CTS_SCALE_nagara_top      = $(call level_wire_scale,nagara_top)
+# A DEF in place of the database needs its LEFs, a database none.
+CHECK_CTS_LEFS_nagara_slice     =
+CHECK_CTS_LEFS_nagara_top       =
+
+# The factor on wire capacitance that a level's setup.tcl sets for its slow
+# estimates (wire_capacitance_scale), or 1
+level_wire_scale = $(or $(shell awk '$$1 == "set" && $$2 == "wire_capacitance_scale" { print $$3 }' flow/$(1)/setup.tcl),1)
+
+CHECK_CTS_SLEW_LIMIT_NS = 0.5
+CHECK_CTS_FANOUT_LIMIT  = 8
+CHECK_CTS_LIMITS        = CLOCK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT_NS) CLOCK_TOP_LIMIT=$(CHECK_TOP_INSERTION_NS) \
+                          CLOCK_BLOCK_LIMIT=$(CHECK_BLOCK_INSERTION_NS) CLOCK_SLEW_LIMIT=$(CHECK_CTS_SLEW_LIMIT_NS) \
+                          CLOCK_FANOUT_LIMIT=$(CHECK_CTS_FANOUT_LIMIT)
+
+# $(call cts_session,LEVEL,BLOCKS) checks one level in a session of its own.
+define cts_session
+	{ CTS_DATABASE=$(CHECK_CTS_DATABASE_$(1)) CTS_LEFS="$(CHECK_CTS_LEFS_$(1))" CTS_LIBS="$(CHECK_CTS_LIBS_$(1))" \
+	  CTS_SDC="$(CHECK_CTS_SDC_$(1))" CTS_RC_FILE=$(CHECK_CTS_RC_$(1)) CTS_WIRE_SCALE=$(CHECK_CTS_SCALE_$(1)) \
+	  CTS_INSERTION=$(CHECK_CTS_DIR)/$(1).insertion CTS_BLOCKS="$(2)" $(CHECK_CTS_LIMITS) \
+	  $(ROUTER_RUN) scripts/checks/clock_tree_cts.tcl; } 2>&1 | tee $(CHECK_CTS_DIR)/$(1).log
+endef
+
+# The slice's insertion of an earlier run is removed first, so that the top
+# never reads a stale one after the slice's session has failed early.
+check-clock-tree-cts:
+	mkdir -p $(CHECK_CTS_DIR)
+	rm -f $(CHECK_CTS_DIR)/nagara_slice.insertion
+	status=0; \
+	{ $(call cts_session,nagara_slice,); } || status=1; \
+	{ $(call cts_session,nagara_top,$(foreach block,$(CHECK_CTS_BLOCKS),$(block)=$(CHECK_CTS_DIR)/nagara_slice.insertion)); } \
+	    || status=1; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
 # All checks
 # ------------------------------------------------------------------------------
 # Every check runs, so that one failure hides no other.
@@ -259,6 +312,7 @@ SELFTEST_DIR = $(CHECKS_DIR)/selftest
 FLAT_CASE    = $(SELFTEST_DIR)/flat_case
 SPARE_CASE   = $(SELFTEST_DIR)/spare_case
 FROZEN_CASE  = $(SELFTEST_DIR)/frozen_case
+CTS_CASE     = $(SELFTEST_DIR)/cts_case
 
 # $(call expect_failure,NAME,EXPECTED,MAKE ARGUMENTS)
 define expect_failure
@@ -281,6 +335,15 @@ flat_case_arguments = CHECK_FLAT_TOP=probe_top CHECK_FLAT_BLOCKS="u_block_0 u_bl
                                    CHECK_SLICE_SPEF_$(corner)=$(FLAT_CASE)/probe_block.spef) \
     CHECK_TOP_DEF=$(FLAT_CASE)/probe_top.def CHECK_TOP_LEFS="$(CELL_LEF) $(IO_LEF)" \
     CHECK_EXCHANGE_PORTS=data_out CHECKS_DIR=$(SELFTEST_DIR)/run
+
+# The faulty top is given the slice's insertion at u_slice_0 alone.
+cts_case_arguments = CHECKS_DIR=$(SELFTEST_DIR)/run \
+    CHECK_CTS_LEFS_nagara_slice="$(TECH_LEF) $(CELL_LEF)" \
+    CHECK_CTS_LEFS_nagara_top="$(TECH_LEF) $(CELL_LEF) $(CTS_CASE)/probe_slice.lef" \
+    CHECK_CTS_LIBS_nagara_slice=$(CELL_LIB_SLOW) CHECK_CTS_LIBS_nagara_top="$(CELL_LIB_SLOW) $(CTS_CASE)/probe_slice_slow.lib" \
+    CHECK_CTS_SDC_nagara_slice=$(CTS_CASE)/probe.sdc CHECK_CTS_SDC_nagara_top=$(CTS_CASE)/probe.sdc
+cts_case_top = CHECK_CTS_BLOCKS="u_slice_0 u_slice_1" CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top.def
+cts_case_kept = $(cts_case_top) CHECK_CTS_DATABASE_nagara_slice=$(CTS_CASE)/probe_slice.def
 
 checks-selftest:
 	$(PYTHON) $(CHECK_CASES)/flat_timing/make_cases.py $(FLAT_CASE)
@@ -333,6 +396,17 @@ checks-selftest:
 	$(call expect_failure,frozen_floorplan,$(CHECK_CASES)/frozen_floorplan/expected.txt,\
 	    check-frozen-floorplan CHECK_FROZEN_TABLE=$(FROZEN_CASE)/frozen.json \
 	    CHECK_SLICE_DEF=$(FROZEN_CASE)/probe_slice_bad.def CHECK_TOP_DEF=$(FROZEN_CASE)/probe_top_bad.def)
+	$(PYTHON) $(CHECK_CASES)/clock_tree_cts/make_cases.py $(CTS_CASE)
+	$(CHECKS_MAKE) check-clock-tree-cts $(cts_case_arguments) $(cts_case_kept)
+	$(call expect_failure,clock_tree_cts,$(CHECK_CASES)/clock_tree_cts/expected.txt,\
+	    check-clock-tree-cts $(cts_case_arguments) CHECK_CTS_BLOCKS=u_slice_0 \
+	    CHECK_CTS_DATABASE_nagara_slice=$(CTS_CASE)/probe_slice_bad.def \
+	    CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top_bad.def)
+	$(call expect_failure,clock_tree_cts_unset,$(CHECK_CASES)/clock_tree_cts/expected_unset.txt,\
+	    check-clock-tree-cts $(cts_case_arguments) $(cts_case_kept) CHECK_CTS_FANOUT_LIMIT=)
+	$(call expect_failure,clock_tree_cts_missing,$(CHECK_CASES)/clock_tree_cts/expected_missing.txt,\
+	    check-clock-tree-cts $(cts_case_arguments) $(cts_case_top) \
+	    CHECK_CTS_DATABASE_nagara_slice=$(CHECK_CASES)/clock_tree_cts/probe_slice.odb)
 	@echo "checks selftest: every check failed its bad input"
 
 # The scan case has two chains, one through a block, on a netlist of its own.
@@ -341,4 +415,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-selftest check-scan-shift-case $(CHECK_TARGETS)
+.PHONY: checks checks-selftest check-scan-shift-case check-clock-tree-cts $(CHECK_TARGETS)

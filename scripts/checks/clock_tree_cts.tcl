@@ -19,6 +19,8 @@ proc env_value {name} {
 }
 
 set database     [env_value CTS_DATABASE]
+# A small DEF with its LEFs can stand in for the database
+set lefs         [expr {[file extension $database] eq ".def" ? [env_value CTS_LEFS] : ""}]
 set libs         [env_value CTS_LIBS]
 set sdc_files    [env_value CTS_SDC]
 set rc_file      [env_value CTS_RC_FILE]
@@ -33,12 +35,17 @@ set block_files  [expr {[info exists ::env(CTS_BLOCKS)] ? $::env(CTS_BLOCKS) : "
 # The factor on wire capacitance that the level's flow estimates with
 set wire_scale   [env_value CTS_WIRE_SCALE]
 
-foreach file [concat $database $libs $sdc_files $rc_file] {
+foreach file [concat $lefs $database $libs $sdc_files $rc_file] {
     if {![file isfile $file]} { check_fail "missing input $file" }
 }
 
 foreach lib $libs { read_liberty $lib }
-read_db $database
+if {[llength $lefs]} {
+    foreach lef $lefs { read_lef $lef }
+    read_def $database
+} else {
+    read_db $database
+}
 set ::clock_tree_built 1
 foreach file $sdc_files { read_sdc $file }
 set_propagated_clock [all_clocks]
