@@ -71,3 +71,59 @@ tools-present:
 	done
 
 .PHONY: tools-present
+
+# ------------------------------------------------------------------------------
+# Equivalence against release 1.2
+# ------------------------------------------------------------------------------
+# $(call release_boxes,DIR,TOP,LIBS,BLACKBOXES,FILES) writes the ports of the
+# black boxes of the given RTL to DIR/in/boxes.v.
+define release_boxes
+	$(SYNTH) ref --top $(2) $(foreach lib,$(3),--lib $(lib)) $(foreach box,$(4),--blackbox $(box)) \
+	    -o $(1)/ports/release.v $(5) > $(1)/ports/ref.log 2>&1 || { tail -n 20 $(1)/ports/ref.log; exit 1; }
+	cp $(1)/ports/release.v.boxes $(1)/in/boxes.v
+endef
+
+# $(call release_equivalence,DIR,TOP,CLOCKS,LIBS) proves DIR/in/candidate.v
+# equal to DIR/in/golden.v register by register, with library clock gates
+# taken as the enables of their flops, scan enable held low and test_mode
+# free. The exit status goes to DIR/exit_code. An undecided proof exits 2,
+# and the outer time limit stops a run that overstays its budget.
+RELEASE_EQUIV_WALL_S := 600
+RELEASE_EQUIV_KILL_S := 900
+
+define release_equivalence
+	( echo "input_paths:"; \
+	  echo "  - ['in/golden.v', 'in/boxes.v']"; \
+	  echo "  - ['in/candidate.v', 'in/boxes.v']"; \
+	  echo "verilog_design1_top: '$(2)'"; \
+	  echo "verilog_design2_top: '$(2)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
+	  echo "registers: paired"; \
+	  echo "golden_x: free"; \
+	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(word 2,$(3)),echo "control_rule: off";) \
+	  echo "budget_wall_s: $(RELEASE_EQUIV_WALL_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: report.json"; \
+	  echo "log_file: equiv.log" ) > $(1)/job.yaml
+	proof=$$(realpath -e $(1)); cd "$$proof"; status=0; TIMEFORMAT="%R s"; \
+	{ time timeout $(RELEASE_EQUIV_KILL_S) $(EQUIV) --config job.yaml > run.log 2>&1; } 2> time.log || status=$$?; \
+	echo $$status > exit_code
+	@echo "$(1): exit $$(cat $(1)/exit_code), $$(cat $(1)/time.log)"
+	@grep -h "Verdict:" $(1)/run.log | sed 's/^.*Verdict:/Verdict:/' || echo "no verdict in $(1)/run.log"
+endef
+
+# $(call release_passed,DIR) passes only a proved equivalence.
+define release_passed
+	@[ "$$(cat $(1)/exit_code)" = 0 ] && grep -q "Verdict: EQUIVALENT (exit 0).*register by register" $(1)/run.log \
+	    || { echo "release proof failed: $(1)"; exit 1; }
+endef
+
+# $(call release_refuted,DIR) passes only a reported difference.
+define release_refuted
+	@[ "$$(cat $(1)/exit_code)" = 1 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log \
+	    || { echo "planted fault not reported as a difference: $(1)"; exit 1; }
+	@echo "planted fault reported as a difference: $(1)"
+endef
