@@ -142,6 +142,9 @@ FORCE:
 help:
 	@echo "make LEVEL-STAGE            LEVEL: $(LEVELS); STAGE: synth $(STAGES)"
 	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
+	@echo "make equiv-release          the RTL of both levels against release 1.2's, and a planted fault"
+	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
+	@echo "make path-correlation       slice paths on wire estimates against sign-off"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
 	@echo "make early-LEVEL            sign-off constraint checks before routing"
 	@echo "make eco-tests              the metal-only ECO tests of both levels and their sign-off runs"
@@ -418,6 +421,7 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/correlation.mk
+include flow/equiv_release.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -427,7 +431,7 @@ include flow/correlation.mk
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
-            pad-table-selftest eco-unchanged-selftest
+            pad-table-selftest eco-unchanged-selftest equiv-release
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

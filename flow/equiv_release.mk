@@ -1,0 +1,117 @@
+# ==============================================================================
+# equiv_release.mk : working RTL against release 1.2, level by level
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# Release 1.2's RTL is taken from its commit, so the proof needs nothing but
+# the repository and its history.
+RELEASE_BASE        := 3ba640a779f2af49007875fb70e9935764ea8eb2
+RELEASE_DIR          = $(BUILD)/equiv_release
+RELEASE_LEVELS      := nagara_slice nagara_top
+RELEASE_FAULT       := tests/cases/equiv_fault/threshold_gate.patch
+RELEASE_FAULT_LEVEL := nagara_slice
+
+nagara_slice_RELEASE_CLOCKS := cclk
+nagara_top_RELEASE_CLOCKS   := cclk bclk rclk spi_sck spi_csn
+
+# The slice is a black box at the top. Its timing view needs the routed
+# slice and changes no function, so both sides of the proof leave it out.
+release_libs = $(abspath $(filter-out $(BUILD)/nagara_slice/views/%,$($(1)_SYNTH_LIBS)))
+
+# The signal pads are read as the buffers that their Liberty functions
+# describe, so that scan_en held at the pin also holds every gate's test
+# enable. The analog pads have no connection in the RTL.
+nagara_slice_RELEASE_PREPARE :=
+nagara_top_RELEASE_PREPARE    = --pad-lib $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+                                --buffer sg13g2_buf_1 A X --open sg13g2_IOPadAnalog
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+# Three sides: base (release 1.2), new (the working tree) and fault (the
+# working tree with the planted fault).
+release_root  = $(if $(filter new,$(2)),.,$(RELEASE_DIR)/source/$(2))
+release_field = $(shell $(PYTHON) scripts/design_info.py $(call release_root,$(1),$(2))/$($(1)_DESIGN) $(3))
+release_files = $(addprefix $(call release_root,$(1),$(2))/,$(call release_field,$(1),$(2),files))
+release_incs  = $(addprefix $(call release_root,$(1),$(2))/,$(call release_field,$(1),$(2),inc))
+release_tree  = $(if $(filter new,$(1)),,$(RELEASE_DIR)/source/$(1)/design.json)
+
+$(RELEASE_DIR)/source/base/design.json: FORCE
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $(RELEASE_BASE) rtl design.json designs | tar -x -C $(@D)
+
+$(RELEASE_DIR)/source/fault/design.json: FORCE $(RELEASE_FAULT)
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl designs design.json $(@D)
+	patch -p1 --no-backup-if-mismatch -d $(@D) < $(RELEASE_FAULT)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# Every side is synthesized as the level's own netlist is, with the working
+# tree's constraints.
+define release_synth_rules
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: FORCE $(call release_tree,$(2)) $$($(1)_LIBRARY_FILES)
+	$$(call synthesize,equiv_release/$(1)/$(2))
+
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_TOP        = $$(call release_field,$(1),$(2),top)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_FILES      = $$(call release_files,$(1),$(2))
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_INCLUDES   = $$(call release_incs,$(1),$(2))
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_DEFINES    = $$(call release_field,$(1),$(2),defines)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_SDC        = $$($(1)_SDC)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_SDC_DIRS   = $(SIGNOFF_DIR)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_LIBS       = $$(call release_libs,$(1))
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_TECH_LEF   = $(TECH_LEF)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_DONT_USE   = $$($(1)_DONT_USE)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_BLACKBOXES = $$($(1)_BLACKBOXES)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_LIBRARY_FILES = $$($(1)_LIBRARY_FILES)
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_NETLIST    = $(RELEASE_DIR)/$(1)/$(2)/1_synth.v
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_STAGES     = $(RELEASE_DIR)/$(1)/$(2)/synth_stages
+$(RELEASE_DIR)/$(1)/$(2)/1_synth.v: export SYNTH_REPORTS    = $(RELEASE_DIR)/$(1)/$(2)/reports
+endef
+
+$(foreach level,$(RELEASE_LEVELS),\
+  $(foreach side,base new,$(eval $(call release_synth_rules,$(level),$(side)))))
+$(eval $(call release_synth_rules,$(RELEASE_FAULT_LEVEL),fault))
+
+# ------------------------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------------------------
+# $(1) level, $(2) candidate side, $(3) proof folder. Release 1.2's netlist is
+# the golden, and the ports of the black boxes come from release 1.2's RTL.
+release_proof_dir = $(RELEASE_DIR)/$(1)/proof_$(2)
+release_prepare   = $(PYTHON) scripts/equiv/prepare_netlist.py $(1) $($(2)_RELEASE_PREPARE) > $(3)
+
+define release_proof
+	rm -rf $(3)
+	mkdir -p $(3)/in $(3)/ports
+	$(call release_prepare,$(RELEASE_DIR)/$(1)/base/1_synth.v,$(1),$(3)/in/golden.v)
+	$(call release_prepare,$(RELEASE_DIR)/$(1)/$(2)/1_synth.v,$(1),$(3)/in/candidate.v)
+	$(call release_boxes,$(3),$(call design_field,$(1),top),$(call release_libs,$(1)),$($(1)_BLACKBOXES),$(call release_files,$(1),base) $($(1)_LIBRARY_FILES))
+	$(call release_equivalence,$(3),$(call design_field,$(1),top),$($(1)_RELEASE_CLOCKS),$(call release_libs,$(1)))
+endef
+
+define release_level_rules
+equiv-release-$(1): $(RELEASE_DIR)/$(1)/base/1_synth.v $(RELEASE_DIR)/$(1)/new/1_synth.v
+	$$(call release_proof,$(1),new,$$(call release_proof_dir,$(1),new))
+	$$(call release_passed,$$(call release_proof_dir,$(1),new))
+endef
+
+$(foreach level,$(RELEASE_LEVELS),$(eval $(call release_level_rules,$(level))))
+
+# The planted fault must end as a reported difference. A proof that
+# crashes, runs out of time or cannot decide fails this test too.
+RELEASE_FAULT_DIR = $(call release_proof_dir,$(RELEASE_FAULT_LEVEL),fault)
+
+equiv-release-fault: $(RELEASE_DIR)/$(RELEASE_FAULT_LEVEL)/base/1_synth.v $(RELEASE_DIR)/$(RELEASE_FAULT_LEVEL)/fault/1_synth.v
+	$(call release_proof,$(RELEASE_FAULT_LEVEL),fault,$(RELEASE_FAULT_DIR))
+	$(call release_refuted,$(RELEASE_FAULT_DIR))
+
+# The fault runs first, so that a failing level still leaves the checker tested.
+equiv-release: equiv-release-fault $(addprefix equiv-release-,$(RELEASE_LEVELS))
+
+.PHONY: equiv-release equiv-release-fault $(addprefix equiv-release-,$(RELEASE_LEVELS))
