@@ -4,6 +4,7 @@
 module config_registers (
     input  logic        cclk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // SPI requests
     input  logic        spi_csn,
@@ -119,19 +120,11 @@ module config_registers (
     // lasts 16 cycles, far less than the next frame.
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= IDLE;
-            command_write   <= 1'b0;
-            command_address <= '0;
-            command_data    <= '0;
-            command_overrun <= 1'b0;
-            acknowledge     <= 1'b0;
-            read_valid      <= 1'b0;
-            read_data       <= '0;
-            latency         <= LATENCY_RESET;
-            cfg_address     <= '0;
-            cfg_write_data  <= '0;
-            cfg_write       <= 1'b0;
-            cfg_read        <= 1'b0;
+            state       <= IDLE;
+            acknowledge <= 1'b0;
+            read_valid  <= 1'b0;
+            cfg_write   <= 1'b0;
+            cfg_read    <= 1'b0;
         end else begin
             cfg_write <= 1'b0;
             cfg_read  <= 1'b0;
@@ -139,11 +132,7 @@ module config_registers (
             case (state)
                 IDLE: begin
                     if (pending && csn_cclk) begin
-                        command_write   <= request_word[23];
-                        command_address <= request_word[22:16];
-                        command_data    <= request_word[15:0];
-                        command_overrun <= request_overrun;
-                        state           <= DECODE;
+                        state <= DECODE;
                     end
                 end
 
@@ -152,24 +141,10 @@ module config_registers (
                         acknowledge <= ~acknowledge;
                         state       <= IDLE;
                     end else if (command_address[6]) begin
-                        cfg_address    <= command_address[5:0];
-                        cfg_write_data <= command_data;
-                        cfg_write      <= command_write;
-                        cfg_read       <= ~command_write;
-                        state          <= SLICE_WAIT;
+                        cfg_write <= command_write;
+                        cfg_read  <= ~command_write;
+                        state     <= SLICE_WAIT;
                     end else begin
-                        if (command_write && (command_address == ADDR_LATENCY)) begin
-                            if (command_data < {7'd0, LATENCY_MIN}) begin
-                                latency <= LATENCY_MIN;
-                            end else if (command_data > {7'd0, LATENCY_MAX}) begin
-                                latency <= LATENCY_MAX;
-                            end else begin
-                                latency <= command_data[8:0];
-                            end
-                        end
-                        if (!command_write) begin
-                            read_data <= top_read_data;
-                        end
                         read_valid  <= ~command_write;
                         acknowledge <= ~acknowledge;
                         state       <= IDLE;
@@ -178,15 +153,104 @@ module config_registers (
 
                 default: begin
                     if (slice_ack) begin
-                        if (!command_write) begin
-                            read_data <= slice_read_data;
-                        end
                         read_valid  <= ~command_write;
                         acknowledge <= ~acknowledge;
                         state       <= IDLE;
                     end
                 end
             endcase
+        end
+    end
+
+    // Register gate enables
+    logic command_load;
+    logic slice_access;
+    logic top_access;
+    logic slice_done;
+
+    assign command_load = (state == IDLE) & pending & csn_cclk;
+    assign slice_access = (state == DECODE) & ~command_overrun & command_address[6];
+    assign top_access   = (state == DECODE) & ~command_overrun & ~command_address[6];
+    assign slice_done   = (state != IDLE) & (state != DECODE) & slice_ack;
+
+    // Command gate
+    logic command_clk;
+
+    clock_gate u_command_gate (
+        .clk         (cclk),
+        .enable      (command_load),
+        .test_enable (scan_en),
+        .gated_clk   (command_clk)
+    );
+
+    always_ff @(posedge command_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            command_write   <= 1'b0;
+            command_address <= '0;
+            command_data    <= '0;
+            command_overrun <= 1'b0;
+        end else begin
+            command_write   <= request_word[23];
+            command_address <= request_word[22:16];
+            command_data    <= request_word[15:0];
+            command_overrun <= request_overrun;
+        end
+    end
+
+    // Slice bus gate
+    logic cfg_bus_clk;
+
+    clock_gate u_cfg_bus_gate (
+        .clk         (cclk),
+        .enable      (slice_access),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_bus_clk)
+    );
+
+    always_ff @(posedge cfg_bus_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cfg_address    <= '0;
+            cfg_write_data <= '0;
+        end else begin
+            cfg_address    <= command_address[5:0];
+            cfg_write_data <= command_data;
+        end
+    end
+
+    // Latency stays on the free clock. Its reset value is not zero, and in a
+    // simulation that starts with the reset tree already low a gated register
+    // gets no edge to take it.
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            latency <= LATENCY_RESET;
+        end else if (top_access && command_write && (command_address == ADDR_LATENCY)) begin
+            if (command_data < {7'd0, LATENCY_MIN}) begin
+                latency <= LATENCY_MIN;
+            end else if (command_data > {7'd0, LATENCY_MAX}) begin
+                latency <= LATENCY_MAX;
+            end else begin
+                latency <= command_data[8:0];
+            end
+        end
+    end
+
+    // Read data gate
+    logic read_data_clk;
+
+    clock_gate u_read_data_gate (
+        .clk         (cclk),
+        .enable      ((top_access || slice_done) && !command_write),
+        .test_enable (scan_en),
+        .gated_clk   (read_data_clk)
+    );
+
+    always_ff @(posedge read_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_data <= '0;
+        end else if (state == DECODE) begin
+            read_data <= top_read_data;
+        end else begin
+            read_data <= slice_read_data;
         end
     end
 
@@ -229,10 +293,20 @@ module config_registers (
     // Event counter
     // ------------------------------------------------------------------------
 
-    always_ff @(posedge cclk or negedge rst_n) begin
+    // Event count gate
+    logic events_clk;
+
+    clock_gate u_events_gate (
+        .clk         (cclk),
+        .enable      (event_written),
+        .test_enable (scan_en),
+        .gated_clk   (events_clk)
+    );
+
+    always_ff @(posedge events_clk or negedge rst_n) begin
         if (!rst_n) begin
             events_low <= '0;
-        end else if (event_written) begin
+        end else begin
             events_low <= events_low + 16'd1;
         end
     end

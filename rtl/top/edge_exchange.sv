@@ -6,6 +6,7 @@ module edge_exchange (
     input  logic        cclk_rst_n,          // cclk core tree
     input  logic        bclk,
     input  logic        bclk_rst_n,          // bclk pad tree
+    input  logic        scan_en,
     input  logic [3:0]  slice_west_out,      // slice 0 edge_west_out
     input  logic [3:0]  slice_east_out,      // slice 3 edge_east_out
     input  logic [3:0]  west_in,             // from the pad
@@ -84,11 +85,21 @@ module edge_exchange (
     logic [3:0]  east_in_row;
     logic [15:0] edge_row;
 
-    always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    // Edge row gate
+    logic edge_row_clk;
+
+    clock_gate u_edge_row_gate (
+        .clk         (cclk),
+        .enable      (sample_late),
+        .test_enable (scan_en),
+        .gated_clk   (edge_row_clk)
+    );
+
+    always_ff @(posedge edge_row_clk or negedge cclk_rst_n) begin
         if (!cclk_rst_n) begin
             west_in_row <= 4'd0;
             east_in_row <= 4'd0;
-        end else if (sample_late) begin
+        end else begin
             west_in_row <= west_in_pad;
             east_in_row <= east_in_pad;
         end
@@ -145,6 +156,9 @@ module edge_exchange (
         end
     end
 
+    // The window rows load under an enable, not a clock gate, because their
+    // data come from the read capture, which has no reset. Only an enable in
+    // the data path lets the mutant proofs show that harmless.
     always_ff @(posedge cclk or negedge cclk_rst_n) begin
         if (!cclk_rst_n) begin
             for (int row = 0; row < 3; row++) begin
@@ -169,11 +183,21 @@ module edge_exchange (
     logic [11:0] west_window;
     logic [11:0] east_window;
 
-    always_ff @(posedge cclk or negedge cclk_rst_n) begin
+    // Window bits gate
+    logic window_clk;
+
+    clock_gate u_window_gate (
+        .clk         (cclk),
+        .enable      (publish_stage_5),
+        .test_enable (scan_en),
+        .gated_clk   (window_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge cclk_rst_n) begin
         if (!cclk_rst_n) begin
             west_window <= 12'd0;
             east_window <= 12'd0;
-        end else if (publish_stage_5) begin
+        end else begin
             west_window <= {west_rows[2], west_rows[1], west_rows[0]};
             east_window <= {east_rows[2], east_rows[1], east_rows[0]};
         end

@@ -21,7 +21,10 @@ module event_buffer (
     input  logic        rclk_freeze,
     input  logic        link_load,
     output logic        link_word_valid,
-    output logic [31:0] link_word
+    output logic [31:0] link_word,
+
+    // Scan
+    input  logic        scan_en
 );
 
     // Pointers are 11 bits wide so that a full buffer (1,024 words) differs
@@ -58,17 +61,47 @@ module event_buffer (
     // Write address, reloaded from the commit pointer after a core reset
     always_ff @(posedge cclk or negedge cclk_core_rst_n) begin
         if (!cclk_core_rst_n) begin
-            write_started  <= 1'b0;
-            write_address  <= '0;
-            header_address <= '0;
+            write_started <= 1'b0;
         end else if (!write_started) begin
             write_started <= 1'b1;
+        end
+    end
+
+    // Write address gate
+    logic write_address_clk;
+
+    clock_gate u_write_address_gate (
+        .clk         (cclk),
+        .enable      (!write_started || take_start || take_data),
+        .test_enable (scan_en),
+        .gated_clk   (write_address_clk)
+    );
+
+    always_ff @(posedge write_address_clk or negedge cclk_core_rst_n) begin
+        if (!cclk_core_rst_n) begin
+            write_address <= '0;
+        end else if (!write_started) begin
             write_address <= commit_pointer;
-        end else if (take_start) begin
-            header_address <= write_address[9:0];
-            write_address  <= write_address + 11'd1;
-        end else if (take_data) begin
+        end else begin
             write_address <= write_address + 11'd1;
+        end
+    end
+
+    // Header address gate
+    logic header_address_clk;
+
+    clock_gate u_header_address_gate (
+        .clk         (cclk),
+        .enable      (write_started && take_start),
+        .test_enable (scan_en),
+        .gated_clk   (header_address_clk)
+    );
+
+    always_ff @(posedge header_address_clk or negedge cclk_core_rst_n) begin
+        if (!cclk_core_rst_n) begin
+            header_address <= '0;
+        end else begin
+            header_address <= write_address[9:0];
         end
     end
 
@@ -89,35 +122,66 @@ module event_buffer (
         if (!cclk_cfg_rst_n) begin
             ram_write_even <= 1'b0;
             ram_write_odd  <= 1'b0;
-            ram_write_row  <= '0;
-            ram_write_word <= '0;
         end else begin
             ram_write_even <= 1'b0;
             ram_write_odd  <= 1'b0;
             if (take_data) begin
                 ram_write_even <= ~write_address[0];
                 ram_write_odd  <= write_address[0];
-                ram_write_row  <= write_address[9:1];
-                ram_write_word <= write_word;
             end else if (take_end) begin
                 ram_write_even <= ~header_address[0];
                 ram_write_odd  <= header_address[0];
-                ram_write_row  <= header_address[9:1];
-                ram_write_word <= write_word;
             end
+        end
+    end
+
+    // Write port gate
+    logic ram_write_clk;
+
+    clock_gate u_ram_write_gate (
+        .clk         (cclk),
+        .enable      (take_data || take_end),
+        .test_enable (scan_en),
+        .gated_clk   (ram_write_clk)
+    );
+
+    always_ff @(posedge ram_write_clk or negedge cclk_cfg_rst_n) begin
+        if (!cclk_cfg_rst_n) begin
+            ram_write_row  <= '0;
+            ram_write_word <= '0;
+        end else if (take_data) begin
+            ram_write_row  <= write_address[9:1];
+            ram_write_word <= write_word;
+        end else begin
+            ram_write_row  <= header_address[9:1];
+            ram_write_word <= write_word;
         end
     end
 
     // Commit pointer, on the configuration tree so that it survives a core reset
     always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
-            commit_pointer <= '0;
-            event_written  <= 1'b0;
+            event_written <= 1'b0;
         end else begin
             event_written <= take_end;
-            if (take_end) begin
-                commit_pointer <= write_address;
-            end
+        end
+    end
+
+    // Commit pointer gate
+    logic commit_pointer_clk;
+
+    clock_gate u_commit_pointer_gate (
+        .clk         (cclk),
+        .enable      (take_end),
+        .test_enable (scan_en),
+        .gated_clk   (commit_pointer_clk)
+    );
+
+    always_ff @(posedge commit_pointer_clk or negedge cclk_cfg_rst_n) begin
+        if (!cclk_cfg_rst_n) begin
+            commit_pointer <= '0;
+        end else begin
+            commit_pointer <= write_address;
         end
     end
 
@@ -133,13 +197,22 @@ module event_buffer (
     logic [10:0] write_pointer_rclk;
 
     // Held word and request toggle (cclk configuration tree)
-    always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
+    logic write_pointer_held_clk;
+
+    clock_gate u_write_pointer_held_gate (
+        .clk         (cclk),
+        .enable      (!cclk_freeze
+                      && (write_request == write_acknowledge_cclk)
+                      && (commit_pointer != write_pointer_held)),
+        .test_enable (scan_en),
+        .gated_clk   (write_pointer_held_clk)
+    );
+
+    always_ff @(posedge write_pointer_held_clk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
             write_pointer_held <= '0;
             write_request      <= 1'b0;
-        end else if (!cclk_freeze
-                     && (write_request == write_acknowledge_cclk)
-                     && (commit_pointer != write_pointer_held)) begin
+        end else begin
             write_pointer_held <= commit_pointer;
             write_request      <= ~write_request;
         end
@@ -153,11 +226,20 @@ module event_buffer (
     );
 
     // Received copy (rclk pad tree)
-    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
+    logic write_pointer_rclk_clk;
+
+    clock_gate u_write_pointer_rclk_gate (
+        .clk         (rclk),
+        .enable      (!rclk_freeze && (write_request_rclk != write_acknowledge)),
+        .test_enable (scan_en),
+        .gated_clk   (write_pointer_rclk_clk)
+    );
+
+    always_ff @(posedge write_pointer_rclk_clk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             write_pointer_rclk <= '0;
             write_acknowledge  <= 1'b0;
-        end else if (!rclk_freeze && (write_request_rclk != write_acknowledge)) begin
+        end else begin
             write_pointer_rclk <= write_pointer_held;
             write_acknowledge  <= write_request_rclk;
         end
@@ -214,16 +296,39 @@ module event_buffer (
     // that an event cut short is sent again from its header
     always_ff @(posedge rclk or negedge rclk_core_rst_n) begin
         if (!rclk_core_rst_n) begin
-            read_started  <= 1'b0;
-            fetch_address <= '0;
-            words_left    <= '0;
+            read_started <= 1'b0;
         end else if (!read_started) begin
-            read_started  <= 1'b1;
+            read_started <= 1'b1;
+        end
+    end
+
+    // Fetch address gate
+    logic fetch_address_clk;
+
+    clock_gate u_fetch_address_gate (
+        .clk         (rclk),
+        .enable      (!read_started || fetch),
+        .test_enable (scan_en),
+        .gated_clk   (fetch_address_clk)
+    );
+
+    always_ff @(posedge fetch_address_clk or negedge rclk_core_rst_n) begin
+        if (!rclk_core_rst_n) begin
+            fetch_address <= '0;
+        end else if (!read_started) begin
             fetch_address <= read_pointer;
         end else begin
-            if (fetch) begin
-                fetch_address <= fetch_address + 11'd1;
-            end
+            fetch_address <= fetch_address + 11'd1;
+        end
+    end
+
+    // The words left and the output slot below load under enables, not clock
+    // gates. Their data come from the read capture, which has no reset, and
+    // only an enable in the data path lets the mutant proofs show that harmless.
+    always_ff @(posedge rclk or negedge rclk_core_rst_n) begin
+        if (!rclk_core_rst_n) begin
+            words_left <= '0;
+        end else if (read_started) begin
             if (fetch && !fetch_header) begin
                 words_left <= words_left - 8'd1;
             end else if (tag_valid[2] && tag_header[2]) begin
@@ -237,13 +342,27 @@ module event_buffer (
         if (!rclk_core_rst_n) begin
             ram_read_even <= 1'b0;
             ram_read_odd  <= 1'b0;
-            ram_read_row  <= '0;
         end else begin
             ram_read_even <= fetch & ~fetch_address[0];
             ram_read_odd  <= fetch & fetch_address[0];
-            if (fetch) begin
-                ram_read_row <= fetch_address[9:1];
-            end
+        end
+    end
+
+    // Read port row gate
+    logic ram_read_clk;
+
+    clock_gate u_ram_read_gate (
+        .clk         (rclk),
+        .enable      (fetch),
+        .test_enable (scan_en),
+        .gated_clk   (ram_read_clk)
+    );
+
+    always_ff @(posedge ram_read_clk or negedge rclk_core_rst_n) begin
+        if (!rclk_core_rst_n) begin
+            ram_read_row <= '0;
+        end else begin
+            ram_read_row <= fetch_address[9:1];
         end
     end
 
@@ -315,11 +434,20 @@ module event_buffer (
     end
 
     // Word in the link's shifter
-    always_ff @(posedge rclk or negedge rclk_core_rst_n) begin
+    logic shift_clk;
+
+    clock_gate u_shift_gate (
+        .clk         (rclk),
+        .enable      (link_load),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk or negedge rclk_core_rst_n) begin
         if (!rclk_core_rst_n) begin
             shift_last <= 1'b0;
             shift_end  <= '0;
-        end else if (link_load) begin
+        end else begin
             shift_last <= link_word_valid & next_last;
             shift_end  <= next_end;
         end
@@ -327,10 +455,19 @@ module event_buffer (
 
     // The read pointer moves past an event once its last nibble has left,
     // so a core reset in mid-event sends the whole event again.
-    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
+    logic read_pointer_clk;
+
+    clock_gate u_read_pointer_gate (
+        .clk         (rclk),
+        .enable      (link_load && shift_last),
+        .test_enable (scan_en),
+        .gated_clk   (read_pointer_clk)
+    );
+
+    always_ff @(posedge read_pointer_clk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             read_pointer <= '0;
-        end else if (link_load && shift_last) begin
+        end else begin
             read_pointer <= shift_end;
         end
     end
@@ -346,13 +483,22 @@ module event_buffer (
     logic        read_acknowledge;
 
     // Held word and request toggle (rclk pad tree)
-    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
+    logic read_pointer_held_clk;
+
+    clock_gate u_read_pointer_held_gate (
+        .clk         (rclk),
+        .enable      (!rclk_freeze
+                      && (read_request == read_acknowledge_rclk)
+                      && (read_pointer != read_pointer_held)),
+        .test_enable (scan_en),
+        .gated_clk   (read_pointer_held_clk)
+    );
+
+    always_ff @(posedge read_pointer_held_clk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             read_pointer_held <= '0;
             read_request      <= 1'b0;
-        end else if (!rclk_freeze
-                     && (read_request == read_acknowledge_rclk)
-                     && (read_pointer != read_pointer_held)) begin
+        end else begin
             read_pointer_held <= read_pointer;
             read_request      <= ~read_request;
         end
@@ -366,11 +512,20 @@ module event_buffer (
     );
 
     // Received copy (cclk configuration tree)
-    always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
+    logic read_pointer_cclk_clk;
+
+    clock_gate u_read_pointer_cclk_gate (
+        .clk         (cclk),
+        .enable      (!cclk_freeze && (read_request_cclk != read_acknowledge)),
+        .test_enable (scan_en),
+        .gated_clk   (read_pointer_cclk_clk)
+    );
+
+    always_ff @(posedge read_pointer_cclk_clk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
             read_pointer_cclk <= '0;
             read_acknowledge  <= 1'b0;
-        end else if (!cclk_freeze && (read_request_cclk != read_acknowledge)) begin
+        end else begin
             read_pointer_cclk <= read_pointer_held;
             read_acknowledge  <= read_request_cclk;
         end

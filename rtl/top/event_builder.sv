@@ -4,6 +4,7 @@
 module event_builder (
     input  logic        cclk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // Header queue
     input  logic        hdr_valid,
@@ -66,9 +67,6 @@ module event_builder (
             sampling_done <= 1'b0;
             cooldown      <= '0;
             clu_ready     <= '0;
-            sample_word   <= '0;
-            sample_last   <= 1'b0;
-            sample_slice  <= '0;
         end else begin
             clu_ready <= '0;
             if (cooldown != 2'd0) begin
@@ -80,9 +78,6 @@ module event_builder (
             end else if (sample_enable) begin
                 clu_ready[slice] <= 1'b1;
                 cooldown         <= 2'd2;
-                sample_word      <= clu_data[16*slice +: 16];
-                sample_last      <= clu_last[slice];
-                sample_slice     <= slice;
                 if (clu_last[slice]) begin
                     if (slice == 2'd3) begin
                         sampling_done <= 1'b1;
@@ -91,6 +86,28 @@ module event_builder (
                     end
                 end
             end
+        end
+    end
+
+    // Sample word gate
+    logic sample_clk;
+
+    clock_gate u_sample_gate (
+        .clk         (cclk),
+        .enable      (!hdr_take && sample_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_word  <= '0;
+            sample_last  <= 1'b0;
+            sample_slice <= '0;
+        end else begin
+            sample_word  <= clu_data[16*slice +: 16];
+            sample_last  <= clu_last[slice];
+            sample_slice <= slice;
         end
     end
 
@@ -139,9 +156,6 @@ module event_builder (
         if (!rst_n) begin
             sample_valid  <= 1'b0;
             pending_valid <= 1'b0;
-            pending_word  <= '0;
-            pending_edge  <= 1'b0;
-            pending_slice <= '0;
         end else begin
             if (sample_enable) begin
                 sample_valid <= 1'b1;
@@ -151,16 +165,35 @@ module event_builder (
 
             if (advance && !sample_last) begin
                 pending_valid <= 1'b1;
-                pending_slice <= sample_slice;
-                if (join_words) begin
-                    pending_word <= joined_word;
-                    pending_edge <= 1'b0;
-                end else begin
-                    pending_word <= sample_word;
-                    pending_edge <= sample_edge;
-                end
             end else if (emit_valid) begin
                 pending_valid <= 1'b0;
+            end
+        end
+    end
+
+    // Pending word gate
+    logic pending_clk;
+
+    clock_gate u_pending_gate (
+        .clk         (cclk),
+        .enable      (advance && !sample_last),
+        .test_enable (scan_en),
+        .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_word  <= '0;
+            pending_edge  <= 1'b0;
+            pending_slice <= '0;
+        end else begin
+            pending_slice <= sample_slice;
+            if (join_words) begin
+                pending_word <= joined_word;
+                pending_edge <= 1'b0;
+            end else begin
+                pending_word <= sample_word;
+                pending_edge <= sample_edge;
             end
         end
     end
@@ -172,23 +205,21 @@ module event_builder (
     logic        half_valid;
     logic [15:0] half_word;
 
-    assign hdr_ready = (state == IDLE) & write_ready;
-    assign hdr_take  = hdr_valid & hdr_ready;
+    logic        event_open;
+    logic        flush_word;
+
+    assign hdr_ready  = (state == IDLE) & write_ready;
+    assign hdr_take   = hdr_valid & hdr_ready;
+    assign event_open = (state == IDLE) & hdr_take;
+    assign flush_word = (state == FLUSH) & write_ready & ~pending_valid & half_valid;
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            state         <= IDLE;
-            event_flags   <= '0;
-            event_lost    <= '0;
-            event_l0id    <= '0;
-            event_bcid    <= '0;
-            cluster_count <= '0;
-            half_valid    <= 1'b0;
-            half_word     <= '0;
-            write_start   <= 1'b0;
-            write_data    <= 1'b0;
-            write_end     <= 1'b0;
-            write_word    <= '0;
+            state       <= IDLE;
+            half_valid  <= 1'b0;
+            write_start <= 1'b0;
+            write_data  <= 1'b0;
+            write_end   <= 1'b0;
         end else begin
             write_start <= 1'b0;
             write_data  <= 1'b0;
@@ -196,13 +227,10 @@ module event_builder (
 
             // Two clusters to a word, the first in the upper half
             if (emit_valid) begin
-                cluster_count <= cluster_count + 8'd1;
                 if (half_valid) begin
                     write_data <= 1'b1;
-                    write_word <= {half_word, pending_word};
                     half_valid <= 1'b0;
                 end else begin
-                    half_word  <= pending_word;
                     half_valid <= 1'b1;
                 end
             end
@@ -210,13 +238,8 @@ module event_builder (
             case (state)
                 IDLE: begin
                     if (hdr_take) begin
-                        event_flags   <= hdr_data[29:27];
-                        event_lost    <= hdr_data[26:24];
-                        event_l0id    <= hdr_data[17:12];
-                        event_bcid    <= hdr_data[7:0];
-                        cluster_count <= '0;
-                        write_start   <= 1'b1;
-                        state         <= hdr_data[30] ? READ : CLOSE;
+                        write_start <= 1'b1;
+                        state       <= hdr_data[30] ? READ : CLOSE;
                     end
                 end
 
@@ -230,7 +253,6 @@ module event_builder (
                     if (write_ready && !pending_valid) begin
                         if (half_valid) begin
                             write_data <= 1'b1;
-                            write_word <= {half_word, 16'h0000};
                             half_valid <= 1'b0;
                         end else begin
                             state <= CLOSE;
@@ -239,11 +261,94 @@ module event_builder (
                 end
 
                 CLOSE: begin
-                    write_end  <= 1'b1;
-                    write_word <= {4'hA, event_l0id, event_bcid, cluster_count, event_flags, event_lost};
-                    state      <= IDLE;
+                    write_end <= 1'b1;
+                    state     <= IDLE;
                 end
             endcase
+        end
+    end
+
+    // Event header gate
+    logic event_header_clk;
+
+    clock_gate u_event_header_gate (
+        .clk         (cclk),
+        .enable      (event_open),
+        .test_enable (scan_en),
+        .gated_clk   (event_header_clk)
+    );
+
+    always_ff @(posedge event_header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_flags <= '0;
+            event_lost  <= '0;
+            event_l0id  <= '0;
+            event_bcid  <= '0;
+        end else begin
+            event_flags <= hdr_data[29:27];
+            event_lost  <= hdr_data[26:24];
+            event_l0id  <= hdr_data[17:12];
+            event_bcid  <= hdr_data[7:0];
+        end
+    end
+
+    // Cluster count gate
+    logic cluster_count_clk;
+
+    clock_gate u_cluster_count_gate (
+        .clk         (cclk),
+        .enable      (emit_valid || event_open),
+        .test_enable (scan_en),
+        .gated_clk   (cluster_count_clk)
+    );
+
+    always_ff @(posedge cluster_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cluster_count <= '0;
+        end else if (event_open) begin
+            cluster_count <= '0;
+        end else begin
+            cluster_count <= cluster_count + 8'd1;
+        end
+    end
+
+    // Half word gate
+    logic half_word_clk;
+
+    clock_gate u_half_word_gate (
+        .clk         (cclk),
+        .enable      (emit_valid && !half_valid),
+        .test_enable (scan_en),
+        .gated_clk   (half_word_clk)
+    );
+
+    always_ff @(posedge half_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_word <= '0;
+        end else begin
+            half_word <= pending_word;
+        end
+    end
+
+    // Write word gate
+    logic write_word_clk;
+
+    clock_gate u_write_word_gate (
+        .clk         (cclk),
+        .enable      ((emit_valid && half_valid) || flush_word || (state == CLOSE)),
+        .test_enable (scan_en),
+        .gated_clk   (write_word_clk)
+    );
+
+    always_ff @(posedge write_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_word <= '0;
+        end else if (state == CLOSE) begin
+            write_word <= {4'hA, event_l0id, event_bcid, cluster_count, event_flags, event_lost};
+        end else if (flush_word) begin
+            write_word <= {half_word, 16'h0000};
+        end else begin
+            write_word <= {half_word, pending_word};
         end
     end
 

@@ -217,6 +217,7 @@ module nagara_top (
         .bclk            (bclk_p2c),
         .rst_n           (bclk_rst_n),
         .core_rst_n      (bclk_core_rst_n),
+        .scan_en         (scan_en_p2c),
         .freeze          (bclk_freeze),
         .trig_l0a        (trig_l0a_p2c),
         .trig_cmd        (trig_cmd_p2c),
@@ -230,6 +231,7 @@ module nagara_top (
     ring_sequencer u_ring_sequencer (
         .cclk               (cclk_p2c),
         .rst_n              (cclk_core_rst_n),
+        .scan_en            (scan_en_p2c),
         .latency            (latency),
         .bclk_crossing      (crossing),
         .accept             (accept),
@@ -265,6 +267,7 @@ module nagara_top (
         .cclk_rst_n      (cclk_core_rst_n),
         .bclk            (bclk_p2c),
         .bclk_rst_n      (bclk_rst_n),
+        .scan_en         (scan_en_p2c),
         .slice_west_out  (edge_west_hits),
         .slice_east_out  (edge_east_hits),
         .west_in         (west_in_p2c),
@@ -526,6 +529,7 @@ module nagara_top (
     event_builder u_event_builder (
         .cclk        (cclk_p2c),
         .rst_n       (cclk_core_rst_n),
+        .scan_en     (scan_en_p2c),
         .hdr_valid   (hdr_valid),
         .hdr_ready   (hdr_ready),
         .hdr_data    (hdr_data),
@@ -557,7 +561,8 @@ module nagara_top (
         .rclk_freeze     (rclk_freeze),
         .link_load       (link_load),
         .link_word_valid (link_word_valid),
-        .link_word       (link_word)
+        .link_word       (link_word),
+        .scan_en         (scan_en_p2c)
     );
 
     readout_link u_readout_link (
@@ -586,6 +591,7 @@ module nagara_top (
     spi_port u_spi_port (
         .rst_n           (rst_n_p2c),
         .test_mode       (test_mode_p2c),
+        .scan_en         (scan_en_p2c),
         .spi_sck         (spi_sck_p2c),
         .spi_csn         (spi_csn_p2c),
         .spi_mosi        (spi_mosi_p2c),
@@ -601,6 +607,7 @@ module nagara_top (
     config_registers u_config_registers (
         .cclk            (cclk_p2c),
         .rst_n           (cclk_cfg_rst_n),
+        .scan_en         (scan_en_p2c),
         .spi_csn         (spi_csn_p2c),
         .request         (spi_request),
         .request_word    (spi_request_word),

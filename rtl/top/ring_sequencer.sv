@@ -4,6 +4,7 @@
 module ring_sequencer (
     input  logic        cclk,
     input  logic        rst_n,               // cclk core tree
+    input  logic        scan_en,
     input  logic [8:0]  latency,             // L0 latency in crossings, 8..480
     input  logic [8:0]  bclk_crossing,       // bclk, sampled every cclk cycle
     input  logic        accept,              // bclk, sampled every cclk cycle
@@ -158,21 +159,43 @@ module ring_sequencer (
 
     assign sample_next = (slot_next == 2'd0);
 
-    always_ff @(posedge cclk or negedge rst_n) begin
+    // Edge reference gate
+    logic edge_reference_clk;
+
+    clock_gate u_edge_reference_gate (
+        .clk         (cclk),
+        .enable      (sample_next && !second_error),
+        .test_enable (scan_en),
+        .gated_clk   (edge_reference_clk)
+    );
+
+    always_ff @(posedge edge_reference_clk or negedge rst_n) begin
         if (!rst_n) begin
             clean_history  <= 4'd0;
-            written_count  <= 10'd0;
             edge_reference <= 9'd0;
-        end else if (second_error) begin
-            written_count  <= 10'd0;
-        end else if (sample_next) begin
+        end else begin
             clean_history  <= {clean_history[2:0], phase_known};
             edge_reference <= crossing + latency_minus_two;
-            if (!clean_history[3]) begin
-                written_count <= 10'd0;
-            end else if (written_count != WRITTEN_LIMIT) begin
-                written_count <= written_count + 10'd1;
-            end
+        end
+    end
+
+    // Written count gate
+    logic written_count_clk;
+
+    clock_gate u_written_count_gate (
+        .clk         (cclk),
+        .enable      (second_error || (sample_next && (!clean_history[3] || (written_count != WRITTEN_LIMIT)))),
+        .test_enable (scan_en),
+        .gated_clk   (written_count_clk)
+    );
+
+    always_ff @(posedge written_count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            written_count <= 10'd0;
+        end else if (second_error || !clean_history[3]) begin
+            written_count <= 10'd0;
+        end else begin
+            written_count <= written_count + 10'd1;
         end
     end
 
@@ -193,15 +216,33 @@ module ring_sequencer (
     assign zone_active  = (zone_age != ZONE_RETIRE);
     assign second_error = phase_error && zone_active;
 
-    always_ff @(posedge cclk or negedge rst_n) begin
+    // Zone reference gate
+    logic zone_reference_clk;
+
+    clock_gate u_zone_reference_gate (
+        .clk         (cclk),
+        .enable      (phase_error),
+        .test_enable (scan_en),
+        .gated_clk   (zone_reference_clk)
+    );
+
+    always_ff @(posedge zone_reference_clk or negedge rst_n) begin
         if (!rst_n) begin
             zone_reference <= 9'd0;
-            zone_age       <= ZONE_RETIRE;
-        end else if (phase_error) begin
+        end else begin
             zone_reference <= sampled_crossing + latency_plus_three;
-            zone_age       <= 9'd0;
+        end
+    end
+
+    // The zone age stays on the free clock, because its reset value is not
+    // zero and a gated register would take it only at a clock edge.
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
+            zone_age <= ZONE_RETIRE;
+        end else if (phase_error) begin
+            zone_age <= 9'd0;
         end else if (sample_next && zone_active) begin
-            zone_age       <= zone_age + 9'd1;
+            zone_age <= zone_age + 9'd1;
         end
     end
 
@@ -229,19 +270,33 @@ module ring_sequencer (
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            incoming_valid    <= 1'b0;
+            incoming_valid <= 1'b0;
+        end else begin
+            incoming_valid <= crossing_change && sampled_accept;
+        end
+    end
+
+    // Accept capture gate
+    logic incoming_clk;
+
+    clock_gate u_incoming_gate (
+        .clk         (cclk),
+        .enable      (crossing_change),
+        .test_enable (scan_en),
+        .gated_clk   (incoming_clk)
+    );
+
+    always_ff @(posedge incoming_clk or negedge rst_n) begin
+        if (!rst_n) begin
             incoming_stale    <= 1'b0;
             incoming_crossing <= 9'd0;
             incoming_l0id     <= 12'd0;
             incoming_bcid     <= 12'd0;
         end else begin
-            incoming_valid <= crossing_change && sampled_accept;
-            if (crossing_change) begin
-                incoming_stale    <= rows_unwritten;
-                incoming_crossing <= sampled_accept_crossing;
-                incoming_l0id     <= sampled_l0id;
-                incoming_bcid     <= sampled_bcid;
-            end
+            incoming_stale    <= rows_unwritten;
+            incoming_crossing <= sampled_accept_crossing;
+            incoming_l0id     <= sampled_l0id;
+            incoming_bcid     <= sampled_bcid;
         end
     end
 
@@ -283,12 +338,33 @@ module ring_sequencer (
     logic        window_retire;
     logic [3:0]  head_index;
 
+    // Header entry gates
+    for (genvar entry = 0; entry < HEADER_DEPTH; entry++) begin : g_header_entry
+        logic header_entry_clk;
+
+        clock_gate u_header_entry_gate (
+            .clk         (cclk),
+            .enable      (push && (header_tail == 4'(entry))),
+            .test_enable (scan_en),
+            .gated_clk   (header_entry_clk)
+        );
+
+        always_ff @(posedge header_entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                entry_l0id[entry] <= 12'd0;
+                entry_bcid[entry] <= 12'd0;
+                entry_lost[entry] <= 3'd0;
+            end else begin
+                entry_l0id[entry] <= incoming_l0id;
+                entry_bcid[entry] <= incoming_bcid;
+                entry_lost[entry] <= lost_count;
+            end
+        end
+    end
+
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
-                entry_l0id[entry]     <= 12'd0;
-                entry_bcid[entry]     <= 12'd0;
-                entry_lost[entry]     <= 3'd0;
                 entry_flags[entry]    <= 3'd0;
                 entry_windowed[entry] <= 1'b0;
                 entry_ready[entry]    <= 1'b0;
@@ -296,9 +372,6 @@ module ring_sequencer (
         end else begin
             for (int entry = 0; entry < HEADER_DEPTH; entry++) begin
                 if (push && (header_tail == 4'(entry))) begin
-                    entry_l0id[entry]     <= incoming_l0id;
-                    entry_bcid[entry]     <= incoming_bcid;
-                    entry_lost[entry]     <= lost_count;
                     entry_flags[entry]    <= {1'b0, flag_window_full, incoming_stale};
                     entry_windowed[entry] <= push_window;
                     entry_ready[entry]    <= !push_window;
@@ -323,7 +396,6 @@ module ring_sequencer (
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            header_head   <= 4'd0;
             header_tail   <= 4'd0;
             header_stored <= 5'd0;
             header_total  <= 5'd0;
@@ -331,9 +403,6 @@ module ring_sequencer (
         end else begin
             if (push) begin
                 header_tail <= header_tail + 4'd1;
-            end
-            if (pop_header) begin
-                header_head <= header_head + 4'd1;
             end
             header_stored <= header_stored + 5'(push) - 5'(pop_header);
             header_total  <= header_total + 5'(push) - 5'(handover);
@@ -353,13 +422,31 @@ module ring_sequencer (
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             hdr_valid <= 1'b0;
-            hdr_data  <= 31'd0;
         end else if (pop_header) begin
             hdr_valid <= 1'b1;
-            hdr_data  <= {entry_windowed[header_head], entry_flags[header_head], entry_lost[header_head],
-                          entry_l0id[header_head], entry_bcid[header_head]};
         end else if (handover) begin
             hdr_valid <= 1'b0;
+        end
+    end
+
+    // Handover data gate
+    logic hdr_data_clk;
+
+    clock_gate u_hdr_data_gate (
+        .clk         (cclk),
+        .enable      (pop_header),
+        .test_enable (scan_en),
+        .gated_clk   (hdr_data_clk)
+    );
+
+    always_ff @(posedge hdr_data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hdr_data    <= 31'd0;
+            header_head <= 4'd0;
+        end else begin
+            hdr_data    <= {entry_windowed[header_head], entry_flags[header_head], entry_lost[header_head],
+                            entry_l0id[header_head], entry_bcid[header_head]};
+            header_head <= header_head + 4'd1;
         end
     end
 
@@ -378,20 +465,36 @@ module ring_sequencer (
 
     assign window_pop = window_start || window_retire;
 
-    always_ff @(posedge cclk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int entry = 0; entry < WINDOW_DEPTH; entry++) begin
+    // Window entry gates
+    for (genvar entry = 0; entry < WINDOW_DEPTH; entry++) begin : g_window_entry
+        logic window_entry_clk;
+
+        clock_gate u_window_entry_gate (
+            .clk         (cclk),
+            .enable      (push_window && (window_tail == 3'(entry))),
+            .test_enable (scan_en),
+            .gated_clk   (window_entry_clk)
+        );
+
+        always_ff @(posedge window_entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 window_crossing[entry] <= 9'd0;
                 window_index[entry]    <= 4'd0;
+            end else begin
+                window_crossing[entry] <= incoming_crossing;
+                window_index[entry]    <= header_tail;
             end
+        end
+    end
+
+    always_ff @(posedge cclk or negedge rst_n) begin
+        if (!rst_n) begin
             window_head  <= 3'd0;
             window_tail  <= 3'd0;
             window_count <= 5'd0;
         end else begin
             if (push_window) begin
-                window_crossing[window_tail] <= incoming_crossing;
-                window_index[window_tail]    <= header_tail;
-                window_tail                  <= window_tail + 3'd1;
+                window_tail <= window_tail + 3'd1;
             end
             if (window_pop) begin
                 window_head <= window_head + 3'd1;
@@ -453,28 +556,44 @@ module ring_sequencer (
         if (!rst_n) begin
             all_free      <= 1'b0;
             reading       <= 1'b0;
-            read_index    <= 2'd0;
-            read_row      <= 9'd0;
             gap_count     <= 4'd0;
             window_select <= 1'b0;
         end else begin
             all_free <= &win_free;
             if (window_start) begin
-                reading    <= 1'b1;
-                read_index <= 2'd1;
-                read_row   <= head_base + 9'd1;
+                reading <= 1'b1;
             end else if (last_read) begin
                 reading       <= 1'b0;
                 window_select <= ~window_select;
-            end else if (read_next) begin
-                read_index <= read_index + 2'd1;
-                read_row   <= read_row + 9'd1;
             end
             if (last_read) begin
                 gap_count <= WINDOW_GAP;
             end else if (gap_count != 4'd0) begin
                 gap_count <= gap_count - 4'd1;
             end
+        end
+    end
+
+    // Read row gate
+    logic read_row_clk;
+
+    clock_gate u_read_row_gate (
+        .clk         (cclk),
+        .enable      (window_start || (read_next && !last_read)),
+        .test_enable (scan_en),
+        .gated_clk   (read_row_clk)
+    );
+
+    always_ff @(posedge read_row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_index <= 2'd0;
+            read_row   <= 9'd0;
+        end else if (window_start) begin
+            read_index <= 2'd1;
+            read_row   <= head_base + 9'd1;
+        end else begin
+            read_index <= read_index + 2'd1;
+            read_row   <= read_row + 9'd1;
         end
     end
 
@@ -486,24 +605,38 @@ module ring_sequencer (
             ring_sample        <= 1'b0;
             ring_write         <= 1'b0;
             ring_read          <= 1'b0;
-            ring_row           <= 9'd0;
-            ring_window_row    <= 2'd0;
             ring_window_select <= 1'b0;
         end else begin
             ring_sample        <= sample_next;
             ring_write         <= sample_next;
             ring_read          <= read_next;
             ring_window_select <= window_select;
-            if (sample_next) begin
-                ring_row        <= crossing - 9'd1;
-                ring_window_row <= 2'd0;
-            end else if (window_start) begin
-                ring_row        <= head_base;
-                ring_window_row <= 2'd0;
-            end else if (read_next) begin
-                ring_row        <= read_row;
-                ring_window_row <= read_index;
-            end
+        end
+    end
+
+    // Ring row gate
+    logic ring_row_clk;
+
+    clock_gate u_ring_row_gate (
+        .clk         (cclk),
+        .enable      (sample_next || window_start || read_next),
+        .test_enable (scan_en),
+        .gated_clk   (ring_row_clk)
+    );
+
+    always_ff @(posedge ring_row_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_row        <= 9'd0;
+            ring_window_row <= 2'd0;
+        end else if (sample_next) begin
+            ring_row        <= crossing - 9'd1;
+            ring_window_row <= 2'd0;
+        end else if (window_start) begin
+            ring_row        <= head_base;
+            ring_window_row <= 2'd0;
+        end else begin
+            ring_row        <= read_row;
+            ring_window_row <= read_index;
         end
     end
 

@@ -4,6 +4,7 @@
 module spi_port (
     input  logic        rst_n,
     input  logic        test_mode,
+    input  logic        scan_en,
     input  logic        spi_sck,
     input  logic        spi_csn,
     input  logic        spi_mosi,
@@ -106,15 +107,31 @@ module spi_port (
     // spi_csn high before it acts, so it sees the final flag.
     always_ff @(posedge spi_sck or negedge rst_n) begin
         if (!rst_n) begin
-            request         <= 1'b0;
-            request_word    <= '0;
             request_overrun <= 1'b0;
         end else if (take_frame) begin
-            request         <= ~request;
-            request_word    <= {shift_in, spi_mosi};
             request_overrun <= 1'b0;
         end else if ((bit_count == 5'd24) && frame_taken) begin
             request_overrun <= 1'b1;
+        end
+    end
+
+    // Request word gate
+    logic request_clk;
+
+    clock_gate u_request_gate (
+        .clk         (spi_sck),
+        .enable      (take_frame),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always_ff @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            request      <= 1'b0;
+            request_word <= '0;
+        end else begin
+            request      <= ~request;
+            request_word <= {shift_in, spi_mosi};
         end
     end
 

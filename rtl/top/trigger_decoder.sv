@@ -5,6 +5,7 @@ module trigger_decoder (
     input  logic        bclk,
     input  logic        rst_n,            // bclk pad tree
     input  logic        core_rst_n,       // bclk core tree
+    input  logic        scan_en,
     input  logic        freeze,           // publishes no accept in the cycle before the core reset
     input  logic        trig_l0a,         // from the pad, high for one crossing per accept
     input  logic        trig_cmd,         // from the pad, serial commands, idle 0
@@ -91,14 +92,28 @@ module trigger_decoder (
     always_ff @(posedge bclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             bcid <= 12'd0;
-            l0id <= 12'd0;
         end else begin
             bcid <= bunch_reset ? 12'd0 : bcid + 12'd1;
-            if (event_reset) begin
-                l0id <= 12'd0;
-            end else if (l0a_pad) begin
-                l0id <= l0id + 12'd1;
-            end
+        end
+    end
+
+    // L0ID gate
+    logic l0id_clk;
+
+    clock_gate u_l0id_gate (
+        .clk         (bclk),
+        .enable      (event_reset || l0a_pad),
+        .test_enable (scan_en),
+        .gated_clk   (l0id_clk)
+    );
+
+    always_ff @(posedge l0id_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            l0id <= 12'd0;
+        end else if (event_reset) begin
+            l0id <= 12'd0;
+        end else begin
+            l0id <= l0id + 12'd1;
         end
     end
 
