@@ -126,12 +126,12 @@ set cts_max_skew        0.3
 set trunk_buffer        sg13g2_buf_16
 set trunk_clearance     12.0
 
-# The slice's own tree reaches its flops 2.09 to 2.18 ns after its clock pin,
-# by its routed layout with the spare groups. The top's CCLK flops are placed
+# The slice's own tree reaches its flops 1.62 to 1.79 ns after its clock pin,
+# by its routed layout with the register banks gated. The top's CCLK flops are placed
 # a little ahead of the slice flops. Extracted, the top's tree comes out
 # earlier than its estimate and spreads wider, so the lead is kept small to
 # stay inside the flat skew limit.
-set slice_clock_insertion 2.14
+set slice_clock_insertion 1.71
 set cclk_top_lead       0.15
 set clock_delay_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_tolerance     0.05
