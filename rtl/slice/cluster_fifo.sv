@@ -56,7 +56,7 @@ module cluster_fifo #(
 
         clock_gate u_entry_gate (
             .clk         (clk),
-            .enable      (entry_write[entry]),
+            .enable      (entry_write[entry] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );

@@ -233,7 +233,7 @@ module cluster_finder #(
 
         clock_gate u_word_gate (
             .clk         (clk),
-            .enable      (state == PREPARE),
+            .enable      ((state == PREPARE) || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (word_clk)
         );

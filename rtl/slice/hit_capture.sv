@@ -57,7 +57,7 @@ module hit_capture (
 
     clock_gate u_raw_gate (
         .clk         (clk),
-        .enable      (capture),
+        .enable      (capture || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (raw_clk)
     );
@@ -85,7 +85,7 @@ module hit_capture (
 
     clock_gate u_row_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (load || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (row_clk)
     );

@@ -79,14 +79,14 @@ module slice_registers (
 
         clock_gate u_mask_high_gate (
             .clk         (clk),
-            .enable      (mask_high_write[word]),
+            .enable      (mask_high_write[word] || !cfg_rst_n),
             .test_enable (scan_en),
             .gated_clk   (high_clk)
         );
 
         clock_gate u_mask_low_gate (
             .clk         (clk),
-            .enable      (mask_low_write[word]),
+            .enable      (mask_low_write[word] || !cfg_rst_n),
             .test_enable (scan_en),
             .gated_clk   (low_clk)
         );
@@ -113,7 +113,7 @@ module slice_registers (
 
     clock_gate u_threshold_gate (
         .clk         (clk),
-        .enable      (threshold_write),
+        .enable      (threshold_write || !cfg_rst_n),
         .test_enable (scan_en),
         .gated_clk   (threshold_clk)
     );

@@ -146,7 +146,7 @@ module window_buffer (
         // Lows of the window
         clock_gate u_low_gate (
             .clk         (clk),
-            .enable      (window_fill[window]),
+            .enable      (window_fill[window] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (low_clk)
         );
@@ -165,7 +165,7 @@ module window_buffer (
         for (genvar row = 0; row < 3; row++) begin : g_row
             clock_gate u_row_gate (
                 .clk         (clk),
-                .enable      (row_fill[window][row]),
+                .enable      (row_fill[window][row] || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (row_clk[row])
             );
@@ -197,7 +197,7 @@ module window_buffer (
 
         clock_gate u_sample_gate (
             .clk         (clk),
-            .enable      (neighbor_sample[window]),
+            .enable      (neighbor_sample[window] || !rst_n),
             .test_enable (scan_en),
             .gated_clk   (sample_clk)
         );
@@ -265,7 +265,7 @@ module window_buffer (
 
     clock_gate u_window_out_gate (
         .clk         (clk),
-        .enable      (timer == WINDOW_OUT_LOAD),
+        .enable      ((timer == WINDOW_OUT_LOAD) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (window_out_clk)
     );

@@ -293,20 +293,10 @@ module config_registers (
     // Event counter
     // ------------------------------------------------------------------------
 
-    // Event count gate
-    logic events_clk;
-
-    clock_gate u_events_gate (
-        .clk         (cclk),
-        .enable      (event_written),
-        .test_enable (scan_en),
-        .gated_clk   (events_clk)
-    );
-
-    always_ff @(posedge events_clk or negedge rst_n) begin
+    always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             events_low <= '0;
-        end else begin
+        end else if (event_written) begin
             events_low <= events_low + 16'd1;
         end
     end

@@ -167,20 +167,10 @@ module event_buffer (
         end
     end
 
-    // Commit pointer gate
-    logic commit_pointer_clk;
-
-    clock_gate u_commit_pointer_gate (
-        .clk         (cclk),
-        .enable      (take_end),
-        .test_enable (scan_en),
-        .gated_clk   (commit_pointer_clk)
-    );
-
-    always_ff @(posedge commit_pointer_clk or negedge cclk_cfg_rst_n) begin
+    always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
             commit_pointer <= '0;
-        end else begin
+        end else if (take_end) begin
             commit_pointer <= write_address;
         end
     end
@@ -197,22 +187,13 @@ module event_buffer (
     logic [10:0] write_pointer_rclk;
 
     // Held word and request toggle (cclk configuration tree)
-    logic write_pointer_held_clk;
 
-    clock_gate u_write_pointer_held_gate (
-        .clk         (cclk),
-        .enable      (!cclk_freeze
-                      && (write_request == write_acknowledge_cclk)
-                      && (commit_pointer != write_pointer_held)),
-        .test_enable (scan_en),
-        .gated_clk   (write_pointer_held_clk)
-    );
-
-    always_ff @(posedge write_pointer_held_clk or negedge cclk_cfg_rst_n) begin
+    always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
             write_pointer_held <= '0;
             write_request      <= 1'b0;
-        end else begin
+        end else if (!cclk_freeze && (write_request == write_acknowledge_cclk)
+                     && (commit_pointer != write_pointer_held)) begin
             write_pointer_held <= commit_pointer;
             write_request      <= ~write_request;
         end
@@ -226,20 +207,12 @@ module event_buffer (
     );
 
     // Received copy (rclk pad tree)
-    logic write_pointer_rclk_clk;
 
-    clock_gate u_write_pointer_rclk_gate (
-        .clk         (rclk),
-        .enable      (!rclk_freeze && (write_request_rclk != write_acknowledge)),
-        .test_enable (scan_en),
-        .gated_clk   (write_pointer_rclk_clk)
-    );
-
-    always_ff @(posedge write_pointer_rclk_clk or negedge rclk_pad_rst_n) begin
+    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             write_pointer_rclk <= '0;
             write_acknowledge  <= 1'b0;
-        end else begin
+        end else if (!rclk_freeze && (write_request_rclk != write_acknowledge)) begin
             write_pointer_rclk <= write_pointer_held;
             write_acknowledge  <= write_request_rclk;
         end
@@ -434,20 +407,12 @@ module event_buffer (
     end
 
     // Word in the link's shifter
-    logic shift_clk;
 
-    clock_gate u_shift_gate (
-        .clk         (rclk),
-        .enable      (link_load),
-        .test_enable (scan_en),
-        .gated_clk   (shift_clk)
-    );
-
-    always_ff @(posedge shift_clk or negedge rclk_core_rst_n) begin
+    always_ff @(posedge rclk or negedge rclk_core_rst_n) begin
         if (!rclk_core_rst_n) begin
             shift_last <= 1'b0;
             shift_end  <= '0;
-        end else begin
+        end else if (link_load) begin
             shift_last <= link_word_valid & next_last;
             shift_end  <= next_end;
         end
@@ -455,19 +420,11 @@ module event_buffer (
 
     // The read pointer moves past an event once its last nibble has left,
     // so a core reset in mid-event sends the whole event again.
-    logic read_pointer_clk;
 
-    clock_gate u_read_pointer_gate (
-        .clk         (rclk),
-        .enable      (link_load && shift_last),
-        .test_enable (scan_en),
-        .gated_clk   (read_pointer_clk)
-    );
-
-    always_ff @(posedge read_pointer_clk or negedge rclk_pad_rst_n) begin
+    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             read_pointer <= '0;
-        end else begin
+        end else if (link_load && shift_last) begin
             read_pointer <= shift_end;
         end
     end
@@ -483,22 +440,13 @@ module event_buffer (
     logic        read_acknowledge;
 
     // Held word and request toggle (rclk pad tree)
-    logic read_pointer_held_clk;
 
-    clock_gate u_read_pointer_held_gate (
-        .clk         (rclk),
-        .enable      (!rclk_freeze
-                      && (read_request == read_acknowledge_rclk)
-                      && (read_pointer != read_pointer_held)),
-        .test_enable (scan_en),
-        .gated_clk   (read_pointer_held_clk)
-    );
-
-    always_ff @(posedge read_pointer_held_clk or negedge rclk_pad_rst_n) begin
+    always_ff @(posedge rclk or negedge rclk_pad_rst_n) begin
         if (!rclk_pad_rst_n) begin
             read_pointer_held <= '0;
             read_request      <= 1'b0;
-        end else begin
+        end else if (!rclk_freeze && (read_request == read_acknowledge_rclk)
+                     && (read_pointer != read_pointer_held)) begin
             read_pointer_held <= read_pointer;
             read_request      <= ~read_request;
         end
@@ -512,20 +460,12 @@ module event_buffer (
     );
 
     // Received copy (cclk configuration tree)
-    logic read_pointer_cclk_clk;
 
-    clock_gate u_read_pointer_cclk_gate (
-        .clk         (cclk),
-        .enable      (!cclk_freeze && (read_request_cclk != read_acknowledge)),
-        .test_enable (scan_en),
-        .gated_clk   (read_pointer_cclk_clk)
-    );
-
-    always_ff @(posedge read_pointer_cclk_clk or negedge cclk_cfg_rst_n) begin
+    always_ff @(posedge cclk or negedge cclk_cfg_rst_n) begin
         if (!cclk_cfg_rst_n) begin
             read_pointer_cclk <= '0;
             read_acknowledge  <= 1'b0;
-        end else begin
+        end else if (!cclk_freeze && (read_request_cclk != read_acknowledge)) begin
             read_pointer_cclk <= read_pointer_held;
             read_acknowledge  <= read_request_cclk;
         end

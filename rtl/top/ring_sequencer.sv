@@ -159,43 +159,21 @@ module ring_sequencer (
 
     assign sample_next = (slot_next == 2'd0);
 
-    // Edge reference gate
-    logic edge_reference_clk;
-
-    clock_gate u_edge_reference_gate (
-        .clk         (cclk),
-        .enable      (sample_next && !second_error),
-        .test_enable (scan_en),
-        .gated_clk   (edge_reference_clk)
-    );
-
-    always_ff @(posedge edge_reference_clk or negedge rst_n) begin
+    always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             clean_history  <= 4'd0;
+            written_count  <= 10'd0;
             edge_reference <= 9'd0;
-        end else begin
+        end else if (second_error) begin
+            written_count  <= 10'd0;
+        end else if (sample_next) begin
             clean_history  <= {clean_history[2:0], phase_known};
             edge_reference <= crossing + latency_minus_two;
-        end
-    end
-
-    // Written count gate
-    logic written_count_clk;
-
-    clock_gate u_written_count_gate (
-        .clk         (cclk),
-        .enable      (second_error || (sample_next && (!clean_history[3] || (written_count != WRITTEN_LIMIT)))),
-        .test_enable (scan_en),
-        .gated_clk   (written_count_clk)
-    );
-
-    always_ff @(posedge written_count_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            written_count <= 10'd0;
-        end else if (second_error || !clean_history[3]) begin
-            written_count <= 10'd0;
-        end else begin
-            written_count <= written_count + 10'd1;
+            if (!clean_history[3]) begin
+                written_count <= 10'd0;
+            end else if (written_count != WRITTEN_LIMIT) begin
+                written_count <= written_count + 10'd1;
+            end
         end
     end
 
@@ -429,21 +407,11 @@ module ring_sequencer (
         end
     end
 
-    // Handover data gate
-    logic hdr_data_clk;
-
-    clock_gate u_hdr_data_gate (
-        .clk         (cclk),
-        .enable      (pop_header),
-        .test_enable (scan_en),
-        .gated_clk   (hdr_data_clk)
-    );
-
-    always_ff @(posedge hdr_data_clk or negedge rst_n) begin
+    always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             hdr_data    <= 31'd0;
             header_head <= 4'd0;
-        end else begin
+        end else if (pop_header) begin
             hdr_data    <= {entry_windowed[header_head], entry_flags[header_head], entry_lost[header_head],
                             entry_l0id[header_head], entry_bcid[header_head]};
             header_head <= header_head + 4'd1;
