@@ -16,6 +16,14 @@ RELEASE_FAULT_LEVEL := nagara_slice
 nagara_slice_RELEASE_CLOCKS := cclk
 nagara_top_RELEASE_CLOCKS   := cclk bclk rclk spi_sck spi_csn
 
+# Each gate is also held open while its bank's reset is asserted, so that the
+# bank is clocked into its reset value. The checker counts an edge at which a
+# reset port is released as a load through that open gate, which the
+# reset synchronizers rule out on the chip, so the reset ports are held
+# inactive and the proof covers operation after reset.
+nagara_slice_RELEASE_RESETS := rst_n cfg_rst_n
+nagara_top_RELEASE_RESETS   := rst_n
+
 # The slice is a black box at the top. Its timing view needs the routed
 # slice and changes no function, so both sides of the proof leave it out.
 release_libs = $(abspath $(filter-out $(BUILD)/nagara_slice/views/%,$($(1)_SYNTH_LIBS)))
@@ -92,7 +100,7 @@ define release_proof
 	$(call release_prepare,$(RELEASE_DIR)/$(1)/base/1_synth.v,$(1),$(3)/in/golden.v)
 	$(call release_prepare,$(RELEASE_DIR)/$(1)/$(2)/1_synth.v,$(1),$(3)/in/candidate.v)
 	$(call release_boxes,$(3),$(call design_field,$(1),top),$(call release_libs,$(1)),$($(1)_BLACKBOXES),$(call release_files,$(1),base) $($(1)_LIBRARY_FILES))
-	$(call release_equivalence,$(3),$(call design_field,$(1),top),$($(1)_RELEASE_CLOCKS),$(call release_libs,$(1)))
+	$(call release_equivalence,$(3),$(call design_field,$(1),top),$($(1)_RELEASE_CLOCKS),$(call release_libs,$(1)),$($(1)_RELEASE_RESETS))
 endef
 
 define release_level_rules
