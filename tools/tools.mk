@@ -83,10 +83,10 @@ define release_boxes
 	cp $(1)/ports/release.v.boxes $(1)/in/boxes.v
 endef
 
-# $(call release_equivalence,DIR,TOP,CLOCKS,LIBS) proves DIR/in/candidate.v
-# equal to DIR/in/golden.v register by register, with library clock gates
-# taken as the enables of their flops, scan enable held low and test_mode
-# free. The exit status goes to DIR/exit_code. An undecided proof exits 2,
+# $(call release_equivalence,DIR,TOP,CLOCKS,LIBS,RESETS) proves
+# DIR/in/candidate.v equal to DIR/in/golden.v register by register, with
+# library clock gates taken as the enables of their flops, scan enable held
+# low, the active-low reset ports RESETS held high and test_mode free. The exit status goes to DIR/exit_code. An undecided proof exits 2,
 # and the outer time limit stops a run that overstays its budget.
 RELEASE_EQUIV_WALL_S := 600
 RELEASE_EQUIV_KILL_S := 900
@@ -102,7 +102,7 @@ define release_equivalence
 	  echo "golden_x: free"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
 	  echo "clock_gates: as_enables"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0$(foreach reset,$(5),$(comma) $(reset): 1)}"; \
 	  $(if $(word 2,$(3)),echo "control_rule: off";) \
 	  echo "budget_wall_s: $(RELEASE_EQUIV_WALL_S)"; \
 	  echo "threads: $(THREADS)"; \
@@ -126,4 +126,15 @@ define release_refuted
 	@[ "$$(cat $(1)/exit_code)" = 1 ] && grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)/run.log \
 	    || { echo "planted fault not reported as a difference: $(1)"; exit 1; }
 	@echo "planted fault reported as a difference: $(1)"
+endef
+
+# ------------------------------------------------------------------------------
+# Register bank census
+# ------------------------------------------------------------------------------
+# $(call bank_census_run,TOP,FILES,PLUSARGS,LOG) runs a testbench on the counted
+# flat RTL. The kit's SRAM models need FUNCTIONAL. The bench reports its own
+# verdict, which the caller reads from LOG.
+define bank_census_run
+	$(SIMULATOR) sim -DFUNCTIONAL --timescale 1ns/1ps --top $(1) --threads $(THREADS) $(2) $(3) > $(4) 2>&1 \
+	    || { tail -20 $(4); exit 1; }
 endef
