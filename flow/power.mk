@@ -19,6 +19,9 @@ POWER_RUN_LOGS       = $(BUILD)/signoff/nagara_top/activity/run.log $(BUILD)/sig
 # gated in the slices, and count as a domain of their own with their gates.
 POWER_DOMAINS = cclk cclk bclk bclk rclk rclk ro_clk rclk spi_sck spi_sck spi_csn spi_csn afe_clk_* afe_clk
 
+# Cells that gate a clock
+POWER_CLOCK_GATES = sg13g2_*lgcp*
+
 # ------------------------------------------------------------------------------
 # Sessions
 # ------------------------------------------------------------------------------
@@ -41,7 +44,7 @@ define power_session
 	FLAT_BLOCKS="$(CHECK_FLAT_BLOCKS)" FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF_$(1))" \
 	FLAT_UNWIRED=$(POWER_DIR)/$(1)/$(2)/unwired_nets.txt FLAT_REPORTS=$(POWER_DIR)/$(1)/$(2) \
 	POWER_TOP_ACTIVITY=$(POWER_TOP_ACTIVITY) POWER_BLOCK_ACTIVITY=$(POWER_BLOCK_ACTIVITY) \
-	POWER_DOMAINS="$(POWER_DOMAINS)" POWER_GATING_DOMAIN=afe_clk POWER_CLOCK_GATES="sg13g2_*lgcp*" \
+	POWER_DOMAINS="$(POWER_DOMAINS)" POWER_GATING_DOMAIN=afe_clk POWER_CLOCK_GATES="$(POWER_CLOCK_GATES)" \
 	POWER_PADS="sg13g2_IOPad*" POWER_ANALOG_PADS=sg13g2_IOPadAnalog POWER_MIN_ANNOTATED=95 \
 	$(ROUTER_RUN) scripts/power/power_report.tcl > $(POWER_DIR)/$(1)/$(2).log 2>&1 || \
 	    { tail -20 $(POWER_DIR)/$(1)/$(2).log; exit 1; }; \
@@ -62,7 +65,87 @@ power:
 	$(foreach corner,$(POWER_CORNERS),$(foreach part,full core_side,\
 	    $(call power_session,$(corner),$(part));))
 	$(PYTHON) scripts/power/power_table.py $(foreach corner,$(POWER_CORNERS),--corner $(call power_corner,$(corner))) \
-	    $(addprefix --run-log ,$(POWER_RUN_LOGS)) --json $(POWER_DIR)/power.json --rst $(POWER_DIR)/power.rst
+	    $(addprefix --run-log ,$(POWER_RUN_LOGS)) --top-netlist $(CHECK_TOP_NETLIST) \
+	    --block-netlist $(CHECK_SLICE_NETLIST) $(addprefix --block ,$(CHECK_FLAT_BLOCKS)) \
+	    $(addprefix --liberty ,$(CHECK_LIBS_typ)) --json $(POWER_DIR)/power.json --rst $(POWER_DIR)/power.rst
+
+# ------------------------------------------------------------------------------
+# Register banks
+# ------------------------------------------------------------------------------
+# Every register bank of the RTL of both levels, its load condition and the
+# share of its clock's edges at which it loads in the workload case. The RTL,
+# bench and case come from the work tree, or from git at POWER_BANKS_COMMIT.
+# The slice's banks come from its own RTL and are counted in each of the four
+# slices of the chip.
+POWER_YOSYS        ?= yosys
+POWER_BANKS_COMMIT ?=
+POWER_BANKS_DIR     = $(POWER_DIR)/banks
+POWER_BANKS_SOURCE  = $(if $(POWER_BANKS_COMMIT),$(POWER_BANKS_DIR)/source,.)
+POWER_BANKS_GIT     = rtl designs design.json tb tests views
+POWER_BANKS_TEST    = workload
+POWER_BANKS_BOXES   = rtl/top/nagara_afe.sv
+POWER_BANKS_BENCH   = tb/nagara_tb_pkg.sv tb/nagara_tb.sv views/afe/nagara_afe_model.sv
+POWER_BANKS_LIBS    = $(filter-out views/%,$(CHECK_LIBS_typ))
+POWER_BANKS_MODELS  = scripts/power/bank_models.sv $(addprefix $(KIT)/sg13g2_sram/verilog/,\
+                      $(addsuffix .v,$(CHECK_MACROS)) RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                      RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v)
+
+# $(call banks_netlist,TOP,DESIGN) flattens one level's RTL into $(POWER_BANKS_DIR)/TOP.
+define banks_netlist
+	mkdir -p $(POWER_BANKS_DIR)/$(1)
+	BANKS_OUTPUT=$(POWER_BANKS_DIR)/$(1) BANKS_ROOT=$(POWER_BANKS_SOURCE) BANKS_DESIGN=$(2) \
+	BANKS_LIBS="$(POWER_BANKS_LIBS)" BANKS_BOXES="$(POWER_BANKS_BOXES)" \
+	$(POWER_YOSYS) -q -l $(POWER_BANKS_DIR)/$(1)/yosys.log -c scripts/power/register_banks.tcl > /dev/null
+	grep -q "^module $(1)(" $(POWER_BANKS_DIR)/$(1)/flat.v
+endef
+
+power-banks:
+	rm -rf $(POWER_BANKS_DIR)
+	mkdir -p $(POWER_BANKS_DIR)
+	$(if $(POWER_BANKS_COMMIT),mkdir -p $(POWER_BANKS_SOURCE) && \
+	    git archive $(POWER_BANKS_COMMIT) $(POWER_BANKS_GIT) | tar -x -C $(POWER_BANKS_SOURCE))
+	$(call banks_netlist,nagara_top,design.json)
+	$(call banks_netlist,nagara_slice,designs/nagara_slice.json)
+	$(PYTHON) scripts/power/register_banks.py census --top nagara_top --block-module nagara_slice \
+	    --netlist $(POWER_BANKS_DIR)/nagara_top/flat.json --verilog $(POWER_BANKS_DIR)/nagara_top/flat.v \
+	    --block-netlist $(POWER_BANKS_DIR)/nagara_slice/flat.json $(addprefix --block ,$(CHECK_FLAT_BLOCKS)) \
+	    --clock-gates "$(POWER_CLOCK_GATES)" --banks $(POWER_BANKS_DIR)/census.json --counted $(POWER_BANKS_DIR)/counted.v
+	$(call bank_census_run,nagara_tb,$(addprefix $(POWER_BANKS_SOURCE)/,$(POWER_BANKS_BENCH)) \
+	    $(POWER_BANKS_DIR)/counted.v $(POWER_BANKS_MODELS),+test=$(POWER_BANKS_TEST) \
+	    +cases=$(POWER_BANKS_SOURCE)/tests/cases +bank_census=$(POWER_BANKS_DIR)/counts.txt,$(POWER_BANKS_DIR)/bench.log)
+	grep -q "^BENCH PASS" $(POWER_BANKS_DIR)/bench.log || { tail -5 $(POWER_BANKS_DIR)/bench.log; exit 1; }
+	$(PYTHON) scripts/power/register_banks.py table --banks $(POWER_BANKS_DIR)/census.json \
+	    --counts $(POWER_BANKS_DIR)/counts.txt --rules scripts/power/bank_rules.txt \
+	    --json $(POWER_BANKS_DIR)/banks.json --text $(POWER_BANKS_DIR)/banks.txt
+
+.PHONY: power-banks
+
+# ------------------------------------------------------------------------------
+# Measurement document
+# ------------------------------------------------------------------------------
+# Power by kind and unit, clock gate rates and register banks of one build,
+# from the power run and the bank census, into a document that is committed.
+POWER_MEASUREMENT_BUILD ?= the layout and sign-off runs built from commit $(shell git rev-parse --short HEAD)
+POWER_MEASUREMENT_RTL   ?= commit $(or $(POWER_BANKS_COMMIT),$(shell git rev-parse --short HEAD))
+
+power-measurement:
+	$(PYTHON) scripts/power/power_measurement.py --power $(POWER_DIR)/power.json \
+	    --banks $(POWER_BANKS_DIR)/banks.json --rules scripts/power/bank_rules.txt \
+	    --build "$(POWER_MEASUREMENT_BUILD)" --rtl "$(POWER_MEASUREMENT_RTL)" --output doc/power_measurement.rst
+
+# The register behind a gate must be timed at the gate's rate, and a gate
+# whose output has no workload activity must stop the run.
+power-gates-selftest:
+	mkdir -p $(POWER_DIR)/selftest
+	GATE_SELFTEST_LIB=$(CELL_LIB_TYP) GATE_SELFTEST_CASE=good $(ROUTER_RUN) scripts/power/gate_selftest.tcl \
+	    > $(POWER_DIR)/selftest/gates_good.log 2>&1 || { tail -5 $(POWER_DIR)/selftest/gates_good.log; exit 1; }
+	grep -q "^PASS" $(POWER_DIR)/selftest/gates_good.log
+	! GATE_SELFTEST_LIB=$(CELL_LIB_TYP) GATE_SELFTEST_CASE=bad $(ROUTER_RUN) scripts/power/gate_selftest.tcl \
+	    > $(POWER_DIR)/selftest/gates_bad.log 2>&1
+	grep -q "^FAIL: clock gate u_gate: no workload activity" $(POWER_DIR)/selftest/gates_bad.log
+	@echo "gate selftest: the gated register takes the gate's rate, and a gate without activity stops the run"
+
+.PHONY: power-measurement power-gates-selftest
 
 # ------------------------------------------------------------------------------
 # Pad tables

@@ -267,12 +267,30 @@ foreach clock [all_clocks] {
 }
 
 # ------------------------------------------------------------------------------
+# Gated clocks
+# ------------------------------------------------------------------------------
+# Every pin behind a clock gate takes the workload activity of the gate's
+# output, which the timer is then seen to use.
+source [file join [file dirname [info script]] gated_clocks.tcl]
+lassign [gate_activity $gate_pattern activity_of] gate_records gate_faults
+set faults [concat $faults $gate_faults [gate_activity_check $gate_records]]
+foreach line [gate_activity_lines $gate_records] { puts $line }
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 foreach fault $faults { puts "FAIL: $fault" }
 if {[llength $faults] > 0} { exit 1 }
 
 set reports [env_value FLAT_REPORTS]
+set table [open $reports/gates.tsv w]
+puts $table "gate\toutput\tdensity\tduty\tclock\tclock_period\tpins"
+foreach record $gate_records {
+    lassign $record gate output density duty upstream upstream_period pins
+    puts $table [join [list $gate $output $density $duty $upstream $upstream_period [llength $pins]] \t]
+}
+close $table
+
 report_power > $reports/power.rpt
 report_power -format json -digits 6 > $reports/power.json
 report_power -instances $instances -format json -digits 6 > $reports/instances.json
@@ -304,4 +322,49 @@ foreach inst $instances {
     puts $table [join [list $name $cell $domain $kind] \t]
 }
 close $table
+
+# ------------------------------------------------------------------------------
+# Register clock pins
+# ------------------------------------------------------------------------------
+# The switching power of a clock net is its driver's, so each register clock
+# pin's share of the net's capacitance is written for the split by kind.
+set registers {}
+set table [open $reports/clock_pins.tsv w]
+puts $table "register\tdriver\tpin_capacitance\tnet_capacitance"
+foreach inst $instances {
+    set name [get_full_name $inst]
+    if {![dict exists $kinds $name] || [dict get $kinds $name] ne "register"
+        || ![string match sg13g2_* [get_property $inst ref_name]]} { continue }
+    lappend registers $inst
+    foreach pin [get_pins -of_objects $inst -filter "is_register_clock"] {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver -
+        set net_capacitance 0
+        if {$net ne ""} {
+            set net_capacitance [get_property $net capacitance]
+            foreach source [get_pins -quiet -of_objects $net -filter "direction == output"] {
+                if {![get_property $source is_hierarchical]} { set driver [get_full_name [get_cells -of_objects $source]] }
+            }
+        }
+        puts $table [join [list $name $driver [get_property [get_property $pin liberty_port] capacitance] \
+            $net_capacitance] \t]
+    }
+}
+close $table
+
+# The registers once more with every pin but the clock held still. What they
+# draw then is the internal power due to the clock alone. The pins are read
+# first and set in groups of equal duty, because each change makes the timer
+# work out every activity again.
+set still [dict create]
+foreach inst $registers {
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin is_register_clock]} { continue }
+        dict lappend still [format %.2f [lindex [get_property $pin activity] 1]] $pin
+    }
+}
+dict for {duty pins} $still {
+    set_power_activity -pins $pins -density 0 -duty $duty
+}
+report_power -instances $registers -format json -digits 6 > $reports/register_clock.json
 puts "PASS: power of $flat_corner written to $reports"

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# power_table.py : chip power per supply and clock domain
+# power_table.py : chip power per supply, clock domain, kind and unit
 # ==============================================================================
-"""Join the power sessions of each corner into tables per supply and domain.
+"""Join the power sessions of each corner into tables per supply, domain, kind and unit.
 
 Every corner has two sessions: one with the pads' full Liberty and one with
 their core side only (core_side_lib.py). A pad's core supply share is its
@@ -19,6 +19,8 @@ import pathlib
 import re
 import sys
 
+import power_units
+
 DOMAIN_ORDER = ["cclk", "afe_clk", "bclk", "rclk", "spi_sck", "spi_csn", "several", "none"]
 DOMAIN_TEXT = {
     "cclk": "CCLK",
@@ -31,19 +33,10 @@ DOMAIN_TEXT = {
     "none": "unassigned, no register",
 }
 KIND_ORDER = ["register", "clock", "logic", "macro", "pad", "filler"]
-KIND_TEXT = {
-    "register": "registers",
-    "clock": "clock network",
-    "logic": "logic",
-    "macro": "SRAMs and front ends",
-    "pad": "pads",
-    "filler": "fill, decap and antenna",
-}
 SUM_TOLERANCE = 0.005
+BLOCK_MODULE = "nagara_slice"
 
-
-class Fault(Exception):
-    pass
+Fault = power_units.Fault
 
 
 def plain(name):
@@ -64,23 +57,41 @@ def read_session(folder):
         totals = json.loads((folder / "power.json").read_text())
     except json.JSONDecodeError as error:
         raise Fault(f"unreadable power report in {folder}: {error}")
-    power = {}
-    for entry in instances:
-        power[plain(entry["name"])] = entry["total"]
+    entries = {plain(entry["name"]): entry for entry in instances}
     groups = {plain(row["instance"]): row for row in rows}
-    missing = [name for name in groups if name not in power]
+    missing = [name for name in groups if name not in entries]
     if missing:
         raise Fault(f"{folder}: {len(missing)} instances have no power, first {missing[0]}")
-    listed = sum(power[name] for name in groups)
+    listed = sum(entries[name]["total"] for name in groups)
     total = totals["Total"]["total"]
     if abs(listed - total) > SUM_TOLERANCE * max(total, 1e-12):
         raise Fault(f"{folder}: instances add up to {listed:.6g} W, the report gives {total:.6g} W")
-    return groups, power
+    return groups, entries
 
 
-def corner_figures(full_folder, core_folder, voltages_path):
-    groups, full = read_session(full_folder)
-    core_groups, core = read_session(core_folder)
+def read_gates(folder):
+    path = pathlib.Path(folder) / "gates.tsv"
+    if not path.is_file():
+        raise Fault(f"missing input {path}")
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    gates = []
+    for row in rows:
+        density = float(row["density"])
+        gate = {"gate": row["gate"], "rate_mhz": density / 2e6, "period_ns": 2e9 / density,
+                "duty": float(row["duty"]), "clock": row["clock"], "pins": int(row["pins"])}
+        if float(row["clock_period"]) > 0:
+            gate["clock_mhz"] = 1e3 / float(row["clock_period"])
+            gate["share"] = float(row["clock_period"]) / gate["period_ns"]
+        gates.append(gate)
+    return gates
+
+
+def corner_figures(full_folder, core_folder, voltages_path, units):
+    groups, full_entries = read_session(full_folder)
+    core_groups, core_entries = read_session(core_folder)
+    full = {name: entry["total"] for name, entry in full_entries.items()}
+    core = {name: entry["total"] for name, entry in core_entries.items()}
     if {name: (row["domain"], row["kind"]) for name, row in groups.items()} != \
        {name: (row["domain"], row["kind"]) for name, row in core_groups.items()}:
         raise Fault(f"{full_folder} and {core_folder} group the instances differently")
@@ -122,7 +133,37 @@ def corner_figures(full_folder, core_folder, voltages_path):
 
     core_w = sum(entry["core"] for entry in domains.values())
     io_w = sum(entry["io"] for entry in domains.values())
+
+    # By kind and by unit
+    split, io = power_units.kind_split(full_folder, groups, full_entries, core_entries)
+    power_kinds = {kind: sum(parts.get(kind, 0.0) for parts in split.values()) for kind in power_units.KINDS}
+    if abs(sum(power_kinds.values()) - core_w) > SUM_TOLERANCE * core_w:
+        raise Fault(f"{full_folder}: the kinds add up to {sum(power_kinds.values()):.6g} W, "
+                    f"the core supply draws {core_w:.6g} W")
+    unit_tables = {}
+    if units:
+        blocks = units["blocks"]
+        top = power_units.unit_power(split, units["top"], "")
+        each = [power_units.unit_power(split, units["block"], block) for block in blocks]
+        mean = collections.defaultdict(lambda: collections.defaultdict(float))
+        for table_ in each:
+            for unit, parts in table_.items():
+                for kind, power in parts.items():
+                    mean[unit][kind] += power / len(blocks)
+        listed = sum(sum(parts.values()) for table_ in [top] + each for parts in table_.values())
+        if abs(listed - core_w) > SUM_TOLERANCE * core_w:
+            raise Fault(f"{full_folder}: the units add up to {listed:.6g} W, the core supply draws {core_w:.6g} W")
+        unit_tables = {
+            "top": {unit: {kind: power * 1e3 for kind, power in parts.items()} for unit, parts in top.items()},
+            "block": {unit: {kind: power * 1e3 for kind, power in parts.items()} for unit, parts in mean.items()},
+            "block_totals": {block: sum(sum(parts.values()) for parts in table_.values()) * 1e3
+                             for block, table_ in zip(blocks, each)},
+        }
     return {
+        "power_kinds": {kind: power * 1e3 for kind, power in power_kinds.items()},
+        "pads_io_mw": sum(io.values()) * 1e3,
+        "units": unit_tables,
+        "gates": read_gates(full_folder),
         "voltages": voltages,
         "supplies": {
             "core": {"mw": core_w * 1e3, "ma": core_w / voltages["core"] * 1e3},
@@ -160,6 +201,35 @@ def table(header, rows):
 
 def figure(value):
     return f"{value:.3f}"
+
+
+UNIT_KINDS = ["sram", "clock_tree", "clock_pins", "register_data", "combinational"]
+UNIT_HEADER = ["SRAM (mW)", "clock tree (mW)", "clock pins (mW)", "registers (mW)", "logic (mW)"]
+
+
+def unit_rows(units, level, blocks):
+    """Rows of a unit table: unit, the kinds, other kinds together, total."""
+    rows = []
+    entries = dict(units[level])
+    if level == "top":
+        entries["slices"] = {kind: sum(parts.get(kind, 0.0) for parts in units["block"].values()) * blocks
+                             for kind in power_units.KINDS}
+    for unit in sorted(entries, key=lambda u: (u.startswith(("slice", "spares", "pad", "front", "input", "top")), u)):
+        parts = entries[unit]
+        other = sum(power for kind, power in parts.items() if kind not in UNIT_KINDS)
+        total = sum(parts.values())
+        rows.append([unit] + [parts.get(kind, 0.0) for kind in UNIT_KINDS] + [other, total])
+    total_row = ["total"] + [sum(row[i] for row in rows) for i in range(1, len(rows[0]))]
+    # Cells with no connection, such as antenna diodes, draw only leakage.
+    rows = [row for row in rows if row[0] != "unassigned" or abs(row[-1]) >= 0.0005]
+    return [["cells without connection" if row[0] == "unassigned" else row[0]] + row[1:] for row in rows] \
+        + [total_row]
+
+
+def unit_table(units, level, blocks):
+    rows = unit_rows(units, level, blocks)
+    header = ["Unit"] + UNIT_HEADER + ["other (mW)", "total (mW)"]
+    return table(header, [[row[0]] + [figure(value) for value in row[1:]] for row in rows])
 
 
 def write_rst(path, result):
@@ -210,23 +280,54 @@ def write_rst(path, result):
     lines.append(table(header, rows))
     lines.append("")
 
-    lines.append("Cell kinds")
-    lines.append("----------")
+    lines.append("Kinds")
+    lines.append("-----")
     lines.append("")
-    lines.append("The same power by kind of cell is given in the following table.")
+    lines.append("The power of the core supply by kind of load is given in the following table, with the pads' "
+                 "I/O supply share below it.")
     lines.append("")
-    header = ["Kind"] + [f"{name} VDD (mW)" for name in names] + [f"{name} IOVDD (mW)" for name in names]
-    rows = []
-    for kind in KIND_ORDER:
-        if kind not in corners[names[0]]["kinds"]:
-            continue
-        row = [KIND_TEXT[kind]]
-        row += [figure(corners[name]["kinds"].get(kind, {"core_mw": 0.0})["core_mw"]) for name in names]
-        row += [figure(corners[name]["kinds"].get(kind, {"io_mw": 0.0})["io_mw"]) for name in names]
-        rows.append(row)
+    header = ["Kind"] + [f"{name} (mW)" for name in names]
+    rows = [[power_units.KIND_TEXT[kind]] + [figure(corners[name]["power_kinds"][kind]) for name in names]
+            for kind in power_units.KINDS]
+    rows.append(["core supply, total"] + [figure(corners[name]["supplies"]["core"]["mw"]) for name in names])
+    rows.append(["pads, I/O supply"] + [figure(corners[name]["pads_io_mw"]) for name in names])
     lines.append(table(header, rows))
     lines.append("")
+
+    typical = "typ" if "typ" in corners else names[0]
+    units = corners[typical]["units"]
+    if units:
+        blocks = len(units["block_totals"])
+        for level, title, text in (
+                ("block", "Slice units", f"The power of one slice by unit and kind at {typical} is given in the "
+                                         f"following table, as the mean of the {blocks} slices."),
+                ("top", "Top units", f"The power of the top by unit and kind at {typical} is given in the "
+                                     f"following table, the {blocks} slices as one row.")):
+            lines.append(title)
+            lines.append("-" * len(title))
+            lines.append("")
+            lines.append(text)
+            lines.append("")
+            lines.append(unit_table(units, level, blocks))
+            lines.append("")
     pathlib.Path(path).write_text("\n".join(lines))
+
+
+def unit_shares(args, folder):
+    """Unit of every instance of the top and of the block, from the final netlists."""
+    groups, _ = read_session(folder)
+    directions = power_units.pin_directions(args.liberty)
+    block = power_units.Netlist(args.block_netlist, directions)
+    for port, kind in block.ports.items():
+        directions[(BLOCK_MODULE, port)] = kind
+    top = power_units.Netlist(args.top_netlist, directions)
+    return {
+        "blocks": args.block,
+        "block": power_units.level_units(block, groups, args.block[0], set(), "-", "spares", "pad ring",
+                                         "front ends", "input registers"),
+        "top": power_units.level_units(top, groups, "", set(args.block), "slice connections", "spares",
+                                       "pad ring", "front ends", "top registers"),
+    }
 
 
 def main():
@@ -235,6 +336,10 @@ def main():
                         help="NAME:FULL_FOLDER:CORE_SIDE_FOLDER:VOLTAGES_JSON")
     parser.add_argument("--run-log", action="append", required=True,
                         help="log of the simulated workload, once for each activity file")
+    parser.add_argument("--top-netlist", required=True, help="final netlist of the top")
+    parser.add_argument("--block-netlist", required=True, help="final netlist of the hardened block")
+    parser.add_argument("--block", action="append", required=True, help="instance of the block in the top")
+    parser.add_argument("--liberty", action="append", required=True, help="Liberty for pin directions")
     parser.add_argument("--json", required=True)
     parser.add_argument("--rst", required=True)
     args = parser.parse_args()
@@ -244,12 +349,13 @@ def main():
         if len({run["name"] for run in runs}) != 1:
             raise Fault("the activity files come from different runs: "
                         + ", ".join(run["name"] for run in runs))
+        corners = [corner.split(":") for corner in args.corner]
+        if any(len(parts) != 4 for parts in corners):
+            raise Fault("--corner: expected NAME:FULL:CORE_SIDE:VOLTAGES")
+        units = unit_shares(args, corners[0][1])
         result = {"run": runs[0], "corners": {}}
-        for corner in args.corner:
-            parts = corner.split(":")
-            if len(parts) != 4:
-                raise Fault(f"--corner {corner}: expected NAME:FULL:CORE_SIDE:VOLTAGES")
-            result["corners"][parts[0]] = corner_figures(*parts[1:])
+        for parts in corners:
+            result["corners"][parts[0]] = corner_figures(*parts[1:], units)
     except Fault as fault:
         sys.exit(f"FAIL: {fault}")
 
