@@ -208,9 +208,15 @@ if {$domains == 0} { lappend faults "no clock reaches a register" }
 # Slew and fanout
 # ------------------------------------------------------------------------------
 # Every pin of every tree, gated branches included, and every net that a
-# tree cell or clock gate drives. Pins on a port's net are the board's.
+# tree cell or clock gate drives. Pins on a port's net are the board's. The
+# wire from a clock pad to the first tree cell is the root's, which the tree
+# builder does not drive: its estimate ran far above extraction (0.69 ns
+# against 0.26 ns at the SCK pad's inverter), so it is reported here and
+# judged on extracted wires by the flat slew check after routing.
 set worst_slew 0.0
 set worst_pin ""
+set pad_slew 0.0
+set pad_pin ""
 set gated_nets 0
 set worst_fanout 0
 set tree_nets [dict create]
@@ -221,6 +227,20 @@ foreach clock [all_clocks] {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} { continue }
             set slew [get_property $pin slew_max]
+            set db_net [$block findNet [get_full_name $net]]
+            set from_pad 0
+            if {$db_net ne "NULL"} {
+                foreach iterm [$db_net getITerms] {
+                    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isPad]} { set from_pad 1 }
+                }
+            }
+            if {$from_pad} {
+                if {$slew > $pad_slew} {
+                    set pad_slew $slew
+                    set pad_pin [get_full_name $pin]
+                }
+                continue
+            }
             if {$slew > $worst_slew} {
                 set worst_slew $slew
                 set worst_pin [get_full_name $pin]
@@ -247,6 +267,9 @@ foreach name [dict keys $tree_nets] {
 puts [format "clock tree nets %d, %d of them driven by gates, fanout at most %d" \
     [dict size $tree_nets] $gated_nets $worst_fanout]
 puts [format "clock tree slew at most %.3f ns, at %s" $worst_slew $worst_pin]
+if {$pad_pin ne ""} {
+    puts [format "clock pad nets: slew at most %.3f ns estimated, at %s, judged after routing" $pad_slew $pad_pin]
+}
 if {$worst_slew > $slew_limit} {
     lappend faults [format "clock tree slew %.3f ns over %.3f ns at %s" $worst_slew $slew_limit $worst_pin]
 }
