@@ -174,6 +174,17 @@ check-frozen-floorplan:
 	$(PYTHON) scripts/checks/frozen_floorplan.py --table $(CHECK_FROZEN_TABLE) --slice-def $(CHECK_SLICE_DEF) \
 	    --top-def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_FROZEN_LEFS))
 
+# The table is written again when the slice's outline changes: the slice's
+# entries and the slice instances' places come from the new DEFs, and the
+# top's die, core, pads and other macros stay those of the table before.
+FROZEN_TABLE_SOURCE ?= the layouts built from commit $(shell git rev-parse --short HEAD)
+
+frozen-floorplan-table:
+	$(PYTHON) scripts/checks/frozen_floorplan.py --write $(CHECK_FROZEN_TABLE).new --keep-top $(CHECK_FROZEN_TABLE) \
+	    --source "$(FROZEN_TABLE_SOURCE)" --slice-def $(CHECK_SLICE_DEF) --top-def $(CHECK_TOP_DEF) \
+	    $(addprefix --lef ,$(CHECK_FROZEN_LEFS))
+	mv $(CHECK_FROZEN_TABLE).new $(CHECK_FROZEN_TABLE)
+
 # ------------------------------------------------------------------------------
 # Simulations
 # ------------------------------------------------------------------------------
