@@ -145,6 +145,9 @@ help:
 	@echo "make equiv-release          the RTL of both levels against release 1.2's, and a planted fault"
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
 	@echo "make path-correlation       slice paths on wire estimates against sign-off"
+	@echo "make power                  chip power of the workload by supply, domain, kind and unit"
+	@echo "make power-banks            register banks of the RTL with their load duty on the workload"
+	@echo "make power-measurement      doc/power_measurement.rst from a build's power run and bank census"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
 	@echo "make early-LEVEL            sign-off constraint checks before routing"
 	@echo "make eco-tests              the metal-only ECO tests of both levels and their sign-off runs"
@@ -431,7 +434,7 @@ include flow/equiv_release.mk
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
-            pad-table-selftest eco-unchanged-selftest equiv-release
+            pad-table-selftest eco-unchanged-selftest equiv-release power-gates-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

@@ -23,4 +23,8 @@ Nagara-SRC Pad Tables             pad order and positions, supply currents and
                                   final layout
 Nagara-SRC Design Review          faults found in the plan, their fixes and
                                   the runs that cover them
+Nagara-SRC Power Measurement      power by kind and unit, register banks and
+                                  their load duty on the workload, generated
+Nagara-SRC Path Correlation       slice paths on the layout's wire estimates
+                                  against sign-off's extraction, generated
 ================================  ============================================

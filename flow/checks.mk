@@ -426,4 +426,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-selftest check-scan-shift-case check-clock-tree-cts $(CHECK_TARGETS)
+.PHONY: checks checks-selftest check-scan-shift-case check-clock-tree-cts frozen-floorplan-table $(CHECK_TARGETS)
