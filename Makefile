@@ -271,6 +271,15 @@ spare-pictures: $(BUILD)/nagara_slice/spares.png $(BUILD)/nagara_top/spares.png
 
 .PHONY: spare-pictures
 
+# The slice's clock tree as lines from driver to load, with its clock gates.
+$(BUILD)/nagara_slice/clock_tree.png: $(BUILD)/nagara_slice/final.gds $(BUILD)/nagara_slice/final.def flow/lib/clock_image.py
+	GDS=$(BUILD)/nagara_slice/final.gds DEF=$(BUILD)/nagara_slice/final.def IMAGE=$@ \
+	klayout -zz -r flow/lib/clock_image.py
+
+clock-picture: $(BUILD)/nagara_slice/clock_tree.png
+
+.PHONY: clock-picture
+
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
 nagara_top-finish: $(BUILD)/nagara_top/6_final.png

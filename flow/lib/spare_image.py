@@ -4,6 +4,7 @@
 
 import os
 import re
+import sys
 
 import pya
 
@@ -21,7 +22,9 @@ groups = {}
 for match in re.finditer(r"- (spare_\d+)_\S+ \S+ .*?(?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components):
     groups.setdefault(match.group(1), []).append((int(match.group(2)) / units, int(match.group(3)) / units))
 if not groups:
-    raise SystemExit(f"spare_image.py: no spare cells in {def_path}")
+    # SystemExit with a message leaves the run with status 0 in KLayout
+    sys.stderr.write(f"spare_image.py: no spare cells in {def_path}\n")
+    sys.exit(1)
 
 # Layout with a marker layer
 view = pya.LayoutView()
