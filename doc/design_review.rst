@@ -17,7 +17,9 @@ seed carry had changed the plan, R8 to R12 from the reports of the first
 full pass to sign-off, E1 to E5 from the review of the ECO of release 1.1
 (the SPI frame guard on scan chain 7) and of the exact expiry run, and F1 to
 F5 from the review of the plan for release 1.2 (spare cells in both levels,
-the frame guard in the RTL and an ECO stage per level). Release 1.2 holds
+the frame guard in the RTL and an ECO stage per level), and G1 to G5 from the
+review of the plan for release 1.3 (clock gating of the register banks and
+power recovery). Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -391,3 +393,69 @@ marked planned are scripts of the flow that do not exist yet.
        sized down, and cells with setup slack to spare are sized down until
        the slice with its spares lands at or below 52.45%.
      - the slice's sign-off hold figures and the utilization check
+   * - G1
+     - The kit's gate has one size and adds 0.29 to 0.36 ns at the slow
+       corner. Release 1.2 left 0.12 ns of flat CCLK skew and 0.27 ns of top
+       insertion, and the top's CCLK target follows the slice's insertion,
+       so a gate added below the stock tree takes the top to about 3.52 ns
+       or the skew to 0.77 ns. The top builds its tree only on the nets that
+       it names, so a 27-flop header queue entry behind a gate would be
+       driven by the gate alone (fanout 27, about 0.65 ns of slew).
+     - high
+     - A gate takes the place of a tree buffer level, the slice's repeaters
+       stand every 300 µm so that the trees behind gates stay shallow, the
+       top names its gated nets to the tree builder by query, gated and
+       ungated leaves are balanced after the tree, and the flat insertion,
+       skew, slew and fanout check runs on both tree databases before the
+       top is routed.
+     - ``make check-clock-tree-cts`` in ``make signoff``, the flat clock
+       checks after routing and sign-off's clock and electrical checks
+       (run 010)
+   * - G2
+     - The power tables were taken to charge every clock pin at its clock's
+       rate, so that a gated subtree would still count at 120.24 MHz and
+       gating would show only the removed muxes. 85% of 78.753 mW is
+       66.94 mW, not 67.0.
+     - high
+     - Every pin of a gate's tree is set to the workload's activity of the
+       gate's output and read back, and a gate without workload activity
+       stops the run. On release 1.2's build the AFE gates' outputs run at
+       40.05 MHz, a third of CCLK (the timer already charged those pins at
+       the workload's rate, so its figures did not change). The chip target
+       is 66.9 mW.
+     - ``make power`` and its gate self-test (``power-gates-selftest``),
+       the power tables of release 1.2 and 1.3 in run 010
+   * - G3
+     - The top's scan insertion traced a flop's clock back through
+       inverters, buffers and the test mux only. A top flop behind a gate
+       has no chain clock, and the flow stops at scan insertion.
+     - medium
+     - The tracing passes a gate from its gated output to its clock input
+       where the gate's test enable comes from the ``scan_en`` or
+       ``test_mode`` pad.
+     - the scan shift simulation of every chain at full length in
+       ``make checks`` (run 010)
+   * - G4
+     - The existing wrapper ties the gate's test enable to ``test_mode``.
+       The proofs hold only ``scan_en`` at 0, so with ``test_mode`` high a
+       gated bank loads where release 1.2 holds and the proof against
+       release 1.2 fails on every gated bank, and in capture every gate is
+       open, so no load condition is tested.
+     - medium
+     - The new gates' test enable is ``scan_en``, which is 1 in shift and
+       held at 0 in the proofs. The AFE gates keep ``test_mode``.
+     - ``make equiv-release`` (both levels, and its planted fault), the
+       scan shift simulation
+   * - G5
+     - The top's part of the frozen floorplan table holds the four slice
+       instances at y = 532.98 µm. A slice shortened from its south edge
+       with its north edge kept moves them, and the check reports four moved
+       macros.
+     - low
+     - The table is written again from the new layouts with the top's die,
+       core, pads and AFEs held from the table before (``make
+       frozen-floorplan-table``): the slice of 193 rows and its instances at
+       y = 563.22 µm.
+     - ``check-frozen-floorplan`` (fails against release 1.1's table with
+       the side pins and four slices moved) and its self-test
+

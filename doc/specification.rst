@@ -626,29 +626,34 @@ cells and SRAMs over the slice area. The two latency rings take 300,200 µm².
 The 640 µm figure assumes the estimate of 16,000 cells at an average of
 14.5 µm² and is set again from the synthesized area at the first floorplan.
 
-At the first floorplan the synthesized slice held 264,498 µm² of logic and
-2,701 flops. The outline counts 14.5 µm² more for each flop, which becomes a
-scan flop, and 9.2% more for the clock tree, port buffers and repair, the
-growth that the routed slice of the first full pass showed (331,589 µm² of
-cells from 303,663 µm²). With the rings this is 631,805 µm², which at 52%
-needs 200.9 rows of 3.78 µm, so the slice has 201 rows, as the following
-table shows.
+Releases 1.0 to 1.2 held 264,498 µm² of synthesized logic in the slice and
+used 201 rows (759.78 µm). With its register banks gated (section 15), the
+synthesized slice holds 219,350 µm² of logic and 2,701 flops. The outline
+counts 14.5 µm² more for each flop, which becomes a scan flop, and 18.6%
+more for the clock tree, the trees behind the gates, port buffers and
+repair, the growth that the first gated slice showed at its tree (306,450
+µm² of cells from 258,508 µm²). With the rings this is 606,803 µm², which at
+52% needs 192.9 rows of 3.78 µm, so the slice has 193 rows, as the
+following table shows.
 
-==========================  =================================  ==============
-Dimension                   Derivation                         Value
-==========================  =================================  ==============
-placed logic                (264,498 + 2,701 x 14.5) x 1.092   331,600 µm²
-slice area at 52%           (331,600 + 300,205) / 0.52         1,215,010 µm²
-slice height                1,215,010 / 1,600, to 201 rows     759.78 µm
-slice area                  1,600 x 759.78                     1,215,648 µm²
-die height                  slice, AFE and top region          1,696.54 µm
-die area                    6,974 x 1,696.54                   11,831,670 µm²
-==========================  =================================  ==============
+=================  ================================  ==============
+Dimension          Derivation                        Value
+=================  ================================  ==============
+placed logic       (219,350 + 2,701 x 14.5) x 1.186  306,598 µm²
+slice area at 52%  (306,598 + 300,205) / 0.52        1,166,929 µm²
+slice height       1,166,929 / 1,600, to 193 rows    729.54 µm
+slice area         1,600 x 729.54                    1,167,264 µm²
+die height         held from release 1.1             1,696.54 µm
+die area           6,974 x 1,696.54                  11,831,670 µm²
+=================  ================================  ==============
 
-The routed slice must land within half a point of 52% either way. The die is
-6,974 x 1,696.54 µm: the slices are 119.78 µm taller than first estimated,
-and the logic band of the top region under them was cut to the SRAM row with
-80 µm of logic rows.
+The routed slice must land within half a point of 52% either way. The die,
+every pad and the AFEs stay where release 1.1 put them, for a slice of 201
+rows. The shorter slice keeps its width, its north edge under its AFE and
+the x positions of its north and south pins, so the four slices stand at
+y = 563.22 µm (532.98 µm in release 1.1), and the logic band of the top
+region under them, above the SRAM row, grows by the 30.24 µm that the slice
+gives up.
 
 9.2  Slice
 ----------
@@ -1066,3 +1071,165 @@ The top's stage runs on the released top database with the new slice views
 and GDS and no edits of its own, so that the top's masks stay as taped out.
 Each result is held to its start by sign-off's frozen check with base layers,
 outline, pins, pin order and ports kept.
+
+
+15  Clock Gating
+================
+
+Register banks that load rarely are clocked through clock gates, so that
+their flops and the tree below the gate switch only in the cycles in which
+the bank loads. A gate is an instance of ``clock_gate`` (the PDK's
+latch-based gate with test enable), named for its bank, in the RTL of the
+unit that holds the bank. The function is that of release 1.2 cycle for
+cycle: each gate's enable is the condition under which the bank loaded
+before, and a gated register loads at every edge of its gated clock.
+
+15.1  Rule
+----------
+
+A bank of eight or more flops that shares one load condition, and loads in
+less than about half of its clock's cycles on the workload, gets a gate. The
+enable comes from registers or a short decode of registered state, because
+the gate's clock pin leads its flops by the tree below it and the enable
+path loses that time. The following are not gated:
+
+- reset and crossing synchronizers, and registers that sample another
+  clock's signals in every cycle,
+- the edge exchange's input and output registers, whose BCLK insertion is
+  budgeted (section 11.3),
+- free-running counters and the ring sequencer's slot and crossing count,
+- banks that load in most cycles or have no load condition, such as the
+  ring read capture registers, the finder's first stage and lanes and the
+  cluster FIFO's output,
+- the SRAM clocks, which ``A_MEN`` already holds, and the spare flops,
+- banks whose reset value is read before their first load (section 15.3).
+
+The load duty of every bank on the workload is tabled in Nagara-SRC Power
+Measurement, section 4, from release 1.2's RTL.
+
+15.2  Gated banks
+-----------------
+
+Each slice holds 58 gates on 2,234 of its 2,731 flops, as the following
+table shows. Duty is the largest of the four slices on the workload.
+
+===========  =========================  =====  =====  ================================  ======
+Unit         Bank                       Gates  Flops  Load condition                    Duty
+===========  =========================  =====  =====  ================================  ======
+u_registers  ``mask_high_word[n]``,     8      128    ``write_q``, ``selected`` and     0.0000
+             ``mask_low_word[n]``                     ``register_number`` of the word
+u_registers  ``threshold_high``,        1      16     as above, register 8              0.0000
+             ``threshold_low``
+u_capture    ``raw_high``, ``raw_low``  1      128    ``capture``                       0.333
+u_capture    ``row_high``, ``row_low``  1      128    ``load``                          0.333
+u_windows    ``low_any[w]``             2      128    ``fill_d2``, ``select_d2 == w``   0.012
+u_windows    ``high_row[w][r]``,        6      408    ``fill_d2``, ``select_d2 == w``,  0.004
+             ``edge_low_row[w][r]``                   ``row_d2 == r``
+u_windows    neighbor samples of        2      42     ``timer == 6``, ``newest == w``   0.004
+             window ``w``
+u_windows    ``nbr_west_window``,       1      24     ``timer == 5``                    0.008
+             ``nbr_east_window``
+u_finder     word store, one gate per   4      688    ``state == PREPARE``              0.008
+             group of 16 strips
+u_fifo       ``entry_store[e]``         32     544    a valid lane ``k`` with           0.0014
+                                                      ``write_pointer + k == e``
+===========  =========================  =====  =====  ================================  ======
+
+The top holds 46 gates on 929 of its 1,597 flops, as the following table
+shows. The SPI request word is on SCK and the L0ID on BCLK, the rest on
+CCLK or RCLK.
+
+==================  =============================  =====  =====  ==============================  ========
+Unit                Bank                           Gates  Flops  Load condition                  Duty
+==================  =============================  =====  =====  ==============================  ========
+u_ring_sequencer    header queue entry ``e``       16     432    ``push``, ``header_tail == e``  0.0005
+                    (L0ID, BCID, lost)
+u_ring_sequencer    window queue entry ``e``       8      104    ``push_window``,                0.0010
+                    (crossing, index)                            ``window_tail == e``
+u_ring_sequencer    ``incoming_*``                 1      34     ``crossing_change``             0.333
+u_ring_sequencer    ``zone_reference``             1      9      ``phase_error``                 0.0000
+u_ring_sequencer    ``read_row``, ``read_index``   1      11     window start or next read       0.016
+u_ring_sequencer    ``ring_row``,                  1      11     sample, window start or read    0.357
+                    ``ring_window_row``
+u_event_builder     sample, pending, header,       6      114    their own load conditions       0.008 to
+                    count, half and write words                                                  0.169
+u_event_buffer      write and header address,      5      82     their own load conditions       0.008 to
+                    RAM write word, fetch                                                        0.109
+                    address, RAM read row
+u_config_registers  command, slice bus word,       3      63     frame decode states             0.0001
+                    read data
+u_spi_port          ``request``, ``request_word``  1      25     ``take_frame``                  0.042
+u_trigger_decoder   ``l0id``                       1      12     ``event_reset`` or an L0A       0.024
+u_edge_exchange     incoming rows, window words    2      32     ``sample_late``,                0.008 to
+                                                                 ``publish_stage_5``             0.333
+==================  =============================  =====  =====  ==============================  ========
+
+15.3  Resets
+------------
+
+Every gated bank keeps its asynchronous reset. A flop's simulation model
+takes its clear at an edge of its reset or of its clock, and sign-off's
+gate-level runs start from random states with the reset already low, so a
+bank behind a closed gate would keep its random start value. Each slice
+gate is therefore held open while its bank's reset is asserted, and the
+bank is clocked into its reset value. On the chip the reset clears it
+anyway, and the synchronized release follows a clock edge, so the term adds
+no load.
+
+At the top, eleven banks whose reset values are read before their first
+load stay on their enables (156 flops): the event buffer's commit pointer,
+held and received pointers and request words in both clocks, link shift
+word and read pointer, the ring sequencer's clean history and written count
+and its header output with the head pointer, and the configuration event
+count. The configured latency and the restart zone age have reset values
+that are not zero and stay on enables for the same reason. The link word,
+the words-left count and the exchange's window rows stay on enables too:
+gated, they turned two equivalent mutants of the RAM read registers into
+survivors of the locked bench.
+
+15.4  Test enable
+-----------------
+
+The new gates' test enable is ``scan_en``. Every gate is open while the
+chains shift, so each chain shifts at its full length, and capture in test
+mode exercises the functional enables. The AFE clock gates keep
+``test_mode``. The top's scan insertion traces a flop's clock through a
+gate from its gated output to its clock input, where the gate's test enable
+comes from the ``scan_en`` or ``test_mode`` pad, so every gated flop stays
+on its own clock's chain and no flop is listed as an exception.
+
+15.5  Enable timing and trees
+-----------------------------
+
+The gate's latch opens while its clock is low and closes at the rising
+edge, so the enable must settle before the rising edge at the gate, which
+leads the flops by the tree below the gate. The gates' setup and hold are
+timed at both corners in both modes; in shift mode ``scan_en`` holds them
+open.
+
+The PDK's gate has one size and adds about 0.3 ns at the slow corner. It
+takes the place of a buffer level of its tree: the tree builder hangs each
+gate where a leaf buffer would stand and builds a tree behind it, held to a
+fanout of 8. After the tree, gates whose flops come in late move up a
+level, early branches get buffer stages of about 0.1 ns and early leaves
+smaller buffers. The slice's repeaters stand every 300 µm, since most gated
+banks span 1,100 to 1,500 µm of the slice and shorter spacing made their
+trees 8 to 13 levels deep. The top names its gated nets, found by query, to
+the tree builder.
+
+The equivalence of the gated RTL with release 1.2's RTL is proved register
+by register on each level's synthesis, with the gates taken as enables,
+``scan_en`` held low and the reset ports held inactive (``make
+equiv-release``).
+
+
+16  Power
+=========
+
+Power is computed on the workload's activity from the routed layouts, with
+every clock pin behind a gate at the workload's rate of the gate's output,
+not its clock's. The chip's core power at the typical corner must not
+exceed 66.9 mW and the slice's sign-off power 19.45 mW, 85% of release
+1.2's 78.75 mW and 22.89 mW. The pad ring's board loads and the AFEs' own
+current are outside the target. Power by kind and unit is given in
+Nagara-SRC Power Measurement.
