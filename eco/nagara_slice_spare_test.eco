@@ -15,7 +15,8 @@
 # A spare that is used loses its dont_touch. A change that no group within
 # reach can serve stops the run as a base-layer change.
 
-# Mask bit 36 of the low threshold is written once over the configuration bus
-# and then held, so its paths have over 6 ns of setup slack and about 0.2 ns
-# of hold, and its three loads lie within 25 um of group 13.
-splice buf u_registers.mask_low_word[36]
+# Mask bit 62 of the high threshold is written once over the configuration
+# bus and then held, so its paths have several ns of setup slack. In the
+# gated slice its four pins lie within about 85 um of group 01; mask bit 36,
+# the release 1.2 test's net, now spans 334 um from the nearest spare buffer.
+splice buf u_registers.mask_high_word[62]
