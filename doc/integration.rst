@@ -92,7 +92,9 @@ power of each supply, clock domain and kind of cell to ``build/power``.
 The power is computed on the routed netlists of the top and the four slices,
 linked flat, with the extracted parasitics of each corner and the switching
 activity that the last sign-off run recorded while it simulated the workload
-on the final netlists. A pad's current is split between the core supply and
+on the final netlists. Every pin of a clock gate's tree takes the workload's
+activity of the gate's output, so a gated bank is charged at the rate at
+which its gate opens, not at its clock's. A pad's current is split between the core supply and
 the pad ring by the supply pin of each power table of its Liberty view. Every
 other cell draws from ``VDD``. ``IOVDD`` is mostly the charge of the 10 pF
 board loads of the 30 mA outputs. The figure leaves out the following:
@@ -247,6 +249,19 @@ count. While CCLK is stopped, one SPI request waits and every later frame is
 refused as busy.
 
 
+3.3  Clock gates
+----------------
+
+Register banks that load rarely are clocked through the PDK's clock gate
+(Nagara-SRC Specification, section 15): 58 gates in each slice and 46 at the
+top. A gated bank's clock stops between its loads, so its flops draw clock
+power only when they load. The gates need nothing from the hybrid. Each is
+open while ``scan_en`` is high, and each slice gate also while its bank's
+reset is asserted, so the chip's reset clears every flop with or without
+clocks, and a simulation of the netlist from random start states clears the
+gated flops as soon as CCLK runs under reset.
+
+
 4  Reset and Start-Up
 =====================
 
@@ -395,9 +410,11 @@ holds the inputs in the following table for the whole shift.
 ===============  =======  ===================================================
 Input            Level    Reason
 ===============  =======  ===================================================
-``test_mode``    1        opens the clock gates, takes ``rst_n`` past the
-                          reset synchronizers and gates the reset bits off
-``scan_en``      1        selects the scan input of every scan flop
+``test_mode``    1        opens the AFE clock gates, takes ``rst_n`` past
+                          the reset synchronizers and gates the reset bits
+                          off
+``scan_en``      1        selects the scan input of every scan flop and
+                          opens every register bank's clock gate
 ``rst_n``        1        reaches every flop directly in ``test_mode``
 ``spi_csn``      0        the SPI frame reset clears the SCK flops while
                           ``spi_csn`` is high
@@ -443,7 +460,7 @@ Their read capture registers are on the scan chains.
 
 
 6.4  Spare cells and metal-only changes
---------------------------------------
+---------------------------------------
 
 Both levels hold spare cell groups (Nagara-SRC Specification, section 14):
 15 in each slice and 44 in the top, each with inverters, NAND2, NOR2, an
