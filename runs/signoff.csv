@@ -2,78 +2,78 @@ name,figure,value
 nagara_slice,bench_cycles,26311
 nagara_slice,bench_events_delivered,210
 nagara_slice,bench_events_lost,0
-nagara_slice,cell_area_um2,337132
-nagara_slice,core_area_um2,1.21553e+06
-nagara_slice,die_area_um2,1.21565e+06
+nagara_slice,cell_area_um2,309341
+nagara_slice,core_area_um2,1.16715e+06
+nagara_slice,die_area_um2,1.16726e+06
 nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
-nagara_slice,hold_slack_ns,0.056589
+nagara_slice,hold_slack_ns,0.084362
 nagara_slice,period_ns,8.316
-nagara_slice,power_mw,22.8922
-nagara_slice,setup_slack_ns,0.378469
-nagara_slice,synth_cells,17484
-nagara_slice,timed_endpoints,16806
-nagara_slice,wire_length_um,1.62999e+06
+nagara_slice,power_mw,8.8968
+nagara_slice,setup_slack_ns,0.739288
+nagara_slice,synth_cells,11947
+nagara_slice,timed_endpoints,16862
+nagara_slice,wire_length_um,1.42892e+06
 nagara_slice_eco,bench_cycles,26311
 nagara_slice_eco,bench_events_delivered,210
 nagara_slice_eco,bench_events_lost,0
-nagara_slice_eco,cell_area_um2,337132
-nagara_slice_eco,core_area_um2,1.21553e+06
-nagara_slice_eco,die_area_um2,1.21565e+06
+nagara_slice_eco,cell_area_um2,309341
+nagara_slice_eco,core_area_um2,1.16715e+06
+nagara_slice_eco,die_area_um2,1.16726e+06
 nagara_slice_eco,excepted_endpoints,0
 nagara_slice_eco,exceptions,4
-nagara_slice_eco,hold_slack_ns,0.056605
+nagara_slice_eco,hold_slack_ns,0.084372
 nagara_slice_eco,period_ns,8.316
-nagara_slice_eco,power_mw,22.8923
-nagara_slice_eco,setup_slack_ns,0.378469
-nagara_slice_eco,synth_cells,17484
-nagara_slice_eco,timed_endpoints,16806
-nagara_slice_eco,wire_length_um,1.63e+06
+nagara_slice_eco,power_mw,8.897
+nagara_slice_eco,setup_slack_ns,0.739279
+nagara_slice_eco,synth_cells,11947
+nagara_slice_eco,timed_endpoints,16862
+nagara_slice_eco,wire_length_um,1.42898e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
-nagara_top,cell_area_um2,199312
+nagara_top,cell_area_um2,201395
 nagara_top,core_area_um2,7.10748e+06
 nagara_top,die_area_um2,1.18317e+07
-nagara_top,excepted_endpoints,3797
+nagara_top,excepted_endpoints,3821
 nagara_top,exceptions,26
-nagara_top,hold_slack_ns,0.096985
+nagara_top,hold_slack_ns,0.092381
 nagara_top,max_delays_ns,101.632
 nagara_top,period_ns,8.316
-nagara_top,power_mw,167.505
-nagara_top,setup_slack_ns,0.597867
-nagara_top,synth_cells,6190
-nagara_top,timed_endpoints,11899
-nagara_top,wire_length_um,1.32753e+06
+nagara_top,power_mw,108.233
+nagara_top,setup_slack_ns,0.499894
+nagara_top,synth_cells,4593
+nagara_top,timed_endpoints,12039
+nagara_top,wire_length_um,1.25297e+06
 nagara_top_eco,bench_cycles,26311
 nagara_top_eco,bench_events_delivered,210
 nagara_top_eco,bench_events_lost,0
-nagara_top_eco,cell_area_um2,199312
+nagara_top_eco,cell_area_um2,201395
 nagara_top_eco,core_area_um2,7.10748e+06
 nagara_top_eco,die_area_um2,1.18317e+07
-nagara_top_eco,excepted_endpoints,3797
+nagara_top_eco,excepted_endpoints,3821
 nagara_top_eco,exceptions,26
-nagara_top_eco,hold_slack_ns,0.096985
+nagara_top_eco,hold_slack_ns,0.092381
 nagara_top_eco,max_delays_ns,101.632
 nagara_top_eco,period_ns,8.316
-nagara_top_eco,power_mw,167.505
-nagara_top_eco,setup_slack_ns,0.597867
-nagara_top_eco,synth_cells,6190
-nagara_top_eco,timed_endpoints,11899
-nagara_top_eco,wire_length_um,1.32756e+06
+nagara_top_eco,power_mw,108.233
+nagara_top_eco,setup_slack_ns,0.499894
+nagara_top_eco,synth_cells,4593
+nagara_top_eco,timed_endpoints,12039
+nagara_top_eco,wire_length_um,1.25322e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
-nagara_top_slice_eco,cell_area_um2,199312
+nagara_top_slice_eco,cell_area_um2,201395
 nagara_top_slice_eco,core_area_um2,7.10748e+06
 nagara_top_slice_eco,die_area_um2,1.18317e+07
-nagara_top_slice_eco,excepted_endpoints,3797
+nagara_top_slice_eco,excepted_endpoints,3821
 nagara_top_slice_eco,exceptions,26
-nagara_top_slice_eco,hold_slack_ns,0.096985
+nagara_top_slice_eco,hold_slack_ns,0.092381
 nagara_top_slice_eco,max_delays_ns,101.632
 nagara_top_slice_eco,period_ns,8.316
-nagara_top_slice_eco,power_mw,167.505
-nagara_top_slice_eco,setup_slack_ns,0.597867
-nagara_top_slice_eco,synth_cells,6190
-nagara_top_slice_eco,timed_endpoints,11899
-nagara_top_slice_eco,wire_length_um,1.32753e+06
+nagara_top_slice_eco,power_mw,108.234
+nagara_top_slice_eco,setup_slack_ns,0.499894
+nagara_top_slice_eco,synth_cells,4593
+nagara_top_slice_eco,timed_endpoints,12039
+nagara_top_slice_eco,wire_length_um,1.25297e+06
