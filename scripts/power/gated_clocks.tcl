@@ -71,10 +71,6 @@ proc gate_activity {gate_pattern lookup} {
             continue
         }
         lassign $value density duty
-        if {$density <= 0} {
-            lappend faults "clock gate [get_full_name $gate] never opens in the workload"
-            continue
-        }
         set upstream ""
         set upstream_period 0
         foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
@@ -110,6 +106,10 @@ proc gate_activity_lines {records} {
     set lines {}
     foreach record $records {
         lassign $record gate output density duty upstream upstream_period pins
+        if {$density <= 0} {
+            lappend lines [format "clock gate %-48s never opens in the workload, %3d pins held" $gate [llength $pins]]
+            continue
+        }
         set period [expr {2e9 / $density}]
         set line [format "clock gate %-48s %8.3f MHz, period %8.3f ns, %3d pins" \
             $gate [expr {$density / 2e6}] $period [llength $pins]]

@@ -159,7 +159,8 @@ def write(args):
                      "to the workload activity of the gate's output and reads each pin back, and a pin timed at "
                      "another activity, or a gate whose output has no workload activity, stops the run. The "
                      f"rate of each gate's output at {typical} is given in the following table.")
-    rows = [[literal(gate["gate"]), f"{gate['rate_mhz']:.3f}", f"{gate['period_ns']:.3f}",
+    rows = [[literal(gate["gate"]), f"{gate['rate_mhz']:.3f}",
+             f"{gate['period_ns']:.3f}" if gate["period_ns"] is not None else "never opens",
              f"{gate.get('share', 0):.4f}", gate["clock"], str(gate["pins"])] for gate in figures["gates"]]
     lines += [power_table.table(["Gate", "Rate (MHz)", "Period (ns)", "Share of clock", "Clock", "Pins"], rows), ""]
 

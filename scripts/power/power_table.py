@@ -78,11 +78,12 @@ def read_gates(folder):
     gates = []
     for row in rows:
         density = float(row["density"])
-        gate = {"gate": row["gate"], "rate_mhz": density / 2e6, "period_ns": 2e9 / density,
+        # A gate that never opens in the workload has no period.
+        gate = {"gate": row["gate"], "rate_mhz": density / 2e6, "period_ns": 2e9 / density if density > 0 else None,
                 "duty": float(row["duty"]), "clock": row["clock"], "pins": int(row["pins"])}
         if float(row["clock_period"]) > 0:
             gate["clock_mhz"] = 1e3 / float(row["clock_period"])
-            gate["share"] = float(row["clock_period"]) / gate["period_ns"]
+            gate["share"] = float(row["clock_period"]) * density / 2e9
         gates.append(gate)
     return gates
 
