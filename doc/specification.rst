@@ -711,9 +711,17 @@ their pads. ``ro_clk`` is RCLK inverted once and driven to its pad with nothing
 else on the path.
 
 The AFE clock is a clock gate inside each slice, the PDK's gate with a test
-enable, opened by ``test_mode`` for scan. Insertion, skew and utilization across
-both levels are measured by the project's own scripts, because the sign-off
-figures cover the registers of one level only.
+enable, opened by ``test_mode`` for scan. The register banks that load rarely
+are clocked through gates of the same kind, opened by ``scan_en`` for scan
+(section 15). Each level builds a tree behind every gate, and gated and
+ungated leaves are balanced after the tree. The slice's flops arrive 1.70 to
+1.80 ns after its clock pin at the tree stage, and the top's CCLK tree is
+built to that figure, so that the top's flops lead the slice flops slightly.
+The clock trees of both levels are checked on their tree databases before
+the top is routed, with the slice's insertion added at each slice pin.
+Insertion, skew and utilization across both levels are measured by the
+project's own scripts, because the sign-off figures cover the registers of
+one level only.
 
 
 11  Timing Budgets
@@ -908,9 +916,10 @@ Scan flops and their stitching are added to the placed database after the
 floorplan and the first global placement. Each slice has one chain. The chip
 has eight chains. Chains 0 to 3 are the slices' chains, and chains 4 to 7 hold
 the top's CCLK, BCLK, RCLK and SCK flops, so that every chain stays within one
-clock domain. No chain ends on a synchronizer's first stage. The clock gates
-are opened by ``test_mode``, which also bypasses the reset synchronizers and
-gates the reset bits off. Until the chains are stitched, ``scan_out`` is driven
+clock domain. No chain ends on a synchronizer's first stage. The AFE clock
+gates are opened by ``test_mode``, which also bypasses the reset
+synchronizers and gates the reset bits off, and the register bank gates by
+``scan_en``, so that every chain shifts at its full length. Until the chains are stitched, ``scan_out`` is driven
 low.
 
 The SPI port has seven flops on the falling SCK edge: the MISO register, the
@@ -937,7 +946,7 @@ top's chains hold the numbers of flops given in the following table.
 =======  =======  =====  ======  =====
 Chain    Clock    Flops  Spares  Total
 =======  =======  =====  ======  =====
-4        CCLK     1,169  82      1,251
+4        CCLK     1,169  94      1,263
 5        BCLK     85     2       87
 6        RCLK     278    2       280
 7        SCK      65     2       67
@@ -1003,7 +1012,7 @@ Level     Groups  Area, µm²  Places
 slice     15      3,592.5    a five by three grid over the logic rows, the
                              lowest middle group in the gap between the
                              rings; flops on CCLK
-top       44      10,538.0   two in each side channel and 40 along the
+top       50      11,975.0   two in each side channel and 46 along the
                              logic band; one group each on BCLK, RCLK and
                              SCK where most of that clock's registers lie,
                              the others on CCLK
@@ -1035,7 +1044,10 @@ half a grid step of a sample lies within 260 µm. Groups are added from west
 to east, each reaching the westmost sample that no group reaches yet. A band
 of 310 µm of rows can be covered by one line of groups only at a pitch of
 2 x (260 - 310 / 2) = 210 µm, about 31 groups along the band's 6.55 mm, so
-the band takes more groups than the logic alone would need.
+the band takes more groups than the logic alone would need. With the slice
+shortened to 193 rows (section 9) the band is 30.24 µm taller, the bound
+falls to a pitch of about 170 µm or 39 groups, and the cover on the 20 µm
+grid takes 46 (release 1.2: 40).
 
 14.3  Area
 ----------
@@ -1049,9 +1061,11 @@ again on global-route wires, and setup is repaired on global-route wires only
 where it fails, since a repair of paths that meet only adds area there. The
 drivers of SRAM inputs keep their size, because their slew moves the SRAM's
 hold time, and the 0.1 ns hold repair margin stays. The slice lands at or
-below 52.45% with its spares. Weak drivers on long nets extract slower than
-their estimates, so the recovery keeps 0.6 ns of estimated slack: with
-0.5 ns the slice met setup at sign-off by only 0.06 ns.
+below 52.45% with its spares. In release 1.2 weak drivers on long nets
+extracted slower than their estimates, so the recovery kept 0.6 ns of
+estimated slack. Release 1.3 fits the slice's wire estimates to sign-off's
+extraction (Nagara-SRC Path Correlation), whose largest optimistic error on
+the 200 worst paths is 0.41 ns, and keeps 0.45 ns.
 
 14.4  Metal-only changes
 ------------------------

@@ -10,51 +10,163 @@ clock is 120.24 MHz (8.316 ns).
 
 ![The routed chip](runs/images/nagara_top_final.png)
 
-The routed chip of release 1.2, 6,974 x 1,696.54 um: the four front-end black
-boxes on the north edge, the four slices under them, the top's logic and SRAMs
-above the south pad row, and pads on the west, south and east sides (run 009).
-Pictures of both routed levels with their spare groups marked are in
-[runs/images](runs/images/nagara_top_spares.png).
+The routed chip of release 1.3, 6,974 x 1,696.54 um: the four front-end black
+boxes on the north edge, the four 193-row slices under them, the top's logic
+and SRAMs above the south pad row, and pads on the west, south and east sides
+(run 010). Pictures of both routed levels with their spare groups marked, and
+of the slice's clock tree with its 59 gates marked, are in
+[runs/images](runs/images/nagara_slice_clock_tree.png).
 
 ## Status
 
-Release 1.2 is signed off at its targets. One `make signoff THREADS=7` from
-a clean clone of commit 3ba640a, with an empty build folder, rebuilt both
-levels to GDS with their spare groups, ran the ECO stage's metal-only tests
-on copies of the routed databases, and judged all five in 52 minutes:
-SIGNOFF PASS for `nagara_slice` (29 checks), `nagara_top` (32),
-`nagara_slice_eco` (31), `nagara_top_eco` (32) and `nagara_top_slice_eco`
-(32). The project's own checks passed (`make checks`), and the run ended
-SIGN-OFF PASSED (run 009). On that build, `make handoff` wrote the
-integration views of both levels (33 files, hand-off check passed), and
-sign-off's release mode gave SIGNOFF PASS for `nagara_slice` (30 checks)
-and `nagara_top` (33 checks), each comparing its figures with the run's
-record. The runs are recorded in
+Release 1.3 is signed off at its targets, with one item open by a fault of
+the sign-off command (below). One `make signoff THREADS=7` from a clean
+clone of commit 46f9dc7, with an empty build folder, rebuilt both levels to
+GDS with every layout tool at four threads, checked both clock trees before
+the top was routed, ran the ECO stages' metal-only tests on copies of the
+routed databases, and judged all five in 50 minutes: SIGNOFF PASS for
+`nagara_slice` (29 checks), `nagara_top` (32), `nagara_slice_eco` (31) and
+`nagara_top_eco` (32), and SIGNOFF OPEN for `nagara_top_slice_eco` (30
+passed, frozen and its goals open). The project's own checks passed, and the
+run ended SIGN-OFF PASSED (run 010). On that build, `make handoff` wrote
+the integration views of both levels (33 files, hand-off check passed),
+`make power` gave 37.84 mW of core power at the typical corner (target
+66.9 mW; release 1.2: 78.75 mW), `make equiv-release` proved both levels
+equal to release 1.2's RTL and failed its planted fault, and sign-off's
+release mode gave SIGNOFF PASS for `nagara_slice` (30 checks) and
+`nagara_top` (33 checks), each comparing its figures with the run's record. The runs are recorded in
 [runs/](runs/index.rst), and `runs/signoff.csv` holds the figures of run
-009.
+010.
 
-The following table names the commits of the three releases. A release's
-commit carries the README of its run; its layouts and sign-off are those of
-the commit that the run was built from, and the commits between the two
-change only documents, pictures and the run table.
-
-| Release | Commit | Layouts and sign-off |
-|---|---|---|
-| 1.0 | a5748a4 | built from 419da1a (run 007) |
-| 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top |
-| 1.2 | bc48ea9 | built from 3ba640a (run 009) |
-
-An earlier release is rebuilt from its own commit: check out the commit of
-its layouts (419da1a for 1.0, bac808e for 1.1) in a clean clone with an
-empty build folder and run `make signoff`. Release 1.1's ECO, its patch and
-its sign-off configuration exist only in its commits; the head holds the
-change in the RTL.
-
-`signoff/pending` holds one row, which applies only to CI's early check of the
-synthesized top: there the scan outputs are tied low, so the false path to
+The open item: the top's run on the changed slice's views makes no edit,
+and sign-off stops its frozen check when the start DEF, the released top's
+own, has the text of the final DEF ("frozen.start is the final layout
+itself"). `signoff/pending` lists that check and the goals that it measures
+with a `tool:` reason, and `check-top-slice-eco-unchanged`, a byte
+comparison of the two DEFs that fails on a moved cell in CI, stands in. The
+other row of `signoff/pending` applies only to CI's early check of the
+synthesized top, where the scan outputs are tied low, so the false path to
 them matches nothing until the chains are stitched.
 
+The following table names the commits of the four releases. A release's
+commit carries the README of its run; its layouts and sign-off are those of
+the commit that the run was built from, and the commits between the two
+change only documents, pictures, the power scripts' handling of a gate that
+never opens (release 1.3, used for its power tables) and the run table.
+
+| Release | Commit | Layouts and sign-off | Layout threads |
+|---|---|---|---|
+| 1.0 | a5748a4 | built from 419da1a (run 007) | 8 (`THREADS`) |
+| 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top | 8 (`THREADS`) |
+| 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
+| 1.3 | RELEASE_13_COMMIT | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
+
+An earlier release is rebuilt from its own commit: check out the commit of
+its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
+clone with an empty build folder and run `make signoff THREADS=N` with the
+thread count of the table, since releases before 1.3 laid out at `THREADS`.
+Release 1.1's ECO, its patch and its sign-off configuration exist only in
+its commits; the head holds the change in the RTL.
+
+## Release 1.3
+
+Release 1.3 gates the register banks' clocks in the RTL and recovers power
+before tape-out, with the function of release 1.2 unchanged cycle for cycle.
+Release 1.2 gated only the AFE clocks, so about 12,600 flops were clocked in
+every cycle, and the clock tree and register clock pins drew 65.1 of its
+78.75 mW of core power (Nagara-SRC Power Measurement, from release 1.2's
+layouts). The reasons come from the review of the plan for it (Nagara-SRC
+Design Review, G1 to G5).
+
+- Measurement: `make power` now charges every pin behind a clock gate at the
+  workload's rate of the gate's output, read back pin by pin, and tables the
+  power by kind and by unit of each level; `make power-banks` lists every
+  register bank of the RTL with its load condition and its load duty on the
+  workload. The tables of release 1.2 are committed in
+  [doc/power_measurement.rst](doc/power_measurement.rst) with their
+  generator, and are the reason for the RTL change.
+- Clock gates: 58 in each slice on 2,234 of its 2,731 flops (mask and
+  threshold words, hit rows, window buffer rows, neighbor samples and
+  windows, the finder's word store, the 32 FIFO entries), and 46 at the top
+  on 929 of its 1,597 flops (header and window queue entries, the incoming
+  capture, row registers, event builder and buffer words, configuration and
+  SPI words, L0ID, exchange rows and windows). Each is an instance of
+  `clock_gate` named for its bank, enabled by the bank's load condition,
+  with `scan_en` as its test enable (Nagara-SRC Specification, section 15).
+- Proof: `make equiv-release` proves each level's synthesis equal to that of
+  release 1.2's RTL, taken from commit 3ba640a, register by register with
+  the gates taken as enables and `scan_en` held low; a planted fault, one
+  term dropped from a gate's enable, is reported as a difference. The
+  locked bench passes on the RTL, and 880 runs of it from random start
+  states pass too.
+- Trees: each level builds a tree behind every gate (the top names its
+  gated nets by query), gated and ungated leaves are balanced after the
+  tree, and `make check-clock-tree-cts` holds skew, insertion, slew and
+  fanout on both tree databases before the top is routed. The slice's
+  repeaters stand every 300 um. The top's scan insertion traces a clock
+  through a gate; every flop stays on its own clock's chain.
+- Wire estimates: the slice's wire values are fitted to sign-off's
+  extraction (the 20 worst paths at global route read +1.53 ns optimistic on
+  average with the platform's values, +0.004 ns with the fitted ones,
+  [doc/path_correlation.rst](doc/path_correlation.rst)), and cells are sized
+  down only on those estimates, at 0.45 ns of slack. SRAM inputs take a hold
+  margin of 0.3 ns at the tree.
+- Outline: the gated slice needs 193 rows (729.54 um) for 52%; its north
+  edge stays under its AFE and the top's logic band takes the 30.24 um. The
+  die, every pad and the AFEs are those of release 1.1, held by the frozen
+  floorplan check, whose table holds the new slice and slice places.
+- R1: the top's run on the changed slice is held to the released top's own
+  DEF. Sign-off stops that frozen check ("frozen.start is the final layout
+  itself"), so the check and the goals that it measures stand in
+  `signoff/pending` with a `tool:` reason, and
+  `check-top-slice-eco-unchanged` compares the two DEFs byte for byte.
+- R2: the ECO stage counts every net whose wiring changed, those that the
+  router moves included, and reports 4 where sign-off counts 4.
+- R4: every router run takes `LAYOUT_THREADS` (4, in the Makefile);
+  `THREADS` sets only how many runs go side by side and the threads of
+  synthesis, sign-off, the simulator and the checks. Releases 1.0, 1.1 and
+  1.2 were laid out at 8, 8 and 7 threads.
+
+Open points of release 1.3:
+
+- The top holds 50 spare groups, not release 1.2's 44. The logic band is
+  30.24 um taller, and the cover from west to east on a 20 um sample grid
+  took 46 groups in the band. The mix of a group and the 260 um reach
+  (248.2 um worst) hold.
+- The gating departs from the plain rule in two ways, both for the
+  gate-level runs that start from random states with the reset already low,
+  in which a bank behind a closed gate never takes its clear: each slice
+  gate is also open while its bank's reset is asserted, and eleven top
+  banks whose reset values are read before their first load (156 flops)
+  stay on their enables, as do the latency and zone age (non-zero resets),
+  the link word, words-left count and exchange rows (which turned two
+  equivalent RAM mutants into survivors) and the header entries' flags.
+- The proof against release 1.2 holds the reset ports inactive, since the
+  checker counts a release of a reset port through an open gate as a load;
+  it covers operation after reset.
+- Finding G2 overstated release 1.2's error: the timer already charged the
+  pins behind the AFE gates at the workload's rate, so release 1.2's tables
+  did not change. Sign-off's flop power is higher than the power tables'
+  (22.89 against 17.09 mW a slice in release 1.2), so the two targets are
+  measured differently; both are met.
+- Top setup fell from +0.598 to +0.500 ns, on the scan input port budget
+  into slice 1, whose flops now arrive 0.47 ns earlier behind its clock
+  pin. BCLK and RCLK skew rose to 0.158 and 0.100 ns behind their gates.
+- The fitted wire values match sign-off on the 20 worst slice paths on
+  average, but single paths differ by -0.48 to +0.20 ns at global route;
+  the top keeps the platform's values with its capacitance factor of 1.35,
+  since the fit covers no TopMetal1.
+- The locked bench leaves mutants alive that the gating exposed (the
+  slice's mask write strobes, the west neighbor window's mux, slice 1's
+  mask write select); both draws pass their thresholds, and the bench is
+  locked, so no test was added.
+- Release 1.0's points still stand: no bond pads, seal ring or fill; the
+  finder at 4 clusters a cycle; the AFE a black box whose current is in no
+  drop figure.
+
 ## Release 1.2
+
+This section is kept as it stood for release 1.2.
 
 Release 1.2 lays out both levels again with spare cells before tape-out,
 holds release 1.1's ECO in the RTL, and gives each level an ECO stage that
@@ -255,39 +367,42 @@ and the run that gave it. Sign-off figures are at the slow corner (1.08 V,
 125 C) for setup and the fast corner for hold, with 5% derates, 3% setup
 uncertainty and extracted parasitics. The own checks read the chip flat,
 with each slice's parasitics under its instance. All figures come from the
-layouts of release 1.2 built from commit 3ba640a (run 009), except where a
+layouts of release 1.3 built from commit 46f9dc7 (run 010), except where a
 testbench run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.378 ns slice, +0.598 ns chip; flat +0.377 ns | 009 |
-| Hold at the fast corner | 50 ps uncertainty | +0.057 ns slice, +0.097 ns chip; flat +0.057 ns | 009 |
-| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets) | 009 |
-| Trigger | 11 ns input delay, 2 ns hold | met | 009 |
-| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 009 |
-| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 009 |
-| Skew per domain, flat | 0.6 ns | cclk 0.481, bclk 0.061, rclk 0.077, spi_sck 0.438 ns | 009 |
-| Insertion, top flops | 3.5 ns | cclk 3.234, bclk 2.031, rclk 1.144, spi_sck 1.590 ns | 009 |
-| Insertion, slice flops | 5.9 ns | 3.474 ns | 009 |
-| BCLK to exchange output flops | 2.75 ns (plan) | 2.008 ns | 009 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.372 ns worst | 009 |
-| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.526 ns | 009 |
-| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.43%, spares counted | 009 |
-| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,215,648 and 11,831,670 um2, the outlines of release 1.1 | 009 |
-| Channels between slices | under 40 um | 30.08 um | 009 |
-| Static IR drop | 3%: 2% chip, 1% slice | 1.288% + 0.052% = 1.340% | 009 |
-| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 009 |
-| Scan | every flop on its own clock's chain | 8 chains shift their full length (slices 2,731, top 1,251, 87, 280 and 67 flops, spares included); no exception | 009 |
-| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 252.2 um; top 44 groups, worst 248.7 um | 009 |
-| Release 1.1's floorplan | outlines, pads, slice pins, macros kept | 69 pads, 292 slice pins, 13 macros, both outlines unchanged | 009 |
-| ECO tests | 0 cells added, removed, resized, moved | 0, 0, 0, 0 in each of the three; 4, 3 and 0 nets rerouted | 009 |
-| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 009 |
+| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.739 ns slice, +0.500 ns chip; flat +0.524 ns | 010 |
+| Hold at the fast corner | 50 ps uncertainty | +0.084 ns slice, +0.092 ns chip; flat +0.084 ns | 010 |
+| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.785 ns | 010 |
+| Trigger | 11 ns input delay, 2 ns hold | met | 010 |
+| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 010 |
+| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 010 |
+| Skew per domain, flat | 0.6 ns | cclk 0.469, bclk 0.158, rclk 0.100, spi_sck 0.193 ns | 010 |
+| Insertion, top flops | 3.5 ns | cclk 2.862, bclk 2.358, rclk 1.363, spi_sck 1.386 ns | 010 |
+| Insertion, slice flops | 5.9 ns | 3.000 ns | 010 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.368 ns worst | 010 |
+| Clock trees before routing | the same limits, fanout 8 behind every gate | passed at both levels; 58 and 46 gated nets, fanout at most 7 | 010 |
+| Gate enables, both corners and modes | no negative slack | met; slice +0.878 ns setup, +0.270 ns hold (flow, final) | 010 |
+| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.626 ns | 010 |
+| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 010 |
+| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 | 010 |
+| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 010 |
+| Channels between slices | under 40 um | 30.08 um | 010 |
+| Static IR drop | 3%: 2% chip, 1% slice | 0.507% + 0.053% = 0.560% | 010 |
+| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 010 |
+| Scan | every flop on its own clock's chain | 8 chains shift their full length (slices 2,731, top 1,263, 87, 280 and 67 flops, spares included); no exception | 010 |
+| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 248.2 um | 010 |
+| Clock gating | banks by the rule, proved against release 1.2 | 58 gates a slice (2,234 flops), 46 at the top (929); proof passed on both levels, planted fault reported | 010 |
+| Power, slice | sign-off at most 19.45 mW on the workload | 8.90 mW (release 1.2: 22.89 mW) | 010 |
+| Power, chip | core at most 66.9 mW typical | 37.84 mW typical, 30.87 mW slow; pad ring 30.25 and 24.30 mW; AFE not included | 010 |
+| ECO tests | 0 cells added, removed, resized, moved | 0, 0, 0, 0 in the slice's and top's tests, 4 and 3 nets rerouted; the top on the slice's views: DEF unchanged (own check) | 010 |
+| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 010 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
 | RCLK stopped mid-event | zero mismatches | 0 | testbench `rclk_stop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 009 |
-| Power, workload | (stated) | core 78.8 mW typical, 63.5 mW slow; pad ring 29.8 and 23.9 mW; AFE not included | 009 |
-| DRC and LVS | clean | clean at both levels and in the three ECO tests | 009 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 010 |
+| DRC and LVS | clean | clean at both levels and in the three ECO tests | 010 |
 
 ## Using the repository
 
@@ -295,10 +410,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-tests, checks the generated cases against their generator, runs the
 sign-off command's lock, design, testbench, coverage and mutant checks,
 takes the slice through global placement, proves that netlist equal to the
-RTL, runs
-the early constraint checks of both levels, the floorplan and scan check,
-the expiry sweep and the self-tests of the own checks, the hand-off check
-and the pad table script.
+RTL, runs the early constraint checks of both levels, the floorplan and scan
+check, the expiry sweep and the self-tests of the own checks, the hand-off
+check, the pad table script, the unchanged-top comparison and the power
+run's gate handling, and proves both levels' RTL equal to release 1.2's
+(`make equiv-release`, with its planted fault).
 
 | Target | What it does |
 |---|---|
@@ -306,12 +422,18 @@ and the pad table script.
 | `make nagara_slice-views` | the slice's LEF and timing views for the top |
 | `make nagara_top-finish` | the chip from RTL to the merged GDS |
 | `make nagara_slice_eco-finish`, `nagara_top_eco-finish`, `nagara_top_slice_eco-finish` | the metal-only ECO tests: a spare buffer spliced into a net of the routed slice and of the routed top, and the released top run with the slice test's views |
-| `make signoff` | both levels rebuilt and judged by whole sign-off runs, the three ECO tests judged by their own runs, then the own checks |
+| `make signoff` | both levels rebuilt, their clock trees checked before the top routes, both judged by whole sign-off runs, the three ECO tests judged by their own runs, then the own checks |
 | `make eco-tests` | the three ECO tests and their sign-off runs alone |
 | `make checks` | the own checks: flat timing, insertion and skew, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, spare groups, release 1.1's floorplan |
 | `make spare-pictures` | pictures of both routed levels with the spare groups marked |
 | `make handoff` | the integration views of both levels and their manifest, in `build/handoff` |
-| `make power` | power per supply and clock domain from the sign-off run's workload activity, in `build/power` |
+| `make power` | power per supply, clock domain, kind and unit from the sign-off run's workload activity, in `build/power` |
+| `make power-banks`, `make power-measurement` | the register banks of the RTL with their load duty on the workload, and `doc/power_measurement.rst` |
+| `make equiv-release` | both levels' RTL proved equal to release 1.2's, register by register, and a planted fault reported |
+| `make check-clock-tree-cts` | both levels' clock trees on their tree databases, before routing |
+| `make path-correlation` | `doc/path_correlation.rst`: slice paths on the wire estimates against sign-off |
+| `make clock-picture` | the routed slice's clock tree with its gates marked |
+| `make frozen-floorplan-table` | the frozen floorplan table written again from the layouts, the top's die, pads and AFEs held |
 | `make pad-table` | `doc/pads.rst` from the final layout and its power report |
 | `make ci` | the checks of every landing |
 
