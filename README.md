@@ -59,7 +59,7 @@ never opens (release 1.3, used for its power tables) and the run table.
 | 1.0 | a5748a4 | built from 419da1a (run 007) | 8 (`THREADS`) |
 | 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top | 8 (`THREADS`) |
 | 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
-| 1.3 | RELEASE_13_COMMIT | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
+| 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
