@@ -31,29 +31,39 @@ nagara_top_slice_eco_LIBS_FAST = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_
 nagara_top_slice_eco_LEFS      = $(subst $(BUILD)/nagara_top/,$(BUILD)/nagara_top_slice_eco/,$(nagara_top_LEFS))
 nagara_top_slice_eco_GDS       = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_GDS))
 
-ECO_LIBRARY := flow/lib/common.tcl flow/lib/eco.tcl
+ECO_LIBRARY    := flow/lib/common.tcl flow/lib/eco.tcl
+ECO_FILL_RULES := $(PLATFORM)/fill.json
+
+# Each test starts from its level's final database, which holds the metal
+# fill. Another start (a scratch copy, say) can be given on make's command line.
+ECO_START_nagara_slice ?= $(BUILD)/nagara_slice/6_final.odb
+ECO_START_nagara_top   ?= $(BUILD)/nagara_top/6_final.odb
+
+# $(call eco_stage,TEST,FOLDER) runs the stage of a test into a folder.
+eco_stage = LEVEL=$($(1)_LEVEL) BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
+	TOP="$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$($($(1)_LEVEL)_SDC)" RC_FILE=$($($(1)_LEVEL)_RC_FILE) \
+	RCX_RULES=$(RCX_RULES) FILL_RULES=$(ECO_FILL_RULES) LEF_FILES="$(call level_lefs,$(1))" \
+	LIB_FILES_SLOW="$(call level_libs_slow,$(1))" LIB_FILES_FAST="$(call level_libs_fast,$(1))" \
+	$(ROUTER_RUN) flow/$($(1)_LEVEL)/eco.tcl
 
 # ------------------------------------------------------------------------------
 # ECO stage
 # ------------------------------------------------------------------------------
 # $(1) test build
 define eco_rules
-$(BUILD)/$(1)/start.odb: $(BUILD)/$($(1)_LEVEL)/6_final.odb
+$(BUILD)/$(1)/start.odb: $$(ECO_START_$($(1)_LEVEL))
 	mkdir -p $(BUILD)/$(1)
 	cp $$< $$@
 
 $(BUILD)/$(1)/stamps/eco.sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
 	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl $$($($(1)_LEVEL)_RC_FILE) \
-	    $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
+	    $(ECO_FILL_RULES) $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
 	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/start.odb $(BUILD)/$(1)/stamps/eco.sha
 	mkdir -p $(BUILD)/$(1)/logs
-	LEVEL=$($(1)_LEVEL) BUILD_DIR=$(BUILD)/$(1) START_DB=$$< CHANGE_FILE=$($(1)_CHANGES) \
-	TOP="$$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$$($($(1)_LEVEL)_SDC)" RC_FILE=$$($($(1)_LEVEL)_RC_FILE) \
-	RCX_RULES=$(RCX_RULES) LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
-	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/$($(1)_LEVEL)/eco.tcl 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
+	$$(call eco_stage,$(1),$(BUILD)/$(1)) 2>&1 | tee $(BUILD)/$(1)/logs/eco.log
 
 $(1)-finish: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/6_final.png
 

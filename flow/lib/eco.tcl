@@ -420,6 +420,13 @@ proc eco_route {} {
     }
     eco_log "[llength $::eco_touched_nets] nets touched by the change: [lsort [lmap net $::eco_touched_nets {$net getName}]]"
     global_route -end_incremental
+
+    set filled [expr {[eco_fill_count] > 0}]
+    if {$filled} {
+        set spacing [eco_fill_spacing]
+        set removed [eco_remove_fill [eco_guide_windows $::eco_touched_nets]]
+        eco_log "$removed fill shapes removed on the guides of the touched nets"
+    }
     detailed_route -output_drc $::report_dir/eco.drc.rpt -verbose 0
 
     check_antennas -report_file $::report_dir/eco.antenna.rpt
@@ -441,6 +448,202 @@ proc eco_route {} {
     set touched [lmap net $::eco_touched_nets {$net getName}]
     set moved [lmap name $::eco_rerouted_nets {expr {$name in $touched ? [continue] : $name}}]
     eco_log "[llength $::eco_rerouted_nets] nets with new wiring, [llength $moved] of them moved by the router: [lsort $moved]"
+
+    if {$filled} {
+        set removed [eco_remove_fill [eco_wire_windows $::eco_rerouted_nets $spacing]]
+        eco_log "$removed fill shapes removed beside the new wires"
+        eco_redraw_fill
+        foreach line [eco_fill_table] { eco_log "fill $line" }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+# Fill is drawn into the routed database, so a change clears room for its new
+# wires and fills that room again. Fill goes on the touched nets' guides,
+# grown by the guide margin, before routing, and near any new wire of a
+# rerouted net after it, since the router may leave its guides or move a
+# neighbour. Only the cleared windows are filled again, on their own layers.
+set eco_fill_guide_margin 2.0
+set eco_fill_windows      {}
+set eco_fill_removed      {}
+set eco_fill_drawn        {}
+
+proc eco_dbu {microns} {
+    return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc eco_fill_count {} {
+    return [llength [[ord::get_db_block] getFills]]
+}
+
+# Spacing of fill to other metal, by layer, from the fill rules
+proc eco_fill_spacing {} {
+    set handle [open $::env(FILL_RULES)]
+    set text [read $handle]
+    close $handle
+    set spacing {}
+    foreach {- layer value} [regexp -all -inline \
+        {"name"\s*:\s*"(\w+)".*?"space_to_non_fill"\s*:\s*([0-9.]+)} $text] {
+        dict set spacing $layer $value
+    }
+    if {[dict size $spacing] == 0} { flow_error "no fill spacing in $::env(FILL_RULES)" }
+    return $spacing
+}
+
+proc eco_grow {layer xl yl xh yh margin} {
+    return [list $layer [expr {$xl - $margin}] [expr {$yl - $margin}] [expr {$xh + $margin}] [expr {$yh + $margin}]]
+}
+
+# Windows on each touched net's guides. A net without guides clears the box
+# of its pins on every routing layer.
+proc eco_guide_windows {nets} {
+    set margin [eco_dbu $::eco_fill_guide_margin]
+    set windows {}
+    foreach net $nets {
+        set guides [$net getGuides]
+        foreach guide $guides {
+            set box [$guide getBox]
+            lappend windows [eco_grow [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $margin]
+        }
+        if {[llength $guides] > 0} { continue }
+        set places [eco_net_places $net]
+        if {[llength $places] == 0} { continue }
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        foreach layer [eco_routing_layers] {
+            lappend windows [eco_grow $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $margin]
+        }
+    }
+    return $windows
+}
+
+proc eco_routing_layers {} {
+    set tech [ord::get_db_tech]
+    set first [[$tech findLayer $::min_routing_layer] getRoutingLevel]
+    set last [[$tech findLayer $::max_routing_layer] getRoutingLevel]
+    set layers {}
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $first && $level <= $last} { lappend layers [$layer getName] }
+    }
+    return $layers
+}
+
+# Windows around every wire and via shape of the named nets, grown by the
+# layer's fill spacing
+proc eco_wire_windows {names spacing} {
+    set block [ord::get_db_block]
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set windows {}
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} { continue }
+        $shapes begin [$net getWire]
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+            } else {
+                set layers [list [[$shape getTechLayer] getName]]
+            }
+            foreach layer $layers {
+                if {![dict exists $spacing $layer]} { continue }
+                lappend windows [eco_grow $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                    [eco_dbu [dict get $spacing $layer]]]
+            }
+        }
+    }
+    return $windows
+}
+
+proc eco_windows_by_layer {windows} {
+    set by_layer {}
+    foreach window $windows { dict lappend by_layer [lindex $window 0] [lrange $window 1 4] }
+    return $by_layer
+}
+
+# A fill shape goes if it overlaps a window of its layer.
+proc eco_remove_fill {windows} {
+    set by_layer [eco_windows_by_layer $windows]
+    set removed 0
+    foreach fill [[ord::get_db_block] getFills] {
+        set layer [[$fill getTechLayer] getName]
+        if {![dict exists $by_layer $layer]} { continue }
+        set rect [$fill getRect]
+        set xl [$rect xMin]; set yl [$rect yMin]; set xh [$rect xMax]; set yh [$rect yMax]
+        foreach box [dict get $by_layer $layer] {
+            lassign $box bxl byl bxh byh
+            if {$xl < $bxh && $xh > $bxl && $yl < $byh && $yh > $byl} {
+                odb::dbFill_destroy $fill
+                dict incr ::eco_fill_removed $layer
+                incr removed
+                break
+            }
+        }
+    }
+    if {$removed > 0} { lappend ::eco_fill_windows {*}$windows }
+    return $removed
+}
+
+# The fill command is run once a layer over the bounding box of the layer's
+# windows. It keeps the fill that is there, and of what it adds only shapes
+# on that layer and wholly inside one of its windows are kept.
+proc eco_redraw_fill {} {
+    set block [ord::get_db_block]
+    set scale [$block getDbUnitsPerMicron]
+    dict for {layer boxes} [eco_windows_by_layer $::eco_fill_windows] {
+        set xl [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+        set yl [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+        set xh [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+        set yh [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+        set before {}
+        foreach fill [$block getFills] { dict set before [$fill getId] 1 }
+        density_fill -rules $::env(FILL_RULES) \
+            -area [lmap value [list $xl $yl $xh $yh] {expr {double($value) / $scale}}]
+        foreach fill [$block getFills] {
+            if {[dict exists $before [$fill getId]]} { continue }
+            set inside 0
+            if {[[$fill getTechLayer] getName] eq $layer} {
+                set rect [$fill getRect]
+                foreach box $boxes {
+                    lassign $box bxl byl bxh byh
+                    if {[$rect xMin] >= $bxl && [$rect xMax] <= $bxh && [$rect yMin] >= $byl && [$rect yMax] <= $byh} {
+                        set inside 1
+                        break
+                    }
+                }
+            }
+            if {$inside} {
+                dict incr ::eco_fill_drawn $layer
+            } else {
+                odb::dbFill_destroy $fill
+            }
+        }
+    }
+}
+
+proc eco_fill_table {} {
+    set layers [lsort -unique [concat [dict keys $::eco_fill_removed] [dict keys $::eco_fill_drawn]]]
+    set lines [list [format "%-10s %8s %8s" Layer Removed Redrawn]]
+    foreach layer [eco_routing_layers_in_order $layers] {
+        set removed [expr {[dict exists $::eco_fill_removed $layer] ? [dict get $::eco_fill_removed $layer] : 0}]
+        set drawn [expr {[dict exists $::eco_fill_drawn $layer] ? [dict get $::eco_fill_drawn $layer] : 0}]
+        lappend lines [format "%-10s %8d %8d" $layer $removed $drawn]
+    }
+    return $lines
+}
+
+proc eco_routing_layers_in_order {names} {
+    set ordered {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getName] in $names} { lappend ordered [$layer getName] }
+    }
+    return $ordered
 }
 
 # ------------------------------------------------------------------------------
@@ -457,12 +660,17 @@ proc eco_write_report {} {
     set handle [open $::report_dir/eco.changes w]
     puts $handle [join $::eco_changes "\n"]
     close $handle
+    set handle [open $::report_dir/eco.fill w]
+    puts $handle [join [eco_fill_table] "\n"]
+    close $handle
 }
 
 proc eco_figures {} {
     record_figure eco_spares_used [llength $::eco_used_spares]
     record_figure eco_nets_new [llength $::eco_new_nets]
     record_figure eco_nets_rerouted [llength $::eco_rerouted_nets]
+    record_figure eco_fill_removed [tcl::mathop::+ 0 {*}[dict values $::eco_fill_removed]]
+    record_figure eco_fill_redrawn [tcl::mathop::+ 0 {*}[dict values $::eco_fill_drawn]]
     record_figure antenna_violations [ant::antenna_violation_count]
     if {$::eco_routed} { record_figure router_violations [detailed_route_num_drvs] }
 }
