@@ -73,6 +73,45 @@ endef
 $(foreach test,$(ECO_TESTS),$(eval $(call eco_rules,$(test))))
 
 # ------------------------------------------------------------------------------
+# Refused change
+# ------------------------------------------------------------------------------
+# Mask bit 36 of the low threshold spans 334 um from the nearest free spare
+# buffer, beyond the reach. The stage must stop on it as a base-layer change
+# and leave no database behind.
+nagara_slice_refused_LEVEL   := nagara_slice
+nagara_slice_refused_CHANGES ?= eco/nagara_slice_refused_test.eco
+nagara_slice_refused_LEFS     = $(nagara_slice_LEFS)
+nagara_slice_refused_LIBS_SLOW = $(nagara_slice_LIBS_SLOW)
+nagara_slice_refused_LIBS_FAST = $(nagara_slice_LIBS_FAST)
+nagara_slice_refused_MACROS   = $(nagara_slice_MACROS)
+
+ECO_REFUSED_DIR     = $(BUILD)/nagara_slice_refused
+ECO_REFUSED_MESSAGE = FLOW ERROR: $(notdir $(nagara_slice_refused_CHANGES)) line [0-9]+: base-layer change: no group within [0-9.]+ um of every pin of \S+ holds a free buf spare
+
+eco-refused-test: $(ECO_START_nagara_slice) $(nagara_slice_LIBS_SLOW) $(nagara_slice_LIBS_FAST) $(nagara_slice_LEFS)
+	rm -rf $(ECO_REFUSED_DIR)
+	mkdir -p $(ECO_REFUSED_DIR)/logs
+	cp $(ECO_START_nagara_slice) $(ECO_REFUSED_DIR)/start.odb
+	@if $(call eco_stage,nagara_slice_refused,$(ECO_REFUSED_DIR)) > $(ECO_REFUSED_DIR)/logs/eco.log 2>&1; then \
+	    echo "FAIL: the stage accepted the change"; exit 1; \
+	fi
+	@grep -E "$(ECO_REFUSED_MESSAGE)" $(ECO_REFUSED_DIR)/logs/eco.log \
+	    || { echo "FAIL: the stage did not refuse the change as a base-layer change"; exit 1; }
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	    test ! -e $(ECO_REFUSED_DIR)/$$file || { echo "FAIL: the refused change wrote $$file"; exit 1; }; \
+	done
+	@echo "PASS: the stage refused the change beyond the spares' reach and wrote no database"
+
+# The test must fail on a change that the stage accepts.
+eco-refused-selftest:
+	! $(MAKE) --no-print-directory eco-refused-test nagara_slice_refused_CHANGES=$(nagara_slice_eco_CHANGES) \
+	    > $(BUILD)/checks/eco_refused_selftest.log 2>&1
+	grep -q "^FAIL: " $(BUILD)/checks/eco_refused_selftest.log
+	@echo "eco refused selftest: failed as expected on an accepted change"
+
+.PHONY: eco-refused-test eco-refused-selftest
+
+# ------------------------------------------------------------------------------
 # GDS of the top's tests
 # ------------------------------------------------------------------------------
 $(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
