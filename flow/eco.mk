@@ -205,3 +205,45 @@ eco-unchanged-selftest:
 	@echo "eco unchanged selftest: failed as expected on a moved cell"
 
 .PHONY: check-top-slice-eco-unchanged eco-unchanged-selftest
+
+# ------------------------------------------------------------------------------
+# Base layers
+# ------------------------------------------------------------------------------
+# A metal-only change leaves every front-end layer of the GDS as released,
+# the top's front-end fill and seal ring included. Each test's GDS is
+# compared with its level's released GDS, and the top run on the changed
+# slice holds the whole chip to the released top.
+BASE_LAYER_DEFINITIONS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+base_layers             = $(PYTHON) scripts/checks/base_layers.py --layers $(BASE_LAYER_DEFINITIONS)
+
+BASE_LAYERS_nagara_slice_eco     = nagara_slice $(BUILD)/nagara_slice/final.gds
+BASE_LAYERS_nagara_top_eco       = nagara_top $(BUILD)/nagara_top/final.gds
+BASE_LAYERS_nagara_top_slice_eco = nagara_top $(BUILD)/nagara_top/final.gds
+
+# The released GDS is read as it stands, so that a check never rebuilds it.
+$(foreach test,$(ECO_TESTS),$(eval check-base-layers-$(test): $(BUILD)/$(test)/final.gds ; \
+    $$(base_layers) --top $$(word 1,$$(BASE_LAYERS_$(test))) $$(word 2,$$(BASE_LAYERS_$(test))) $$<))
+
+check-base-layers: $(addprefix check-base-layers-,$(ECO_TESTS))
+
+# Synthetic layouts: a copy and a copy with other metal must pass, the
+# front-end fill moved by one grid step and a moved cell must fail.
+BASE_LAYERS_CASE = $(BUILD)/checks/selftest/base_layers
+
+base-layers-selftest:
+	rm -rf $(BASE_LAYERS_CASE)
+	$(PYTHON) tests/cases/base_layers/make_cases.py $(BASE_LAYERS_CASE) --layers $(BASE_LAYER_DEFINITIONS)
+	$(base_layers) $(BASE_LAYERS_CASE)/released.gds $(BASE_LAYERS_CASE)/copy.gds
+	$(base_layers) $(BASE_LAYERS_CASE)/released.gds $(BASE_LAYERS_CASE)/metal_changed.gds
+	! $(base_layers) $(BASE_LAYERS_CASE)/released.gds $(BASE_LAYERS_CASE)/fill_moved.gds > $(BASE_LAYERS_CASE)/fill_moved.log
+	grep -q "^FAIL: probe_top: Activ.filler (1/22) differs" $(BASE_LAYERS_CASE)/fill_moved.log
+	grep -q "^FAIL: probe_top: GatPoly.filler (5/22) differs" $(BASE_LAYERS_CASE)/fill_moved.log
+	! $(base_layers) $(BASE_LAYERS_CASE)/released.gds $(BASE_LAYERS_CASE)/cell_moved.gds > $(BASE_LAYERS_CASE)/cell_moved.log
+	grep -q "^FAIL: probe_top: Activ.drawing (1/0) differs" $(BASE_LAYERS_CASE)/cell_moved.log
+	! $(base_layers) $(BASE_LAYERS_CASE)/metal_only.gds $(BASE_LAYERS_CASE)/metal_only.gds 2> $(BASE_LAYERS_CASE)/metal_only.log
+	grep -q "neither GDS holds a shape" $(BASE_LAYERS_CASE)/metal_only.log
+	! $(base_layers) $(BASE_LAYERS_CASE)/released.gds $(BASE_LAYERS_CASE)/missing.gds 2> $(BASE_LAYERS_CASE)/missing.log
+	grep -q "^FAIL: missing GDS" $(BASE_LAYERS_CASE)/missing.log
+	@echo "base layers selftest: moved fill and a moved cell failed, copies passed"
+
+.PHONY: check-base-layers base-layers-selftest $(addprefix check-base-layers-,$(ECO_TESTS))
