@@ -180,7 +180,7 @@ eco-tests:
 # Sign-off's frozen check stops on the top's run with the changed slice,
 # whose final DEF has the text of its start (listed in signoff/pending), so
 # the two are compared here byte for byte.
-ECO_UNCHANGED_START ?= $(BUILD)/nagara_top/final.def
+ECO_UNCHANGED_START ?= $(BUILD)/nagara_top_slice_eco/start.def
 ECO_UNCHANGED_FINAL ?= $(BUILD)/nagara_top_slice_eco/final.def
 
 check-top-slice-eco-unchanged:

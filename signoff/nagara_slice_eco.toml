@@ -29,12 +29,16 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# Held to the released routed slice. Base layers match cells by master and
-# place alone, so placement is kept as well, which also holds every start
-# cell to its name.
+# Held to the released routed slice, fill included, as the stage reads it.
+# Base layers match cells by master and place alone, so placement is kept as
+# well, which also holds every start cell to its name. Each change on a
+# listed layer fails, wires, vias and fill alike, so only the layers above the
+# stage's routing are listed. The stage's eco.fill gives the fill that it
+# removed and drew again on the others, by layer.
 [frozen]
-start = "$build/nagara_slice/final.def"
-keep  = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
+start  = "$build/nagara_slice_eco/start.def"
+keep   = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

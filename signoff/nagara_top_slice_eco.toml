@@ -31,13 +31,15 @@ extra_rules = false
 # ------------------------------------------------------------------------------
 # ECO
 # ------------------------------------------------------------------------------
-# Held to the released routed top that the stage reads. Sign-off stops this
-# check when the start has the text of the final DEF, which a top with no
-# change of its own writes; signoff/pending lists it, and
-# check-top-slice-eco-unchanged compares the two DEFs instead.
+# Held to the released routed top that the stage reads, as the DEF that the
+# stage writes of it. Sign-off stops this check when the start has the text
+# of the final DEF, which a top with no change of its own writes;
+# signoff/pending lists it, and check-top-slice-eco-unchanged and
+# check-base-layers-nagara_top_slice_eco stand in.
 [frozen]
-start = "$build/nagara_top/final.def"
-keep  = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
+start  = "$build/nagara_top_slice_eco/start.def"
+keep   = ["base_layers", "outline", "pins", "pin_order", "ports", "placement"]
+layers = ["TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"

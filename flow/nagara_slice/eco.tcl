@@ -17,6 +17,10 @@ set start_time [clock seconds]
 set_thread_count $::env(LAYOUT_THREADS)
 read_views 0
 read_db $::env(START_DB)
+
+# Sign-off's frozen check reads the start as DEF, since its router takes an
+# older database schema than the one written here.
+write_def $build_dir/start.def
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
