@@ -127,6 +127,7 @@ PLACEMENT = re.compile(r"\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*
 STATEMENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", re.M)
 NET_START = re.compile(r"^\s*-\s+(\S+)((?:\s*\([^()]*\))*)", re.M)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)[^()]*\)")
+PORT_STATEMENT = re.compile(r"^\s*-\s+(\S+)([^;]*);", re.M)
 
 
 def section_text(text, name, path, required=True):
@@ -160,8 +161,16 @@ class Layout:
                 location = (int(location.group(1)) / scale, int(location.group(2)) / scale, location.group(3))
             self.components[name] = (master, location)
 
+        self.ports = {}
+        pins = section_text(text, "PINS", path, False)
+        for name, tail in PORT_STATEMENT.findall(pins):
+            location = PLACEMENT.search(tail)
+            if location:
+                self.ports[name] = (int(location.group(1)) / scale, int(location.group(2)) / scale)
+
         # Special nets count too, because the top's ports reach their pads there.
         self.nets = collections.defaultdict(list)
+        self.signal_nets = set()
         self.pin_net = {}
         for name, required in (("NETS", True), ("SPECIALNETS", False)):
             for net, connections in NET_START.findall(section_text(text, name, path, required)):
@@ -172,6 +181,8 @@ class Layout:
                         raise ValueError(f"{path}: net {net} joins unknown instance {owner}")
                     self.nets[net].append((owner, pin))
                     self.pin_net[(owner, pin)] = net
+                    if name == "NETS":
+                        self.signal_nets.add(net)
 
 
 # ------------------------------------------------------------------------------
@@ -208,6 +219,9 @@ class Spares:
         return KINDS[self.layout.components[name][0]]
 
     def centre(self, name):
+        return self.centre_of(name)
+
+    def centre_of(self, name):
         master, (x, y, orientation) = self.layout.components[name]
         macro = self.macros[master]
         width, height = (macro.height, macro.width) if orientation in ("E", "W", "FE", "FW") else (macro.width, macro.height)
@@ -286,6 +300,38 @@ def check_reach(spares, reach, listed):
         faults.append(f"{len(uncovered)} of {len(cells)} cells lack a spare within {reach:g} um "
                       f"({min(listed, len(uncovered))} listed)")
     return worst, faults
+
+
+def net_reach(spares, reach, listed):
+    """Nets that no free spare buffer reaches, as the ECO stage measures a splice:
+    the farthest of the net's cell centres and ports from the buffer's centre."""
+    layout, macros = spares.layout, spares.macros
+    buffers = [spares.centre(name) for name in spares.instances()
+               if spares.kind(name) == "buf" and spares.available(name)]
+    beyond = []
+    counted = 0
+    for net in sorted(layout.signal_nets):
+        places = []
+        for owner, pin in layout.nets[net]:
+            if owner == "PIN":
+                if pin in layout.ports:
+                    places.append(layout.ports[pin])
+                continue
+            master, location = layout.components[owner]
+            if location is not None:
+                places.append(spares.centre_of(owner))
+        if len(places) < 2:
+            continue
+        counted += 1
+        distance = min((max(abs(x - bx) + abs(y - by) for x, y in places) for bx, by in buffers),
+                       default=float("inf"))
+        if distance > reach:
+            beyond.append((distance, net))
+    beyond.sort(reverse=True)
+    print(f"  nets beyond {reach:g} um of every free spare buffer: {len(beyond)} of {counted}")
+    for distance, net in beyond[:min(listed, 5)]:
+        print(f"    {net:<40} {distance:>9.1f} um")
+    return len(beyond), counted
 
 
 def check_ties(spares):
@@ -487,6 +533,7 @@ def main():
             clocked, chain_faults = check_chains(spares, chains, expected_flops, args.scan_enable)
             faults += chain_faults
             report(spares, worst, clocked)
+            net_reach(spares, args.reach, args.listed)
         else:
             faults.append("no spare cell groups (no spare_GG_SLOT instances)")
     except ValueError as error:
