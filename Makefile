@@ -47,7 +47,6 @@ CELL_LIB_SLOW := $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib,sg13g2_stdce
 CELL_LIB_FAST := $(call view,lib,sg13g2_stdcell_fast_1p32V_m40C.lib,sg13g2_stdcell)
 CELL_LIB_TYP  := $(call view,lib,sg13g2_stdcell_typ_1p20V_25C.lib,sg13g2_stdcell)
 RC_FILE       := $(PLATFORM)/setRC.tcl
-RCX_RULES     := $(PLATFORM)/rcx_patterns.rules
 LAYER_MAP     := $(PLATFORM)/sg13g2.map
 CELL_GDS      := $(call view,gds,sg13g2_stdcell.gds,sg13g2_stdcell)
 sram_gds       = $(call view,gds,$(1).gds,sg13g2_sram)
@@ -60,6 +59,8 @@ sram_lib_typ   = $(KIT)/sg13g2_sram/lib/$(1)_typ_1p20V_25C.lib
 # double-drive reset flop is left out. The top also bars the pads, which the
 # mapper would otherwise take for buffers once their Liberty is read.
 DONT_USE      := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+include flow/rcx.mk
 
 # ------------------------------------------------------------------------------
 # Levels

@@ -79,16 +79,21 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
 # Corners
 # ------------------------------------------------------------------------------
 # The kit's corners, with the pad ring's Liberty added to each.
+# Every corner extracts with the kit's rules raised for metal fill, at
+# its own RC (Nagara-SRC Fill Parasitics, section 2).
 [[corner]]
 name      = "slow_1p08V_125C"
+rcx       = "build/rcx/fill_rcx_max.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name      = "typ_1p20V_25C"
+rcx       = "build/rcx/fill_rcx_nom.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name      = "fast_1p32V_m40C"
+rcx       = "build/rcx/fill_rcx_min.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
