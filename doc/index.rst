@@ -27,4 +27,6 @@ Nagara-SRC Power Measurement      power by kind and unit, register banks and
                                   their load duty on the workload, generated
 Nagara-SRC Path Correlation       slice paths on the layout's wire estimates
                                   against sign-off's extraction, generated
+Nagara-SRC Fill Parasitics        metal fill in extraction, the raised rules
+                                  and timing on them
 ================================  ============================================

@@ -1,0 +1,206 @@
+.. ============================================================================
+.. fill_parasitics.rst : metal fill in extraction and timing
+.. ============================================================================
+
+###########################
+Nagara-SRC Fill Parasitics
+###########################
+
+Release 1.4 draws metal fill into each level's database after routing. The
+extractor that the flow and sign-off use does not see that fill, so both
+extract with the kit's rules raised by the capacitance that fill adds. This
+document gives the finding, the model behind the raised rules and the timing
+of release 1.3's layouts on them.
+
+1  Fill in Extraction
+=====================
+
+The slice's final database of release 1.3 was filled with the platform's
+fill rules (``density_fill``), which drew 77,079 shapes. It was written to
+DEF with and without fill, and each DEF was extracted as sign-off extracts,
+from the DEF with the kit's rules and the same via resistances. The two
+parasitic files are identical byte for byte: 16,396 nets, 120,350 resistors
+and 175,056 coupling capacitors, 213.73 pF of wire capacitance in total.
+Fill is read into the database as fill shapes, which belong to no net, and
+the extractor looks only at the wires of nets.
+
+The fill shapes on each layer are listed in the following table.
+
+=========  ======  =========  ======
+Layer      Shapes  Layer      Shapes
+=========  ======  =========  ======
+Metal1        386  Metal5     25,479
+Metal2      6,144  TopMetal1   7,425
+Metal3      6,169  TopMetal2  10,980
+Metal4     20,496
+=========  ======  =========  ======
+
+The longest nets of the slice read the same capacitance with and without
+fill. The last two columns give the same nets with the raised rules of
+section 2, with fill beside the wire only and with fill beside, above and
+below it. Capacitances are in fF at nominal RC.
+
+=================================  =======  ===========  ===========  ==========
+Net                                No fill  Fill in DEF  Beside only  Full bound
+=================================  =======  ===========  ===========  ==========
+``scan_en_split1``                 263.6    263.6        280.3        335.5
+``net399``                         202.8    202.8        212.6        250.2
+``net2155``                        174.2    174.2        185.1        214.7
+``u_registers.mask_low_word[55]``  143.4    143.4        150.6        178.3
+``clknet_leaf_22_cclk``            126.7    126.7        133.8        163.5
+All nets (pF)                      213.73   213.73       225.29       263.28
+=================================  =======  ===========  ===========  ==========
+
+2  Raised Rules
+===============
+
+2.1  Model
+----------
+
+The kit's rules hold, for each layer and each context of layers below and
+above, a table of coupling and ground capacitance per µm against the distance
+to the next wire on the same layer. ``scripts/fill_rcx.py`` raises these
+tables and leaves the resistance and diagonal tables as they are.
+
+Fill is taken as grounded metal. Beside a wire it stands at its spacing to
+non-fill shapes (s), and above and below the wire it covers the whole of the
+next layer. Every capacitance row of a filled layer, at neighbour distance d,
+is raised so that its coupling plus ground capacitance reaches that of the
+same layer's table between its nearest layers (Metal(n-1) below and
+Metal(n+1) above), at distance d or at s, whichever is smaller. Metal1 takes
+the table under Metal2 and TopMetal2 the table over TopMetal1. The rows are
+read at or below s, never interpolated. The added capacitance goes to ground,
+and coupling to the real neighbour is kept.
+
+The values come from the rules file itself rather than from the kit's
+capacitance data for other extractors, because the extractor reads these
+tables. The added part is then solved for the same widths and stack as the
+rest of the net, and none of the wire's own fringe is counted twice.
+
+2.2  Spacing and Added Capacitance
+----------------------------------
+
+The spacing of each layer is a parameter table at the top of
+``scripts/fill_rcx.py``, set now to the platform's fill rules. The following
+table gives it with the row of a wire alone over the substrate (the last row
+of its ``OVER 0`` table), in aF per µm of coupling plus ground, before and
+after. The figures of ``make rcx-rules`` are written to
+``build/rcx/fill_rcx_summary.tsv``.
+
+=========  =======  ======  ===========  ==========  =========
+Layer      s (µm)   Kit     Beside only  Full bound  Full/kit
+=========  =======  ======  ===========  ==========  =========
+Metal1     1.0      42.8    53.7         60.4        1.41
+Metal2     1.0      40.8    54.7         78.7        1.93
+Metal3     1.0      39.0    53.2         78.3        2.01
+Metal4     1.0      37.7    53.5         79.8        2.12
+Metal5     1.0      37.2    54.0         68.1        1.83
+TopMetal1  4.9      41.3    59.0         103.8       2.51
+TopMetal2  4.9      30.8    54.1         65.1        2.11
+=========  =======  ======  ===========  ==========  =========
+
+2.3  Bound
+----------
+
+The raised rules are an upper bound on the capacitance that fill adds. They
+assume fill beside every wire on both sides and a full layer of fill above
+and below it, whereas fill is drawn in blocks of 2 x 5 µm with 1.2 µm between
+blocks on Metal1 to Metal5, stays 1.0 µm away from every wire, and fits between two wires only
+where they are at least 4.0 µm apart. Grounded fill also loads a wire more
+than floating fill does. Most of the bound comes from above and below: with
+fill beside the wire only, the slice's wire capacitance rises by 5.4%, and
+with the full bound by 23.2%. The bound can be brought down once the
+project's fill rules are fixed, by setting their spacing in the table and by
+measuring the density that fill reaches on each layer.
+
+2.4  Corners
+------------
+
+Sign-off makes its max and min RC from the kit's rules by scaling their
+capacitance by 1.12 and 0.88, and takes a project's own rules as given. Each
+generated file therefore carries its corner's scale, on coupling and ground
+alike, as the following table shows.
+
+=======================  ===============  =====  ===========================
+File                     Corner           Scale  Read by
+=======================  ===============  =====  ===========================
+``fill_rcx_max.rules``   slow_1p08V_125C  1.12   sign-off
+``fill_rcx_nom.rules``   typ_1p20V_25C    1.00   sign-off, finish stages
+``fill_rcx_min.rules``   fast_1p32V_m40C  0.88   sign-off
+=======================  ===============  =====  ===========================
+
+The finish stage of both levels writes ``6_final.spef`` with the nominal
+file, and the slice's timing views read that file at each corner. The
+hand-off parasitics and the flat checks read the parasitics of the last
+sign-off run, so they take the raised files once sign-off has run.
+``make check-signoff-rcx`` fails unless every sign-off run under
+``build/signoff`` extracted each corner with its file, and ``make
+rcx-selftest`` shows the generator and that check refusing bad inputs.
+
+3  Timing of Release 1.3
+========================
+
+Release 1.3's routed layouts carry no fill, so timing on the raised rules is
+the bound for release 1.4. The slice was extracted again in its finish stage
+and its timing views were written again from that extraction before the top
+was timed. Sign-off ran its timing group on both levels, and the flat checks
+read sign-off's parasitics. Slacks are in ns.
+
+The sign-off figures of both levels are given in the following table.
+
+=========================================  ===============  ================
+Figure                                     Kit rules        Raised rules
+=========================================  ===============  ================
+slice wire capacitance, slow / fast (pF)   239.4 / 188.1    294.9 / 231.7
+slice setup, slow, func                    +0.739           +0.423
+slice setup, typical / fast, func          +1.959 / +2.600  +1.831 / +2.545
+slice hold, fast, func and shift           +0.084           +0.0995
+slice hold, slow / typical                 +0.288 / +0.170  +0.271 / +0.159
+slice SRAM input hold, fast                +0.209           +0.249
+slice clock latency, slow                  1.605            1.720
+slice clock skew / port skew               0.178 / 0.104    0.137 / 0.082
+slice worst slew, slow (SRAM ``A_WEN``)    0.240            0.293
+top wire capacitance, slow / fast (pF)     215.5 / 169.3    261.6 / 205.5
+top setup, slow, func / shift              +0.500 / +3.283  +0.377 / +3.375
+top hold, fast                             +0.092           +0.134
+top SRAM input hold, fast (``B_ADDR[3]``)  +0.092           +0.148
+top clock latency, slow                    2.730            3.073
+top clock skew / port skew                 0.574 / 0.169    0.543 / 0.137
+top slew at ``u_pad_scan_en/p2c``, slow    1.15             1.56 (limit 1.2)
+=========================================  ===============  ================
+
+The flat checks on the linked chip are given in the following table.
+
+=========================================  ===============  =================
+Figure                                     Kit rules        Raised rules
+=========================================  ===============  =================
+flat setup, slow, func / shift             +0.524 / +3.283  +0.378 / +3.374
+flat hold, fast, func and shift            +0.084           +0.100
+cclk insertion, top max / slice max        2.862 / 3.000    3.178 / 3.277
+cclk / bclk skew                           0.469 / 0.158    0.274 / 0.078
+rclk / sck skew                            0.100 / 0.193    0.120 / 0.155
+exchange register insertion (limit 2.75)   2.280            2.651
+clock slew, slow, cclk / rclk              0.276 / 0.368    0.316 / 0.400
+clock slew at ``u_pad_spi_sck/p2c``, slow  0.362            0.522 (limit 0.5)
+=========================================  ===============  =================
+
+Every slack stays positive. Hold at the fast corner, which sets the margin,
+improves, because the data paths gain more delay than the clock paths that
+capture them. In the slice the worst hold endpoint of release 1.3 is a scan
+input (``u_capture.raw_low[13]``), and its SRAM inputs have more margin.
+
+Two slews fail at the slow corner, both at a pad's core output that drives
+a long net alone:
+
+- ``u_pad_scan_en/p2c`` drives four buffers across 2.8 mm of the top, with
+  0.42 pF of wire on the kit's rules and 0.58 pF on the raised ones. Its
+  slew rises from 1.15 to 1.56 ns against the pad's 1.2 ns (sign-off's
+  electrical check).
+- ``u_pad_spi_sck/p2c`` drives the first net of the SPI clock. Its slew
+  rises from 0.362 to 0.522 ns against the SDC's 0.5 ns
+  (``make check-clock-slew``).
+
+Both had little margin in release 1.3. The proposed fix is a buffer placed
+next to each of the two pads, taking the long wire off the pad's core
+output, in the top's layout. Neither constraints nor limits change. The
+exchange registers now reach 2.651 ns of their 2.75 ns insertion limit.
