@@ -313,12 +313,17 @@ $(foreach level,$(LEVELS),$(eval $(level)-finish: $(BUILD)/$(level)/final.def $(
 # Slice views for the top
 # ------------------------------------------------------------------------------
 # Abstract and timing views of the routed slice, one corner a session, timed
-# from the functional SDC without its driving cells.
+# from the functional SDC without its driving cells. Each corner extracts with
+# the RC that sign-off gives it, fill included.
 nagara_slice_VIEW_SDC := constraints/nagara_slice_func.sdc
+VIEW_RC_slow := max
+VIEW_RC_typ  := nom
+VIEW_RC_fast := min
 
-$(BUILD)/nagara_slice/views/nagara_slice_%.lib: $(BUILD)/nagara_slice/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC)
+$(BUILD)/nagara_slice/views/nagara_slice_%.lib: $(BUILD)/nagara_slice/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC) \
+                                           $(RCX_CORNER_RULES)
 	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice/views DATABASE=$< \
-	SPEF=$(BUILD)/nagara_slice/6_final.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	RCX_RULES=$(RCX_DIR)/fill_rcx_$(VIEW_RC_$*).rules SPEF=$(BUILD)/nagara_slice/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
 	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice/logs/views_$*.log 2>&1
 
 $(BUILD)/nagara_slice/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_slice_slow.lib

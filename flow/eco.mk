@@ -123,9 +123,10 @@ $(BUILD)/nagara_top_slice_eco/6_final.gds: $(BUILD)/nagara_slice_eco/final.gds
 # ------------------------------------------------------------------------------
 # As the released slice's: one corner a session, from the functional SDC
 # without its driving cells, under the slice's own names.
-$(BUILD)/nagara_slice_eco/views/nagara_slice_%.lib: $(BUILD)/nagara_slice_eco/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC)
+$(BUILD)/nagara_slice_eco/views/nagara_slice_%.lib: $(BUILD)/nagara_slice_eco/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC) \
+                                           $(RCX_CORNER_RULES)
 	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice_eco/views DATABASE=$< \
-	SPEF=$(BUILD)/nagara_slice_eco/6_final.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	RCX_RULES=$(RCX_DIR)/fill_rcx_$(VIEW_RC_$*).rules SPEF=$(BUILD)/nagara_slice_eco/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
 	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice_eco/logs/views_$*.log 2>&1
 
 $(BUILD)/nagara_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/views/nagara_slice_slow.lib

@@ -21,6 +21,10 @@ foreach sdc $::env(VIEW_SDC_FILES) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+
+# Extracted with the corner's own RC, as sign-off extracts it, and kept
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(SPEF)
 read_spef $::env(SPEF)
 
 write_timing_model -corner $corner -library_name $::env(LEVEL)_$corner $view_dir/$::env(LEVEL)_$corner.lib
