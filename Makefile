@@ -238,6 +238,9 @@ $(foreach level,$(LEVELS),\
   $(foreach stage,place cts route finish,\
     $(eval $(call stage_rules,$(level),$(stage),$(BUILD)/$(level)/$($($(stage)_PREVIOUS)_OUT).odb))))
 
+# The finish stage draws each level's metal fill from its own rules file.
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.odb: flow/lib/metal_fill.tcl flow/fill/$(level).json))
+
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(addprefix $(level)-,$(STAGES)))
 
 # ------------------------------------------------------------------------------
@@ -366,6 +369,16 @@ check-floorplan-selftest:
 	@echo "floorplan check selftest: every planted fault detected"
 
 .PHONY: check-floorplan check-floorplan-selftest
+
+# Metal fill must stop the stage where it draws nothing.
+metal-fill-selftest: $(BUILD)/nagara_slice/5_route.odb
+	mkdir -p $(BUILD)/flow
+	! BUILD_DIR=$(BUILD)/flow DATABASE=$< $(ROUTER_RUN) tests/cases/metal_fill_bad/fill.tcl \
+	    > $(BUILD)/flow/metal_fill_selftest.log 2>&1
+	grep -q "metal fill drew nothing" $(BUILD)/flow/metal_fill_selftest.log
+	@echo "metal fill selftest: an empty fill stops the stage"
+
+.PHONY: metal-fill-selftest
 
 # ------------------------------------------------------------------------------
 # Sign-off

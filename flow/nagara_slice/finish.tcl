@@ -2,6 +2,13 @@
 # finish.tcl : slice final checks and figures on extracted wires
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+# The slice fills Metal1 to TopMetal1 inside its outline. TopMetal2 above it
+# is the top's to fill.
+source flow/lib/metal_fill.tcl
+
 check_placement -verbose
 check_antennas -report_file $report_dir/finish.antenna.rpt
 check_macros

@@ -2,6 +2,16 @@
 # finish.tcl : top final checks and figures on extracted wires
 # ==============================================================================
 
+# ------------------------------------------------------------------------------
+# Chip finishing
+# ------------------------------------------------------------------------------
+
+# The fill reaches past the die over the bond pads and up to the seal ring,
+# which lies 95 um outside the die on the pad sides. Slices, memories and
+# front ends keep their own layers empty through their obstructions.
+set fill_area {-95.0 -95.0 7069.0 1696.54}
+source flow/lib/metal_fill.tcl
+
 check_placement -verbose
 check_antennas -report_file $report_dir/finish.antenna.rpt
 check_macros
