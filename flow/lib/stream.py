@@ -50,6 +50,14 @@ layout.read(os.environ["DEF"], options)
 top = layout.top_cells()
 if len(top) != 1:
     stop(f"expected one top cell, found {len(top)}")
+
+# The reader puts the DEF's fill into a cell of its own, which the database
+# does not hold, so the fill moves up into the top cell.
+for instance in list(top[0].each_inst()):
+    if instance.cell.name == f"{top[0].name}_DEF_FILL":
+        fill_cell = instance.cell_index
+        instance.flatten()
+        layout.delete_cell(fill_cell)
 black_boxes = set(os.environ.get("EMPTY_CELLS", "").split())
 empty = sorted({layout.cell(index).name for index in top[0].each_child_cell()
                 if layout.cell(index).bbox().empty()} - black_boxes)
