@@ -125,6 +125,10 @@ cts_SOURCES       := clock.tcl
 route_SOURCES     := route.tcl
 finish_SOURCES    := finish.tcl
 
+# The finish stage also reads the metal fill and, at the top, the bond pads
+finish_FILES_nagara_slice := flow/lib/metal_fill.tcl flow/fill/nagara_slice.json
+finish_FILES_nagara_top   := flow/lib/metal_fill.tcl flow/fill/nagara_top.json
+
 floorplan_OUT := 2_floorplan
 place_OUT     := 3_place
 cts_OUT       := 4_cts
@@ -218,7 +222,7 @@ $(BUILD)/nagara_top/stamps/synth.sha: $(nagara_top_LIBRARY_FILES)
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
 	@$(PYTHON) scripts/stamp.py $$@ $(FLOW_LIBRARY) flow/$(1)/setup.tcl $$($(1)_RC_FILE) \
-	    $$(wildcard $$(addprefix flow/$(1)/,$$($(2)_SOURCES))) $$($(1)_SDC) \
+	    $$(wildcard $$(addprefix flow/$(1)/,$$($(2)_SOURCES))) $$($(2)_FILES_$(1)) $$($(1)_SDC) \
 	    $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
 	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
@@ -237,9 +241,6 @@ $(foreach level,$(LEVELS),\
   $(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/1_synth.v))\
   $(foreach stage,place cts route finish,\
     $(eval $(call stage_rules,$(level),$(stage),$(BUILD)/$(level)/$($($(stage)_PREVIOUS)_OUT).odb))))
-
-# The finish stage draws each level's metal fill from its own rules file.
-$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/6_final.odb: flow/lib/metal_fill.tcl flow/fill/$(level).json))
 
 .PHONY: $(foreach level,$(LEVELS),$(level)-synth $(addprefix $(level)-,$(STAGES)))
 

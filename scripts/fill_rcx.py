@@ -19,13 +19,13 @@ import sys
 # Layer, its index in the rules, and the least space in um from fill to a
 # shape that is not fill.
 FILL_SPACING = [
-    ("Metal1",    1, 1.0),
-    ("Metal2",    2, 1.0),
-    ("Metal3",    3, 1.0),
-    ("Metal4",    4, 1.0),
-    ("Metal5",    5, 1.0),
-    ("TopMetal1", 6, 4.9),
-    ("TopMetal2", 7, 4.9),
+    ("Metal1",    1, 0.6),
+    ("Metal2",    2, 0.6),
+    ("Metal3",    3, 0.6),
+    ("Metal4",    4, 0.6),
+    ("Metal5",    5, 0.6),
+    ("TopMetal1", 6, 3.0),
+    ("TopMetal2", 7, 3.0),
 ]
 
 

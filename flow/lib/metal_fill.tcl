@@ -70,6 +70,13 @@ if {![info exists fill_area]} {
 set fill_rules flow/fill/$level.json
 set fill_start [clock milliseconds]
 metal_fill $fill_rules $fill_area
+
+# Areas that belong to another layout (fill_keepout, um boxes) are cleared
+if {[info exists fill_keepout]} {
+    foreach box $fill_keepout {
+        puts "Fill: [remove_metal_fill $box] shapes cleared from {$box}"
+    }
+}
 set fill_time [expr {([clock milliseconds] - $fill_start) / 1000.0}]
 
 # Every layer of the rules file must hold fill
