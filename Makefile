@@ -92,9 +92,10 @@ nagara_top_LIBS_SLOW    := views/afe/nagara_afe_slow.lib $(BUILD)/nagara_slice/v
                            $(IO_LIB)_slow_1p08V_3p0V_125C.lib
 nagara_top_LIBS_FAST    := views/afe/nagara_afe_fast.lib $(BUILD)/nagara_slice/views/nagara_slice_fast.lib \
                            $(IO_LIB)_fast_1p32V_3p6V_m40C.lib
-nagara_top_LEFS         := $(call view,lef,sg13g2_io.lef,sg13g2_io) views/afe/nagara_afe.lef \
-                           $(BUILD)/nagara_top/views/nagara_slice.lef
-nagara_top_GDS          := $(call view,gds,sg13g2_io.gds,sg13g2_io) $(BUILD)/nagara_slice/final.gds
+nagara_top_LEFS         := $(call view,lef,sg13g2_io.lef,sg13g2_io) $(call view,lef,bondpad_70x70.lef,sg13g2_io) \
+                           views/afe/nagara_afe.lef $(BUILD)/nagara_top/views/nagara_slice.lef
+nagara_top_GDS          := $(call view,gds,sg13g2_io.gds,sg13g2_io) $(call view,gds,bondpad_70x70.gds,sg13g2_io) \
+                           $(BUILD)/nagara_slice/final.gds
 # Synthesis maps no analog pad, whose timing tables it rejects. It reads the
 # platform's pad Liberty, which lacks that cell, and takes the analog pad as a
 # black box from its module in the kit's Verilog.
@@ -123,7 +124,7 @@ floorplan_SOURCES := floorplan.tcl pdn.tcl scan.tcl
 place_SOURCES     := place.tcl scan.tcl
 cts_SOURCES       := clock.tcl
 route_SOURCES     := route.tcl
-finish_SOURCES    := finish.tcl
+finish_SOURCES    := finish.tcl bond_pads.tcl
 
 # The finish stage also reads the metal fill and, at the top, the bond pads
 finish_FILES_nagara_slice := flow/lib/metal_fill.tcl flow/fill/nagara_slice.json

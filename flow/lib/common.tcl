@@ -175,7 +175,8 @@ proc save_stage {} {
 # lying on its pad's bond pin with no wire between them, and a pad's signal
 # pin on a supply net. Neither has resistance worth the name, so both leave
 # their nets for the extraction and come back before the timer reads the
-# parasitics.
+# parasitics. Bond pads leave too, because their metal and the pad's bond pin
+# belong to the pad's own load, which its Liberty and the board already hold.
 proc extract_to_spef {spef} {
     set block [ord::get_db_block]
     set terminals {}
@@ -191,6 +192,15 @@ proc extract_to_spef {spef} {
         }
     }
     foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isCover]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    lappend terminals $iterm [$iterm getNet]
+                    $iterm disconnect
+                }
+            }
+            continue
+        }
         if {![[$inst getMaster] isPad]} { continue }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
@@ -325,7 +335,7 @@ proc design_figures {} {
     set macro_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isPad] || [$master isFiller]} { continue }
+        if {[$master isPad] || [$master isCover] || [$master isFiller]} { continue }
         if {[$master isBlock]} {
             set box [$inst getBBox]
             set dx [expr {min([$box xMax], [$core xMax]) - max([$box xMin], [$core xMin])}]

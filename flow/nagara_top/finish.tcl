@@ -5,15 +5,25 @@
 # ------------------------------------------------------------------------------
 # Chip finishing
 # ------------------------------------------------------------------------------
+source flow/nagara_top/bond_pads.tcl
 
-# The fill reaches past the die over the bond pads and up to the seal ring,
-# which lies 95 um outside the die on the pad sides. Slices, memories and
-# front ends keep their own layers empty through their obstructions.
-set fill_area {-95.0 -95.0 7069.0 1696.54}
+# The fill reaches past the die over the bond pad band up to the seal ring,
+# whose inner edge lies 95 um outside the die on the pad sides (70 um of bond
+# pad and 25 um of Pad.dR) and 25.76 um above it, where its corners clear the
+# analog pads' bond pads. It keeps 3 um off the ring (TM1Fil.c), and off the
+# ring's stepped corners, which reach 16.8 um in along each side.
+set fill_area {-92.0 -92.0 7066.0 1719.30}
+set corner_keepout 24.0
 
 # The front ends' outlines stay empty on every layer for their own layout,
 # whatever their abstract leaves open.
 set fill_keepout {}
+lassign $fill_area x0 y0 x1 y1
+foreach {x y} [list $x0 $y0 [expr {$x1 - $corner_keepout}] $y0 $x0 [expr {$y1 - $corner_keepout}] \
+                   [expr {$x1 - $corner_keepout}] [expr {$y1 - $corner_keepout}]] {
+    lappend fill_keepout [list $x $y [expr {$x + $corner_keepout}] [expr {$y + $corner_keepout}]]
+}
+set front_ends 0
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne "nagara_afe"} { continue }
     set box [$inst getBBox]
@@ -21,9 +31,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     lappend fill_keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
         expr {double($value) / $units}
     }]
+    incr front_ends
 }
-if {[llength $fill_keepout] != 4} {
-    flow_error "fill: [llength $fill_keepout] front ends found, not 4"
+if {$front_ends != 4} {
+    flow_error "fill: $front_ends front ends found, not 4"
 }
 source flow/lib/metal_fill.tcl
 
