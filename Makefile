@@ -455,6 +455,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
+include flow/finish.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
