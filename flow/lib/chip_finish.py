@@ -125,6 +125,9 @@ def flat_region(layout, cell, pair, depth=None):
 def write_layout(layout, path):
     options = db.SaveLayoutOptions()
     options.gds2_write_timestamps = False
+    # The merged no-fill outlines run to many thousand points. A record over
+    # 32 kB is read by some tools as signed, so polygons are cut at 4000.
+    options.gds2_max_vertex_count = 4000
     options.write_context_info = False
     layout.write(str(path), options)
 
