@@ -118,6 +118,13 @@ $(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds: e
 $(BUILD)/nagara_top_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
 $(BUILD)/nagara_top_slice_eco/6_final.gds: $(BUILD)/nagara_slice_eco/final.gds
 
+# The top's tests carry the seal ring, no-fill and front-end fill of the
+# released chip, copied, not drawn again, so that a metal-only change leaves
+# every base layer of the release as it was.
+$(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds: $(BUILD)/%/final.gds: \
+        $(BUILD)/%/6_final.gds $(BUILD)/nagara_top/final.gds flow/lib/chip_finish.py
+	$(CHIP_FINISH) copy --source $(BUILD)/nagara_top/final.gds --base $< --out $@
+
 # ------------------------------------------------------------------------------
 # Views of the changed slice
 # ------------------------------------------------------------------------------
