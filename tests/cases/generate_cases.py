@@ -560,7 +560,8 @@ class Case:
     def edge_items(self):
         """Edge check settings from crossing 0 on, as (crossing, value)."""
         items = []
-        limit = max([crossing for crossing, _ in self.commands] + self.accept_crossings + [0]) + 2000
+        changes = [crossing for crossing, _, _ in self.chip.mask_changes]
+        limit = max([crossing for crossing, _ in self.commands] + self.accept_crossings + changes) + 2000
         state = None
         for crossing in range(limit):
             enabled = not self._in(self.edge_off, crossing)
@@ -1156,7 +1157,7 @@ def case_queue_full():
 
 
 def case_spi():
-    case = Case("spi", 7, 300)
+    case = Case("spi", 7, 450)
 
     # First frame straight after the pad reset
     case.pad_reset(PAD_RESET_MIN_PS)
@@ -1234,6 +1235,22 @@ def case_spi():
         case.delay(5_000)
         case.spi_write(model.REG_LATENCY, 90 + step)
         case.spi_read(model.REG_LATENCY)
+
+    # Register file of every slice: all words written with values of their
+    # own, then each read twice. A write strobe that fires on the wrong
+    # access shows as a word taken from another slice or register, or as a
+    # word cleared by the read before.
+    case.mark(10)
+    numbers = range(9)
+    for slice_index in range(model.SLICES):
+        for number in numbers:
+            value = ((slice_index + 1) << 12) | ((number + 1) << 8) | 0x5A
+            case.spi_write(model.slice_register(slice_index, number), value)
+    for slice_index in range(model.SLICES):
+        case.afe_check(slice_index)
+        for number in numbers:
+            case.spi_read(model.slice_register(slice_index, number))
+            case.spi_read(model.slice_register(slice_index, number))
     case.spi_read(model.REG_CHIP_ID)
     case.end(case.now_crossing() + 20)
     return case
