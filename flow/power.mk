@@ -159,7 +159,7 @@ PAD_TABLE_SOURCE ?= the layout built from commit $(shell git rev-parse --short H
 
 pad-table:
 	$(PAD_TABLE) --def $(CHECK_TOP_DEF) --power $(POWER_DIR)/power.json --source "$(PAD_TABLE_SOURCE)" \
-	    --output doc/pads.rst
+	    --sealed $(BUILD)/nagara_top/chip/sealed_die.txt --output doc/pads.rst
 
 # The script must refuse a DEF that it cannot read whole, and name the fault.
 PAD_TABLE_CASE = tests/cases/pad_table_bad

@@ -19,6 +19,8 @@ import sys
 import textwrap
 
 BOND_STRIP_UM = 5.0
+BOND_PAD = "bondpad_70x70"
+BOND_PAD_UM = 70.0
 SIDE_ORDER = ["west", "south", "east"]
 SIDE_TEXT = {
     "west": "from south to north",
@@ -136,11 +138,20 @@ def read_def(path, macros):
     if declared != len(statements):
         faults.append(f"COMPONENTS declares {declared} components, {len(statements)} found")
     pads = []
+    bond_pads = []
     for words in statements:
         if len(words) < 3 or words[0] != "-":
             faults.append(f"unparsed component '{' '.join(words[:6])}'")
             continue
         name, master = words[1], words[2]
+        if master == BOND_PAD:
+            try:
+                at = words.index("(", words.index("+"))
+                bond_pads.append((name, int(words[at + 1]) / scale + BOND_PAD_UM / 2,
+                                  int(words[at + 2]) / scale + BOND_PAD_UM / 2))
+            except (ValueError, IndexError):
+                faults.append(f"{name}: bond pad is not placed")
+            continue
         if master not in macros:
             continue
         placement = None
@@ -214,6 +225,21 @@ def read_def(path, macros):
         pad["supply"] = uses.get(net) in ("POWER", "GROUND")
         pad["port"] = "" if pad["supply"] else ports.get(net, net)
 
+    # Each pad's bond pad abuts it outside the die, centred on its bond pin
+    outward = {"west": (-1, 0), "east": (1, 0), "south": (0, -1), "north": (0, 1)}
+    unmatched = {name: (x, y) for name, x, y in bond_pads}
+    for pad in pads:
+        dx, dy = outward[pad["side"]]
+        want = (pad["x"] + dx * BOND_PAD_UM / 2, pad["y"] + dy * BOND_PAD_UM / 2)
+        found = [name for name, (x, y) in unmatched.items() if abs(x - want[0]) < 0.01 and abs(y - want[1]) < 0.01]
+        if not found:
+            faults.append(f"{pad['name']}: no bond pad centred at ({want[0]:.2f}, {want[1]:.2f})")
+            continue
+        pad["bond_pad"] = want
+        del unmatched[found[0]]
+    for name in sorted(unmatched):
+        faults.append(f"{name}: bond pad beside no pad")
+
     if pads and not any(pad.get("supply") for pad in pads):
         faults.append("no supply pad: no net on a bond pin is used as power or ground")
     if faults:
@@ -256,6 +282,16 @@ def read_power(path):
     return run, corners
 
 
+def read_sealed(path):
+    if not pathlib.Path(path).is_file():
+        raise DefFault(f"missing input {path}")
+    figures = dict(line.split()[:2] for line in pathlib.Path(path).read_text().splitlines() if line.strip())
+    try:
+        return [float(figures[f"sealed_{name}_um"]) for name in ("x0", "y0", "x1", "y1")]
+    except (KeyError, ValueError):
+        raise DefFault(f"{path} holds no sealed outline")
+
+
 def paragraph(text):
     return textwrap.wrap(text, width=79) + [""]
 
@@ -272,8 +308,13 @@ DOMAIN_TEXT = {
 }
 
 
-def write_document(path, chip, run, corners, source):
+def write_document(path, chip, run, corners, source, sealed_box=None):
     die = chip["die"]
+    sealed = ""
+    if sealed_box:
+        x0, y0, x1, y1 = sealed_box
+        sealed = (f" The seal ring's outer edge runs from ({x0:.2f}, {y0:.2f}) to ({x1:.2f}, {y1:.2f}), so "
+                  f"the sealed die is {x1 - x0:,.2f} x {y1 - y0:,.2f} µm.")
     pads = chip["pads"]
     names = list(corners)
     lines = [
@@ -291,7 +332,8 @@ def write_document(path, chip, run, corners, source):
         f"the supply currents from the power run on its routed netlist with the activity of the "
         f"bench run ``{run}``, both of {source}. The die is {die[2] - die[0]:,.2f} x {die[3] - die[1]:,.2f} µm. "
         f"Positions are in µm from the die's south-west corner and give the centre of each pad's "
-        f"bond pin, which lies on the die edge.")
+        f"bond pin, which lies on the die edge, and of its {BOND_PAD_UM:.0f} x {BOND_PAD_UM:.0f} µm bond pad, "
+        f"which abuts the pad outside the die.{sealed}")
 
     counts = {side: sum(1 for pad in pads if pad["side"] == side) for side in SIDE_ORDER + ["north"]}
     number = 1
@@ -313,9 +355,11 @@ def write_document(path, chip, run, corners, source):
         rows = []
         for order, pad in enumerate(on_side, 1):
             signal = f"``{plain(pad['net'])}`` (supply)" if pad["supply"] else f"``{plain(pad['port'])}``"
+            bond_x, bond_y = pad["bond_pad"]
             rows.append([str(order), signal, f"``{pad['cell']}``", f"{pad['x']:.2f}", f"{pad['y']:.2f}",
-                         f"``{plain(pad['name'])}``"])
-        lines += table(["Order", "Port or supply", "Cell", "x (µm)", "y (µm)", "Instance"], rows)
+                         f"{bond_x:.2f}", f"{bond_y:.2f}", f"``{plain(pad['name'])}``"])
+        lines += table(["Order", "Port or supply", "Cell", "x (µm)", "y (µm)", "Bond pad x (µm)",
+                        "Bond pad y (µm)", "Instance"], rows)
         lines.append("")
 
     number += 1
@@ -385,16 +429,18 @@ def main():
     parser.add_argument("--power", required=True, help="JSON file of the power run")
     parser.add_argument("--source", required=True, help="the layout and run that the figures come from")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--sealed", help="sealed die figures of the chip finish")
     args = parser.parse_args()
 
     try:
         chip = read_def(args.def_path, read_lef(args.lef))
         run, corners = read_power(args.power)
+        sealed_box = read_sealed(args.sealed) if args.sealed else None
     except DefFault as fault:
         for line in str(fault).splitlines():
             print(f"FAIL: {line}")
         sys.exit(1)
-    write_document(args.output, chip, run, corners, args.source)
+    write_document(args.output, chip, run, corners, args.source, sealed_box)
     sides = ", ".join(f"{side} {sum(1 for pad in chip['pads'] if pad['side'] == side)}" for side in SIDE_ORDER)
     print(f"PASS: {len(chip['pads'])} pads ({sides}) written to {args.output}")
 
