@@ -314,7 +314,7 @@ proc stitch_scan_chains {} {
 # Both modes hold scan_en constant, so timing repair leaves its net alone
 # beyond the fanout limit. The buffers that placement put on it go, and the
 # loads are taken in groups of at most scan_enable_fanout, each group under a
-# buffer at its centre, level by level up to the pad.
+# buffer at its centre, level by level up to one root buffer beside the pad.
 proc scan_enable_loads {root} {
     set loads {}
     set pending [list $root 0]
@@ -345,6 +345,20 @@ proc scan_enable_loads {root} {
         }
     }
     return $loads
+}
+
+proc nearest_row_place {iterm} {
+    lassign [pin_location $iterm] x y
+    set best ""
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x >= [$box xMax]} { continue }
+        if {$best eq "" || abs([$box yMin] - $y) < abs([lindex $best 1] - $y)} {
+            set best [list $x [$box yMin]]
+        }
+    }
+    if {$best eq ""} { flow_error "no row lies above or below [[$iterm getInst] getName]" }
+    return $best
 }
 
 proc build_scan_enable_tree {} {
@@ -389,10 +403,24 @@ proc build_scan_enable_tree {} {
         set width [expr {$width * 4}]
         incr level
     }
+
+    # The pad's core output is too weak for the top level's wire, which spans
+    # most of the logic band, so one strong buffer in the nearest row above
+    # the pad takes that wire and leaves the pad a short net.
+    lassign [nearest_row_place [iterm_of [port_pad scan_en] p2c]] x y
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_enable_root_buffer] scan_enable_root_buffer]
+    set branch [odb::dbNet_create $block scan_enable_root]
+    [iterm_of $buffer X] connect $branch
     foreach iterm $loads {
-        if {[$iterm getNet] ne $root} { $iterm connect $root }
+        $iterm disconnect
+        $iterm connect $branch
     }
+    [iterm_of $buffer A] connect $root
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr count
     global_connect
+    puts [format "Scan: scan_en root buffer at (%.2f, %.2f)" [expr {double($x) / $units}] [expr {double($y) / $units}]]
     puts "Scan: $count buffers in the scan_en tree"
     record_figure scan_enable_buffers_added $count
 }

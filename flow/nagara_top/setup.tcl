@@ -81,6 +81,7 @@ set scan_falling_clocks {spi_sck}
 set scan_column_width   40.0
 set scan_port_buffer    sg13g2_buf_2
 set scan_enable_buffer  sg13g2_buf_4
+set scan_enable_root_buffer sg13g2_buf_16
 set scan_enable_fanout  8
 set scan_never_last     {*sync*stage1*}
 
