@@ -194,6 +194,22 @@ foreach {iterm net} $clock_inverters {
     $iterm connect $net
     if {$leaf ne $net} { remove_empty_leaf $leaf }
 }
+
+# The pad's core output cannot drive the wire out to an inverter placed by
+# its registers within the clock slew limit. Every load of such a pad's net
+# goes in the rows beside the pad, and the inverter is sized up to drive the
+# wire to its own tree.
+set core_bottom [[$block getCoreArea] yMin]
+foreach {iterm net} $clock_inverters {
+    lassign [pin_xy [driver_of $net]] pad_x
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [$load getInst] ni $trunk_cells} {
+            [$load getInst] setLocation $pad_x $core_bottom
+        }
+    }
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $pad_clock_inverter]
+    puts "Clock: [[$iterm getInst] getName] beside the pad of [$net getName], as $pad_clock_inverter"
+}
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------

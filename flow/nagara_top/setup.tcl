@@ -126,6 +126,7 @@ set cts_buffer_distance 1000
 set cts_max_skew        0.3
 set trunk_buffer        sg13g2_buf_16
 set trunk_clearance     12.0
+set pad_clock_inverter  sg13g2_inv_8
 
 # The slice's own tree reaches its flops 1.62 to 1.79 ns after its clock pin,
 # by its routed layout with the register banks gated. The top's CCLK flops are placed
