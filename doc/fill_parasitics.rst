@@ -204,3 +204,50 @@ Both had little margin in release 1.3. The proposed fix is a buffer placed
 next to each of the two pads, taking the long wire off the pad's core
 output, in the top's layout. Neither constraints nor limits change. The
 exchange registers now reach 2.651 ns of their 2.75 ns insertion limit.
+
+4  Pad Nets of the Top
+======================
+
+Both failing nets are now driven by a cell beside the pad, so the pad's
+core output sees a short net. The constraints and limits are unchanged.
+
+- The scan enable tree ends in one ``sg13g2_buf_16``
+  (``scan_enable_root_buffer``) in the row nearest the ``scan_en`` pad. It
+  drives the 2.8 mm wire to the four top-level buffers of the tree, and the
+  pad drives only the wire up to that row.
+- The falling-edge registers' inverter on the SCK pad's net is placed
+  beside the pad, together with the rising tree's root buffer, once the
+  inverter is back on the pad's net after the tree is built. The inverter is
+  sized up to ``sg13g2_inv_8``, because it now drives the wire to its own
+  tree's root. It stays ahead of the tree, so the falling-edge registers
+  keep their early clock.
+
+The top was rebuilt from synthesis with the slice's views of section 3, and
+sign-off's timing group was run on it with the raised rules. Every item of
+that group passes. The figures before and after the change are given in the
+following table (slow corner unless noted, slacks in ns).
+
+===============================================  ===============  ===============
+Figure                                           Release 1.3      Rebuilt
+===============================================  ===============  ===============
+slew at ``u_pad_scan_en/p2c`` (limit 1.2)        1.564            0.302
+clock slew at ``u_pad_spi_sck/p2c`` (limit 0.5)  0.522            0.244
+worst other input pad slew (limit 1.2)           0.509            0.575
+setup, func / shift                              +0.377 / +3.375  +0.628 / +3.034
+hold, fast, func and shift                       +0.134           +0.113
+removal, shift, fast (``spi_csn``)               +0.633           +0.276
+recovery, func                                   +2.568           +1.140
+clock latency (cclk mean)                        3.073            3.047
+clock skew / port skew                           0.543 / 0.137    0.522 / 0.130
+SCK insertion, registers of the SCK tree         1.403 to 1.557   1.167 to 1.243
+exchange register insertion (limit 2.75)         2.651            2.362
+===============================================  ===============  ===============
+
+The worst other input pad is ``u_pad_scan_in_2`` before and
+``u_pad_east_in_3`` after, both far below the limit, and no clock pad's net
+comes within 10% of the clock slew limit (``u_pad_cclk/p2c`` at 0.317 ns is
+the highest). The flat clock check now counts a skew of 0.265 ns in the SCK
+domain against 0.155 ns before. Its latest register is ``frame_clean``, which
+spi_csn clocks at 1.432 ns, while the SCK tree itself now spreads over
+0.076 ns. The worst clock slew left in the top is 0.430 ns at
+``u_pad_ro_clk/c2p``, a core-driven output pad of rclk.
