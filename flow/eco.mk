@@ -32,7 +32,9 @@ nagara_top_slice_eco_LEFS      = $(subst $(BUILD)/nagara_top/,$(BUILD)/nagara_to
 nagara_top_slice_eco_GDS       = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_GDS))
 
 ECO_LIBRARY    := flow/lib/common.tcl flow/lib/eco.tcl
-ECO_FILL_RULES := $(PLATFORM)/fill.json
+
+# Fill that a change clears is drawn again by its level's own rules
+eco_fill_rules = flow/fill/$($(1)_LEVEL).json
 
 # Each test starts from its level's final database, which holds the metal
 # fill. Another start (a scratch copy, say) can be given on make's command line.
@@ -42,7 +44,7 @@ ECO_START_nagara_top   ?= $(BUILD)/nagara_top/6_final.odb
 # $(call eco_stage,TEST,FOLDER) runs the stage of a test into a folder.
 eco_stage = LEVEL=$($(1)_LEVEL) BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
 	TOP="$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$($($(1)_LEVEL)_SDC)" RC_FILE=$($($(1)_LEVEL)_RC_FILE) \
-	RCX_RULES=$(RCX_RULES) FILL_RULES=$(ECO_FILL_RULES) LEF_FILES="$(call level_lefs,$(1))" \
+	RCX_RULES=$(RCX_RULES) FILL_RULES=$(call eco_fill_rules,$(1)) LEF_FILES="$(call level_lefs,$(1))" \
 	LIB_FILES_SLOW="$(call level_libs_slow,$(1))" LIB_FILES_FAST="$(call level_libs_fast,$(1))" \
 	$(ROUTER_RUN) flow/$($(1)_LEVEL)/eco.tcl
 
@@ -57,7 +59,7 @@ $(BUILD)/$(1)/start.odb: $$(ECO_START_$($(1)_LEVEL))
 
 $(BUILD)/$(1)/stamps/eco.sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
 	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl $$($($(1)_LEVEL)_RC_FILE) \
-	    $(ECO_FILL_RULES) $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
+	    $(call eco_fill_rules,$(1)) $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
 	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
 
