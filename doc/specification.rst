@@ -647,6 +647,9 @@ die height         held from release 1.1             1,696.54 µm
 die area           6,974 x 1,696.54                  11,831,670 µm²
 =================  ================================  ==============
 
+The die above is the pad frame, which the database holds. The bond pads and
+the seal ring lie outside it (section 17).
+
 The routed slice must land within half a point of 52% either way. The die,
 every pad and the AFEs stay where release 1.1 put them, for a slice of 201
 rows. The shorter slice keeps its width, its north edge under its AFE and
@@ -680,6 +683,8 @@ are on the west and east sides, and the AFE analog supply pads at the north
 ends of those sides. The event buffer pair and the readout pads lie south of
 the centre, the edge ring at the centre of the top region, and the trigger,
 SPI, clock and test pads on the south side near the units that they feed.
+Each pad carries a 70 µm bond pad outside the die, and the seal ring
+surrounds both (section 17), so the sealed die is 7,236.80 x 1,890.10 µm.
 
 The top's spare cell groups stand along the logic band under the slices and
 two in each side channel, beside the exchange registers and the outer slices'
@@ -1247,3 +1252,120 @@ exceed 66.9 mW and the slice's sign-off power 19.45 mW, 85% of release
 1.2's 78.75 mW and 22.89 mW. The pad ring's board loads and the AFEs' own
 current are outside the target. Power by kind and unit is given in
 Nagara-SRC Power Measurement.
+
+
+17  Chip Finishing
+==================
+
+The routed layouts of both levels are finished for the foundry with bond
+pads, a seal ring and fill. Fill changes no cell, so the function, the scan
+chains and the floorplan of section 9 stand, and every timing target is met
+on parasitics that count the fill (section 17.6).
+
+17.1  Sealed die
+----------------
+
+The database die stays the pad frame of section 9.1, 6,974 x 1,696.54 µm,
+and every pad keeps its cell, side, order and position. The bond pads and
+the seal ring lie outside it. The kit's seal ring cell draws its ring 32.2
+to 36.4 µm inside its outer edge, and the ring must lie at least 25 µm
+outside the bond pads for wedge bonding (Pad.dR). On the north side, which
+has no pads, the ring lies 25 µm above the die where its stepped corners,
+four steps of 4.2 µm, clear the analog supply pads at the north ends of the
+west and east sides and their bond pads. The sealed die is derived in the
+following table.
+
+=========================  ===============================  =================
+Dimension                  Derivation                       Value
+=========================  ===============================  =================
+west, south and east edge  70 + 25 + 36.4 outside the die   131.40 µm
+north edge                 25 + 36.4 above the die, raised  62.16 µm
+                           0.76 µm for the corner steps
+sealed width               131.40 + 6,974 + 131.40          7,236.80 µm
+sealed height              131.40 + 1,696.54 + 62.16        1,890.10 µm
+sealed area                7,236.80 x 1,890.10              13.678 mm²
+=========================  ===============================  =================
+
+The sealed die is the chip pitch of the hybrid. Sign-off's outline figure
+(``die_area_um2``) still measures the pad frame.
+
+17.2  Bond pads
+---------------
+
+Every pad cell (signal, core supply, I/O supply and analog supply) carries
+the kit's 70 x 70 µm bond pad, which is solid metal from Metal2 to
+TopMetal2. An I/O cell carries its I/O supply buses from 7 µm inside its
+outer edge, so the bond pad abuts the cell on its outer side, centred on the
+cell's bond pin and connected to its net, and the bond pads form a 70 µm
+band outside the pad frame. Corner cells and I/O fillers carry none. The 69
+bond pads (14 west, 41 south, 14 east) are placed by the top's finish stage,
+which finds the pad cells by their master, and each one's centre is given
+in Nagara-SRC Pad Tables. The kit's bond pad against its I/O cell breaks the
+recommended exit length of Pad.fR, and sign-off notes those markers without
+counting them.
+
+17.3  Seal ring
+---------------
+
+The kit's seal ring generator draws the chip's one ring in the top cell of
+the chip's GDS, placed so that its outer edge is the sealed die of section
+17.1. Nothing lies outside it (Seal.l). The front-end fill keeps 4.9 µm from
+the ring's Activ (Seal.b), and the metal fill 3 µm from its metal and clear
+of its corners.
+
+17.4  Metal fill
+----------------
+
+Metal fill is drawn by the router's density fill in each level's own
+database after routing, so that the DEF holds it and sign-off holds the GDS
+to it. The slice fills Metal1 to TopMetal1 inside its outline. The top fills
+Metal1 to TopMetal2 over its own area, the bond pad band and the ring's
+separation, and TopMetal2 above the slices, up to 3 µm inside the ring. The
+AFE outlines stay empty on every layer for the AFE's own layout. The rules
+are the project's own, within the kit's fill rules, as the following table
+gives. The platform's 2 x 5 µm Metal1 shapes do not fit the 3.34 µm between
+the rails of a row of fill cells, so Metal1 takes 1.6 µm tall shapes.
+
+==============  ===========================  ==========  ==========  ==========
+Layers          Shapes (µm)                  To fill     To wires    To outline
+==============  ===========================  ==========  ==========  ==========
+Metal1          5.0 x 1.6, 2.5 x 1.6         1.2 µm      0.6 µm      1.0 µm
+Metal2, Metal4  2 x 5, 1 x 5 (upright)       1.2 µm      0.6 µm      1.0 µm
+Metal3, Metal5  5 x 2, 5 x 1 (across)        1.2 µm      0.6 µm      1.0 µm
+TopMetal1, 2    5 x 10, 5 x 5                3.0 µm      3.0 µm      3.0 µm
+==============  ===========================  ==========  ==========  ==========
+
+17.5  Front-end fill
+--------------------
+
+Activ and GatPoly fill is drawn once, at chip level, by the kit's fill
+script inside the seal ring, and lies in the chip's GDS alone. The kit's
+no-fill layers cover every slice outline, SRAM, AFE and pad cell and every
+row of the top, 2 µm beyond each, and each bond pad by 11.2 µm (Pad.d1R), so
+that no fill lies over a cell and the chip's front-end fill never depends on
+a slice. The rows keep plain fill cells, because decap cells break M1.b. The
+slices carry no front-end fill of their own. The no-fill shapes stay in the
+hand-off GDS, so a fill run after the AFE merge cannot change the project's
+area.
+
+17.6  Timing with fill
+----------------------
+
+The extraction reads no fill shape of the database, so every extraction
+that sign-off and the project's checks read takes the kit's capacitance
+rules raised by the fill, taken as grounded metal at its spacing to wires
+beside each wire and as full planes on the layers above and below. This is
+a bound, and Nagara-SRC Fill Parasitics derives it. The slice's Liberty
+views are extracted with the same rules at each corner's RC, and the
+hand-off SPEF comes from sign-off's extraction.
+
+17.7  Metal-only changes on a filled layout
+-------------------------------------------
+
+A level's ECO stage (section 14.4) keeps the front-end fill and removes the
+metal fill only where the change's new wires and vias need room, with a
+2 µm margin around the touched nets' routing guides and the fill rules'
+spacing to the new wires, and draws fill again by the same rules inside the
+cleared windows. The top's ECO tests carry the released chip's seal ring,
+no-fill and front-end fill by copy. A comparison of every base layer of the
+released and the changed GDS must find no difference.
