@@ -19,7 +19,8 @@ full pass to sign-off, E1 to E5 from the review of the ECO of release 1.1
 F5 from the review of the plan for release 1.2 (spare cells in both levels,
 the frame guard in the RTL and an ECO stage per level), and G1 to G5 from the
 review of the plan for release 1.3 (clock gating of the register banks and
-power recovery). Release 1.2 holds
+power recovery), and K1 to K5 from the review of the plan for release 1.4
+(bond pads, seal ring, fill and density). Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -458,4 +459,75 @@ marked planned are scripts of the flow that do not exist yet.
        y = 563.22 µm.
      - ``check-frozen-floorplan`` (fails against release 1.1's table with
        the side pins and four slices moved) and its self-test
-
+   * - K1
+     - The kit's bond pad is solid Metal2 to TopMetal2, and an I/O cell
+       carries IOVDD and IOVSS from 7 µm inside its outer edge, so a bond
+       pad over the cell's pad connection shorts every pad to the I/O
+       supply. Placed abutting the cell outward, the bond pads lie 0 to
+       70 µm outside the die, and a ring at the generator's minimum runs
+       through them. At the north corners, with no corner cells, the ring's
+       corner cuts across the analog supply pads.
+     - high
+     - Bond pads abut their cells outward, one per pad cell, placed by a
+       script that finds the pad cells by query. The ring lies 25 µm
+       outside the bond pads on three sides and clears the north corners'
+       pads. The pad frame, pads and AFEs stay, and the sealed die,
+       7,236.80 x 1,890.10 µm, is the hybrid's chip pitch.
+     - sign-off DRC (Pad and Seal rules) and LVS of the finished chip in
+       run 011, the chip finish check and its self-test
+       (``chip-finish-selftest``), the bond pad columns of Nagara-SRC Pad
+       Tables
+   * - K2
+     - The kit's fill scripts fill only inside a seal ring, so they draw
+       nothing in the slice's own GDS, and a second ring is forbidden. Run
+       on the chip, they fill inside the slices, over the empty AFEs and
+       over the SRAMs, so the top's fill depends on the slices' metal and a
+       slice ECO changes the top's masks unseen.
+     - high
+     - Metal fill by the router's density fill in each level's database;
+       front-end fill once at chip level under the kit's no-fill layers
+       over the slices, SRAMs, AFEs, pad cells and rows, kept in the
+       hand-off GDS; no front-end fill in the slices.
+     - the fill in the finish stages and the chip finish in make; the
+       base-layer comparison after the slice ECO test in run 011
+   * - K3
+     - The rows cover about 33% Activ, 27% GatPoly and 22% Metal1, and
+       front-end fill may not lie over a cell, so with the AFEs empty the
+       chip stays below the global minima of 35%. The density deck measures
+       the sealed bounding box, which adds the bond pad band, and the
+       platform's 2 x 5 µm Metal1 fill does not fit between a row's rails.
+     - high
+     - A density table by region and layer before fill on the sealed
+       outline, own Metal1 fill shapes of 1.6 µm, the bond pad band and the
+       ring's separation filled, and the density rules judged in a
+       configuration of their own. Rules missed only through the AFEs'
+       empty regions or the rows' own coverage stay pending there with
+       their figures, and the AFE's obligations are given.
+     - ``make density-table`` (Nagara-SRC Density), sign-off's density run
+       on the finished chip (``nagara_chip``) in run 011
+   * - K4
+     - The extraction reads no fill, so without a bound the slice's hold
+       (+0.084 ns) and the top's SRAM input hold (+0.092 ns), the long
+       band nets, the BCLK trunk and the pad nets would be timed without
+       the fill's capacitance, and the hand-off SPEF and the slice's
+       Liberty would lack it.
+     - medium
+     - Every extraction that sign-off and the project's checks read takes
+       the kit's rules raised by the fill as grounded metal, and the
+       slice's Liberty views are extracted with them per corner. The two
+       pad nets that the bound took over their slew limits, ``scan_en``
+       and SCK, are driven by a buffer beside the pad.
+     - sign-off timing of every level and the flat timing, insertion, skew
+       and slew checks in run 011, ``check-signoff-rcx`` and its self-test
+   * - K5
+     - Sign-off's frozen check compares cells, places and database layers,
+       so front-end fill in the GDS alone is held by nothing, and a change
+       of the fill run's inputs or origin after an ECO would alter a
+       base-layer mask with no test failing.
+     - medium
+     - An own check compares the released and the changed GDS on every
+       base layer, for each level and for the chip after the slice's ECO
+       test, and the top's tests copy the released ring and fill. The ECO
+       stage reports the metal fill it removes and draws again by layer.
+     - ``check-base-layers`` in run 011 and its self-test
+       (``base-layers-selftest``, a moved fill origin fails)
