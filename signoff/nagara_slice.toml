@@ -10,6 +10,17 @@ def   = "build/nagara_slice/final.def"
 gds   = "build/nagara_slice/final.gds"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+# The chip's testbench reads the west window high bits of no slice in a way
+# that reaches a pad, so this bench checks the slice's neighbor outputs at its
+# own ports.
+[[extra_bench]]
+top      = "slice_neighbor_tb"
+files    = ["tb/slice_neighbor_tb.sv"]
+plusargs = ["+seed=1"]
+
+# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 # The kit's corners. The pad ring's Liberty is added because the slice is
