@@ -152,6 +152,7 @@ help:
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
 	@echo "make path-correlation       slice paths on wire estimates against sign-off"
 	@echo "make power                  chip power of the workload by supply, domain, kind and unit"
+	@echo "make density-table          doc/density.rst from the kit's density deck on a chip GDS"
 	@echo "make power-banks            register banks of the RTL with their load duty on the workload"
 	@echo "make power-measurement      doc/power_measurement.rst from a build's power run and bank census"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
@@ -456,6 +457,7 @@ include flow/eco.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
 include flow/finish.mk
+include flow/density.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
