@@ -29,4 +29,6 @@ Nagara-SRC Path Correlation       slice paths on the layout's wire estimates
                                   against sign-off's extraction, generated
 Nagara-SRC Fill Parasitics        metal fill in extraction, the raised rules
                                   and timing on them
+Nagara-SRC Layer Density          layer density by region against the kit's
+                                  density rules, generated
 ================================  ============================================
