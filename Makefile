@@ -404,18 +404,24 @@ signoff-quick-nagara_top:
 # log, which is printed when its wave ends. Every part runs, and the target
 # fails at the end if any failed.
 SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
-SIGNOFF_WAVES   := signoff-nagara_slice "signoff-nagara_top signoff-nagara_slice_eco" \
-                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco checks"
+SIGNOFF_WAVES   := signoff-nagara_slice "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco" \
+                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco checks" "check-base-layers eco-refused-test"
 SIGNOFF_LOGS     = $(BUILD)/signoff-logs
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
 SIGNOFF_FLAGS ?=
 
-signoff-nagara_slice: nagara_slice-finish nagara_slice-views
+signoff-nagara_slice: nagara_slice-finish nagara_slice-views rcx-rules
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice.toml
 
-signoff-nagara_top: nagara_top-finish nagara_afe-views
+signoff-nagara_top: nagara_top-finish nagara_afe-views rcx-rules
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top.toml
+
+# The chip's density rules run with the decks alone: the rest of the
+# configuration is the top's, which its own run judges, and the decks take
+# most of an hour on the finished chip.
+signoff-nagara_chip: nagara_top-finish nagara_afe-views rcx-rules
+	$(SIGNOFF) run -j $(THREADS) signoff/nagara_chip.toml --only drc
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -436,7 +442,7 @@ signoff:
 	if [ -n "$$failed" ]; then echo "SIGN-OFF FAILED:$$failed"; exit 1; fi; \
 	echo "SIGN-OFF PASSED"
 
-.PHONY: signoff signoff-nagara_slice signoff-nagara_top
+.PHONY: signoff signoff-nagara_slice signoff-nagara_top signoff-nagara_chip
 
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
