@@ -1326,21 +1326,22 @@ are the project's own, within the kit's fill rules, as the following table
 gives. The platform's 2 x 5 µm Metal1 shapes do not fit the 3.34 µm between
 the rails of a row of fill cells, so Metal1 takes 1.6 µm tall shapes.
 
-==============  ===========================  ==========  ==========  ==========
-Layers          Shapes (µm)                  To fill     To wires    To outline
-==============  ===========================  ==========  ==========  ==========
-Metal1          5.0 x 1.6, 2.5 x 1.6         0.6 µm      0.6 µm      1.0 µm
-Metal2, Metal4  5 x 5, then 3, 2 and 1 x 5   0.6 µm      0.6 µm      1.0 µm
-Metal3, Metal5  5 x 5, then 5 x 3, 2 and 1   0.6 µm      0.6 µm      1.0 µm
-TopMetal1, 2    5 x 10, 5 x 5                3.0 µm      3.0 µm      3.0 µm
-==============  ===========================  ==========  ==========  ==========
+==============  ===============================  ==========  ==========  ==========
+Layers          Shapes (µm)                      To fill     To wires    To outline
+==============  ===============================  ==========  ==========  ==========
+Metal1          5 x 5, then 5.0 and 2.5 x 1.6    0.6 µm      0.6 µm      1.0 µm
+Metal2, Metal4  5 x 5, then 3, 2 and 1 x 5       0.6 µm      0.6 µm      1.0 µm
+Metal3, Metal5  5 x 5, then 5 x 3, 2 and 1       0.6 µm      0.6 µm      1.0 µm
+TopMetal1, 2    5 x 10, 5 x 5                    3.0 µm      3.0 µm      3.0 µm
+==============  ===============================  ==========  ==========  ==========
 
 The shapes are the largest that the kit's Metal fill width of 5 µm allows,
 at the least spacing of its fill rules, because the chip's Metal1 and
 Metal2 stay below the global minima of 35% with the AFEs empty and the
 slices' rows and routing leaving only narrow gaps. With the platform's
 pattern (2 x 5 µm at 1.2 µm) Metal1 reached 32.5% over the sealed die and
-Metal2 25.0%.
+Metal2 25.0%; with these shapes, 36.2% and 31.4%. In a row only the 1.6 µm
+Metal1 shapes fit between the rails.
 
 17.5  Front-end fill
 --------------------
