@@ -259,6 +259,25 @@ def ring_cell(layout, path):
     return shapes
 
 
+# GFil.i allows no GatPoly no-fill shape of 400 um or more across, so that
+# rule's layer is cut into squares of 399.4 um on a grid from the origin. The
+# 0.6 um cuts are narrower than any fill shape, so the fill run still leaves
+# the whole area empty; Activ's no-fill has no such limit and stays whole.
+NOFILL_TILE = 399.4
+NOFILL_CUT  = 0.6
+
+
+def tiled(region, layout):
+    tile = round(NOFILL_TILE / layout.dbu)
+    pitch = tile + round(NOFILL_CUT / layout.dbu)
+    box = region.bbox()
+    grid = db.Region()
+    for x in range((box.left // pitch) * pitch, box.right, pitch):
+        for y in range((box.bottom // pitch) * pitch, box.top, pitch):
+            grid.insert(db.Box(x, y, x + tile, y + tile))
+    return region & grid
+
+
 def nofill(arguments):
     layout = db.Layout()
     layout.dbu = 0.001
@@ -266,8 +285,8 @@ def nofill(arguments):
     for pair, (region, texts) in ring_cell(layout, arguments.ring).items():
         top.shapes(layer(layout, pair)).insert(region)
     region = nofill_region(layout, arguments)
-    for pair in NOFILL_LAYERS:
-        top.shapes(layer(layout, pair)).insert(region)
+    top.shapes(layer(layout, ACTIV_NOFILL)).insert(region)
+    top.shapes(layer(layout, GATPOLY_NOFILL)).insert(tiled(region, layout))
     write_layout(layout, arguments.out)
     print(f"chip_finish: no-fill of {region.count()} polygons, {region.area() * layout.dbu ** 2 / 1e6:.3f} mm2")
 
@@ -388,6 +407,9 @@ def check(arguments):
             faults.append(f"no fill on {pair[0]}/{pair[1]}")
     for pair in NOFILL_LAYERS:
         bare = covered - flat_region(layout, top, pair, depth=0).merged()
+        if pair == GATPOLY_NOFILL:
+            # only the cuts between its squares may cross a cell
+            bare = bare.sized(-round(NOFILL_CUT / 2 / layout.dbu) - 1).sized(round(NOFILL_CUT / 2 / layout.dbu) + 1)
         if not bare.is_empty():
             box = bare.bbox()
             faults.append(f"no-fill {pair[0]}/{pair[1]} misses {bare.count()} pieces of cells, first near "
