@@ -11,6 +11,7 @@ DENSITY_DEF     ?= $(BUILD)/nagara_top/final.def
 DENSITY_OUTLINE ?= -95 -95 7069 1721.54
 DENSITY_SOURCE  ?= the layout built from commit $(shell git rev-parse --short HEAD)
 DENSITY_DOC     ?= doc/density.rst
+DENSITY_TITLE   ?= Nagara-SRC Layer Density
 DENSITY_DIR      = $(BUILD)/density
 DENSITY_THREADS := $(if $(filter-out 1 2,$(THREADS)),3,$(THREADS))
 
@@ -54,7 +55,7 @@ DENSITY_TABLE_ARGS = --outline $(DENSITY_OUTLINE) --def $(DENSITY_DEF) $(addpref
 density-table: density-deck
 	$(DENSITY_TABLE) --gds $(DENSITY_DIR)/sealed.gds $(DENSITY_TABLE_ARGS) \
 	    --deck-log $(DENSITY_DIR)/deck.log --deck-report $(DENSITY_DIR)/density.lyrdb \
-	    --source "$(DENSITY_SOURCE)" --output $(DENSITY_DOC)
+	    --source "$(DENSITY_SOURCE)" --title "$(DENSITY_TITLE)" --output $(DENSITY_DOC)
 
 # The table must refuse a deck run that is not its own (a marker database
 # with every marker gone, a log with one density changed), an outline that
