@@ -285,7 +285,20 @@ $(BUILD)/nagara_slice/clock_tree.png: $(BUILD)/nagara_slice/final.gds $(BUILD)/n
 
 clock-picture: $(BUILD)/nagara_slice/clock_tree.png
 
-.PHONY: clock-picture
+# The finished chip from its GDS (seal ring, bond pads and fill), and its
+# south-west corner.
+CHIP_CORNER_WINDOW := -140 -140 400 340
+
+$(BUILD)/nagara_top/chip.png: $(BUILD)/nagara_top/final.gds flow/lib/chip_image.py
+	GDS=$< IMAGE=$@ LAYER_PROPERTIES=$(PLATFORM)/sg13g2.lyp klayout -zz -r flow/lib/chip_image.py
+
+$(BUILD)/nagara_top/chip_corner.png: $(BUILD)/nagara_top/final.gds flow/lib/chip_image.py
+	GDS=$< IMAGE=$@ LAYER_PROPERTIES=$(PLATFORM)/sg13g2.lyp WINDOW="$(CHIP_CORNER_WINDOW)" WIDTH=1600 \
+	klayout -zz -r flow/lib/chip_image.py
+
+chip-pictures: $(BUILD)/nagara_top/chip.png $(BUILD)/nagara_top/chip_corner.png
+
+.PHONY: clock-picture chip-pictures
 
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
