@@ -486,7 +486,8 @@ include flow/density.mk
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
-            pad-table-selftest eco-unchanged-selftest base-layers-selftest equiv-release power-gates-selftest
+            pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release \
+            power-gates-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py
