@@ -81,37 +81,37 @@ rest of the net, and none of the wire's own fringe is counted twice.
 ----------------------------------
 
 The spacing of each layer is a parameter table at the top of
-``scripts/fill_rcx.py``, set now to the platform's fill rules. The following
-table gives it with the row of a wire alone over the substrate (the last row
-of its ``OVER 0`` table), in aF per µm of coupling plus ground, before and
-after. The figures of ``make rcx-rules`` are written to
-``build/rcx/fill_rcx_summary.tsv``.
+``scripts/fill_rcx.py``, set to the project's fill rules (Nagara-SRC
+Specification, section 17.4): 0.6 µm from fill to wires on Metal1 to Metal5
+and 3.0 µm on TopMetal1 and TopMetal2. The following table gives it with the
+row of a wire alone over the substrate (the last row of its ``OVER 0``
+table), in aF per µm of coupling plus ground, before and after. The figures
+of ``make rcx-rules`` are written to ``build/rcx/fill_rcx_summary.tsv``.
 
-=========  =======  ======  ===========  ==========  =========
-Layer      s (µm)   Kit     Beside only  Full bound  Full/kit
-=========  =======  ======  ===========  ==========  =========
-Metal1     1.0      42.8    53.7         60.4        1.41
-Metal2     1.0      40.8    54.7         78.7        1.93
-Metal3     1.0      39.0    53.2         78.3        2.01
-Metal4     1.0      37.7    53.5         79.8        2.12
-Metal5     1.0      37.2    54.0         68.1        1.83
-TopMetal1  4.9      41.3    59.0         103.8       2.51
-TopMetal2  4.9      30.8    54.1         65.1        2.11
-=========  =======  ======  ===========  ==========  =========
+=========  =======  ======  ==========  =========
+Layer      s (µm)   Kit     Full bound  Full/kit
+=========  =======  ======  ==========  =========
+Metal1     0.6      42.8    72.0        1.68
+Metal2     0.6      40.8    86.8        2.13
+Metal3     0.6      39.0    86.9        2.23
+Metal4     0.6      37.7    86.6        2.30
+Metal5     0.6      37.2    80.0        2.15
+TopMetal1  3.0      41.3    123.2       2.98
+TopMetal2  3.0      30.8    96.0        3.12
+=========  =======  ======  ==========  =========
 
 2.3  Bound
 ----------
 
 The raised rules are an upper bound on the capacitance that fill adds. They
 assume fill beside every wire on both sides and a full layer of fill above
-and below it, whereas fill is drawn in blocks of 2 x 5 µm with 1.2 µm between
-blocks on Metal1 to Metal5, stays 1.0 µm away from every wire, and fits between two wires only
-where they are at least 4.0 µm apart. Grounded fill also loads a wire more
-than floating fill does. Most of the bound comes from above and below: with
-fill beside the wire only, the slice's wire capacitance rises by 5.4%, and
-with the full bound by 23.2%. The bound can be brought down once the
-project's fill rules are fixed, by setting their spacing in the table and by
-measuring the density that fill reaches on each layer.
+and below it, whereas fill is drawn in blocks of at most 5 x 5 µm with
+0.6 µm between blocks, stays 0.6 µm away from every wire, and fits between
+two wires only where they are at least 2.2 µm apart. Grounded fill also
+loads a wire more than floating fill does. Most of the bound comes from
+above and below: with the platform's spacing of 1.0 µm, fill beside the
+wire only raised the slice's wire capacitance by 5.4%, and the full bound
+by 23.2%.
 
 2.4  Corners
 ------------
@@ -124,14 +124,14 @@ alike, as the following table shows.
 =======================  ===============  =====  ===========================
 File                     Corner           Scale  Read by
 =======================  ===============  =====  ===========================
-``fill_rcx_max.rules``   slow_1p08V_125C  1.12   sign-off
-``fill_rcx_nom.rules``   typ_1p20V_25C    1.00   sign-off, finish stages
-``fill_rcx_min.rules``   fast_1p32V_m40C  0.88   sign-off
+``fill_rcx_max.rules``   slow_1p08V_125C  1.12   sign-off, slow slice view
+``fill_rcx_nom.rules``   typ_1p20V_25C    1.00   sign-off, finish stages, typical slice view
+``fill_rcx_min.rules``   fast_1p32V_m40C  0.88   sign-off, fast slice view
 =======================  ===============  =====  ===========================
 
 The finish stage of both levels writes ``6_final.spef`` with the nominal
-file, and the slice's timing views read that file at each corner. The
-hand-off parasitics and the flat checks read the parasitics of the last
+file. The slice's timing view of each corner is extracted again with that
+corner's file in the session that writes it. The hand-off parasitics and the flat checks read the parasitics of the last
 sign-off run, so they take the raised files once sign-off has run.
 ``make check-signoff-rcx`` fails unless every sign-off run under
 ``build/signoff`` extracted each corner with its file, and ``make
@@ -141,7 +141,11 @@ rcx-selftest`` shows the generator and that check refusing bad inputs.
 ========================
 
 Release 1.3's routed layouts carry no fill, so timing on the raised rules is
-the bound for release 1.4. The slice was extracted again in its finish stage
+the bound for release 1.4. These figures were taken with the platform's
+fill spacing of 1.0 µm in the table of section 2.2, before the project's
+fill rules brought it to 0.6 µm, and with the slice's views read from the
+nominal extraction at every corner; run 011 of the run records gives release
+1.4's. The slice was extracted again in its finish stage
 and its timing views were written again from that extraction before the top
 was timed. Sign-off ran its timing group on both levels, and the flat checks
 read sign-off's parasitics. Slacks are in ns.
