@@ -401,10 +401,10 @@ metal-fill-selftest: $(BUILD)/nagara_slice/5_route.odb
 # ------------------------------------------------------------------------------
 # CI's part of sign-off. Each writes to its own folder, since a run empties
 # the folder it writes to and a whole run keeps its own.
-signoff-quick-nagara_slice:
+signoff-quick-nagara_slice: rcx-rules
 	$(SIGNOFF) run signoff/nagara_slice.toml --only lock,design,bench --out $(BUILD)/signoff-ci/nagara_slice
 
-signoff-quick-nagara_top:
+signoff-quick-nagara_top: rcx-rules
 	$(SIGNOFF) run signoff/nagara_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/nagara_top
 
 .PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
@@ -457,11 +457,11 @@ signoff:
 
 .PHONY: signoff signoff-nagara_slice signoff-nagara_top signoff-nagara_chip
 
-early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb
+early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb rcx-rules
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
 
 # The top's configuration names all three of the slice's timing views.
-early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views
+early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views rcx-rules
 	$(SIGNOFF) run signoff/nagara_top.toml --early $(BUILD)/nagara_top/1_synth.v
 
 .PHONY: early-nagara_slice early-nagara_top
