@@ -9,26 +9,28 @@ Nagara-SRC Documentation
 Nagara-SRC is a 256-strip dual-threshold strip readout chip in IHP SG13G2. Its
 documents are listed in the following table.
 
-================================  ============================================
-Document                          Content
-================================  ============================================
-Nagara-SRC Specification          function, floorplan, clocking, resets,
-                                  timing budgets and sizes
-Nagara-SRC Interface              ports, registers, word formats, port timing
-                                  and the outcome of concurrent requests
-Nagara-SRC Integration Notes      pads, supplies, AFE views, clocks, start-up,
-                                  hybrid wiring and hand-off views
-Nagara-SRC Pad Tables             pad order and positions, supply currents and
-                                  power per clock domain, generated from the
-                                  final layout
-Nagara-SRC Design Review          faults found in the plan, their fixes and
-                                  the runs that cover them
-Nagara-SRC Power Measurement      power by kind and unit, register banks and
-                                  their load duty on the workload, generated
-Nagara-SRC Path Correlation       slice paths on the layout's wire estimates
-                                  against sign-off's extraction, generated
-Nagara-SRC Fill Parasitics        metal fill in extraction, the raised rules
-                                  and timing on them
-Nagara-SRC Layer Density          layer density by region against the kit's
-                                  density rules, generated
-================================  ============================================
+=============================================  ==========================================
+Document                                       Content
+=============================================  ==========================================
+Nagara-SRC Specification                       function, floorplan, clocking, resets,
+                                               timing budgets and sizes
+Nagara-SRC Interface                           ports, registers, word formats, port timing
+                                               and the outcome of concurrent requests
+Nagara-SRC Integration Notes                   pads, supplies, AFE views, clocks, start-up,
+                                               hybrid wiring and hand-off views
+Nagara-SRC Pad Tables                          pad order and positions, supply currents and
+                                               power per clock domain, generated from the
+                                               final layout
+Nagara-SRC Design Review                       faults found in the plan, their fixes and
+                                               the runs that cover them
+Nagara-SRC Power Measurement                   power by kind and unit, register banks and
+                                               their load duty on the workload, generated
+Nagara-SRC Path Correlation                    slice paths on the layout's wire estimates
+                                               against sign-off's extraction, generated
+Nagara-SRC Fill Parasitics                     metal fill in extraction, the raised rules
+                                               and timing on them
+Nagara-SRC Layer Density                       layer density by region against the kit's
+                                               density rules before fill, generated
+Nagara-SRC Layer Density of the Finished Chip  the same after fill, and what the AFEs
+                                               must bring, generated
+=============================================  ==========================================
