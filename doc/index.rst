@@ -9,9 +9,9 @@ Nagara-SRC Documentation
 Nagara-SRC is a 256-strip dual-threshold strip readout chip in IHP SG13G2. Its
 documents are listed in the following table.
 
-=============================================  ==========================================
+=============================================  ============================================
 Document                                       Content
-=============================================  ==========================================
+=============================================  ============================================
 Nagara-SRC Specification                       function, floorplan, clocking, resets,
                                                timing budgets and sizes
 Nagara-SRC Interface                           ports, registers, word formats, port timing
@@ -33,4 +33,4 @@ Nagara-SRC Layer Density                       layer density by region against t
                                                density rules before fill, generated
 Nagara-SRC Layer Density of the Finished Chip  the same after fill, and what the AFEs
                                                must bring, generated
-=============================================  ==========================================
+=============================================  ============================================
