@@ -343,7 +343,7 @@ def heading(text, mark="="):
 
 
 def pct(value, digits=2):
-    return "--" if value is None else f"{100.0 * value:.{digits}f}"
+    return "n/a" if value is None else f"{100.0 * value:.{digits}f}"
 
 
 def um(value):
@@ -606,15 +606,15 @@ def document(args, chip, die, inner, slices, afes, values, windows, grid, owner,
         low = min(figures, key=lambda row: row[1]) if figures else None
         high = max(figures, key=lambda row: row[1]) if figures else None
         rows.append([name, "chip", pct(chip_global), limit_text(limits, "global"),
-                     pct(low[1]) if low else "--", pct(high[1]) if high else "--", limit_text(limits, "window")])
+                     pct(low[1]) if low else "n/a", pct(high[1]) if high else "n/a", limit_text(limits, "window")])
         for region in REGIONS:
             keys = region_keys[region]
             density = sum(layer_cells[name][key] for key in keys) / region_area[region]
             parts = [row[3][region] for row in figures or [] if row[3][region][0] >= WINDOW_SHARE_MIN * row[2]]
             part_densities = [part[1] / part[0] for part in parts]
             rows.append(["", region, pct(density),  "",
-                         pct(min(part_densities)) if part_densities else "--",
-                         pct(max(part_densities)) if part_densities else "--", ""])
+                         pct(min(part_densities)) if part_densities else "n/a",
+                         pct(max(part_densities)) if part_densities else "n/a", ""])
     add(table(["Layer", "Region", "Global (%)", "Limits (%)", "Window low (%)", "Window high (%)",
                "Window limits (%)"], rows))
     add("")
@@ -685,7 +685,7 @@ def document(args, chip, die, inner, slices, afes, values, windows, grid, owner,
                 rows.append([rule, layer, f">= {pct(limit, 0)}", um(max(needed, 0.0)), f">= {pct(max(density, 0.0))}",
                              "chip"])
             else:
-                rows.append([rule, layer, f"<= {pct(limit, 0)}", "--", f"<= {pct(density)}", "chip"])
+                rows.append([rule, layer, f"<= {pct(limit, 0)}", "n/a", f"<= {pct(density)}", "chip"])
             continue
         worst, worst_window = None, None
         for window, _, area, parts in window_figures[layer]:
@@ -697,11 +697,11 @@ def document(args, chip, die, inner, slices, afes, values, windows, grid, owner,
             if worst is None or (density > worst if kind.endswith("min") else density < worst):
                 worst, worst_window = density, window
         if worst is None:
-            rows.append([rule, layer, "--", "--", "--", "no window holds a front end"])
+            rows.append([rule, layer, "n/a", "n/a", "n/a", "no window holds a front end"])
         elif kind.endswith("min"):
-            rows.append([rule, layer, f">= {pct(limit, 0)}", "--", f">= {pct(max(worst, 0.0))}", window_text(worst_window)])
+            rows.append([rule, layer, f">= {pct(limit, 0)}", "n/a", f">= {pct(max(worst, 0.0))}", window_text(worst_window)])
         else:
-            rows.append([rule, layer, f"<= {pct(limit, 0)}", "--", f"<= {pct(worst)}", window_text(worst_window)])
+            rows.append([rule, layer, f"<= {pct(limit, 0)}", "n/a", f"<= {pct(worst)}", window_text(worst_window)])
     add(table(["Rule", "Layer", "Limit (%)", "Area to add (µm²)", "AFE density (%)", "Window"], rows))
     add("")
     return "\n".join(out)
@@ -711,7 +711,7 @@ def limit_text(limits, kind):
     low = next((value for key, value in limits.items() if key == f"{kind} min"), None)
     high = next((value for key, value in limits.items() if key == f"{kind} max"), None)
     if low is None and high is None:
-        return "--"
+        return "n/a"
     if high is None:
         return f">= {pct(low, 0)}"
     return f"{pct(low, 0)} to {pct(high, 0)}"
