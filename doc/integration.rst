@@ -510,8 +510,108 @@ pad tables          Nagara-SRC Pad Tables, committed with the documents
 ==================  ======================================================
 
 
-8  What Was Not Checked
+8  Chip Finishing
+=================
+
+The chip is delivered finished for the foundry, with bond pads, a seal ring
+and fill (Nagara-SRC Specification, section 17). The figures of this
+section come from run 011 (release 1.4, built from commit 6c5157c).
+
+8.1  Sealed die and bond pads
+-----------------------------
+
+The database die, 6,974 x 1,696.54 µm, is the pad frame, and every pad
+stands at its edge. Each pad cell carries the kit's 70 x 70 µm bond pad,
+abutting it outside the frame and centred on its bond pin, and the seal ring
+lies 25 µm outside the bond pads and 25 µm above the frame's north edge. The
+sealed die, from the ring's outer edge, is 7,236.80 x 1,890.10 µm
+(13.678 mm²), from (-131.40, -131.40) to (7,105.40, 1,758.70) in the
+database's coordinates, and sets the chip pitch of the hybrid. The 69 bond
+pads (14 west, 41 south, 14 east) and their centres are listed in Nagara-SRC
+Pad Tables for the bonding diagram. Corner cells and I/O fillers carry none.
+
+8.2  Fill
+---------
+
+Metal fill lies in each level's database and DEF, drawn by the router's
+density fill with the project's rules of specification section 17.4. The
+slice fills Metal1 to TopMetal1 inside its outline, and the top fills its
+band, the bond pad band and the ring's separation on every metal layer and
+TopMetal2 over the slices. Activ and GatPoly fill is drawn once by the kit's
+fill script inside the ring, in the chip's GDS alone. The kit's Activ and
+GatPoly no-fill layers cover every slice, SRAM, AFE, pad cell and row of the
+top, and each bond pad by 11.2 µm. The GatPoly no-fill is cut into squares
+of 399.4 µm, because the kit allows no GatPoly no-fill shape of 400 µm or
+more (GFil.i); the 0.6 µm cuts hold no fill shape. The AFE cells are empty
+on every layer, fill and no-fill aside, and the no-fill over them stays in
+the hand-off GDS, so that a fill run after the AFE merge leaves the
+project's area as it is.
+
+8.3  Density
+------------
+
+The kit's density rules are judged over the sealed die, of which the AFEs
+take 18.7%. The finished chip's density of each layer, over the whole
+sealed die and over each region, with the lowest 800 µm window of the chip,
+is given in the following table (Nagara-SRC Layer Density of the Finished
+Chip holds the rest).
+
+=========  ==========  ==========  ==========  ==========  ==============  =========
+Layer      Chip (%)    Slices (%)  Band (%)    Pads (%)    Window low (%)  Limits
+=========  ==========  ==========  ==========  ==========  ==============  =========
+Activ      28.62       33.52       31.38       40.33       15.61           35 / 25
+GatPoly    16.04       25.72       28.67       5.22        n/a             15
+Metal1     36.18       39.35       47.40       48.90       18.78           35 / 25
+Metal2     31.40       31.42       58.82       32.34       13.31           35 / 25
+Metal3     40.92       33.07       55.78       68.25       14.23           35 / 25
+Metal4     48.29       49.75       64.23       68.07       21.01           35 / 25
+Metal5     50.24       55.86       63.30       68.27       24.82           35 / 25
+TopMetal1  40.58       41.27       49.80       60.89       n/a             25
+TopMetal2  46.87       58.66       58.10       52.55       n/a             25
+=========  ==========  ==========  ==========  ==========  ==============  =========
+
+With the AFEs empty, the chip breaks eight of the deck's 29 rules: the
+global minima of Activ (AFil.g) and Metal2 (M2.j), and the window minima of
+Activ and Metal1 to Metal5 (AFil.g2, M1Fil.h to M5Fil.h). Every window that
+breaks a rule lies half over an AFE in the north row, and every window clear
+of the AFEs passes. Outside the AFEs the chip holds 35.2% Activ and 38.6%
+Metal2.
+
+8.4  AFE obligations
+--------------------
+
+The AFE's layout must bring, in each of its four cells, the density that the
+following table gives, for the merged chip to meet the kit's density rules
+with the rest of the chip as delivered. A global figure is over the AFEs'
+2.56 mm², and a window figure is over the AFEs' part of the worst window,
+whose south-west corner is given.
+
+=========  =======  =====================  ============================
+Layer      Rule     AFE density            Window (µm)
+=========  =======  =====================  ============================
+Activ      AFil.g   at least 34.07%        whole chip
+Activ      AFil.g2  at least 18.78%        (1869, 959)
+Metal1     M1Fil.h  at least 12.44%        (5869, 959)
+Metal2     M2.j     at least 19.26%        whole chip
+Metal2     M2Fil.h  at least 23.39%        (5869, 959)
+Metal3     M3Fil.h  at least 21.54%        (669, 959)
+Metal4     M4Fil.h  at least 7.98%         (2269, 959)
+Metal4     M4.k     at most 62.55%         whole chip
+Metal5     M5Fil.h  at least 0.37%         (2269, 959)
+Metal5     M5.k     at most 52.15%         whole chip
+=========  =======  =====================  ============================
+
+Every other rule is met by the rest of the chip whatever the AFEs hold, up
+to the maxima of Nagara-SRC Layer Density of the Finished Chip, section 6.
+The AFE's own layout must also keep its pad openings at least 25 µm
+(Pad.dR) and its Activ at least 4.9 µm (Seal.b) from the seal ring. The
+no-fill over the AFE cells stays, so front-end fill that the AFE needs is
+drawn in its own layout, and the chip's fill stays as delivered.
+
+
+9  What Was Not Checked
 =======================
+
 
 The points in the following table were not checked by sign-off or by the
 project's own checks, and are left to the integrator or to a later run.
@@ -533,23 +633,30 @@ project's own checks, and are left to the integrator or to a later run.
    * - AFE layout in DRC and LVS
      - The AFE cells are empty in the chip's GDS, so sign-off checked neither
        their content nor its joins to the top (section 2.4).
-   * - Bond pads
-     - The layout holds none (section 1.1), so the bonding positions and the
-       passivation openings are not checked.
+   * - Bond pads against the board
+     - The bond pads and the seal ring pass the kit's Pad and Seal rules, and
+       the Pad.fR markers of a bond pad against its I/O cell are noted by
+       sign-off and not counted; the bonding diagram against the hybrid's
+       wire bond rules is the integrator's.
    * - Drop on ``IOVDD`` and ``IOVSS``
      - No logic cell or macro draws from them, so sign-off does not analyse
        them, and the pads' own current is left out of every drop figure.
    * - Mutant survivors
-     - The survivors of run 006 of the run records change no value at a pad,
-       by reasoning from the RTL that no tool proved: the window timer of
-       slice 0, the reset of a read strobe that is held low during reset and
-       two on the high bits of slice 0's west neighbor window. The survivor
-       in the edge ring's outgoing nibbles went with those bits, which are
-       now written as zero.
+     - The survivors of run 011's draws change no value at a pad, by
+       reasoning from the RTL that no tool proved: the reset of a read
+       strobe that is held low during reset (slice), a FIFO entry store read
+       only after it is written, the ``scan_en`` pad held low by every
+       functional run, and a finder compare that is true whenever it is
+       read (top). The two on the high bits of the west neighbor window
+       reach no pad of the chip; the slice testbench of the neighbor window
+       outputs catches them, but an extra bench does not count at a
+       release.
    * - SRAM arrays
      - Their BIST pins are tied off (section 6.3), and no test writes and
        reads every word.
    * - Scan capture
      - No capture cycle is timed and no test pattern exists (section 6.2).
-   * - Metal density
-     - Sign-off's DRC does not run the kit's density rules.
+   * - Density with the AFEs
+     - The chip's density rules were run with the AFE cells empty (section
+       8.3); the merged chip must be judged again with the AFE's layout in
+       place.
