@@ -483,10 +483,17 @@ proc eco_fill_spacing {} {
     set handle [open $::env(FILL_RULES)]
     set text [read $handle]
     close $handle
+    # Tcl takes a whole expression as greedy after a greedy first quantifier,
+    # so each layer's block is cut out first and searched on its own.
     set spacing {}
-    foreach {- layer value} [regexp -all -inline \
-        {"name"\s*:\s*"(\w+)".*?"space_to_non_fill"\s*:\s*([0-9.]+)} $text] {
-        dict set spacing $layer $value
+    set starts [lmap pair [regexp -all -indices -inline {"name"\s*:\s*"\w+"} $text] {lindex $pair 0}]
+    lappend starts [string length $text]
+    foreach start [lrange $starts 0 end-1] end [lrange $starts 1 end] {
+        set block [string range $text $start [expr {$end - 1}]]
+        if {[regexp {"name"\s*:\s*"(\w+)"} $block - layer] &&
+            [regexp {"space_to_non_fill"\s*:\s*([0-9.]+)} $block - value]} {
+            dict set spacing $layer $value
+        }
     }
     if {[dict size $spacing] == 0} { flow_error "no fill spacing in $::env(FILL_RULES)" }
     return $spacing
