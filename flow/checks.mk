@@ -231,7 +231,7 @@ CHECK_FOUR_STATE_FILES    = $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_b
                             $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                             $(foreach macro,$(CHECK_MACROS),$(SRAM_MODEL_DIR)/$(macro).v) \
                             $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                            $(KIT)/sg13g2_io/verilog/sg13g2_io.v scripts/checks/four_state_afe.sv \
+                            $(KIT)/sg13g2_io/verilog/sg13g2_io.v scripts/checks/bond_pad.v scripts/checks/four_state_afe.sv \
                             $(CHECK_FOUR_STATE_NETLISTS) scripts/checks/four_state_tb.sv
 
 check-four-state:

@@ -80,7 +80,7 @@ set unwired_handle [open $unwired_file]
 foreach line [split [read $unwired_handle] "\n"] {
     if {[string trim $line] eq ""} { continue }
     switch -- [lindex $line 0] {
-        on_pad  { dict set on_pad_nets [lindex $line 1] [lsort [lrange $line 2 3]] }
+        on_pad  { dict set on_pad_nets [lindex $line 1] [lrange $line 2 end] }
         supply  { dict set supply_nets [lindex $line 1] 1 }
         default { check_fail "unparsed line in $unwired_file: $line" }
     }
@@ -115,6 +115,18 @@ proc terminal_names {net} {
     return [lsort $names]
 }
 
+# The timer may not list a bond pad's pin, which has no timing view, but it
+# must list the port and the pad's pin, and nothing that the DEF does not.
+proc on_pad_terminals {listed terminals} {
+    foreach name $terminals {
+        if {$name ni $listed} { return 0 }
+    }
+    foreach name [lrange $listed 0 1] {
+        if {$name ni $terminals} { return 0 }
+    }
+    return 1
+}
+
 set exempt [dict create]
 set unannotated_nets {}
 set parasitics_report [open $flat_reports/parasitics.rpt w]
@@ -132,7 +144,7 @@ foreach entry $drivers {
         } elseif {[dict exists $supply_nets $net_name]} {
             set kind "supply net"
         } elseif {[dict exists $on_pad_nets $net_name]
-                  && [dict get $on_pad_nets $net_name] eq [terminal_names $net]} {
+                  && [on_pad_terminals [dict get $on_pad_nets $net_name] [terminal_names $net]]} {
             set kind "port on pad pin"
         }
     }

@@ -63,3 +63,9 @@ module sg13g2_Filler1000   (inout wire iovdd, inout wire iovss, inout wire vdd, 
 module sg13g2_Filler2000   (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss); endmodule
 module sg13g2_Filler4000   (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss); endmodule
 module sg13g2_Filler10000  (inout wire iovdd, inout wire iovss, inout wire vdd, inout wire vss); endmodule
+
+// ----------------------------------------------------------------------------
+// Bond pad
+// ----------------------------------------------------------------------------
+// Metal on the pad's net, with no function
+module bondpad_70x70 (inout wire pad); endmodule

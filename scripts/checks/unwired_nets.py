@@ -16,6 +16,7 @@ import pathlib
 import re
 import sys
 
+BOND_PADS = {"bondpad_70x70"}
 WIRE_KEYWORDS = {"ROUTED", "FIXED", "COVER", "NOSHIELD", "SHIELD", "RECT", "POLYGON", "VIA"}
 
 # DEF orientation as a map of a point in the cell's own frame
@@ -183,17 +184,30 @@ def unwired_nets(def_path, macros):
         if use in ("POWER", "GROUND"):
             supply.append(name)
             continue
-        if wired or len(connections) != 2:
+        if wired:
             continue
         port = [pin for owner, pin in connections if owner == "PIN"]
         cells = [(owner, pin) for owner, pin in connections if owner not in ("PIN", "*")]
-        if len(port) != 1 or len(cells) != 1 or port[0] not in ports or cells[0][0] not in components:
+        if any(owner not in components for owner, _ in cells):
+            continue
+        # A bond pad abuts its pad cell's bond pin and adds no wire
+        bonds = [cell for cell in cells if components[cell[0]][0] in BOND_PADS]
+        cells = [cell for cell in cells if cell not in bonds]
+        if len(port) != 1 or len(cells) != 1 or port[0] not in ports:
             continue
         port_shapes = ports[port[0]][1]
         shapes = pin_shapes((*cells[0], components[cells[0][0]]), macros, units)
-        if shapes and port_shapes and all(covered(shape, shapes) for shape in port_shapes):
-            on_pad.append((name, port[0], f"{cells[0][0]}/{cells[0][1]}"))
+        if not (shapes and port_shapes and all(covered(shape, shapes) for shape in port_shapes)):
+            continue
+        if not all(touches(pin_shapes((*bond, components[bond[0]]), macros, units), shapes) for bond in bonds):
+            continue
+        on_pad.append((name, port[0], " ".join(f"{owner}/{pin}" for owner, pin in cells + bonds)))
     return on_pad, supply
+
+
+def touches(shapes, others):
+    return any(layer == other[0] and x0 <= other[3] and other[1] <= x1 and y0 <= other[4] and other[2] <= y1
+               for layer, x0, y0, x1, y1 in shapes for other in others)
 
 
 def main():
