@@ -67,5 +67,6 @@ module sg13g2_Filler10000  (inout wire iovdd, inout wire iovss, inout wire vdd, 
 // ----------------------------------------------------------------------------
 // Bond pad
 // ----------------------------------------------------------------------------
-// Metal on the pad's net, with no function
-module bondpad_70x70 (inout wire pad); endmodule
+// Metal on the pad's net, with no function. The port is an input, since the
+// two-state simulator refuses an inout on a chip input.
+module bondpad_70x70 (input wire pad); endmodule
