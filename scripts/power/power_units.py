@@ -135,6 +135,10 @@ def pin_directions(liberty_files):
     return found
 
 
+# Cells of metal alone, with no timing view and no power
+METAL_ONLY = {"bondpad_70x70"}
+
+
 class Netlist:
     """Instances of one flat module, with the nets on each pin."""
 
@@ -147,7 +151,7 @@ class Netlist:
         self.loads = collections.defaultdict(list)
         self.drivers = {}
         for cell, name, body in INSTANCE.findall(text):
-            if cell in ("module", "endmodule"):
+            if cell in ("module", "endmodule") or cell in METAL_ONLY:
                 continue
             name = plain(name).strip()
             self.cells[name] = cell
