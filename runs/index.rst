@@ -37,29 +37,40 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 010    slice, ECO   sign-off      0           0          +0.084     .         0      309,341
 010    top, ECO     sign-off      0           0          +0.092     .         0      201,395
 010    top, slice   sign-off      0           0          +0.092     .         0      201,395
+011    slice        sign-off      0           0          +0.097     909       0      309,341
+011    top          sign-off      0           0          +0.128     0         0      206,397
+011    chip         density       .           .          .          .         8      .
+011    slice, ECO   sign-off      0           0          +0.097     .         0      309,341
+011    top, ECO     sign-off      0           0          +0.128     .         0      206,397
+011    top, slice   sign-off      0           0          +0.128     .         0      206,397
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
-Run 001 is the synthesis estimate of the finder setting that was built (4).
-Run 002 is the crossing search that found the reset bypass fault. Runs 003
-and 004 are the first full passes of the slice and the chip, and run 005 the
-chip's whole sign-off runs, of which the third passed. Run 006 is the record
-of the mutant survivors and the tests that answered them; the chip's area is its
-own standard cells, without the slices and SRAMs. Run 007 is the closure at
-the 201-row outline, both levels rebuilt and signed off by one ``make
-signoff``. Its slice overflow is the global router's count against the
-capacity that the layer adjustments leave; every edge over it still had free
-tracks, and detailed routing ended with no violation. Run 008 is release
-1.1: the same two levels rebuilt by one ``make signoff``, and the ECO of the
-routed top that puts the SPI frame guard on chain 7; the ECO rerouted only
-the nets that it touched, and its incremental global route reports no
-overflow figure. Run 009 is release 1.2: both levels laid out again with
-spare cell groups and judged by one ``make signoff``, with the metal-only
-tests of the ECO stages (a spare buffer spliced into a net of the slice and
-of the top, and the released top on the slice test's views), each judged by
-its own sign-off run. The ECO tests reroute only the nets that they touch,
-and their areas are those of the levels that they start from. Run 010 is
-release 1.3: the register banks of both levels gated, the slice shortened to
-193 rows, both levels judged by one ``make signoff`` with the same three ECO
-tests; the top's run on the slice test's views ended open on its frozen
-check, which sign-off cannot judge for a top that its stage leaves
-unchanged, and an own comparison of the two DEFs passed in its place.
+Run 001 is the synthesis estimate of the finder setting that was built (4). Run
+002 is the crossing search that found the reset bypass fault. Runs 003 and 004
+are the first full passes of the slice and the chip, and run 005 the chip's
+whole sign-off runs, of which the third passed. Run 006 is the record of the
+mutant survivors and the tests that answered them; the chip's area is its own
+standard cells, without the slices and SRAMs. Run 007 is the closure at the
+201-row outline, both levels rebuilt and signed off by one ``make signoff``.
+Its slice overflow is the global router's count against the capacity that the
+layer adjustments leave; every edge over it still had free tracks, and detailed
+routing ended with no violation. Run 008 is release 1.1: the same two levels
+rebuilt by one ``make signoff``, and the ECO of the routed top that puts the
+SPI frame guard on chain 7; the ECO rerouted only the nets that it touched, and
+its incremental global route reports no overflow figure. Run 009 is release
+1.2: both levels laid out again with spare cell groups and judged by one ``make
+signoff``, with the metal-only tests of the ECO stages (a spare buffer spliced
+into a net of the slice and of the top, and the released top on the slice
+test's views), each judged by its own sign-off run. The ECO tests reroute only
+the nets that they touch, and their areas are those of the levels that they
+start from. Run 010 is release 1.3: the register banks of both levels gated,
+the slice shortened to 193 rows, both levels judged by one ``make signoff``
+with the same three ECO tests; the top's run on the slice test's views ended
+open on its frozen check, which sign-off cannot judge for a top that its stage
+leaves unchanged, and an own comparison of the two DEFs passed in its place.
+Run 011 is release 1.4: bond pads, the seal ring and fill on both levels,
+judged by one ``make signoff`` on parasitics raised for the fill, with the
+chip's density rules in a run of their own; its eight density items, each half
+over an empty AFE, stand open. Its ECO tests and two own checks failed on
+faults of the ECO stage and the checks, which were fixed and run again on the
+same build.

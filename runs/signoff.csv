@@ -7,10 +7,10 @@ nagara_slice,core_area_um2,1.16715e+06
 nagara_slice,die_area_um2,1.16726e+06
 nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
-nagara_slice,hold_slack_ns,0.084362
+nagara_slice,hold_slack_ns,0.097256
 nagara_slice,period_ns,8.316
-nagara_slice,power_mw,8.8968
-nagara_slice,setup_slack_ns,0.739288
+nagara_slice,power_mw,9.24065
+nagara_slice,setup_slack_ns,0.260173
 nagara_slice,synth_cells,11947
 nagara_slice,timed_endpoints,16862
 nagara_slice,wire_length_um,1.42892e+06
@@ -22,58 +22,58 @@ nagara_slice_eco,core_area_um2,1.16715e+06
 nagara_slice_eco,die_area_um2,1.16726e+06
 nagara_slice_eco,excepted_endpoints,0
 nagara_slice_eco,exceptions,4
-nagara_slice_eco,hold_slack_ns,0.084372
+nagara_slice_eco,hold_slack_ns,0.097244
 nagara_slice_eco,period_ns,8.316
-nagara_slice_eco,power_mw,8.897
-nagara_slice_eco,setup_slack_ns,0.739279
+nagara_slice_eco,power_mw,9.24079
+nagara_slice_eco,setup_slack_ns,0.260173
 nagara_slice_eco,synth_cells,11947
 nagara_slice_eco,timed_endpoints,16862
-nagara_slice_eco,wire_length_um,1.42898e+06
+nagara_slice_eco,wire_length_um,1.42899e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
-nagara_top,cell_area_um2,201395
+nagara_top,cell_area_um2,206397
 nagara_top,core_area_um2,7.10748e+06
 nagara_top,die_area_um2,1.18317e+07
-nagara_top,excepted_endpoints,3821
+nagara_top,excepted_endpoints,3825
 nagara_top,exceptions,26
-nagara_top,hold_slack_ns,0.092381
+nagara_top,hold_slack_ns,0.128134
 nagara_top,max_delays_ns,101.632
 nagara_top,period_ns,8.316
-nagara_top,power_mw,108.233
-nagara_top,setup_slack_ns,0.499894
-nagara_top,synth_cells,4593
-nagara_top,timed_endpoints,12039
-nagara_top,wire_length_um,1.25297e+06
+nagara_top,power_mw,110.235
+nagara_top,setup_slack_ns,0.168731
+nagara_top,synth_cells,4613
+nagara_top,timed_endpoints,12041
+nagara_top,wire_length_um,1.25298e+06
 nagara_top_eco,bench_cycles,26311
 nagara_top_eco,bench_events_delivered,210
 nagara_top_eco,bench_events_lost,0
-nagara_top_eco,cell_area_um2,201395
+nagara_top_eco,cell_area_um2,206397
 nagara_top_eco,core_area_um2,7.10748e+06
 nagara_top_eco,die_area_um2,1.18317e+07
-nagara_top_eco,excepted_endpoints,3821
+nagara_top_eco,excepted_endpoints,3825
 nagara_top_eco,exceptions,26
-nagara_top_eco,hold_slack_ns,0.092381
+nagara_top_eco,hold_slack_ns,0.128134
 nagara_top_eco,max_delays_ns,101.632
 nagara_top_eco,period_ns,8.316
-nagara_top_eco,power_mw,108.233
-nagara_top_eco,setup_slack_ns,0.499894
-nagara_top_eco,synth_cells,4593
-nagara_top_eco,timed_endpoints,12039
-nagara_top_eco,wire_length_um,1.25322e+06
+nagara_top_eco,power_mw,110.236
+nagara_top_eco,setup_slack_ns,0.168731
+nagara_top_eco,synth_cells,4613
+nagara_top_eco,timed_endpoints,12041
+nagara_top_eco,wire_length_um,1.25339e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
-nagara_top_slice_eco,cell_area_um2,201395
+nagara_top_slice_eco,cell_area_um2,206397
 nagara_top_slice_eco,core_area_um2,7.10748e+06
 nagara_top_slice_eco,die_area_um2,1.18317e+07
-nagara_top_slice_eco,excepted_endpoints,3821
+nagara_top_slice_eco,excepted_endpoints,3825
 nagara_top_slice_eco,exceptions,26
-nagara_top_slice_eco,hold_slack_ns,0.092381
+nagara_top_slice_eco,hold_slack_ns,0.128134
 nagara_top_slice_eco,max_delays_ns,101.632
 nagara_top_slice_eco,period_ns,8.316
-nagara_top_slice_eco,power_mw,108.234
-nagara_top_slice_eco,setup_slack_ns,0.499894
-nagara_top_slice_eco,synth_cells,4593
-nagara_top_slice_eco,timed_endpoints,12039
-nagara_top_slice_eco,wire_length_um,1.25297e+06
+nagara_top_slice_eco,power_mw,110.236
+nagara_top_slice_eco,setup_slack_ns,0.168731
+nagara_top_slice_eco,synth_cells,4613
+nagara_top_slice_eco,timed_endpoints,12041
+nagara_top_slice_eco,wire_length_um,1.25298e+06
