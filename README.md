@@ -8,51 +8,67 @@ trades edge hits with the neighbor chips, builds events, buffers them in a
 two-port SRAM pair and sends them over a four-bit link at 80.16 MHz. The core
 clock is 120.24 MHz (8.316 ns).
 
-![The routed chip](runs/images/nagara_top_final.png)
+![The finished chip](runs/images/nagara_chip_finished.png)
 
-The routed chip of release 1.3, 6,974 x 1,696.54 um: the four front-end black
-boxes on the north edge, the four 193-row slices under them, the top's logic
-and SRAMs above the south pad row, and pads on the west, south and east sides
-(run 010). Pictures of both routed levels with their spare groups marked, and
-of the slice's clock tree with its 59 gates marked, are in
-[runs/images](runs/images/nagara_slice_clock_tree.png).
+The finished chip of release 1.4, sealed at 7,236.80 x 1,890.10 um around
+the 6,974 x 1,696.54 um pad frame: the four empty front-end cells on the
+north edge, the four 193-row slices under them, the top's logic and SRAMs
+above the south pad row, the bond pads outside the pads on the west, south
+and east sides, the seal ring, and metal and front-end fill (run 011). A
+close view of the south-west corner is in
+[runs/images](runs/images/nagara_chip_corner.png), with pictures of both
+routed levels, their spare groups and the slice's clock tree.
 
 ## Status
 
-Release 1.3 is signed off at its targets, with one item open by a fault of
-the sign-off command (below). One `make signoff THREADS=7` from a clean
-clone of commit 46f9dc7, with an empty build folder, rebuilt both levels to
-GDS with every layout tool at four threads, checked both clock trees before
-the top was routed, ran the ECO stages' metal-only tests on copies of the
-routed databases, and judged all five in 50 minutes: SIGNOFF PASS for
-`nagara_slice` (29 checks), `nagara_top` (32), `nagara_slice_eco` (31) and
-`nagara_top_eco` (32), and SIGNOFF OPEN for `nagara_top_slice_eco` (30
-passed, frozen and its goals open). The project's own checks passed, and the
-run ended SIGN-OFF PASSED (run 010). On that build, `make handoff` wrote
-the integration views of both levels (33 files, hand-off check passed),
-`make power` gave 37.84 mW of core power at the typical corner (target
-66.9 mW; release 1.2: 78.75 mW), `make equiv-release` proved both levels
-equal to release 1.2's RTL and failed its planted fault, and sign-off's
-release mode gave SIGNOFF PASS for `nagara_slice` (30 checks) and
-`nagara_top` (33 checks), each comparing its figures with the run's record. The runs are recorded in
-[runs/](runs/index.rst), and `runs/signoff.csv` holds the figures of run
-010.
+Release 1.4 is signed off at both levels, with points open that are listed
+below. One `make signoff THREADS=5 SIGNOFF_FLAGS=--record` from a clean
+clone of commit 6c5157c, with an empty build folder, rebuilt both levels to
+the finished GDS in 88 minutes: SIGNOFF PASS for `nagara_slice` (29 checks)
+and `nagara_top` (32), and the chip's density run (`nagara_chip`, the decks
+alone) open on eight density rules, each missed only in windows or globals
+that the empty AFE cells bring down (`signoff/pending`, Nagara-SRC Layer
+Density of the Finished Chip). Sign-off's release mode then gave SIGNOFF
+PASS for `nagara_slice` (30) and `nagara_top` (33). The run itself ended
+SIGN-OFF FAILED: its three ECO tests failed DRC on a fault of the ECO stage,
+and three own checks failed on faults of the checks with bond pads in the
+netlist. Each was fixed after the run without changing a released layout,
+and on the same build the ECO tests then gave SIGNOFF PASS for
+`nagara_slice_eco` (31) and `nagara_top_eco` (32) and SIGNOFF OPEN for
+`nagara_top_slice_eco` (30 passed, frozen and its goals open as in release
+1.3), the base-layer comparison and the own checks passed, except the two
+points below. `make handoff` wrote 33 files (hand-off check passed) and
+`make power` gave 40.09 mW of core power at the typical corner. The run is
+recorded in [runs/011_release_1_4.rst](runs/011_release_1_4.rst), and
+`runs/signoff.csv` holds its figures.
 
-The open item: the top's run on the changed slice's views makes no edit,
-and sign-off stops its frozen check when the start DEF, the released top's
-own, has the text of the final DEF ("frozen.start is the final layout
-itself"). `signoff/pending` lists that check and the goals that it measures
-with a `tool:` reason, and `check-top-slice-eco-unchanged`, a byte
-comparison of the two DEFs that fails on a moved cell in CI, stands in. The
-other row of `signoff/pending` applies only to CI's early check of the
-synthesized top, where the scan outputs are tied low, so the false path to
-them matches nothing until the chains are stitched.
+Open:
+
+- The pre-route clock check on the top's tree failed: SCK skew 0.710 ns,
+  which counts the frame guard at `spi_csn`'s estimated arrival (the check
+  takes the later clock at a pin that two clocks reach), and 0.525 ns of
+  estimated slew at an event buffer SRAM's B_CLK. After routing the flat
+  SCK skew is 0.555 ns and the worst clock-tree slew 0.443 ns, within the
+  limits.
+- The exchange output registers see BCLK at 2.855 ns on the fill bound,
+  over the 2.75 ns target of specification section 11.3; their port budget
+  is met by +0.169 ns, and the 2.92 ns that it allows holds.
+- Eight density rules of the chip wait for the AFE's layout (Nagara-SRC
+  Integration Notes, section 8.4). The top's run on the slice test's views
+  keeps its `tool:` rows: sign-off reads neither the router's database
+  ("incompatible database schema revision 0.139 > 0.129") nor a start DEF
+  with the final DEF's text ("frozen.start is the final layout itself"), so
+  the byte comparison of the DEFs and the base-layer comparison stand in.
+- The other row of `signoff/pending` applies only to CI's early check of
+  the synthesized top, where the scan outputs are tied low.
 
 The following table names the commits of the four releases. A release's
 commit carries the README of its run; its layouts and sign-off are those of
 the commit that the run was built from, and the commits between the two
 change only documents, pictures, the power scripts' handling of a gate that
-never opens (release 1.3, used for its power tables) and the run table.
+never opens (release 1.3, used for its power tables) and the run table, and
+for release 1.4 the ECO stage, the own checks and the power scripts, which
+were fixed after its run and leave its layouts unchanged.
 
 | Release | Commit | Layouts and sign-off | Layout threads |
 |---|---|---|---|
@@ -60,6 +76,7 @@ never opens (release 1.3, used for its power tables) and the run table.
 | 1.1 | bfc4ad7 | built from bac808e (run 008); the chip is the ECO'd top | 8 (`THREADS`) |
 | 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
 | 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
+| 1.4 | this README's commit | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
@@ -68,7 +85,97 @@ thread count of the table, since releases before 1.3 laid out at `THREADS`.
 Release 1.1's ECO, its patch and its sign-off configuration exist only in
 its commits; the head holds the change in the RTL.
 
+## Release 1.4
+
+Release 1.4 finishes the chip for the foundry: bond pads, a seal ring, metal
+and front-end fill, and the kit's density rules judged on the finished chip,
+with the metal-only ECO flow shown to work on the filled layouts. The RTL,
+the constraints, the pad frame and pads, the AFE, SRAM and slice places and
+the spare groups are those of release 1.3. The reasons come from the review
+of the plan for it (Nagara-SRC Design Review, K1 to K5).
+
+- Bond pads: the kit's 70 x 70 um bond pad abuts every pad cell on its outer
+  side, centred on its bond pin and on its net (69: 14 west, 41 south, 14
+  east), placed by the top's finish stage from a query of the pad cells.
+  Nagara-SRC Pad Tables give each one's centre.
+- Seal ring: the kit's generator draws the one ring in the chip's top cell,
+  25 um outside the bond pads and clear of the analog pads at the north
+  corners. The sealed die is 7,236.80 x 1,890.10 um (13.678 mm2); the
+  database's die stays the 6,974 x 1,696.54 um pad frame (specification,
+  section 17.1).
+- Metal fill: the router's density fill in each level's database after
+  routing, so that the DEF holds it, with the project's own rules within
+  the kit's (5 um shapes at 0.6 um on Metal2 to Metal5, 5 um squares and
+  1.6 um strips between the rails on Metal1); the top fills its band, the
+  bond pad band and the ring's separation, and TopMetal2 over the slices,
+  and keeps the AFE outlines empty.
+- Front-end fill: the kit's fill script draws Activ and GatPoly once at chip
+  level inside the ring, under the kit's no-fill layers over every slice,
+  SRAM, AFE, pad cell and row, which stay in the GDS; the slices carry none.
+- Density: `make density-table` tables every layer by region with the kit's
+  deck ([doc/density.rst](doc/density.rst) before fill,
+  [doc/density_filled.rst](doc/density_filled.rst) after), and
+  `signoff/nagara_chip.toml` judges the finished chip with the density rules.
+- Timing with fill: the extraction reads no fill, so every extraction that
+  sign-off and the project's checks read takes the kit's rules raised by the
+  fill as grounded metal ([doc/fill_parasitics.rst](doc/fill_parasitics.rst)),
+  and the slice's views are extracted with them at each corner's RC.
+- ECO on filled layouts: the stage clears fill only where the change routes
+  and draws it again by the level's rules; the top's tests carry the
+  released ring and front-end fill by copy; `make check-base-layers` compares
+  every base layer of the released and changed GDS, and fails on a moved
+  fill origin in its self-test.
+- Tests: the `spi` run now writes every slice register with its own value and
+  reads each back twice, and a slice testbench of the neighbor window outputs
+  runs as an extra bench.
+
+- S1 and S2 of release 1.3: the top's run on the slice test's views is held
+  to the DEF that its stage writes of the released routed database, since
+  sign-off cannot read that database (its `tool:` rows quote both
+  messages); the slice's old test net (mask bit 36) is kept as a test that
+  expects the stage's refusal and no database, and the spare check reports
+  how many nets no free spare buffer reaches within 260 um (slice 1,864 of
+  16,392, top 2,726 of 11,103), reported, not judged.
+
+What changed in the figures, and why:
+
+- Timing falls on the fill bound: slice setup +0.739 to +0.260 ns (the seed
+  carry's path), top setup +0.500 to +0.169 ns (the exchange outputs' port
+  budget), with hold up to +0.097 and +0.128 ns. The SRAM input hold
+  endpoints, read first, are at +0.254 ns (slice) and +0.152 ns (top).
+- The bound took the `scan_en` and SCK pad nets over their slew limits on
+  release 1.3's layout; each pad now drives a buffer or its loads beside it.
+- Core power rises from 37.84 to 40.09 mW at the typical corner with the
+  raised wire capacitance (target 66.9 mW); the slice's sign-off power
+  from 8.90 to 9.24 mW (target 19.45 mW).
+- The mutant draws: slice 29/30 and 20/20 (control), top 27/30 and 20/20;
+  the five mutants that release 1.3's bench left alive are caught, two of
+  them only by the slice testbench, which does not count at a release.
+
+Open points of release 1.4 (also in the Status above):
+
+- The pre-route clock check failed on the top's tree (SCK skew counted at
+  the frame guard's `spi_csn` arrival, and one SRAM clock pin's estimated
+  slew); the routed chip meets both limits. The check takes the later of
+  two clocks at a pin, and a flow change that sizes up such tree buffers
+  was tried but not released.
+- The exchange output registers' BCLK insertion, 2.855 ns on the fill bound,
+  misses the 2.75 ns target; the port budget is met.
+- The fill bound assumes full planes of fill above and below every wire,
+  so every timing figure is pessimistic by an amount that the extraction
+  cannot show.
+- Eight density rules depend on the AFE's layout; the integration notes
+  give what it must bring. GatPoly's no-fill is cut into 399.4 um squares to
+  meet the kit's 400 um limit on one no-fill shape.
+- Sign-off's frozen check lists only layers above each ECO stage's routing,
+  since a listed layer fails on any change; the stage's own report gives
+  the fill that it removed and drew again by layer.
+- Release 1.0's points that still stand: the finder at 4 clusters a cycle;
+  the AFE a black box whose current is in no drop figure.
+
 ## Release 1.3
+
+This section is kept as it stood for release 1.3.
 
 Release 1.3 gates the register banks' clocks in the RTL and recovers power
 before tape-out, with the function of release 1.2 unchanged cycle for cycle.
@@ -365,44 +472,48 @@ Open points, none of which sign-off fails:
 The table gives each target of the specification with its measured figure
 and the run that gave it. Sign-off figures are at the slow corner (1.08 V,
 125 C) for setup and the fast corner for hold, with 5% derates, 3% setup
-uncertainty and extracted parasitics. The own checks read the chip flat,
+uncertainty and parasitics extracted with the kit's rules raised for the
+metal fill (Nagara-SRC Fill Parasitics). The own checks read the chip flat,
 with each slice's parasitics under its instance. All figures come from the
-layouts of release 1.3 built from commit 46f9dc7 (run 010), except where a
-testbench run is named.
+layouts of release 1.4 built from commit 6c5157c (run 011), the ECO tests
+and the own checks as run again on that build after their fixes, except
+where a testbench run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.739 ns slice, +0.500 ns chip; flat +0.524 ns | 010 |
-| Hold at the fast corner | 50 ps uncertainty | +0.084 ns slice, +0.092 ns chip; flat +0.084 ns | 010 |
-| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.785 ns | 010 |
-| Trigger | 11 ns input delay, 2 ns hold | met | 010 |
-| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 010 |
-| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 010 |
-| Skew per domain, flat | 0.6 ns | cclk 0.469, bclk 0.158, rclk 0.100, spi_sck 0.193 ns | 010 |
-| Insertion, top flops | 3.5 ns | cclk 2.862, bclk 2.358, rclk 1.363, spi_sck 1.386 ns | 010 |
-| Insertion, slice flops | 5.9 ns | 3.000 ns | 010 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.368 ns worst | 010 |
-| Clock trees before routing | the same limits, fanout 8 behind every gate | passed at both levels; 58 and 46 gated nets, fanout at most 7 | 010 |
-| Gate enables, both corners and modes | no negative slack | met; slice +0.878 ns setup, +0.270 ns hold (flow, final) | 010 |
-| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.626 ns | 010 |
-| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 010 |
-| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 | 010 |
-| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 010 |
-| Channels between slices | under 40 um | 30.08 um | 010 |
-| Static IR drop | 3%: 2% chip, 1% slice | 0.507% + 0.053% = 0.560% | 010 |
-| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 010 |
-| Scan | every flop on its own clock's chain | 8 chains shift their full length (slices 2,731, top 1,263, 87, 280 and 67 flops, spares included); no exception | 010 |
-| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 248.2 um | 010 |
-| Clock gating | banks by the rule, proved against release 1.2 | 58 gates a slice (2,234 flops), 46 at the top (929); proof passed on both levels, planted fault reported | 010 |
-| Power, slice | sign-off at most 19.45 mW on the workload | 8.90 mW (release 1.2: 22.89 mW) | 010 |
-| Power, chip | core at most 66.9 mW typical | 37.84 mW typical, 30.87 mW slow; pad ring 30.25 and 24.30 mW; AFE not included | 010 |
-| ECO tests | 0 cells added, removed, resized, moved | 0, 0, 0, 0 in the slice's and top's tests, 4 and 3 nets rerouted; the top on the slice's views: DEF unchanged (own check) | 010 |
-| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 010 |
+| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.260 ns slice, +0.169 ns chip; flat +0.168 ns | 011 |
+| Hold at the fast corner | 50 ps uncertainty | +0.097 ns slice, +0.128 ns chip; flat +0.100 ns; SRAM inputs +0.254 and +0.152 ns | 011 |
+| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.169 ns; exchange registers at 2.855 ns against the 2.75 ns target (open) | 011 |
+| Trigger | 11 ns input delay, 2 ns hold | met | 011 |
+| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 011 |
+| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 011 |
+| Skew per domain, flat | 0.6 ns | cclk 0.225, bclk 0.165, rclk 0.155, spi_sck 0.555 ns | 011 |
+| Insertion, top flops | 3.5 ns | cclk 3.409, bclk 2.903, rclk 1.614, spi_sck 1.769 ns | 011 |
+| Insertion, slice flops | 5.9 ns | 3.374 ns | 011 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.443 ns worst | 011 |
+| Clock trees before routing | the same limits, fanout 8 behind every gate | slice passed; top failed on estimates (SCK skew 0.710 ns at the frame guard's `spi_csn` arrival, 0.525 ns slew at an SRAM clock pin), met after routing (open) | 011 |
+| Gate enables, both corners and modes | no negative slack | met; slice +0.451 ns setup, +0.316 ns hold, top +2.836 and +0.380 ns (flow, final) | 011 |
+| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.587 ns | 011 |
+| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 011 |
+| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 (pad frame); sealed die 7,236.80 x 1,890.10 um | 011 |
+| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 011 |
+| Channels between slices | under 40 um | 30.08 um | 011 |
+| Static IR drop | 3%: 2% chip, 1% slice | 0.527% + 0.055% = 0.582% | 011 |
+| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 011 |
+| Scan | every flop on its own clock's chain | 8 chains shift their full length; no exception | 011 |
+| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 246.1 um | 011 |
+| Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; its proof (run 010) stands and `make equiv-release` runs in CI | 011 |
+| Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 011 |
+| Power, chip | core at most 66.9 mW typical | 40.09 mW typical, 32.89 mW slow; pad ring 30.01 and 24.11 mW; AFE not included | 011 |
+| Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 011 |
+| Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 011 |
+| ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all three; the top on the slice's views: DEF unchanged (own check) | 011 |
+| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 011 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
 | RCLK stopped mid-event | zero mismatches | 0 | testbench `rclk_stop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 010 |
-| DRC and LVS | clean | clean at both levels and in the three ECO tests | 010 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 011 |
+| DRC and LVS | clean | clean at both levels and in the three ECO tests, Pad.fR noted | 011 |
 
 ## Using the repository
 
@@ -412,17 +523,23 @@ sign-off command's lock, design, testbench, coverage and mutant checks,
 takes the slice through global placement, proves that netlist equal to the
 RTL, runs the early constraint checks of both levels, the floorplan and scan
 check, the expiry sweep and the self-tests of the own checks, the hand-off
-check, the pad table script, the unchanged-top comparison and the power
-run's gate handling, and proves both levels' RTL equal to release 1.2's
-(`make equiv-release`, with its planted fault).
+check, the pad table script, the unchanged-top comparison, the base-layer
+comparison, the fill-raised extraction rules and the power run's gate
+handling, and proves both levels' RTL equal to release 1.2's (`make
+equiv-release`, with its planted fault).
 
 | Target | What it does |
 |---|---|
 | `make nagara_slice-finish` | the slice from RTL to GDS (stages synth, floorplan, place, cts, route, finish) |
 | `make nagara_slice-views` | the slice's LEF and timing views for the top |
-| `make nagara_top-finish` | the chip from RTL to the merged GDS |
+| `make nagara_top-finish` | the chip from RTL to the finished GDS: bond pads and metal fill in the database, seal ring, no-fill and front-end fill in the GDS |
 | `make nagara_slice_eco-finish`, `nagara_top_eco-finish`, `nagara_top_slice_eco-finish` | the metal-only ECO tests: a spare buffer spliced into a net of the routed slice and of the routed top, and the released top run with the slice test's views |
-| `make signoff` | both levels rebuilt, their clock trees checked before the top routes, both judged by whole sign-off runs, the three ECO tests judged by their own runs, then the own checks |
+| `make signoff` | both levels rebuilt, their clock trees checked before the top routes, both judged by whole sign-off runs beside the chip's density run, the three ECO tests judged by their own runs, then the own checks, the base-layer comparison and the refused ECO test |
+| `make signoff-nagara_chip` | the finished chip's DRC with the kit's density rules (`signoff/nagara_chip.toml`, the decks alone) |
+| `make density-table` | a density table by layer and region from the kit's deck (`DENSITY_GDS`, `DENSITY_OUTLINE`, `DENSITY_DOC`) |
+| `make check-base-layers` | every base layer of the released and the ECO'd GDS compared, for each test |
+| `make rcx-rules` | the kit's extraction rules raised for metal fill, one file per RC corner, in `build/rcx` |
+| `make chip-pictures` | the finished chip and its south-west corner from the GDS |
 | `make eco-tests` | the three ECO tests and their sign-off runs alone |
 | `make checks` | the own checks: flat timing, insertion and skew, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, spare groups, release 1.1's floorplan |
 | `make spare-pictures` | pictures of both routed levels with the spare groups marked |
@@ -453,7 +570,7 @@ inputs changes.
 | `constraints/` | SDC of both levels in the modes `func` and `shift` |
 | `flow/` | the flow library, each level's stage scripts, the own checks |
 | `scripts/` | content stamps, design-file fields and the own checks |
-| `signoff/` | sign-off configurations (slice, top and the three ECO tests), locked limits and open items |
-| `eco/` | change files of the metal-only ECO stages: the tests of both levels |
+| `signoff/` | sign-off configurations (slice, top, the chip's density run and the three ECO tests), locked limits and open items |
+| `eco/` | change files of the metal-only ECO stages: the tests of both levels and the refused one |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table, run records, recorded sign-off figures, pictures |
