@@ -24,7 +24,14 @@ $(RCX_DIR)/fill_rcx_%.rules: $(KIT_RCX_RULES) scripts/fill_rcx.py
 	$(PYTHON) scripts/fill_rcx.py $< --scale $(RCX_SCALE_$*) --output $@ \
 	    $(if $(filter nom,$*),--summary $(RCX_DIR)/fill_rcx_summary.tsv)
 
-RCX_CORNER_RULES := $(foreach corner,max nom min,$(RCX_DIR)/fill_rcx_$(corner).rules)
+# The lower end of the fill's range is the kit's rules alone, at the same
+# scales as sign-off's max and min RC.
+$(RCX_DIR)/kit_rcx_%.rules: $(KIT_RCX_RULES) scripts/fill_rcx.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/fill_rcx.py $< --no-fill --scale $(RCX_SCALE_$*) --output $@
+
+RCX_CORNER_RULES := $(foreach corner,max nom min,$(RCX_DIR)/fill_rcx_$(corner).rules) \
+                    $(foreach corner,max min,$(RCX_DIR)/kit_rcx_$(corner).rules)
 
 # Both levels extract again in their finish stage when the rules move.
 $(BUILD)/nagara_slice/6_final.odb $(BUILD)/nagara_top/6_final.odb: $(RCX_RULES)

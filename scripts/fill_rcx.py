@@ -179,6 +179,8 @@ def main():
     parser.add_argument("--output", required=True)
     parser.add_argument("--beside-only", action="store_true",
                         help="fill beside the wire only, none above or below")
+    parser.add_argument("--no-fill", action="store_true",
+                        help="the kit's rules only scaled, for the lower end of the fill's range")
     parser.add_argument("--scale", type=float, default=1.0, help="capacitance factor of the RC corner")
     parser.add_argument("--summary", help="table of the added capacitance per layer")
     arguments = parser.parse_args()
@@ -186,7 +188,10 @@ def main():
     with open(arguments.rules) as source:
         old = source.readlines()
     try:
-        new, summary = raise_rules(old, FILL_SPACING, arguments.beside_only)
+        if arguments.no_fill:
+            new, summary = list(old), []
+        else:
+            new, summary = raise_rules(old, FILL_SPACING, arguments.beside_only)
         new = scale_rules(new, arguments.scale)
         check_raised(old, new, arguments.scale)
     except RulesError as error:
