@@ -283,7 +283,14 @@ $(BUILD)/nagara_slice/clock_tree.png: $(BUILD)/nagara_slice/final.gds $(BUILD)/n
 	GDS=$(BUILD)/nagara_slice/final.gds DEF=$(BUILD)/nagara_slice/final.def IMAGE=$@ \
 	klayout -zz -r flow/lib/clock_image.py
 
-clock-picture: $(BUILD)/nagara_slice/clock_tree.png
+# The top's BCLK tree from its pad, with the exchange output registers and
+# the delay cells ahead of the tree marked.
+$(BUILD)/nagara_top/bclk_tree.png: $(BUILD)/nagara_top/final.gds $(BUILD)/nagara_top/final.def flow/lib/clock_image.py
+	GDS=$(BUILD)/nagara_top/final.gds DEF=$(BUILD)/nagara_top/final.def IMAGE=$@ CLOCK_PORT=bclk EVERY_GATE=0 \
+	MARK='u_edge_exchange\.(west|east)_out\[' MARK_LABEL="exchange output registers" DELAY_CELLS='^bclk_delay' \
+	WIDTH=2400 klayout -zz -r flow/lib/clock_image.py
+
+clock-picture: $(BUILD)/nagara_slice/clock_tree.png $(BUILD)/nagara_top/bclk_tree.png
 
 # The finished chip from its GDS (seal ring, bond pads and fill), and its
 # south-west corner.

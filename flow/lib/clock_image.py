@@ -19,6 +19,10 @@ def_path = os.environ["DEF"]
 image_path = os.environ["IMAGE"]
 clock_port = os.environ.get("CLOCK_PORT", "cclk")
 width = int(os.environ.get("WIDTH", "1600"))
+every_gate = os.environ.get("EVERY_GATE", "1") == "1"
+marked_pattern = re.compile(os.environ["MARK"]) if os.environ.get("MARK") else None
+marked_label = os.environ.get("MARK_LABEL", "marked registers")
+delay_pattern = re.compile(os.environ["DELAY_CELLS"]) if os.environ.get("DELAY_CELLS") else None
 
 # ------------------------------------------------------------------------------
 # DEF
@@ -50,9 +54,11 @@ pins = {}
 for match in re.finditer(r"^\s*- (\S+) [^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", section("PINS"), re.M):
     pins[match.group(1)] = pya.DPoint(int(match.group(2)) / units, int(match.group(3)) / units)
 
+# A pad's outer net (the top's clock ports) stands among the special nets.
 nets = {}
 net_of = {}
-for match in re.finditer(r"^\s*- (\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", section("NETS"), re.M):
+net_text = section("NETS") + (section("SPECIALNETS") if "\nSPECIALNETS " in text else "")
+for match in re.finditer(r"^\s*- (\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)", net_text, re.M):
     connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2))
     nets[match.group(1)] = connections
     for connection in connections:
@@ -93,7 +99,7 @@ def pin_label(master, pin):
 
 
 def is_macro(master):
-    return not master.startswith("sg13g2_")
+    return not master.startswith(("sg13g2_", "bondpad"))
 
 
 def placement(instance):
@@ -120,12 +126,14 @@ def position(instance, pin):
 # ------------------------------------------------------------------------------
 # Clock tree walk
 # ------------------------------------------------------------------------------
-# Nets below a gate output count as gated. The gate outputs are also roots and
-# are taken first, so a gate off the cclk tree still has its loads drawn.
-outputs = ("X", "Y", "GCLK")
+# Nets below a gate output count as gated. In the slice the gate outputs are
+# also roots, so a gate off the cclk tree still has its loads drawn. At the
+# top only the port's own tree is walked, through its pad.
+outputs = ("X", "Y", "GCLK", "p2c")
 root = net_of[("PIN", clock_port)]
 pending = [(root, ("PIN", clock_port), False)]
-pending += [(net_of[(gate, "GCLK")], (gate, "GCLK"), True) for gate in gates]
+if every_gate:
+    pending += [(net_of[(gate, "GCLK")], (gate, "GCLK"), True) for gate in gates]
 drawn = {}
 flops = {False: [], True: []}
 macro_pins = []
@@ -138,6 +146,8 @@ while pending:
         if (instance, pin) == driver or instance == "PIN":
             continue
         master = components[instance][0]
+        if master.startswith("bondpad"):
+            continue
         below = [(instance, output) for output in outputs if (instance, output) in net_of]
         if below:
             for output in below:
@@ -149,8 +159,21 @@ while pending:
 
 clocked = {instance for net in drawn for instance, pin in nets[net] if pin == "CLK"}
 unclocked = [gate for gate in gates if gate not in clocked]
-if unclocked:
+if not every_gate:
+    gates = [gate for gate in gates if gate in clocked]
+elif unclocked:
     print(f"clock_image.py: {len(unclocked)} gates not clocked from {clock_port}, first {unclocked[0]}", file=sys.stderr)
+
+marked = []
+if marked_pattern:
+    marked = [(instance, pin) for loads in flops.values() for instance, pin in loads
+              if marked_pattern.search(instance.replace("\\", ""))]
+    if not marked:
+        fail(f"no clocked register matches {marked_pattern.pattern}")
+delays = []
+if delay_pattern:
+    delays = sorted({driver[0] for driver, gated in drawn.values()
+                     if driver[0] != "PIN" and delay_pattern.search(driver[0])})
 
 # ------------------------------------------------------------------------------
 # Drawing layers
@@ -166,6 +189,8 @@ styles = [
     ("ungated flops", 0x102a58, 0x102a58, 1),
     ("clock pins",    0x000000, 0x000000, 1),
     ("gates",         0x1db045, 0x063012, 1),
+    ("marked",        0xd01c1c, 0x600000, 1),
+    ("delay cells",   0x8e44ad, 0x3c1450, 1),
     ("text",          0x202020, 0x202020, 1),
 ]
 shapes = {}
@@ -222,13 +247,16 @@ shapes["clock pins"].insert(dot(port, 8))
 write("text", clock_port, port.x + 10, port.y + 4, 16)
 for gate in gates:
     shapes["gates"].insert(triangle(position(gate, "GCLK"), 18))
+for load in marked:
+    shapes["marked"].insert(dot(position(*load), 14))
+for cell in delays:
+    shapes["delay cells"].insert(triangle(position(cell, "X"), 24))
 
 # ------------------------------------------------------------------------------
 # Title and legend
 # ------------------------------------------------------------------------------
 text_size = 22
 title_band = 2.4 * text_size
-legend_band = 5.0 * text_size
 margin = 20
 
 write("text", f"{design} clock tree from {clock_port}",
@@ -242,6 +270,14 @@ rows = [
      ("gated flops", f"gated flops: {len(flops[True])}"),
      ("ungated flops", f"ungated flops: {len(flops[False])}")],
 ]
+extra = []
+if marked:
+    extra.append(("marked", f"{marked_label}: {len(marked)}"))
+if delay_pattern:
+    extra.append(("delay cells", f"delay cells ahead of the tree: {len(delays)}"))
+if extra:
+    rows.append(extra)
+legend_band = (1.8 + 1.6 * len(rows)) * text_size
 for row, entries in enumerate(rows):
     x = die.left
     y = die.bottom - (1.7 + 1.6 * row) * text_size
@@ -250,7 +286,7 @@ for row, entries in enumerate(rows):
         if name in ("ungated", "gated"):
             for offset in (-1, 0, 1):
                 shapes[name].insert(pya.DEdge(x - 4, middle.y + offset, x + text_size + 4, middle.y + offset))
-        elif name == "gates":
+        elif name in ("gates", "delay cells"):
             shapes[name].insert(triangle(middle, text_size))
         else:
             shapes[name].insert(dot(middle, text_size / 2))
