@@ -484,6 +484,7 @@ include flow/correlation.mk
 include flow/equiv_release.mk
 include flow/finish.mk
 include flow/density.mk
+include flow/fill_compare.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
