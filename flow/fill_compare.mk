@@ -68,14 +68,54 @@ $(FILL_COMPARE_DIR)/%/bound.spef: $(BUILD)/signoff/%/layout/final.odb $(RCX_RULE
 	EXTRACT_DATABASE=$< EXTRACT_RULES=$(RCX_RULES) EXTRACT_SPEF=$@ \
 	    $(EXTRACTOR_RUN) scripts/fill_extract.tcl > $(@D)/bound.log 2>&1 || { tail -5 $(@D)/bound.log; exit 1; }
 
-FILL_COMPARE_SPEFS := $(foreach level,$(FILL_LEVELS),$(foreach way,kit drawn bound,$(FILL_COMPARE_DIR)/$(level)/$(way).spef))
+# A tighter upper end is the kit's rules with only a share of the bound's
+# raise. It holds only while no net comes out below the drawn fill.
+FILL_SHARE       ?= 0.85
+FILL_SHARE_RULES := $(FILL_COMPARE_DIR)/share_rcx_nom.rules
 
-$(FILL_COMPARE_DIR)/summary.rst: $(FILL_COMPARE_SPEFS) scripts/fill_compare.py
-	$(PYTHON) scripts/fill_compare.py --source "$(FILL_SOURCE)" --nets $(FILL_COMPARE_DIR)/nets.tsv --output $@ \
+$(FILL_SHARE_RULES): $(KIT_RCX_RULES) $(RCX_RULES) scripts/fill_rcx_share.py
+	mkdir -p $(@D)
+	$(PYTHON) scripts/fill_rcx_share.py $(KIT_RCX_RULES) $(RCX_RULES) --share $(FILL_SHARE) --output $@
+
+$(FILL_COMPARE_DIR)/%/share.spef: $(BUILD)/signoff/%/layout/final.odb $(FILL_SHARE_RULES) scripts/fill_extract.tcl
+	mkdir -p $(@D)
+	EXTRACT_DATABASE=$< EXTRACT_RULES=$(FILL_SHARE_RULES) EXTRACT_SPEF=$@ \
+	    $(EXTRACTOR_RUN) scripts/fill_extract.tcl > $(@D)/share.log 2>&1 || { tail -5 $(@D)/share.log; exit 1; }
+
+FILL_WAYS          := kit drawn bound share
+FILL_COMPARE_SPEFS := $(foreach level,$(FILL_LEVELS),$(foreach way,$(FILL_WAYS),$(FILL_COMPARE_DIR)/$(level)/$(way).spef))
+
+$(FILL_COMPARE_DIR)/summary.rst: $(FILL_COMPARE_SPEFS) scripts/fill_compare.py $(MAKEFILE_LIST)
+	$(PYTHON) scripts/fill_compare.py --source "$(FILL_SOURCE)" --share $(FILL_SHARE) --nets $(FILL_COMPARE_DIR)/nets.tsv --output $@ \
 	    $(foreach level,$(FILL_LEVELS),--level $(level) $(BUILD)/signoff/$(level)/layout/final.def \
-	    $(foreach way,kit drawn bound,$(FILL_COMPARE_DIR)/$(level)/$(way).spef))
+	    $(foreach way,$(FILL_WAYS),$(FILL_COMPARE_DIR)/$(level)/$(way).spef))
 
 fill-comparison: $(FILL_COMPARE_DIR)/summary.rst
 	cat $<
 
-.PHONY: fill-case fill-comparison
+# ------------------------------------------------------------------------------
+# Self-test
+# ------------------------------------------------------------------------------
+# Each bad input must be refused: a layout without fill, a drawn extraction
+# that is the kit's own, a level's figures under another level's name and
+# raised rules that raise nothing.
+FILL_SELFTEST := $(FILL_COMPARE_DIR)/selftest
+fill_spefs     = $(foreach way,$(2),$(FILL_COMPARE_DIR)/$(1)/$(way).spef)
+
+fill-selftest: fill-case $(FILL_COMPARE_SPEFS)
+	rm -rf $(FILL_SELFTEST)
+	mkdir -p $(FILL_SELFTEST)
+	! FILL_LEFS=$(TECH_LEF) FILL_DEF=$(FILL_CASE_DIR)/none.def FILL_OUTPUT=$(FILL_SELFTEST)/none.odb \
+	    $(EXTRACTOR_RUN) scripts/fill_ground.tcl > $(FILL_SELFTEST)/no_fill.log 2>&1
+	grep -q "holds no fill" $(FILL_SELFTEST)/no_fill.log
+	! $(PYTHON) scripts/fill_compare.py --source test --share $(FILL_SHARE) --nets $(FILL_SELFTEST)/nets.tsv \
+	    --output $(FILL_SELFTEST)/summary.rst --level nagara_slice $(BUILD)/signoff/nagara_slice/layout/final.def \
+	    $(call fill_spefs,nagara_slice,kit kit bound share)
+	! $(PYTHON) scripts/fill_compare.py --source test --share $(FILL_SHARE) --nets $(FILL_SELFTEST)/nets.tsv \
+	    --output $(FILL_SELFTEST)/summary.rst --level nagara_top $(BUILD)/signoff/nagara_top/layout/final.def \
+	    $(call fill_spefs,nagara_slice,$(FILL_WAYS))
+	! $(PYTHON) scripts/fill_rcx_share.py $(KIT_RCX_RULES) $(KIT_RCX_RULES) --share $(FILL_SHARE) \
+	    --output $(FILL_SELFTEST)/share.rules
+	@echo "fill-selftest: every bad input refused"
+
+.PHONY: fill-case fill-comparison fill-selftest

@@ -9,7 +9,7 @@ from collections import defaultdict
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 LENGTH_CLASSES = [(0, 20), (20, 100), (100, 500), (500, 2000), (2000, None)]
-WAYS = ("kit", "drawn", "bound")
+WAYS = ("kit", "drawn", "bound", "share")
 WORST = 5
 
 
@@ -152,6 +152,12 @@ def compare_level(level, def_path, spef_paths):
     return rows
 
 
+def needed_share(row):
+    """Share of the bound's raise that brings the kit's figure up to the drawn fill's."""
+    raised = row["bound"] - row["kit"]
+    return (row["drawn"] - row["kit"]) / raised if raised > 0 else 0.0
+
+
 def summarize(rows, key):
     groups = defaultdict(list)
     for row in rows:
@@ -166,6 +172,8 @@ def summarize(rows, key):
             "bound_drawn": ratio(sums["bound"], sums["drawn"]),
             "worst_drawn_kit": max((ratio(row["drawn"], row["kit"]) for row in priced), default=float("nan")),
             "worst_drawn_bound": max((ratio(row["drawn"], row["bound"]) for row in priced), default=float("nan")),
+            "worst_drawn_share": max((ratio(row["drawn"], row["share"]) for row in priced), default=float("nan")),
+            "needed": max((needed_share(row) for row in members), default=float("nan")),
         })
     return summary
 
@@ -186,25 +194,32 @@ def summary_table(summary, title, order=None):
     if order:
         summary = sorted(summary, key=lambda item: order.index(item["group"]) if item["group"] in order else len(order))
     lines = [[item["group"], item["nets"], f"{item['kit'] / 1e3:.2f}", f"{item['drawn'] / 1e3:.2f}",
-              f"{item['bound'] / 1e3:.2f}", f"{item['drawn_kit']:.3f}", f"{item['bound_drawn']:.3f}",
-              f"{item['worst_drawn_kit']:.3f}", f"{item['worst_drawn_bound']:.3f}"] for item in summary]
-    return table([title, "Nets", "Kit pF", "Drawn pF", "Bound pF", "Drawn/kit", "Bound/drawn",
-                  "Worst drawn/kit", "Worst drawn/bound"], lines)
+              f"{item['bound'] / 1e3:.2f}", f"{item['share'] / 1e3:.2f}", f"{item['drawn_kit']:.3f}",
+              f"{item['bound_drawn']:.3f}", f"{item['worst_drawn_kit']:.3f}", f"{item['worst_drawn_bound']:.3f}",
+              f"{item['worst_drawn_share']:.3f}", f"{item['needed']:.3f}"] for item in summary]
+    return table([title, "Nets", "Kit pF", "Drawn pF", "Bound pF", "Share pF", "Drawn/kit", "Bound/drawn",
+                  "Worst drawn/kit", "Worst drawn/bound", "Worst drawn/share", "Share needed"], lines)
 
 
 def worst_table(rows, key, count):
     chosen = sorted((row for row in rows if row["kit"] > 0), key=key, reverse=True)[:count]
     lines = [[row["level"], row["net"], row["layer"], f"{row['length']:.1f}", f"{row['kit']:.2f}",
-              f"{row['drawn']:.2f}", f"{row['bound']:.2f}"] for row in chosen]
-    return table(["Level", "Net", "Layer", "Length um", "Kit fF", "Drawn fF", "Bound fF"], lines)
+              f"{row['drawn']:.2f}", f"{row['bound']:.2f}", f"{row['share']:.2f}", f"{needed_share(row):.3f}"]
+             for row in chosen]
+    return table(["Level", "Net", "Layer", "Length um", "Kit fF", "Drawn fF", "Bound fF", "Share fF", "Share needed"],
+                 lines)
 
 
-def report(rows, source):
+def report(rows, source, share):
     below = [row for row in rows if row["bound"] < row["drawn"]]
+    below_share = [row for row in rows if row["share"] < row["drawn"]]
     parts = [
-        f"Drawn fill against the bound, {source}. Capacitance is the SPEF total of each net",
-        "(ground and coupling) at nominal RC. Kit is the kit's rules with the fill unread,",
-        "drawn the kit's rules with every fill shape a ground wire, bound the raised rules.",
+        f"Drawn fill against the bound, {source}.",
+        "Capacitance is the SPEF total of each net (ground and coupling) at nominal RC.",
+        "Kit is the kit's rules with the fill unread, drawn the kit's rules with every",
+        "fill shape a ground wire, bound the raised rules and share the kit's rules with",
+        f"{share} of the bound's raise. Share needed is the largest share of the raise",
+        "that the drawn fill takes up on a net of the group.",
         "",
         summary_table(summarize(rows, "level"), "Level"),
         "",
@@ -214,6 +229,7 @@ def report(rows, source):
                       [length_class(low) for low, _ in LENGTH_CLASSES]),
         "",
         f"Nets where the bound lies below the drawn fill: {len(below)} of {len(rows)}.",
+        f"Nets where the share lies below the drawn fill: {len(below_share)} of {len(rows)}.",
         "",
         "Highest drawn/bound:",
         "",
@@ -222,22 +238,27 @@ def report(rows, source):
         "Highest drawn/kit:",
         "",
         worst_table(rows, lambda row: row["drawn"] / row["kit"], WORST),
+        "",
+        "Highest share needed:",
+        "",
+        worst_table(rows, needed_share, WORST),
     ]
     return "\n".join(parts) + "\n"
 
 
 def write_nets(rows, path):
     with open(path, "w") as out:
-        out.write("level\tnet\tlayer\tlength_um\tkit_fF\tdrawn_fF\tbound_fF\n")
+        out.write("level\tnet\tlayer\tlength_um\tkit_fF\tdrawn_fF\tbound_fF\tshare_fF\n")
         for row in rows:
             out.write(f"{row['level']}\t{row['net']}\t{row['layer']}\t{row['length']:.2f}\t"
-                      f"{row['kit']:.4f}\t{row['drawn']:.4f}\t{row['bound']:.4f}\n")
+                      f"{row['kit']:.4f}\t{row['drawn']:.4f}\t{row['bound']:.4f}\t{row['share']:.4f}\n")
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", nargs=5, action="append", required=True,
-                        metavar=("NAME", "DEF", "KIT", "DRAWN", "BOUND"))
+    parser.add_argument("--level", nargs=6, action="append", required=True,
+                        metavar=("NAME", "DEF", "KIT", "DRAWN", "BOUND", "SHARE"))
+    parser.add_argument("--share", type=float, required=True)
     parser.add_argument("--source", required=True)
     parser.add_argument("--nets", required=True)
     parser.add_argument("--output", required=True)
@@ -250,7 +271,7 @@ def main():
         print(f"fill comparison: {error}", file=sys.stderr)
         return 1
     write_nets(rows, args.nets)
-    text = report(rows, args.source)
+    text = report(rows, args.source, args.share)
     with open(args.output, "w") as out:
         out.write(text)
     return 0
