@@ -9,8 +9,9 @@ Nagara-SRC Fill Parasitics
 Release 1.4 draws metal fill into each level's database after routing. The
 extractor that the flow and sign-off use does not see that fill, so both
 extract with the kit's rules raised by the capacitance that fill adds. This
-document gives the finding, the model behind the raised rules and the timing
-of release 1.3's layouts on them.
+document gives the finding, the model behind the raised rules, the timing
+of release 1.3's layouts on them and the bound measured against the drawn
+fill.
 
 1  Fill in Extraction
 =====================
@@ -22,7 +23,8 @@ from the DEF with the kit's rules and the same via resistances. The two
 parasitic files are identical byte for byte: 16,396 nets, 120,350 resistors
 and 175,056 coupling capacitors, 213.73 pF of wire capacitance in total.
 Fill is read into the database as fill shapes, which belong to no net, and
-the extractor looks only at the wires of nets.
+the extractor looks only at the wires of nets. Section 5 makes the fill into
+wires of the ground net, which the extractor does read.
 
 The fill shapes on each layer are listed in the following table.
 
@@ -255,3 +257,116 @@ domain against 0.155 ns before. Its latest register is ``frame_clean``, which
 spi_csn clocks at 1.432 ns, while the SCK tree itself now spreads over
 0.076 ns. The worst clock slew left in the top is 0.430 ns at
 ``u_pad_ro_clk/c2p``, a core-driven output pad of rclk.
+
+5  Drawn Fill as Ground
+=======================
+
+The extractor reads the special wires of the supply nets as well as the
+wires of signal nets, and takes those of a ground net as grounded metal
+beside, above and below a signal wire. Each fill shape of a level is
+therefore made a special wire of ``VSS`` (``scripts/fill_ground.tcl``) in a
+copy of sign-off's database that serves extraction only. ``make fill-case``
+and ``make fill-comparison`` run the steps below with OpenROAD on one thread,
+as sign-off extracts, and ``make fill-selftest`` shows each step refusing a
+bad input.
+
+5.1  One Wire
+-------------
+
+A Metal3 wire 100 µm long and 0.2 µm wide was drawn alone, with fill 5 µm
+tall at 0.6 µm from both edges, with fill covering it on Metal4 or on
+Metal2, and with all three. Each case was extracted with the kit's nominal
+rules after its fill was made ground. The expected figure is twice the row
+of the kit's table for the case's context (once for each edge), read at the
+fill's distance between rows, or at the last row where no shape stands
+beside the wire. The results are given in the following table, in fF.
+
+=========================  ======================  ========  =========
+Case                       Table, distance         Expected  Extracted
+=========================  ======================  ========  =========
+No fill                    OVER 0                  7.805     7.821
+Fill beside                OVER 0, 0.6 µm          13.647    13.649
+Fill above                 UNDER 4                 11.360    11.383
+Fill below                 OVER 2                  9.734     9.753
+Fill beside, above, below  OVER 2 UNDER 4, 0.6 µm  17.237    17.266
+No fill, raised rules      OVER 0                  17.375    17.410
+=========================  ======================  ========  =========
+
+Every figure is within 0.2% of its table, and the check allows 2%. The last
+filled case, extracted with its shapes left as fill, gives 7.821 fF like the
+wire alone, and the check refuses it.
+
+5.2  Both Levels
+----------------
+
+Release 1.4's layouts of run 011, built from commit 6c5157c, were extracted
+three ways from sign-off's database: with the kit's nominal rules and the
+fill unread (kit), with the kit's nominal rules and the fill as ground
+(drawn), and with ``fill_rcx_nom.rules`` (bound). The slice holds 107,143
+fill shapes and the top 556,727. The bound's extraction is identical to
+sign-off's typical SPEF of run 011 apart from its date. Each net's figure
+is its total capacitance in the SPEF (ground and coupling), and the ratios
+of the worst net are taken over every net of the group. The totals of each
+level are given in the following table.
+
+============  ======  ======  ======  ======  =========  ===========  =========  ===========
+Level         Nets    Kit     Drawn   Bound   Drawn/kit  Bound/drawn  Worst      Worst
+                      (pF)    (pF)    (pF)                            drawn/kit  drawn/bound
+============  ======  ======  ======  ======  =========  ===========  =========  ===========
+nagara_slice  16,392  213.73  237.55  278.21  1.111      1.171        1.875      0.990
+nagara_top    11,103  188.65  212.90  243.90  1.129      1.146        1.938      0.997
+============  ======  ======  ======  ======  =========  ===========  =========  ===========
+
+Nets of both levels are grouped by the layer that carries most of their
+length, and by routed length, in the following table.
+
+===============  ======  =========  ===========  =========  ===========  ============
+Group            Nets    Drawn/kit  Bound/drawn  Worst      Worst        Share
+                                                 drawn/kit  drawn/bound  needed
+===============  ======  =========  ===========  =========  ===========  ============
+Metal1           976     1.071      1.117        1.538      0.988        0.704
+Metal2           11,182  1.097      1.226        1.779      0.977        0.775
+Metal3           12,480  1.127      1.154        1.938      0.990        0.840
+Metal4           1,297   1.193      1.179        1.875      0.976        0.778
+Metal5           1,550   1.105      1.124        1.618      0.997        0.741
+TopMetal1        10      1.369      1.287        1.751      0.795        0.625
+under 20 µm      8,752   1.063      1.210        1.701      0.990        0.737
+20 to 100 µm     11,883  1.086      1.191        1.895      0.986        0.840
+100 to 500 µm    5,894   1.126      1.164        1.938      0.997        0.781
+500 µm and over  966     1.141      1.125        1.899      0.988        0.775
+===============  ======  =========  ===========  =========  ===========  ============
+
+The share needed is the largest part of the bound's raise over the kit that
+the drawn fill takes up on a net of the group. The per-net figures and the
+full summary are written to ``build/fill_compare``.
+
+5.3  Findings
+-------------
+
+The bound lies at or above the drawn fill on every one of the 27,495 nets.
+Its closest net is ``net3039`` of the top, with 37.61 fF drawn and 37.73 fF
+bound. In total the bound stands 17.1% above the drawn fill in the slice and
+14.6% in the top. The drawn fill raises single nets far more than the
+totals suggest. The top's ``net4479`` (105 µm of Metal3) goes from 8.31 to
+16.11 fF, against 18.30 fF on the bound.
+
+A tighter upper end can only take part of the raise away. The drawn fill
+takes up 0.840 of the raise on the top's worst nets (``_00226_`` and its
+neighbours, 31 µm of Metal3) and 0.748 in the slice. Rules with 0.85 of the
+raise (``scripts/fill_rcx_share.py``, ``FILL_SHARE``) were extracted as well
+and lie at or above the drawn fill on every net, as the following table
+shows.
+
+============  ==========  ==========  ============
+Level         Bound (pF)  0.85 (pF)   Worst
+                                      drawn/0.85
+============  ==========  ==========  ============
+nagara_slice  278.21      268.54      0.992
+nagara_top    243.90      235.61      0.999
+============  ==========  ==========  ============
+
+That saves 3.4% to 3.5% of the wire capacitance. The share is taken from
+these two layouts, whereas the bound follows from the fill rules alone, so
+the bound stays in sign-off. Note also that the fill is extracted here as
+grounded, while the drawn fill floats, so the drawn figures are themselves
+an upper end.
