@@ -117,6 +117,11 @@ level_libs_slow = $(CELL_LIB_SLOW) $($(1)_LIBS_SLOW) $(foreach macro,$($(1)_MACR
 level_libs_fast = $(CELL_LIB_FAST) $($(1)_LIBS_FAST) $(foreach macro,$($(1)_MACROS),$(call sram_lib_fast,$(macro)))
 level_libs_typ  = $(CELL_LIB_TYP) $(foreach macro,$($(1)_MACROS),$(call sram_lib_typ,$(macro)))
 
+# Timing at the lower end of the fill's range, outside the layout, reads the
+# slice's views extracted without fill.
+level_libs_slow_lower = $(subst /nagara_slice_slow.lib,/nagara_slice_slow_lower.lib,$(call level_libs_slow,$(1)))
+level_libs_fast_lower = $(subst /nagara_slice_fast.lib,/nagara_slice_fast_lower.lib,$(call level_libs_fast,$(1)))
+
 design_field = $(if $(wildcard $($(1)_DESIGN)),$(shell $(PYTHON) scripts/design_info.py $($(1)_DESIGN) $(2)))
 
 # Stage sources besides the shared library and the level's setup.tcl
@@ -339,22 +344,29 @@ $(foreach level,$(LEVELS),$(eval $(level)-finish: $(BUILD)/$(level)/final.def $(
 # Slice views for the top
 # ------------------------------------------------------------------------------
 # Abstract and timing views of the routed slice, one corner a session, timed
-# from the functional SDC without its driving cells. Each corner extracts with
-# the RC that sign-off gives it, fill included.
+# from the functional SDC without its driving cells. Each view extracts with
+# the RC that sign-off gives its corner. The slow, typ and fast views are the
+# upper end of the fill's range, fill included, and the top's layout reads
+# them. The _lower views take the kit's rules alone, for the top's sign-off
+# corners at the lower end.
 nagara_slice_VIEW_SDC := constraints/nagara_slice_func.sdc
-VIEW_RC_slow := max
-VIEW_RC_typ  := nom
-VIEW_RC_fast := min
+SLICE_VIEWS           := slow typ fast slow_lower fast_lower
+VIEW_RULES_slow       := fill_rcx_max
+VIEW_RULES_typ        := fill_rcx_nom
+VIEW_RULES_fast       := fill_rcx_min
+VIEW_RULES_slow_lower := kit_rcx_max
+VIEW_RULES_fast_lower := kit_rcx_min
 
 $(BUILD)/nagara_slice/views/nagara_slice_%.lib: $(BUILD)/nagara_slice/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC) \
                                            $(RCX_CORNER_RULES)
 	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice/views DATABASE=$< \
-	RCX_RULES=$(RCX_DIR)/fill_rcx_$(VIEW_RC_$*).rules SPEF=$(BUILD)/nagara_slice/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	RCX_RULES=$(RCX_DIR)/$(VIEW_RULES_$*).rules SPEF=$(BUILD)/nagara_slice/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
 	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice/logs/views_$*.log 2>&1
 
 $(BUILD)/nagara_slice/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_slice_slow.lib
 
-nagara_slice-views: $(addprefix $(BUILD)/nagara_slice/views/nagara_slice,_slow.lib _typ.lib _fast.lib .lef)
+nagara_slice-views: $(foreach view,$(SLICE_VIEWS),$(BUILD)/nagara_slice/views/nagara_slice_$(view).lib) \
+                    $(BUILD)/nagara_slice/views/nagara_slice.lef
 
 .PHONY: nagara_slice-views
 
@@ -434,13 +446,13 @@ SIGNOFF_FLAGS ?=
 signoff-nagara_slice: nagara_slice-finish nagara_slice-views rcx-rules
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice.toml
 
-signoff-nagara_top: nagara_top-finish nagara_afe-views rcx-rules
+signoff-nagara_top: nagara_top-finish nagara_slice-views nagara_afe-views rcx-rules
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top.toml
 
 # The chip's density rules run with the decks alone: the rest of the
 # configuration is the top's, which its own run judges, and the decks take
 # most of an hour on the finished chip.
-signoff-nagara_chip: nagara_top-finish nagara_afe-views rcx-rules
+signoff-nagara_chip: nagara_top-finish nagara_slice-views nagara_afe-views rcx-rules
 	$(SIGNOFF) run -j $(THREADS) signoff/nagara_chip.toml --only drc
 
 signoff:
@@ -467,7 +479,7 @@ signoff:
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb rcx-rules
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
 
-# The top's configuration names all three of the slice's timing views.
+# The top's configuration names all five of the slice's timing views.
 early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views rcx-rules
 	$(SIGNOFF) run signoff/nagara_top.toml --early $(BUILD)/nagara_top/1_synth.v
 

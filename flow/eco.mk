@@ -131,11 +131,12 @@ $(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds: $(BUI
 # Views of the changed slice
 # ------------------------------------------------------------------------------
 # As the released slice's: one corner a session, from the functional SDC
-# without its driving cells, under the slice's own names.
+# without its driving cells, under the slice's own names, at both ends of the
+# fill's range.
 $(BUILD)/nagara_slice_eco/views/nagara_slice_%.lib: $(BUILD)/nagara_slice_eco/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC) \
                                            $(RCX_CORNER_RULES)
 	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice_eco/views DATABASE=$< \
-	RCX_RULES=$(RCX_DIR)/fill_rcx_$(VIEW_RC_$*).rules SPEF=$(BUILD)/nagara_slice_eco/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
+	RCX_RULES=$(RCX_DIR)/$(VIEW_RULES_$*).rules SPEF=$(BUILD)/nagara_slice_eco/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
 	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice_eco/logs/views_$*.log 2>&1
 
 $(BUILD)/nagara_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/views/nagara_slice_slow.lib
@@ -151,7 +152,8 @@ $(BUILD)/nagara_top_slice_eco/views/nagara_slice.lef: $(BUILD)/nagara_slice_eco/
 	diff <(grep -v ANTENNA $(BUILD)/nagara_top/views/nagara_slice.lef) <(grep -v ANTENNA $@) > /dev/null \
 	    || { echo "the changed slice's abstract differs from the released one beyond its antenna figures"; exit 1; }
 
-nagara_slice_eco-views: $(addprefix $(BUILD)/nagara_slice_eco/views/nagara_slice,_slow.lib _typ.lib _fast.lib .lef)
+nagara_slice_eco-views: $(foreach view,$(SLICE_VIEWS),$(BUILD)/nagara_slice_eco/views/nagara_slice_$(view).lib) \
+                        $(BUILD)/nagara_slice_eco/views/nagara_slice.lef
 
 .PHONY: nagara_slice_eco-views
 
@@ -162,7 +164,7 @@ nagara_slice_eco-views: $(addprefix $(BUILD)/nagara_slice_eco/views/nagara_slice
 signoff-nagara_slice_eco: nagara_slice_eco-finish nagara_slice_eco-views nagara_slice-finish
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice_eco.toml
 
-signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_afe-views
+signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_slice-views nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_eco.toml
 
 signoff-nagara_top_slice_eco: nagara_top_slice_eco-finish nagara_slice_eco-views nagara_top-finish nagara_afe-views
