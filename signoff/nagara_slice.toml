@@ -25,21 +25,40 @@ plusargs = ["+seed=1"]
 # ------------------------------------------------------------------------------
 # The kit's corners. The pad ring's Liberty is added because the slice is
 # tested where it stands, in the chip's testbench, which simulates the pads.
-# Every corner extracts with the kit's rules raised for metal fill, at
-# its own RC (Nagara-SRC Fill Parasitics, section 2).
+# Metal fill puts the wire capacitance between two ends (Nagara-SRC Fill
+# Parasitics, section 2). The upper end is the fill bound: the kit's rules
+# raised for metal fill, each corner at its own RC, with typical at the
+# bound's nominal. The lower end is the kit's max and min RC without fill,
+# which sign-off makes from the kit's rules.
+
+# Upper end, slow
 [[corner]]
 name      = "slow_1p08V_125C"
 rcx       = "build/rcx/fill_rcx_max.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
+# Upper end, nominal
 [[corner]]
 name      = "typ_1p20V_25C"
 rcx       = "build/rcx/fill_rcx_nom.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
+# Upper end, fast
 [[corner]]
 name      = "fast_1p32V_m40C"
 rcx       = "build/rcx/fill_rcx_min.rules"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Lower end, slow
+[[corner]]
+name      = "slow_1p08V_125C_rcmax"
+rc        = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+# Lower end, fast
+[[corner]]
+name      = "fast_1p32V_m40C_rcmin"
+rc        = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------

@@ -81,21 +81,40 @@ gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
 # Corners
 # ------------------------------------------------------------------------------
 # The kit's corners, with the pad ring's Liberty added to each.
-# Every corner extracts with the kit's rules raised for metal fill, at
-# its own RC (Nagara-SRC Fill Parasitics, section 2).
+# Metal fill puts the wire capacitance between two ends (Nagara-SRC Fill
+# Parasitics, section 2). The upper end is the fill bound: the kit's rules
+# raised for metal fill, each corner at its own RC, with typical at the
+# bound's nominal. The lower end is the kit's max and min RC without fill,
+# which sign-off makes from the kit's rules.
+
+# Upper end, slow
 [[corner]]
 name      = "slow_1p08V_125C"
 rcx       = "build/rcx/fill_rcx_max.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
+# Upper end, nominal
 [[corner]]
 name      = "typ_1p20V_25C"
 rcx       = "build/rcx/fill_rcx_nom.rules"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
+# Upper end, fast
 [[corner]]
 name      = "fast_1p32V_m40C"
 rcx       = "build/rcx/fill_rcx_min.rules"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# Lower end, slow
+[[corner]]
+name      = "slow_1p08V_125C_rcmax"
+rc        = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+# Lower end, fast
+[[corner]]
+name      = "fast_1p32V_m40C_rcmin"
+rc        = "min"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
@@ -126,8 +145,15 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name   = "nagara_slice"
 lef    = "$build/nagara_top/views/nagara_slice.lef"
 gds    = "$build/nagara_slice/final.gds"
-lib    = { slow = "$build/nagara_slice/views/nagara_slice_slow.lib", typical = "$build/nagara_slice/views/nagara_slice_typ.lib", fast = "$build/nagara_slice/views/nagara_slice_fast.lib" }
 report = "$build/signoff/nagara_slice/report.json"
+
+# Each corner reads the slice's view extracted at its own end of the fill's range
+[macro.lib]
+slow_1p08V_125C       = "$build/nagara_slice/views/nagara_slice_slow.lib"
+typ_1p20V_25C         = "$build/nagara_slice/views/nagara_slice_typ.lib"
+fast_1p32V_m40C       = "$build/nagara_slice/views/nagara_slice_fast.lib"
+slow_1p08V_125C_rcmax = "$build/nagara_slice/views/nagara_slice_slow_lower.lib"
+fast_1p32V_m40C_rcmin = "$build/nagara_slice/views/nagara_slice_fast_lower.lib"
 
 [[macro]]
 name  = "nagara_afe"
