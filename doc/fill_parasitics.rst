@@ -121,22 +121,31 @@ by 23.2%.
 Sign-off makes its max and min RC from the kit's rules by scaling their
 capacitance by 1.12 and 0.88, and takes a project's own rules as given. Each
 generated file therefore carries its corner's scale, on coupling and ground
-alike, as the following table shows.
+alike. The raised files are the upper end of the fill's range. The lower
+end, as if no fill were drawn, is the kit's rules alone. Sign-off's corners
+``slow_1p08V_125C_rcmax`` and ``fast_1p32V_m40C_rcmin`` extract it with the
+kit's own file at max and min RC, and the slice's lower-end views read the
+``kit_rcx`` files, which carry the same scales. The files are listed in the
+following table.
 
-=======================  ===============  =====  ===========================
-File                     Corner           Scale  Read by
-=======================  ===============  =====  ===========================
-``fill_rcx_max.rules``   slow_1p08V_125C  1.12   sign-off, slow slice view
-``fill_rcx_nom.rules``   typ_1p20V_25C    1.00   sign-off, finish stages, typical slice view
-``fill_rcx_min.rules``   fast_1p32V_m40C  0.88   sign-off, fast slice view
-=======================  ===============  =====  ===========================
+=======================  =====================  =====  ==========================================
+File                     Corner                 Scale  Read by
+=======================  =====================  =====  ==========================================
+``fill_rcx_max.rules``   slow_1p08V_125C        1.12   sign-off, slow slice view
+``fill_rcx_nom.rules``   typ_1p20V_25C          1.00   sign-off, finish stages, typical slice view
+``fill_rcx_min.rules``   fast_1p32V_m40C        0.88   sign-off, fast slice view
+``kit_rcx_max.rules``    slow_1p08V_125C_rcmax  1.12   slow lower-end slice view
+``kit_rcx_min.rules``    fast_1p32V_m40C_rcmin  0.88   fast lower-end slice view
+=======================  =====================  =====  ==========================================
 
 The finish stage of both levels writes ``6_final.spef`` with the nominal
 file. The slice's timing view of each corner is extracted again with that
-corner's file in the session that writes it. The hand-off parasitics and the flat checks read the parasitics of the last
-sign-off run, so they take the raised files once sign-off has run.
-``make check-signoff-rcx`` fails unless every sign-off run under
-``build/signoff`` extracted each corner with its file, and ``make
+corner's file in the session that writes it, and the top's lower-end corners
+read the slice's lower-end views. The hand-off parasitics and the flat checks
+read the parasitics of the last sign-off run, so they take the raised files
+once sign-off has run. ``make check-signoff-rcx`` fails unless every sign-off
+run under ``build/signoff`` extracted each upper-end corner with its file and
+each lower-end corner with the kit's file and its scale, and ``make
 rcx-selftest`` shows the generator and that check refusing bad inputs.
 
 3  Timing of Release 1.3

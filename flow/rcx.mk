@@ -41,38 +41,72 @@ rcx-rules: $(RCX_CORNER_RULES)
 # ------------------------------------------------------------------------------
 # Sign-off extraction
 # ------------------------------------------------------------------------------
-RCX_SIGNOFF_RUNS ?= $(wildcard $(BUILD)/signoff/nagara_*)
+# The upper end of the fill's range reads the project's rules. The lower end
+# reads the kit's own, which sign-off scales in the SPEF's capacitance unit.
+# The chip's run is DRC alone and extracts nothing.
+RCX_SIGNOFF_RUNS ?= $(filter-out %/nagara_chip,$(wildcard $(BUILD)/signoff/nagara_*))
 RCX_CORNERS       = --rules slow_1p08V_125C=$(RCX_DIR)/fill_rcx_max.rules \
                     --rules typ_1p20V_25C=$(RCX_DIR)/fill_rcx_nom.rules \
-                    --rules fast_1p32V_m40C=$(RCX_DIR)/fill_rcx_min.rules
+                    --rules fast_1p32V_m40C=$(RCX_DIR)/fill_rcx_min.rules \
+                    --kit-rules $(KIT_RCX_RULES) \
+                    --kit slow_1p08V_125C_rcmax=$(RCX_SCALE_max) \
+                    --kit fast_1p32V_m40C_rcmin=$(RCX_SCALE_min)
+signoff_rcx       = $(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS)
 
 check-signoff-rcx: $(RCX_CORNER_RULES)
-	$(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS) $(or $(RCX_SIGNOFF_RUNS),$(BUILD)/signoff/none)
+	$(signoff_rcx) $(or $(RCX_SIGNOFF_RUNS),$(BUILD)/signoff/none)
 
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 # Each bad input must be refused: rules without a layer's reference table, a
-# table cut short, a sign-off run that extracts with the kit's own rules and
-# one that left no script.
+# table cut short, a sign-off run that extracts the upper end with the kit's
+# own rules, one that left no script, one whose lower end reads the fill
+# rules, one without a lower corner and one whose lower end is not scaled.
+# The good run extracts the lower end once and rescales it, as sign-off does.
 RCX_SELFTEST := $(BUILD)/rcx/selftest
+RCX_GOOD     := $(RCX_SELFTEST)/fill/parasitics
+
+rcx_script = echo 'set ::so::rules "$(abspath $(1))"' > $(2)
+rcx_spef   = printf '*SPEF "ieee 1481-1999"\n*DESIGN "probe"\n*C_UNIT %s PF\n*D_NET probe 0.5\n' $(1) > $(2)
 
 rcx-selftest: $(RCX_CORNER_RULES)
 	rm -rf $(RCX_SELFTEST)
-	mkdir -p $(RCX_SELFTEST)/kit/parasitics $(RCX_SELFTEST)/fill/parasitics $(RCX_SELFTEST)/empty
+	mkdir -p $(RCX_SELFTEST)/kit/parasitics $(RCX_GOOD) $(RCX_SELFTEST)/empty
 	sed 's/^Metal 3 OVER 2 UNDER 4$$/Metal 3 OVER 2 UNDER 9/' $(KIT_RCX_RULES) > $(RCX_SELFTEST)/no_reference.rules
 	! $(PYTHON) scripts/fill_rcx.py $(RCX_SELFTEST)/no_reference.rules --output $(RCX_SELFTEST)/out.rules
 	sed '80d' $(KIT_RCX_RULES) > $(RCX_SELFTEST)/short_table.rules
 	! $(PYTHON) scripts/fill_rcx.py $(RCX_SELFTEST)/short_table.rules --output $(RCX_SELFTEST)/out.rules
+
+	$(call rcx_script,$(RCX_DIR)/fill_rcx_max.rules,$(RCX_GOOD)/slow_1p08V_125C.tcl)
+	$(call rcx_script,$(RCX_DIR)/fill_rcx_nom.rules,$(RCX_GOOD)/typ_1p20V_25C.tcl)
+	$(call rcx_script,$(RCX_DIR)/fill_rcx_min.rules,$(RCX_GOOD)/fast_1p32V_m40C.tcl)
+	$(call rcx_script,$(KIT_RCX_RULES),$(RCX_GOOD)/slow_1p08V_125C_rcmax.tcl)
+	$(call rcx_spef,$(RCX_SCALE_max),$(RCX_GOOD)/slow_1p08V_125C_rcmax.spef)
+	$(call rcx_spef,$(RCX_SCALE_min),$(RCX_GOOD)/fast_1p32V_m40C_rcmin.spef)
+	$(signoff_rcx) $(RCX_SELFTEST)/fill
+
+	cp $(RCX_GOOD)/*_rc* $(RCX_SELFTEST)/kit/parasitics
 	for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
-	    echo 'set ::so::rules "$(KIT_RCX_RULES)"' > $(RCX_SELFTEST)/kit/parasitics/$$corner.tcl; done
-	echo 'set ::so::rules "$(abspath $(RCX_DIR))/fill_rcx_max.rules"' > $(RCX_SELFTEST)/fill/parasitics/slow_1p08V_125C.tcl
-	echo 'set ::so::rules "$(abspath $(RCX_DIR))/fill_rcx_nom.rules"' > $(RCX_SELFTEST)/fill/parasitics/typ_1p20V_25C.tcl
-	echo 'set ::so::rules "$(abspath $(RCX_DIR))/fill_rcx_min.rules"' > $(RCX_SELFTEST)/fill/parasitics/fast_1p32V_m40C.tcl
-	! $(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS) $(RCX_SELFTEST)/kit
-	! $(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS) $(RCX_SELFTEST)/empty
-	! $(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS) $(RCX_SELFTEST)/fill $(RCX_SELFTEST)/kit
-	$(PYTHON) scripts/checks/signoff_rcx.py $(RCX_CORNERS) $(RCX_SELFTEST)/fill
+	    $(call rcx_script,$(KIT_RCX_RULES),$(RCX_SELFTEST)/kit/parasitics/$$corner.tcl); done
+	! $(signoff_rcx) $(RCX_SELFTEST)/kit
+	! $(signoff_rcx) $(RCX_SELFTEST)/empty
+	! $(signoff_rcx) $(RCX_SELFTEST)/fill $(RCX_SELFTEST)/kit
+
+	cp -r $(RCX_SELFTEST)/fill $(RCX_SELFTEST)/lower_fill
+	$(call rcx_script,$(RCX_DIR)/fill_rcx_max.rules,$(RCX_SELFTEST)/lower_fill/parasitics/slow_1p08V_125C_rcmax.tcl)
+	! $(signoff_rcx) $(RCX_SELFTEST)/lower_fill > $(RCX_SELFTEST)/lower_fill.log
+	grep -q 'slow_1p08V_125C_rcmax.tcl: extracts with .*fill_rcx_max.rules, not the kit' $(RCX_SELFTEST)/lower_fill.log
+
+	cp -r $(RCX_SELFTEST)/fill $(RCX_SELFTEST)/lower_missing
+	rm $(RCX_SELFTEST)/lower_missing/parasitics/fast_1p32V_m40C_rcmin.spef
+	! $(signoff_rcx) $(RCX_SELFTEST)/lower_missing > $(RCX_SELFTEST)/lower_missing.log
+	grep -q 'fast_1p32V_m40C_rcmin.spef: missing' $(RCX_SELFTEST)/lower_missing.log
+
+	cp -r $(RCX_SELFTEST)/fill $(RCX_SELFTEST)/lower_unscaled
+	$(call rcx_spef,1.0,$(RCX_SELFTEST)/lower_unscaled/parasitics/fast_1p32V_m40C_rcmin.spef)
+	! $(signoff_rcx) $(RCX_SELFTEST)/lower_unscaled > $(RCX_SELFTEST)/lower_unscaled.log
+	grep -q 'fast_1p32V_m40C_rcmin.spef: capacitance unit 1 PF' $(RCX_SELFTEST)/lower_unscaled.log
 	@echo "rcx-selftest: every bad input refused"
 
 .PHONY: rcx-rules check-signoff-rcx rcx-selftest
