@@ -190,8 +190,8 @@ sign-off saw the AFE only as its views:
    AFE cells unchecked.
 2. LVS with the AFE's netlist in place of the black box, since sign-off
    compared only the AFE's pins.
-3. Timing with the AFE's characterized Liberty views, at the three corners and
-   in both modes.
+3. Timing with the AFE's characterized Liberty views, at the five corners of
+   section 7 and in both modes.
 4. Power and static drop with the AFE's current on ``VDD`` and ``AVDD``.
 
 
@@ -499,15 +499,35 @@ GDS                 merged layout of the top, the slices, the SRAMs and the
 LEF                 abstracts of ``nagara_top`` and ``nagara_slice``
 netlist             routed Verilog netlists of both levels, with and
                     without supply connections
-Liberty             timing models of both levels at the slow, typical and
-                    fast corners
-SPEF                extracted parasitics of both levels, per corner
+Liberty             timing models of both levels, per corner
+SPEF                sign-off parasitics of both levels, per corner
 SDC                 constraints of the ``func`` and ``shift`` modes, per
                     corner, as each view was timed
 clock latency       earliest and latest clock arrival at the register
                     clock pins of each level, per mode and corner
 pad tables          Nagara-SRC Pad Tables, committed with the documents
 ==================  ======================================================
+
+Metal fill puts the wire capacitance of each level between two ends
+(Nagara-SRC Fill Parasitics, section 2). The upper end, the fill bound, is
+extracted with the kit's rules raised for fill, and the lower end with the
+kit's rules alone, as if no fill were drawn. The Liberty, SPEF and SDC files
+are given at both ends of the slow and fast corners and at the upper end's
+typical corner, and carry the corner's name (``lib/LEVEL_CORNER.lib``,
+``spef/LEVEL_CORNER.spef``, ``sdc/LEVEL_MODE_CORNER.sdc``). The top's views
+at the lower end read the slice's lower-end views. Timing must be met at
+both ends. The corners are listed in the following table, in which the
+scale is the factor on the rules' capacitance.
+
+==========  =====================  =====  ===========  =====
+Corner      Sign-off corner        End    Rules        Scale
+==========  =====================  =====  ===========  =====
+slow_upper  slow_1p08V_125C        upper  fill-raised  1.12
+typ         typ_1p20V_25C          upper  fill-raised  1.00
+fast_upper  fast_1p32V_m40C        upper  fill-raised  0.88
+slow_lower  slow_1p08V_125C_rcmax  lower  kit          1.12
+fast_lower  fast_1p32V_m40C_rcmin  lower  kit          0.88
+==========  =====================  =====  ===========  =====
 
 
 8  Chip Finishing

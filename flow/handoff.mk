@@ -4,7 +4,7 @@
 
 HANDOFF_DIR      = $(BUILD)/handoff
 HANDOFF_WORK     = $(BUILD)/handoff_work
-HANDOFF_CORNERS := slow typ fast
+HANDOFF_CORNERS := slow_upper typ fast_upper slow_lower fast_lower
 HANDOFF_MODES   := func shift
 HANDOFF_CASE    := tests/cases/handoff_bad
 
@@ -28,7 +28,11 @@ nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/
 HANDOFF_SOURCE_nagara_slice := nagara_slice
 HANDOFF_SOURCE_nagara_top   := nagara_top
 
-handoff_libs = $(strip $(call level_libs_$(2),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
+# Each corner names the end of the fill's range that it stands for, except
+# typical, which is the upper end's nominal. The upper end takes the views
+# that the layout reads, and the lower end the slice's views without fill.
+handoff_view = $(patsubst %_upper,%,$(1))
+handoff_libs = $(strip $(call level_libs_$(call handoff_view,$(2)),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
 
 HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(LEVELS)" \
     $(foreach level,$(LEVELS),HANDOFF_SOURCE_$(level)=$(HANDOFF_SOURCE_$(level))) \
@@ -45,6 +49,7 @@ handoff-views:
 	$(MAKE) --no-print-directory -f flow/handoff.mk $(HANDOFF_SETTINGS) handoff-files
 
 # The checker must fail on a hand-off with a missing, an empty and an unlisted
+# file, a corner at one end of the fill's range only, two ends that are one
 # file and a stale manifest, and name each.
 handoff-selftest:
 	mkdir -p $(HANDOFF_WORK)
@@ -72,16 +77,19 @@ ifndef LAYOUT_THREADS
 $(error LAYOUT_THREADS is not set)
 endif
 
-EXTRACTION_slow := slow_1p08V_125C
-EXTRACTION_typ  := typ_1p20V_25C
-EXTRACTION_fast := fast_1p32V_m40C
+# Sign-off's corner for each hand-off corner
+EXTRACTION_slow_upper := slow_1p08V_125C
+EXTRACTION_typ        := typ_1p20V_25C
+EXTRACTION_fast_upper := fast_1p32V_m40C
+EXTRACTION_slow_lower := slow_1p08V_125C_rcmax
+EXTRACTION_fast_lower := fast_1p32V_m40C_rcmin
 
 handoff_spef = $(BUILD)/signoff/$(HANDOFF_SOURCE_$(1))/parasitics/$(EXTRACTION_$(2)).spef
 
 # Hand-off files, relative to the hand-off folder
 HANDOFF_FILES := $(foreach level,$(LEVELS),\
     gds/$(level).gds lef/$(level).lef verilog/$(level).v verilog/$(level)_pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(EXTRACTION_$(corner)).spef) \
+    $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc))) \
     clock_latency.rst
 
@@ -92,11 +100,13 @@ HANDOFF_REPORTS := $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/
                                               --source $(level)=$(HANDOFF_SOURCE_$(level)))
 HANDOFF_JUDGED  := $(foreach level,$(LEVELS),--judged gds/$(level).gds=$(HANDOFF_SOURCE_$(level))/final.gds)
 HANDOFF_REMARKS := --remark "gds/nagara_top.gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
+HANDOFF_NAMED   := $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(EXTRACTION_$(corner)))
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	printf '%s\n' $(HANDOFF_FILES) > $(HANDOFF_WORK)/files.txt
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --files $(HANDOFF_WORK)/files.txt \
-	    --build $(BUILD) $(HANDOFF_REPORTS) $(HANDOFF_JUDGED) $(HANDOFF_REMARKS) --output $(HANDOFF_DIR)/MANIFEST.rst
+	    --build $(BUILD) $(HANDOFF_REPORTS) $(HANDOFF_JUDGED) $(HANDOFF_REMARKS) $(HANDOFF_NAMED) \
+	    --output $(HANDOFF_DIR)/MANIFEST.rst
 	$(handoff_check) --dir $(HANDOFF_DIR) --expected $(HANDOFF_WORK)/files.txt
 
 .PHONY: handoff-files
@@ -109,13 +119,17 @@ define handoff_copy_rules
 $(HANDOFF_DIR)/gds/$(1).gds: $(BUILD)/$(HANDOFF_SOURCE_$(1))/final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
+endef
 
-$(HANDOFF_DIR)/spef/$(1)_%.spef: $(BUILD)/signoff/$(HANDOFF_SOURCE_$(1))/parasitics/%.spef
+# $(1) level, $(2) corner
+define handoff_spef_rules
+$(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call handoff_spef,$(1),$(2))
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rules,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------
 # Abstract and netlists

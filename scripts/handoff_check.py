@@ -2,9 +2,15 @@
 # ==============================================================================
 # handoff_check.py : hand-off folder against its file list and manifest
 # ==============================================================================
-"""Fail on a hand-off file that is missing, empty, unlisted or stale in the manifest."""
+"""Fail on a hand-off file that is missing, empty, unlisted or stale in the manifest.
+
+A corner's view at one end of the fill's range (NAME_upper, NAME_lower) must
+come with its view at the other end, and the Liberty and SPEF of the two ends
+must differ.
+"""
 
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -13,6 +19,8 @@ MANIFEST = "MANIFEST.rst"
 NAME = re.compile(r"[A-Za-z0-9_.-]+(/[A-Za-z0-9_.-]+)*")
 RULE = re.compile(r"=+( +=+)*")
 ROW = re.compile(r"(?P<name>\S+) {2,}(?P<contents>\S.*?) {2,}(?P<size>\d+)")
+END = re.compile(r"(?P<kind>lib|spef|sdc)/(?P<stem>\w+)_(?P<end>upper|lower)\.(?P<suffix>\w+)")
+OTHER_END = {"upper": "lower", "lower": "upper"}
 
 
 def read_expected(path, faults):
@@ -65,6 +73,31 @@ def read_manifest(path, faults):
     return sizes
 
 
+def digest(path):
+    sha = hashlib.sha256()
+    with path.open("rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def check_ends(folder, expected, faults):
+    """Both ends of the fill's range for each corner's views."""
+    for name in expected:
+        match = END.fullmatch(name)
+        if not match:
+            continue
+        other_end = OTHER_END[match["end"]]
+        other = f"{match['kind']}/{match['stem']}_{other_end}.{match['suffix']}"
+        if other not in expected:
+            faults.append(f"{name} has no {other_end} end: {other} is not expected")
+        elif match["end"] == "upper" and match["kind"] != "sdc":
+            path, other_path = folder / name, folder / other
+            if path.is_file() and other_path.is_file() and path.stat().st_size > 0 \
+                    and digest(path) == digest(other_path):
+                faults.append(f"{other} is the same file as {name}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--dir", required=True, type=pathlib.Path, help="hand-off folder")
@@ -88,6 +121,8 @@ def main():
         for name in present:
             if name not in expected and name != MANIFEST:
                 faults.append(f"unlisted: {name}")
+
+    check_ends(args.dir, expected, faults)
 
     sizes = read_manifest(args.dir / MANIFEST, faults)
     for name in expected:

@@ -25,12 +25,13 @@ CONTENTS = [
     (r"lef/(?P<name>\w+)\.lef", "Abstract of {level} with pins, obstructions and supply pins"),
     (r"verilog/(?P<name>\w+)_pg\.v", "Routed netlist of {level} with supply connections"),
     (r"verilog/(?P<name>\w+)\.v", "Routed netlist of {level}"),
-    (r"lib/(?P<name>\w+)\.lib", "Liberty of {level}, {rest} corner, functional mode"),
+    (r"lib/(?P<name>\w+)\.lib", "Liberty of {level}, {rest}, functional mode"),
     (r"spef/(?P<name>\w+)\.spef", "Sign-off parasitics of {level} at {rest}"),
     (r"sdc/(?P<name>\w+)\.sdc", "Constraints of {level} as timed, without driving cells, {rest}"),
     (r"clock_latency\.rst", "Clock latencies for the integrator"),
 ]
 MODE_NAMES = {"func": "functional mode", "shift": "scan shift mode"}
+END_NAMES = {"upper": "upper end (fill bound)", "lower": "lower end (no fill)"}
 
 
 def fail(message):
@@ -84,7 +85,25 @@ def signoff_run(level, source, report, build, accepted, judged, changed):
     return f"SIGNOFF {verdict}", written.strftime("%Y-%m-%d %H:%M UTC")
 
 
-def contents(name, levels, remarks):
+def corner_text(corner, extractions, with_extraction=False):
+    """A hand-off corner in words, such as slow_lower or typ."""
+    role, _, end = corner.partition("_")
+    if end and end not in END_NAMES:
+        fail(f"corner {corner}: {end} is no end of the fill's range")
+    if end:
+        text = f"{role} corner, {END_NAMES[end]}"
+    elif extractions:
+        text = f"{role} corner, fill bound's nominal"
+    else:
+        text = f"{role} corner"
+    if with_extraction:
+        if corner not in extractions:
+            fail(f"corner {corner}: no sign-off corner given")
+        text = f"{extractions[corner]}, {text}"
+    return text
+
+
+def contents(name, levels, remarks, extractions):
     if name in remarks:
         return remarks[name]
     for pattern, text in CONTENTS:
@@ -98,13 +117,16 @@ def contents(name, levels, remarks):
                       if stem == level or stem.startswith(level + "_")), None)
         if level is None:
             fail(f"{name}: names no level")
-        rest = stem[len(level) + 1:].split("_")
+        rest = stem[len(level) + 1:]
         if pattern.startswith("sdc/"):
-            if len(rest) != 2 or rest[0] not in MODE_NAMES:
+            mode, _, corner = rest.partition("_")
+            if mode not in MODE_NAMES or not corner:
                 fail(f"{name}: expected LEVEL_MODE_CORNER")
-            rest = f"{MODE_NAMES[rest[0]]} at the {rest[1]} corner"
-        else:
-            rest = "_".join(rest)
+            rest = f"{MODE_NAMES[mode]}, {corner_text(corner, extractions)}"
+        elif pattern.startswith("lib/"):
+            rest = corner_text(rest, extractions)
+        elif pattern.startswith("spef/") and extractions:
+            rest = corner_text(rest, extractions, with_extraction=True)
         return text.format(level=level, rest=rest)
     fail(f"{name}: unknown kind of hand-off file")
 
@@ -130,6 +152,8 @@ def main():
                         help="contents of one file in place of the usual text")
     parser.add_argument("--judged", action="append", default=[], metavar="FILE=BUILD_FILE",
                         help="hand-off file that must be the build file as sign-off judged it")
+    parser.add_argument("--corner", action="append", default=[], metavar="CORNER=SIGNOFF_CORNER",
+                        help="a hand-off corner and the sign-off corner whose parasitics it takes")
     parser.add_argument("--accept", action="append", default=[], metavar="VERDICT")
     parser.add_argument("--output", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -138,6 +162,7 @@ def main():
     reports = dict(item.split("=", 1) for item in args.report)
     remarks = dict(item.split("=", 1) for item in args.remark)
     sources = dict(item.split("=", 1) for item in args.source)
+    extractions = dict(item.split("=", 1) for item in args.corner)
 
     runs = []
     judged = {}
@@ -161,7 +186,7 @@ def main():
         path = args.dir / name
         if not path.is_file():
             fail(f"missing: {name}")
-        files.append([name, contents(name, reports, remarks), str(path.stat().st_size)])
+        files.append([name, contents(name, reports, remarks, extractions), str(path.stat().st_size)])
 
     text = [
         "Hand-off manifest",

@@ -1,0 +1,2 @@
+library (probe_fast_upper) {
+}

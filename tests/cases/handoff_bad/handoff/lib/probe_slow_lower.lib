@@ -1,0 +1,2 @@
+library (probe_slow_lower) {
+}
