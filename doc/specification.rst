@@ -733,7 +733,8 @@ one level only.
 ==================
 
 Timing is closed at the slow corner (1.08 V, 125 °C) with 5% on-chip variation,
-and hold also at the fast corner. Setup uncertainty is 3% of each period and
+and hold also at the fast corner, each at both ends of the metal fill's range
+(section 11.8). Setup uncertainty is 3% of each period and
 hold uncertainty 50 ps.
 
 11.1  Cycle
@@ -849,6 +850,39 @@ between a sharp pin and one at the limit to about 0.13 ns, a fifth of the 0.6 ns
 skew budget. The limit is also 6% of the CCLK period. It is set with
 ``set_max_transition -clock_path`` on every clock of both levels.
 
+
+11.8  Corners and the Fill's Range
+----------------------------------
+
+Metal fill is drawn into each level's database after routing, and the
+capacitance it adds lies between nothing and the bound of section 17.6.
+Timing is therefore judged at both ends of that range. The upper end is the
+bound and the lower end is the kit's rules without fill. Each level's
+sign-off and its ECO tests carry the five corners in the following table.
+
+========================  ===========  ===========  ==========================================
+Corner                    Library      End          Checks that it binds
+========================  ===========  ===========  ==========================================
+slow_1p08V_125C           slow         upper        setup, recovery, insertion, slew, port budgets
+typ_1p20V_25C             typical      upper, nom.  clock-pin slew at typical, power
+fast_1p32V_m40C           fast         upper        hold and removal
+slow_1p08V_125C_rcmax     slow         lower        skew, setup
+fast_1p32V_m40C_rcmin     fast         lower        hold, removal and SRAM input hold
+========================  ===========  ===========  ==========================================
+
+Every check is judged at every corner, so the table gives only the end that
+usually binds. Hold is worst where the data path carries the least
+capacitance, and skew where the tree's wire delays are smallest against its
+cell delays. A slice's fill and the top's are drawn separately over regions
+of different wire density, so a launch branch and a capture branch can sit
+at different ends. The flat timing of the chip therefore also reads the two
+ends together, the lower end as the early set and the upper end as the late
+set, and judges hold and removal that way. Setup read the same way is
+reported. The flat clock check, with the top's CCLK window of section 11.4
+and the exchange insertion of section 11.3, is judged at both slow ends.
+
+The slice's timing views and the hand-off's parasitics are written for each
+corner at its own end (Nagara-SRC Integration Notes, section 7).
 
 12  Throughput and Sizes
 ========================
@@ -1363,9 +1397,14 @@ The extraction reads no fill shape of the database, so every extraction
 that sign-off and the project's checks read takes the kit's capacitance
 rules raised by the fill, taken as grounded metal at its spacing to wires
 beside each wire and as full planes on the layers above and below. This is
-a bound, and Nagara-SRC Fill Parasitics derives it. The slice's Liberty
-views are extracted with the same rules at each corner's RC, and the
-hand-off SPEF comes from sign-off's extraction.
+a bound, and Nagara-SRC Fill Parasitics derives it and measures it against
+the drawn fill, read as grounded metal in an extraction-only copy of each
+level's layout. On release 1.4's layouts the bound lies at or above the
+drawn fill on every net of both levels, 17% above it in total in the slice
+and 15% in the top, so it stays the upper end. The kit's rules without fill
+are the lower end (section 11.8). The slice's Liberty views are extracted
+at each corner's end and RC, and the hand-off SPEF comes from sign-off's
+extraction at both ends.
 
 17.7  Metal-only changes on a filled layout
 -------------------------------------------
