@@ -252,25 +252,31 @@ check-four-state:
 # Clock trees before routing
 # ------------------------------------------------------------------------------
 # Each level's trees on its CTS database, at the slow corner with the wire
-# estimates of its own flow. The slice goes first and writes its insertion,
+# estimates of its own flow, once in each mode. A clock mux in the tree passes
+# a different clock in each mode (the SPI frame guard takes spi_csn in
+# functional mode and spi_sck in shift), so every clock is judged at the pins
+# that it reaches in that mode. The slice goes first and writes its insertion,
 # which the top adds at every slice instance. The check runs once both CTS
 # stages are done, long before sign-off, so it is not one of CHECK_TARGETS.
 CHECK_CTS_DIR    = $(CHECKS_DIR)/clock_tree_cts
+CHECK_CTS_MODES  = func shift
 CHECK_CTS_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 
-CHECK_CTS_DATABASE_nagara_slice = $(BUILD)/nagara_slice/4_cts.odb
-CHECK_CTS_DATABASE_nagara_top   = $(BUILD)/nagara_top/4_cts.odb
-CHECK_CTS_LIBS_nagara_slice     = $(call level_libs_slow,nagara_slice)
-CHECK_CTS_LIBS_nagara_top       = $(call level_libs_slow,nagara_top)
-CHECK_CTS_SDC_nagara_slice      = $(nagara_slice_SDC)
-CHECK_CTS_SDC_nagara_top        = $(nagara_top_SDC)
-CHECK_CTS_RC_nagara_slice       = $(nagara_slice_RC_FILE)
-CHECK_CTS_RC_nagara_top         = $(nagara_top_RC_FILE)
-CHECK_CTS_SCALE_nagara_slice    = $(call level_wire_scale,nagara_slice)
-CHECK_CTS_SCALE_nagara_top      = $(call level_wire_scale,nagara_top)
+CHECK_CTS_DATABASE_nagara_slice  = $(BUILD)/nagara_slice/4_cts.odb
+CHECK_CTS_DATABASE_nagara_top    = $(BUILD)/nagara_top/4_cts.odb
+CHECK_CTS_LIBS_nagara_slice      = $(call level_libs_slow,nagara_slice)
+CHECK_CTS_LIBS_nagara_top        = $(call level_libs_slow,nagara_top)
+CHECK_CTS_SDC_nagara_slice_func  = $(nagara_slice_SDC)
+CHECK_CTS_SDC_nagara_slice_shift = constraints/nagara_slice_shift.sdc constraints/nagara_slice_drivers.sdc
+CHECK_CTS_SDC_nagara_top_func    = $(nagara_top_SDC)
+CHECK_CTS_SDC_nagara_top_shift   = constraints/nagara_top_shift.sdc
+CHECK_CTS_RC_nagara_slice        = $(nagara_slice_RC_FILE)
+CHECK_CTS_RC_nagara_top          = $(nagara_top_RC_FILE)
+CHECK_CTS_SCALE_nagara_slice     = $(call level_wire_scale,nagara_slice)
+CHECK_CTS_SCALE_nagara_top       = $(call level_wire_scale,nagara_top)
 # A DEF in place of the database needs its LEFs, a database none.
-CHECK_CTS_LEFS_nagara_slice     =
-CHECK_CTS_LEFS_nagara_top       =
+CHECK_CTS_LEFS_nagara_slice      =
+CHECK_CTS_LEFS_nagara_top        =
 
 # The factor on wire capacitance that a level's setup.tcl sets for its slow
 # estimates (wire_capacitance_scale), or 1
@@ -282,23 +288,25 @@ CHECK_CTS_LIMITS        = CLOCK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT_NS) CLOCK_TOP_LIMI
                           CLOCK_BLOCK_LIMIT=$(CHECK_BLOCK_INSERTION_NS) CLOCK_SLEW_LIMIT=$(CHECK_CTS_SLEW_LIMIT_NS) \
                           CLOCK_FANOUT_LIMIT=$(CHECK_CTS_FANOUT_LIMIT)
 
-# $(call cts_session,LEVEL,BLOCKS) checks one level in a session of its own.
+# $(call cts_session,LEVEL,MODE,BLOCKS) checks one level in one mode, in a
+# session of its own.
 define cts_session
 	{ CTS_DATABASE=$(CHECK_CTS_DATABASE_$(1)) CTS_LEFS="$(CHECK_CTS_LEFS_$(1))" CTS_LIBS="$(CHECK_CTS_LIBS_$(1))" \
-	  CTS_SDC="$(CHECK_CTS_SDC_$(1))" CTS_RC_FILE=$(CHECK_CTS_RC_$(1)) CTS_WIRE_SCALE=$(CHECK_CTS_SCALE_$(1)) \
-	  CTS_INSERTION=$(CHECK_CTS_DIR)/$(1).insertion CTS_BLOCKS="$(2)" $(CHECK_CTS_LIMITS) \
-	  $(ROUTER_RUN) scripts/checks/clock_tree_cts.tcl; } 2>&1 | tee $(CHECK_CTS_DIR)/$(1).log
+	  CTS_MODE=$(2) CTS_SDC="$(CHECK_CTS_SDC_$(1)_$(2))" CTS_RC_FILE=$(CHECK_CTS_RC_$(1)) CTS_WIRE_SCALE=$(CHECK_CTS_SCALE_$(1)) \
+	  CTS_INSERTION=$(CHECK_CTS_DIR)/$(1)_$(2).insertion CTS_BLOCKS="$(3)" $(CHECK_CTS_LIMITS) \
+	  $(ROUTER_RUN) scripts/checks/clock_tree_cts.tcl; } 2>&1 | tee $(CHECK_CTS_DIR)/$(1)_$(2).log
 endef
 
 # The slice's insertion of an earlier run is removed first, so that the top
 # never reads a stale one after the slice's session has failed early.
 check-clock-tree-cts:
 	mkdir -p $(CHECK_CTS_DIR)
-	rm -f $(CHECK_CTS_DIR)/nagara_slice.insertion
+	rm -f $(CHECK_CTS_DIR)/nagara_slice_*.insertion
 	status=0; \
-	{ $(call cts_session,nagara_slice,); } || status=1; \
-	{ $(call cts_session,nagara_top,$(foreach block,$(CHECK_CTS_BLOCKS),$(block)=$(CHECK_CTS_DIR)/nagara_slice.insertion)); } \
-	    || status=1; \
+	$(foreach mode,$(CHECK_CTS_MODES),\
+	{ $(call cts_session,nagara_slice,$(mode),); } || status=1; \
+	{ $(call cts_session,nagara_top,$(mode),$(foreach block,$(CHECK_CTS_BLOCKS),$(block)=$(CHECK_CTS_DIR)/nagara_slice_$(mode).insertion)); } \
+	    || status=1;) \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -352,7 +360,7 @@ cts_case_arguments = CHECKS_DIR=$(SELFTEST_DIR)/run \
     CHECK_CTS_LEFS_nagara_slice="$(TECH_LEF) $(CELL_LEF)" \
     CHECK_CTS_LEFS_nagara_top="$(TECH_LEF) $(CELL_LEF) $(CTS_CASE)/probe_slice.lef" \
     CHECK_CTS_LIBS_nagara_slice=$(CELL_LIB_SLOW) CHECK_CTS_LIBS_nagara_top="$(CELL_LIB_SLOW) $(CTS_CASE)/probe_slice_slow.lib" \
-    CHECK_CTS_SDC_nagara_slice=$(CTS_CASE)/probe.sdc CHECK_CTS_SDC_nagara_top=$(CTS_CASE)/probe.sdc
+    $(foreach level,nagara_slice nagara_top,$(foreach mode,$(CHECK_CTS_MODES),CHECK_CTS_SDC_$(level)_$(mode)=$(CTS_CASE)/probe.sdc))
 cts_case_top = CHECK_CTS_BLOCKS="u_slice_0 u_slice_1" CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top.def
 cts_case_kept = $(cts_case_top) CHECK_CTS_DATABASE_nagara_slice=$(CTS_CASE)/probe_slice.def
 

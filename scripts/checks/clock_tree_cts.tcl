@@ -2,9 +2,10 @@
 # clock_tree_cts.tcl : clock trees of a level before routing
 # ==============================================================================
 # Slow corner, propagated clocks and the router's wire estimates, derates set
-# to 1 as in the flat check of the routed chip. A block's registers are
-# counted at the arrival on its clock pin plus the insertion that its own
-# run of this check wrote, so the top's run covers the chip.
+# to 1 as in the flat check of the routed chip. A session checks one mode,
+# whose SDC sets the clock muxes. A block's registers are counted at the
+# arrival on its clock pin plus the insertion that its own run of this check
+# wrote in the same mode, so the top's run covers the chip.
 
 proc check_fail {message} {
     puts "FAIL: $message"
@@ -19,6 +20,7 @@ proc env_value {name} {
 }
 
 set database     [env_value CTS_DATABASE]
+set mode         [env_value CTS_MODE]
 # A small DEF with its LEFs can stand in for the database
 set lefs         [expr {[file extension $database] eq ".def" ? [env_value CTS_LEFS] : ""}]
 set libs         [env_value CTS_LIBS]
@@ -107,13 +109,38 @@ foreach pair $block_files {
 # ------------------------------------------------------------------------------
 # Insertion and skew
 # ------------------------------------------------------------------------------
-# Every kit flop triggers on the rising edge of its clock pin. Behind an
-# inverting tree that edge leaves the source half a period late.
-proc insertion {pin clock} {
-    set rise [get_property $pin arrival_max_rise]
-    set fall [get_property $pin arrival_max_fall]
-    if {$rise > $fall} { return [expr {$rise - 0.5 * [get_property $clock period]}] }
-    return $rise
+set clocks [dict create]
+foreach clock [all_clocks] { dict set clocks [get_property $clock name] $clock }
+
+# A clock pin that two clocks reach carries one arrival for each, and its
+# arrival properties give only the latest of them. Each clock's own arrival is
+# therefore read from its path at the pin, whose tag names the clock and the
+# source edge. Every kit flop triggers on the rising edge of its clock pin,
+# so the insertion runs from whichever source edge causes that rise.
+proc clock_insertions {pin} {
+    set insertions [dict create]
+    set iterator [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$iterator has_next]} {
+        set path [$iterator next]
+        set tag [$path tag]
+        if {[string first "(clock " $tag] < 0} { continue }
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) \(clock } $tag -> name edge]
+            || ![dict exists $::clocks $name]} {
+            check_fail "unparsed clock arrival at [get_full_name $pin]: $tag"
+        }
+        set edge_time [lindex [[dict get $::clocks $name] waveform] [expr {$edge eq "v"}]]
+        set value [sta::time_sta_ui [expr {[$path arrival] - $edge_time}]]
+        if {![dict exists $insertions $name] || $value > [dict get $insertions $name]} {
+            dict set insertions $name $value
+        }
+    }
+    $iterator finish
+
+    set reached [lsort [lmap clock [get_property $pin clocks] {get_property $clock name}]]
+    if {$reached ne [lsort [dict keys $insertions]]} {
+        check_fail "[get_full_name $pin] is reached by {$reached} but has arrivals of {[dict keys $insertions]}"
+    }
+    return $insertions
 }
 
 proc is_gate {inst} {
@@ -144,54 +171,68 @@ proc span {values} {
                  [format %.3f [tcl::mathfunc::max {*}$values]]]
 }
 
+# Insertions by clock and group
+set groups [dict create]
 set unclocked 0
 foreach pin [all_registers -edge_triggered -clock_pins] {
-    if {[get_property $pin clocks] eq ""} { incr unclocked }
+    set insertions [clock_insertions $pin]
+    if {[dict size $insertions] == 0} {
+        incr unclocked
+        continue
+    }
+    set full [get_full_name $pin]
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+        dict for {name value} $insertions {
+            if {[dict exists $block_insertion $full]} {
+                lassign [dict get $block_insertion $full] low high
+                dict lappend groups [list $name block] [expr {$value + $low}] [expr {$value + $high}]
+            } elseif {[[$inst getMaster] getName] in $block_masters} {
+                lappend faults "$name ($mode): block pin $full has no insertion given"
+            }
+        }
+        continue
+    }
+    set group [expr {[behind_gate $inst] ? "gated" : "ungated"}]
+    dict for {name value} $insertions {
+        dict lappend groups [list $name $group] $value
+    }
 }
-if {$unclocked} { lappend faults "$unclocked register clock pins reached by no clock" }
+if {$unclocked} { lappend faults "$unclocked register clock pins reached by no clock in $mode mode" }
 
+puts "Mode $mode"
 puts [format "%-10s %-8s %6s %8s %8s %8s" Clock Group Pins Min Mean Max]
 set written {}
 set domains 0
-foreach clock [all_clocks] {
-    set name [get_property $clock name]
-    set groups [dict create gated {} ungated {} block {}]
-    foreach pin [all_registers -edge_triggered -clock $name -clock_pins] {
-        set full [get_full_name $pin]
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set value [insertion $pin $clock]
-        if {[[$inst getMaster] isBlock]} {
-            if {[dict exists $block_insertion $full]} {
-                lassign [dict get $block_insertion $full] low high
-                dict lappend groups block [expr {$value + $low}] [expr {$value + $high}]
-            } elseif {[[$inst getMaster] getName] in $block_masters} {
-                lappend faults "$name: block pin $full has no insertion given"
-            }
-            continue
+dict for {name clock} $clocks {
+    set values [dict create]
+    foreach group {gated ungated block} {
+        dict set values $group {}
+        if {[dict exists $groups [list $name $group]]} {
+            dict set values $group [dict get $groups [list $name $group]]
         }
-        dict lappend groups [expr {[behind_gate $inst] ? "gated" : "ungated"}] $value
     }
-    set registers [concat [dict get $groups gated] [dict get $groups ungated]]
-    set all [concat $registers [dict get $groups block]]
+    set registers [concat [dict get $values gated] [dict get $values ungated]]
+    set all [concat $registers [dict get $values block]]
     if {[llength $all] == 0} { continue }
     incr domains
-    dict for {group values} $groups {
-        set pins [expr {$group eq "block" ? [llength $values] / 2 : [llength $values]}]
+    dict for {group figures} $values {
+        set pins [expr {$group eq "block" ? [llength $figures] / 2 : [llength $figures]}]
         if {$pins} {
-            puts [format "%-10s %-8s %6d %8s %8s %8s" $name $group $pins {*}[span $values]]
+            puts [format "%-10s %-8s %6d %8s %8s %8s" $name $group $pins {*}[span $figures]]
         }
     }
     set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
     puts [format "%-10s %-8s %6s %8s %8s %8.3f" $name skew "" "" "" $skew]
     if {$skew > $skew_limit} {
-        lappend faults [format "%s: skew %.3f ns over %.3f ns" $name $skew $skew_limit]
+        lappend faults [format "%s (%s): skew %.3f ns over %.3f ns" $name $mode $skew $skew_limit]
     }
     if {[llength $registers] && [tcl::mathfunc::max {*}$registers] > $top_limit} {
-        lappend faults [format "%s: insertion %.3f ns over %.3f ns" $name [tcl::mathfunc::max {*}$registers] $top_limit]
+        lappend faults [format "%s (%s): insertion %.3f ns over %.3f ns" $name $mode [tcl::mathfunc::max {*}$registers] $top_limit]
     }
-    set blocks [dict get $groups block]
+    set blocks [dict get $values block]
     if {[llength $blocks] && [tcl::mathfunc::max {*}$blocks] > $block_limit} {
-        lappend faults [format "%s: block insertion %.3f ns over %.3f ns" $name [tcl::mathfunc::max {*}$blocks] $block_limit]
+        lappend faults [format "%s (%s): block insertion %.3f ns over %.3f ns" $name $mode [tcl::mathfunc::max {*}$blocks] $block_limit]
     }
 
     # The insertion from each clock port, for the level above
@@ -202,7 +243,7 @@ foreach clock [all_clocks] {
         }
     }
 }
-if {$domains == 0} { lappend faults "no clock reaches a register" }
+if {$domains == 0} { lappend faults "no clock reaches a register in $mode mode" }
 
 # ------------------------------------------------------------------------------
 # Slew and fanout
@@ -212,18 +253,18 @@ if {$domains == 0} { lappend faults "no clock reaches a register" }
 # wire from a clock pad to the first tree cell is the root's, which the tree
 # builder does not drive: its estimate ran far above extraction (0.69 ns
 # against 0.26 ns at the SCK pad's inverter), so it is reported here and
-# judged on extracted wires by the flat slew check after routing.
-set worst_slew 0.0
-set worst_pin ""
+# judged on extracted wires by the flat slew check after routing. A clock's
+# slew counts at the pins that it reaches in this mode.
+set clock_slew [dict create]
 set pad_slew 0.0
 set pad_pin ""
 set gated_nets 0
 set worst_fanout 0
 set tree_nets [dict create]
-foreach clock [all_clocks] {
+dict for {name clock} $clocks {
     foreach source [get_property $clock sources] {
         foreach pin [get_fanout -from $source -flat] {
-            if {[get_property $pin clocks] eq ""} { continue }
+            if {$name ni [lmap reached [get_property $pin clocks] {get_property $reached name}]} { continue }
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq "" || [llength [get_ports -quiet -of_objects $net]]} { continue }
             set slew [get_property $pin slew_max]
@@ -241,9 +282,8 @@ foreach clock [all_clocks] {
                 }
                 continue
             }
-            if {$slew > $worst_slew} {
-                set worst_slew $slew
-                set worst_pin [get_full_name $pin]
+            if {![dict exists $clock_slew $name] || $slew > [lindex [dict get $clock_slew $name] 0]} {
+                dict set clock_slew $name [list $slew [get_full_name $pin]]
             }
             dict set tree_nets [get_full_name $net] 1
         }
@@ -266,12 +306,16 @@ foreach name [dict keys $tree_nets] {
 }
 puts [format "clock tree nets %d, %d of them driven by gates, fanout at most %d" \
     [dict size $tree_nets] $gated_nets $worst_fanout]
-puts [format "clock tree slew at most %.3f ns, at %s" $worst_slew $worst_pin]
+puts [format "%-10s %8s  %s" Clock Slew Pin]
+dict for {name worst} $clock_slew {
+    lassign $worst slew pin
+    puts [format "%-10s %8.3f  %s" $name $slew $pin]
+    if {$slew > $slew_limit} {
+        lappend faults [format "%s (%s): clock tree slew %.3f ns over %.3f ns at %s" $name $mode $slew $slew_limit $pin]
+    }
+}
 if {$pad_pin ne ""} {
     puts [format "clock pad nets: slew at most %.3f ns estimated, at %s, judged after routing" $pad_slew $pad_pin]
-}
-if {$worst_slew > $slew_limit} {
-    lappend faults [format "clock tree slew %.3f ns over %.3f ns at %s" $worst_slew $slew_limit $worst_pin]
 }
 
 # ------------------------------------------------------------------------------
@@ -284,4 +328,4 @@ close $handle
 
 foreach fault $faults { puts "FAIL: $fault" }
 if {[llength $faults] > 0} { exit 1 }
-puts "PASS: clock trees of $database within their limits before routing"
+puts "PASS: clock trees of $database within their limits before routing, $mode mode"
