@@ -360,7 +360,8 @@ cts_case_arguments = CHECKS_DIR=$(SELFTEST_DIR)/run \
     CHECK_CTS_LEFS_nagara_slice="$(TECH_LEF) $(CELL_LEF)" \
     CHECK_CTS_LEFS_nagara_top="$(TECH_LEF) $(CELL_LEF) $(CTS_CASE)/probe_slice.lef" \
     CHECK_CTS_LIBS_nagara_slice=$(CELL_LIB_SLOW) CHECK_CTS_LIBS_nagara_top="$(CELL_LIB_SLOW) $(CTS_CASE)/probe_slice_slow.lib" \
-    $(foreach level,nagara_slice nagara_top,$(foreach mode,$(CHECK_CTS_MODES),CHECK_CTS_SDC_$(level)_$(mode)=$(CTS_CASE)/probe.sdc))
+    $(foreach level,nagara_slice nagara_top,CHECK_CTS_SDC_$(level)_func=$(CTS_CASE)/probe.sdc \
+                                            CHECK_CTS_SDC_$(level)_shift=$(CTS_CASE)/probe_shift.sdc)
 cts_case_top = CHECK_CTS_BLOCKS="u_slice_0 u_slice_1" CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top.def
 cts_case_kept = $(cts_case_top) CHECK_CTS_DATABASE_nagara_slice=$(CTS_CASE)/probe_slice.def
 
@@ -426,6 +427,12 @@ checks-selftest:
 	$(call expect_failure,clock_tree_cts_missing,$(CHECK_CASES)/clock_tree_cts/expected_missing.txt,\
 	    check-clock-tree-cts $(cts_case_arguments) $(cts_case_top) \
 	    CHECK_CTS_DATABASE_nagara_slice=$(CHECK_CASES)/clock_tree_cts/probe_slice.odb)
+	$(call expect_failure,clock_tree_cts_mux,$(CHECK_CASES)/clock_tree_cts/expected_mux.txt,\
+	    check-clock-tree-cts $(cts_case_arguments) CHECK_CTS_BLOCKS="u_slice_0 u_slice_1" \
+	    CHECK_CTS_DATABASE_nagara_slice=$(CTS_CASE)/probe_slice.def \
+	    CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top_mux.def)
+	@! grep -E "^FAIL: clk \((func|shift)\)" $(SELFTEST_DIR)/clock_tree_cts_mux.log \
+	    || { echo "selftest clock_tree_cts_mux: clk judged on clk_b's arrival"; exit 1; }
 	@echo "checks selftest: every check failed its bad input"
 
 # The scan case has two chains, one through a block, on a netlist of its own.

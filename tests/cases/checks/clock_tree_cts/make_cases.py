@@ -9,9 +9,15 @@ The slice's clock passes a root buffer to two clock gates, each driving a
 bank of four flops, and to two ungated flops. The top holds two copies of the
 slice beside a gated bank and two ungated flops on its own root buffer.
 
+A clock mux in the top passes clk or clk_b to one flop. Its select is free in
+functional mode, so both clocks reach that flop there, and held at clk_b in
+shift.
+
 In the faulty slice the CLK pin of gate_1 is cut, which leaves its four flops
 without a clock, and gate_0 drives nine flops. The faulty top clocks one more
-flop through two delay cells, far later than the rest.
+flop through two delay cells, far later than the rest. In the faulty mux top
+clk_b alone reaches the mux through two delay cells, so the muxed flop is late
+for clk_b and on time for clk.
 """
 
 import pathlib
@@ -26,6 +32,7 @@ FLOP = "sg13g2_dfrbpq_1"
 GATE = "sg13g2_slgcp_1"
 ROOT = "sg13g2_buf_8"
 DELAY = "sg13g2_dlygate4sd3_1"
+MUX = "sg13g2_mux2_1"
 
 
 class Design:
@@ -73,7 +80,7 @@ class Design:
 
 
 def ports(design):
-    for name in ("clk", "clock_enable", "scan_en", "rst_n", "d"):
+    for name in ("clk", "clk_b", "clock_select", "clock_enable", "scan_en", "rst_n", "d"):
         design.port(name, "INPUT")
 
 
@@ -96,7 +103,7 @@ def probe_slice(faulty):
 # ------------------------------------------------------------------------------
 # Top
 # ------------------------------------------------------------------------------
-def probe_top(faulty):
+def probe_top(faulty, late_mux=False):
     design = Design("probe_top", TOP_SIZE)
     ports(design)
     design.place("root", ROOT, 300, 120.96, A="clk", X="clk_root")
@@ -109,6 +116,17 @@ def probe_top(faulty):
         design.place("delay_0", DELAY, 300, 143.64, A="clk_root", X="late_0")
         design.place("delay_1", DELAY, 310, 143.64, A="late_0", X="late_1")
         design.place("late", FLOP, 320, 143.64, CLK="late_1", D="d", RESET_B="rst_n")
+
+    # Clock mux
+    design.place("root_b", ROOT, 400, 120.96, A="clk_b", X="clk_b_root")
+    design.bank("free_b", 2, "clk_b_root", 420, 132.3)
+    mux_input = "clk_b_root"
+    if late_mux:
+        design.place("delay_b_0", DELAY, 380, 143.64, A="clk_b_root", X="late_b_0")
+        design.place("delay_b_1", DELAY, 390, 143.64, A="late_b_0", X="late_b_1")
+        mux_input = "late_b_1"
+    design.place("clock_mux", MUX, 360, 109.62, A0="clk_root", A1=mux_input, S="clock_select", X="clk_muxed")
+    design.place("muxed", FLOP, 370, 94.5, CLK="clk_muxed", D="d", RESET_B="rst_n")
     return design
 
 
@@ -191,7 +209,10 @@ SLICE_LIBERTY = f"""library (probe_slice_slow) {{
 }}
 """
 
-SDC = "create_clock -name clk -period 10 [get_ports clk]\n"
+SDC = """create_clock -name clk   -period 10 [get_ports clk]
+create_clock -name clk_b -period 10 [get_ports clk_b]
+"""
+SHIFT_SDC = SDC + "set_case_analysis 1 [get_ports clock_select]\n"
 
 
 def main():
@@ -201,9 +222,11 @@ def main():
     (folder / "probe_slice_bad.def").write_text(probe_slice(True).text())
     (folder / "probe_top.def").write_text(probe_top(False).text())
     (folder / "probe_top_bad.def").write_text(probe_top(True).text())
+    (folder / "probe_top_mux.def").write_text(probe_top(False, late_mux=True).text())
     (folder / "probe_slice.lef").write_text(slice_abstract())
     (folder / "probe_slice_slow.lib").write_text(SLICE_LIBERTY)
     (folder / "probe.sdc").write_text(SDC)
+    (folder / "probe_shift.sdc").write_text(SHIFT_SDC)
 
 
 if __name__ == "__main__":
