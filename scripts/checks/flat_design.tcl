@@ -1,8 +1,10 @@
 # ==============================================================================
 # flat_design.tcl : top and slice netlists linked with their parasitics
 # ==============================================================================
-# Sourced by the flat checks. Make sets each variable below for one corner and
-# one mode; a session holds exactly one corner.
+# Sourced by the flat checks. Make sets each variable below for one reading
+# and one mode; a session holds exactly one library corner. A reading may give
+# the early (min) timing its own parasitics, FLAT_*_SPEF_EARLY, beside the
+# late (max) set of FLAT_*_SPEF.
 
 proc check_fail {message} {
     puts "FAIL: $message"
@@ -33,7 +35,16 @@ set flat_blocks     [env_value FLAT_BLOCKS]
 set flat_block_spef [env_value FLAT_BLOCK_SPEF]
 set flat_reports    [env_value FLAT_REPORTS]
 
-require_files [concat $flat_libs $flat_netlists $flat_sdc $flat_top_spef $flat_block_spef]
+proc env_or {name fallback} {
+    if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} { return $::env($name) }
+    return $fallback
+}
+set flat_top_spef_early   [env_or FLAT_TOP_SPEF_EARLY $flat_top_spef]
+set flat_block_spef_early [env_or FLAT_BLOCK_SPEF_EARLY $flat_block_spef]
+set flat_mixed [expr {$flat_top_spef_early ne $flat_top_spef || $flat_block_spef_early ne $flat_block_spef}]
+
+require_files [concat $flat_libs $flat_netlists $flat_sdc $flat_top_spef $flat_block_spef \
+    $flat_top_spef_early $flat_block_spef_early]
 file mkdir $flat_reports
 if {[info commands set_thread_count] ne ""} {
     set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -58,9 +69,20 @@ foreach block $flat_blocks {
 foreach sdc $flat_sdc { read_sdc $sdc }
 set_propagated_clock [all_clocks]
 
-read_spef $flat_top_spef
-foreach block $flat_blocks {
-    read_spef -path $block $flat_block_spef
+# A plain read sets both the early and the late parasitics, so a mixed
+# reading reads each set with its own flag and never a plain one.
+if {$flat_mixed} {
+    read_spef -max $flat_top_spef
+    read_spef -min $flat_top_spef_early
+    foreach block $flat_blocks {
+        read_spef -max -path $block $flat_block_spef
+        read_spef -min -path $block $flat_block_spef_early
+    }
+} else {
+    read_spef $flat_top_spef
+    foreach block $flat_blocks {
+        read_spef -path $block $flat_block_spef
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -170,4 +192,36 @@ if {[llength $unannotated_nets] > 0} {
     set shown [join [lrange $unannotated_nets 0 9] ", "]
     if {[llength $unannotated_nets] > 10} { append shown ", ..." }
     lappend parasitic_faults "[llength $unannotated_nets] nets without parasitics ($shown), see $flat_reports/parasitics.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Early and late sets
+# ------------------------------------------------------------------------------
+# The annotation count above covers one set only, and each file is counted in
+# the readings of its own end. A mixed reading must also show another wire
+# capacitance early than late on some clock net, or the early set was never
+# taken.
+if {$flat_mixed} {
+    set clock_pins [all_registers -edge_triggered -clock_pins]
+    set step [expr {max(1, [llength $clock_pins] / 20)}]
+    set sampled 0
+    set differ 0
+    for {set index 0} {$index < [llength $clock_pins]} {incr index $step} {
+        set net [get_nets -quiet -of_objects [lindex $clock_pins $index]]
+        if {$net eq ""} { continue }
+        report_net -digits 6 [get_full_name $net] > $flat_reports/sample_net.rpt
+        set sample_handle [open $flat_reports/sample_net.rpt]
+        set text [read $sample_handle]
+        close $sample_handle
+        if {![regexp {Wire capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> early late]} {
+            check_fail "no wire capacitance in the report of [get_full_name $net]"
+        }
+        incr sampled
+        if {$late ne "" && $late != $early} { incr differ }
+    }
+    file delete $flat_reports/sample_net.rpt
+    puts [format "%-28s %10d of %d" "clock nets, early != late" $differ $sampled]
+    if {$differ == 0} {
+        lappend parasitic_faults "the early and late parasitics agree on all $sampled sampled clock nets"
+    }
 }
