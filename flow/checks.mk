@@ -22,17 +22,26 @@ CHECK_TOP_GDS       = $(BUILD)/nagara_top/final.gds
 CHECK_SLICE_REPORT  = $(BUILD)/signoff/nagara_slice/report.json
 CHECK_TOP_REPORT    = $(BUILD)/signoff/nagara_top/report.json
 
-CHECK_CORNER_slow := slow_1p08V_125C
-CHECK_CORNER_typ  := typ_1p20V_25C
-CHECK_CORNER_fast := fast_1p32V_m40C
+# Sign-off extracts its three corners with the fill's raised rules, the upper
+# end of the fill's range. The _rcmax and _rcmin corners take the kit's rules
+# without fill, the lower end (Nagara-SRC Fill Parasitics, section 2.4).
+CHECK_CORNER_slow       := slow_1p08V_125C
+CHECK_CORNER_typ        := typ_1p20V_25C
+CHECK_CORNER_fast       := fast_1p32V_m40C
+CHECK_CORNER_slow_lower := slow_1p08V_125C_rcmax
+CHECK_CORNER_fast_lower := fast_1p32V_m40C_rcmin
 
-check_spef            = $(BUILD)/signoff/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
-CHECK_TOP_SPEF_slow   = $(call check_spef,nagara_top,slow)
-CHECK_TOP_SPEF_typ    = $(call check_spef,nagara_top,typ)
-CHECK_TOP_SPEF_fast   = $(call check_spef,nagara_top,fast)
-CHECK_SLICE_SPEF_slow = $(call check_spef,nagara_slice,slow)
-CHECK_SLICE_SPEF_typ  = $(call check_spef,nagara_slice,typ)
-CHECK_SLICE_SPEF_fast = $(call check_spef,nagara_slice,fast)
+check_spef                  = $(BUILD)/signoff/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
+CHECK_TOP_SPEF_slow         = $(call check_spef,nagara_top,slow)
+CHECK_TOP_SPEF_typ          = $(call check_spef,nagara_top,typ)
+CHECK_TOP_SPEF_fast         = $(call check_spef,nagara_top,fast)
+CHECK_TOP_SPEF_slow_lower   = $(call check_spef,nagara_top,slow_lower)
+CHECK_TOP_SPEF_fast_lower   = $(call check_spef,nagara_top,fast_lower)
+CHECK_SLICE_SPEF_slow       = $(call check_spef,nagara_slice,slow)
+CHECK_SLICE_SPEF_typ        = $(call check_spef,nagara_slice,typ)
+CHECK_SLICE_SPEF_fast       = $(call check_spef,nagara_slice,fast)
+CHECK_SLICE_SPEF_slow_lower = $(call check_spef,nagara_slice,slow_lower)
+CHECK_SLICE_SPEF_fast_lower = $(call check_spef,nagara_slice,fast_lower)
 
 CHECK_SDC_func  = constraints/nagara_top_func.sdc
 CHECK_SDC_shift = constraints/nagara_top_shift.sdc
@@ -64,32 +73,89 @@ CHECK_FLAT_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 IO_LEF         = $(call view,lef,sg13g2_io.lef,sg13g2_io)
 CHECK_TOP_LEFS = $(call level_lefs,nagara_top)
 
-# $(call flat_session,SCRIPT,CORNER,MODE,CHECK) times the linked chip at one
-# corner in one mode, in a session of its own.
+# ------------------------------------------------------------------------------
+# Readings
+# ------------------------------------------------------------------------------
+# A reading is one library corner with a late (max) and an early (min) set of
+# parasitics. The slices' fill and the top's are drawn in separate databases,
+# so a launch branch and a capture branch can lie at opposite ends of the
+# fill's range. The mixed readings take the lower end early and the upper end
+# late, the worst case for hold and for setup alike.
+#                          library  late set    early set   end
+CHECK_READING_slow       = slow     slow        slow        upper
+CHECK_READING_slow_lower = slow     slow_lower  slow_lower  lower
+CHECK_READING_slow_mixed = slow     slow        slow_lower  mixed
+CHECK_READING_typ        = typ      typ         typ         upper
+CHECK_READING_fast       = fast     fast        fast        upper
+CHECK_READING_fast_lower = fast     fast_lower  fast_lower  lower
+CHECK_READING_fast_mixed = fast     fast        fast_lower  mixed
+
+reading_library = $(word 1,$(CHECK_READING_$(1)))
+reading_late    = $(word 2,$(CHECK_READING_$(1)))
+reading_early   = $(word 3,$(CHECK_READING_$(1)))
+reading_end     = $(word 4,$(CHECK_READING_$(1)))
+
+# $(call flat_session,SCRIPT,READING,MODE,CHECK,SHOWN) times the linked chip
+# in one reading and one mode, in a session of its own.
 define flat_session
-	mkdir -p $(CHECKS_DIR)/$(1)/$(3)_$(2) && { \
+	mkdir -p $(CHECKS_DIR)/$(1)/$(3)_$(2) && rm -f $(CHECKS_DIR)/$(1)/$(3)_$(2)/*.row && { \
 	$(PYTHON) scripts/checks/unwired_nets.py --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_TOP_LEFS)) \
 	    --output $(CHECKS_DIR)/$(1)/$(3)_$(2)/unwired_nets.txt && \
-	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECK=$(4) FLAT_TOP="$(CHECK_FLAT_TOP)" \
-	FLAT_LIBS="$(CHECK_LIBS_$(2))" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" \
-	FLAT_SDC="$(CHECK_SDC_$(3))" FLAT_TOP_SPEF="$(CHECK_TOP_SPEF_$(2))" \
-	FLAT_BLOCKS="$(CHECK_FLAT_BLOCKS)" FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF_$(2))" \
+	FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CHECK="$(4)" FLAT_SHOWN="$(5)" FLAT_TOP="$(CHECK_FLAT_TOP)" \
+	FLAT_READING=$(call reading_end,$(2)) FLAT_LIBRARY=$(CHECK_CORNER_$(call reading_library,$(2))) \
+	FLAT_LIBS="$(CHECK_LIBS_$(call reading_library,$(2)))" FLAT_NETLISTS="$(CHECK_SLICE_NETLIST) $(CHECK_TOP_NETLIST)" \
+	FLAT_SDC="$(CHECK_SDC_$(3))" FLAT_BLOCKS="$(CHECK_FLAT_BLOCKS)" \
+	FLAT_TOP_SPEF="$(CHECK_TOP_SPEF_$(call reading_late,$(2)))" \
+	FLAT_TOP_SPEF_EARLY="$(CHECK_TOP_SPEF_$(call reading_early,$(2)))" \
+	FLAT_BLOCK_SPEF="$(CHECK_SLICE_SPEF_$(call reading_late,$(2)))" \
+	FLAT_BLOCK_SPEF_EARLY="$(CHECK_SLICE_SPEF_$(call reading_early,$(2)))" \
 	FLAT_UNWIRED=$(CHECKS_DIR)/$(1)/$(3)_$(2)/unwired_nets.txt \
 	FLAT_REPORTS=$(CHECKS_DIR)/$(1)/$(3)_$(2) $(CHECK_FLAT_LIMITS) \
 	$(CHECK_TIMER) scripts/checks/$(1).tcl; } 2>&1 | tee $(CHECKS_DIR)/$(1)/$(3)_$(2).log
 endef
 
-# Setup and recovery at the slow corner, hold and removal at the fast one,
-# in each mode
-CHECK_FLAT_MODES = func shift
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+# Setup and recovery are judged at the slow corner's upper end and shown for
+# the slow mixed reading. Hold and removal are judged in every reading.
+CHECK_FLAT_MODES    = func shift
+CHECK_FLAT_READINGS = slow slow_lower slow_mixed fast fast_lower fast_mixed
+
+CHECK_FLAT_JUDGED_slow       = setup hold
+CHECK_FLAT_JUDGED_slow_lower = hold
+CHECK_FLAT_JUDGED_slow_mixed = hold
+CHECK_FLAT_JUDGED_fast       = hold
+CHECK_FLAT_JUDGED_fast_lower = hold
+CHECK_FLAT_JUDGED_fast_mixed = hold
+CHECK_FLAT_SHOWN_slow_mixed  = setup
+
+# $(call flat_summary,CHECK) gathers the rows of every session into one table.
+# A session that wrote no row fails the table.
+define flat_summary
+	{ printf "%-7s %-16s %-6s %-7s %9s  %-44s %9s  %s\n" Reading Corner Mode Verdict \
+	      "SRAM" "SRAM input" "Other" "Other endpoint"; \
+	  $(foreach mode,$(CHECK_FLAT_MODES),$(foreach reading,$(CHECK_FLAT_READINGS),\
+	      $(if $(filter $(1),$(CHECK_FLAT_JUDGED_$(reading)) $(CHECK_FLAT_SHOWN_$(reading))),\
+	          cat $(CHECKS_DIR)/flat_timing/$(mode)_$(reading)/$(1).row 2>/dev/null || \
+	          { printf "%-7s %-16s %-6s no result\n" $(call reading_end,$(reading)) \
+	                $(CHECK_CORNER_$(call reading_library,$(reading))) $(mode); status=1; };))) \
+	} > $(CHECKS_DIR)/flat_timing/$(1)_summary.txt; \
+	echo "=== $(1) per reading, slack in ns"; cat $(CHECKS_DIR)/flat_timing/$(1)_summary.txt
+endef
 
 check-flat-timing:
 	status=0; \
-	$(foreach mode,$(CHECK_FLAT_MODES),\
-	    { $(call flat_session,flat_timing,slow,$(mode),setup); } || status=1; \
-	    { $(call flat_session,flat_timing,fast,$(mode),hold); } || status=1;) \
+	$(foreach mode,$(CHECK_FLAT_MODES),$(foreach reading,$(CHECK_FLAT_READINGS),\
+	    { $(call flat_session,flat_timing,$(reading),$(mode),$(CHECK_FLAT_JUDGED_$(reading)),\
+	        $(CHECK_FLAT_SHOWN_$(reading))); } || status=1;)) \
+	$(call flat_summary,hold); \
+	$(call flat_summary,setup); \
 	exit $$status
 
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
 # Insertion and skew per domain, from the clock ports, against the
 # specification's limits
 CHECK_SKEW_LIMIT_NS         = 0.6
@@ -101,18 +167,24 @@ CHECK_EXCHANGE_PORTS        = west_out[*] east_out[*]
 check-clock-tree: CHECK_FLAT_LIMITS = CLOCK_SKEW_LIMIT=$(CHECK_SKEW_LIMIT_NS) \
     CLOCK_TOP_LIMIT=$(CHECK_TOP_INSERTION_NS) CLOCK_BLOCK_LIMIT=$(CHECK_BLOCK_INSERTION_NS) \
     CLOCK_EXCHANGE_LIMIT=$(CHECK_EXCHANGE_INSERTION_NS) CLOCK_EXCHANGE_PORTS="$(CHECK_EXCHANGE_PORTS)"
-check-clock-tree:
-	$(call flat_session,clock_tree,slow,func,insertion)
+# Judged at the slow corner at both ends of the fill's range, each alone
+CHECK_CLOCK_READINGS = slow slow_lower
 
-# Clock tree slew in every mode at every corner, against the limit where
-# an SDC sets one
-CHECK_SLEW_MODES   = func shift
-CHECK_SLEW_CORNERS = slow typ fast
+check-clock-tree:
+	status=0; \
+	$(foreach reading,$(CHECK_CLOCK_READINGS),\
+	    { $(call flat_session,clock_tree,$(reading),func,insertion); } || status=1;) \
+	exit $$status
+
+# Clock tree slew in every mode at every corner and at both ends of the
+# fill's range, against the limit where an SDC sets one
+CHECK_SLEW_MODES    = func shift
+CHECK_SLEW_READINGS = slow typ fast slow_lower fast_lower
 
 check-clock-slew:
 	status=0; \
-	$(foreach mode,$(CHECK_SLEW_MODES),$(foreach corner,$(CHECK_SLEW_CORNERS),\
-	    { $(call flat_session,clock_slew,$(corner),$(mode),slew); } || status=1;)) \
+	$(foreach mode,$(CHECK_SLEW_MODES),$(foreach reading,$(CHECK_SLEW_READINGS),\
+	    { $(call flat_session,clock_slew,$(reading),$(mode),slew); } || status=1;)) \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -350,8 +422,10 @@ FOUR_STATE_CASE_FILES = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2
 
 flat_case_arguments = CHECK_FLAT_TOP=probe_top CHECK_FLAT_BLOCKS="u_block_0 u_block_1" \
     CHECK_SLICE_NETLIST=$(FLAT_CASE)/probe_block.v CHECK_TOP_NETLIST=$(FLAT_CASE)/probe_top.v \
-    $(foreach corner,slow typ fast,CHECK_TOP_SPEF_$(corner)=$(FLAT_CASE)/probe_top.spef \
-                                   CHECK_SLICE_SPEF_$(corner)=$(FLAT_CASE)/probe_block.spef) \
+    $(foreach end,slow typ fast,CHECK_TOP_SPEF_$(end)=$(FLAT_CASE)/probe_top.spef \
+                                CHECK_SLICE_SPEF_$(end)=$(FLAT_CASE)/probe_block.spef) \
+    $(foreach end,slow_lower fast_lower,CHECK_TOP_SPEF_$(end)=$(FLAT_CASE)/probe_top_lower.spef \
+                                        CHECK_SLICE_SPEF_$(end)=$(FLAT_CASE)/probe_block_lower.spef) \
     CHECK_TOP_DEF=$(FLAT_CASE)/probe_top.def CHECK_TOP_LEFS="$(CELL_LEF) $(IO_LEF)" \
     CHECK_EXCHANGE_PORTS=data_out CHECKS_DIR=$(SELFTEST_DIR)/run
 
@@ -370,6 +444,13 @@ checks-selftest:
 	$(PYTHON) $(CHECK_CASES)/tm2_spacing/make_cases.py $(SELFTEST_DIR)/tm2_case
 	$(call expect_failure,flat_timing,$(CHECK_CASES)/flat_timing/expected_timing.txt,\
 	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc CHECK_FLAT_MODES=func)
+	$(call expect_failure,flat_timing_mixed,$(CHECK_CASES)/flat_timing/expected_mixed.txt,\
+	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top_hold.sdc CHECK_FLAT_MODES=func \
+	    CHECK_FLAT_READINGS="fast fast_lower fast_mixed")
+	$(call expect_failure,flat_timing_sets,$(CHECK_CASES)/flat_timing/expected_sets.txt,\
+	    check-flat-timing $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top_hold.sdc CHECK_FLAT_MODES=func \
+	    CHECK_FLAT_READINGS=fast_mixed CHECK_TOP_SPEF_fast_lower=$(FLAT_CASE)/probe_top_copy.spef \
+	    CHECK_SLICE_SPEF_fast_lower=$(FLAT_CASE)/probe_block_copy.spef)
 	$(call expect_failure,clock_tree,$(CHECK_CASES)/flat_timing/expected_clock.txt,\
 	    check-clock-tree $(flat_case_arguments) CHECK_SDC_func=$(FLAT_CASE)/probe_top.sdc)
 	$(call expect_failure,clock_slew,$(CHECK_CASES)/flat_timing/expected_slew.txt,\

@@ -75,6 +75,6 @@ foreach clock [all_clocks] {
 }
 close $report
 
-foreach fault $faults { puts "FAIL: $fault" }
+foreach fault $faults { puts "FAIL: $flat_corner reading, $fault" }
 if {[llength $faults] > 0} { exit 1 }
-puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner corner"
+puts "PASS: clock tree slew within the SDC limit, $flat_mode mode, $flat_corner reading"

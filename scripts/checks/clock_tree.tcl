@@ -1,9 +1,10 @@
 # ==============================================================================
 # clock_tree.tcl : flat clock insertion and skew per domain
 # ==============================================================================
-# Slow corner, propagated clocks, over every register of the top and of the
-# blocks. Derates are set to 1 first: the limits bound the tree's own delay,
-# and the path budgets add the 5% on top.
+# Propagated clocks, over every register of the top and of the blocks.
+# Derates are set to 1 first: the limits bound the tree's own delay, and the
+# path budgets add the 5% on top. Insertion is the late arrival, so each
+# reading is judged with one set of parasitics.
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
@@ -99,6 +100,7 @@ if {[llength $unclocked]} {
 puts [format "%-10s %6s %6s %6s %9s %9s %9s %9s %8s" Clock Top Block Gated "Top min" "Top max" "Blk min" "Blk max" Skew]
 set domains 0
 set insertions [dict create]
+set windows [dict create]
 foreach clock [all_clocks] {
     set name [get_property $clock name]
     set top {}
@@ -135,8 +137,31 @@ foreach clock [all_clocks] {
     if {[llength $block] && [tcl::mathfunc::max {*}$block] > $block_limit} {
         lappend faults [format "%s: block insertion %.3f ns over %.3f ns" $name [tcl::mathfunc::max {*}$block] $block_limit]
     }
+    if {[llength $top] && [llength $block]} {
+        dict set windows $name [list $top $block]
+    }
 }
 if {$domains == 0} { lappend faults "no clock reaches a register" }
+
+# ------------------------------------------------------------------------------
+# Top flops beside the blocks
+# ------------------------------------------------------------------------------
+# Where a clock reaches block flops too (CCLK), the top's flops must arrive
+# no earlier than the latest block flop less the skew limit, and no later
+# than the top limit.
+dict for {name groups} $windows {
+    lassign $groups top block
+    set earliest [expr {[tcl::mathfunc::max {*}$block] - $skew_limit}]
+    set top_min [tcl::mathfunc::min {*}$top]
+    set top_max [tcl::mathfunc::max {*}$top]
+    puts [format "%s window %.3f to %.3f ns, top flops %.3f to %.3f ns" $name $earliest $top_limit $top_min $top_max]
+    if {$top_min < $earliest} {
+        lappend faults [format "%s: top flop at %.3f ns, before the window's %.3f ns" $name $top_min $earliest]
+    }
+    if {$top_max > $top_limit} {
+        lappend faults [format "%s: top flop at %.3f ns, after the window's %.3f ns" $name $top_max $top_limit]
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Exchange output registers
@@ -173,6 +198,6 @@ if {[llength $ports] == 0} {
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
-foreach fault $faults { puts "FAIL: $fault" }
+foreach fault $faults { puts "FAIL: $flat_corner reading, $fault" }
 if {[llength $faults] > 0} { exit 1 }
-puts "PASS: clock insertion and skew within their limits at the $flat_corner corner"
+puts "PASS: clock insertion and skew within their limits in the $flat_corner reading"

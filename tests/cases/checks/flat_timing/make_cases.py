@@ -10,6 +10,13 @@ capture flop, which drives the output port. Setup fails into the capture flop,
 hold and removal fail into u_block_1, and insertion and skew exceed every
 limit.
 
+A second pair of top flops, hold_launch and hold_capture, passes hold at
+each end of the fill's range alone. The lower-end SPEF files are the upper
+ones with a smaller C_UNIT, and the capture clock net hold_clock and the data
+net hold_data are heavy, so hold fails only where the data takes the lower
+end and the capture clock the upper end. The copy SPEF files repeat the upper
+end under other names, for a mixed reading whose two sets agree.
+
 Two input pads have no parasitics on their nets. The port of pad_in lies on
 its pad pin and is exempt, while loose_in is placed away from its pad pin and
 needs a wire. The routed net pad_core is left out of the SPEF, while the
@@ -22,6 +29,10 @@ import sys
 
 DELAY_CELLS = 14
 CAPTURE_DELAY_CELLS = 6
+
+# Capacitance per pin of the heavy nets, and the lower end's C_UNIT
+HEAVY_NETS_PF = {"hold_clock": 0.100, "hold_data": 0.125}
+LOWER_C_UNIT = 0.5
 
 BLOCK = """module probe_block (clk, rst_n, d, q);
  input clk;
@@ -56,7 +67,8 @@ def top_netlist():
     lines = ["module probe_top (clk, rst_n, data_in, data_out, pad_in, loose_in);",
              " input clk;", " input rst_n;", " input data_in;", " output data_out;",
              " input pad_in;", " input loose_in;"]
-    wires = ["tie", "reset_q", "launch_q", "link_0", "link_1", "pad_core", "open_out", "SUPPLY"]
+    wires = ["tie", "reset_q", "launch_q", "link_0", "link_1", "pad_core", "open_out", "SUPPLY",
+             "hold_clock", "hold_data"]
     wires += [f"late_{index}" for index in range(DELAY_CELLS + 1)]
     wires += [f"capture_clock_{index}" for index in range(CAPTURE_DELAY_CELLS + 1)]
     lines += [f" wire {name};" for name in wires]
@@ -77,6 +89,9 @@ def top_netlist():
         lines.append(f" sg13g2_dlygate4sd3_1 capture_delay_{index} (.A(capture_clock_{index}), .X(capture_clock_{index + 1}));")
     lines += [
         f" sg13g2_dfrbpq_1 capture (.CLK(capture_clock_{CAPTURE_DELAY_CELLS}), .D(link_1), .RESET_B(reset_q), .Q(data_out));",
+        " sg13g2_buf_1 hold_clock_buffer (.A(clk), .X(hold_clock));",
+        " sg13g2_dfrbpq_1 hold_launch (.CLK(clk), .D(tie), .RESET_B(reset_q), .Q(hold_data));",
+        " sg13g2_dfrbpq_1 hold_capture (.CLK(hold_clock), .D(hold_data), .RESET_B(reset_q), .Q());",
         " sg13g2_IOPadIn u_pad_in (.pad(pad_in), .p2c(pad_core));",
         " sg13g2_IOPadIn u_pad_loose (.pad(loose_in), .p2c());",
         " sg13g2_inv_1 spare_invert (.A(pad_core), .Y(open_out));",
@@ -89,12 +104,16 @@ def top_netlist():
 def top_nets():
     nets = {
         "clk": [("P", "clk", "I"), ("I", "reset_flop:CLK", "I"), ("I", "launch:CLK", "I"),
-                ("I", "late_start:A", "I"), ("I", "capture_start:A", "I"), ("I", "u_block_0:clk", "I")],
+                ("I", "late_start:A", "I"), ("I", "capture_start:A", "I"), ("I", "u_block_0:clk", "I"),
+                ("I", "hold_clock_buffer:A", "I"), ("I", "hold_launch:CLK", "I")],
         "rst_n": [("P", "rst_n", "I"), ("I", "reset_flop:RESET_B", "I")],
         "data_in": [("P", "data_in", "I"), ("I", "launch:D", "I")],
-        "tie": [("I", "tie_high:L_HI", "O"), ("I", "reset_flop:D", "I")],
+        "tie": [("I", "tie_high:L_HI", "O"), ("I", "reset_flop:D", "I"), ("I", "hold_launch:D", "I")],
         "reset_q": [("I", "reset_flop:Q", "O"), ("I", "launch:RESET_B", "I"), ("I", "capture:RESET_B", "I"),
-                    ("I", "u_block_0:rst_n", "I"), ("I", "u_block_1:rst_n", "I")],
+                    ("I", "u_block_0:rst_n", "I"), ("I", "u_block_1:rst_n", "I"),
+                    ("I", "hold_launch:RESET_B", "I"), ("I", "hold_capture:RESET_B", "I")],
+        "hold_clock": [("I", "hold_clock_buffer:X", "O"), ("I", "hold_capture:CLK", "I")],
+        "hold_data": [("I", "hold_launch:Q", "O"), ("I", "hold_capture:D", "I")],
         "launch_q": [("I", "launch:Q", "O"), ("I", "u_block_0:d", "I")],
         "link_0": [("I", "u_block_0:q", "O"), ("I", "u_block_1:d", "I")],
         "link_1": [("I", "u_block_1:q", "O"), ("I", "capture:D", "I")],
@@ -112,19 +131,20 @@ def top_nets():
     return nets
 
 
-def spef(design, nets, capacitance_pf):
+def spef(design, nets, capacitance_pf, c_unit=1):
     """One capacitance at each pin of a net and 10 ohm from its driver to every load."""
     lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{design}"', '*DATE "0"', '*VENDOR "checks"',
              '*PROGRAM "make_cases.py"', '*VERSION "1"', '*DESIGN_FLOW "PIN_CAP NONE"', '*DIVIDER /',
-             '*DELIMITER :', '*BUS_DELIMITER [ ]', '*T_UNIT 1 NS', '*C_UNIT 1 PF', '*R_UNIT 1 OHM',
+             '*DELIMITER :', '*BUS_DELIMITER [ ]', '*T_UNIT 1 NS', f'*C_UNIT {c_unit} PF', '*R_UNIT 1 OHM',
              '*L_UNIT 1 HENRY', '']
     for name, pins in nets.items():
         driver = next(pin for kind, pin, direction in pins if (kind == "P") == (direction == "I"))
         loads = [pin for _, pin, _ in pins if pin != driver]
-        lines += [f"*D_NET {name} {capacitance_pf * len(pins):.4f}", "*CONN"]
+        pin_pf = HEAVY_NETS_PF.get(name, capacitance_pf)
+        lines += [f"*D_NET {name} {pin_pf * len(pins):.4f}", "*CONN"]
         lines += [f"*{kind} {pin} {direction}" for kind, pin, direction in pins]
         lines.append("*CAP")
-        lines += [f"{index + 1} {pin} {capacitance_pf}" for index, (_, pin, _) in enumerate(pins)]
+        lines += [f"{index + 1} {pin} {pin_pf}" for index, (_, pin, _) in enumerate(pins)]
         lines.append("*RES")
         lines += [f"{index + 1} {driver} {load} 10" for index, load in enumerate(loads)]
         lines += ["*END", ""]
@@ -188,6 +208,12 @@ set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 {extra}"""
 
+# The late block clock fails hold and removal in every reading. These false
+# paths leave hold_launch to hold_capture and the reset into hold_capture.
+HOLD_ONLY = """set_false_path -hold -to [get_pins {u_block_1/first/D u_block_1/first/RESET_B u_block_1/last/RESET_B}]
+set_false_path -hold -to [get_pins capture/RESET_B]
+"""
+
 
 def main():
     folder = pathlib.Path(sys.argv[1])
@@ -196,8 +222,13 @@ def main():
     (folder / "probe_top.v").write_text(top_netlist())
     (folder / "probe_block.spef").write_text(spef("probe_block", BLOCK_NETS, 0.005))
     (folder / "probe_top.spef").write_text(spef("probe_top", top_nets(), 0.010))
+    (folder / "probe_block_lower.spef").write_text(spef("probe_block", BLOCK_NETS, 0.005, LOWER_C_UNIT))
+    (folder / "probe_top_lower.spef").write_text(spef("probe_top", top_nets(), 0.010, LOWER_C_UNIT))
+    (folder / "probe_block_copy.spef").write_text(spef("probe_block", BLOCK_NETS, 0.005))
+    (folder / "probe_top_copy.spef").write_text(spef("probe_top", top_nets(), 0.010))
     (folder / "probe_top.def").write_text(top_def(top_netlist(), top_nets()))
     (folder / "probe_top.sdc").write_text(SDC.format(period=4.0, extra=""))
+    (folder / "probe_top_hold.sdc").write_text(SDC.format(period=4.0, extra=HOLD_ONLY))
     (folder / "probe_top_slew.sdc").write_text(
         SDC.format(period=4.0, extra="set_max_transition 0.05 -clock_path [get_clocks clk]\n"))
 
