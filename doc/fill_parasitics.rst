@@ -148,6 +148,43 @@ run under ``build/signoff`` extracted each upper-end corner with its file and
 each lower-end corner with the kit's file and its scale, and ``make
 rcx-selftest`` shows the generator and that check refusing bad inputs.
 
+2.5  Both Ends of the Range
+---------------------------
+
+The raised rules are the upper end of the fill's range, and the kit's rules
+without fill are the lower end. Sign-off extracts the lower end as two more
+corners, ``slow_1p08V_125C_rcmax`` and ``fast_1p32V_m40C_rcmin``, whose SPEF
+files carry the kit's nominal extraction with ``C_UNIT`` set to 1.12 and
+0.88 pF. The timer scales every capacitance of such a file by its
+``C_UNIT``.
+
+The slices' fill and the top's are drawn in separate databases, so a launch
+branch and a capture branch can lie at opposite ends of the range. The flat
+checks therefore time the linked chip in several readings, each a library
+corner with a late (max) and an early (min) set of parasitics, as the
+following table shows. A mixed reading reads the upper end as the late set
+and the lower end as the early set, for the top and for every slice. It is
+the worst case for hold, because the data takes the fast end and the capture
+clock the slow one, and for setup in the same way.
+
+===========  ===============  ===========  ===========  ========================
+Reading      Library          Late set     Early set    Judged
+===========  ===============  ===========  ===========  ========================
+slow         slow_1p08V_125C  upper        upper        setup, hold, clock tree
+slow_lower   slow_1p08V_125C  lower        lower        hold, clock tree
+slow_mixed   slow_1p08V_125C  upper        lower        hold (setup shown)
+fast         fast_1p32V_m40C  upper        upper        hold
+fast_lower   fast_1p32V_m40C  lower        lower        hold
+fast_mixed   fast_1p32V_m40C  upper        lower        hold
+===========  ===============  ===========  ===========  ========================
+
+Setup includes recovery, and hold includes removal. Clock slew is checked at
+every corner and at both lower-end corners. Insertion and skew are late
+arrivals, so the clock tree is judged at each end alone. ``make
+check-flat-timing`` writes ``hold_summary.txt`` and ``setup_summary.txt`` to
+its report folder, with the worst SRAM input and the worst other endpoint of
+every reading.
+
 3  Timing of Release 1.3
 ========================
 
@@ -379,3 +416,61 @@ these two layouts, whereas the bound follows from the fill rules alone, so
 the bound stays in sign-off. Note also that the fill is extracted here as
 grounded, while the drawn fill floats, so the drawn figures are themselves
 an upper end.
+
+
+6  Both Ends on Release 1.4
+===========================
+
+Release 1.4's layouts (run 011) were extracted at the five corners of section
+2.5 by sign-off's timing group, and the flat checks were run on those
+parasitics. The func and shift modes give the same hold figures. Slacks are
+in ns.
+
+Hold in each reading is given in the following table.
+
+=======================  ===============  ==================================  ==========  ==========
+Reading                  SRAM inputs      SRAM pin                            Elsewhere   Failing
+=======================  ===============  ==================================  ==========  ==========
+slow, upper              +0.361           ``u_ram_odd`` ``A_DIN[28]``         +0.281      0
+slow, lower              +0.349           ``u_ram_odd`` ``A_DIN[28]``         +0.317      0
+slow, mixed              -0.081           ``u_ram_even`` ``A_DIN[29]``        -0.209      9
+fast, upper              +0.152           ``u_ram_odd`` ``A_DIN[28]``         +0.100      0
+fast, lower              +0.095           ``u_ram_odd`` ``B_ADDR[1]``         -0.068      3
+fast, mixed              -0.049           ``u_ram_even`` ``A_DIN[29]``        -0.256      62
+=======================  ===============  ==================================  ==========  ==========
+
+The SRAM pins are those of the event buffer in the top. The lower end fails
+on the three BCLK to CCLK crossings ``u_edge_exchange.east_in_pad[0]`` to
+``east_in_row[0]`` and its neighbors, as sign-off's own lower-end corner does.
+Every failing endpoint of the mixed readings is launched and captured in the
+top: 52 flops and 10 SRAM inputs at the fast corner, 5 flops and 4 SRAM
+inputs at the slow one. No path between a slice and the top, and none inside a
+slice, fails in any reading. With each database at one end throughout, the
+top at the lower end and the slices at the upper end give -0.068 ns, and the
+reverse gives +0.084 ns. The mixed reading is thus the stricter one, because
+it also puts the launch and capture branches of one database at opposite
+ends.
+
+Setup at the slow corner is +0.168 ns at the upper end (``west_out[0]``) and
++0.097 ns in the mixed reading (``u_slice_1/u_seed_carry.first_seed``), which
+is shown but not judged.
+
+The clock tree at both ends of the slow corner is given in the following
+table.
+
+==========================================  ===============  ===============
+Figure                                      Upper end        Lower end
+==========================================  ===============  ===============
+cclk, top flops                             3.183 to 3.409   2.489 to 2.949
+cclk, slice flops                           3.223 to 3.374   2.831 to 3.026
+cclk window for the top flops               2.774 to 3.500   2.426 to 3.500
+skew, cclk / bclk                           0.225 / 0.165    0.537 / 0.195
+skew, rclk / spi_sck                        0.155 / 0.555    0.106 / 0.501
+exchange output registers (limit 2.75)      2.855            2.308
+worst clock slew, slow, cclk / rclk         0.367 / 0.443    0.320 / 0.393
+==========================================  ===============  ===============
+
+The exchange output registers miss their limit at the upper end only, as in
+run 011. At the lower end the top's tree loses more delay than the slices',
+so CCLK skew rises to 0.537 ns and the earliest top flop stands 0.063 ns
+inside its window. Clock slew passes at all five corners.
