@@ -505,7 +505,7 @@ include flow/fill_compare.mk
 # end if any step failed.
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
-            check-floorplan check-floorplan-selftest check-expiry-sweep checks-selftest handoff-selftest \
+            check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release \
             power-gates-selftest
 

@@ -7,7 +7,7 @@ CHECKS_MAKE    = $(MAKE) --no-print-directory
 CHECK_CASES   := tests/cases/checks
 CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exchange-latency \
                  check-tm2-spacing check-clock-slew check-scan-shift check-four-state check-ir-split \
-                 check-expiry-sweep check-spares check-frozen-floorplan
+                 check-expiry-sweep check-scan-enable check-spares check-frozen-floorplan
 
 # ------------------------------------------------------------------------------
 # Final views
@@ -279,6 +279,23 @@ check-expiry-sweep:
 	    --build $(CHECKS_DIR)/expiry_sweep --liberty $(CELL_LIB_SLOW) --threads $(THREADS) \
 	    $(addprefix --latency ,$(CHECK_SWEEP_LATENCIES)) $(addprefix --replace ,$(CHECK_SWEEP_REPLACE))
 
+# Every clock gate on scan_en passes each edge of its clock while scan_en is
+# high and the gate's own enable is low, in the chip RTL. The netlists are
+# left out, because there scan_en also selects each scan flop's scan input.
+SCAN_ENABLE_SRAM_MODELS = RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                          $(addsuffix .v,$(CHECK_MACROS))
+CHECK_SCAN_ENABLE_FILES = $(addprefix $(KIT)/sg13g2_sram/verilog/,$(SCAN_ENABLE_SRAM_MODELS)) \
+                          scripts/power/bank_models.sv tb/nagara_tb_pkg.sv views/afe/nagara_afe_model.sv \
+                          $(filter-out rtl/top/nagara_afe.sv,$(call design_field,nagara_top,files)) tb/scan_enable_tb.sv
+CHECK_SCAN_ENABLE_OPTIONS =
+
+check-scan-enable:
+	mkdir -p $(CHECKS_DIR)/scan_enable
+	$(call scan_enable_run,$(CHECK_SCAN_ENABLE_FILES),$(CHECK_SCAN_ENABLE_OPTIONS),$(CHECKS_DIR)/scan_enable/run.log) \
+	    || { tail -20 $(CHECKS_DIR)/scan_enable/run.log; exit 1; }
+	grep -E "^(gate fault|gates watched|BENCH)" $(CHECKS_DIR)/scan_enable/run.log || true
+	grep -q "^BENCH PASS" $(CHECKS_DIR)/scan_enable/run.log
+
 # Scan shift through every chain of both final netlists
 CHECK_SCAN_HOLDS = test_mode=1 scan_en=1 rst_n=1
 CHECK_TOP_CHAINS = $(foreach chain,0 1 2 3 4 5 6 7,scan_in[$(chain)]:scan_out[$(chain)])
@@ -481,6 +498,8 @@ checks-selftest:
 	    rtl/top/ring_sequencer.sv > $(SELFTEST_DIR)/expiry_case/ring_sequencer.sv
 	$(call expect_failure,expiry_sweep,$(CHECK_CASES)/expiry_sweep/expected.txt,\
 	    check-expiry-sweep CHECK_SWEEP_REPLACE=$(SELFTEST_DIR)/expiry_case/ring_sequencer.sv CHECKS_DIR=$(SELFTEST_DIR)/run)
+	$(call expect_failure,scan_enable,$(CHECK_CASES)/scan_enable/expected.txt,\
+	    check-scan-enable CHECK_SCAN_ENABLE_OPTIONS=+scan_en_low CHECKS_DIR=$(SELFTEST_DIR)/run)
 	$(call expect_failure,ir_split,$(CHECK_CASES)/ir_split/expected.txt,\
 	    check-ir-split CHECK_TOP_REPORT=$(CHECK_CASES)/ir_split/top_report.json \
 	    CHECK_SLICE_REPORT=$(CHECK_CASES)/ir_split/slice_report.json)
