@@ -22,19 +22,20 @@ define scan_enable_run
 	    $(2) $(1) > $(3) 2>&1
 endef
 
-# $(call mutant_equivalence,DIR,TOP,CLOCKS,LIBS,RESETS) proves DIR/in/candidate.v
-# equal to DIR/in/golden.v from reset. The active-low RESETS are held low for
-# the first ticks and are free after, registers need not pair, scan enable is
-# held low and test_mode is free. The exit status goes to DIR/exit_code, 2
-# for an undecided proof.
+# $(call mutant_equivalence,DIR,TOP,CLOCKS,LIBS,RESETS[,edge]) proves
+# DIR/in/candidate.v equal to DIR/in/golden.v from reset. The active-low RESETS
+# are held low for the first ticks and are free after, registers need not
+# pair, and scan enable is held low. With edge, a reset acts only at clock
+# edges, as a synchronous one. The exit status goes to DIR/exit_code, 2 for an
+# undecided proof.
 MUTANT_EQUIV_RESET_TICKS := 2
 MUTANT_EQUIV_WALL_S      := 600
 MUTANT_EQUIV_KILL_S      := 900
 
 define mutant_equivalence
 	( echo "input_paths:"; \
-	  echo "  - ['in/golden.v', 'in/boxes.v']"; \
-	  echo "  - ['in/candidate.v', 'in/boxes.v']"; \
+	  echo "  - in/golden.v"; \
+	  echo "  - in/candidate.v"; \
 	  echo "verilog_design1_top: '$(2)'"; \
 	  echo "verilog_design2_top: '$(2)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(4)))]"; \
@@ -45,7 +46,8 @@ define mutant_equivalence
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(3)))]"; \
 	  echo "clock_gates: as_enables"; \
 	  echo "constants: {scan_en: 0}"; \
-	  $(if $(word 2,$(3)),echo "control_rule: off";) \
+	  $(if $(or $(word 2,$(3)),$(filter edge,$(6))),echo "control_rule: off";) \
+	  $(if $(filter edge,$(6)),echo "clears: at_edge";) \
 	  echo "budget_wall_s: $(MUTANT_EQUIV_WALL_S)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: report.json"; \
