@@ -154,6 +154,7 @@ help:
 	@echo "make LEVEL-STAGE            LEVEL: $(LEVELS); STAGE: synth $(STAGES)"
 	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
 	@echo "make equiv-release          the RTL of both levels against release 1.2's, and a planted fault"
+	@echo "make equiv-mutants          surviving mutants of the slice against its RTL, from reset"
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
 	@echo "make path-correlation       slice paths on wire estimates against sign-off"
 	@echo "make power                  chip power of the workload by supply, domain, kind and unit"
@@ -494,6 +495,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
+include flow/equiv_mutants.mk
 include flow/finish.mk
 include flow/density.mk
 include flow/fill_compare.mk
@@ -506,7 +508,7 @@ include flow/fill_compare.mk
 CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-nagara_top \
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
-            pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release \
+            pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
             power-gates-selftest
 
 model-selftest:
