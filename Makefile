@@ -104,11 +104,10 @@ nagara_top_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLATFORM
 nagara_top_LIBRARY_FILES := $(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v
 nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
 
-# Wire estimates of each level. The slice's are fitted to sign-off's
-# extraction (Nagara-SRC Path Correlation). The top routes on TopMetal1 too,
-# which that fit does not cover, and keeps the platform's.
+# Wire estimates of each level, each fitted to sign-off's extraction of its
+# own layout (Nagara-SRC Path Correlation).
 nagara_slice_RC_FILE    := flow/nagara_slice/wire_rc.tcl
-nagara_top_RC_FILE      := $(RC_FILE)
+nagara_top_RC_FILE      := flow/nagara_top/wire_rc.tcl
 
 
 # Views of each level for the layout

@@ -144,10 +144,11 @@ set bclk_latency_target 2.45
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# The top's wires run in narrow bands beside the SRAMs' straps and extracted
-# at a median of 1.3 to 1.4 times the platform's estimate, so the slow
-# corner's estimates that repair works from are scaled to match.
-set wire_capacitance_scale 1.35
+# The slow corner's estimates take the wire values times this factor, which
+# is the upper end's capacitance over the lower end's on the top's nets
+# (1.65), raised until the clock arrivals on placement estimates read the
+# upper end's on average (Nagara-SRC Path Correlation, section 8).
+set wire_capacitance_scale 1.75
 # Hold is repaired on estimated wires with a margin, and once more on the
 # extracted wires after the detailed route with a smaller one.
 set hold_margin         0.15
