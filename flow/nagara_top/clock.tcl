@@ -143,6 +143,52 @@ foreach iterm [$cclk_pad getITerms] {
 }
 place_clock_buffer cclk_top_root $trunk_buffer $pad_x $root_y $cclk_pad $cclk_top
 
+# ------------------------------------------------------------------------------
+# BCLK trunk
+# ------------------------------------------------------------------------------
+# The exchange registers lie 3 to 3.6 mm either side of the BCLK pad, and a
+# tree that the builder runs out that far comes in too late for them. BCLK
+# registers farther than bclk_branch_reach from the pad hang on a tap at the
+# end of a trunk of their own, with a buffer at least every
+# cts_buffer_distance, and the rest on a tap beside their centroid. The
+# builder grows a tree below each tap, and the taps are balanced later.
+set bclk_pad [pad_net bclk]
+lassign [pin_xy [driver_of $bclk_pad]] bclk_x
+set bclk_groups [dict create west {} centre {} east {}]
+foreach iterm [$bclk_pad getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    lassign [pin_xy $iterm] x
+    set offset [expr {double($x - $bclk_x) / $units}]
+    set side [expr {$offset < -$bclk_branch_reach ? "west" : $offset > $bclk_branch_reach ? "east" : "centre"}]
+    dict lappend bclk_groups $side $iterm
+}
+
+set bclk_root [trunk_net bclk_trunk_root]
+place_clock_buffer bclk_trunk_root_buffer $trunk_buffer $bclk_x $root_y $bclk_pad $bclk_root
+set bclk_cells {}
+set bclk_taps {}
+dict for {side iterms} $bclk_groups {
+    if {[llength $iterms] == 0} { continue }
+    set centroid [mean [lmap iterm $iterms {lindex [pin_xy $iterm] 0}]]
+    set stages [expr {max(1, int(ceil(abs($centroid - $bclk_x) / double([dbu $cts_buffer_distance]))))}]
+    set input $bclk_root
+    for {set step 1} {$step <= $stages} {incr step} {
+        set x [expr {int($bclk_x + ($centroid - $bclk_x) * $step / double($stages))}]
+        set output [trunk_net bclk_trunk_${side}_$step]
+        lappend bclk_cells [place_clock_buffer bclk_trunk_${side}_${step}_buffer $trunk_buffer $x $root_y $input $output]
+        set input $output
+    }
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    lappend bclk_taps $input
+    puts [format "Clock: BCLK %s tap %.0f um from the pad, %d registers and gates, %d trunk buffers" \
+        $side [expr {abs($centroid - $bclk_x) / double($units)}] [llength $iterms] $stages]
+}
+detailed_placement
+foreach inst [concat [$block findInst bclk_trunk_root_buffer] $bclk_cells] { $inst setPlacementStatus FIRM }
+
 # A clock inverter that feeds registers (the SPI flops on falling edges)
 # starts a tree of its own.
 proc feeds_registers {net} {
@@ -171,18 +217,22 @@ foreach port {bclk rclk spi_sck spi_csn} {
 
 # The builder gives a net behind a clock gate a tree only if it is named.
 # The gates' own trees are built first, so that the trees above them allow
-# for their delay and reach each gate early enough.
+# for their delay and reach each gate early enough. The builder would also
+# hold BCLK's trees back towards the later CCLK tree to spare hold cells on
+# the crossings, which the exchange output registers cannot afford, so the
+# BCLK taps get their trees last and without that wait. The tree delays
+# below set BCLK's arrival, and hold repair mends the crossings.
 set gated_nets [gated_clock_nets]
 
 estimate_parasitics -placement
-foreach nets [list $gated_nets $tree_nets] {
+foreach {nets options} [list $gated_nets {} $tree_nets {} $bclk_taps -no_tree_balance] {
     clock_tree_synthesis -clk_nets [lmap net $nets {$net getName}] \
         -buf_list $cts_buffers -root_buf $cts_root_buffer \
         -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-        -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew
+        -distance_between_buffers $cts_buffer_distance -max_skew $cts_max_skew {*}$options
     estimate_parasitics -placement
 }
-lappend tree_nets {*}$gated_nets
+lappend tree_nets {*}$bclk_taps {*}$gated_nets
 set_propagated_clock [all_clocks]
 
 # The pad passes a falling edge about 0.5 ns later than a rising one, so the
@@ -254,6 +304,7 @@ foreach net $tree_nets {
     raise_clock_gates $net $cts_cluster_size 0.03
     balance_clock_tree $net sg13g2_buf_2 0.1 0.03 $clock_leaf_sizes
 }
+balance_clock_tree $bclk_pad sg13g2_buf_2 0.1 0.03 $clock_leaf_sizes
 detailed_placement
 estimate_parasitics -placement
 
@@ -261,10 +312,21 @@ estimate_parasitics -placement
 # Tree delays
 # ------------------------------------------------------------------------------
 # Delay cells go in between a clock pad and its tree, the largest that does
-# not overshoot, until the mean arrival at the tree's registers reaches the
-# target. The trunk to the slices stays ahead of them.
+# not overshoot, until the tree's measure reaches the target. The trunk to
+# the slices stays ahead of them.
 proc top_mean {clock} {
     return [mean [lmap pin [top_registers $clock] {get_property $pin arrival_max_rise}]]
+}
+
+proc exchange_latest {clock} {
+    set arrivals {}
+    foreach cell [get_fanin -to [get_ports $::exchange_output_ports] -flat -startpoints_only -only_cells] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    if {[llength $arrivals] == 0} { flow_error "no register drives $::exchange_output_ports" }
+    return [tcl::mathfunc::max {*}$arrivals]
 }
 
 proc settle {} {
@@ -272,11 +334,11 @@ proc settle {} {
     estimate_parasitics -placement
 }
 
-proc delay_tree {clock target} {
+proc delay_tree {clock target measure} {
     set pad [pad_net $clock]
     lassign [pin_xy [driver_of $pad]] x y
     set cells 0
-    while {$target - [top_mean $clock] > $::delay_tolerance} {
+    while {$target - [$measure $clock] > $::delay_tolerance} {
         set loads [lmap iterm [$pad getITerms] {
             expr {[$iterm isInputSignal] && [$iterm getInst] ni $::trunk_cells ?
                   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}}]
@@ -285,15 +347,15 @@ proc delay_tree {clock target} {
             -buffer_name ${clock}_delay -net_name ${clock}_delayed]
         settle
         foreach cell [lrange $::clock_delay_cells 1 end] {
-            if {[top_mean $clock] - $target <= $::delay_tolerance} { break }
+            if {[$measure $clock] - $target <= $::delay_tolerance} { break }
             $inst swapMaster [[ord::get_db] findMaster $cell]
             settle
         }
         incr cells
-        if {[top_mean $clock] > $target} { break }
+        if {[$measure $clock] > $target} { break }
     }
-    puts [format "Clock: %d delay cells, %s registers at %.3f ns for a target of %.3f ns" \
-        $cells $clock [top_mean $clock] $target]
+    puts [format "Clock: %d delay cells, %s %s at %.3f ns for a target of %.3f ns" \
+        $cells $clock $measure [$measure $clock] $target]
     record_figure ${clock}_delay_cells $cells
 }
 
@@ -301,12 +363,20 @@ proc delay_tree {clock target} {
 # the top's CCLK flops lie cclk_top_lead ahead of them.
 set slice_arrival [mean [lmap name $slices {clock_arrival $name/cclk}]]
 puts [format "Clock: slice clock pins at %.3f ns" $slice_arrival]
-delay_tree cclk [expr {$slice_arrival + $slice_clock_insertion - $cclk_top_lead}]
+delay_tree cclk [expr {$slice_arrival + $slice_clock_insertion - $cclk_top_lead}] top_mean
 
 # BCLK is timed against CCLK, and every nanosecond that it runs ahead of the
 # top's CCLK flops comes back as hold delay on the crossings. It is held back
-# as far as the exchange output flops allow.
-delay_tree bclk $bclk_latency_target
+# until its latest exchange output register reaches the target, which the
+# specification's exchange insertion limit judges without derates, so the
+# loop reads arrivals without them too.
+set_timing_derate -early 1.0
+set_timing_derate -late  1.0
+delay_tree bclk $bclk_exchange_target exchange_latest
+record_figure bclk_exchange_latest_ns [format %.3f [exchange_latest bclk]]
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # SRAM clocks

@@ -138,8 +138,13 @@ set cclk_top_lead       0.15
 set clock_delay_cells   {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 set delay_tolerance     0.05
 set ram_clock_lead      0.1
-# The exchange output flops allow 2.75 ns of BCLK insertion.
-set bclk_latency_target 2.45
+# BCLK registers farther from the pad than this take a trunk of their own.
+set bclk_branch_reach   2000.0
+# The exchange output flops allow 2.75 ns of BCLK insertion, and the loop
+# aims short of it by the spread of the estimate against the upper end
+# (Nagara-SRC Path Correlation, section 8).
+set exchange_output_ports {west_out[*] east_out[*]}
+set bclk_exchange_target 2.60
 
 # ------------------------------------------------------------------------------
 # Routing
