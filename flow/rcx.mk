@@ -36,6 +36,13 @@ RCX_CORNER_RULES := $(foreach corner,max nom min,$(RCX_DIR)/fill_rcx_$(corner).r
 # Both levels extract again in their finish stage when the rules move.
 $(BUILD)/nagara_slice/6_final.odb $(BUILD)/nagara_top/6_final.odb: $(RCX_RULES)
 
+# The top's route stage repairs hold on extracted wires with the upper end
+# of the fill's range at the slow corner and the lower end at the fast one.
+RCX_RULES_SLOW := $(RCX_DIR)/fill_rcx_max.rules
+RCX_RULES_FAST := $(RCX_DIR)/kit_rcx_min.rules
+
+$(BUILD)/nagara_top/5_route.odb: $(RCX_RULES_SLOW) $(RCX_RULES_FAST)
+
 rcx-rules: $(RCX_CORNER_RULES)
 
 # ------------------------------------------------------------------------------

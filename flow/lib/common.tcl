@@ -177,7 +177,10 @@ proc save_stage {} {
 # their nets for the extraction and come back before the timer reads the
 # parasitics. Bond pads leave too, because their metal and the pad's bond pin
 # belong to the pad's own load, which its Liberty and the board already hold.
-proc extract_to_spef {spef} {
+# The stage's rules serve unless others are given, and the timer reads the
+# result with the given read_spef options, for every corner by default.
+proc extract_to_spef {spef {rules ""} {read_options {}}} {
+    if {$rules eq ""} { set rules $::env(RCX_RULES) }
     set block [ord::get_db_block]
     set terminals {}
     foreach bterm [$block getBTerms] {
@@ -211,10 +214,10 @@ proc extract_to_spef {spef} {
             }
         }
     }
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $rules
     write_spef $spef
     foreach {terminal net} $terminals { $terminal connect $net }
-    read_spef $spef
+    read_spef {*}$read_options $spef
 }
 
 # ------------------------------------------------------------------------------

@@ -186,8 +186,11 @@ for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 
 # The estimates miss the extracted fast corner by up to 0.2 ns on the paths
 # between BCLK and CCLK, whose capture trees are long. Hold is repaired once
 # more on the extracted wires, and the new cells are placed, filled around and
-# routed.
-extract_to_spef $report_dir/route.spef
+# routed. Each corner reads the end of the fill's range where it binds: the
+# slow corner the upper end, so that hold cells take no setup slack that
+# sign-off lacks, and the fast corner the lower end.
+extract_to_spef $report_dir/route_slow.spef $::env(RCX_RULES_SLOW) {-corner slow}
+extract_to_spef $report_dir/route_fast.spef $::env(RCX_RULES_FAST) {-corner fast}
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $extracted_hold_margin

@@ -155,9 +155,11 @@ set bclk_exchange_target 2.60
 # upper end's on average (Nagara-SRC Path Correlation, section 8).
 set wire_capacitance_scale 1.75
 # Hold is repaired on estimated wires with a margin, and once more on the
-# extracted wires after the detailed route with a smaller one.
+# extracted wires after the detailed route with 0.05 ns for the flat reading
+# and 0.02 ns for the router's extraction against sign-off's (Nagara-SRC
+# Path Correlation, section 8).
 set hold_margin         0.15
-set extracted_hold_margin 0.05
+set extracted_hold_margin 0.07
 set cap_margin          20
 set slew_margin         20
 set antenna_margin      15
