@@ -440,6 +440,36 @@ foreach ram [block_instances] {
 }
 
 # ------------------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------------------
+# A pin that moved up the tree hangs on a longer branch. A tree buffer whose
+# net's slew on the estimates comes within clock_slew_margin of the limit
+# takes the next larger size, which only makes its pins earlier.
+set slew_resized 0
+foreach net [lsort -unique [lmap inst [$block getInsts] {
+        expr {[string match clkbuf_* [$inst getName]] ? [[iterm_of $inst X] getNet] : [continue]}}]] {
+    if {$net eq "NULL"} { continue }
+    set driver [driver_of $net]
+    while {1} {
+        set worst 0.0
+        foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+            if {[get_property $pin direction] ne "input"} { continue }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        set master [[$driver getInst] getMaster]
+        set index [lsearch -exact $clock_slew_sizes [$master getName]]
+        if {$worst <= $max_clock_slew - $clock_slew_margin || $index < 0 || $index == [llength $clock_slew_sizes] - 1} {
+            break
+        }
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_slew_sizes [incr index]]]
+        incr slew_resized
+        estimate_parasitics -placement
+    }
+}
+puts "Clock: $slew_resized tree buffers sized up for slew"
+record_figure clock_slew_buffers_resized $slew_resized
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 global_connect
