@@ -156,6 +156,7 @@ help:
 	@echo "make equiv-mutants          surviving mutants of the slice against its RTL, from reset"
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
 	@echo "make path-correlation       slice paths on wire estimates against sign-off"
+	@echo "make path-correlation-top   the top's wire estimates and clock arrivals against both ends of the fill"
 	@echo "make power                  chip power of the workload by supply, domain, kind and unit"
 	@echo "make density-table          doc/density.rst from the kit's density deck on a chip GDS"
 	@echo "make power-banks            register banks of the RTL with their load duty on the workload"

@@ -25,8 +25,9 @@ Nagara-SRC Design Review                       faults found in the plan, their f
                                                the runs that cover them
 Nagara-SRC Power Measurement                   power by kind and unit, register banks and
                                                their load duty on the workload, generated
-Nagara-SRC Path Correlation                    slice paths on the layout's wire estimates
-                                               against sign-off's extraction, generated
+Nagara-SRC Path Correlation                    slice and chip top paths on the layout's
+                                               wire estimates against sign-off's
+                                               extraction, generated
 Nagara-SRC Fill Parasitics                     metal fill in extraction, the raised rules
                                                and timing on them
 Nagara-SRC Layer Density                       layer density by region against the kit's

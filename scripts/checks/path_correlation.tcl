@@ -35,10 +35,19 @@ if {$name eq ""} {
     set ::env(RC_FILE) [env_value CORRELATION_RC_FILE]
     lappend inputs $endpoint_file $::env(RC_FILE)
 }
+set extract_rules [env_or CORRELATION_EXTRACT ""]
+foreach {corner rules} $extract_rules { lappend inputs $rules }
 foreach file $inputs {
     if {![file isfile $file]} { check_fail "missing input $file" }
 }
 source flow/$level/setup.tcl
+
+# A session may time the estimates with another factor on the slow corner's
+# capacitance than the level's own, to show the values it had before.
+set wire_scale [env_or CORRELATION_WIRE_SCALE ""]
+if {$wire_scale ne ""} { set wire_capacitance_scale $wire_scale }
+set clocks [env_or CORRELATION_CLOCKS ""]
+set exchange_ports [env_or CORRELATION_EXCHANGE_PORTS ""]
 
 # Setup is judged at the slow corner and hold at the fast one.
 set checks {setup {max slow} hold {min fast}}
@@ -116,6 +125,25 @@ proc record_paths {handle source} {
     }
 }
 
+# Each register clock pin of the listed clocks outside blocks gets its
+# arrival at the slow corner without derates, as the clock checks take it.
+proc record_arrivals {handle source} {
+    if {[llength $::clocks] == 0} { return }
+    set block [ord::get_db_block]
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    foreach clock $::clocks {
+        foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[[$inst getMaster] isBlock]} { continue }
+            set arrival [get_property $pin arrival_max_rise]
+            puts $handle [join [list arrival $clock $source [get_full_name $pin] [format %.4f $arrival]] \t]
+        }
+    }
+    read_constraints
+    set_propagated_clock [all_clocks]
+}
+
 set handle [open $output.partial w]
 
 # ------------------------------------------------------------------------------
@@ -150,6 +178,14 @@ if {$name eq ""} {
         }
     }
     record_paths $handle signoff
+    record_arrivals $handle signoff
+    if {[llength $exchange_ports]} {
+        foreach cell [get_fanin -to [get_ports $exchange_ports] -flat -startpoints_only -only_cells] {
+            foreach pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"] {
+                puts $handle [join [list exchange [get_full_name $pin]] \t]
+            }
+        }
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -173,6 +209,22 @@ if {$name ne ""} {
     }
 
     puts $handle [join [list rc $name $::env(RC_FILE)] \t]
+}
+
+# ------------------------------------------------------------------------------
+# The router's own extraction
+# ------------------------------------------------------------------------------
+# Given rules for each corner, the session extracts the layout as the route
+# stage does and times the same endpoints on that.
+if {$name ne "" && [llength $extract_rules]} {
+    foreach {corner rules} $extract_rules {
+        extract_to_spef [file rootname $output].$corner.spef $rules [list -corner $corner]
+    }
+    record_paths $handle extract:$name
+    record_arrivals $handle extract:$name
+}
+
+if {$name ne "" && [llength $extract_rules] == 0} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial]} { continue }
         set wire [$net getWire]
@@ -187,8 +239,10 @@ if {$name ne ""} {
 
     estimate_parasitics -global_routing
     record_paths $handle route:$name
+    record_arrivals $handle route:$name
     estimate_parasitics -placement
     record_paths $handle place:$name
+    record_arrivals $handle place:$name
 }
 
 close $handle

@@ -549,6 +549,7 @@ equiv-release`, with its planted fault).
 | `make equiv-release` | both levels' RTL proved equal to release 1.2's, register by register, and a planted fault reported |
 | `make check-clock-tree-cts` | both levels' clock trees on their tree databases, before routing |
 | `make path-correlation` | `doc/path_correlation.rst`: slice paths on the wire estimates against sign-off |
+| `make path-correlation-top` | the chip top's section of `doc/path_correlation.rst`: its paths and clock arrivals on the wire estimates against both ends of the fill's range |
 | `make clock-picture` | the routed slice's clock tree with its gates marked |
 | `make frozen-floorplan-table` | the frozen floorplan table written again from the layouts, the top's die, pads and AFEs held |
 | `make pad-table` | `doc/pads.rst` from the final layout and its power report |
