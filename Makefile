@@ -239,7 +239,8 @@ $(BUILD)/$(1)/$$($(2)_OUT).odb: $(3) $(BUILD)/$(1)/stamps/$(2).sha
 	mkdir -p $(BUILD)/$(1)/logs
 	LEVEL=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) TOP="$$(call design_field,$(1),top)" \
 	NETLIST=$(BUILD)/$(1)/1_synth.v SDC_FILES="$$($(1)_SDC)" RC_FILE=$$($(1)_RC_FILE) RCX_RULES=$(RCX_RULES) \
-	RCX_RULES_SLOW=$(RCX_RULES_SLOW) RCX_RULES_FAST=$(RCX_RULES_FAST) \
+	RCX_RULES_SLOW_UPPER=$(RCX_RULES_SLOW_UPPER) RCX_RULES_SLOW_LOWER=$(RCX_RULES_SLOW_LOWER) \
+	RCX_RULES_FAST_UPPER=$(RCX_RULES_FAST_UPPER) RCX_RULES_FAST_LOWER=$(RCX_RULES_FAST_LOWER) \
 	LEF_FILES="$$(call level_lefs,$(1))" LIB_FILES_SLOW="$$(call level_libs_slow,$(1))" \
 	LIB_FILES_FAST="$$(call level_libs_fast,$(1))" $(ROUTER_RUN) flow/lib/run_stage.tcl 2>&1 | tee $(BUILD)/$(1)/logs/$$($(2)_OUT).log
 

@@ -36,12 +36,19 @@ RCX_CORNER_RULES := $(foreach corner,max nom min,$(RCX_DIR)/fill_rcx_$(corner).r
 # Both levels extract again in their finish stage when the rules move.
 $(BUILD)/nagara_slice/6_final.odb $(BUILD)/nagara_top/6_final.odb: $(RCX_RULES)
 
-# The top's route stage repairs hold on extracted wires with the upper end
-# of the fill's range at the slow corner and the lower end at the fast one.
-RCX_RULES_SLOW := $(RCX_DIR)/fill_rcx_max.rules
-RCX_RULES_FAST := $(RCX_DIR)/kit_rcx_min.rules
+# The top's route stage repairs hold on extracted wires with both ends of
+# the fill's range at each corner, the upper end late and the lower end early.
+RCX_RULES_SLOW_UPPER := $(RCX_DIR)/fill_rcx_max.rules
+RCX_RULES_SLOW_LOWER := $(RCX_DIR)/kit_rcx_max.rules
+RCX_RULES_FAST_UPPER := $(RCX_DIR)/fill_rcx_min.rules
+RCX_RULES_FAST_LOWER := $(RCX_DIR)/kit_rcx_min.rules
+RCX_ROUTE_RULES      := $(RCX_RULES_SLOW_UPPER) $(RCX_RULES_SLOW_LOWER) $(RCX_RULES_FAST_UPPER) $(RCX_RULES_FAST_LOWER)
 
-$(BUILD)/nagara_top/5_route.odb: $(RCX_RULES_SLOW) $(RCX_RULES_FAST)
+# The top's path correlation reads the end where each corner binds alone.
+RCX_RULES_SLOW := $(RCX_RULES_SLOW_UPPER)
+RCX_RULES_FAST := $(RCX_RULES_FAST_LOWER)
+
+$(BUILD)/nagara_top/5_route.odb: $(RCX_ROUTE_RULES)
 
 rcx-rules: $(RCX_CORNER_RULES)
 

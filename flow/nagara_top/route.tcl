@@ -186,11 +186,15 @@ for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 
 # The estimates miss the extracted fast corner by up to 0.2 ns on the paths
 # between BCLK and CCLK, whose capture trees are long. Hold is repaired once
 # more on the extracted wires, and the new cells are placed, filled around and
-# routed. Each corner reads the end of the fill's range where it binds: the
-# slow corner the upper end, so that hold cells take no setup slack that
-# sign-off lacks, and the fast corner the lower end.
-extract_to_spef $report_dir/route_slow.spef $::env(RCX_RULES_SLOW) {-corner slow}
-extract_to_spef $report_dir/route_fast.spef $::env(RCX_RULES_FAST) {-corner fast}
+# routed. Each corner reads both ends of the fill's range, the upper end as
+# its late set and the lower end as its early set, as the flat hold check
+# does, because a launch and a capture branch can sit in regions of the fill
+# at either end. That reading covers each end alone as well.
+foreach corner {slow fast} {
+    set corner_name [string toupper $corner]
+    extract_to_spef $report_dir/route_${corner}_upper.spef $::env(RCX_RULES_${corner_name}_UPPER) [list -corner $corner -max]
+    extract_to_spef $report_dir/route_${corner}_lower.spef $::env(RCX_RULES_${corner_name}_LOWER) [list -corner $corner -min]
+}
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $extracted_hold_margin
