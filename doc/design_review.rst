@@ -19,8 +19,10 @@ full pass to sign-off, E1 to E5 from the review of the ECO of release 1.1
 F5 from the review of the plan for release 1.2 (spare cells in both levels,
 the frame guard in the RTL and an ECO stage per level), and G1 to G5 from the
 review of the plan for release 1.3 (clock gating of the register banks and
-power recovery), and K1 to K5 from the review of the plan for release 1.4
-(bond pads, seal ring, fill and density). Release 1.2 holds
+power recovery), K1 to K5 from the review of the plan for release 1.4
+(bond pads, seal ring, fill and density), T1 to T6 from the reading of
+release 1.4's run and record, and L1 to L5 from the review of the plan for
+release 1.5 (timing across the fill's range and a clean release). Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -531,3 +533,119 @@ marked planned are scripts of the flow that do not exist yet.
        stage reports the metal fill it removes and draws again by layer.
      - ``check-base-layers`` in run 011 and its self-test
        (``base-layers-selftest``, a moved fill origin fails)
+   * - T1
+     - Release 1.4 timed every check on the fill's bound alone. Its fast
+       corner is the bound at minimum RC, so its hold and removal figures
+       (+0.100 ns flat, SRAM inputs +0.254 ns in the slice and +0.152 ns in
+       the top) are no lower bound, and skew was read only at the bound,
+       although release 1.3's layout showed 0.469 ns of CCLK skew at slow
+       on the kit's rules against 0.274 ns on the bound.
+     - high
+     - Five corners in every sign-off configuration, the lower end being the
+       kit's maximum and minimum RC without fill. The slice's Liberty views
+       and the hand-off's SPEF at both ends. The flat checks read each end
+       alone and both together.
+     - sign-off timing of both levels and the ECO tests at five corners in
+       run 012, ``check-flat-timing``, ``check-clock-tree`` at both slow
+       ends, ``check-signoff-rcx`` and its self-test
+   * - T2
+     - Run 011 ended SIGN-OFF FAILED. The ECO stage and three own checks
+       were fixed after it and run again on its build, and the pre-route
+       clock check still failed on the top, so ``make signoff`` at the
+       release commit did not pass as it stood.
+     - high
+     - One ``make signoff`` from a clean checkout and an empty build folder,
+       with no fix after it, gives the released figures.
+     - run 012
+   * - T3
+     - The pre-route clock check took the later of two clocks at a clock
+       pin, so the frame guard counted in SCK's skew (0.710 ns) at
+       ``spi_csn``'s 1.896 ns, and the RCLK tree left 0.525 ns of estimated
+       slew at an event buffer SRAM's ``B_CLK`` after the SRAM clock loop
+       moved that pin up a level.
+     - medium
+     - Each clock is measured at each pin by its own path, in the mode in
+       which it reaches the pin. The clock stage sizes up a tree buffer
+       whose estimated slew comes within 0.08 ns of the limit.
+     - ``check-clock-tree-cts`` in run 012 and its self-test (a pin that
+       two clocks reach, the second alone late)
+   * - T4
+     - BCLK reached the exchange output registers at 2.855 ns on the bound
+       at slow, past the 2.75 ns target of specification section 11.3,
+       with no delay cell in its loop: the tree builder ran BCLK out to
+       the far exchange registers through small buffers.
+     - high
+     - The top's wire estimates fitted to the upper end, a trunk of large
+       buffers to the registers beyond 2 mm of the pad, and the delay loop
+       driven by the latest exchange output register against 2.60 ns.
+     - ``check-clock-tree`` (exchange insertion at both slow ends) and
+       sign-off's port timing in run 012, ``make path-correlation-top``
+   * - T5
+     - The fill bound's pessimism had never been measured, because the
+       extraction reads no fill shape.
+     - medium
+     - The drawn fill is made into ground wires in an extraction-only copy
+       of each level and every net compared across the kit's rules, the
+       drawn fill and the bound. The bound stays, since only it follows
+       from the fill rules.
+     - ``make fill-case``, ``fill-comparison`` and ``fill-selftest``
+       (Nagara-SRC Fill Parasitics, section 5)
+   * - T6
+     - Top mutant 7 (``scan_en`` pad held low) survived, since no functional
+       run raises ``scan_en``, and three survivors were only argued
+       equivalent.
+     - medium
+     - An RTL-only bench raises ``scan_en`` with every gate's own enable low
+       and checks that each gate passes its clock. Two survivors are proved
+       equal from reset by the equivalence checker; the third is argued in
+       the run record.
+     - ``check-scan-enable`` and its self-test, ``make equiv-mutants``, the
+       mutant draws of run 012
+   * - L1
+     - The BCLK delay loop ran on wire estimates scaled to the kit's
+       extraction and stopped on the mean arrival of all 87 BCLK registers,
+       so the bound's extra 0.4 ns and the spread to the exchange registers
+       went unseen, and a new trunk alone would be given back by the loop.
+     - high
+     - The estimates are fitted to the upper end, and the loop stops on the
+       latest exchange output register. Hold on the BCLK and CCLK crossings
+       is repaired again at both ends.
+     - ``check-clock-tree`` exchange insertion and sign-off hold at five
+       corners in run 012
+   * - L2
+     - A slice's fill and the top's are drawn apart over regions of
+       different density, so a launch branch can sit near the lower end
+       while the capture branch sits near the upper end. Uniform ends at
+       each corner miss this case.
+     - high
+     - The flat checks read the lower end as the early set and the upper
+       end as the late set, and judge hold and removal so. The top's route
+       stage repairs hold on the same reading.
+     - ``check-flat-timing`` (mixed readings) in run 012 and its planted
+       case that only the mixed reading fails
+   * - L3
+     - Skew is worst at slow without fill, but a plan with only a second
+       fast corner never extracts that case, and the flat clock check reads
+       sign-off's parasitics.
+     - medium
+     - Slow and fast corners at each end in every configuration. The flat
+       clock check and the top's CCLK window are judged at both slow ends.
+     - sign-off clocks at five corners and ``check-clock-tree`` in run 012
+   * - L4
+     - A bench run that raises ``scan_en`` fails on the netlists, where
+       ``scan_en`` also selects each scan flop's scan input.
+     - high
+     - The ``scan_en`` test is an RTL-only check of the project's own, and
+       mutant 7 stays listed, since sign-off's benches may not reach inside
+       the chip. The scan shift simulation stays the netlist test of the
+       pin.
+     - ``check-scan-enable``, ``check-scan-shift``, the mutant draws of run
+       012
+   * - L5
+     - A raise weighted by a window's fill coverage is no upper bound,
+       because 5 µm fill at 0.6 µm acts almost as a plane under a wire while
+       a window's average coverage can be half of that.
+     - medium
+     - No weighted raise. A tighter upper end only from an extraction that
+       reads the drawn fill, compared on every net; the bound stays.
+     - ``make fill-comparison`` (Nagara-SRC Fill Parasitics, section 5)
