@@ -189,21 +189,38 @@ for {set round 0} {$round < $antenna_rounds && [ant::antenna_violation_count] > 
 # routed. Each corner reads both ends of the fill's range, the upper end as
 # its late set and the lower end as its early set, as the flat hold check
 # does, because a launch and a capture branch can sit in regions of the fill
-# at either end. That reading covers each end alone as well.
-foreach corner {slow fast} {
-    set corner_name [string toupper $corner]
-    extract_to_spef $report_dir/route_${corner}_upper.spef $::env(RCX_RULES_${corner_name}_UPPER) [list -corner $corner -max]
-    extract_to_spef $report_dir/route_${corner}_lower.spef $::env(RCX_RULES_${corner_name}_LOWER) [list -corner $corner -min]
+# at either end. That reading covers each end alone as well. Placing and
+# routing the new cells moves the wires of their neighbours, so the stage
+# extracts again and repeats while an endpoint is short of the margin.
+proc extract_both_ends {round} {
+    foreach corner {slow fast} {
+        set corner_name [string toupper $corner]
+        foreach {end side} {upper -max lower -min} {
+            extract_to_spef $::report_dir/route_${round}_${corner}_${end}.spef \
+                $::env(RCX_RULES_${corner_name}_[string toupper $end]) [list -corner $corner $side]
+        }
+    }
 }
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $extracted_hold_margin
-detailed_placement
-global_route -end_incremental
-filler_placement $fill_cells
-check_placement -verbose
-detailed_route -output_drc $report_dir/route.drc.rpt -verbose 0
-check_antennas -report_file $report_dir/route.antenna.rpt
+
+# The resizer still times the first round on the global route's estimates,
+# so that round repairs whatever the reading shows.
+for {set round 1} {$round <= $extracted_hold_rounds} {incr round} {
+    extract_both_ends $round
+    set worst [worst_slack -min]
+    puts [format "Hold round %d: worst %.3f ns on both ends" $round $worst]
+    if {($round > 1 && $worst >= $extracted_hold_check) || $round == $extracted_hold_rounds} { break }
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $extracted_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    check_placement -verbose
+    detailed_route -output_drc $report_dir/route.drc.rpt -verbose 0
+    check_antennas -report_file $report_dir/route.antenna.rpt
+}
+record_figure extracted_hold_rounds $round
+record_figure extracted_hold_worst_ns $worst
 
 # ------------------------------------------------------------------------------
 # Checks and reports

@@ -163,6 +163,11 @@ set wire_capacitance_scale 1.75
 # Path Correlation, section 8).
 set hold_margin         0.15
 set extracted_hold_margin 0.07
+# Hold is repaired again on the extracted wires until no endpoint is short
+# of 0.05 ns with both ends of the fill's range read together, because the
+# router's extraction reads up to 0.02 ns more optimistic than sign-off's.
+set extracted_hold_check 0.05
+set extracted_hold_rounds 3
 set cap_margin          20
 set slew_margin         20
 set antenna_margin      15
