@@ -781,6 +781,18 @@ the wire from register to pad. The top's general limit of 3.5 ns would miss by
 has the same 16.216 ns delay and leaves 7.98 ns for the input pad, wire and
 setup.
 
+The 2.75 ns target is judged at the slow corner at the upper end of the fill's
+range (section 11.8), without derates, at every exchange output register.
+The exchange registers lie 3 to 3.6 mm either side of the BCLK pad, so BCLK
+registers farther than 2 mm from the pad take a trunk of large buffers of
+their own, and the rest a tap beside their centroid. Delay cells then go in
+between the pad and the taps until the latest exchange output register
+reaches 2.60 ns on the layout's wire estimates, which are fitted to the upper
+end (Nagara-SRC Path Correlation, section 8). The 0.15 ns left to the target
+covers the spread of those estimates against the extraction. BCLK is held
+back that far because every nanosecond by which it leads the top's CCLK
+flops returns as hold delay on the crossings between the two clocks.
+
 All 13 outputs that drive 10 pF (``west_out``, ``east_out``, ``ro_data`` and
 ``ro_clk``) use the 30 mA pad. Its Liberty limits the pad pin to 2.6 pF at the
 slow corner although its delay tables reach 30 pF, so those pins are checked
@@ -807,6 +819,14 @@ skew, every domain, flat                         0.6 ns
 ===============================================  ==========
 
 The slice figure of 4.1 ns stays 1.8 ns inside the specification's 5.9 ns.
+Insertion is judged at the slow corner at the upper end of the fill's range,
+where wires are slowest, and skew and the top's CCLK window at both slow
+ends. The top's CCLK flops are placed by the clock stage a fixed lead
+(0.15 ns on the estimates) ahead of the slice flops, so the slices' own
+trees and the trunk to their pins set the top's CCLK insertion and its margin
+to 3.5 ns. The lower edge of the CCLK window binds at the lower end, because
+the top's long trunk and tree lose more delay without fill than the slices'
+short trees do.
 
 11.5  Trigger hold
 ------------------
