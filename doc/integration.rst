@@ -662,15 +662,24 @@ project's own checks, and are left to the integrator or to a later run.
      - No logic cell or macro draws from them, so sign-off does not analyse
        them, and the pads' own current is left out of every drop figure.
    * - Mutant survivors
-     - The survivors of run 011's draws change no value at a pad, by
-       reasoning from the RTL that no tool proved: the reset of a read
-       strobe that is held low during reset (slice), a FIFO entry store read
-       only after it is written, the ``scan_en`` pad held low by every
-       functional run, and a finder compare that is true whenever it is
-       read (top). The two on the high bits of the west neighbor window
-       reach no pad of the chip; the slice testbench of the neighbor window
-       outputs catches them, but an extra bench does not count at a
-       release.
+     - Top mutants 6 (a FIFO entry store without reset) and 28 (a finder
+       compare held true) are proved equal to the RTL from reset by the
+       equivalence checker, outside sign-off's draw. Top mutant 7 (the
+       ``scan_en`` pad held low) is caught by the project's RTL-only scan
+       enable test, which watches the clock gates inside the chip and so
+       cannot count in sign-off's draw. Slice mutant 7 (a read strobe
+       without reset) changes one SRAM read during a core reset, which no
+       output of the chip reads. The two on the high bits of the west
+       neighbor window reach no pad of the chip, and the slice testbench of
+       the neighbor window outputs catches them, but an extra bench does not
+       count at a release.
+   * - Drawn fill in timing
+     - Timing is judged between the kit's rules without fill and a bound
+       that lies at or above the drawn fill on every net of release 1.4's
+       layouts (Nagara-SRC Fill Parasitics, section 5). The drawn fill was
+       measured as grounded metal, although it floats, and the lower end's
+       SPEF scales only capacitance, not wire resistance, from the kit's
+       nominal rules.
    * - SRAM arrays
      - Their BIST pins are tied off (section 6.3), and no test writes and
        reads every word.
