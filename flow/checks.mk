@@ -447,7 +447,10 @@ flat_case_arguments = CHECK_FLAT_TOP=probe_top CHECK_FLAT_BLOCKS="u_block_0 u_bl
     CHECK_EXCHANGE_PORTS=data_out CHECKS_DIR=$(SELFTEST_DIR)/run
 
 # The faulty top is given the slice's insertion at u_slice_0 alone.
+# The cases take the platform's wire values unscaled, so that their figures
+# do not move with a level's fitted estimates.
 cts_case_arguments = CHECKS_DIR=$(SELFTEST_DIR)/run \
+    $(foreach level,nagara_slice nagara_top,CHECK_CTS_RC_$(level)=$(RC_FILE) CHECK_CTS_SCALE_$(level)=1) \
     CHECK_CTS_LEFS_nagara_slice="$(TECH_LEF) $(CELL_LEF)" \
     CHECK_CTS_LEFS_nagara_top="$(TECH_LEF) $(CELL_LEF) $(CTS_CASE)/probe_slice.lef" \
     CHECK_CTS_LIBS_nagara_slice=$(CELL_LIB_SLOW) CHECK_CTS_LIBS_nagara_top="$(CELL_LIB_SLOW) $(CTS_CASE)/probe_slice_slow.lib" \
