@@ -43,6 +43,12 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 011    slice, ECO   sign-off      0           0          +0.097     .         0      309,341
 011    top, ECO     sign-off      0           0          +0.128     .         0      206,397
 011    top, slice   sign-off      0           0          +0.128     .         0      206,397
+012    slice        sign-off      0           0          +0.084     909       0      309,341
+012    top          sign-off      0           0          +0.139     0         0      203,616
+012    chip         density       .           .          .          .         8      .
+012    slice, ECO   sign-off      0           0          +0.084     .         0      309,341
+012    top, ECO     sign-off      0           0          +0.139     .         0      203,616
+012    top, slice   sign-off      0           0          +0.139     .         0      203,616
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4). Run
@@ -73,4 +79,9 @@ judged by one ``make signoff`` on parasitics raised for the fill, with the
 chip's density rules in a run of their own; its eight density items, each half
 over an empty AFE, stand open. Its ECO tests and two own checks failed on
 faults of the ECO stage and the checks, which were fixed and run again on the
-same build.
+same build. Run 012 is release
+1.5: sign-off at five corners, the lower end of the fill's range beside the
+upper, the BCLK trunk and the top's hold repaired on both ends read together,
+judged by one ``make signoff`` that passed as it stood. From run 012 the hold
+column gives the worst of all five corners, which is the lower end's fast
+corner in the slice.

@@ -7,7 +7,7 @@ nagara_slice,core_area_um2,1.16715e+06
 nagara_slice,die_area_um2,1.16726e+06
 nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
-nagara_slice,hold_slack_ns,0.097256
+nagara_slice,hold_slack_ns,0.084362
 nagara_slice,period_ns,8.316
 nagara_slice,power_mw,9.24065
 nagara_slice,setup_slack_ns,0.260173
@@ -22,7 +22,7 @@ nagara_slice_eco,core_area_um2,1.16715e+06
 nagara_slice_eco,die_area_um2,1.16726e+06
 nagara_slice_eco,excepted_endpoints,0
 nagara_slice_eco,exceptions,4
-nagara_slice_eco,hold_slack_ns,0.097244
+nagara_slice_eco,hold_slack_ns,0.084366
 nagara_slice_eco,period_ns,8.316
 nagara_slice_eco,power_mw,9.24079
 nagara_slice_eco,setup_slack_ns,0.260173
@@ -32,48 +32,48 @@ nagara_slice_eco,wire_length_um,1.42899e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
-nagara_top,cell_area_um2,206397
+nagara_top,cell_area_um2,203616
 nagara_top,core_area_um2,7.10748e+06
 nagara_top,die_area_um2,1.18317e+07
 nagara_top,excepted_endpoints,3825
 nagara_top,exceptions,26
-nagara_top,hold_slack_ns,0.128134
+nagara_top,hold_slack_ns,0.138639
 nagara_top,max_delays_ns,101.632
 nagara_top,period_ns,8.316
-nagara_top,power_mw,110.235
-nagara_top,setup_slack_ns,0.168731
+nagara_top,power_mw,110.448
+nagara_top,setup_slack_ns,0.435619
 nagara_top,synth_cells,4613
 nagara_top,timed_endpoints,12041
-nagara_top,wire_length_um,1.25298e+06
+nagara_top,wire_length_um,1.27069e+06
 nagara_top_eco,bench_cycles,26311
 nagara_top_eco,bench_events_delivered,210
 nagara_top_eco,bench_events_lost,0
-nagara_top_eco,cell_area_um2,206397
+nagara_top_eco,cell_area_um2,203616
 nagara_top_eco,core_area_um2,7.10748e+06
 nagara_top_eco,die_area_um2,1.18317e+07
 nagara_top_eco,excepted_endpoints,3825
 nagara_top_eco,exceptions,26
-nagara_top_eco,hold_slack_ns,0.128134
+nagara_top_eco,hold_slack_ns,0.138639
 nagara_top_eco,max_delays_ns,101.632
 nagara_top_eco,period_ns,8.316
-nagara_top_eco,power_mw,110.236
-nagara_top_eco,setup_slack_ns,0.168731
+nagara_top_eco,power_mw,110.448
+nagara_top_eco,setup_slack_ns,0.435619
 nagara_top_eco,synth_cells,4613
 nagara_top_eco,timed_endpoints,12041
-nagara_top_eco,wire_length_um,1.25339e+06
+nagara_top_eco,wire_length_um,1.27113e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
-nagara_top_slice_eco,cell_area_um2,206397
+nagara_top_slice_eco,cell_area_um2,203616
 nagara_top_slice_eco,core_area_um2,7.10748e+06
 nagara_top_slice_eco,die_area_um2,1.18317e+07
 nagara_top_slice_eco,excepted_endpoints,3825
 nagara_top_slice_eco,exceptions,26
-nagara_top_slice_eco,hold_slack_ns,0.128134
+nagara_top_slice_eco,hold_slack_ns,0.138639
 nagara_top_slice_eco,max_delays_ns,101.632
 nagara_top_slice_eco,period_ns,8.316
-nagara_top_slice_eco,power_mw,110.236
-nagara_top_slice_eco,setup_slack_ns,0.168731
+nagara_top_slice_eco,power_mw,110.448
+nagara_top_slice_eco,setup_slack_ns,0.435619
 nagara_top_slice_eco,synth_cells,4613
 nagara_top_slice_eco,timed_endpoints,12041
-nagara_top_slice_eco,wire_length_um,1.25298e+06
+nagara_top_slice_eco,wire_length_um,1.27069e+06

@@ -10,65 +10,64 @@ clock is 120.24 MHz (8.316 ns).
 
 ![The finished chip](runs/images/nagara_chip_finished.png)
 
-The finished chip of release 1.4, sealed at 7,236.80 x 1,890.10 um around
+The finished chip of release 1.5, sealed at 7,236.80 x 1,890.10 um around
 the 6,974 x 1,696.54 um pad frame: the four empty front-end cells on the
 north edge, the four 193-row slices under them, the top's logic and SRAMs
 above the south pad row, the bond pads outside the pads on the west, south
-and east sides, the seal ring, and metal and front-end fill (run 011). A
+and east sides, the seal ring, and metal and front-end fill (run 012). A
 close view of the south-west corner is in
-[runs/images](runs/images/nagara_chip_corner.png), with pictures of both
-routed levels, their spare groups and the slice's clock tree.
+[runs/images](runs/images/nagara_chip_corner.png), with the top's BCLK tree,
+pictures of both routed levels, their spare groups and the slice's clock
+tree.
 
 ## Status
 
-Release 1.4 is signed off at both levels, with points open that are listed
-below. One `make signoff THREADS=5 SIGNOFF_FLAGS=--record` from a clean
-clone of commit 6c5157c, with an empty build folder, rebuilt both levels to
-the finished GDS in 88 minutes: SIGNOFF PASS for `nagara_slice` (29 checks)
-and `nagara_top` (32), and the chip's density run (`nagara_chip`, the decks
-alone) open on eight density rules, each missed only in windows or globals
-that the empty AFE cells bring down (`signoff/pending`, Nagara-SRC Layer
-Density of the Finished Chip). Sign-off's release mode then gave SIGNOFF
-PASS for `nagara_slice` (30) and `nagara_top` (33). The run itself ended
-SIGN-OFF FAILED: its three ECO tests failed DRC on a fault of the ECO stage,
-and three own checks failed on faults of the checks with bond pads in the
-netlist. Each was fixed after the run without changing a released layout,
-and on the same build the ECO tests then gave SIGNOFF PASS for
-`nagara_slice_eco` (31) and `nagara_top_eco` (32) and SIGNOFF OPEN for
-`nagara_top_slice_eco` (30 passed, frozen and its goals open as in release
-1.3), the base-layer comparison and the own checks passed, except the two
-points below. `make handoff` wrote 33 files (hand-off check passed) and
-`make power` gave 40.09 mW of core power at the typical corner. The run is
-recorded in [runs/011_release_1_4.rst](runs/011_release_1_4.rst), and
-`runs/signoff.csv` holds its figures.
+Release 1.5 is signed off at both levels, with the points listed below
+open. One `make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a clean
+clone of commit 3ebd042, with an empty build folder, rebuilt both levels to
+the finished GDS in 96 minutes and ended SIGN-OFF PASSED as it stood:
+SIGNOFF PASS for `nagara_slice` (29 checks), `nagara_top` (32),
+`nagara_slice_eco` (31) and `nagara_top_eco` (32), the top's run on the
+slice test's views (`nagara_top_slice_eco`) open only on its `tool:` rows,
+the chip's density run (`nagara_chip`) open only on the eight density rules
+that the empty AFE cells bring down, the pre-route clock checks, the own
+checks, the base-layer comparison and the refused ECO test passing. Every
+level is timed at five corners, both ends of the metal fill's range. On
+that build, sign-off's release mode gave RELEASE_SLICE for `nagara_slice`
+and RELEASE_TOP for `nagara_top`, `make handoff` wrote 49 files (hand-off
+check passed) and `make power` gave CORE_POWER of core power at the typical
+corner. The run is recorded in
+[runs/012_release_1_5.rst](runs/012_release_1_5.rst), and `runs/signoff.csv`
+holds its figures.
 
 Open:
 
-- The pre-route clock check on the top's tree failed: SCK skew 0.710 ns,
-  which counts the frame guard at `spi_csn`'s estimated arrival (the check
-  takes the later clock at a pin that two clocks reach), and 0.525 ns of
-  estimated slew at an event buffer SRAM's B_CLK. After routing the flat
-  SCK skew is 0.555 ns and the worst clock-tree slew 0.443 ns, within the
-  limits.
-- The exchange output registers see BCLK at 2.855 ns on the fill bound,
-  over the 2.75 ns target of specification section 11.3; their port budget
-  is met by +0.169 ns, and the 2.92 ns that it allows holds.
-- Eight density rules of the chip wait for the AFE's layout (Nagara-SRC
-  Integration Notes, section 8.4). The top's run on the slice test's views
-  keeps its `tool:` rows: sign-off reads neither the router's database
+- The top's run on the slice test's views keeps its `tool:` rows, tried
+  again with sign-off 1.6d: sign-off reads neither the router's database
   ("incompatible database schema revision 0.139 > 0.129") nor a start DEF
   with the final DEF's text ("frozen.start is the final layout itself"), so
   the byte comparison of the DEFs and the base-layer comparison stand in.
+- Eight density rules of the chip wait for the AFE's layout (Nagara-SRC
+  Integration Notes, section 8.4).
+- Top mutant 7 (the `scan_en` pad held low) survives sign-off's draw. The
+  project's RTL-only scan enable test kills it, but it watches the clock
+  gates inside the chip, which sign-off's benches may not do, so the draw
+  cannot count it. Top mutants 6 and 28 are proved equal to the RTL from
+  reset by the equivalence checker; slice mutant 7 changes one SRAM read
+  during a core reset, which no output reads.
+- CCLK skew at the lower end (0.526 ns) and SCK skew before routing in the
+  shift mode (0.566 ns) lie within 0.08 ns of the 0.6 ns limit.
 - The other row of `signoff/pending` applies only to CI's early check of
   the synthesized top, where the scan outputs are tied low.
 
-The following table names the commits of the four releases. A release's
+The following table names the commits of the releases. A release's
 commit carries the README of its run; its layouts and sign-off are those of
 the commit that the run was built from, and the commits between the two
 change only documents, pictures, the power scripts' handling of a gate that
 never opens (release 1.3, used for its power tables) and the run table, and
 for release 1.4 the ECO stage, the own checks and the power scripts, which
-were fixed after its run and leave its layouts unchanged.
+were fixed after its run and leave its layouts unchanged, and for release
+1.5 the pre-route clock check's self-test cases and CI's step list.
 
 | Release | Commit | Layouts and sign-off | Layout threads |
 |---|---|---|---|
@@ -77,6 +76,7 @@ were fixed after its run and leave its layouts unchanged.
 | 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
 | 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
 | 1.4 | f2b9ebe | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
+| 1.5 | RELEASE_COMMIT | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
@@ -84,6 +84,70 @@ clone with an empty build folder and run `make signoff THREADS=N` with the
 thread count of the table, since releases before 1.3 laid out at `THREADS`.
 Release 1.1's ECO, its patch and its sign-off configuration exist only in
 its commits; the head holds the change in the RTL.
+
+## Release 1.5
+
+Release 1.5 times every check at both ends of the metal fill's range and
+ends with one release run that passes as it stands. The RTL, the pad frame
+and pads, the AFE, SRAM and slice places, the slice outline, the spare
+groups, the bond pads, seal ring, fill rules and front-end fill are those of
+release 1.4, and the frozen floorplan check holds them. The reasons come
+from the reading of release 1.4's run (Nagara-SRC Design Review, T1 to T6)
+and the review of the plan for this release (L1 to L5).
+
+- Two ends: the fill adds between nothing and the bound of release 1.4, and
+  the bound is the wrong end for hold and skew. Every sign-off
+  configuration, the three ECO tests included, carries the kit's maximum
+  and minimum RC without fill (`slow_1p08V_125C_rcmax`,
+  `fast_1p32V_m40C_rcmin`) beside the bound's three corners; the slice's
+  timing views are written at both ends, one corner a session, and the
+  top's lower corners read the lower-end views (specification, section
+  11.8). `check-signoff-rcx` holds each corner to its end.
+- Flat checks: the linked chip is read at each end alone and with the lower
+  end as the early set and the upper end as the late set, since a launch
+  and a capture branch can sit in fill of either end; hold and removal are
+  judged in all six readings, with the worst SRAM input and other endpoint
+  of each; the clock check and the top's CCLK window at both slow ends.
+- Hold: the top's route stage extracts both ends at each corner, reads them
+  as the flat check does and repairs until no endpoint is short of 0.05 ns.
+  Release 1.4's top failed the lower end by 0.069 ns on three BCLK to CCLK
+  crossings and the mixed reading by 0.256 ns; now +0.139 ns at the lower
+  end and +0.047 ns flat mixed.
+- BCLK: the top's wire estimates are fitted to the upper end (Nagara-SRC
+  Path Correlation, section 8), BCLK registers beyond 2 mm of the pad hang
+  on trunks of large buffers, and the delay loop stops on the latest
+  exchange output register at 2.60 ns. The exchange output registers are at
+  2.596 ns against the 2.75 ns target (release 1.4: 2.855 ns), and the
+  exchange port budget at +0.436 ns (+0.169 ns).
+- Pre-route clock check: each clock is measured at each pin by its own
+  path, in each mode, and the tree stage sizes up a tree buffer whose
+  estimated slew nears the limit. Both levels pass.
+- Drawn fill: made into ground wires in an extraction-only copy, the
+  drawn fill is read by the extractor (one wire within 0.2% of the kit's
+  tables), and on release 1.4's layouts the bound lies at or above it on
+  every one of 27,495 nets, 17% above in total in the slice and 15% in the
+  top, so the bound stays the upper end (Nagara-SRC Fill Parasitics,
+  section 5; `make fill-case`, `fill-comparison`, `fill-selftest`).
+- Mutants: `check-scan-enable`, an RTL-only test, raises `scan_en` with
+  every gate's own enable low and checks that each of the 278 gates passes
+  its clock; `make equiv-mutants` proves two survivors equal from reset.
+- Hand-off: Liberty, SPEF and SDC of each level at both ends, named
+  `_upper` and `_lower` (49 files).
+- Pictures: the top's BCLK tree with its exchange output registers and
+  delay cells marked (`make clock-picture`), and the finished chip again.
+
+What changed in the figures, and why:
+
+- Top setup rises from +0.169 to +0.436 ns, since the exchange outputs'
+  port budget gains what BCLK lost; slice setup stays +0.260 ns.
+- Hold is worst at the lower end: slice +0.084 ns (+0.097 ns at the
+  bound), top +0.139 ns, flat +0.084 ns at the lower end and +0.047 ns
+  mixed. The top holds 1,341 hold cells (1,280).
+- CCLK insertion to the top flops falls from 3.409 to 3.304 ns, and CCLK
+  skew is 0.228 ns at the upper end and 0.526 ns at the lower end.
+- The worst clock-tree slew falls from 0.443 to 0.407 ns.
+
+Open points of release 1.5 are those of the Status above.
 
 ## Release 1.4
 
@@ -152,7 +216,7 @@ What changed in the figures, and why:
   the five mutants that release 1.3's bench left alive are caught, two of
   them only by the slice testbench, which does not count at a release.
 
-Open points of release 1.4 (also in the Status above):
+Open points of release 1.4, at its release:
 
 - The pre-route clock check failed on the top's tree (SCK skew counted at
   the frame guard's `spi_csn` arrival, and one SRAM clock pin's estimated
@@ -470,50 +534,52 @@ Open points, none of which sign-off fails:
 ## Targets and results
 
 The table gives each target of the specification with its measured figure
-and the run that gave it. Sign-off figures are at the slow corner (1.08 V,
-125 C) for setup and the fast corner for hold, with 5% derates, 3% setup
-uncertainty and parasitics extracted with the kit's rules raised for the
-metal fill (Nagara-SRC Fill Parasitics). The own checks read the chip flat,
-with each slice's parasitics under its instance. All figures come from the
-layouts of release 1.4 built from commit 6c5157c (run 011), the ECO tests
-and the own checks as run again on that build after their fixes, except
-where a testbench run is named.
+and the run that gave it. Sign-off figures are from five corners: the slow
+(1.08 V, 125 C), typical and fast corners at the upper end of the metal
+fill's range (the kit's rules raised for fill, Nagara-SRC Fill Parasitics)
+and the slow and fast corners at the lower end (the kit's rules without
+fill), with 5% derates and 3% setup uncertainty. The own checks read the
+chip flat, with each slice's parasitics under its instance, at each end
+alone and with the lower end early and the upper end late (mixed). All
+figures come from the layouts of release 1.5 built from commit 3ebd042
+(run 012), except where a testbench run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.260 ns slice, +0.169 ns chip; flat +0.168 ns | 011 |
-| Hold at the fast corner | 50 ps uncertainty | +0.097 ns slice, +0.128 ns chip; flat +0.100 ns; SRAM inputs +0.254 and +0.152 ns | 011 |
-| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.169 ns; exchange registers at 2.855 ns against the 2.75 ns target (open) | 011 |
-| Trigger | 11 ns input delay, 2 ns hold | met | 011 |
-| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 011 |
-| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 011 |
-| Skew per domain, flat | 0.6 ns | cclk 0.225, bclk 0.165, rclk 0.155, spi_sck 0.555 ns | 011 |
-| Insertion, top flops | 3.5 ns | cclk 3.409, bclk 2.903, rclk 1.614, spi_sck 1.769 ns | 011 |
-| Insertion, slice flops | 5.9 ns | 3.374 ns | 011 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.443 ns worst | 011 |
-| Clock trees before routing | the same limits, fanout 8 behind every gate | slice passed; top failed on estimates (SCK skew 0.710 ns at the frame guard's `spi_csn` arrival, 0.525 ns slew at an SRAM clock pin), met after routing (open) | 011 |
-| Gate enables, both corners and modes | no negative slack | met; slice +0.451 ns setup, +0.316 ns hold, top +2.836 and +0.380 ns (flow, final) | 011 |
-| Recovery and removal | every reset endpoint | met; CCLK reset release to the slice pins +1.587 ns | 011 |
-| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 011 |
-| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 (pad frame); sealed die 7,236.80 x 1,890.10 um | 011 |
-| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 011 |
-| Channels between slices | under 40 um | 30.08 um | 011 |
-| Static IR drop | 3%: 2% chip, 1% slice | 0.527% + 0.055% = 0.582% | 011 |
-| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 011 |
-| Scan | every flop on its own clock's chain | 8 chains shift their full length; no exception | 011 |
-| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 246.1 um | 011 |
-| Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; its proof (run 010) stands and `make equiv-release` runs in CI | 011 |
-| Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 011 |
-| Power, chip | core at most 66.9 mW typical | 40.09 mW typical, 32.89 mW slow; pad ring 30.01 and 24.11 mW; AFE not included | 011 |
-| Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 011 |
-| Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 011 |
-| ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all three; the top on the slice's views: DEF unchanged (own check) | 011 |
-| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 011 |
+| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.260 ns slice, +0.436 ns chip at the upper end (+0.739 and +0.809 ns at the lower end); flat +0.259 ns, +0.097 ns read mixed (reported) | 012 |
+| Hold at every corner, both ends | 50 ps uncertainty | slice +0.084 ns, chip +0.139 ns (lower end, fast); flat +0.100 upper, +0.084 lower, +0.047 ns mixed; SRAM inputs +0.164, +0.149, +0.126 ns | 012 |
+| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.436 ns; exchange registers at 2.596 ns (upper end) and 2.243 ns (lower end) against the 2.75 ns target | 012 |
+| Trigger | 11 ns input delay, 2 ns hold | met | 012 |
+| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 012 |
+| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 012 |
+| Skew per domain, flat, both slow ends | 0.6 ns | upper: cclk 0.228, bclk 0.107, rclk 0.131, spi_sck 0.336 ns; lower: 0.526, 0.201, 0.151, 0.350 ns | 012 |
+| Insertion, top flops | 3.5 ns | cclk 3.304, bclk 2.620, rclk 1.327, spi_sck 1.516 ns | 012 |
+| Insertion, slice flops | 5.9 ns | 3.344 ns | 012 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.407 ns worst | 012 |
+| Clock trees before routing | the same limits, fanout 8 behind every gate | both levels passed; worst skew spi_sck 0.566 ns in shift mode, worst slew 0.430 ns | 012 |
+| Gate enables, both corners and modes | no negative slack | met (sign-off's gating checks at five corners) | 012 |
+| Recovery and removal | every reset endpoint | met in every flat reading | 012 |
+| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 012 |
+| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 (pad frame); sealed die 7,236.80 x 1,890.10 um | 012 |
+| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 012 |
+| Channels between slices | under 40 um | 30.08 um | 012 |
+| Static IR drop | 3%: 2% chip, 1% slice | 0.528% + 0.055% = 0.583% | 012 |
+| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 012 |
+| Scan | every flop on its own clock's chain | 8 chains shift their full length; no exception | 012 |
+| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 247.6 um | 012 |
+| Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; `make equiv-release` runs in CI; every gate passes its clock with `scan_en` high (`check-scan-enable`) | 012 |
+| Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 012 |
+| Power, chip | core at most 66.9 mW typical | POWER_ROW; AFE not included | 012 |
+| Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 012 |
+| Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 012 |
+| ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all three; the top on the slice's views: DEF unchanged (own check) | 012 |
+| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 012 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
 | RCLK stopped mid-event | zero mismatches | 0 | testbench `rclk_stop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 011 |
-| DRC and LVS | clean | clean at both levels and in the three ECO tests, Pad.fR noted | 011 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 012 |
+| Mutants | 26 of 30 over all, 14 of 20 in control | slice 29/30 and 20/20, top 27/30 and 20/20 | 012 |
+| DRC and LVS | clean | clean at both levels and in the three ECO tests, Pad.fR noted | 012 |
 
 ## Using the repository
 
@@ -525,8 +591,10 @@ RTL, runs the early constraint checks of both levels, the floorplan and scan
 check, the expiry sweep and the self-tests of the own checks, the hand-off
 check, the pad table script, the unchanged-top comparison, the base-layer
 comparison, the fill-raised extraction rules and the power run's gate
-handling, and proves both levels' RTL equal to release 1.2's (`make
-equiv-release`, with its planted fault).
+handling, runs the scan enable test, extracts the one-wire fill case, proves
+both levels' RTL equal to release 1.2's (`make equiv-release`, with its
+planted fault) and proves two surviving mutants equal to the RTL from reset
+(`make equiv-mutants`).
 
 | Target | What it does |
 |---|---|
@@ -538,19 +606,22 @@ equiv-release`, with its planted fault).
 | `make signoff-nagara_chip` | the finished chip's DRC with the kit's density rules (`signoff/nagara_chip.toml`, the decks alone) |
 | `make density-table` | a density table by layer and region from the kit's deck (`DENSITY_GDS`, `DENSITY_OUTLINE`, `DENSITY_DOC`) |
 | `make check-base-layers` | every base layer of the released and the ECO'd GDS compared, for each test |
-| `make rcx-rules` | the kit's extraction rules raised for metal fill, one file per RC corner, in `build/rcx` |
+| `make rcx-rules` | the extraction rules of both ends of the fill's range, the kit's raised for metal fill and the kit's alone, one file per RC corner, in `build/rcx` |
 | `make chip-pictures` | the finished chip and its south-west corner from the GDS |
 | `make eco-tests` | the three ECO tests and their sign-off runs alone |
-| `make checks` | the own checks: flat timing, insertion and skew, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, spare groups, release 1.1's floorplan |
+| `make checks` | the own checks: flat timing at both ends of the fill's range and mixed, insertion and skew at both slow ends, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, scan enable, spare groups, release 1.1's floorplan |
+| `make fill-case`, `fill-comparison`, `fill-selftest` | the drawn fill read as ground by the extractor: one wire against the kit's tables, and every net of both levels against the kit's rules and the bound (needs a sign-off run) |
+| `make equiv-mutants` | surviving mutants proved equal to the RTL from reset, and one that the testbench kills reported different |
+| `make check-scan-enable` | the chip's RTL with `scan_en` high and every gate's own enable low: each clock gate must pass its clock |
 | `make spare-pictures` | pictures of both routed levels with the spare groups marked |
-| `make handoff` | the integration views of both levels and their manifest, in `build/handoff` |
+| `make handoff` | the integration views of both levels at both ends of the fill's range and their manifest, in `build/handoff` |
 | `make power` | power per supply, clock domain, kind and unit from the sign-off run's workload activity, in `build/power` |
 | `make power-banks`, `make power-measurement` | the register banks of the RTL with their load duty on the workload, and `doc/power_measurement.rst` |
 | `make equiv-release` | both levels' RTL proved equal to release 1.2's, register by register, and a planted fault reported |
 | `make check-clock-tree-cts` | both levels' clock trees on their tree databases, before routing |
 | `make path-correlation` | `doc/path_correlation.rst`: slice paths on the wire estimates against sign-off |
 | `make path-correlation-top` | the chip top's section of `doc/path_correlation.rst`: its paths and clock arrivals on the wire estimates against both ends of the fill's range |
-| `make clock-picture` | the routed slice's clock tree with its gates marked |
+| `make clock-picture` | the routed slice's clock tree with its gates marked, and the top's BCLK tree with its exchange output registers and delay cells |
 | `make frozen-floorplan-table` | the frozen floorplan table written again from the layouts, the top's die, pads and AFEs held |
 | `make pad-table` | `doc/pads.rst` from the final layout and its power report |
 | `make ci` | the checks of every landing |
