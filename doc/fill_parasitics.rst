@@ -418,6 +418,16 @@ grounded, while the drawn fill floats, so the drawn figures are themselves
 an upper end.
 
 
+5.4  Release 1.5
+----------------
+
+The comparison ran again on the layouts of run 012 (release 1.5, built from
+commit 3ebd042). The bound lies at or above the drawn fill on all 27,134
+nets, 17.1% above it in total in the slice and 15.4% in the top. The top's
+``net2860`` (201.6 µm of Metal3) needs 0.871 of the raise, so the 0.85
+candidate of section 5.3 lies below the drawn fill there, which confirms
+that no tighter upper end can be taken from one layout's figures.
+
 6  Both Ends on Release 1.4
 ===========================
 

@@ -53,7 +53,7 @@ its ``tool:`` rows. Then, on the same build and each with its own
    SIGNOFF_RELEASE_SLICE
    SIGNOFF_RELEASE_TOP
    HANDOFF CHECK PASSED: 49 files
-   POWER_LINE
+   core supply, total          40.267    33.042     49.996    (make power: typical, slow, fast, mW)
 
 1  Both ends of the fill's range
 ================================
@@ -144,7 +144,29 @@ cells (11,079).
 2  The drawn fill
 =================
 
-FILL_SECTION
+Each fill shape of a level, made a special wire of ``VSS`` in a copy of
+sign-off's database that serves extraction only, is read by the extractor
+as grounded metal: one Metal3 wire with fill beside, above and below it
+extracts within 0.2% of the kit's tables, and the same shapes left as fill
+change nothing (``make fill-case``, in CI). ``make fill-comparison`` then
+extracted every net of this run's two layouts with the kit's nominal rules
+(fill unread), the same rules with the drawn fill as ground, the bound, and
+a candidate with 0.85 of the bound's raise:
+
+============  ======  ======  ========  ========  ========  ===========  =============
+Level         Nets    Kit pF  Drawn pF  Bound pF  0.85 pF   Bound/drawn  Share needed
+============  ======  ======  ========  ========  ========  ===========  =============
+nagara_slice  16,392  213.73  237.55    278.21    268.54    1.171        0.748
+nagara_top    10,742  185.49  210.67    243.17    234.51    1.154        0.871
+============  ======  ======  ========  ========  ========  ===========  =============
+
+The bound lies at or above the drawn fill on all 27,134 nets; its closest
+net is the top's ``net2860`` (201.6 µm of Metal3, 55.33 fF drawn, 55.68 fF
+bound). The 0.85 candidate, which held on release 1.4's layouts, lies below
+the drawn fill on that net, which needs 0.871 of the raise, so no tighter
+upper end is used and the bound stays. The drawn fill nearly doubles single
+Metal3 nets, BCLK's trunks among them (``bclk_trunk_east_1``, 988.6 µm:
+78.50 fF kit, 149.65 fF drawn, 171.87 fF bound).
 
 3  The BCLK delay
 =================
@@ -318,8 +340,8 @@ exchange latency                    4.67 crossings       4.67 crossings
 scan chains                         8 shift in full      8 shift in full
 spare reach, slice / top            248.8 / 246.1 µm     248.8 / 247.6 µm
 sign-off power, slice               9.24 mW              9.24 mW
-core power, typical                 40.09 mW             CORE_POWER
-pad ring power, typical             30.01 mW             PAD_POWER
+core power, typical                 40.09 mW             40.27 mW
+pad ring power, typical             30.01 mW             30.04 mW
 coverage, lines / branches          99.68 / 98.85%       99.68 / 98.85%
 mutants, slice / top (all)          29/30 / 27/30        29/30 / 27/30
 DRC and LVS                         clean, 889 Pad.fR    clean, 889 Pad.fR

@@ -35,7 +35,7 @@ checks, the base-layer comparison and the refused ECO test passing. Every
 level is timed at five corners, both ends of the metal fill's range. On
 that build, sign-off's release mode gave RELEASE_SLICE for `nagara_slice`
 and RELEASE_TOP for `nagara_top`, `make handoff` wrote 49 files (hand-off
-check passed) and `make power` gave CORE_POWER of core power at the typical
+check passed) and `make power` gave 40.27 mW of core power at the typical
 corner. The run is recorded in
 [runs/012_release_1_5.rst](runs/012_release_1_5.rst), and `runs/signoff.csv`
 holds its figures.
@@ -124,10 +124,11 @@ and the review of the plan for this release (L1 to L5).
   estimated slew nears the limit. Both levels pass.
 - Drawn fill: made into ground wires in an extraction-only copy, the
   drawn fill is read by the extractor (one wire within 0.2% of the kit's
-  tables), and on release 1.4's layouts the bound lies at or above it on
-  every one of 27,495 nets, 17% above in total in the slice and 15% in the
-  top, so the bound stays the upper end (Nagara-SRC Fill Parasitics,
-  section 5; `make fill-case`, `fill-comparison`, `fill-selftest`).
+  tables). On run 012's layouts the bound lies at or above it on every one
+  of 27,134 nets, 17% above in total in the slice and 15% in the top, while
+  a raise cut to 0.85 of the bound's falls below it on one net, so the bound
+  stays the upper end (Nagara-SRC Fill Parasitics, section 5; `make
+  fill-case`, `fill-comparison`, `fill-selftest`).
 - Mutants: `check-scan-enable`, an RTL-only test, raises `scan_en` with
   every gate's own enable low and checks that each of the 278 gates passes
   its clock; `make equiv-mutants` proves two survivors equal from reset.
@@ -146,6 +147,9 @@ What changed in the figures, and why:
 - CCLK insertion to the top flops falls from 3.409 to 3.304 ns, and CCLK
   skew is 0.228 ns at the upper end and 0.526 ns at the lower end.
 - The worst clock-tree slew falls from 0.443 to 0.407 ns.
+- Core power moves from 40.09 to 40.27 mW at the typical corner (target
+  66.9 mW), with the BCLK trunks and the hold cells; the slice's sign-off
+  power stays 9.24 mW.
 
 Open points of release 1.5 are those of the Status above.
 
@@ -569,7 +573,7 @@ figures come from the layouts of release 1.5 built from commit 3ebd042
 | Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 247.6 um | 012 |
 | Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; `make equiv-release` runs in CI; every gate passes its clock with `scan_en` high (`check-scan-enable`) | 012 |
 | Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 012 |
-| Power, chip | core at most 66.9 mW typical | POWER_ROW; AFE not included | 012 |
+| Power, chip | core at most 66.9 mW typical | 40.27 mW typical, 33.04 mW slow; pad ring 30.04 and 24.14 mW; AFE not included | 012 |
 | Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 012 |
 | Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 012 |
 | ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all three; the top on the slice's views: DEF unchanged (own check) | 012 |
