@@ -50,8 +50,8 @@ its ``tool:`` rows. Then, on the same build and each with its own
 
 .. code-block:: text
 
-   SIGNOFF_RELEASE_SLICE
-   SIGNOFF_RELEASE_TOP
+   SIGNOFF PASS nagara_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults    (--release)
+   SIGNOFF PASS nagara_top: 33 passed; not applicable: frozen                               (--release)
    HANDOFF CHECK PASSED: 49 files
    core supply, total          40.267    33.042     49.996    (make power: typical, slow, fast, mW)
 
@@ -283,8 +283,8 @@ No fault of this run was fixed after it. Found on the way to it:
   long gated trunk. The repair now reads both ends together.
 - The pre-route check's self-test expected skews that moved with the top's
   fitted wire values (1.214 ns became 1.217 ns); its cases now take the
-  platform's values unscaled (commit after this run, which changes no
-  layout).
+  platform's values unscaled (commit 4426f68, after this run; it changes
+  no layout and no check that ``make signoff`` runs).
 
 Open:
 

@@ -33,8 +33,8 @@ the chip's density run (`nagara_chip`) open only on the eight density rules
 that the empty AFE cells bring down, the pre-route clock checks, the own
 checks, the base-layer comparison and the refused ECO test passing. Every
 level is timed at five corners, both ends of the metal fill's range. On
-that build, sign-off's release mode gave RELEASE_SLICE for `nagara_slice`
-and RELEASE_TOP for `nagara_top`, `make handoff` wrote 49 files (hand-off
+that build, sign-off's release mode gave SIGNOFF PASS for `nagara_slice` (30)
+and `nagara_top` (33), `make handoff` wrote 49 files (hand-off
 check passed) and `make power` gave 40.27 mW of core power at the typical
 corner. The run is recorded in
 [runs/012_release_1_5.rst](runs/012_release_1_5.rst), and `runs/signoff.csv`
@@ -76,7 +76,7 @@ were fixed after its run and leave its layouts unchanged, and for release
 | 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
 | 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
 | 1.4 | f2b9ebe | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
-| 1.5 | RELEASE_COMMIT | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
+| 1.5 | this README's commit | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
