@@ -76,7 +76,7 @@ were fixed after its run and leave its layouts unchanged, and for release
 | 1.2 | bc48ea9 | built from 3ba640a (run 009) | 7 (`THREADS`) |
 | 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
 | 1.4 | f2b9ebe | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
-| 1.5 | this README's commit | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
+| 1.5 | ecfc6e1 | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
 
 An earlier release is rebuilt from its own commit: check out the commit of
 its layouts (419da1a for 1.0, bac808e for 1.1, 3ba640a for 1.2) in a clean
