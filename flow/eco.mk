@@ -8,20 +8,28 @@
 # Each test runs on a copy of a released routed database, in a folder of its
 # own. The slice's test splices a spare, the top's own test does the same at
 # the top, and the third runs the released top with the changed slice's views
-# and no change of its own.
-ECO_TESTS := nagara_slice_eco nagara_top_eco nagara_top_slice_eco
+# and no change of its own. The fourth is release 1.6's change of function
+# on the top (fast command 011), in metal alone.
+ECO_TESTS := nagara_slice_eco nagara_top_eco nagara_top_slice_eco nagara_top_command_eco
 
 nagara_slice_eco_LEVEL     := nagara_slice
 nagara_top_eco_LEVEL       := nagara_top
 nagara_top_slice_eco_LEVEL := nagara_top
+nagara_top_command_eco_LEVEL := nagara_top
 
 nagara_slice_eco_CHANGES     := eco/nagara_slice_spare_test.eco
 nagara_top_eco_CHANGES       := eco/nagara_top_spare_test.eco
 nagara_top_slice_eco_CHANGES := eco/nagara_top_slice_views.eco
+nagara_top_command_eco_CHANGES := eco/nagara_top_command.eco
+
+# A change of function keeps to the lowest signal layers that reach its pins,
+# so that the masks above them stay those of release 1.5. Empty: the level's
+# own routing layers.
+nagara_top_command_eco_LAYERS := Metal1-Metal3
 
 # The first two take their level's views. The third swaps the released
 # slice's abstract, timing views and GDS for those of the slice's test.
-$(foreach test,nagara_slice_eco nagara_top_eco,\
+$(foreach test,nagara_slice_eco nagara_top_eco nagara_top_command_eco,\
   $(foreach setting,MACROS LIBS_SLOW LIBS_FAST LEFS GDS,\
     $(eval $(test)_$(setting) = $$($($(test)_LEVEL)_$(setting)))))
 
@@ -42,7 +50,7 @@ ECO_START_nagara_slice ?= $(BUILD)/nagara_slice/6_final.odb
 ECO_START_nagara_top   ?= $(BUILD)/nagara_top/6_final.odb
 
 # $(call eco_stage,TEST,FOLDER) runs the stage of a test into a folder.
-eco_stage = LEVEL=$($(1)_LEVEL) BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
+eco_stage = LEVEL=$($(1)_LEVEL) ECO_SIGNAL_LAYERS="$($(1)_LAYERS)" BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
 	TOP="$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$($($(1)_LEVEL)_SDC)" RC_FILE=$($($(1)_LEVEL)_RC_FILE) \
 	RCX_RULES=$(RCX_RULES) FILL_RULES=$(call eco_fill_rules,$(1)) LEF_FILES="$(call level_lefs,$(1))" \
 	LIB_FILES_SLOW="$(call level_libs_slow,$(1))" LIB_FILES_FAST="$(call level_libs_fast,$(1))" \
@@ -61,7 +69,7 @@ $(BUILD)/$(1)/stamps/eco.sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1
 	@$(PYTHON) scripts/stamp.py $$@ $(ECO_LIBRARY) flow/$($(1)_LEVEL)/setup.tcl flow/$($(1)_LEVEL)/eco.tcl $$($($(1)_LEVEL)_RC_FILE) \
 	    $(call eco_fill_rules,$(1)) $($(1)_CHANGES) $$($($(1)_LEVEL)_SDC) $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
-	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
+	    --setting "layers=$($(1)_LAYERS)" --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/start.odb $(BUILD)/$(1)/stamps/eco.sha
 	mkdir -p $(BUILD)/$(1)/logs
@@ -116,14 +124,14 @@ eco-refused-selftest:
 # ------------------------------------------------------------------------------
 # GDS of the top's tests
 # ------------------------------------------------------------------------------
-$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
-$(BUILD)/nagara_top_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
+$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds $(BUILD)/nagara_top_command_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
+$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_command_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
 $(BUILD)/nagara_top_slice_eco/6_final.gds: $(BUILD)/nagara_slice_eco/final.gds
 
 # The top's tests carry the seal ring, no-fill and front-end fill of the
 # released chip, copied, not drawn again, so that a metal-only change leaves
 # every base layer of the release as it was.
-$(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds: $(BUILD)/%/final.gds: \
+$(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds $(BUILD)/nagara_top_command_eco/final.gds: $(BUILD)/%/final.gds: \
         $(BUILD)/%/6_final.gds $(BUILD)/nagara_top/final.gds flow/lib/chip_finish.py
 	$(CHIP_FINISH) copy --source $(BUILD)/nagara_top/final.gds --base $< --out $@
 
@@ -167,13 +175,19 @@ signoff-nagara_slice_eco: nagara_slice_eco-finish nagara_slice_eco-views nagara_
 signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_slice-views nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_eco.toml
 
+# The command change is proved equal to the patched RTL's synthesis and
+# judged by the patched testbench.
+signoff-nagara_top_command_eco: nagara_top_command_eco-finish nagara_top-finish nagara_slice-views nagara_afe-views \
+                                $(BUILD)/nagara_top_command/1_synth.v
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_command_eco.toml
+
 signoff-nagara_top_slice_eco: nagara_top_slice_eco-finish nagara_slice_eco-views nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_slice_eco.toml
 	$(MAKE) --no-print-directory check-top-slice-eco-unchanged
 
 # Every test runs, and the target fails at the end if any failed. The top's
 # run with the slice's views reads the slice test's report, so it comes last.
-ECO_SIGNOFF_STEPS := signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco
+ECO_SIGNOFF_STEPS := signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_command_eco signoff-nagara_top_slice_eco
 
 eco-tests:
 	failed=""; \
@@ -184,7 +198,7 @@ eco-tests:
 	if [ -n "$$failed" ]; then echo "ECO TESTS FAILED:$$failed"; exit 1; fi; \
 	echo "ECO TESTS PASSED"
 
-.PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco eco-tests
+.PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_command_eco signoff-nagara_top_slice_eco eco-tests
 
 # ------------------------------------------------------------------------------
 # Unchanged top
@@ -231,6 +245,7 @@ base_layers             = $(PYTHON) scripts/checks/base_layers.py --layers $(BAS
 BASE_LAYERS_nagara_slice_eco     = nagara_slice $(BUILD)/nagara_slice/final.gds
 BASE_LAYERS_nagara_top_eco       = nagara_top $(BUILD)/nagara_top/final.gds
 BASE_LAYERS_nagara_top_slice_eco = nagara_top $(BUILD)/nagara_top/final.gds
+BASE_LAYERS_nagara_top_command_eco = nagara_top $(BUILD)/nagara_top/final.gds
 
 # The released GDS is read as it stands, so that a check never rebuilds it.
 $(foreach test,$(ECO_TESTS),$(eval check-base-layers-$(test): $(BUILD)/$(test)/final.gds ; \
