@@ -501,6 +501,7 @@ include flow/equiv_mutants.mk
 include flow/finish.mk
 include flow/density.mk
 include flow/fill_compare.mk
+include flow/masks.mk
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -511,7 +512,7 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
-            power-gates-selftest fill-case
+            power-gates-selftest fill-case fingerprint-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py
