@@ -512,7 +512,7 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
-            power-gates-selftest fill-case fingerprint-selftest
+            power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

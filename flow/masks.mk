@@ -79,3 +79,55 @@ fingerprint-selftest:
 
 .PHONY: check-fingerprint fingerprint-release fingerprint-selftest
 
+# ------------------------------------------------------------------------------
+# Metal and via masks of a change
+# ------------------------------------------------------------------------------
+# Each listed test's GDS is compared with its level's released GDS on every
+# metal and via layer of the kit. The table names the layers that differ, and
+# the check fails where one lies above the test's layer range.
+MASK_LAYER_TESTS     := nagara_top_command_eco
+MASK_LAYERS_ALLOWED  ?= Metal1 Via1 Metal2 Via2 Metal3
+mask_layers           = $(PYTHON) scripts/checks/mask_layers.py --layers $(MASK_LAYER_DEFINITIONS)
+
+# The released GDS is read as it stands, so that the comparison never rebuilds it.
+define mask_layer_rules
+mask-layers-$(1): $(BUILD)/$(1)/final.gds
+	$$(mask_layers) --table $(BUILD)/$(1)/reports/mask_layers.txt $(BUILD)/$($(1)_LEVEL)/final.gds $$<
+
+check-mask-layers-$(1): $(BUILD)/$(1)/final.gds
+	$$(mask_layers) --table $(BUILD)/$(1)/reports/mask_layers.txt $$(addprefix --allowed ,$$(MASK_LAYERS_ALLOWED)) \
+	    $(BUILD)/$($(1)_LEVEL)/final.gds $$<
+
+.PHONY: mask-layers-$(1) check-mask-layers-$(1)
+endef
+
+$(foreach test,$(MASK_LAYER_TESTS),$(eval $(call mask_layer_rules,$(test))))
+
+# Synthetic layouts: a copy lists no layer; one Metal4 wire moved is listed and
+# fails the allowed layers, and a Metal2 wire moved passes them.
+MASK_LAYERS_CASE = $(BUILD)/checks/selftest/mask_layers
+
+mask-layers-selftest:
+	rm -rf $(MASK_LAYERS_CASE)
+	$(PYTHON) tests/cases/mask_layers/make_cases.py $(MASK_LAYERS_CASE) --layers $(MASK_LAYER_DEFINITIONS)
+	$(mask_layers) --table $(MASK_LAYERS_CASE)/copy.txt $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/copy.gds
+	test ! -s $(MASK_LAYERS_CASE)/copy.txt
+	$(mask_layers) --table $(MASK_LAYERS_CASE)/metal4.txt $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/metal4_moved.gds
+	test "$$(cat $(MASK_LAYERS_CASE)/metal4.txt)" = "Metal4 drawing 2"
+	! $(mask_layers) --table $(MASK_LAYERS_CASE)/metal4_check.txt $(addprefix --allowed ,$(MASK_LAYERS_ALLOWED)) \
+	    $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/metal4_moved.gds > $(MASK_LAYERS_CASE)/metal4_check.log
+	grep -q "^FAIL: probe_top: Metal4.drawing (50/0) differs on 2 shapes" $(MASK_LAYERS_CASE)/metal4_check.log
+	$(mask_layers) --table $(MASK_LAYERS_CASE)/metal2.txt $(addprefix --allowed ,$(MASK_LAYERS_ALLOWED)) \
+	    $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/metal2_moved.gds
+	test "$$(cat $(MASK_LAYERS_CASE)/metal2.txt)" = "Metal2 drawing 2"
+	$(mask_layers) --table $(MASK_LAYERS_CASE)/cell.txt $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/cell_moved.gds
+	grep -qx "Metal1 drawing 4" $(MASK_LAYERS_CASE)/cell.txt
+	! $(mask_layers) --table $(MASK_LAYERS_CASE)/base.txt $(MASK_LAYERS_CASE)/base_only.gds $(MASK_LAYERS_CASE)/base_only.gds \
+	    2> $(MASK_LAYERS_CASE)/base_only.log
+	grep -q "holds no metal or via shape" $(MASK_LAYERS_CASE)/base_only.log
+	! $(mask_layers) --table $(MASK_LAYERS_CASE)/missing.txt $(MASK_LAYERS_CASE)/released.gds $(MASK_LAYERS_CASE)/missing.gds \
+	    2> $(MASK_LAYERS_CASE)/missing.log
+	grep -q "^FAIL: missing GDS" $(MASK_LAYERS_CASE)/missing.log
+	@echo "mask layers selftest: a moved Metal4 wire was listed and failed the allowed layers, the copy listed none"
+
+.PHONY: mask-layers-selftest
