@@ -34,4 +34,20 @@ Nagara-SRC Layer Density                       layer density by region against t
                                                density rules before fill, generated
 Nagara-SRC Layer Density of the Finished Chip  the same after fill, and what the AFEs
                                                must bring, generated
+Nagara-SRC Release Notes                       what each release changed and left open
 =============================================  ============================================
+
+.. toctree::
+   :hidden:
+
+   specification
+   interface
+   integration
+   pads
+   design_review
+   power_measurement
+   path_correlation
+   fill_parasitics
+   density
+   density_filled
+   release_notes
