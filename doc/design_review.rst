@@ -22,7 +22,10 @@ review of the plan for release 1.3 (clock gating of the register banks and
 power recovery), K1 to K5 from the review of the plan for release 1.4
 (bond pads, seal ring, fill and density), T1 to T6 from the reading of
 release 1.4's run and record, and L1 to L5 from the review of the plan for
-release 1.5 (timing across the fill's range and a clean release). Release 1.2 holds
+release 1.5 (timing across the fill's range and a clean release), U1 to U3
+from the reading of release 1.5's run and record, and M1 to M5 from the
+review of the plan for release 1.6 (a change of function in metal alone on
+release 1.5's masks). Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -649,3 +652,87 @@ marked planned are scripts of the flow that do not exist yet.
      - No weighted raise. A tighter upper end only from an extraction that
        reads the drawn fill, compared on every net; the bound stays.
      - ``make fill-comparison`` (Nagara-SRC Fill Parasitics, section 5)
+   * - U1
+     - The README had grown to 652 lines, six release sections of history
+       ahead of the targets table.
+     - medium
+     - The release sections moved to Nagara-SRC Release Notes. The README
+       keeps the design, one picture, the status with its commit, the
+       release table, the targets table and the use of the repository.
+     - reading of the README at release 1.6
+   * - U2
+     - CCLK skew at the lower end (0.526 ns) and SCK skew before routing in
+       the shift mode (0.566 ns) lie within 0.08 ns of the 0.6 ns limit,
+       and the earliest top CCLK flop is 0.074 ns inside the window at the
+       lower end. Only a change of the base layers can widen the margin.
+     - low
+     - None in a metal-only release. Listed as open and carried to the next
+       base-layer respin.
+     - ``check-clock-tree`` at both slow ends and ``check-clock-tree-cts``
+       in run 013
+   * - U3
+     - The slice's wire estimates read optimistic against the upper end
+       (+0.412 ns at placement, +0.143 ns at global route on the 20 worst
+       paths), so a later base-layer change of the slice would close on
+       estimates about 0.4 ns short.
+     - low
+     - The estimates are to be fitted to the upper end, as the top's were,
+       before the slice's next layout. Open.
+     - ``make path-correlation`` of the slice (not run in release 1.6)
+   * - M1
+     - The ECO stage routed signals on Metal1 to TopMetal1, routed every
+       touched net again whole, cleared fill on every layer of the guides
+       and jumped antennas up a layer, so a short hop could change Metal4 or
+       Metal5 while the frozen check listed only TopVia2 and TopMetal2, and
+       no script counted the changed shapes by layer.
+     - high
+     - A change takes a signal layer range (Metal1 to Metal3 for fast
+       command 011). The stage refuses a change whose nets have released
+       wiring above the range, routes, repairs and fills inside it, and
+       stops if a wire above it moved. Every layer above the range is
+       frozen in the change's sign-off, and the released and changed GDS
+       are compared on every metal and via layer.
+     - sign-off's frozen check of ``nagara_top_command_eco``, the refused
+       layer-range change, ``check-mask-layers-nagara_top_command_eco`` in
+       run 013
+   * - M2
+     - The ECO started from a rebuild of release 1.5, and the frozen check,
+       the base-layer comparison and the stage all compared against that
+       rebuild. A rebuild that placed one hold buffer differently would give
+       masks for a layout that the wafers do not carry, and every check
+       would pass.
+     - high
+     - A fingerprint of release 1.5's layouts of both levels, taken from
+       run 012's build, is committed with its generator. ``make signoff``
+       compares the rebuild with it before any ECO stage reads a database.
+     - ``check-fingerprint`` in run 013 and ``fingerprint-selftest`` (a
+       moved cell fails)
+   * - M3
+     - The case generator kept accepts out of the four crossings after a
+       command and started commands at least five crossings apart, so a
+       decode that applied the ECR half one edge late passed the bench, and
+       equivalence would prove the netlist equal to that wrong RTL.
+     - medium
+     - The patched cases place accepts in a command's last crossing and the
+       next one for every command, start a command right after another,
+       send ``011`` back to back and around resets, and draw it in random
+       traffic. The late decode is planted as a fault.
+     - the patched testbench on RTL and netlists, its cases run on release
+       1.5's RTL, the planted late decode (run 013)
+   * - M4
+     - A dropped term moved to a group's ``low_0`` tie gives it 9 loads
+       against the kit's fanout of 8, and a decode cell that loses two terms
+       would put two of its pins on one tie net. The stage checked neither.
+     - low
+     - A pin joins a tie net only while the net stays within 8 loads and
+       holds no other pin of the same cell, and the stage refuses any other
+       move.
+     - sign-off's electrical checks of ``nagara_top_command_eco`` and the
+       stage's planted refusals in run 013
+   * - M5
+     - Release sections moved unchanged into ``doc/`` would keep Markdown
+       and root-relative links, which break there.
+     - low
+     - The release notes are reStructuredText with links relative to
+       ``doc/``.
+     - reading of Nagara-SRC Release Notes
