@@ -39,7 +39,10 @@ nagara_top_slice_eco_LIBS_FAST = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_
 nagara_top_slice_eco_LEFS      = $(subst $(BUILD)/nagara_top/,$(BUILD)/nagara_top_slice_eco/,$(nagara_top_LEFS))
 nagara_top_slice_eco_GDS       = $(subst $(BUILD)/nagara_slice/,$(BUILD)/nagara_slice_eco/,$(nagara_top_GDS))
 
-ECO_LIBRARY    := flow/lib/common.tcl flow/lib/eco.tcl
+# The router's own commands that the stage calls by name
+ROUTER_HOOKS ?= tools/router_hooks.tcl
+
+ECO_LIBRARY    := flow/lib/common.tcl flow/lib/eco.tcl $(ROUTER_HOOKS)
 
 # Fill that a change clears is drawn again by its level's own rules
 eco_fill_rules = flow/fill/$($(1)_LEVEL).json
@@ -50,7 +53,7 @@ ECO_START_nagara_slice ?= $(BUILD)/nagara_slice/6_final.odb
 ECO_START_nagara_top   ?= $(BUILD)/nagara_top/6_final.odb
 
 # $(call eco_stage,TEST,FOLDER) runs the stage of a test into a folder.
-eco_stage = LEVEL=$($(1)_LEVEL) ECO_SIGNAL_LAYERS="$($(1)_LAYERS)" BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
+eco_stage = LEVEL=$($(1)_LEVEL) ECO_SIGNAL_LAYERS="$($(1)_LAYERS)" ROUTER_HOOKS=$(ROUTER_HOOKS) BUILD_DIR=$(2) START_DB=$(2)/start.odb CHANGE_FILE=$($(1)_CHANGES) \
 	TOP="$(call design_field,$($(1)_LEVEL),top)" SDC_FILES="$($($(1)_LEVEL)_SDC)" RC_FILE=$($($(1)_LEVEL)_RC_FILE) \
 	RCX_RULES=$(RCX_RULES) FILL_RULES=$(call eco_fill_rules,$(1)) LEF_FILES="$(call level_lefs,$(1))" \
 	LIB_FILES_SLOW="$(call level_libs_slow,$(1))" LIB_FILES_FAST="$(call level_libs_fast,$(1))" \

@@ -20,6 +20,8 @@ set eco_rerouted_nets {}
 set eco_used_spares   {}
 set eco_new_nets      {}
 set eco_routed        0
+set eco_line          0
+set eco_touch_lines   {}
 
 proc eco_log {text} {
     lappend ::eco_changes $text
@@ -28,6 +30,116 @@ proc eco_log {text} {
 
 proc eco_error {line text} {
     flow_error "[file tail $::env(CHANGE_FILE)] line $line: $text"
+}
+
+# ------------------------------------------------------------------------------
+# Signal layers
+# ------------------------------------------------------------------------------
+# A change of function may be held to the lower metal layers (ECO_SIGNAL_LAYERS,
+# such as Metal1-Metal3), so that the masks above them stay as released. An
+# empty range is the level's own.
+#
+# The router's own command that holds a net to a layer range, where it has
+# one, comes from a hook file (ROUTER_HOOKS). Without it the guides alone
+# lead the detailed routing, and the layer check after routing stops a
+# change that leaves them.
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} { source $::env(ROUTER_HOOKS) }
+set eco_layers_given 0
+
+proc eco_signal_layers {} {
+    set tech [ord::get_db_tech]
+    set range [string trim [expr {[info exists ::env(ECO_SIGNAL_LAYERS)] ? $::env(ECO_SIGNAL_LAYERS) : ""}]]
+    if {$range eq ""} {
+        set range $::min_routing_layer-$::max_routing_layer
+        set source "the level's own"
+    } else {
+        set source "the change's range"
+        set ::eco_layers_given 1
+    }
+    if {![regexp {^(\w+)-(\w+)$} $range - bottom top]} { flow_error "ECO_SIGNAL_LAYERS $range is no range LOW-HIGH" }
+    set levels {}
+    foreach name [list $bottom $top $::min_routing_layer $::max_routing_layer] {
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} { flow_error "signal layers $range: $name is no routing layer" }
+        lappend levels [$layer getRoutingLevel]
+    }
+    lassign $levels low high level_low level_high
+    if {$low > $high || $low < $level_low || $high > $level_high} {
+        flow_error "signal layers $range lie outside $::min_routing_layer-$::max_routing_layer or run downwards"
+    }
+    set ::eco_layer_range $range
+    set ::eco_layer_levels [list $low $high]
+    eco_log "signal layers $range ($source)"
+}
+
+proc eco_hold_layers {} {
+    if {!$::eco_layers_given} { return }
+    set names [lmap net $::eco_touched_nets {$net getName}]
+    if {[llength [info commands router_hold_net_layers]] == 0} {
+        eco_log "no router hook holds nets to $::eco_layer_range: the guides alone lead the detailed routing"
+        return
+    }
+    router_hold_net_layers $names $::eco_layer_range
+    eco_log "[llength $names] touched nets held to $::eco_layer_range"
+}
+
+proc eco_release_layers {} {
+    if {!$::eco_layers_given || [llength [info commands router_release_net_layers]] == 0} { return }
+    router_release_net_layers [lmap net $::eco_touched_nets {$net getName}]
+}
+
+proc eco_in_range {layer} {
+    lassign $::eco_layer_levels low high
+    set level [$layer getRoutingLevel]
+    return [expr {$level >= $low && $level <= $high}]
+}
+
+# Wire and via shapes of a net that reach a layer outside the range, each as
+# that layer, the via's name for a via, and its box. A via whose upper metal
+# lies above the range changes the cut mask under it too.
+proc eco_outside_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    set outside {}
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set name [$via getName]
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+            set name ""
+            set layers [list [$shape getTechLayer]]
+        }
+        foreach layer $layers {
+            if {[eco_in_range $layer]} { continue }
+            lappend outside [list [$layer getName] $name [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    return [lsort -unique $outside]
+}
+
+proc eco_outside_snapshot {} {
+    set outside [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} { continue }
+        set shapes [eco_outside_shapes $net]
+        if {[llength $shapes] > 0} { dict set outside [$net getName] $shapes }
+    }
+    return $outside
+}
+
+# Layers named in a list of outside shapes, with the side of the range
+proc eco_outside_layers {shapes} {
+    set tech [ord::get_db_tech]
+    lassign $::eco_layer_levels low high
+    set names [eco_routing_layers_in_order [lsort -unique [lmap shape $shapes {lindex $shape 0}]]]
+    set sides [lsort -unique [lmap name $names {expr {[[$tech findLayer $name] getRoutingLevel] > $high ? "above" : "below"}}]]
+    set side [expr {[llength $sides] == 1 ? $sides : "outside"}]
+    return "[join $names {, }], $side the change's layer range $::eco_layer_range"
 }
 
 # ------------------------------------------------------------------------------
@@ -149,6 +261,83 @@ proc eco_free_chains {kind places} {
     return [lsort -integer -index 0 $chains]
 }
 
+# ------------------------------------------------------------------------------
+# Tie nets
+# ------------------------------------------------------------------------------
+# A pin that joins a tie net is counted against the tie cell's fanout limit
+# at that moment, so a change that first takes a pin off a tie can reuse its
+# room. The limit is the Liberty max_fanout of the tie cell's output, else
+# the library's default_max_fanout, else 8.
+set eco_tie_fanout_default 8
+set eco_tie_limits {}
+
+proc eco_tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc eco_liberty_fanout {cell pin} {
+    set found {}
+    foreach path [concat $::env(LIB_FILES_SLOW) $::env(LIB_FILES_FAST)] {
+        set handle [open $path]
+        set text [read $handle]
+        close $handle
+        set start [lindex [regexp -indices -inline "\\ycell\\s*\\(\\s*\"?$cell\"?\\s*\\)" $text] 0 0]
+        if {$start eq ""} { continue }
+        set end [lindex [regexp -indices -start [expr {$start + 1}] -inline {\ycell\s*\(} $text] 0 0]
+        if {$end eq ""} { set end [string length $text] }
+        set body [string range $text $start $end]
+        set pin_body ""
+        set pin_start [lindex [regexp -indices -inline "\\ypin\\s*\\(\\s*\"?$pin\"?\\s*\\)" $body] 0 0]
+        if {$pin_start ne ""} {
+            set pin_end [lindex [regexp -indices -start [expr {$pin_start + 1}] -inline {\ypin\s*\(} $body] 0 0]
+            set pin_body [string range $body $pin_start [expr {$pin_end eq "" ? "end" : $pin_end}]]
+        }
+        if {[regexp {\ymax_fanout\s*:\s*([0-9.]+)} $pin_body - value]} {
+            lappend found [list $value "max_fanout of $cell/$pin in [file tail $path]"]
+        } elseif {[regexp {\ydefault_max_fanout\s*:\s*([0-9.]+)} $text - value]} {
+            lappend found [list $value "default_max_fanout of [file tail $path], $cell having none of its own"]
+        }
+    }
+    if {[llength $found] == 0} {
+        return [list $::eco_tie_fanout_default "no Liberty limit for $cell, the kit's 8"]
+    }
+    return [lindex [lsort -real -index 0 $found] 0]
+}
+
+proc eco_tie_limit {net} {
+    set driver [eco_tie_driver $net]
+    set cell [[[$driver getInst] getMaster] getName]
+    set pin [[$driver getMTerm] getName]
+    if {![dict exists $::eco_tie_limits $cell]} {
+        lassign [eco_liberty_fanout $cell $pin] limit source
+        set limit [expr {int($limit)}]
+        dict set ::eco_tie_limits $cell $limit
+        eco_log "tie fanout limit of $cell: $limit loads ($source)"
+    }
+    return [dict get $::eco_tie_limits $cell]
+}
+
+proc eco_check_tie_join {line iterm net} {
+    if {![eco_is_tie_net $net]} { return }
+    set inst [$iterm getInst]
+    set loads 0
+    foreach held [$net getITerms] {
+        if {![$held isInputSignal]} { continue }
+        incr loads
+        if {[$held getInst] eq $inst} {
+            eco_error $line "tie net [$net getName] holds [eco_pin_name $held] already, another pin of [$inst getName]"
+        }
+    }
+    set limit [eco_tie_limit $net]
+    if {$loads + 1 > $limit} {
+        eco_error $line "tie net [$net getName] would drive [expr {$loads + 1}] loads with [eco_pin_name $iterm],\
+            above the tie cell's fanout limit of $limit"
+    }
+}
+
 proc eco_use_spare {inst} {
     if {$inst in $::eco_used_spares} { return }
     $inst setDoNotTouch 0
@@ -160,7 +349,9 @@ proc eco_use_spare {inst} {
 # Connections
 # ------------------------------------------------------------------------------
 proc eco_touch {net} {
-    if {$net ne "NULL" && $net ni $::eco_touched_nets} { lappend ::eco_touched_nets $net }
+    if {$net eq "NULL" || $net in $::eco_touched_nets} { return }
+    lappend ::eco_touched_nets $net
+    dict set ::eco_touch_lines $net $::eco_line
 }
 
 proc eco_net {line name} {
@@ -287,6 +478,7 @@ proc eco_connect_spare {line path net_name} {
         eco_error $line "base-layer change: [$inst getName] lies [eco_microns $distance] um from $net_name,\
             beyond the reach of $::spare_reach um"
     }
+    if {[$iterm isInputSignal]} { eco_check_tie_join $line $iterm $net }
     eco_use_spare $inst
     eco_connect $iterm $net
 }
@@ -297,6 +489,7 @@ proc eco_move {line path net_name} {
     set net [eco_net $line $net_name]
     if {[$iterm getNet] eq $net} { eco_error $line "$path is on $net_name already" }
     if {[$iterm isOutputSignal] && [eco_driver_count $net] > 0} { eco_error $line "$net_name has a driver already" }
+    if {[$iterm isInputSignal]} { eco_check_tie_join $line $iterm $net }
     eco_connect $iterm $net
 }
 
@@ -328,6 +521,7 @@ proc eco_read_changes {path} {
 proc eco_apply_changes {changes} {
     foreach change $changes {
         set arguments [lassign $change number verb]
+        set ::eco_line $number
         switch -- $verb {
             splice  { eco_splice $number {*}$arguments }
             connect { eco_connect_spare $number {*}$arguments }
@@ -397,9 +591,12 @@ proc eco_wire_snapshot {} {
 }
 
 proc eco_start_route {} {
+    eco_signal_layers
     set ::eco_start_wires [eco_wire_snapshot]
-    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+    set ::eco_start_outside [eco_outside_snapshot]
+    set_routing_layers -signal $::eco_layer_range
     foreach {layer adjustment} $::layer_adjustments {
+        if {![eco_in_range [[ord::get_db_tech] findLayer $layer]]} { continue }
         set_global_routing_layer_adjustment $layer $adjustment
     }
     global_route -start_incremental
@@ -408,8 +605,10 @@ proc eco_start_route {} {
 # The detailed router cures no antenna on a dont_touch net (ANT-9406), so the
 # touched tie nets lose the mark while they are routed. Antennas are repaired
 # with jumpers alone, since a diode would be a new cell. Any cell that the
-# router itself adds stops the run at the cell check.
+# router itself adds stops the run at the cell check, and any jumper above
+# the signal layers at the layer check.
 proc eco_route {} {
+    eco_check_released_layers
     foreach net $::eco_touched_nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -419,7 +618,13 @@ proc eco_route {} {
         if {[$net isDoNotTouch]} { lappend held $net; $net setDoNotTouch 0 }
     }
     eco_log "[llength $::eco_touched_nets] nets touched by the change: [lsort [lmap net $::eco_touched_nets {$net getName}]]"
+    eco_hold_layers
     global_route -end_incremental
+
+    # The detailed router takes its top layer from the routing layers and
+    # routes anew every net with wire above it, so the level's own range is
+    # set back once the guides lie within the change's range.
+    set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
 
     set filled [expr {[eco_fill_count] > 0}]
     if {$filled} {
@@ -437,6 +642,7 @@ proc eco_route {} {
         eco_log "antenna round [expr {$round + 1}]: [ant::antenna_violation_count] violations left"
     }
     foreach net $held { $net setDoNotTouch 1 }
+    eco_release_layers
     set ::eco_routed 1
 
     set ::eco_rerouted_nets {}
@@ -448,6 +654,7 @@ proc eco_route {} {
     set touched [lmap net $::eco_touched_nets {$net getName}]
     set moved [lmap name $::eco_rerouted_nets {expr {$name in $touched ? [continue] : $name}}]
     eco_log "[llength $::eco_rerouted_nets] nets with new wiring, [llength $moved] of them moved by the router: [lsort $moved]"
+    eco_check_new_layers
 
     if {$filled} {
         set removed [eco_remove_fill [eco_wire_windows $::eco_rerouted_nets $spacing]]
@@ -455,6 +662,41 @@ proc eco_route {} {
         eco_redraw_fill
         foreach line [eco_fill_table] { eco_log "fill $line" }
     }
+}
+
+# Every net that the change routes again must have its released wiring
+# inside the range, read from the start database before any wire is removed,
+# since its old wire goes and the router may take any layer of the range.
+proc eco_check_released_layers {} {
+    set faults {}
+    foreach net $::eco_touched_nets {
+        set name [$net getName]
+        if {![dict exists $::eco_start_outside $name]} { continue }
+        lappend faults [list [dict get $::eco_touch_lines $net] \
+            "mask change: net $name has released wiring on [eco_outside_layers [dict get $::eco_start_outside $name]]"]
+    }
+    foreach fault $faults { puts "ECO: line [lindex $fault 0]: [lindex $fault 1]" }
+    if {[llength $faults] > 0} { eco_error {*}[lindex $faults 0] }
+    eco_log "released wiring of the [llength $::eco_touched_nets] touched nets lies within $::eco_layer_range"
+}
+
+# Any net with new wiring, the touched ones, those that the router moved and
+# antenna bridges alike, must keep its shapes outside the range as released.
+proc eco_check_new_layers {} {
+    set block [ord::get_db_block]
+    set faults {}
+    foreach name $::eco_rerouted_nets {
+        set before [expr {[dict exists $::eco_start_outside $name] ? [dict get $::eco_start_outside $name] : {}}]
+        set after [eco_outside_shapes [$block findNet $name]]
+        if {$after eq $before} { continue }
+        set changed [concat [lmap shape $before {expr {$shape in $after ? [continue] : $shape}}] \
+                            [lmap shape $after {expr {$shape in $before ? [continue] : $shape}}]]
+        lappend faults "mask change: the router changed the wiring of net $name on [eco_outside_layers $changed]"
+    }
+    foreach fault [lrange $faults 0 19] { puts "ECO: $fault" }
+    if {[llength $faults] > 1} { flow_error "[lindex $faults 0], and [expr {[llength $faults] - 1}] more nets" }
+    if {[llength $faults] > 0} { flow_error [lindex $faults 0] }
+    eco_log "new wiring of the [llength $::eco_rerouted_nets] rerouted nets lies within $::eco_layer_range"
 }
 
 # ------------------------------------------------------------------------------
@@ -520,6 +762,7 @@ proc eco_guide_windows {nets} {
         set xs [lmap place $places {lindex $place 0}]
         set ys [lmap place $places {lindex $place 1}]
         foreach layer [eco_routing_layers] {
+            if {![eco_in_range [[ord::get_db_tech] findLayer $layer]]} { continue }
             lappend windows [eco_grow $layer [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
                 [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $margin]
         }
@@ -574,8 +817,13 @@ proc eco_windows_by_layer {windows} {
     return $by_layer
 }
 
-# A fill shape goes if it overlaps a window of its layer.
+# A fill shape goes if it overlaps a window of its layer. Windows outside
+# the signal layers are dropped, so fill there stays as released.
 proc eco_remove_fill {windows} {
+    set tech [ord::get_db_tech]
+    set windows [lmap window $windows {
+        expr {[eco_in_range [$tech findLayer [lindex $window 0]]] ? $window : [continue]}
+    }]
     set by_layer [eco_windows_by_layer $windows]
     set removed 0
     foreach fill [[ord::get_db_block] getFills] {
