@@ -125,6 +125,102 @@ eco-refused-selftest:
 .PHONY: eco-refused-test eco-refused-selftest
 
 # ------------------------------------------------------------------------------
+# Refused changes on the top
+# ------------------------------------------------------------------------------
+# A pin that joins a tie net at its fanout limit, a second pin of one cell on
+# a tie net, and a change whose nets have released wiring above its layer
+# range must each stop the top's stage with their own message and leave no
+# database behind. They run on the released top, held to Metal1-Metal3.
+ECO_REFUSED_TOP := fanout same-cell layers
+
+ECO_REFUSED_MESSAGE_fanout    = tie net \S+ would drive [0-9]+ loads with \S+, above the tie cell's fanout limit of [0-9]+
+ECO_REFUSED_MESSAGE_same-cell = tie net \S+ holds \S+ already, another pin of \S+
+ECO_REFUSED_MESSAGE_layers    = mask change: net \S+ has released wiring on .+, above the change's layer range Metal1-Metal3
+
+# Each self-test runs its test on a change that the stage accepts and on
+# another test's change, and both runs must fail. The accepted change of the
+# fanout test is release 1.6's, which frees a place on spare_27_low_0 before
+# a pin joins it.
+ECO_REFUSED_OTHER_fanout    := layers
+ECO_REFUSED_OTHER_same-cell := fanout
+ECO_REFUSED_OTHER_layers    := same-cell
+
+ECO_ROOM_CHANGES = $(BUILD)/checks/selftest/eco_refused/fanout_room.eco
+
+$(ECO_ROOM_CHANGES): $(nagara_top_command_eco_CHANGES)
+	mkdir -p $(@D)
+	{ cat $<; echo "move _04311_/B spare_27_low_0"; } > $@
+
+ECO_REFUSED_ACCEPTED_fanout    = $(ECO_ROOM_CHANGES)
+ECO_REFUSED_ACCEPTED_same-cell = $(nagara_top_command_eco_CHANGES)
+ECO_REFUSED_ACCEPTED_layers    = $(nagara_top_command_eco_CHANGES)
+
+# $(1) kind of refusal, $(2) its test build
+define eco_refused_top_rules
+$(2)_LEVEL      := nagara_top
+$(2)_CHANGES    ?= eco/$(2).eco
+$(2)_LAYERS     := Metal1-Metal3
+$(2)_MACROS      = $$(nagara_top_MACROS)
+$(2)_LEFS        = $$(nagara_top_LEFS)
+$(2)_LIBS_SLOW   = $$(nagara_top_LIBS_SLOW)
+$(2)_LIBS_FAST   = $$(nagara_top_LIBS_FAST)
+
+eco-refused-$(1)-test: $$(ECO_START_nagara_top) $$(nagara_top_LIBS_SLOW) $$(nagara_top_LIBS_FAST) $$(nagara_top_LEFS)
+	rm -rf $(BUILD)/$(2)
+	mkdir -p $(BUILD)/$(2)/logs
+	cp $$(ECO_START_nagara_top) $(BUILD)/$(2)/start.odb
+	@if $$(call eco_stage,$(2),$(BUILD)/$(2)) > $(BUILD)/$(2)/logs/eco.log 2>&1; then \
+	    echo "FAIL: the stage accepted $$(notdir $$($(2)_CHANGES))"; exit 1; \
+	fi
+	@grep -E "FLOW ERROR: $$(notdir $$($(2)_CHANGES)) line [0-9]+: $$(ECO_REFUSED_MESSAGE_$(1))" $(BUILD)/$(2)/logs/eco.log \
+	    || { echo "FAIL: the stage did not refuse $$(notdir $$($(2)_CHANGES)) with the $(1) message"; exit 1; }
+	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	    test ! -e $(BUILD)/$(2)/$$$$file || { echo "FAIL: the refused change wrote $$$$file"; exit 1; }; \
+	done
+	@echo "PASS: the stage refused $$(notdir $$($(2)_CHANGES)) ($(1)) and wrote no database"
+
+eco-refused-$(1)-selftest: $$(ECO_REFUSED_ACCEPTED_$(1))
+	mkdir -p $(BUILD)/checks/selftest/eco_refused
+	! $$(MAKE) --no-print-directory eco-refused-$(1)-test $(2)_CHANGES=$$(ECO_REFUSED_ACCEPTED_$(1)) \
+	    > $(BUILD)/checks/selftest/eco_refused/$(1)_accepted.log 2>&1
+	grep -q "^FAIL: the stage accepted " $(BUILD)/checks/selftest/eco_refused/$(1)_accepted.log
+	! $$(MAKE) --no-print-directory eco-refused-$(1)-test \
+	    $(2)_CHANGES=eco/nagara_top_refused_$$(subst -,_,$$(ECO_REFUSED_OTHER_$(1))).eco \
+	    > $(BUILD)/checks/selftest/eco_refused/$(1)_other.log 2>&1
+	grep -q "^FAIL: the stage did not refuse .* with the $(1) message" $(BUILD)/checks/selftest/eco_refused/$(1)_other.log
+	@echo "eco refused $(1) selftest: failed as expected on an accepted change and on a $$(ECO_REFUSED_OTHER_$(1)) refusal"
+
+.PHONY: eco-refused-$(1)-test eco-refused-$(1)-selftest
+endef
+
+$(foreach kind,$(ECO_REFUSED_TOP),$(eval $(call eco_refused_top_rules,$(kind),nagara_top_refused_$(subst -,_,$(kind)))))
+
+# All three, each run to its end, failing at the end if any failed
+eco-refused-top-test eco-refused-top-selftest: eco-refused-top-%:
+	@failed=""; \
+	for kind in $(ECO_REFUSED_TOP); do \
+	    $(MAKE) --no-print-directory eco-refused-$$kind-$* || failed="$$failed eco-refused-$$kind-$*"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
+	echo "PASS: eco-refused-top-$*"
+
+.PHONY: eco-refused-top-test eco-refused-top-selftest
+
+# The check after routing must pass a net rewired within the range and stop
+# on one whose Metal4 wiring went.
+ECO_NEW_LAYERS_CASE = $(BUILD)/checks/selftest/eco_new_layers
+
+eco-new-layers-selftest: $(ECO_START_nagara_top)
+	mkdir -p $(ECO_NEW_LAYERS_CASE)
+	! DATABASE=$< $(ROUTER_RUN) tests/cases/eco_new_layers/check.tcl > $(ECO_NEW_LAYERS_CASE)/check.log 2>&1
+	grep -q "^ECO: new wiring of the 1 rerouted nets lies within Metal1-Metal3" $(ECO_NEW_LAYERS_CASE)/check.log
+	grep -q "^FLOW ERROR: mask change: the router changed the wiring of net u_trigger_decoder.command_pad on Metal4, above the change's layer range Metal1-Metal3" \
+	    $(ECO_NEW_LAYERS_CASE)/check.log
+	@echo "eco new layers selftest: a rewired net within Metal1-Metal3 passed, lost Metal4 wiring stopped the run"
+
+.PHONY: eco-new-layers-selftest
+
+# ------------------------------------------------------------------------------
 # GDS of the top's tests
 # ------------------------------------------------------------------------------
 $(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds $(BUILD)/nagara_top_command_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
