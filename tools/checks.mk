@@ -22,6 +22,14 @@ define scan_enable_run
 	    $(2) $(1) > $(3) 2>&1
 endef
 
+# $(call bench_run,FILES,OPTIONS,LOG) runs the chip testbench on the RTL with
+# the kit's SRAM models. The simulator exits 0 whatever the bench prints, so
+# the caller reads the verdict from LOG.
+define bench_run
+	$(SIMULATOR) sim -DFUNCTIONAL --timescale 1ns/1ps --top nagara_tb --threads $(THREADS) \
+	    $(2) $(1) > $(3) 2>&1
+endef
+
 # $(call mutant_equivalence,DIR,TOP,CLOCKS,LIBS,RESETS[,edge]) proves
 # DIR/in/candidate.v equal to DIR/in/golden.v from reset. The active-low RESETS
 # are held low for the first ticks and are free after, registers need not
