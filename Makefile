@@ -495,6 +495,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/command.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
 include flow/equiv_mutants.mk
