@@ -145,13 +145,19 @@ bits, most significant first, in consecutive crossings. Bits are sampled like
 command bit, so the next start bit can follow in the crossing after the last
 command bit. The commands are listed in the following table.
 
-========  =====  ==============================================================
-Bits      Name   Action
-========  =====  ==============================================================
-``001``   BCR    the crossing after the last command bit gets BCID 0
-``010``   ECR    the first accept after the last command bit gets L0ID 0
-others           ignored
-========  =====  ==============================================================
+========  ========  ===========================================================
+Bits      Name      Action
+========  ========  ===========================================================
+``001``   BCR       the crossing after the last command bit gets BCID 0
+``010``   ECR       the first accept after the last command bit gets L0ID 0
+``011``   BCR+ECR   both actions, from the same last command bit
+others              ignored
+========  ========  ===========================================================
+
+The chip of release 1.6 decodes ``011``, which release 1.5 ignores. The RTL,
+model, testbench and cases in the repository are release 1.5's. Release 1.6
+changes release 1.5's routed top in metal alone, and the metal change and the
+patch of the RTL, model, testbench and cases are kept in ``eco/``.
 
 4.3  BCID and L0ID
 ------------------
@@ -159,9 +165,10 @@ others           ignored
 BCID is a 12-bit count of crossings, and L0ID a 12-bit count of accepts. Each
 record carries the BCID of crossing ``a`` and the number of accepts that
 reached the decoder before it since the last ECR or reset, both modulo 4096.
-An accept in the crossing of an ECR's last bit still gets the old count. A pad
-reset or a BCLK reset clears both counts, and a BCR then sets the BCID
-numbering.
+An accept in the crossing of a command's last bit still gets the BCID and
+L0ID of the numbering before the command, and an accept in the next crossing
+gets those of the numbering that the command sets. A pad reset or a BCLK
+reset clears both counts, and a BCR then sets the BCID numbering.
 
 
 5  Edge Exchange

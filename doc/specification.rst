@@ -252,6 +252,12 @@ reaches the decoder, including those that are later lost, so a gap in the L0ID
 sequence of the records shows lost accepts. The command formats are given in Nagara-SRC
 Interface, section 4.
 
+In the chip of release 1.6, command ``011`` does a BCR and an ECR at once
+(Nagara-SRC Interface, section 4.2). The RTL in the repository is release
+1.5's, which ignores ``011``. Release 1.6 makes the change in metal alone on
+release 1.5's routed top (section 14.4), and its metal change and its patch
+of the RTL, model, testbench and cases are kept in ``eco/``.
+
 4.2  Header queue
 -----------------
 
