@@ -109,7 +109,7 @@ command-baseline-selftest: $(BUILD)/nagara_top_command/1_synth.v
 # The patched testbench and cases in the simulator, on the RTL under a given
 # root, with the kit's SRAM models and the front end's behavioral model. Each
 # run leaves its log, and the verdict of a run is its BENCH line: pass, fail,
-# or none for a run that ended without one.
+# or none for a run that ended without one or found no case.
 COMMAND_RUNS        = $(patsubst +test=%,%,$(filter +test=%,$(shell $(PYTHON) -c \
                       'import json; print(" ".join(json.load(open("$(nagara_top_command_DESIGN)"))["bench"]["plusargs"]))')))
 COMMAND_RTL         = $(filter-out rtl/top/nagara_afe.sv,$(call design_field,nagara_top,files))
@@ -126,7 +126,8 @@ define command_runs
 	for run in $(3); do \
 	    $(call bench_run,$(call command_bench_files,$(1)),+test=$$run +cases=$(COMMAND_SOURCE)/tests/cases,$(2)/$$run.log) \
 	        || echo "simulator exit $$?" >> $(2)/$$run.log; \
-	    if grep -q "^BENCH FAIL" $(2)/$$run.log; then verdict=fail; \
+	    if grep -Eq "^BENCH FAIL: (case .* is missing or empty|no \+test)" $(2)/$$run.log; then verdict=none; \
+	    elif grep -q "^BENCH FAIL" $(2)/$$run.log; then verdict=fail; \
 	    elif grep -qx "BENCH PASS" $(2)/$$run.log; then verdict=pass; \
 	    else verdict=none; fi; \
 	    echo "$$run $$verdict" >> $(2)/verdicts.txt; \
@@ -138,6 +139,8 @@ endef
 # runs fail and every other run passes.
 define command_expect
 	@bad=""; \
+	test -s $(1)/verdicts.txt || bad=" no run"; \
+	for run in $(2); do grep -q "^$$run " $(1)/verdicts.txt || bad="$$bad $$run:missing"; done; \
 	while read -r run verdict; do \
 	    expected=pass; \
 	    case " $(2) " in *" $$run "*) expected=fail;; esac; \
