@@ -314,8 +314,15 @@ models = ["tb/models/sg13g2_IOPadAnalog.sv"]
 # Planted faults
 # ------------------------------------------------------------------------------
 # The review's faults are planted in the RTL and caught by the bench, which
-# this test leaves as they are, so they stay with the top's own
-# configuration. The slice's test plants a new cell in place of a spare.
+# this change leaves as they are, so they stay with the top's own
+# configuration. The change's own fault is its decode with the ECR half of
+# 011 one bclk late (Nagara-SRC Design Review, M3): an accept in the crossing
+# after the last bit takes the old L0ID plus one instead of 0. Sign-off names
+# the run by the last part of its cases path.
+[[fault]]
+name  = "command_event_reset_late"
+build = '''perl -0pi -e 's/assign event_reset  = command_done && !command\[2\] && command\[1\];/logic late_event_reset;\n    always_ff \@(posedge bclk or negedge core_rst_n) if (!core_rst_n) late_event_reset <= 1\x27b0; else late_event_reset <= command_done && (command == 3\x27b011);\n    assign event_reset  = (command_done && (command == 3\x27b010)) || late_event_reset;/ or die "event reset decode not found\n"' build/nagara_top_command/src/rtl/top/trigger_decoder.sv'''
+fails = "bench:run/test=commands,cases=cases"
 
 # ------------------------------------------------------------------------------
 # Rebuilt views
