@@ -13,14 +13,17 @@ CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exch
 # Final views
 # ------------------------------------------------------------------------------
 # Netlists and DEFs come from each level's build folder, parasitics and IR
-# figures from its last sign-off run.
+# figures from its last sign-off run. The top's folder and run are those of
+# the released top, or of a changed top in checks-command.
+CHECK_TOP_BUILD     = nagara_top
+CHECK_TOP_SIGNOFF   = nagara_top
 CHECK_SLICE_NETLIST = $(BUILD)/nagara_slice/6_final.v
-CHECK_TOP_NETLIST   = $(BUILD)/nagara_top/6_final.v
+CHECK_TOP_NETLIST   = $(BUILD)/$(CHECK_TOP_BUILD)/6_final.v
 CHECK_SLICE_DEF     = $(BUILD)/nagara_slice/final.def
-CHECK_TOP_DEF       = $(BUILD)/nagara_top/final.def
-CHECK_TOP_GDS       = $(BUILD)/nagara_top/final.gds
+CHECK_TOP_DEF       = $(BUILD)/$(CHECK_TOP_BUILD)/final.def
+CHECK_TOP_GDS       = $(BUILD)/$(CHECK_TOP_BUILD)/final.gds
 CHECK_SLICE_REPORT  = $(BUILD)/signoff/nagara_slice/report.json
-CHECK_TOP_REPORT    = $(BUILD)/signoff/nagara_top/report.json
+CHECK_TOP_REPORT    = $(BUILD)/signoff/$(CHECK_TOP_SIGNOFF)/report.json
 
 # Sign-off extracts its three corners with the fill's raised rules, the upper
 # end of the fill's range. The _rcmax and _rcmin corners take the kit's rules
@@ -32,11 +35,11 @@ CHECK_CORNER_slow_lower := slow_1p08V_125C_rcmax
 CHECK_CORNER_fast_lower := fast_1p32V_m40C_rcmin
 
 check_spef                  = $(BUILD)/signoff/$(1)/parasitics/$(CHECK_CORNER_$(2)).spef
-CHECK_TOP_SPEF_slow         = $(call check_spef,nagara_top,slow)
-CHECK_TOP_SPEF_typ          = $(call check_spef,nagara_top,typ)
-CHECK_TOP_SPEF_fast         = $(call check_spef,nagara_top,fast)
-CHECK_TOP_SPEF_slow_lower   = $(call check_spef,nagara_top,slow_lower)
-CHECK_TOP_SPEF_fast_lower   = $(call check_spef,nagara_top,fast_lower)
+CHECK_TOP_SPEF_slow         = $(call check_spef,$(CHECK_TOP_SIGNOFF),slow)
+CHECK_TOP_SPEF_typ          = $(call check_spef,$(CHECK_TOP_SIGNOFF),typ)
+CHECK_TOP_SPEF_fast         = $(call check_spef,$(CHECK_TOP_SIGNOFF),fast)
+CHECK_TOP_SPEF_slow_lower   = $(call check_spef,$(CHECK_TOP_SIGNOFF),slow_lower)
+CHECK_TOP_SPEF_fast_lower   = $(call check_spef,$(CHECK_TOP_SIGNOFF),fast_lower)
 CHECK_SLICE_SPEF_slow       = $(call check_spef,nagara_slice,slow)
 CHECK_SLICE_SPEF_typ        = $(call check_spef,nagara_slice,typ)
 CHECK_SLICE_SPEF_fast       = $(call check_spef,nagara_slice,fast)
@@ -207,8 +210,9 @@ CHECK_TM2_SOURCE = --gds $(CHECK_TOP_GDS) --top nagara_top
 check-tm2-spacing:
 	$(PYTHON) scripts/checks/tm2_spacing.py $(CHECK_TM2_SOURCE)
 
-# Static drop of the top and the slice against their shares
-CHECK_TOP_NAME = nagara_top
+# Static drop of the top and the slice against their shares. The report
+# carries the name of its configuration.
+CHECK_TOP_NAME = $(CHECK_TOP_SIGNOFF)
 
 check-ir-split:
 	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT) \
@@ -402,14 +406,46 @@ check-clock-tree-cts:
 # All checks
 # ------------------------------------------------------------------------------
 # Every check runs, so that one failure hides no other.
-checks:
+# $(call check_all,TARGETS,SETTINGS,NAME)
+define check_all
 	@failed=""; \
-	for check in $(CHECK_TARGETS); do \
+	for check in $(1); do \
 	    echo "=== $$check"; \
-	    $(CHECKS_MAKE) $$check || failed="$$failed $$check"; \
+	    $(CHECKS_MAKE) $$check $(2) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "CHECKS FAILED:$$failed"; exit 1; fi; \
-	echo "CHECKS PASSED"
+	if [ -n "$$failed" ]; then echo "$(3) FAILED:$$failed"; exit 1; fi; \
+	echo "$(3) PASSED"
+endef
+
+checks:
+	$(call check_all,$(CHECK_TARGETS),,CHECKS)
+
+# ------------------------------------------------------------------------------
+# Changed chip
+# ------------------------------------------------------------------------------
+# The checks that read the top's layout, on the top of release 1.6 (fast
+# command 011 as BCR and ECR), with the parasitics and report of that top's
+# own sign-off run, into a folder of their own. The four-state bench holds
+# trig_cmd low and scan shift moves the chains alone, so both take the changed
+# netlist as it is. The exchange latency, expiry sweep and scan enable benches
+# read the head's RTL, which is release 1.5's, and the patched RTL is judged by
+# the change's sign-off bench, so they stay with checks alone.
+CHECK_COMMAND_TOP     = nagara_top_command_eco
+CHECK_COMMAND_DIR     = $(BUILD)/checks_command
+CHECK_COMMAND_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-utilization check-tm2-spacing \
+                        check-ir-split check-scan-shift check-four-state check-spares check-frozen-floorplan
+
+# Spares that the change file connects are listed as used.
+CHECK_COMMAND_CHANGES = $($(CHECK_COMMAND_TOP)_CHANGES)
+CHECK_COMMAND_SPARES  = $(if $(CHECK_COMMAND_CHANGES),$(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ \
+                            { sub("/.*", "", $$2); print $$2 }' $(CHECK_COMMAND_CHANGES) | sort -u))
+
+CHECK_COMMAND_SETTINGS = CHECKS_DIR=$(CHECK_COMMAND_DIR) CHECK_TOP_BUILD=$(CHECK_COMMAND_TOP) \
+                         CHECK_TOP_SIGNOFF=$(CHECK_COMMAND_TOP) CHECK_SPARE_TOP_USED="$(CHECK_COMMAND_SPARES)"
+
+checks-command:
+	@[ -n "$(CHECK_COMMAND_CHANGES)" ] || { echo "FAIL: no change file for $(CHECK_COMMAND_TOP)"; exit 1; }
+	$(call check_all,$(CHECK_COMMAND_TARGETS),$(CHECK_COMMAND_SETTINGS),CHECKS OF $(CHECK_COMMAND_TOP))
 
 # ------------------------------------------------------------------------------
 # Self-test
@@ -536,7 +572,21 @@ checks-selftest:
 	    CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top_mux.def)
 	@! grep -E "^FAIL: clk \((func|shift)\)" $(SELFTEST_DIR)/clock_tree_cts_mux.log \
 	    || { echo "selftest clock_tree_cts_mux: clk judged on clk_b's arrival"; exit 1; }
+	$(CHECKS_MAKE) checks-command-selftest
 	@echo "checks selftest: every check failed its bad input"
+
+# In an empty build folder the changed chip's checks must each fail on the
+# changed top's own files and be summed up at the end.
+COMMAND_CASE = $(SELFTEST_DIR)/command_case
+
+checks-command-selftest:
+	rm -rf $(COMMAND_CASE)
+	mkdir -p $(COMMAND_CASE)/build
+	printf '%s\n' "FAIL: missing sign-off report $(COMMAND_CASE)/build/signoff/nagara_top_command_eco/report.json" \
+	    "=== check-spares" "--def $(COMMAND_CASE)/build/nagara_top_command_eco/final.def" "--used spare_27_mux2" \
+	    "CHECKS OF nagara_top_command_eco FAILED: check-ir-split check-spares" > $(COMMAND_CASE)/expected.txt
+	$(call expect_failure,checks_command,$(COMMAND_CASE)/expected.txt,\
+	    checks-command BUILD=$(COMMAND_CASE)/build CHECK_COMMAND_TARGETS="check-ir-split check-spares")
 
 # The scan case has two chains, one through a block, on a netlist of its own.
 check-scan-shift-case:
@@ -544,4 +594,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-selftest check-scan-shift-case check-clock-tree-cts frozen-floorplan-table $(CHECK_TARGETS)
+.PHONY: checks checks-command checks-command-selftest checks-selftest check-scan-shift-case check-clock-tree-cts frozen-floorplan-table $(CHECK_TARGETS)
