@@ -24,9 +24,16 @@ ifneq ($(firstword $(MAKEFILE_LIST)),flow/handoff.mk)
 nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/nagara_slice_typ.lib \
                        $(IO_LIB)_typ_1p2V_3p3V_25C.lib
 
-# Each level's views come from its own signed-off layout.
+# Each level's views come from its own signed-off layout. The top of release
+# 1.6 is release 1.5's routed top with the command change in metal, built and
+# signed off as the ECO test nagara_top_command_eco.
 HANDOFF_SOURCE_nagara_slice := nagara_slice
-HANDOFF_SOURCE_nagara_top   := nagara_top
+HANDOFF_SOURCE_nagara_top   := nagara_top_command_eco
+
+# A level built by a change names its change file and the masks that differ
+# from the released GDS, which the manifest lists.
+HANDOFF_CHANGED = $(foreach level,$(LEVELS),$(if $($(HANDOFF_SOURCE_$(level))_CHANGES),$(level)))
+handoff_masks   = $(BUILD)/$(HANDOFF_SOURCE_$(1))/reports/mask_layers.txt
 
 # Each corner names the end of the fill's range that it stands for, except
 # typical, which is the upper end's nominal. The upper end takes the views
@@ -36,6 +43,8 @@ handoff_libs = $(strip $(call level_libs_$(call handoff_view,$(2)),$(1)) $(if $(
 
 HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(LEVELS)" \
     $(foreach level,$(LEVELS),HANDOFF_SOURCE_$(level)=$(HANDOFF_SOURCE_$(level))) \
+    HANDOFF_CHANGES="$(foreach level,$(HANDOFF_CHANGED),--change $(level)=$($(HANDOFF_SOURCE_$(level))_CHANGES) \
+                                                        --masks $(level)=$(call handoff_masks,$(level)))" \
     $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
         HANDOFF_LIBS_$(level)_$(corner)="$(call handoff_libs,$(level),$(corner))"))
 
@@ -59,8 +68,43 @@ handoff-selftest:
 	    grep -qF -- "$$fault" $(HANDOFF_WORK)/selftest.log || { echo "not detected: $$fault"; exit 1; }; \
 	done < $(HANDOFF_CASE)/expected.txt
 	@echo "hand-off check selftest: every planted fault detected"
+	$(MAKE) --no-print-directory handoff-change-selftest
 
-.PHONY: handoff handoff-views handoff-selftest
+# The manifest of a level built by a change must name the change and list its
+# masks, and must refuse a missing, short, empty or stale mask list, a mask
+# with no differing shape or listed twice, and a change file without its
+# banner.
+HANDOFF_CHANGE_CASE = $(HANDOFF_WORK)/change_case
+handoff_change_manifest = $(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_CHANGE_CASE)/handoff \
+    --files $(HANDOFF_CHANGE_CASE)/files.txt --build $(HANDOFF_CHANGE_CASE)/build \
+    --report probe=$(HANDOFF_CHANGE_CASE)/report.json --source probe=probe_change \
+    --judged gds/probe.gds=probe_change/final.gds --output $(HANDOFF_CHANGE_CASE)/handoff/MANIFEST.rst
+
+# $(call handoff_change_refused,CHANGE,MASKS,MESSAGE)
+define handoff_change_refused
+	! $(handoff_change_manifest) --change probe=$(HANDOFF_CHANGE_CASE)/$(1) --masks probe=$(HANDOFF_CHANGE_CASE)/$(2) \
+	    > $(HANDOFF_CHANGE_CASE)/refused.log 2>&1
+	grep -qF -- "$(3)" $(HANDOFF_CHANGE_CASE)/refused.log || { echo "not refused: $(2), $(3)"; exit 1; }
+endef
+
+handoff-change-selftest:
+	rm -rf $(HANDOFF_CHANGE_CASE)
+	$(PYTHON) scripts/handoff_change_case.py $(HANDOFF_CHANGE_CASE)
+	$(handoff_change_manifest) --change probe=$(HANDOFF_CHANGE_CASE)/probe_change.eco \
+	    --masks probe=$(HANDOFF_CHANGE_CASE)/masks.txt
+	grep -q "^probe  .*probe_change.eco  probe input to a tie, in Metal2  [0-9a-f]\{16\}$$" \
+	    $(HANDOFF_CHANGE_CASE)/handoff/MANIFEST.rst
+	grep -q "^probe  Metal2 *drawing *4$$" $(HANDOFF_CHANGE_CASE)/handoff/MANIFEST.rst
+	$(call handoff_change_refused,probe_change.eco,missing.txt,no mask list)
+	$(call handoff_change_refused,probe_change.eco,masks_short.txt,line 1: expected LAYER DATATYPE SHAPES)
+	$(call handoff_change_refused,probe_change.eco,masks_none.txt,listed with no differing shape)
+	$(call handoff_change_refused,probe_change.eco,masks_twice.txt,line 2: Metal2 drawing is listed twice)
+	$(call handoff_change_refused,probe_change.eco,masks_empty.txt,lists no changed mask)
+	$(call handoff_change_refused,probe_change.eco,masks_stale.txt,which it must describe)
+	$(call handoff_change_refused,unnamed.eco,masks.txt,no banner line)
+	@echo "hand-off change selftest: the change is listed and every bad mask list refused"
+
+.PHONY: handoff handoff-views handoff-selftest handoff-change-selftest
 
 else
 
@@ -105,7 +149,7 @@ HANDOFF_NAMED   := $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(EXTR
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
 	printf '%s\n' $(HANDOFF_FILES) > $(HANDOFF_WORK)/files.txt
 	$(PYTHON) scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --files $(HANDOFF_WORK)/files.txt \
-	    --build $(BUILD) $(HANDOFF_REPORTS) $(HANDOFF_JUDGED) $(HANDOFF_REMARKS) $(HANDOFF_NAMED) \
+	    --build $(BUILD) $(HANDOFF_REPORTS) $(HANDOFF_JUDGED) $(HANDOFF_REMARKS) $(HANDOFF_NAMED) $(HANDOFF_CHANGES) \
 	    --output $(HANDOFF_DIR)/MANIFEST.rst
 	$(handoff_check) --dir $(HANDOFF_DIR) --expected $(HANDOFF_WORK)/files.txt
 

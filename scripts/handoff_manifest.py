@@ -2,7 +2,8 @@
 # ==============================================================================
 # handoff_manifest.py : manifest of the hand-off folder
 # ==============================================================================
-"""List each hand-off file with its contents and size, the commit and the sign-off runs.
+"""List each hand-off file with its contents and size, the commit, the sign-off runs
+and any change of function with the masks that it makes new.
 
 Every build file that a sign-off report names is compared with the one in the
 build folder, so that a layout rebuilt after its sign-off is never handed off.
@@ -85,6 +86,40 @@ def signoff_run(level, source, report, build, accepted, judged, changed):
     return f"SIGNOFF {verdict}", written.strftime("%Y-%m-%d %H:%M UTC")
 
 
+def change_text(path):
+    """What a change file does, from its banner line (# NAME : TEXT)."""
+    if not path.is_file():
+        fail(f"no change file {path}")
+    for line in path.read_text().splitlines()[:3]:
+        match = re.fullmatch(r"#\s*(\S+)\s+:\s+(.+)", line.strip())
+        if match and match[1] == path.name:
+            return match[2]
+    fail(f"{path}: no banner line naming the file and its change")
+
+
+def mask_layers(path, layout):
+    """Layer, datatype and differing shapes of each mask that a change makes new."""
+    if not path.is_file():
+        fail(f"no mask list {path}")
+    if path.stat().st_mtime < layout.stat().st_mtime:
+        fail(f"{path} is older than {layout}, which it must describe")
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 3 or not fields[2].isdigit():
+            fail(f"{path} line {number}: expected LAYER DATATYPE SHAPES: {line!r}")
+        if int(fields[2]) == 0:
+            fail(f"{path} line {number}: {fields[0]} {fields[1]} is listed with no differing shape")
+        if any(row[:2] == fields[:2] for row in rows):
+            fail(f"{path} line {number}: {fields[0]} {fields[1]} is listed twice")
+        rows.append(fields)
+    if not rows:
+        fail(f"{path} lists no changed mask")
+    return rows
+
+
 def corner_text(corner, extractions, with_extraction=False):
     """A hand-off corner in words, such as slow_lower or typ."""
     role, _, end = corner.partition("_")
@@ -154,6 +189,10 @@ def main():
                         help="hand-off file that must be the build file as sign-off judged it")
     parser.add_argument("--corner", action="append", default=[], metavar="CORNER=SIGNOFF_CORNER",
                         help="a hand-off corner and the sign-off corner whose parasitics it takes")
+    parser.add_argument("--change", action="append", default=[], metavar="LEVEL=CHANGE_FILE",
+                        help="change of function that a level's layout carries")
+    parser.add_argument("--masks", action="append", default=[], metavar="LEVEL=MASK_LIST",
+                        help="masks that differ from the released layout, LAYER DATATYPE SHAPES a line")
     parser.add_argument("--accept", action="append", default=[], metavar="VERDICT")
     parser.add_argument("--output", required=True, type=pathlib.Path)
     args = parser.parse_args()
@@ -163,6 +202,21 @@ def main():
     remarks = dict(item.split("=", 1) for item in args.remark)
     sources = dict(item.split("=", 1) for item in args.source)
     extractions = dict(item.split("=", 1) for item in args.corner)
+    changes = dict(item.split("=", 1) for item in args.change)
+    masks = dict(item.split("=", 1) for item in args.masks)
+    if set(changes) != set(masks):
+        fail(f"a change and its mask list go together: changes of {sorted(changes)}, masks of {sorted(masks)}")
+
+    # Changes first, so that a missing mask list stops the manifest before the
+    # reports are read.
+    changed_levels = []
+    changed_masks = []
+    for level, change in sorted(changes.items()):
+        layout = args.build / sources.get(level, level) / "final.gds"
+        if not layout.is_file():
+            fail(f"{level}: no layout {layout}")
+        changed_levels.append([level, change, change_text(pathlib.Path(change)), digest(pathlib.Path(change))[:16]])
+        changed_masks += [[level, *row] for row in mask_layers(pathlib.Path(masks[level]), layout)]
 
     runs = []
     judged = {}
@@ -208,6 +262,23 @@ def main():
             print(f"handoff_manifest.py: note: {name} differs from the file that sign-off judged")
     else:
         text.append("Every source file that sign-off judged is unchanged in the working tree.")
+    if changed_levels:
+        text += [
+            "",
+            "Changes",
+            "-------",
+            "",
+            "The following levels carry a change of function, made in metal on the",
+            "routed layout of the release before. The digest is the first 16 digits of",
+            "the change file's SHA-256.",
+            "",
+            table(["Level", "Change file", "Change", "Digest"], changed_levels),
+            "",
+            "The change makes new masks of the following layers. Every other layer is",
+            "that of the release before. The count is of shapes that differ.",
+            "",
+            table(["Level", "Layer", "Datatype", "Shapes"], changed_masks),
+        ]
     text += [
         "",
         "Files",
