@@ -433,7 +433,8 @@ checks:
 CHECK_COMMAND_TOP     = nagara_top_command_eco
 CHECK_COMMAND_DIR     = $(BUILD)/checks_command
 CHECK_COMMAND_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-utilization check-tm2-spacing \
-                        check-ir-split check-scan-shift check-four-state check-spares check-frozen-floorplan
+                        check-ir-split check-scan-shift check-four-state check-spares check-frozen-floorplan \
+                        check-chip-finish-command
 
 # Spares that the change file connects are listed as used.
 CHECK_COMMAND_CHANGES = $($(CHECK_COMMAND_TOP)_CHANGES)
@@ -584,9 +585,12 @@ checks-command-selftest:
 	mkdir -p $(COMMAND_CASE)/build
 	printf '%s\n' "FAIL: missing sign-off report $(COMMAND_CASE)/build/signoff/nagara_top_command_eco/report.json" \
 	    "=== check-spares" "--def $(COMMAND_CASE)/build/nagara_top_command_eco/final.def" "--used spare_27_mux2" \
-	    "CHECKS OF nagara_top_command_eco FAILED: check-ir-split check-spares" > $(COMMAND_CASE)/expected.txt
+	    "--gds $(COMMAND_CASE)/build/nagara_top_command_eco/final.gds" \
+	    "CHECKS OF nagara_top_command_eco FAILED: check-ir-split check-spares check-chip-finish-command" \
+	    > $(COMMAND_CASE)/expected.txt
 	$(call expect_failure,checks_command,$(COMMAND_CASE)/expected.txt,\
-	    checks-command BUILD=$(COMMAND_CASE)/build CHECK_COMMAND_TARGETS="check-ir-split check-spares")
+	    checks-command BUILD=$(COMMAND_CASE)/build \
+	    CHECK_COMMAND_TARGETS="check-ir-split check-spares check-chip-finish-command")
 
 # The scan case has two chains, one through a block, on a netlist of its own.
 check-scan-shift-case:

@@ -61,7 +61,8 @@ $(CHIP_DIR)/front_end_fill.gds: $(CHIP_DIR)/fill_input.gds
 # ------------------------------------------------------------------------------
 # Finished GDS
 # ------------------------------------------------------------------------------
-chip_check = $(CHIP_FINISH) check --def $(BUILD)/nagara_top/final.def $(chip_lefs) --clearance $(SEAL_CLEARANCE)
+chip_check_of = $(CHIP_FINISH) check --def $(BUILD)/$(1)/final.def $(chip_lefs) --clearance $(SEAL_CLEARANCE)
+chip_check    = $(call chip_check_of,nagara_top)
 
 # Every target is secondary in this make, so the scripts are named here too,
 # or a missing intermediate file would let an edit go unbuilt.
@@ -72,6 +73,12 @@ $(BUILD)/nagara_top/final.gds: $(BUILD)/nagara_top/6_final.gds $(CHIP_DIR)/seal_
 
 check-chip-finish: $(BUILD)/nagara_top/final.gds
 	$(chip_check) --gds $<
+
+# The changed chip takes the released ring and fill by a copy, which is held
+# to its own DEF here. The GDS is read as it stands, so that the check never
+# rebuilds a layout.
+check-chip-finish-command:
+	$(call chip_check_of,$(CHECK_COMMAND_TOP)) --gds $(BUILD)/$(CHECK_COMMAND_TOP)/final.gds
 
 # The ECO tests of the top take the ring, the no-fill and the fill of a
 # finished GDS, so that their base layers stay those of the release.
@@ -100,4 +107,4 @@ chip-finish-selftest: $(BUILD)/nagara_top/final.gds
 	done
 	@echo "chip finish selftest: every planted fault failed the check"
 
-.PHONY: check-chip-finish chip-finish-copy chip-finish-selftest
+.PHONY: check-chip-finish check-chip-finish-command chip-finish-copy chip-finish-selftest
