@@ -439,8 +439,11 @@ signoff-quick-nagara_top: rcx-rules
 # log, which is printed when its wave ends. Every part runs, and the target
 # fails at the end if any failed.
 SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
-SIGNOFF_WAVES   := signoff-nagara_slice "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco" \
-                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco checks" "check-base-layers eco-refused-test"
+SIGNOFF_WAVES   := signoff-nagara_slice \
+                   "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco signoff-nagara_top_command_eco" \
+                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco signoff-nagara_chip_command checks checks-command" \
+                   "check-base-layers check-mask-layers-nagara_top_command_eco eco-refused-test eco-refused-top-test \
+                    check-command-baseline command-cases-release command-fault"
 SIGNOFF_LOGS     = $(BUILD)/signoff-logs
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
@@ -465,6 +468,7 @@ signoff:
 	$(MAKE) --no-print-directory nagara_top-cts || failed=" layouts"; \
 	$(MAKE) --no-print-directory check-clock-tree-cts || failed="$$failed check-clock-tree-cts"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || failed="$$failed layouts"; \
+	$(MAKE) --no-print-directory check-fingerprint || failed="$$failed check-fingerprint"; \
 	for wave in $(SIGNOFF_WAVES); do \
 	    for step in $$wave; do \
 	        { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
@@ -513,7 +517,8 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
-            power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest
+            power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest \
+            command-bench command-cases-release command-fault command-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py

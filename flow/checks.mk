@@ -229,16 +229,19 @@ CHECK_SPARE_TOP_CHAINS   = scan_in[4]=cclk scan_in[5]=bclk scan_in[6]=rclk scan_
 CHECK_SPARE_TOP_FLOPS    = bclk=2 rclk=2 spi_sck=2
 CHECK_SPARE_SLICE_USED   =
 CHECK_SPARE_TOP_USED     =
+CHECK_SPARE_SLICE_FLAGS  =
+CHECK_SPARE_TOP_FLAGS    =
 spare_cells              = $(PYTHON) scripts/checks/spare_cells.py --reach $(CHECK_SPARE_REACH)
 
 check-spares:
 	status=0; \
 	$(spare_cells) --def $(CHECK_SLICE_DEF) $(addprefix --lef ,$(CHECK_SPARE_SLICE_LEFS)) \
 	    $(foreach chain,$(CHECK_SPARE_SLICE_CHAINS),--chain "$(chain)") \
-	    $(addprefix --used ,$(CHECK_SPARE_SLICE_USED)) || status=1; \
+	    $(addprefix --used ,$(CHECK_SPARE_SLICE_USED)) $(CHECK_SPARE_SLICE_FLAGS) || status=1; \
 	$(spare_cells) --def $(CHECK_TOP_DEF) $(addprefix --lef ,$(CHECK_SPARE_TOP_LEFS)) \
 	    $(foreach chain,$(CHECK_SPARE_TOP_CHAINS),--chain "$(chain)") \
-	    $(addprefix --expect-flops ,$(CHECK_SPARE_TOP_FLOPS)) $(addprefix --used ,$(CHECK_SPARE_TOP_USED)) || status=1; \
+	    $(addprefix --expect-flops ,$(CHECK_SPARE_TOP_FLOPS)) $(addprefix --used ,$(CHECK_SPARE_TOP_USED)) \
+	    $(CHECK_SPARE_TOP_FLAGS) || status=1; \
 	exit $$status
 
 # Outlines, pads, slice pins and macro placement of release 1.1, which the
@@ -436,13 +439,16 @@ CHECK_COMMAND_TARGETS = check-flat-timing check-clock-tree check-clock-slew chec
                         check-ir-split check-scan-shift check-four-state check-spares check-frozen-floorplan \
                         check-chip-finish-command
 
-# Spares that the change file connects are listed as used.
+# Spares that the change file connects are listed as used. The cells around
+# a used spare lose its kind within reach, which is counted and listed, and
+# any other cell short of a spare still fails.
 CHECK_COMMAND_CHANGES = $($(CHECK_COMMAND_TOP)_CHANGES)
 CHECK_COMMAND_SPARES  = $(if $(CHECK_COMMAND_CHANGES),$(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ \
                             { sub("/.*", "", $$2); print $$2 }' $(CHECK_COMMAND_CHANGES) | sort -u))
 
 CHECK_COMMAND_SETTINGS = CHECKS_DIR=$(CHECK_COMMAND_DIR) CHECK_TOP_BUILD=$(CHECK_COMMAND_TOP) \
-                         CHECK_TOP_SIGNOFF=$(CHECK_COMMAND_TOP) CHECK_SPARE_TOP_USED="$(CHECK_COMMAND_SPARES)"
+                         CHECK_TOP_SIGNOFF=$(CHECK_COMMAND_TOP) CHECK_SPARE_TOP_USED="$(CHECK_COMMAND_SPARES)" \
+                         CHECK_SPARE_TOP_FLAGS=--changed
 
 checks-command:
 	@[ -n "$(CHECK_COMMAND_CHANGES)" ] || { echo "FAIL: no change file for $(CHECK_COMMAND_TOP)"; exit 1; }
@@ -547,6 +553,10 @@ checks-selftest:
 	$(call expect_failure,spare_cells,$(CHECK_CASES)/spare_cells/expected.txt,\
 	    check-spares CHECK_SLICE_DEF=$(SPARE_CASE)/probe_slice.def CHECK_TOP_DEF=$(SPARE_CASE)/probe_top.def \
 	    CHECK_SPARE_SLICE_LEFS="$(TECH_LEF) $(CELL_LEF)" CHECK_SPARE_TOP_LEFS="$(TECH_LEF) $(CELL_LEF) $(IO_LEF)")
+	$(call expect_failure,spare_cells_changed,$(CHECK_CASES)/spare_cells/expected_changed.txt,\
+	    check-spares CHECK_SLICE_DEF=$(SPARE_CASE)/probe_slice.def CHECK_TOP_DEF=$(SPARE_CASE)/probe_top.def \
+	    CHECK_SPARE_SLICE_LEFS="$(TECH_LEF) $(CELL_LEF)" CHECK_SPARE_TOP_LEFS="$(TECH_LEF) $(CELL_LEF) $(IO_LEF)" \
+	    CHECK_SPARE_SLICE_USED="spare_00_mux2 spare_01_mux2" CHECK_SPARE_SLICE_FLAGS=--changed)
 	$(PYTHON) $(CHECK_CASES)/frozen_floorplan/make_cases.py $(FROZEN_CASE)
 	$(PYTHON) scripts/checks/frozen_floorplan.py --write $(FROZEN_CASE)/frozen.json --source "the self-test case" \
 	    --slice-def $(FROZEN_CASE)/probe_slice.def --top-def $(FROZEN_CASE)/probe_top.def \

@@ -256,7 +256,7 @@ class Spares:
         return not (self.kind(name) in GATES and any(self.loads(name, pin) for pin in macro.signal_pins("OUTPUT")))
 
 
-def check_reach(spares, reach, listed):
+def check_reach(spares, reach, listed, changed=False):
     layout, macros = spares.layout, spares.macros
     centres = {}
     kinds = {}
@@ -288,11 +288,28 @@ def check_reach(spares, reach, listed):
         index = max(range(len(cells)), key=distances.__getitem__, default=None)
         worst[kind] = (len(groups), 0.0, "-") if index is None else (len(groups), distances[index], cells[index][0])
 
+    # On a changed chip a spare that the change took leaves the cells around
+    # it short of its kind; reach lost only that way is counted, not failed.
+    spent_centres = {}
+    if changed:
+        for group, slots in spares.groups.items():
+            for name in slots.values():
+                if name in spares.used:
+                    spent_centres.setdefault(spares.kind(name), []).append(centres[group])
     uncovered = []
+    spent = {}
     for index, (name, x, y) in enumerate(cells):
         far = [kind for kind, groups in holders.items() if nearest[groups][index] > reach]
+        lost = [kind for kind in far
+                if any(abs(x - sx) + abs(y - sy) <= reach for sx, sy in spent_centres.get(kind, []))]
+        for kind in lost:
+            spent[kind] = spent.get(kind, 0) + 1
+        far = [kind for kind in far if kind not in lost]
         if far:
             uncovered.append((name, x, y, far))
+    for kind, count in sorted(spent.items()):
+        print(f"  reach spent by the change: {count} of {len(cells)} cells have no free spare {kind} "
+              f"within {reach:g} um, all within reach of the {kind} that the change took")
     for name, x, y, far in uncovered[:listed]:
         faults.append(f"cell {name} at ({x:.1f}, {y:.1f}) has no spare {' '.join(far)} "
                       f"within {reach:g} um")
@@ -514,6 +531,8 @@ def main():
     parser.add_argument("--expect-flops", action="append", default=[], help="CLOCK_PORT=COUNT")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--used", action="append", default=[], help="spare taken by an ECO")
+    parser.add_argument("--changed", action="store_true",
+                        help="the layout carries a change: reach lost around its used spares is counted, not failed")
     parser.add_argument("--listed", type=int, default=LISTED_CELLS, help="uncovered cells to list")
     args = parser.parse_args()
 
@@ -528,7 +547,7 @@ def main():
         spares = Spares(layout, macros, args.used)
         faults = list(spares.faults)
         if spares.groups:
-            worst, reach_faults = check_reach(spares, args.reach, args.listed)
+            worst, reach_faults = check_reach(spares, args.reach, args.listed, args.changed)
             faults += check_ties(spares) + check_outputs(spares) + reach_faults
             clocked, chain_faults = check_chains(spares, chains, expected_flops, args.scan_enable)
             faults += chain_faults
