@@ -277,16 +277,19 @@ The chip is started as follows, with ``test_mode`` and ``scan_en`` tied low:
    frame is taken.
 3. Write the masks, thresholds and latency of every chip over SPI. All chips
    of a hybrid must use the same latency.
-4. Send BCR and ECR on ``trig_cmd`` to all chips in the same crossing, so that
-   their BCID and L0ID agree.
+4. Send fast command ``011`` on ``trig_cmd`` to all chips in the same
+   crossing, so that their BCID and L0ID start together and no accept falls
+   between the two resets. Chips of release 1.5 and earlier ignore ``011``
+   and take BCR and ECR as two commands sent to all chips in the same
+   crossings.
 5. Start sending accepts. An accept whose oldest window row precedes the
    reset is sent as a header-only event, so clusters appear from about
    ``L + 6`` crossings after the release.
 
 A domain can later be reset alone through the ``reset_control`` register.
 What each such reset clears is given in Nagara-SRC Specification, section 8.2.
-A BCLK reset clears BCID and L0ID, so BCR and ECR must be sent again to that
-chip, or to all chips together.
+A BCLK reset clears BCID and L0ID, so ``011`` (or BCR and ECR) must be sent
+again to that chip, or to all chips together.
 
 4.2  Minimum lengths
 --------------------
@@ -483,13 +486,25 @@ released top with the new slice views and GDS, so the top's masks stay as
 taped out, and each result passes its own sign-off run with the frozen
 check, an equivalence proof against the intended RTL, timing, DRC and LVS.
 
+From release 1.5 on, the base layers of both levels are frozen as the masks
+of the first tape-out. A change of function names its signal layers (Metal1
+to Metal3 where they reach its pins), and every layer above them keeps
+release 1.5's mask. Release 1.6's top carries the first such change, fast
+command ``011``, in Metal1 to Metal3 with spare group 27. The changed masks
+are listed in the hand-off manifest. Cells around a spare that a change took
+lose that kind within reach: after release 1.6, 1,012 cells of the top near
+the trigger decoder have no free mux2 within 260 µm.
+
 7  Hand-Off Views
 =================
 
 ``make handoff`` writes the hand-off views of both levels from their
 signed-off layouts into ``build/handoff``, with a manifest that names the
-commit and the sign-off verdict of each level. The views are listed in the
-following table.
+commit and the sign-off verdict of each level. The chip of release 1.6 is
+release 1.5's slice and the top with the command change, so the top's views
+come from the changed top and its own sign-off run, and the manifest names
+the change file and lists the metal and via layers whose masks it changes.
+The views are listed in the following table.
 
 ==================  ======================================================
 View                Content

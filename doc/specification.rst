@@ -1198,6 +1198,12 @@ again, whose released wiring reaches Metal4, so the mux2 takes two decode
 nets that lie in Metal1 to Metal3 instead. The new decode equals the patched
 RTL for every state and input, and the change stays in Metal1 to Metal3.
 
+A spare that a change takes is lost to later changes. On the changed top,
+1,012 cells near the decoder have no free mux2 within the 260 µm reach of
+section 14.2, and every other kind still reaches every cell. The spare check
+of the changed chip counts such cells only where a spare of that kind that
+the change took lies within reach, and fails any other cell short of a spare.
+
 
 15  Clock Gating
 ================
