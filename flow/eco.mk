@@ -373,3 +373,40 @@ base-layers-selftest:
 	@echo "base layers selftest: moved fill and a moved cell failed, copies passed"
 
 .PHONY: check-base-layers base-layers-selftest $(addprefix check-base-layers-,$(ECO_TESTS))
+
+# ------------------------------------------------------------------------------
+# Timing of the changed paths
+# ------------------------------------------------------------------------------
+# The worst setup and hold slack through the command decode's pins, before
+# and after the change, at each sign-off corner, on the top's functional
+# constraints and each run's own sign-off parasitics.
+CHANGE_TIMING_TEST    := nagara_top_command_eco
+CHANGE_TIMING_PINS    := _04311_/Y _04312_/Y _04346_/Y _04347_/X spare_27_mux2/X
+CHANGE_TIMING_CORNERS := slow_upper typ fast_upper slow_lower fast_lower
+CHANGE_TIMING_DIR      = $(BUILD)/$(CHANGE_TIMING_TEST)/change_timing
+
+CHANGE_CORNER_slow_upper := slow_1p08V_125C
+CHANGE_CORNER_typ        := typ_1p20V_25C
+CHANGE_CORNER_fast_upper := fast_1p32V_m40C
+CHANGE_CORNER_slow_lower := slow_1p08V_125C_rcmax
+CHANGE_CORNER_fast_lower := fast_1p32V_m40C_rcmin
+
+# $(call change_timing_session,LABEL,FOLDER,CORNER)
+change_timing_session = CORNER=$(CHANGE_CORNER_$(3)) LABEL=$(1) DATABASE=$(BUILD)/$(2)/6_final.odb \
+	SPEF=$(BUILD)/signoff/$(2)/parasitics/$(CHANGE_CORNER_$(3)).spef LIB_FILES="$(call handoff_libs,nagara_top,$(3))" \
+	SDC_FILES="$(nagara_top_SDC)" THROUGH="$(CHANGE_TIMING_PINS)" TABLE=$(CHANGE_TIMING_DIR)/$(1)_$(3).tsv \
+	REPORTS=$(CHANGE_TIMING_DIR) $(ROUTER_RUN) scripts/checks/change_paths.tcl > $(CHANGE_TIMING_DIR)/$(1)_$(3).log 2>&1 \
+	|| { tail -n 20 $(CHANGE_TIMING_DIR)/$(1)_$(3).log; exit 1; }
+
+change-timing:
+	rm -rf $(CHANGE_TIMING_DIR)
+	mkdir -p $(CHANGE_TIMING_DIR)
+	$(foreach corner,$(CHANGE_TIMING_CORNERS),\
+	    $(call change_timing_session,released,nagara_top,$(corner)) && \
+	    $(call change_timing_session,changed,$(CHANGE_TIMING_TEST),$(corner)) && ) true
+	printf 'run\tcorner\tpin\tsetup_ns\thold_ns\tsetup_endpoint\thold_endpoint\n' > $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv
+	cat $(foreach corner,$(CHANGE_TIMING_CORNERS),$(CHANGE_TIMING_DIR)/released_$(corner).tsv \
+	    $(CHANGE_TIMING_DIR)/changed_$(corner).tsv) >> $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv
+	@column -t -s "$$(printf '\t')" $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv | cut -c1-120
+
+.PHONY: change-timing
