@@ -437,7 +437,10 @@ signoff-quick-nagara_top: rcx-rules
 # the project's own checks. The layouts are built first. The runs go in
 # waves, side by side where none reads another's report, each with its own
 # log, which is printed when its wave ends. Every part runs, and the target
-# fails at the end if any failed.
+# fails at the end if any failed. The fingerprint's pass stamp, which every
+# ECO start waits for, is written before the waves: two runs of a wave that
+# both wrote it left one test's start older than the stamp, and the next wave
+# ran that test's stage again after its sign-off.
 SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
 SIGNOFF_WAVES   := signoff-nagara_slice \
                    "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco signoff-nagara_top_command_eco" \
@@ -468,7 +471,7 @@ signoff:
 	$(MAKE) --no-print-directory nagara_top-cts || failed=" layouts"; \
 	$(MAKE) --no-print-directory check-clock-tree-cts || failed="$$failed check-clock-tree-cts"; \
 	$(MAKE) --no-print-directory $(SIGNOFF_LAYOUTS) || failed="$$failed layouts"; \
-	$(MAKE) --no-print-directory check-fingerprint || failed="$$failed check-fingerprint"; \
+	$(MAKE) --no-print-directory $(FINGERPRINT_PASS) || failed="$$failed check-fingerprint"; \
 	for wave in $(SIGNOFF_WAVES); do \
 	    for step in $$wave; do \
 	        { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1 \
