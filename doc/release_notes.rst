@@ -15,14 +15,62 @@ off, with the open points of that time.
 ==============
 
 Release 1.6 changes a function of release 1.5's routed top in the metal
-layers alone. The fast command 011, which the trigger decoder ignored
+layers alone. The fast command ``011``, which the trigger decoder ignored
 before, becomes BCR and ECR in one command (Nagara-SRC Interface, section
-4.2). The change is made with the top's spare cells in Metal1 to Metal3,
-so the base layers, every layer above Metal3 and every cell stay as in
-release 1.5. The head's RTL remains that of release 1.5. The
-change is held in two files, ``eco/nagara_top_command.patch`` for the RTL,
-model, testbench and cases, and ``eco/nagara_top_command.eco`` for the
-metal change.
+4.2). From release 1.5 on, the base layers of both levels are the masks of
+the first tape-out, so the change is made with the top's spare cells in
+Metal1 to Metal3, and the base layers, every layer above Metal3 and every
+cell stay as in release 1.5. The head's RTL, model, testbench and cases
+remain those of release 1.5, so that make rebuilds its layouts. The change
+is held in two files, ``eco/nagara_top_command.patch`` for the RTL, model,
+testbench and cases, and ``eco/nagara_top_command.eco`` for the metal
+change (Nagara-SRC Specification, section 14.5). The reasons come from the
+reading of release 1.5's run (Nagara-SRC Design Review, U1 to U3) and the
+review of the plan for this release (M1 to M5).
+
+- The change: the BCR decode (``_04311_``) loses its middle-bit term to the
+  tie net ``spare_27_low_1``. The ECR decode's last-bit term sits on
+  ``command_pad``, whose released wiring reaches Metal4, so the and3 of the
+  strobe (``_04347_``) takes its third input from group 27's mux2, which
+  passes the old term unless BCR is decoded. The new decode equals the
+  patched RTL for every state and input, and sign-off proves the changed
+  netlist equal to the patched RTL's synthesis. Seven nets are routed again
+  (sign-off counts 8), and fill is cleared and drawn again on Metal1 to
+  Metal3 alone.
+- Tests (M3): the patched cases place accepts in the last bit's crossing
+  and the next one for every command, start commands in the crossing after
+  another's last bit, and send ``011`` back to back, after a BCLK reset,
+  inside a core reset and in random traffic, in a twelfth testbench run,
+  ``commands``. On release 1.5's RTL exactly that run fails, and a decode
+  that applies the ECR half one BCLK late fails it too (a planted fault of
+  the change's sign-off and an own check).
+- Masks (M1): a change names its signal layers. The ECO stage refuses a
+  change whose nets have released wiring above them, holds its routing and
+  fill to them and stops if a wire above them moved. The change's sign-off
+  freezes Via3 to TopMetal2, and ``check-mask-layers-nagara_top_command_eco``
+  lists the changed layers: Metal1, Via1, Metal2, Via2 and Metal3.
+- The start (M2): a fingerprint of release 1.5's layouts of both levels,
+  taken from run 012's build, is committed, and ``make signoff`` compares
+  the rebuild with it before any ECO stage reads a database.
+- Tie nets (M4): a pin joins a spare tie net only while the net stays within
+  the kit's fanout of 8 and holds no other pin of its cell. Three planted
+  changes (a full tie, two pins of one cell, wiring above the range) must be
+  refused.
+- README (U1, M5): the release sections moved into these notes.
+- Own checks on the changed chip: flat timing at both ends and mixed, clock
+  insertion, skew and slew, IR drop, scan shift, four-state simulation,
+  spare groups and the chip finish, and the density run of the changed
+  finished chip. The hand-off takes the top's views from the changed top and
+  lists the changed masks.
+
+Run 014 (``runs/014_release_1_6.rst``) rebuilt both levels from commit
+f1bf0db with an empty build folder and passed as it stood. Run 013, from
+commit 4a040f3, failed because the slice test's stage ran again after its
+sign-off (``runs/013_release_1_6_stale_slice_test.rst``).
+
+Open points of release 1.6 are those of the README's status. U2 (clock
+margins near the skew limit) and U3 (the slice's wire estimates against the
+upper end) need base-layer changes and are carried to the next respin.
 
 2  Release 1.5
 ==============

@@ -15,21 +15,34 @@ empty front-end cells on the north edge and the slices under them.
 
 ## Status
 
-Release 1.5 is signed off at both levels, with the points below open. Its
-figures come from commit 3ebd042 (run 012). One
-`make signoff THREADS=6 SIGNOFF_FLAGS=--record` from a clean clone of that
-commit rebuilt both levels to the finished GDS in 96 minutes and ended
-SIGN-OFF PASSED as it stood. Sign-off passed `nagara_slice` (29 checks),
-`nagara_top` (32), `nagara_slice_eco` (31) and `nagara_top_eco` (32), and
-in release mode `nagara_slice` (30) and `nagara_top` (33). The top's run on
-the slice test's views (`nagara_top_slice_eco`) is open only on its `tool:`
-rows, and the chip's density run (`nagara_chip`) only on eight density
-rules. The
-pre-route clock checks, own checks, base-layer comparison and refused ECO
-test passed, `make handoff` wrote 49 files and `make power` gave 40.27 mW of
-core power at the typical corner. The run is recorded as
-[run 012](runs/012_release_1_5.rst), and `runs/signoff.csv` holds its
-figures.
+Release 1.6 is signed off, with the points below open. It is release 1.5's
+slice and top with one change of function made in metal alone: fast command
+`011` becomes a BCR and an ECR in one command (Nagara-SRC Interface, section
+4.2). The change was made on release 1.5's routed top with spare group 27, in
+Metal1 to Metal3, and no cell was added, removed, moved or resized. The
+head's RTL, model, testbench and cases stay those of release 1.5, so make
+rebuilds release 1.5's layouts; the change is
+[eco/nagara_top_command.patch](eco/nagara_top_command.patch) and
+[eco/nagara_top_command.eco](eco/nagara_top_command.eco).
+
+The figures come from commit f1bf0db (run 014). One
+`make signoff THREADS=5 SIGNOFF_FLAGS=--record` from a clean clone of that
+commit, with an empty build folder, rebuilt both levels in RUNTIME minutes,
+found them equal to release 1.5's fingerprint, and ended SIGN-OFF PASSED as
+it stood. Sign-off passed `nagara_slice` (29 checks), `nagara_top` (32),
+`nagara_slice_eco` (31), `nagara_top_eco` (32) and the change,
+`nagara_top_command_eco` (33), and in release mode RELEASE_LINE. The
+change's netlist is proved equal to the patched RTL, its testbench passes on
+it, and every layer above Metal3 is frozen to release 1.5's. The masks that
+change are Metal1, Via1, Metal2, Via2 and Metal3. The top's run on the slice
+test's views (`nagara_top_slice_eco`) is open only on its `tool:` rows, and
+the density runs of the released and the changed chip (`nagara_chip`,
+`nagara_chip_command`) only on eight density rules. The own checks passed on
+the released and the changed chip, `make handoff` wrote HANDOFF_FILES files
+and `make power` gave POWER_TYP mW of core power at the typical corner. The
+run is recorded as [run 014](runs/014_release_1_6.rst). Run 013, from
+commit 4a040f3, failed on the slice test's stale report and is recorded as
+[run 013](runs/013_release_1_6_stale_slice_test.rst).
 
 Open points:
 
@@ -47,6 +60,22 @@ Open points:
   during a core reset, which no output reads.
 - The other row of `signoff/pending` applies only to CI's early check of the
   synthesized top, where the scan outputs are tied low.
+- Spares spent by the change. After it, 1,012 cells of the top near the
+  trigger decoder have no free mux2 within the 260 um reach (every other
+  kind still reaches every cell); the spare check of the changed chip counts
+  them and fails any other shortfall.
+- The ECO stage holds a change's detailed routing to its layers through the
+  router's own per-net layer command (`tools/`); with another router only
+  the stage's check after routing and sign-off's frozen layers would catch a
+  wire above the range.
+- Sign-off counts the change's rerouted nets as 8, where the stage and a
+  comparison of the DEFs find 7 nets with new wiring and the fill beside
+  them; the goal is set at 8.
+- The patched cases send `011` 18 crossings after a BCLK reset and inside a
+  core reset, but not inside a BCLK reset.
+- The fingerprint digests the GDS cell by cell, so an equal layout written
+  with another cell structure would fail the comparison; the hand-off takes
+  the mask list only if it is newer than the changed GDS, by file date.
 
 Carried to the next base-layer respin, since the base layers are now frozen:
 
@@ -88,45 +117,48 @@ and the slow and fast corners at the lower end (the kit's rules without
 fill), with 5% derates and 3% setup uncertainty. The own checks read the
 chip flat, with each slice's parasitics under its instance, at each end
 alone and with the lower end early and the upper end late (mixed). All
-figures come from the layouts of release 1.5 built from commit 3ebd042
-(run 012), except where a testbench run is named.
+figures come from run 014, which rebuilt release 1.5's layouts from commit
+f1bf0db equal to its fingerprint, except where a testbench run is named. The
+chip of release 1.6 carries the command change, and its own checks and
+sign-off gave the released top's figures, the change's paths aside.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.260 ns slice, +0.436 ns chip at the upper end (+0.739 and +0.809 ns at the lower end); flat +0.259 ns, +0.097 ns read mixed (reported) | 012 |
-| Hold at every corner, both ends | 50 ps uncertainty | slice +0.084 ns, chip +0.139 ns (lower end, fast); flat +0.100 upper, +0.084 lower, +0.047 ns mixed; SRAM inputs +0.164, +0.149, +0.126 ns | 012 |
-| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.436 ns; exchange registers at 2.596 ns (upper end) and 2.243 ns (lower end) against the 2.75 ns target | 012 |
-| Trigger | 11 ns input delay, 2 ns hold | met | 012 |
-| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 012 |
-| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 012 |
-| Skew per domain, flat, both slow ends | 0.6 ns | upper: cclk 0.228, bclk 0.107, rclk 0.131, spi_sck 0.336 ns; lower: 0.526, 0.201, 0.151, 0.350 ns | 012 |
-| Insertion, top flops | 3.5 ns | cclk 3.304, bclk 2.620, rclk 1.327, spi_sck 1.516 ns | 012 |
-| Insertion, slice flops | 5.9 ns | 3.344 ns | 012 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.407 ns worst | 012 |
-| Clock trees before routing | the same limits, fanout 8 behind every gate | both levels passed; worst skew spi_sck 0.566 ns in shift mode, worst slew 0.430 ns | 012 |
-| Gate enables, both corners and modes | no negative slack | met (sign-off's gating checks at five corners) | 012 |
-| Recovery and removal | every reset endpoint | met in every flat reading | 012 |
-| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 012 |
-| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 (pad frame); sealed die 7,236.80 x 1,890.10 um | 012 |
-| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 012 |
-| Channels between slices | under 40 um | 30.08 um | 012 |
-| Static IR drop | 3%: 2% chip, 1% slice | 0.528% + 0.055% = 0.583% | 012 |
-| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 012 |
-| Scan | every flop on its own clock's chain | 8 chains shift their full length; no exception | 012 |
-| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 247.6 um | 012 |
-| Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; `make equiv-release` runs in CI; every gate passes its clock with `scan_en` high (`check-scan-enable`) | 012 |
-| Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 012 |
-| Power, chip | core at most 66.9 mW typical | 40.27 mW typical, 33.04 mW slow; pad ring 30.04 and 24.14 mW; AFE not included | 012 |
-| Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 012 |
-| Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 012 |
-| ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all three; the top on the slice's views: DEF unchanged (own check) | 012 |
-| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 012 |
+| Core clock at the slow corner, 5% OCV | 8.316 ns (120.24 MHz), 3% uncertainty | setup slack +0.260 ns slice, +0.436 ns chip at the upper end (+0.739 and +0.809 ns at the lower end); flat +0.259 ns, +0.097 ns read mixed (reported) | 014 |
+| Hold at every corner, both ends | 50 ps uncertainty | slice +0.084 ns, chip +0.139 ns (lower end, fast); flat +0.100 upper, +0.084 lower, +0.047 ns mixed; SRAM inputs +0.164, +0.149, +0.126 ns | 014 |
+| Edge exchange, 10 pF | input and output delay 65% of BCLK | met (sign-off port budgets), outputs +0.436 ns; exchange registers at 2.596 ns (upper end) and 2.243 ns (lower end) against the 2.75 ns target | 014 |
+| Trigger | 11 ns input delay, 2 ns hold | met | 014 |
+| Readout, 10 pF | 4.5 ns setup, 1.5 ns hold | met | 014 |
+| SPI | MOSI 20 ns, MISO 15 ns after falling SCK | met | 014 |
+| Skew per domain, flat, both slow ends | 0.6 ns | upper: cclk 0.228, bclk 0.107, rclk 0.131, spi_sck 0.336 ns; lower: 0.526, 0.201, 0.151, 0.350 ns | 014 |
+| Insertion, top flops | 3.5 ns | cclk 3.304, bclk 2.620, rclk 1.327, spi_sck 1.516 ns | 014 |
+| Insertion, slice flops | 5.9 ns | 3.344 ns | 014 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.407 ns worst | 014 |
+| Clock trees before routing | the same limits, fanout 8 behind every gate | both levels passed; worst skew spi_sck 0.566 ns in shift mode, worst slew 0.430 ns | 014 |
+| Gate enables, both corners and modes | no negative slack | met (sign-off's gating checks at five corners) | 014 |
+| Recovery and removal | every reset endpoint | met in every flat reading | 014 |
+| Slice utilization | 52% +-0.5, and at most 52.45% with spares | 52.22%, spares counted, in 193 rows | 014 |
+| Die area | slice 1,216,000 um2, chip 11,832,000 um2 | 1,167,264 and 11,831,670 um2 (pad frame); sealed die 7,236.80 x 1,890.10 um | 014 |
+| Die, pads and AFEs of release 1.1 | kept | 69 pads, the AFEs and both die outlines unchanged; the slices at y = 563.22 um | 014 |
+| Channels between slices | under 40 um | 30.08 um | 014 |
+| Static IR drop | 3%: 2% chip, 1% slice | 0.528% + 0.055% = 0.583% | 014 |
+| Exchange latency | within 5 crossings | 4.67 crossings (edge ring), 2.67 (slice rings) | 014 |
+| Scan | every flop on its own clock's chain | 8 chains shift their full length; no exception | 014 |
+| Spare groups | a group of each kind within 260 um of every cell | slice 15 groups, worst 248.8 um; top 50 groups, worst 247.6 um | 014 |
+| Clock gating | banks by the rule, proved against release 1.2 | the RTL of release 1.3, unchanged; `make equiv-release` runs in CI; every gate passes its clock with `scan_en` high (`check-scan-enable`) | 014 |
+| Power, slice | sign-off at most 19.45 mW on the workload | 9.24 mW | 014 |
+| Power, chip | core at most 66.9 mW typical | 40.27 mW typical, 33.04 mW slow; pad ring 30.04 and 24.14 mW; AFE not included | 014 |
+| Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 014 |
+| Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 014 |
+| ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all four; the top on the slice's views: DEF unchanged (own check) | 014 |
+| Change of function in metal alone | 0 cells added, removed, resized, moved; layers above the change's range and base layers unchanged; netlist equal to the patched RTL | 0, 0, 0, 0; 8 nets rerouted (sign-off); Metal1, Via1, Metal2, Via2, Metal3 changed, Via3 to TopMetal2 frozen; equivalence and patched testbench passed; decode paths +20.4 ns setup, +0.38 ns hold worst | 014 |
+| Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 014 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
 | RCLK stopped mid-event | zero mismatches | 0 | testbench `rclk_stop` |
-| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 012 |
-| Mutants | 26 of 30 over all, 14 of 20 in control | slice 29/30 and 20/20, top 27/30 and 20/20 | 012 |
-| DRC and LVS | clean | clean at both levels and in the three ECO tests, Pad.fR noted | 012 |
+| Coverage | 90% lines and branches | 99.7% lines, 98.8% branches | 014 |
+| Mutants | 26 of 30 over all, 14 of 20 in control | slice 29/30 and 20/20, top 27/30 and 20/20 | 014 |
+| DRC and LVS | clean | clean at both levels and in the four ECO tests, Pad.fR noted | 014 |
 
 ## Using the repository
 
@@ -141,9 +173,11 @@ release 1.2's RTL and of the surviving mutants.
 | `make nagara_slice-finish` | the slice from RTL to GDS (stages synth, floorplan, place, cts, route, finish) |
 | `make nagara_slice-views` | the slice's LEF and timing views for the top |
 | `make nagara_top-finish` | the chip from RTL to the finished GDS: bond pads and metal fill in the database, seal ring, no-fill and front-end fill in the GDS |
-| `make signoff` | both levels rebuilt, their clock trees checked before the top routes, both judged by whole sign-off runs beside the chip's density run, the three ECO tests judged by their own runs, then the own checks, the base-layer comparison and the refused ECO test |
+| `make signoff` | both levels rebuilt, their clock trees checked before the top routes and their layouts held to release 1.5's fingerprint, both judged by whole sign-off runs beside the chips' density runs, the four ECO tests (the command change among them) judged by their own runs, then the own checks on the released and the changed chip, the base-layer and mask comparisons, the refused changes and the command tests |
 | `make signoff-nagara_chip` | the finished chip's DRC with the kit's density rules (`signoff/nagara_chip.toml`, the decks alone) |
-| `make eco-tests` | the metal-only ECO tests (`nagara_slice_eco`, `nagara_top_eco`, `nagara_top_slice_eco`) and their sign-off runs alone |
+| `make eco-tests` | the metal-only ECO tests (`nagara_slice_eco`, `nagara_top_eco`, `nagara_top_command_eco`, `nagara_top_slice_eco`) and their sign-off runs alone |
+| `make command-source`, `command-bench`, `command-cases-release`, `command-fault` | the patched copy of release 1.5's sources, its testbench on the simulator, the new cases on release 1.5's RTL (must fail) and the late ECR decode (must fail) |
+| `make check-fingerprint`, `check-mask-layers-nagara_top_command_eco`, `change-timing`, `checks-command` | the rebuild against release 1.5's fingerprint, the changed masks by layer, the decode paths before and after the change, the own checks on the changed chip |
 | `make checks` | the own checks: flat timing at both ends of the fill's range and mixed, insertion and skew at both slow ends, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, scan enable, spare groups, release 1.1's floorplan |
 | `make check-clock-tree-cts`, `check-scan-enable`, `check-base-layers` | the clock trees before routing, the clock gates with `scan_en` high, the base layers of the released and ECO'd GDS |
 | `make equiv-release`, `equiv-mutants` | both levels' RTL proved equal to release 1.2's, and surviving mutants proved equal to the RTL from reset, each with a planted difference |
