@@ -410,3 +410,19 @@ change-timing:
 	@column -t -s "$$(printf '\t')" $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv | cut -c1-120
 
 .PHONY: change-timing
+
+# ------------------------------------------------------------------------------
+# Picture of the change
+# ------------------------------------------------------------------------------
+# Metal1 to Metal3 around the command decode and spare group 27: what the
+# change removed in blue and added in red, over the changed top's metal.
+CHANGE_PICTURE_WINDOW := 4085 495 4185 555
+
+$(BUILD)/nagara_top_command_eco/change.png: $(BUILD)/nagara_top/final.gds $(BUILD)/nagara_top_command_eco/final.gds \
+                                            flow/lib/change_image.py
+	RELEASED=$(BUILD)/nagara_top/final.gds CHANGED=$(BUILD)/nagara_top_command_eco/final.gds IMAGE=$@ \
+	WINDOW="$(CHANGE_PICTURE_WINDOW)" WIDTH=1400 klayout -zz -r flow/lib/change_image.py
+
+change-picture: $(BUILD)/nagara_top_command_eco/change.png
+
+.PHONY: change-picture
