@@ -420,8 +420,10 @@ CHANGE_PICTURE_WINDOW := 4085 495 4185 555
 
 $(BUILD)/nagara_top_command_eco/change.png: $(BUILD)/nagara_top/final.gds $(BUILD)/nagara_top_command_eco/final.gds \
                                             flow/lib/change_image.py
+	rm -f $@
 	RELEASED=$(BUILD)/nagara_top/final.gds CHANGED=$(BUILD)/nagara_top_command_eco/final.gds IMAGE=$@ \
 	WINDOW="$(CHANGE_PICTURE_WINDOW)" WIDTH=1400 klayout -zz -r flow/lib/change_image.py
+	@test -s $@ || { echo "FAIL: no picture of the change written"; exit 1; }
 
 change-picture: $(BUILD)/nagara_top_command_eco/change.png
 
