@@ -669,7 +669,7 @@ marked planned are scripts of the flow that do not exist yet.
      - None in a metal-only release. Listed as open and carried to the next
        base-layer respin.
      - ``check-clock-tree`` at both slow ends and ``check-clock-tree-cts``
-       in run 013
+       in run 014
    * - U3
      - The slice's wire estimates read optimistic against the upper end
        (+0.412 ns at placement, +0.143 ns at global route on the 20 worst
@@ -694,7 +694,7 @@ marked planned are scripts of the flow that do not exist yet.
        are compared on every metal and via layer.
      - sign-off's frozen check of ``nagara_top_command_eco``, the refused
        layer-range change, ``check-mask-layers-nagara_top_command_eco`` in
-       run 013
+       run 014
    * - M2
      - The ECO started from a rebuild of release 1.5, and the frozen check,
        the base-layer comparison and the stage all compared against that
@@ -705,7 +705,7 @@ marked planned are scripts of the flow that do not exist yet.
      - A fingerprint of release 1.5's layouts of both levels, taken from
        run 012's build, is committed with its generator. ``make signoff``
        compares the rebuild with it before any ECO stage reads a database.
-     - ``check-fingerprint`` in run 013 and ``fingerprint-selftest`` (a
+     - ``check-fingerprint`` in run 014 and ``fingerprint-selftest`` (a
        moved cell fails)
    * - M3
      - The case generator kept accepts out of the four crossings after a
@@ -718,7 +718,7 @@ marked planned are scripts of the flow that do not exist yet.
        send ``011`` back to back and around resets, and draw it in random
        traffic. The late decode is planted as a fault.
      - the patched testbench on RTL and netlists, its cases run on release
-       1.5's RTL, the planted late decode (run 013)
+       1.5's RTL, the planted late decode (run 014)
    * - M4
      - A dropped term moved to a group's ``low_0`` tie gives it 9 loads
        against the kit's fanout of 8, and a decode cell that loses two terms
@@ -728,7 +728,7 @@ marked planned are scripts of the flow that do not exist yet.
        holds no other pin of the same cell, and the stage refuses any other
        move.
      - sign-off's electrical checks of ``nagara_top_command_eco`` and the
-       stage's planted refusals in run 013
+       stage's planted refusals (``eco-refused-top-test``) in run 014
    * - M5
      - Release sections moved unchanged into ``doc/`` would keep Markdown
        and root-relative links, which break there.

@@ -49,6 +49,16 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 012    slice, ECO   sign-off      0           0          +0.084     .         0      309,341
 012    top, ECO     sign-off      0           0          +0.139     .         0      203,616
 012    top, slice   sign-off      0           0          +0.139     .         0      203,616
+013    top, cmd     sign-off      0           0          +0.139     .         0      203,616
+013    top, slice   failed        .           .          .          .         .      .
+014    slice        sign-off      0           0          +0.084     909       0      309,341
+014    top          sign-off      0           0          +0.139     0         0      203,616
+014    chip         density       .           .          .          .         8      .
+014    slice, ECO   sign-off      0           0          +0.084     .         0      309,341
+014    top, ECO     sign-off      0           0          +0.139     .         0      203,616
+014    top, cmd     sign-off      0           0          +0.139     .         0      203,616
+014    chip, cmd    density       .           .          .          .         8      .
+014    top, slice   sign-off      0           0          +0.139     .         0      203,616
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4). Run
@@ -84,4 +94,11 @@ same build. Run 012 is release
 upper, the BCLK trunk and the top's hold repaired on both ends read together,
 judged by one ``make signoff`` that passed as it stood. From run 012 the hold
 column gives the worst of all five corners, which is the lower end's fast
-corner in the slice.
+corner in the slice. Run 013 is the first release run of 1.6, the
+fast command ``011`` made a BCR and an ECR on release 1.5's routed top in
+Metal1 to Metal3: it failed because the slice test's stage ran again after
+its sign-off; its command change and the failed run on the slice test's
+views are listed. Run 014 is release
+1.6, judged by one ``make signoff`` that passed as it stood; its layouts are
+release 1.5's, held to their fingerprint, and the command change and the
+changed chip's density run have rows of their own.

@@ -45,6 +45,22 @@ nagara_top,setup_slack_ns,0.435619
 nagara_top,synth_cells,4613
 nagara_top,timed_endpoints,12041
 nagara_top,wire_length_um,1.27069e+06
+nagara_top_command_eco,bench_cycles,26311
+nagara_top_command_eco,bench_events_delivered,210
+nagara_top_command_eco,bench_events_lost,0
+nagara_top_command_eco,cell_area_um2,203616
+nagara_top_command_eco,core_area_um2,7.10748e+06
+nagara_top_command_eco,die_area_um2,1.18317e+07
+nagara_top_command_eco,excepted_endpoints,3825
+nagara_top_command_eco,exceptions,26
+nagara_top_command_eco,hold_slack_ns,0.138639
+nagara_top_command_eco,max_delays_ns,101.632
+nagara_top_command_eco,period_ns,8.316
+nagara_top_command_eco,power_mw,110.448
+nagara_top_command_eco,setup_slack_ns,0.435619
+nagara_top_command_eco,synth_cells,4613
+nagara_top_command_eco,timed_endpoints,12041
+nagara_top_command_eco,wire_length_um,1.27076e+06
 nagara_top_eco,bench_cycles,26311
 nagara_top_eco,bench_events_delivered,210
 nagara_top_eco,bench_events_lost,0

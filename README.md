@@ -10,8 +10,8 @@ and sends them over a four-bit link at 80.16 MHz. The core clock is
 
 ![The finished chip](runs/images/nagara_chip_finished.png)
 
-The finished chip of release 1.5, sealed at 7,236.80 x 1,890.10 um, with the
-empty front-end cells on the north edge and the slices under them.
+The finished chip (release 1.5's masks), sealed at 7,236.80 x 1,890.10 um,
+with the empty front-end cells on the north edge and the slices under them.
 
 ## Status
 
@@ -27,67 +27,49 @@ rebuilds release 1.5's layouts; the change is
 
 The figures come from commit f1bf0db (run 014). One
 `make signoff THREADS=5 SIGNOFF_FLAGS=--record` from a clean clone of that
-commit, with an empty build folder, rebuilt both levels in RUNTIME minutes,
-found them equal to release 1.5's fingerprint, and ended SIGN-OFF PASSED as
-it stood. Sign-off passed `nagara_slice` (29 checks), `nagara_top` (32),
+commit, with an empty build folder, rebuilt both levels, found them equal to
+release 1.5's fingerprint, and ended SIGN-OFF PASSED as it stood after 124
+minutes. Sign-off passed `nagara_slice` (29 checks), `nagara_top` (32),
 `nagara_slice_eco` (31), `nagara_top_eco` (32) and the change,
-`nagara_top_command_eco` (33), and in release mode RELEASE_LINE. The
+`nagara_top_command_eco` (33), and in release mode `nagara_slice` (30), `nagara_top` (33) and
+`nagara_top_command_eco` (34). The
 change's netlist is proved equal to the patched RTL, its testbench passes on
 it, and every layer above Metal3 is frozen to release 1.5's. The masks that
 change are Metal1, Via1, Metal2, Via2 and Metal3. The top's run on the slice
 test's views (`nagara_top_slice_eco`) is open only on its `tool:` rows, and
 the density runs of the released and the changed chip (`nagara_chip`,
 `nagara_chip_command`) only on eight density rules. The own checks passed on
-the released and the changed chip, `make handoff` wrote HANDOFF_FILES files
-and `make power` gave POWER_TYP mW of core power at the typical corner. The
+the released and the changed chip, `make handoff` wrote 49 files
+and `make power` gave 40.27 mW of core power at the typical corner. The
 run is recorded as [run 014](runs/014_release_1_6.rst). Run 013, from
 commit 4a040f3, failed on the slice test's stale report and is recorded as
 [run 013](runs/013_release_1_6_stale_slice_test.rst).
 
 Open points:
 
-- The top's run on the slice test's views keeps its `tool:` rows. Sign-off
+- The top's run on the slice test's views keeps its `tool:` rows: sign-off
   1.6d reads neither the router's database ("incompatible database schema
   revision 0.139 > 0.129") nor a start DEF with the final DEF's text
-  ("frozen.start is the final layout itself"), so the byte comparison of the
+  ("frozen.start is the final layout itself"). A byte comparison of the
   DEFs and the base-layer comparison stand in.
-- Eight density rules of the chip wait for the AFE's layout (Nagara-SRC
+- Eight density rules of both chips wait for the AFE's layout (Nagara-SRC
   Integration Notes, section 8.4).
-- Top mutant 7 (the `scan_en` pad held low) survives sign-off's draw. The
-  RTL-only scan enable test kills it, but it watches clock gates inside the
-  chip, which sign-off's benches may not do. Top mutants 6 and 28 are proved
-  equal to the RTL from reset, and slice mutant 7 changes one SRAM read
-  during a core reset, which no output reads.
-- The other row of `signoff/pending` applies only to CI's early check of the
-  synthesized top, where the scan outputs are tied low.
-- Spares spent by the change. After it, 1,012 cells of the top near the
-  trigger decoder have no free mux2 within the 260 um reach (every other
-  kind still reaches every cell); the spare check of the changed chip counts
-  them and fails any other shortfall.
-- The ECO stage holds a change's detailed routing to its layers through the
-  router's own per-net layer command (`tools/`); with another router only
-  the stage's check after routing and sign-off's frozen layers would catch a
-  wire above the range.
-- Sign-off counts the change's rerouted nets as 8, where the stage and a
-  comparison of the DEFs find 7 nets with new wiring and the fill beside
-  them; the goal is set at 8.
-- The patched cases send `011` 18 crossings after a BCLK reset and inside a
-  core reset, but not inside a BCLK reset.
-- The fingerprint digests the GDS cell by cell, so an equal layout written
-  with another cell structure would fail the comparison; the hand-off takes
-  the mask list only if it is newer than the changed GDS, by file date.
-
-Carried to the next base-layer respin, since the base layers are now frozen:
-
-- Clock margins (Nagara-SRC Design Review, U2). CCLK skew at the lower end
-  (0.526 ns) and SCK skew before routing in the shift mode (0.566 ns) lie
-  within 0.08 ns of the 0.6 ns limit, and the earliest top CCLK flop is
-  0.074 ns inside the window at the lower end. All are met, but only a
-  change of the base layers can widen the margin.
-- Slice wire estimates (Nagara-SRC Design Review, U3). They read optimistic
-  against the upper end of the fill's range, by +0.412 ns at placement and
-  +0.143 ns at global route on the 20 worst paths, and must be refitted
-  before the slice's next layout.
+- Top mutant 7 (`scan_en` held low) survives sign-off's draw; the RTL-only
+  scan enable test kills it. Top mutants 6 and 28 are proved equal to the
+  RTL from reset, and slice mutant 7 changes only an SRAM read that no
+  output reads. The early check's row in `signoff/pending` applies to CI.
+- Spares spent by the change: 1,012 cells of the top near the trigger
+  decoder have no free mux2 within the 260 um reach.
+- Weaker points of the change's checks, listed in run 014's record: the
+  stage holds routing to the layer range through the router's own per-net
+  command, sign-off counts 8 rerouted nets where the DEFs differ on 7,
+  `011` is not sent inside a BCLK reset, the fingerprint compares the GDS
+  cell by cell, and the older picture targets do not notice a failed script.
+- Carried to the next base-layer respin (Nagara-SRC Design Review, U2 and
+  U3): CCLK skew at the lower end (0.526 ns) and SCK skew before routing in
+  shift mode (0.566 ns) lie within 0.08 ns of the 0.6 ns limit, and the
+  slice's wire estimates read optimistic against the upper end of the
+  fill's range (+0.412 ns at placement, +0.143 ns at global route).
 
 ## Releases
 
@@ -102,6 +84,7 @@ that each was signed off on.
 | 1.3 | 412e9fb | built from 46f9dc7 (run 010) | 4 (`LAYOUT_THREADS`) |
 | 1.4 | f2b9ebe | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
 | 1.5 | ecfc6e1 | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
+| 1.6 | see below | release 1.5's layouts rebuilt from f1bf0db and held to their fingerprint; the top carries the command change in Metal1 to Metal3 (run 014) | 4 (`LAYOUT_THREADS`) |
 
 What each release changed and left open, what the commits between a release
 and its layouts change, and how an earlier release is rebuilt are given in
@@ -151,7 +134,7 @@ sign-off gave the released top's figures, the change's paths aside.
 | Bond pads and seal ring | a bond pad on every pad cell, one ring 25 um outside them | 69 bond pads; Pad and Seal rules clean, 889 Pad.fR markers noted | 014 |
 | Density | every window in the project's own layout | all pass; 8 rules open, each only where the empty AFEs bring a window or global down | 014 |
 | ECO tests | 0 cells added, removed, resized, moved, base layers unchanged | 0, 0, 0, 0 in the slice's and top's tests, 5 and 5 nets rerouted; base layers equal in all four; the top on the slice's views: DEF unchanged (own check) | 014 |
-| Change of function in metal alone | 0 cells added, removed, resized, moved; layers above the change's range and base layers unchanged; netlist equal to the patched RTL | 0, 0, 0, 0; 8 nets rerouted (sign-off); Metal1, Via1, Metal2, Via2, Metal3 changed, Via3 to TopMetal2 frozen; equivalence and patched testbench passed; decode paths +20.4 ns setup, +0.38 ns hold worst | 014 |
+| Change of function in metal alone | 0 cells added, removed, resized, moved; layers above the change's range and base layers unchanged; netlist equal to the patched RTL | 0, 0, 0, 0; 8 nets rerouted (sign-off); Metal1, Via1, Metal2, Via2, Metal3 changed, Via3 to TopMetal2 frozen; equivalence and patched testbench passed; decode paths at least +19.97 ns setup and +0.385 ns hold | 014 |
 | Expiry limit | slot-exact rule (specification, section 4.4) | every free point from limit - 3 to 513 - L met at L = 480 and 470 (bench) and at L = 8 and 200 (sweep) | testbench `expiry`, 014 |
 | Throughput | 1 accept per 40 crossings, 16 clusters | 210 events delivered, 0 lost, RCLK 100 ppm slow | testbench `workload` |
 | CCLK and BCLK stopped 2,000 crossings | zero mismatches after restart | 0, stops in each slot and restarts in another slot | testbench `clock_stop` |
@@ -163,41 +146,31 @@ sign-off gave the released top's figures, the change's paths aside.
 ## Using the repository
 
 `make signoff` builds and judges a release. `make ci`, which `.ci/run`
-calls, runs the model's self-tests, sign-off's lock, design, testbench,
-coverage and mutant checks, the early constraint checks, the own checks'
-self-tests and the equivalence proofs of the slice's placed netlist, of
-release 1.2's RTL and of the surviving mutants.
+calls, runs the fast checks of every landing: self-tests, sign-off's lock,
+design, testbench, coverage and mutants, the early constraint checks, the
+equivalence proofs and the command change's tests.
 
 | Target | What it does |
 |---|---|
-| `make nagara_slice-finish` | the slice from RTL to GDS (stages synth, floorplan, place, cts, route, finish) |
-| `make nagara_slice-views` | the slice's LEF and timing views for the top |
-| `make nagara_top-finish` | the chip from RTL to the finished GDS: bond pads and metal fill in the database, seal ring, no-fill and front-end fill in the GDS |
+| `make nagara_slice-finish`, `nagara_slice-views`, `nagara_top-finish` | the slice from RTL to GDS and its LEF and timing views; the chip from RTL to the finished GDS (bond pads, fill, seal ring) |
 | `make signoff` | both levels rebuilt, their clock trees checked before the top routes and their layouts held to release 1.5's fingerprint, both judged by whole sign-off runs beside the chips' density runs, the four ECO tests (the command change among them) judged by their own runs, then the own checks on the released and the changed chip, the base-layer and mask comparisons, the refused changes and the command tests |
-| `make signoff-nagara_chip` | the finished chip's DRC with the kit's density rules (`signoff/nagara_chip.toml`, the decks alone) |
+| `make signoff-nagara_chip`, `signoff-nagara_chip_command` | the released and the changed chip's DRC with the kit's density rules (the decks alone) |
 | `make eco-tests` | the metal-only ECO tests (`nagara_slice_eco`, `nagara_top_eco`, `nagara_top_command_eco`, `nagara_top_slice_eco`) and their sign-off runs alone |
 | `make command-source`, `command-bench`, `command-cases-release`, `command-fault` | the patched copy of release 1.5's sources, its testbench on the simulator, the new cases on release 1.5's RTL (must fail) and the late ECR decode (must fail) |
 | `make check-fingerprint`, `check-mask-layers-nagara_top_command_eco`, `change-timing`, `checks-command` | the rebuild against release 1.5's fingerprint, the changed masks by layer, the decode paths before and after the change, the own checks on the changed chip |
 | `make checks` | the own checks: flat timing at both ends of the fill's range and mixed, insertion and skew at both slow ends, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, scan enable, spare groups, release 1.1's floorplan |
 | `make check-clock-tree-cts`, `check-scan-enable`, `check-base-layers` | the clock trees before routing, the clock gates with `scan_en` high, the base layers of the released and ECO'd GDS |
 | `make equiv-release`, `equiv-mutants` | both levels' RTL proved equal to release 1.2's, and surviving mutants proved equal to the RTL from reset, each with a planted difference |
-| `make rcx-rules` | the extraction rules of both ends of the fill's range, one file per RC corner, in `build/rcx` |
-| `make fill-case`, `fill-comparison`, `fill-selftest` | the drawn fill read as ground by the extractor, against the kit's tables and the bound (needs a sign-off run) |
+| `make rcx-rules`, `fill-case`, `fill-comparison` | the extraction rules of both ends of the fill's range, and the drawn fill against the kit's tables and the bound |
 | `make handoff` | the integration views of both levels at both ends of the fill's range and their manifest, in `build/handoff` |
 | `make power`, `power-banks` | power per supply, clock domain, kind and unit on the workload, in `build/power`, and the register banks' load duty |
 | `make pad-table`, `density-table`, `path-correlation`, `path-correlation-top`, `power-measurement`, `frozen-floorplan-table` | the generated documents and tables, written again from the layouts and runs |
-| `make chip-pictures`, `spare-pictures`, `clock-picture` | pictures of the finished chip, the spare groups and the clock trees |
+| `make chip-pictures`, `spare-pictures`, `clock-picture`, `change-picture` | pictures of the finished chip, the spare groups, the clock trees and the command change |
 
-The sign-off command `signoff` must be installed. It is the project's
-sign-off, and only its SIGNOFF PASS counts as signed off. The synthesis,
-layout, simulation and equivalence tools, their versions and the step that
-each runs are listed in [tools/README.rst](tools/README.rst). The flow
-scripts use OpenROAD commands. Every result is rebuilt from committed
-files, a stage is redone when the content of its inputs changes, and
-`build/` may be a link to a cache folder.
-
-The sources are in `rtl/`, `tb/`, `model/`, `tests/cases/` and `views/afe/`,
-the constraints in `constraints/`, the flow in `flow/` and `scripts/`, the
-sign-off configurations in `signoff/` and the ECO change files in `eco/`.
-The [documentation index](doc/index.rst) lists the documents, and the
-[run table](runs/index.rst) the runs.
+The sign-off command `signoff` must be installed; only its SIGNOFF PASS
+counts as signed off. The synthesis, layout, simulation and equivalence
+tools and the step that each runs are listed in
+[tools/README.rst](tools/README.rst), and the flow scripts use OpenROAD
+commands. Every result is rebuilt from committed files, and `build/` may be
+a link to a cache folder. The [documentation index](doc/index.rst) lists the
+documents, and the [run table](runs/index.rst) the runs.
