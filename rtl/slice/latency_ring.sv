@@ -1,6 +1,14 @@
 // ============================================================================
 // latency_ring.sv : west and east hit rings of the slice
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
 module latency_ring (
     input  logic        clk,
     input  logic        rst_n,
@@ -8,7 +16,7 @@ module latency_ring (
     // ring commands from the slice input registers
     input  logic        write,
     input  logic        read,
-    input  logic [8:0]  row,
+    input  logic [`NAGARA_ROW_BITS-1:0] row,
 
     input  logic [63:0] write_high,
     input  logic [63:0] write_low,

@@ -1,7 +1,19 @@
 // ============================================================================
 // nagara_slice.sv : 64-strip slice, capture to cluster FIFO
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
+`ifdef NAGARA_LONG
+module nagara_slice_long #(
+`else
 module nagara_slice #(
+`endif
     parameter int CLUSTERS_PER_CYCLE = 4
 ) (
     input  logic        cclk,
@@ -20,7 +32,7 @@ module nagara_slice #(
     input  logic        ring_sample,
     input  logic        ring_write,
     input  logic        ring_read,
-    input  logic [8:0]  ring_row,
+    input  logic [`NAGARA_ROW_BITS-1:0] ring_row,
     input  logic [1:0]  ring_window_row,
     input  logic        ring_window_select,
     output logic        win_free,
@@ -63,7 +75,7 @@ module nagara_slice #(
     logic       sample_q;
     logic       write_q;
     logic       read_q;
-    logic [8:0] row_q;
+    logic [`NAGARA_ROW_BITS-1:0] row_q;
     logic [1:0] window_row_q;
     logic       window_select_q;
 

@@ -1,6 +1,14 @@
 // ============================================================================
 // config_registers.sv : chip registers and slice configuration bus
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
 module config_registers (
     input  logic        cclk,
     input  logic        rst_n,
@@ -16,7 +24,7 @@ module config_registers (
     output logic [15:0] read_data,
 
     // Chip registers
-    output logic [8:0]  latency,
+    output logic [`NAGARA_ROW_BITS-1:0] latency,
     output logic        core_reset_bit,
     output logic        bclk_reset_bit,
     output logic        rclk_reset_bit,
@@ -34,9 +42,13 @@ module config_registers (
 );
 
     localparam logic [15:0] CHIP_ID         = 16'h4E53;
-    localparam logic [8:0]  LATENCY_RESET   = 9'd100;
-    localparam logic [8:0]  LATENCY_MIN     = 9'd8;
-    localparam logic [8:0]  LATENCY_MAX     = 9'd480;
+    localparam logic [`NAGARA_ROW_BITS-1:0] LATENCY_RESET = 100;
+    localparam logic [`NAGARA_ROW_BITS-1:0] LATENCY_MIN   = 8;
+`ifdef NAGARA_LONG
+    localparam logic [`NAGARA_ROW_BITS-1:0] LATENCY_MAX   = 992;
+`else
+    localparam logic [`NAGARA_ROW_BITS-1:0] LATENCY_MAX   = 480;
+`endif
 
     localparam logic [6:0]  ADDR_CHIP_ID    = 7'h00;
     localparam logic [6:0]  ADDR_RESET      = 7'h01;
@@ -96,7 +108,7 @@ module config_registers (
         case (command_address)
             ADDR_CHIP_ID: top_read_data = CHIP_ID;
             ADDR_RESET:   top_read_data = {13'd0, reset_active};
-            ADDR_LATENCY: top_read_data = {7'd0, latency};
+            ADDR_LATENCY: top_read_data = {{(16-`NAGARA_ROW_BITS){1'b0}}, latency};
             ADDR_STATUS:  top_read_data = {3'd0, queue_level, 5'd0, lost_count};
             ADDR_EVENTS:  top_read_data = events_low;
             default:      top_read_data = 16'h0000;
@@ -224,12 +236,12 @@ module config_registers (
         if (!rst_n) begin
             latency <= LATENCY_RESET;
         end else if (top_access && command_write && (command_address == ADDR_LATENCY)) begin
-            if (command_data < {7'd0, LATENCY_MIN}) begin
+            if (command_data < {{(16-`NAGARA_ROW_BITS){1'b0}}, LATENCY_MIN}) begin
                 latency <= LATENCY_MIN;
-            end else if (command_data > {7'd0, LATENCY_MAX}) begin
+            end else if (command_data > {{(16-`NAGARA_ROW_BITS){1'b0}}, LATENCY_MAX}) begin
                 latency <= LATENCY_MAX;
             end else begin
-                latency <= command_data[8:0];
+                latency <= command_data[`NAGARA_ROW_BITS-1:0];
             end
         end
     end

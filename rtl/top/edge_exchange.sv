@@ -1,6 +1,14 @@
 // ============================================================================
 // edge_exchange.sv : neighbor chip edge hits and edge ring
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
 module edge_exchange (
     input  logic        cclk,
     input  logic        cclk_rst_n,          // cclk core tree
@@ -16,7 +24,7 @@ module edge_exchange (
     input  logic        ring_sample,         // ring commands from the sequencer
     input  logic        ring_write,
     input  logic        ring_read,
-    input  logic [8:0]  ring_row,
+    input  logic [`NAGARA_ROW_BITS-1:0] ring_row,
     input  logic [1:0]  ring_window_row,
     output logic [12:0] nbr_west,            // to slice 0 nbr_west_in, bit 12 is 0
     output logic [12:0] nbr_east             // to slice 3 nbr_east_in, bit 12 is 0
@@ -51,7 +59,7 @@ module edge_exchange (
     logic       sample_late;
     logic       write_q;
     logic       read_q;
-    logic [8:0] address_q;
+    logic [`NAGARA_ROW_BITS-1:0] address_q;
     logic [1:0] window_row_q;
 
     // The edge ring lags the slice rings by two crossings, so the write that
@@ -62,14 +70,14 @@ module edge_exchange (
             sample_late  <= 1'b0;
             write_q      <= 1'b0;
             read_q       <= 1'b0;
-            address_q    <= 9'd0;
+            address_q    <= '0;
             window_row_q <= 2'd0;
         end else begin
             sample_q     <= ring_sample;
             sample_late  <= sample_q;
             write_q      <= ring_write;
             read_q       <= ring_read;
-            address_q    <= ring_write ? ring_row - 9'd2 : ring_row;
+            address_q    <= ring_write ? ring_row - `NAGARA_ROW_BITS'd2 : ring_row;
             window_row_q <= ring_window_row;
         end
     end

@@ -1,7 +1,25 @@
 // ============================================================================
 // nagara_top.sv : Nagara-SRC chip with pads, top units and slices
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
+`ifdef NAGARA_LONG
+`define NAGARA_SLICE nagara_slice_long
+`else
+`define NAGARA_SLICE nagara_slice
+`endif
+
+`ifdef NAGARA_LONG
+module nagara_top_long (
+`else
 module nagara_top (
+`endif
     // Clocks and reset
     input  logic       cclk,
     input  logic       bclk,
@@ -193,17 +211,17 @@ module nagara_top (
     // Trigger and ring schedule
     // ========================================================================
 
-    logic [8:0]  crossing;
+    logic [`NAGARA_ROW_BITS-1:0] crossing;
     logic        accept;
-    logic [8:0]  accept_crossing;
+    logic [`NAGARA_ROW_BITS-1:0] accept_crossing;
     logic [11:0] accept_l0id;
     logic [11:0] accept_bcid;
 
-    logic [8:0]  latency;
+    logic [`NAGARA_ROW_BITS-1:0] latency;
     logic        ring_sample;
     logic        ring_write;
     logic        ring_read;
-    logic [8:0]  ring_row;
+    logic [`NAGARA_ROW_BITS-1:0] ring_row;
     logic [1:0]  ring_window_row;
     logic        ring_window_select;
     logic [3:0]  win_free;
@@ -355,7 +373,7 @@ module nagara_top (
     );
 
     // Slice 0, west edge of the chip
-    nagara_slice u_slice_0 (
+    `NAGARA_SLICE u_slice_0 (
         .cclk               (cclk_p2c),
         .rst_n              (cclk_core_rst_n),
         .cfg_rst_n          (cclk_cfg_rst_n),
@@ -394,7 +412,7 @@ module nagara_top (
         .scan_out           (slice_scan_out[0])
     );
 
-    nagara_slice u_slice_1 (
+    `NAGARA_SLICE u_slice_1 (
         .cclk               (cclk_p2c),
         .rst_n              (cclk_core_rst_n),
         .cfg_rst_n          (cclk_cfg_rst_n),
@@ -433,7 +451,7 @@ module nagara_top (
         .scan_out           (slice_scan_out[1])
     );
 
-    nagara_slice u_slice_2 (
+    `NAGARA_SLICE u_slice_2 (
         .cclk               (cclk_p2c),
         .rst_n              (cclk_core_rst_n),
         .cfg_rst_n          (cclk_cfg_rst_n),
@@ -473,7 +491,7 @@ module nagara_top (
     );
 
     // Slice 3, east edge of the chip
-    nagara_slice u_slice_3 (
+    `NAGARA_SLICE u_slice_3 (
         .cclk               (cclk_p2c),
         .rst_n              (cclk_core_rst_n),
         .cfg_rst_n          (cclk_cfg_rst_n),

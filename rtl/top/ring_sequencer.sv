@@ -1,20 +1,28 @@
 // ============================================================================
 // ring_sequencer.sv : ring schedule, window reads and header queue
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
 module ring_sequencer (
     input  logic        cclk,
     input  logic        rst_n,               // cclk core tree
     input  logic        scan_en,
-    input  logic [8:0]  latency,             // L0 latency in crossings, 8..480
-    input  logic [8:0]  bclk_crossing,       // bclk, sampled every cclk cycle
+    input  logic [`NAGARA_ROW_BITS-1:0]  latency,             // L0 latency in crossings, 8..480 (8..992 long)
+    input  logic [`NAGARA_ROW_BITS-1:0]  bclk_crossing,       // bclk, sampled every cclk cycle
     input  logic        accept,              // bclk, sampled every cclk cycle
-    input  logic [8:0]  accept_crossing,     // bclk
+    input  logic [`NAGARA_ROW_BITS-1:0]  accept_crossing,     // bclk
     input  logic [11:0] accept_l0id,         // bclk
     input  logic [11:0] accept_bcid,         // bclk
     output logic        ring_sample,         // slot 0 of every crossing
     output logic        ring_write,          // slot 0, row of crossing t-2
     output logic        ring_read,           // slots 1 and 2 during a window
-    output logic [8:0]  ring_row,
+    output logic [`NAGARA_ROW_BITS-1:0]  ring_row,
     output logic [1:0]  ring_window_row,
     output logic        ring_window_select,
     input  logic [3:0]  win_free,            // one per slice
@@ -28,8 +36,9 @@ module ring_sequencer (
     localparam int         HEADER_DEPTH  = 16;
     localparam int         WINDOW_DEPTH  = 8;
     localparam logic [3:0] WINDOW_GAP    = 4'd12;
-    localparam logic [9:0] WRITTEN_LIMIT = 10'd512;
-    localparam logic [8:0] ZONE_RETIRE   = 9'd500;
+    localparam logic [`NAGARA_ROW_BITS:0]   WRITTEN_LIMIT = 1 << `NAGARA_ROW_BITS;
+    localparam logic [`NAGARA_ROW_BITS-1:0] ZONE_RETIRE   = (1 << `NAGARA_ROW_BITS) - 12;
+    localparam logic [`NAGARA_ROW_BITS-1:0] EXPIRY_BASE   = (1 << `NAGARA_ROW_BITS) - 3;
 
     // ========================================================================
     // Crossing phase
@@ -41,9 +50,9 @@ module ring_sequencer (
     // No synchronizers here. bclk runs at a third of cclk with aligned edges,
     // so these paths are timed as synchronous. A bclk register changes only at
     // the cclk edge that starts slot 0 and is first seen here in slot 1.
-    logic [8:0]  sampled_crossing;
+    logic [`NAGARA_ROW_BITS-1:0]  sampled_crossing;
     logic        sampled_accept;
-    logic [8:0]  sampled_accept_crossing;
+    logic [`NAGARA_ROW_BITS-1:0]  sampled_accept_crossing;
     logic [11:0] sampled_l0id;
     logic [11:0] sampled_bcid;
     logic        previous_toggle;
@@ -51,9 +60,9 @@ module ring_sequencer (
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            sampled_crossing        <= 9'd0;
+            sampled_crossing        <= `NAGARA_ROW_BITS'd0;
             sampled_accept          <= 1'b0;
-            sampled_accept_crossing <= 9'd0;
+            sampled_accept_crossing <= `NAGARA_ROW_BITS'd0;
             sampled_l0id            <= 12'd0;
             sampled_bcid            <= 12'd0;
             previous_toggle         <= 1'b0;
@@ -81,9 +90,9 @@ module ring_sequencer (
     logic       phase_match;
     logic       phase_error;
     logic [1:0] slot;
-    logic [8:0] crossing;
+    logic [`NAGARA_ROW_BITS-1:0] crossing;
     logic [1:0] slot_next;
-    logic [8:0] crossing_next;
+    logic [`NAGARA_ROW_BITS-1:0] crossing_next;
     logic       phase_known;
 
     assign crossing_change = sampling_primed[1] && (sampled_crossing[0] != previous_toggle);
@@ -96,7 +105,7 @@ module ring_sequencer (
             crossing_next = sampled_crossing;
         end else if (slot == 2'd2) begin
             slot_next     = 2'd0;
-            crossing_next = crossing + 9'd1;
+            crossing_next = crossing + `NAGARA_ROW_BITS'd1;
         end else begin
             slot_next     = slot + 2'd1;
             crossing_next = crossing;
@@ -106,7 +115,7 @@ module ring_sequencer (
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             slot        <= 2'd0;
-            crossing    <= 9'd0;
+            crossing    <= `NAGARA_ROW_BITS'd0;
             phase_known <= 1'b0;
         end else begin
             slot        <= slot_next;
@@ -118,24 +127,25 @@ module ring_sequencer (
     // ------------------------------------------------------------------------
     // Latency terms
     // ------------------------------------------------------------------------
-    // A window that starts more than 511 - L - 2 crossings after its accept
-    // could read its oldest row after the write of the crossing 512 later.
-    logic [8:0] latency_plus_one;
-    logic [8:0] latency_minus_two;
-    logic [8:0] latency_plus_three;
-    logic [8:0] expiry_limit;
+    // A window that starts more than depth - 1 - L - 2 crossings after its
+    // accept could read its oldest row after the write of the crossing one
+    // ring depth later.
+    logic [`NAGARA_ROW_BITS-1:0] latency_plus_one;
+    logic [`NAGARA_ROW_BITS-1:0] latency_minus_two;
+    logic [`NAGARA_ROW_BITS-1:0] latency_plus_three;
+    logic [`NAGARA_ROW_BITS-1:0] expiry_limit;
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
-            latency_plus_one   <= 9'd0;
-            latency_minus_two  <= 9'd0;
-            latency_plus_three <= 9'd0;
-            expiry_limit       <= 9'd0;
+            latency_plus_one   <= `NAGARA_ROW_BITS'd0;
+            latency_minus_two  <= `NAGARA_ROW_BITS'd0;
+            latency_plus_three <= `NAGARA_ROW_BITS'd0;
+            expiry_limit       <= `NAGARA_ROW_BITS'd0;
         end else begin
-            latency_plus_one   <= latency + 9'd1;
-            latency_minus_two  <= latency - 9'd2;
-            latency_plus_three <= latency + 9'd3;
-            expiry_limit       <= 9'd509 - latency;
+            latency_plus_one   <= latency + `NAGARA_ROW_BITS'd1;
+            latency_minus_two  <= latency - `NAGARA_ROW_BITS'd2;
+            latency_plus_three <= latency + `NAGARA_ROW_BITS'd3;
+            expiry_limit       <= EXPIRY_BASE - latency;
         end
     end
 
@@ -153,8 +163,8 @@ module ring_sequencer (
     // row a - L - 1 takes one subtraction.
     logic       sample_next;
     logic [3:0] clean_history;
-    logic [9:0] written_count;
-    logic [8:0] edge_reference;
+    logic [`NAGARA_ROW_BITS:0] written_count;
+    logic [`NAGARA_ROW_BITS-1:0] edge_reference;
     logic       second_error;
 
     assign sample_next = (slot_next == 2'd0);
@@ -162,17 +172,17 @@ module ring_sequencer (
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             clean_history  <= 4'd0;
-            written_count  <= 10'd0;
-            edge_reference <= 9'd0;
+            written_count  <= '0;
+            edge_reference <= `NAGARA_ROW_BITS'd0;
         end else if (second_error) begin
-            written_count  <= 10'd0;
+            written_count  <= '0;
         end else if (sample_next) begin
             clean_history  <= {clean_history[2:0], phase_known};
             edge_reference <= crossing + latency_minus_two;
             if (!clean_history[3]) begin
-                written_count <= 10'd0;
+                written_count <= '0;
             end else if (written_count != WRITTEN_LIMIT) begin
-                written_count <= written_count + 10'd1;
+                written_count <= written_count + 1'b1;
             end
         end
     end
@@ -187,8 +197,8 @@ module ring_sequencer (
     // slot 2 of t. The zone is kept until no window can reach it. A second
     // restart within that time drops every older row instead. zone_reference
     // is t + 2 + L + 1, for the same single subtraction as edge_reference.
-    logic [8:0] zone_reference;
-    logic [8:0] zone_age;
+    logic [`NAGARA_ROW_BITS-1:0] zone_reference;
+    logic [`NAGARA_ROW_BITS-1:0] zone_age;
     logic       zone_active;
 
     assign zone_active  = (zone_age != ZONE_RETIRE);
@@ -206,7 +216,7 @@ module ring_sequencer (
 
     always_ff @(posedge zone_reference_clk or negedge rst_n) begin
         if (!rst_n) begin
-            zone_reference <= 9'd0;
+            zone_reference <= `NAGARA_ROW_BITS'd0;
         end else begin
             zone_reference <= sampled_crossing + latency_plus_three;
         end
@@ -218,9 +228,9 @@ module ring_sequencer (
         if (!rst_n) begin
             zone_age <= ZONE_RETIRE;
         end else if (phase_error) begin
-            zone_age <= 9'd0;
+            zone_age <= `NAGARA_ROW_BITS'd0;
         end else if (sample_next && zone_active) begin
-            zone_age <= zone_age + 9'd1;
+            zone_age <= zone_age + `NAGARA_ROW_BITS'd1;
         end
     end
 
@@ -233,18 +243,18 @@ module ring_sequencer (
     // ------------------------------------------------------------------------
     // Both ages count from the oldest window row a - L - 1, one to the last
     // edge row written and one to the end of the restart zone.
-    logic [8:0]  oldest_age;
-    logic [8:0]  zone_distance;
+    logic [`NAGARA_ROW_BITS-1:0]  oldest_age;
+    logic [`NAGARA_ROW_BITS-1:0]  zone_distance;
     logic        rows_unwritten;
     logic        incoming_valid;
     logic        incoming_stale;
-    logic [8:0]  incoming_crossing;
+    logic [`NAGARA_ROW_BITS-1:0]  incoming_crossing;
     logic [11:0] incoming_l0id;
     logic [11:0] incoming_bcid;
 
     assign oldest_age     = edge_reference - sampled_accept_crossing;
     assign zone_distance  = zone_reference - sampled_accept_crossing;
-    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd8));
+    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= `NAGARA_ROW_BITS'd8));
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
@@ -267,7 +277,7 @@ module ring_sequencer (
     always_ff @(posedge incoming_clk or negedge rst_n) begin
         if (!rst_n) begin
             incoming_stale    <= 1'b0;
-            incoming_crossing <= 9'd0;
+            incoming_crossing <= `NAGARA_ROW_BITS'd0;
             incoming_l0id     <= 12'd0;
             incoming_bcid     <= 12'd0;
         end else begin
@@ -425,7 +435,7 @@ module ring_sequencer (
     // ------------------------------------------------------------------------
     // Window entries
     // ------------------------------------------------------------------------
-    logic [8:0] window_crossing [WINDOW_DEPTH];
+    logic [`NAGARA_ROW_BITS-1:0] window_crossing [WINDOW_DEPTH];
     logic [3:0] window_index    [WINDOW_DEPTH];
     logic [2:0] window_head;
     logic [2:0] window_tail;
@@ -446,7 +456,7 @@ module ring_sequencer (
 
         always_ff @(posedge window_entry_clk or negedge rst_n) begin
             if (!rst_n) begin
-                window_crossing[entry] <= 9'd0;
+                window_crossing[entry] <= `NAGARA_ROW_BITS'd0;
                 window_index[entry]    <= 4'd0;
             end else begin
                 window_crossing[entry] <= incoming_crossing;
@@ -478,8 +488,8 @@ module ring_sequencer (
     // cycle after a pop or a push into an empty queue.
     logic       head_valid;
     logic       head_expired;
-    logic [8:0] head_base;
-    logic [8:0] head_age;
+    logic [`NAGARA_ROW_BITS-1:0] head_base;
+    logic [`NAGARA_ROW_BITS-1:0] head_age;
 
     assign head_age = crossing - window_crossing[window_head];
 
@@ -487,7 +497,7 @@ module ring_sequencer (
         if (!rst_n) begin
             head_valid   <= 1'b0;
             head_expired <= 1'b0;
-            head_base    <= 9'd0;
+            head_base    <= `NAGARA_ROW_BITS'd0;
             head_index   <= 4'd0;
         end else begin
             head_valid   <= (window_count != 5'd0) && !window_pop;
@@ -509,7 +519,7 @@ module ring_sequencer (
     logic       all_free;
     logic       reading;
     logic [1:0] read_index;
-    logic [8:0] read_row;
+    logic [`NAGARA_ROW_BITS-1:0] read_row;
     logic [3:0] gap_count;
     logic       window_select;
     logic       read_next;
@@ -555,13 +565,13 @@ module ring_sequencer (
     always_ff @(posedge read_row_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_index <= 2'd0;
-            read_row   <= 9'd0;
+            read_row   <= `NAGARA_ROW_BITS'd0;
         end else if (window_start) begin
             read_index <= 2'd1;
-            read_row   <= head_base + 9'd1;
+            read_row   <= head_base + `NAGARA_ROW_BITS'd1;
         end else begin
             read_index <= read_index + 2'd1;
-            read_row   <= read_row + 9'd1;
+            read_row   <= read_row + `NAGARA_ROW_BITS'd1;
         end
     end
 
@@ -594,10 +604,10 @@ module ring_sequencer (
 
     always_ff @(posedge ring_row_clk or negedge rst_n) begin
         if (!rst_n) begin
-            ring_row        <= 9'd0;
+            ring_row        <= `NAGARA_ROW_BITS'd0;
             ring_window_row <= 2'd0;
         end else if (sample_next) begin
-            ring_row        <= crossing - 9'd1;
+            ring_row        <= crossing - `NAGARA_ROW_BITS'd1;
             ring_window_row <= 2'd0;
         end else if (window_start) begin
             ring_row        <= head_base;

@@ -1,6 +1,14 @@
 // ============================================================================
 // trigger_decoder.sv : L0 accept and fast command decoder
 // ============================================================================
+`ifndef NAGARA_ROW_BITS
+`ifdef NAGARA_LONG
+`define NAGARA_ROW_BITS 10
+`else
+`define NAGARA_ROW_BITS 9
+`endif
+`endif
+
 module trigger_decoder (
     input  logic        bclk,
     input  logic        rst_n,            // bclk pad tree
@@ -9,9 +17,9 @@ module trigger_decoder (
     input  logic        freeze,           // publishes no accept in the cycle before the core reset
     input  logic        trig_l0a,         // from the pad, high for one crossing per accept
     input  logic        trig_cmd,         // from the pad, serial commands, idle 0
-    output logic [8:0]  crossing,         // free-running crossing count, bit 0 is the phase toggle
+    output logic [`NAGARA_ROW_BITS-1:0] crossing,         // free-running crossing count, bit 0 is the phase toggle
     output logic        accept,           // high for one bclk cycle per accept
-    output logic [8:0]  accept_crossing,  // crossing a of the accept (mod 512)
+    output logic [`NAGARA_ROW_BITS-1:0] accept_crossing,  // crossing a of the accept, modulo the ring depth
     output logic [11:0] accept_l0id,
     output logic [11:0] accept_bcid
 );
@@ -24,14 +32,14 @@ module trigger_decoder (
     // ------------------------------------------------------------------------
     // Kept on the pad tree so that a bclk domain reset neither renumbers the
     // ring rows nor disturbs the slot detector in cclk.
-    logic [8:0] previous_crossing;
+    logic [`NAGARA_ROW_BITS-1:0] previous_crossing;
 
     always_ff @(posedge bclk or negedge rst_n) begin
         if (!rst_n) begin
-            crossing          <= 9'd0;
-            previous_crossing <= 9'd0;
+            crossing          <= '0;
+            previous_crossing <= '0;
         end else begin
-            crossing          <= crossing + 9'd1;
+            crossing          <= crossing + 1'b1;
             previous_crossing <= crossing;
         end
     end
@@ -64,8 +72,14 @@ module trigger_decoder (
 
     assign command_done = (bits_left == 2'd1);
     assign command      = {command_bits, command_pad};
+`ifdef NAGARA_LONG
+    // Command 011 is a BCR and an ECR in one
+    assign bunch_reset  = command_done && !command[2] && command[0];
+    assign event_reset  = command_done && !command[2] && command[1];
+`else
     assign bunch_reset  = command_done && (command == COMMAND_BCR);
     assign event_reset  = command_done && (command == COMMAND_ECR);
+`endif
 
     always_ff @(posedge bclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -123,7 +137,7 @@ module trigger_decoder (
     always_ff @(posedge bclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
             accept          <= 1'b0;
-            accept_crossing <= 9'd0;
+            accept_crossing <= '0;
             accept_l0id     <= 12'd0;
             accept_bcid     <= 12'd0;
         end else begin
