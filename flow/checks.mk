@@ -540,7 +540,7 @@ checks-selftest:
 	    check-four-state CHECK_FOUR_STATE_FILES="$(FOUR_STATE_CASE_FILES)" \
 	    CHECK_FOUR_STATE_DEFINES=-DCHECK_PORTS_ONLY CHECKS_DIR=$(SELFTEST_DIR)/run)
 	mkdir -p $(SELFTEST_DIR)/expiry_case
-	perl -0pe 's/9\x27d509 - latency;/9\x27d511 - latency;/ or die "expiry limit not found\n"' \
+	perl -0pe 's/EXPIRY_BASE - latency;/EXPIRY_BASE + 2\x27d2 - latency;/ or die "expiry limit not found\n"' \
 	    rtl/top/ring_sequencer.sv > $(SELFTEST_DIR)/expiry_case/ring_sequencer.sv
 	$(call expect_failure,expiry_sweep,$(CHECK_CASES)/expiry_sweep/expected.txt,\
 	    check-expiry-sweep CHECK_SWEEP_REPLACE=$(SELFTEST_DIR)/expiry_case/ring_sequencer.sv CHECKS_DIR=$(SELFTEST_DIR)/run)

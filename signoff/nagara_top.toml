@@ -340,14 +340,14 @@ fails = "crossings:synchroniser/u_spi_port.request"
 # overwritten yet, so only the expiry run's record check fails.
 [[fault]]
 name  = "expiry_loosened_two"
-build = '''perl -0pi -e 's/9\x27d509 - latency;/9\x27d511 - latency;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
+build = '''perl -0pi -e 's/EXPIRY_BASE - latency;/EXPIRY_BASE + 2\x27d2 - latency;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
 fails = "bench:run/test=expiry"
 
 # E2: a limit four crossings loose reads rows that the next pass of the ring
 # has written, which the overwritten-row assertion of the expiry run catches.
 [[fault]]
 name  = "expiry_loosened_four"
-build = '''perl -0pi -e 's/9\x27d509 - latency;/9\x27d509 - latency + 9\x27d4;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
+build = '''perl -0pi -e 's/EXPIRY_BASE - latency;/EXPIRY_BASE - latency + 3\x27d4;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
 fails = "bench:run/test=expiry"
 
 # ------------------------------------------------------------------------------

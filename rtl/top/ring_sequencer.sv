@@ -254,7 +254,7 @@ module ring_sequencer (
 
     assign oldest_age     = edge_reference - sampled_accept_crossing;
     assign zone_distance  = zone_reference - sampled_accept_crossing;
-    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= `NAGARA_ROW_BITS'd8));
+    assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd8));
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
