@@ -98,6 +98,9 @@ foreach inst [concat [instances_of $edge_ram_master] [instances_of $buffer_ram_m
 }
 set top_band    [expr {$ram_height + $block_halo + $ram_logic_band + $block_halo}]
 set slice_rows  [expr {int(ceil($slice_height / $row_height - 1e-9))}]
+if {$slice_frame_margin_rows ne ""} {
+    set slice_frame_rows [expr {$slice_rows + $slice_frame_margin_rows}]
+}
 if {$slice_rows > $slice_frame_rows} {
     flow_error "the slice has $slice_rows rows, more than the $slice_frame_rows that the die is drawn for"
 }
@@ -155,18 +158,25 @@ foreach afe $afes slice $slices {
 # ------------------------------------------------------------------------------
 # The edge ring sits at the centre and the event buffer pair on either side of
 # it, all flush with the south edge of the core and mirrored so that their
-# pins face north into the logic band. The even half lies west.
+# pins face north into the logic band. The even half lies west. An edge ring
+# of several banks has them side by side, bank 0 west.
 set centre_x [expr {$die_width / 2}]
 set edge_rams   [instances_of $edge_ram_master]
 set buffer_rams [instances_of $buffer_ram_master]
-if {[llength $edge_rams] != 1 || [llength $buffer_rams] != 2} {
-    flow_error "expected one edge ring SRAM and two event buffer SRAMs"
+if {[llength $edge_rams] != $edge_ram_count || [llength $buffer_rams] != 2} {
+    flow_error "expected $edge_ram_count edge ring SRAMs and two event buffer SRAMs"
 }
-lassign [master_size [[[lindex $edge_rams 0] getMaster] getName]] edge_width
+lassign [master_size [[[lindex $edge_rams 0] getMaster] getName]] bank_width
+set bank_step  [snap_up [expr {$bank_width + $edge_bank_gap}] $site_width]
+set edge_width [expr {($edge_ram_count - 1) * $bank_step + $bank_width}]
 lassign [master_size [[[lindex $buffer_rams 0] getMaster] getName]] buffer_width
 
 set edge_x [snap_down [expr {$centre_x - $edge_width / 2}] $site_width]
-fix_block [lindex $edge_rams 0] $edge_x $core_y0 $ram_orientation
+set bank_x $edge_x
+foreach inst $edge_rams {
+    fix_block $inst $bank_x $core_y0 $ram_orientation
+    set bank_x [expr {$bank_x + $bank_step}]
+}
 
 set even [lsearch -inline -glob [lmap inst $buffer_rams {$inst getName}] *even*]
 if {$even eq ""} { set even [[lindex $buffer_rams 0] getName] }

@@ -14,11 +14,14 @@ set afe_gap_rows        1
 # Rows of the slice that the die and the AFE places were drawn for (release
 # 1.1, a slice 759.78 um tall).
 set slice_frame_rows    201
+set slice_frame_margin_rows {}
 set io_offset           0.0
 set ring_clearance      31.2
 
 set buffer_ram_master   RM_IHPSG13_2P_512x32*
 set edge_ram_master     RM_IHPSG13_1P_512x16*
+set edge_ram_count      1
+set edge_bank_gap       0.0
 set ram_orientation     MX
 set ram_channel         40.0
 set block_halo          10.0
@@ -113,6 +116,7 @@ set spare_block_clearance 0.0
 set spare_clock         cclk
 set spare_other_clocks  {bclk rclk spi_sck}
 set spare_taken         {}
+set spare_anchor_cells  {}
 
 # ------------------------------------------------------------------------------
 # Clock trees

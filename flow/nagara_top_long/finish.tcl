@@ -1,0 +1,5 @@
+# ==============================================================================
+# finish.tcl : metal fill, bond pads and final views, long-latency chip
+# ==============================================================================
+
+source flow/nagara_top/finish.tcl
