@@ -502,6 +502,7 @@ include flow/checks.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/release_synthesis.mk
 include flow/command.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
@@ -521,7 +522,8 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
             power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest \
-            command-bench command-cases-release command-fault command-selftest
+            command-bench command-cases-release command-fault command-selftest \
+            check-release-synthesis release-synthesis-selftest
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py
