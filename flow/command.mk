@@ -5,26 +5,33 @@
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
-# The head keeps release 1.5's RTL, model, testbench and cases, so that release
-# 1.5 rebuilds as it was. Release 1.6 makes fast command 011 a BCR and an ECR
-# in one, in metal alone on release 1.5's routed top. Its sources are a copy
-# with the patch applied, redone when the patch or a copied file changes.
+# Release 1.6 makes fast command 011 a BCR and an ECR in one, in metal alone
+# on release 1.5's routed top. Its sources are release 1.5's, taken from that
+# release's commit, with the patch applied, so the patch applies whatever the
+# working RTL becomes. The bench's pad and front-end models come from the
+# same commit. The copy is redone when the patch or the commit changes.
 COMMAND_PATCH  := eco/nagara_top_command.patch
 COMMAND_DIR     = $(BUILD)/nagara_top_command
 COMMAND_SOURCE  = $(COMMAND_DIR)/src
-COMMAND_TREES  := rtl model tb tests/cases
-COMMAND_FILES  := $(sort $(shell find $(COMMAND_TREES) -type f -not -path '*/__pycache__/*' -not -name '*.pyc'))
+COMMAND_TREES  := design.json rtl model tb tests/cases scripts/power/bank_models.sv views/afe/nagara_afe_model.sv
+
+# $(call command_release_copy,DIR) writes release 1.5's sources into DIR.
+define command_release_copy
+	rm -rf $(1)
+	mkdir -p $(1)
+	git archive $(RELEASE_1_5_COMMIT) $(COMMAND_TREES) | tar -xm -C $(1)
+endef
 
 $(BUILD)/nagara_top_command/stamps/source.sha: FORCE
-	@$(PYTHON) scripts/stamp.py $@ $(COMMAND_PATCH) $(COMMAND_FILES)
+	@$(PYTHON) scripts/stamp.py $@ $(COMMAND_PATCH) --setting "release=$(RELEASE_1_5_COMMIT)" \
+	    --setting "trees=$(COMMAND_TREES)"
 
 # The patch must apply as written. A hunk that needs an offset or fuzz, or
 # fails, means that the copied sources are not release 1.5's, and the copy is
 # removed so that nothing reads a half-patched tree.
 $(BUILD)/nagara_top_command/patch.log: $(BUILD)/nagara_top_command/stamps/source.sha $(COMMAND_PATCH)
-	rm -rf $(COMMAND_SOURCE) $@
-	mkdir -p $(COMMAND_SOURCE)
-	tar -cf - $(COMMAND_FILES) | tar -xf - -C $(COMMAND_SOURCE)
+	rm -f $@
+	$(call command_release_copy,$(COMMAND_SOURCE))
 	status=0; patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -d $(COMMAND_SOURCE) \
 	    < $(COMMAND_PATCH) > $@.tmp 2>&1 || status=$$?; \
 	if [ $$status != 0 ] || grep -Eq "offset|fuzz|FAILED|Reversed|malformed|garbage" $@.tmp \
@@ -33,7 +40,7 @@ $(BUILD)/nagara_top_command/patch.log: $(BUILD)/nagara_top_command/stamps/source
 	    echo "FAIL: $(COMMAND_PATCH) does not apply cleanly to release 1.5's sources"; exit 1; \
 	fi
 	mv $@.tmp $@
-	@echo "patched copy in $(COMMAND_SOURCE)"
+	@echo "patched copy of $(RELEASE_1_5_COMMIT) in $(COMMAND_SOURCE)"
 
 command-source: $(BUILD)/nagara_top_command/patch.log
 
@@ -63,8 +70,10 @@ $(BUILD)/nagara_top_command/stamps/synth.sha: $(BUILD)/nagara_top_command/patch.
 # ------------------------------------------------------------------------------
 # The same synthesis of an unpatched copy must give release 1.5's netlist
 # byte for byte, so that the copy and its design file are seen to change
-# nothing but what the patch changes.
+# nothing but what the patch changes. The testbench runs on release 1.5's RTL
+# also read this copy.
 COMMAND_BASELINE_DIR      = $(BUILD)/nagara_top_command_baseline
+COMMAND_RELEASE_SOURCE    = $(COMMAND_BASELINE_DIR)/src
 COMMAND_RELEASE_NETLIST  ?= $(BUILD)/nagara_top/1_synth.v
 COMMAND_BASELINE_NETLIST ?= $(BUILD)/nagara_top_command_baseline/1_synth.v
 
@@ -77,12 +86,12 @@ nagara_top_command_baseline_LIBRARY_FILES = $(nagara_top_LIBRARY_FILES)
 
 $(eval $(call synth_rules,nagara_top_command_baseline))
 
-$(BUILD)/nagara_top_command_baseline/design.json: $(nagara_top_command_DESIGN) $(COMMAND_FILES)
-	rm -rf $(COMMAND_BASELINE_DIR)/src
-	mkdir -p $(COMMAND_BASELINE_DIR)/src
-	tar -cf - $(COMMAND_FILES) | tar -xf - -C $(COMMAND_BASELINE_DIR)/src
-	sed 's|$(COMMAND_SOURCE)/|$(COMMAND_BASELINE_DIR)/src/|g' $< > $@
-	grep -q '"$(COMMAND_BASELINE_DIR)/src/rtl/top/nagara_top.sv"' $@
+$(COMMAND_RELEASE_SOURCE)/design.json: $(BUILD)/nagara_top_command/stamps/source.sha
+	$(call command_release_copy,$(COMMAND_RELEASE_SOURCE))
+
+$(BUILD)/nagara_top_command_baseline/design.json: $(nagara_top_command_DESIGN) $(COMMAND_RELEASE_SOURCE)/design.json
+	sed 's|$(COMMAND_SOURCE)/|$(COMMAND_RELEASE_SOURCE)/|g' $< > $@
+	grep -q '"$(COMMAND_RELEASE_SOURCE)/rtl/top/nagara_top.sv"' $@
 
 $(BUILD)/nagara_top_command_baseline/stamps/synth.sha: $(BUILD)/nagara_top_command_baseline/design.json \
                                                        $(nagara_top_LIBRARY_FILES)
@@ -107,15 +116,16 @@ command-baseline-selftest: $(BUILD)/nagara_top_command/1_synth.v
 # Testbench runs
 # ------------------------------------------------------------------------------
 # The patched testbench and cases in the simulator, on the RTL under a given
-# root, with the kit's SRAM models and the front end's behavioral model. Each
-# run leaves its log, and the verdict of a run is its BENCH line: pass, fail,
-# or none for a run that ended without one or found no case.
+# root, with the kit's SRAM models and the front end's behavioral model. The
+# RTL files are those that release 1.5's design file lists. Each run leaves
+# its log, and the verdict of a run is its BENCH line: pass, fail, or none
+# for a run that ended without one or found no case.
 COMMAND_RUNS        = $(patsubst +test=%,%,$(filter +test=%,$(shell $(PYTHON) -c \
                       'import json; print(" ".join(json.load(open("$(nagara_top_command_DESIGN)"))["bench"]["plusargs"]))')))
-COMMAND_RTL         = $(filter-out rtl/top/nagara_afe.sv,$(call design_field,nagara_top,files))
+COMMAND_RTL         = $(filter-out rtl/top/nagara_afe.sv,$(shell $(PYTHON) scripts/design_info.py $(COMMAND_SOURCE)/design.json files))
 COMMAND_SRAM_MODELS = $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                       RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(addsuffix .v,$(CHECK_MACROS)))
-COMMAND_MODELS      = $(COMMAND_SRAM_MODELS) scripts/power/bank_models.sv views/afe/nagara_afe_model.sv
+COMMAND_MODELS      = $(COMMAND_SRAM_MODELS) $(addprefix $(COMMAND_SOURCE)/,scripts/power/bank_models.sv views/afe/nagara_afe_model.sv)
 command_bench_files = $(COMMAND_MODELS) $(COMMAND_SOURCE)/tb/nagara_tb_pkg.sv \
                       $(addprefix $(1)/,$(COMMAND_RTL)) $(COMMAND_SOURCE)/tb/nagara_tb.sv
 
@@ -161,10 +171,10 @@ command-bench: $(BUILD)/nagara_top_command/patch.log
 # every other run must pass. The others carry accepts in the last bit's
 # crossing of every BCR and ECR and in the next, which release 1.5 numbers
 # as release 1.6 does.
-COMMAND_RELEASE_ROOT  ?= .
+COMMAND_RELEASE_ROOT  ?= $(COMMAND_RELEASE_SOURCE)
 COMMAND_RELEASE_FAILS ?= commands
 
-command-cases-release: $(BUILD)/nagara_top_command/patch.log
+command-cases-release: $(BUILD)/nagara_top_command/patch.log $(COMMAND_RELEASE_SOURCE)/design.json
 	$(call command_runs,$(COMMAND_RELEASE_ROOT),$(COMMAND_RUNS_DIR)/release,$(COMMAND_RUNS))
 	$(call command_expect,$(COMMAND_RUNS_DIR)/release,$(COMMAND_RELEASE_FAILS))
 	@echo "PASS: on release 1.5's RTL exactly the runs that send 011 fail ($(COMMAND_RELEASE_FAILS))"
