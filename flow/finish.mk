@@ -2,7 +2,6 @@
 # finish.mk : seal ring, no-fill and front-end fill of the chip GDS
 # ==============================================================================
 
-CHIP_DIR        := $(BUILD)/nagara_top/chip
 CHIP_FINISH     := $(PYTHON) flow/lib/chip_finish.py
 KIT_SCRIPTS     := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT     := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
@@ -22,26 +21,28 @@ SEAL_CORNER_STEPS := 4
 FILL_CELL_MARGIN := 2.0
 FILL_PAD_MARGIN  := 11.2
 
-chip_lefs = $(addprefix --lef ,$(call level_lefs,nagara_top))
+chip_lefs = $(addprefix --lef ,$(call level_lefs,$(1)))
 sealed    = $$(awk '$$1 == "$(2)" {print $$2}' $(1))
 
+# $(1) the chip's top level. Both chips are finished alike.
+define chip_finish_rules
 # ------------------------------------------------------------------------------
 # Sealed die
 # ------------------------------------------------------------------------------
-$(CHIP_DIR)/sealed_die.txt: $(BUILD)/nagara_top/6_final.odb flow/lib/chip_finish.py flow/finish.mk
-	mkdir -p $(CHIP_DIR)
-	$(CHIP_FINISH) outline --def $(BUILD)/nagara_top/6_final.def $(chip_lefs) \
+$(BUILD)/$(1)/chip/sealed_die.txt: $(BUILD)/$(1)/6_final.odb flow/lib/chip_finish.py flow/finish.mk
+	mkdir -p $(BUILD)/$(1)/chip
+	$(CHIP_FINISH) outline --def $(BUILD)/$(1)/6_final.def $$(call chip_lefs,$(1)) \
 	    --clearance $(SEAL_CLEARANCE) --ring-inset $(SEAL_RING_INSET) \
-	    --corner-step $(SEAL_CORNER_STEP) --corner-steps $(SEAL_CORNER_STEPS) --out $@
+	    --corner-step $(SEAL_CORNER_STEP) --corner-steps $(SEAL_CORNER_STEPS) --out $$@
 
 # The generator hands its width to the cell's Y axis and its height to X, so
 # the sealed height goes in as width.
-$(CHIP_DIR)/seal_ring.gds: $(CHIP_DIR)/sealed_die.txt
+$(BUILD)/$(1)/chip/seal_ring.gds: $(BUILD)/$(1)/chip/sealed_die.txt
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py \
-	    -rd width=$(call sealed,$<,sealed_height_um) -rd height=$(call sealed,$<,sealed_width_um) \
-	    -rd offset_x=$(call sealed,$<,sealed_x0_um) -rd offset_y=$(call sealed,$<,sealed_y0_um) \
-	    -rd output=$@ > $(CHIP_DIR)/seal_ring.log 2>&1
-	test -s $@
+	    -rd width=$$(call sealed,$$<,sealed_height_um) -rd height=$$(call sealed,$$<,sealed_width_um) \
+	    -rd offset_x=$$(call sealed,$$<,sealed_x0_um) -rd offset_y=$$(call sealed,$$<,sealed_y0_um) \
+	    -rd output=$$@ > $(BUILD)/$(1)/chip/seal_ring.log 2>&1
+	test -s $$@
 
 # ------------------------------------------------------------------------------
 # Front-end fill
@@ -49,30 +50,37 @@ $(CHIP_DIR)/seal_ring.gds: $(CHIP_DIR)/sealed_die.txt
 # The fill run reads the ring and the no-fill alone. Every layer of the
 # layout that Activ and GatPoly fill keeps clear of lies under the no-fill,
 # so its result is that of a run on the whole chip.
-$(CHIP_DIR)/fill_input.gds: $(CHIP_DIR)/seal_ring.gds
-	$(CHIP_FINISH) nofill --def $(BUILD)/nagara_top/6_final.def $(chip_lefs) --ring $< --top nagara_top \
-	    --cell-margin $(FILL_CELL_MARGIN) --pad-margin $(FILL_PAD_MARGIN) --out $@
+$(BUILD)/$(1)/chip/fill_input.gds: $(BUILD)/$(1)/chip/seal_ring.gds
+	$(CHIP_FINISH) nofill --def $(BUILD)/$(1)/6_final.def $$(call chip_lefs,$(1)) --ring $$< --top $(1) \
+	    --cell-margin $(FILL_CELL_MARGIN) --pad-margin $(FILL_PAD_MARGIN) --out $$@
 
-$(CHIP_DIR)/front_end_fill.gds: $(CHIP_DIR)/fill_input.gds
-	TIMEFORMAT="fill run: %R s"; time $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ \
-	    -rd no_metal -rd no_topmetal $< > $(CHIP_DIR)/front_end_fill.log 2>&1
-	test -s $@
+$(BUILD)/$(1)/chip/front_end_fill.gds: $(BUILD)/$(1)/chip/fill_input.gds
+	TIMEFORMAT="fill run: %R s"; time $(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$$@ \
+	    -rd no_metal -rd no_topmetal $$< > $(BUILD)/$(1)/chip/front_end_fill.log 2>&1
+	test -s $$@
 
 # ------------------------------------------------------------------------------
 # Finished GDS
 # ------------------------------------------------------------------------------
-chip_check_of = $(CHIP_FINISH) check --def $(BUILD)/$(1)/final.def $(chip_lefs) --clearance $(SEAL_CLEARANCE)
-chip_check    = $(call chip_check_of,nagara_top)
-
 # Every target is secondary in this make, so the scripts are named here too,
 # or a missing intermediate file would let an edit go unbuilt.
-$(BUILD)/nagara_top/final.gds: $(BUILD)/nagara_top/6_final.gds $(CHIP_DIR)/seal_ring.gds $(CHIP_DIR)/front_end_fill.gds \
-                               $(BUILD)/nagara_top/final.def flow/lib/chip_finish.py flow/finish.mk
-	$(CHIP_FINISH) merge --base $< --ring $(CHIP_DIR)/seal_ring.gds --fill $(CHIP_DIR)/front_end_fill.gds --out $@
-	$(chip_check) --gds $@
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/6_final.gds $(BUILD)/$(1)/chip/seal_ring.gds $(BUILD)/$(1)/chip/front_end_fill.gds \
+                         $(BUILD)/$(1)/final.def flow/lib/chip_finish.py flow/finish.mk
+	$(CHIP_FINISH) merge --base $$< --ring $(BUILD)/$(1)/chip/seal_ring.gds --fill $(BUILD)/$(1)/chip/front_end_fill.gds --out $$@
+	$$(call chip_check_of,$(1)) --gds $$@
+endef
+
+chip_check_of = $(CHIP_FINISH) check --def $(BUILD)/$(1)/final.def $(call chip_lefs,$(1)) --clearance $(SEAL_CLEARANCE)
+chip_check    = $(call chip_check_of,nagara_top)
+
+$(eval $(call chip_finish_rules,nagara_top))
+$(eval $(call chip_finish_rules,nagara_top_long))
 
 check-chip-finish: $(BUILD)/nagara_top/final.gds
 	$(chip_check) --gds $<
+
+check-chip-finish-long: $(BUILD)/nagara_top_long/final.gds
+	$(call chip_check_of,nagara_top_long) --gds $<
 
 # The changed chip takes the released ring and fill by a copy, which is held
 # to its own DEF here. The GDS is read as it stands, so that the check never
@@ -107,4 +115,4 @@ chip-finish-selftest: $(BUILD)/nagara_top/final.gds
 	done
 	@echo "chip finish selftest: every planted fault failed the check"
 
-.PHONY: check-chip-finish check-chip-finish-command chip-finish-copy chip-finish-selftest
+.PHONY: check-chip-finish check-chip-finish-long check-chip-finish-command chip-finish-copy chip-finish-selftest
