@@ -19,7 +19,9 @@ that crosses a chip edge is reported by one chip only.
 
 The ports, registers, word formats and the outcome of every collision of
 requests are given in Nagara-SRC Interface. Pads, supplies and the hand-off
-views are described in Nagara-SRC Integration Notes.
+views are described in Nagara-SRC Integration Notes. Nagara-SRC-L, a
+derivative for a level-0 latency of up to about 25 µs, is described in
+section 18.
 
 
 1  Organization
@@ -42,6 +44,7 @@ black box      ``nagara_afe``    ``u_afe_0`` to ``u_afe_3``        none
 
 Slice ``k`` holds chip strips ``64k`` to ``64k+63``, and its local strip ``j``
 is chip strip ``64k + j``. AFE ``k`` lies directly north of slice ``k``.
+The levels of Nagara-SRC-L are given in section 18.1.
 
 1.2  Slice units
 ----------------
@@ -115,6 +118,7 @@ The two latency rings of a slice are split by strip half. The west ring holds
 strips 0 to 31 and the east ring strips 32 to 63, each strip's high and low bits
 side by side, so that every strip's two bits run straight south from the AFE pin
 to the SRAM pin. Thirty-two strips span 800 µm and one ring is 784.48 µm wide.
+Nagara-SRC-L holds twelve memories, listed in section 18.2.
 
 
 2  Clocks and Crossing Phase
@@ -152,7 +156,8 @@ BCLK keeps a free-running 9-bit crossing count on its pad reset tree. The ring
 sequencer samples that count in CCLK every cycle. It sees the count change in
 slot 1 and takes slot and crossing from that cycle, so both are derived again
 in every crossing. The ring row of crossing ``t`` is ``t mod 512``, taken from
-the same count.
+the same count. In Nagara-SRC-L the count has 10 bits and the row is
+``t mod 1024`` (section 18.4).
 
 2.3  Clock stop
 ---------------
@@ -174,7 +179,8 @@ around such a restart may have been sampled or written in the wrong slot. Let
 ``s`` be the first crossing begun after the restart. Windows whose oldest row
 lies in crossings ``s-6`` to ``s+2`` are sent header-only with flag bit 0
 (section 4.5). A second restart in another slot within 500 crossings of the
-first marks every row written before it as not written.
+first marks every row written before it as not written. Nagara-SRC-L keeps
+the zone for 1,012 crossings (section 18.4).
 
 While CCLK is stopped, RCLK goes on sending the complete events already in the
 event buffer, and the pointer handshakes wait in their held state (section 6.3).
@@ -209,7 +215,8 @@ masked row is loaded in slot 1 of the next crossing.
 The write command for the masked row of crossing ``t`` goes out in slot 0 of
 crossing ``t+2``, to row ``t mod 512`` of both latency rings. Row ``r``
 therefore always holds crossing ``r`` (mod 512), and a ring of 512 rows spans
-512 x 24.948 ns = 12.77 µs.
+512 x 24.948 ns = 12.77 µs. The rings of Nagara-SRC-L span 25.55 µs
+(section 18.3).
 
 3.3  Edge exchange
 ------------------
@@ -233,7 +240,8 @@ crossings, one less than the specification's limit of 5.
 3.4  Latency
 ------------
 
-The level-0 latency ``L`` is programmable from 8 to 480 crossings. An accept
+The level-0 latency ``L`` is programmable from 8 to 480 crossings, and in
+Nagara-SRC-L from 8 to 992 (section 18.3). An accept
 in crossing ``a`` selects rows ``a-L-1``, ``a-L`` and ``a-L+1``. At ``L = 8``
 the newest of them, ``a-7``, is in the edge ring from crossing ``a-3``, so no
 window row is read before it is written.
@@ -256,7 +264,8 @@ In the chip of release 1.6, command ``011`` does a BCR and an ECR at once
 (Nagara-SRC Interface, section 4.2). The RTL in the repository is release
 1.5's, which ignores ``011``. Release 1.6 makes the change in metal alone on
 release 1.5's routed top (section 14.4), and its metal change and its patch
-of the RTL, model, testbench and cases are kept in ``eco/``.
+of the RTL, model, testbench and cases are kept in ``eco/``. Nagara-SRC-L
+decodes ``011`` in its RTL (section 18.9).
 
 4.2  Header queue
 -----------------
@@ -333,7 +342,8 @@ An entry that expires is retired whether or not the slices are free, and its
 event is sent header-only with flag bit 2. An entry at the head of the window
 queue is retired in slot 1 of crossing ``a+510-L``. One that reaches the head
 later is retired as soon as it does. At ``L = 480`` an entry may wait 29
-crossings for its window, or 30 when its head is freed in slot 0.
+crossings for its window, or 30 when its head is freed in slot 0. The bounds
+of Nagara-SRC-L are given in section 18.4.
 
 4.5  Rows not written since reset
 ---------------------------------
@@ -344,7 +354,8 @@ pipeline, saturating at 512. Counting starts about five crossings after the
 reset. Each accept is checked when it enters the queue. If its oldest window
 row lies further back than the count, the window would read rows from before
 the reset, and the event is sent header-only with flag bit 0. The same flag
-marks windows near a restart in another slot (section 2.3).
+marks windows near a restart in another slot (section 2.3). In Nagara-SRC-L
+the count saturates at 1,024 (section 18.4).
 
 
 5  Clusters
@@ -654,7 +665,8 @@ die area           6,974 x 1,696.54                  11,831,670 µm²
 =================  ================================  ==============
 
 The die above is the pad frame, which the database holds. The bond pads and
-the seal ring lie outside it (section 17).
+the seal ring lie outside it (section 17). The outline of Nagara-SRC-L is
+derived in sections 18.6 and 18.7.
 
 The routed slice must land within half a point of 52% either way. The die,
 every pad and the AFEs stay where release 1.1 put them, for a slice of 201
@@ -758,7 +770,8 @@ Derated by 5% this is 6.89 ns, which leaves 8.066 - 6.89 = 1.18 ns for the wire,
 the capture register's setup and any clock skew between macro and register.
 For this reason the capture register sits at the macro's pins with no logic in
 front of it, and the macro's clock pin must not arrive later than the
-register's.
+register's. The 1,024-row macro of Nagara-SRC-L leaves 0.28 ns, and its clock
+pin is placed early instead (section 18.5).
 
 11.3  Edge exchange
 -------------------
@@ -1400,7 +1413,8 @@ sealed area                7,236.80 x 1,890.10              13.678 mm²
 =========================  ===============================  =================
 
 The sealed die is the chip pitch of the hybrid. Sign-off's outline figure
-(``die_area_um2``) still measures the pad frame.
+(``die_area_um2``) still measures the pad frame. The sealed die of
+Nagara-SRC-L is derived in section 18.8.
 
 17.2  Bond pads
 ---------------
@@ -1495,3 +1509,248 @@ spacing to the new wires, and draws fill again by the same rules inside the
 cleared windows. The top's ECO tests carry the released chip's seal ring,
 no-fill and front-end fill by copy. A comparison of every base layer of the
 released and the changed GDS must find no difference.
+
+
+18  Nagara-SRC-L
+================
+
+Nagara-SRC-L is a second chip for a trigger whose level-0 latency reaches
+about 25 µs, on a hybrid with the same sensor. Its rings hold 1,024 crossings
+instead of 512. It is built from the RTL of Nagara-SRC with the define
+``NAGARA_LONG``, and whatever this chapter does not name is as sections 1 to
+17 give it. Nagara-SRC of release 1.6 is not changed by it.
+
+18.1  Levels
+------------
+
+Each design of Nagara-SRC-L sets ``NAGARA_LONG``. The designs of Nagara-SRC
+set no define and synthesize to the same netlists as release 1.5. The levels
+of the derivative are listed in the following table.
+
+=============  =====================  ================================
+Level          Module                 Instances
+=============  =====================  ================================
+slice          ``nagara_slice_long``  ``u_slice_0`` to ``u_slice_3``
+top            ``nagara_top_long``    1
+black box      ``nagara_afe``         ``u_afe_0`` to ``u_afe_3``
+=============  =====================  ================================
+
+Every unit of sections 1.2 and 1.3 is kept at its full size, the cluster
+finder at 4 clusters per cycle included. The clocks, modes, ports and port
+prefixes are those of Nagara-SRC.
+
+18.2  Memories
+--------------
+
+Nagara-SRC-L holds twelve SRAM macros, listed in the following table. The
+wrappers tie their delay and BIST inputs as in section 1.4.
+
+===============  ======================================  =====  ================  =====================
+Memory           Macro                                   Count  Size (µm)         Clock
+===============  ======================================  =====  ================  =====================
+latency ring     ``RM_IHPSG13_1P_1024x64_c2_bm_bist``    8      784.48 x 336.46   CCLK
+edge ring        ``RM_IHPSG13_1P_512x16_c2_bm_bist``     2      236.8 x 191.34    CCLK
+event buffer     ``RM_IHPSG13_2P_512x32_c2_bm_bist``     2      685.49 x 219.77   CCLK write, RCLK read
+===============  ======================================  =====  ================  =====================
+
+Each ring of a slice is one 1,024-row macro in the place of the 512-row ring,
+with its pins facing the logic band, and the split by strip half of section
+1.4 stands. Two 512-row banks per ring do not fit the slice. The lower bank's
+140 nets of each ring, 280 in a slice, would have to pass the upper bank
+through the 31.04 µm gap at the centre (section 9.2) together with the
+slice's 86 south ports, which needs about 366 tracks where the gap has 128.
+
+The edge ring is two 512-row banks side by side in the top, and row bit 9
+selects the bank. The read data of each bank is captured at its own pins, and
+the bank is chosen after those registers by row bit 9 held one more cycle, so
+the edge ring's read latency stays as in section 3.3.
+
+18.3  Latency
+-------------
+
+The ring row of crossing ``t`` is ``t mod 1024``, and a ring of 1,024 rows
+spans 1,024 x 24.948 ns = 25.55 µs. The latency ``L`` is programmable from 8
+to 992 crossings, which keeps the 32 rows of margin of Nagara-SRC (8 to 480
+of 512). The whole 16-bit word of a ``latency`` write is compared with the
+limits, so a value below 8 stores 8 and a value above 992 stores 992. The
+reset value is 100. The register and its read-back are given in Nagara-SRC
+Interface, section 8.1.
+
+18.4  Counts and bounds
+-----------------------
+
+Each count or field that holds a crossing or a ring row is one bit wider, and
+the bounds that follow from the ring depth move with it. Both chips are
+compared in the following table, where ``a`` is the accept's crossing and
+``f`` the crossing in which the head of the window queue is freed (section
+4.4).
+
+=========================================  ====================  =====================
+Item                                       Nagara-SRC            Nagara-SRC-L
+=========================================  ====================  =====================
+ring depth                                 512 rows              1,024 rows
+crossing count                             9 bits                10 bits
+ring row, slice ``ring_row`` port          9 bits                10 bits
+accept crossing                            9 bits                10 bits
+latency ``L``                              9 bits, 8 to 480      10 bits, 8 to 992
+written count (section 4.5)                10 bits, up to 512    11 bits, up to 1,024
+restart zone retired after                 500 crossings         1,012 crossings
+window read if, head freed in slot 0       ``f - a <= 510 - L``  ``f - a <= 1022 - L``
+window read if, head freed in slot 1 or 2  ``f - a <= 509 - L``  ``f - a <= 1021 - L``
+head entry expires in crossing             ``a + 510 - L``       ``a + 1022 - L``
+=========================================  ====================  =====================
+
+A window of Nagara-SRC-L reads only its own rows if ``c - a <= 1024 - L``,
+and the sequencer keeps the two crossings of margin of section 4.4. At
+``L = 992`` an entry may wait 29 crossings for its window, or 30 when its head
+is freed in slot 0, as at ``L = 480`` in Nagara-SRC.
+
+The restart zone of section 2.3 is kept for 1,012 crossings, 16 crossings
+beyond ``L + 4`` at ``L = 992``, as 500 is at ``L = 480``. A second restart
+in another slot within 1,012 crossings of the first marks every row written
+before it as not written.
+
+The written count saturates at 1,024, above the age of the oldest window row
+at every latency up to 992. After a core reset an accept is sent header-only
+with flag bit 0 until its oldest row has been written since the reset, so at
+``L = 992`` the first accept that gets its window comes about ``L + 5``
+crossings (24.9 µs) after the reset.
+
+18.5  Ring read timing
+----------------------
+
+The read data of the 1,024-row macro leaves its pins 7.27 to 7.41 ns after its
+clock at the slow corner, against 6.42 to 6.56 ns for the 512-row macros.
+Derated by 5% this leaves 8.066 - 7.414 x 1.05 = 0.28 ns of the cycle for the
+wire, the capture register's setup and the skew between macro and register,
+against 1.18 ns in section 11.2. The macro's clock pin is therefore placed
+0.3 to 0.5 ns ahead of its capture registers by a branch of the slice's clock
+tree of its own. The advance is taken from the paths that write the macro,
+whose address, data and enables arrive that much later in the macro's cycle.
+Hold at the capture registers is safe, because the macro's clock-to-output is
+at least 2.64 ns at the fast corner. The edge ring's banks and the event
+buffer keep the rule of section 11.2.
+
+18.6  Slice outline
+-------------------
+
+The slice keeps its width of 1,600 µm and the arrangement of section 9.2, with
+each ring flush with the south edge. Its height is derived as in section 9.1
+from the derivative's first synthesis, 219,679 µm² of logic with 2,702 flops.
+Each flop grows by 14.5 µm² into a scan flop, and the clock trees, port
+buffers and repair add 18.6%, the figures of the released slice. The outline is
+derived in the following table.
+
+=================  ================================  ==============
+Dimension          Derivation                        Value
+=================  ================================  ==============
+placed logic       (219,679 + 2,702 x 14.5) x 1.186  307,006 µm²
+rings              2 x 784.48 x 336.46               527,892 µm²
+slice area at 52%  (307,006 + 527,892) / 0.52        1,605,573 µm²
+slice height       1,605,573 / 1,600, to 266 rows    1,005.48 µm
+slice area         1,600 x 1,005.48                  1,608,768 µm²
+=================  ================================  ==============
+
+Nagara-SRC's slice is 1,600 x 729.54 µm (193 rows). The locked outline goal
+of the derivative's slice is 1,600 x 1,043.28 µm (276 rows), which holds the
+52% target up to about 340,000 µm² of placed logic besides the rings. The
+target band of half a point either way is that of section 9.1.
+
+18.7  Chip outline
+------------------
+
+The pad frame keeps the width of 6,974 µm, because ten chips sit edge to edge
+at the sensor's pitch. The AFEs and the slices keep their x positions and the
+30.08 µm channels between them. The top region under the slices keeps its
+height, so the slices stand at y = 563.22 µm as in Nagara-SRC and the chip
+grows to the north. Above a slice lie one row of 3.78 µm and the AFE's
+400 µm, so the die height is the slice height plus 967.00 µm. The die is
+derived in the following table.
+
+================  =============================  ====================
+Dimension         Derivation                     Value
+================  =============================  ====================
+die width         held from Nagara-SRC           6,974 µm
+die height        1,005.48 + 967.00              1,972.48 µm
+die area          6,974 x 1,972.48               13,756,076 µm²
+die at the goal   6,974 x (1,043.28 + 967.00)    6,974 x 2,010.28 µm
+================  =============================  ====================
+
+Nagara-SRC's die is 6,974 x 1,696.54 µm. The locked outline goal of the
+derivative's top is the die at the slice's goal, 6,974 x 2,010.28 µm.
+
+The blocks stand at the origins in the following table, for the slice of 266
+rows. Slice ``k`` and AFE ``k`` share their x origin.
+
+===========  ==========================  ====================  ====================
+Block        x (µm)                      y, Nagara-SRC (µm)    y, Nagara-SRC-L (µm)
+===========  ==========================  ====================  ====================
+slice ``k``  241.44 + 1,630.08k          563.22                563.22
+AFE ``k``    241.44 + 1,630.08k          1,296.54              1,572.48
+===========  ==========================  ====================  ====================
+
+The AFEs stay flush with the north edge and move up with it by 275.94 µm. The
+pads keep the sides of section 9.3. The exchange pads and the digital supply
+pads of the west and east sides and every pad of the south side keep their
+Nagara-SRC positions. The analog supply pads end at the north edge and move up
+with it, so their bond pins are centred at y = 1,847 µm (``AVDD``) and
+1,932 µm (``AVSS``) on both sides, against 1,571 and 1,656 µm. Each row that
+the slice grows beyond 266 moves the AFEs, the analog supply pads and the
+north edge up by 3.78 µm.
+
+18.8  Sealed die
+----------------
+
+The seal ring is drawn as in section 17.1. On the north side it lies
+25 + 36.4 µm above the die and is raised until its stepped corners clear the
+bond pads of the analog supply pads. Those pads are placed on whole microns
+and end 0.48 µm below the north edge, against 0.54 µm in Nagara-SRC, so the
+raise is 0.82 µm instead of 0.76 µm. The sealed die is derived in the
+following table.
+
+=========================  ===============================  =================
+Dimension                  Derivation                       Value
+=========================  ===============================  =================
+west, south and east edge  70 + 25 + 36.4 outside the die   131.40 µm
+north edge                 25 + 36.4 above the die, raised  62.22 µm
+                           0.82 µm for the corner steps
+sealed width               131.40 + 6,974 + 131.40          7,236.80 µm
+sealed height              131.40 + 1,972.48 + 62.22        2,166.10 µm
+sealed area                7,236.80 x 2,166.10              15.676 mm²
+=========================  ===============================  =================
+
+The sealed die runs from (-131.40, -131.40) to (7,105.40, 2,034.70) in the
+database's coordinates, and its width, the chip pitch of the hybrid, is that
+of Nagara-SRC. At the goal's die height of 2,010.28 µm the analog supply pads
+would end 0.28 µm below the edge, and the sealed die would be
+7,236.80 x 2,204.10 µm with a raise of 1.02 µm.
+
+18.9  Unchanged function
+------------------------
+
+Everything not named in this chapter is as in Nagara-SRC. Among it are the
+clocks and slots, the hit path, the window and cluster rules, the event
+record, the event buffer and link, the SPI port, the registers other than
+``latency``, the resets, the clock gating rule, the scan chains by clock
+domain, the timing budgets other than that of section 18.5, and the chip
+finishing. The chip identifier reads ``16'h4E53`` in both chips. Fast command
+``011`` is a BCR and an ECR in one, as in Nagara-SRC of release 1.6, and
+Nagara-SRC-L decodes it in its RTL.
+
+Flop, gate and chain counts (sections 13 and 15) follow the derivative's
+netlists. The spare groups keep the reach of section 14.2, and the slice's
+grid of groups is set again for its taller logic rows.
+
+18.10  Verification and test
+----------------------------
+
+Nagara-SRC-L runs every simulation, equivalence and sign-off run of
+Nagara-SRC on its own designs and cases at 1,024 rows. Its cases add the
+latency at 8 and at 992, expiry at the top of the range, windows across the
+wrap of every ring and across the edge ring's bank boundary, the flag of rows
+not written for 1,024 crossings after a core reset, two restarts in another
+slot 1,000 crossings apart, latency writes with read-back, and command
+``011`` across the release of a BCLK reset. The derivative has no ECO test,
+because no metal-only change has been planned on it. Its utilization, slack
+and skew come from layout runs that have not been made yet, so this chapter
+gives their targets and derivation only.
