@@ -14,6 +14,11 @@ the hardened slice. The rules that decide which clusters an event holds, the
 header queue, the resets and the clock-stop rule are given in Nagara-SRC
 Specification, sections 2 to 8, and are not repeated here.
 
+The derivative Nagara-SRC-L (Nagara-SRC Specification, section 18) has the
+same ports, word formats and protocols. It differs in the range of the
+``latency`` register (section 8.1) and in the width of the slice's
+``ring_row`` port (section 10.1).
+
 
 1  Top Ports
 ============
@@ -52,7 +57,8 @@ Port              Width  Dir  Clock     Function
 The clock periods are given in Nagara-SRC Specification, section 2.1. Scan
 chains 0 to 4 are clocked by CCLK, chain 5 by BCLK, chain 6 by RCLK and chain 7
 by SCK. Until the chains are stitched in the layout, ``scan_out`` is
-driven low.
+driven low. ``nagara_top_long`` of Nagara-SRC-L has the same ports, pads and
+clocks.
 
 1.2  Outputs in reset
 ---------------------
@@ -158,6 +164,7 @@ The chip of release 1.6 decodes ``011``, which release 1.5 ignores. The RTL,
 model, testbench and cases in the repository are release 1.5's. Release 1.6
 changes release 1.5's routed top in metal alone, and the metal change and the
 patch of the RTL, model, testbench and cases are kept in ``eco/``.
+Nagara-SRC-L decodes ``011`` in its RTL, with the same action.
 
 4.3  BCID and L0ID
 ------------------
@@ -325,7 +332,8 @@ Addr     Name               Access  Reset         Content
 0x01     ``reset_control``  R/W1    0             bits 2:0 start a reset, read
                                                   back while it lasts
 0x02     ``latency``        R/W     100           bits 8:0 latency ``L`` in
-                                                  crossings
+                                                  crossings, bits 9:0 in
+                                                  Nagara-SRC-L
 0x03     ``status``         R       0             bits 12:8 header queue
                                                   level (0 to 16), bits 2:0
                                                   lost count
@@ -347,8 +355,28 @@ Bit    Reset
 2      RCLK
 =====  ==============================================
 
-A write to ``latency`` below 8 stores 8, and a write above 480 stores 480. A
-window takes ``L`` when it starts, not when its accept arrives: its rows and
+The whole 16-bit word of a ``latency`` write is compared with the limits. A
+value below 8 stores 8, and a value above the maximum stores the maximum, which
+is 480 in Nagara-SRC and 992 in Nagara-SRC-L. The bits above the field read 0.
+The values read back after some writes are given in the following table.
+
+===========  ==========  ============
+Written      Nagara-SRC  Nagara-SRC-L
+===========  ==========  ============
+0 to 7       8           8
+8 to 480     as written  as written
+481 to 992   480         as written
+993          480         992
+1,023        480         992
+1,024        480         992
+1,100        480         992
+``0xFFFF``   480         992
+===========  ==========  ============
+
+Writing ``0xFFFF`` and reading the register back therefore tells the two
+chips apart, since both read ``16'h4E53`` from ``chip_id``.
+
+A window takes ``L`` when it starts, not when its accept arrives: its rows and
 its expiry test (flag bit 2) use the value in force at its first read. A new
 value therefore applies to every window that starts after the write, also to
 accepts that were already waiting, while a window already started keeps the
@@ -476,7 +504,8 @@ is taken normally.
 ---------------
 
 ``nagara_slice`` has one parameter, ``CLUSTERS_PER_CYCLE`` (default 4, range 1
-to 4), which is not overridden at the top. Its ports are listed in the
+to 4), which is not overridden at the top. ``nagara_slice_long`` of
+Nagara-SRC-L has the same parameter and ports. The ports are listed in the
 following table. Every input except ``cclk``, ``rst_n``, ``cfg_rst_n``,
 ``slice_id``, ``test_mode``, ``scan_en`` and ``scan_in`` is registered on
 arrival, and every output comes straight from a register, except ``afe_clk``
@@ -502,7 +531,8 @@ Port                      Width  Dir  Reset        Function
 ``ring_sample``           1      in                sample strobe
 ``ring_write``            1      in                ring write strobe
 ``ring_read``             1      in                ring read strobe
-``ring_row``              9      in                ring row
+``ring_row``              9      in                ring row, 10 bits in
+                                                   ``nagara_slice_long``
 ``ring_window_row``       2      in                window row of a read
 ``ring_window_select``    1      in                window buffer of a read
 ``win_free``              1      out  1            next window buffer is free
