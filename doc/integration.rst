@@ -13,7 +13,9 @@ clocks, trigger and configuration lines and one readout link per chip. The
 chip's function and budgets are given in Nagara-SRC Specification, and its
 ports, registers and port timing in Nagara-SRC Interface. The pad order, the
 pad positions and the supply currents are read from the final layout and the
-power run by a script, and are listed in Nagara-SRC Pad Tables.
+power run by a script, and are listed in Nagara-SRC Pad Tables. The
+derivative Nagara-SRC-L is integrated in the same way, and section 10 gives
+what differs.
 
 
 1  Pads
@@ -704,3 +706,107 @@ project's own checks, and are left to the integrator or to a later run.
      - The chip's density rules were run with the AFE cells empty (section
        8.3); the merged chip must be judged again with the AFE's layout in
        place.
+
+
+10  Nagara-SRC-L
+================
+
+Nagara-SRC-L is the derivative of Nagara-SRC for a trigger whose level-0
+latency reaches about 25 µs (Nagara-SRC Specification, section 18). It reads
+out the same sensor, and it is integrated as sections 1 to 9 give for
+Nagara-SRC. Its ports, pad cells, pad sides and order, supplies, clocks,
+reset sequence, hybrid wiring, scan chains by clock domain and AFE views are
+those of Nagara-SRC.
+
+10.1  Differences
+-----------------
+
+The items in which the two chips differ are listed in the following table.
+The derivative's outline is that of the specification's derivation for a
+slice of 266 rows (Nagara-SRC Specification, sections 18.6 to 18.8), because
+its layout has not been built yet. Each row that the slice grows beyond 266
+moves the AFEs, the analog supply pads and the north edge up by 3.78 µm, up
+to the locked goal of a 6,974 x 2,010.28 µm die.
+
+=========================  ==========================  ==========================
+Item                       Nagara-SRC                  Nagara-SRC-L
+=========================  ==========================  ==========================
+die (pad frame)            6,974 x 1,696.54 µm         6,974 x 1,972.48 µm
+sealed die                 7,236.80 x 1,890.10 µm      7,236.80 x 2,166.10 µm
+sealed area                13.678 mm²                  15.676 mm²
+seal ring's north edge     y = 1,758.70 µm             y = 2,034.70 µm
+slice outline              1,600 x 729.54 µm           1,600 x 1,005.48 µm
+AFE origin                 y = 1,296.54 µm             y = 1,572.48 µm
+``AVDD``, ``AVSS`` pins    y = 1,571 and 1,656 µm      y = 1,847 and 1,932 µm
+SRAM macros                11                          12
+latency ``L``              8 to 480 crossings          8 to 992 crossings
+ring span                  12.77 µs                    25.55 µs
+second restart window      500 crossings               1,012 crossings
+level names                ``nagara_slice``,           ``nagara_slice_long``,
+                           ``nagara_top``              ``nagara_top_long``
+ECO test                   yes (section 6.4)           none
+=========================  ==========================  ==========================
+
+10.2  Floorplan and AFE
+-----------------------
+
+The die keeps its width, so the sealed die keeps the chip pitch of the
+hybrid, and the chip grows to the north. The slices stand at y = 563.22 µm
+and the AFEs at their Nagara-SRC x positions, so only the AFE's y origin
+changes in the layout merge of section 2.4. The south pads and the exchange
+and digital supply pads of the west and east sides keep their positions in
+Nagara-SRC Pad Tables. The analog supply pads stay at the north ends of the
+west and east sides and move up with the north edge.
+
+The AFE obligations of section 8.4 were derived on the finished Nagara-SRC,
+whose window positions and AFE share of the sealed die do not hold for the
+derivative. They must be derived again on the derivative's finished chip.
+
+10.3  Start-up
+--------------
+
+The start-up sequence of section 4.1 applies with a latency of 8 to 992
+crossings. A hybrid should hold chips of one kind. All chips of a hybrid must
+use the same latency, and Nagara-SRC stores 480 for any larger value, so a
+hybrid that mixes the two works only up to ``L = 480``. At
+``L = 992`` the first events with clusters come about 25 µs after the
+release of the reset, and the accepts before them are sent header-only.
+Fast command ``011`` sets BCID and L0ID together, as in Nagara-SRC of
+release 1.6.
+
+10.4  Telling the chips apart
+-----------------------------
+
+Both chips read ``16'h4E53`` from ``chip_id``. They are told apart by writing
+``0xFFFF`` to ``latency`` (address ``0x02``) and reading it back, which gives
+480 in Nagara-SRC and 992 in Nagara-SRC-L (Nagara-SRC Interface, section
+8.1). The frames are given in the following table, with MOSI as a 24-bit
+word.
+
+=====  ============  =====================================================
+Frame  MOSI          Effect
+=====  ============  =====================================================
+1      ``0x82FFFF``  writes ``0xFFFF`` to ``latency``
+2      ``0x020000``  requests a read of ``latency``
+3      ``0x020000``  returns read-valid (bit 20) and ``0x01E0`` (480) in
+                     bits 15:0 from Nagara-SRC, or ``0x03E0`` (992) from
+                     Nagara-SRC-L
+=====  ============  =====================================================
+
+Frame 3 also requests a read, whose data the next frame returns. The latency
+of the hybrid is written after the test.
+
+10.5  Hand-off and tests
+------------------------
+
+The hand-off of Nagara-SRC-L holds the views of section 7 under its own level
+names, ``nagara_slice_long`` and ``nagara_top_long`` (for example
+``lib/nagara_slice_long_slow_upper.lib``), and its GDS holds the cells
+``nagara_top_long``, ``nagara_slice_long`` and the empty ``nagara_afe``. The
+AFE views of section 2.1 serve both chips.
+
+Nagara-SRC-L has no ECO test, because no metal-only change has been planned
+on it, so the ECO stages of section 6.4 have not been run on its layouts. Its
+utilization, slack, skew, density and power come from layout and sign-off
+runs that have not been made yet. The figures of sections 1.3, 8.1 and 8.3
+and the supply currents of Nagara-SRC Pad Tables do not hold for it.
