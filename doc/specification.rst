@@ -1556,14 +1556,14 @@ event buffer     ``RM_IHPSG13_2P_512x32_c2_bm_bist``     2      685.49 x 219.77 
 Each ring of a slice is one 1,024-row macro in the place of the 512-row ring,
 with its pins facing the logic band, and the split by strip half of section
 1.4 stands. Two 512-row banks per ring do not fit the slice. The lower bank's
-140 nets of each ring, 280 in a slice, would have to pass the upper bank
-through the 31.04 µm gap at the centre (section 9.2) together with the
-slice's 86 south ports, which needs about 366 tracks where the gap has 128.
+140 nets of each ring, 280 in a slice, would have to reach the logic through
+the 31.04 µm gap at the centre (section 9.2) together with the slice's 86
+south ports, which needs about 366 tracks where the gap has 128.
 
 The edge ring is two 512-row banks side by side in the top, and row bit 9
 selects the bank. The read data of each bank is captured at its own pins, and
 the bank is chosen after those registers by row bit 9 held one more cycle, so
-the edge ring's read latency stays as in section 3.3.
+the edge ring's read latency does not change.
 
 18.3  Latency
 -------------
@@ -1579,8 +1579,9 @@ Interface, section 8.1.
 18.4  Counts and bounds
 -----------------------
 
-Each count or field that holds a crossing or a ring row is one bit wider, and
-the bounds that follow from the ring depth move with it. Both chips are
+The crossing count and every field that holds a crossing or a ring row are
+one bit wider, and the bounds that follow from the ring depth move with them.
+BCID and L0ID keep their 12 bits. Both chips are
 compared in the following table, where ``a`` is the accept's crossing and
 ``f`` the crossing in which the head of the window queue is freed (section
 4.4).
