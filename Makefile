@@ -65,7 +65,7 @@ include flow/rcx.mk
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-LEVELS := nagara_slice nagara_top
+LEVELS := nagara_slice nagara_top nagara_slice_long nagara_top_long
 STAGES := floorplan place cts route finish
 
 nagara_slice_DESIGN     := designs/nagara_slice.json
@@ -109,6 +109,39 @@ nagara_top_DONT_USE     := $(DONT_USE) sg13g2_IOPad*
 nagara_slice_RC_FILE    := flow/nagara_slice/wire_rc.tcl
 nagara_top_RC_FILE      := flow/nagara_top/wire_rc.tcl
 
+# Nagara-SRC-L, built from the same RTL with NAGARA_LONG. Its slice holds one
+# 1,024-row ring macro a side, and its top reads that slice's views.
+nagara_slice_long_DESIGN     := designs/nagara_slice_long.json
+nagara_slice_long_MACROS     := RM_IHPSG13_1P_1024x64_c2_bm_bist
+nagara_slice_long_BLACKBOXES :=
+nagara_slice_long_LIBS_SLOW  :=
+nagara_slice_long_LIBS_FAST  :=
+nagara_slice_long_LEFS       :=
+nagara_slice_long_GDS        :=
+nagara_slice_long_LIBRARY_FILES :=
+nagara_slice_long_DONT_USE   := $(DONT_USE)
+nagara_slice_long_RC_FILE    := flow/nagara_slice_long/wire_rc.tcl
+# Its stage scripts source the released slice's, whose files its stamps
+# take too.
+nagara_slice_long_SHARES     := nagara_slice
+
+nagara_top_long_DESIGN       := designs/nagara_top_long.json
+nagara_top_long_MACROS       := $(nagara_top_MACROS)
+nagara_top_long_BLACKBOXES   := nagara_slice_long nagara_afe $(nagara_top_PADS)
+nagara_top_long_LIBS_SLOW    := views/afe/nagara_afe_slow.lib $(BUILD)/nagara_slice_long/views/nagara_slice_long_slow.lib \
+                                $(IO_LIB)_slow_1p08V_3p0V_125C.lib
+nagara_top_long_LIBS_FAST    := views/afe/nagara_afe_fast.lib $(BUILD)/nagara_slice_long/views/nagara_slice_long_fast.lib \
+                                $(IO_LIB)_fast_1p32V_3p6V_m40C.lib
+nagara_top_long_LEFS         := $(call view,lef,sg13g2_io.lef,sg13g2_io) $(call view,lef,bondpad_70x70.lef,sg13g2_io) \
+                                views/afe/nagara_afe.lef $(BUILD)/nagara_top_long/views/nagara_slice_long.lef
+nagara_top_long_GDS          := $(call view,gds,sg13g2_io.gds,sg13g2_io) $(call view,gds,bondpad_70x70.gds,sg13g2_io) \
+                                $(BUILD)/nagara_slice_long/final.gds
+nagara_top_long_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib,\
+                                $(call level_libs_slow,nagara_top_long))
+nagara_top_long_LIBRARY_FILES := $(BUILD)/nagara_top_long/pads/sg13g2_IOPadAnalog.v
+nagara_top_long_DONT_USE     := $(nagara_top_DONT_USE)
+nagara_top_long_RC_FILE      := flow/nagara_top_long/wire_rc.tcl
+
 
 # Views of each level for the layout
 level_lefs      = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(1)_MACROS),$(call sram_lef,$(macro))) $($(1)_LEFS)
@@ -118,8 +151,10 @@ level_libs_typ  = $(CELL_LIB_TYP) $(foreach macro,$($(1)_MACROS),$(call sram_lib
 
 # Timing at the lower end of the fill's range, outside the layout, reads the
 # slice's views extracted without fill.
-level_libs_slow_lower = $(subst /nagara_slice_slow.lib,/nagara_slice_slow_lower.lib,$(call level_libs_slow,$(1)))
-level_libs_fast_lower = $(subst /nagara_slice_fast.lib,/nagara_slice_fast_lower.lib,$(call level_libs_fast,$(1)))
+level_libs_slow_lower = $(subst /nagara_slice_long_slow.lib,/nagara_slice_long_slow_lower.lib,\
+                        $(subst /nagara_slice_slow.lib,/nagara_slice_slow_lower.lib,$(call level_libs_slow,$(1))))
+level_libs_fast_lower = $(subst /nagara_slice_long_fast.lib,/nagara_slice_long_fast_lower.lib,\
+                        $(subst /nagara_slice_fast.lib,/nagara_slice_fast_lower.lib,$(call level_libs_fast,$(1))))
 
 design_field = $(if $(wildcard $($(1)_DESIGN)),$(shell $(PYTHON) scripts/design_info.py $($(1)_DESIGN) $(2)))
 
@@ -133,6 +168,8 @@ finish_SOURCES    := finish.tcl bond_pads.tcl
 # The finish stage also reads the metal fill and, at the top, the bond pads
 finish_FILES_nagara_slice := flow/lib/metal_fill.tcl flow/fill/nagara_slice.json
 finish_FILES_nagara_top   := flow/lib/metal_fill.tcl flow/fill/nagara_top.json
+finish_FILES_nagara_slice_long := flow/lib/metal_fill.tcl flow/fill/nagara_slice_long.json
+finish_FILES_nagara_top_long   := flow/lib/metal_fill.tcl flow/fill/nagara_top_long.json
 
 floorplan_OUT := 2_floorplan
 place_OUT     := 3_place
@@ -216,12 +253,18 @@ $(BUILD)/nagara_top/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_s
 	mkdir -p $(@D)
 	$(PYTHON) flow/nagara_top/slice_abstract.py $< $@
 
-$(BUILD)/nagara_top/pads/sg13g2_IOPadAnalog.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
+$(BUILD)/nagara_top_long/views/nagara_slice_long.lef: $(BUILD)/nagara_slice_long/views/nagara_slice_long.lef \
+                                                     flow/nagara_top/slice_abstract.py
+	mkdir -p $(@D)
+	$(PYTHON) flow/nagara_top/slice_abstract.py $< $@
+
+$(BUILD)/%/pads/sg13g2_IOPadAnalog.v: $(KIT)/sg13g2_io/verilog/sg13g2_io.v
 	mkdir -p $(@D)
 	sed -n '/^module sg13g2_IOPadAnalog /,/^endmodule/p' $< > $@
 	grep -q '^endmodule' $@
 
 $(BUILD)/nagara_top/stamps/synth.sha: $(nagara_top_LIBRARY_FILES)
+$(BUILD)/nagara_top_long/stamps/synth.sha: $(nagara_top_long_LIBRARY_FILES)
 
 # ------------------------------------------------------------------------------
 # Layout stages
@@ -230,7 +273,7 @@ $(BUILD)/nagara_top/stamps/synth.sha: $(nagara_top_LIBRARY_FILES)
 define stage_rules
 $(BUILD)/$(1)/stamps/$(2).sha: FORCE $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS)
 	@$(PYTHON) scripts/stamp.py $$@ $(FLOW_LIBRARY) flow/$(1)/setup.tcl $$($(1)_RC_FILE) \
-	    $$(wildcard $$(addprefix flow/$(1)/,$$($(2)_SOURCES))) $$($(2)_FILES_$(1)) $$($(1)_SDC) \
+	    $$(wildcard $$(foreach dir,$(1) $$($(1)_SHARES),$$(addprefix flow/$$(dir)/,$$($(2)_SOURCES)))) $$($(2)_FILES_$(1)) $$($(1)_SDC) \
 	    $$($(1)_LIBS_SLOW) $$($(1)_LIBS_FAST) $$($(1)_LEFS) \
 	    --setting "lefs=$$(call level_lefs,$(1))" --setting "libs=$$(call level_libs_slow,$(1)) $$(call level_libs_fast,$(1))" \
 	    --setting "router=$(ROUTER_RUN)" --setting "threads=$(LAYOUT_THREADS)"
@@ -318,6 +361,9 @@ chip-pictures: $(BUILD)/nagara_top/chip.png $(BUILD)/nagara_top/chip_corner.png
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
 nagara_top-finish: $(BUILD)/nagara_top/6_final.png
+nagara_slice_long-place: $(BUILD)/nagara_slice_long/3_place.png
+nagara_slice_long-finish: $(BUILD)/nagara_slice_long/6_final.png
+nagara_top_long-finish: $(BUILD)/nagara_top_long/6_final.png
 
 # ------------------------------------------------------------------------------
 # GDS
@@ -334,6 +380,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb flow/lib/stream.py
 # layout comes from the slice's own final GDS.
 $(BUILD)/nagara_top/6_final.gds: export EMPTY_CELLS = nagara_afe
 $(BUILD)/nagara_top/6_final.gds: $(BUILD)/nagara_slice/final.gds
+$(BUILD)/nagara_top_long/6_final.gds: export EMPTY_CELLS = nagara_afe
+$(BUILD)/nagara_top_long/6_final.gds: $(BUILD)/nagara_slice_long/final.gds
 
 $(BUILD)/%/final.def: $(BUILD)/%/6_final.odb
 	cp $(BUILD)/$*/6_final.def $@
@@ -360,18 +408,23 @@ VIEW_RULES_fast       := fill_rcx_min
 VIEW_RULES_slow_lower := kit_rcx_max
 VIEW_RULES_fast_lower := kit_rcx_min
 
-$(BUILD)/nagara_slice/views/nagara_slice_%.lib: $(BUILD)/nagara_slice/6_final.odb flow/lib/views.tcl $(nagara_slice_VIEW_SDC) \
-                                           $(RCX_CORNER_RULES)
-	LEVEL=nagara_slice CORNER=$* VIEW_DIR=$(BUILD)/nagara_slice/views DATABASE=$< \
-	RCX_RULES=$(RCX_DIR)/$(VIEW_RULES_$*).rules SPEF=$(BUILD)/nagara_slice/views/nagara_slice_$*.spef LIB_FILES="$(call level_libs_$*,nagara_slice)" \
-	VIEW_SDC_FILES="$(nagara_slice_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/nagara_slice/logs/views_$*.log 2>&1
+nagara_slice_long_VIEW_SDC := $(nagara_slice_VIEW_SDC)
 
-$(BUILD)/nagara_slice/views/nagara_slice.lef: $(BUILD)/nagara_slice/views/nagara_slice_slow.lib
+# $(1) slice level
+define slice_view_rules
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/6_final.odb flow/lib/views.tcl $$($(1)_VIEW_SDC) $(RCX_CORNER_RULES)
+	LEVEL=$(1) CORNER=$$* VIEW_DIR=$(BUILD)/$(1)/views DATABASE=$$< \
+	RCX_RULES=$(RCX_DIR)/$$(VIEW_RULES_$$*).rules SPEF=$(BUILD)/$(1)/views/$(1)_$$*.spef LIB_FILES="$$(call level_libs_$$*,$(1))" \
+	VIEW_SDC_FILES="$$($(1)_VIEW_SDC)" $(ROUTER_RUN) flow/lib/views.tcl > $(BUILD)/$(1)/logs/views_$$*.log 2>&1
 
-nagara_slice-views: $(foreach view,$(SLICE_VIEWS),$(BUILD)/nagara_slice/views/nagara_slice_$(view).lib) \
-                    $(BUILD)/nagara_slice/views/nagara_slice.lef
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1)_slow.lib
 
-.PHONY: nagara_slice-views
+$(1)-views: $(foreach view,$(SLICE_VIEWS),$(BUILD)/$(1)/views/$(1)_$(view).lib) $(BUILD)/$(1)/views/$(1).lef
+
+.PHONY: $(1)-views
+endef
+
+$(foreach level,nagara_slice nagara_slice_long,$(eval $(call slice_view_rules,$(level))))
 
 # ------------------------------------------------------------------------------
 # Front-end views

@@ -33,8 +33,8 @@ $(RCX_DIR)/kit_rcx_%.rules: $(KIT_RCX_RULES) scripts/fill_rcx.py
 RCX_CORNER_RULES := $(foreach corner,max nom min,$(RCX_DIR)/fill_rcx_$(corner).rules) \
                     $(foreach corner,max min,$(RCX_DIR)/kit_rcx_$(corner).rules)
 
-# Both levels extract again in their finish stage when the rules move.
-$(BUILD)/nagara_slice/6_final.odb $(BUILD)/nagara_top/6_final.odb: $(RCX_RULES)
+# Every level extracts again in its finish stage when the rules move.
+$(foreach level,nagara_slice nagara_top nagara_slice_long nagara_top_long,$(BUILD)/$(level)/6_final.odb): $(RCX_RULES)
 
 # The top's route stage repairs hold on extracted wires with both ends of
 # the fill's range at each corner, the upper end late and the lower end early.

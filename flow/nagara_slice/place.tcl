@@ -91,6 +91,9 @@ set column_width [expr {double($band_x1 - $band_x0) / $spare_columns / $units}]
 set row_height [expr {double($band_y1 - $band_y0) / $spare_grid_rows / $units}]
 set middle_column [expr {$spare_columns / 2}]
 set spare_clock [[$block findBTerm cclk] getNet]
+# A level whose gap is too tall for the lowest middle group to reach both
+# the gap and the logic beside it gives the gap a group of its own.
+if {![info exists spare_gap_own_group]} { set spare_gap_own_group 0 }
 
 # A group's flops take the reset of the nearest flop that is no reset
 # synchronizer stage.
@@ -119,7 +122,7 @@ for {set grid_row 0} {$grid_row < $spare_grid_rows} {incr grid_row} {
     for {set column 0} {$column < $spare_columns} {incr column} {
         set x [expr {double($band_x0) / $units + ($column + 0.5) * $column_width}]
         set y [expr {double($band_y0) / $units + ($grid_row + 0.5) * $row_height}]
-        if {$grid_row == 0 && $column == $middle_column} {
+        if {$grid_row == 0 && $column == $middle_column && !$spare_gap_own_group} {
             set x [expr {($gap_x0 + $gap_x1) / 2.0 / $units}]
             set y [expr {($gap_y0 + $spare_gap_height * ($gap_y1 - $gap_y0)) / $units}]
         }
@@ -129,6 +132,15 @@ for {set grid_row 0} {$grid_row < $spare_grid_rows} {incr grid_row} {
         puts [format "Spares: group %02d at (%.2f, %.2f)" $group {*}[lindex $spare_centres end]]
         incr group
     }
+}
+if {$spare_gap_own_group} {
+    set x [expr {($gap_x0 + $gap_x1) / 2.0 / $units}]
+    set y [expr {($gap_y0 + $spare_gap_height * ($gap_y1 - $gap_y0)) / $units}]
+    set cells [insert_spare_group $group $x $y $spare_clock [nearest_reset $x $y] [port_net scan_en] 0.0]
+    lappend spare_cells {*}$cells
+    lappend spare_centres [spare_group_centre $cells]
+    puts [format "Spares: group %02d at (%.2f, %.2f) in the gap" $group {*}[lindex $spare_centres end]]
+    incr group
 }
 global_connect
 record_figure spare_groups $group
