@@ -65,7 +65,11 @@ include flow/rcx.mk
 # ------------------------------------------------------------------------------
 # Levels
 # ------------------------------------------------------------------------------
-LEVELS := nagara_slice nagara_top nagara_slice_long nagara_top_long
+# The released chip's levels and those of Nagara-SRC-L, the long-latency
+# derivative built from the same RTL.
+RELEASED_LEVELS := nagara_slice nagara_top
+LONG_LEVELS     := nagara_slice_long nagara_top_long
+LEVELS          := $(RELEASED_LEVELS) $(LONG_LEVELS)
 STAGES := floorplan place cts route finish
 
 nagara_slice_DESIGN     := designs/nagara_slice.json
@@ -140,7 +144,8 @@ nagara_top_long_SYNTH_LIBS    = $(subst $(IO_LIB)_slow_1p08V_3p0V_125C.lib,$(PLA
                                 $(call level_libs_slow,nagara_top_long))
 nagara_top_long_LIBRARY_FILES := $(BUILD)/nagara_top_long/pads/sg13g2_IOPadAnalog.v
 nagara_top_long_DONT_USE     := $(nagara_top_DONT_USE)
-nagara_top_long_RC_FILE      := flow/nagara_top_long/wire_rc.tcl
+nagara_top_long_RC_FILE      := flow/nagara_top/wire_rc.tcl
+nagara_top_long_SHARES       := nagara_top
 
 
 # Views of each level for the layout
@@ -169,7 +174,7 @@ finish_SOURCES    := finish.tcl bond_pads.tcl
 finish_FILES_nagara_slice := flow/lib/metal_fill.tcl flow/fill/nagara_slice.json
 finish_FILES_nagara_top   := flow/lib/metal_fill.tcl flow/fill/nagara_top.json
 finish_FILES_nagara_slice_long := flow/lib/metal_fill.tcl flow/fill/nagara_slice_long.json
-finish_FILES_nagara_top_long   := flow/lib/metal_fill.tcl flow/fill/nagara_top_long.json
+finish_FILES_nagara_top_long   := flow/lib/metal_fill.tcl flow/fill/nagara_top.json
 
 floorplan_OUT := 2_floorplan
 place_OUT     := 3_place

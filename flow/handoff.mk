@@ -2,6 +2,7 @@
 # handoff.mk : views of both levels for the integrator
 # ==============================================================================
 
+HANDOFF_LEVELS  ?= $(or $(RELEASED_LEVELS),$(LEVELS))
 HANDOFF_DIR      = $(BUILD)/handoff
 HANDOFF_WORK     = $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_upper typ fast_upper slow_lower fast_lower
@@ -32,7 +33,7 @@ HANDOFF_SOURCE_nagara_top   := nagara_top_command_eco
 
 # A level built by a change names its change file and the masks that differ
 # from the released GDS, which the manifest lists.
-HANDOFF_CHANGED = $(foreach level,$(LEVELS),$(if $($(HANDOFF_SOURCE_$(level))_CHANGES),$(level)))
+HANDOFF_CHANGED = $(foreach level,$(HANDOFF_LEVELS),$(if $($(HANDOFF_SOURCE_$(level))_CHANGES),$(level)))
 handoff_masks   = $(BUILD)/$(HANDOFF_SOURCE_$(1))/reports/mask_layers.txt
 
 # Each corner names the end of the fill's range that it stands for, except
@@ -41,17 +42,17 @@ handoff_masks   = $(BUILD)/$(HANDOFF_SOURCE_$(1))/reports/mask_layers.txt
 handoff_view = $(patsubst %_upper,%,$(1))
 handoff_libs = $(strip $(call level_libs_$(call handoff_view,$(2)),$(1)) $(if $(filter typ,$(2)),$($(1)_LIBS_TYP)))
 
-HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(LEVELS)" \
-    $(foreach level,$(LEVELS),HANDOFF_SOURCE_$(level)=$(HANDOFF_SOURCE_$(level))) \
+HANDOFF_SETTINGS = BUILD=$(BUILD) PYTHON=$(PYTHON) ROUTER_RUN="$(ROUTER_RUN)" LEVELS="$(HANDOFF_LEVELS)" \
+    $(foreach level,$(HANDOFF_LEVELS),HANDOFF_SOURCE_$(level)=$(HANDOFF_SOURCE_$(level))) \
     HANDOFF_CHANGES="$(foreach level,$(HANDOFF_CHANGED),--change $(level)=$($(HANDOFF_SOURCE_$(level))_CHANGES) \
                                                         --masks $(level)=$(call handoff_masks,$(level)))" \
-    $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
         HANDOFF_LIBS_$(level)_$(corner)="$(call handoff_libs,$(level),$(corner))"))
 
 # Sign-off has no rule here: a missing report stops the hand-off, and one that
 # judged another layout is refused when the manifest is written.
-handoff: $(foreach level,$(LEVELS),$(HANDOFF_SOURCE_$(level))-finish) nagara_slice-views \
-         $(foreach level,$(LEVELS),$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_SOURCE_$(level))-finish) nagara_slice-views \
+         $(foreach level,$(HANDOFF_LEVELS),$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json)
 	$(MAKE) --no-print-directory handoff-views
 
 handoff-views:
@@ -131,18 +132,18 @@ EXTRACTION_fast_lower := fast_1p32V_m40C_rcmin
 handoff_spef = $(BUILD)/signoff/$(HANDOFF_SOURCE_$(1))/parasitics/$(EXTRACTION_$(2)).spef
 
 # Hand-off files, relative to the hand-off folder
-HANDOFF_FILES := $(foreach level,$(LEVELS),\
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),\
     gds/$(level).gds lef/$(level).lef verilog/$(level).v verilog/$(level)_pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),lib/$(level)_$(corner).lib spef/$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),sdc/$(level)_$(mode)_$(corner).sdc))) \
     clock_latency.rst
 
-HANDOFF_LATENCIES := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+HANDOFF_LATENCIES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/latency/$(level)_$(mode)_$(corner).tsv)))
 
-HANDOFF_REPORTS := $(foreach level,$(LEVELS),--report $(level)=$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json \
+HANDOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json \
                                               --source $(level)=$(HANDOFF_SOURCE_$(level)))
-HANDOFF_JUDGED  := $(foreach level,$(LEVELS),--judged gds/$(level).gds=$(HANDOFF_SOURCE_$(level))/final.gds)
+HANDOFF_JUDGED  := $(foreach level,$(HANDOFF_LEVELS),--judged gds/$(level).gds=$(HANDOFF_SOURCE_$(level))/final.gds)
 HANDOFF_REMARKS := --remark "gds/nagara_top.gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
 HANDOFF_NAMED   := $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(EXTRACTION_$(corner)))
 
@@ -172,8 +173,8 @@ $(HANDOFF_DIR)/spef/$(1)_$(2).spef: $(call handoff_spef,$(1),$(2))
 	cp $$< $$@
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rules,$(level),$(corner)))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rules,$(level),$(corner)))))
 
 # ------------------------------------------------------------------------------
 # Abstract and netlists
@@ -188,7 +189,7 @@ $(HANDOFF_DIR)/lef/$(1).lef: $(BUILD)/$(HANDOFF_SOURCE_$(1))/6_final.odb flow/li
 $(HANDOFF_DIR)/verilog/$(1).v $(HANDOFF_DIR)/verilog/$(1)_pg.v: $(HANDOFF_DIR)/lef/$(1).lef
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_abstract_rules,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_abstract_rules,$(level))))
 
 # ------------------------------------------------------------------------------
 # Timing views
@@ -218,10 +219,10 @@ $(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv: $(BUILD)/$(HANDOFF_SOURCE_$(1))/6_fi
 $(HANDOFF_DIR)/sdc/$(1)_$(3)_$(2).sdc: $(HANDOFF_WORK)/latency/$(1)_$(3)_$(2).tsv
 endef
 
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
     $(eval $(call handoff_timing_rules,$(level),$(corner),$(mode))))))
 
-$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
     $(eval $(HANDOFF_DIR)/lib/$(level)_$(corner).lib: $(HANDOFF_WORK)/latency/$(level)_func_$(corner).tsv)))
 
 $(HANDOFF_DIR)/clock_latency.rst: $(HANDOFF_LATENCIES) scripts/handoff_latency.py

@@ -13,8 +13,8 @@ MASK_LAYER_DEFINITIONS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.l
 # the final GDS and DEF of both levels are held to the fingerprint of run 012.
 RELEASE_FINGERPRINT := eco/release_1_5_layout.fingerprint
 fingerprint          = $(PYTHON) scripts/checks/layout_fingerprint.py --layers $(MASK_LAYER_DEFINITIONS)
-FINGERPRINT_FILES   := $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
-FINGERPRINT_LEVELS  := $(foreach level,$(LEVELS),--level $(level) $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
+FINGERPRINT_FILES   := $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
+FINGERPRINT_LEVELS  := $(foreach level,$(RELEASED_LEVELS),--level $(level) $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
 FINGERPRINT_PASS    := $(BUILD)/checks/fingerprint/release_1_5.pass
 
 # The layouts are read as they stand, so that the check never rebuilds them.
@@ -38,11 +38,11 @@ RELEASE_SOURCE   := run 012's build of commit 3ebd042
 RELEASE_FIGURES  := nagara_slice cells 16228 nagara_top cells 10722 \
                     nagara_slice cell_area_um2 309341 nagara_top cell_area_um2 203616 \
                     nagara_slice die_area_um2 1.16726e+06 nagara_top die_area_um2 1.18317e+07
-RELEASE_LEFS      = $(subst $(BUILD)/,$(RELEASE_BUILD)/,$(sort $(foreach level,$(LEVELS),$(call level_lefs,$(level)))))
+RELEASE_LEFS      = $(subst $(BUILD)/,$(RELEASE_BUILD)/,$(sort $(foreach level,$(RELEASED_LEVELS),$(call level_lefs,$(level)))))
 
 fingerprint-release:
 	$(fingerprint) write $(RELEASE_FINGERPRINT) --source "$(RELEASE_SOURCE)" --lef $(RELEASE_LEFS) \
-	    $(foreach level,$(LEVELS),--level $(level) $(RELEASE_BUILD)/$(level)/final.gds $(RELEASE_BUILD)/$(level)/final.def) \
+	    $(foreach level,$(RELEASED_LEVELS),--level $(level) $(RELEASE_BUILD)/$(level)/final.gds $(RELEASE_BUILD)/$(level)/final.def) \
 	    $(shell printf -- '--recorded %s %s %s ' $(RELEASE_FIGURES))
 
 # Synthetic levels: a copy written in the other order and without GDS dates

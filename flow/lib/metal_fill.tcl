@@ -67,7 +67,8 @@ if {![info exists fill_area]} {
     }]
 }
 
-set fill_rules flow/fill/$level.json
+# A level may share another level's rules
+if {![info exists fill_rules]} { set fill_rules flow/fill/$level.json }
 set fill_start [clock milliseconds]
 metal_fill $fill_rules $fill_area
 

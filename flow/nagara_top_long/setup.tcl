@@ -24,3 +24,8 @@ set edge_bank_gap           0.0
 # The trigger decoder and its command path took the first change of function
 # of the released chip, so they get a group of their own.
 set spare_anchor_cells      {u_trigger_decoder.*}
+
+# ------------------------------------------------------------------------------
+# Metal fill
+# ------------------------------------------------------------------------------
+set fill_rules              flow/fill/nagara_top.json
