@@ -544,6 +544,44 @@ signoff:
 
 .PHONY: signoff signoff-nagara_slice signoff-nagara_top signoff-nagara_chip
 
+# The derivative's sign-off, in waves as the released chip's. It has no ECO
+# test and no fingerprint: its base layers are its own.
+SIGNOFF_LONG_LAYOUTS := nagara_slice_long-finish nagara_slice_long-views nagara_top_long-finish nagara_afe-views
+SIGNOFF_LONG_WAVES   := signoff-nagara_slice_long \
+                        "signoff-nagara_top_long signoff-nagara_chip_long" \
+                        checks-long
+SIGNOFF_LONG_LOGS     = $(BUILD)/signoff-long-logs
+
+signoff-nagara_slice_long: nagara_slice_long-finish nagara_slice_long-views rcx-rules
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_slice_long.toml
+
+signoff-nagara_top_long: nagara_top_long-finish nagara_slice_long-views nagara_afe-views rcx-rules
+	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_long.toml
+
+signoff-nagara_chip_long: nagara_top_long-finish nagara_slice_long-views nagara_afe-views rcx-rules
+	$(SIGNOFF) run -j $(THREADS) signoff/nagara_chip_long.toml --only drc
+
+signoff-long:
+	rm -rf $(SIGNOFF_LONG_LOGS)
+	mkdir -p $(SIGNOFF_LONG_LOGS)
+	failed=""; \
+	$(MAKE) --no-print-directory nagara_top_long-cts || failed=" layouts"; \
+	$(MAKE) --no-print-directory check-clock-tree-cts-long || failed="$$failed check-clock-tree-cts-long"; \
+	$(MAKE) --no-print-directory $(SIGNOFF_LONG_LAYOUTS) || failed="$$failed layouts"; \
+	for wave in $(SIGNOFF_LONG_WAVES); do \
+	    for step in $$wave; do \
+	        { $(MAKE) --no-print-directory $$step > $(SIGNOFF_LONG_LOGS)/$$step.log 2>&1 \
+	          || echo $$step >> $(SIGNOFF_LONG_LOGS)/failed; } & \
+	    done; \
+	    wait; \
+	    for step in $$wave; do echo "=== $$step"; cat $(SIGNOFF_LONG_LOGS)/$$step.log; done; \
+	done; \
+	[ -f $(SIGNOFF_LONG_LOGS)/failed ] && failed="$$failed $$(tr '\n' ' ' < $(SIGNOFF_LONG_LOGS)/failed)"; \
+	if [ -n "$$failed" ]; then echo "SIGN-OFF OF NAGARA-SRC-L FAILED:$$failed"; exit 1; fi; \
+	echo "SIGN-OFF OF NAGARA-SRC-L PASSED"
+
+.PHONY: signoff-long signoff-nagara_slice_long signoff-nagara_top_long signoff-nagara_chip_long
+
 early-nagara_slice: $(BUILD)/nagara_slice/3_place.odb rcx-rules
 	$(SIGNOFF) run signoff/nagara_slice.toml --early $(BUILD)/nagara_slice/3_place.def
 

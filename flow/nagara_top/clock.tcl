@@ -476,7 +476,7 @@ global_connect
 foreach inst $trunk_cells { set_dont_touch [$inst getName] }
 estimate_parasitics -placement
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -208,7 +208,7 @@ foreach slice [list [lindex $slices 0] [lindex $slices end]] side {west east} {
 # Named units: a group at the centre of each unit's cells, ahead of the
 # band's own groups, for logic where a later change of function is likely.
 foreach pattern $spare_anchor_cells {
-    set unit_cells [lmap inst [block_instances] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
+    set unit_cells [lmap inst [$block getInsts] {expr {[string match $pattern [$inst getName]] ? $inst : [continue]}}]
     if {[llength $unit_cells] == 0} { flow_error "spares: no cell matches $pattern" }
     lassign [spare_group_centre $unit_cells] unit_x unit_y
     add_spare_group $unit_x $unit_y

@@ -110,7 +110,7 @@ record_figure global_route_overflow \
     [expr {[file exists $congestion_report] ? [congestion_overflow $congestion_report] : 0}]
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 global_route -start_incremental
 puts "Antenna: [place_slice_diodes] diodes added at the slices after repair"
@@ -211,7 +211,7 @@ for {set round 1} {$round <= $extracted_hold_rounds} {incr round} {
     if {($round > 1 && $worst >= $extracted_hold_check) || $round == $extracted_hold_rounds} { break }
     remove_fillers
     global_route -start_incremental
-    repair_timing -hold -hold_margin $extracted_hold_margin
+    repair_timing -hold -hold_margin $extracted_hold_margin {*}$hold_repair_options
     detailed_placement
     global_route -end_incremental
     filler_placement $fill_cells

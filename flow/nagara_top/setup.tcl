@@ -172,6 +172,7 @@ set extracted_hold_margin 0.07
 # router's extraction reads up to 0.02 ns more optimistic than sign-off's.
 set extracted_hold_check 0.05
 set extracted_hold_rounds 3
+set hold_repair_options  {}
 set cap_margin          20
 set slew_margin         20
 set antenna_margin      15

@@ -29,3 +29,13 @@ set spare_anchor_cells      {u_trigger_decoder.*}
 # Metal fill
 # ------------------------------------------------------------------------------
 set fill_rules              flow/fill/nagara_top.json
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Hold buffers are refused where they would leave less setup slack than the
+# capture clock gains from the upper end of the fill's range over the lower
+# (up to 0.6 ns at the slow corner on the top's CCLK tree), because the flow
+# reads setup at the upper end alone. A scan input whose first flop sat 3.4 ns
+# down the tree took ten delay cells and missed setup at the lower end.
+set hold_repair_options     {-setup_margin 0.6}
