@@ -17,14 +17,14 @@ STRIPS = 256
 SLICES = 4
 SLICE_STRIPS = 64
 WORD_STRIPS = 16
-RING_ROWS = 512
+RING_ROWS = 512             # released chip; see Variant
 WINDOW_ENTRIES = 8
 BUFFER_WORDS = 1024
 BUFFER_RESERVE = 4           # the writer stops while fewer words than this are free
 
 LATENCY_RESET = 100
 LATENCY_MIN = 8
-LATENCY_MAX = 480
+LATENCY_MAX = RING_ROWS - 32
 THRESHOLD_RESET = 0x8080
 CHIP_ID = 0x4E53
 IDLE_WORD = 0x5555_5555
@@ -55,9 +55,97 @@ def slice_register(slice_index, number):
     return 0x40 + 16 * slice_index + number
 
 
-def clamp_latency(value):
-    value &= 0x1FF
-    return min(max(value, LATENCY_MIN), LATENCY_MAX)
+# -----------------------------------------------------------------------------
+# Chip variants
+# -----------------------------------------------------------------------------
+@dataclass(frozen=True)
+class Variant:
+    """Ring depth and fast command decode of one chip.
+
+    The limits follow from the depth: the latency keeps 32 rows of the ring
+    free, the written count saturates at the depth, the restart zone retires
+    12 crossings before a pass of the ring ends, and a waiting entry expires
+    when its age passes depth - 3 - L.
+    """
+    ring_rows: int = RING_ROWS
+    combined_command: bool = False      # 011 is a BCR and an ECR in one
+
+    @property
+    def latency_max(self):
+        return self.ring_rows - 32
+
+    @property
+    def written_limit(self):
+        return self.ring_rows
+
+    @property
+    def zone_retire(self):
+        return self.ring_rows - 12
+
+    @property
+    def expiry_limit_base(self):
+        return self.ring_rows - 3
+
+
+RELEASED = Variant()
+LONG = Variant(ring_rows=1024, combined_command=True)
+
+
+def clamp_latency(value, variant=RELEASED):
+    """The register compares the whole 16-bit word with the range."""
+    value &= 0xFFFF
+    return min(max(value, LATENCY_MIN), variant.latency_max)
+
+
+# -----------------------------------------------------------------------------
+# Fast commands
+# -----------------------------------------------------------------------------
+COMMAND_BCR = 0b001
+COMMAND_ECR = 0b010
+COMMAND_BCR_ECR = 0b011
+COMMAND_CROSSINGS = 4        # start bit and three command bits
+
+
+def command_resets(code, variant=RELEASED):
+    """(BCR, ECR) done by a command. Codes 1xx and 000 do nothing, and so
+    does 011 on the released chip."""
+    if not variant.combined_command:
+        return code == COMMAND_BCR, code == COMMAND_ECR
+    if code & 0b100:
+        return False, False
+    return bool(code & 0b001), bool(code & 0b010)
+
+
+def command_numbering(accepts, commands, variant=RELEASED):
+    """L0ID and BCID of each accept as the fast commands set them.
+
+    accepts are crossings in rising order, commands (start crossing, code).
+    A command that starts in crossing c has its last bit in c + 3. Its BCR
+    gives crossing c + 4 BCID 0, and its ECR gives the first accept after
+    c + 3 L0ID 0, so an accept in c + 3 still takes the old numbers. Each
+    accept gets (l0id, ecr, bcid, bcr), where ecr and bcr are the start
+    crossings of the last ECR and BCR before it or None, and bcid is None
+    until a BCR.
+    """
+    ends = sorted((start + COMMAND_CROSSINGS - 1, start, code) for start, code in commands)
+    numbers = []
+    l0id = 0
+    ecr = bcr = None
+    position = 0
+    for accept in accepts:
+        while position < len(ends) and ends[position][0] < accept:
+            _, start, code = ends[position]
+            bunch, event = command_resets(code, variant)
+            if event:
+                ecr = start
+                l0id = 0
+            if bunch:
+                bcr = start
+            position += 1
+        bcid = None if bcr is None else (accept - bcr - COMMAND_CROSSINGS) & 0xFFF
+        numbers.append((l0id & 0xFFF, ecr, bcid, bcr))
+        l0id += 1
+    return numbers
 
 
 # -----------------------------------------------------------------------------
@@ -280,16 +368,17 @@ def decode_link(nibbles):
 # Header queue
 # -----------------------------------------------------------------------------
 # The oldest window row a-L-1 is read in the crossing in which the window
-# starts, and the write of crossing a-L+511 overwrites it from slot 0 of
-# a-L+513. The sequencer keeps two crossings of that bound: an entry expires at
-# the start of slot 1 of a+510-L, so a window may still start in slot 0 of that
-# crossing but not in its slot 1.
+# starts, and with a ring of D rows the write of crossing a-L-1+D overwrites it
+# from slot 0 of a-L+1+D. The sequencer keeps two crossings of that bound: an
+# entry expires at the start of slot 1 of a-2+D-L (a+510-L on the released
+# chip), so a window may still start in slot 0 of that crossing but not in its
+# slot 1.
 EXPIRY_SLOT = 1
 
 
-def expiry_crossing(accept, latency):
+def expiry_crossing(accept, latency, variant=RELEASED):
     """Crossing in whose slot 1 a waiting entry expires."""
-    return accept + RING_ROWS - 2 - latency
+    return accept + variant.ring_rows - 2 - latency
 
 
 def window_start(free_crossing, free_slot):
@@ -302,19 +391,33 @@ def window_start(free_crossing, free_slot):
     return free_crossing, free_slot
 
 
-def expired(start, accept, latency, slot=1):
+def expired(start, accept, latency, slot=1, variant=RELEASED):
     """Whether a window due to start in this crossing and slot expires instead."""
-    return (start, slot) >= (expiry_crossing(accept, latency), EXPIRY_SLOT)
+    return (start, slot) >= (expiry_crossing(accept, latency, variant), EXPIRY_SLOT)
 
 
-def freed_expired(free_crossing, free_slot, accept, latency):
+def freed_expired(free_crossing, free_slot, accept, latency, variant=RELEASED):
     """Whether an entry whose head is freed in this crossing and slot expires."""
     start, slot = window_start(free_crossing, free_slot)
-    return expired(start, accept, latency, slot)
+    return expired(start, accept, latency, slot, variant)
 
 
-def rows_written(accept, latency, first_written):
-    return first_written is not None and accept - latency - 1 >= first_written
+def written_count(crossing, first_written, variant=RELEASED):
+    """Rows written from first_written up to the crossing, as the saturating count holds them."""
+    if first_written is None or crossing < first_written:
+        return 0
+    return min(crossing - first_written + 1, variant.written_limit)
+
+
+def rows_written(accept, latency, first_written, variant=RELEASED):
+    """Whether the oldest window row a - L - 1 was written since the reset.
+
+    The chip compares the written count with the oldest row's age, L + 1 at
+    most, which stays below the count's limit.
+    """
+    if first_written is None:
+        return False
+    return written_count(accept - 1, first_written, variant) > latency
 
 
 @dataclass
@@ -332,7 +435,7 @@ QUEUE_BOUNDS = [QueueBounds(delay, spacing) for delay in range(1, 5) for spacing
 START_SLOTS = (1, 0)
 
 
-def queue_outcomes(accepts, latency_of):
+def queue_outcomes(accepts, latency_of, variant=RELEASED):
     """Flags that some bound gives each accept, whether every bound sets one,
     and the crossings in which its window may start (when it is read)."""
     allowed = [0] * len(accepts)
@@ -340,7 +443,7 @@ def queue_outcomes(accepts, latency_of):
     starts = [set() for _ in accepts]
     for bounds in QUEUE_BOUNDS:
         for slot in START_SLOTS:
-            flags, turns = queue_schedule(accepts, latency_of, bounds, slot)
+            flags, turns = queue_schedule(accepts, latency_of, bounds, slot, variant)
             for index, flag in enumerate(flags):
                 allowed[index] |= flag
                 always[index] = always[index] and flag != 0
@@ -349,11 +452,11 @@ def queue_outcomes(accepts, latency_of):
     return allowed, always, starts
 
 
-def queue_flags(accepts, latency_of, bounds, slot=1):
-    return queue_schedule(accepts, latency_of, bounds, slot)[0]
+def queue_flags(accepts, latency_of, bounds, slot=1, variant=RELEASED):
+    return queue_schedule(accepts, latency_of, bounds, slot, variant)[0]
 
 
-def queue_schedule(accepts, latency_of, bounds, slot=1):
+def queue_schedule(accepts, latency_of, bounds, slot=1, variant=RELEASED):
     """Flags and window start crossings of a burst of accepts for one bound,
     with every window due to start in the given slot.
 
@@ -376,7 +479,7 @@ def queue_schedule(accepts, latency_of, bounds, slot=1):
         if next_free is not None:
             turn = max(turn, next_free)
         turns.append(turn)
-        if expired(turn, accept, latency_of(turn), slot):
+        if expired(turn, accept, latency_of(turn), slot, variant):
             flags.append(FLAG_EXPIRED)
             next_free = turn
             continue
@@ -390,17 +493,16 @@ def queue_schedule(accepts, latency_of, bounds, slot=1):
 # -----------------------------------------------------------------------------
 RESTART_ZONE_BEFORE = 6      # oldest rows s-6 ...
 RESTART_ZONE_AFTER = 2       # ... to s+2 around the first crossing s after a restart
-RESTART_MEMORY = 500         # a restart within this many crossings of the last is a second one
 
 
-def restart_flagged(accept, latency, restarts):
+def restart_flagged(accept, latency, restarts, variant=RELEASED):
     """Whether restarts in another slot before the accept flag its window.
 
     restarts holds (crossing, forget) pairs in order: the first crossing
     begun after each such restart, or with forget set, the crossing of a
     core reset, which clears the memory of earlier restarts. A second restart
-    within RESTART_MEMORY crossings of the previous one marks every older row
-    as not written.
+    while the zone of the previous one is kept (up to the variant's zone
+    retire count of crossings after it) marks every older row as not written.
     """
     oldest = accept - latency - 1
     previous = None
@@ -412,7 +514,8 @@ def restart_flagged(accept, latency, restarts):
             continue
         if start - RESTART_ZONE_BEFORE <= oldest <= start + RESTART_ZONE_AFTER:
             return True
-        if previous is not None and start - previous <= RESTART_MEMORY and oldest <= start + RESTART_ZONE_AFTER:
+        if previous is not None and start - previous <= variant.zone_retire \
+                and oldest <= start + RESTART_ZONE_AFTER:
             return True
         previous = start
     return False
@@ -480,7 +583,8 @@ class Chip:
     expiry, with the latency in force when it starts.
     """
 
-    def __init__(self):
+    def __init__(self, variant=RELEASED):
+        self.variant = variant
         self.rows = {}
         self.background = []
         self.mask_changes = [(0, 0, 0)]
@@ -499,7 +603,7 @@ class Chip:
         self.mask_changes.sort(key=lambda change: change[0])
 
     def set_latency(self, crossing, value):
-        self.latency_changes.append((crossing, clamp_latency(value)))
+        self.latency_changes.append((crossing, clamp_latency(value, self.variant)))
         self.latency_changes.sort(key=lambda change: change[0])
 
     def masks(self, crossing):
@@ -530,7 +634,7 @@ class Chip:
     def restart_flagged(self, accept, latency=None):
         if latency is None:
             latency = self.latency(accept)
-        return restart_flagged(accept, latency, self.restarts)
+        return restart_flagged(accept, latency, self.restarts, self.variant)
 
     def window(self, accept, latency=None):
         if latency is None:

@@ -253,6 +253,90 @@ class HeaderQueue(unittest.TestCase):
         self.assertEqual(model.clamp_latency(500), 480)
         self.assertEqual(model.clamp_latency(200), 200)
 
+    def test_latency_clamp_whole_word(self):
+        for value in (512, 600, 0x1FF, 0x2008, 0xFFFF):
+            self.assertEqual(model.clamp_latency(value), 480, value)
+        self.assertEqual(model.clamp_latency(0x10000 + 3), 8)
+
+
+class LongRing(unittest.TestCase):
+
+    def test_limits(self):
+        self.assertEqual(model.RELEASED.latency_max, 480)
+        self.assertEqual(model.LONG.latency_max, 992)
+        self.assertEqual(model.LONG.zone_retire, 1012)
+        self.assertEqual(model.LONG.written_limit, 1024)
+        self.assertEqual(model.LONG.expiry_limit_base - 992, 29)
+        self.assertEqual(model.RELEASED.expiry_limit_base - 480, 29)
+
+    def test_latency_clamp(self):
+        written = (7, 8, 480, 512, 992, 993, 1023, 1024, 1100, 0xFFFF)
+        read = [model.clamp_latency(value, model.LONG) for value in written]
+        self.assertEqual(read, [8, 8, 480, 512, 992, 992, 992, 992, 992, 992])
+
+    def test_expiry_at_the_top(self):
+        accept = 3000
+        self.assertEqual(model.expiry_crossing(accept, 992, model.LONG), 3030)
+        self.assertFalse(model.expired(3030, accept, 992, 0, model.LONG))
+        self.assertTrue(model.expired(3030, accept, 992, 1, model.LONG))
+        self.assertFalse(model.expired(3030, accept, 480, 1, model.LONG))
+        accepts = list(range(3000, 3010))
+        flags = model.queue_flags(accepts, lambda crossing: 992, model.QUEUE_BOUNDS[0], variant=model.LONG)
+        self.assertEqual(flags, [0] * 8 + [model.FLAG_EXPIRED] * 2)
+        flags = model.queue_flags(accepts, lambda crossing: 480, model.QUEUE_BOUNDS[0], variant=model.LONG)
+        self.assertNotIn(model.FLAG_EXPIRED, flags)
+
+    def test_second_restart_within_the_zone(self):
+        restarts = [(1000, False), (2000, False)]
+        self.assertTrue(model.restart_flagged(2010, 24, restarts, model.LONG))
+        self.assertFalse(model.restart_flagged(2010, 24, restarts))
+        far = [(1000, False), (2013, False)]
+        self.assertFalse(model.restart_flagged(2023, 24, far, model.LONG))
+
+    def test_written_count(self):
+        for variant in (model.RELEASED, model.LONG):
+            self.assertEqual(model.written_count(5000, 100, variant), variant.written_limit)
+            self.assertGreater(variant.written_limit, variant.latency_max + 1)
+        self.assertFalse(model.rows_written(1100 + 992, 992, 1100, model.LONG))
+        self.assertTrue(model.rows_written(1100 + 993, 992, 1100, model.LONG))
+        self.assertTrue(model.rows_written(1100 + 5000, 992, 1100, model.LONG))
+
+
+class FastCommands(unittest.TestCase):
+
+    def test_command_codes(self):
+        resets = {code: model.command_resets(code, model.LONG) for code in range(8)}
+        self.assertEqual(resets[0b001], (True, False))
+        self.assertEqual(resets[0b010], (False, True))
+        self.assertEqual(resets[0b011], (True, True))
+        for code in (0b000, 0b100, 0b101, 0b110, 0b111):
+            self.assertEqual(resets[code], (False, False))
+
+    def test_released_chip_ignores_011(self):
+        self.assertEqual(model.command_resets(0b011), (False, False))
+        self.assertEqual(model.command_resets(0b001), (True, False))
+        self.assertEqual(model.command_resets(0b010), (False, True))
+
+    def test_last_bit_keeps_old_numbers(self):
+        accepts = [50, 103, 104, 105]
+        for code in (model.COMMAND_BCR, model.COMMAND_ECR, model.COMMAND_BCR_ECR):
+            bunch, event = model.command_resets(code, model.LONG)
+            numbers = model.command_numbering(accepts, [(10, model.COMMAND_BCR_ECR), (100, code)], model.LONG)
+            self.assertEqual([number[0] for number in numbers], [0, 1, 0, 1] if event else [0, 1, 2, 3])
+            self.assertEqual([number[2] for number in numbers], [36, 89, 0, 1] if bunch else [36, 89, 90, 91])
+
+    def test_back_to_back(self):
+        commands = [(100, model.COMMAND_BCR_ECR), (104, model.COMMAND_BCR_ECR), (108, model.COMMAND_ECR)]
+        numbers = model.command_numbering([103, 104, 107, 108, 111, 112], commands, model.LONG)
+        self.assertEqual([number[0] for number in numbers], [0, 0, 1, 0, 1, 0])
+        self.assertEqual([number[2] for number in numbers], [None, 0, 3, 0, 3, 4])
+        self.assertEqual([number[1] for number in numbers], [None, 100, 100, 104, 104, 108])
+
+    def test_ignored_codes(self):
+        commands = [(100, model.COMMAND_BCR_ECR), (200, 0b111), (300, 0b110), (400, 0b101)]
+        numbers = model.command_numbering([150, 250, 350, 450], commands, model.LONG)
+        self.assertEqual(numbers, [(0, 100, 46, 100), (1, 100, 146, 100), (2, 100, 246, 100), (3, 100, 346, 100)])
+
 
 if __name__ == "__main__":
     unittest.main()
