@@ -1,6 +1,12 @@
 // ============================================================================
 // nagara_tb.sv : self-checking top-level testbench of Nagara-SRC
 // ============================================================================
+`ifdef NAGARA_LONG
+`define NAGARA_TB_DUT nagara_top_long
+`else
+`define NAGARA_TB_DUT nagara_top
+`endif
+
 module nagara_tb;
 
     import nagara_tb_pkg::*;
@@ -29,7 +35,7 @@ module nagara_tb;
     logic [7:0] scan_in;
     logic [7:0] scan_out;
 
-    nagara_top dut (
+    `NAGARA_TB_DUT dut (
         .cclk      (cclk),
         .bclk      (bclk),
         .rclk      (rclk),
@@ -276,9 +282,10 @@ module nagara_tb;
     //
     // The event builder spends about as long on an empty event as the queue
     // spends on a window, so only the last accept of each batch reads hits.
-    // Its three rows and the three crossings 512 later hold one seeded hit
-    // each, on a strip that differs between a crossing and the one 512 later.
-    localparam int EXPIRY_FIRST    = 600;
+    // Its three rows and the three crossings one pass of the ring later hold
+    // one seeded hit each, on a strip that differs between the two passes.
+    // The latencies are the top of the range and ten below it.
+    localparam int EXPIRY_FIRST    = RING_ROWS + 88;
     localparam int EXPIRY_PATTERNS = 83;
     localparam int EXPIRY_ECR      = 8;
     localparam int EXPIRY_BCR      = 14;
@@ -471,7 +478,7 @@ module nagara_tb;
         for (int segment = 0; segment < 2; segment++) begin
             int latency;
             int segment_first;
-            latency = segment == 0 ? 480 : 470;
+            latency = segment == 0 ? LATENCY_MAX : LATENCY_MAX - 10;
             segment_first = accept_total;
             add_latency_write(write_at, latency);
             foreach (slots[pass]) begin
@@ -511,7 +518,8 @@ module nagara_tb;
         end
         add_action(write_at, ACT_END, 0, 0, 0);
         finish_expiry_case(400000);
-        $display("expiry: %0d accepts at L 480 and 470, %0d of them expire", heads, late);
+        $display("expiry: %0d accepts at L %0d and %0d, %0d of them expire", heads, LATENCY_MAX, LATENCY_MAX - 10,
+                 late);
     endtask
 
     // Seeded patterns and the pad reset
@@ -563,7 +571,8 @@ module nagara_tb;
     // last start up to 513 - L is swept in every slot. An accept that must
     // expire ends a chain of windows, because lifting the hold after its
     // expiry would free the next head instead. Every accept has seeded hits
-    // in its rows and in the rows 512 crossings later, as in the expiry run.
+    // in its rows and in the rows one pass of the ring later, as in the expiry
+    // run.
     localparam int SWEEP_FIRST   = 100;
     localparam int SWEEP_SPACING = 40;
     localparam int SWEEP_TARGETS = 24;
@@ -622,8 +631,8 @@ module nagara_tb;
         int     late_slot   [SWEEP_TARGETS];
         longint previous;
         if (!$value$plusargs("latency=%d", latency)) latency = 0;
-        if (latency < 8 || latency > 480) begin
-            $display("BENCH FAIL: the expiry sweep needs +latency=N with N from 8 to 480");
+        if (latency < LATENCY_MIN || latency > LATENCY_MAX) begin
+            $display("BENCH FAIL: the expiry sweep needs +latency=N with N from %0d to %0d", LATENCY_MIN, LATENCY_MAX);
             $finish;
         end
         start_expiry_case();
@@ -1000,7 +1009,7 @@ module nagara_tb;
     // ------------------------------------------------------------------------
     // A seed in window row r of accept a lies in the pattern of crossing
     // a-L-1+r, since masks only remove hits. A seed found only in the
-    // pattern of the crossing 512 later shows a row that was read after the
+    // pattern of the crossing a pass of the ring later shows a row read after the
     // next pass of the ring had written it. Words that reach past strip 255
     // may hold a neighbor's seed and are left out.
     int background_at    [16];
@@ -1042,7 +1051,7 @@ module nagara_tb;
         return pattern;
     endfunction
 
-    // Window row whose seeds come only from the crossing 512 later, or -1
+    // Window row whose seeds come only from the crossing a pass later, or -1
     function automatic int overwritten_row(int i, int count, logic [15:0] words [256]);
         int oldest;
         oldest = accept_crossing(i) - accept_latency(i) - 1;

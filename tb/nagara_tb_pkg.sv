@@ -25,7 +25,13 @@ package nagara_tb_pkg;
     // ------------------------------------------------------------------------
     localparam logic [31:0] IDLE_WORD = 32'h5555_5555;
     localparam logic [3:0]  SYNC      = 4'hA;
-    localparam int RING_ROWS = 512;
+`ifdef NAGARA_LONG
+    localparam int RING_ROWS   = 1024;
+`else
+    localparam int RING_ROWS   = 512;
+`endif
+    localparam int LATENCY_MIN = 8;
+    localparam int LATENCY_MAX = RING_ROWS - 32;
 
     // ------------------------------------------------------------------------
     // Window queue
@@ -34,7 +40,7 @@ package nagara_tb_pkg;
     localparam int WINDOW_CYCLES  = 16;    // start to start: reads over 4 cycles, then the 13-cycle gap
     localparam int EXPIRY_SLOT    = 1;
 
-    // An entry accepted in crossing a expires in slot 1 of a + 510 - L
+    // An entry accepted in crossing a expires in slot 1 of a + RING_ROWS - 2 - L
     function automatic int expiry_age(int latency);
         return RING_ROWS - 2 - latency;
     endfunction

@@ -1,6 +1,14 @@
 // ============================================================================
 // slice_neighbor_tb.sv : slice testbench of the neighbor window outputs
 // ============================================================================
+`ifdef NAGARA_LONG
+`define NEIGHBOR_SLICE nagara_slice_long
+`define NEIGHBOR_ROW_BITS 10
+`else
+`define NEIGHBOR_SLICE nagara_slice
+`define NEIGHBOR_ROW_BITS 9
+`endif
+
 module slice_neighbor_tb;
 
     localparam int WINDOWS      = 24;
@@ -23,7 +31,7 @@ module slice_neighbor_tb;
     logic        ring_sample;
     logic        ring_write;
     logic        ring_read;
-    logic [8:0]  ring_row;
+    logic [`NEIGHBOR_ROW_BITS-1:0] ring_row;
     logic [1:0]  ring_window_row;
     logic        ring_window_select;
     logic        win_free;
@@ -45,7 +53,7 @@ module slice_neighbor_tb;
     logic [3:0]  edge_east_out;
     logic        scan_out;
 
-    nagara_slice dut (
+    `NEIGHBOR_SLICE dut (
         .cclk               (cclk),
         .rst_n              (rst_n),
         .cfg_rst_n          (cfg_rst_n),
@@ -352,7 +360,7 @@ module slice_neighbor_tb;
                 hit_low     = crossing < CROSSINGS ? raw_low[crossing] : '0;
                 if (crossing >= 2) begin
                     ring_write = 1'b1;
-                    ring_row   = 9'(crossing - 2);
+                    ring_row   = `NEIGHBOR_ROW_BITS'(crossing - 2);
                 end
             end
 
@@ -367,7 +375,7 @@ module slice_neighbor_tb;
             if (cycle >= start && slot != 0 && next_window < WINDOWS) begin
                 if (read_row > 0 || (crossing >= window_base[next_window] + 4 && cycle >= last_read + 13 && win_free)) begin
                     ring_read          = 1'b1;
-                    ring_row           = 9'(window_base[next_window] + read_row);
+                    ring_row           = `NEIGHBOR_ROW_BITS'(window_base[next_window] + read_row);
                     ring_window_row    = 2'(read_row);
                     ring_window_select = 1'(next_window);
                     read_row++;
