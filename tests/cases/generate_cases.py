@@ -67,6 +67,12 @@ PAD_RESET_MIN_PS = 100_000
 RCLK_SLOW_FS = RCLK_PS * 1000 + RCLK_PS // 10      # 100 ppm slow
 WRITE_LANDS_PS = 6 * CCLK_PS                        # csn high to the register
 RESET_BIT_PS = 16 * CCLK_PS
+# Command bits that a bclk reset from a frame started on a crossing edge
+# swallows, as crossings after the one in which the frame ends. The core tree
+# of bclk falls at the edge that ends crossing +4 and rises at the edge that
+# ends +10, which still finds it low.
+BCLK_RESET_BLIND = (4, 10)
+CHIP_ROW_OFFSET = 5
 MISO_ZEROS = 0xEF_0000                              # [23:22], [21] busy, [19:16]
 
 
@@ -148,6 +154,7 @@ class Case:
         self.l0id_reset_at = []      # crossings after which the L0ID counter restarts
         self.bcid_unknown_from = []  # crossings after which the BCID is unknown until a BCR
         self.restart_zones = []      # (first, last) crossings around a restart in another slot, free of accepts
+        self.command_blind = []      # (first, last) crossings whose command bits a bclk reset swallows
 
     # ---- stimulus ---------------------------------------------------------
     def set_row(self, crossing, row):
@@ -301,6 +308,8 @@ class Case:
             self.chip.forget_restarts(first)
         if bits & model.RESET_BCLK:
             last = self.timeline.crossing_at(end + WRITE_LANDS_PS + RESET_BIT_PS + 5 * BCLK_PS)
+            if (end - FIRST_EDGE_PS - 25_000 - 24 * SCK_PS) % BCLK_PS == 0 and not self.timeline.stops:
+                self.command_blind.append((first + BCLK_RESET_BLIND[0], first + BCLK_RESET_BLIND[1]))
             self.drop_windows.append((first - 1, last + 1))
             self.id_windows.append((first - 1, last + 1))
             self.l0id_reset_at.append(first - 1)
@@ -499,7 +508,7 @@ class Case:
             assert len(entry) == 1, f"{self.name}: accept {crossing} meets a latency change"
             assert not self._in(self.restart_zones, crossing), f"{self.name}: accept {crossing} at a restart"
         _, queue_allowed, queue_always, window_latencies = self.queue()
-        numbering = model.command_numbering(accepts, self.commands, self.variant)
+        numbering = model.command_numbering(accepts, self.decoded_commands(), self.variant)
         expected = []
         for index, crossing in enumerate(accepts):
             latency = self.chip.latency(crossing)
@@ -553,6 +562,23 @@ class Case:
             expected.append(item)
         self._check_identifiable(expected)
         return expected
+
+    def decoded_commands(self):
+        """Commands that the decoder takes whole. A 011 with some of its bits
+        swallowed by a bclk reset is lost: the bits that follow its start,
+        seen alone, decode as 100 or 000, and a start seen alone is cleared."""
+        decoded = []
+        for crossing, code in self.commands:
+            blind = [(first, last) for first, last in self.command_blind
+                     if crossing <= last and crossing + model.COMMAND_CROSSINGS - 1 >= first]
+            if not blind:
+                decoded.append((crossing, code))
+                continue
+            assert code == CMD_BCR_ECR, f"{self.name}: command {code:03b} at {crossing} meets a bclk reset"
+            first, last = blind[0]
+            assert crossing < first or crossing + model.COMMAND_CROSSINGS - 1 > last, \
+                f"{self.name}: command at {crossing} lies inside a bclk reset"
+        return decoded
 
     def _check_identifiable(self, expected):
         """Windowed events with free IDs must be told apart by their clusters."""
@@ -893,13 +919,17 @@ def case_clock_stop(variant):
     # stopped crossing. Windows whose oldest row lies in s-6 to s+2 are sent
     # header-only, where s is the first crossing after the restart. The
     # third restart comes within 500 crossings of the second, so every row
-    # before it counts as not written.
+    # before it counts as not written. On the long chip the zone is kept for
+    # 1,012 crossings: the second restart, 1,000 crossings after the first,
+    # is the one that drops every older row, and the third comes after the
+    # zone has retired.
     latency = 24
     landing = case.spi_write(model.REG_LATENCY, latency, crossing=first)
     restart = landing[1] + 40
-    for number, (edges, oldest_rows, gap) in enumerate(((1, (-7, -6, -5, 2, 3), 600),
-                                                        (2, (-7, -6, -5, 2, 3), 150),
-                                                        (1, (-20, -7, 2, 3), 0))):
+    restarts = ((1, (-7, -6, -5, 2, 3), 600), (2, (-7, -6, -5, 2, 3), 150), (1, (-20, -7, 2, 3), 0))
+    if variant.ring_rows != model.RING_ROWS:
+        restarts = ((1, (-7, -6, -5, 2, 3), 1000), (2, (-40, -7, -6, -5, 2, 3), 1100), (1, (-20, -7, 2, 3), 0))
+    for number, (edges, oldest_rows, gap) in enumerate(restarts):
         case.mark(4 + number, restart - 20)
         for crossing in range(restart + min(oldest_rows) - 2, restart + max(oldest_rows) + 3):
             case.set_row(crossing, single_row(case.random))
@@ -1007,6 +1037,19 @@ def case_edges(variant):
         place_event(case, accept, rows)
         case.accept(accept)
         accept += 20
+
+    # Windows across the ring's wrap (rows 1,023 and 0) and across the edge
+    # ring's banks (rows 511 and 512) of the long chip. Every row holds runs
+    # in the slices and at both chip edges. The chip numbers bench crossing
+    # t as t - CHIP_ROW_OFFSET after the pad reset of start().
+    if variant.ring_rows != model.RING_ROWS:
+        latency = case.chip.latency(accept)
+        for boundary in (512, 1024, 1536, 2048):
+            oldest = boundary - 2 + CHIP_ROW_OFFSET
+            while oldest + latency + 1 < accept + 20:
+                oldest += variant.ring_rows
+            burst(case, oldest + latency + 1, 2)
+            accept = max(accept, oldest + latency + 30)
 
     # Event count register after the last event
     drained = case.drain(accept)
@@ -1349,7 +1392,29 @@ def case_resets(variant):
     after = case.now_crossing()
     resync(case, after + 2)
     traffic(case, after + 14, after + 200, 14)
-    case.end(after + 220)
+    if variant.ring_rows == model.RING_ROWS:
+        case.end(after + 220)
+        return case
+
+    # Core reset at the top of the latency range. Rows count as written
+    # only once the written count passes the oldest row's age, and the count
+    # holds at 1,024, above any age. Accepts in every crossing around the
+    # first windowed one, then beyond 1,024 crossings after the reset.
+    case.mark(8, after + 220)
+    latency = variant.latency_max
+    case.spi_write(model.REG_LATENCY, latency, crossing=after + 220)
+    spi_start = case.now_crossing() + 20
+    end_crossing = case.timeline.crossing_at(case.timeline.edge(spi_start) + frame_ps)
+    case.spi_write(model.REG_RESET_CONTROL, model.RESET_CORE, crossing=spi_start)
+    accepts = list(range(end_crossing + latency - 2, end_crossing + latency + 10))
+    accepts += [end_crossing + latency + offset for offset in (20, 40)]
+    accepts += [end_crossing + offset for offset in (1030, 1045, 1100, 1300, 1700, 2000)]
+    for accept in accepts:
+        rows = range(accept - latency - 1, accept - latency + 2)
+        if not any(row in case.chip.rows for row in rows):
+            place_event(case, accept, small_event(case.random, 3))
+        case.accept(accept)
+    case.end(accepts[-1] + 40)
     return case
 
 
@@ -1460,6 +1525,27 @@ def case_commands(variant):
         case.command(crossing, case.random.choice(codes))
         crossing += model.COMMAND_CROSSINGS + case.random.choice((6, 11, 17, 26, 40))
     traffic(case, first + 2, crossing, 19)
+
+    # BCR and ECR in one across a bclk reset: the start bit in the reset and
+    # the other bits after its release, and the reverse, the start bit
+    # before the reset and the other bits in it. Either way the command is
+    # lost, and the IDs restart with the reset alone. A clean one follows.
+    crossing += 100
+    case.mark(7, crossing - 10)
+    for offset in (10, 9, 8, 3, 2, 1):
+        spi_start = crossing
+        end_crossing = case.timeline.crossing_at(case.timeline.edge(spi_start) + frame_ps)
+        case.spi_write(model.REG_RESET_CONTROL, model.RESET_BCLK, crossing=spi_start)
+        case.command(end_crossing + offset, CMD_BCR_ECR, probes=False)
+        for accept in (end_crossing + 14, end_crossing + 15, end_crossing + 20, end_crossing + 26):
+            place_event(case, accept, small_event(case.random, 3))
+            case.accept(accept)
+        case.command(end_crossing + 30, CMD_BCR_ECR)
+        traffic(case, end_crossing + 40, end_crossing + 70, 9)
+
+        # The bench restarts its ID count at each reset frame, so every
+        # event is out before the next
+        crossing = max(end_crossing + 80, case.drain())
     case.end(crossing + 100)
     return case
 
