@@ -1537,7 +1537,7 @@ def case_commands(variant):
         end_crossing = case.timeline.crossing_at(case.timeline.edge(spi_start) + frame_ps)
         case.spi_write(model.REG_RESET_CONTROL, model.RESET_BCLK, crossing=spi_start)
         case.command(end_crossing + offset, CMD_BCR_ECR, probes=False)
-        for accept in (end_crossing + 14, end_crossing + 15, end_crossing + 20, end_crossing + 26):
+        for accept in (end_crossing + 12, end_crossing + 13, end_crossing + 15, end_crossing + 20, end_crossing + 26):
             place_event(case, accept, small_event(case.random, 3))
             case.accept(accept)
         case.command(end_crossing + 30, CMD_BCR_ECR)
