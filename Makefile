@@ -487,7 +487,14 @@ signoff-quick-nagara_slice: rcx-rules
 signoff-quick-nagara_top: rcx-rules
 	$(SIGNOFF) run signoff/nagara_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci/nagara_top
 
-.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top
+signoff-quick-nagara_slice_long: rcx-rules
+	$(SIGNOFF) run signoff/nagara_slice_long.toml --only lock,design,bench --out $(BUILD)/signoff-ci/nagara_slice_long
+
+signoff-quick-nagara_top_long: rcx-rules
+	$(SIGNOFF) run signoff/nagara_top_long.toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/signoff-ci/nagara_top_long
+
+.PHONY: signoff-quick-nagara_slice signoff-quick-nagara_top signoff-quick-nagara_slice_long signoff-quick-nagara_top_long
 
 # The whole sign-off: both levels rebuilt to GDS and judged by whole runs,
 # the clock trees of both checked before the top is routed,
@@ -600,6 +607,7 @@ include flow/handoff.mk
 include flow/eco.mk
 include flow/release_synthesis.mk
 include flow/command.mk
+include flow/long_bench.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
 include flow/equiv_mutants.mk
@@ -619,7 +627,9 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
             power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest \
             command-bench command-cases-release command-fault command-selftest \
-            check-release-synthesis release-synthesis-selftest
+            check-release-synthesis release-synthesis-selftest \
+            long-cases-check long-bench long-faults long-faults-selftest \
+            signoff-quick-nagara_slice_long signoff-quick-nagara_top_long
 
 model-selftest:
 	$(PYTHON) model/test_nagara_model.py
@@ -627,7 +637,10 @@ model-selftest:
 cases-check:
 	$(PYTHON) tests/cases/generate_cases.py --check
 
-.PHONY: model-selftest cases-check
+long-cases-check:
+	$(PYTHON) tests/cases/generate_cases.py --long --check
+
+.PHONY: model-selftest cases-check long-cases-check
 
 ci:
 	failed=""; \
