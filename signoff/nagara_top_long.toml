@@ -267,49 +267,49 @@ models = ["tb/models/sg13g2_IOPadAnalog.sv"]
 [[fault]]
 name  = "restart_zone_narrowed"
 build = '''perl -0pi -e 's/\(zone_distance <= 9\x27d8\)/(zone_distance <= 9\x27d7)/ or die "restart zone term not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=clock_stop"
+fails = "bench:run/test=clock_stop,cases=cases_long"
 
 # R4: without the rule at strip 255, a run over the east chip edge gets no
 # word start at 256 or 257 and is split into the wrong words.
 [[fault]]
 name  = "split_at_255_removed"
 build = '''perl -0pi -e 's/\n *word_start\[63\] = split_start\[63\] \| split_start\[64\] \| split_start\[65\];// or die "split rule not found\n"' rtl/slice/cluster_finder.sv'''
-fails = "bench:run/test=edges"
+fails = "bench:run/test=edges,cases=cases_long"
 
 # R6: without the written count, accepts soon after a core reset read ring
 # rows from before it and report their old hits.
 [[fault]]
 name  = "unwritten_rows_read"
 build = '''perl -0pi -e 's/\(written_count <= \{1\x27b0, oldest_age\}\) \|\| // or die "written count term not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=resets"
+fails = "bench:run/test=resets,cases=cases_long"
 
 # R2: with the received copy of the write pointer on the rclk core tree, an
 # rclk reset alone clears it while the published read pointer keeps its place.
 [[fault]]
 name  = "write_pointer_copy_on_core_reset"
 build = '''perl -0pi -e 's/negedge rclk_pad_rst_n\) begin\n( *)if \(!rclk_pad_rst_n\) begin\n( *)write_pointer_rclk/negedge rclk_core_rst_n) begin\n$1if (!rclk_core_rst_n) begin\n$2write_pointer_rclk/ or die "received write pointer not found\n"' rtl/top/event_buffer.sv'''
-fails = "bench:run/test=resets"
+fails = "bench:run/test=resets,cases=cases_long"
 
 # D6: a published read pointer on the rclk core tree jumps to 0 on an rclk
 # reset alone, and the writer takes the unread words as free.
 [[fault]]
 name  = "read_pointer_on_core_reset"
 build = '''perl -0pi -e 's/negedge rclk_pad_rst_n\) begin\n( *)if \(!rclk_pad_rst_n\) begin\n( *)read_pointer <=/negedge rclk_core_rst_n) begin\n$1if (!rclk_core_rst_n) begin\n$2read_pointer <=/ or die "read pointer not found\n"' rtl/top/event_buffer.sv'''
-fails = "bench:run/test=reset_sweep"
+fails = "bench:run/test=reset_sweep,cases=cases_long"
 
 # D4: with no expiry, a window that starts too late reads rows that the next
 # pass of the ring has already overwritten.
 [[fault]]
 name  = "window_expiry_removed"
 build = '''perl -0pi -e 's/head_expired <= head_age > expiry_limit;/head_expired <= 1\x27b0;/ or die "expiry test not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=bursts"
+fails = "bench:run/test=bursts,cases=cases_long"
 
 # D5: a lost count that wraps at 8 instead of holding at 7 reports the eleven
 # accepts lost behind a long record as three.
 [[fault]]
 name  = "lost_count_wraps"
 build = '''perl -0pi -e 's/else if \(lose && \(lost_count != 3\x27d7\)\) begin/else if (lose) begin/ or die "lost count saturation not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=queue_full"
+fails = "bench:run/test=queue_full,cases=cases_long"
 
 # R1: with the received write pointer loaded on the raw request toggle, rclk can
 # copy the held word while it changes. No zero-delay run shows that, so the
@@ -341,14 +341,35 @@ fails = "crossings:synchroniser/u_spi_port.request"
 [[fault]]
 name  = "expiry_loosened_two"
 build = '''perl -0pi -e 's/EXPIRY_BASE - latency;/EXPIRY_BASE + 2\x27d2 - latency;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=expiry"
+fails = "bench:run/test=expiry,cases=cases_long"
 
 # E2: a limit four crossings loose reads rows that the next pass of the ring
 # has written, which the overwritten-row assertion of the expiry run catches.
 [[fault]]
 name  = "expiry_loosened_four"
 build = '''perl -0pi -e 's/EXPIRY_BASE - latency;/EXPIRY_BASE - latency + 3\x27d4;/ or die "expiry limit not found\n"' rtl/top/ring_sequencer.sv'''
-fails = "bench:run/test=expiry"
+fails = "bench:run/test=expiry,cases=cases_long"
+
+# The restart zone retired at 500 crossings, as on the released chip, takes
+# a second restart 1,000 crossings after the first for a first one and keeps
+# the older rows.
+[[fault]]
+name  = "zone_retire_500"
+build = '''perl -0pi -e 's/ZONE_RETIRE   = \(1 << `NAGARA_ROW_BITS\) - 12;/ZONE_RETIRE   = 500;/ or die "zone retire not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=clock_stop,cases=cases_long"
+
+# A latency clamp on the ten field bits alone wraps a write of 1,024 to 8.
+[[fault]]
+name  = "latency_clamp_low_bits"
+build = '''perl -0pi -e 's/if \(command_data < \{\{\(16-`NAGARA_ROW_BITS\)\{1\x27b0\}\}, LATENCY_MIN\}\)/if (command_data[`NAGARA_ROW_BITS-1:0] < LATENCY_MIN)/ and s/else if \(command_data > \{\{\(16-`NAGARA_ROW_BITS\)\{1\x27b0\}\}, LATENCY_MAX\}\)/else if (command_data[`NAGARA_ROW_BITS-1:0] > LATENCY_MAX)/ or die "latency clamp not found\n"' rtl/top/config_registers.sv'''
+fails = "bench:run/test=spi,cases=cases_long"
+
+# A command pad register outside the bclk core reset keeps a start bit sent
+# in the reset, and a 011 whose other bits follow the release is decoded.
+[[fault]]
+name  = "command_pad_on_pad_tree"
+build = '''perl -0pi -e 's/always_ff \@\(posedge bclk or negedge core_rst_n\) begin\n(\s*)if \(!core_rst_n\) begin\n(\s*)l0a_pad     <= 1\x27b0;\n(\s*)command_pad <= 1\x27b0;\n(\s*)end else begin\n(\s*)l0a_pad     <= trig_l0a;\n(\s*)command_pad <= trig_cmd;\n(\s*)end\n(\s*)end/always_ff \@(posedge bclk or negedge core_rst_n) begin\n$1if (!core_rst_n) begin\n$2l0a_pad     <= 1\x27b0;\n$4end else begin\n$5l0a_pad     <= trig_l0a;\n$7end\n$8end\n\n    always_ff \@(posedge bclk or negedge rst_n) begin\n$1if (!rst_n) begin\n$3command_pad <= 1\x27b0;\n$4end else begin\n$6command_pad <= trig_cmd;\n$7end\n$8end/ or die "command pad register not found\n"' rtl/top/trigger_decoder.sv'''
+fails = "bench:run/test=commands,cases=cases_long"
 
 # ------------------------------------------------------------------------------
 # Rebuilt views
