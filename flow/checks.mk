@@ -14,15 +14,18 @@ CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exch
 # ------------------------------------------------------------------------------
 # Netlists and DEFs come from each level's build folder, parasitics and IR
 # figures from its last sign-off run. The top's folder and run are those of
-# the released top, or of a changed top in checks-command.
-CHECK_TOP_BUILD     = nagara_top
-CHECK_TOP_SIGNOFF   = nagara_top
-CHECK_SLICE_NETLIST = $(BUILD)/nagara_slice/6_final.v
+# the released top, or of a changed top in checks-command. The levels name
+# the modules, views and macros, those of Nagara-SRC-L in checks-long.
+CHECK_SLICE_LEVEL   = nagara_slice
+CHECK_TOP_LEVEL     = nagara_top
+CHECK_TOP_BUILD     = $(CHECK_TOP_LEVEL)
+CHECK_TOP_SIGNOFF   = $(CHECK_TOP_LEVEL)
+CHECK_SLICE_NETLIST = $(BUILD)/$(CHECK_SLICE_LEVEL)/6_final.v
 CHECK_TOP_NETLIST   = $(BUILD)/$(CHECK_TOP_BUILD)/6_final.v
-CHECK_SLICE_DEF     = $(BUILD)/nagara_slice/final.def
+CHECK_SLICE_DEF     = $(BUILD)/$(CHECK_SLICE_LEVEL)/final.def
 CHECK_TOP_DEF       = $(BUILD)/$(CHECK_TOP_BUILD)/final.def
 CHECK_TOP_GDS       = $(BUILD)/$(CHECK_TOP_BUILD)/final.gds
-CHECK_SLICE_REPORT  = $(BUILD)/signoff/nagara_slice/report.json
+CHECK_SLICE_REPORT  = $(BUILD)/signoff/$(CHECK_SLICE_LEVEL)/report.json
 CHECK_TOP_REPORT    = $(BUILD)/signoff/$(CHECK_TOP_SIGNOFF)/report.json
 
 # Sign-off extracts its three corners with the fill's raised rules, the upper
@@ -40,11 +43,11 @@ CHECK_TOP_SPEF_typ          = $(call check_spef,$(CHECK_TOP_SIGNOFF),typ)
 CHECK_TOP_SPEF_fast         = $(call check_spef,$(CHECK_TOP_SIGNOFF),fast)
 CHECK_TOP_SPEF_slow_lower   = $(call check_spef,$(CHECK_TOP_SIGNOFF),slow_lower)
 CHECK_TOP_SPEF_fast_lower   = $(call check_spef,$(CHECK_TOP_SIGNOFF),fast_lower)
-CHECK_SLICE_SPEF_slow       = $(call check_spef,nagara_slice,slow)
-CHECK_SLICE_SPEF_typ        = $(call check_spef,nagara_slice,typ)
-CHECK_SLICE_SPEF_fast       = $(call check_spef,nagara_slice,fast)
-CHECK_SLICE_SPEF_slow_lower = $(call check_spef,nagara_slice,slow_lower)
-CHECK_SLICE_SPEF_fast_lower = $(call check_spef,nagara_slice,fast_lower)
+CHECK_SLICE_SPEF_slow       = $(call check_spef,$(CHECK_SLICE_LEVEL),slow)
+CHECK_SLICE_SPEF_typ        = $(call check_spef,$(CHECK_SLICE_LEVEL),typ)
+CHECK_SLICE_SPEF_fast       = $(call check_spef,$(CHECK_SLICE_LEVEL),fast)
+CHECK_SLICE_SPEF_slow_lower = $(call check_spef,$(CHECK_SLICE_LEVEL),slow_lower)
+CHECK_SLICE_SPEF_fast_lower = $(call check_spef,$(CHECK_SLICE_LEVEL),fast_lower)
 
 CHECK_SDC_func  = constraints/nagara_top_func.sdc
 CHECK_SDC_shift = constraints/nagara_top_shift.sdc
@@ -54,7 +57,7 @@ CHECK_SDC_shift = constraints/nagara_top_shift.sdc
 # ------------------------------------------------------------------------------
 # Every cell, pad, SRAM and front end at one corner. The slice has no Liberty
 # here, because its netlist is linked in.
-CHECK_MACROS = $(sort $(nagara_slice_MACROS) $(nagara_top_MACROS))
+CHECK_MACROS = $(sort $($(CHECK_SLICE_LEVEL)_MACROS) $($(CHECK_TOP_LEVEL)_MACROS))
 IO_LIB_DIR   = $(KIT)/sg13g2_io/lib
 
 CHECK_LIBS_slow = $(CELL_LIB_SLOW) $(IO_LIB_DIR)/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -68,13 +71,13 @@ CHECK_LIBS_fast = $(CELL_LIB_FAST) $(IO_LIB_DIR)/sg13g2_io_fast_1p32V_3p6V_m40C.
 # ------------------------------------------------------------------------------
 # Flat sessions
 # ------------------------------------------------------------------------------
-CHECK_FLAT_TOP    = nagara_top
+CHECK_FLAT_TOP    = $(CHECK_TOP_LEVEL)
 CHECK_FLAT_BLOCKS = u_slice_0 u_slice_1 u_slice_2 u_slice_3
 
 # The top DEF tells which port nets sit on their pad pin without wire, and
 # which nets are supplies. The session exempts those from parasitics.
 IO_LEF         = $(call view,lef,sg13g2_io.lef,sg13g2_io)
-CHECK_TOP_LEFS = $(call level_lefs,nagara_top)
+CHECK_TOP_LEFS = $(call level_lefs,$(CHECK_TOP_LEVEL))
 
 # ------------------------------------------------------------------------------
 # Readings
@@ -194,7 +197,7 @@ check-clock-slew:
 # Layout checks
 # ------------------------------------------------------------------------------
 # Slice utilization and the channels between the slices
-CHECK_UTILIZATION_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$(nagara_slice_MACROS),$(call sram_lef,$(macro)))
+CHECK_UTILIZATION_LEFS = $(TECH_LEF) $(CELL_LEF) $(foreach macro,$($(CHECK_SLICE_LEVEL)_MACROS),$(call sram_lef,$(macro)))
 
 # The slice with its spare groups stays at or below the 52.45% of its
 # release 1.1 layout, in the same outline.
@@ -202,10 +205,11 @@ CHECK_UTILIZATION_MAX = 52.45
 
 check-utilization:
 	$(PYTHON) scripts/checks/slice_utilization.py --slice-def $(CHECK_SLICE_DEF) --chip-def $(CHECK_TOP_DEF) \
-	    $(addprefix --lef ,$(CHECK_UTILIZATION_LEFS)) --utilization-max $(CHECK_UTILIZATION_MAX)
+	    $(addprefix --lef ,$(CHECK_UTILIZATION_LEFS)) --slice-master $(CHECK_SLICE_LEVEL) \
+	    --utilization-max $(CHECK_UTILIZATION_MAX)
 
 # Wide TopMetal2 lines, pads and grid included
-CHECK_TM2_SOURCE = --gds $(CHECK_TOP_GDS) --top nagara_top
+CHECK_TM2_SOURCE = --gds $(CHECK_TOP_GDS) --top $(CHECK_FLAT_TOP)
 
 check-tm2-spacing:
 	$(PYTHON) scripts/checks/tm2_spacing.py $(CHECK_TM2_SOURCE)
@@ -216,13 +220,13 @@ CHECK_TOP_NAME = $(CHECK_TOP_SIGNOFF)
 
 check-ir-split:
 	$(PYTHON) scripts/checks/ir_split.py --top $(CHECK_TOP_REPORT) --slice $(CHECK_SLICE_REPORT) \
-	    --top-name $(CHECK_TOP_NAME)
+	    --top-name $(CHECK_TOP_NAME) --slice-name $(CHECK_SLICE_LEVEL)
 
 # Spare cell groups of each level: reach, ties, unloaded outputs, and each
 # flop on the chain of its own clock. Spares that an ECO has taken are listed
 # as used.
 CHECK_SPARE_REACH        = 260
-CHECK_SPARE_SLICE_LEFS   = $(call level_lefs,nagara_slice)
+CHECK_SPARE_SLICE_LEFS   = $(call level_lefs,$(CHECK_SLICE_LEVEL))
 CHECK_SPARE_TOP_LEFS     = $(CHECK_TOP_LEFS)
 CHECK_SPARE_SLICE_CHAINS = scan_in=cclk
 CHECK_SPARE_TOP_CHAINS   = scan_in[4]=cclk scan_in[5]=bclk scan_in[6]=rclk scan_in[7]=spi_sck
@@ -293,12 +297,13 @@ SCAN_ENABLE_SRAM_MODELS = RM_IHPSG13_1P_core_behavioral_bm_bist.v RM_IHPSG13_2P_
                           $(addsuffix .v,$(CHECK_MACROS))
 CHECK_SCAN_ENABLE_FILES = $(addprefix $(KIT)/sg13g2_sram/verilog/,$(SCAN_ENABLE_SRAM_MODELS)) \
                           scripts/power/bank_models.sv tb/nagara_tb_pkg.sv views/afe/nagara_afe_model.sv \
-                          $(filter-out rtl/top/nagara_afe.sv,$(call design_field,nagara_top,files)) tb/scan_enable_tb.sv
+                          $(filter-out rtl/top/nagara_afe.sv,$(call design_field,$(CHECK_TOP_LEVEL),files)) tb/scan_enable_tb.sv
 CHECK_SCAN_ENABLE_OPTIONS =
+CHECK_RTL_DEFINES         = $(addprefix -D,$(call design_field,$(CHECK_TOP_LEVEL),defines))
 
 check-scan-enable:
 	mkdir -p $(CHECKS_DIR)/scan_enable
-	$(call scan_enable_run,$(CHECK_SCAN_ENABLE_FILES),$(CHECK_SCAN_ENABLE_OPTIONS),$(CHECKS_DIR)/scan_enable/run.log) \
+	$(call scan_enable_run,$(CHECK_SCAN_ENABLE_FILES),$(CHECK_RTL_DEFINES) $(CHECK_SCAN_ENABLE_OPTIONS),$(CHECKS_DIR)/scan_enable/run.log) \
 	    || { tail -20 $(CHECKS_DIR)/scan_enable/run.log; exit 1; }
 	grep -E "^(gate fault|gates watched|BENCH)" $(CHECKS_DIR)/scan_enable/run.log || true
 	grep -q "^BENCH PASS" $(CHECKS_DIR)/scan_enable/run.log
@@ -311,12 +316,12 @@ scan_shift       = $(PYTHON) scripts/checks/scan_shift.py --liberty $(CELL_LIB_S
 
 check-scan-shift:
 	status=0; \
-	$(scan_shift) --top nagara_slice --netlist $(CHECK_SLICE_NETLIST) --chain scan_in:scan_out \
-	    --clock cclk --hold cfg_rst_n=1 --build $(CHECKS_DIR)/scan_shift/nagara_slice || status=1; \
-	$(scan_shift) --top nagara_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
+	$(scan_shift) --top $(CHECK_SLICE_LEVEL) --netlist $(CHECK_SLICE_NETLIST) --chain scan_in:scan_out \
+	    --clock cclk --hold cfg_rst_n=1 --build $(CHECKS_DIR)/scan_shift/$(CHECK_SLICE_LEVEL) || status=1; \
+	$(scan_shift) --top $(CHECK_FLAT_TOP) --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) \
 	    --model rtl/top/nagara_afe.sv $(addprefix --chain ,$(CHECK_TOP_CHAINS)) \
 	    --clock cclk --clock bclk --clock rclk --clock spi_sck --hold spi_csn=0 \
-	    --build $(CHECKS_DIR)/scan_shift/nagara_top || status=1; \
+	    --build $(CHECKS_DIR)/scan_shift/$(CHECK_FLAT_TOP) || status=1; \
 	exit $$status
 
 # Four-state run of the final chip netlist from unknown, in both modes
@@ -375,8 +380,10 @@ CHECK_CTS_LEFS_nagara_slice      =
 CHECK_CTS_LEFS_nagara_top        =
 
 # The factor on wire capacitance that a level's setup.tcl sets for its slow
-# estimates (wire_capacitance_scale), or 1
-level_wire_scale = $(or $(shell awk '$$1 == "set" && $$2 == "wire_capacitance_scale" { print $$3 }' flow/$(1)/setup.tcl),1)
+# estimates (wire_capacitance_scale), or that of a level whose settings it
+# sources, or 1
+setup_wire_scale = $(shell awk '$$1 == "set" && $$2 == "wire_capacitance_scale" { print $$3 }' flow/$(1)/setup.tcl)
+level_wire_scale = $(or $(call setup_wire_scale,$(1)),$(firstword $(foreach share,$($(1)_SHARES),$(call setup_wire_scale,$(share)))),1)
 
 CHECK_CTS_SLEW_LIMIT_NS = 0.5
 CHECK_CTS_FANOUT_LIMIT  = 8
@@ -397,11 +404,11 @@ endef
 # never reads a stale one after the slice's session has failed early.
 check-clock-tree-cts:
 	mkdir -p $(CHECK_CTS_DIR)
-	rm -f $(CHECK_CTS_DIR)/nagara_slice_*.insertion
+	rm -f $(CHECK_CTS_DIR)/$(CHECK_SLICE_LEVEL)_*.insertion
 	status=0; \
 	$(foreach mode,$(CHECK_CTS_MODES),\
-	{ $(call cts_session,nagara_slice,$(mode),); } || status=1; \
-	{ $(call cts_session,nagara_top,$(mode),$(foreach block,$(CHECK_CTS_BLOCKS),$(block)=$(CHECK_CTS_DIR)/nagara_slice_$(mode).insertion)); } \
+	{ $(call cts_session,$(CHECK_SLICE_LEVEL),$(mode),); } || status=1; \
+	{ $(call cts_session,$(CHECK_TOP_LEVEL),$(mode),$(foreach block,$(CHECK_CTS_BLOCKS),$(block)=$(CHECK_CTS_DIR)/$(CHECK_SLICE_LEVEL)_$(mode).insertion)); } \
 	    || status=1;) \
 	exit $$status
 

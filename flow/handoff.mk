@@ -24,6 +24,8 @@ ifneq ($(firstword $(MAKEFILE_LIST)),flow/handoff.mk)
 # that the slice needs. The top adds its black boxes.
 nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/nagara_slice_typ.lib \
                        $(IO_LIB)_typ_1p2V_3p3V_25C.lib
+nagara_top_long_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice_long/views/nagara_slice_long_typ.lib \
+                            $(IO_LIB)_typ_1p2V_3p3V_25C.lib
 
 # Each level's views come from its own signed-off layout. The top of release
 # 1.6 is release 1.5's routed top with the command change in metal, built and
@@ -144,7 +146,8 @@ HANDOFF_LATENCIES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_
 HANDOFF_REPORTS := $(foreach level,$(HANDOFF_LEVELS),--report $(level)=$(BUILD)/signoff/$(HANDOFF_SOURCE_$(level))/report.json \
                                               --source $(level)=$(HANDOFF_SOURCE_$(level)))
 HANDOFF_JUDGED  := $(foreach level,$(HANDOFF_LEVELS),--judged gds/$(level).gds=$(HANDOFF_SOURCE_$(level))/final.gds)
-HANDOFF_REMARKS := --remark "gds/nagara_top.gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
+HANDOFF_CHIP    ?= nagara_top
+HANDOFF_REMARKS := --remark "gds/$(HANDOFF_CHIP).gds=Layout of the chip, merged with the slices, pads and SRAMs, front ends empty"
 HANDOFF_NAMED   := $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner)=$(EXTRACTION_$(corner)))
 
 handoff-files: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))

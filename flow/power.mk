@@ -11,9 +11,10 @@ POWER_CORNERS = typ slow fast
 # The last sign-off run of each level simulated the workload on its final
 # netlist. The top's file covers the top's cells, the slice's file one slice,
 # which stands for all four.
-POWER_TOP_ACTIVITY   = $(BUILD)/signoff/nagara_top/activity/activity.tcl
-POWER_BLOCK_ACTIVITY = $(BUILD)/signoff/nagara_slice/activity/activity.tcl
-POWER_RUN_LOGS       = $(BUILD)/signoff/nagara_top/activity/run.log $(BUILD)/signoff/nagara_slice/activity/run.log
+POWER_TOP_ACTIVITY   = $(BUILD)/signoff/$(CHECK_TOP_SIGNOFF)/activity/activity.tcl
+POWER_BLOCK_ACTIVITY = $(BUILD)/signoff/$(CHECK_SLICE_LEVEL)/activity/activity.tcl
+POWER_RUN_LOGS       = $(BUILD)/signoff/$(CHECK_TOP_SIGNOFF)/activity/run.log \
+                       $(BUILD)/signoff/$(CHECK_SLICE_LEVEL)/activity/run.log
 
 # Clock patterns and the domain each counts for. The AFE clocks are cclk
 # gated in the slices, and count as a domain of their own with their gates.
@@ -66,7 +67,7 @@ power:
 	    $(call power_session,$(corner),$(part));))
 	$(PYTHON) scripts/power/power_table.py $(foreach corner,$(POWER_CORNERS),--corner $(call power_corner,$(corner))) \
 	    $(addprefix --run-log ,$(POWER_RUN_LOGS)) --top-netlist $(CHECK_TOP_NETLIST) \
-	    --block-netlist $(CHECK_SLICE_NETLIST) $(addprefix --block ,$(CHECK_FLAT_BLOCKS)) \
+	    --block-netlist $(CHECK_SLICE_NETLIST) --block-module $(CHECK_SLICE_LEVEL) $(addprefix --block ,$(CHECK_FLAT_BLOCKS)) \
 	    $(addprefix --liberty ,$(CHECK_LIBS_typ)) --json $(POWER_DIR)/power.json --rst $(POWER_DIR)/power.rst
 
 # ------------------------------------------------------------------------------

@@ -1,6 +1,11 @@
 // ============================================================================
 // scan_enable_tb.sv : gated banks load on every clock under scan_en
 // ============================================================================
+`ifdef NAGARA_LONG
+`define NAGARA_CHIP nagara_top_long
+`else
+`define NAGARA_CHIP nagara_top
+`endif
 
 package scan_enable_pkg;
 
@@ -144,7 +149,7 @@ module scan_enable_tb;
     logic [7:0] scan_in;
     logic [7:0] scan_out;
 
-    nagara_top dut (
+    `NAGARA_CHIP dut (
         .cclk      (cclk),
         .bclk      (bclk),
         .rclk      (rclk),

@@ -31,6 +31,18 @@ def module_names(path):
     return re.findall(r"^\s*module\s+(\w+)", pathlib.Path(path).read_text(), re.M)
 
 
+def sram_models(design):
+    """Kit models of the fixed list, and of any other macro that the design names."""
+    named = [f"{name}.v" for name in json.loads(pathlib.Path(design).read_text()).get("macros", [])
+             if name.startswith("RM_IHPSG13_")]
+    return SRAM_MODELS + [name for name in named if name not in SRAM_MODELS]
+
+
+def defines(design):
+    """Verilog defines of the design file, as options."""
+    return [f"-D{name}" for name in json.loads(pathlib.Path(design).read_text()).get("defines", [])]
+
+
 def source_files(design, replacements):
     """RTL of design.json, less the front end stub and the replaced modules."""
     replaced = {name for path in replacements for name in module_names(path)}
@@ -46,7 +58,7 @@ def source_files(design, replacements):
 def simulate(args):
     build = pathlib.Path(args.build)
     sram_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    files = [str(sram_dir / name) for name in SRAM_MODELS]
+    files = [str(sram_dir / name) for name in sram_models(args.design)]
     try:
         files.append(str(cell_models(args.liberty, build)))
     except RuntimeError as error:
@@ -59,7 +71,7 @@ def simulate(args):
 
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--build-jobs", str(args.threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",
-               "-DFUNCTIONAL", "--top-module", "exchange_latency_tb", "-Mdir", str(build / "obj"),
+               "-DFUNCTIONAL"] + defines(args.design) + ["--top-module", "exchange_latency_tb", "-Mdir", str(build / "obj"),
                "-o", "exchange_latency"] + files
     with open(build / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:

@@ -2,6 +2,11 @@
 // exchange_latency_tb.sv : one crossing's hits traced into the rings
 // ============================================================================
 `timescale 1ns/1ps
+`ifdef NAGARA_LONG
+`define NAGARA_CHIP nagara_top_long
+`else
+`define NAGARA_CHIP nagara_top
+`endif
 
 module exchange_latency_tb;
 
@@ -40,7 +45,7 @@ module exchange_latency_tb;
     logic       spi_miso;
     logic [7:0] scan_out;
 
-    nagara_top dut (
+    `NAGARA_CHIP dut (
         .cclk      (cclk),
         .bclk      (bclk),
         .rclk      (rclk),
@@ -63,7 +68,11 @@ module exchange_latency_tb;
         .scan_out  (scan_out)
     );
 
+`ifdef NAGARA_LONG
+    bind RM_IHPSG13_1P_1024x64_c2_bm_bist ring_write_probe #(.ADDRESS_BITS(10), .DATA_BITS(64)) write_probe (.*);
+`else
     bind RM_IHPSG13_1P_512x64_c2_bm_bist ring_write_probe #(.ADDRESS_BITS(9), .DATA_BITS(64)) write_probe (.*);
+`endif
     bind RM_IHPSG13_1P_512x16_c2_bm_bist ring_write_probe #(.ADDRESS_BITS(9), .DATA_BITS(16)) write_probe (.*);
 
     // ------------------------------------------------------------------------

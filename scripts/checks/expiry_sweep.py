@@ -19,7 +19,7 @@ import subprocess
 import sys
 
 from cell_models import cell_models
-from exchange_latency import SRAM_MODELS, source_files
+from exchange_latency import defines, source_files, sram_models
 
 HERE = pathlib.Path(__file__).resolve().parent
 AFE_MODEL = "views/afe/nagara_afe_model.sv"
@@ -30,7 +30,7 @@ PERIOD_NS = 8.316
 def build(args):
     folder = pathlib.Path(args.build)
     sram_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    files = [str(sram_dir / name) for name in SRAM_MODELS]
+    files = [str(sram_dir / name) for name in sram_models(args.design)]
     try:
         files.append(str(cell_models(args.liberty, folder)))
     except RuntimeError as error:
@@ -44,7 +44,7 @@ def build(args):
 
     command = ["verilator", "--binary", "--timing", "-j", str(args.threads), "--build-jobs", str(args.threads),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD", "--timescale", "1ns/1ps",
-               "-DFUNCTIONAL", "-Itb", "--top-module", TOP, "-Mdir", str(folder / "obj"), "-o", "sweep"] + files
+               "-DFUNCTIONAL"] + defines(args.design) + ["-Itb", "--top-module", TOP, "-Mdir", str(folder / "obj"), "-o", "sweep"] + files
     with open(folder / "build.log", "w") as log:
         if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode:
             sys.exit(f"FAIL: the sweep did not build, see {folder / 'build.log'}")

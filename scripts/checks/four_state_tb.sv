@@ -2,6 +2,11 @@
 // four_state_tb.sv : no unknown control output after the pad reset
 // ============================================================================
 `timescale 1ns/1ps
+`ifdef NAGARA_LONG
+`define NAGARA_CHIP nagara_top_long
+`else
+`define NAGARA_CHIP nagara_top
+`endif
 
 module four_state_tb;
 
@@ -41,7 +46,7 @@ module four_state_tb;
     wire rclk_pin = shift_mode ? shift_clock : rclk;
     wire sck_pin  = shift_mode ? shift_clock : 1'b0;
 
-    nagara_top dut (
+    `NAGARA_CHIP dut (
         .cclk      (cclk_pin),
         .bclk      (bclk_pin),
         .rclk      (rclk_pin),

@@ -6,6 +6,7 @@
 
 import argparse
 import collections
+import fnmatch
 import pathlib
 import re
 import sys
@@ -493,6 +494,35 @@ def check_chains(spares, chains, expected_flops, scan_enable):
 
 
 # ------------------------------------------------------------------------------
+# Groups at named units
+# ------------------------------------------------------------------------------
+def check_anchors(spares, anchors, distance):
+    """Each named unit has a group at the centre of its cells."""
+    layout, macros = spares.layout, spares.macros
+    centres = {}
+    for group, slots in spares.groups.items():
+        points = [spares.centre(name) for name in slots.values()]
+        centres[group] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+    faults = []
+    for pattern in anchors:
+        points = [spares.centre(name) for name, (master, location) in layout.components.items()
+                  if location is not None and is_standard_cell(macros[master])
+                  and not name.startswith("spare_") and fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+        if not points:
+            faults.append(f"no placed cell matches {pattern}")
+            continue
+        x = sum(px for px, _ in points) / len(points)
+        y = sum(py for _, py in points) / len(points)
+        group, (gx, gy) = min(centres.items(), key=lambda item: abs(item[1][0] - x) + abs(item[1][1] - y))
+        away = abs(gx - x) + abs(gy - y)
+        print(f"  {pattern}: {len(points)} cells centred at ({x:.1f}, {y:.1f}), nearest group {group} at {away:.1f} um")
+        if away > distance:
+            faults.append(f"no spare group within {distance:g} um of the {len(points)} cells of {pattern} "
+                          f"centred at ({x:.1f}, {y:.1f}); the nearest, group {group}, is {away:.1f} um away")
+    return faults
+
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 def report(spares, worst, clocked):
@@ -534,6 +564,8 @@ def main():
     parser.add_argument("--changed", action="store_true",
                         help="the layout carries a change: reach lost around its used spares is counted, not failed")
     parser.add_argument("--listed", type=int, default=LISTED_CELLS, help="uncovered cells to list")
+    parser.add_argument("--anchor", action="append", default=[], help="cell name pattern of a unit with a group of its own")
+    parser.add_argument("--anchor-distance", type=float, help="um, Manhattan, unit centre to group centre; half the reach")
     args = parser.parse_args()
 
     try:
@@ -553,6 +585,7 @@ def main():
             faults += chain_faults
             report(spares, worst, clocked)
             net_reach(spares, args.reach, args.listed)
+            faults += check_anchors(spares, args.anchor, args.anchor_distance or args.reach / 2)
         else:
             faults.append("no spare cell groups (no spare_GG_SLOT instances)")
     except ValueError as error:

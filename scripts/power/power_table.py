@@ -320,7 +320,7 @@ def unit_shares(args, folder):
     directions = power_units.pin_directions(args.liberty)
     block = power_units.Netlist(args.block_netlist, directions)
     for port, kind in block.ports.items():
-        directions[(BLOCK_MODULE, port)] = kind
+        directions[(args.block_module, port)] = kind
     top = power_units.Netlist(args.top_netlist, directions)
     return {
         "blocks": args.block,
@@ -340,6 +340,7 @@ def main():
     parser.add_argument("--top-netlist", required=True, help="final netlist of the top")
     parser.add_argument("--block-netlist", required=True, help="final netlist of the hardened block")
     parser.add_argument("--block", action="append", required=True, help="instance of the block in the top")
+    parser.add_argument("--block-module", default=BLOCK_MODULE, help="module of the hardened block")
     parser.add_argument("--liberty", action="append", required=True, help="Liberty for pin directions")
     parser.add_argument("--json", required=True)
     parser.add_argument("--rst", required=True)
