@@ -312,7 +312,10 @@ def simulate(args, modules, results):
     write_bench(build / "scan_shift_bench.sv", modules[args.top], results, args.clock, holds, cycles)
 
     sram_dir = pathlib.Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-    files = [str(sram_dir / name) for name in SRAM_MODELS]
+    # Other SRAM masters of the netlists, such as the derivative's ring macro
+    masters = {f"{name}.v" for path in args.netlist
+               for name in re.findall(r"^\s*(RM_IHPSG13_\w+)\s", pathlib.Path(path).read_text(), re.M)}
+    files = [str(sram_dir / name) for name in SRAM_MODELS + sorted(masters - set(SRAM_MODELS))]
     try:
         files += [str(cell_models(args.liberty, build))]
     except RuntimeError as error:
