@@ -197,6 +197,8 @@ help:
 	@echo "make equiv-release          the RTL of both levels against release 1.2's, and a planted fault"
 	@echo "make equiv-mutants          surviving mutants of the slice against its RTL, from reset"
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
+	@echo "make checks-long            the own checks on Nagara-SRC-L, in build/checks_long"
+	@echo "make check-clock-tree-cts-long  both Nagara-SRC-L levels' clock trees before routing"
 	@echo "make path-correlation       slice paths on wire estimates against sign-off"
 	@echo "make path-correlation-top   the top's wire estimates and clock arrivals against both ends of the fill"
 	@echo "make power                  chip power of the workload by supply, domain, kind and unit"
@@ -208,6 +210,8 @@ help:
 	@echo "make eco-tests              the metal-only ECO tests of both levels and their sign-off runs"
 	@echo "make spare-pictures         both routed levels with their spare groups marked"
 	@echo "make handoff                views of both levels for the integrator, in build/handoff"
+	@echo "make power-long             chip power of the workload on Nagara-SRC-L"
+	@echo "make handoff-long           views of both Nagara-SRC-L levels, in build/handoff_long"
 	@echo "make ci                     the checks of every landing (.ci/run)"
 
 # ------------------------------------------------------------------------------
@@ -602,6 +606,7 @@ early-nagara_top: $(BUILD)/nagara_top/1_synth.v nagara_slice-views rcx-rules
 # Project checks after sign-off
 # ------------------------------------------------------------------------------
 include flow/checks.mk
+include flow/checks_long.mk
 include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk

@@ -159,6 +159,7 @@ equivalence proofs and the command change's tests.
 | `make command-source`, `command-bench`, `command-cases-release`, `command-fault` | the patched copy of release 1.5's sources, its testbench on the simulator, the new cases on release 1.5's RTL (must fail) and the late ECR decode (must fail) |
 | `make check-fingerprint`, `check-mask-layers-nagara_top_command_eco`, `change-timing`, `checks-command` | the rebuild against release 1.5's fingerprint, the changed masks by layer, the decode paths before and after the change, the own checks on the changed chip |
 | `make checks` | the own checks: flat timing at both ends of the fill's range and mixed, insertion and skew at both slow ends, utilization and channels, exchange latency, TopMetal2 spacing, clock slew, scan shift, four-state simulation, IR split, expiry sweep, scan enable, spare groups, release 1.1's floorplan |
+| `make checks-long`, `check-clock-tree-cts-long`, `power-long`, `handoff-long`, `checks-long-selftest` | the own checks on Nagara-SRC-L in `build/checks_long` (every check of `make checks` but the frozen floorplan, the slice held to the 52% band alone, the expiry sweep at L = 8, 500 and 992, a spare group at the trigger decoder, and the finished chip), its clock trees before routing, its power in `build/power_long` and its views in `build/handoff_long`; the self-test runs each derivative setting on a bad input |
 | `make check-clock-tree-cts`, `check-scan-enable`, `check-base-layers` | the clock trees before routing, the clock gates with `scan_en` high, the base layers of the released and ECO'd GDS |
 | `make equiv-release`, `equiv-mutants` | both levels' RTL proved equal to release 1.2's, and surviving mutants proved equal to the RTL from reset, each with a planted difference |
 | `make rcx-rules`, `fill-case`, `fill-comparison` | the extraction rules of both ends of the fill's range, and the drawn fill against the kit's tables and the bound |
