@@ -121,11 +121,6 @@ checks-long-cases:
 	perl -pe 's/\[8:0\]/[9:0]/g' $(CHECK_CASES)/exchange_latency/edge_ram.sv > $(SELFTEST_DIR)/exchange_latency/edge_ram.sv
 	$(call expect_failure,exchange_latency,$(CHECK_CASES)/exchange_latency/expected.txt,\
 	    check-exchange-latency $(long_selftest) CHECK_LATENCY_REPLACE=$(SELFTEST_DIR)/exchange_latency/edge_ram.sv)
-	perl -0pe 's/EXPIRY_BASE - latency;/EXPIRY_BASE + 2\x27d2 - latency;/ or die "expiry limit not found\n"' \
-	    rtl/top/ring_sequencer.sv > $(SELFTEST_DIR)/expiry_case/ring_sequencer.sv
-	$(call expect_failure,expiry_sweep,$(LONG_CASES)/expiry_sweep.txt,\
-	    check-expiry-sweep $(long_selftest) CHECK_SWEEP_REPLACE=$(SELFTEST_DIR)/expiry_case/ring_sequencer.sv \
-	    CHECK_SWEEP_LATENCIES=992)
 	$(call expect_failure,scan_enable,$(LONG_CASES)/scan_enable.txt,\
 	    check-scan-enable $(long_selftest) CHECK_SCAN_ENABLE_OPTIONS=+scan_en_low)
 	$(PYTHON) $(CHECK_CASES)/clock_tree_cts/make_cases.py $(CTS_CASE)
@@ -137,6 +132,11 @@ checks-long-cases:
 	    check-chip-finish-top $(long_selftest) CHECK_TOP_GDS=$(BUILD)/nagara_top/final.gds)
 	$(call expect_failure,handoff,$(LONG_CASES)/handoff.txt,\
 	    handoff-long BUILD=$(SELFTEST_DIR)/empty_build)
+	perl -0pe 's/EXPIRY_BASE - latency;/EXPIRY_BASE + 2\x27d2 - latency;/ or die "expiry limit not found\n"' \
+	    rtl/top/ring_sequencer.sv > $(SELFTEST_DIR)/expiry_case/ring_sequencer.sv
+	$(call expect_failure,expiry_sweep,$(LONG_CASES)/expiry_sweep.txt,\
+	    check-expiry-sweep $(long_selftest) CHECK_SWEEP_REPLACE=$(SELFTEST_DIR)/expiry_case/ring_sequencer.sv \
+	    CHECK_SWEEP_LATENCIES=992)
 	@echo "checks-long selftest: every derivative setting failed its bad input"
 
 .PHONY: checks-long checks-long-selftest checks-long-cases check-chip-finish-top check-clock-tree-cts-long \
