@@ -25,7 +25,9 @@ release 1.4's run and record, and L1 to L5 from the review of the plan for
 release 1.5 (timing across the fill's range and a clean release), U1 to U3
 from the reading of release 1.5's run and record, and M1 to M5 from the
 review of the plan for release 1.6 (a change of function in metal alone on
-release 1.5's masks). Release 1.2 holds
+release 1.5's masks), V1 to V3 from the reading of release 1.6's run and
+record, and N1 to N7 from the review of the plan for the long-latency
+derivative Nagara-SRC-L (rings of 1,024 crossings from the same RTL). Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -736,3 +738,103 @@ marked planned are scripts of the flow that do not exist yet.
      - The release notes are reStructuredText with links relative to
        ``doc/``.
      - reading of Nagara-SRC Release Notes
+   * - V1
+     - The command change took spare group 27's mux2, and 1,012 top cells
+       around the trigger decoder have no free mux2 within 260 um. The
+       control logic that needed the first change of function is the likeliest
+       site of the next, and it now has the thinnest spare cover.
+     - medium
+     - None on release 1.5's masks. The derivative's top places a spare group
+       at the centre of the trigger decoder's cells ahead of the band's own
+       groups (``spare_anchor_cells``).
+     - the spare check of the derivative's own checks (``checks-long``)
+   * - V2
+     - ``011`` was sent 18 crossings after a BCLK reset and inside a core
+       reset, never with its bits across a BCLK reset release, so a decode
+       whose shift register or bit count a BCLK reset did not clear would pass.
+     - low
+     - The derivative's ``commands`` run sends ``011`` with its start bit
+       before a BCLK reset and its later bits in it, and with its start bit in
+       the reset and its later bits after the release, each followed by a
+       clean ``011``.
+     - the derivative's ``commands`` run and the planted command pad register
+       outside the BCLK core reset (``long-faults``, sign-off fault
+       ``command_pad_on_pad_tree``)
+   * - V3
+     - The hand-off takes the changed-mask list by file date, so a list left
+       from an earlier change run could stand for the present change.
+     - low
+     - Open. The list is to be taken by the changed GDS's digest at the next
+       metal-only change, and the derivative has no change.
+     - reading of the hand-off manifest
+   * - N1
+     - The command change's copy took the head's RTL, model, testbench and
+       cases, so one RTL for both chips, which edits the decode lines and the
+       model's depth, stops the patch from applying, and with it release 1.6's
+       synthesis, bench, sign-off, own checks, density run and hand-off.
+     - high
+     - The patch is applied to release 1.5's sources taken from its commit
+       by ``git archive``, and the release-RTL runs use that commit's RTL.
+     - ``command-source``, ``command-bench``, ``command-cases-release`` and
+       ``command-fault`` in CI
+   * - N2
+     - A design file passes no parameters, and a parameter cannot rename
+       ``nagara_slice``. Choosing the module in a generate scope moves the
+       released instances under ``g_*``, so constraints, the scan tracer and
+       the fingerprint's component hash stop matching.
+     - medium
+     - One define, ``NAGARA_LONG``, in each derivative design sets the ring
+       depth, the memories, the ``011`` decode and the module names. The
+       released designs set none, and no released instance or register moved
+       into a generate scope.
+     - ``check-release-synthesis`` and the released layouts rebuilt equal to
+       their fingerprint
+   * - N3
+     - The command baseline compared the head's synthesis with a copy of the
+       same head, and the slice had no netlist comparison, so a widened
+       counter would first show as an unexplained DEF difference.
+     - medium
+     - Both released levels are synthesized at the head and at release 1.5's
+       commit and compared byte for byte. A planted decrement in each level
+       must be reported.
+     - ``check-release-synthesis`` and ``release-synthesis-selftest`` in CI
+   * - N4
+     - The model masked a latency write to 9 bits before the clamp, so a
+       write of 512 gave 8 in the model and 480 in the RTL, and no case wrote
+       above 480.
+     - medium
+     - The model clamps the whole 16-bit word to the chip's range. The
+       released ``spi`` run writes 512, 600 and 0xFFFF and reads back 480,
+       and the derivative's writes 7, 993, 1,023, 1,024, 1,100 and 0xFFFF and
+       reads back 8 and 992.
+     - the ``spi`` runs of both chips, the planted clamp on the field bits
+       alone (``long-faults``)
+   * - N5
+     - Scaled to 1,024 rows in their released widths, the written count's
+       limit and the zone's retirement truncate to 0, so every event would be
+       header-only and the restart zone would never act.
+     - medium
+     - The written count has 11 bits and saturates at 1,024, and the zone
+       retires at 1,012 crossings.
+     - the derivative's ``resets`` run at L = 992 and ``clock_stop`` run with
+       restarts 1,000 crossings apart, against a planted 10-bit count and a
+       zone retiring at 500 (``long-faults``)
+   * - N6
+     - Two 512-row banks per ring stacked in each column leave the lower
+       bank's 280 nets per slice and the 86 south ports about 366 tracks
+       through the 31.04 um gap between the rings, which has 128.
+     - high
+     - One ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` per ring in the released
+       ring's place, and the edge ring as two 512-row banks side by side in
+       the top.
+     - the derivative slice's detailed route with no violation
+   * - N7
+     - The 1,024-row macro's read data comes 7.27 to 7.41 ns after its clock
+       at the slow corner, which leaves 0.28 ns of the 8.066 ns for wire,
+       capture setup and skew.
+     - medium
+     - The capture register stays at the macro's pins, and each macro's clock
+       pin is driven by a branch of its own 0.3 to 0.5 ns ahead of its capture
+       registers; the clock stage stops outside that window.
+     - setup at the capture registers on the first placed derivative slice
+       and in its sign-off timing
