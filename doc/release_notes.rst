@@ -7,11 +7,51 @@ Nagara-SRC Release Notes
 #########################
 
 Each release of Nagara-SRC is a pair of signed-off layouts, the slice and
-the chip top, built from one commit. Release 1.6 is in progress. The
-sections of releases 1.0 to 1.5 give each release as it stood when signed
-off, with the open points of that time.
+the chip top, built from one commit. Release 2.0 adds a second chip,
+Nagara-SRC-L, with a pair of its own, and is in progress. The sections of
+releases 1.0 to 1.6 give each release as it stood when signed off, with the
+open points of that time.
 
-1  Release 1.6
+1  Release 2.0
+==============
+
+Release 2.0 holds two chips. Nagara-SRC is release 1.6's chip, unchanged:
+release 1.5's layouts held to their fingerprint, with fast command ``011``
+made in metal. Nagara-SRC-L is a derivative for a level-0 latency of up to
+about 25 us: rings of 1,024 crossings, latency 8 to 992 crossings, release
+1.6's function in its RTL and base layers of its own (Nagara-SRC
+Specification, chapter 18). Both chips are built from one RTL. Each
+derivative design sets the define ``NAGARA_LONG``, which sets the ring
+depth, the memories, the ``011`` decode and the module names
+``nagara_slice_long`` and ``nagara_top_long``, and the released designs
+set none. The reasons come from the reading of release 1.6's run
+(Nagara-SRC Design Review, V1 to V3) and the review of the derivative's
+plan (N1 to N7).
+
+- The released chip kept whole (N1, N3, N4): the command patch is applied
+  to release 1.5's sources taken from its commit, and the release-RTL runs
+  use that commit's RTL. CI synthesizes both released levels at the head
+  and at release 1.5's commit and compares the netlists byte for byte
+  (``check-release-synthesis``, with a planted decrement in each level).
+  The model clamps the whole 16-bit latency word, and the released ``spi``
+  run writes 512, 600 and 0xFFFF and reads back 480. The released layouts
+  rebuild equal to release 1.5's fingerprint.
+- The derivative's RTL: one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` per slice
+  ring, the edge ring as two 512-row banks chosen by row bit 9 after their
+  capture registers, 10-bit crossing, row, accept crossing and latency, an
+  11-bit written count saturating at 1,024 and a restart zone retiring at
+  1,012 crossings (N5, N6).
+- The derivative's testbench runs every run of release 1.6's chip at 1,024
+  rows with the new cases of Nagara-SRC Specification, section 18.10, each
+  new case seen to fail on a planted fault (``long-faults``).
+- The derivative's layouts: the slice at 1,600 x 1,005.48 um (266 rows,
+  52% utilization), wire estimates refitted to the upper end of the fill's
+  range (U3), each ring macro's clock on a branch of its own 0.3 to 0.5 ns
+  ahead of its capture registers (N7), a spare group at the trigger
+  decoder (V1), and the chip at 6,974 x 1,972.48 um with the slices at
+  y = 563.22 um. The derivative has no ECO test.
+
+2  Release 1.6
 ==============
 
 Release 1.6 changes a function of release 1.5's routed top in the metal
@@ -72,7 +112,7 @@ Open points of release 1.6 are those of the README's status. U2 (clock
 margins near the skew limit) and U3 (the slice's wire estimates against the
 upper end) need base-layer changes and are carried to the next respin.
 
-2  Release 1.5
+3  Release 1.5
 ==============
 
 Release 1.5 times every check at both ends of the metal fill's range and
@@ -159,7 +199,7 @@ Open points of release 1.5, at its release:
 - The other row of ``signoff/pending`` applies only to CI's early check of
   the synthesized top, where the scan outputs are tied low.
 
-3  Release 1.4
+4  Release 1.4
 ==============
 
 Release 1.4 finishes the chip for the foundry: bond pads, a seal ring, metal
@@ -250,7 +290,7 @@ Open points of release 1.4, at its release:
 - Release 1.0's points that still stand: the finder at 4 clusters a cycle;
   the AFE a black box whose current is in no drop figure.
 
-4  Release 1.3
+5  Release 1.3
 ==============
 
 This section is kept as it stood for release 1.3.
@@ -349,7 +389,7 @@ Open points of release 1.3:
   finder at 4 clusters a cycle; the AFE a black box whose current is in no
   drop figure.
 
-5  Release 1.2
+6  Release 1.2
 ==============
 
 This section is kept as it stood for release 1.2.
@@ -417,7 +457,7 @@ Open points of release 1.2, none of which sign-off fails:
   box whose current is in no drop figure; the control mutant survivor in
   slice 0's window timer.
 
-6  Release 1.1
+7  Release 1.1
 ==============
 
 This section is kept as it stood for release 1.1; the files that it names
@@ -479,7 +519,7 @@ Open points of release 1.1, none of which sign-off fails:
 - The points of release 1.0 below still stand, except the frame guard, which
   is now on chain 7, and the expiry boundary, which is now pinned.
 
-7  Release 1.0
+8  Release 1.0
 ==============
 
 This section is kept as it stood for release 1.0.
@@ -548,7 +588,7 @@ Open points, none of which sign-off fails:
 - Slice hold has the least margin, +0.059 ns at the fast corner, and the
   routed slice utilization (52.44%) is near the top of its band.
 
-8  Release Commits
+9  Release Commits
 ==================
 
 The commits of the releases, with the thread counts that their layouts were
