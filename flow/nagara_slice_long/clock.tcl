@@ -19,10 +19,59 @@ set_propagated_clock [all_clocks]
 # The builder hangs each clock gate in the tree in place of a buffer and
 # builds the gate's own tree below it, but leaves gated and free branches
 # up to 0.15 ns apart. Early branches are delayed up to the latest register
-# by buffer stages of about 0.1 ns, and early leaves by smaller buffers.
+# by buffer stages, and early leaves by smaller buffers. A stage measures
+# 0.12 to 0.19 ns in this tree (median 0.13), and counted at 0.1 ns the
+# stages overshot on 200 registers, which then came out latest at sign-off.
 set clock_leaf_sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
-balance_clock_tree [[[ord::get_db_block] findBTerm cclk] getNet] sg13g2_buf_2 0.1 0.03 $clock_leaf_sizes
+balance_clock_tree [[[ord::get_db_block] findBTerm cclk] getNet] sg13g2_buf_2 0.13 0.03 $clock_leaf_sizes
 detailed_placement
+
+# ------------------------------------------------------------------------------
+# Insertion
+# ------------------------------------------------------------------------------
+# The balanced tree comes in earlier than the chip's trunk and top tree
+# need. Delay cells go in front of the root buffer, beside it, until the
+# registers' mean arrival reaches clock_insertion_target. Each new cell is
+# the longest of clock_delay_cells that does not overshoot by more than the
+# tolerance.
+proc register_mean_arrival {} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {![[$inst getMaster] isBlock]} { lappend arrivals [get_property $pin arrival_max_rise] }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set clock_net [[$block findBTerm cclk] getNet]
+estimate_parasitics -placement
+set insertion_before [register_mean_arrival]
+set insertion_cells 0
+while {$clock_insertion_target - [register_mean_arrival] > $clock_insertion_tolerance} {
+    set root [lindex [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+    lassign [[$root getInst] getLocation] x y
+    set name clock_insertion_[incr insertion_cells]
+    set cell [insert_buffer -buffer_cell [lindex $clock_delay_cells 0] \
+        -load_pins [list [[$root getInst] getName]/[[$root getMTerm] getName]] \
+        -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+        -buffer_name $name -net_name ${name}_net]
+    set cell [$block findInst [get_full_name $cell]]
+    estimate_parasitics -placement
+    foreach master [lrange $clock_delay_cells 1 end] {
+        if {[register_mean_arrival] - $clock_insertion_target <= $clock_insertion_tolerance} { break }
+        $cell swapMaster [[ord::get_db] findMaster $master]
+        estimate_parasitics -placement
+    }
+    if {$insertion_cells > 8} { flow_error "clock insertion stays below $clock_insertion_target ns" }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "Clock insertion: register mean from %.3f ns to %.3f ns, %d delay cells" \
+    $insertion_before [register_mean_arrival] $insertion_cells]
+record_figure clock_insertion_cells $insertion_cells
+record_figure clock_insertion_mean_ns [format %.3f [register_mean_arrival]]
 
 # ------------------------------------------------------------------------------
 # Ring clocks

@@ -93,14 +93,26 @@ set recover_setup_margin   0.55
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The trunk climbs the 336 um gap between the rings and another 330 um to
+# the middle of the logic rows, and the widest gated bank (capture rows)
+# reaches from there to both side edges and the north edge. With sg13g2_buf_4
+# in the list and a buffer at most every 300 um, the builder drove the first
+# run up the gap with a buf_4 (0.25 ns) and took 13 to 15 levels to the
+# registers, which came in 2.11 to 2.23 ns after the pin before balance. On
+# sg13g2_buf_8 and sg13g2_buf_16 every 450 um they come in at 1.55 to 1.67 ns
+# in 9 to 10 levels.
+set cts_buffers            {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size       8
 set cts_cluster_diameter   60
-# Most gated banks span 1,100 to 1,500 um of the slice. With a repeater
-# every 100 um their trees were 8 to 13 levels deep and the flops 0.76 ns
-# later than in release 1.2; at 300 um they come in 0.41 ns earlier.
-set cts_buffer_distance    300
+set cts_buffer_distance    450
 set cts_max_skew           0.15
+# Mean arrival of the registers after the cclk pin, held by delay cells ahead
+# of the root (clock.tcl). The chip's trunk reaches the slice pins at about
+# 1.57 ns and its own CCLK flops at about 3.33 ns, which puts the slice's
+# registers at 1.65 to 1.90 ns after the pin.
+set clock_insertion_target    1.75
+set clock_insertion_tolerance 0.02
+set clock_delay_cells         {sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # The ring macros' clock pins lead their capture registers by this much,
 # each on a branch of its own (clock.tcl).
 set ring_clock_lead_min    0.3
