@@ -39,3 +39,10 @@ set fill_rules              flow/fill/nagara_top.json
 # reads setup at the upper end alone. A scan input whose first flop sat 3.4 ns
 # down the tree took ten delay cells and missed setup at the lower end.
 set hold_repair_options     {-setup_margin 0.6}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Mean arrival of the long slice's flops after its clock pin at the slow
+# corner on the routed slice (1.713 ns at sign-off).
+set slice_clock_insertion   1.71
