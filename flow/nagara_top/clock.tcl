@@ -141,7 +141,25 @@ foreach iterm [$cclk_pad getITerms] {
         $iterm connect $cclk_top
     }
 }
-place_clock_buffer cclk_top_root $trunk_buffer $pad_x $root_y $cclk_pad $cclk_top
+set cclk_top_root [place_clock_buffer cclk_top_root $trunk_buffer $pad_x $root_y $cclk_pad $cclk_top]
+
+# A gate whose registers lie at both ends of the die, placed beside its
+# enable flop at one end, carries its own tree across the die after the gate,
+# and the builder then holds every other register of cclk_top back to that
+# branch. The gates in root_clock_gates therefore stand beside the root
+# buffer, so that their trees start where the clock enters the top.
+foreach pattern $root_clock_gates {
+    set gates [lmap inst [$block getInsts] {
+        expr {[string match $pattern [$inst getName]] && [is_clock_gate $inst] ? $inst : [continue]}}]
+    if {[llength $gates] == 0} { flow_error "no clock gate matches $pattern" }
+    foreach gate $gates {
+        if {[[iterm_of $gate CLK] getNet] ne $cclk_top} {
+            flow_error "[$gate getName] does not hang on cclk_top"
+        }
+        $gate setLocation {*}[$cclk_top_root getLocation]
+        puts "Clock: [$gate getName] beside the root of cclk_top"
+    }
+}
 
 # ------------------------------------------------------------------------------
 # BCLK trunk

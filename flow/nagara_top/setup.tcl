@@ -128,6 +128,7 @@ set cts_cluster_size    8
 set cts_cluster_diameter 60
 set cts_buffer_distance 1000
 set cts_max_skew        0.3
+set root_clock_gates    {}
 set trunk_buffer        sg13g2_buf_16
 set trunk_clearance     12.0
 set pad_clock_inverter  sg13g2_inv_8

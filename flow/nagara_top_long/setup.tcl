@@ -26,6 +26,15 @@ set edge_bank_gap           0.0
 set spare_anchor_cells      {u_trigger_decoder.*}
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# The exchange window registers sit up both side channels, beside the
+# neighbour pins of slices 0 and 3, 6.5 mm apart. Their gate goes to the root
+# of cclk_top, so that its tree does not run from one end of the die to the
+# other behind the gate.
+set root_clock_gates        {u_edge_exchange.u_window_gate.*}
+
+# ------------------------------------------------------------------------------
 # Metal fill
 # ------------------------------------------------------------------------------
 set fill_rules              flow/fill/nagara_top.json
