@@ -487,6 +487,39 @@ foreach net [lsort -unique [lmap inst [$block getInsts] {
 puts "Clock: $slew_resized tree buffers sized up for slew"
 record_figure clock_slew_buffers_resized $slew_resized
 
+# A forwarded clock leaves through one inverter and its pad, which repair
+# leaves at the size that synthesis gave it. A level whose pad lies under an
+# SRAM has the inverter beyond the SRAM's halo, driving the wire as well as
+# the pad, so it lists sizes in forwarded_clock_sizes and the inverter takes
+# the next of them while the pad pin's slew is within clock_slew_margin of
+# the limit.
+if {[llength $forwarded_clock_sizes] > 0} {
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm eq "NULL" || [$bterm getIoType] ne "OUTPUT"} { continue }
+            set pad_pin ""
+            foreach iterm [[$bterm getNet] getITerms] {
+                if {[[[$iterm getInst] getMaster] isPad]} { set pad_pin [iterm_of [$iterm getInst] c2p] }
+            }
+            if {$pad_pin eq ""} { flow_error "forwarded clock [$bterm getName] has no pad" }
+            set inverter [[driver_of [$pad_pin getNet]] getInst]
+            if {[lsearch -exact $forwarded_clock_sizes [[$inverter getMaster] getName]] < 0} {
+                flow_error "[$inverter getName] before the pad of [$bterm getName] is no size of forwarded_clock_sizes"
+            }
+            set pin "[[$pad_pin getInst] getName]/c2p"
+            while {[get_property [get_pins $pin] slew_max] > $max_clock_slew - $clock_slew_margin} {
+                set index [lsearch -exact $forwarded_clock_sizes [[$inverter getMaster] getName]]
+                if {$index == [llength $forwarded_clock_sizes] - 1} { break }
+                $inverter swapMaster [[ord::get_db] findMaster [lindex $forwarded_clock_sizes [incr index]]]
+                estimate_parasitics -placement
+            }
+            puts [format "Clock: %s drives the pad of %s as %s, slew %.3f ns at the pad" [$inverter getName] \
+                [$bterm getName] [[$inverter getMaster] getName] [get_property [get_pins $pin] slew_max]]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------

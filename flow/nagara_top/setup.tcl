@@ -135,6 +135,7 @@ set pad_clock_inverter  sg13g2_inv_8
 set clock_slew_sizes    {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set max_clock_slew      0.5
 set clock_slew_margin   0.08
+set forwarded_clock_sizes {}
 
 # The slice's own tree reaches its flops 1.62 to 1.79 ns after its clock pin,
 # by its routed layout with the register banks gated. The top's CCLK flops are placed

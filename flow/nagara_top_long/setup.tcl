@@ -33,6 +33,11 @@ set spare_anchor_cells      {u_trigger_decoder.*}
 # of cclk_top, so that its tree does not run from one end of the die to the
 # other behind the gate.
 set root_clock_gates        {u_edge_exchange.u_window_gate.*}
+# The second edge bank moves the odd event buffer SRAM 118 um east, over the
+# ro_clk pad, so the inverter of the forwarded clock stands 138 um from the
+# pad pin past the SRAM's halo. As synthesis gave it (sg13g2_inv_1), it
+# reached the pad with 0.685 ns of slew against the limit of 0.5 ns.
+set forwarded_clock_sizes   {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8}
 
 # ------------------------------------------------------------------------------
 # Metal fill
