@@ -365,7 +365,14 @@ $(BUILD)/nagara_top/chip_corner.png: $(BUILD)/nagara_top/final.gds flow/lib/chip
 
 chip-pictures: $(BUILD)/nagara_top/chip.png $(BUILD)/nagara_top/chip_corner.png
 
-.PHONY: clock-picture chip-pictures
+$(BUILD)/nagara_top_long/chip.png: $(BUILD)/nagara_top_long/final.gds flow/lib/chip_image.py
+	GDS=$< IMAGE=$@ LAYER_PROPERTIES=$(PLATFORM)/sg13g2.lyp klayout -zz -r flow/lib/chip_image.py
+	test -s $@
+
+chip-pictures-long: $(BUILD)/nagara_top_long/chip.png $(BUILD)/nagara_slice_long/6_final.png \
+                    $(BUILD)/nagara_top_long/6_final.png
+
+.PHONY: clock-picture chip-pictures chip-pictures-long
 
 nagara_slice-place: $(BUILD)/nagara_slice/3_place.png
 nagara_slice-finish: $(BUILD)/nagara_slice/6_final.png
