@@ -1492,11 +1492,15 @@ module nagara_tb;
     // ========================================================================
     // The pad reset starts with a falling edge, and spi_csn rises with it, so
     // that asynchronous resets act from a random start state also in flops
-    // whose clock is idle (sck) or whose reset includes spi_csn.
+    // whose clock is idle (sck) or whose reset includes spi_csn. test_mode is
+    // high at that edge, so that the core trees follow the pad and fall with
+    // it. A core tree comes from a register, and one that starts low gives no
+    // edge, so a register behind a clock gate that stays shut in reset would
+    // keep its start value (the L0ID, until the first ECR).
     initial begin
         rst_n = 1;
         spi_csn = 0;
-        test_mode = 0;
+        test_mode = 1;
         scan_en = 0;
         scan_in = '0;
         wait (loaded);
@@ -1614,6 +1618,13 @@ module nagara_tb;
             report_error("case has no end action");
             finish_run();
         end
+    end
+
+    // Test mode off within the first reset
+    initial begin
+        @(negedge rst_n);
+        #1.0;
+        test_mode = 0;
     end
 
     function automatic bit all_skippable();
