@@ -289,7 +289,7 @@ module nagara_tb;
     localparam int EXPIRY_PATTERNS = 83;
     localparam int EXPIRY_ECR      = 8;
     localparam int EXPIRY_BCR      = 14;
-    localparam int EXPIRY_SPAN     = 8192;
+    localparam int EXPIRY_SPAN     = 16 * RING_ROWS;
 
     int     expiry_clusters;
     bit     expiry_hit   [EXPIRY_SPAN];
