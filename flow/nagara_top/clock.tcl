@@ -327,6 +327,32 @@ detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Test clock taps
+# ------------------------------------------------------------------------------
+# A test mux that takes a clock in shift mode sees it at the tree net that
+# the builder gave it. Each listed mux input moves up the given number of
+# tree buffers, because the flop behind it is otherwise the latest of its
+# clock in shift mode.
+foreach {pin levels} $test_clock_taps {
+    lassign [split $pin /] inst_name term_name
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { flow_error "test clock tap: no instance $inst_name" }
+    set iterm [iterm_of $inst $term_name]
+    set net [$iterm getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            flow_error "test clock tap: $pin has no tree buffer $levels levels up"
+        }
+        set net [[iterm_of [$driver getInst] A] getNet]
+    }
+    $iterm disconnect
+    $iterm connect $net
+    puts "Clock: $pin moved $levels tree levels up, to [$net getName]"
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Tree delays
 # ------------------------------------------------------------------------------
 # Delay cells go in between a clock pad and its tree, the largest that does

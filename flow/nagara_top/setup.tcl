@@ -154,6 +154,7 @@ set bclk_branch_reach   2000.0
 # (Nagara-SRC Path Correlation, section 8).
 set exchange_output_ports {west_out[*] east_out[*]}
 set bclk_exchange_target 2.60
+set test_clock_taps     {}
 
 # ------------------------------------------------------------------------------
 # Routing

@@ -45,6 +45,15 @@ set forwarded_clock_sizes   {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8
 set fill_rules              flow/fill/nagara_top.json
 
 # ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+# In shift mode the SPI frame guard flop takes SCK through its test mux, whose
+# input the tree builder hung on a leaf net: the flop came out 0.53 ns after
+# the earliest SCK flop before routing. One level up brings it within the
+# tree's spread.
+set test_clock_taps         {u_spi_port.u_frame_clock_mux.u_mux/A1 1}
+
+# ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
 # Hold buffers are refused where they would leave less setup slack than the
