@@ -34,6 +34,8 @@ Nagara-SRC Layer Density                       layer density by region against t
                                                density rules before fill, generated
 Nagara-SRC Layer Density of the Finished Chip  the same after fill, and what the AFEs
                                                must bring, generated
+Nagara-SRC-L Layer Density                     the long-latency chip's finished layout,
+                                               and what its AFEs must bring, generated
 Nagara-SRC Release Notes                       what each release changed and left open
 =============================================  ============================================
 
@@ -50,4 +52,5 @@ Nagara-SRC Release Notes                       what each release changed and lef
    fill_parasitics
    density
    density_filled
+   density_long
    release_notes

@@ -758,9 +758,25 @@ and digital supply pads of the west and east sides keep their positions in
 Nagara-SRC Pad Tables. The analog supply pads stay at the north ends of the
 west and east sides and move up with the north edge.
 
-The AFE obligations of section 8.4 were derived on the finished Nagara-SRC,
-whose window positions and AFE share of the sealed die do not hold for the
-derivative. They must be derived again on the derivative's finished chip.
+The AFE obligations of section 8.4 were derived on the finished Nagara-SRC.
+On the finished derivative the four AFEs cover 16.3% of the sealed die
+(2.56 of 15.68 mm²), and the same eight density rules are missed only
+through them (Nagara-SRC-L Layer Density, section 6). The AFE layout must
+bring the densities in the following table for the merged derivative to
+meet the kit's rules.
+
+=======  =========  =========  ==================================  ==============
+Rule     Layer      Limit (%)  AFE density needed (%)              Worst window
+=======  =========  =========  ==================================  ==============
+AFil.g   Activ      >= 35      35.66 over the AFEs                 chip
+AFil.g2  Activ      >= 25      19.69 in the AFE's part             (1869, 1235)
+M2.j     Metal2     >= 35      22.19 over the AFEs                 chip
+M1Fil.h  Metal1     >= 25      17.11 in the AFE's part             (669, 1235)
+M2Fil.h  Metal2     >= 25      26.04 in the AFE's part             (669, 1235)
+M3Fil.h  Metal3     >= 25      27.81 in the AFE's part             (669, 1235)
+M4Fil.h  Metal4     >= 25      11.88 in the AFE's part             (669, 1235)
+M5Fil.h  Metal5     >= 25      2.23 in the AFE's part              (2269, 1235)
+=======  =========  =========  ==================================  ==============
 
 10.3  Start-up
 --------------

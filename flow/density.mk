@@ -12,14 +12,16 @@ DENSITY_OUTLINE ?= -95 -95 7069 1721.54
 DENSITY_SOURCE  ?= the layout built from commit $(shell git rev-parse --short HEAD)
 DENSITY_DOC     ?= doc/density.rst
 DENSITY_TITLE   ?= Nagara-SRC Layer Density
-DENSITY_DIR      = $(BUILD)/density
+DENSITY_TOP     ?= nagara_top
+DENSITY_SLICE   ?= nagara_slice
+DENSITY_DIR     ?= $(BUILD)/density
 DENSITY_THREADS := $(if $(filter-out 1 2,$(THREADS)),3,$(THREADS))
 
 KLAYOUT_DECKS  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DENSITY_DECK   := $(KLAYOUT_DECKS)/density.drc
 DENSITY_RULES  := $(KLAYOUT_DECKS)/sg13g2_tech_default.json \
                   $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-DENSITY_LEFS   := views/afe/nagara_afe.lef $(BUILD)/nagara_top/views/nagara_slice.lef $(IO_LEF)
+DENSITY_LEFS   ?= views/afe/nagara_afe.lef $(BUILD)/nagara_top/views/nagara_slice.lef $(IO_LEF)
 
 DENSITY_TABLE   = $(PYTHON) scripts/density_table.py
 
@@ -33,7 +35,7 @@ DENSITY_TABLE   = $(PYTHON) scripts/density_table.py
 # path must be absolute, because the deck takes a relative one from the GDS's
 # folder and fails only when it writes the report at the end.
 define density_deck
-	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(1)) -rd topcell=nagara_top -rd threads=$(DENSITY_THREADS) \
+	klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(1)) -rd topcell=$(DENSITY_TOP) -rd threads=$(DENSITY_THREADS) \
 	    -rd report=$(abspath $(2))/density.lyrdb -rd log=$(abspath $(2))/deck.log > $(2)/deck.out 2>&1 || \
 	    { tail -20 $(2)/deck.out; exit 1; }
 	test -s $(2)/density.lyrdb || { tail -20 $(2)/deck.out; exit 1; }
@@ -49,7 +51,7 @@ density-deck:
 # ------------------------------------------------------------------------------
 # Table
 # ------------------------------------------------------------------------------
-DENSITY_TABLE_ARGS = --outline $(DENSITY_OUTLINE) --def $(DENSITY_DEF) $(addprefix --lef ,$(DENSITY_LEFS)) \
+DENSITY_TABLE_ARGS = --outline $(DENSITY_OUTLINE) --slice $(DENSITY_SLICE) --def $(DENSITY_DEF) $(addprefix --lef ,$(DENSITY_LEFS)) \
                      $(addprefix --rules ,$(DENSITY_RULES)) --threads $(DENSITY_THREADS)
 
 density-table: density-deck
@@ -85,6 +87,16 @@ density-table-selftest:
 	@echo "density table selftest: every bad input was refused"
 
 .PHONY: density-deck density-table density-table-selftest
+
+# The long-latency chip's table, from its finished GDS and seal boundary
+density-table-long:
+	$(MAKE) --no-print-directory density-table DENSITY_GDS=$(BUILD)/nagara_top_long/final.gds \
+	    DENSITY_DEF=$(BUILD)/nagara_top_long/final.def DENSITY_OUTLINE=gds DENSITY_TOP=nagara_top_long \
+	    DENSITY_SLICE=nagara_slice_long DENSITY_DIR=$(BUILD)/density_long DENSITY_DOC=doc/density_long.rst \
+	    DENSITY_TITLE="Nagara-SRC-L Layer Density" \
+	    DENSITY_LEFS="views/afe/nagara_afe.lef $(BUILD)/nagara_top_long/views/nagara_slice_long.lef $(IO_LEF)"
+
+.PHONY: density-table-long
 
 # ------------------------------------------------------------------------------
 # Chip with the command change
