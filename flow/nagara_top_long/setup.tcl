@@ -14,9 +14,12 @@ set slice_master            nagara_slice_long
 # height plus 967.00 um. The derivative keeps both, so its frame follows its
 # own slice.
 set slice_frame_margin_rows 8
-# The edge ring's two 512-row banks stand side by side at the centre.
+# The edge ring's two 512-row banks stand side by side at the centre. Each
+# macro's NWell reaches its outline, so abutted banks broke NW.b1, NBL.c and
+# NBL.d (PWell between wells of different nets at least 1.8 to 3.2 um); the
+# gap is the row halo.
 set edge_ram_count          2
-set edge_bank_gap           0.0
+set edge_bank_gap           10.0
 
 # ------------------------------------------------------------------------------
 # Spare cells
