@@ -747,7 +747,8 @@ marked planned are scripts of the flow that do not exist yet.
      - None on release 1.5's masks. The derivative's top places a spare group
        at the centre of the trigger decoder's cells ahead of the band's own
        groups (``spare_anchor_cells``).
-     - the spare check of the derivative's own checks (``checks-long``)
+     - the spare check of the derivative's own checks (``checks-long``) in
+       run 017
    * - V2
      - ``011`` was sent 18 crossings after a BCLK reset and inside a core
        reset, never with its bits across a BCLK reset release, so a decode
@@ -788,7 +789,7 @@ marked planned are scripts of the flow that do not exist yet.
        released designs set none, and no released instance or register moved
        into a generate scope.
      - ``check-release-synthesis`` and the released layouts rebuilt equal to
-       their fingerprint
+       their fingerprint (run 016)
    * - N3
      - The command baseline compared the head's synthesis with a copy of the
        same head, and the slice had no netlist comparison, so a widened
@@ -827,7 +828,8 @@ marked planned are scripts of the flow that do not exist yet.
      - One ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` per ring in the released
        ring's place, and the edge ring as two 512-row banks side by side in
        the top.
-     - the derivative slice's detailed route with no violation
+     - the derivative slice's detailed route with no violation, and its
+       sign-off in runs 016 and 017
    * - N7
      - The 1,024-row macro's read data comes 7.27 to 7.41 ns after its clock
        at the slow corner, which leaves 0.28 ns of the 8.066 ns for wire,
@@ -837,4 +839,5 @@ marked planned are scripts of the flow that do not exist yet.
        pin is driven by a branch of its own 0.3 to 0.5 ns ahead of its capture
        registers; the clock stage stops outside that window.
      - setup at the capture registers on the first placed derivative slice
-       and in its sign-off timing
+       (+0.079 ns before the advance) and in its sign-off timing (+0.402 ns
+       at the slow corner's upper end, +0.359 ns at the lower end, run 017)

@@ -8,7 +8,8 @@ Nagara-SRC Release Notes
 
 Each release of Nagara-SRC is a pair of signed-off layouts, the slice and
 the chip top, built from one commit. Release 2.0 adds a second chip,
-Nagara-SRC-L, with a pair of its own, and is in progress. The sections of
+Nagara-SRC-L, with a pair of its own; both chips have passed their release
+runs, from two commits, and the run of both from one commit is open. The sections of
 releases 1.0 to 1.6 give each release as it stood when signed off, with the
 open points of that time.
 
@@ -50,6 +51,20 @@ plan (N1 to N7).
   ahead of its capture registers (N7), a spare group at the trigger
   decoder (V1), and the chip at 6,974 x 1,972.48 um with the slices at
   y = 563.22 um. The derivative has no ECO test.
+- Clock trees (U2): the derivative slice's tree was rebuilt with buf_8 and
+  buf_16 every 450 um and its flops brought to a mean of 1.75 ns after its
+  pin (2.17 ns at first), the top's exchange window gate stands at the
+  root of its CCLK tree, the forwarded ``ro_clk`` inverter is sized by its
+  pad's slew, and the SPI frame guard takes SCK one tree level higher in
+  shift mode. Before routing, CCLK's skew across the chip is 0.336 ns and
+  SCK's in shift mode 0.311 ns, each with more than 0.1 ns to the limit.
+- The edge ring's banks stand 10 um apart: abutted, their NWells broke
+  NW.b1, NBL.c and NBL.d at the seam (run 016).
+- Runs: run 015 was stopped for want of pending rows for the derivative's
+  density run; run 016 passed release 1.6's chip from bf6d455 (``make
+  signoff``, SIGN-OFF PASSED in 125 minutes) and found the edge-bank seam;
+  run 017 judged the derivative from 88831ff. The figures are in the README
+  and the run records.
 
 2  Release 1.6
 ==============

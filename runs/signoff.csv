@@ -9,7 +9,7 @@ nagara_slice,excepted_endpoints,0
 nagara_slice,exceptions,4
 nagara_slice,hold_slack_ns,0.084362
 nagara_slice,period_ns,8.316
-nagara_slice,power_mw,9.24065
+nagara_slice,power_mw,9.24084
 nagara_slice,setup_slack_ns,0.260173
 nagara_slice,synth_cells,11947
 nagara_slice,timed_endpoints,16862
@@ -24,11 +24,26 @@ nagara_slice_eco,excepted_endpoints,0
 nagara_slice_eco,exceptions,4
 nagara_slice_eco,hold_slack_ns,0.084366
 nagara_slice_eco,period_ns,8.316
-nagara_slice_eco,power_mw,9.24079
+nagara_slice_eco,power_mw,9.24099
 nagara_slice_eco,setup_slack_ns,0.260173
 nagara_slice_eco,synth_cells,11947
 nagara_slice_eco,timed_endpoints,16862
 nagara_slice_eco,wire_length_um,1.42899e+06
+nagara_slice_long,bench_cycles,26311
+nagara_slice_long,bench_events_delivered,210
+nagara_slice_long,bench_events_lost,0
+nagara_slice_long,cell_area_um2,313028
+nagara_slice_long,core_area_um2,1.60861e+06
+nagara_slice_long,die_area_um2,1.60877e+06
+nagara_slice_long,excepted_endpoints,0
+nagara_slice_long,exceptions,4
+nagara_slice_long,hold_slack_ns,0.082211
+nagara_slice_long,period_ns,8.316
+nagara_slice_long,power_mw,10.9257
+nagara_slice_long,setup_slack_ns,0.358968
+nagara_slice_long,synth_cells,11948
+nagara_slice_long,timed_endpoints,16920
+nagara_slice_long,wire_length_um,1.62433e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
@@ -77,6 +92,22 @@ nagara_top_eco,setup_slack_ns,0.435619
 nagara_top_eco,synth_cells,4613
 nagara_top_eco,timed_endpoints,12041
 nagara_top_eco,wire_length_um,1.27113e+06
+nagara_top_long,bench_cycles,26311
+nagara_top_long,bench_events_delivered,210
+nagara_top_long,bench_events_lost,0
+nagara_top_long,cell_area_um2,208297
+nagara_top_long,core_area_um2,8.91531e+06
+nagara_top_long,die_area_um2,1.37561e+07
+nagara_top_long,excepted_endpoints,3897
+nagara_top_long,exceptions,26
+nagara_top_long,hold_slack_ns,0.140665
+nagara_top_long,max_delays_ns,101.632
+nagara_top_long,period_ns,8.316
+nagara_top_long,power_mw,117.52
+nagara_top_long,setup_slack_ns,0.364111
+nagara_top_long,synth_cells,4730
+nagara_top_long,timed_endpoints,12309
+nagara_top_long,wire_length_um,1.30551e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
@@ -88,7 +119,7 @@ nagara_top_slice_eco,exceptions,26
 nagara_top_slice_eco,hold_slack_ns,0.138639
 nagara_top_slice_eco,max_delays_ns,101.632
 nagara_top_slice_eco,period_ns,8.316
-nagara_top_slice_eco,power_mw,110.448
+nagara_top_slice_eco,power_mw,110.449
 nagara_top_slice_eco,setup_slack_ns,0.435619
 nagara_top_slice_eco,synth_cells,4613
 nagara_top_slice_eco,timed_endpoints,12041
