@@ -206,6 +206,17 @@ $(HANDOFF_WORK)/sdc/%.sdc: constraints/%.sdc
 	grep -v '^ *set_driving_cell' $< > $@
 	! grep -n '^[^#]*set_driving_cell' $@
 
+# The long-latency levels are timed with the released levels' constraints.
+$(HANDOFF_WORK)/sdc/nagara_slice_long_%.sdc: constraints/nagara_slice_%.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -n '^[^#]*set_driving_cell' $@
+
+$(HANDOFF_WORK)/sdc/nagara_top_long_%.sdc: constraints/nagara_top_%.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -n '^[^#]*set_driving_cell' $@
+
 # $(1) level, $(2) corner, $(3) mode. Liberty comes from the functional mode
 # alone. Every session writes the SDC as it timed it, because the port delays
 # follow a register clock pin that the clock arrival picks at each corner.
