@@ -94,3 +94,11 @@ and the edge ring's two banks were placed abutted at the chip's centre
 88831ff sets the banks 10 um apart, the row halo around a macro. It changes
 no file that the released chip reads. Run 017 is the derivative's run from
 that commit.
+
+3  Hand-off and power
+=====================
+
+On the released chip's build, ``make handoff`` wrote 49 files and its check
+passed, with the changed top's views and the command change in the
+manifest, and ``make power`` gave 40.27 mW of core power at the typical
+corner (33.04 mW slow), the figures of run 014.

@@ -59,6 +59,15 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 014    top, cmd     sign-off      0           0          +0.139     .         0      203,616
 014    chip, cmd    density       .           .          .          .         8      .
 014    top, slice   sign-off      0           0          +0.139     .         0      203,616
+015    both chips   stopped       .           .          .          .         .      .
+016    slice        sign-off      0           0          +0.084     909       0      309,341
+016    top          sign-off      0           0          +0.139     0         0      203,616
+016    chip         density       .           .          .          .         8      .
+016    long slice   sign-off      0           0          +0.082     .         0      313,028
+016    long chip    density       .           .          .          .         11     .
+017    long slice   sign-off      0           0          +0.082     .         0      313,028
+017    long top     sign-off      0           0          +0.141     0         0      208,297
+017    long chip    density       .           .          .          .         8      .
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4). Run
@@ -101,4 +110,9 @@ its sign-off; its command change and the failed run on the slice test's
 views are listed. Run 014 is release
 1.6, judged by one ``make signoff`` that passed as it stood; its layouts are
 release 1.5's, held to their fingerprint, and the command change and the
-changed chip's density run have rows of their own.
+changed chip's density run have rows of their own. Run 015 was the first
+release run of 2.0, stopped because the long-latency chip's density run had
+no pending rows. Run 016 signed off release 1.6's chip again from bf6d455
+and found the edge ring's abutted banks breaking three well rules in the
+derivative; its ECO tests passed as in run 014 and have no rows here. Run
+017 signed off the derivative, Nagara-SRC-L, from 88831ff.
