@@ -69,10 +69,9 @@ Open points:
   and the derivative's from 88831ff, whose only change is the derivative's
   edge-bank gap. One `make signoff` and one `make signoff-long` from a
   single commit are still to be run.
-- Release mode on the derivative: `nagara_slice_long` passed (30 checks);
-  `nagara_top_long` passed 32 checks and failed `record` only, because its
-  run started before its first recorded figures were committed. Its release
-  run from a commit that holds them is open.
+- Release mode on the derivative passed on run 017's build:
+  `nagara_slice_long` (30 checks) and, from commit 7a8cc7e with its first
+  recorded figures, `nagara_top_long` (33 checks).
 - The top's run on the slice test's views keeps its `tool:` rows: sign-off
   1.6d reads neither the router's database ("incompatible database schema
   revision 0.139 > 0.129") nor a start DEF with the final DEF's text
