@@ -40,7 +40,7 @@ commit 7a8cc7e, which holds those figures, it gave SIGNOFF PASS for
 ``nagara_top_long`` in release mode (33 checks, ``record`` 18 of 18).
 
 1  Outline, utilization and the ring read
-==========================================
+=========================================
 
 The slice's outline follows from its own synthesis: 219,751 um2 of logic
 with 2,702 flops, grown by 14.5 um2 a flop and 18.6% for the tree and
@@ -86,7 +86,7 @@ latest capture registers lie up to 0.017 ns beyond the 0.5 ns of the plan
 at the upper end; the clock stage holds the earliest to the window.
 
 2  Clock trees
-=============
+==============
 
 The trees passed before routing on both levels and in both modes. The
 flat readings after routing are given in the following table (slow corner,
@@ -110,7 +110,7 @@ buf_8 and buf_16 every 450 um and a target mean of 1.75 ns), with 0.185 ns
 of skew.
 
 3  Own checks
-============
+=============
 
 Every own check of the derivative passed (``make checks-long``):
 
@@ -136,7 +136,7 @@ constraint copies; with commit 76bf953 it wrote the derivative's views at
 both ends of the fill's range, 49 files, and its check passed.
 
 4  Counter widths in the testbench
-=================================
+==================================
 
 The derivative's testbench (twelve runs at 1,024 rows, 15.9 s in sign-off's
 simulator) passed on the RTL, both netlists of both levels and from four
@@ -163,7 +163,7 @@ Sign-off's planted faults of the derivative (the released chip's ten and
 ``command_pad_on_pad_tree``) were all caught.
 
 5  Unchecked and weak points
-===========================
+============================
 
 - The derivative has no ECO test of its own; no metal-only change has been
   planned on its masks.
