@@ -39,20 +39,20 @@ both modes (CCLK skew 0.330 ns in the chip, SCK 0.156 ns in functional and
 0.365 ns in shift mode). The following verdicts had been given when the
 runs were stopped.
 
-=========================  =================================================
-Run                        Verdict
-=========================  =================================================
-``nagara_slice``           SIGNOFF PASS, 29 checks
-``nagara_slice_eco``       SIGNOFF PASS, 31 checks
-``nagara_top_command_eco`` SIGNOFF PASS, 33 checks
-``nagara_chip``            SIGNOFF PARTIAL, open on its eight density rows
-``nagara_slice_long``      SIGNOFF PASS, 29 checks
-``nagara_top_long``        stopped in its DRC and fault groups; every group
-                           before them passed (bench, gate simulation,
-                           coverage, mutants, equivalence, slack at five
-                           corners, IR, LVS)
-``nagara_chip_long``       stopped in its density deck
-=========================  =================================================
+===========================  =================================================
+Run                          Verdict
+===========================  =================================================
+``nagara_slice``             SIGNOFF PASS, 29 checks
+``nagara_slice_eco``         SIGNOFF PASS, 31 checks
+``nagara_top_command_eco``   SIGNOFF PASS, 33 checks
+``nagara_chip``              SIGNOFF PARTIAL, open on its eight density rows
+``nagara_slice_long``        SIGNOFF PASS, 29 checks
+``nagara_top_long``          stopped in its DRC and fault groups; every group
+                             before them passed (bench, gate simulation,
+                             coverage, mutants, equivalence, slack at five
+                             corners, IR, LVS)
+``nagara_chip_long``         stopped in its density deck
+===========================  =================================================
 
 The kit's density deck was run on a copy of the derivative's finished GDS
 beside the release run, with the same eight rules missed (``make

@@ -30,29 +30,29 @@ chip as run 014 did:
 The run ended after 124 minutes 43 seconds (7,483 s) with SIGN-OFF PASSED
 as it stood. Its verdict lines are given in the following table.
 
-=========================  ==================================================
-Run or check               Verdict
-=========================  ==================================================
-pre-route clock checks     PASS on both levels, func and shift
-``nagara_slice``           SIGNOFF PASS, 29 checks
-``nagara_top``             SIGNOFF PASS, 32 checks
-``nagara_slice_eco``       SIGNOFF PASS, 31 checks
-``nagara_top_eco``         SIGNOFF PASS, 32 checks
-``nagara_top_command_eco`` SIGNOFF PASS, 33 checks
-``nagara_top_slice_eco``   SIGNOFF OPEN, 30 passed, open only on its
-                           ``tool:`` rows (frozen, goals); the DEF byte
-                           comparison passed
-``nagara_chip``            SIGNOFF PARTIAL, open only on its eight density
-                           rows
-``nagara_chip_command``    SIGNOFF PARTIAL, open only on the same rows
-``checks``                 CHECKS PASSED
-``checks-command``         CHECKS OF nagara_top_command_eco PASSED
-base layers, masks         equal in all four tests; only Metal1, Via1,
-                           Metal2, Via2 and Metal3 differ in the change
-refused changes            PASS (slice reach, top fanout, same cell, layers)
-command tests              baseline synthesis, release-RTL runs and late
-                           decode PASS
-=========================  ==================================================
+===========================  ==================================================
+Run or check                 Verdict
+===========================  ==================================================
+pre-route clock checks       PASS on both levels, func and shift
+``nagara_slice``             SIGNOFF PASS, 29 checks
+``nagara_top``               SIGNOFF PASS, 32 checks
+``nagara_slice_eco``         SIGNOFF PASS, 31 checks
+``nagara_top_eco``           SIGNOFF PASS, 32 checks
+``nagara_top_command_eco``   SIGNOFF PASS, 33 checks
+``nagara_top_slice_eco``     SIGNOFF OPEN, 30 passed, open only on its
+                             ``tool:`` rows (frozen, goals); the DEF byte
+                             comparison passed
+``nagara_chip``              SIGNOFF PARTIAL, open only on its eight density
+                             rows
+``nagara_chip_command``      SIGNOFF PARTIAL, open only on the same rows
+``checks``                   CHECKS PASSED
+``checks-command``           CHECKS OF nagara_top_command_eco PASSED
+base layers, masks           equal in all four tests; only Metal1, Via1,
+                             Metal2, Via2 and Metal3 differ in the change
+refused changes              PASS (slice reach, top fanout, same cell, layers)
+command tests                baseline synthesis, release-RTL runs and late
+                             decode PASS
+===========================  ==================================================
 
 The command change's copy was taken from release 1.5's commit, and
 ``check-release-synthesis`` in CI held both released levels' synthesis to
