@@ -15,7 +15,6 @@ module clock_reset (
     output logic cclk_freeze,       // high from one cycle before the cclk core reset until its release
     output logic bclk_rst_n,        // bclk pad tree: crossing counter, exchange pad registers
     output logic bclk_core_rst_n,   // bclk core tree: trigger decoder state
-    output logic bclk_freeze,       // high from one bclk cycle before the bclk core reset until its release
     output logic rclk_pad_rst_n,    // rclk pad tree: published read pointer and its handshake
     output logic rclk_core_rst_n,   // rclk core tree: readout link, event buffer read side
     output logic rclk_freeze        // high from one rclk cycle before the rclk core reset until its release
@@ -84,6 +83,9 @@ module clock_reset (
     // ------------------------------------------------------------------------
     // bclk core tree
     // ------------------------------------------------------------------------
+    // BCLK needs no freeze: the accept output, which CCLK samples, is on the
+    // pad tree, and the core tree asserts one cycle after the request from a
+    // register, as in the other domains.
     logic bclk_request;
     logic bclk_freeze_early;
     logic bclk_core_q;
@@ -98,11 +100,9 @@ module clock_reset (
     always_ff @(posedge bclk or negedge bclk_rst_n) begin
         if (!bclk_rst_n) begin
             bclk_freeze_early <= 1'b0;
-            bclk_freeze       <= 1'b0;
             bclk_core_q       <= 1'b0;
         end else begin
             bclk_freeze_early <= bclk_request;
-            bclk_freeze       <= bclk_request | bclk_freeze_early;
             bclk_core_q       <= ~bclk_freeze_early;
         end
     end

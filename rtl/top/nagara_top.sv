@@ -179,7 +179,6 @@ module nagara_top (
     logic cclk_freeze;
     logic bclk_rst_n;
     logic bclk_core_rst_n;
-    logic bclk_freeze;
     logic rclk_pad_rst_n;
     logic rclk_core_rst_n;
     logic rclk_freeze;
@@ -201,7 +200,6 @@ module nagara_top (
         .cclk_freeze     (cclk_freeze),
         .bclk_rst_n      (bclk_rst_n),
         .bclk_core_rst_n (bclk_core_rst_n),
-        .bclk_freeze     (bclk_freeze),
         .rclk_pad_rst_n  (rclk_pad_rst_n),
         .rclk_core_rst_n (rclk_core_rst_n),
         .rclk_freeze     (rclk_freeze)
@@ -236,7 +234,6 @@ module nagara_top (
         .rst_n           (bclk_rst_n),
         .core_rst_n      (bclk_core_rst_n),
         .scan_en         (scan_en_p2c),
-        .freeze          (bclk_freeze),
         .trig_l0a        (trig_l0a_p2c),
         .trig_cmd        (trig_cmd_p2c),
         .crossing        (crossing),

@@ -131,20 +131,14 @@ module ring_sequencer (
     // accept could read its oldest row after the write of the crossing one
     // ring depth later.
     logic [`NAGARA_ROW_BITS-1:0] latency_plus_one;
-    logic [`NAGARA_ROW_BITS-1:0] latency_minus_two;
-    logic [`NAGARA_ROW_BITS-1:0] latency_plus_three;
     logic [`NAGARA_ROW_BITS-1:0] expiry_limit;
 
     always_ff @(posedge cclk or negedge rst_n) begin
         if (!rst_n) begin
             latency_plus_one   <= `NAGARA_ROW_BITS'd0;
-            latency_minus_two  <= `NAGARA_ROW_BITS'd0;
-            latency_plus_three <= `NAGARA_ROW_BITS'd0;
             expiry_limit       <= `NAGARA_ROW_BITS'd0;
         end else begin
             latency_plus_one   <= latency + `NAGARA_ROW_BITS'd1;
-            latency_minus_two  <= latency - `NAGARA_ROW_BITS'd2;
-            latency_plus_three <= latency + `NAGARA_ROW_BITS'd3;
             expiry_limit       <= EXPIRY_BASE - latency;
         end
     end
@@ -159,8 +153,8 @@ module ring_sequencer (
     // Counts the edge rows written since the core reset whose whole pipeline
     // ran with a known phase. The edge row of crossing t is written with the
     // sample of t+4, so four sample flags are in flight. edge_reference is the
-    // last edge row written plus L + 1, so that an accept's age of its oldest
-    // row a - L - 1 takes one subtraction.
+    // last edge row written plus 1. An accept's age of its oldest row
+    // a - L - 1 adds the latency in force when the accept arrives.
     logic       sample_next;
     logic [3:0] clean_history;
     logic [`NAGARA_ROW_BITS:0] written_count;
@@ -178,7 +172,7 @@ module ring_sequencer (
             written_count  <= '0;
         end else if (sample_next) begin
             clean_history  <= {clean_history[2:0], phase_known};
-            edge_reference <= crossing + latency_minus_two;
+            edge_reference <= crossing - `NAGARA_ROW_BITS'd2;
             if (!clean_history[3]) begin
                 written_count <= '0;
             end else if (written_count != WRITTEN_LIMIT) begin
@@ -196,7 +190,8 @@ module ring_sequencer (
     // complete before the stop, and the schedule is right again from
     // slot 2 of t. The zone is kept until no window can reach it. A second
     // restart within that time drops every older row instead. zone_reference
-    // is t + 2 + L + 1, for the same single subtraction as edge_reference.
+    // is t + 3, to which an accept's check adds the latency in force when the
+    // accept arrives, as for edge_reference.
     logic [`NAGARA_ROW_BITS-1:0] zone_reference;
     logic [`NAGARA_ROW_BITS-1:0] zone_age;
     logic       zone_active;
@@ -218,7 +213,7 @@ module ring_sequencer (
         if (!rst_n) begin
             zone_reference <= `NAGARA_ROW_BITS'd0;
         end else begin
-            zone_reference <= sampled_crossing + latency_plus_three;
+            zone_reference <= sampled_crossing + `NAGARA_ROW_BITS'd3;
         end
     end
 
@@ -242,7 +237,8 @@ module ring_sequencer (
     // Accept capture
     // ------------------------------------------------------------------------
     // Both ages count from the oldest window row a - L - 1, one to the last
-    // edge row written and one to the end of the restart zone.
+    // edge row written and one to the end of the restart zone, with the
+    // latency in force when the accept arrives.
     logic [`NAGARA_ROW_BITS-1:0]  oldest_age;
     logic [`NAGARA_ROW_BITS-1:0]  zone_distance;
     logic        rows_unwritten;
@@ -252,8 +248,8 @@ module ring_sequencer (
     logic [11:0] incoming_l0id;
     logic [11:0] incoming_bcid;
 
-    assign oldest_age     = edge_reference - sampled_accept_crossing;
-    assign zone_distance  = zone_reference - sampled_accept_crossing;
+    assign oldest_age     = edge_reference + latency - sampled_accept_crossing;
+    assign zone_distance  = zone_reference + latency - sampled_accept_crossing;
     assign rows_unwritten = (written_count <= {1'b0, oldest_age}) || (zone_active && (zone_distance <= 9'd8));
 
     always_ff @(posedge cclk or negedge rst_n) begin

@@ -140,7 +140,8 @@ module spi_port (
     // ------------------------------------------------------------------------
 
     // Bit 23 is the reset value. Read data is sampled only in a frame that is
-    // not busy, when the cclk side holds it still.
+    // not busy, when the cclk side holds it still, and sent only while read
+    // valid is set, so that a completed write leaves bits 15:0 at 0.
     logic [4:0] fall_count;
     logic [3:0] data_index;
     logic       miso_next;
@@ -154,7 +155,7 @@ module spi_port (
         end else if (fall_count == 5'd2) begin
             miso_next = ~frame_busy & read_valid;
         end else if ((fall_count >= 5'd7) && (fall_count <= 5'd22)) begin
-            miso_next = ~frame_busy & read_data[data_index];
+            miso_next = ~frame_busy & read_valid & read_data[data_index];
         end
     end
 

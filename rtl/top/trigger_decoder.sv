@@ -14,7 +14,6 @@ module trigger_decoder (
     input  logic        rst_n,            // bclk pad tree
     input  logic        core_rst_n,       // bclk core tree
     input  logic        scan_en,
-    input  logic        freeze,           // publishes no accept in the cycle before the core reset
     input  logic        trig_l0a,         // from the pad, high for one crossing per accept
     input  logic        trig_cmd,         // from the pad, serial commands, idle 0
     output logic [`NAGARA_ROW_BITS-1:0] crossing,         // free-running crossing count, bit 0 is the phase toggle
@@ -23,9 +22,6 @@ module trigger_decoder (
     output logic [11:0] accept_l0id,
     output logic [11:0] accept_bcid
 );
-
-    localparam logic [2:0] COMMAND_BCR = 3'b001;
-    localparam logic [2:0] COMMAND_ECR = 3'b010;
 
     // ------------------------------------------------------------------------
     // Crossing counter
@@ -72,14 +68,9 @@ module trigger_decoder (
 
     assign command_done = (bits_left == 2'd1);
     assign command      = {command_bits, command_pad};
-`ifdef NAGARA_LONG
-    // Command 011 is a BCR and an ECR in one
+    // Command 001 is a BCR, 010 an ECR and 011 both in one
     assign bunch_reset  = command_done && !command[2] && command[0];
     assign event_reset  = command_done && !command[2] && command[1];
-`else
-    assign bunch_reset  = command_done && (command == COMMAND_BCR);
-    assign event_reset  = command_done && (command == COMMAND_ECR);
-`endif
 
     always_ff @(posedge bclk or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -134,14 +125,17 @@ module trigger_decoder (
     // ------------------------------------------------------------------------
     // Accept output
     // ------------------------------------------------------------------------
-    always_ff @(posedge bclk or negedge core_rst_n) begin
-        if (!core_rst_n) begin
+    // On the pad tree, so that a BCLK core reset cuts no accept pulse that
+    // CCLK could sample. The pad register, held clear through the core
+    // reset, drops the accepts of the reset and of the crossing before it.
+    always_ff @(posedge bclk or negedge rst_n) begin
+        if (!rst_n) begin
             accept          <= 1'b0;
             accept_crossing <= '0;
             accept_l0id     <= 12'd0;
             accept_bcid     <= 12'd0;
         end else begin
-            accept          <= l0a_pad & ~freeze;
+            accept          <= l0a_pad;
             accept_crossing <= previous_crossing;
             accept_l0id     <= l0id;
             accept_bcid     <= bcid;
