@@ -241,8 +241,8 @@ slots, provided that every BCLK rising edge falls on a CCLK rising edge before
 and after the stop. A restart that continues the slot count loses nothing. A
 restart in another slot makes the windows whose oldest row lies in crossings
 ``s-6`` to ``s+2`` header-only, where ``s`` is the first crossing after the
-restart, and a second such restart within 500 crossings marks every earlier
-row as not written (Nagara-SRC Specification, section 2.3).
+restart, and each such restart within 500 crossings of the one before marks
+every earlier row as not written (Nagara-SRC Specification, section 2.3).
 
 RCLK and SCK may stop and start on their own at any time. While RCLK is
 stopped the event buffer fills, in about 113 µs at the specified accept rate,
@@ -285,8 +285,8 @@ The chip is started as follows, with ``test_mode`` and ``scan_en`` tied low:
    and take BCR and ECR as two commands sent to all chips in the same
    crossings.
 5. Start sending accepts. An accept whose oldest window row precedes the
-   reset is sent as a header-only event, so clusters appear from about
-   ``L + 6`` crossings after the release.
+   reset is sent as a header-only event, so clusters appear from ``L + 5``
+   crossings after the crossing in which ``rst_n`` rises.
 
 A domain can later be reset alone through the ``reset_control`` register.
 What each such reset clears is given in Nagara-SRC Specification, section 8.2.

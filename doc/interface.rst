@@ -118,7 +118,9 @@ Ports                  Clock     Budget                       Load
 ``spi_mosi``           spi_sck   input delay 0 to 20 ns
                                  after the rising edge
 ``spi_csn``            spi_sck   changes 0 to 10 ns after a
-                                 falling edge
+                                 falling edge, stays high
+                                 for at least 10 ns between
+                                 frames
 ``spi_miso``           spi_sck   valid 15 ns after the        2 pF
                                  falling edge
 ``scan_in``,           chain     40% of the chain's period    2 pF (outputs)
@@ -175,7 +177,8 @@ reached the decoder before it since the last ECR or reset, both modulo 4096.
 An accept in the crossing of a command's last bit still gets the BCID and
 L0ID of the numbering before the command, and an accept in the next crossing
 gets those of the numbering that the command sets. A pad reset or a BCLK
-reset clears both counts, and a BCR then sets the BCID numbering.
+reset clears both counts, and a BCR then sets the BCID numbering. Until then
+BCID counts crossings from a start that is free.
 
 
 5  Edge Exchange
@@ -251,7 +254,8 @@ section 5.
 ``ro_data`` carries 32-bit words, each over 8 consecutive RCLK cycles, bits
 31:28 first. Word boundaries are fixed from the release of the RCLK reset.
 Records follow each other with no gap. When no complete record is waiting, the
-link sends the idle word ``32'h5555_5555``. A record is sent only once it is
+link sends the idle word ``32'h5555_5555``. A record waits once the write
+pointer published after it has reached RCLK. A record is sent only once it is
 complete in the event buffer, so no idle word ever falls inside a record.
 
 After an RCLK reset the link starts with an idle word, and the record that was
@@ -307,12 +311,12 @@ A frame with more than 24 edges has no effect either, but the next frame can
 still find it busy for a few CCLK cycles. A refused frame leaves read-valid and
 the read data as they were.
 
-A taken frame becomes a request, which is carried out in CCLK once
-``spi_csn`` is high again. It completes within 9 CCLK cycles (75 ns) of the
-rise of ``spi_csn`` with CCLK running. A frame whose first rising SCK edge
-comes at least 100 ns after the previous frame's ``spi_csn`` rise therefore
-never finds it busy. While CCLK is stopped, the request waits and every later
-frame is refused with busy.
+A taken frame becomes a request, which is carried out in CCLK once ``spi_csn``
+is high again. ``spi_csn`` stays high for at least 10 ns between frames. It
+completes within 9 CCLK cycles (75 ns) of the rise of ``spi_csn`` with CCLK
+running. A frame whose first rising SCK edge comes at least 100 ns after the
+previous frame's ``spi_csn`` rise therefore never finds it busy. While CCLK is
+stopped, the request waits and every later frame is refused with busy.
 
 
 8  Registers
@@ -473,8 +477,10 @@ address or resource. Where the order is free, the table says so.
        expired.
    * - Event buffer write and read
      - The reader reads only complete records below the published write
-       pointer, and the writer stops four words short of the published read
-       pointer, so the two ports never meet on one word.
+       pointer. The writer stops taking words while fewer than four words are
+       free below the read pointer received in CCLK (Nagara-SRC
+       Specification, section 6.2), so the buffer holds at most 1,023 words
+       and the two ports never meet on one word.
    * - Event buffer full
      - The writer stalls and no word is lost. Back-pressure fills the header
        queue, which then loses accepts with a lost count.

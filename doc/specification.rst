@@ -178,12 +178,14 @@ slot and crossing from BCLK again within one cycle. The rows of the crossings
 around such a restart may have been sampled or written in the wrong slot. Let
 ``s`` be the first crossing begun after the restart. Windows whose oldest row
 lies in crossings ``s-6`` to ``s+2`` are sent header-only with flag bit 0
-(section 4.5). A second restart in another slot within 500 crossings of the
-first marks every row written before it as not written. Nagara-SRC-L keeps
-the zone for 1,012 crossings (section 18.4).
+(section 4.5). Each restart in another slot keeps its zone for 500 crossings,
+and a restart in another slot within the zone of the one before marks every
+row written before it as not written. Nagara-SRC-L keeps the zone for 1,012
+crossings (section 18.4).
 
 While CCLK is stopped, RCLK goes on sending the complete events already in the
-event buffer, and the pointer handshakes wait in their held state (section 6.3).
+event buffer, unless an RCLK reset is under way (section 8.3), and the pointer
+handshakes wait in their held state (section 6.3).
 An SPI request made during the stop waits for CCLK, and later frames are
 refused with the busy bit (section 7).
 
@@ -305,10 +307,12 @@ slice raises ``win_free`` when the buffer that the next window will use is free
 again.
 
 The sequencer starts a window only when all four ``win_free`` flags are high,
-and its first read comes at least 13 CCLK cycles after the last read of the
-previous window. The gap lets ``win_free`` settle after the last read, and it
-keeps the neighbor window bits stable while the slices sample them and ripple
-the seed carry (section 5.3).
+and its first read comes 13 CCLK cycles after the last read of the previous
+window, or later while a ``win_free`` flag is low. The gap lets ``win_free``
+settle after the last read, and it keeps the neighbor window bits stable while
+the slices sample them and ripple the seed carry (section 5.3). With no window
+waiting and every slice free, the window of an accept in crossing ``a`` starts
+in slot 1 of crossing ``a + 3``.
 
 4.4  Expiry
 -----------
@@ -349,13 +353,15 @@ of Nagara-SRC-L are given in section 18.4.
 ---------------------------------
 
 The ring sequencer counts the crossings whose edge ring row has been written
-since the CCLK core reset with the slot known all the way through the
-pipeline, saturating at 512. Counting starts about five crossings after the
-reset. Each accept is checked when it enters the queue. If its oldest window
-row lies further back than the count, the window would read rows from before
-the reset, and the event is sent header-only with flag bit 0. The same flag
-marks windows near a restart in another slot (section 2.3). In Nagara-SRC-L
-the count saturates at 1,024 (section 18.4).
+since the CCLK core reset with the slot known all the way through the pipeline,
+saturating at 512. The first row counted is that of the fourth crossing after
+the one in which ``rst_n`` rises, and after a core reset through
+``reset_control`` that of the ninth or tenth crossing after the one in which
+the frame's ``spi_csn`` rises. Each accept is checked when it enters the queue.
+If its oldest window row lies further back than the count, the window would
+read rows from before the reset, and the event is sent header-only with flag
+bit 0. The same flag marks windows near a restart in another slot (section
+2.3). In Nagara-SRC-L the count saturates at 1,024 (section 18.4).
 
 
 5  Clusters
@@ -433,12 +439,12 @@ in ascending strip order, and a marker entry ends the slice's part of the event.
 
 The event builder reads one event from each slice FIFO, slice 0 first. Where
 slice ``k``'s last word has its continuation bit set and ends at strip
-``64k+63``, slice ``k+1``'s first word starts at ``64(k+1)``, and their widths
-add up to 16 or less, the two become one word. It takes the first strip of the
-first word, the sum of the widths, the OR of bits 3:1 and the continuation bit
-of the second. In every other case both words are sent as they are. A run
-inside the chip is thus reported once, and as one word where it fits in 16
-strips.
+``64k+63``, slice ``k+1``'s first word starts at ``64(k+1)``, and together they
+hold 16 strips or fewer, the two become one word. It takes the first strip of
+the first word, the width of both words' strips together, the OR of bits 3:1
+and the continuation bit of the second. In every other case both words are sent
+as they are. A run inside the chip is thus reported once, and as one word where
+it fits in 16 strips.
 
 
 6  Events
@@ -486,12 +492,12 @@ other domain still holds (section 8.2).
 -----------------
 
 The link sends one 32-bit word per 8 RCLK cycles as nibbles, most significant
-first. When the buffer holds no complete event it sends the idle word
-``32'h5555_5555``, and at all other times it sends records back to back. A
-record starts with the sync nibble ``4'hA``, which no idle word contains, and
-its length follows from its cluster count, so a receiver frames events from the
-header alone. Idle words fill only the gaps, so the link runs at 90% load at the
-specified rate (section 12.1).
+first. When no complete event lies below the write pointer received in RCLK, it
+sends the idle word ``32'h5555_5555``, and at all other times it sends records
+back to back. A record starts with the sync nibble ``4'hA``, which no idle word
+contains, and its length follows from its cluster count, so a receiver frames
+events from the header alone. Idle words fill only the gaps, so the link runs
+at 90% load at the specified rate (section 12.1).
 
 
 7  Configuration
@@ -608,7 +614,8 @@ A reset bit acts for 16 CCLK cycles (133 ns). The CCLK core reset then lasts
 10 or 11 RCLK cycles. Every flop clears directly, so one cycle of each clock
 would do, and the 16 cycles leave several cycles of margin in the slowest
 domain. The domain's clock must run while the bit is set, because a bit that
-its synchronizer never samples has no effect.
+its synchronizer never samples has no effect. A bit counts CCLK cycles, so a
+reset whose bit is set when CCLK stops lasts through the stop.
 
 
 9  Floorplan
@@ -1606,16 +1613,16 @@ and the sequencer keeps the two crossings of margin of section 4.4. At
 ``L = 992`` an entry may wait 29 crossings for its window, or 30 when its head
 is freed in slot 0, as at ``L = 480`` in Nagara-SRC.
 
-The restart zone of section 2.3 is kept for 1,012 crossings, 16 crossings
-beyond ``L + 4`` at ``L = 992``, as 500 is at ``L = 480``. A second restart
-in another slot within 1,012 crossings of the first marks every row written
-before it as not written.
+Each restart in another slot keeps its zone of section 2.3 for 1,012
+crossings, 16 crossings beyond ``L + 4`` at ``L = 992``, as 500 is at
+``L = 480``. A restart in another slot within the zone of the one before marks
+every row written before it as not written.
 
 The written count saturates at 1,024, above the age of the oldest window row
 at every latency up to 992. After a core reset an accept is sent header-only
 with flag bit 0 until its oldest row has been written since the reset, so at
-``L = 992`` the first accept that gets its window comes about ``L + 5``
-crossings (24.9 µs) after the reset.
+``L = 992`` the first accept that gets its window comes ``L + 5`` crossings
+(24.9 µs) after the crossing in which ``rst_n`` rises.
 
 18.5  Ring read timing
 ----------------------
