@@ -787,8 +787,6 @@ use the same latency, and Nagara-SRC stores 480 for any larger value, so a
 hybrid that mixes the two works only up to ``L = 480``. At
 ``L = 992`` the first events with clusters come about 25 µs after the
 release of the reset, and the accepts before them are sent header-only.
-Fast command ``011`` sets BCID and L0ID together, as in Nagara-SRC of
-release 1.6.
 
 10.4  Telling the chips apart
 -----------------------------

@@ -162,12 +162,6 @@ Bits      Name      Action
 others              ignored
 ========  ========  ===========================================================
 
-The chip of release 1.6 decodes ``011``, which release 1.5 ignores. The RTL,
-model, testbench and cases in the repository are release 1.5's. Release 1.6
-changes release 1.5's routed top in metal alone, and the metal change and the
-patch of the RTL, model, testbench and cases are kept in ``eco/``.
-Nagara-SRC-L decodes ``011`` in its RTL, with the same action.
-
 4.3  BCID and L0ID
 ------------------
 

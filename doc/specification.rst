@@ -176,12 +176,13 @@ stop with fewer or more than three CCLK cycles. The ring sequencer then finds
 the BCLK count changing in a cycle other than the one it predicted, and takes
 slot and crossing from BCLK again within one cycle. The rows of the crossings
 around such a restart may have been sampled or written in the wrong slot. Let
-``s`` be the first crossing begun after the restart. Windows whose oldest row
-lies in crossings ``s-6`` to ``s+2`` are sent header-only with flag bit 0
-(section 4.5). Each restart in another slot keeps its zone for 500 crossings,
-and a restart in another slot within the zone of the one before marks every
-row written before it as not written. Nagara-SRC-L keeps the zone for 1,012
-crossings (section 18.4).
+``s`` be the first crossing begun after the restart. Windows whose oldest row,
+taken with the latency in force when the accept arrives, lies in crossings
+``s-6`` to ``s+2`` are sent header-only with flag bit 0 (section 4.5). Each
+restart in another slot keeps its zone for 500 crossings, and a restart in
+another slot within the zone of the one before marks every row written before
+it as not written. Nagara-SRC-L keeps the zone for 1,012 crossings (section
+18.4).
 
 While CCLK is stopped, RCLK goes on sending the complete events already in the
 event buffer, unless an RCLK reset is under way (section 8.3), and the pointer
@@ -261,13 +262,6 @@ BCID and passes them to the ring sequencer. L0ID counts every accept that
 reaches the decoder, including those that are later lost, so a gap in the L0ID
 sequence of the records shows lost accepts. The command formats are given in Nagara-SRC
 Interface, section 4.
-
-In the chip of release 1.6, command ``011`` does a BCR and an ECR at once
-(Nagara-SRC Interface, section 4.2). The RTL in the repository is release
-1.5's, which ignores ``011``. Release 1.6 makes the change in metal alone on
-release 1.5's routed top (section 14.4), and its metal change and its patch
-of the RTL, model, testbench and cases are kept in ``eco/``. Nagara-SRC-L
-decodes ``011`` in its RTL (section 18.9).
 
 4.2  Header queue
 -----------------
@@ -513,10 +507,10 @@ and answer in a fixed number of cycles.
 A request that has not yet been carried out keeps its held word frozen. A frame
 that arrives while the previous request still waits for CCLK (for example while
 CCLK is stopped) is refused. Its first MISO bits carry the busy bit, and the
-frame has no effect. Each frame also returns a read-valid bit and the data of
-the last read request that completed, so a read takes two frames, one to
-request it and one to collect it. The frame layout is given in Nagara-SRC
-Interface, section 7.
+frame has no effect. Each frame also returns a read-valid bit and, while that
+bit is set, the data of the last read request that completed, so a read takes
+two frames, one to request it and one to collect it. The frame layout is given
+in Nagara-SRC Interface, section 7.
 
 A frame guard blocks the frame that was in progress when the pad reset ended.
 The pad reset clears it, and the next falling edge of ``spi_csn`` sets it, so a
@@ -547,9 +541,10 @@ CCLK   configuration    chip and slice configuration registers, the CCLK half
 CCLK   core             slices except their registers, ring sequencer, edge
                         exchange CCLK side, event builder, event buffer write
                         address
-BCLK   pad              crossing count, exchange pad registers
+BCLK   pad              crossing count, exchange pad registers, accept
+                        output registers
 BCLK   core             trigger decoder pad registers, command decoder,
-                        BCID, L0ID and accept output
+                        BCID and L0ID
 RCLK   pad              published read pointer, its handshake, the received
                         write pointer
 RCLK   core             readout link, event buffer read side
@@ -568,11 +563,12 @@ clears itself. Every bit is gated off by ``test_mode``, so that a scan shift
 through the register resets nothing.
 
 The bit is first registered in CCLK, and for BCLK and RCLK synchronized into
-the domain. It then raises that domain's freeze for one cycle, in which the
-published pointers, held words and handshakes stop moving, and the core tree
-asserts on the next cycle from a register. Assertion is therefore synchronous,
-and nothing that must survive the reset is caught by an asynchronous edge.
-Release follows the same path when the bit clears.
+the domain. In CCLK and RCLK it then raises the domain's freeze for one cycle,
+in which the published pointers, held words and handshakes stop moving. The
+core tree asserts on the next cycle from a register. BCLK has no freeze,
+because no register of its core tree is sampled in another domain. Assertion is
+therefore synchronous, and nothing that must survive the reset is caught by an
+asynchronous edge. Release follows the same path when the bit clears.
 
 A one-domain reset does the following:
 
@@ -1175,14 +1171,12 @@ outline, pins, pin order and ports kept.
 14.5  Changes of function on frozen masks
 -----------------------------------------
 
-From release 1.5 on, the base layers of both levels are the masks of the
-first tape-out, and a change of function is made on release 1.5's routed
-databases in metal and via layers alone. The head's RTL, model, testbench and
-cases stay those of release 1.5, so that make rebuilds its databases. Each
-change is a patch of the RTL, model, testbench and cases, which make applies
-to a copy, and a change file on the routed netlist. The first is fast command
-``011`` (Nagara-SRC Interface, section 4.2), carried by the top of release
-1.6.
+From release 1.5 on, the base layers of both levels are the masks of the first
+tape-out, and a change of function is made on release 1.5's routed databases in
+metal and via layers alone. Each change is a patch of the RTL, model, testbench
+and cases, which make applies to a copy, and a change file on the routed
+netlist. The first is fast command ``011`` (Nagara-SRC Interface, section 4.2),
+carried by the top of release 1.6.
 
 A change gives the stage a signal layer range, the lowest that reaches its
 pins. The stage reads the released wiring of every net that it will route
@@ -1525,14 +1519,14 @@ Nagara-SRC-L is a second chip for a trigger whose level-0 latency reaches
 about 25 µs, on a hybrid with the same sensor. Its rings hold 1,024 crossings
 instead of 512. It is built from the RTL of Nagara-SRC with the define
 ``NAGARA_LONG``, and whatever this chapter does not name is as sections 1 to
-17 give it. Nagara-SRC of release 1.6 is not changed by it.
+17 give it. Nagara-SRC is not changed by it.
 
 18.1  Levels
 ------------
 
-Each design of Nagara-SRC-L sets ``NAGARA_LONG``. The designs of Nagara-SRC
-set no define and synthesize to the same netlists as release 1.5. The levels
-of the derivative are listed in the following table.
+Each design of Nagara-SRC-L sets ``NAGARA_LONG``. The designs of Nagara-SRC set
+no define, and its slice synthesizes to the same netlist as release 1.5. The
+levels of the derivative are listed in the following table.
 
 =============  =====================  ================================
 Level          Module                 Instances
@@ -1737,13 +1731,11 @@ would end 0.28 µm below the edge, and the sealed die would be
 ------------------------
 
 Everything not named in this chapter is as in Nagara-SRC. Among it are the
-clocks and slots, the hit path, the window and cluster rules, the event
-record, the event buffer and link, the SPI port, the registers other than
-``latency``, the resets, the clock gating rule, the scan chains by clock
-domain, the timing budgets other than that of section 18.5, and the chip
-finishing. The chip identifier reads ``16'h4E53`` in both chips. Fast command
-``011`` is a BCR and an ECR in one, as in Nagara-SRC of release 1.6, and
-Nagara-SRC-L decodes it in its RTL.
+clocks and slots, the hit path, the fast commands, the window and cluster
+rules, the event record, the event buffer and link, the SPI port, the registers
+other than ``latency``, the resets, the clock gating rule, the scan chains by
+clock domain, the timing budgets other than that of section 18.5, and the chip
+finishing. The chip identifier reads ``16'h4E53`` in both chips.
 
 Flop, gate and chain counts (sections 13 and 15) follow the derivative's
 netlists. The spare groups keep the reach of section 14.2, and the slice's
