@@ -207,6 +207,7 @@ help:
 	@echo "make power-measurement      doc/power_measurement.rst from a build's power run and bank census"
 	@echo "make check-floorplan        placed slice against its floorplan and scan targets"
 	@echo "make early-LEVEL            sign-off constraint checks before routing"
+	@echo "make check-fingerprint      routed slice against release 1.5's layout fingerprint"
 	@echo "make eco-tests              the metal-only ECO tests of both levels and their sign-off runs"
 	@echo "make spare-pictures         both routed levels with their spare groups marked"
 	@echo "make handoff                views of both levels for the integrator, in build/handoff"
@@ -513,10 +514,11 @@ signoff-quick-nagara_top_long: rcx-rules
 # the project's own checks. The layouts are built first. The runs go in
 # waves, side by side where none reads another's report, each with its own
 # log, which is printed when its wave ends. Every part runs, and the target
-# fails at the end if any failed. The fingerprint's pass stamp, which every
-# ECO start waits for, is written before the waves: two runs of a wave that
-# both wrote it left one test's start older than the stamp, and the next wave
-# ran that test's stage again after its sign-off.
+# fails at the end if any failed. The slice fingerprint's pass stamp, which
+# the slice's ECO start and its refused change wait for, is written before
+# the waves: two runs of a wave that both wrote it left one test's start
+# older than the stamp, and the next wave ran that test's stage again after
+# its sign-off.
 SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
 SIGNOFF_WAVES   := signoff-nagara_slice \
                    "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco signoff-nagara_top_command_eco" \

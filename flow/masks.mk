@@ -1,5 +1,5 @@
 # ==============================================================================
-# masks.mk : release 1.5's layouts and the masks an ECO changes
+# masks.mk : the released slice held to release 1.5's layout
 # ==============================================================================
 
 MASK_LAYER_DEFINITIONS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
@@ -7,27 +7,33 @@ MASK_LAYER_DEFINITIONS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.l
 # ------------------------------------------------------------------------------
 # Release 1.5's layouts
 # ------------------------------------------------------------------------------
-# Release 1.6's change is made on release 1.5's routed top, whose base layers
-# are the masks of the first tape-out. A rebuild may place a cell or route a
-# wire otherwise and still pass every check that compares an ECO with it, so
-# the final GDS and DEF of both levels are held to the fingerprint of run 012.
-RELEASE_FINGERPRINT := eco/release_1_5_layout.fingerprint
-fingerprint          = $(PYTHON) scripts/checks/layout_fingerprint.py --layers $(MASK_LAYER_DEFINITIONS)
-FINGERPRINT_FILES   := $(foreach level,$(RELEASED_LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
-FINGERPRINT_LEVELS  := $(foreach level,$(RELEASED_LEVELS),--level $(level) $(BUILD)/$(level)/final.gds $(BUILD)/$(level)/final.def)
-FINGERPRINT_PASS    := $(BUILD)/checks/fingerprint/release_1_5.pass
+# The slice's RTL is that of release 1.5, whose base layers are the masks of
+# the first tape-out, and the slice's ECO tests compare their changes with
+# it. A rebuild may place a cell or route a wire otherwise and still pass
+# every check that compares an ECO with it, so the slice's final GDS and DEF
+# are held to the fingerprint of run 012. The top is laid out from the head
+# RTL, and its level of the fingerprint is skipped.
+RELEASE_FINGERPRINT   := eco/release_1_5_layout.fingerprint
+FINGERPRINT_LEVEL     := nagara_slice
+FINGERPRINT_UNCHECKED := nagara_top
+fingerprint            = $(PYTHON) scripts/checks/layout_fingerprint.py --layers $(MASK_LAYER_DEFINITIONS)
+FINGERPRINT_FILES     := $(BUILD)/$(FINGERPRINT_LEVEL)/final.gds $(BUILD)/$(FINGERPRINT_LEVEL)/final.def
+FINGERPRINT_LEVELS    := --level $(FINGERPRINT_LEVEL) $(FINGERPRINT_FILES) $(addprefix --skip ,$(FINGERPRINT_UNCHECKED))
+FINGERPRINT_PASS      := $(BUILD)/checks/fingerprint/release_1_5_slice.pass
 
-# The layouts are read as they stand, so that the check never rebuilds them.
+# The layout is read as it stands, so that the check never rebuilds it.
 check-fingerprint:
 	$(fingerprint) check $(RELEASE_FINGERPRINT) $(FINGERPRINT_LEVELS)
 
-# Every ECO test and the refused test start only from layouts that pass.
+# The slice's ECO tests and its refused change start only from a slice that
+# passes. No test of the top waits for the stamp.
 $(FINGERPRINT_PASS): $(FINGERPRINT_FILES) $(RELEASE_FINGERPRINT) scripts/checks/layout_fingerprint.py
 	$(fingerprint) check $(RELEASE_FINGERPRINT) $(FINGERPRINT_LEVELS)
 	mkdir -p $(@D)
 	echo "$(FINGERPRINT_FILES) match $(RELEASE_FINGERPRINT)" > $@
 
-$(foreach test,$(ECO_TESTS),$(eval $(BUILD)/$(test)/start.odb: $(FINGERPRINT_PASS)))
+$(foreach test,$(ECO_TESTS),$(if $(filter $(FINGERPRINT_LEVEL),$($(test)_LEVEL)),\
+    $(eval $(BUILD)/$(test)/start.odb: $(FINGERPRINT_PASS))))
 eco-refused-test: $(FINGERPRINT_PASS)
 
 # The fingerprint is written again only from run 012's own build, with the
@@ -47,10 +53,14 @@ fingerprint-release:
 
 # Synthetic levels: a copy written in the other order and without GDS dates
 # must pass; a moved cell, a moved component, a moved Metal2 wire, a changed
-# via, an unreadable and a missing GDS must fail.
+# via, an unreadable and a missing GDS must fail. A second level, the first's
+# copy under another name, may be skipped only by name, and a moved cell of
+# the level still compared must fail.
 FINGERPRINT_CASE = $(BUILD)/checks/selftest/layout_fingerprint
 fingerprint_case = $(fingerprint) check $(FINGERPRINT_CASE)/probe.fingerprint \
                    --level probe_top $(FINGERPRINT_CASE)/$(1).gds $(FINGERPRINT_CASE)/$(1).def
+fingerprint_skip_case = $(fingerprint) check $(FINGERPRINT_CASE)/two_levels.fingerprint \
+                        --level probe_top $(FINGERPRINT_CASE)/$(1).gds $(FINGERPRINT_CASE)/$(1).def
 
 fingerprint-selftest:
 	rm -rf $(FINGERPRINT_CASE)
@@ -75,7 +85,18 @@ fingerprint-selftest:
 	grep -q "^FAIL: unreadable GDS" $(FINGERPRINT_CASE)/unreadable.log
 	! $(call fingerprint_case,missing) 2> $(FINGERPRINT_CASE)/missing.log
 	grep -q "^FAIL: missing GDS" $(FINGERPRINT_CASE)/missing.log
-	@echo "fingerprint selftest: moved cells, a moved wire and a changed via failed, the copy passed"
+	{ cat $(FINGERPRINT_CASE)/probe.fingerprint; \
+	  sed -n '/^level /,$$p' $(FINGERPRINT_CASE)/probe.fingerprint | sed 's/^level probe_top$$/level probe_other/'; } \
+	    > $(FINGERPRINT_CASE)/two_levels.fingerprint
+	$(call fingerprint_skip_case,released) --skip probe_other > $(FINGERPRINT_CASE)/skip.log
+	grep -qx "probe_other: not compared" $(FINGERPRINT_CASE)/skip.log
+	! $(call fingerprint_skip_case,cell_moved) --skip probe_other > $(FINGERPRINT_CASE)/skip_moved.log
+	grep -q "^FAIL: probe_top: component list differs" $(FINGERPRINT_CASE)/skip_moved.log
+	! $(call fingerprint_skip_case,released) 2> $(FINGERPRINT_CASE)/skip_none.log
+	grep -q "^FAIL: .* holds levels probe_other probe_top, given probe_top$$" $(FINGERPRINT_CASE)/skip_none.log
+	! $(call fingerprint_case,released) --skip probe_absent 2> $(FINGERPRINT_CASE)/skip_absent.log
+	grep -q "^FAIL: .* holds no level probe_absent to skip" $(FINGERPRINT_CASE)/skip_absent.log
+	@echo "fingerprint selftest: moved cells, a moved wire and a changed via failed, the copy passed, a skip is named"
 
 .PHONY: check-fingerprint fingerprint-release fingerprint-selftest
 

@@ -14,6 +14,9 @@ of hierarchy that leaves the flattened geometry alone still counts.
 
 The DEF gives the die area and a digest of its component list (name, master,
 placement status, location and orientation).
+
+A check must be given every level of the fingerprint, or name it with --skip,
+so that a level is never left out by accident.
 """
 
 import argparse
@@ -350,9 +353,16 @@ def read_fingerprint(path):
 def check(args, names):
     recorded = read_fingerprint(args.fingerprint)
     given = [level for level, _, _ in args.level]
-    if sorted(given) != sorted(recorded):
+    skipped = args.skip or []
+    for level in skipped:
+        if level not in recorded:
+            raise ValueError(f"{args.fingerprint} holds no level {level} to skip")
+        if level in given:
+            raise ValueError(f"level {level} is both given and skipped")
+    if sorted(given + skipped) != sorted(recorded):
         raise ValueError(f"{args.fingerprint} holds levels {' '.join(sorted(recorded))}, "
-                         f"given {' '.join(sorted(given))}")
+                         f"given {' '.join(sorted(given))}"
+                         + (f" and skipped {' '.join(sorted(skipped))}" if skipped else ""))
     failures = []
     for level, gds, def_file in args.level:
         now, _ = level_fingerprint(level, gds, def_file)
@@ -374,11 +384,14 @@ def check(args, names):
                                 f"{count} shapes, recorded {recorded_count}")
         print(f"{level}: {len(now['layers'])} layers, {now['components'][0]} components, "
               f"{differing} layers differ")
+    for level in skipped:
+        print(f"{level}: not compared")
     for failure in failures:
         print(f"FAIL: {failure}")
     if failures:
         sys.exit(1)
-    print(f"PASS: {' '.join(given)} match {args.fingerprint}")
+    print(f"PASS: {' '.join(given)} match {args.fingerprint}"
+          + (f", {' '.join(skipped)} not compared" if skipped else ""))
 
 
 def main():
@@ -395,6 +408,8 @@ def main():
 
     checker = commands.add_parser("check", help="check levels against a fingerprint")
     checker.add_argument("fingerprint", type=pathlib.Path)
+    checker.add_argument("--skip", action="append", metavar="LEVEL",
+                         help="a level of the fingerprint that is not compared")
 
     for command in (writer, checker):
         command.add_argument("--level", nargs=3, action="append", required=True,
