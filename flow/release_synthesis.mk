@@ -1,22 +1,21 @@
 # ==============================================================================
-# release_synthesis.mk : released levels against release 1.5's synthesis
+# release_synthesis.mk : released slice against release 1.5's synthesis
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-# Release 1.5, whose sources the released layouts were built from
+# Release 1.5, whose sources the released slice's layout was built from
 RELEASE_1_5_COMMIT := 3ebd042d124a1541ce8398ab6a8321a468823678
 
-# The released levels are synthesized from the working tree and from release
-# 1.5's commit with one script, one set of libraries and one set of settings,
-# and the two netlists must be equal byte for byte. Each side reads its own
-# design files and constraints. The top reads the routed slice's timing views
-# on both sides. They are not prerequisites here, so that the check never
-# starts a layout, and a missing view fails the check.
+# The slice is synthesized from the working tree and from release 1.5's
+# commit with one script, one set of libraries and one set of settings, and
+# the two netlists must be equal byte for byte. Each side reads its own
+# design files and constraints. The top is laid out from the head RTL, whose
+# function differs from release 1.5's, so it is not compared.
 RELEASE_SYNTH_NAME   ?= release_synthesis
 RELEASE_SYNTH_DIR     = $(BUILD)/$(RELEASE_SYNTH_NAME)
-RELEASE_SYNTH_LEVELS := nagara_slice nagara_top
+RELEASE_SYNTH_LEVELS := nagara_slice
 RELEASE_SYNTH_TREES  := design.json designs rtl constraints
 RELEASE_SYNTH_HEAD   ?= .
 
@@ -85,14 +84,13 @@ check-release-synthesis: $(foreach level,$(RELEASE_SYNTH_LEVELS),\
 	    fi; \
 	done; \
 	[ -z "$$failed" ] || { echo "FAIL: release synthesis differs at:$$failed"; exit 1; }
-	@echo "PASS: both released levels synthesize as release 1.5 did ($(RELEASE_1_5_COMMIT))"
+	@echo "PASS: $(RELEASE_SYNTH_LEVELS) synthesizes as release 1.5 did ($(RELEASE_1_5_COMMIT))"
 
 # ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
-# A copy of the working tree with an increment turned into a decrement in
-# each level, the slice's window timer and the top's crossing count. The
-# check must report both levels as different.
+# A copy of the working tree with the slice's window timer counting down
+# instead of up. The check must report the slice as different.
 RELEASE_SYNTH_FAULT_DIR = $(RELEASE_SYNTH_DIR)/selftest/fault
 
 release-synthesis-selftest:
@@ -101,12 +99,10 @@ release-synthesis-selftest:
 	cp -r $(RELEASE_SYNTH_TREES) $(RELEASE_SYNTH_FAULT_DIR)/
 	perl -pi -e 's/(timer\s*<=\s*timer\s*)\+/$$1-/ and $$found = 1; END { die "window timer not found\n" unless $$found }' \
 	    $(RELEASE_SYNTH_FAULT_DIR)/rtl/slice/window_buffer.sv
-	perl -pi -e 's/(crossing_next\s*=\s*crossing\s*)\+/$$1-/ and $$found = 1; END { die "crossing count not found\n" unless $$found }' \
-	    $(RELEASE_SYNTH_FAULT_DIR)/rtl/top/ring_sequencer.sv
 	! $(MAKE) --no-print-directory check-release-synthesis RELEASE_SYNTH_NAME=$(RELEASE_SYNTH_NAME)/selftest \
 	    RELEASE_SYNTH_HEAD=$(RELEASE_SYNTH_FAULT_DIR) > $(RELEASE_SYNTH_DIR)/selftest/check.log 2>&1
-	grep -q "^FAIL: release synthesis differs at: nagara_slice nagara_top$$" $(RELEASE_SYNTH_DIR)/selftest/check.log \
+	grep -q "^FAIL: release synthesis differs at: nagara_slice$$" $(RELEASE_SYNTH_DIR)/selftest/check.log \
 	    || { tail -n 20 $(RELEASE_SYNTH_DIR)/selftest/check.log; exit 1; }
-	@echo "release synthesis selftest: both planted changes reported"
+	@echo "release synthesis selftest: the planted change of the slice reported"
 
 .PHONY: check-release-synthesis release-synthesis-selftest
