@@ -194,7 +194,7 @@ FORCE:
 help:
 	@echo "make LEVEL-STAGE            LEVEL: $(LEVELS); STAGE: synth $(STAGES)"
 	@echo "make equiv-nagara_slice     placed slice netlist against the RTL"
-	@echo "make equiv-release          the RTL of both levels against release 1.2's, and a planted fault"
+	@echo "make equiv-release          the slice's RTL against release 1.2's, and a planted fault"
 	@echo "make equiv-mutants          surviving mutants of the slice against its RTL, from reset"
 	@echo "make check-clock-tree-cts   both levels' clock trees before routing"
 	@echo "make checks-long            the own checks on Nagara-SRC-L, in build/checks_long"

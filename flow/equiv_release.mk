@@ -1,20 +1,20 @@
 # ==============================================================================
-# equiv_release.mk : working RTL against release 1.2, level by level
+# equiv_release.mk : the slice's working RTL against release 1.2
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
 # Release 1.2's RTL is taken from its commit, so the proof needs nothing but
-# the repository and its history.
+# the repository and its history. The top is left out, because its head RTL
+# decodes fast command 011 and so differs from release 1.2's in function.
 RELEASE_BASE        := 3ba640a779f2af49007875fb70e9935764ea8eb2
 RELEASE_DIR          = $(BUILD)/equiv_release
-RELEASE_LEVELS      := nagara_slice nagara_top
+RELEASE_LEVELS      := nagara_slice
 RELEASE_FAULT       := tests/cases/equiv_fault/threshold_gate.patch
 RELEASE_FAULT_LEVEL := nagara_slice
 
 nagara_slice_RELEASE_CLOCKS := cclk
-nagara_top_RELEASE_CLOCKS   := cclk bclk rclk spi_sck spi_csn
 
 # Each gate is also held open while its bank's reset is asserted, so that the
 # bank is clocked into its reset value. The checker counts an edge at which a
@@ -22,18 +22,10 @@ nagara_top_RELEASE_CLOCKS   := cclk bclk rclk spi_sck spi_csn
 # reset synchronizers rule out on the chip, so the reset ports are held
 # inactive and the proof covers operation after reset.
 nagara_slice_RELEASE_RESETS := rst_n cfg_rst_n
-nagara_top_RELEASE_RESETS   := rst_n
 
-# The slice is a black box at the top. Its timing view needs the routed
-# slice and changes no function, so both sides of the proof leave it out.
-release_libs = $(abspath $(filter-out $(BUILD)/nagara_slice/views/%,$($(1)_SYNTH_LIBS)))
+release_libs = $(abspath $($(1)_SYNTH_LIBS))
 
-# The signal pads are read as the buffers that their Liberty functions
-# describe, so that scan_en held at the pin also holds every gate's test
-# enable. The analog pads have no connection in the RTL.
 nagara_slice_RELEASE_PREPARE :=
-nagara_top_RELEASE_PREPARE    = --pad-lib $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-                                --buffer sg13g2_buf_1 A X --open sg13g2_IOPadAnalog
 
 # ------------------------------------------------------------------------------
 # Sources
