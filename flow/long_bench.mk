@@ -7,9 +7,8 @@
 # ------------------------------------------------------------------------------
 # The derivative's testbench and cases in the simulator, on the RTL under a
 # given root with NAGARA_LONG set, the kit's SRAM models and the front end's
-# behavioral model. The runs and their verdicts are those of the command
-# change (flow/command.mk): pass, fail, or none for a run that ended without a
-# BENCH line or found no case.
+# behavioral model. The verdict of a run is its BENCH line: pass, fail, or
+# none for a run that ended without one or found no case.
 LONG_DESIGN      := designs/nagara_top_long.json
 LONG_DIR          = $(BUILD)/nagara_top_long/bench
 LONG_RUNS         = $(patsubst +test=%,%,$(filter +test=%,$(shell $(PYTHON) -c \
@@ -40,9 +39,23 @@ define long_runs
 	done
 endef
 
+# $(call bench_expect,LOG_DIR,FAILING_RUNS) passes when exactly the named
+# runs fail and every other run passes.
+define bench_expect
+	@bad=""; \
+	test -s $(1)/verdicts.txt || bad=" no run"; \
+	for run in $(2); do grep -q "^$$run " $(1)/verdicts.txt || bad="$$bad $$run:missing"; done; \
+	while read -r run verdict; do \
+	    expected=pass; \
+	    case " $(2) " in *" $$run "*) expected=fail;; esac; \
+	    [ "$$verdict" = "$$expected" ] || bad="$$bad $$run:$$verdict"; \
+	done < $(1)/verdicts.txt; \
+	[ -z "$$bad" ] || { echo "FAIL: runs against expectation (expected $(or $(2),none) to fail):$$bad"; exit 1; }
+endef
+
 long-bench:
 	$(call long_runs,.,$(LONG_DIR)/runs,$(LONG_RUNS))
-	$(call command_expect,$(LONG_DIR)/runs,)
+	$(call bench_expect,$(LONG_DIR)/runs,)
 	@echo "PASS: every run of the long testbench passes on the RTL"
 
 .PHONY: long-bench
@@ -106,7 +119,7 @@ define long_fault
 	cp -r rtl $(LONG_FAULT_DIR)/$(1)/src/
 	$(or $(LONG_FAULT_EDIT_$(1)),false) $(LONG_FAULT_DIR)/$(1)/src/$(3)
 	$(call long_runs,$(LONG_FAULT_DIR)/$(1)/src,$(LONG_FAULT_DIR)/$(1)/runs,$(subst $(comma),$(space),$(2)))
-	$(call command_expect,$(LONG_FAULT_DIR)/$(1)/runs,$(subst $(comma),$(space),$(2)))
+	$(call bench_expect,$(LONG_FAULT_DIR)/$(1)/runs,$(subst $(comma),$(space),$(2)))
 	@echo "PASS: $(1) fails $(subst $(comma),$(space),$(2))"
 
 endef
