@@ -521,10 +521,9 @@ signoff-quick-nagara_top_long: rcx-rules
 # its sign-off.
 SIGNOFF_LAYOUTS := nagara_slice-finish nagara_slice-views nagara_top-finish nagara_afe-views
 SIGNOFF_WAVES   := signoff-nagara_slice \
-                   "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco signoff-nagara_top_command_eco" \
-                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco signoff-nagara_chip_command checks checks-command" \
-                   "check-base-layers check-mask-layers-nagara_top_command_eco eco-refused-test eco-refused-top-test \
-                    check-command-baseline command-cases-release command-fault"
+                   "signoff-nagara_top signoff-nagara_chip signoff-nagara_slice_eco" \
+                   "signoff-nagara_top_eco signoff-nagara_top_slice_eco checks" \
+                   "check-base-layers eco-refused-test"
 SIGNOFF_LOGS     = $(BUILD)/signoff-logs
 
 # SIGNOFF_FLAGS=--record writes the figures of a whole run to the run table.
@@ -620,7 +619,6 @@ include flow/power.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/release_synthesis.mk
-include flow/command.mk
 include flow/long_bench.mk
 include flow/correlation.mk
 include flow/equiv_release.mk
@@ -639,8 +637,7 @@ CI_STEPS := model-selftest cases-check signoff-quick-nagara_slice signoff-quick-
             nagara_slice-place equiv-nagara_slice early-nagara_slice early-nagara_top \
             check-floorplan check-floorplan-selftest check-expiry-sweep check-scan-enable checks-selftest handoff-selftest \
             pad-table-selftest eco-unchanged-selftest base-layers-selftest rcx-selftest equiv-release equiv-mutants \
-            power-gates-selftest fill-case fingerprint-selftest mask-layers-selftest \
-            command-bench command-cases-release command-fault command-selftest \
+            power-gates-selftest fill-case fingerprint-selftest \
             check-release-synthesis release-synthesis-selftest \
             long-cases-check long-bench long-faults long-faults-selftest \
             signoff-quick-nagara_slice_long signoff-quick-nagara_top_long

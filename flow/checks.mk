@@ -14,8 +14,8 @@ CHECK_TARGETS := check-flat-timing check-clock-tree check-utilization check-exch
 # ------------------------------------------------------------------------------
 # Netlists and DEFs come from each level's build folder, parasitics and IR
 # figures from its last sign-off run. The top's folder and run are those of
-# the released top, or of a changed top in checks-command. The levels name
-# the modules, views and macros, those of Nagara-SRC-L in checks-long.
+# its level unless set otherwise. The levels name the modules, views and
+# macros, those of Nagara-SRC-L in checks-long.
 CHECK_SLICE_LEVEL   = nagara_slice
 CHECK_TOP_LEVEL     = nagara_top
 CHECK_TOP_BUILD     = $(CHECK_TOP_LEVEL)
@@ -431,37 +431,6 @@ checks:
 	$(call check_all,$(CHECK_TARGETS),,CHECKS)
 
 # ------------------------------------------------------------------------------
-# Changed chip
-# ------------------------------------------------------------------------------
-# The checks that read the top's layout, on the top of release 1.6 (fast
-# command 011 as BCR and ECR), with the parasitics and report of that top's
-# own sign-off run, into a folder of their own. The four-state bench holds
-# trig_cmd low and scan shift moves the chains alone, so both take the changed
-# netlist as it is. The exchange latency, expiry sweep and scan enable benches
-# read the head's RTL, which is release 1.5's, and the patched RTL is judged by
-# the change's sign-off bench, so they stay with checks alone.
-CHECK_COMMAND_TOP     = nagara_top_command_eco
-CHECK_COMMAND_DIR     = $(BUILD)/checks_command
-CHECK_COMMAND_TARGETS = check-flat-timing check-clock-tree check-clock-slew check-utilization check-tm2-spacing \
-                        check-ir-split check-scan-shift check-four-state check-spares check-frozen-floorplan \
-                        check-chip-finish-command
-
-# Spares that the change file connects are listed as used. The cells around
-# a used spare lose its kind within reach, which is counted and listed, and
-# any other cell short of a spare still fails.
-CHECK_COMMAND_CHANGES = $($(CHECK_COMMAND_TOP)_CHANGES)
-CHECK_COMMAND_SPARES  = $(if $(CHECK_COMMAND_CHANGES),$(shell awk '$$1 == "connect" && $$2 ~ /^spare_/ \
-                            { sub("/.*", "", $$2); print $$2 }' $(CHECK_COMMAND_CHANGES) | sort -u))
-
-CHECK_COMMAND_SETTINGS = CHECKS_DIR=$(CHECK_COMMAND_DIR) CHECK_TOP_BUILD=$(CHECK_COMMAND_TOP) \
-                         CHECK_TOP_SIGNOFF=$(CHECK_COMMAND_TOP) CHECK_SPARE_TOP_USED="$(CHECK_COMMAND_SPARES)" \
-                         CHECK_SPARE_TOP_FLAGS=--changed
-
-checks-command:
-	@[ -n "$(CHECK_COMMAND_CHANGES)" ] || { echo "FAIL: no change file for $(CHECK_COMMAND_TOP)"; exit 1; }
-	$(call check_all,$(CHECK_COMMAND_TARGETS),$(CHECK_COMMAND_SETTINGS),CHECKS OF $(CHECK_COMMAND_TOP))
-
-# ------------------------------------------------------------------------------
 # Self-test
 # ------------------------------------------------------------------------------
 # Each check runs on its bad input and must fail with every line of the case's
@@ -590,24 +559,7 @@ checks-selftest:
 	    CHECK_CTS_DATABASE_nagara_top=$(CTS_CASE)/probe_top_mux.def)
 	@! grep -E "^FAIL: clk \((func|shift)\)" $(SELFTEST_DIR)/clock_tree_cts_mux.log \
 	    || { echo "selftest clock_tree_cts_mux: clk judged on clk_b's arrival"; exit 1; }
-	$(CHECKS_MAKE) checks-command-selftest
 	@echo "checks selftest: every check failed its bad input"
-
-# In an empty build folder the changed chip's checks must each fail on the
-# changed top's own files and be summed up at the end.
-COMMAND_CASE = $(SELFTEST_DIR)/command_case
-
-checks-command-selftest:
-	rm -rf $(COMMAND_CASE)
-	mkdir -p $(COMMAND_CASE)/build
-	printf '%s\n' "FAIL: missing sign-off report $(COMMAND_CASE)/build/signoff/nagara_top_command_eco/report.json" \
-	    "=== check-spares" "--def $(COMMAND_CASE)/build/nagara_top_command_eco/final.def" "--used spare_27_mux2" \
-	    "--gds $(COMMAND_CASE)/build/nagara_top_command_eco/final.gds" \
-	    "CHECKS OF nagara_top_command_eco FAILED: check-ir-split check-spares check-chip-finish-command" \
-	    > $(COMMAND_CASE)/expected.txt
-	$(call expect_failure,checks_command,$(COMMAND_CASE)/expected.txt,\
-	    checks-command BUILD=$(COMMAND_CASE)/build \
-	    CHECK_COMMAND_TARGETS="check-ir-split check-spares check-chip-finish-command")
 
 # The scan case has two chains, one through a block, on a netlist of its own.
 check-scan-shift-case:
@@ -615,4 +567,4 @@ check-scan-shift-case:
 	    --chain "scan_in[0]:scan_out[0]" --chain "scan_in[1]:scan_out[1]" --clock clk --unscanned "guard_*" \
 	    --build $(SELFTEST_DIR)/run/scan_shift
 
-.PHONY: checks checks-command checks-command-selftest checks-selftest check-scan-shift-case check-clock-tree-cts frozen-floorplan-table $(CHECK_TARGETS)
+.PHONY: checks checks-selftest check-scan-shift-case check-clock-tree-cts frozen-floorplan-table $(CHECK_TARGETS)

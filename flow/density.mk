@@ -97,13 +97,3 @@ density-table-long:
 	    DENSITY_LEFS="views/afe/nagara_afe.lef $(BUILD)/nagara_top_long/views/nagara_slice_long.lef $(IO_LEF)"
 
 .PHONY: density-table-long
-
-# ------------------------------------------------------------------------------
-# Chip with the command change
-# ------------------------------------------------------------------------------
-# As signoff-nagara_chip, on the finished chip of release 1.6: the changed
-# top's configuration with the kit's density rules, decks alone.
-signoff-nagara_chip_command: nagara_top_command_eco-finish nagara_slice-views nagara_afe-views rcx-rules
-	$(SIGNOFF) run -j $(THREADS) signoff/nagara_chip_command.toml --only drc
-
-.PHONY: signoff-nagara_chip_command

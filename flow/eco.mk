@@ -8,28 +8,23 @@
 # Each test runs on a copy of a released routed database, in a folder of its
 # own. The slice's test splices a spare, the top's own test does the same at
 # the top, and the third runs the released top with the changed slice's views
-# and no change of its own. The fourth is release 1.6's change of function
-# on the top (fast command 011), in metal alone.
-ECO_TESTS := nagara_slice_eco nagara_top_eco nagara_top_slice_eco nagara_top_command_eco
+# and no change of its own.
+ECO_TESTS := nagara_slice_eco nagara_top_eco nagara_top_slice_eco
 
 nagara_slice_eco_LEVEL     := nagara_slice
 nagara_top_eco_LEVEL       := nagara_top
 nagara_top_slice_eco_LEVEL := nagara_top
-nagara_top_command_eco_LEVEL := nagara_top
 
 nagara_slice_eco_CHANGES     := eco/nagara_slice_spare_test.eco
 nagara_top_eco_CHANGES       := eco/nagara_top_spare_test.eco
 nagara_top_slice_eco_CHANGES := eco/nagara_top_slice_views.eco
-nagara_top_command_eco_CHANGES := eco/nagara_top_command.eco
 
-# A change of function keeps to the lowest signal layers that reach its pins,
-# so that the masks above them stay those of release 1.5. Empty: the level's
-# own routing layers.
-nagara_top_command_eco_LAYERS := Metal1-Metal3
+# A test's _LAYERS holds the change to a range of signal layers (Metal1-Metal3,
+# say). Empty leaves the level's own routing layers.
 
 # The first two take their level's views. The third swaps the released
 # slice's abstract, timing views and GDS for those of the slice's test.
-$(foreach test,nagara_slice_eco nagara_top_eco nagara_top_command_eco,\
+$(foreach test,nagara_slice_eco nagara_top_eco,\
   $(foreach setting,MACROS LIBS_SLOW LIBS_FAST LEFS GDS,\
     $(eval $(test)_$(setting) = $$($($(test)_LEVEL)_$(setting)))))
 
@@ -125,112 +120,16 @@ eco-refused-selftest:
 .PHONY: eco-refused-test eco-refused-selftest
 
 # ------------------------------------------------------------------------------
-# Refused changes on the top
-# ------------------------------------------------------------------------------
-# A pin that joins a tie net at its fanout limit, a second pin of one cell on
-# a tie net, and a change whose nets have released wiring above its layer
-# range must each stop the top's stage with their own message and leave no
-# database behind. They run on the released top, held to Metal1-Metal3.
-ECO_REFUSED_TOP := fanout same-cell layers
-
-ECO_REFUSED_MESSAGE_fanout    = tie net \S+ would drive [0-9]+ loads with \S+, above the tie cell's fanout limit of [0-9]+
-ECO_REFUSED_MESSAGE_same-cell = tie net \S+ holds \S+ already, another pin of \S+
-ECO_REFUSED_MESSAGE_layers    = mask change: net \S+ has released wiring on .+, above the change's layer range Metal1-Metal3
-
-# Each self-test runs its test on a change that the stage accepts and on
-# another test's change, and both runs must fail. The accepted change of the
-# fanout test is release 1.6's, which frees a place on spare_27_low_0 before
-# a pin joins it.
-ECO_REFUSED_OTHER_fanout    := layers
-ECO_REFUSED_OTHER_same-cell := fanout
-ECO_REFUSED_OTHER_layers    := same-cell
-
-ECO_ROOM_CHANGES = $(BUILD)/checks/selftest/eco_refused/fanout_room.eco
-
-$(ECO_ROOM_CHANGES): $(nagara_top_command_eco_CHANGES)
-	mkdir -p $(@D)
-	{ cat $<; echo "move _04311_/B spare_27_low_0"; } > $@
-
-ECO_REFUSED_ACCEPTED_fanout    = $(ECO_ROOM_CHANGES)
-ECO_REFUSED_ACCEPTED_same-cell = $(nagara_top_command_eco_CHANGES)
-ECO_REFUSED_ACCEPTED_layers    = $(nagara_top_command_eco_CHANGES)
-
-# $(1) kind of refusal, $(2) its test build
-define eco_refused_top_rules
-$(2)_LEVEL      := nagara_top
-$(2)_CHANGES    ?= eco/$(2).eco
-$(2)_LAYERS     := Metal1-Metal3
-$(2)_MACROS      = $$(nagara_top_MACROS)
-$(2)_LEFS        = $$(nagara_top_LEFS)
-$(2)_LIBS_SLOW   = $$(nagara_top_LIBS_SLOW)
-$(2)_LIBS_FAST   = $$(nagara_top_LIBS_FAST)
-
-eco-refused-$(1)-test: $$(ECO_START_nagara_top) $$(nagara_top_LIBS_SLOW) $$(nagara_top_LIBS_FAST) $$(nagara_top_LEFS)
-	rm -rf $(BUILD)/$(2)
-	mkdir -p $(BUILD)/$(2)/logs
-	cp $$(ECO_START_nagara_top) $(BUILD)/$(2)/start.odb
-	@if $$(call eco_stage,$(2),$(BUILD)/$(2)) > $(BUILD)/$(2)/logs/eco.log 2>&1; then \
-	    echo "FAIL: the stage accepted $$(notdir $$($(2)_CHANGES))"; exit 1; \
-	fi
-	@grep -E "FLOW ERROR: $$(notdir $$($(2)_CHANGES)) line [0-9]+: $$(ECO_REFUSED_MESSAGE_$(1))" $(BUILD)/$(2)/logs/eco.log \
-	    || { echo "FAIL: the stage did not refuse $$(notdir $$($(2)_CHANGES)) with the $(1) message"; exit 1; }
-	@for file in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
-	    test ! -e $(BUILD)/$(2)/$$$$file || { echo "FAIL: the refused change wrote $$$$file"; exit 1; }; \
-	done
-	@echo "PASS: the stage refused $$(notdir $$($(2)_CHANGES)) ($(1)) and wrote no database"
-
-eco-refused-$(1)-selftest: $$(ECO_REFUSED_ACCEPTED_$(1))
-	mkdir -p $(BUILD)/checks/selftest/eco_refused
-	! $$(MAKE) --no-print-directory eco-refused-$(1)-test $(2)_CHANGES=$$(ECO_REFUSED_ACCEPTED_$(1)) \
-	    > $(BUILD)/checks/selftest/eco_refused/$(1)_accepted.log 2>&1
-	grep -q "^FAIL: the stage accepted " $(BUILD)/checks/selftest/eco_refused/$(1)_accepted.log
-	! $$(MAKE) --no-print-directory eco-refused-$(1)-test \
-	    $(2)_CHANGES=eco/nagara_top_refused_$$(subst -,_,$$(ECO_REFUSED_OTHER_$(1))).eco \
-	    > $(BUILD)/checks/selftest/eco_refused/$(1)_other.log 2>&1
-	grep -q "^FAIL: the stage did not refuse .* with the $(1) message" $(BUILD)/checks/selftest/eco_refused/$(1)_other.log
-	@echo "eco refused $(1) selftest: failed as expected on an accepted change and on a $$(ECO_REFUSED_OTHER_$(1)) refusal"
-
-.PHONY: eco-refused-$(1)-test eco-refused-$(1)-selftest
-endef
-
-$(foreach kind,$(ECO_REFUSED_TOP),$(eval $(call eco_refused_top_rules,$(kind),nagara_top_refused_$(subst -,_,$(kind)))))
-
-# All three, each run to its end, failing at the end if any failed
-eco-refused-top-test eco-refused-top-selftest: eco-refused-top-%:
-	@failed=""; \
-	for kind in $(ECO_REFUSED_TOP); do \
-	    $(MAKE) --no-print-directory eco-refused-$$kind-$* || failed="$$failed eco-refused-$$kind-$*"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS: eco-refused-top-$*"
-
-.PHONY: eco-refused-top-test eco-refused-top-selftest
-
-# The check after routing must pass a net rewired within the range and stop
-# on one whose Metal4 wiring went.
-ECO_NEW_LAYERS_CASE = $(BUILD)/checks/selftest/eco_new_layers
-
-eco-new-layers-selftest: $(ECO_START_nagara_top)
-	mkdir -p $(ECO_NEW_LAYERS_CASE)
-	! DATABASE=$< $(ROUTER_RUN) tests/cases/eco_new_layers/check.tcl > $(ECO_NEW_LAYERS_CASE)/check.log 2>&1
-	grep -q "^ECO: new wiring of the 1 rerouted nets lies within Metal1-Metal3" $(ECO_NEW_LAYERS_CASE)/check.log
-	grep -q "^FLOW ERROR: mask change: the router changed the wiring of net u_trigger_decoder.command_pad on Metal4, above the change's layer range Metal1-Metal3" \
-	    $(ECO_NEW_LAYERS_CASE)/check.log
-	@echo "eco new layers selftest: a rewired net within Metal1-Metal3 passed, lost Metal4 wiring stopped the run"
-
-.PHONY: eco-new-layers-selftest
-
-# ------------------------------------------------------------------------------
 # GDS of the top's tests
 # ------------------------------------------------------------------------------
-$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds $(BUILD)/nagara_top_command_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
-$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_command_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
+$(BUILD)/nagara_top_eco/6_final.gds $(BUILD)/nagara_top_slice_eco/6_final.gds: export EMPTY_CELLS = nagara_afe
+$(BUILD)/nagara_top_eco/6_final.gds: $(BUILD)/nagara_slice/final.gds
 $(BUILD)/nagara_top_slice_eco/6_final.gds: $(BUILD)/nagara_slice_eco/final.gds
 
 # The top's tests carry the seal ring, no-fill and front-end fill of the
 # released chip, copied, not drawn again, so that a metal-only change leaves
 # every base layer of the release as it was.
-$(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds $(BUILD)/nagara_top_command_eco/final.gds: $(BUILD)/%/final.gds: \
+$(BUILD)/nagara_top_eco/final.gds $(BUILD)/nagara_top_slice_eco/final.gds: $(BUILD)/%/final.gds: \
         $(BUILD)/%/6_final.gds $(BUILD)/nagara_top/final.gds flow/lib/chip_finish.py
 	$(CHIP_FINISH) copy --source $(BUILD)/nagara_top/final.gds --base $< --out $@
 
@@ -274,19 +173,13 @@ signoff-nagara_slice_eco: nagara_slice_eco-finish nagara_slice_eco-views nagara_
 signoff-nagara_top_eco: nagara_top_eco-finish nagara_top-finish nagara_slice-views nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_eco.toml
 
-# The command change is proved equal to the patched RTL's synthesis and
-# judged by the patched testbench.
-signoff-nagara_top_command_eco: nagara_top_command_eco-finish nagara_top-finish nagara_slice-views nagara_afe-views \
-                                $(BUILD)/nagara_top_command/1_synth.v
-	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_command_eco.toml
-
 signoff-nagara_top_slice_eco: nagara_top_slice_eco-finish nagara_slice_eco-views nagara_top-finish nagara_afe-views
 	$(SIGNOFF) run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/nagara_top_slice_eco.toml
 	$(MAKE) --no-print-directory check-top-slice-eco-unchanged
 
 # Every test runs, and the target fails at the end if any failed. The top's
 # run with the slice's views reads the slice test's report, so it comes last.
-ECO_SIGNOFF_STEPS := signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_command_eco signoff-nagara_top_slice_eco
+ECO_SIGNOFF_STEPS := signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco
 
 eco-tests:
 	failed=""; \
@@ -297,7 +190,7 @@ eco-tests:
 	if [ -n "$$failed" ]; then echo "ECO TESTS FAILED:$$failed"; exit 1; fi; \
 	echo "ECO TESTS PASSED"
 
-.PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_command_eco signoff-nagara_top_slice_eco eco-tests
+.PHONY: signoff-nagara_slice_eco signoff-nagara_top_eco signoff-nagara_top_slice_eco eco-tests
 
 # ------------------------------------------------------------------------------
 # Unchanged top
@@ -344,7 +237,6 @@ base_layers             = $(PYTHON) scripts/checks/base_layers.py --layers $(BAS
 BASE_LAYERS_nagara_slice_eco     = nagara_slice $(BUILD)/nagara_slice/final.gds
 BASE_LAYERS_nagara_top_eco       = nagara_top $(BUILD)/nagara_top/final.gds
 BASE_LAYERS_nagara_top_slice_eco = nagara_top $(BUILD)/nagara_top/final.gds
-BASE_LAYERS_nagara_top_command_eco = nagara_top $(BUILD)/nagara_top/final.gds
 
 # The released GDS is read as it stands, so that a check never rebuilds it.
 $(foreach test,$(ECO_TESTS),$(eval check-base-layers-$(test): $(BUILD)/$(test)/final.gds ; \
@@ -373,58 +265,3 @@ base-layers-selftest:
 	@echo "base layers selftest: moved fill and a moved cell failed, copies passed"
 
 .PHONY: check-base-layers base-layers-selftest $(addprefix check-base-layers-,$(ECO_TESTS))
-
-# ------------------------------------------------------------------------------
-# Timing of the changed paths
-# ------------------------------------------------------------------------------
-# The worst setup and hold slack through the command decode's pins, before
-# and after the change, at each sign-off corner, on the top's functional
-# constraints and each run's own sign-off parasitics.
-CHANGE_TIMING_TEST    := nagara_top_command_eco
-CHANGE_TIMING_PINS    := _04311_/Y _04312_/Y _04346_/Y _04347_/X spare_27_mux2/X
-CHANGE_TIMING_CORNERS := slow_upper typ fast_upper slow_lower fast_lower
-CHANGE_TIMING_DIR      = $(BUILD)/$(CHANGE_TIMING_TEST)/change_timing
-
-CHANGE_CORNER_slow_upper := slow_1p08V_125C
-CHANGE_CORNER_typ        := typ_1p20V_25C
-CHANGE_CORNER_fast_upper := fast_1p32V_m40C
-CHANGE_CORNER_slow_lower := slow_1p08V_125C_rcmax
-CHANGE_CORNER_fast_lower := fast_1p32V_m40C_rcmin
-
-# $(call change_timing_session,LABEL,FOLDER,CORNER)
-change_timing_session = CORNER=$(CHANGE_CORNER_$(3)) LABEL=$(1) DATABASE=$(BUILD)/$(2)/6_final.odb \
-	SPEF=$(BUILD)/signoff/$(2)/parasitics/$(CHANGE_CORNER_$(3)).spef LIB_FILES="$(call handoff_libs,nagara_top,$(3))" \
-	SDC_FILES="$(nagara_top_SDC)" THROUGH="$(CHANGE_TIMING_PINS)" TABLE=$(CHANGE_TIMING_DIR)/$(1)_$(3).tsv \
-	REPORTS=$(CHANGE_TIMING_DIR) $(ROUTER_RUN) scripts/checks/change_paths.tcl > $(CHANGE_TIMING_DIR)/$(1)_$(3).log 2>&1 \
-	|| { tail -n 20 $(CHANGE_TIMING_DIR)/$(1)_$(3).log; exit 1; }
-
-change-timing:
-	rm -rf $(CHANGE_TIMING_DIR)
-	mkdir -p $(CHANGE_TIMING_DIR)
-	$(foreach corner,$(CHANGE_TIMING_CORNERS),\
-	    $(call change_timing_session,released,nagara_top,$(corner)) && \
-	    $(call change_timing_session,changed,$(CHANGE_TIMING_TEST),$(corner)) && ) true
-	printf 'run\tcorner\tpin\tsetup_ns\thold_ns\tsetup_endpoint\thold_endpoint\n' > $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv
-	cat $(foreach corner,$(CHANGE_TIMING_CORNERS),$(CHANGE_TIMING_DIR)/released_$(corner).tsv \
-	    $(CHANGE_TIMING_DIR)/changed_$(corner).tsv) >> $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv
-	@column -t -s "$$(printf '\t')" $(BUILD)/$(CHANGE_TIMING_TEST)/reports/change_timing.tsv | cut -c1-120
-
-.PHONY: change-timing
-
-# ------------------------------------------------------------------------------
-# Picture of the change
-# ------------------------------------------------------------------------------
-# Metal1 to Metal3 around the command decode and spare group 27: what the
-# change removed in blue and added in red, over the changed top's metal.
-CHANGE_PICTURE_WINDOW := 4085 495 4185 555
-
-$(BUILD)/nagara_top_command_eco/change.png: $(BUILD)/nagara_top/final.gds $(BUILD)/nagara_top_command_eco/final.gds \
-                                            flow/lib/change_image.py
-	rm -f $@
-	RELEASED=$(BUILD)/nagara_top/final.gds CHANGED=$(BUILD)/nagara_top_command_eco/final.gds IMAGE=$@ \
-	WINDOW="$(CHANGE_PICTURE_WINDOW)" WIDTH=1400 klayout -zz -r flow/lib/change_image.py
-	@test -s $@ || { echo "FAIL: no picture of the change written"; exit 1; }
-
-change-picture: $(BUILD)/nagara_top_command_eco/change.png
-
-.PHONY: change-picture

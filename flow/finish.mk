@@ -82,12 +82,6 @@ check-chip-finish: $(BUILD)/nagara_top/final.gds
 check-chip-finish-long: $(BUILD)/nagara_top_long/final.gds
 	$(call chip_check_of,nagara_top_long) --gds $<
 
-# The changed chip takes the released ring and fill by a copy, which is held
-# to its own DEF here. The GDS is read as it stands, so that the check never
-# rebuilds a layout.
-check-chip-finish-command:
-	$(call chip_check_of,$(CHECK_COMMAND_TOP)) --gds $(BUILD)/$(CHECK_COMMAND_TOP)/final.gds
-
 # The ECO tests of the top take the ring, the no-fill and the fill of a
 # finished GDS, so that their base layers stay those of the release.
 CHIP_COPY_SOURCE ?= $(BUILD)/nagara_top/final.gds
@@ -115,4 +109,4 @@ chip-finish-selftest: $(BUILD)/nagara_top/final.gds
 	done
 	@echo "chip finish selftest: every planted fault failed the check"
 
-.PHONY: check-chip-finish check-chip-finish-long check-chip-finish-command chip-finish-copy chip-finish-selftest
+.PHONY: check-chip-finish check-chip-finish-long chip-finish-copy chip-finish-selftest

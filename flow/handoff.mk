@@ -27,11 +27,9 @@ nagara_top_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice/views/
 nagara_top_long_LIBS_TYP := views/afe/nagara_afe_typ.lib $(BUILD)/nagara_slice_long/views/nagara_slice_long_typ.lib \
                             $(IO_LIB)_typ_1p2V_3p3V_25C.lib
 
-# Each level's views come from its own signed-off layout. The top of release
-# 1.6 is release 1.5's routed top with the command change in metal, built and
-# signed off as the ECO test nagara_top_command_eco.
+# Each level's views come from its own signed-off layout.
 HANDOFF_SOURCE_nagara_slice := nagara_slice
-HANDOFF_SOURCE_nagara_top   := nagara_top_command_eco
+HANDOFF_SOURCE_nagara_top   := nagara_top
 
 # A level built by a change names its change file and the masks that differ
 # from the released GDS, which the manifest lists.
