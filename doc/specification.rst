@@ -1163,60 +1163,36 @@ change, and the stage refuses it.
 
 After a change of the slice, the top is not built again from its floorplan.
 The top's stage runs on the released top database with the new slice views
-and GDS and no edits of its own, so that the top's masks stay as taped out.
+and GDS and no edits of its own, so that the top's masks stay as released.
 Each result is held to its start by sign-off's frozen check with base layers,
 outline, pins, pin order and ports kept.
 
+The slice's RTL is that of release 1.5, and its start must be release 1.5's
+layout, not whatever a rebuild gives. A fingerprint of release 1.5's slice
+(per GDS layer and datatype a shape count and hash, and a hash of the DEF's
+component list) is kept with the change files, and the rebuilt slice is
+compared with it before its ECO test or refused change reads the database.
+The top is laid out from the RTL and is not compared with release 1.5's.
 
 14.5  Changes of function on frozen masks
 -----------------------------------------
 
-From release 1.5 on, the base layers of both levels are the masks of the first
-tape-out, and a change of function is made on release 1.5's routed databases in
-metal and via layers alone. Each change is a patch of the RTL, model, testbench
-and cases, which make applies to a copy, and a change file on the routed
-netlist. The first is fast command ``011`` (Nagara-SRC Interface, section 4.2),
-carried by the top of release 1.6.
+A change of function can be held to a range of signal layers, the lowest that
+reaches its pins, so that every layer above the range keeps its released mask.
+The stage reads the released wiring of every net that it will route again and
+refuses the change if any of it lies above the range. It routes, repairs
+antennas and clears and draws fill inside the range alone, and stops if the
+router moved any wire above it. The layers above the range are listed as
+frozen in the change's sign-off.
 
-A change gives the stage a signal layer range, the lowest that reaches its
-pins. The stage reads the released wiring of every net that it will route
-again and refuses the change if any of it lies above the range. It routes,
-repairs antennas and clears and draws fill inside the range alone, and stops
-if the router moved any wire above it. Every layer above the range keeps
-release 1.5's mask and is listed as frozen in the change's sign-off. A pin
-that drops a term goes to a spare tie net that stays within the kit's fanout
-of 8 and holds no other pin of the same cell, and the stage refuses a move
-that breaks either rule.
+A pin joins a tie net only while the tie cell stays within its Liberty fanout
+limit (8 in the kit) and the net holds no other pin of the same cell, and the
+stage refuses any move that breaks either rule. A spare that a change takes
+is lost to later changes, and the cells around it lose that kind within the
+reach of section 14.2.
 
-The start must be release 1.5's layout, not whatever a rebuild gives. A
-fingerprint of release 1.5's layouts of both levels (per GDS layer and
-datatype a shape count and hash, and a hash of each DEF's component list),
-taken from the release run's build, is kept with the change files, and make
-compares the rebuild with it before any ECO stage reads a database. The
-metal and via layers of the released and the changed GDS are compared shape
-by shape, and the layers that differ are the new masks of the change.
-
-The top of release 1.6 takes the change on spare group 27, which lies about
-20 µm from the command decoder. The following table gives the change.
-
-==========================  ============================================
-Decode                      Change
-==========================  ============================================
-BCR (``_04311_``, nor2)     input A (middle bit) to ``spare_27_low_1``
-ECR (``_04347_``, and3)     input C from the mux2 of group 27, which
-                            passes the old term unless BCR is decoded
-==========================  ============================================
-
-Tying the ECR decoder's last-bit input low would route ``command_pad``
-again, whose released wiring reaches Metal4, so the mux2 takes two decode
-nets that lie in Metal1 to Metal3 instead. The new decode equals the patched
-RTL for every state and input, and the change stays in Metal1 to Metal3.
-
-A spare that a change takes is lost to later changes. On the changed top,
-1,012 cells near the decoder have no free mux2 within the 260 µm reach of
-section 14.2, and every other kind still reaches every cell. The spare check
-of the changed chip counts such cells only where a spare of that kind that
-the change took lies within reach, and fails any other cell short of a spare.
+The files of release 1.6's change on release 1.5's top (fast command ``011``)
+stay in the tree outside the build, and they run at commit f4f0085.
 
 
 15  Clock Gating
