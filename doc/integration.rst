@@ -377,8 +377,8 @@ Chain   Clock    Flops
 ======  =======  ============================================================
 0 to 3  CCLK     slice 0 to slice 3, one chain of 2,731 flops through each
                  slice, 30 of them spare flops
-4       CCLK     the top's CCLK flops, 1,251 with 82 spare flops
-5       BCLK     the top's BCLK flops, 87 with 2 spare flops
+4       CCLK     the top's CCLK flops, 1,245 with 94 spare flops
+5       BCLK     the top's BCLK flops, 86 with 2 spare flops
 6       RCLK     the top's RCLK flops, 280 with 2 spare flops
 7       SCK      the seven falling-edge flops of the SPI port at the head,
                  then the rising-edge SCK flops, 67 with 2 spare flops

@@ -1027,8 +1027,8 @@ top's chains hold the numbers of flops given in the following table.
 =======  =======  =====  ======  =====
 Chain    Clock    Flops  Spares  Total
 =======  =======  =====  ======  =====
-4        CCLK     1,169  94      1,263
-5        BCLK     85     2       87
+4        CCLK     1,151  94      1,245
+5        BCLK     84     2       86
 6        RCLK     278    2       280
 7        SCK      65     2       67
 =======  =======  =====  ======  =====
@@ -1257,7 +1257,7 @@ u_fifo       ``entry_store[e]``         32     544    a valid lane ``k`` with   
                                                       ``write_pointer + k == e``
 ===========  =========================  =====  =====  ================================  ======
 
-The top holds 46 gates on 929 of its 1,597 flops, as the following table
+The top holds 46 gates on 929 of its 1,578 flops, as the following table
 shows. The SPI request word is on SCK and the L0ID on BCLK, the rest on
 CCLK or RCLK.
 
