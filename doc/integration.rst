@@ -468,7 +468,7 @@ Their read capture registers are on the scan chains.
 ---------------------------------------
 
 Both levels hold spare cell groups (Nagara-SRC Specification, section 14):
-15 in each slice and 44 in the top, each with inverters, NAND2, NOR2, an
+15 in each slice and 50 in the top, each with inverters, NAND2, NOR2, an
 AOI21, a mux, a buffer, a hold delay cell, tie cells and two reset scan
 flops, tied off with open outputs. Every standard cell lies within 260 µm of
 a group. The spare flops are clocked, reset by the pad reset through their
@@ -485,28 +485,26 @@ removes, moves or resizes no cell. A change that needs a cell that no group
 within reach holds is a base-layer change and is refused. After a slice
 change, the chip is not laid out again: the top's ECO stage runs on the
 released top with the new slice views and GDS, so the top's masks stay as
-taped out, and each result passes its own sign-off run with the frozen
+released, and each result passes its own sign-off run with the frozen
 check, an equivalence proof against the intended RTL, timing, DRC and LVS.
 
-From release 1.5 on, the base layers of both levels are frozen as the masks
-of the first tape-out. A change of function names its signal layers (Metal1
-to Metal3 where they reach its pins), and every layer above them keeps
-release 1.5's mask. Release 1.6's top carries the first such change, fast
-command ``011``, in Metal1 to Metal3 with spare group 27. The changed masks
-are listed in the hand-off manifest. Cells around a spare that a change took
-lose that kind within reach: after release 1.6, 1,012 cells of the top near
-the trigger decoder have no free mux2 within 260 µm.
+A change of function names its signal layers (Metal1 to Metal3 where they
+reach its pins), and every layer above them keeps its released mask
+(Nagara-SRC Specification, section 14.5). Cells around a spare that a change
+takes lose that kind within reach. The released slice is rebuilt equal to
+release 1.5's layout, and the released top is laid out from the RTL with
+every spare free.
 
 7  Hand-Off Views
 =================
 
 ``make handoff`` writes the hand-off views of both levels from their
 signed-off layouts into ``build/handoff``, with a manifest that names the
-commit and the sign-off verdict of each level. The chip of release 1.6 is
-release 1.5's slice and the top with the command change, so the top's views
-come from the changed top and its own sign-off run, and the manifest names
-the change file and lists the metal and via layers whose masks it changes.
-The views are listed in the following table.
+commit and the sign-off verdict of each level. The slice's views come from
+the slice rebuilt equal to release 1.5's layout, and the top's from the top
+laid out from the RTL, each with its own sign-off run. Neither level is built
+by a metal-only change, so the manifest names no change file and lists no
+changed mask. The views are listed in the following table.
 
 ==================  ======================================================
 View                Content
