@@ -1339,10 +1339,11 @@ banks span 1,100 to 1,500 µm of the slice and shorter spacing made their
 trees 8 to 13 levels deep. The top names its gated nets, found by query, to
 the tree builder.
 
-The equivalence of the gated RTL with release 1.2's RTL is proved register
-by register on each level's synthesis, with the gates taken as enables,
+The equivalence of the slice's gated RTL with release 1.2's RTL is proved
+register by register on its synthesis, with the gates taken as enables,
 ``scan_en`` held low and the reset ports held inactive (``make
-equiv-release``).
+equiv-release``). The top's RTL decodes fast command ``011`` and so differs
+from release 1.2's in function, and it has no such proof.
 
 
 16  Power
