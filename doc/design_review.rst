@@ -322,7 +322,7 @@ marked planned are scripts of the flow that do not exist yet.
      - A second set of the checks (``make checks-eco``) reads the ECO'd top's
        own netlist, DEF, GDS, sign-off folder and patched RTL, and lists no
        scan exception. The released set stays for release 1.0.
-     - ``make checks-eco`` in ``make signoff``
+     - ``make checks-eco`` in release 1.1's ``make signoff``
    * - E4
      - Sign-off's equivalence check compares the final netlist with the
        configuration's synthesis, which clocks the guard by ``spi_csn``
@@ -452,8 +452,8 @@ marked planned are scripts of the flow that do not exist yet.
      - medium
      - The new gates' test enable is ``scan_en``, which is 1 in shift and
        held at 0 in the proofs. The AFE gates keep ``test_mode``.
-     - ``make equiv-release`` (both levels, and its planted fault), the
-       scan shift simulation
+     - ``make equiv-release`` (the slice and its planted fault, the top at
+       commit f4f0085), the scan shift simulation
    * - G5
      - The top's part of the frozen floorplan table holds the four slice
        instances at y = 532.98 µm. A slice shortened from its south edge
@@ -696,7 +696,7 @@ marked planned are scripts of the flow that do not exist yet.
        are compared on every metal and via layer.
      - sign-off's frozen check of ``nagara_top_command_eco``, the refused
        layer-range change, ``check-mask-layers-nagara_top_command_eco`` in
-       run 014
+       run 014, and at commit f4f0085 for release 1.6's change
    * - M2
      - The ECO started from a rebuild of release 1.5, and the frozen check,
        the base-layer comparison and the stage all compared against that
@@ -706,7 +706,9 @@ marked planned are scripts of the flow that do not exist yet.
      - high
      - A fingerprint of release 1.5's layouts of both levels, taken from
        run 012's build, is committed with its generator. ``make signoff``
-       compares the rebuild with it before any ECO stage reads a database.
+       compares the rebuilt slice with it before the slice's ECO test reads
+       a database. The top's part is compared at commit f4f0085 for release
+       1.6's change.
      - ``check-fingerprint`` in run 014 and ``fingerprint-selftest`` (a
        moved cell fails)
    * - M3
@@ -720,7 +722,8 @@ marked planned are scripts of the flow that do not exist yet.
        send ``011`` back to back and around resets, and draw it in random
        traffic. The late decode is planted as a fault.
      - the patched testbench on RTL and netlists, its cases run on release
-       1.5's RTL, the planted late decode (run 014)
+       1.5's RTL, the planted late decode (run 014, and at commit f4f0085 for
+       release 1.6's change)
    * - M4
      - A dropped term moved to a group's ``low_0`` tie gives it 9 loads
        against the kit's fanout of 8, and a decode cell that loses two terms
@@ -730,7 +733,8 @@ marked planned are scripts of the flow that do not exist yet.
        holds no other pin of the same cell, and the stage refuses any other
        move.
      - sign-off's electrical checks of ``nagara_top_command_eco`` and the
-       stage's planted refusals (``eco-refused-top-test``) in run 014
+       stage's planted refusals (``eco-refused-top-test``) in run 014, and at
+       commit f4f0085 for release 1.6's change
    * - M5
      - Release sections moved unchanged into ``doc/`` would keep Markdown
        and root-relative links, which break there.
@@ -777,7 +781,7 @@ marked planned are scripts of the flow that do not exist yet.
      - The patch is applied to release 1.5's sources taken from its commit
        by ``git archive``, and the release-RTL runs use that commit's RTL.
      - ``command-source``, ``command-bench``, ``command-cases-release`` and
-       ``command-fault`` in CI
+       ``command-fault`` in CI at commit f4f0085, for release 1.6's change
    * - N2
      - A design file passes no parameters, and a parameter cannot rename
        ``nagara_slice``. Choosing the module in a generate scope moves the
@@ -788,17 +792,19 @@ marked planned are scripts of the flow that do not exist yet.
        depth, the memories, the ``011`` decode and the module names. The
        released designs set none, and no released instance or register moved
        into a generate scope.
-     - ``check-release-synthesis`` and the released layouts rebuilt equal to
-       their fingerprint (run 016)
+     - ``check-release-synthesis`` (the slice, and both levels at commit
+       f4f0085) and the released layouts rebuilt equal to their fingerprint
+       (run 016)
    * - N3
      - The command baseline compared the head's synthesis with a copy of the
        same head, and the slice had no netlist comparison, so a widened
        counter would first show as an unexplained DEF difference.
      - medium
-     - Both released levels are synthesized at the head and at release 1.5's
-       commit and compared byte for byte. A planted decrement in each level
-       must be reported.
+     - The released slice is synthesized at the head and at release 1.5's
+       commit and compared byte for byte, and a planted decrement must be
+       reported. The top's comparison runs at commit f4f0085.
      - ``check-release-synthesis`` and ``release-synthesis-selftest`` in CI
+       (the slice), and at commit f4f0085 (both levels)
    * - N4
      - The model masked a latency write to 9 bits before the clamp, so a
        write of 512 gave 8 in the model and 480 in the RTL, and no case wrote
