@@ -79,6 +79,7 @@
       "+test=spi",
       "+test=resets",
       "+test=reset_sweep",
+      "+test=commands",
       "+test=expiry"
     ]
   },

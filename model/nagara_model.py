@@ -68,7 +68,7 @@ class Variant:
     when its age passes depth - 3 - L.
     """
     ring_rows: int = RING_ROWS
-    combined_command: bool = False      # 011 is a BCR and an ECR in one
+    combined_command: bool = True       # 011 is a BCR and an ECR in one
 
     @property
     def latency_max(self):
@@ -88,7 +88,7 @@ class Variant:
 
 
 RELEASED = Variant()
-LONG = Variant(ring_rows=1024, combined_command=True)
+LONG = Variant(ring_rows=1024)
 
 
 def clamp_latency(value, variant=RELEASED):
@@ -108,7 +108,7 @@ COMMAND_CROSSINGS = 4        # start bit and three command bits
 
 def command_resets(code, variant=RELEASED):
     """(BCR, ECR) done by a command. Codes 1xx and 000 do nothing, and so
-    does 011 on the released chip."""
+    does 011 on release 1.5's chip."""
     if not variant.combined_command:
         return code == COMMAND_BCR, code == COMMAND_ECR
     if code & 0b100:

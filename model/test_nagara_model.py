@@ -305,17 +305,19 @@ class LongRing(unittest.TestCase):
 class FastCommands(unittest.TestCase):
 
     def test_command_codes(self):
-        resets = {code: model.command_resets(code, model.LONG) for code in range(8)}
-        self.assertEqual(resets[0b001], (True, False))
-        self.assertEqual(resets[0b010], (False, True))
-        self.assertEqual(resets[0b011], (True, True))
-        for code in (0b000, 0b100, 0b101, 0b110, 0b111):
-            self.assertEqual(resets[code], (False, False))
+        for variant in (model.RELEASED, model.LONG):
+            resets = {code: model.command_resets(code, variant) for code in range(8)}
+            self.assertEqual(resets[0b001], (True, False))
+            self.assertEqual(resets[0b010], (False, True))
+            self.assertEqual(resets[0b011], (True, True))
+            for code in (0b000, 0b100, 0b101, 0b110, 0b111):
+                self.assertEqual(resets[code], (False, False))
 
-    def test_released_chip_ignores_011(self):
-        self.assertEqual(model.command_resets(0b011), (False, False))
-        self.assertEqual(model.command_resets(0b001), (True, False))
-        self.assertEqual(model.command_resets(0b010), (False, True))
+    def test_release_1_5_ignores_011(self):
+        release_1_5 = model.Variant(combined_command=False)
+        self.assertEqual(model.command_resets(0b011, release_1_5), (False, False))
+        self.assertEqual(model.command_resets(0b001, release_1_5), (True, False))
+        self.assertEqual(model.command_resets(0b010, release_1_5), (False, True))
 
     def test_last_bit_keeps_old_numbers(self):
         accepts = [50, 103, 104, 105]

@@ -167,9 +167,9 @@ class Case:
         self.accept_crossings.append(crossing)
 
     def command(self, crossing, code, probes=None):
-        """A fast command from its start bit. On the long chip, probes are
-        accepts in the crossing of its last bit and the next, which take the
-        old and the new numbers."""
+        """A fast command from its start bit. Probes, by default on a chip
+        that decodes 011, are accepts in the crossing of its last bit and the
+        next, which take the old and the new numbers."""
         for other, _ in self.commands:
             assert abs(other - crossing) >= model.COMMAND_CROSSINGS, "commands overlap"
         self.commands.append((crossing, code))
@@ -1551,8 +1551,7 @@ def case_commands(variant):
 
 
 CASES = [case_workload, case_clock_stop, case_rclk_stop, case_edges, case_finder, case_bursts,
-         case_queue_full, case_spi, case_resets, case_reset_sweep]
-LONG_CASES = CASES + [case_commands]
+         case_queue_full, case_spi, case_resets, case_reset_sweep, case_commands]
 
 
 def main():
@@ -1571,7 +1570,7 @@ def main():
     if arguments.check:
         scratch = tempfile.mkdtemp()
         arguments.out = scratch
-    for builder in LONG_CASES if arguments.long else CASES:
+    for builder in CASES:
         case = builder(variant)
         if arguments.names and case.name not in arguments.names:
             continue
