@@ -96,6 +96,6 @@ package nagara_tb_pkg;
     // Register map
     localparam logic [6:0]  REG_RESET_CONTROL = 7'h01;
     localparam logic [6:0]  REG_LATENCY       = 7'h02;
-    localparam logic [23:0] MISO_IDLE_ZEROS   = 24'hEF_0000;   // MISO bits that are 0 with no read waiting
+    localparam logic [23:0] MISO_IDLE_ZEROS   = 24'hFF_FFFF;   // MISO bits that are 0 with read-valid clear
 
 endpackage

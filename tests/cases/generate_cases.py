@@ -74,6 +74,9 @@ RESET_BIT_PS = 16 * CCLK_PS
 BCLK_RESET_BLIND = (4, 10)
 CHIP_ROW_OFFSET = 5
 MISO_ZEROS = 0xEF_0000                              # [23:22], [21] busy, [19:16]
+MISO_READ = 0x10_FFFF                               # [20] read-valid, [15:0] read data
+MISO_BUSY = 0x1F_FFFF                               # [20:0], 0 in a busy frame
+NO_READ = -1                                        # read-valid clear, so bits 15:0 are 0
 
 
 class Timeline:
@@ -139,7 +142,7 @@ class Case:
         self.time = START_PS
         self.rclk_restart = None
         self.registers = {model.REG_LATENCY: model.LATENCY_RESET}
-        self.read_pending = None
+        self.read_pending = None     # data of the last read, NO_READ, or None when unknown
         self.request_waits_until = None
         self.masks = [[0] * 8 for _ in range(model.SLICES)]
         self.thresholds = [model.THRESHOLD_RESET] * model.SLICES
@@ -226,10 +229,7 @@ class Case:
         assert start is not None, f"{self.name}: frame after an open wait needs a crossing"
         end = start + 25_000 + bits * SCK_PS
         busy = self.request_waits_until is not None and self.request_waits_until > start
-        mask, value = MISO_ZEROS, (1 << 21) if busy else 0
-        if self.read_pending is not None and not busy:
-            mask |= 0x10_FFFF
-            value |= (1 << 20) | (self.read_pending & 0xFFFF)
+        mask, value = self._miso_expected(busy)
         if bits != 24:
             mask, value = 0, 0
         if expect is not None:
@@ -246,11 +246,23 @@ class Case:
         self.request_waits_until = self.timeline.stopped_until(end)
         landing = self._lands(end)
         if write:
-            self.read_pending = None
+            self.read_pending = NO_READ
             self._write_register(address, data, landing, end)
         else:
             self.read_pending = self._read_register(address)
         return landing
+
+    def _miso_expected(self, busy):
+        """MISO mask and value of a 24-bit frame. A busy frame sends 0 in bits
+        20 to 0. Otherwise bits 15:0 hold the last read's data while
+        read-valid is set and 0 once a write has cleared it."""
+        if busy:
+            return MISO_ZEROS | MISO_BUSY, 1 << 21
+        if self.read_pending is None:
+            return MISO_ZEROS, 0
+        if self.read_pending == NO_READ:
+            return MISO_ZEROS | MISO_READ, 0
+        return MISO_ZEROS | MISO_READ, (1 << 20) | (self.read_pending & 0xFFFF)
 
     def spi_write(self, address, data, crossing=None, bits=24, gap=SPI_GAP_PS):
         return self.spi(True, address, data, bits, crossing, gap=gap)
@@ -340,7 +352,7 @@ class Case:
         self.thresholds = [model.THRESHOLD_RESET] * model.SLICES
         self.chip.set_masks(first, 0, 0)
         self.unsettled.append((first - 2, last + 2))
-        self.read_pending = None
+        self.read_pending = NO_READ
         self.request_waits_until = None
 
     def spi_pad_reset(self, write, address, data, assert_bit, release_bit):
@@ -390,10 +402,7 @@ class Case:
     def spi_read_open(self, address):
         """Read frame at an open time, in a run without cclk stops."""
         assert self.time is None and not self.timeline.stops
-        mask, value = MISO_ZEROS, 0
-        if self.read_pending is not None:
-            mask |= 0x10_FFFF
-            value |= (1 << 20) | (self.read_pending & 0xFFFF)
+        mask, value = self._miso_expected(False)
         self.actions.append((NO_CROSSING, ACT_SPI, (24 << 24) | ((address & 0x7F) << 16), mask, value))
         self.actions.append((NO_CROSSING, ACT_DELAY, SPI_GAP_PS, 0, 0))
         self.read_pending = self._read_register(address)
@@ -1219,6 +1228,16 @@ def case_spi(variant):
     case.spi_write(model.REG_LATENCY, 50)
     case.spi_read(model.REG_LATENCY)
     case.spi_read(model.REG_CHIP_ID)
+
+    # A completed write clears read-valid, and with it the read data: after
+    # a read of chip_id, frame 0xD81234 returns 0x104E53 and the next frame
+    # 0x000000. The same for a chip register.
+    for address, data in ((model.slice_register(1, 8), 0x1234), (model.REG_LATENCY, 50)):
+        case.spi_read(model.REG_CHIP_ID)
+        case.spi_write(address, data)
+        case.spi_read(model.REG_CHIP_ID)
+        case.spi_read(model.REG_CHIP_ID)
+    case.afe_check(1)
     case.set_background([noise_row(case.random) for _ in range(16)])
 
     # Reset in mid-frame: that frame is ignored
@@ -1315,7 +1334,6 @@ def case_spi(variant):
         for number in numbers:
             case.spi_read(model.slice_register(slice_index, number))
             case.spi_read(model.slice_register(slice_index, number))
-    case.spi_read(model.REG_CHIP_ID)
     case.end(case.now_crossing() + 20)
     return case
 
