@@ -947,7 +947,37 @@ def case_clock_stop(variant):
         for oldest in oldest_rows:
             case.accept(restart + oldest + latency + 1)
         restart += gap
-    case.end(case.now_crossing() + 60)
+
+    # The zone lies on rows s-6 to s+2, and each accept is checked with the
+    # latency in force when it arrives. The latency is written after the
+    # restart, or by a frame that ends before the stop and completes after
+    # the restart. One accept in every crossing, placed by the oldest row of
+    # its window from s-9 to s+5 at the new latency or, where the new
+    # latency is far larger, at the old one, so that no window reaches the
+    # zone. Each restart comes after the zone of the one before has retired.
+    zone_rows = range(-model.RESTART_ZONE_BEFORE - 3, model.RESTART_ZONE_AFTER + 4)
+    changes = ((81, 102, 102, False), (81, 129, 81, False), (78, 82, 82, True))
+    for number, (old, new, placed, early) in enumerate(changes):
+        restart += variant.zone_retire + 100
+        case.mark(7 + number, restart - 200)
+        case.spi_write(model.REG_LATENCY, old, crossing=restart - 150)
+        accepts = [restart + oldest + placed + 1 for oldest in zone_rows]
+        for accept in accepts:
+            for row in range(accept - new - 1, accept - new + 2):
+                if row not in case.chip.rows:
+                    case.set_row(row, single_row(case.random))
+        if early:
+            landing = case.spi_write(model.REG_LATENCY, new, crossing=restart - 50, gap=0)
+            case.clock_stop(restart - 1, 0, 2_000_000, short=True)
+            case.wait_clocks()
+        else:
+            case.clock_stop(restart - 1, 0, 2_000_000, short=True)
+            case.wait_clocks()
+            landing = case.spi_write(model.REG_LATENCY, new)
+        assert landing[1] + 10 < accepts[0], f"{case.name}: latency {new} lands among the accepts"
+        for accept in accepts:
+            case.accept(accept)
+    case.end(accepts[-1] + 60)
     return case
 
 
