@@ -522,6 +522,14 @@ def restart_flagged(accept, latency, restarts, variant=RELEASED):
 
 
 # -----------------------------------------------------------------------------
+# BCLK reset
+# -----------------------------------------------------------------------------
+# The accepts of the crossing before a BCLK reset and of its 5 or 6 cycles
+# are not seen, and L0ID restarts at 0 after them.
+BCLK_RESET_UNSEEN = (6, 7)
+
+
+# -----------------------------------------------------------------------------
 # Accept outcomes
 # -----------------------------------------------------------------------------
 CLASS_DROP = 1 << 0          # may be missing without a lost count (reset)
@@ -550,6 +558,7 @@ class Expected:
     window_ok: bool = True
     flags_allowed: int = 0
     flags_needed: int = 0
+    reset_group: int = 0        # accepts in every crossing around one BCLK reset share a number
 
     def class_bits(self):
         bits = (CLASS_DROP if self.drop else 0) | (CLASS_LOST if self.lost_ok else 0)

@@ -109,6 +109,10 @@ module nagara_tb;
         return int'(accepts[i][31:16]);
     endfunction
 
+    function automatic int reset_group(int i);
+        return int'(accepts[i][15:0]);
+    endfunction
+
     // ========================================================================
     // Run state
     // ========================================================================
@@ -124,6 +128,8 @@ module nagara_tb;
     bit          may_drop   [MAX_ACCEPTS];
     bit          may_repeat [MAX_ACCEPTS];
     int          backlog    [MAX_ACCEPTS];
+    bit          seen       [MAX_ACCEPTS];
+    logic [5:0]  seen_l0id  [MAX_ACCEPTS];
     int          issued_count;
     int          next_accept;
     int          last_match;
@@ -176,6 +182,8 @@ module nagara_tb;
             may_drop[i] = 0;
             may_repeat[i] = 0;
             backlog[i] = 0;
+            seen[i] = 0;
+            seen_l0id[i] = '0;
         end
     end
 
@@ -1250,6 +1258,8 @@ module nagara_tb;
         for (int f = 0; f < 3; f++) begin
             if (flags[f]) flag_seen[f]++;
         end
+        seen[j] = 1;
+        seen_l0id[j] = header[27:22];
         delivered++;
         next_accept = j + 1;
         last_match = j;
@@ -1627,6 +1637,59 @@ module nagara_tb;
         test_mode = 0;
     end
 
+    // A group holds an accept in every crossing of the window in which one
+    // BCLK reset may fall. The accepts of the crossing before the reset and
+    // of the reset itself are not seen, so exactly one run of as many
+    // consecutive accepts as params[7] allows is missing, inside the group,
+    // and the accept after it has L0ID 0.
+    task automatic check_reset_groups();
+        int fewest;
+        int most;
+        fewest = int'(params[7][7:0]);
+        most = int'(params[7][15:8]);
+        for (int i = 0; i < issued_count;) begin
+            int group;
+            int first;
+            int last;
+            int runs;
+            int unseen;
+            int run_first;
+            int run_last;
+            group = reset_group(i);
+            if (group == 0) begin
+                i++;
+                continue;
+            end
+            first = i;
+            while (i < issued_count && reset_group(i) == group) i++;
+            last = i - 1;
+            runs = 0;
+            unseen = 0;
+            run_first = -1;
+            run_last = -1;
+            for (int k = first; k <= last; k++) begin
+                if (!seen[k]) begin
+                    if (k == first || seen[k - 1]) runs++;
+                    if (run_first < 0) run_first = k;
+                    run_last = k;
+                    unseen++;
+                end
+            end
+            if (runs == 1) begin
+                $display("BCLK reset %0d: accepts %0d to %0d (crossings %0d to %0d) not seen, %0d of them", group,
+                         run_first, run_last, accept_crossing(run_first), accept_crossing(run_last), unseen);
+            end
+            if (runs != 1 || unseen < fewest || unseen > most || !seen[first] || !seen[last]) begin
+                report_error($sformatf("BCLK reset %0d (accepts %0d to %0d, crossings %0d to %0d): %0d accepts not seen in %0d runs, expected one run of %0d to %0d inside",
+                                       group, first, last, accept_crossing(first), accept_crossing(last), unseen, runs,
+                                       fewest, most));
+            end else if (seen_l0id[run_last + 1] != 6'd0) begin
+                report_error($sformatf("BCLK reset %0d: accept %0d after the reset has L0ID %0d, expected 0", group,
+                                       run_last + 1, seen_l0id[run_last + 1]));
+            end
+        end
+    endtask
+
     function automatic bit all_skippable();
         for (int k = next_accept; k < issued_count; k++) begin
             if (!skippable(k)) return 0;
@@ -1644,6 +1707,7 @@ module nagara_tb;
         if (params[4][NEED_NOT_WRITTEN] && flag_seen[0] == 0) report_error("no event had rows not written");
         if (params[4][NEED_DROP] && dropped == 0) report_error("no event was dropped by a reset");
         if (params[4][NEED_RESEND] && cut + repeats == 0) report_error("no read-side reset cut or repeated an event");
+        check_reset_groups();
         if (sweep_run && sweep_pops != accept_total) begin
             report_error($sformatf("expiry sweep: %0d of %0d heads seen leaving the window queue", sweep_pops,
                                    accept_total));

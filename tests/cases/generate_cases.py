@@ -158,6 +158,7 @@ class Case:
         self.bcid_unknown_from = []  # crossings after which the BCID is unknown until a BCR
         self.restart_zones = []      # (first, last) crossings around a restart in another slot, free of accepts
         self.command_blind = []      # (first, last) crossings whose command bits a bclk reset swallows
+        self.bclk_windows = []       # (first, last) accept crossings that a bclk reset may hide
 
     # ---- stimulus ---------------------------------------------------------
     def set_row(self, crossing, row):
@@ -323,6 +324,7 @@ class Case:
             if (end - FIRST_EDGE_PS - 25_000 - 24 * SCK_PS) % BCLK_PS == 0 and not self.timeline.stops:
                 self.command_blind.append((first + BCLK_RESET_BLIND[0], first + BCLK_RESET_BLIND[1]))
             self.drop_windows.append((first - 1, last + 1))
+            self.bclk_windows.append((first - 1, last + 1))
             self.id_windows.append((first - 1, last + 1))
             self.l0id_reset_at.append(first - 1)
             self.bcid_unknown_from.append(first - 1)
@@ -474,10 +476,12 @@ class Case:
         """Header-only accepts, queue flags and the latencies each window may read with."""
         accepts = sorted(set(self.accept_crossings))
         header_only = set()
+        droppable = set()
         for crossing in accepts:
-            if self._rows_stale(crossing) or self._in(self.drop_windows, crossing) \
-                    or self.chip.restart_flagged(crossing):
+            if self._rows_stale(crossing) or self.chip.restart_flagged(crossing):
                 header_only.add(crossing)
+            elif self._in(self.drop_windows, crossing):
+                droppable.add(crossing)
 
         # A latency write that may land either way is taken both ways
         def lowest(crossing):
@@ -488,15 +492,19 @@ class Case:
 
         allowed, always, starts = {}, {}, {}
         boundaries = sorted(start[0] for start in self.write_starts) + [1 << 30]
+        # An accept that a reset may drop is taken both with its window and
+        # without it, and it needs no flag
         for low, high in zip([-1 << 30] + boundaries, boundaries):
-            segment = [crossing for crossing in accepts if low <= crossing < high and crossing not in header_only]
-            for latency_of in (lowest, highest):
-                outcome = model.queue_outcomes(segment, latency_of, self.variant)
-                for crossing, flags, every, turns in zip(segment, *outcome):
-                    allowed[crossing] = allowed.get(crossing, 0) | flags
-                    always[crossing] = always.get(crossing, True) and every
-                    # A window that starts this close to a reset is dropped with its event
-                    starts.setdefault(crossing, set()).update(turn for turn in turns if turn < high - 2)
+            for dropped in (set(), droppable):
+                segment = [crossing for crossing in accepts if low <= crossing < high
+                           and crossing not in header_only | dropped]
+                for latency_of in (lowest, highest):
+                    outcome = model.queue_outcomes(segment, latency_of, self.variant)
+                    for crossing, flags, every, turns in zip(segment, *outcome):
+                        allowed[crossing] = allowed.get(crossing, 0) | flags
+                        always[crossing] = always.get(crossing, True) and every and crossing not in droppable
+                        # A window that starts this close to a reset is dropped with its event
+                        starts.setdefault(crossing, set()).update(turn for turn in turns if turn < high - 2)
 
         # A window reads with the latency in force when it starts
         latencies = {}
@@ -505,7 +513,7 @@ class Case:
             for turn in starts.get(crossing) or [crossing]:
                 values |= self._latencies(turn)
             latencies[crossing] = values
-        return header_only, allowed, always, latencies
+        return header_only | droppable, allowed, always, latencies
 
     def build(self):
         """Expected outcome of every accept."""
@@ -518,6 +526,16 @@ class Case:
             assert not self._in(self.restart_zones, crossing), f"{self.name}: accept {crossing} at a restart"
         _, queue_allowed, queue_always, window_latencies = self.queue()
         numbering = model.command_numbering(accepts, self.decoded_commands(), self.variant)
+
+        # A bclk reset with an accept in every crossing of its window is
+        # checked for the number of accepts that it hides
+        groups = {}
+        for first, last in self.bclk_windows:
+            if all(crossing in self.accept_crossings for crossing in range(first, last + 1)):
+                number = len(set(groups.values())) + 1
+                for crossing in range(first, last + 1):
+                    assert crossing not in groups, f"{self.name}: bclk resets at {crossing} overlap"
+                    groups[crossing] = number
         expected = []
         for index, crossing in enumerate(accepts):
             latency = self.chip.latency(crossing)
@@ -539,6 +557,7 @@ class Case:
                 item.l0id_free = item.bcid_free = True
             item.drop = self._in(self.drop_windows, crossing)
             item.duplicate = self._in(self.duplicates, crossing)
+            item.reset_group = groups.get(crossing, 0)
 
             # Flags
             allowed = queue_allowed.get(crossing, 0)
@@ -650,13 +669,14 @@ class Case:
         for item in expected:
             accept_lines.append((item.crossing << 96) | (item.class_bits() << 80) | (len(clusters) << 64)
                                 | (len(item.clusters) << 56) | (item.l0id << 44) | (item.bcid << 32)
-                                | (item.latency << 16))
+                                | (item.latency << 16) | item.reset_group)
             clusters.extend(item.clusters)
 
         assert len(pattern_list) <= 4096 and len(stim) <= 16384 and len(self.actions) <= 2048
         assert len(expected) <= 4096 and len(clusters) <= 65536
+        fewest, most = model.BCLK_RESET_UNSEEN
         params = [len(expected), len(stim), len(self.actions), self.time_limit_us * 1000,
-                  self.needs, len(pattern_list), len(clusters)]
+                  self.needs, len(pattern_list), len(clusters), (most << 8) | fewest]
 
         os.makedirs(folder, exist_ok=True)
         write_hex(os.path.join(folder, "params.hex"), params, 8)
@@ -1495,22 +1515,26 @@ def case_reset_sweep(variant):
         case.delay(step * RCLK_PS, crossing=crossing)
         case.spi_write(model.REG_RESET_CONTROL, model.RESET_RCLK)
 
-    # bclk reset across the hand-over of an accept to cclk
+    # bclk reset across the hand-over of an accept to cclk, one frame start
+    # per cclk cycle of four crossings, with an accept in every crossing
+    # from before the write to after the release
     case.mark(3)
+    crossing = case.now_crossing() + 2
     for step in range(12):
-        crossing = case.now_crossing() + 2
-        accept = case.timeline.crossing_at(case.timeline.edge(crossing) + frame_ps) + 7
-        place_event(case, accept, small_event(case.random, 2))
-        case.accept(accept)
         case.delay(step * CCLK_PS, crossing=crossing)
         case.spi_write(model.REG_RESET_CONTROL, model.RESET_BCLK)
+        first, last = case.bclk_windows[-1]
+        burst(case, first, last - first + 1)
         ecr = case.now_crossing() + 14
         resync(case, ecr)
         probe = ecr + 12
         place_event(case, probe, small_event(case.random, 2))
         case.accept(probe)
-        case.delay(0, crossing=probe + 4)
-    case.end(case.now_crossing() + 60)
+
+        # The bench restarts its ID count at each reset frame, so every
+        # event is out before the next
+        crossing = max(probe + 6, case.drain(probe + 4))
+    case.end(crossing + 60)
     return case
 
 
