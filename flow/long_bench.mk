@@ -66,7 +66,8 @@ long-bench:
 # Each fault is planted with perl in a copy of the RTL, and exactly the runs
 # named with it must fail. perl dies when the text to change is missing, so
 # that a later edit of the RTL cannot leave a fault unplanted. A fault is
-# NAME:RUN[,RUN...]:FILE, and its edit is LONG_FAULT_EDIT_NAME.
+# NAME:RUN[,RUN...]:FILE[+FILE...], and its edit is LONG_FAULT_EDIT_NAME,
+# which is given the files in that order.
 LONG_FAULTS ?= written_count_ten_bits:resets:rtl/top/ring_sequencer.sv \
                edge_bank_early:edges:rtl/top/edge_ram.sv \
                slice_ring_nine_bits:bursts:rtl/slice/ring_sram.sv \
@@ -75,7 +76,10 @@ LONG_FAULTS ?= written_count_ten_bits:resets:rtl/top/ring_sequencer.sv \
                latency_clamp_low_bits:spi:rtl/top/config_registers.sv \
                expiry_base_512:expiry:rtl/top/ring_sequencer.sv \
                command_011_ignored:commands:rtl/top/trigger_decoder.sv \
-               command_pad_on_pad_tree:commands:rtl/top/trigger_decoder.sv
+               command_pad_on_pad_tree:commands:rtl/top/trigger_decoder.sv \
+               restart_zone_latency_at_restart:clock_stop:rtl/top/ring_sequencer.sv \
+               accept_output_frozen:resets,reset_sweep:rtl/top/clock_reset.sv+rtl/top/nagara_top.sv+rtl/top/trigger_decoder.sv \
+               miso_data_without_read_valid:spi,clock_stop:rtl/top/spi_port.sv
 
 # The written count one bit short wraps to 0 after 1,024 crossings.
 LONG_FAULT_EDIT_written_count_ten_bits = perl -0pi -e \
@@ -104,11 +108,24 @@ LONG_FAULT_EDIT_expiry_base_512 = perl -0pi -e \
     's/EXPIRY_BASE   = \(1 << `NAGARA_ROW_BITS\) - 3;/EXPIRY_BASE   = 10\x27d509;/ or die "expiry base not found\n"'
 
 LONG_FAULT_EDIT_command_011_ignored = perl -0pi -e \
-    's/assign bunch_reset  = command_done && !command\[2\] && command\[0\];\n    assign event_reset  = command_done && !command\[2\] && command\[1\];/assign bunch_reset  = command_done && (command == COMMAND_BCR);\n    assign event_reset  = command_done && (command == COMMAND_ECR);/ or die "command decode not found\n"'
+    's/assign bunch_reset  = command_done && !command\[2\] && command\[0\];\n    assign event_reset  = command_done && !command\[2\] && command\[1\];/assign bunch_reset  = command_done && (command == 3\x27b001);\n    assign event_reset  = command_done && (command == 3\x27b010);/ or die "command decode not found\n"'
 
 # A start bit latched while the bclk domain is in reset survives its release.
 LONG_FAULT_EDIT_command_pad_on_pad_tree = perl -0pi -e \
     's/always_ff \@\(posedge bclk or negedge core_rst_n\) begin\n(\s*)if \(!core_rst_n\) begin\n(\s*)l0a_pad     <= 1\x27b0;\n(\s*)command_pad <= 1\x27b0;\n(\s*)end else begin\n(\s*)l0a_pad     <= trig_l0a;\n(\s*)command_pad <= trig_cmd;\n(\s*)end\n(\s*)end/always_ff \@(posedge bclk or negedge core_rst_n) begin\n$$1if (!core_rst_n) begin\n$$2l0a_pad     <= 1\x27b0;\n$$4end else begin\n$$5l0a_pad     <= trig_l0a;\n$$7end\n$$8end\n\n    always_ff \@(posedge bclk or negedge rst_n) begin\n$$1if (!rst_n) begin\n$$3command_pad <= 1\x27b0;\n$$4end else begin\n$$6command_pad <= trig_cmd;\n$$7end\n$$8end/ or die "command pad register not found\n"'
+
+# The restart zone placed with the latency in force at the restart.
+LONG_FAULT_EDIT_restart_zone_latency_at_restart = perl -0pi -e \
+    's/zone_reference <= sampled_crossing \+ `NAGARA_ROW_BITS\x27d3;/zone_reference <= sampled_crossing + latency + `NAGARA_ROW_BITS\x27d3;/ and s/assign zone_distance  = zone_reference \+ latency - sampled_accept_crossing;/assign zone_distance  = zone_reference - sampled_accept_crossing;/ or die "restart zone reference not found\n"'
+
+# The accept output on the bclk core tree behind the freeze, one accept
+# more hidden by a bclk reset.
+LONG_FAULT_EDIT_accept_output_frozen = perl -0pi -e \
+    'if ($$ARGV =~ /clock_reset\.sv$$/) { s/(    output logic bclk_core_rst_n, *\/\/[^\n]*\n)/$$1    output logic bclk_freeze,\n/ and s/(            bclk_freeze_early <= 1\x27b0;\n)/$$1            bclk_freeze       <= 1\x27b0;\n/ and s/(            bclk_freeze_early <= bclk_request;\n)/$$1            bclk_freeze       <= bclk_request | bclk_freeze_early;\n/ or die "bclk freeze register not found\n" } elsif ($$ARGV =~ /nagara_top\.sv$$/) { s/(    logic bclk_core_rst_n;\n)/$$1    logic bclk_freeze;\n/ and s/(        \.bclk_core_rst_n \(bclk_core_rst_n\),\n)/$$1        .bclk_freeze     (bclk_freeze),\n/ and s/(        \.core_rst_n      \(bclk_core_rst_n\),\n)/$$1        .freeze          (bclk_freeze),\n/ or die "bclk core reset net not found\n" } else { s/(    input  logic        scan_en,\n)/$$1    input  logic        freeze,\n/ and s/always_ff \@\(posedge bclk or negedge rst_n\) begin\n        if \(!rst_n\) begin\n            accept          <= 1\x27b0;/always_ff \@(posedge bclk or negedge core_rst_n) begin\n        if (!core_rst_n) begin\n            accept          <= 1\x27b0;/ and s/accept          <= l0a_pad;/accept          <= l0a_pad & ~freeze;/ or die "accept output not found\n" }'
+
+# MISO read data gated by the frame alone, not by read-valid.
+LONG_FAULT_EDIT_miso_data_without_read_valid = perl -0pi -e \
+    's/miso_next = ~frame_busy & read_valid & read_data\[data_index\];/miso_next = ~frame_busy & read_data[data_index];/ or die "MISO read data gate not found\n"'
 
 LONG_FAULT_DIR = $(BUILD)/nagara_top_long/faults
 
@@ -117,7 +134,7 @@ define long_fault
 	rm -rf $(LONG_FAULT_DIR)/$(1)
 	mkdir -p $(LONG_FAULT_DIR)/$(1)/src
 	cp -r rtl $(LONG_FAULT_DIR)/$(1)/src/
-	$(or $(LONG_FAULT_EDIT_$(1)),false) $(LONG_FAULT_DIR)/$(1)/src/$(3)
+	$(or $(LONG_FAULT_EDIT_$(1)),false) $(addprefix $(LONG_FAULT_DIR)/$(1)/src/,$(subst +, ,$(3)))
 	$(call long_runs,$(LONG_FAULT_DIR)/$(1)/src,$(LONG_FAULT_DIR)/$(1)/runs,$(subst $(comma),$(space),$(2)))
 	$(call bench_expect,$(LONG_FAULT_DIR)/$(1)/runs,$(subst $(comma),$(space),$(2)))
 	@echo "PASS: $(1) fails $(subst $(comma),$(space),$(2))"

@@ -371,6 +371,28 @@ name  = "command_pad_on_pad_tree"
 build = '''perl -0pi -e 's/always_ff \@\(posedge bclk or negedge core_rst_n\) begin\n(\s*)if \(!core_rst_n\) begin\n(\s*)l0a_pad     <= 1\x27b0;\n(\s*)command_pad <= 1\x27b0;\n(\s*)end else begin\n(\s*)l0a_pad     <= trig_l0a;\n(\s*)command_pad <= trig_cmd;\n(\s*)end\n(\s*)end/always_ff \@(posedge bclk or negedge core_rst_n) begin\n$1if (!core_rst_n) begin\n$2l0a_pad     <= 1\x27b0;\n$4end else begin\n$5l0a_pad     <= trig_l0a;\n$7end\n$8end\n\n    always_ff \@(posedge bclk or negedge rst_n) begin\n$1if (!rst_n) begin\n$3command_pad <= 1\x27b0;\n$4end else begin\n$6command_pad <= trig_cmd;\n$7end\n$8end/ or die "command pad register not found\n"' rtl/top/trigger_decoder.sv'''
 fails = "bench:run/test=commands,cases=cases_long"
 
+# The restart zone placed once with the latency in force at the restart: a
+# latency written after the restart moves the flagged rows off s-6 to s+2.
+[[fault]]
+name  = "restart_zone_latency_at_restart"
+build = '''perl -0pi -e 's/zone_reference <= sampled_crossing \+ `NAGARA_ROW_BITS\x27d3;/zone_reference <= sampled_crossing + latency + `NAGARA_ROW_BITS\x27d3;/ and s/assign zone_distance  = zone_reference \+ latency - sampled_accept_crossing;/assign zone_distance  = zone_reference - sampled_accept_crossing;/ or die "restart zone reference not found\n"' rtl/top/ring_sequencer.sv'''
+fails = "bench:run/test=clock_stop,cases=cases_long"
+
+# The accept output on the BCLK core tree behind the freeze, which drops the
+# accept that the pad register holds one cycle ahead of it: a BCLK reset
+# hides 7 or 8 accepts.
+[[fault]]
+name  = "accept_output_frozen"
+build = '''perl -0pi -e 'if ($ARGV =~ /clock_reset\.sv$/) { s/(    output logic bclk_core_rst_n, *\/\/[^\n]*\n)/$1    output logic bclk_freeze,\n/ and s/(            bclk_freeze_early <= 1\x27b0;\n)/$1            bclk_freeze       <= 1\x27b0;\n/ and s/(            bclk_freeze_early <= bclk_request;\n)/$1            bclk_freeze       <= bclk_request | bclk_freeze_early;\n/ or die "bclk freeze register not found\n" } elsif ($ARGV =~ /nagara_top\.sv$/) { s/(    logic bclk_core_rst_n;\n)/$1    logic bclk_freeze;\n/ and s/(        \.bclk_core_rst_n \(bclk_core_rst_n\),\n)/$1        .bclk_freeze     (bclk_freeze),\n/ and s/(        \.core_rst_n      \(bclk_core_rst_n\),\n)/$1        .freeze          (bclk_freeze),\n/ or die "bclk core reset net not found\n" } else { s/(    input  logic        scan_en,\n)/$1    input  logic        freeze,\n/ and s/always_ff \@\(posedge bclk or negedge rst_n\) begin\n        if \(!rst_n\) begin\n            accept          <= 1\x27b0;/always_ff \@(posedge bclk or negedge core_rst_n) begin\n        if (!core_rst_n) begin\n            accept          <= 1\x27b0;/ and s/accept          <= l0a_pad;/accept          <= l0a_pad & ~freeze;/ or die "accept output not found\n" }' rtl/top/clock_reset.sv rtl/top/nagara_top.sv rtl/top/trigger_decoder.sv'''
+fails = "bench:run/test=resets,cases=cases_long"
+
+# MISO bits 15:0 gated by the frame alone keep the last read data after a
+# write has cleared read-valid.
+[[fault]]
+name  = "miso_data_without_read_valid"
+build = '''perl -0pi -e 's/miso_next = ~frame_busy & read_valid & read_data\[data_index\];/miso_next = ~frame_busy & read_data[data_index];/ or die "MISO read data gate not found\n"' rtl/top/spi_port.sv'''
+fails = "bench:run/test=spi,cases=cases_long"
+
 # ------------------------------------------------------------------------------
 # Rebuilt views
 # ------------------------------------------------------------------------------
