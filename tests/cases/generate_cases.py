@@ -1421,10 +1421,19 @@ def case_resets(variant):
         case.accept(accept)
     traffic(case, 960, 1000, 14)
 
-    # rclk reset with the buffer empty: idle words only
+    # rclk reset with the buffer empty: idle words only. It comes twice,
+    # with one event between, so that the write pointer's request toggle
+    # stands once at each value when the reset ends.
     drained = case.drain(1000)
     case.mark(4, max(1120, drained))
     case.spi_write(model.REG_RESET_CONTROL, model.RESET_RCLK)
+    case.expect_idle(2000)
+    case.delay(1_000_000)
+    accept = case.now_crossing() + 10
+    place_event(case, accept, small_event(case.random, 3))
+    case.accept(accept)
+    drained = case.drain(accept + 1)
+    case.spi_write(model.REG_RESET_CONTROL, model.RESET_RCLK, crossing=drained)
     case.expect_idle(2000)
     case.delay(1_000_000)
 
