@@ -1645,8 +1645,10 @@ module nagara_tb;
     task automatic check_reset_groups();
         int fewest;
         int most;
+        int groups;
         fewest = int'(params[7][7:0]);
         most = int'(params[7][15:8]);
+        groups = 0;
         for (int i = 0; i < issued_count;) begin
             int group;
             int first;
@@ -1663,6 +1665,7 @@ module nagara_tb;
             first = i;
             while (i < issued_count && reset_group(i) == group) i++;
             last = i - 1;
+            groups++;
             runs = 0;
             unseen = 0;
             run_first = -1;
@@ -1688,6 +1691,7 @@ module nagara_tb;
                                        run_last + 1, seen_l0id[run_last + 1]));
             end
         end
+        if (params[4][NEED_RESET_GROUP] && groups == 0) report_error("no BCLK reset had an accept in every crossing");
     endtask
 
     function automatic bit all_skippable();

@@ -92,6 +92,7 @@ package nagara_tb_pkg;
     localparam int NEED_NOT_WRITTEN = 4;
     localparam int NEED_DROP        = 5;
     localparam int NEED_RESEND      = 6;
+    localparam int NEED_RESET_GROUP = 7;
 
     // Register map
     localparam logic [6:0]  REG_RESET_CONTROL = 7'h01;

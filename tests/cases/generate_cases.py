@@ -50,6 +50,7 @@ NEED_EXPIRED = 1 << 3
 NEED_NOT_WRITTEN = 1 << 4
 NEED_DROP = 1 << 5
 NEED_RESEND = 1 << 6
+NEED_RESET_GROUP = 1 << 7
 
 CMD_BCR = model.COMMAND_BCR
 CMD_ECR = model.COMMAND_ECR
@@ -536,6 +537,7 @@ class Case:
                 for crossing in range(first, last + 1):
                     assert crossing not in groups, f"{self.name}: bclk resets at {crossing} overlap"
                     groups[crossing] = number
+        assert groups or not self.needs & NEED_RESET_GROUP, f"{self.name}: no bclk reset has an accept in every crossing"
         expected = []
         for index, crossing in enumerate(accepts):
             latency = self.chip.latency(crossing)
@@ -1389,7 +1391,7 @@ def case_spi(variant):
 
 
 def case_resets(variant):
-    case = Case("resets", 8, 400, NEED_NOT_WRITTEN | NEED_DROP, variant=variant)
+    case = Case("resets", 8, 400, NEED_NOT_WRITTEN | NEED_DROP | NEED_RESET_GROUP, variant=variant)
     start(case)
     case.spi_write(model.REG_LATENCY, 30, crossing=20)
     frame_ps = 25_000 + 24 * SCK_PS
@@ -1496,7 +1498,7 @@ def case_resets(variant):
 
 
 def case_reset_sweep(variant):
-    case = Case("reset_sweep", 9, 500, NEED_DROP | NEED_RESEND, variant=variant)
+    case = Case("reset_sweep", 9, 500, NEED_DROP | NEED_RESEND | NEED_RESET_GROUP, variant=variant)
     start(case)
     case.spi_write(model.REG_LATENCY, 8, crossing=20)
     frame_ps = 25_000 + 24 * SCK_PS
