@@ -26,8 +26,10 @@ release 1.5 (timing across the fill's range and a clean release), U1 to U3
 from the reading of release 1.5's run and record, and M1 to M5 from the
 review of the plan for release 1.6 (a change of function in metal alone on
 release 1.5's masks), V1 to V3 from the reading of release 1.6's run and
-record, and N1 to N7 from the review of the plan for the long-latency
-derivative Nagara-SRC-L (rings of 1,024 crossings from the same RTL). Release 1.2 holds
+record, N1 to N7 from the review of the plan for the long-latency
+derivative Nagara-SRC-L (rings of 1,024 crossings from the same RTL), and W1
+to W3 from a simulation of the top of both chips with its pads as the only
+inputs. Release 1.2 holds
 the frame guard in the RTL, so the second check set and the patched copy of
 E3 and E4 served release 1.1 alone and stay in its commit.
 
@@ -668,8 +670,9 @@ marked planned are scripts of the flow that do not exist yet.
        and the earliest top CCLK flop is 0.074 ns inside the window at the
        lower end. Only a change of the base layers can widen the margin.
      - low
-     - None in a metal-only release. Listed as open and carried to the next
-       base-layer respin.
+     - None in a metal-only release. Nagara-SRC-L carries the fixes (V1).
+       The released top of release 2.0 is laid out again for W1 to W3 alone,
+       with release 1.5's settings, so the margins stay open.
      - ``check-clock-tree`` at both slow ends and ``check-clock-tree-cts``
        in run 014
    * - U3
@@ -789,7 +792,7 @@ marked planned are scripts of the flow that do not exist yet.
        the fingerprint's component hash stop matching.
      - medium
      - One define, ``NAGARA_LONG``, in each derivative design sets the ring
-       depth, the memories, the ``011`` decode and the module names. The
+       depth, the memories and the module names. The
        released designs set none, and no released instance or register moved
        into a generate scope.
      - ``check-release-synthesis`` (the slice, and both levels at commit
@@ -847,3 +850,40 @@ marked planned are scripts of the flow that do not exist yet.
      - setup at the capture registers on the first placed derivative slice
        (+0.079 ns before the advance) and in its sign-off timing (+0.402 ns
        at the slow corner's upper end, +0.359 ns at the lower end, run 017)
+   * - W1
+     - A restart in another slot placed its zone once, as the restart
+       crossing plus the latency then in force. With ``latency`` 81 written
+       to 102 after a restart at ``s = 8869``, no accept whose oldest row lay
+       in ``s-6`` to ``s+2`` got flag bit 0; with 81 written to 129, nine
+       accepts 46 to 54 crossings before the zone came back header-only.
+     - high
+     - The ring sequencer holds the restart crossing and the last edge row
+       written, and adds the latency in force to both when an accept arrives
+       (Nagara-SRC Specification, section 2.3; Nagara-SRC Interface,
+       section 8.1).
+     - ``clock_stop``: restarts with 81 to 102 after the restart, 81 to 129,
+       and 78 to 82 by a frame that ends before the stop, on both chips;
+       planted fault ``restart_zone_latency_at_restart``. The written-row
+       half has no fault of its own.
+   * - W2
+     - The freeze of a BCLK reset dropped the accept that the trigger
+       decoder's pad register held one cycle ahead of it, so 7 or 8
+       consecutive accepts were not seen where 6 or 7 are specified.
+     - medium
+     - The accept output registers stand on the BCLK pad tree and publish the
+       pad register as it is, so no core reset cuts a pulse that CCLK samples,
+       and BCLK needs no freeze (Nagara-SRC Specification, sections 8.1 to
+       8.3).
+     - ``resets`` and ``reset_sweep``: an accept in every crossing of a BCLK
+       reset's window, exactly one run of 6 or 7 not seen, no lost count,
+       L0ID 0 after it, in twelve frame phases; planted fault
+       ``accept_output_frozen``
+   * - W3
+     - MISO bits 15:0 carried the last read data after a write had cleared
+       read-valid (frames 0x000000, 0xD81234, 0x000000 returned 0x004E53
+       last).
+     - medium
+     - The SPI port sends the read data only while read-valid is set
+       (Nagara-SRC Interface, section 7.1).
+     - ``spi``: the three frames and a latency write, every bit of a busy
+       frame; planted fault ``miso_data_without_read_valid``
