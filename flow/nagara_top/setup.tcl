@@ -128,7 +128,11 @@ set cts_cluster_size    8
 set cts_cluster_diameter 60
 set cts_buffer_distance 1000
 set cts_max_skew        0.3
-set root_clock_gates    {}
+# The exchange window registers sit up both side channels, 6.5 mm apart, and
+# their gate stands at the root of cclk_top: hung where the builder puts it,
+# its tree ran across the die behind the gate and held the top's CCLK flops
+# back to 3.61 to 3.78 ns, past the 3.5 ns insertion limit.
+set root_clock_gates    {u_edge_exchange.u_window_gate.*}
 set trunk_buffer        sg13g2_buf_16
 set trunk_clearance     12.0
 set pad_clock_inverter  sg13g2_inv_8

@@ -31,11 +31,6 @@ set spare_anchor_cells      {u_trigger_decoder.*}
 # ------------------------------------------------------------------------------
 # Clock trees
 # ------------------------------------------------------------------------------
-# The exchange window registers sit up both side channels, beside the
-# neighbour pins of slices 0 and 3, 6.5 mm apart. Their gate goes to the root
-# of cclk_top, so that its tree does not run from one end of the die to the
-# other behind the gate.
-set root_clock_gates        {u_edge_exchange.u_window_gate.*}
 # The second edge bank moves the odd event buffer SRAM 118 um east, over the
 # ro_clk pad, so the inverter of the forwarded clock stands 138 um from the
 # pad pin past the SRAM's halo. As synthesis gave it (sg13g2_inv_1), it
