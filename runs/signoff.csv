@@ -95,19 +95,19 @@ nagara_top_eco,wire_length_um,1.27113e+06
 nagara_top_long,bench_cycles,26311
 nagara_top_long,bench_events_delivered,210
 nagara_top_long,bench_events_lost,0
-nagara_top_long,cell_area_um2,208297
+nagara_top_long,cell_area_um2,204405
 nagara_top_long,core_area_um2,8.91531e+06
 nagara_top_long,die_area_um2,1.37561e+07
-nagara_top_long,excepted_endpoints,3897
+nagara_top_long,excepted_endpoints,3843
 nagara_top_long,exceptions,26
-nagara_top_long,hold_slack_ns,0.140665
+nagara_top_long,hold_slack_ns,0.13726
 nagara_top_long,max_delays_ns,101.632
 nagara_top_long,period_ns,8.316
-nagara_top_long,power_mw,117.52
-nagara_top_long,setup_slack_ns,0.364111
-nagara_top_long,synth_cells,4730
-nagara_top_long,timed_endpoints,12309
-nagara_top_long,wire_length_um,1.30551e+06
+nagara_top_long,power_mw,116.594
+nagara_top_long,setup_slack_ns,0.392816
+nagara_top_long,synth_cells,4661
+nagara_top_long,timed_endpoints,12159
+nagara_top_long,wire_length_um,1.31434e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
