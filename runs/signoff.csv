@@ -47,19 +47,19 @@ nagara_slice_long,wire_length_um,1.62433e+06
 nagara_top,bench_cycles,26311
 nagara_top,bench_events_delivered,210
 nagara_top,bench_events_lost,0
-nagara_top,cell_area_um2,203616
+nagara_top,cell_area_um2,199742
 nagara_top,core_area_um2,7.10748e+06
 nagara_top,die_area_um2,1.18317e+07
-nagara_top,excepted_endpoints,3825
+nagara_top,excepted_endpoints,3787
 nagara_top,exceptions,26
-nagara_top,hold_slack_ns,0.138639
+nagara_top,hold_slack_ns,0.113355
 nagara_top,max_delays_ns,101.632
 nagara_top,period_ns,8.316
-nagara_top,power_mw,110.448
-nagara_top,setup_slack_ns,0.435619
-nagara_top,synth_cells,4613
-nagara_top,timed_endpoints,12041
-nagara_top,wire_length_um,1.27069e+06
+nagara_top,power_mw,109.957
+nagara_top,setup_slack_ns,0.440558
+nagara_top,synth_cells,4533
+nagara_top,timed_endpoints,11927
+nagara_top,wire_length_um,1.23073e+06
 nagara_top_command_eco,bench_cycles,26311
 nagara_top_command_eco,bench_events_delivered,210
 nagara_top_command_eco,bench_events_lost,0
