@@ -550,7 +550,7 @@ fast_lower  fast_1p32V_m40C_rcmin  lower  kit          0.88
 
 The chip is delivered finished for the foundry, with bond pads, a seal ring
 and fill (Nagara-SRC Specification, section 17). The figures of this
-section come from run 011 (release 1.4, built from commit 6c5157c).
+section come from run 018's layout (release 2.0, built from commit 1725ff8).
 
 8.1  Sealed die and bond pads
 -----------------------------
@@ -594,23 +594,24 @@ Chip holds the rest).
 =========  ==========  ==========  ==========  ==========  ==============  =========
 Layer      Chip (%)    Slices (%)  Band (%)    Pads (%)    Window low (%)  Limits
 =========  ==========  ==========  ==========  ==========  ==============  =========
-Activ      28.62       33.52       31.38       40.33       15.61           35 / 25
-GatPoly    16.04       25.72       28.67       5.22        n/a             15
-Metal1     36.18       39.35       47.40       48.90       18.78           35 / 25
-Metal2     31.40       31.42       58.82       32.34       13.31           35 / 25
-Metal3     40.92       33.07       55.78       68.25       14.23           35 / 25
-Metal4     48.29       49.75       64.23       68.07       21.01           35 / 25
-Metal5     50.24       55.86       63.30       68.27       24.82           35 / 25
-TopMetal1  40.58       41.27       49.80       60.89       n/a             25
+Activ      28.62       33.52       31.36       40.33       15.61           35 / 25
+GatPoly    16.05       25.72       28.72       5.22        n/a             15
+Metal1     36.29       39.35       47.91       48.90       18.78           35 / 25
+Metal2     31.48       31.42       59.21       32.34       13.31           35 / 25
+Metal3     40.89       33.07       55.63       68.26       14.23           35 / 25
+Metal4     48.31       49.75       64.32       68.07       21.01           35 / 25
+Metal5     50.14       55.86       62.79       68.27       24.82           35 / 25
+TopMetal1  40.59       41.27       49.86       60.89       n/a             25
 TopMetal2  46.87       58.66       58.10       52.55       n/a             25
 =========  ==========  ==========  ==========  ==========  ==============  =========
 
 With the AFEs empty, the chip breaks eight of the deck's 29 rules: the
 global minima of Activ (AFil.g) and Metal2 (M2.j), and the window minima of
 Activ and Metal1 to Metal5 (AFil.g2, M1Fil.h to M5Fil.h). Every window that
-breaks a rule lies half over an AFE in the north row, and every window clear
-of the AFEs passes. Outside the AFEs the chip holds 35.2% Activ and 38.6%
-Metal2.
+breaks a rule lies over an AFE, by half in the north row and by a fifth in
+the row below it (10 of the Metal2 and 9 of the Metal3 windows), and every
+window clear of the AFEs passes. Outside the AFEs the chip holds 35.2% Activ
+and 38.7% Metal2.
 
 8.4  AFE obligations
 --------------------
@@ -624,16 +625,16 @@ whose south-west corner is given.
 =========  =======  =====================  ============================
 Layer      Rule     AFE density            Window (µm)
 =========  =======  =====================  ============================
-Activ      AFil.g   at least 34.07%        whole chip
+Activ      AFil.g   at least 34.08%        whole chip
 Activ      AFil.g2  at least 18.78%        (1869, 959)
 Metal1     M1Fil.h  at least 12.44%        (5869, 959)
-Metal2     M2.j     at least 19.26%        whole chip
+Metal2     M2.j     at least 18.83%        whole chip
 Metal2     M2Fil.h  at least 23.39%        (5869, 959)
 Metal3     M3Fil.h  at least 21.54%        (669, 959)
 Metal4     M4Fil.h  at least 7.98%         (2269, 959)
-Metal4     M4.k     at most 62.55%         whole chip
+Metal4     M4.k     at most 62.45%         whole chip
 Metal5     M5Fil.h  at least 0.37%         (2269, 959)
-Metal5     M5.k     at most 52.15%         whole chip
+Metal5     M5.k     at most 52.71%         whole chip
 =========  =======  =====================  ============================
 
 Every other rule is met by the rest of the chip whatever the AFEs hold, up
