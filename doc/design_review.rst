@@ -671,10 +671,13 @@ marked planned are scripts of the flow that do not exist yet.
        lower end. Only a change of the base layers can widen the margin.
      - low
      - None in a metal-only release. Nagara-SRC-L carries the fixes (V1).
-       The released top of release 2.0 is laid out again for W1 to W3 alone,
-       with release 1.5's settings, so the margins stay open.
+       The released top of release 2.0 is laid out again for W1 to W3 with
+       release 1.5's settings and one of the fixes, the exchange window
+       gate at the root of ``cclk_top``, without which its CCLK flops came
+       out past the 3.5 ns insertion limit. The SCK test-mux tap and the
+       slice's tree stay as they were.
      - ``check-clock-tree`` at both slow ends and ``check-clock-tree-cts``
-       in run 014
+       in runs 014 and 018
    * - U3
      - The slice's wire estimates read optimistic against the upper end
        (+0.412 ns at placement, +0.143 ns at global route on the 20 worst

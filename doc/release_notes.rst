@@ -8,63 +8,66 @@ Nagara-SRC Release Notes
 
 Each release of Nagara-SRC is a pair of signed-off layouts, the slice and
 the chip top, built from one commit. Release 2.0 adds a second chip,
-Nagara-SRC-L, with a pair of its own; both chips have passed their release
-runs, from two commits, and the run of both from one commit is open. The sections of
-releases 1.0 to 1.6 give each release as it stood when signed off, with the
-open points of that time.
+Nagara-SRC-L, with a pair of its own, and both chips are signed off from one
+commit. The sections of releases 1.0 to 1.6 give each release as it stood
+when signed off, with the open points of that time.
 
 1  Release 2.0
 ==============
 
-Release 2.0 holds two chips. Nagara-SRC is release 1.6's chip, unchanged:
-release 1.5's layouts held to their fingerprint, with fast command ``011``
-made in metal. Nagara-SRC-L is a derivative for a level-0 latency of up to
-about 25 us: rings of 1,024 crossings, latency 8 to 992 crossings, release
-1.6's function in its RTL and base layers of its own (Nagara-SRC
-Specification, chapter 18). Both chips are built from one RTL. Each
-derivative design sets the define ``NAGARA_LONG``, which sets the ring
-depth, the memories, the ``011`` decode and the module names
-``nagara_slice_long`` and ``nagara_top_long``, and the released designs
-set none. The reasons come from the reading of release 1.6's run
-(Nagara-SRC Design Review, V1 to V3) and the review of the derivative's
-plan (N1 to N7).
+Release 2.0 holds two chips built from one RTL. Nagara-SRC-L is a derivative
+for a level-0 latency of up to about 25 us: rings of 1,024 crossings,
+latency 8 to 992 crossings and base layers of its own (Nagara-SRC
+Specification, chapter 18). Each derivative design sets the define
+``NAGARA_LONG``, which sets the ring depth, the memories and the module names
+``nagara_slice_long`` and ``nagara_top_long``, and the released designs set
+none. Both chips carry three mends of the top (Nagara-SRC Design Review, W1
+to W3), so Nagara-SRC's top is laid out again from the RTL, which also
+decodes fast command ``011`` as a BCR and an ECR, release 1.6's function.
+Nagara-SRC's slice is release 1.5's, rebuilt equal to its fingerprint. The
+reasons come from the reading of release 1.6's run (V1 to V3), the review
+of the derivative's plan (N1 to N7) and a simulation of both tops with
+their pads as the only inputs (W1 to W3).
 
-- The released chip kept whole (N1, N3, N4): the command patch is applied
-  to release 1.5's sources taken from its commit, and the release-RTL runs
-  use that commit's RTL. CI synthesizes both released levels at the head
-  and at release 1.5's commit and compares the netlists byte for byte
-  (``check-release-synthesis``, with a planted decrement in each level).
-  The model clamps the whole 16-bit latency word, and the released ``spi``
-  run writes 512, 600 and 0xFFFF and reads back 480. The released layouts
-  rebuild equal to release 1.5's fingerprint.
+- The mends (W1 to W3): the restart zone and the age of an accept's oldest
+  row take the latency in force when the accept arrives, the accept output
+  registers stand on the BCLK pad tree and BCLK has no freeze, so a BCLK
+  reset hides 6 or 7 accepts, and MISO bits 15:0 carry read data only
+  while read-valid is set. Each has new traffic in the testbench that fails
+  on the RTL without its mend and a planted fault in both chips' sign-off.
+- Nagara-SRC's top is laid out again with release 1.5's floorplan, pads,
+  AFE and slice places and flow settings, and with the exchange window
+  gate at the root of its CCLK tree (U2), which keeps its CCLK flops
+  inside the 3.5 ns insertion limit. The released slice is held to
+  release 1.5's fingerprint, and its synthesis to release 1.5's byte for
+  byte (``check-release-synthesis``); the proof against release 1.2's RTL
+  covers the slice alone, since the top's function differs. Release 1.6's
+  metal change on release 1.5's top (``eco/nagara_top_command.patch``,
+  ``eco/nagara_top_command.eco``, the refused top changes,
+  ``flow/command.mk`` and ``flow/release_1_6_change.mk``) stays in the tree,
+  outside the build and CI, and runs at commit f4f0085.
+- The testbench: the released chip gains the ``commands`` run; ``clock_stop``
+  gains three restarts with latency writes around them, ``resets`` and
+  ``reset_sweep`` a BCLK reset with an accept in every crossing of its
+  window, and ``spi`` a read, a write and a frame after it.
 - The derivative's RTL: one ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` per slice
   ring, the edge ring as two 512-row banks chosen by row bit 9 after their
   capture registers, 10-bit crossing, row, accept crossing and latency, an
   11-bit written count saturating at 1,024 and a restart zone retiring at
-  1,012 crossings (N5, N6).
-- The derivative's testbench runs every run of release 1.6's chip at 1,024
-  rows with the new cases of Nagara-SRC Specification, section 18.10, each
-  new case seen to fail on a planted fault (``long-faults``).
+  1,012 crossings (N5, N6). Its testbench runs every run at 1,024 rows with
+  the new cases of Nagara-SRC Specification, section 18.10, each seen to
+  fail on a planted fault (``long-faults``).
 - The derivative's layouts: the slice at 1,600 x 1,005.48 um (266 rows,
   52% utilization), wire estimates refitted to the upper end of the fill's
   range (U3), each ring macro's clock on a branch of its own 0.3 to 0.5 ns
   ahead of its capture registers (N7), a spare group at the trigger
-  decoder (V1), and the chip at 6,974 x 1,972.48 um with the slices at
-  y = 563.22 um. The derivative has no ECO test.
-- Clock trees (U2): the derivative slice's tree was rebuilt with buf_8 and
-  buf_16 every 450 um and its flops brought to a mean of 1.75 ns after its
-  pin (2.17 ns at first), the top's exchange window gate stands at the
-  root of its CCLK tree, the forwarded ``ro_clk`` inverter is sized by its
-  pad's slew, and the SPI frame guard takes SCK one tree level higher in
-  shift mode. Before routing, CCLK's skew across the chip is 0.336 ns and
-  SCK's in shift mode 0.311 ns, each with more than 0.1 ns to the limit.
-- The edge ring's banks stand 10 um apart: abutted, their NWells broke
-  NW.b1, NBL.c and NBL.d at the seam (run 016).
-- Runs: run 015 was stopped for want of pending rows for the derivative's
-  density run; run 016 passed release 1.6's chip from bf6d455 (``make
-  signoff``, SIGN-OFF PASSED in 125 minutes) and found the edge-bank seam;
-  run 017 judged the derivative from 88831ff. The figures are in the README
-  and the run records.
+  decoder (V1), the clock-tree fixes of U2, and the chip at 6,974 x
+  1,972.48 um with the slices at y = 563.22 um and the edge ring's banks
+  10 um apart. The derivative has no ECO test.
+- Runs: run 015 was stopped, run 016 signed off release 1.6's chip again
+  and found the edge-bank seam, and run 017 signed off the derivative
+  before the mends. Run 018 signed off both chips with the mends from one
+  commit. The figures are in the README and the run records.
 
 2  Release 1.6
 ==============
