@@ -97,3 +97,15 @@ density-table-long:
 	    DENSITY_LEFS="views/afe/nagara_afe.lef $(BUILD)/nagara_top_long/views/nagara_slice_long.lef $(IO_LEF)"
 
 .PHONY: density-table-long
+
+# The released chip's table after fill (Nagara-SRC Layer Density of the
+# Finished Chip), from its finished GDS and seal boundary. The source line
+# names the layout; a release run sets it to the run's name and commit.
+DENSITY_FINISHED_SOURCE ?= the layout built from commit $(shell git rev-parse --short HEAD)
+
+density-table-finished:
+	$(MAKE) --no-print-directory density-table DENSITY_OUTLINE=gds DENSITY_DIR=$(BUILD)/density_finished \
+	    DENSITY_DOC=doc/density_filled.rst DENSITY_TITLE="Nagara-SRC Layer Density of the Finished Chip" \
+	    DENSITY_SOURCE="$(DENSITY_FINISHED_SOURCE)"
+
+.PHONY: density-table-finished
