@@ -68,6 +68,15 @@ Run    Level        Stage         WNS (ns)    TNS (ns)   Hold (ns)  Overflow  DR
 017    long slice   sign-off      0           0          +0.082     .         0      313,028
 017    long top     sign-off      0           0          +0.141     0         0      208,297
 017    long chip    density       .           .          .          .         8      .
+018    slice        sign-off      0           0          +0.084     909       0      309,341
+018    top          sign-off      0           0          +0.113     0         0      199,742
+018    chip         density       .           .          .          .         8      .
+018    slice, ECO   sign-off      0           0          +0.084     .         0      309,341
+018    top, ECO     sign-off      0           0          +0.113     .         0      199,742
+018    top, slice   sign-off      0           0          +0.113     .         0      199,742
+018    long slice   sign-off      0           0          +0.082     .         0      313,028
+018    long top     sign-off      0           0          +0.137     0         0      204,405
+018    long chip    density       .           .          .          .         8      .
 =====  ===========  ============  ==========  =========  =========  ========  =====  ============
 
 Run 001 is the synthesis estimate of the finder setting that was built (4). Run
@@ -115,4 +124,8 @@ release run of 2.0, stopped because the long-latency chip's density run had
 no pending rows. Run 016 signed off release 1.6's chip again from bf6d455
 and found the edge ring's abutted banks breaking three well rules in the
 derivative; its ECO tests passed as in run 014 and have no rows here. Run
-017 signed off the derivative, Nagara-SRC-L, from 88831ff.
+017 signed off the derivative, Nagara-SRC-L, from 88831ff. Run 018 is release 2.0: both chips with
+the three mends of the top from 1725ff8, the released top laid out again
+from the RTL on release 1.5's slice; its first attempt, from 42d9fad, failed
+the released top's clock insertion in the own checks, and the derivative's
+levels were judged in release mode against that attempt's figures.

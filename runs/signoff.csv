@@ -79,19 +79,19 @@ nagara_top_command_eco,wire_length_um,1.27076e+06
 nagara_top_eco,bench_cycles,26311
 nagara_top_eco,bench_events_delivered,210
 nagara_top_eco,bench_events_lost,0
-nagara_top_eco,cell_area_um2,203616
+nagara_top_eco,cell_area_um2,199742
 nagara_top_eco,core_area_um2,7.10748e+06
 nagara_top_eco,die_area_um2,1.18317e+07
-nagara_top_eco,excepted_endpoints,3825
+nagara_top_eco,excepted_endpoints,3787
 nagara_top_eco,exceptions,26
-nagara_top_eco,hold_slack_ns,0.138639
+nagara_top_eco,hold_slack_ns,0.113355
 nagara_top_eco,max_delays_ns,101.632
 nagara_top_eco,period_ns,8.316
-nagara_top_eco,power_mw,110.448
-nagara_top_eco,setup_slack_ns,0.435619
-nagara_top_eco,synth_cells,4613
-nagara_top_eco,timed_endpoints,12041
-nagara_top_eco,wire_length_um,1.27113e+06
+nagara_top_eco,power_mw,109.957
+nagara_top_eco,setup_slack_ns,0.440558
+nagara_top_eco,synth_cells,4533
+nagara_top_eco,timed_endpoints,11927
+nagara_top_eco,wire_length_um,1.23107e+06
 nagara_top_long,bench_cycles,26311
 nagara_top_long,bench_events_delivered,210
 nagara_top_long,bench_events_lost,0
@@ -111,16 +111,16 @@ nagara_top_long,wire_length_um,1.31434e+06
 nagara_top_slice_eco,bench_cycles,26311
 nagara_top_slice_eco,bench_events_delivered,210
 nagara_top_slice_eco,bench_events_lost,0
-nagara_top_slice_eco,cell_area_um2,203616
+nagara_top_slice_eco,cell_area_um2,199742
 nagara_top_slice_eco,core_area_um2,7.10748e+06
 nagara_top_slice_eco,die_area_um2,1.18317e+07
-nagara_top_slice_eco,excepted_endpoints,3825
+nagara_top_slice_eco,excepted_endpoints,3787
 nagara_top_slice_eco,exceptions,26
-nagara_top_slice_eco,hold_slack_ns,0.138639
+nagara_top_slice_eco,hold_slack_ns,0.113355
 nagara_top_slice_eco,max_delays_ns,101.632
 nagara_top_slice_eco,period_ns,8.316
-nagara_top_slice_eco,power_mw,110.449
-nagara_top_slice_eco,setup_slack_ns,0.435619
-nagara_top_slice_eco,synth_cells,4613
-nagara_top_slice_eco,timed_endpoints,12041
-nagara_top_slice_eco,wire_length_um,1.27069e+06
+nagara_top_slice_eco,power_mw,109.958
+nagara_top_slice_eco,setup_slack_ns,0.440558
+nagara_top_slice_eco,synth_cells,4533
+nagara_top_slice_eco,timed_endpoints,11927
+nagara_top_slice_eco,wire_length_um,1.23073e+06
