@@ -102,7 +102,7 @@ that each was signed off on.
 | 1.4 | f2b9ebe | built from 6c5157c (run 011); ECO tests and own checks run again at 2f027c4 | 4 (`LAYOUT_THREADS`) |
 | 1.5 | ecfc6e1 | built from 3ebd042 (run 012) | 4 (`LAYOUT_THREADS`) |
 | 1.6 | 5b86877 | release 1.5's layouts rebuilt from f1bf0db and held to their fingerprint; the top carries the command change in Metal1 to Metal3 (run 014) | 4 (`LAYOUT_THREADS`) |
-| 2.0 | @@RELEASE@@ | both chips built from 1725ff8 (run 018): release 1.5's slice held to its fingerprint under a top laid out from the RTL, and Nagara-SRC-L | 4 (`LAYOUT_THREADS`) |
+| 2.0 | 276b472 | both chips built from 1725ff8 (run 018): release 1.5's slice held to its fingerprint under a top laid out from the RTL, and Nagara-SRC-L | 4 (`LAYOUT_THREADS`) |
 
 What each release changed and left open, what the commits between a release
 and its layouts change, and how an earlier release is rebuilt are given in
