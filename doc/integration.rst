@@ -767,9 +767,9 @@ meet the kit's rules.
 =======  =========  =========  ==================================  ==============
 Rule     Layer      Limit (%)  AFE density needed (%)              Worst window
 =======  =========  =========  ==================================  ==============
-AFil.g   Activ      >= 35      35.66 over the AFEs                 chip
+AFil.g   Activ      >= 35      35.69 over the AFEs                 chip
 AFil.g2  Activ      >= 25      19.69 in the AFE's part             (1869, 1235)
-M2.j     Metal2     >= 35      22.19 over the AFEs                 chip
+M2.j     Metal2     >= 35      22.06 over the AFEs                 chip
 M1Fil.h  Metal1     >= 25      17.11 in the AFE's part             (669, 1235)
 M2Fil.h  Metal2     >= 25      26.04 in the AFE's part             (669, 1235)
 M3Fil.h  Metal3     >= 25      27.81 in the AFE's part             (669, 1235)
