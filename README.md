@@ -132,7 +132,7 @@ testbench run is named. The second table gives Nagara-SRC-L's figures.
 | Skew per domain, flat, both slow ends | 0.6 ns | upper: cclk 0.289, bclk 0.109, rclk 0.082, spi_sck 0.269 ns; lower: 0.405, 0.175, 0.083, 0.259 ns | 018 |
 | Insertion, top flops | 3.5 ns | cclk 3.177, bclk 2.631, rclk 1.362, spi_sck 1.486 ns | 018 |
 | Insertion, slice flops | 5.9 ns | 3.336 ns | 018 |
-| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.450 ns worst (`ro_clk` pad input) | 018 |
+| Clock-tree slew, every corner and mode | 0.5 ns (specification, section 11.7) | 0.450 ns worst, at the input of the `ro_clk` output pad | 018 |
 | Clock trees before routing | the same limits, fanout 8 behind every gate | both levels passed; worst skew spi_sck 0.574 ns in shift mode, CCLK 0.224 ns | 018 |
 | Gate enables, both corners and modes | no negative slack | met (sign-off's gating checks at five corners) | 018 |
 | Recovery and removal | every reset endpoint | met in every flat reading | 018 |
