@@ -217,9 +217,12 @@ Release 1.6's chip gave 40.27 mW (run 014).
 The finished chip's picture (``runs/images/nagara_chip_finished.png``) and
 corner, the derivative's picture, and Nagara-SRC Layer Density of the
 Finished Chip were made on a development build whose final GDS and DEF of
-both tops are equal byte for byte (md5) to this run's. The density figures
+both tops are equal byte for byte (md5) to this run's. Its global figures
 move by at most 0.51 points in a region from run 011's, and the same eight
-rules fail with the same marker counts.
+rules fail with the same marker counts. Nagara-SRC-L Layer Density was
+written again on the derivative's build of this run (the same eight rules;
+M2Fil.h 33 markers, 32 before), and Nagara-SRC Pad Tables on the released
+chip's build, from its power run.
 
 6  Unchecked and weak points
 ============================
