@@ -66,8 +66,12 @@ their pads as the only inputs (W1 to W3).
   10 um apart. The derivative has no ECO test.
 - Runs: run 015 was stopped, run 016 signed off release 1.6's chip again
   and found the edge-bank seam, and run 017 signed off the derivative
-  before the mends. Run 018 signed off both chips with the mends from one
-  commit. The figures are in the README and the run records.
+  before the mends. Run 018 signed off both chips with the mends from
+  commit 1725ff8. The figures are in the README and the run records.
+- The commits after 1725ff8 change the recorded sign-off figures, the
+  pending rows' reasons, documents, pictures and a make target that writes
+  a document; no file that a layout or a sign-off check reads besides the
+  figures and the reasons.
 
 2  Release 1.6
 ==============
